@@ -1,0 +1,62 @@
+# ============================================================================
+# aare_amsdu.toml
+# Sign-off configuration of the flat block
+# ============================================================================
+
+include = "signoff/aare_amsdu.limits.toml"
+design  = "design.json"
+
+# ---- Built views ------------------------------------------------------------
+[files]
+synth = "build/flow/results/asap7/aare_amsdu/base/1_2_yosys.v"
+odb   = "build/flow/results/asap7/aare_amsdu/base/6_final.odb"
+gds   = "build/flow/results/asap7/aare_amsdu/base/6_final.gds"
+
+# ---- Modes ------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["flow/constraints/aare_amsdu.sdc"]
+vars = { SIGNOFF_MODE = "func" }
+
+[[mode]]
+name = "shift"
+sdc  = ["flow/constraints/aare_amsdu.sdc"]
+vars = { SIGNOFF_MODE = "shift" }
+
+# ---- Macros -----------------------------------------------------------------
+# The kit's fakeram models OR a write into the word; these overwrite it
+[[macro]]
+name  = "fakeram_256x128"
+model = ["sim/fakeram_256x128.v"]
+
+[[macro]]
+name  = "fakeram_256x64"
+model = ["sim/fakeram_256x64.v"]
+
+[[macro]]
+name  = "fakeram7_256x32"
+model = ["sim/fakeram7_256x32.v"]
+
+# ---- Scan -------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in after floorplan and stitched into twelve chains after global placement"
+
+# ---- Crossings --------------------------------------------------------------
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+modes  = ["func"]
+reason = "asynchronous reset input, two-stage synchronizer in aare_reset_sync"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n"]
+modes  = ["shift"]
+reason = "test_mode bypasses the reset synchronizer so that the tester drives reset directly"
+
+# ---- Power ------------------------------------------------------------------
+[power]
+workload = "test=workload"
