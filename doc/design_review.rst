@@ -1,0 +1,180 @@
+==========================
+Aare-AMSDU Design Review
+==========================
+
+.. sectnum::
+
+Plan review
+===========
+
+Before design work, the plan was reviewed by reviewers who had no part in
+it and who had only the requirements and the plan. They worked concrete
+cases through it step by step and reported each fault that they could
+show, with its failing case (R01 to R11). A second review of the plan added
+five cases (S1 to S5). The plan was then fixed, and the specification holds
+every fix. The findings are listed below, with the bench runs, protocol
+models or flow checks that cover them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 28 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R01
+     - A station holds one 60-byte frame. The packer frees its cell, a new
+       frame is then linked onto that stale tail, and the dequeue writes
+       count 0 from its snapshot. The new frame is never sent, its cell
+       leaks, and the free list runs into a live cell.
+     - high
+     - The walker opens the queue entry and closes it with the dequeue
+       write before any cell is freed. An enqueue to an open entry updates
+       the open copy, and one onto an empty queue writes the head.
+     - Protocol models (model/murphi, ``make model``), bench run
+       ``queue_race``
+   * - R02
+     - One station with a deep queue of long MSDUs is picked again while
+       its first A-MSDU is packed. The walker reads the old head, so the
+       same frames leave twice under two PNs and their cells are freed
+       twice. Waiting for the dequeue instead drops ``sec_tx`` to about
+       0.79.
+     - high
+     - As R01, and a walk that follows one of the same station takes the
+       entry that the close forwards.
+     - Bench runs ``deep_queue`` and ``alone``
+   * - R03
+     - A 60-byte frame has one link entry holding its length and TID. The
+       next enqueue writes that entry's next field, and without a write
+       mask it clears length and TID.
+     - high
+     - The enqueue merges the next field into the tail's entry by a
+       read-modify-write in the link bank's arbiter.
+     - Bench run ``queue_race``
+   * - R04
+     - Round robin alternates a station of one 60-byte frame with a deep
+       queue of 2,316-byte MSDUs. Reading one link entry per cell costs 149
+       reads against 4 beats of overlap, and ``sec_tx`` runs at 0.80.
+     - high
+     - Typed link entries, the first cell points to the last, the walker
+       reads two entries a frame, and walks of successive stations
+       overlap.
+     - Bench runs ``deep_queue``, ``alone`` and ``workload``
+   * - R05
+     - Firmware changes a station's maximum length code while it
+       transmits. The code shares a word with the next PN, the write puts
+       back an old PN, and PNs repeat.
+     - high
+     - Indirect writes name their fields and are merged by an atomic
+       read-modify-write in the table's arbiter, which also reloads the
+       forward register.
+     - Protocol models (model/murphi, ``make model``), bench run
+       ``firmware``
+   * - R06
+     - Registers behind a clock gate get no edge during a synchronous
+       reset, keep their power-up values, and leave outputs unknown or a
+       quota too small.
+     - high
+     - Every gate's enable includes the internal reset, and the minimum
+       reset length of four cycles covers the synchronizer, the gate latch
+       and one capture edge. The project's SRAM models overwrite on a
+       write.
+     - Sign-off gate-level simulation from random and all-ones starts,
+       the four-state Icarus run, bench run ``reset``
+   * - R07
+     - A receive quota of 128 cells never fits an 11,454-byte MPDU (179
+       cells), so ``sec_rx`` stalls for ever. At 12 banks, reset quotas of
+       512 each exceed the 768 cells and a writer runs out in mid-frame.
+     - high
+     - Quotas reset to 32 x ``NUM_BANKS``. A write below 37 (transmit) or
+       179 (receive) cells, or one that takes the sum past the cell count,
+       is refused and flagged.
+     - Bench run ``quota``
+   * - R08
+     - The south row held eight banks with their pin channels and the five
+       narrow macros, about 333 um wide in a 290 um outline, which gives an
+       aspect of 1.30.
+     - high
+     - The link memory and the queue table stand in one row in the middle
+       of the central channel, against the south bank row, with the buses
+       over them on M6.
+     - Floorplan stage, the project's floorplan check (outline, aspect,
+       utilization, macros)
+   * - R09
+     - M7 straps 0.096 um wide are not in the M7 width table, cannot take
+       a legal V6 cut, and stand 0.032 um from wires on the reserved tracks
+       against a 0.072 um spacing rule.
+     - high
+     - M7 straps of 0.032 um on usable tracks, single cuts at least
+       0.078 um apart, and M7 obstructions drawn per track in the LEF
+       abstract.
+     - Route stage with the sign-off routing and DRC checks, the project's
+       floorplan check (routing layers)
+   * - R10
+     - Single-MSDU A-MSDUs of 60-byte frames cost the queue table four or
+       five accesses every four cycles, and one-beat frames need two
+       queue-table accesses a cycle.
+     - medium
+     - One read and one write per frame and per A-MSDU, overlapped walks,
+       and rates stated for frames of four beats or more, with shorter
+       frames measured.
+     - Bench run ``stress``
+   * - R11
+     - An MPDU of eight 65-byte MSDUs takes 34 beats on ``sec_rx`` and 40
+       on ``host_rx``, so a rate that counts only its own beats can never
+       show 1.0 on ``sec_rx``.
+     - medium
+     - Each frame counts the largest of its input, buffer and output
+       beats, and inputs alone are measured while their quota has room.
+     - Bench runs ``workload`` and ``alone``
+   * - S1
+     - A station holds one single-cell frame. While the walk has the entry
+       open, a second frame is linked behind it. The walk closes with the
+       next field that it read before the link, so the head is garbage, the
+       new frame is lost, and a foreign cell is later sent and freed.
+     - high
+     - The open copy keeps ``after_tail``, the first cell linked behind
+       the walk tail, and a close that went through the tail writes it as
+       the head.
+     - Protocol models (model/murphi, ``make model``), bench run
+       ``queue_race``
+   * - S2
+     - Firmware rekeys a receive station (PN 0, seen 0) between the
+       checker's read of its entry and the write-back. The write-back
+       restores the old PN, the acknowledged write is lost, and all later
+       traffic of the station is dropped as replays.
+     - high
+     - Every station-table access, from the pipeline as from firmware, is
+       one atomic read-modify-write, so no firmware access falls between a
+       pipeline read and its write.
+     - Protocol models (model/murphi, ``make model``), bench run
+       ``firmware``
+   * - S3
+     - A reset cuts an MPDU, and after the sweep the engine sends its
+       remaining beats with the old ``len``. The stored MPDU is longer on
+       paper than its cells, so the splitter follows stale links and frees
+       cells twice.
+     - high
+     - An MPDU whose beat count disagrees with ``len``, or whose ``len``
+       lies outside 14 to 11,454, is dropped and counted, and the range is
+       checked before any cell is reserved.
+     - Bench run ``rx_rules``
+   * - S4
+     - Two stations alternate. A firmware access delays one station's PN
+       write-back while the other's walk reloads the forward register, and
+       the first station's next walk reads its old PN again. Two A-MSDUs
+       share a PN.
+     - high
+     - As S2. No write-back is ever pending when the next access of the
+       table starts, so every read sees the last write.
+     - Protocol models (model/murphi, ``make model``), bench run
+       ``firmware``
+   * - S5
+     - Firmware writes a high-numbered station during the reset sweep. The
+       write is acknowledged, and the sweep clears the entry later, so the
+       station reuses PNs. The same write to station 0 survives.
+     - high
+     - ``STA_COMMAND`` is acknowledged only after the sweep has ended.
+     - Bench runs ``reset`` and ``registers``

@@ -1,0 +1,1050 @@
+==========================
+Aare-AMSDU Specification
+==========================
+
+.. sectnum::
+   :depth: 2
+
+Design
+======
+
+Aare-AMSDU is the A-MSDU aggregation and de-aggregation engine of a
+tri-band Wi-Fi 7 access-point SoC. One instance serves all three radios. It
+packs transmit MSDUs into A-MSDUs for the encryption engine and splits
+decrypted A-MSDUs back into MSDUs for host DMA. The block is one flat ASAP7
+macro, top module ``aare_amsdu``, on one clock ``clk`` at 941 ps
+(1.0625 GHz).
+
+All frame data passes through a shared 64 KB buffer of 16 SRAM banks. The
+buffer holds 1,024 cells of 64 bytes, and a frame is a linked list of
+cells. The transmit path runs from west to east. MSDUs from host DMA enter
+on the west edge, are written into cells and queued per station, and leave
+on the east edge as A-MSDUs to the encryption engine. The receive path runs
+from east to west. Decrypted MPDUs enter on the east edge, are checked and
+written into cells, and leave on the west edge as MSDUs to host DMA.
+
+The main targets of the block are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Target
+   * - Clock
+     - 941 ps, closed at SS 0.63 V 100 C with 5% OCV, hold also at FF
+   * - Size
+     - About 50,000 standard cells (estimate) and 23 SRAM macros
+   * - Buffer
+     - ``NUM_BANKS`` = 16 banks of 256 x 128 bits (12 to 16 accepted)
+   * - Throughput
+     - 1.0 beat per cycle for each stream alone, 0.85 with all four active
+       (0.80 at 12 banks)
+   * - Utilization and aspect
+     - 46% at start, aspect ratio between 1 and 1.25
+   * - Vt mix
+     - SLVT at most 32% of cells, LVT unrestricted
+   * - Layers
+     - Signals on M1 to M7 with every third M7 track free, power only on M8
+       and M9
+   * - Static IR drop
+     - 3% on each rail
+   * - Modes
+     - Functional, and scan shift at 100 MHz on 12 balanced chains
+
+Units
+=====
+
+Each unit is a module of its own, with submodules where noted. The buffer
+has four ports, one for each stream, and the units are placed along the
+data flow as the table below shows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 28 10 42
+
+   * - Unit
+     - Module
+     - Place
+     - Function
+   * - Transmit cell writer
+     - ``aare_cell_writer`` (``DIRECTION`` 0)
+     - west
+     - Takes ``host_tx``, checks it, reserves and allocates cells, writes
+       beats through buffer port 0 and enqueues the frame
+   * - Receive checker
+     - ``aare_rx_check``
+     - east
+     - Takes ``sec_rx``, checks length, beat count, replay and subframes,
+       and owns the receive station table
+   * - Receive cell writer
+     - ``aare_cell_writer`` (``DIRECTION`` 1)
+     - east
+     - Writes checked MPDUs through buffer port 2 and pushes a receive
+       descriptor
+   * - Buffer manager
+     - ``aare_buffer_manager``
+     - centre
+     - Free lists, link memory, queue table, non-empty map, open copy,
+       descriptor FIFO, quotas and the reset sweep
+   * - Aggregator
+     - ``aare_aggregator`` with ``aare_tx_scheduler``,
+       ``aare_agg_walker`` and ``aare_agg_packer``
+     - east
+     - Station pick, A-MSDU sizing walk, PN assignment, subframe packing
+       through buffer port 3, and the transmit station table
+   * - Splitter
+     - ``aare_rx_split``
+     - west
+     - Reads MPDUs through buffer port 1, strips subframe headers and
+       padding, and sends each MSDU on ``host_rx``
+   * - Banked buffer
+     - ``aare_buffer`` with ``aare_bank_arbiter``, ``aare_bank_slice``
+       (one per bank) and ``aare_read_tree``
+     - centre
+     - Crossbar of four ports to the banks with a fixed 5-cycle access
+   * - Registers
+     - ``aare_regs``
+     - north-east
+     - Register port, control, status, counters and indirect station
+       access
+   * - Wrappers
+     - ``aare_sram_256x128``, ``aare_sram_256x64``, ``aare_sram_256x32``,
+       ``aare_clock_gate``, ``aare_reset_sync``
+     - \-
+     - SRAM macros, clock gates and the reset synchronizer
+
+The buffer ports are numbered as follows: port 0 transmit writer (write
+only), port 1 splitter (read only), port 2 receive writer (write only) and
+port 3 packer (read only).
+
+Memories and formats
+====================
+
+Macros
+------
+
+The block holds 23 single-port SRAM macros of the ASAP7 platform, listed
+below. All have their pins on the west edge on M4. No macro has a write
+mask. A write replaces the whole word, and a field update is a
+read-modify-write in the arbiter of that macro.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 22 18 50
+
+   * - Count
+     - Macro
+     - Size (um)
+     - Contents
+   * - 16
+     - ``fakeram_256x128``
+     - 16.72 x 84.0
+     - Buffer banks, one 128-bit beat per row
+   * - 4
+     - ``fakeram7_256x32``
+     - 8.36 x 42.0
+     - Link memory, one bank per cell quad
+   * - 1
+     - ``fakeram7_256x32``
+     - 8.36 x 42.0
+     - Queue table, one entry per station
+   * - 1
+     - ``fakeram_256x64``
+     - 16.72 x 42.0
+     - Transmit station table
+   * - 1
+     - ``fakeram_256x64``
+     - 16.72 x 42.0
+     - Receive station table
+
+The macros take 25,632 um2. Their Liberty views are typical only. The SRAM
+arcs carry a 10% derate, and figures that rest on these views are
+estimates. A read gives its data after the clock edge that takes the
+access (clock-to-output 218 ps before the derate), and the data holds
+until the next access of that macro. Read data after a write, or while the
+macro is not selected, is undefined and is never used. Setup and hold of
+the inputs are 50 ps each.
+
+Cell mapping
+------------
+
+A cell index has 10 bits, ``{row[7:0], quad[1:0]}``. Beat k (0 to 3) of
+cell ``{row, quad}`` is held in row ``row`` of bank ``4*quad + k``. A port
+that streams a frame therefore steps through consecutive banks, and two
+ports that collide once follow each other without a second conflict inside
+the cell. ``NUM_BANKS`` is a multiple of four, ``NUM_QUADS`` is
+``NUM_BANKS/4``, and the buffer holds ``256*NUM_QUADS`` cells (1,024 at 16
+banks, 768 at 12). ``NUM_BANKS`` stays at 16 while 23 macros are planned.
+
+Link entries
+------------
+
+Each cell has one 32-bit link entry, in the link bank of the cell's quad
+and in the cell's row. The entry types are defined below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 8 40 40
+
+   * - Type
+     - [31:30]
+     - Fields
+     - Use
+   * - MID
+     - 0
+     - ``next[9:0]``, other bits 0
+     - Middle cell of a transmit frame, every receive cell, free-list entry
+   * - FIRST
+     - 1
+     - ``tid`` [23:20], ``last`` [19:10], ``next`` [9:0]
+     - First cell of a transmit frame of two or more cells, ``next`` is its
+       second cell
+   * - LAST
+     - 2
+     - ``length`` [21:10], ``next`` [9:0]
+     - Last cell of a transmit frame, ``next`` is the first cell of the
+       next frame on the queue
+   * - SINGLE
+     - 3
+     - ``tid`` [25:22], ``length`` [21:10], ``next`` [9:0]
+     - Transmit frame of one cell, ``next`` as for LAST
+
+A transmit frame of one cell has a SINGLE entry. A longer frame has FIRST,
+MID for each middle cell, and LAST. The walker therefore reads two entries
+for each frame (one for a single-cell frame), whatever its length. The
+``next`` field of a receive frame's last cell is never read. A free-list
+entry is a MID entry whose ``next`` is the next free cell of the same quad.
+The ``next`` field of a LAST or SINGLE entry is filled by a
+read-modify-write when the next frame of the queue is enqueued, and keeps
+the other bits.
+
+Queue, station and descriptor formats
+-------------------------------------
+
+The remaining formats are given below. Bits not listed are 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 12 64
+
+   * - Entry
+     - Width
+     - Fields
+   * - Queue table (row = station)
+     - 32
+     - ``count`` [31:20] (frames queued), ``tail`` [19:10], ``head`` [9:0]
+   * - Transmit station (row = station)
+     - 64
+     - ``next_pn`` [47:0], maximum length code [49:48], exhausted flag [50]
+   * - Receive station (row = station)
+     - 64
+     - ``last_pn`` [47:0], seen flag [48]
+   * - Receive descriptor (FIFO of 16)
+     - 84
+     - ``pn`` [83:36], ``tid`` [35:32], station [31:24], ``length``
+       [23:10], ``head`` [9:0]
+
+The maximum length code selects the station's largest A-MSDU. Code 3 is
+reserved and is never stored.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30
+
+   * - Code
+     - Maximum A-MSDU length (bytes)
+   * - 0
+     - 3,839
+   * - 1
+     - 7,935
+   * - 2
+     - 11,454
+
+Bank access pipeline
+====================
+
+A buffer access takes five cycles from the registered request to the port
+output register, the same for all banks and both read ports. The
+registers of the pipeline are placed as below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 52 40
+
+   * - Edge
+     - Register
+     - Place
+   * - 0
+     - Port request (cell, beat, write data)
+     - Port logic in the edge columns
+   * - 1
+     - Bank slice input (address, select, write, data, owner), after
+       arbitration
+     - Pin channel beside the SRAM
+   * - 2
+     - SRAM takes the access
+     - Macro
+   * - 3
+     - Bank output register
+     - Pin channel
+   * - 4
+     - Quad register, one for each read port and quad (AND-OR of four banks)
+     - Central channel below the quad
+   * - 5
+     - Port output register (AND-OR of the quads)
+     - Port logic in the edge columns
+
+The arbiter sits in the middle of the central channel. It grants each bank
+to one of its requesting ports by round robin, from registered requests, so
+that a port learns its grant in the same cycle. A port reloads its request
+register when it holds no request or its request was granted, and an
+ungranted request is held unchanged. The grant travels to the bank slice
+and drives the write-data select and the SRAM enables before edge 1, and is
+registered in several copies at the slice to bound fanout.
+
+A read granted in cycle t returns its data in cycle t+5. A write granted in
+cycle t is in the SRAM at edge 2, and a read granted in a later cycle sees
+it. A read and a write of one bank never share a cycle, and each bank's
+pipeline is in order. A cell freed after its last read grant can therefore
+be written again at once.
+
+Transmit path
+=============
+
+Cell writer
+-----------
+
+The transmit cell writer checks each ``host_tx`` frame. A frame whose
+``len`` lies outside 13 to 2,316 bytes, or whose ``last`` comes on a beat
+other than beat ceil(``len``/16) - 1, is dropped whole and counted. The
+range is checked at the first beat, and an out-of-range frame is consumed
+without a reservation or a buffer write. A frame that ends early ends at
+its ``last`` beat. A frame whose expected beat count passes without
+``last`` is consumed and discarded up to its ``last`` beat. Cells already
+written for a dropped frame are freed as a chain, and its unused
+reservation is released.
+
+At the first beat the writer reserves ceil(``len``/64) cells against the
+transmit quota, and ``host_tx_ready`` stays low on the following beats until
+the reservation is granted. The first beat waits in the input skid buffer
+meanwhile. The writer then allocates each cell from the next quad in
+rotation that has a free cell, from four LIFO free lists, one in each link
+bank. It writes the beats through buffer port 0, a MID entry for each cell
+whose successor is known, and at the end the FIRST and LAST entries, or the
+SINGLE entry. Once all its link writes have been accepted, it asks the
+buffer manager to enqueue the frame on its station queue. The writer
+sustains one beat per cycle, frame boundaries included.
+
+Queue protocol
+--------------
+
+Enqueue and dequeue meet at the queue-table arbiter, which serializes the
+enqueue, open and close operations. Their order is free, and any order
+gives the same queue contents. The walker opens a station's entry with its
+read and closes it with the dequeue write at the end of its walk. Only one
+station is open at a time. While a station is open, the manager keeps the
+open copy O of its entry, the walk tail T (the tail that the open
+returned) and the cell ``after_tail``, which is invalid until set. The
+operations are defined below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 20 58
+
+   * - Operation
+     - Condition
+     - Action
+   * - Enqueue (first, last)
+     - Station not open, count 0
+     - Write {1, last, first}, set the station's non-empty bit
+   * - Enqueue (first, last)
+     - Station not open, count above 0
+     - Merge first into the ``next`` field of the tail's link entry, then
+       write {count + 1, last, head}
+   * - Enqueue (first, last)
+     - Station open, O.count 0
+     - O.head = first, O.tail = last, O.count = 1
+   * - Enqueue (first, last)
+     - Station open, O.count above 0
+     - Merge first into the ``next`` field of link entry O.tail. If O.tail
+       equals T, set ``after_tail`` = first. Then set O.tail = last and
+       increment O.count
+   * - Open
+     - Any
+     - Read the entry, or take the value that the last close of this
+       station forwards if that close has not reached the table. Set O to
+       it, T to its tail, ``after_tail`` invalid, and return head, tail and
+       count
+   * - Close (taken, head, through_tail)
+     - Any
+     - Subtract taken from O.count. If taken and O.count are above 0, the new
+       head is ``after_tail`` when the walk went through T, and the given
+       head otherwise. Write O, update the non-empty bit, forward O for an
+       immediate re-open, release the open slot
+
+An enqueue while the station is open writes no table entry, because the
+close writes the open copy. A close with nothing taken leaves the head as
+O holds it, which covers an enqueue onto an empty open queue. The walker
+stops at T and never follows the ``next`` field of T's entry, which may be
+stale. The close is done before the packer frees any cell of the walk,
+since the walker hands the A-MSDU to the packer only after the close is
+accepted.
+
+Scheduler and walker
+--------------------
+
+The scheduler picks stations whose queue is not empty and which are not
+blocked, by round robin over 256 stations, from station 0 after reset. The
+walker overlaps the walks of successive stations, and a walk that follows
+one of the same station takes the queue entry that the close forwards.
+
+A walk opens the station. An empty queue is closed at once with nothing
+taken. Otherwise the walker assigns the packet number (see below) and takes
+frames from the head while the frame's TID equals the first frame's TID and
+the running A-MSDU length stays within the station's maximum. It stops after
+T. It then closes with the count of frames taken, the ``next`` field of the
+last frame taken, and whether the walk went through T. A single frame always
+fits, because its subframe is at most 2,318 bytes. At the 11,454-byte
+maximum, an A-MSDU holds four 2,316-byte MSDUs (9,278 bytes), because a
+fifth would take it to 11,598 bytes.
+
+A-MSDU format
+-------------
+
+Each MSDU becomes one subframe, made up as below. Multi-byte fields are
+big-endian, as in 802.11.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Field
+     - Bytes
+     - Source
+   * - DA, SA
+     - 12
+     - MSDU bytes 0 to 11
+   * - Length
+     - 2
+     - ``len`` - 12, high byte first
+   * - Body
+     - ``len`` - 12
+     - MSDU bytes 12 to ``len`` - 1
+   * - Padding
+     - 0 to 3
+     - Zero bytes to the next multiple of 4, none after the last subframe
+
+A subframe of an MSDU of ``len`` bytes is therefore ``len`` + 2 bytes
+before padding. For an A-MSDU of n MSDUs the length is
+
+   L = sum over i < n of pad4(len_i + 2) + (len_n + 2)
+
+where pad4 rounds up to a multiple of 4. L is known before the first beat
+leaves, and is sent as ``sec_tx_len``. The A-MSDU carries the station, the
+first frame's TID and its assigned PN on its sideband. Bytes past L in the
+last beat are 0.
+
+Packet number assignment
+------------------------
+
+Every station-table access is an atomic read-modify-write. The table's
+arbiter serves no other access of that table between the read and its
+write, whether the access comes from the pipeline or from firmware. The
+walker reads the station's entry at the start of the walk (for the maximum
+length code and the PN), gives the A-MSDU the next PN, and writes the
+incremented value back in the same access. A-MSDUs of a station therefore
+take consecutive PNs in walk order, which is also their order on
+``sec_tx``. The incremented value is kept in a forward register beside the
+table, and a back-to-back A-MSDU of the same station takes it in the next
+cycle. A firmware write of that station reloads the register.
+
+A station whose next PN is all ones is not sent. The walker sets its
+exhausted flag, marks it blocked, raises the exhausted event and closes the
+queue with nothing taken. The station stays blocked until firmware writes
+its entry naming the PN field or the flag field.
+
+Packer and table budget
+-----------------------
+
+The packer follows the cells of each walked frame, inserts headers and
+padding through a 32-byte realignment window, and frees each cell after its
+last read grant. It sends one beat per cycle with no gap between A-MSDUs
+while the walker runs ahead.
+
+A single-port table serves one access a cycle. Each frame costs the queue
+table one read and one write, and each A-MSDU one read and one write. With
+all four streams at 0.85 on 4-beat frames, the queue table is therefore at
+most 85% busy. The link banks serve each cell with one allocation, one
+write, one read and one free, and each frame with the enqueue
+read-modify-write and the walker's reads. That is under 65% of the four link
+banks on 4-beat frames at 0.85.
+
+Receive path
+============
+
+Checks and drop rules
+---------------------
+
+The receive checker treats each ``sec_rx`` MPDU as an A-MSDU. At the first
+beat it checks the length and does one atomic read-modify-write of the
+station's receive entry. An MPDU is a replay when the seen flag is set and
+its PN is not greater than the last PN. A replay leaves the entry as it
+was. Any other MPDU writes last PN = its PN and sets the seen flag in the
+same access. The next MPDU of the station is judged against that value. An
+MPDU that is later dropped as malformed has still updated the entry.
+
+The checker walks the subframes as the beats pass. A subframe starts at a
+4-aligned offset h, which is 0 for the first. Its Length field is bytes
+h+12 (high) and h+13, and the next subframe starts at pad4(h + 14 +
+Length). The walk ends when that start is at or past ``len``, which
+accepts 1 to 3 trailing pad bytes. The drop rules are listed below. A
+dropped MPDU is dropped whole, and each one is counted once, as a replay if
+it is one and as malformed otherwise.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 20 30
+
+   * - Rule
+     - Counted as
+     - Table access
+   * - ``len`` outside 14 to 11,454
+     - malformed
+     - None, and no cell is reserved
+   * - ``last`` on a beat other than ceil(``len``/16) - 1
+     - malformed
+     - Done at the first beat
+   * - A Length field above 2,304
+     - malformed
+     - Done at the first beat
+   * - A subframe that runs past ``len`` (h + 14 + Length > ``len``)
+     - malformed
+     - Done at the first beat
+   * - A subframe start h below ``len`` with fewer than 14 bytes left
+     - malformed
+     - Done at the first beat
+   * - Seen flag set and PN not greater than last PN
+     - replay
+     - Done, entry unchanged
+
+An MPDU that ends early is cut at its ``last`` beat. One whose expected
+beat count passes without ``last`` is consumed and discarded up to its
+``last`` beat. The receive writer therefore sees at most ceil(``len``/16)
+beats.
+
+Receive writer and splitter
+---------------------------
+
+The receive writer reserves ceil(``len``/64) cells against the receive
+quota at the first beat and writes the MPDU through buffer port 2 with a
+MID entry for each cell. At the end it either pushes a descriptor on the
+16-entry receive FIFO or frees the written cells and releases the rest of
+the reservation. A full FIFO stalls ``sec_rx``.
+
+The splitter pops descriptors in order and reads the cells through buffer
+port 1. For each subframe it sends one ``host_rx`` frame of DA, SA and
+body, without the Length field and the padding, realigned to byte 0. The
+frame's ``host_rx_len`` is 12 + Length, and it carries the MPDU's station,
+TID and PN. MPDUs leave in descriptor order and MSDUs in their order in the
+MPDU. The splitter frees each cell after its last read grant and sends one
+beat per cycle with no gap between frames while descriptors wait.
+
+Quotas
+======
+
+Transmit and receive each have a cell quota, so that a stalled direction
+cannot take the other's cells. A reservation is granted when the direction's
+used cells plus the request stay within its quota, and the used count then
+counts the reserved cells until they are freed or released. A reservation
+waits otherwise. A quota written below the cells in use therefore only
+delays later frames. Both quotas reset to half the cells (32 x
+``NUM_BANKS``). A quota write is refused and flagged when it would leave the
+transmit quota below 37 cells (the largest MSDU, 2,316 bytes), the receive
+quota below 179 cells (the largest MPDU, 11,454 bytes), or the sum of the
+two above the cell count. The values that follow are given below, where the
+largest quota of one direction assumes the other at its minimum.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 20 30
+
+   * - ``NUM_BANKS``
+     - Cells
+     - Reset value of each quota
+     - Largest transmit and receive quota
+   * - 16
+     - 1,024
+     - 512
+     - 845 and 987
+   * - 12
+     - 768
+     - 384
+     - 589 and 731
+
+Interfaces
+==========
+
+The four streams share one format. Each has ``valid``, ``ready``,
+``data[127:0]``, ``last``, ``sta[7:0]``, ``tid[3:0]``, ``len[13:0]`` and
+``pn[47:0]``, and byte 0 of a frame is in ``data[7:0]``. The streams are
+listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 10 56
+
+   * - Stream
+     - Direction
+     - Edge
+     - Frame
+   * - Host transmit, ``host_tx_``
+     - in
+     - west
+     - MSDU (DA, SA, body), 13 to 2,316 bytes. ``host_tx_pn`` is not read.
+   * - Host receive, ``host_rx_``
+     - out
+     - west
+     - MSDU, 12 to 2,316 bytes
+   * - Security transmit, ``sec_tx_``
+     - out
+     - east
+     - A-MSDU payload, up to the station's maximum
+   * - Security receive, ``sec_rx_``
+     - in
+     - east
+     - Decrypted MPDU payload holding an A-MSDU, 14 to 11,454 bytes
+
+The register port (``reg_req``, ``reg_we``, ``reg_addr[11:0]``,
+``reg_wdata[31:0]``, ``reg_ack``, ``reg_rdata[31:0]``) runs on ``clk`` and
+gives indirect access to the station tables. The test ports are
+``scan_en``, ``test_mode``, ``scan_in[11:0]`` and ``scan_out[11:0]``. The
+port timing, stream rules, register map and the outcome of concurrent
+requests are specified in the Aare-AMSDU Interface.
+
+Clocking, reset and modes
+=========================
+
+Clock and modes
+---------------
+
+There is one clock domain, ``clk``. The two modes are given below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 25 20 40
+
+   * - Mode
+     - ``clk`` period
+     - ``scan_en``, ``test_mode``
+     - Use
+   * - ``func``
+     - 0.941 ns
+     - 0, 0
+     - Normal operation
+   * - ``shift``
+     - 10 ns
+     - 1, 1
+     - Scan shift on 12 chains
+
+Register groups with a load enable (datapath stages, bank slices, quad
+registers, table copies, register banks) are clocked through
+``aare_clock_gate`` instances (ICGx1). A gate's enable is the group's load
+enable OR the internal reset, and its test enable is ``scan_en``.
+
+Reset
+-----
+
+``rst_n`` is asynchronous and active low. It passes through the two-stage
+synchronizer in ``aare_reset_sync``, which gives the active-high internal
+``reset``. ``test_mode`` bypasses the synchronizer. Each flop has a
+synchronous reset or none, because no ASAP7 scan flop has an asynchronous
+reset. The enable of each clock gate includes the reset, to make the reset
+reach the registers behind the gates.
+
+``rst_n`` must stay low for at least four ``clk`` cycles. The cycles are
+counted below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Cycle
+     - Step
+   * - 1
+     - First synchronizer stage takes ``rst_n`` low
+   * - 2
+     - Second stage, internal ``reset`` asserted
+   * - 3
+     - Clock-gate latches take the enable that includes ``reset``
+   * - 4
+     - Capture edge, every register takes its reset value
+
+Every valid, state and counter bit has a synchronous reset, so the one
+capture edge clears all pipelines and handshakes. The block has no crossing
+between clocks that a reset would have to clear.
+
+While ``reset`` is asserted, all state is cleared. Frames in flight, queued
+frames, receive descriptors and reservations are discarded, and a source
+must restart any frame from its first beat. Each ``ready`` and ``valid``
+output of the streams is 0, and ``reg_ack`` is 0. The block has one clock
+and one reset, and a reset covers the whole block.
+
+When ``reset`` ends, the buffer manager sweeps the memories in 256 cycles.
+In sweep cycle r it writes row r of each link bank as a MID entry whose
+``next`` is cell {r+1, q}, clears row r of the queue table, and the
+station-table owners clear row r of both station tables. The free lists
+then hold 256 cells each, from row 0 upward, with their free counts marking
+the ends, all queues and the descriptor FIFO are empty,
+and the used counts are 0. The buffer banks are not cleared, because a
+cell is always written before it is read.
+
+The first access after reset is served as follows. Direct registers are
+served from the first cycle after ``reset`` ends and read their reset
+values. An indirect station access (``STA_COMMAND``) is acknowledged only
+after the sweep has ended, so that the sweep cannot erase an acknowledged
+write. ``host_tx_ready`` and ``sec_rx_ready`` stay 0 until the sweep has
+ended, and ``STATUS`` bit 0 shows when it has. After reset each transmit
+station has next PN 0, length code 0 (3,839 bytes) and no flags. Each
+receive entry has last PN 0 and seen 0, the quotas are 32 x ``NUM_BANKS``,
+and the counters are 0.
+
+Scan
+----
+
+All flops are scan flops. Synthesis maps flops to types that have a scan
+twin (DFFHQx4 is excluded), and a script swaps them for SDFH flops after the
+floorplan. The RTL has no scan multiplexers. The flops are stitched by
+location into 12 chains whose lengths differ by at most one flop, from
+``scan_in[i]`` to ``scan_out[i]``. A chain does not end on the first stage
+of the reset synchronizer. Shift runs at 100 MHz with ``scan_en`` and
+``test_mode`` at 1. ``scan_en`` opens all clock gates, and ``test_mode``
+gives ``rst_n`` direct control of the internal reset.
+
+Clock tree
+----------
+
+The clock enters on the north edge at the centre. The trunk runs south to
+the central channel and branches west and east along it, with branches
+into the pin channels of both bank rows and into the two edge columns. The
+flops and clock buffers are LVT. The SRAM clock pins are taken off the tree
+builder and hung on the register tree afterwards, tapped about 50 ps ahead
+of their bank-slice registers, so that the SRAMs' 50 ps input hold needs
+few buffers. Port registers on the west, east and north edges are balanced
+to the mean clock arrival, against which the port budgets count.
+
+Floorplan
+=========
+
+Outline
+-------
+
+The outline follows from the macro area and the cell area at the starting
+utilization. The cell area and the outline are estimates until the first
+synthesis, which sets the outline exactly. The outline is then frozen at
+RTL freeze. The derivation is given below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Quantity
+     - Value
+   * - Buffer banks, 16 x 16.72 x 84.0 um
+     - 22,472 um2
+   * - Station tables, 2 x 16.72 x 42.0 um
+     - 1,404 um2
+   * - Link memory and queue table, 5 x 8.36 x 42.0 um
+     - 1,756 um2
+   * - Macros
+     - 25,632 um2
+   * - Standard cells, about 50,000 (estimate)
+     - 8,500 um2
+   * - Core at 46% utilization, (25,632 + 8,500) / 0.46
+     - 74,200 um2
+   * - Outline (estimate)
+     - 290 x 256 um, 74,240 um2
+   * - Aspect ratio
+     - 1.13
+
+Rows, channels and columns
+--------------------------
+
+The width and height of the outline come from the bank rows. The 16 banks
+stand in two rows, banks 0 to 7 along the north edge and banks 8 to 15
+along the south edge, flush with the core. In each row the banks stand in
+four facing pairs (MY, R0), so that each pin channel lies between the pins
+of two banks and holds their bank slices. The channel width, 12 to 18 um,
+is set from the first congestion map. The sizes are derived below, with
+the widest channel.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Part
+     - Size (um)
+   * - West column (transmit cell writer, splitter)
+     - 40
+   * - Four bank pairs, 4 x (2 x 16.72 + 18)
+     - 205.76
+   * - East column (aggregator, receive checker and writer, station
+       tables, registers)
+     - 44
+   * - Width
+     - 289.76, rounded to 290
+   * - Two bank rows, 2 x 84.0
+     - 168
+   * - Central channel, 256 - 168
+     - 88
+   * - Height
+     - 256
+
+A narrower pin channel leaves its width to the edge columns. Each quad of
+four banks takes two adjacent pin channels. Quads 0 and 1 lie in the north
+row, and quads 2 and 3 in the south row.
+
+The central channel runs west to east between the rows. It carries the
+write buses, the read-request rows, the quad registers, the arbiter and the
+buffer manager. The four link banks and the queue table stand in one row in
+the middle of the central channel, against the south bank row, with their
+pins on two short channels. They take 41.8 um of width and 42 um of height,
+which leaves 46 um of the channel above them. The macros block only M1 to
+M4, and the crossbar buses pass over them on M6 and beside them on M4.
+The two station tables are stacked at the north end of the east column
+beside ``aare_regs``, and take 84 um of its height.
+
+Pins
+----
+
+Pins follow the data flow. The host streams are on the west edge and the
+security streams on the east edge. On the north edge the scan ports,
+``test_mode`` and ``rst_n`` stand over the west column, ``clk`` at the
+centre, and the register port over the east column beside ``aare_regs``. The
+pin counts per edge are given below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 55 15 15
+
+   * - Edge
+     - Ports
+     - Pins
+     - Edge length (um)
+   * - West
+     - ``host_tx_*``, ``host_rx_*``
+     - 410
+     - 256
+   * - East
+     - ``sec_tx_*``, ``sec_rx_*``
+     - 410
+     - 256
+   * - North
+     - ``reg_*`` (79), ``scan_en``, ``test_mode``, ``scan_in``,
+       ``scan_out`` (26), ``clk``, ``rst_n``
+     - 107
+     - 290
+
+The west and east edges need an average pitch of 0.62 um, well above the
+routing pitch. The pins of each stream can therefore sit opposite the logic
+that takes them.
+
+Power grid and layers
+=====================
+
+Signals and clocks route on M1 to M7, and M8 and M9 carry power only.
+Every third M7 track is left free for the SoC's radio DMA buses, which the
+SoC routes over the block. M7 runs vertically at a 0.064 um pitch. The flow
+defines the usable M7 tracks as two patterns at a 0.192 um pitch (x = 0.016
+and 0.080 + 0.192k from the die origin), and the reserved tracks are the
+third pattern (x = 0.144 + 0.192k). The LEF abstract obstructs M7 except
+on the reserved tracks, drawn as separate track-wide shapes so that the
+reserved tracks keep their ordinary spacing.
+
+The grid uses the layers as listed below. The M5, M6, M8 and M9 straps are
+starting values, which the first IR analysis confirms or changes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 48 40
+
+   * - Layer
+     - Use
+     - Width and pitch (um)
+   * - M1, M2
+     - Cell rails
+     - 0.018 at 0.54
+   * - M4
+     - Macro supply stripes (inside the macros)
+     - Macro's own
+   * - M5
+     - Straps over the core and over the macros, to their M4 stripes
+     - 0.120 at 5.40
+   * - M6
+     - Straps
+     - 0.288 at 5.40
+   * - M7
+     - Straps on usable tracks, cuts at least 0.078 um apart
+     - 0.032 at 5.376
+   * - M8
+     - Straps
+     - 1.600 at 21.60
+   * - M9
+     - Straps and block supply pins
+     - 1.600 at 21.504
+
+M7 straps have the layer's minimum width because it is the only width in
+the M7 width table that fits between reserved tracks with the ordinary
+spacing. A wider strap needs 0.072 um of spacing to a wire on a reserved
+track.
+
+The static IR drop is limited to 3% on each rail, which is 21 mV at the
+typical 0.70 V. The macro power for the analysis is taken at full clock, as
+below. The logic power comes from the workload run on the final netlist.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 15 20 20
+
+   * - Macro
+     - Count
+     - Each (mW)
+     - Total (mW)
+   * - ``fakeram_256x128``
+     - 16
+     - 3.0
+     - 48.0
+   * - ``fakeram_256x64``
+     - 2
+     - 2.0
+     - 4.0
+   * - ``fakeram7_256x32``
+     - 5
+     - 1.2
+     - 6.0
+   * - All macros
+     - 23
+     -
+     - 58.0
+
+The 16 banks draw 48 of the 58 mW in the two bank rows along the north and
+south edges. The straps over the rows carry most of the macro current.
+
+Timing
+======
+
+Corners and budgets
+-------------------
+
+Setup is closed at SS 0.63 V 100 C and hold at SS and FF, with 5% OCV on
+cells and nets, 30 ps setup and 8 ps hold uncertainty, and 10% on the
+typical-only SRAM views. A cycle holds about 18 to 20 gate levels with
+wire. The stream ports are registered, and no input reaches an output
+without a flop. An input stream enters a 2-entry skid buffer whose
+``ready`` comes from a flop, and an output stream leaves from a 2-entry
+output buffer whose stall feedback into the pipeline comes from a flop.
+
+Port delays count from the mean clock arrival at the registers, with a
+``BUFx2`` driver and a 4 fF load at each port. The logic left inside the
+block for each port group is given below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 20 45
+
+   * - Ports
+     - Input and output delay
+     - Left for port buffer, logic and flop (941 - delay - 30 ps)
+   * - ``host_*``
+     - 518 ps
+     - 393 ps
+   * - ``sec_*``
+     - 376 ps
+     - 535 ps
+   * - ``reg_*``
+     - 470 ps
+     - 441 ps
+   * - ``rst_n``, ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+     - 470 ps (2.0 ns in ``shift``)
+     - 441 ps
+
+Risk paths
+----------
+
+The named risk paths and their plan are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Path
+     - Plan
+   * - Read return from the farthest bank
+     - Two registered AND-OR stages (quad, port), each with a full cycle of
+       wire. The longest is the port stage, from a far quad register across
+       the bank area (about 206 um) to the port register in the opposite
+       edge column.
+   * - Write select into the farthest bank
+     - Broadcast write buses, grant registered at the slice in copies
+   * - PN increment and forward
+     - 48-bit increment and forward multiplexer beside the transmit station
+       table, one cycle
+   * - Arbiter grant into SRAM enables
+     - Arbiter in the middle of the central channel, enable and select
+       registered at the slice
+   * - Free-list and walker pointer chase
+     - Link SRAM read to the next address in one cycle, with the link
+       macros beside their logic
+
+The Vt mix is LVT first, for flops and clock buffers, with SLVT at most 32%
+of the cells.
+
+Throughput
+==========
+
+A stream's rate is measured over a window in which the sources always have
+data and the sinks are always ready. For each frame, the rate counts the
+largest of the beats that the frame takes on its input stream, in the
+buffer and on its output stream, and divides the sum by the window's
+cycles. A rate of 1.0 therefore means that the block never stalls a stream
+beyond what the frame format needs. For example, an MPDU of eight 65-byte
+MSDUs takes 34 beats on ``sec_rx`` but 40 on ``host_rx``, and counts 40. An
+input stream alone is measured while its quota has room, and an output
+stream alone from a filled buffer.
+
+The rate targets are given below. They hold for frames of four beats or
+more (49 bytes and longer).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 15 15 35
+
+   * - Figure
+     - 16 banks
+     - 12 banks
+     - Bench run
+   * - ``rate_all_min_pct``, lowest rate of the four streams, all active
+     - 85
+     - 80
+     - ``workload``
+   * - ``rate_alone_min_pct``, lowest rate of each stream alone
+     - 100
+     - \-
+     - ``alone``
+
+The workload drives all four streams on mixed frame sizes, with MSDUs of
+60 to 2,316 bytes and MPDUs of 60 to 11,454 bytes.
+
+Shorter frames are carried at a lower rate. The queue table serves one
+access a cycle and needs a read and a write for each frame and for each
+A-MSDU. A transmit stream of n-beat frames (n below 4), each sent as an
+A-MSDU of its own, therefore reaches at most n/4 of a beat per cycle (0.25,
+0.50 and 0.75), and at most n/2 when each A-MSDU carries many MSDUs. The
+link banks serve four accesses for each cell in each direction, and short
+frames of both directions raise their load in proportion. The ``stress`` run
+measures these rates, and its results are recorded with the run.
+
+Protocol model results
+======================
+
+.. include:: protocol_models.rst
