@@ -1,0 +1,68 @@
+// ============================================================================
+// aare_bank_arbiter.sv
+// Per-bank round-robin arbitration of four ports
+// ============================================================================
+
+module aare_bank_arbiter #(
+  parameter int NUM_BANKS = 16
+) (
+  input  logic                      clk,
+  input  logic                      reset,
+  input  logic [3:0]                request_valid,
+  input  logic [3:0][3:0]           request_bank,
+  output logic [3:0]                port_grant,
+  output logic [NUM_BANKS-1:0][3:0] bank_grant
+);
+
+  // Ports after first and up to last around the ring of four
+  function automatic logic [3:0] ring_window(int first, int last);
+    ring_window = '0;
+    for (int k = 1; k <= (last - first + 4) % 4; k++) begin
+      ring_window[(first + k) % 4] = 1'b1;
+    end
+  endfunction
+
+  logic [3:0][NUM_BANKS-1:0] grant_by_port;
+
+  for (genvar bank = 0; bank < NUM_BANKS; bank++) begin : g_bank
+
+    // ---- Priority pointer --------------------------------------------------
+    // One-hot, marking the port that wins the next conflict
+    logic [3:0] first_port;
+    logic [3:0] request;
+    logic [3:0] grant;
+
+    // ---- Grant -------------------------------------------------------------
+    // Port q outranks port p while the pointer lies in (p, q] around the
+    // ring, decoded from flops only so that it settles before the requests
+    for (genvar p = 0; p < 4; p++) begin : g_port
+      logic [3:0] outranks;
+
+      for (genvar q = 0; q < 4; q++) begin : g_other
+        localparam logic [3:0] WINDOW = ring_window(p, q);
+        assign outranks[q] = |(first_port & WINDOW);
+      end
+
+      assign request[p]             = request_valid[p] && request_bank[p] == 4'(bank);
+      assign grant[p]               = request[p] && !(|(request & outranks));
+      assign grant_by_port[p][bank] = grant[p];
+    end
+
+    assign bank_grant[bank] = grant;
+
+    // ---- Pointer update ----------------------------------------------------
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        first_port <= 4'b0001;
+      end else if (|grant) begin
+        first_port <= {grant[2:0], grant[3]};
+      end
+    end
+  end
+
+  // ---- Port grants ---------------------------------------------------------
+  for (genvar p = 0; p < 4; p++) begin : g_port_grant
+    assign port_grant[p] = |grant_by_port[p];
+  end
+
+endmodule
