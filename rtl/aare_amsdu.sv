@@ -628,6 +628,7 @@ module aare_amsdu #(
   ) u_regs (
     .clk                       (clk),
     .reset                     (reset),
+    .scan_en                   (scan_en),
     .init_done                 (init_done),
     .reg_req                   (reg_req),
     .reg_we                    (reg_we),
