@@ -234,6 +234,7 @@ module aare_amsdu #(
   logic tx_drop_event;
   logic amsdu_event;
   logic exhausted_event;
+  logic station_blocked;
   logic rx_mpdu_event;
   logic rx_writer_drop_event;
   logic replay_event;
@@ -579,7 +580,8 @@ module aare_amsdu #(
     .station_response_valid (tx_station_response_valid),
     .station_response_data  (tx_station_response_data),
     .amsdu_event            (amsdu_event),
-    .exhausted_event        (exhausted_event)
+    .exhausted_event        (exhausted_event),
+    .station_blocked        (station_blocked)
   );
 
   // ==========================================================================
@@ -660,6 +662,7 @@ module aare_amsdu #(
     .tx_drop_event             (tx_drop_event),
     .amsdu_event               (amsdu_event),
     .exhausted_event           (exhausted_event),
+    .station_blocked           (station_blocked),
     .rx_mpdu_event             (rx_mpdu_event),
     .replay_event              (replay_event),
     .malformed_event           (malformed_event),

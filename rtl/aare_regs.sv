@@ -40,6 +40,7 @@ module aare_regs #(
   input  logic        tx_drop_event,
   input  logic        amsdu_event,
   input  logic        exhausted_event,
+  input  logic        station_blocked,
   input  logic        rx_mpdu_event,
   input  logic        replay_event,
   input  logic        malformed_event,
@@ -187,28 +188,17 @@ module aare_regs #(
   logic [2:0] flags;
   logic [2:0] flags_set;
   logic [2:0] flags_clear;
-  logic       station_blocked;
-  logic       unblock;
 
   assign flags_set   = {exhausted_event,
                         command_access & ~command_active & command_refused,
                         (tx_quota_write & tx_quota_refused) | (rx_quota_write & rx_quota_refused)};
   assign flags_clear = (busy & access_select[SELECT_FLAGS]) ? access_data[2:0] : 3'd0;
 
-  // A transmit write naming the PN or the exhausted flag unblocks its station
-  assign unblock = command_done & ~table_receive & ~command_read & (command_fields[0] | command_fields[2]);
-
   always_ff @(posedge clk) begin
     if (reset) begin
-      flags           <= 3'd0;
-      station_blocked <= 1'b0;
+      flags <= 3'd0;
     end else begin
       flags <= (flags & ~flags_clear) | flags_set;
-      if (exhausted_event) begin
-        station_blocked <= 1'b1;
-      end else if (unblock) begin
-        station_blocked <= 1'b0;
-      end
     end
   end
 

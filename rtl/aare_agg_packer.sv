@@ -1,0 +1,680 @@
+// ============================================================================
+// aare_agg_packer.sv
+// A-MSDU packing from buffer cells onto sec_tx
+// ============================================================================
+
+module aare_agg_packer (
+  input  logic         clk,
+  input  logic         reset,
+  input  logic         scan_en,
+
+  // descriptors from the walker
+  output logic         descriptor_space,
+  input  logic         descriptor_push,
+  input  logic [9:0]   descriptor_head,
+  input  logic [11:0]  descriptor_frames,
+  input  logic [13:0]  descriptor_length,
+  input  logic [47:0]  descriptor_pn,
+  input  logic [7:0]   descriptor_station,
+  input  logic [3:0]   descriptor_tid,
+
+  // buffer port 3
+  output logic         pack_request_valid,
+  output logic [9:0]   pack_request_cell,
+  output logic [1:0]   pack_request_beat,
+  input  logic         pack_request_grant,
+  input  logic         pack_read_valid,
+  input  logic [127:0] pack_read_data,
+
+  // link reads
+  output logic         pack_link_valid,
+  output logic [9:0]   pack_link_cell,
+  input  logic         pack_link_ready,
+  input  logic         pack_link_data_valid,
+  input  logic [31:0]  pack_link_data,
+
+  // cell frees
+  output logic         pack_free_valid,
+  output logic [9:0]   pack_free_cell,
+  input  logic         pack_free_ready,
+
+  // sec_tx port pins
+  output logic         sec_tx_valid,
+  input  logic         sec_tx_ready,
+  output logic [127:0] sec_tx_data,
+  output logic         sec_tx_last,
+  output logic [7:0]   sec_tx_sta,
+  output logic [3:0]   sec_tx_tid,
+  output logic [13:0]  sec_tx_len,
+  output logic [47:0]  sec_tx_pn
+);
+
+  localparam int OP_DEPTH     = 4;
+  localparam int RECORD_DEPTH = 8;
+  localparam int DATA_DEPTH   = 8;
+  localparam int FREE_DEPTH   = 4;
+
+  localparam logic [1:0] ENTRY_SINGLE = 2'd3;
+
+  // ==========================================================================
+  // ---- Descriptor queue -----------------------------------------------------
+  // ==========================================================================
+  // The link stage and the output stage read the same entries through
+  // pointers of their own. An entry is released when its last beat leaves.
+  logic [9:0]  descriptor_head_q    [4];
+  logic [11:0] descriptor_frames_q  [4];
+  logic [13:0] descriptor_length_q  [4];
+  logic [47:0] descriptor_pn_q      [4];
+  logic [7:0]  descriptor_station_q [4];
+  logic [3:0]  descriptor_tid_q     [4];
+  logic [2:0]  descriptor_write;
+  logic [2:0]  descriptor_link;
+  logic [2:0]  descriptor_emit;
+  logic        descriptor_clk;
+
+  aare_clock_gate descriptor_gate (
+    .clk         (clk),
+    .enable      (descriptor_push || reset),
+    .test_enable (scan_en),
+    .gated_clk   (descriptor_clk)
+  );
+
+  always_ff @(posedge descriptor_clk) begin
+    if (descriptor_push) begin
+      descriptor_head_q   [descriptor_write[1:0]] <= descriptor_head;
+      descriptor_frames_q [descriptor_write[1:0]] <= descriptor_frames;
+      descriptor_length_q [descriptor_write[1:0]] <= descriptor_length;
+      descriptor_pn_q     [descriptor_write[1:0]] <= descriptor_pn;
+      descriptor_station_q[descriptor_write[1:0]] <= descriptor_station;
+      descriptor_tid_q    [descriptor_write[1:0]] <= descriptor_tid;
+    end
+  end
+
+  assign descriptor_space = (descriptor_write - descriptor_emit) != 3'd4;
+
+  // ==========================================================================
+  // ---- Link stage -----------------------------------------------------------
+  // ==========================================================================
+  // Each cell's link entry is read once, in the order FIRST or SINGLE, LAST,
+  // then the middle cells. A cell operation is queued only after the entry
+  // that names the cell has been read.
+  localparam logic [1:0] READ_HEAD   = 2'd0;
+  localparam logic [1:0] READ_LAST   = 2'd1;
+  localparam logic [1:0] READ_MIDDLE = 2'd2;
+
+  logic        amsdu_active;
+  logic [11:0] frames_left;
+  logic [1:0]  read_kind;
+  logic [9:0]  read_cell;
+  logic        in_flight;
+  logic        pending_valid;
+  logic [9:0]  pending_cell;
+  logic [9:0]  second_cell;
+  logic [9:0]  last_cell;
+  logic [9:0]  next_frame;
+  logic [1:0]  last_beat_index;
+  logic [5:0]  middle_left;
+  logic        block_valid;
+  logic [9:0]  block_cell;
+
+  logic [2:0]  op_count;
+  logic [3:0]  record_count;
+  logic        space_ok;
+
+  assign space_ok = (op_count <= 3'(OP_DEPTH - 2)) && (record_count <= 4'(RECORD_DEPTH - 2));
+
+  // ---- Link responses ----------------------------------------------------------
+  logic        response;
+  logic        response_single;
+  logic [11:0] response_length;
+  logic [5:0]  response_cells_minus_one;
+  logic        frame_done;
+  logic        amsdu_done;
+  logic        chase_valid;
+  logic [9:0]  chase_cell;
+  logic [1:0]  chase_kind;
+
+  logic        op_push;
+  logic [9:0]  op_push_cell;
+  logic [1:0]  op_push_last_beat;
+  logic        record_push;
+
+  always_comb begin
+    response                 = pack_link_data_valid;
+    response_single          = pack_link_data[31:30] == ENTRY_SINGLE;
+    response_length          = pack_link_data[21:10];
+    response_cells_minus_one = 6'((response_length - 12'd1) >> 6);
+
+    frame_done        = 1'b0;
+    chase_valid       = 1'b0;
+    chase_cell        = pack_link_data[9:0];
+    chase_kind        = READ_HEAD;
+    op_push           = response;
+    op_push_cell      = read_cell;
+    op_push_last_beat = 2'd3;
+    record_push       = 1'b0;
+
+    case (read_kind)
+      READ_HEAD: begin
+        if (response_single) begin
+          record_push       = response;
+          op_push_last_beat = 2'((response_length - 12'd1) >> 4);
+          frame_done        = response;
+        end
+        else begin
+          chase_valid = response;
+          chase_cell  = pack_link_data[19:10];
+          chase_kind  = READ_LAST;
+        end
+      end
+
+      READ_LAST: begin
+        record_push = response;
+        if (response_cells_minus_one == 6'd1) begin
+          op_push_last_beat = 2'((response_length - 12'd1) >> 4);
+          frame_done        = response;
+        end
+        else begin
+          op_push_cell = second_cell;
+          chase_valid  = response;
+          chase_cell   = second_cell;
+          chase_kind   = READ_MIDDLE;
+        end
+      end
+
+      default: begin
+        if (middle_left == 6'd0) begin
+          op_push_cell      = last_cell;
+          op_push_last_beat = last_beat_index;
+          frame_done        = response;
+        end
+        else begin
+          op_push_cell = pack_link_data[9:0];
+          chase_valid  = response;
+          chase_cell   = pack_link_data[9:0];
+          chase_kind   = READ_MIDDLE;
+        end
+      end
+    endcase
+
+    amsdu_done = frame_done && (frames_left == 12'd1);
+    if (frame_done && !amsdu_done) begin
+      chase_valid = 1'b1;
+      chase_cell  = (read_kind == READ_HEAD || read_kind == READ_LAST) ? pack_link_data[9:0] : next_frame;
+      chase_kind  = READ_HEAD;
+    end
+  end
+
+  // ---- Link request -----------------------------------------------------------------
+  logic        link_issued;
+  logic        amsdu_start;
+
+  assign pack_link_valid = space_ok && (pending_valid || chase_valid);
+  assign pack_link_cell  = pending_valid ? pending_cell : chase_cell;
+  assign link_issued     = pack_link_valid && pack_link_ready;
+  assign amsdu_start     = !amsdu_active && !pending_valid && !in_flight
+                        && (descriptor_link != descriptor_write);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      amsdu_active    <= 1'b0;
+      in_flight       <= 1'b0;
+      pending_valid   <= 1'b0;
+      block_valid     <= 1'b0;
+      descriptor_link <= 3'd0;
+    end
+    else begin
+      if (link_issued)
+        in_flight <= 1'b1;
+      else if (response)
+        in_flight <= 1'b0;
+
+      if (amsdu_start) begin
+        amsdu_active    <= 1'b1;
+        pending_valid   <= 1'b1;
+        descriptor_link <= descriptor_link + 3'd1;
+      end
+      else if (amsdu_done)
+        amsdu_active <= 1'b0;
+
+      if (!amsdu_start) begin
+        if (pending_valid && link_issued)
+          pending_valid <= 1'b0;
+        else if (chase_valid && !link_issued)
+          pending_valid <= 1'b1;
+      end
+
+      if (response && read_kind == READ_MIDDLE)
+        block_valid <= 1'b0;
+      if (response && chase_valid && chase_kind == READ_MIDDLE)
+        block_valid <= 1'b1;
+    end
+  end
+
+  logic link_load;
+  logic link_clk;
+
+  assign link_load = amsdu_start || response || link_issued;
+
+  aare_clock_gate link_gate (
+    .clk         (clk),
+    .enable      (link_load || reset),
+    .test_enable (scan_en),
+    .gated_clk   (link_clk)
+  );
+
+  always_ff @(posedge link_clk) begin
+    if (amsdu_start) begin
+      pending_cell <= descriptor_head_q[descriptor_link[1:0]];
+      frames_left  <= descriptor_frames_q[descriptor_link[1:0]];
+      read_kind    <= READ_HEAD;
+    end
+    else begin
+      if (chase_valid && !link_issued)
+        pending_cell <= chase_cell;
+      if (chase_valid)
+        read_kind <= chase_kind;
+      if (frame_done)
+        frames_left <= frames_left - 12'd1;
+    end
+
+    if (link_issued)
+      read_cell <= pack_link_cell;
+
+    if (response && read_kind == READ_HEAD && !response_single) begin
+      second_cell <= pack_link_data[9:0];
+      last_cell   <= pack_link_data[19:10];
+    end
+
+    if (response && read_kind == READ_LAST) begin
+      next_frame      <= pack_link_data[9:0];
+      last_beat_index <= 2'((response_length - 12'd1) >> 4);
+      middle_left     <= response_cells_minus_one - 6'd2;
+    end
+    else if (response && read_kind == READ_MIDDLE)
+      middle_left <= middle_left - 6'd1;
+
+    if (response && chase_valid && chase_kind == READ_MIDDLE)
+      block_cell <= chase_cell;
+  end
+
+  // ==========================================================================
+  // ---- Cell operations and frame records ------------------------------------
+  // ==========================================================================
+  logic [9:0]  op_cell      [OP_DEPTH];
+  logic [1:0]  op_last_beat [OP_DEPTH];
+  logic [1:0]  op_write;
+  logic [1:0]  op_read;
+  logic        op_pop;
+  logic        op_clk;
+
+  logic [11:0] record_length     [RECORD_DEPTH];
+  logic        record_last_frame [RECORD_DEPTH];
+  logic [2:0]  record_write;
+  logic [2:0]  record_read;
+  logic        record_pop;
+  logic        record_clk;
+
+  aare_clock_gate op_gate (
+    .clk         (clk),
+    .enable      (op_push || reset),
+    .test_enable (scan_en),
+    .gated_clk   (op_clk)
+  );
+
+  aare_clock_gate record_gate (
+    .clk         (clk),
+    .enable      (record_push || reset),
+    .test_enable (scan_en),
+    .gated_clk   (record_clk)
+  );
+
+  always_ff @(posedge op_clk) begin
+    if (op_push) begin
+      op_cell[op_write]      <= op_push_cell;
+      op_last_beat[op_write] <= op_push_last_beat;
+    end
+  end
+
+  always_ff @(posedge record_clk) begin
+    if (record_push) begin
+      record_length[record_write]     <= response_length;
+      record_last_frame[record_write] <= (frames_left == 12'd1);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      op_write     <= 2'd0;
+      op_read      <= 2'd0;
+      op_count     <= 3'd0;
+      record_write <= 3'd0;
+      record_read  <= 3'd0;
+      record_count <= 4'd0;
+    end
+    else begin
+      op_write     <= op_write + 2'(op_push);
+      op_read      <= op_read + 2'(op_pop);
+      op_count     <= op_count + 3'(op_push) - 3'(op_pop);
+      record_write <= record_write + 3'(record_push);
+      record_read  <= record_read + 3'(record_pop);
+      record_count <= record_count + 4'(record_push) - 4'(record_pop);
+    end
+  end
+
+  // ==========================================================================
+  // ---- Buffer read requests -------------------------------------------------
+  // ==========================================================================
+  // Every loaded beat holds a data-queue credit until the window takes it,
+  // because read data returns five cycles after the grant without a stall.
+  logic [1:0]  op_beat;
+  logic        request_last;
+  logic [3:0]  outstanding;
+  logic        request_load;
+  logic        window_accept;
+  logic [2:0]  free_count;
+  logic        free_push;
+
+  assign request_load = (!pack_request_valid || pack_request_grant)
+                     && (op_count != 3'd0)
+                     && ((outstanding < 4'(DATA_DEPTH)) || window_accept)
+                     && (free_count <= 3'(FREE_DEPTH - 2));
+  assign op_pop       = request_load && (op_beat == op_last_beat[op_read]);
+  assign free_push    = pack_request_valid && pack_request_grant && request_last;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      pack_request_valid <= 1'b0;
+      op_beat            <= 2'd0;
+      outstanding        <= 4'd0;
+    end
+    else begin
+      outstanding <= outstanding + 4'(request_load) - 4'(window_accept);
+      if (request_load) begin
+        pack_request_valid <= 1'b1;
+        op_beat            <= op_pop ? 2'd0 : op_beat + 2'd1;
+      end
+      else if (pack_request_grant)
+        pack_request_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (request_load) begin
+      pack_request_cell <= op_cell[op_read];
+      pack_request_beat <= op_beat;
+      request_last      <= op_pop;
+    end
+  end
+
+  // ---- Cell frees -------------------------------------------------------------------
+  // A middle cell is held back while its own link entry is still being read,
+  // because the free overwrites that entry.
+  logic [9:0]  free_cell [FREE_DEPTH];
+  logic [1:0]  free_write;
+  logic [1:0]  free_read;
+  logic        free_pop;
+
+  always_ff @(posedge clk) begin
+    if (free_push)
+      free_cell[free_write] <= pack_request_cell;
+  end
+
+  assign pack_free_cell  = free_cell[free_read];
+  assign pack_free_valid = (free_count != 3'd0) && !(block_valid && (block_cell == pack_free_cell));
+  assign free_pop        = pack_free_valid && pack_free_ready;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      free_write <= 2'd0;
+      free_read  <= 2'd0;
+      free_count <= 3'd0;
+    end
+    else begin
+      free_write <= free_write + 2'(free_push);
+      free_read  <= free_read + 2'(free_pop);
+      free_count <= free_count + 3'(free_push) - 3'(free_pop);
+    end
+  end
+
+  // ==========================================================================
+  // ---- Read data queue ------------------------------------------------------
+  // ==========================================================================
+  logic [127:0] data_entry [DATA_DEPTH];
+  logic [2:0]   data_write;
+  logic [2:0]   data_read;
+  logic [3:0]   data_count;
+
+  for (genvar e = 0; e < DATA_DEPTH; e++) begin : data_slot
+    logic slot_load;
+    logic slot_clk;
+
+    assign slot_load = pack_read_valid && (data_write == 3'(e));
+
+    aare_clock_gate slot_gate (
+      .clk         (clk),
+      .enable      (slot_load || reset),
+      .test_enable (scan_en),
+      .gated_clk   (slot_clk)
+    );
+
+    logic [127:0] entry;
+
+    always_ff @(posedge slot_clk)
+      entry <= pack_read_data;
+
+    assign data_entry[e] = entry;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      data_write <= 3'd0;
+      data_read  <= 3'd0;
+      data_count <= 4'd0;
+    end
+    else begin
+      data_write <= data_write + 3'(pack_read_valid);
+      data_read  <= data_read + 3'(window_accept);
+      data_count <= data_count + 4'(pack_read_valid) - 4'(window_accept);
+    end
+  end
+
+  // ==========================================================================
+  // ---- Realignment window ---------------------------------------------------
+  // ==========================================================================
+  // The window holds sixteen 2-byte units. Subframes start on 4-byte
+  // boundaries and the inserted length field is two bytes, so every beat
+  // lands on a unit boundary. A beat adds at most ten units (a 16-byte frame
+  // with length and padding) and the window gives eight units a cycle.
+  logic [15:0][15:0] window;
+  logic [4:0]        fill;
+  logic              first_beat;
+  logic [11:0]       remaining;
+  logic              closing;
+  logic [1:0]        out_count;
+  logic              out_space;
+
+  logic [11:0]       beat_remaining;
+  logic [11:0]       frame_length;
+  logic              frame_last;
+  logic              beat_final;
+  logic [4:0]        beat_bytes;
+  logic [1:0]        pad_bytes;
+  logic [4:0]        produced_bytes;
+  logic [4:0]        produced_units;
+  logic [127:0]      beat_data;
+  logic [127:0]      beat_masked;
+  logic [11:0]       length_field;
+  logic [159:0]      produced_flat;
+  logic [15:0]       produced [16];
+  logic [15:0][15:0] shifted;
+
+  logic              emit;
+  logic              emit_last;
+  logic [4:0]        kept;
+  logic [15:0][15:0] window_next;
+  logic [4:0]        fill_next;
+
+  always_comb begin
+    frame_length   = record_length[record_read];
+    frame_last     = record_last_frame[record_read];
+    beat_remaining = first_beat ? frame_length : remaining;
+    beat_final     = beat_remaining <= 12'd16;
+    beat_bytes     = beat_final ? beat_remaining[4:0] : 5'd16;
+    pad_bytes      = 2'd2 - frame_length[1:0];
+    produced_bytes = beat_bytes
+                   + (first_beat ? 5'd2 : 5'd0)
+                   + ((beat_final && !frame_last) ? {3'd0, pad_bytes} : 5'd0);
+    produced_units = (produced_bytes + 5'd1) >> 1;
+
+    beat_data = data_entry[data_read];
+    for (int b = 0; b < 16; b++)
+      beat_masked[8*b +: 8] = (5'(b) < beat_bytes) ? beat_data[8*b +: 8] : 8'd0;
+
+    // length after DA and SA, high byte first (byte 12)
+    length_field = frame_length - 12'd12;
+    if (first_beat)
+      produced_flat = {16'd0, beat_masked[127:96], length_field[7:0], 4'd0, length_field[11:8], beat_masked[95:0]};
+    else
+      produced_flat = {32'd0, beat_masked};
+    for (int u = 0; u < 16; u++)
+      produced[u] = (u < 10) ? produced_flat[16*(u % 10) +: 16] : 16'd0;
+  end
+
+  always_comb begin
+    emit      = out_space && ((fill >= 5'd8) || (closing && (fill != 5'd0)));
+    emit_last = closing && (fill <= 5'd8);
+    if (!emit)
+      kept = fill;
+    else if (fill >= 5'd8)
+      kept = fill - 5'd8;
+    else
+      kept = 5'd0;
+
+    window_accept = (data_count != 4'd0) && (record_count != 4'd0)
+                 && (!closing || (emit && emit_last))
+                 && (kept <= (first_beat ? 5'd6 : 5'd7));
+
+    shifted = (emit && fill >= 5'd8) ? {128'd0, window[15:8]} : window;
+    for (int j = 0; j < 16; j++) begin
+      if (5'(j) < kept)
+        window_next[j] = shifted[j];
+      else if (window_accept)
+        window_next[j] = produced[4'(5'(j) - kept)];
+      else
+        window_next[j] = 16'd0;
+    end
+    fill_next = kept + (window_accept ? produced_units : 5'd0);
+  end
+
+  assign record_pop = window_accept && beat_final;
+
+  logic window_clk;
+
+  aare_clock_gate window_gate (
+    .clk         (clk),
+    .enable      (emit || window_accept || reset),
+    .test_enable (scan_en),
+    .gated_clk   (window_clk)
+  );
+
+  always_ff @(posedge window_clk) begin
+    window <= window_next;
+    if (window_accept)
+      remaining <= beat_remaining - 12'd16;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      fill             <= 5'd0;
+      first_beat       <= 1'b1;
+      closing          <= 1'b0;
+      descriptor_write <= 3'd0;
+      descriptor_emit  <= 3'd0;
+    end
+    else begin
+      descriptor_write <= descriptor_write + 3'(descriptor_push);
+      fill <= fill_next;
+      if (window_accept)
+        first_beat <= beat_final;
+      closing <= (closing && !(emit && emit_last)) || (window_accept && beat_final && frame_last);
+      if (emit && emit_last)
+        descriptor_emit <= descriptor_emit + 3'd1;
+    end
+  end
+
+  // ==========================================================================
+  // ---- Output registers -----------------------------------------------------
+  // ==========================================================================
+  // sec_tx leaves from the head register. The ready input only steers the
+  // head and count registers, and the window sees the registered count.
+  localparam int BEAT_BITS = 128 + 1 + 8 + 4 + 14 + 48;
+
+  logic [BEAT_BITS-1:0] emit_beat;
+  logic [BEAT_BITS-1:0] out_head;
+  logic [BEAT_BITS-1:0] out_tail;
+  logic                 out_pop;
+  logic                 head_load;
+  logic                 tail_load;
+  logic                 head_clk;
+  logic                 tail_clk;
+
+  assign emit_beat = {descriptor_pn_q[descriptor_emit[1:0]],
+                      descriptor_length_q[descriptor_emit[1:0]],
+                      descriptor_tid_q[descriptor_emit[1:0]],
+                      descriptor_station_q[descriptor_emit[1:0]],
+                      emit_last,
+                      window[7:0]};
+
+  assign out_pop   = sec_tx_valid && sec_tx_ready;
+  assign head_load = out_pop || (emit && out_count == 2'd0);
+  assign tail_load = emit && (out_count == 2'd1) && !out_pop;
+
+  aare_clock_gate head_gate (
+    .clk         (clk),
+    .enable      (head_load || reset),
+    .test_enable (scan_en),
+    .gated_clk   (head_clk)
+  );
+
+  aare_clock_gate tail_gate (
+    .clk         (clk),
+    .enable      (tail_load || reset),
+    .test_enable (scan_en),
+    .gated_clk   (tail_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
+    if (reset)
+      out_head <= '0;
+    else if (out_count == 2'd2)
+      out_head <= out_tail;
+    else if (emit)
+      out_head <= emit_beat;
+    else
+      out_head <= '0;
+  end
+
+  always_ff @(posedge tail_clk)
+    out_tail <= emit_beat;
+
+  logic [1:0] out_count_next;
+
+  assign out_count_next = out_count + 2'(emit) - 2'(out_pop);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      out_count    <= 2'd0;
+      out_space    <= 1'b1;
+      sec_tx_valid <= 1'b0;
+    end
+    else begin
+      out_count    <= out_count_next;
+      out_space    <= (out_count_next != 2'd2);
+      sec_tx_valid <= (out_count_next != 2'd0);
+    end
+  end
+
+  assign {sec_tx_pn, sec_tx_len, sec_tx_tid, sec_tx_sta, sec_tx_last, sec_tx_data} = out_head;
+
+endmodule
