@@ -1,0 +1,208 @@
+Protocol models
+===============
+
+The queue, free-list and station-table protocols were model-checked in
+Murphi before their RTL was written. Two models are kept in
+``model/murphi/`` and run by ``make model`` (rumur, verifier compiled with
+``-O2 -mcx16``, two threads, five-minute limit per model). Both run at the
+smallest size at which requests collide: two stations, three cells, one
+link bank and a packet-number range of 0 to 2, in which 2 stands for all
+ones. Every frame is a single cell, so its link entry is a SINGLE entry.
+
+Message model
+-------------
+
+``amsdu_messages.m`` models the units as agents that exchange messages
+over one-place channels: the transmit writer, the buffer manager (free
+list, queue table, open copy), the walker, the packer, both station tables,
+the receive checker and firmware. A message that arrives in a state that
+does not expect it is an error. The model covers PN assignment per
+A-MSDU, the receive replay check, firmware writes of named fields as
+atomic read-modify-writes, enqueue, walker open and close, free and
+allocation. The transmit and receive sides share no table, so each is
+explored from its own start state.
+
+Pipeline model
+--------------
+
+``amsdu_pipeline.m`` advances every register once per clock edge, and the
+arbiters choose freely among the requests that they see. It holds the
+transmit station table with its forward register, firmware access and
+reset sweep, and the queue table with the close write-back, the open copy,
+the walk tail and ``after_tail``, the link memory with the enqueue
+read-modify-write of the tail entry, the writer's link write, the walker's
+and packer's link reads and the packer's frees. The stages below were
+fixed for the model and are the timing that the RTL is expected to keep.
+
+.. list-table:: Pipeline timing used in the model
+   :header-rows: 1
+
+   * - Access
+     - Edge t
+     - Edge t+1
+     - Edge t+2
+   * - Station read-modify-write
+     - Read granted
+     - Modify, forward register and write-back register loaded, result to client
+     - Table written
+   * - Queue open
+     - Entry read, or close write-back forwarded
+     - Walker takes head, tail and count
+     -
+   * - Queue close
+     - Open copy updated, write-back register loaded
+     - Table written
+     -
+   * - Enqueue to a closed station
+     - Entry read
+     - Empty: table written. Otherwise tail link read requested
+     - Link read, link write, then table write, each when granted
+   * - Link read
+     - Read granted
+     - Client takes the entry
+     -
+
+The following stalls and bypasses are the only ones in the model. The
+station arbiter grants no read while a read-modify-write is between its
+read and its write-back, and grants nothing to firmware before the sweep
+ends. Every walker write-back loads the forward register, and a firmware
+write reloads it when the station matches. The queue-table arbiter runs
+one operation at a time, and an enqueue holds it through its tail link
+write and table write. A table read waits for a pending close write-back,
+except an open of the same station, which takes the forwarded entry.
+
+Properties
+----------
+
+Both models check the same properties, listed in the table below.
+
+.. list-table:: Checked properties
+   :header-rows: 1
+
+   * - Property
+     - Check
+   * - Ownership
+     - Every cell is free, held by the writer, queued on one station, or
+       held by the packer. The free list and every queue at rest hold
+       exactly their own cells.
+   * - Data
+     - A station read returns the last value written in arbiter order. A
+       tail link merge never lands on a free entry. An acknowledged
+       firmware write persists.
+   * - Order
+     - Frames leave in enqueue order per station. PNs assigned to a station
+       strictly increase until firmware writes its PN. A replay is dropped
+       and a fresh MPDU accepted.
+   * - Deadlock
+     - The message model has no state without an enabled rule. The
+       pipeline model has no state whose every transition returns to it.
+
+Results
+-------
+
+The protocol as specified passes both models. The state counts below are
+exact, and the run times are those of two ``make model`` runs on the
+project's build host with two threads.
+
+.. list-table:: Model runs
+   :header-rows: 1
+
+   * - Model
+     - States
+     - Rules fired
+     - Run time
+   * - ``amsdu_messages``
+     - 810,359
+     - 3,023,863
+     - 18 to 22 s
+   * - ``amsdu_pipeline``
+     - 200,138
+     - 402,840
+     - 3 to 4 s
+
+Each rule that the protocol adds to the plan is named by a constant in
+the model. ``make model`` also runs each model with one such rule removed
+and fails unless that variant fails. The variants repeat faults in the
+first version of the plan, and each is covered by a bench run.
+
+.. list-table:: Counterexamples
+   :header-rows: 1
+
+   * - Rule removed
+     - Failing trace
+     - Steps
+     - Bench run
+   * - Close takes ``after_tail`` (both models)
+     - Station 0 holds one frame A. The walker opens it with tail A and
+       reads A's entry. Frame B is enqueued and merged into A's link
+       entry. The walk takes A through the tail and closes with the next
+       field that it read earlier, which was never written, so the queue
+       is left with count 1 and a stale head.
+     - 16 (messages), 15 (pipeline)
+     - ``queue_race``
+   * - Atomic station read-modify-write
+     - Firmware writes station 0's length code. Its read is granted, and
+       the walker's read of station 0 is granted in the next cycle, before
+       the firmware write-back. The walker takes the old entry.
+     - 12
+     - ``firmware``
+   * - Firmware held until the sweep ends
+     - Firmware writes station 1's length code in the first cycle after
+       reset. The read-modify-write is served while row 1 still holds its
+       power-up value, so the merged entry carries that value's PN, and
+       the row is swept between the firmware read and its write-back.
+     - 3
+     - ``reset``
+   * - Firmware write reloads the forward register
+     - Station 0 reaches PN all ones and the walker's write-back leaves the
+       entry in the forward register. Firmware writes a new PN, the
+       forward register keeps the old entry, and the next walk of station
+       0 would take it.
+     - 33
+     - ``firmware``
+
+The second-review cases are states that the pipeline model reaches. An
+enqueue links behind the walk tail while the station is open. A firmware
+request waits while a walker read and while its write-back are in flight.
+A walker write-back of one station is pending while another station is
+opened and walked. A firmware request is raised during the sweep. An open
+meets the close write-back of its station and takes the forwarded entry.
+The forward register is used only for a re-open that is registered
+together with the close of a walk that took no frame. In every other
+sequence the close write-back reaches the table first.
+
+Decisions
+---------
+
+The writer of the models had to settle the following points, and the RTL
+must keep them.
+
+* A station read-modify-write holds the table arbiter from its read to
+  its write-back, and the same rule applies to the receive station
+  table. The variant without it shows that the forward register alone
+  does not cover a firmware write, because firmware loads the forward
+  register only when its station already matches.
+* The walker takes the first frame before the PN result returns, but it
+  decides on a second frame only with the length code, and closes only
+  after the PN result. A walk that finds the PN exhausted closes with no
+  frame taken, even when it has already read link entries.
+* An enqueue keeps the queue-table arbiter until its tail link write and
+  its table write are done, so that no close, and therefore no free, can
+  fall inside its read-modify-write.
+* A table read waits one cycle behind a close write-back, and only an
+  open of the closed station is forwarded.
+
+What the models leave out
+-------------------------
+
+Multi-cell frames, the FIRST, MID and LAST link types and the four link
+banks are not modelled. The message model carries one TID, because a TID
+change stops a walk through the same close as the length limit. The
+pipeline model treats the free list as a set of cells and checks only
+that every free cell holds a free link entry, so the push and pop of a
+free list are checked at message level only. Quotas, reservation, the
+receive cell writer, the descriptor FIFO, the splitter and the buffer
+banks are outside both models. The pipeline model holds the transmit
+station table only. On the transmit side of both models, firmware writes
+either a new PN of zero or one length code once a run, and writes a new
+PN again whenever a station is blocked.

@@ -1,0 +1,797 @@
+-- ============================================================================
+-- amsdu_pipeline.m
+-- Cycle model of the station and queue table pipelines
+-- ============================================================================
+
+-- ---- Size ------------------------------------------------------------------
+
+const
+  STATIONS     : 2;
+  CELLS        : 3;
+  PN_TOP       : 2;      -- all ones, never assigned
+  CODE_TOP     : 1;      -- code c allows c+1 frames per A-MSDU
+
+  -- Protocol rules, each set false in one variant that must fail
+  ATOMIC_RMW       : true;   -- no station read between a read and its write-back
+  HOLD_UNTIL_SWEPT : true;   -- firmware waits for the sweep
+  RELOAD_FORWARD   : true;   -- firmware write reloads a matching forward register
+  KEEP_AFTER_TAIL  : true;   -- close takes the head linked behind the walk tail
+
+type
+  station_t  : 0..STATIONS-1;
+  row_t      : 0..STATIONS;
+  cell_t     : scalarset(CELLS);
+  count_t    : 0..CELLS;
+  rank_t     : 0..CELLS-1;
+  pn_t       : 0..PN_TOP;
+  code_t     : 0..CODE_TOP;
+
+  link_kind_t : enum {LINK_FRAME, LINK_FREE};
+
+  link_entry_t : record
+    kind : link_kind_t;
+    next : cell_t;
+  end;
+
+  queue_entry_t : record
+    head  : cell_t;
+    tail  : cell_t;
+    count : count_t;
+  end;
+
+  station_entry_t : record
+    pn   : pn_t;
+    code : code_t;
+  end;
+
+  -- ---- Arbiter choices -----------------------------------------------------
+  link_grant_t    : enum {LINK_NONE, LINK_ENQUEUE, LINK_WALKER, LINK_PACKER_READ, LINK_PACKER_FREE, LINK_WRITER};
+  queue_grant_t   : enum {QUEUE_NONE, QUEUE_ENQUEUE, QUEUE_OPEN, QUEUE_CLOSE};
+  station_grant_t : enum {STATION_NONE, STATION_WALKER, STATION_FIRMWARE};
+
+  queue_op_t : enum {Q_IDLE, Q_READ_DATA, Q_LINK_READ, Q_LINK_WRITE, Q_TABLE_WRITE};
+
+  writer_state_t : enum {H_IDLE, H_LINK, H_ENQUEUE};
+  walker_state_t : enum {W_IDLE, W_OPEN, W_OPEN_DATA, W_LINK, W_LINK_DATA, W_CLOSE, W_HANDOFF};
+  pn_state_t     : enum {PN_NONE, PN_REQUEST, PN_WAIT, PN_DONE, PN_EXHAUSTED};
+  packer_state_t : enum {P_IDLE, P_LINK, P_FREE};
+  firmware_state_t : enum {F_IDLE, F_REQUEST, F_WAIT};
+  owner_t        : enum {OWN_FREE, OWN_WRITER, OWN_QUEUE, OWN_PACKER};
+
+var
+  -- ---- Transmit station table ----------------------------------------------
+  station_memory : array [station_t] of station_entry_t;
+  read_valid     : boolean;
+  read_station   : station_t;
+  read_client    : station_grant_t;
+  read_data      : station_entry_t;
+  writeback_valid   : boolean;
+  writeback_station : station_t;
+  writeback_value   : station_entry_t;
+  forward_valid     : boolean;
+  forward_station   : station_t;
+  forward_value     : station_entry_t;
+  sweep_row      : row_t;
+  blocked        : array [station_t] of boolean;
+
+  -- ---- Firmware ------------------------------------------------------------
+  firmware_state      : firmware_state_t;
+  firmware_station    : station_t;
+  firmware_write_pn   : boolean;
+  firmware_write_code : boolean;
+  firmware_pn         : pn_t;
+  firmware_code       : code_t;
+  firmware_spare      : boolean;
+
+  -- ---- Queue table and link memory -----------------------------------------
+  queue_memory   : array [station_t] of queue_entry_t;
+  close_valid    : boolean;             -- close write-back, table written next edge
+  close_station  : station_t;
+  close_entry    : queue_entry_t;
+  queue_op       : queue_op_t;
+  op_station     : station_t;
+  op_first       : cell_t;
+  op_entry       : queue_entry_t;
+  op_link        : link_entry_t;
+  op_open        : boolean;
+  open_valid     : boolean;
+  open_station   : station_t;
+  open_copy      : queue_entry_t;
+  walk_tail      : cell_t;
+  after_tail     : cell_t;
+  nonempty       : array [station_t] of boolean;
+  link           : array [cell_t] of link_entry_t;
+
+  -- ---- Transmit writer -----------------------------------------------------
+  writer_state   : writer_state_t;
+  writer_station : station_t;
+  writer_cell    : cell_t;
+
+  -- ---- Walker --------------------------------------------------------------
+  walker_state   : walker_state_t;
+  round_robin    : station_t;
+  walk_station   : station_t;
+  walk_head      : cell_t;
+  walk_last      : cell_t;
+  walk_count     : count_t;
+  walk_position  : cell_t;
+  walk_taken     : count_t;
+  walk_link      : link_entry_t;
+  walk_through   : boolean;
+  pn_state       : pn_state_t;
+  walk_code      : code_t;
+
+  -- ---- Packer --------------------------------------------------------------
+  packer_state   : packer_state_t;
+  packer_station : station_t;
+  packer_cell    : cell_t;
+  packer_left    : count_t;
+
+  -- ---- Reference state -----------------------------------------------------
+  owner          : array [cell_t] of owner_t;
+  cell_station   : array [cell_t] of station_t;
+  cell_rank      : array [cell_t] of rank_t;
+  reference      : array [station_t] of station_entry_t;
+  last_assigned  : array [station_t] of pn_t;
+
+-- ---- Requests seen by the arbiters -----------------------------------------
+
+function LinkRequest(g : link_grant_t) : boolean;
+begin
+  switch g
+  case LINK_ENQUEUE:     return queue_op = Q_LINK_READ | queue_op = Q_LINK_WRITE;
+  case LINK_WALKER:      return walker_state = W_LINK;
+  case LINK_PACKER_READ: return packer_state = P_LINK;
+  case LINK_PACKER_FREE: return packer_state = P_FREE;
+  case LINK_WRITER:      return writer_state = H_LINK;
+  else                   return false;
+  endswitch;
+end;
+
+function QueueRequest(g : queue_grant_t) : boolean;
+begin
+  if queue_op != Q_IDLE then
+    return false;
+  endif;
+  switch g
+  case QUEUE_ENQUEUE:
+    -- a table read waits while the close write-back holds the port
+    return writer_state = H_ENQUEUE & ((open_valid & open_station = writer_station) | !close_valid);
+  case QUEUE_OPEN:
+    return walker_state = W_OPEN & (!close_valid | close_station = walk_station);
+  case QUEUE_CLOSE:
+    return walker_state = W_CLOSE & pn_state != PN_REQUEST & pn_state != PN_WAIT;
+  else
+    return false;
+  endswitch;
+end;
+
+function StationRequest(g : station_grant_t) : boolean;
+begin
+  -- read-modify-writes are atomic: no read while one is in flight
+  if sweep_row < STATIONS & HOLD_UNTIL_SWEPT | read_valid & ATOMIC_RMW | writeback_valid then
+    return false;
+  endif;
+  switch g
+  case STATION_WALKER:   return pn_state = PN_REQUEST;
+  case STATION_FIRMWARE: return firmware_state = F_REQUEST;
+  else                   return false;
+  endswitch;
+end;
+
+function LinkChoice(g : link_grant_t) : boolean;
+begin
+  if g = LINK_NONE then
+    return forall k : link_grant_t do !LinkRequest(k) end;
+  endif;
+  return LinkRequest(g);
+end;
+
+function QueueChoice(g : queue_grant_t) : boolean;
+begin
+  if g = QUEUE_NONE then
+    return forall k : queue_grant_t do !QueueRequest(k) end;
+  endif;
+  return QueueRequest(g);
+end;
+
+function StationChoice(g : station_grant_t) : boolean;
+begin
+  if g = STATION_NONE then
+    return forall k : station_grant_t do !StationRequest(k) end;
+  endif;
+  return StationRequest(g);
+end;
+
+-- ---- Reference checks ------------------------------------------------------
+
+function QueueHolds(s : station_t; e : queue_entry_t) : boolean;
+var
+  position : cell_t;
+  rank     : count_t;
+  found    : count_t;
+begin
+  found := 0;
+  rank  := 0;
+  for c : cell_t do
+    if owner[c] = OWN_QUEUE & cell_station[c] = s then
+      found := found + 1;
+    endif;
+    if owner[c] = OWN_PACKER & cell_station[c] = s then
+      rank := rank + 1;
+    endif;
+  endfor;
+  if found != e.count then
+    return false;
+  endif;
+  if e.count = 0 then
+    return true;
+  endif;
+  position := e.head;
+  for i : 1..CELLS do
+    if i <= e.count then
+      if owner[position] != OWN_QUEUE | cell_station[position] != s | cell_rank[position] != rank then
+        return false;
+      endif;
+      if i = e.count then
+        return position = e.tail;
+      endif;
+      if isundefined(link[position].next) then
+        return false;
+      endif;
+      position := link[position].next;
+      rank     := rank + 1;
+    endif;
+  endfor;
+  return false;
+end;
+
+-- ---- Environment -----------------------------------------------------------
+
+ruleset s : station_t; c : cell_t do
+  rule "writer starts a frame"
+    writer_state = H_IDLE & owner[c] = OWN_FREE & sweep_row = STATIONS
+  ==>
+  begin
+    owner[c]        := OWN_WRITER;
+    cell_station[c] := s;
+    cell_rank[c]    := 0;
+    for k : cell_t do
+      if (owner[k] = OWN_QUEUE | owner[k] = OWN_PACKER) & cell_station[k] = s then
+        cell_rank[c] := cell_rank[c] + 1;
+      endif;
+    endfor;
+    writer_state   := H_LINK;
+    writer_station := s;
+    writer_cell    := c;
+  end;
+end;
+
+ruleset s : station_t; write_pn : boolean; code : code_t do
+  rule "firmware raises a station write"
+    firmware_state = F_IDLE & firmware_spare
+  ==>
+  begin
+    firmware_state      := F_REQUEST;
+    firmware_station    := s;
+    firmware_write_pn   := write_pn;
+    firmware_write_code := !write_pn;
+    if write_pn then
+      firmware_pn := 0;
+    else
+      firmware_code := code;
+    endif;
+    firmware_spare := false;
+  end;
+end;
+
+-- Firmware answers the exhausted flag with a new key
+ruleset s : station_t do
+  rule "firmware rekeys a blocked station"
+    firmware_state = F_IDLE & blocked[s]
+  ==>
+  begin
+    firmware_state      := F_REQUEST;
+    firmware_station    := s;
+    firmware_write_pn   := true;
+    firmware_write_code := false;
+    firmware_pn         := 0;
+  end;
+end;
+
+-- ---- Clock edge ------------------------------------------------------------
+
+-- Round robin over stations with queued frames that are not blocked
+procedure WalkerPick();
+var
+  s : station_t;
+begin
+  if sweep_row = STATIONS then
+    for k : 0..STATIONS-1 do
+      s := (round_robin + k) % STATIONS;
+      if walker_state = W_IDLE & nonempty[s] & !blocked[s] then
+        walker_state := W_OPEN;
+        walk_station := s;
+        round_robin  := (s + 1) % STATIONS;
+      endif;
+    endfor;
+  endif;
+end;
+
+procedure WalkerClose(through : boolean);
+begin
+  walk_through := through;
+  walker_state := W_CLOSE;
+end;
+
+ruleset link_grant : link_grant_t; queue_grant : queue_grant_t; station_grant : station_grant_t do
+rule "clock"
+  LinkChoice(link_grant) & QueueChoice(queue_grant) & StationChoice(station_grant)
+==>
+var
+  c      : cell_t;
+  s      : station_t;
+  value  : station_entry_t;
+  result : station_entry_t;
+begin
+
+  -- ---- Walker ----------------------------------------------------------------
+  switch walker_state
+  case W_IDLE:
+    WalkerPick();
+  case W_OPEN_DATA:
+    walk_taken := 0;
+    if walk_count = 0 then
+      undefine walk_head;
+      undefine walk_last;
+      WalkerClose(false);
+    else
+      -- station read starts beside the first link read
+      pn_state      := PN_REQUEST;
+      walk_position := walk_head;
+      walker_state  := W_LINK;
+    endif;
+  case W_LINK_DATA:
+    c := walk_position;
+    assert owner[c] = OWN_QUEUE & cell_station[c] = walk_station "walker reached a cell outside its queue";
+    if pn_state = PN_EXHAUSTED then
+      walk_taken := 0;
+      WalkerClose(false);
+    elsif walk_taken > 0 & (pn_state != PN_DONE) then
+      -- length code not known yet
+    elsif walk_taken > 0 & walk_taken > walk_code then
+      WalkerClose(false);
+    else
+      walk_taken := walk_taken + 1;
+      if c = walk_last then
+        WalkerClose(true);
+      else
+        assert walk_link.kind = LINK_FRAME & !isundefined(walk_link.next) "walker followed a link that was never written";
+        walk_position := walk_link.next;
+        walker_state  := W_LINK;
+      endif;
+    endif;
+    if walker_state != W_LINK_DATA then
+      undefine walk_link;
+    endif;
+  case W_CLOSE:
+    if pn_state = PN_EXHAUSTED then
+      walk_taken   := 0;
+      walk_through := false;
+    endif;
+  case W_HANDOFF:
+    if packer_state = P_IDLE then
+      packer_station := walk_station;
+      packer_cell    := walk_head;
+      packer_left    := walk_taken;
+      if walk_taken > 1 then
+        packer_state := P_LINK;
+      else
+        packer_state := P_FREE;
+      endif;
+      walker_state := W_IDLE;
+      pn_state     := PN_NONE;
+      undefine walk_station;
+      undefine walk_head;
+      undefine walk_taken;
+      undefine walk_code;
+      WalkerPick();
+    endif;
+  else
+  endswitch;
+
+  -- ---- Station table ---------------------------------------------------------
+  if writeback_valid then
+    station_memory[writeback_station] := writeback_value;
+    writeback_valid := false;
+    undefine writeback_station;
+    undefine writeback_value;
+  elsif sweep_row < STATIONS then
+    station_memory[sweep_row].pn   := 0;
+    station_memory[sweep_row].code := 0;
+    sweep_row := sweep_row + 1;
+  endif;
+
+  if read_valid then
+    s := read_station;
+    if forward_valid & forward_station = s then
+      value := forward_value;
+    else
+      value := read_data;
+    endif;
+    assert value = reference[s] "station read returned a stale entry";
+    result := value;
+    if read_client = STATION_WALKER then
+      if value.pn = PN_TOP then
+        blocked[s] := true;
+        pn_state   := PN_EXHAUSTED;
+      else
+        assert isundefined(last_assigned[s]) | value.pn > last_assigned[s] "PN not above the last one assigned";
+        last_assigned[s] := value.pn;
+        result.pn := value.pn + 1;
+        walk_code := value.code;
+        pn_state  := PN_DONE;
+      endif;
+      forward_valid   := true;
+      forward_station := s;
+      forward_value   := result;
+    else
+      if firmware_write_pn then
+        result.pn := firmware_pn;
+        undefine last_assigned[s];
+        blocked[s] := false;
+      endif;
+      if firmware_write_code then
+        result.code := firmware_code;
+      endif;
+      if RELOAD_FORWARD & forward_valid & forward_station = s then
+        forward_value := result;
+      endif;
+      firmware_state := F_IDLE;
+      undefine firmware_station;
+      undefine firmware_write_pn;
+      undefine firmware_write_code;
+      undefine firmware_pn;
+      undefine firmware_code;
+    endif;
+    reference[s]      := result;
+    writeback_valid   := true;
+    writeback_station := s;
+    writeback_value   := result;
+    read_valid := false;
+    undefine read_station;
+    undefine read_client;
+    undefine read_data;
+  endif;
+
+  switch station_grant
+  case STATION_WALKER:
+    read_valid   := true;
+    read_station := walk_station;
+    read_client  := STATION_WALKER;
+    read_data    := station_memory[walk_station];
+    pn_state     := PN_WAIT;
+  case STATION_FIRMWARE:
+    read_valid     := true;
+    read_station   := firmware_station;
+    read_client    := STATION_FIRMWARE;
+    read_data      := station_memory[firmware_station];
+    firmware_state := F_WAIT;
+  else
+  endswitch;
+
+  -- ---- Link memory -----------------------------------------------------------
+  switch link_grant
+  case LINK_WALKER:
+    walk_link    := link[walk_position];
+    walker_state := W_LINK_DATA;
+  case LINK_WRITER:
+    link[writer_cell].kind := LINK_FRAME;
+    undefine link[writer_cell].next;
+    writer_state := H_ENQUEUE;
+  case LINK_PACKER_READ:
+    assert link[packer_cell].kind = LINK_FRAME & !isundefined(link[packer_cell].next) "packer followed a link that was never written";
+    packer_state := P_FREE;
+  case LINK_PACKER_FREE:
+    c := packer_cell;
+    assert owner[c] = OWN_PACKER & cell_station[c] = packer_station "packer sends a cell it does not hold";
+    assert cell_rank[c] = 0 "frame sent out of enqueue order";
+    for k : cell_t do
+      if k != c & owner[k] != OWN_FREE then
+        if cell_station[k] = packer_station then
+          cell_rank[k] := cell_rank[k] - 1;
+        endif;
+      endif;
+    endfor;
+    packer_left := packer_left - 1;
+    if packer_left > 0 then
+      packer_cell := link[c].next;
+      if packer_left > 1 then
+        packer_state := P_LINK;
+      endif;
+    else
+      packer_state := P_IDLE;
+      undefine packer_station;
+      undefine packer_cell;
+      undefine packer_left;
+    endif;
+    link[c].kind := LINK_FREE;
+    undefine link[c].next;
+    owner[c] := OWN_FREE;
+    undefine cell_station[c];
+    undefine cell_rank[c];
+  else
+  endswitch;
+
+  -- ---- Queue table -----------------------------------------------------------
+  if close_valid then
+    queue_memory[close_station] := close_entry;
+    close_valid := false;
+    undefine close_station;
+    undefine close_entry;
+  endif;
+
+  switch queue_op
+  case Q_READ_DATA:
+    if op_entry.count = 0 then
+      queue_memory[op_station].head  := op_first;
+      queue_memory[op_station].tail  := op_first;
+      queue_memory[op_station].count := 1;
+      nonempty[op_station] := true;
+      owner[op_first] := OWN_QUEUE;
+      writer_state := H_IDLE;
+      queue_op     := Q_IDLE;
+    else
+      queue_op := Q_LINK_READ;
+    endif;
+  case Q_LINK_READ:
+    if link_grant = LINK_ENQUEUE then
+      op_link  := link[op_entry.tail];
+      queue_op := Q_LINK_WRITE;
+    endif;
+  case Q_LINK_WRITE:
+    if link_grant = LINK_ENQUEUE then
+      -- merge the next field, keep the rest of the entry
+      assert op_link.kind = LINK_FRAME "enqueue merges into a free cell";
+      op_link.next := op_first;
+      link[op_entry.tail] := op_link;
+      if op_open then
+        if open_copy.tail = walk_tail then
+          after_tail := op_first;
+        endif;
+        open_copy.tail  := op_first;
+        open_copy.count := open_copy.count + 1;
+        owner[op_first] := OWN_QUEUE;
+        writer_state := H_IDLE;
+        queue_op     := Q_IDLE;
+      else
+        queue_op := Q_TABLE_WRITE;
+      endif;
+    endif;
+  case Q_TABLE_WRITE:
+    queue_memory[op_station].head  := op_entry.head;
+    queue_memory[op_station].tail  := op_first;
+    queue_memory[op_station].count := op_entry.count + 1;
+    nonempty[op_station] := true;
+    owner[op_first] := OWN_QUEUE;
+    writer_state := H_IDLE;
+    queue_op     := Q_IDLE;
+  else
+  endswitch;
+  if queue_op = Q_IDLE then
+    undefine op_station;
+    undefine op_first;
+    undefine op_entry;
+    undefine op_link;
+    undefine op_open;
+  endif;
+
+  switch queue_grant
+  case QUEUE_ENQUEUE:
+    op_station := writer_station;
+    op_first   := writer_cell;
+    if open_valid & open_station = writer_station then
+      op_open := true;
+      if open_copy.count = 0 then
+        open_copy.head  := writer_cell;
+        open_copy.tail  := writer_cell;
+        open_copy.count := 1;
+        owner[writer_cell] := OWN_QUEUE;
+        writer_state := H_IDLE;
+        undefine op_station;
+        undefine op_first;
+        undefine op_open;
+      else
+        op_entry := open_copy;
+        queue_op := Q_LINK_READ;
+      endif;
+    else
+      op_open  := false;
+      op_entry := queue_memory[writer_station];
+      queue_op := Q_READ_DATA;
+    endif;
+  case QUEUE_OPEN:
+    s := walk_station;
+    open_valid   := true;
+    open_station := s;
+    if close_valid & close_station = s then
+      open_copy := close_entry;
+    else
+      open_copy := queue_memory[s];
+    endif;
+    walk_tail    := open_copy.tail;
+    undefine after_tail;
+    walk_head    := open_copy.head;
+    walk_last    := open_copy.tail;
+    walk_count   := open_copy.count;
+    walker_state := W_OPEN_DATA;
+  case QUEUE_CLOSE:
+    s := open_station;
+    c := open_copy.head;
+    for i : 1..CELLS do
+      if i <= walk_taken then
+        assert owner[c] = OWN_QUEUE & cell_station[c] = s "close takes a cell outside the queue";
+        owner[c] := OWN_PACKER;
+        if i < walk_taken then
+          c := link[c].next;
+        endif;
+      endif;
+    endfor;
+    open_copy.count := open_copy.count - walk_taken;
+    if open_copy.count = 0 then
+      undefine open_copy.head;
+      undefine open_copy.tail;
+    elsif walk_through & KEEP_AFTER_TAIL then
+      assert !isundefined(after_tail) "walk passed the tail but no frame follows it";
+      open_copy.head := after_tail;
+    elsif walk_taken > 0 then
+      open_copy.head := walk_position;
+    endif;
+    close_valid   := true;
+    close_station := s;
+    close_entry   := open_copy;
+    nonempty[s]   := open_copy.count > 0;
+    open_valid    := false;
+    undefine open_station;
+    undefine open_copy;
+    undefine walk_tail;
+    undefine after_tail;
+    if walk_taken > 0 then
+      walker_state := W_HANDOFF;
+    else
+      walker_state := W_IDLE;
+      pn_state     := PN_NONE;
+      undefine walk_station;
+      undefine walk_head;
+      undefine walk_taken;
+      undefine walk_code;
+    endif;
+    undefine walk_last;
+    undefine walk_count;
+    undefine walk_position;
+    undefine walk_through;
+
+    -- next open is registered with the close, so it can meet the close write-back
+    if walker_state = W_IDLE then
+      WalkerPick();
+    endif;
+  else
+  endswitch;
+end;
+end;
+
+-- ---- Reset state -----------------------------------------------------------
+
+-- Station table rows hold any value until the sweep reaches them
+ruleset pn0 : pn_t; code0 : code_t; pn1 : pn_t; code1 : code_t do
+startstate "reset released"
+begin
+  station_memory[0].pn   := pn0;
+  station_memory[0].code := code0;
+  station_memory[1].pn   := pn1;
+  station_memory[1].code := code1;
+  read_valid := false;
+  undefine read_station;
+  undefine read_client;
+  undefine read_data;
+  writeback_valid := false;
+  undefine writeback_station;
+  undefine writeback_value;
+  forward_valid := false;
+  undefine forward_station;
+  undefine forward_value;
+  sweep_row := 0;
+
+  firmware_state := F_IDLE;
+  undefine firmware_station;
+  undefine firmware_write_pn;
+  undefine firmware_write_code;
+  undefine firmware_pn;
+  undefine firmware_code;
+  firmware_spare := true;
+
+  close_valid := false;
+  undefine close_station;
+  undefine close_entry;
+  queue_op := Q_IDLE;
+  undefine op_station;
+  undefine op_first;
+  undefine op_entry;
+  undefine op_link;
+  undefine op_open;
+  open_valid := false;
+  undefine open_station;
+  undefine open_copy;
+  undefine walk_tail;
+  undefine after_tail;
+  for s : station_t do
+    undefine queue_memory[s].head;
+    undefine queue_memory[s].tail;
+    queue_memory[s].count := 0;
+    nonempty[s]           := false;
+    blocked[s]            := false;
+    reference[s].pn       := 0;
+    reference[s].code     := 0;
+  endfor;
+  undefine last_assigned;
+  for c : cell_t do
+    link[c].kind := LINK_FREE;
+    undefine link[c].next;
+    owner[c] := OWN_FREE;
+  endfor;
+  undefine cell_station;
+  undefine cell_rank;
+
+  writer_state := H_IDLE;
+  undefine writer_station;
+  undefine writer_cell;
+
+  walker_state := W_IDLE;
+  round_robin  := 0;
+  undefine walk_station;
+  undefine walk_head;
+  undefine walk_last;
+  undefine walk_count;
+  undefine walk_position;
+  undefine walk_taken;
+  undefine walk_link;
+  undefine walk_through;
+  pn_state := PN_NONE;
+  undefine walk_code;
+
+  packer_state := P_IDLE;
+  undefine packer_station;
+  undefine packer_cell;
+  undefine packer_left;
+end;
+end;
+
+-- ---- Properties ------------------------------------------------------------
+
+invariant "each station queue holds its own frames in order"
+  forall s : station_t do
+    (open_valid & open_station = s) | (queue_op != Q_IDLE & op_station = s)
+    | (close_valid & close_station = s & QueueHolds(s, close_entry))
+    | (!(close_valid & close_station = s) & QueueHolds(s, queue_memory[s]))
+  end;
+
+invariant "nonempty map follows the queue table"
+  forall s : station_t do
+    (open_valid & open_station = s) | (queue_op != Q_IDLE & op_station = s)
+    | (close_valid & close_station = s & nonempty[s] = (close_entry.count > 0))
+    | (!(close_valid & close_station = s) & nonempty[s] = (queue_memory[s].count > 0))
+  end;
+
+invariant "free cells hold free link entries"
+  forall c : cell_t do
+    owner[c] != OWN_FREE | link[c].kind = LINK_FREE
+  end;
+
+invariant "swept station entries hold every acknowledged write"
+  forall s : station_t do
+    s >= sweep_row | (writeback_valid & writeback_station = s) | station_memory[s] = reference[s]
+  end;
+
+invariant "forward register matches the table"
+  !forward_valid | (writeback_valid & writeback_station = forward_station)
+  | forward_value = station_memory[forward_station];
