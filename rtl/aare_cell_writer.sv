@@ -79,7 +79,17 @@ module aare_cell_writer #(
     logic [9:0]   last_beat;
   } beat_t;
 
-  beat_t       arriving;
+  typedef struct packed {
+    logic [127:0] data;
+    logic         last;
+    logic [7:0]   station;
+    logic [3:0]   tid;
+    logic [13:0]  length;
+    logic [47:0]  pn;
+    logic         drop;
+  } port_beat_t;
+
+  port_beat_t  arriving;
   beat_t [1:0] skid_entry;
   beat_t       head;
   logic [1:0]  skid_count;
@@ -90,18 +100,16 @@ module aare_cell_writer #(
   logic        skid_pop;
   logic        head_valid;
 
-  // Length checks and cell count are taken at the input, off the pop path
+  // Port inputs go straight into the skid flops, because the host budget
+  // leaves too little of the cycle for the length arithmetic
   always_comb begin
-    arriving.data      = in_data;
-    arriving.last      = in_last;
-    arriving.station   = in_station;
-    arriving.tid       = in_tid;
-    arriving.length    = in_length;
-    arriving.pn        = in_pn;
-    arriving.drop      = TRANSMIT ? 1'b0 : in_drop;
-    arriving.range_ok  = (in_length >= MIN_LENGTH) && (in_length <= MAX_LENGTH);
-    arriving.cells     = in_length[13:6] + {7'd0, in_length[5:0] != 6'd0};
-    arriving.last_beat = 10'((in_length - 14'd1) >> 4);
+    arriving.data    = in_data;
+    arriving.last    = in_last;
+    arriving.station = in_station;
+    arriving.tid     = in_tid;
+    arriving.length  = in_length;
+    arriving.pn      = in_pn;
+    arriving.drop    = TRANSMIT ? 1'b0 : in_drop;
   end
 
   assign skid_push       = in_valid & in_ready;
@@ -128,8 +136,8 @@ module aare_cell_writer #(
   end
 
   for (genvar e = 0; e < 2; e++) begin : skid_slot
-    logic  entry_clk;
-    beat_t stored;
+    logic       entry_clk;
+    port_beat_t stored;
 
     aare_clock_gate entry_gate (
       .clk         (clk),
@@ -142,7 +150,19 @@ module aare_cell_writer #(
       stored <= arriving;
     end
 
-    assign skid_entry[e] = stored;
+    // Length checks and cell count, per slot ahead of the head select
+    always_comb begin
+      skid_entry[e].data      = stored.data;
+      skid_entry[e].last      = stored.last;
+      skid_entry[e].station   = stored.station;
+      skid_entry[e].tid       = stored.tid;
+      skid_entry[e].length    = stored.length;
+      skid_entry[e].pn        = stored.pn;
+      skid_entry[e].drop      = stored.drop;
+      skid_entry[e].range_ok  = (stored.length >= MIN_LENGTH) && (stored.length <= MAX_LENGTH);
+      skid_entry[e].cells     = stored.length[13:6] + {7'd0, stored.length[5:0] != 6'd0};
+      skid_entry[e].last_beat = 10'((stored.length - 14'd1) >> 4);
+    end
   end
 
   // ============================================================================

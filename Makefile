@@ -1,0 +1,73 @@
+# ============================================================================
+# Makefile
+# Build, check and sign off Aare-AMSDU
+# ============================================================================
+
+SHELL        := /bin/bash
+.SHELLFLAGS  := -o pipefail -c
+CONFIG       := signoff/aare_amsdu.toml
+SIGNOFF      := signoff run $(CONFIG)
+SIGNOFF_OUT  := build/signoff
+PYTHON       ?= python3
+
+.PHONY: help ci test bench mutants coverage function model early \
+        check-floorplan fourstate latency scan-shift checks signoff docs
+
+help:
+	@echo "make ci          what CI runs: bench, mutants, flow to placement, early sign-off, floorplan check"
+	@echo "make bench       bench on the RTL (signoff groups lock, design, bench)"
+	@echo "make model       Murphi protocol models (outside CI)"
+	@echo "make place       synthesis, floorplan and global placement"
+	@echo "make signoff     every stage to GDS, the full sign-off and the project's own checks"
+
+# ---- Function ----------------------------------------------------------------
+
+bench:
+	$(SIGNOFF) --only lock,design,bench --out $(SIGNOFF_OUT)/bench
+
+mutants:
+	$(SIGNOFF) --only mutants --out $(SIGNOFF_OUT)/mutants
+
+coverage:
+	$(SIGNOFF) --only coverage --out $(SIGNOFF_OUT)/coverage
+
+function:
+	$(SIGNOFF) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/function
+
+model:
+	$(MAKE) -C model model
+
+# ---- Implementation ----------------------------------------------------------
+
+include flow/flow.mk
+
+early: place
+	$(SIGNOFF) --early build/flow/place.odb --out $(SIGNOFF_OUT)/early
+
+check-floorplan: place
+	$(PYTHON) scripts/check_floorplan.py build/flow/place.odb flow/config.mk --floorplan build/flow/floorplan.odb
+
+# ---- Project checks ------------------------------------------------------------
+
+fourstate:
+	$(PYTHON) scripts/fourstate_sim.py --elaborate yosys
+
+latency:
+	$(PYTHON) scripts/bank_latency.py --synthesize
+
+checks: fourstate latency
+
+# ---- Continuous integration ----------------------------------------------------
+
+ci: function early check-floorplan
+
+test: ci
+
+# ---- Documents -------------------------------------------------------------------
+
+docs:
+	mkdir -p build/docs
+	for page in doc/*.rst; do \
+	  case $$page in doc/protocol_models.rst) continue;; esac; \
+	  $(PYTHON) -m docutils --report=2 --halt=2 $$page build/docs/$$(basename $$page .rst).html || exit 1; \
+	done

@@ -1,0 +1,90 @@
+# =============================================================================
+# config.mk
+# ORFS settings for the aare_amsdu block
+# =============================================================================
+
+# ---- Design -----------------------------------------------------------------
+
+export PLATFORM                      = asap7
+export DESIGN_NAME                   = aare_amsdu
+export DESIGN_NICKNAME               = aare_amsdu
+
+export PROJECT_DIR                   = $(abspath $(DESIGN_DIR)/..)
+export VERILOG_FILES                 = $(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv))
+export SDC_FILE                      = $(DESIGN_DIR)/constraints/aare_amsdu.sdc
+export AARE_SDC_FILE                 = $(SDC_FILE)
+export AARE_SCRIPTS                  = $(DESIGN_DIR)/scripts
+
+export ADDITIONAL_LEFS               = $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
+                                       $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
+                                       $(PLATFORM_DIR)/lef/fakeram7_256x32.lef
+export ADDITIONAL_LIBS               = $(LIB_DIR)/fakeram_256x128.lib \
+                                       $(LIB_DIR)/fakeram_256x64.lib \
+                                       $(LIB_DIR)/fakeram7_256x32.lib
+
+# LVT comes first, so flops, ties and clock buffers are LVT
+export ASAP7_USE_VT                  = LVT RVT SLVT
+
+# Slow and fast corners in every OpenROAD stage. The macros have a typical
+# view only, which both corners read.
+export CORNERS                       = slow fast
+export SLOW_LIB_FILES                = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES                = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# ---- Synthesis --------------------------------------------------------------
+
+export CORNER                        = WC
+export SYNTH_HDL_FRONTEND            = slang
+export SYNTH_ARGS                    = -noabc
+export ABC_CLOCK_PERIOD_IN_PS        = 941
+
+# The stock FAx1/HAxp5 adder map gives slow carry chains at SS
+export ADDER_MAP_FILE                =
+
+# ---- Floorplan --------------------------------------------------------------
+
+# Outline for 46% utilization at the floorplan, fixed at RTL freeze. The core
+# height is a multiple of 2.16 um, so that both bank rows sit flush with the
+# core with their M4 pins on track.
+export DIE_AREA                      = 0 0 306.612 270.00
+export CORE_AREA                     = 2.16 2.16 304.452 267.84
+
+# Macro arrangement, read by the floorplan hooks
+export AARE_WEST_COLUMN              = 44.0
+export AARE_BANK_CHANNEL             = 18.0
+export AARE_MACRO_HALO               = 1.0
+
+export IO_CONSTRAINTS                = $(AARE_SCRIPTS)/pins.tcl
+export POST_FLOORPLAN_TCL            = $(AARE_SCRIPTS)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL           = $(AARE_SCRIPTS)/macros.tcl
+export MACRO_ROWS_HALO_X             = 1.0
+export MACRO_ROWS_HALO_Y             = 1.0
+export PDN_TCL                       = $(AARE_SCRIPTS)/pdn.tcl
+export POST_PDN_TCL                  = $(AARE_SCRIPTS)/reserved_tracks.tcl
+
+export MIN_ROUTING_LAYER             = M2
+export MAX_ROUTING_LAYER             = M7
+
+# ---- Placement --------------------------------------------------------------
+
+export PLACE_DENSITY                 = 0.60
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(AARE_SCRIPTS)/scan_stitch.tcl
+export PRE_IO_PLACEMENT_TCL          = $(AARE_SCRIPTS)/pins.tcl
+export POST_DETAIL_PLACE_TCL         = $(AARE_SCRIPTS)/place_repair.tcl
+export AARE_SCAN_CHAINS              = 12
+
+# ---- Clock tree -------------------------------------------------------------
+
+export PRE_CTS_TCL                   = $(AARE_SCRIPTS)/cts_pre.tcl
+export POST_CTS_TCL                  = $(AARE_SCRIPTS)/cts_post.tcl
+export CTS_BUF_LIST                  = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
+
+# Timing repair waits for cts_post.tcl, where the SDC measures the built tree
+export SKIP_CTS_REPAIR_TIMING        = 1
+
+# Hold inside the block reads a few ps worse in flat timing at the SoC top
+export HOLD_SLACK_MARGIN             = 10
+
+# ---- Final ------------------------------------------------------------------
+
+export PRE_FINAL_REPORT_TCL          = $(AARE_SCRIPTS)/final_pre.tcl

@@ -1,0 +1,101 @@
+# =============================================================================
+# flow.mk
+# Implementation stages, rerun on changed input content
+# =============================================================================
+
+FLOW_DIR      := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
+FLOW_BUILD    := build/flow
+FLOW_WORK     := $(FLOW_BUILD)/orfs
+FLOW_RESULTS  := $(FLOW_WORK)/results/asap7/aare_amsdu/base
+FLOW_RTL      ?= $(sort $(wildcard rtl/*.sv))
+FLOW_THREADS  := 8
+
+# The platform sets DONT_USE_CELLS and MAKE_TRACKS itself, so both go on the
+# command line. DFFHQx4 has no scan twin and would escape the SDFH swap.
+FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+FLOW_TRACKS   := $(FLOW_DIR)/scripts/tracks.tcl
+
+FLOW_ARGS      = DESIGN_CONFIG=$(abspath $(FLOW_DIR)/config.mk) \
+                 WORK_HOME=$(abspath $(FLOW_WORK)) \
+                 VERILOG_FILES='$(abspath $(FLOW_RTL))' \
+                 NUM_CORES=$(FLOW_THREADS) \
+                 DONT_USE_CELLS='$(FLOW_DONT_USE)' \
+                 MAKE_TRACKS=$(abspath $(FLOW_TRACKS))
+
+FLOW_ORFS      = cd $(FLOW_WORK) && $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile $(FLOW_ARGS)
+
+# ---- Stage inputs -----------------------------------------------------------
+
+FLOW_SDC            := $(FLOW_DIR)/constraints/aare_amsdu.sdc
+FLOW_SCRIPTS        := $(FLOW_DIR)/scripts
+
+FLOW_SYNTH_FILES     = $(FLOW_RTL) $(FLOW_SDC)
+FLOW_FLOORPLAN_FILES = $(addprefix $(FLOW_SCRIPTS)/,tracks.tcl pins.tcl scan_swap.tcl macros.tcl pdn.tcl reserved_tracks.tcl)
+FLOW_PLACE_FILES     = $(addprefix $(FLOW_SCRIPTS)/,scan_stitch.tcl pins.tcl place_repair.tcl)
+FLOW_CTS_FILES       = $(addprefix $(FLOW_SCRIPTS)/,cts_pre.tcl cts_post.tcl) $(FLOW_SDC)
+FLOW_ROUTE_FILES     =
+FLOW_FINAL_FILES     = $(FLOW_SCRIPTS)/final_pre.tcl
+
+# ---- Stage key --------------------------------------------------------------
+
+# A stage's key hashes the previous stage's key, the settings made here, the
+# sections of config.mk up to the stage's own, the names and contents of its
+# input files and the tool versions. File dates play no part, because every
+# checkout lays the files anew.
+#   $(1) stage, $(2) previous stage, $(3) next section title, $(4) files
+define flow_key
+{ cat $(FLOW_BUILD)/$(2).key 2>/dev/null; \
+  echo "$(FLOW_THREADS) $(FLOW_DONT_USE)"; \
+  sed '/^# ---- $(3)/,$$$$d' $(FLOW_DIR)/config.mk; \
+  sha256sum $(4) /dev/null; \
+  yosys -V; openroad -version; } | sha256sum | cut -d' ' -f1
+endef
+
+# ---- Stage rule -------------------------------------------------------------
+
+#   $(1) stage, $(2) previous stage, $(3) next section title, $(4) files,
+#   $(5) ORFS targets, $(6) ORFS results copied as "result:copy" pairs
+define flow_stage
+.PHONY: $(1)
+$(1): $(2)
+	@mkdir -p $(FLOW_WORK)
+	@key=$$$$($(call flow_key,$(1),$(2),$(3),$(4))); \
+	kept=yes; \
+	for pair in $(6); do \
+	  test -f $(FLOW_RESULTS)/$$$${pair%%:*} && test -f $(FLOW_BUILD)/$$$${pair##*:} || kept=no; \
+	done; \
+	if [ "$$$$kept" = yes ] && [ "$$$$key" = "$$$$(cat $(FLOW_BUILD)/$(1).key 2>/dev/null)" ]; then \
+	  echo "$(1): inputs unchanged, $(FLOW_BUILD)/$(1).* kept"; \
+	else \
+	  rm -f $(FLOW_BUILD)/$(1).key && \
+	  ( $(FLOW_ORFS) $(5) ) && \
+	  for pair in $(6); do cp $(FLOW_RESULTS)/$$$${pair%%:*} $(FLOW_BUILD)/$$$${pair##*:} || exit 1; done && \
+	  echo "$$$$key" > $(FLOW_BUILD)/$(1).key; \
+	fi
+endef
+
+# ---- Stages -----------------------------------------------------------------
+
+$(eval $(call flow_stage,synth,,Floorplan,$(FLOW_SYNTH_FILES),\
+  do-yosys-canonicalize do-yosys do-1_synth,\
+  1_synth.odb:synth.odb 1_2_yosys.v:synth.v 1_synth.sdc:synth.sdc))
+
+$(eval $(call flow_stage,floorplan,synth,Placement,$(FLOW_FLOORPLAN_FILES),\
+  do-floorplan,\
+  2_floorplan.odb:floorplan.odb 2_floorplan.sdc:floorplan.sdc))
+
+$(eval $(call flow_stage,place,floorplan,Clock tree,$(FLOW_PLACE_FILES),\
+  do-place,\
+  3_place.odb:place.odb 3_place.sdc:place.sdc))
+
+$(eval $(call flow_stage,cts,place,Final,$(FLOW_CTS_FILES),\
+  do-cts,\
+  4_cts.odb:cts.odb 4_cts.sdc:cts.sdc))
+
+$(eval $(call flow_stage,route,cts,Final,$(FLOW_ROUTE_FILES),\
+  do-route,\
+  5_route.odb:route.odb 5_route.sdc:route.sdc))
+
+$(eval $(call flow_stage,final,route,End,$(FLOW_FINAL_FILES),\
+  do-finish do-gds,\
+  6_final.odb:final.odb 6_final.gds:final.gds 6_final.v:final.v 6_final.sdc:final.sdc))

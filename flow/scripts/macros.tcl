@@ -1,0 +1,132 @@
+# =============================================================================
+# macros.tcl
+# Bank rows, link row and station tables by query
+# =============================================================================
+
+set block  [ord::get_db_block]
+set micron [$block getDbUnitsPerMicron]
+set core   [$block getCoreArea]
+
+set core_left   [expr {[$core xMin] / double($micron)}]
+set core_bottom [expr {[$core yMin] / double($micron)}]
+set core_right  [expr {[$core xMax] / double($micron)}]
+set core_top    [expr {[$core yMax] / double($micron)}]
+
+# ---- Macros by master -------------------------------------------------------
+
+proc macros_of {master} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master} { lappend found $inst }
+  }
+  return $found
+}
+
+# Generate loops put the bank or quad number in brackets in the instance
+# path. The last bracketed number is the index of the macro.
+proc index_of {inst} {
+  set numbers [regexp -all -inline {\[(\d+)\\?\]} [$inst getName]]
+  if {![llength $numbers]} { return -1 }
+  return [lindex $numbers end]
+}
+
+proc by_index {insts count what} {
+  set indexed {}
+  foreach inst $insts {
+    set index [index_of $inst]
+    if {$index < 0 || [dict exists $indexed $index]} {
+      utl::error FLW 711 "No unique index for $what [$inst getName]."
+    }
+    dict set indexed $index $inst
+  }
+  if {[dict size $indexed] != $count} {
+    utl::error FLW 712 "Found [dict size $indexed] ${what}s, expected $count."
+  }
+  set sorted {}
+  foreach index [lsort -integer [dict keys $indexed]] { lappend sorted [dict get $indexed $index] }
+  return $sorted
+}
+
+proc place_at {inst x y orientation} {
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
+  $inst setPlacementStatus FIRM
+}
+
+set banks [by_index [macros_of fakeram_256x128] 16 bank]
+
+set small   [macros_of fakeram7_256x32]
+set queue   [lsearch -all -inline -glob $small {*queue*}]
+if {[llength $queue] != 1} {
+  set queue [lmap inst $small { if {[index_of $inst] < 0} { set inst } else continue }]
+}
+if {[llength $queue] != 1} { utl::error FLW 713 "No unique queue table among [llength $small] fakeram7_256x32." }
+set links [by_index [lsearch -all -inline -not -exact $small [lindex $queue 0]] 4 "link bank"]
+
+set stations [macros_of fakeram_256x64]
+set receive  [lmap inst $stations { if {[string match -nocase {*rx*} [$inst getName]]} { set inst } else continue }]
+set transmit [lmap inst $stations { if {![string match -nocase {*rx*} [$inst getName]]} { set inst } else continue }]
+if {[llength $receive] != 1 || [llength $transmit] != 1} {
+  utl::error FLW 714 "Cannot tell the transmit and receive station tables apart."
+}
+
+set bank_width  [expr {[[[lindex $banks 0] getMaster] getWidth] / double($micron)}]
+set bank_height [expr {[[[lindex $banks 0] getMaster] getHeight] / double($micron)}]
+set link_width  [expr {[[[lindex $links 0] getMaster] getWidth] / double($micron)}]
+set table_width [expr {[[[lindex $transmit 0] getMaster] getWidth] / double($micron)}]
+set table_height [expr {[[[lindex $transmit 0] getMaster] getHeight] / double($micron)}]
+set channel     $::env(AARE_BANK_CHANNEL)
+set pair_pitch  [expr {2 * $bank_width + $channel}]
+
+# ---- Bank rows --------------------------------------------------------------
+
+# Banks 0 to 7 along the north edge and 8 to 15 along the south edge, both
+# flush with the core. Each pair faces its pin channel (MY with pins east,
+# R0 with pins west). Neighbouring pairs stand back to back.
+set row_left [expr {$core_left + $::env(AARE_WEST_COLUMN)}]
+set north_y  [expr {$core_top - $bank_height}]
+set south_y  $core_bottom
+set channels {}
+for {set pair 0} {$pair < 4} {incr pair} {
+  set x [expr {$row_left + $pair * $pair_pitch}]
+  lappend channels [expr {$x + $bank_width}]
+  foreach row [list $north_y $south_y] first [list 0 8] {
+    place_at [lindex $banks [expr {$first + 2 * $pair}]]     $x $row MY
+    place_at [lindex $banks [expr {$first + 2 * $pair + 1}]] [expr {$x + $bank_width + $channel}] $row R0
+  }
+}
+
+# ---- Link row ---------------------------------------------------------------
+
+# The link banks stand against the south row in two facing pairs, whose pin
+# channels continue the two middle bank channels upwards. The queue table
+# stands back to back with the last link bank, with its pins to the open
+# central channel.
+set link_y [expr {$south_y + $bank_height}]
+foreach pair {0 1} bank_channel [lrange $channels 1 2] {
+  place_at [lindex $links [expr {2 * $pair}]]     [expr {$bank_channel - $link_width}] $link_y MY
+  place_at [lindex $links [expr {2 * $pair + 1}]] [expr {$bank_channel + $channel}] $link_y R0
+}
+place_at [lindex $queue 0] [expr {[lindex $channels 2] + $channel + $link_width}] $link_y MY
+
+# ---- Station tables ---------------------------------------------------------
+
+# Stacked in the north-east corner with their pins facing west into the east
+# column, next to the aggregator (transmit) and the receive checker.
+set table_x [expr {$core_right - $table_width}]
+place_at [lindex $transmit 0] $table_x [expr {$core_top - $table_height}] R0
+place_at [lindex $receive 0]  $table_x [expr {$core_top - 2 * $table_height}] R0
+
+# ---- Keep-outs --------------------------------------------------------------
+
+# A halo around every macro keeps cells off its edges, for pin access and the
+# macro grid's vias.
+set halo [expr {round($::env(AARE_MACRO_HALO) * $micron)}]
+foreach inst [concat $banks $links $queue $transmit $receive] {
+  odb::dbBox_create $inst $halo $halo $halo $halo
+}
+
+foreach inst [concat $banks $links $queue $transmit $receive] {
+  set box [$inst getBBox]
+  utl::info FLW 715 [format "%-60s %-4s %8.3f %8.3f" [$inst getName] [$inst getOrient] \
+    [expr {[$box xMin] / double($micron)}] [expr {[$box yMin] / double($micron)}]]
+}
