@@ -11,7 +11,7 @@ SIGNOFF_OUT  := build/signoff
 PYTHON       ?= python3
 
 .PHONY: help ci test bench mutants coverage function model early \
-        check-floorplan fourstate latency scan-shift checks signoff docs
+        check-floorplan fourstate latency targets checks signoff docs
 
 help:
 	@echo "make ci          what CI runs: bench, mutants, flow to placement, early sign-off, floorplan check"
@@ -40,6 +40,7 @@ model:
 # ---- Implementation ----------------------------------------------------------
 
 include flow/flow.mk
+include flow/views.mk
 
 early: place
 	$(SIGNOFF) --early build/flow/place.odb --out $(SIGNOFF_OUT)/early
@@ -54,6 +55,9 @@ fourstate:
 
 latency:
 	$(PYTHON) scripts/bank_latency.py --synthesize
+
+targets:
+	$(PYTHON) scripts/check_targets.py build/flow/final.odb --floorplan build/flow/floorplan.odb --report $(SIGNOFF_OUT)/full/report.json
 
 checks: fourstate latency
 

@@ -57,16 +57,40 @@ the final layout.
      - 0
      - \-
 
+The pin order file holds one row for each signal pin, with the columns
+given below. Rows are sorted by edge, in the order west, north, east and
+south, and along each edge by offset. Pins on the west and east edges are
+on M4, and those on the north edge on M5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Column
+     - Contents
+   * - ``pin``
+     - Port name, with the bit index of a bus (``host_tx_data[5]``)
+   * - ``edge``
+     - ``west``, ``north``, ``east`` or ``south``
+   * - ``offset_um``
+     - Distance of the pin centre from the lower left corner of the die,
+       along the edge (y on the west and east edges, x on the north and
+       south edges), in um
+   * - ``layer``
+     - Metal layer of the pin shape
+
 Routing over the block
 ======================
 
 The block routes its signals on M1 to M7 and leaves every third M7 track
 free for the SoC's radio DMA buses. M7 runs vertically at a 0.064 um pitch,
 and the reserved tracks lie at x = 0.144 + 0.192k um from the die origin.
-The LEF abstract obstructs M1 to M7 over the whole block except on the
-reserved M7 tracks, which it leaves open as gaps between separate
-track-wide obstructions. The SoC may route on those tracks at the ordinary
-M7 width and spacing. M8 and M9 carry the block's power grid and no signal.
+The LEF abstract obstructs every other layer that the block uses over the
+whole block. On M7 it draws one obstruction of the track width (0.032 um)
+over the full height on each of the block's own tracks, and the reserved
+tracks lie open in the gaps between them. Because every obstruction has the
+minimum width, the SoC may route on the reserved tracks at the ordinary M7
+width and spacing. M8 and M9 carry the block's power grid and no signal.
 
 Power
 =====
@@ -78,13 +102,54 @@ SoC level. The analysis assumes 3.0 mW for each of the 16 bank macros,
 2.0 mW for each of the two station tables and 1.2 mW for each of the five
 32-bit macros, 58 mW in all, with the logic power from the workload run.
 
-Timing views
-============
+Views
+=====
 
-SS (0.63 V, 100 C) and FF timing models are delivered, each written with
-one corner loaded. The SRAM macros have typical views only. Their arcs
-carry a 10% derate at both corners, and every figure in the models that
-rests on an SRAM arc is an estimate.
+The hand-off views are written from the final database by ``make views``
+into ``build/views``. The files are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - File
+     - Contents
+   * - ``aare_amsdu.gds``
+     - Layout, as streamed by the flow
+   * - ``aare_amsdu.lef``
+     - Abstract with size, pins and obstructions
+   * - ``aare_amsdu_ss.lib``
+     - Timing model at SS, 0.63 V, 100 C (estimate)
+   * - ``aare_amsdu_ff.lib``
+     - Timing model at FF, 0.77 V, 0 C (estimate)
+   * - ``aare_amsdu.v``
+     - Final netlist, without taps and fillers
+   * - ``aare_amsdu_ss.spef``, ``aare_amsdu_ff.spef``
+     - Parasitics extracted from the routed layout
+   * - ``aare_amsdu.sdc``
+     - Functional-mode constraints as signed off, written out flat
+   * - ``aare_amsdu_pins.csv``
+     - Pin order
+   * - ``bank_latency.csv``
+     - Simulated access latency of each bank and read port
+
+Each timing model is written in an OpenROAD session that holds only its
+own corner, because with several corners loaded every model takes the slow
+corner's clock-to-output. The models are written from the functional-mode
+SDC with the input driving cell left out, since the model would otherwise
+count the ``BUFx2`` into every arc and the SoC adds its own driver. The
+output loads are kept. Both models and the SDC cover functional mode only.
+
+The SRAM macros have typical views only. Their arcs carry a 10% derate at
+both corners, so every figure in the models that rests on an SRAM arc is an
+estimate, and the header of each Liberty file says so. The ASAP7 kit has
+one set of extraction rules, so both SPEF files hold the same extraction.
+
+The abstract is checked against the layout when it is written. The check
+requires every port to be a pin with the layout's shapes, no M7
+obstruction within 0.048 um of the centre of a reserved track (half the
+wire width and the spacing), and every M7 shape of the layout under an
+obstruction.
 
 The port budgets that the SoC must meet are given below, as input and
 output delays counted from the mean clock arrival at the block's port
