@@ -1,0 +1,58 @@
+# Aare-AMSDU
+
+Aare-AMSDU is the A-MSDU aggregation and de-aggregation engine of a tri-band Wi-Fi 7 access-point SoC. Transmit MSDUs from host DMA are stored in a 64 KB buffer of 16 SRAM banks, queued per station and packed into A-MSDUs with their packet numbers for the encryption engine. Decrypted A-MSDUs from the encryption engine are checked for replays and malformed lengths and split back into MSDUs for host DMA. The block is one flat ASAP7 macro on one clock at 941 ps (1.0625 GHz), with 23 SRAM macros and four 128-bit streams.
+
+![Placed layout, run 02](runs/place.png)
+
+## Targets and results
+
+The figures below come from the runs named in the last column, on commit `9db68c1` for the layout and on the commit that carries this README for the bench. The design is **not signed off**: the clock tree, routing and the full sign-off run are still open.
+
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| Clock | 941 ps at SS 0.63 V 100 C, 5% OCV, 30 ps setup uncertainty | setup WNS -0.89 ps after placement (ideal clock) | runs/02-place-host-length.rst |
+| Hold | closed at FF, 8 ps uncertainty | -12.8 ps before the clock tree (SRAM inputs) | runs/02-place-host-length.rst |
+| Size | about 50,000 cells (estimate), 23 SRAM macros | 69,963 cells after synthesis, 23 macros | runs/02-place-host-length.rst |
+| Utilization | 46% at the start | 46.0% at the floorplan | runs/02-place-host-length.rst |
+| Outline and aspect | 1:1 to 1.25:1 | die 306.612 x 270.000 um, 1.136 | runs/02-place-host-length.rst |
+| Vt mix | SLVT at most 32% of cells | 6.7% after placement | runs/02-place-host-length.rst |
+| Throughput, all four streams | at least 85% | 98.80% (rate_all_min_pct) | bench run workload |
+| Throughput, each stream alone | 100% | 99.73% (rate_alone_min_pct), open | bench run alone |
+| Bank access latency | at most 5 cycles, equal for all 16 banks | 5 cycles on every bank and both read ports, RTL and synthesized buffer | runs/bank_latency.csv |
+| Line and branch coverage | 90% | 99.8% lines, 99.4% branches | signoff coverage |
+| Mutants | 26 of 30, and 14 of 20 in control | 24 of 30 (80%), 18 of 20 (90%), open | signoff mutants |
+| Static IR drop, routing, DRC, LVS | 3% per rail, clean | not run yet | |
+
+## Status
+
+Closed: the full-size RTL of every unit with all 23 macros, the ten-run bench (all pass on the RTL), coverage, the Murphi protocol models (`make model`), and placement on the planned floorplan within 5% of the period.
+
+Open: three mutants short of the bar, the stream-alone rate 0.27 points short of 100%, the clock tree, routing, the hand-off views built from a routed database, and the full sign-off run. Open items stand in `signoff/pending`.
+
+## Use
+
+`make ci` is the test command; `.ci/run` installs what it needs and calls it. It runs the bench and mutants through `signoff`, the flow through global placement, `signoff run --early` on the placed database and the project's floorplan check.
+
+| Command | What it does |
+|---|---|
+| `make bench` | bench on the RTL (`signoff` groups lock, design, bench) |
+| `make mutants`, `make coverage` | mutant and coverage checks of `signoff` |
+| `make model` | Murphi protocol models with Rumur (outside CI) |
+| `make synth`, `floorplan`, `place`, `cts`, `route`, `final` | ORFS stages; each reruns only when the content of its inputs changes |
+| `make views` | GDS, LEF abstract, SS and FF Liberty, netlist, SPEF, SDC and pin order under `build/views` |
+| `make fourstate`, `make latency`, `make targets` | the project's own checks |
+| `make docs` | builds the documents and fails on any warning |
+
+`build/` is not part of the repository; every result is rebuilt from the committed files.
+
+## Tools
+
+The project needs the `signoff` command (the project's sign-off), OpenROAD-flow-scripts with the ASAP7 platform, Yosys with `read_slang`, OpenROAD, Verilator, Icarus Verilog, KLayout and Python 3. `make model` also needs Rumur (Debian package `rumur`).
+
+## Documents
+
+- `doc/spec.rst`: the specification, with the floorplan, clocking and the protocol model results.
+- `doc/interface.rst`: ports, stream rules, registers, and the outcome wherever requests meet on one resource.
+- `doc/design_review.rst`: the review cases and what covers each.
+- `doc/integration.rst`: notes for chip integration.
+- `runs/runs.rst`: the run table and the record of each run.
