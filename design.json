@@ -22,13 +22,27 @@
     "rtl/aare_amsdu.sv"
   ],
   "inc": [],
-  "clocks": [{"port": "clk", "period_ns": 0.941, "target_ns": 0.941}],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.941,
+      "target_ns": 0.941
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "bench": {
     "top": "aare_amsdu_tb",
-    "files": ["tb/aare_amsdu_tb.sv"],
+    "files": [
+      "tb/aare_amsdu_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
@@ -40,14 +54,31 @@
       "+test=stress",
       "+test=rx_rules",
       "+test=reset",
-      "+test=registers"
+      "+test=registers",
+      "+test=cases",
+      "+test=random +seed=3"
     ]
   },
   "spec": "doc/spec.rst",
   "model": "model/aare_model.py",
-  "macros": ["fakeram_256x128", "fakeram_256x64", "fakeram7_256x32"],
+  "macros": [
+    "fakeram_256x128",
+    "fakeram_256x64",
+    "fakeram7_256x32"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["flow/constraints/aare_amsdu.sdc"]},
-  "goal": {"figure": "bench_rate_all_min_pct", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "flow/constraints/aare_amsdu.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_rate_all_min_pct",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -48,6 +48,15 @@ class aare_tb_rx_frame;
   int              body;
 endclass
 
+// output frame as seen, for comparison with a generated case
+class aare_tb_record;
+  int              station;
+  int              tid;
+  int              length;
+  longint unsigned pn;
+  logic [127:0]    beats[$];
+endclass
+
 // register access queued for the falling-edge engine
 class aare_tb_reg_request;
   bit              write;
@@ -305,6 +314,49 @@ class aare_tb_util;
       fill_mpdu(m, old_size);
     end
     classify_mpdu(m);
+  endfunction
+
+  // frames of a generated case, from their data beats
+  static function aare_tb_msdu msdu_from_words(int station, int tid, int length, logic [127:0] words[$]);
+    aare_tb_msdu m;
+    int size;
+    m            = new;
+    m.id         = next_id++;
+    m.station    = station;
+    m.tid        = tid;
+    m.length     = length;
+    m.beats      = words.size();
+    m.last_beat  = m.beats - 1;
+    m.good       = (length >= 13) && (length <= MAX_MSDU) && (m.beats == beats_of(length));
+    size         = (m.beats > beats_of(length) ? m.beats : beats_of(length)) * 16;
+    m.data       = new[size];
+    for (int i = 0; i < size; i++) m.data[i] = (i / 16 < words.size()) ? words[i / 16][8 * (i % 16) +: 8] : 8'h00;
+    m.side_pn    = 0;
+    m.not_before = 0;
+    m.accepted   = -1;
+    m.weight     = real'(m.beats);
+    return m;
+  endfunction
+
+  static function aare_tb_mpdu mpdu_from_words(int station, int tid, longint unsigned pn, int length,
+                                               logic [127:0] words[$]);
+    aare_tb_mpdu m;
+    int size;
+    m            = new;
+    m.id         = next_id++;
+    m.station    = station;
+    m.tid        = tid;
+    m.pn         = pn;
+    m.length     = length;
+    m.beats      = words.size();
+    m.last_beat  = m.beats - 1;
+    size         = (m.beats > beats_of(length) ? m.beats : beats_of(length)) * 16;
+    m.data       = new[size];
+    for (int i = 0; i < size; i++) m.data[i] = (i / 16 < words.size()) ? words[i / 16][8 * (i % 16) +: 8] : 8'h00;
+    m.not_before = 0;
+    m.accepted   = -1;
+    classify_mpdu(m);
+    return m;
   endfunction
 
   // length distributions
@@ -570,16 +622,13 @@ module aare_amsdu_tb;
   int              tx_grace_limit [256];
   longint          tx_grace_until [256];
   bit              tx_strict [256];
-  int              tx_amsdu_count [256];
   int              tx_msdu_per_amsdu_max;
-  int              next_frame_id;
 
   // ---- Receive model -------------------------------------------------------
 
   longint unsigned rx_last_pn [256];
   bit              rx_seen [256];
   longint unsigned rx_generated_pn [256];
-  longint          rx_last_accept [256];
   aare_tb_rx_frame rx_expect [$];
 
   // ---- Register model ------------------------------------------------------
@@ -725,7 +774,6 @@ module aare_amsdu_tb;
   bit              reg_lock;
   bit              reg_expect_ack;
   bit              reg_dangling;
-  longint          reg_dangling_cycle;
   bit              reg_hold_in_ack;
   bit              reg_aborted;
 
@@ -850,6 +898,12 @@ module aare_amsdu_tb;
   real             hrx_weight;
   bit              hrx_error;
 
+  bit              capture_on;
+  aare_tb_record   stx_record;
+  aare_tb_record   hrx_record;
+  aare_tb_record   captured_tx [256][$];
+  aare_tb_record   captured_rx [$];
+
   int              amsdu_log_station [$];
   int              amsdu_log_length [$];
   bit              amsdu_log_on;
@@ -916,7 +970,6 @@ module aare_amsdu_tb;
     station = stx_station;
     length  = stx_length;
     event_count[TX_AMSDUS]++;
-    tx_amsdu_count[station]++;
     if (amsdu_log_on) begin
       amsdu_log_station.push_back(station);
       amsdu_log_length.push_back(length);
@@ -1026,6 +1079,17 @@ module aare_amsdu_tb;
       stx_side_error = 1'b1;
     end
     for (int i = 0; i < 16; i++) stx_bytes[16*stx_beat + i] = sec_tx_data[8*i +: 8];
+    if (capture_on) begin
+      if (stx_beat == 0) begin
+        stx_record         = new;
+        stx_record.station = stx_station;
+        stx_record.tid     = stx_tid;
+        stx_record.length  = stx_length;
+        stx_record.pn      = stx_pn;
+      end
+      stx_record.beats.push_back(sec_tx_data);
+      if (sec_tx_last) captured_tx[stx_station].push_back(stx_record);
+    end
     stat_beat(SEC_TX, stx_weight);
     if (sec_tx_last != (stx_beat == stx_expected_beats - 1))
       fail($sformatf("sec_tx last is %0d at beat %0d of an A-MSDU of %0d bytes", sec_tx_last, stx_beat, stx_length));
@@ -1074,7 +1138,6 @@ module aare_amsdu_tb;
     aare_tb_rx_frame frame;
     station = m.station;
     m.accepted = cycle;
-    rx_last_accept[station] = cycle;
     if (m.kind == KIND_RANGE) begin
       event_count[RX_MALFORMED]++;
       return;
@@ -1171,6 +1234,17 @@ module aare_amsdu_tb;
         end
       end
     end
+    if (capture_on) begin
+      if (hrx_beat == 0) begin
+        hrx_record         = new;
+        hrx_record.station = hrx_station;
+        hrx_record.tid     = hrx_tid;
+        hrx_record.length  = hrx_length;
+        hrx_record.pn      = hrx_pn;
+      end
+      hrx_record.beats.push_back(host_rx_data);
+      if (host_rx_last) captured_rx.push_back(hrx_record);
+    end
     stat_beat(HOST_RX, hrx_weight);
     if (host_rx_last != (hrx_beat == hrx_expected_beats - 1))
       fail($sformatf("host_rx last is %0d at beat %0d of a frame of %0d bytes", host_rx_last, hrx_beat, hrx_length));
@@ -1204,7 +1278,7 @@ module aare_amsdu_tb;
                      host_tx_ready, sec_rx_ready, host_rx_valid, sec_tx_valid, reg_ack));
     if (rst_n && high_run <= 256 && (host_tx_ready || sec_rx_ready || host_rx_valid || sec_tx_valid))
       fail($sformatf("port active %0d cycles after reset, inside the sweep", high_run));
-    if (rst_n && high_run <= 3 && reg_ack)
+    if (rst_n && high_run <= 3 && reg_ack && !test_mode)
       fail($sformatf("reg_ack %0d cycles after rst_n rose, while the design is still in reset", high_run));
   endfunction
 
@@ -1419,7 +1493,7 @@ module aare_amsdu_tb;
       fail($sformatf("%s: register %h reads %h, expected %h (mask %h)", what, address, value, expected, mask));
   endtask
 
-  // ---- Register helpers ----------------------------------------------------
+  // ---- Register sequences --------------------------------------------------
 
   task automatic write_quota(input bit receive, input int value);
     bit refused;
@@ -1452,15 +1526,51 @@ module aare_amsdu_tb;
     station_lock = 1'b1;
   endtask
 
+  // expected table effect of a transmit write, applied before its command; returns 1 when refused
+  function automatic bit tx_station_model(int station, int fields, longint unsigned pn, int code);
+    int grace;
+    if (fields[1] && code == 3) begin
+      flag_code = 1'b1;
+      return 1'b1;
+    end
+    if (fields[0]) begin
+      tx_pending_pn[station].push_back(pn & PN_ALL_ONES);
+      tx_pending_code[station].push_back(fields[1] ? code : -1);
+    end else if (fields[1]) begin
+      grace = code_limit(tx_code[station]);
+      if (cycle <= tx_grace_until[station] && tx_grace_limit[station] > grace) grace = tx_grace_limit[station];
+      foreach (tx_pending_code[station][i]) begin
+        if (tx_pending_code[station][i] >= 0 && code_limit(tx_pending_code[station][i]) > grace)
+          grace = code_limit(tx_pending_code[station][i]);
+        tx_pending_code[station][i] = -1;
+      end
+      tx_grace_limit[station] = grace;
+      tx_grace_until[station] = 64'h7FFF_FFFF_FFFF_FFFF;
+      tx_code[station] = code;
+    end
+    if (fields[1]) tx_code_written[station] = code;
+    return 1'b0;
+  endfunction
+
+  // A-MSDUs walked before a length code write may still carry the old maximum for a while
+  function automatic void tx_station_model_done(int station, int fields, bit refused);
+    if (station == trace_station)
+      note($sformatf("station %0d write fields %b acknowledged", station, fields));
+    if (!refused && !fields[0] && fields[1]) tx_grace_until[station] = cycle + 8000;
+  endfunction
+
+  function automatic void rx_station_model(int station, int fields, longint unsigned pn, int seen);
+    if (fields[0]) rx_last_pn[station] = pn & PN_ALL_ONES;
+    if (fields[1]) rx_seen[station] = seen[0];
+  endfunction
+
   // fields: bit 0 PN, bit 1 length code, bit 2 exhausted flag
   task automatic tx_station_write(input int station, input int fields, input longint unsigned pn,
                                   input int code, input int flag = 0);
     bit refused;
     int epoch;
-    int grace;
     station_lock_take();
     epoch = reset_epoch;
-    refused = fields[1] && (code == 3);
     reg_write(A_STA_INDEX, station & 255, epoch);
     reg_write(A_STA_DATA0, pn[31:0], epoch);
     reg_write(A_STA_DATA1, {13'h0, flag[0], code[1:0], pn[47:32]}, epoch);
@@ -1468,32 +1578,10 @@ module aare_amsdu_tb;
       station_lock = 1'b0;
       return;
     end
-    if (refused) begin
-      flag_code = 1'b1;
-    end else begin
-      if (fields[0]) begin
-        tx_pending_pn[station].push_back(pn & PN_ALL_ONES);
-        tx_pending_code[station].push_back(fields[1] ? code : -1);
-      end else if (fields[1]) begin
-        grace = code_limit(tx_code[station]);
-        if (cycle <= tx_grace_until[station] && tx_grace_limit[station] > grace) grace = tx_grace_limit[station];
-        foreach (tx_pending_code[station][i]) begin
-          if (tx_pending_code[station][i] >= 0 && code_limit(tx_pending_code[station][i]) > grace)
-            grace = code_limit(tx_pending_code[station][i]);
-          tx_pending_code[station][i] = -1;
-        end
-        tx_grace_limit[station] = grace;
-        tx_grace_until[station] = 64'h7FFF_FFFF_FFFF_FFFF;
-        tx_code[station] = code;
-      end
-      if (fields[1]) tx_code_written[station] = code;
-    end
+    refused = tx_station_model(station, fields, pn, code);
     reg_write(A_STA_COMMAND, fields << 1, epoch);
     station_lock = 1'b0;
-    if (station == trace_station)
-      note($sformatf("station %0d write fields %b PN %h code %0d acknowledged", station, fields, pn, code));
-    if (epoch != reset_epoch) return;
-    if (!refused && !fields[0] && fields[1]) tx_grace_until[station] = cycle + 8000;
+    if (epoch == reset_epoch) tx_station_model_done(station, fields, refused);
   endtask
 
   // fields: bit 0 PN, bit 1 seen flag; the station must be quiet
@@ -1505,8 +1593,7 @@ module aare_amsdu_tb;
     reg_write(A_STA_DATA0, pn[31:0], epoch);
     reg_write(A_STA_DATA1, {15'h0, seen[0], pn[47:32]}, epoch);
     if (epoch == reset_epoch) begin
-      if (fields[0]) rx_last_pn[station] = pn & PN_ALL_ONES;
-      if (fields[1]) rx_seen[station] = seen[0];
+      rx_station_model(station, fields, pn, seen);
       reg_write(A_STA_COMMAND, fields << 1, epoch);
     end
     station_lock = 1'b0;
@@ -1598,6 +1685,8 @@ module aare_amsdu_tb;
     repeat (count) @(negedge clk);
   endtask
 
+  // null tests stand in statements of their own, because Verilator 5.046 folds
+  // them wrongly into integer tests when they share a || chain
   function automatic bit traffic_busy();
     bit transmit_active;
     bit receive_active;
@@ -1864,7 +1953,6 @@ module aare_amsdu_tb;
       tx_strict[s]       = 1'b0;
       rx_last_pn[s]      = 0;
       rx_seen[s]         = 1'b0;
-      rx_last_accept[s]  = -1000000;
     end
     tx_queued_total = 0;
     rx_expect.delete();
@@ -2103,7 +2191,7 @@ module aare_amsdu_tb;
     check_after_sweep("power-on reset");
   endtask
 
-  // ---- Test helpers --------------------------------------------------------
+  // ---- Test steps ----------------------------------------------------------
 
   function automatic void traffic_quiet();
     gen_defaults();
@@ -2571,6 +2659,16 @@ module aare_amsdu_tb;
     if (pn != 7 || high[18] != 1'b0)
       fail($sformatf("released station 120 reads PN %h flag %0d, expected 7 and 0", pn, high[18]));
 
+    // PN increments carried across each bit, by back-to-back A-MSDUs of one station
+    for (int bit_index = 1; bit_index < 48; bit_index++) begin
+      pn = ((rand48() << (bit_index + 1)) | ((64'd1 << bit_index) - 2)) & PN_ALL_ONES;
+      tx_station_write(150 + bit_index % 4, 3'b001, pn, 0);
+      for (int tid = 0; tid < 3; tid++) send_msdu(make_msdu(150 + bit_index % 4, tid, 60));
+      if (bit_index % 4 == 3) drain("PN carries");
+    end
+    drain("PN carries");
+    for (int s = 150; s < 154; s++) check_tx_station(s, "after PN carries");
+
     // length code and PN writes in mid-traffic
     gen_tx_station_low  = 0;
     gen_tx_station_high = 11;
@@ -2720,6 +2818,25 @@ module aare_amsdu_tb;
     drain("both quotas full");
     check_flags("after filling both quotas", 1'b0);
 
+    // the whole buffer held by both directions at once
+    set_quotas(CELLS - 179, 179);
+    sec_tx_busy_percent  = 100;
+    host_rx_busy_percent = 100;
+    gen_tx_length_low    = 13;
+    gen_rx_length_low    = 3000;
+    gen_tx_on            = 1'b1;
+    gen_rx_on            = 1'b1;
+    wait_cycles(4000);
+    reg_read(A_TX_USED, used);
+    reg_read(A_RX_USED, value);
+    note($sformatf("whole buffer: TX_USED %0d RX_USED %0d of %0d cells", used, value, CELLS));
+    if (used > CELLS - 179 || value > 179) fail($sformatf("TX_USED %0d and RX_USED %0d above the quotas", used, value));
+    gen_tx_on = 1'b0;
+    gen_rx_on = 1'b0;
+    drain("whole buffer held");
+    check_flags("after holding the whole buffer", 1'b0);
+    gen_rx_length_low = 60;
+
     // both filling again under random stalls
     set_quotas(300, 700);
     sec_tx_busy_percent  = 60;
@@ -2788,9 +2905,31 @@ module aare_amsdu_tb;
     print_rates("one- to three-beat frames", rates);
     drain("short frames");
 
+    // two-cell frames to many stations while both directions load the link banks
+    gen_tx_station_low  = 0;
+    gen_tx_station_high = 63;
+    gen_tx_length_low   = 65;
+    gen_tx_length_high  = 128;
+    gen_tx_tid_keep     = 0;
+    gen_tx_tid_count    = 8;
+    gen_rx_length_low   = 65;
+    gen_rx_length_high  = 256;
+    gen_rx_body_low     = 0;
+    gen_rx_body_high    = 100;
+    gen_tx_on           = 1'b1;
+    gen_rx_on           = 1'b1;
+    wait_cycles(4000);
+    gen_tx_on = 1'b0;
+    gen_rx_on = 1'b0;
+    drain("two-cell frames");
+
     // single beats with random stalls
+    gen_tx_station_high  = 3;
+    gen_tx_length_low    = 13;
     gen_tx_length_high   = 16;
+    gen_rx_length_low    = 14;
     gen_rx_length_high   = 16;
+    gen_rx_body_high     = 12;
     tx_gap_percent       = 20;
     rx_gap_percent       = 20;
     sec_tx_busy_percent  = 20;
@@ -3034,7 +3173,7 @@ module aare_amsdu_tb;
     for (int iteration = 0; iteration < 6; iteration++) begin
       random_traffic_setup();
       wait_cycles(rand_range(200, 2500));
-      length = (seed % 2 == 1 || iteration == 0) ? 4 : rand_range(5, 64);
+      length = (iteration % 2 == 0) ? 4 : rand_range(5, 64);
       action = (iteration < 5) ? iteration + 1 : rand_range(0, 5);
       note($sformatf("reset of %0d cycles in mid-traffic, first access %0d", length, action));
       fw_on = chance(50);
@@ -3100,6 +3239,17 @@ module aare_amsdu_tb;
       check_counters("reset inside the sweep");
     end
     $display("register accesses held through a reset: %0d", held_access_count);
+
+    // test_mode takes rst_n straight to the internal reset
+    traffic_quiet();
+    test_mode = 1'b1;
+    wait_cycles(2);
+    reset_with_access(4, 1);
+    test_mode = 1'b0;
+    send_msdu(make_msdu(2, 0, 300));
+    send_mpdu(make_mpdu_sized(2, 0, 1, 300, 10, 100));
+    drain("reset in test mode");
+    check_counters("reset in test mode");
   endtask
 
   // ---- Test: registers -----------------------------------------------------
@@ -3303,6 +3453,220 @@ module aare_amsdu_tb;
     settle("random end");
   endtask
 
+  // ---- Test: generated cases -----------------------------------------------
+
+  logic [127:0]    case_words [4096];
+
+  // the files hold 128-bit records ending with type FF
+  task automatic load_case(input string name, input string file);
+    for (int i = 0; i < 4096; i++) case_words[i] = '0;
+    $readmemh({"tests/cases/", name, "/", file, ".hex"}, case_words);
+  endtask
+
+  task automatic case_register(input logic [127:0] word, inout logic [31:0] index, inout logic [31:0] low,
+                               inout logic [31:0] high);
+    logic [7:0]  kind;
+    logic [11:0] address;
+    logic [31:0] mask;
+    logic [31:0] value;
+    logic [31:0] seen;
+    longint unsigned pn;
+    bit refused;
+    longint start;
+    kind    = word[127:120];
+    address = word[107:96];
+    mask    = word[95:64];
+    value   = word[31:0];
+    wait_sent();
+    start = cycle;
+    case (kind)
+      8'h03: begin
+        if (address == A_STA_INDEX) index = value;
+        if (address == A_STA_DATA0) low = value;
+        if (address == A_STA_DATA1) high = value;
+        if (address == A_STA_COMMAND && !value[0]) begin
+          if (index[8]) begin
+            rx_station_model(index[7:0], value[3:1], {high[15:0], low}, high[16]);
+            reg_write(address, value);
+          end else begin
+            refused = tx_station_model(index[7:0], value[3:1], {high[15:0], low}, high[17:16]);
+            reg_write(address, value);
+            tx_station_model_done(index[7:0], value[3:1], refused);
+          end
+        end else if (address == A_TX_QUOTA || address == A_RX_QUOTA) begin
+          write_quota(address == A_RX_QUOTA, value);
+        end else if (address >= A_COUNTERS && address < A_COUNTERS + 28) begin
+          write_counter((address - A_COUNTERS) >> 2, value);
+        end else begin
+          reg_write(address, value);
+          if (address == A_FLAGS) begin
+            if (value[0]) flag_quota = 1'b0;
+            if (value[1]) flag_code = 1'b0;
+          end
+        end
+      end
+      8'h04: begin
+        forever begin
+          reg_read(address, seen);
+          if ((seen & mask) == value) break;
+          if (cycle - start > 20000) begin
+            fail($sformatf("case: register %h stays %h, expected %h under mask %h", address, seen, value, mask));
+            break;
+          end
+          wait_cycles(20);
+        end
+      end
+      8'h05: begin
+        forever begin
+          station_read(word[108], word[119:112], pn, seen);
+          if ((seen & mask) == value) break;
+          if (cycle - start > 20000) begin
+            fail($sformatf("case: station %0d entry high word stays %h, expected %h under mask %h",
+                           word[119:112], seen, value, mask));
+            break;
+          end
+          wait_cycles(20);
+        end
+      end
+      default: fail($sformatf("bench: case record type %h is not known", kind));
+    endcase
+  endtask
+
+  function automatic void compare_record(string what, aare_tb_record seen, logic [127:0] header, int start);
+    int beats;
+    beats = header[119:104];
+    if (seen.station != header[103:96] || seen.tid != header[95:92] || seen.length != header[91:78] ||
+        seen.pn != header[77:30] || seen.beats.size() != beats) begin
+      fail($sformatf("case %s: expected station %0d TID %0d length %0d PN %h in %0d beats, seen %0d %0d %0d %h in %0d",
+                     what, header[103:96], header[95:92], header[91:78], header[77:30], beats,
+                     seen.station, seen.tid, seen.length, seen.pn, seen.beats.size()));
+      return;
+    end
+    for (int b = 0; b < beats; b++) begin
+      if (seen.beats[b] !== case_words[start + b]) begin
+        fail($sformatf("case %s: station %0d PN %h beat %0d expected %h, seen %h", what, seen.station, seen.pn, b,
+                       case_words[start + b], seen.beats[b]));
+        return;
+      end
+    end
+  endfunction
+
+  task automatic run_case(input string name);
+    logic [127:0] word;
+    logic [127:0] words [$];
+    logic [31:0] index;
+    logic [31:0] low;
+    logic [31:0] high;
+    logic [31:0] value;
+    longint unsigned pn;
+    aare_tb_record seen;
+    int position;
+    int beats;
+    int records;
+    note($sformatf("case %s", name));
+    reset_with_access(4, 0);
+    traffic_quiet();
+    for (int s = 0; s < 256; s++) captured_tx[s].delete();
+    captured_rx.delete();
+    capture_on = 1'b1;
+    index = 0;
+    low = 0;
+    high = 0;
+
+    // stimulus
+    load_case(name, "input");
+    position = 0;
+    records = 0;
+    forever begin
+      word = case_words[position];
+      if (word[127:120] == 8'hFF) break;
+      if (word[127:120] == 8'h00 || position >= 4000) begin
+        fail($sformatf("bench: case %s input ends without its end record", name));
+        break;
+      end
+      records++;
+      if (word[127:120] == 8'h01 || word[127:120] == 8'h02) begin
+        beats = word[119:104];
+        words.delete();
+        for (int b = 1; b <= beats; b++) words.push_back(case_words[position + b]);
+        if (word[127:120] == 8'h01)
+          send_msdu(aare_tb_util::msdu_from_words(word[103:96], word[95:92], word[91:78], words));
+        else
+          send_mpdu(aare_tb_util::mpdu_from_words(word[103:96], word[95:92], word[77:30], word[91:78], words));
+        position += 1 + beats;
+      end else begin
+        case_register(word, index, low, high);
+        position++;
+      end
+    end
+    wait_sent();
+    drain($sformatf("case %s", name));
+    capture_on = 1'b0;
+
+    // A-MSDUs, in order within each station
+    load_case(name, "sec_tx");
+    position = 0;
+    while (case_words[position][127:120] == 8'h11) begin
+      word = case_words[position];
+      if (captured_tx[word[103:96]].size() == 0) begin
+        fail($sformatf("case %s: A-MSDU of station %0d PN %h missing on sec_tx", name, word[103:96], word[77:30]));
+      end else begin
+        seen = captured_tx[word[103:96]].pop_front();
+        compare_record({name, " sec_tx"}, seen, word, position + 1);
+      end
+      position += 1 + word[119:104];
+    end
+    if (case_words[position][127:120] != 8'hFF) fail($sformatf("bench: case %s sec_tx file unreadable", name));
+    for (int s = 0; s < 256; s++)
+      if (captured_tx[s].size() != 0)
+        fail($sformatf("case %s: %0d A-MSDUs of station %0d beyond the expected ones", name, captured_tx[s].size(), s));
+
+    // host_rx frames in order
+    load_case(name, "host_rx");
+    position = 0;
+    while (case_words[position][127:120] == 8'h12) begin
+      word = case_words[position];
+      if (captured_rx.size() == 0) begin
+        fail($sformatf("case %s: host_rx frame of station %0d PN %h missing", name, word[103:96], word[77:30]));
+      end else begin
+        seen = captured_rx.pop_front();
+        compare_record({name, " host_rx"}, seen, word, position + 1);
+      end
+      position += 1 + word[119:104];
+    end
+    if (case_words[position][127:120] != 8'hFF) fail($sformatf("bench: case %s host_rx file unreadable", name));
+    if (captured_rx.size() != 0) fail($sformatf("case %s: %0d host_rx frames beyond the expected ones", name, captured_rx.size()));
+
+    // registers and station entries at the end
+    load_case(name, "registers");
+    position = 0;
+    while (case_words[position][127:120] == 8'h13 || case_words[position][127:120] == 8'h14) begin
+      word = case_words[position];
+      if (word[127:120] == 8'h13) begin
+        reg_read(word[107:96], value);
+        if ((value & word[95:64]) != word[31:0])
+          fail($sformatf("case %s: register %h reads %h, expected %h under mask %h", name, word[107:96], value,
+                         word[31:0], word[95:64]));
+      end else begin
+        station_read(word[108], word[119:112], pn, high);
+        if ({high, pn[31:0]} != word[63:0])
+          fail($sformatf("case %s: %s station %0d entry %h, expected %h", name, word[108] ? "receive" : "transmit",
+                         word[119:112], {high, pn[31:0]}, word[63:0]));
+      end
+      position++;
+    end
+    if (case_words[position][127:120] != 8'hFF || position == 0)
+      fail($sformatf("bench: case %s registers file unreadable", name));
+    check_counters($sformatf("case %s", name));
+    note($sformatf("case %s: %0d input records checked", name, records));
+  endtask
+
+  task automatic test_cases();
+    run_case("tx_aggregation");
+    run_case("tx_two_stations");
+    run_case("rx_rules");
+  endtask
+
   // ---- Test processes ------------------------------------------------------
 
   // one process per test keeps each compiled routine small
@@ -3364,6 +3728,11 @@ module aare_amsdu_tb;
     if (test_name == "random") begin test_random(); test_finished = 1'b1; end
   end
 
+  initial begin
+    while (!test_started) @(negedge clk);
+    if (test_name == "cases") begin test_cases(); test_finished = 1'b1; end
+  end
+
   // ---- Main ----------------------------------------------------------------
 
   initial begin
@@ -3412,6 +3781,7 @@ module aare_amsdu_tb;
     reg_current          = null;
     held_access_count    = 0;
     station_lock         = 1'b0;
+    capture_on           = 1'b0;
     reg_free_cycle       = 0;
     reg_start_cycle      = 0;
     reset_request        = 0;
@@ -3427,7 +3797,6 @@ module aare_amsdu_tb;
     for (int s = 0; s < 256; s++) begin
       rx_generated_pn[s] = 0;
       gen_tx_tid[s]      = 0;
-      tx_amsdu_count[s]  = 0;
     end
     tx_pending.delete();
     rx_pending.delete();
@@ -3457,6 +3826,7 @@ module aare_amsdu_tb;
       "rx_rules":  cycle_limit = 120000;
       "reset":     cycle_limit = 120000;
       "registers": cycle_limit = 60000;
+      "cases":     cycle_limit = 60000;
       default:     cycle_limit = 150000;
     endcase
 
@@ -3466,7 +3836,7 @@ module aare_amsdu_tb;
 
     power_on_reset();
     if (!(test_name inside {"workload", "alone", "deep_queue", "queue_race", "firmware", "quota", "stress",
-                            "rx_rules", "reset", "registers", "random"})) begin
+                            "rx_rules", "reset", "registers", "random", "cases"})) begin
       fail($sformatf("unknown test %s", test_name));
       test_finished = 1'b1;
     end

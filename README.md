@@ -20,14 +20,14 @@ The figures below come from the runs named in the last column, on commit `9db68c
 | Throughput, each stream alone | 100% | 99.73% (rate_alone_min_pct), open | bench run alone |
 | Bank access latency | at most 5 cycles, equal for all 16 banks | 5 cycles on every bank and both read ports, RTL and synthesized buffer | runs/bank_latency.csv |
 | Line and branch coverage | 90% | 99.8% lines, 99.4% branches | signoff coverage |
-| Mutants | 26 of 30, and 14 of 20 in control | 24 of 30 (80%), 18 of 20 (90%), open | signoff mutants |
+| Mutants | 26 of 30, and 14 of 20 in control | 27 of 30 (90%), 18 of 20 (90%) | signoff mutants |
 | Static IR drop, routing, DRC, LVS | 3% per rail, clean | not run yet | |
 
 ## Status
 
-Closed: the full-size RTL of every unit with all 23 macros, the ten-run bench (all pass on the RTL), coverage, the Murphi protocol models (`make model`), and placement on the planned floorplan within 5% of the period.
+Closed: the full-size RTL of every unit with all 23 macros, the twelve-run bench (all pass on the RTL), coverage, mutants, the Murphi protocol models (`make model`), and placement on the planned floorplan within 5% of the period.
 
-Open: three mutants short of the bar, the stream-alone rate 0.27 points short of 100%, the clock tree, routing, the hand-off views built from a routed database, and the full sign-off run. Open items stand in `signoff/pending`.
+Open: the stream-alone rate 0.27 points short of 100%, 60-byte frames on all four streams (46.5% on sec_tx, bench run stress), the clock tree, routing, the hand-off views built from a routed database, and the full sign-off run. Open items stand in `signoff/pending`.
 
 ## Use
 
