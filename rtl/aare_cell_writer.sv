@@ -135,19 +135,15 @@ module aare_cell_writer #(
     end
   end
 
+  // The skid slots take a load enable rather than a clock gate, because
+  // in_valid arrives too late in the cycle for a gate's enable setup
   for (genvar e = 0; e < 2; e++) begin : skid_slot
-    logic       entry_clk;
     port_beat_t stored;
 
-    aare_clock_gate entry_gate (
-      .clk         (clk),
-      .enable      ((skid_push & (skid_write_slot == e[0])) | reset),
-      .test_enable (scan_en),
-      .gated_clk   (entry_clk)
-    );
-
-    always_ff @(posedge entry_clk) begin
-      stored <= arriving;
+    always_ff @(posedge clk) begin
+      if (skid_push & (skid_write_slot == e[0])) begin
+        stored <= arriving;
+      end
     end
 
     // Length checks and cell count, per slot ahead of the head select

@@ -586,7 +586,6 @@ module aare_rx_split #(
   // by the window logic is the skid flop.
 
   logic         host_load;
-  logic         host_clk;
   logic         host_skid_clk;
   logic [127:0] host_skid_data;
   logic         host_skid_last;
@@ -598,13 +597,6 @@ module aare_rx_split #(
 
   assign host_load = ~host_rx_valid | host_rx_ready;
   assign host_fill = emit & ~reset;
-
-  aare_clock_gate u_host_gate (
-    .clk         (clk),
-    .enable      (host_load | reset),
-    .test_enable (scan_en),
-    .gated_clk   (host_clk)
-  );
 
   aare_clock_gate u_host_skid_gate (
     .clk         (clk),
@@ -622,29 +614,33 @@ module aare_rx_split #(
     host_skid_pn      <= mpdu_pn;
   end
 
-  // outputs are zero while host_rx_valid is low
-  always_ff @(posedge host_clk) begin
-    if (host_skid_valid & ~reset) begin
-      host_rx_data <= host_skid_data;
-      host_rx_last <= host_skid_last;
-      host_rx_len  <= host_skid_length;
-      host_rx_sta  <= host_skid_station;
-      host_rx_tid  <= host_skid_tid;
-      host_rx_pn   <= host_skid_pn;
-    end else if (host_fill) begin
-      host_rx_data <= emit_masked;
-      host_rx_last <= emit_last;
-      host_rx_len  <= emit_length;
-      host_rx_sta  <= mpdu_station;
-      host_rx_tid  <= mpdu_tid;
-      host_rx_pn   <= mpdu_pn;
-    end else begin
-      host_rx_data <= 128'd0;
-      host_rx_last <= 1'b0;
-      host_rx_len  <= 14'd0;
-      host_rx_sta  <= 8'd0;
-      host_rx_tid  <= 4'd0;
-      host_rx_pn   <= 48'd0;
+  // Outputs are zero while host_rx_valid is low. The port register has a
+  // load enable rather than a clock gate, since host_rx_ready arrives too late
+  // in the cycle to meet a gate's enable setup ahead of its registers.
+  always_ff @(posedge clk) begin
+    if (host_load | reset) begin
+      if (host_skid_valid & ~reset) begin
+        host_rx_data <= host_skid_data;
+        host_rx_last <= host_skid_last;
+        host_rx_len  <= host_skid_length;
+        host_rx_sta  <= host_skid_station;
+        host_rx_tid  <= host_skid_tid;
+        host_rx_pn   <= host_skid_pn;
+      end else if (host_fill) begin
+        host_rx_data <= emit_masked;
+        host_rx_last <= emit_last;
+        host_rx_len  <= emit_length;
+        host_rx_sta  <= mpdu_station;
+        host_rx_tid  <= mpdu_tid;
+        host_rx_pn   <= mpdu_pn;
+      end else begin
+        host_rx_data <= 128'd0;
+        host_rx_last <= 1'b0;
+        host_rx_len  <= 14'd0;
+        host_rx_sta  <= 8'd0;
+        host_rx_tid  <= 4'd0;
+        host_rx_pn   <= 48'd0;
+      end
     end
   end
 
