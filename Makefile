@@ -32,7 +32,7 @@ coverage:
 	$(SIGNOFF) --only coverage --out $(SIGNOFF_OUT)/coverage
 
 function:
-	$(SIGNOFF) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/function
+	$(SIGNOFF) --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/function
 
 model:
 	$(MAKE) -C model model

@@ -31,7 +31,7 @@ Open: the stream-alone rate 0.27 points short of 100%, 60-byte frames on all fou
 
 ## Use
 
-`make ci` is the test command; `.ci/run` installs what it needs and calls it. It runs the bench and mutants through `signoff`, the flow through global placement, `signoff run --early` on the placed database and the project's floorplan check.
+`make ci` is the test command; `.ci/run` installs what it needs and calls it. It runs the bench, mutants and coverage through `signoff`, the flow through global placement, `signoff run --early` on the placed database and the project's floorplan check.
 
 | Command | What it does |
 |---|---|
