@@ -365,19 +365,20 @@ module aare_agg_packer (
   // ==========================================================================
   // ---- Buffer read requests -------------------------------------------------
   // ==========================================================================
-  // Every loaded beat holds a data-queue credit until the window takes it,
+  // Every loaded beat holds a data-queue credit until the beat stage takes it,
   // because read data returns five cycles after the grant without a stall.
   logic [1:0]  op_beat;
   logic        request_last;
   logic [3:0]  outstanding;
   logic        request_load;
   logic        window_accept;
+  logic        window_remove;
   logic [2:0]  free_count;
   logic        free_push;
 
   assign request_load = (!pack_request_valid || pack_request_grant)
                      && (op_count != 3'd0)
-                     && ((outstanding < 4'(DATA_DEPTH)) || window_accept)
+                     && ((outstanding < 4'(DATA_DEPTH)) || window_remove)
                      && (free_count <= 3'(FREE_DEPTH - 2));
   assign op_pop       = request_load && (op_beat == op_last_beat[op_read]);
   assign free_push    = pack_request_valid && pack_request_grant && request_last;
@@ -389,7 +390,7 @@ module aare_agg_packer (
       outstanding        <= 4'd0;
     end
     else begin
-      outstanding <= outstanding + 4'(request_load) - 4'(window_accept);
+      outstanding <= outstanding + 4'(request_load) - 4'(window_remove);
       if (request_load) begin
         pack_request_valid <= 1'b1;
         op_beat            <= op_pop ? 2'd0 : op_beat + 2'd1;
@@ -474,8 +475,199 @@ module aare_agg_packer (
     end
     else begin
       data_write <= data_write + 3'(pack_read_valid);
-      data_read  <= data_read + 3'(window_accept);
-      data_count <= data_count + 4'(pack_read_valid) - 4'(window_accept);
+      data_read  <= data_read + 3'(window_remove);
+      data_count <= data_count + 4'(pack_read_valid) - 4'(window_remove);
+    end
+  end
+
+  // ==========================================================================
+  // ---- Beat plan ------------------------------------------------------------
+  // ==========================================================================
+  // The sizes of the next beat are worked out one beat ahead from the frame
+  // record and the bytes left. A record leaves its queue when the plan loads
+  // it, and the plan moves on when its beat is staged.
+  logic              plan_valid;
+  logic              plan_first;
+  logic              plan_final;
+  logic              plan_last;
+  logic [11:0]       plan_remaining;
+  logic [15:0]       plan_mask;
+  logic [4:0]        plan_units;
+  logic [11:0]       length_field;
+
+  logic [11:0]       load_length;
+  logic              load_last;
+  logic              load_final;
+  logic [4:0]        load_bytes;
+  logic [1:0]        load_pad;
+  logic [4:0]        load_produced;
+  logic [15:0]       load_mask;
+  logic [11:0]       next_remaining;
+  logic              next_final;
+  logic [4:0]        next_bytes;
+  logic [1:0]        next_pad;
+  logic [4:0]        next_produced;
+  logic [15:0]       next_mask;
+
+  logic              stage_load;
+  logic              plan_take;
+  logic              plan_load;
+
+  always_comb begin
+    // first beat of the record at the queue head
+    load_length   = record_length[record_read];
+    load_last     = record_last_frame[record_read];
+    load_final    = load_length <= 12'd16;
+    load_bytes    = load_final ? load_length[4:0] : 5'd16;
+    load_pad      = 2'd2 - load_length[1:0];
+    load_produced = load_bytes + 5'd2 + ((load_final && !load_last) ? {3'd0, load_pad} : 5'd0);
+
+    // following beat of the same frame
+    next_remaining = plan_remaining - 12'd16;
+    next_final     = plan_remaining <= 12'd32;
+    next_bytes     = next_final ? next_remaining[4:0] : 5'd16;
+    next_pad       = 2'd2 - plan_remaining[1:0];
+    next_produced  = next_bytes + ((next_final && !plan_last) ? {3'd0, next_pad} : 5'd0);
+
+    for (int b = 0; b < 16; b++) begin
+      load_mask[b] = 5'(b) < load_bytes;
+      next_mask[b] = 5'(b) < next_bytes;
+    end
+  end
+
+  assign plan_take  = !plan_valid || (stage_load && plan_final);
+  assign plan_load  = plan_take && (record_count != 4'd0);
+  assign record_pop = plan_load;
+
+  logic plan_clk;
+
+  aare_clock_gate plan_gate (
+    .clk         (clk),
+    .enable      (plan_load || stage_load || reset),
+    .test_enable (scan_en),
+    .gated_clk   (plan_clk)
+  );
+
+  always_ff @(posedge plan_clk) begin
+    if (reset) begin
+      plan_first     <= 1'b0;
+      plan_final     <= 1'b0;
+      plan_last      <= 1'b0;
+      plan_remaining <= 12'd0;
+      plan_mask      <= 16'd0;
+      plan_units     <= 5'd0;
+      length_field   <= 12'd0;
+    end
+    else if (plan_load) begin
+      plan_first     <= 1'b1;
+      plan_final     <= load_final;
+      plan_last      <= load_last;
+      plan_remaining <= load_length;
+      plan_mask      <= load_mask;
+      plan_units     <= (load_produced + 5'd1) >> 1;
+      length_field   <= load_length - 12'd12;
+    end
+    else if (stage_load) begin
+      plan_first     <= 1'b0;
+      plan_final     <= next_final;
+      plan_remaining <= next_remaining;
+      plan_mask      <= next_mask;
+      plan_units     <= (next_produced + 5'd1) >> 1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      plan_valid <= 1'b0;
+    else if (plan_take)
+      plan_valid <= record_count != 4'd0;
+  end
+
+  // ==========================================================================
+  // ---- Beat stage -----------------------------------------------------------
+  // ==========================================================================
+  // The head data beat is masked, gets the length field on the first beat of
+  // a frame, and waits in units for the window. The stage holds two beats and
+  // takes a new one only while its second entry is free, so that the plan,
+  // record and data queue updates do not wait for the window decision. A beat
+  // that returns to an empty data queue goes straight on to the stage.
+  logic [127:0]      beat_data;
+  logic [127:0]      beat_masked;
+  logic [159:0]      produced_flat;
+
+  always_comb begin
+    beat_data = (data_count == 4'd0) ? pack_read_data : data_entry[data_read];
+    for (int b = 0; b < 16; b++)
+      beat_masked[8*b +: 8] = plan_mask[b] ? beat_data[8*b +: 8] : 8'd0;
+
+    // length after DA and SA, high byte first (byte 12)
+    if (plan_first)
+      produced_flat = {16'd0, beat_masked[127:96], length_field[7:0], 4'd0, length_field[11:8], beat_masked[95:0]};
+    else
+      produced_flat = {32'd0, beat_masked};
+  end
+
+  localparam int STAGE_BITS = 3 + 5 + 160;
+
+  logic                  stage_valid;
+  logic                  spare_valid;
+  logic [STAGE_BITS-1:0] stage_entry;
+  logic [STAGE_BITS-1:0] spare_entry;
+  logic [STAGE_BITS-1:0] incoming_entry;
+  logic                  stage_first;
+  logic                  stage_final;
+  logic                  stage_last;
+  logic [4:0]            stage_units;
+  logic [159:0]          stage_data;
+  logic                  stage_advance;
+  logic                  spare_load;
+
+  assign incoming_entry = {plan_first, plan_final, plan_last, plan_units, produced_flat};
+  assign {stage_first, stage_final, stage_last, stage_units, stage_data} = stage_entry;
+
+  assign stage_load    = plan_valid && ((data_count != 4'd0) || pack_read_valid) && !spare_valid;
+  assign window_remove = stage_load;
+  assign stage_advance = (stage_load && (!stage_valid || window_accept)) || (spare_valid && window_accept);
+  assign spare_load    = stage_load && stage_valid && !window_accept;
+
+  logic stage_clk;
+  logic spare_clk;
+
+  aare_clock_gate stage_gate (
+    .clk         (clk),
+    .enable      (stage_advance || reset),
+    .test_enable (scan_en),
+    .gated_clk   (stage_clk)
+  );
+
+  aare_clock_gate spare_gate (
+    .clk         (clk),
+    .enable      (spare_load || reset),
+    .test_enable (scan_en),
+    .gated_clk   (spare_clk)
+  );
+
+  always_ff @(posedge stage_clk)
+    stage_entry <= spare_valid ? spare_entry : incoming_entry;
+
+  always_ff @(posedge spare_clk)
+    spare_entry <= incoming_entry;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      stage_valid <= 1'b0;
+      spare_valid <= 1'b0;
+    end
+    else begin
+      if (stage_advance)
+        stage_valid <= 1'b1;
+      else if (window_accept)
+        stage_valid <= 1'b0;
+
+      if (spare_load)
+        spare_valid <= 1'b1;
+      else if (window_accept)
+        spare_valid <= 1'b0;
     end
   end
 
@@ -488,86 +680,92 @@ module aare_agg_packer (
   // with length and padding) and the window gives eight units a cycle.
   logic [15:0][15:0] window;
   logic [4:0]        fill;
-  logic              first_beat;
-  logic [11:0]       remaining;
+  logic [15:0]       fill_above;
   logic              closing;
   logic [1:0]        out_count;
   logic              out_space;
 
-  logic [11:0]       beat_remaining;
-  logic [11:0]       frame_length;
-  logic              frame_last;
-  logic              beat_final;
-  logic [4:0]        beat_bytes;
-  logic [1:0]        pad_bytes;
-  logic [4:0]        produced_bytes;
-  logic [4:0]        produced_units;
-  logic [127:0]      beat_data;
-  logic [127:0]      beat_masked;
-  logic [11:0]       length_field;
-  logic [159:0]      produced_flat;
-  logic [15:0]       produced [16];
-  logic [15:0][15:0] shifted;
-
+  logic [15:0]       produced [10];
   logic              emit;
   logic              emit_last;
+  logic              shift;
+  logic              accept_room;
   logic [4:0]        kept;
+  logic [4:0]        fill_sum;
+  logic [4:0]        fill_sum_shifted;
+  logic [15:0]       keep_unit;
+  logic [7:0]        shift_unit;
+  logic [16:0]       fill_is;
+  logic [15:0]       kept_is;
   logic [15:0][15:0] window_next;
   logic [4:0]        fill_next;
 
+  // ---- Window selects ------------------------------------------------------
+  // Every select below is decoded from flops (fill, closing, out_space and
+  // the stage head), so the window update is one decode and one AND-OR. The
+  // fill level is also kept as a thermometer code (fill_above[j] = fill > j)
+  // to avoid comparators in front of the selects.
   always_comb begin
-    frame_length   = record_length[record_read];
-    frame_last     = record_last_frame[record_read];
-    beat_remaining = first_beat ? frame_length : remaining;
-    beat_final     = beat_remaining <= 12'd16;
-    beat_bytes     = beat_final ? beat_remaining[4:0] : 5'd16;
-    pad_bytes      = 2'd2 - frame_length[1:0];
-    produced_bytes = beat_bytes
-                   + (first_beat ? 5'd2 : 5'd0)
-                   + ((beat_final && !frame_last) ? {3'd0, pad_bytes} : 5'd0);
-    produced_units = (produced_bytes + 5'd1) >> 1;
+    for (int u = 0; u < 10; u++)
+      produced[u] = stage_data[16*u +: 16];
 
-    beat_data = data_entry[data_read];
-    for (int b = 0; b < 16; b++)
-      beat_masked[8*b +: 8] = (5'(b) < beat_bytes) ? beat_data[8*b +: 8] : 8'd0;
+    emit      = out_space && (fill_above[7] || (closing && fill_above[0]));
+    emit_last = closing && !fill_above[8];
+    shift     = out_space && fill_above[7];
 
-    // length after DA and SA, high byte first (byte 12)
-    length_field = frame_length - 12'd12;
-    if (first_beat)
-      produced_flat = {16'd0, beat_masked[127:96], length_field[7:0], 4'd0, length_field[11:8], beat_masked[95:0]};
+    // room test on fill itself, so that it does not wait for kept
+    if (closing)
+      accept_room = emit && emit_last;
+    else if (stage_first)
+      accept_room = !fill_above[6] || (out_space && fill_above[7] && !fill_above[14]);
     else
-      produced_flat = {32'd0, beat_masked};
-    for (int u = 0; u < 16; u++)
-      produced[u] = (u < 10) ? produced_flat[16*(u % 10) +: 16] : 16'd0;
-  end
+      accept_room = !fill_above[7] || (out_space && !fill_above[15]);
+    window_accept = stage_valid && accept_room;
 
-  always_comb begin
-    emit      = out_space && ((fill >= 5'd8) || (closing && (fill != 5'd0)));
-    emit_last = closing && (fill <= 5'd8);
     if (!emit)
       kept = fill;
-    else if (fill >= 5'd8)
+    else if (shift)
       kept = fill - 5'd8;
     else
       kept = 5'd0;
 
-    window_accept = (data_count != 4'd0) && (record_count != 4'd0)
-                 && (!closing || (emit && emit_last))
-                 && (kept <= (first_beat ? 5'd6 : 5'd7));
+    fill_is[0]  = !fill_above[0];
+    fill_is[16] = fill_above[15];
+    for (int k = 1; k < 16; k++)
+      fill_is[k] = fill_above[k - 1] && !fill_above[k];
 
-    shifted = (emit && fill >= 5'd8) ? {128'd0, window[15:8]} : window;
+    for (int k = 0; k < 16; k++)
+      kept_is[k] = !emit && fill_is[k];
+    for (int k = 0; k <= 8; k++)
+      kept_is[k] = kept_is[k] || (shift && fill_is[k + 8]);
+    kept_is[0] = kept_is[0] || (emit && !shift);
+
+    for (int j = 0; j < 16; j++)
+      keep_unit[j] = !emit && fill_above[j];
+    for (int j = 0; j < 8; j++)
+      shift_unit[j] = shift && fill_above[j + 8];
+
     for (int j = 0; j < 16; j++) begin
-      if (5'(j) < kept)
-        window_next[j] = shifted[j];
-      else if (window_accept)
-        window_next[j] = produced[4'(5'(j) - kept)];
-      else
-        window_next[j] = 16'd0;
+      window_next[j] = keep_unit[j] ? window[j] : 16'd0;
+      if (j < 8)
+        window_next[j] = window_next[j] | (shift_unit[j] ? window[j + 8] : 16'd0);
+      for (int u = 0; u < 10; u++)
+        if (u <= j)
+          window_next[j] = window_next[j] | ((window_accept && kept_is[j - u]) ? produced[u] : 16'd0);
     end
-    fill_next = kept + (window_accept ? produced_units : 5'd0);
-  end
 
-  assign record_pop = window_accept && beat_final;
+    // fill after the emit and the accept, sums formed ahead of the selects
+    fill_sum         = fill + stage_units;
+    fill_sum_shifted = fill_sum - 5'd8;
+    if (!window_accept)
+      fill_next = kept;
+    else if (!emit)
+      fill_next = fill_sum;
+    else if (shift)
+      fill_next = fill_sum_shifted;
+    else
+      fill_next = stage_units;
+  end
 
   logic window_clk;
 
@@ -578,16 +776,13 @@ module aare_agg_packer (
     .gated_clk   (window_clk)
   );
 
-  always_ff @(posedge window_clk) begin
+  always_ff @(posedge window_clk)
     window <= window_next;
-    if (window_accept)
-      remaining <= beat_remaining - 12'd16;
-  end
 
   always_ff @(posedge clk) begin
     if (reset) begin
       fill             <= 5'd0;
-      first_beat       <= 1'b1;
+      fill_above       <= 16'd0;
       closing          <= 1'b0;
       descriptor_write <= 3'd0;
       descriptor_emit  <= 3'd0;
@@ -595,9 +790,9 @@ module aare_agg_packer (
     else begin
       descriptor_write <= descriptor_write + 3'(descriptor_push);
       fill <= fill_next;
-      if (window_accept)
-        first_beat <= beat_final;
-      closing <= (closing && !(emit && emit_last)) || (window_accept && beat_final && frame_last);
+      for (int j = 0; j < 16; j++)
+        fill_above[j] <= fill_next > 5'(j);
+      closing <= (closing && !(emit && emit_last)) || (window_accept && stage_final && stage_last);
       if (emit && emit_last)
         descriptor_emit <= descriptor_emit + 3'd1;
     end
