@@ -34,7 +34,8 @@ The main targets of the block are listed below.
    * - Clock
      - 941 ps, closed at SS 0.63 V 100 C with 5% OCV, hold also at FF
    * - Size
-     - About 50,000 standard cells (estimate) and 23 SRAM macros
+     - 71,000 standard cells at synthesis (planned as about 50,000), and
+       23 SRAM macros
    * - Buffer
      - ``NUM_BANKS`` = 16 banks of 256 x 128 bits (12 to 16 accepted)
    * - Throughput
@@ -740,9 +741,14 @@ Outline
 -------
 
 The outline follows from the macro area and the cell area at the starting
-utilization. The cell area and the outline are estimates until the first
-synthesis, which sets the outline exactly. The outline is then frozen at
-RTL freeze. The derivation is given below.
+utilization. The plan estimated 50,000 cells and 8,500 um2 of cell area.
+The first synthesis of the full design at 16 banks gave about 70,000 cells
+and 9,300 um2, and the floorplan adds about 2,000 um2 of tap and end cells,
+so the core was set from that figure. The cell count lies well above the
+plan's estimate because the design holds about 17,000 flops, most of them
+in the buffer's pipeline registers and the receive descriptor FIFO, while
+the cell area lies within 10% of it. The derivation is given below, with
+figures from run 03 of the run table.
 
 .. list-table::
    :header-rows: 1
@@ -758,14 +764,16 @@ RTL freeze. The derivation is given below.
      - 1,756 um2
    * - Macros
      - 25,632 um2
-   * - Standard cells, about 50,000 (estimate)
-     - 8,500 um2
-   * - Core at 46% utilization, (25,632 + 8,500) / 0.46
-     - 74,200 um2
-   * - Outline (estimate)
-     - 290 x 256 um, 74,240 um2
+   * - Standard cells at synthesis, 71,023 cells
+     - 9,317 um2
+   * - Cells, taps and macros at the floorplan
+     - 37,000 um2
+   * - Core at 46% utilization
+     - 302.29 x 265.68 um, 80,313 um2
+   * - Die (core plus 2.16 um margin on each side)
+     - 306.612 x 270.000 um
    * - Aspect ratio
-     - 1.13
+     - 1.136
 
 Rows, channels and columns
 --------------------------
@@ -785,20 +793,20 @@ the widest channel.
    * - Part
      - Size (um)
    * - West column (transmit cell writer, splitter)
-     - 40
+     - 44
    * - Four bank pairs, 4 x (2 x 16.72 + 18)
      - 205.76
    * - East column (aggregator, receive checker and writer, station
        tables, registers)
-     - 44
-   * - Width
-     - 289.76, rounded to 290
+     - 52.5
+   * - Core width
+     - 302.29
    * - Two bank rows, 2 x 84.0
      - 168
-   * - Central channel, 256 - 168
-     - 88
-   * - Height
-     - 256
+   * - Central channel, 265.68 - 168
+     - 97.68
+   * - Core height
+     - 265.68
 
 A narrower pin channel leaves its width to the edge columns. Each quad of
 four banks takes two adjacent pin channels. Quads 0 and 1 lie in the north
@@ -834,18 +842,18 @@ pin counts per edge are given below.
    * - West
      - ``host_tx_*``, ``host_rx_*``
      - 410
-     - 256
+     - 270
    * - East
      - ``sec_tx_*``, ``sec_rx_*``
      - 410
-     - 256
+     - 270
    * - North
      - ``reg_*`` (79), ``scan_en``, ``test_mode``, ``scan_in``,
        ``scan_out`` (26), ``clk``, ``rst_n``
      - 107
-     - 290
+     - 306.6
 
-The west and east edges need an average pitch of 0.62 um, well above the
+The west and east edges need an average pitch of 0.66 um, well above the
 routing pitch. The pins of each stream can therefore sit opposite the logic
 that takes them.
 
