@@ -135,13 +135,14 @@ module aare_cell_writer #(
     end
   end
 
-  // The skid slots take a load enable rather than a clock gate, because
-  // in_valid arrives too late in the cycle for a gate's enable setup
+  // The free slot loads whenever in_ready is high, valid or not, so that
+  // in_valid reaches only the count and the slot pointer. A late port
+  // signal fanned out to every slot flop missed setup after the clock tree.
   for (genvar e = 0; e < 2; e++) begin : skid_slot
     port_beat_t stored;
 
     always_ff @(posedge clk) begin
-      if (skid_push & (skid_write_slot == e[0])) begin
+      if (in_ready & (skid_write_slot == e[0])) begin
         stored <= arriving;
       end
     end
