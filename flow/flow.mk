@@ -33,6 +33,7 @@ FLOW_SYNTH_FILES     = $(FLOW_RTL) $(FLOW_SDC)
 FLOW_FLOORPLAN_FILES = $(addprefix $(FLOW_SCRIPTS)/,tracks.tcl pins.tcl scan_swap.tcl macros.tcl pdn.tcl reserved_tracks.tcl)
 FLOW_PLACE_FILES     = $(addprefix $(FLOW_SCRIPTS)/,scan_stitch.tcl pins.tcl place_repair.tcl)
 FLOW_CTS_FILES       = $(addprefix $(FLOW_SCRIPTS)/,cts_pre.tcl cts_post.tcl) $(FLOW_SDC)
+FLOW_GRT_FILES       =
 FLOW_ROUTE_FILES     =
 FLOW_FINAL_FILES     = $(FLOW_SCRIPTS)/final_pre.tcl
 
@@ -92,8 +93,14 @@ $(eval $(call flow_stage,cts,place,Final,$(FLOW_CTS_FILES),\
   do-cts,\
   4_cts.odb:cts.odb 4_cts.sdc:cts.sdc))
 
-$(eval $(call flow_stage,route,cts,Final,$(FLOW_ROUTE_FILES),\
-  do-route,\
+# Global routing is a stage of its own, so that its overflow and timing are
+# judged before the detailed router runs.
+$(eval $(call flow_stage,grt,cts,Final,$(FLOW_GRT_FILES),\
+  do-grt,\
+  5_1_grt.odb:grt.odb 5_1_grt.sdc:grt.sdc))
+
+$(eval $(call flow_stage,route,grt,Final,$(FLOW_ROUTE_FILES),\
+  do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,\
   5_route.odb:route.odb 5_route.sdc:route.sdc))
 
 $(eval $(call flow_stage,final,route,End,$(FLOW_FINAL_FILES),\

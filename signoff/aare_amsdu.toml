@@ -8,9 +8,9 @@ design  = "design.json"
 
 # ---- Built views ------------------------------------------------------------
 [files]
-synth = "build/flow/results/asap7/aare_amsdu/base/1_2_yosys.v"
-odb   = "build/flow/results/asap7/aare_amsdu/base/6_final.odb"
-gds   = "build/flow/results/asap7/aare_amsdu/base/6_final.gds"
+synth = "build/flow/synth.v"
+odb   = "build/flow/final.odb"
+gds   = "build/flow/final.gds"
 
 # ---- Modes ------------------------------------------------------------------
 [[mode]]
