@@ -748,7 +748,7 @@ so the core was set from that figure. The cell count lies well above the
 plan's estimate because the design holds about 17,000 flops, most of them
 in the buffer's pipeline registers and the receive descriptor FIFO, while
 the cell area lies within 10% of it. The derivation is given below, with
-figures from run 03 of the run table.
+figures from run 07 of the run table.
 
 .. list-table::
    :header-rows: 1

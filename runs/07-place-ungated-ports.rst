@@ -1,5 +1,5 @@
 ================================================
-Run 03: Placement with Ungated Host Port Registers
+Run 07: Placement with Ungated Host Port Registers
 ================================================
 
 .. sectnum::

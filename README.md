@@ -2,32 +2,34 @@
 
 Aare-AMSDU is the A-MSDU aggregation and de-aggregation engine of a tri-band Wi-Fi 7 access-point SoC. Transmit MSDUs from host DMA are stored in a 64 KB buffer of 16 SRAM banks, queued per station and packed into A-MSDUs with their packet numbers for the encryption engine. Decrypted A-MSDUs from the encryption engine are checked for replays and malformed lengths and split back into MSDUs for host DMA. The block is one flat ASAP7 macro on one clock at 941 ps (1.0625 GHz), with 23 SRAM macros and four 128-bit streams.
 
-![Placed layout, run 02](runs/place.png)
+![Placed layout, run 08](runs/place-head.png)
 
 ## Targets and results
 
-The figures below come from the runs named in the last column, on commit `9db68c1` for the layout and on the commit that carries this README for the bench. The design is **not signed off**: the clock tree, routing and the full sign-off run are still open.
+The figures below come from the runs named in the last column. Layout figures are from run 08, the placement of commit `acded40`, whose RTL is the RTL of this README's commit; bench, coverage and mutant figures are from the same RTL. The clock tree and global route have run only on earlier RTL (runs 03 to 06). The design is **not signed off**: routing and the full sign-off run are still open.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock | 941 ps at SS 0.63 V 100 C, 5% OCV, 30 ps setup uncertainty | setup WNS -0.89 ps after placement (ideal clock) | runs/02-place-host-length.rst |
-| Hold | closed at FF, 8 ps uncertainty | -12.8 ps before the clock tree (SRAM inputs) | runs/02-place-host-length.rst |
-| Size | about 50,000 cells (estimate), 23 SRAM macros | 69,963 cells after synthesis, 23 macros | runs/02-place-host-length.rst |
-| Utilization | 46% at the start | 46.0% at the floorplan | runs/02-place-host-length.rst |
-| Outline and aspect | 1:1 to 1.25:1 | die 306.612 x 270.000 um, 1.136 | runs/02-place-host-length.rst |
-| Vt mix | SLVT at most 32% of cells | 6.7% after placement | runs/02-place-host-length.rst |
+| Clock | 941 ps at SS 0.63 V 100 C, 5% OCV, 30 ps setup uncertainty | setup WNS +7.82 ps after placement (ideal clock) | runs/08-place-head.rst |
+| Hold | closed at FF, 8 ps uncertainty | -12.75 ps before the clock tree (SRAM inputs), open | runs/08-place-head.rst |
+| Size | about 50,000 cells (estimate), 23 SRAM macros | 71,800 cells after synthesis, 23 macros | runs/08-place-head.rst |
+| Utilization | 46% at the start | 46.4% at the floorplan | runs/08-place-head.rst |
+| Outline and aspect | 1:1 to 1.25:1 | die 306.612 x 270.000 um, 1.136 | runs/08-place-head.rst |
+| Vt mix | SLVT at most 32% of cells | 6.1% after placement | runs/08-place-head.rst |
+| Scan | 12 balanced chains | 12 chains of 1,437 to 1,438 flops | runs/08-place-head.rst |
 | Throughput, all four streams | at least 85% | 98.80% (rate_all_min_pct) | bench run workload |
 | Throughput, each stream alone | 100% | 99.73% (rate_alone_min_pct), open | bench run alone |
+| Throughput, 60-byte frames on all four streams | at least 85% (frames of four beats) | 46.47% on sec_tx, open | bench run stress |
 | Bank access latency | at most 5 cycles, equal for all 16 banks | 5 cycles on every bank and both read ports, RTL and synthesized buffer | runs/bank_latency.csv |
 | Line and branch coverage | 90% | 99.8% lines, 99.4% branches | signoff coverage |
-| Mutants | 26 of 30, and 14 of 20 in control | 27 of 30 (90%), 18 of 20 (90%) | signoff mutants |
+| Mutants | 26 of 30, and 14 of 20 in control | 27 of 30, 18 of 20 | signoff mutants |
 | Static IR drop, routing, DRC, LVS | 3% per rail, clean | not run yet | |
 
 ## Status
 
-Closed: the full-size RTL of every unit with all 23 macros, the twelve-run bench (all pass on the RTL), coverage, mutants, the Murphi protocol models (`make model`), and placement on the planned floorplan within 5% of the period.
+Closed: the full-size RTL of every unit with all 23 macros, the twelve-run bench (all pass on the RTL), coverage, mutants, the Murphi protocol models (`make model`), and placement on the planned floorplan with setup met at SS (run 08).
 
-Open: the stream-alone rate 0.27 points short of 100%, 60-byte frames on all four streams (46.5% on sec_tx, bench run stress), the clock tree, routing, the hand-off views built from a routed database, and the full sign-off run. Open items stand in `signoff/pending`.
+Open, with the reasons in `signoff/pending` and `runs/`: the stream-alone rate 0.27 points short of 100%; 60-byte frames on all four streams (46.5% on sec_tx); hold before the tree; the clock tree and global route have run only on earlier RTL, and detailed routing, GDS and the hand-off views not at all; the full sign-off run (`make signoff`) has not been run, so RTL freeze is not declared. The four-state simulation runs in Icarus on Verilog that Yosys elaborates from the RTL, because Icarus 13 rejects the variable indices into packed arrays of the buffer manager.
 
 ## Use
 
