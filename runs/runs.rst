@@ -1,0 +1,149 @@
+====================
+Aare-AMSDU Run Table
+====================
+
+.. sectnum::
+
+Runs
+====
+
+Every implementation run that decided something is listed below, with the
+commit of the RTL and scripts that it used. Setup is the worst slack at the
+SS corner and hold the worst slack at either corner, after the stage's own
+repair. Before the clock tree both are taken with ideal clocks. Overflow is the share of overflowed routing
+tiles, from the placer's estimate up to placement and from the global router
+after it. Area is the design area of cells, taps and macros, with the
+utilization of the core. Each run has its own record, named by its number.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 9 9 10 9 9 7 17
+
+   * - Run
+     - Commit
+     - Stage
+     - Setup (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area
+   * - 01-place-first
+     - 09a716c + uncommitted
+     - place
+     - -14.4
+     - -71.8
+     - -12.9
+     - 1.69%
+     - \-
+     - 37,144 um2, 46%
+   * - 02-place-host-length
+     - 9db68c1
+     - place
+     - -0.89
+     - -1.29
+     - -12.8
+     - 1.57%
+     - \-
+     - 37,152 um2, 46%
+   * - 03-cts-sdc-scope
+     - 9db68c1 + uncommitted
+     - cts, stopped
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+   * - 04-cts-sram-taps, BUFx4
+     - 9db68c1 + uncommitted
+     - cts
+     - -56.7
+     - -508
+     - -208.8
+     - \-
+     - \-
+     - \-
+   * - 04-cts-sram-taps, BUFx12
+     - 9db68c1 + uncommitted
+     - cts
+     - -58.8
+     - -135
+     - -76.3
+     - \-
+     - \-
+     - 38,728 um2, 48%
+   * - 05-cts-gate-balance
+     - 9db68c1 + uncommitted
+     - cts
+     - -35.1
+     - -88
+     - -26.0
+     - \-
+     - \-
+     - 38,847 um2, 48%
+   * - 06-grt-first
+     - 9db68c1 + uncommitted
+     - grt
+     - -67.1
+     - -1,511
+     - -6.7
+     - 0
+     - \-
+     - 39,009 um2, 49%
+   * - 07-place-ungated-ports
+     - 85dad3b
+     - place
+     - +0.73
+     - 0
+     - -12.76
+     - \-
+     - \-
+     - 37,242 um2, 46%
+   * - 08-place-head
+     - acded40
+     - place
+     - +7.82
+     - 0
+     - -12.75
+     - \-
+     - \-
+     - 37,389 um2, 47%
+
+Runs 07 and 08 place the RTL that followed the clock-tree and global-route
+findings of runs 05 and 06. Run 08 is the placement of the CI rehearsal of
+its commit. The clock tree and routing have not been run on that RTL.
+
+Checks
+======
+
+The checks that CI runs on the placed database gave the results below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 50
+
+   * - Run
+     - Check
+     - Result
+   * - 02-place-host-length
+     - ``signoff run --early``
+     - SIGNOFF PARTIAL, lock, placement, exceptions, constrained and sdc
+       passed (73,886 endpoints timed, 2 exceptions)
+   * - 02-place-host-length
+     - ``scripts/check_floorplan.py``
+     - PASS, 13 of 13 checks (12 chains of 1,407 to 1,408 flops)
+   * - 08-place-head
+     - ``signoff run --early``
+     - SIGNOFF PARTIAL
+   * - 08-place-head
+     - ``scripts/check_floorplan.py``
+     - PASS, all items (12 chains of 1,437 to 1,438 flops)
+
+Bank latency
+============
+
+``runs/bank_latency.csv`` is written by ``scripts/bank_latency.py`` (``make
+latency``). It gives, for every bank and both read ports, the cycles from
+the granted request to the read data, on the RTL and on a synthesized
+netlist of the buffer. Every bank reads in 5 cycles, alone and in conflict.
