@@ -1,6 +1,6 @@
-================================================
+==================================================
 Run 07: Placement with Ungated Host Port Registers
-================================================
+==================================================
 
 .. sectnum::
 
