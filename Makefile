@@ -61,6 +61,20 @@ targets:
 
 checks: fourstate latency
 
+# ---- Sign-off ------------------------------------------------------------------
+
+scan-shift: final
+	$(PYTHON) scripts/scan_shift_sim.py build/flow/final.v
+
+# The project's own checks run even when the sign-off run fails, and make
+# fails if either does.
+signoff: final views
+	status=0; \
+	$(SIGNOFF) --out $(SIGNOFF_OUT)/full -j 8 || status=1; \
+	$(MAKE) --no-print-directory -k fourstate latency scan-shift targets || status=1; \
+	$(PYTHON) scripts/check_abstract.py build/views/aare_amsdu.lef build/flow/final.odb --pins build/views/aare_amsdu_pins.csv || status=1; \
+	exit $$status
+
 # ---- Continuous integration ----------------------------------------------------
 
 ci: function early check-floorplan

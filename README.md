@@ -42,6 +42,7 @@ Open, with the reasons in `signoff/pending` and `runs/`: the stream-alone rate 0
 | `make model` | Murphi protocol models with Rumur (outside CI) |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `final` | ORFS stages; each reruns only when the content of its inputs changes |
 | `make views` | GDS, LEF abstract, SS and FF Liberty, netlist, SPEF, SDC and pin order under `build/views` |
+| `make signoff` | every stage to GDS, the views, the full `signoff run` and the project's checks; written, not yet run end to end |
 | `make fourstate`, `make latency`, `make targets` | the project's own checks |
 | `make docs` | builds the documents and fails on any warning |
 
