@@ -143,6 +143,22 @@ proc clock_leaves {} {
       if {[$driver isOutputSignal]} { dict lappend leaves [[$driver getInst] getName] $pin }
     }
   }
+
+  # A cell that also drives further tree cells is no leaf: a chain ahead of
+  # it would delay its whole branch.
+  dict for {name pins} $leaves {
+    set output {}
+    foreach iterm [[[ord::get_db_block] findInst $name] getITerms] {
+      if {[$iterm isOutputSignal]} { set output [$iterm getNet] }
+    }
+    foreach iterm [$output getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if {[$iterm isInputSignal] && ![$master isSequential] && ![$master isBlock]} {
+        dict unset leaves $name
+        break
+      }
+    }
+  }
   return $leaves
 }
 
@@ -261,32 +277,16 @@ proc neighbour_latency {inst} {
 # ---- SRAM clock buffers -----------------------------------------------------
 
 # The SRAM clock pin is 25 fF, as much as 40 flops. Each SRAM gets a BUFx12 of
-# its own beside that pin, so that the tree net it taps sees one small input.
+# its own, so that the tree net it taps sees one small input.
 proc sram_buffer {inst} {
-  global aare_micron
   set block  [ord::get_db_block]
   set master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
-  set pin    [$inst findITerm clk]
-  set box    [$inst getBBox]
-  lassign [pin_point $pin] x y
-
   set name   [regsub -all {[\\\[\]]} "[$inst getName]_clock" {_}]
   set buffer [odb::dbInst_create $block $master $name]
   set net    [odb::dbNet_create $block "${name}_net"]
   $net setSigType CLOCK
   [$buffer findITerm Y] connect $net
-  $pin connect $net
-
-  # Just outside the halo on the pin side, level with the pin
-  set gap [expr {round(3.0 * $aare_micron)}]
-  if {$x - [$box xMin] < [$box xMax] - $x} {
-    set buffer_x [expr {[$box xMin] - $gap - [$master getWidth]}]
-  } else {
-    set buffer_x [expr {[$box xMax] + $gap}]
-  }
-  set core [$block getCoreArea]
-  set buffer_y [expr {min(max($y - [$master getHeight] / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
-  $buffer setLocation $buffer_x $buffer_y
+  [$inst findITerm clk] connect $net
   $buffer setPlacementStatus PLACED
   return $buffer
 }
@@ -294,31 +294,45 @@ proc sram_buffer {inst} {
 # ---- Tap choice -------------------------------------------------------------
 
 # The tap is the tree net whose arrival, plus the delay through the SRAM's
-# own buffer, is nearest the goal. Each um between the buffer and the net's
-# nearest pin counts as 1 ps.
+# own buffer, is nearest the goal. Each um between the SRAM's clock pin and
+# the net's nearest pin counts as 1 ps. The buffer stands at that pin of the
+# net, so the tree net gains no long wire and the buffer drives the way to
+# the SRAM.
 proc hang_sram {inst buffer goal delay} {
   global aare_taps aare_micron
   set input [$buffer findITerm A]
-  lassign [pin_point [$buffer findITerm Y]] x y
+  lassign [pin_point [$inst findITerm clk]] x y
   set best {}
   set best_cost 1e9
   foreach tap $aare_taps {
     lassign $tap net arrival points
     set distance 1e9
+    set nearest {}
     foreach point $points {
       lassign $point px py
-      set distance [expr {min($distance, abs($px - $x) + abs($py - $y))}]
+      set length [expr {abs($px - $x) + abs($py - $y)}]
+      if {$length < $distance} {
+        set distance $length
+        set nearest $point
+      }
     }
     set distance [expr {$distance / double($aare_micron)}]
     set cost [expr {abs($arrival + $delay - $goal) + $distance}]
     if {$cost < $best_cost} {
       set best_cost $cost
-      set best [list $net $arrival $distance]
+      set best [list $net $arrival $distance $nearest]
     }
   }
-  lassign $best net arrival distance
+  lassign $best net arrival distance nearest
   if {[$input getNet] ne "NULL"} { $input disconnect }
   $input connect $net
+
+  set master [$buffer getMaster]
+  set core   [[ord::get_db_block] getCoreArea]
+  lassign $nearest px py
+  set bx [expr {min(max($px - [$master getWidth] / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]
+  set by [expr {min(max($py - [$master getHeight] / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
+  $buffer setLocation $bx $by
   return [list $arrival $distance]
 }
 
