@@ -85,6 +85,10 @@ export SKIP_CTS_REPAIR_TIMING        = 1
 # Hold inside the block reads a few ps worse in flat timing at the SoC top
 export HOLD_SLACK_MARGIN             = 10
 
+# ---- Global route -----------------------------------------------------------
+
+export PRE_GLOBAL_ROUTE_TCL          = $(AARE_SCRIPTS)/grt_pre.tcl
+
 # ---- Final ------------------------------------------------------------------
 
 export PRE_FINAL_REPORT_TCL          = $(AARE_SCRIPTS)/final_pre.tcl

@@ -33,7 +33,7 @@ FLOW_SYNTH_FILES     = $(FLOW_RTL) $(FLOW_SDC)
 FLOW_FLOORPLAN_FILES = $(addprefix $(FLOW_SCRIPTS)/,tracks.tcl pins.tcl scan_swap.tcl macros.tcl pdn.tcl reserved_tracks.tcl)
 FLOW_PLACE_FILES     = $(addprefix $(FLOW_SCRIPTS)/,scan_stitch.tcl pins.tcl place_repair.tcl)
 FLOW_CTS_FILES       = $(addprefix $(FLOW_SCRIPTS)/,cts_pre.tcl cts_post.tcl) $(FLOW_SDC)
-FLOW_GRT_FILES       =
+FLOW_GRT_FILES       = $(FLOW_SCRIPTS)/grt_pre.tcl
 FLOW_ROUTE_FILES     =
 FLOW_FINAL_FILES     = $(FLOW_SCRIPTS)/final_pre.tcl
 
@@ -89,7 +89,7 @@ $(eval $(call flow_stage,place,floorplan,Clock tree,$(FLOW_PLACE_FILES),\
   do-place,\
   3_place.odb:place.odb 3_place.sdc:place.sdc))
 
-$(eval $(call flow_stage,cts,place,Final,$(FLOW_CTS_FILES),\
+$(eval $(call flow_stage,cts,place,Global route,$(FLOW_CTS_FILES),\
   do-cts,\
   4_cts.odb:cts.odb 4_cts.sdc:cts.sdc))
 

@@ -109,10 +109,30 @@ utilization of the core. Each run has its own record, named by its number.
      - \-
      - \-
      - 37,389 um2, 47%
+   * - 09-grt-clock-detour
+     - 2cc1e1c
+     - grt, stopped
+     - -16.8
+     - -296
+     - -181.3
+     - 0
+     - \-
+     - \-
+   * - 10-grt-clock-rule
+     - 69ebab6 + tree hooks
+     - grt, stopped
+     - -55.6
+     - -692
+     - -169.6
+     - 0
+     - \-
+     - \-
 
 Runs 07 and 08 place the RTL that followed the clock-tree and global-route
 findings of runs 05 and 06. Run 08 is the placement of the CI rehearsal of
-its commit. The clock tree and routing have not been run on that RTL.
+its commit. Runs 09 and 10 were stopped in global route, where hold repair
+did not converge: the global router lengthened the clock tree's nets far
+beyond the wire estimate that the tree was built on (records 09 and 10).
 
 Checks
 ======
