@@ -298,7 +298,6 @@ module aare_cell_writer #(
 
   logic request_parity;
   logic request_load;
-  logic request_clk;
 
   assign request_load = skid_pop & write_beat;
 
@@ -310,18 +309,17 @@ module aare_cell_writer #(
     end
   end
 
-  aare_clock_gate request_gate (
-    .clk         (clk),
-    .enable      (request_load | reset),
-    .test_enable (scan_en),
-    .gated_clk   (request_clk)
-  );
-
-  always_ff @(posedge request_clk) begin
-    request_cell   <= new_cell ? alloc_cell : cell_current;
-    request_beat   <= beat_position;
-    request_data   <= head.data;
-    request_parity <= frame_parity;
+  // A load enable, not a clock gate: the pop decision takes 15 levels of
+  // logic from the skid entries, and a gate over these 141 registers sits
+  // about 270 ps above them in the clock tree, which the enable missed by
+  // 38 ps at the slow corner once the tree was built.
+  always_ff @(posedge clk) begin
+    if (request_load | reset) begin
+      request_cell   <= new_cell ? alloc_cell : cell_current;
+      request_beat   <= beat_position;
+      request_data   <= head.data;
+      request_parity <= frame_parity;
+    end
   end
 
   // ============================================================================
