@@ -2339,6 +2339,7 @@ module aare_amsdu_tb;
       case (kind)
         0: m = generate_msdu();
         1: m = make_msdu(200, 0, chance(50) ? 1500 : MAX_MSDU);
+        3: m = make_msdu(203, 0, 96);
         default: m = (count % 5 == 4) ? make_msdu(201, count % 2, 60) : make_msdu(202, 0, MAX_MSDU);
       endcase
       if (cells + (m.length + 63) / 64 > limit_cells) break;
@@ -2403,6 +2404,15 @@ module aare_amsdu_tb;
     empty_transmit(rate);
     $display("rate alone sec_tx two stations, 60 and 2,316 bytes: %0.2f (%s)", rate, sec_gaps);
     rates.push_back(rate);
+
+    // one station, two-cell frames of six beats
+    // Each frame's first and last link entries must be written before the
+    // next frame closes its second cell, six beats later.
+    fill_transmit(240, 3, rate);
+    $display("rate alone host_tx one station, 96 bytes: %0.2f (%s)", rate, host_gaps);
+    if (rate < 100.0) fail($sformatf("host_tx alone at %0.2f%% on 96-byte frames, below one beat per cycle", rate));
+    rates.push_back(rate);
+    empty_transmit(rate);
     drain("transmit alone");
 
     // receive, mixed sizes
@@ -2837,6 +2847,36 @@ module aare_amsdu_tb;
     check_flags("after holding the whole buffer", 1'b0);
     gen_rx_length_low = 60;
 
+    // every cell held, then transmit cells freed and taken again a few at a time
+    // One 11,454-byte MPDU fills the receive quota, and single-cell MSDUs fill
+    // the transmit quota, so that the free lists run empty in turn.
+    host_rx_busy_percent = 100;
+    sec_tx_busy_percent  = 100;
+    bodies = '{2304, 2304, 2304, 2304, 2160};
+    p = make_mpdu(142, 0, 3, bodies, 0, 0);
+    send_mpdu(p);
+    wait_sent();
+    gen_tx_station_low  = 0;
+    gen_tx_station_high = 7;
+    gen_tx_mixed        = 1'b0;
+    gen_tx_length_low   = 13;
+    gen_tx_length_high  = 64;
+    gen_tx_on           = 1'b1;
+    start = cycle;
+    do begin
+      wait_cycles(100);
+      reg_read(A_TX_USED, used);
+      reg_read(A_RX_USED, value);
+    end while (used + value < CELLS - 8 && cycle - start < 6000);
+    if (used + value < CELLS - 8) fail($sformatf("bench: buffer not full before recycling, TX_USED %0d RX_USED %0d", used, value));
+    sec_tx_busy_percent = 95;
+    wait_cycles(1600);
+    gen_tx_on           = 1'b0;
+    sec_tx_busy_percent = 0;
+    drain("whole buffer recycled");
+    gen_tx_mixed       = 1'b1;
+    gen_tx_length_high = MAX_MSDU;
+
     // both filling again under random stalls
     set_quotas(300, 700);
     sec_tx_busy_percent  = 60;
@@ -2888,6 +2928,22 @@ module aare_amsdu_tb;
     drain("60-byte frames");
     check_counters("60-byte frames");
     $display("FIGURE rate_60byte_min_pct %0.2f", min_rate(rates));
+
+    // eight-beat MSDUs on host_tx, and MPDUs of four-beat MSDUs on sec_rx
+    gen_tx_length_low   = 128;
+    gen_tx_length_high  = 128;
+    gen_rx_length_low   = 1024;
+    gen_rx_length_high  = 1024;
+    gen_rx_body_low     = 50;
+    gen_rx_body_high    = 50;
+    gen_tx_on           = 1'b1;
+    gen_rx_on           = 1'b1;
+    measure_all(1000, 3000, rates);
+    gen_tx_on = 1'b0;
+    gen_rx_on = 1'b0;
+    print_rates("128-byte MSDUs, 1,024-byte MPDUs", rates);
+    if (min_rate(rates) < 85.0) fail($sformatf("all four streams at %0.2f%% on frames of four beats or more, below 85%%", min_rate(rates)));
+    drain("128-byte MSDUs, 1,024-byte MPDUs");
 
     // one- to three-beat frames
     gen_tx_length_low   = 13;
