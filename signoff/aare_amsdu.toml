@@ -6,11 +6,16 @@
 include = "signoff/aare_amsdu.limits.toml"
 design  = "design.json"
 
+# The implementation's build folder; another run's folder is named with
+# -D flow=FOLDER.
+[vars]
+flow = "build/flow"
+
 # ---- Built views ------------------------------------------------------------
 [files]
-synth = "build/flow/synth.v"
-odb   = "build/flow/final.odb"
-gds   = "build/flow/final.gds"
+synth = "$flow/synth.v"
+odb   = "$flow/final.odb"
+gds   = "$flow/final.gds"
 
 # ---- Modes ------------------------------------------------------------------
 [[mode]]

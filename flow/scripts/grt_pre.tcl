@@ -1,6 +1,6 @@
 # =============================================================================
 # grt_pre.tcl
-# Double width and spacing on every clock net before global routing
+# Clock wire rule and hold repair for global routing
 # =============================================================================
 
 # The tree is built and balanced on the M5 clock wire estimate. Routed with
@@ -33,3 +33,19 @@ if {$count == 0} {
   utl::error FLW 760 "No clock net found for the clock_2w2s rule."
 }
 utl::info FLW 761 "clock_2w2s rule on $count clock nets"
+
+# ---- Hold repair ------------------------------------------------------------
+
+# At global route the resizer's hold repair stalled on a few scan inputs and
+# went on adding buffers without gain for over an hour (runs 10 and 11).
+# Setup is repaired as before, and hold by delay chains at the failing pins.
+source $::env(AARE_SCRIPTS)/hold_chains.tcl
+
+if {[info procs ::aare_stock_repair_timing] eq ""} {
+  rename ::repair_timing_helper ::aare_stock_repair_timing
+}
+proc ::repair_timing_helper {args} {
+  ::aare_stock_repair_timing -setup {*}$args
+  set added [aare_hold_chains grt_hold $::env(HOLD_SLACK_MARGIN) 8]
+  utl::info FLW 762 "Hold chains at global route: $added BUFx2"
+}
