@@ -65,3 +65,19 @@ reason = "test_mode bypasses the reset synchronizer so that the tester drives re
 # ---- Power ------------------------------------------------------------------
 [power]
 workload = "test=workload"
+
+# ---- Goals ------------------------------------------------------------------
+# Rates that the specification sets beyond the locked goals: all four
+# streams at 85% on frames of four beats or more, and a stream alone at
+# one beat a cycle on two-cell frames too
+[[goal]]
+figure = "bench_rate_60byte_min_pct"
+min    = 85.0
+
+[[goal]]
+figure = "bench_rate_96byte_min_pct"
+min    = 85.0
+
+[[goal]]
+figure = "bench_rate_alone_5beat_pct"
+min    = 100.0

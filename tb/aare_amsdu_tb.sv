@@ -2327,10 +2327,9 @@ module aare_amsdu_tb;
   string host_gaps;
   string sec_gaps;
 
-  task automatic fill_transmit(input int limit_cells, input int kind, output real host_rate);
+  task automatic fill_transmit(input int limit_cells, input int kind, output real host_rate, input int length = 0);
     aare_tb_msdu m;
     int cells;
-    int length;
     int count;
     cells = 0;
     count = 0;
@@ -2340,6 +2339,7 @@ module aare_amsdu_tb;
         0: m = generate_msdu();
         1: m = make_msdu(200, 0, chance(50) ? 1500 : MAX_MSDU);
         3: m = make_msdu(203, 0, 96);
+        4: m = make_msdu(204, 0, length);
         default: m = (count % 5 == 4) ? make_msdu(201, count % 2, 60) : make_msdu(202, 0, MAX_MSDU);
       endcase
       if (cells + (m.length + 63) / 64 > limit_cells) break;
@@ -2377,6 +2377,7 @@ module aare_amsdu_tb;
     real low;
     aare_tb_mpdu p;
     int cells;
+    int lengths[$];
     traffic_quiet();
     gen_tx_station_low  = 0;
     gen_tx_station_high = 31;
@@ -2445,6 +2446,18 @@ module aare_amsdu_tb;
     low = rates[0];
     foreach (rates[i]) if (rates[i] < low) low = rates[i];
     $display("FIGURE rate_alone_min_pct %0.2f", low);
+
+    // one station, two-cell frames of five beats
+    lengths = '{65, 72, 80};
+    foreach (lengths[i]) begin
+      fill_transmit(160, 4, rate, lengths[i]);
+      $display("rate alone host_tx one station, %0d bytes: %0.2f (%s)", lengths[i], rate, host_gaps);
+      if (i == 0 || rate < low) low = rate;
+      empty_transmit(rate);
+    end
+    drain("five-beat frames alone");
+    check_counters("five-beat frames alone");
+    $display("FIGURE rate_alone_5beat_pct %0.2f", low);
   endtask
 
   // ---- Test: queue hazards -------------------------------------------------
@@ -2998,6 +3011,26 @@ module aare_amsdu_tb;
     drain("single beats");
     check_counters("short frames");
     $display("FIGURE rate_short_min_pct %0.2f", min_rate(rates));
+
+    // 96-byte MSDUs on all four streams, one to an MPDU on sec_rx
+    traffic_quiet();
+    gen_tx_mixed        = 1'b0;
+    gen_tx_length_low   = 96;
+    gen_tx_length_high  = 96;
+    gen_rx_mixed        = 1'b0;
+    gen_rx_length_low   = 98;
+    gen_rx_length_high  = 98;
+    gen_rx_body_low     = 84;
+    gen_rx_body_high    = 84;
+    gen_tx_on           = 1'b1;
+    gen_rx_on           = 1'b1;
+    measure_all(1000, 3000, rates);
+    gen_tx_on = 1'b0;
+    gen_rx_on = 1'b0;
+    print_rates("96-byte MSDUs", rates);
+    drain("96-byte MSDUs");
+    check_counters("96-byte MSDUs");
+    $display("FIGURE rate_96byte_min_pct %0.2f", min_rate(rates));
   endtask
 
   // ---- Test: receive and drop rules ----------------------------------------
