@@ -11,7 +11,8 @@ SIGNOFF_OUT  := build/signoff
 PYTHON       ?= python3
 
 .PHONY: help ci test bench mutants coverage function model early \
-        check-floorplan fourstate latency targets checks signoff docs
+        check-floorplan check-layout fourstate latency targets scan-shift checks \
+        signoff docs
 
 help:
 	@echo "make ci          what CI runs: bench, mutants, flow to placement, early sign-off, floorplan check"
@@ -48,6 +49,11 @@ early: place
 check-floorplan: place
 	$(PYTHON) scripts/check_floorplan.py build/flow/place.odb flow/config.mk --floorplan build/flow/floorplan.odb
 
+# The same check on the routed block also finds wires on the reserved M7
+# tracks
+check-layout: final
+	$(PYTHON) scripts/check_floorplan.py build/flow/final.odb flow/config.mk --floorplan build/flow/floorplan.odb
+
 # ---- Project checks ------------------------------------------------------------
 
 fourstate:
@@ -71,7 +77,7 @@ scan-shift: final
 signoff: final views
 	status=0; \
 	$(SIGNOFF) --out $(SIGNOFF_OUT)/full -j 8 || status=1; \
-	$(MAKE) --no-print-directory -k fourstate latency scan-shift targets || status=1; \
+	$(MAKE) --no-print-directory -k fourstate latency scan-shift targets check-layout || status=1; \
 	$(PYTHON) scripts/check_abstract.py build/views/aare_amsdu.lef build/flow/final.odb --pins build/views/aare_amsdu_pins.csv || status=1; \
 	exit $$status
 

@@ -35,7 +35,6 @@ FLOW_PLACE_FILES     = $(addprefix $(FLOW_SCRIPTS)/,scan_stitch.tcl pins.tcl pla
 FLOW_CTS_FILES       = $(addprefix $(FLOW_SCRIPTS)/,cts_pre.tcl cts_post.tcl) $(FLOW_SDC)
 FLOW_GRT_FILES       = $(addprefix $(FLOW_SCRIPTS)/,grt_pre.tcl hold_chains.tcl)
 FLOW_ROUTE_FILES     =
-FLOW_ECO_FILES       = $(addprefix $(FLOW_SCRIPTS)/,eco.tcl hold_chains.tcl)
 FLOW_FINAL_FILES     = $(FLOW_SCRIPTS)/final_pre.tcl
 
 # ---- Stage key --------------------------------------------------------------
@@ -104,27 +103,6 @@ $(eval $(call flow_stage,route,grt,Final,$(FLOW_ROUTE_FILES),\
   do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,\
   5_route.odb:route.odb 5_route.sdc:route.sdc))
 
-# The ECO starts from the routed database as the route stage left it, and
-# its result takes the place of 5_route.odb for the final stage. ORFS's run
-# target hides the tool's exit status, so the result file is the proof.
-define flow_eco
-.PHONY: eco
-eco: route
-	@key=$$$$($(call flow_key,eco,route,Final,$(FLOW_ECO_FILES))); \
-	if [ -f $(FLOW_BUILD)/eco.odb ] && [ "$$$$key" = "$$$$(cat $(FLOW_BUILD)/eco.key 2>/dev/null)" ]; then \
-	  echo "eco: inputs unchanged, $(FLOW_BUILD)/eco.odb kept"; \
-	else \
-	  rm -f $(FLOW_BUILD)/eco.key $(FLOW_RESULTS)/5_4_eco.odb && \
-	  cp $(FLOW_BUILD)/route.odb $(FLOW_RESULTS)/5_4_eco_input.odb && \
-	  ( $(FLOW_ORFS) RUN_SCRIPT=$(abspath $(FLOW_SCRIPTS)/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco run ) && \
-	  test -f $(FLOW_RESULTS)/5_4_eco.odb && \
-	  cp $(FLOW_RESULTS)/5_4_eco.odb $(FLOW_RESULTS)/5_route.odb && \
-	  cp $(FLOW_RESULTS)/5_4_eco.odb $(FLOW_BUILD)/eco.odb && \
-	  echo "$$$$key" > $(FLOW_BUILD)/eco.key; \
-	fi
-endef
-$(eval $(flow_eco))
-
-$(eval $(call flow_stage,final,eco,End,$(FLOW_FINAL_FILES),\
+$(eval $(call flow_stage,final,route,End,$(FLOW_FINAL_FILES),\
   do-finish do-gds,\
   6_final.odb:final.odb 6_final.gds:final.gds 6_final.v:final.v 6_final.sdc:final.sdc))
