@@ -49,6 +49,17 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in after floorplan and stitched into twelve chains after global placement"
 
+# ---- Netlist structure ------------------------------------------------------
+[[allow]]
+what   = "unread_input"
+names  = ["host_tx_pn"]
+reason = "reserved port, not read; the transmit PN comes from the station table (interface, Ports)"
+
+[[allow]]
+what   = "unread_input"
+names  = ["reg_addr[0]", "reg_addr[1]"]
+reason = "byte address of 32-bit registers, whose two low bits are ignored (interface, Register port)"
+
 # ---- Crossings --------------------------------------------------------------
 [[crossing]]
 scheme = "reset"
