@@ -88,6 +88,7 @@ export HOLD_SLACK_MARGIN             = 10
 # ---- Global route -----------------------------------------------------------
 
 export PRE_GLOBAL_ROUTE_TCL          = $(AARE_SCRIPTS)/grt_pre.tcl
+export SKIP_INCREMENTAL_REPAIR       = 1
 
 # ---- Final ------------------------------------------------------------------
 

@@ -34,18 +34,21 @@ if {$count == 0} {
 }
 utl::info FLW 761 "clock_2w2s rule on $count clock nets"
 
-# ---- Hold repair ------------------------------------------------------------
+# ---- Repair before routing --------------------------------------------------
 
-# At global route the resizer's hold repair stalled on a few scan inputs and
-# went on adding buffers without gain for over an hour (runs 10 and 11).
-# Setup is repaired as before, and hold by delay chains at the failing pins.
+# The stock repairs after global routing reroute every changed net and
+# crawled here (runs 11 to 13), so the stage skips them
+# (SKIP_INCREMENTAL_REPAIR). Slew, capacitance and hold are repaired before
+# routing instead, on placement estimates with the tree's clock wire model,
+# which the clock rule keeps within about 12 ps of global route.
 source $::env(AARE_SCRIPTS)/hold_chains.tcl
 
-if {[info procs ::aare_stock_repair_timing] eq ""} {
-  rename ::repair_timing_helper ::aare_stock_repair_timing
-}
-proc ::repair_timing_helper {args} {
-  ::aare_stock_repair_timing -setup {*}$args
-  set added [aare_hold_chains grt_hold $::env(HOLD_SLACK_MARGIN) 8]
-  utl::info FLW 762 "Hold chains at global route: $added BUFx2"
-}
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+repair_design -verbose
+set added [aare_hold_chains grt_hold $::env(HOLD_SLACK_MARGIN) 8]
+utl::info FLW 762 "Hold chains before global routing: $added BUFx2"
+detailed_placement
+check_placement -verbose
+report_worst_slack -max
+report_worst_slack -min
