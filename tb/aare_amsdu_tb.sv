@@ -430,7 +430,10 @@ module aare_amsdu_tb;
 
   // ---- Ports ---------------------------------------------------------------
 
-  logic         clk;
+  // Declared low, so that the clock's first assignment is no falling edge
+  // from a random or X start. Such an edge runs the falling-edge engine once
+  // more and shortens the power-on reset by a cycle.
+  logic         clk = 1'b0;
   logic         rst_n;
 
   logic         host_tx_valid;
@@ -3933,6 +3936,7 @@ module aare_amsdu_tb;
     test_started = 1'b1;
     while (!test_finished) @(negedge clk);
 
+    if (!checks_on) fail("port checks never enabled, rst_n was low for fewer than four cycles");
     $display("FIGURE cycles %0d", cycle);
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL test %s: %0d failures", test_name, errors);
