@@ -734,6 +734,13 @@ of their bank-slice registers, so that the SRAMs' 50 ps input hold needs
 few buffers. Port registers on the west, east and north edges are balanced
 to the mean clock arrival, against which the port budgets count.
 
+The tree is built and balanced on the M5 wire estimate. Clock nets are
+routed with double width and spacing on M2 to M7, which keeps every tree
+cell within about 12 ps of that estimate at global route. With the default
+rule the router lengthened a third of the tree's nets, and gated branches
+arrived up to 160 ps late. The SDC sets no slew limit on clock paths, so
+the clock slew limits are the Liberty limits.
+
 Floorplan
 =========
 
@@ -774,6 +781,31 @@ figures from run 07 of the run table.
      - 306.612 x 270.000 um
    * - Aspect ratio
      - 1.136
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 3ca516d, and the outline with it. The frozen
+outline follows from 46% utilization of the core at the floorplan, within
+the aspect ratio of 1 to 1.25, as given below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Quantity
+     - Value
+   * - Die
+     - 0 0 306.612 270.000 um
+   * - Core
+     - 2.160 2.160 304.452 267.840 um (302.292 x 265.680 um)
+   * - Cells, taps and macros at the floorplan (run 12)
+     - 37,367 um2, 46.5% of the core
+   * - Aspect ratio, die width to height
+     - 1.136
+
+A later RTL change needs a reason from a report, a review or a failing
+test, given in its commit and in the run records.
 
 Rows, channels and columns
 --------------------------
