@@ -127,12 +127,60 @@ utilization of the core. Each run has its own record, named by its number.
      - 0
      - \-
      - \-
+   * - 11-grt-hold-stall
+     - 69ebab6 + ffe3429
+     - grt, stopped
+     - -1.0
+     - \-
+     - -17.4
+     - 0
+     - \-
+     - \-
+   * - 12-grt-repair-crawl
+     - 3ca516d
+     - cts
+     - -0.01
+     - -0.01
+     - -48.7
+     - \-
+     - \-
+     - \-
+   * - 12-grt-repair-crawl
+     - 4621082
+     - grt, stopped
+     - \-
+     - \-
+     - \-
+     - 0
+     - \-
+     - \-
+   * - 13-grt-no-route-repair
+     - 4621082 + uncommitted
+     - grt, stopped
+     - -435.9
+     - \-
+     - \-
+     - 0
+     - \-
+     - \-
+   * - 14-first-route
+     - 457e0a2
+     - grt
+     - -898.5
+     - -132,052
+     - -76.7
+     - 0
+     - \-
+     - 39,319 um2, 49%
 
 Runs 07 and 08 place the RTL that followed the clock-tree and global-route
 findings of runs 05 and 06. Run 08 is the placement of the CI rehearsal of
 its commit. Runs 09 and 10 were stopped in global route, where hold repair
 did not converge: the global router lengthened the clock tree's nets far
 beyond the wire estimate that the tree was built on (records 09 and 10).
+Runs 11 to 13 close that with a clock wire rule and show that the stock
+repairs after global routing stall or crawl on this block. Run 14 routes
+the frozen RTL without repair on global routes, as a first full pass.
 
 Checks
 ======
