@@ -172,6 +172,15 @@ utilization of the core. Each run has its own record, named by its number.
      - 0
      - \-
      - 39,319 um2, 49%
+   * - 15-grt-wire-split
+     - 457e0a2 + uncommitted
+     - grt
+     - -433.7
+     - -60,883
+     - +3.4
+     - 0
+     - \-
+     - 39,850 um2, 50%
 
 Runs 07 and 08 place the RTL that followed the clock-tree and global-route
 findings of runs 05 and 06. Run 08 is the placement of the CI rehearsal of
