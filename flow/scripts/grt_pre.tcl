@@ -45,10 +45,24 @@ source $::env(AARE_SCRIPTS)/hold_chains.tcl
 
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
-repair_design -verbose
+# Routed nets in the bank rows came out far longer than their estimates
+# (run 14), so long wires are split by length as well
+repair_design -max_wire_length 50 -slew_margin 20 -cap_margin 20 -verbose
 set added [aare_hold_chains grt_hold $::env(HOLD_SLACK_MARGIN) 8]
 utl::info FLW 762 "Hold chains before global routing: $added BUFx2"
 detailed_placement
 check_placement -verbose
 report_worst_slack -max
 report_worst_slack -min
+
+# ---- Layer adjustments ------------------------------------------------------
+
+# With the platform's 25% on every layer, nets along the bank rows went
+# round the banks on M2 and M3 (run 15). Dearer low layers send them over
+# the banks on M5 and M6 (run 16).
+set_global_routing_layer_adjustment M2 0.45
+set_global_routing_layer_adjustment M3 0.45
+set_global_routing_layer_adjustment M4 0.25
+set_global_routing_layer_adjustment M5 0.10
+set_global_routing_layer_adjustment M6 0.10
+set_global_routing_layer_adjustment M7 0.10
