@@ -58,7 +58,16 @@ closed setup at global route to -1.0 ps.
 Detailed route
 ==============
 
-Detailed routing was still running when this record was written.
+Detailed routing (8 threads) was stopped by hand in its first iteration,
+after about 70 minutes, at 80% of the die with 111,967 violations and
+33 GB of memory::
+
+    Completing 80% with 111967 violations.
+    elapsed time = 00:58:48, memory = 32600.59 (MB).
+
+It was not converging at a rate that would have finished in the session,
+and the layer adjustments of run 16 change the routing it would give.
+Where the violations lay was not read. No GDS, hand-off views or full sign-off run came from this run.
 
 Next
 ====

@@ -165,7 +165,7 @@ utilization of the core. Each run has its own record, named by its number.
      - \-
    * - 14-first-route
      - 457e0a2
-     - grt
+     - grt; route stopped
      - -898.5
      - -132,052
      - -76.7
