@@ -190,6 +190,15 @@ utilization of the core. Each run has its own record, named by its number.
      - not read
      - \-
      - \-
+   * - 17-grt-make
+     - eeecd9a
+     - grt
+     - -226.3
+     - -46,892
+     - -107.5
+     - 0
+     - \-
+     - 39,850 um2, 50%
 
 Runs 07 and 08 place the RTL that followed the clock-tree and global-route
 findings of runs 05 and 06. Run 08 is the placement of the CI rehearsal of
@@ -199,7 +208,8 @@ beyond the wire estimate that the tree was built on (records 09 and 10).
 Runs 11 to 13 close that with a clock wire rule and show that the stock
 repairs after global routing stall or crawl on this block. Run 14 routes
 the frozen RTL without repair on global routes, as a first full pass.
-Runs 15 and 16 are trials at global route towards closing it.
+Runs 15 and 16 are trials at global route towards closing it, and run 17
+is the same flow through make.
 
 Checks
 ======

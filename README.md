@@ -35,7 +35,7 @@ Closed: the full-size RTL of every unit with all 23 macros; the twelve-run bench
 
 Open, with the reasons in `signoff/pending` and `runs/`:
 
-- Timing after global routing. The stock repairs after global routing were too slow to finish on this block (runs 11 and 12), and without them the broadcast write buses into the bank rows come out far longer than their placement estimates (slew up to 3,100 ps, setup -898 ps, run 14). Splitting long wires before routing and making M2 and M3 dearer took a trial to -165.7 ps (runs 15 and 16); its worst path, a load enable from the packer to the transmit writer's request registers across the die, likely needs an RTL change, for which record 16 is the reason.
+- Timing after global routing. The stock repairs after global routing were too slow to finish on this block (runs 11 and 12), and without them the broadcast write buses into the bank rows come out far longer than their placement estimates (slew up to 3,100 ps, setup -898 ps, run 14). Splitting long wires before routing and making M2 and M3 dearer took a trial to -165.7 ps (runs 15 and 16), but through `make grt` the same flow read -226.3 ps and -107.5 ps of hold, with 159 ps of clock skew on the worst path (run 17); its worst path, a load enable from the packer to the transmit writer's request registers across the die, likely needs an RTL change, for which record 16 is the reason.
 - Detailed routing, GDS, the hand-off views and the full sign-off run (`make signoff`) have not run to the end. Run 14's detailed routing was stopped in its first iteration after 70 minutes with 111,967 violations; `make signoff` is written but has never completed, so no sign-off figures after global route exist.
 - An ECO stage on the routed database was written and taken out again: on a small routed test block the resizer needs global routes that the routed database no longer holds (RSZ-0074), and the detailed router then rerouted every net and stopped on broken connectivity.
 - The stream-alone rate is 0.27 points short of 100% and 16.5 points short on two-cell frames; 60 and 96-byte frames on all four streams reach 46.5% and 71.9% on sec_tx. The 128-byte step of the stress run passes at 91.6% on the bench's draw, but read 84.27% on another legal random draw.
