@@ -52,11 +52,33 @@ that drives 35.6 fF at 469 ps of slew::
    -226.3   slack (VIOLATED)
 
 The register tree's mean arrival was about 490 ps after the tree. The
-likely cause is that the layer adjustments also act on the clock nets, so
-that the tree no longer keeps to its estimate; the clock nets' routes were
-not checked. Hold, at -107.5 ps, probably has the same cause. Run 16, done
-in a session of its own, did not show it, and the difference between the
-two was not traced.
+launch clock's path, timed on the tree's M5 estimate and on global-route
+parasitics, shows where the 121 ps came from. The net driven by
+``clkbuf_2_1_0_u_rx_check.parse_clk`` more than doubled in load, and the
+leaf buffer after it tripled in delay:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Figure
+     - Estimate
+     - Global route
+   * - Load of the net after ``clkbuf_2_1_0_u_rx_check.parse_clk``
+     - 28.8 fF
+     - 64.3 fF
+   * - Delay of ``clkbuf_leaf_0_u_rx_check.parse_clk``
+     - 50.7 ps
+     - 154.6 ps
+   * - Clock at ``u_rx_check.parse_data[78]``
+     - 467.1 ps
+     - 588.5 ps
+
+The clock rule kept the tree to its estimate in run 11, before the layer
+adjustments, so the adjustments most likely send this clock net on a
+detour. Its route was not inspected. Hold, at -107.5 ps, probably has the
+same cause. Run 16, done in a session of its own, did not show it, and the
+difference between the two was not traced.
 
 Next
 ====
