@@ -80,6 +80,10 @@ detour. Its route was not inspected. Hold, at -107.5 ps, probably has the
 same cause. Run 16, done in a session of its own, did not show it, and the
 difference between the two was not traced.
 
+The placement after global routing is in ``runs/grt-17.png`` (cells by
+unit, macros hatched, pins red), and the timing report excerpt in
+``runs/17-grt-paths.txt``.
+
 Next
 ====
 
