@@ -35,6 +35,7 @@ FLOW_PLACE_FILES     = $(addprefix $(FLOW_SCRIPTS)/,scan_stitch.tcl pins.tcl pla
 FLOW_CTS_FILES       = $(addprefix $(FLOW_SCRIPTS)/,cts_pre.tcl cts_post.tcl) $(FLOW_SDC)
 FLOW_GRT_FILES       = $(addprefix $(FLOW_SCRIPTS)/,grt_pre.tcl hold_chains.tcl)
 FLOW_ROUTE_FILES     =
+FLOW_ECO_FILES       = $(addprefix $(FLOW_SCRIPTS)/,eco.tcl hold_chains.tcl)
 FLOW_FINAL_FILES     = $(FLOW_SCRIPTS)/final_pre.tcl
 
 # ---- Stage key --------------------------------------------------------------
@@ -103,6 +104,38 @@ $(eval $(call flow_stage,route,grt,Final,$(FLOW_ROUTE_FILES),\
   do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,\
   5_route.odb:route.odb 5_route.sdc:route.sdc))
 
-$(eval $(call flow_stage,final,route,End,$(FLOW_FINAL_FILES),\
+# ---- ECO --------------------------------------------------------------------
+
+# The ECO reads the router's database as 5_route.odb and .sdc, restored from
+# the route stage's copy, because an earlier ECO left its own result under
+# those names. Its result then takes them, where do-finish reads it, and the
+# router's database stays beside it as 5_route_pre_eco.odb and .sdc.
+define flow_eco
+.PHONY: eco
+eco: route
+	@mkdir -p $(FLOW_WORK)
+	@key=$$$$($(call flow_key,eco,route,Final,$(FLOW_ECO_FILES))); \
+	if [ -f $(FLOW_BUILD)/eco.odb ] && [ -f $(FLOW_BUILD)/eco.sdc ] && \
+	   cmp -s $(FLOW_BUILD)/eco.odb $(FLOW_RESULTS)/5_route.odb && \
+	   [ "$$$$key" = "$$$$(cat $(FLOW_BUILD)/eco.key 2>/dev/null)" ]; then \
+	  echo "eco: inputs unchanged, $(FLOW_BUILD)/eco.* kept"; \
+	else \
+	  rm -f $(FLOW_BUILD)/eco.key && \
+	  cp $(FLOW_BUILD)/route.odb $(FLOW_RESULTS)/5_route.odb && \
+	  cp $(FLOW_BUILD)/route.sdc $(FLOW_RESULTS)/5_route.sdc && \
+	  ( $(FLOW_ORFS) RUN_SCRIPT=$(abspath $(FLOW_SCRIPTS)/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco run ) && \
+	  cp $(FLOW_BUILD)/route.odb $(FLOW_RESULTS)/5_route_pre_eco.odb && \
+	  cp $(FLOW_BUILD)/route.sdc $(FLOW_RESULTS)/5_route_pre_eco.sdc && \
+	  cp $(FLOW_RESULTS)/5_route_eco.odb $(FLOW_RESULTS)/5_route.odb && \
+	  cp $(FLOW_RESULTS)/5_route_eco.sdc $(FLOW_RESULTS)/5_route.sdc && \
+	  cp $(FLOW_RESULTS)/5_route_eco.odb $(FLOW_BUILD)/eco.odb && \
+	  cp $(FLOW_RESULTS)/5_route_eco.sdc $(FLOW_BUILD)/eco.sdc && \
+	  echo "$$$$key" > $(FLOW_BUILD)/eco.key; \
+	fi
+endef
+
+$(eval $(flow_eco))
+
+$(eval $(call flow_stage,final,eco,End,$(FLOW_FINAL_FILES),\
   do-finish do-gds,\
   6_final.odb:final.odb 6_final.gds:final.gds 6_final.v:final.v 6_final.sdc:final.sdc))

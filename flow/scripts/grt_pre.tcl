@@ -5,20 +5,21 @@
 
 # The tree is built and balanced on the M5 clock wire estimate. Routed with
 # the default rule, a third of the tree's cells arrived over 30 ps later at
-# global-route parasitics than at that estimate, and the packer's gated
-# branches 157 ps later, which no hold repair recovers. With double width and
-# spacing on M2 to M7, no tree cell moved by more than 12 ps (run 10 record).
+# global-route parasitics than at that estimate (run 10 record). Clock nets
+# get double spacing. Double width broke the kit's width table on M2 and its
+# wide-metal spacing and rectangle rules on M2 to M7, where the detailed
+# router left nine tenths of its violations on clock nets (run 18 record).
 
 set block [ord::get_db_block]
 set tech  [ord::get_db_tech]
 
-set rule [$block findNonDefaultRule clock_2w2s]
+set rule [$block findNonDefaultRule clock_2s]
 if {$rule eq "NULL"} {
-  set rule [odb::dbTechNonDefaultRule_create $block clock_2w2s]
+  set rule [odb::dbTechNonDefaultRule_create $block clock_2s]
   foreach name {M2 M3 M4 M5 M6 M7} {
     set layer [$tech findLayer $name]
     set layer_rule [odb::dbTechLayerRule_create $rule $layer]
-    $layer_rule setWidth   [expr {2 * [$layer getWidth]}]
+    $layer_rule setWidth   [$layer getWidth]
     $layer_rule setSpacing [expr {2 * [$layer getSpacing]}]
   }
 }
@@ -30,9 +31,9 @@ foreach net [$block getNets] {
   incr count
 }
 if {$count == 0} {
-  utl::error FLW 760 "No clock net found for the clock_2w2s rule."
+  utl::error FLW 760 "No clock net found for the clock_2s rule."
 }
-utl::info FLW 761 "clock_2w2s rule on $count clock nets"
+utl::info FLW 761 "clock_2s rule on $count clock nets"
 
 # ---- Repair before routing --------------------------------------------------
 

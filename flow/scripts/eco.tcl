@@ -1,0 +1,340 @@
+# =============================================================================
+# eco.tcl
+# Setup and hold repair on the routed database
+# =============================================================================
+
+source $::env(SCRIPTS_DIR)/load.tcl
+
+# ---- Procedures -------------------------------------------------------------
+
+proc read_corners {spef} {
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+  }
+}
+
+proc report_eco_timing {stage} {
+  utl::info FLW 802 [format "%-6s setup WNS %7s ps  TNS %9s ps  %4d endpoints" $stage \
+    [sta::format_time [sta::worst_slack_cmd max] 1] \
+    [sta::format_time [sta::total_negative_slack_cmd max] 1] \
+    [sta::endpoint_violation_count max]]
+  utl::info FLW 803 [format "%-6s hold  WNS %7s ps  TNS %9s ps  %4d endpoints" $stage \
+    [sta::format_time [sta::worst_slack_cmd min] 1] \
+    [sta::format_time [sta::total_negative_slack_cmd min] 1] \
+    [sta::endpoint_violation_count min]]
+}
+
+# Width, height and pin shapes. A Vt swap keeps all three, so the cell can
+# stay where it is.
+proc footprint {master} {
+  global footprints
+  set name [$master getName]
+  if {![dict exists $footprints $name]} {
+    set shapes {}
+    foreach mterm [$master getMTerms] {
+      foreach mpin [$mterm getMPins] {
+        foreach box [$mpin getGeometry] {
+          lappend shapes [list [$mterm getName] [[$box getTechLayer] getName] \
+            [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+      }
+    }
+    dict set footprints $name [list [$master getWidth] [$master getHeight] [lsort $shapes]]
+  }
+  return [dict get $footprints $name]
+}
+
+proc cell_state {inst} {
+  return [list [footprint [$inst getMaster]] [$inst getLocation] [$inst getOrient]]
+}
+
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+
+proc destroy_wire {net} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return 0
+  }
+  odb::dbWire_destroy $wire
+  return 1
+}
+
+# The nets that a router message names, directly or by an instance pin
+proc nets_in_messages {file id} {
+  set block [ord::get_db_block]
+  set nets  {}
+  set log   [open $file]
+  foreach line [split [read $log] "\n"] {
+    if {[string first $id $line] < 0} continue
+    foreach word [regexp -all -inline {[^\s'",(){}]+} $line] {
+      set net [$block findNet $word]
+      if {$net eq "NULL"} {
+        set slash [string last / $word]
+        if {$slash < 1} continue
+        set inst [$block findInst [string range $word 0 [expr {$slash - 1}]]]
+        if {$inst eq "NULL"} continue
+        set iterm [$inst findITerm [string range $word [expr {$slash + 1}] end]]
+        if {$iterm eq "NULL"} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL"} continue
+      }
+      if {![$net isSpecial]} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  close $log
+  return $nets
+}
+
+proc count_violations {file} {
+  set report [open $file]
+  set count [regexp -all -line {violation type} [read $report]]
+  close $report
+  return $count
+}
+
+# The router can stop on a pin without access point (DRT-1231) of a net
+# that the ECO did not touch. That net's wire is removed and the router
+# runs once more.
+proc route_and_check {} {
+  global route_args reports
+  set drc_report $reports/5_route_eco_drc.rpt
+  set route_log  $reports/5_route_eco_drt.log
+  set command    [list detailed_route -output_drc $drc_report -verbose 1 {*}$route_args]
+  file delete $drc_report
+
+  if {[catch {tee -file $route_log $command} message]} {
+    if {$message ne "DRT-1231"} {
+      error $message
+    }
+    set nets [nets_in_messages $route_log DRT-1231]
+    if {![dict size $nets]} {
+      utl::error FLW 807 "DRT-1231 names no net of the design, see $route_log."
+    }
+    dict for {name net} $nets {
+      destroy_wire $net
+    }
+    utl::warn FLW 808 "DRT-1231 on [dict size $nets] nets, routed again without their wires: [dict keys $nets]"
+    detailed_route -output_drc $drc_report -verbose 1 {*}$route_args
+  }
+
+  if {![file exists $drc_report]} {
+    utl::error FLW 809 "The detailed router wrote no report to $drc_report."
+  }
+  set violations [count_violations $drc_report]
+  if {$violations > $::violations_before} {
+    utl::error FLW 810 "$violations routing violations after the ECO, $::violations_before before, see $drc_report."
+  }
+  if {![design_is_routed -verbose]} {
+    utl::error FLW 811 "Unrouted nets after the ECO."
+  }
+}
+
+# ---- Routed database --------------------------------------------------------
+
+load_design 5_route.odb 5_route.sdc
+set_propagated_clock [all_clocks]
+
+set block   [ord::get_db_block]
+set results $::env(RESULTS_DIR)
+set reports $::env(REPORTS_DIR)
+
+if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
+  set_dont_use $::env(DONT_USE_CELLS)
+}
+
+if {![design_is_routed -verbose]} {
+  utl::error FLW 801 "5_route.odb has unrouted nets."
+}
+set antennas_before [check_antennas]
+
+# The ECO may leave no more routing violations than the router did
+set route_report $reports/5_route_drc.rpt
+if {![file exists $route_report]} {
+  utl::error FLW 813 "The router's report $route_report is missing."
+}
+set violations_before [count_violations $route_report]
+utl::info FLW 814 "Routing violations before the ECO: $violations_before"
+
+# ---- Timing before ----------------------------------------------------------
+
+# Extraction rewrites the wires of the database that it reads (wire order,
+# dropped patches), and the detailed router then broke connectivity on
+# untouched nets (DRT-0206). The routed database is therefore extracted in
+# a session of its own, and this one extracts only after writing its result.
+set spef_before    $results/5_route_eco_before.spef
+set extract_script $::env(OBJECTS_DIR)/5_route_eco_extract.tcl
+set script [open $extract_script w]
+puts $script [list read_db $results/5_route.odb]
+puts $script [list define_process_corner -ext_model_index 0 X]
+puts $script [list extract_parasitics -ext_model_file $::env(RCX_RULES)]
+puts $script [list write_spef $spef_before]
+close $script
+exec $::env(OPENROAD_EXE) -exit -no_init -no_splash -threads $::env(NUM_CORES) \
+  $extract_script >@ stdout 2>@ stderr
+
+read_corners $spef_before
+report_eco_timing before
+
+# ---- Netlist snapshot -------------------------------------------------------
+
+set footprints {}
+set cells_before {}
+set masters_before {}
+foreach inst [$block getInsts] {
+  dict set cells_before [$inst getName] [cell_state $inst]
+  dict set masters_before [$inst getName] [[$inst getMaster] getName]
+}
+set nets_before {}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  dict set nets_before [$net getName] [net_pins $net]
+}
+
+# ---- Repair -----------------------------------------------------------------
+
+remove_fillers
+global_route -start_incremental
+
+# Setup moves that rebuild a net need its global route, which the routed
+# database keeps incomplete (RSZ-0074, with -skip_buffering too). Setup is
+# repaired by sizing, Vt swap and pin swap alone.
+repair_timing -setup -setup_margin 0 -repair_tns 100 \
+  -sequence sizeup,swap,vt_swap -skip_last_gasp -verbose
+
+set hold_margin $::env(HOLD_SLACK_MARGIN)
+repair_timing -hold -hold_margin $hold_margin -verbose
+
+# Hold repair can stop short on a pin (RSZ-0064), which then gets a chain
+# of its own
+source $::env(AARE_SCRIPTS)/hold_chains.tcl
+set chained [aare_hold_chains eco_hold $hold_margin 8]
+utl::info FLW 804 "Hold chains: $chained BUFx2"
+
+# ---- Legalization -----------------------------------------------------------
+
+if {[env_var_exists_and_non_empty CELL_PAD_IN_SITES_DETAIL_PLACEMENT]} {
+  set_placement_padding -global \
+    -left  $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+    -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+}
+
+# Cells that kept their footprint are locked, so that only new and resized
+# cells move
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] ne "PLACED"} continue
+  if {![dict exists $cells_before $name]} continue
+  if {[lindex [dict get $cells_before $name] 0] ne [footprint [$inst getMaster]]} continue
+  $inst setPlacementStatus LOCKED
+  lappend locked $inst
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# ---- Touched nets -----------------------------------------------------------
+
+set added   0
+set swapped 0
+set moved   0
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $masters_before $name] && [dict get $masters_before $name] ne [[$inst getMaster] getName]} {
+    incr swapped
+  }
+  if {![dict exists $cells_before $name]} {
+    incr added
+  } elseif {[dict get $cells_before $name] ne [cell_state $inst]} {
+    incr moved
+  } else {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set name [$net getName]
+  if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [net_pins $net]} {
+    dict set touched $name $net
+  }
+}
+utl::info FLW 805 "ECO cells: $added added, $swapped with a new master, $moved with a new footprint or place."
+
+# The resizer removes the wires of the nets that it changes, insert_buffer
+# does not
+set destroyed 0
+dict for {name net} $touched {
+  incr destroyed [destroy_wire $net]
+}
+utl::info FLW 806 "Touched nets: [dict size $touched], wires removed here: $destroyed"
+
+# ---- Routing ----------------------------------------------------------------
+
+global_route -end_incremental -congestion_report_file $reports/congestion_eco.rpt
+
+set route_args {}
+append_env_var route_args dbProcessNode -db_process_node 1
+append_env_var route_args OR_SEED -or_seed 1
+append_env_var route_args OR_K -or_k 1
+append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
+append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+route_and_check
+
+# ---- Antennas ---------------------------------------------------------------
+
+# Rerouted nets can break antenna rules that the routed database met. The
+# ECO may leave no more violating nets than it found.
+set rounds 0
+while {[check_antennas] > $antennas_before && $rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
+  repair_antennas
+  route_and_check
+  incr rounds
+}
+set antennas_after [check_antennas -report_file $reports/5_route_eco_antennas.log]
+if {$antennas_after > $antennas_before} {
+  utl::error FLW 812 "Antenna violations on $antennas_after nets after the ECO, $antennas_before before."
+}
+
+# ---- Fill -------------------------------------------------------------------
+
+if {[env_var_exists_and_non_empty FILL_CELLS]} {
+  filler_placement $::env(FILL_CELLS)
+}
+global_connect
+check_placement
+
+# ---- Result -----------------------------------------------------------------
+
+write_db $results/5_route_eco.odb
+write_sdc -no_timestamp $results/5_route_eco.sdc
+
+# ---- Timing after -----------------------------------------------------------
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $results/5_route_eco.spef
+read_corners $results/5_route_eco.spef
+report_eco_timing after
+report_check_types -max_slew -max_capacitance -max_fanout -violators
