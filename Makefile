@@ -8,10 +8,11 @@ SHELL        := /bin/bash
 CONFIG       := signoff/aare_amsdu.toml
 SIGNOFF      := signoff run $(CONFIG)
 SIGNOFF_OUT  := build/signoff
+SIGNOFF_FLAGS ?=
 PYTHON       ?= python3
 
 .PHONY: help ci test bench mutants coverage function model early \
-        check-floorplan check-layout fourstate latency targets scan-shift checks \
+        check-floorplan check-layout fourstate latency mutant-proof targets scan-shift checks \
         signoff docs
 
 help:
@@ -65,7 +66,12 @@ latency:
 targets:
 	$(PYTHON) scripts/check_targets.py build/flow/final.odb --floorplan build/flow/floorplan.odb --report $(SIGNOFF_OUT)/full/report.json
 
-checks: fourstate latency
+# Mutant 29 of the sign-off draw survives the bench, because it is
+# equivalent; this proves it by induction
+mutant-proof:
+	$(PYTHON) tests/formal/run_mutant_chase.py
+
+checks: fourstate latency mutant-proof
 
 # ---- Sign-off ------------------------------------------------------------------
 
@@ -73,11 +79,11 @@ scan-shift: final
 	$(PYTHON) scripts/scan_shift_sim.py build/flow/final.v
 
 # The project's own checks run even when the sign-off run fails, and make
-# fails if either does.
+# fails if either does. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 signoff: final views
 	status=0; \
-	$(SIGNOFF) --out $(SIGNOFF_OUT)/full -j 8 || status=1; \
-	$(MAKE) --no-print-directory -k fourstate latency scan-shift targets check-layout || status=1; \
+	$(SIGNOFF) --out $(SIGNOFF_OUT)/full -j 8 $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory -k fourstate latency mutant-proof scan-shift targets check-layout || status=1; \
 	$(PYTHON) scripts/check_abstract.py build/views/aare_amsdu.lef build/flow/final.odb --pins build/views/aare_amsdu_pins.csv || status=1; \
 	exit $$status
 
