@@ -90,6 +90,20 @@ export HOLD_SLACK_MARGIN             = 10
 export PRE_GLOBAL_ROUTE_TCL          = $(AARE_SCRIPTS)/grt_pre.tcl
 export SKIP_INCREMENTAL_REPAIR       = 1
 
+# ---- Detailed route ---------------------------------------------------------
+
+# The first full pass stops the detailed router after iteration 0, so that
+# it reaches GDS within a working session. Iteration 0 took about an hour on
+# 12 threads and left 62,217 violations, and iteration 1 went six times
+# slower (run 18 record). Antenna repair and the ECO would each start another
+# pass over the whole die, so both wait for a converging route.
+export DETAILED_ROUTE_END_ITERATION  = 0
+export SKIP_ANTENNA_REPAIR_POST_DRT  = 1
+export AARE_ECO                      = 0
+
+# Detailed routing is the longest stage and runs alone, on more threads
+export AARE_ROUTE_THREADS            = 14
+
 # ---- Final ------------------------------------------------------------------
 
 export PRE_FINAL_REPORT_TCL          = $(AARE_SCRIPTS)/final_pre.tcl

@@ -36,6 +36,8 @@ FLOW_CTS_FILES       = $(addprefix $(FLOW_SCRIPTS)/,cts_pre.tcl cts_post.tcl) $(
 FLOW_GRT_FILES       = $(addprefix $(FLOW_SCRIPTS)/,grt_pre.tcl hold_chains.tcl)
 FLOW_ROUTE_FILES     =
 FLOW_ECO_FILES       = $(addprefix $(FLOW_SCRIPTS)/,eco.tcl hold_chains.tcl)
+FLOW_ECO            := $(shell sed -n 's/^export AARE_ECO *= *//p' $(FLOW_DIR)/config.mk)
+FLOW_ROUTE_THREADS  := $(shell sed -n 's/^export AARE_ROUTE_THREADS *= *//p' $(FLOW_DIR)/config.mk)
 FLOW_FINAL_FILES     = $(FLOW_SCRIPTS)/final_pre.tcl
 
 # ---- Stage key --------------------------------------------------------------
@@ -96,12 +98,12 @@ $(eval $(call flow_stage,cts,place,Global route,$(FLOW_CTS_FILES),\
 
 # Global routing is a stage of its own, so that its overflow and timing are
 # judged before the detailed router runs.
-$(eval $(call flow_stage,grt,cts,Final,$(FLOW_GRT_FILES),\
+$(eval $(call flow_stage,grt,cts,Detailed route,$(FLOW_GRT_FILES),\
   do-grt,\
   5_1_grt.odb:grt.odb 5_1_grt.sdc:grt.sdc))
 
 $(eval $(call flow_stage,route,grt,Final,$(FLOW_ROUTE_FILES),\
-  do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,\
+  NUM_CORES=$(FLOW_ROUTE_THREADS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,\
   5_route.odb:route.odb 5_route.sdc:route.sdc))
 
 # ---- ECO --------------------------------------------------------------------
@@ -119,6 +121,13 @@ eco: route
 	   cmp -s $(FLOW_BUILD)/eco.odb $(FLOW_RESULTS)/5_route.odb && \
 	   [ "$$$$key" = "$$$$(cat $(FLOW_BUILD)/eco.key 2>/dev/null)" ]; then \
 	  echo "eco: inputs unchanged, $(FLOW_BUILD)/eco.* kept"; \
+	elif [ "$(FLOW_ECO)" = 0 ]; then \
+	  echo "eco: AARE_ECO is 0, the routed database passes unchanged"; \
+	  cp $(FLOW_BUILD)/route.odb $(FLOW_RESULTS)/5_route.odb && \
+	  cp $(FLOW_BUILD)/route.sdc $(FLOW_RESULTS)/5_route.sdc && \
+	  cp $(FLOW_BUILD)/route.odb $(FLOW_BUILD)/eco.odb && \
+	  cp $(FLOW_BUILD)/route.sdc $(FLOW_BUILD)/eco.sdc && \
+	  echo "$$$$key" > $(FLOW_BUILD)/eco.key; \
 	else \
 	  rm -f $(FLOW_BUILD)/eco.key && \
 	  cp $(FLOW_BUILD)/route.odb $(FLOW_RESULTS)/5_route.odb && \

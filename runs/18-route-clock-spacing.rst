@@ -101,4 +101,97 @@ the transmit writer's request registers (-134.4 ps), 13 gates and about
 Detailed route
 ==============
 
-Started on this global route with 8 threads.
+The first detailed route on this global route (8 threads, the platform's
+64 iterations) was stopped after 52 minutes, in the batch after 60% of
+iteration 0, with 27,250 violations and 28 GB. At that rate the route
+could not converge within a session. A second route stopped the router
+after iteration 1 and ran on 12 threads with nothing else running.
+Iteration 0 then took 66 minutes::
+
+    Completing 60% with 27250 violations.
+    elapsed time = 00:21:50, memory = 29037.21 (MB).
+    Completing 70% with 27250 violations.
+    elapsed time = 00:35:37, memory = 32205.33 (MB).
+    Completing 80% with 39410 violations.
+    elapsed time = 00:38:34, memory = 32437.11 (MB).
+    Completing 90% with 39410 violations.
+    elapsed time = 00:56:37, memory = 32903.28 (MB).
+    Completing 100% with 49883 violations.
+    elapsed time = 01:06:12, memory = 32925.65 (MB).
+    [INFO DRT-0199]   Number of violations = 62217.
+
+Two batches (60 to 70% and 80 to 90%) took half of the time. The
+violations after iteration 0, by kind and layer, are below; nearly all lie
+on M2 and M3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 12 12 12 12 12 12
+
+   * - Kind
+     - M2
+     - M3
+     - M4
+     - M5
+     - M6
+     - Vias
+   * - End-of-line keep-out
+     - 12,129
+     - 1,635
+     - 2,008
+     - 486
+     - 150
+     - \-
+   * - Metal spacing
+     - 8,314
+     - 8,169
+     - 2,115
+     - 999
+     - 328
+     - \-
+   * - Short
+     - 3,713
+     - 2,223
+     - 1,136
+     - 803
+     - 251
+     - 310
+   * - Recheck
+     - 5,954
+     - 4,231
+     - 1,635
+     - 433
+     - 48
+     - \-
+   * - End of line
+     - 1,717
+     - 341
+     - 438
+     - 104
+     - 36
+     - \-
+   * - Cut spacing
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 2,177
+
+M1 adds 219 spacing and 31 recheck violations and M7 84 of all kinds. The
+routed wire is 952,978 um with 1,118,086 vias, and memory peaked at
+35.5 GB.
+
+Iteration 1 was six times slower: 20% of it took 25 minutes, against 4
+minutes in iteration 0, with 49,892 violations and 35.5 GB, and it was
+stopped there. The first full pass therefore stops the router after
+iteration 0 and routes on 14 threads (the Detailed route section of the
+flow settings). Antenna repair after routing and the ECO are off until the
+route converges, since each would start another pass over the whole die.
+
+The placement explains where the router spends its time. On the global
+route of run 17, 145 bins of 5 by 5 um hold cells over 70% of their free
+area, and the densest 93%, with up to 21 pins per square micron, all in
+the central logic and the bank channels. At a placement density of 0.60
+the placer packs these clusters, and the repairs and delay chains after
+placement fill them further.
