@@ -1,6 +1,6 @@
-=========================================
-Run 18: Clock Rule for the Detailed Router
-=========================================
+===========================================
+Run 18: First Full Pass to GDS and Sign-off
+===========================================
 
 .. sectnum::
 
@@ -195,3 +195,139 @@ area, and the densest 93%, with up to 21 pins per square micron, all in
 the central logic and the bank channels. At a placement density of 0.60
 the placer packs these clusters, and the repairs and delay chains after
 placement fill them further.
+
+Final and GDS
+=============
+
+``make signoff SIGNOFF_FLAGS=--record`` then ran the remaining stages on
+the routed database: the ECO stage passed it on unchanged (off in this
+pass), filler cells, the final report, the GDS, the hand-off views and the
+full ``signoff run`` with ``-j 8``, which took 31 minutes. The final report
+of the flow read setup -160.1 ps (TNS -31,127 ps), hold -69.8 ps, 331 slew
+and 3 capacitance violations, and a static drop of 21.7 mV on VDD.
+
+Sign-off
+========
+
+The run ended with these lines::
+
+    FAIL  routing      4 of 43 items passed, 1786 s
+    FAIL  drc          3 of 20 items passed, 1860 s
+    FAIL  lvs          6 of 7 items passed, 369 s
+    FAIL  slack        28 of 36 items passed, 352 s
+    FAIL  clocks       5 of 10 items passed, 1062 s
+    FAIL  electrical   1 of 13 items passed, 349 s
+    OPEN  goals        1 of 5 items passed, 0 s
+    SIGNOFF FAIL aare_amsdu (not signed off): 21 passed; failed: routing,
+    drc, lvs, slack, clocks, electrical; open: goals; not applicable:
+    frozen, antenna, rebuilt, levels, faults, record
+
+Every function and logic check passed on the final netlist: bench,
+coverage, mutants, gatesim (twelve runs on the synthesized and the final
+netlist, from three random starts and from all ones), size, equiv, rtl,
+structure and crossings. The figures of the failing classes are below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 48 30
+
+   * - Class
+     - Figure
+     - Limit
+   * - Setup
+     - -160.1 ps at SS, 895 endpoints, -31.5 ns in all; scan_out[1]
+       -25.9 ps; +59.9 ps at TT, +109.9 ps at FF
+     - 0
+   * - Hold
+     - -58.6 ps at SS (109 endpoints), -68.3 ps at TT (239), -72.4 ps at FF
+       (653), all in both modes
+     - 0
+   * - Slew and capacitance
+     - 331 pins at SS (worst 877 ps), 3 capacitance pins (worst 50.2 fF)
+     - 320 ps, 46.08 fF
+   * - Clocks
+     - skew of port registers 69.0 ps at SS (35 of 1,253); clock slew
+       144 ps at TT on 46 of 17,246 pins; latency 442 ps, skew 157.7 ps
+     - 47.05 ps, 60 ps
+   * - Routing
+     - 30,602 violations by sign-off's count, 4,960 shorts
+     - 0
+   * - DRC
+     - 1,601 judged markers in 17 rules on 168 of 837 windows (520 M4
+       spacing, 349 V4 spacing, 281 M4 bends)
+     - 0
+   * - LVS
+     - 2,100 shorts, VDD to VSS among them
+     - 0
+   * - Antenna
+     - not applicable, the kit has no antenna rules
+     - \-
+   * - IR drop
+     - 2.49% on VSS, 2.13% on VDD (passes)
+     - 3%
+   * - Power
+     - 170.4 mW on the workload run at TT, 127.0 mW of it in the SRAMs
+     - \-
+
+The four goals rows were already pending. Each failing check now has a
+row in ``signoff/pending`` with its figure. The run's main figures are in
+``runs/signoff.csv`` (written with ``--record``). The picture of the
+routed metal (M3 to M7) is ``runs/route-18.png``.
+
+Project checks
+==============
+
+The project's own checks, run by the same ``make signoff`` on the final
+database and netlist, all passed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Check
+     - Result
+   * - Four-state simulation
+     - no unknown control output in 370 cycles after reset
+   * - Bank latency
+     - 5 cycles on all 16 banks and both read ports, alone and in conflict
+   * - Mutant proof
+     - mutant 29 proved equivalent at every output (116 s)
+   * - Scan shift
+     - 12 chains of 1,437 to 1,438 flops, a pattern shifted through each
+   * - Targets
+     - utilization 46.5% at the floorplan, aspect 1.136, SLVT 5.1% of
+       97,902 cells, clock skew 157.7 ps and insertion 442.4 ps (measured,
+       no bound)
+   * - Layout
+     - pins on their edges, macros as planned, no wire on or beside the
+       1,597 reserved M7 tracks, 12 chains stitched
+   * - Abstract
+     - every pin in the LEF, M7 obstructions leave each reserved track
+       clear, pin order matches the layout
+
+The worst setup and hold paths of the run are in
+``runs/18-signoff-paths.txt``. Both end or start on the receive checker's
+late clock branch: the leaf buffer after ``clkbuf_2_1_0_u_rx_check``
+takes 142 ps at SS and 114 ps at FF on its input wire alone.
+
+Diagnosis
+=========
+
+The routing, DRC and LVS misses all come from the unfinished detailed
+route. The router's time goes to the dense clusters of the central logic and the
+bank channels, which placement at a density of 0.60, the wire-split
+buffers and the delay chains packed to over 90% in places. The next
+placement needs cell padding or a lower density, judged by a cut-down
+window routed in detail before the whole die.
+
+Setup and hold have two known causes. The receive checker's clock branch
+goes round banks 5 and 6 at global route and reaches its registers
+150 ps late, which gives the worst setup path and, through the scan
+inputs behind it, most of the hold misses. The request path from the
+packer to the transmit writer's 141 request registers crosses the die in
+one cycle. A change of the writer's load enable, which takes the grant
+through one gate instead of six and leaves every bench run unchanged, is
+on the branch ``rtl-request-enable`` and has not been through the flow.
+The slew misses are nets that no repair saw on routed parasitics. The ECO
+stage is meant for them and for the last setup and hold misses once the
+route converges; so far it has run only on a small test block.

@@ -199,6 +199,24 @@ utilization of the core. Each run has its own record, named by its number.
      - 0
      - \-
      - 39,850 um2, 50%
+   * - 18-route-clock-spacing
+     - 5f7e4b4
+     - grt
+     - -217.8
+     - -42,469
+     - -98.5
+     - 0
+     - \-
+     - 39,869 um2, 50%
+   * - 18-route-clock-spacing
+     - 5f7e4b4
+     - final, sign-off
+     - -160.1
+     - -31,480
+     - -72.4
+     - \-
+     - 30,602
+     - 39,869 um2, 50%
 
 Runs 07 and 08 place the RTL that followed the clock-tree and global-route
 findings of runs 05 and 06. Run 08 is the placement of the CI rehearsal of
@@ -209,7 +227,10 @@ Runs 11 to 13 close that with a clock wire rule and show that the stock
 repairs after global routing stall or crawl on this block. Run 14 routes
 the frozen RTL without repair on global routes, as a first full pass.
 Runs 15 and 16 are trials at global route towards closing it, and run 17
-is the same flow through make.
+is the same flow through make. Run 18 is the first full pass to GDS and a
+full sign-off run, with the detailed router stopped after its first
+iteration; its DRC column is the detailed router's violation count as
+sign-off reads it.
 
 Checks
 ======
