@@ -298,8 +298,10 @@ module aare_cell_writer #(
 
   logic request_parity;
   logic request_load;
+  logic request_enable;
 
-  assign request_load = skid_pop & write_beat;
+  assign request_load   = skid_pop & write_beat;
+  assign request_enable = request_free & head_valid;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -309,12 +311,14 @@ module aare_cell_writer #(
     end
   end
 
-  // A load enable, not a clock gate: the pop decision takes 15 levels of
-  // logic from the skid entries, and a gate over these 141 registers sits
-  // about 270 ps above them in the clock tree, which the enable missed by
-  // 38 ps at the slow corner once the tree was built.
+  // A load enable, not a clock gate: a gate over these 141 registers sits
+  // about 270 ps above them in the clock tree, which the enable cannot meet.
+  // The enable leaves out the pop decision, so that the grant, which arrives
+  // late from the arbiter, reaches these registers through one gate instead
+  // of the pop logic. A beat that is not popped loads too, while
+  // request_valid stays low.
   always_ff @(posedge clk) begin
-    if (request_load | reset) begin
+    if (request_enable | reset) begin
       request_cell   <= new_cell ? alloc_cell : cell_current;
       request_beat   <= beat_position;
       request_data   <= head.data;
