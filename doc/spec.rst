@@ -807,6 +807,11 @@ the aspect ratio of 1 to 1.25, as given below.
 A later RTL change needs a reason from a report, a review or a failing
 test, given in its commit and in the run records.
 
+One change has followed. The cell writers' request registers load
+whenever the port is free and a beat waits, so that the bank grant reaches
+their enables through one gate instead of six (commit 3d32f31, reason in
+run record 18). Every bench run gives the same cycles as before.
+
 Rows, channels and columns
 --------------------------
 

@@ -270,7 +270,10 @@ structure and crossings. The figures of the failing classes are below.
      - \-
 
 The four goals rows were already pending. Each failing check now has a
-row in ``signoff/pending`` with its figure. The run's main figures are in
+row in ``signoff/pending`` with its figure. The full run repeated on the
+same build with those rows ended in ``SIGNOFF OPEN aare_amsdu (not signed
+off): 22 passed; open: routing, drc, lvs, slack, clocks, electrical,
+goals``, with the record check passing. The run's main figures are in
 ``runs/signoff.csv`` (written with ``--record``). The picture of the
 routed metal (M3 to M7) is ``runs/route-18.png``.
 
@@ -326,8 +329,8 @@ goes round banks 5 and 6 at global route and reaches its registers
 inputs behind it, most of the hold misses. The request path from the
 packer to the transmit writer's 141 request registers crosses the die in
 one cycle. A change of the writer's load enable, which takes the grant
-through one gate instead of six and leaves every bench run unchanged, is
-on the branch ``rtl-request-enable`` and has not been through the flow.
+through one gate instead of six and leaves every bench run unchanged,
+followed this run (commit 3d32f31) and has not been through the flow.
 The slew misses are nets that no repair saw on routed parasitics. The ECO
 stage is meant for them and for the last setup and hold misses once the
 route converges; so far it has run only on a small test block.
