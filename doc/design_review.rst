@@ -98,8 +98,10 @@ models or flow checks that cover them.
        aspect of 1.30.
      - high
      - The link memory and the queue table stand in one row in the middle
-       of the central channel, against the south bank row, with the buses
-       over them on M6.
+       of the central channel, with the buses over them on M6. The row
+       stood against the south bank row up to run 18, and stands 10.8 um
+       above it since run 19 (spec, Floorplan), so that horizontal wires
+       have M2 and M4 below it.
      - Floorplan stage, the project's floorplan check (outline, aspect,
        utilization, macros)
    * - R09

@@ -852,10 +852,14 @@ row, and quads 2 and 3 in the south row.
 The central channel runs west to east between the rows. It carries the
 write buses, the read-request rows, the quad registers, the arbiter and the
 buffer manager. The four link banks and the queue table stand in one row in
-the middle of the central channel, against the south bank row, with their
-pins on two short channels. They take 41.8 um of width and 42 um of height,
-which leaves 46 um of the channel above them. The macros block only M1 to
-M4, and the crossbar buses pass over them on M6 and beside them on M4.
+the middle of the central channel, 10.8 um above the south bank row, with
+their pins on two short channels. They take 41.8 um of width and 42 um of
+height, which leaves 35.2 um of the channel above them. The macros block
+only M1 to M4, and the crossbar buses pass over them on M6 and beside them
+on M4. Against the south bank row, the row left horizontal wires only M6
+over its height, and global routing stopped converging there once the
+placement spread (run 19 record); the strip of rows below it gives them M2
+and M4 as well.
 The two station tables are stacked at the north end of the east column
 beside ``aare_regs``, and take 84 um of its height.
 

@@ -53,6 +53,9 @@ export CORE_AREA                     = 2.16 2.16 304.452 267.84
 export AARE_WEST_COLUMN              = 44.0
 export AARE_BANK_CHANNEL             = 18.0
 export AARE_MACRO_HALO               = 1.0
+# Gap between the south bank row and the link row, five times 2.16 um so
+# that the link banks' M4 pins stay on track
+export AARE_LINK_GAP                 = 10.8
 
 export IO_CONSTRAINTS                = $(AARE_SCRIPTS)/pins.tcl
 export POST_FLOORPLAN_TCL            = $(AARE_SCRIPTS)/scan_swap.tcl

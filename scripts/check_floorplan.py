@@ -95,7 +95,7 @@ def check_outline(report, block, floorplan_block, um):
 
 # ---- Macros -----------------------------------------------------------------
 
-def check_macros(report, block, um):
+def check_macros(report, block, settings, um):
     core = block.getCoreArea()
     grid = block.getDb().getTech().getManufacturingGrid()
     macros = [inst for inst in block.getInsts() if inst.getMaster().isBlock()]
@@ -139,12 +139,13 @@ def check_macros(report, block, um):
                     problems.append(f"bank {index_of(bank)} not flush with the {edge} core edge")
             problems += facing_pairs(row, f"{edge} bank row", um)
 
-    # Link row: against the south row, two facing pairs, queue table back to back
+    # Link row: AARE_LINK_GAP above the south row, two facing pairs, queue
+    # table back to back
     if len(links) == 4 and len(queue) == 1 and len(banks) == 16:
-        south_top = banks[8].getBBox().yMax()
+        link_y = banks[8].getBBox().yMax() + round(float(settings["AARE_LINK_GAP"]) * um)
         for inst in links + queue:
-            if inst.getBBox().yMin() != south_top:
-                problems.append(f"{inst.getName()} not against the south bank row")
+            if inst.getBBox().yMin() != link_y:
+                problems.append(f"{inst.getName()} not AARE_LINK_GAP above the south bank row")
         problems += facing_pairs(links, "link row", um)
         if queue[0].getOrient() != "MY" or queue[0].getBBox().xMin() != links[3].getBBox().xMax():
             problems.append("queue table not MY and back to back with link bank 3")
@@ -435,7 +436,7 @@ def main():
         um = block.getDbUnitsPerMicron()
         floorplan_block = load(args.floorplan)[1]
         check_outline(report, block, floorplan_block, um)
-        check_macros(report, block, um)
+        check_macros(report, block, settings, um)
         check_keepouts(report, block, um)
         check_pins(report, block)
         check_routing(report, block, settings, um)

@@ -49,6 +49,12 @@ estimate_parasitics -placement
 # Routed nets in the bank rows came out far longer than their estimates
 # (run 14), so long wires are split by length as well
 repair_design -max_wire_length 50 -slew_margin 20 -cap_margin 20 -verbose
+# The wire buffers lengthen fanout trees on setup paths: on a tree of
+# run 19 setup went from -5.6 to -70.7 ps, and setup repair on the same
+# estimates, run there after the delay chains, brought it back to -8.3 ps
+# in half a minute (run 19 record). Setup is repaired here before the
+# chains, which take only pins with 60 ps of setup slack.
+repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
 set added [aare_hold_chains grt_hold $::env(HOLD_SLACK_MARGIN) 8]
 utl::info FLW 762 "Hold chains before global routing: $added BUFx2"
 detailed_placement

@@ -97,11 +97,14 @@ for {set pair 0} {$pair < 4} {incr pair} {
 
 # ---- Link row ---------------------------------------------------------------
 
-# The link banks stand against the south row in two facing pairs, whose pin
+# The link banks stand above the south row in two facing pairs, whose pin
 # channels continue the two middle bank channels upwards. The queue table
 # stands back to back with the last link bank, with its pins to the open
-# central channel.
-set link_y [expr {$south_y + $bank_height}]
+# central channel. The row blocks M1 to M4, and standing against the south
+# row it left horizontal wires only M6 over its 42 um: global routing then
+# stopped converging there (record 19). AARE_LINK_GAP leaves a strip of
+# rows between the two for M2 and M4.
+set link_y [expr {$south_y + $bank_height + $::env(AARE_LINK_GAP)}]
 foreach pair {0 1} bank_channel [lrange $channels 1 2] {
   place_at [lindex $links [expr {2 * $pair}]]     [expr {$bank_channel - $link_width}] $link_y MY
   place_at [lindex $links [expr {2 * $pair + 1}]] [expr {$bank_channel + $channel}] $link_y R0
