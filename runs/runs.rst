@@ -217,6 +217,78 @@ utilization of the core. Each run has its own record, named by its number.
      - \-
      - 30,602
      - 39,869 um2, 50%
+   * - 19-grt-placement-density (a)
+     - d2f0354, settings of record 19
+     - cts
+     - -25.3
+     - -1,694
+     - -56.9
+     - \-
+     - \-
+     - 38,473 um2, 48%
+   * - 19-grt-placement-density (b)
+     - d2f0354, settings of record 19
+     - cts
+     - -55.4
+     - -4,900
+     - -77.4
+     - \-
+     - \-
+     - \-
+   * - 19-grt-placement-density (c)
+     - d2f0354, settings of record 19
+     - cts
+     - -45.7
+     - -1,752
+     - -30.6
+     - \-
+     - \-
+     - 38,352 um2, 48%
+   * - 19-grt-placement-density (d)
+     - d2f0354, settings of record 19
+     - cts
+     - -5.6
+     - -52
+     - -37.7
+     - \-
+     - \-
+     - \-
+   * - 19-grt-placement-density (e)
+     - d2f0354, settings of record 19
+     - cts
+     - -5.7
+     - -65
+     - -50.9
+     - \-
+     - \-
+     - 38,263 um2, 48%
+   * - 19-grt-placement-density (f)
+     - d2f0354, settings of record 19
+     - cts
+     - -25.6
+     - -261
+     - -77.5
+     - \-
+     - \-
+     - 38,263 um2, 48%
+   * - 19-grt-placement-density (g)
+     - d2f0354 with the changes of 508c3b6
+     - cts
+     - -13.4
+     - -116
+     - -33.6
+     - \-
+     - \-
+     - 38,244 um2, 48%
+   * - 19-grt-placement-density (g)
+     - d2f0354 with the changes of 508c3b6
+     - grt
+     - -256.4
+     - -36,780
+     - -103.0
+     - 0
+     - \-
+     - 39,888 um2, 50%
 
 Runs 07 and 08 place the RTL that followed the clock-tree and global-route
 findings of runs 05 and 06. Run 08 is the placement of the CI rehearsal of
@@ -230,7 +302,11 @@ Runs 15 and 16 are trials at global route towards closing it, and run 17
 is the same flow through make. Run 18 is the first full pass to GDS and a
 full sign-off run, with the detailed router stopped after its first
 iteration; its DRC column is the detailed router's violation count as
-sign-off reads it.
+sign-off reads it. Run 19 takes the RTL change after the freeze (commit
+3d32f31) through the tree in seven variants of placement density, padding
+and macro placement. Only variant g, whose link row stands 10.8 um above
+the south bank row, converged in global routing; the other global routes
+were stopped (record 19).
 
 Checks
 ======

@@ -6,11 +6,11 @@ Aare-AMSDU is the A-MSDU aggregation and de-aggregation engine of a tri-band Wi-
 
 ## RTL freeze
 
-The RTL is frozen at commit `3ca516d`, with the outline of the specification (section Floorplan, RTL freeze): die 306.612 x 270.000 um, core inset 2.16 um on each side, 46.5% of the core used at the floorplan, aspect ratio 1.136. Since then an RTL change needs a reason from a report, a review or a failing test, given in its commit and in `runs/`. One change has followed, for the reason in record 18: the cell writers' request registers load whenever the port is free and a beat waits, so that the bank grant reaches their enables through one gate instead of six (commit `3d32f31`). Every bench run prints exactly what it printed before; the change has not been through the flow, and run 18 used the frozen RTL.
+The RTL is frozen at commit `3ca516d`, with the outline of the specification (section Floorplan, RTL freeze): die 306.612 x 270.000 um, core inset 2.16 um on each side, 46.5% of the core used at the floorplan, aspect ratio 1.136. Since then an RTL change needs a reason from a report, a review or a failing test, given in its commit and in `runs/`. One change has followed, for the reason in record 18: the cell writers' request registers load whenever the port is free and a beat waits, so that the bank grant reaches their enables through one gate instead of six (commit `3d32f31`). Every bench run prints exactly what it printed before. Run 19 took it through synthesis, placement, the clock tree and global routing (record 19), but not through detailed routing, so the routed figures below are still those of run 18, on the frozen RTL.
 
 ## Targets and results
 
-The figures below come from the runs named in the last column; `runs/runs.rst` lists every run with its commit. Synthesis, floorplan and tree figures are from run 12 (commit `3ca516d`); global route, final and sign-off figures from run 18 (commit `5f7e4b4`, the frozen RTL), the first full pass to GDS with a full `signoff run`. Bench, coverage, mutant and gatesim figures are from that same full run. The design is **not signed off**: the run ended in SIGNOFF FAIL, and every failing check now has a row in `signoff/pending` with its figure. The same run repeated with those rows ends in SIGNOFF OPEN (22 passed; open: routing, drc, lvs, slack, clocks, electrical, goals), and its record check passes against `runs/signoff.csv`.
+The figures below come from the runs named in the last column; `runs/runs.rst` lists every run with its commit. Run 19 (record 19) ended at global routing and changes none of them. Synthesis, floorplan and tree figures are from run 12 (commit `3ca516d`); global route, final and sign-off figures from run 18 (commit `5f7e4b4`, the frozen RTL), the first full pass to GDS with a full `signoff run`. Bench, coverage, mutant and gatesim figures are from that same full run. The design is **not signed off**: the run ended in SIGNOFF FAIL, and every failing check now has a row in `signoff/pending` with its figure. The same run repeated with those rows ends in SIGNOFF OPEN (22 passed; open: routing, drc, lvs, slack, clocks, electrical, goals), and its record check passes against `runs/signoff.csv`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -37,8 +37,10 @@ Closed: the full-size RTL of every unit with all 23 macros; the twelve-run bench
 
 Open, with the reasons in `signoff/pending` and `runs/`:
 
-- Detailed routing does not converge. Iteration 0 takes about an hour and leaves 62,217 violations, and iteration 1 ran six times slower, so the first pass stops the router after iteration 0 (flow settings, Detailed route). Routing, DRC and LVS fail on what it leaves (4,960 shorts). The router's time goes to placement clusters packed to over 90%; the next placement needs cell padding or a lower density (record 18).
-- Timing after routing: setup -160.1 ps and hold -72.4 ps. The worst paths start on a receive-checker clock branch that global routing sends round two bank SRAMs (150 ps late), and the request path from the packer to the transmit writer crosses the die in one cycle. A cycle-exact change of the writer's load enable followed the run (commit `3d32f31`) and has not been through the flow. Clock port skew (69.0 ps against 47.05 ps), clock slew (144 ps against 60 ps) and 331 slew pins fail as well.
+- Detailed routing does not converge. Iteration 0 takes about an hour and leaves 62,217 violations, and iteration 1 ran six times slower, so the first pass stops the router after iteration 0 (flow settings, Detailed route). Routing, DRC and LVS fail on what it leaves (4,960 shorts). The router's time goes to placement clusters packed to over 90% (record 18).
+- Run 19 (record 19) tried lower placement densities and cell padding against those clusters. None of them got through global routing: the row of link banks and the queue table, which stood against the south bank row, left horizontal wires only M6 over its 42 um, and global routing stopped converging there, even on run 18's placement settings with the new RTL. Since commit `508c3b6` the row stands 10.8 um above the south bank row, and global routing on run 18's placement settings then converged with no overflow (variant g). Its setup is -256.4 ps at global route (a cross-die path from the receive writer to bank 1's write data), hold -103.0 ps, so no detailed route was started. The padded placements have not yet been routed with the raised row.
+- The global route hook now repairs setup after splitting long wires (commit `508c3b6`): the split had cost up to 65 ps of setup before routing (record 19).
+- Timing after routing (run 18): setup -160.1 ps and hold -72.4 ps. The worst paths start on a receive-checker clock branch that global routing sends round two bank SRAMs (150 ps late), and the request path from the packer to the transmit writer crosses the die in one cycle. A cycle-exact change of the writer's load enable followed the run (commit `3d32f31`); run 19 took it through the tree and global routing, where the receive checker's detour is gone in variant g, but its request path was not read out on its own. Clock port skew (69.0 ps against 47.05 ps), clock slew (144 ps against 60 ps) and 331 slew pins fail as well.
 - The ECO stage (`flow/scripts/eco.tcl`) is written and passed on a small routed test block, closing setup by sizing and hold by buffers, with a clean incremental route. It has not run on this block and is off (`AARE_ECO = 0`) until the route converges, as is antenna repair after routing.
 - The stream-alone rate is 0.27 points short of 100% and 16.5 points short on two-cell frames; 60 and 96-byte frames on all four streams reach 46.5% and 71.9% on sec_tx. The 128-byte step of the stress run passes at 91.6% on the bench's draw, but read 84.27% on another legal random draw.
 - Only the buffer SRAM model returns a fixed pattern after a write; the station-table and link models still return the old word.
