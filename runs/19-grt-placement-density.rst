@@ -186,14 +186,9 @@ inverter and two gates, and the capture clock comes 62 ps before the
 launch clock. The worst hold path is
 a scan input of bank 10's write-data registers (-103.0 ps).
 
-The stage's figures come from its session, which holds the slow and the
-fast corner together. The same global-route databases, timed at SS alone
-with global-route parasitics in a session of their own (the sign-off way
-of one corner at a time), read much better: -92.5 ps and -426 ps of TNS
-for g, and -61.8 ps and -1,535 ps for run 18. Run 18's routed sign-off
-read -160.1 ps, between its two global-route figures. Why the two-corner
-session reads up to 164 ps worse was not traced; its worst paths end
-behind clock gates. Neither figure alone predicts the routed result.
+The same database timed at SS alone, with global-route parasitics in a
+session of its own, reads the same -256.4 ps and -36,780 ps of TNS as the
+stage's two-corner session.
 
 Conclusion
 ==========
