@@ -190,6 +190,42 @@ The same database timed at SS alone, with global-route parasitics in a
 session of its own, reads the same -256.4 ps and -36,780 ps of TNS as the
 stage's two-corner session.
 
+The failing setup paths of g, grouped by the registers (or pins) where
+they start and end, from the 3,000 worst endpoints in that session:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 14 14
+
+   * - From, to
+     - Endpoints
+     - Worst (ps)
+   * - receive writer's request data, to the bank slices
+     - 39
+     - -256.4
+   * - reset synchronizer, to the read tree's pack and split read data
+     - 7
+     - -174.8
+   * - transmit writer's request cell, to the bank slices
+     - 26
+     - -157.5
+   * - splitter's data read pointer, to its host data registers
+     - 102
+     - -108.1
+   * - packer's request cell, to the bank slices
+     - 17
+     - -106.5
+   * - splitter's request beat, to the bank slices
+     - 20
+     - -105.9
+   * - buffer manager's merge read slot, to the link banks
+     - 143
+     - -83.9
+
+The largest group is the request crossbar into the bank slices, from all
+four requesters, followed by the synchronized reset as a synchronous
+reset of wide data registers.
+
 Conclusion
 ==========
 
