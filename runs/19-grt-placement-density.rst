@@ -87,6 +87,18 @@ and the delay chains raised them to 93% by global route.
      - -13.4
      - 10,374
      - 0 overflow after 25 extra passes
+   * - h
+     - 0.60, 0 / 1, link row raised
+     - \-
+     - -16.5
+     - 10,769
+     - 0 overflow after 28 extra passes
+   * - i
+     - 0.45, 2 / 1, link row raised
+     - \-
+     - -35.7
+     - 16,397
+     - 0 overflow after 12 extra passes
 
 Every variant with the link row against the south bank row stopped
 converging in global routing: the spread ones (a to d), and also e, which
@@ -226,6 +238,50 @@ The largest group is the request crossbar into the bank slices, from all
 four requesters, followed by the synchronized reset as a synchronous
 reset of wide data registers.
 
+Padding on the raised row
+=========================
+
+Variants h and i, launched on commit 508c3b6 once g had converged, add
+the padding of f and of a to the raised link row. Both converged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure (global route)
+     - g
+     - h
+     - i
+   * - Extra passes, route time
+     - 25, 18.2 min
+     - 28, 20.9 min
+     - 12, 4.3 min
+   * - Usage, wire
+     - 22.4%, 1,176,903 um
+     - 22.9%, 1,207,351 um
+     - 25.5%, 1,313,099 um
+   * - Setup WNS, TNS (SS)
+     - -256.4 ps, -36,780 ps
+     - -205.9 ps, -29,889 ps
+     - -456.4 ps, -90,168 ps
+   * - Hold WNS (endpoints)
+     - -103.0 ps (1,406)
+     - -68.5 ps (1,279)
+     - -35.3 ps (460)
+   * - Slew and capacitance violations
+     - 192 and 0
+     - 391 and 2
+     - 220 and 0
+   * - 5 um bins over 70%, 80%, 90% of free area
+     - 165, 24, 1
+     - 170, 4, 0
+     - not counted
+
+Padding of one site at legalization (h) took the densest bins below 90%
+and most below 80%, with the best setup of the three; the spread placement
+of i routes globally with the fewest passes but loses 200 ps of setup on
+longer wires. None of the three has been routed in detail yet.
+
 Conclusion
 ==========
 
@@ -236,8 +292,9 @@ and any change that lengthened wires tipped it over. With a 10.8 um strip
 under the row (commit 508c3b6, with the setup repair before the delay
 chains), global routing converged on run 18's placement settings. Setup
 at global route is -256.4 ps, so the rule of judging before detailed
-routing still holds the detailed route back. Not done in this run: the
-padded placements on the raised link row, a detailed route of any
-variant, and a look at the setup paths beyond the worst one. The RTL
+routing still holds the detailed route back; h (-205.9 ps, with padding)
+is the best start for the next run. Not done in this run: a detailed
+route of any variant, including a cut-down window of h's global route
+routed in detail to see whether the padding speeds the router. The RTL
 change of commit 3d32f31 went through synthesis, placement and the tree
 in every variant; its request path was not read out separately.

@@ -289,6 +289,42 @@ utilization of the core. Each run has its own record, named by its number.
      - 0
      - \-
      - 39,888 um2, 50%
+   * - 19-grt-placement-density (h)
+     - 508c3b6, padding of record 19
+     - cts
+     - -16.5
+     - -90
+     - -43.4
+     - \-
+     - \-
+     - 38,244 um2, 48%
+   * - 19-grt-placement-density (h)
+     - 508c3b6, padding of record 19
+     - grt
+     - -205.9
+     - -29,889
+     - -68.5
+     - 0
+     - \-
+     - 39,980 um2, 50%
+   * - 19-grt-placement-density (i)
+     - 508c3b6, padding of record 19
+     - cts
+     - -35.7
+     - -774
+     - -32.1
+     - \-
+     - \-
+     - 38,456 um2, 48%
+   * - 19-grt-placement-density (i)
+     - 508c3b6, padding of record 19
+     - grt
+     - -456.4
+     - -90,168
+     - -35.3
+     - 0
+     - \-
+     - 40,464 um2, 50%
 
 Runs 07 and 08 place the RTL that followed the clock-tree and global-route
 findings of runs 05 and 06. Run 08 is the placement of the CI rehearsal of
@@ -304,9 +340,9 @@ full sign-off run, with the detailed router stopped after its first
 iteration; its DRC column is the detailed router's violation count as
 sign-off reads it. Run 19 takes the RTL change after the freeze (commit
 3d32f31) through the tree in seven variants of placement density, padding
-and macro placement. Only variant g, whose link row stands 10.8 um above
-the south bank row, converged in global routing; the other global routes
-were stopped (record 19).
+and macro placement. Only the variants whose link row stands 10.8 um above
+the south bank row (g, h and i) converged in global routing; the other
+global routes were stopped (record 19).
 
 Checks
 ======

@@ -38,7 +38,7 @@ Closed: the full-size RTL of every unit with all 23 macros; the twelve-run bench
 Open, with the reasons in `signoff/pending` and `runs/`:
 
 - Detailed routing does not converge. Iteration 0 takes about an hour and leaves 62,217 violations, and iteration 1 ran six times slower, so the first pass stops the router after iteration 0 (flow settings, Detailed route). Routing, DRC and LVS fail on what it leaves (4,960 shorts). The router's time goes to placement clusters packed to over 90% (record 18).
-- Run 19 (record 19) tried lower placement densities and cell padding against those clusters. None of them got through global routing: the row of link banks and the queue table, which stood against the south bank row, left horizontal wires only M6 over its 42 um, and global routing stopped converging there, even on run 18's placement settings with the new RTL. Since commit `508c3b6` the row stands 10.8 um above the south bank row, and global routing on run 18's placement settings then converged with no overflow (variant g). Its setup is -256.4 ps at global route (a cross-die path from the receive writer to bank 1's write data), hold -103.0 ps, so no detailed route was started. The padded placements have not yet been routed with the raised row.
+- Run 19 (record 19) tried lower placement densities and cell padding against those clusters. None of them got through global routing: the row of link banks and the queue table, which stood against the south bank row, left horizontal wires only M6 over its 42 um, and global routing stopped converging there, even on run 18's placement settings with the new RTL. Since commit `508c3b6` the row stands 10.8 um above the south bank row, and global routing on run 18's placement settings then converged with no overflow (variant g). Its setup is -256.4 ps at global route (a cross-die path from the receive writer to bank 1's write data), hold -103.0 ps. With one site of padding at legalization as well (variant h), global routing also converged, with setup -205.9 ps and hold -68.5 ps and no 5 um bin over 90%. Setup is far from met, so no detailed route was started; the worst paths are the request crossbar into the bank slices and the synchronized reset into the read tree's data registers (record 19).
 - The global route hook now repairs setup after splitting long wires (commit `508c3b6`): the split had cost up to 65 ps of setup before routing (record 19).
 - Timing after routing (run 18): setup -160.1 ps and hold -72.4 ps. The worst paths start on a receive-checker clock branch that global routing sends round two bank SRAMs (150 ps late), and the request path from the packer to the transmit writer crosses the die in one cycle. A cycle-exact change of the writer's load enable followed the run (commit `3d32f31`); run 19 took it through the tree and global routing, where the receive checker's detour is gone in variant g, but its request path was not read out on its own. Clock port skew (69.0 ps against 47.05 ps), clock slew (144 ps against 60 ps) and 331 slew pins fail as well.
 - The ECO stage (`flow/scripts/eco.tcl`) is written and passed on a small routed test block, closing setup by sizing and hold by buffers, with a clean incremental route. It has not run on this block and is off (`AARE_ECO = 0`) until the route converges, as is antenna repair after routing.
