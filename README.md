@@ -33,13 +33,12 @@ The figures below come from the runs named in the last column; `runs/runs.rst` l
 
 ## Status
 
-Closed: the full-size RTL of every unit with all 23 macros; the twelve-run bench, which passes on the RTL and on the synthesized and final netlists from random starts and from all ones (sign-off gatesim); coverage and mutants, which run in CI; the proof that the one surviving mutant is equivalent; the Murphi protocol models (`make model`); the clock tree of the plan (SRAM clock pins hung on the register tree after the tree is built, port registers balanced to the mean arrival, the SDC sourced again on the built tree); global routing with no overflow and the reserved M7 tracks blocked; a first full pass to GDS and the hand-off views. In the full sign-off run of run 18, lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure, crossings, placement, macros, grid, parasitics, corners, sdc, constrained, exceptions, power and ir pass. The project's own checks (four-state simulation, bank latency, mutant proof, scan shift, targets, layout and abstract) pass on that run (record 18).
+Closed: the full-size RTL of every unit with all 23 macros; the twelve-run bench, which passes on the RTL and on the synthesized and final netlists from random starts and from all ones (sign-off gatesim); coverage and mutants, which run in CI; the proof that the one surviving mutant is equivalent; the Murphi protocol models (`make model`); the clock tree of the plan (SRAM clock pins hung on the register tree after the tree is built, port registers balanced to the mean arrival, the SDC sourced again on the built tree); global routing with no overflow and the reserved M7 tracks blocked; a first full pass to GDS and the hand-off views. In the full sign-off run of run 18, lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure, crossings, placement, macros, grid, parasitics, corners, sdc, constrained, exceptions, power and ir pass. The project's own checks (four-state simulation, bank latency, mutant proof, scan shift, targets, layout and abstract) pass on that run (record 18). Since commit `508c3b6` the global route hook repairs setup after it splits long wires, which had cost up to 65 ps of setup before routing (record 19).
 
 Open, with the reasons in `signoff/pending` and `runs/`:
 
 - Detailed routing does not converge. Iteration 0 takes about an hour and leaves 62,217 violations, and iteration 1 ran six times slower, so the first pass stops the router after iteration 0 (flow settings, Detailed route). Routing, DRC and LVS fail on what it leaves (4,960 shorts). The router's time goes to placement clusters packed to over 90% (record 18).
 - Run 19 (record 19) tried lower placement densities and cell padding against those clusters. None of them got through global routing: the row of link banks and the queue table, which stood against the south bank row, left horizontal wires only M6 over its 42 um, and global routing stopped converging there, even on run 18's placement settings with the new RTL. Since commit `508c3b6` the row stands 10.8 um above the south bank row, and global routing on run 18's placement settings then converged with no overflow (variant g). Its setup is -256.4 ps at global route (a cross-die path from the receive writer to bank 1's write data), hold -103.0 ps. With one site of padding at legalization as well (variant h), global routing also converged, with setup -205.9 ps and hold -68.5 ps and no 5 um bin over 90%. Setup is far from met, so no detailed route was started; the worst paths are the request crossbar into the bank slices and the synchronized reset into the read tree's data registers (record 19).
-- The global route hook now repairs setup after splitting long wires (commit `508c3b6`): the split had cost up to 65 ps of setup before routing (record 19).
 - Timing after routing (run 18): setup -160.1 ps and hold -72.4 ps. The worst paths start on a receive-checker clock branch that global routing sends round two bank SRAMs (150 ps late), and the request path from the packer to the transmit writer crosses the die in one cycle. A cycle-exact change of the writer's load enable followed the run (commit `3d32f31`); run 19 took it through the tree and global routing, where the receive checker's detour is gone in variant g, but its request path was not read out on its own. Clock port skew (69.0 ps against 47.05 ps), clock slew (144 ps against 60 ps) and 331 slew pins fail as well.
 - The ECO stage (`flow/scripts/eco.tcl`) is written and passed on a small routed test block, closing setup by sizing and hold by buffers, with a clean incremental route. It has not run on this block and is off (`AARE_ECO = 0`) until the route converges, as is antenna repair after routing.
 - The stream-alone rate is 0.27 points short of 100% and 16.5 points short on two-cell frames; 60 and 96-byte frames on all four streams reach 46.5% and 71.9% on sec_tx. The 128-byte step of the stress run passes at 91.6% on the bench's draw, but read 84.27% on another legal random draw.
