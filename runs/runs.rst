@@ -339,7 +339,7 @@ is the same flow through make. Run 18 is the first full pass to GDS and a
 full sign-off run, with the detailed router stopped after its first
 iteration; its DRC column is the detailed router's violation count as
 sign-off reads it. Run 19 takes the RTL change after the freeze (commit
-3d32f31) through the tree in seven variants of placement density, padding
+3d32f31) through the tree in nine variants of placement density, padding
 and macro placement. Only the variants whose link row stands 10.8 um above
 the south bank row (g, h and i) converged in global routing; the other
 global routes were stopped (record 19).
