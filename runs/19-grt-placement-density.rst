@@ -282,6 +282,14 @@ and most below 80%, with the best setup of the three; the spread placement
 of i routes globally with the fewest passes but loses 200 ps of setup on
 longer wires. None of the three has been routed in detail yet.
 
+``runs/grt-19h.png`` shows the cells of h after global routing, by area in
+1 um bins (white empty, dark blue full, macros grey), drawn by
+``scripts/density_map.py`` from the global route database. The strip under
+the link row holds cells, and the central logic and the two middle bank
+channels are the dense parts. ``runs/19-grt-paths.txt`` is an excerpt of
+h's global route report with its worst setup and hold paths. Run 19 has no
+routed layout, so it has no picture of routed metal.
+
 Conclusion
 ==========
 
