@@ -71,6 +71,10 @@ export MAX_ROUTING_LAYER             = M7
 # ---- Placement --------------------------------------------------------------
 
 export PLACE_DENSITY                 = 0.60
+# One free site each side of every cell at legalization. Run 18's clusters
+# reached 93% in 5 um bins and slowed the detailed router; with this padding
+# no 5 um bin passed 90% after global routing (run 19, variant h).
+export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(AARE_SCRIPTS)/scan_stitch.tcl
 export PRE_IO_PLACEMENT_TCL          = $(AARE_SCRIPTS)/pins.tcl
 export POST_DETAIL_PLACE_TCL         = $(AARE_SCRIPTS)/place_repair.tcl

@@ -57,6 +57,11 @@ repair_design -max_wire_length 50 -slew_margin 20 -cap_margin 20 -verbose
 repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
 set added [aare_hold_chains grt_hold $::env(HOLD_SLACK_MARGIN) 8]
 utl::info FLW 762 "Hold chains before global routing: $added BUFx2"
+# The stage sets the legalization padding only after global routing, so it
+# is set here for the legalization of the new buffers as well
+set_placement_padding -global \
+  -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 detailed_placement
 check_placement -verbose
 report_worst_slack -max
