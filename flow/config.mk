@@ -96,6 +96,7 @@ export HOLD_SLACK_MARGIN             = 10
 
 export PRE_GLOBAL_ROUTE_TCL          = $(AARE_SCRIPTS)/grt_pre.tcl
 export SKIP_INCREMENTAL_REPAIR       = 1
+export POST_GLOBAL_ROUTE_TCL         = $(AARE_SCRIPTS)/grt_post.tcl
 
 # ---- Detailed route ---------------------------------------------------------
 

@@ -47,8 +47,13 @@ source $::env(AARE_SCRIPTS)/hold_chains.tcl
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 # Routed nets in the bank rows came out far longer than their estimates
-# (run 14), so long wires are split by length as well
-repair_design -max_wire_length 50 -slew_margin 20 -cap_margin 20 -verbose
+# (run 14), so long wires are split by length as well. At 50 um the split
+# put 6,410 buffers on 4,439 nets, in chains that ran from channel to
+# channel under the bank rows (run 20 record), and the resizer warns that a
+# limit under 173 um adds delay. At 100 um it put 1,111 buffers, global
+# routing needed 10 extra passes instead of 28, and setup at global route
+# read -148.4 ps instead of -205.9 ps (run 20, variant b).
+repair_design -max_wire_length 100 -slew_margin 20 -cap_margin 20 -verbose
 # The wire buffers lengthen fanout trees on setup paths: on a tree of
 # run 19 setup went from -5.6 to -70.7 ps, and setup repair on the same
 # estimates, run there after the delay chains, brought it back to -8.3 ps

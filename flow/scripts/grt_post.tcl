@@ -1,0 +1,35 @@
+# =============================================================================
+# grt_post.tcl
+# Setup repair on global-route parasitics
+# =============================================================================
+
+# Placement estimates do not see the macros. Nets between the channels of a
+# bank row go over or round the SRAMs, and on variant h of run 19 a path
+# that read +26.3 ps on placement estimates read -205.9 ps on global-route
+# parasitics, its two nets in the south row carrying three times their
+# estimated load (run 20 record). Setup is repaired here on the routed
+# estimate, and only the nets that the repair changes are routed again.
+utl::info FLW 770 [format "Before setup repair on global routes: setup %s ps, %d endpoints" \
+  [sta::format_time [sta::worst_slack_cmd max] 1] [sta::endpoint_violation_count max]]
+
+global_route -start_incremental
+repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
+set_placement_padding -global \
+  -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+detailed_placement
+check_placement -verbose
+global_route -end_incremental \
+  -congestion_report_file $::env(REPORTS_DIR)/congestion_post_setup_repair.rpt
+
+estimate_parasitics -global_routing
+utl::info FLW 771 [format "After setup repair on global routes: setup %s ps TNS %s ps, %d endpoints; hold %s ps, %d endpoints" \
+  [sta::format_time [sta::worst_slack_cmd max] 1] \
+  [sta::format_time [sta::total_negative_slack_cmd max] 1] \
+  [sta::endpoint_violation_count max] \
+  [sta::format_time [sta::worst_slack_cmd min] 1] \
+  [sta::endpoint_violation_count min]]
+report_tns
+report_wns
+report_worst_slack -min
+report_check_types -max_slew -max_capacitance -violators
