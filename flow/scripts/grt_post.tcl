@@ -1,6 +1,6 @@
 # =============================================================================
 # grt_post.tcl
-# Setup repair on global-route parasitics
+# Slew and setup repair on global-route parasitics
 # =============================================================================
 
 # Placement estimates do not see the macros. Nets between the channels of a
@@ -12,7 +12,14 @@
 utl::info FLW 770 [format "Before setup repair on global routes: setup %s ps, %d endpoints" \
   [sta::format_time [sta::worst_slack_cmd max] 1] [sta::endpoint_violation_count max]]
 
+# Slew and capacitance are repaired first: the setup repair alone left 172
+# slew violations, and this one put 225 buffers on 114 nets and left none,
+# at 1 ps more of setup and 5 minutes more (run 20, trials b and c2).
+# Delay chains for hold are not added here: one buffer at a time under the
+# incremental global router did not finish one round in ten minutes
+# (trial c).
 global_route -start_incremental
+repair_design -slew_margin 20 -cap_margin 20 -verbose
 repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
 set_placement_padding -global \
   -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \

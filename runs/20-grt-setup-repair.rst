@@ -1,0 +1,147 @@
+===============================================
+Run 20: Setup Repair on Global Routes, Full Pass
+===============================================
+
+.. sectnum::
+
+Cause
+=====
+
+Variant h of run 19 read setup +0.1 ps before global routing and -205.9 ps
+after it. A report session on its global-route database timed the same
+netlist both ways:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Parasitics
+     - Setup WNS
+     - Setup TNS
+     - Endpoints
+   * - Global routes
+     - -205.9 ps
+     - -29,888 ps
+     - 902
+   * - Placement estimates
+     - -17.8 ps
+     - -396 ps
+     - 80
+
+The worst path, from the receive writer's ``request_data[34]`` to bank 1's
+``sram_write_data[34]``, reads +26.3 ps on estimates. Two of its nets carry
+most of the difference: the output of a shared inverter in the south bank
+row's channel at x = 130 um (13.2 fF on estimates, 38.8 fF on global routes,
+106.7 ps of wire delay) and the last net into the register (7.8 and
+20.7 fF). Both join cells in different channels of a bank row, which the
+estimates join in a straight line and the router takes over or round the
+SRAMs between them.
+
+The path also runs a long way round. From the writer's register at (217,
+169) um it goes south through the channel at x = 219 um to y = 64 um, west
+along the south row to the shared inverter at x = 130 um, back east to
+x = 167 um, north through the middle of the die and west to bank 1's
+channel at (120, 229) um. Of its 17 cells, 9 are wire buffers of the
+50 um split before global routing. That split put 6,410 buffers on
+4,439 nets, and the resizer warned that a limit under 173 um adds delay
+(RSZ-0065).
+
+Trials
+======
+
+All trials start from the tree of variant h (commit 508c3b6 with one site
+of legalization padding, which commit a9bb9bd adopts) and run the global
+route stage alone on 8 threads.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 38 50
+
+   * - Trial
+     - Change
+     - Result
+   * - e1
+     - setup repair on h's global-route database in a session of its own
+     - repair reached -61 ps in about five minutes; the incremental global
+       route after it stopped with GRT-0228 (an edge usage of 65,534)
+   * - a
+     - setup repair on global routes inside the stage, 50 um split
+     - global routing as in h (28 extra passes, -205.9 ps); the repair
+       stopped with GRT-0228 in the stage's 37th minute, at -61.4 ps
+   * - b
+     - as a, with the split at 100 um
+     - 1,111 split buffers, 10 extra passes, 0 overflow; -148.4 ps before
+       the repair, -18.8 ps (TNS -169 ps, 33 endpoints) and hold -28.6 ps
+       after it; stage 14 min
+   * - c
+     - as b, with slew repair and delay chains for hold inside the repair
+     - slew repair put 225 buffers on 114 nets; the delay chains had not
+       finished their first round after ten minutes and were stopped
+   * - c2
+     - as b, with slew repair inside the repair
+     - -19.7 ps (TNS -302 ps, 48 endpoints), hold -28.6 ps, no slew or
+       capacitance violation; the repair took 11 min instead of 6.5
+
+The trials of a, e1 and c show two limits of the global router's
+incremental mode on this block: it can fail with GRT-0228 (an edge usage
+that wrapped below zero), and inserting one buffer at a time under it is
+slow. Trial b did not meet the error, but nothing here shows why. Commit a7ed6ee takes b: the split at 100 um
+(``grt_pre.tcl``) and a setup repair after global routing
+(``grt_post.tcl``), which routes again only the nets that it changed. The
+full pass below ran on that commit. The slew repair of c2 came later and
+is in the flow from the commit after it; it has not been through detailed
+routing.
+
+Global route
+============
+
+``make grt`` in a clean clone of commit a7ed6ee reproduced trial b bit for
+bit (the flow's log table gives the same database checksum, 3801fe5d). The
+placement and tree are those of variant h: setup -16.5 ps (TNS -90 ps) and
+hold -43.4 ps after the tree, 38,244 um2 (48%).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Run 19, variant h
+     - Run 20
+   * - Split buffers, extra passes, overflow
+     - 6,410, 28, 0
+     - 1,111, 10, 0
+   * - Wire
+     - \-
+     - 1,150,755 um, usage 22.0%
+   * - Setup before the repair on global routes
+     - -205.9 ps
+     - -148.4 ps
+   * - Setup after it (SS), TNS, endpoints
+     - \-
+     - -18.8 ps, -169 ps, 33
+   * - Hold (FF), endpoints
+     - -68.5 ps
+     - -28.6 ps, 209
+   * - Slew violations
+     - 391
+     - 172
+   * - Stage time
+     - 20.9 min
+     - 16.6 min
+
+All 33 failing setup endpoints are in the splitter: the host-side packet
+number, data and occupancy registers, which load on ``host_rx_ready``
+through eight gates after an input delay of 518 ps. The worst hold paths
+are the splitter's skid registers, whose clock arrives 91 ps after that of
+the registers that feed them. The paths and the endpoints by register are
+in ``runs/20-grt-paths.txt``.
+
+Detailed route window
+=====================
+
+While the trials ran, the densest window of variant h (105 to 180 um by
+90 to 180 um, the link row and the logic above it) was routed in detail
+in a session of its own on 4 threads. Iteration 0 took 52 minutes and
+left 11,483 violations, 2,127 of them end-of-line keep-out on M2. The
+session was stopped in iteration 1, to free the cores for the full route.
+The padding of variant h did not make this window fast.
