@@ -136,8 +136,26 @@ are the splitter's skid registers, whose clock arrives 91 ps after that of
 the registers that feed them. The paths and the endpoints by register are
 in ``runs/20-grt-paths.txt``.
 
-Detailed route window
-=====================
+Detailed route
+==============
+
+``make signoff SIGNOFF_FLAGS=--record`` then continued in the same clone
+with the flow's detailed route settings (iteration 0 only, 14 threads).
+Iteration 0 took 100 minutes and peaked at 36.4 GB, against 66 minutes on
+12 threads in run 18, and left nearly the same count::
+
+    Completing 90% with 40289 violations.
+    elapsed time = 01:25:11, memory = 33447.07 (MB).
+    Completing 100% with 50106 violations.
+    elapsed time = 01:40:14, memory = 33374.33 (MB).
+    [INFO DRT-0199]   Number of violations = 62421.
+
+Two single-thread sessions of windows (below) ran beside it for nearly all
+of that time, and a bench run for six minutes, so the machine's 15 cores
+carried 16 to 17 threads. The routed wire is 972,571 um with 1,081,665 vias.
+
+Detailed route windows
+======================
 
 While the trials ran, the densest window of variant h (105 to 180 um by
 90 to 180 um, the link row and the logic above it) was routed in detail
@@ -145,3 +163,47 @@ in a session of its own on 4 threads. Iteration 0 took 52 minutes and
 left 11,483 violations, 2,127 of them end-of-line keep-out on M2. The
 session was stopped in iteration 1, to free the cores for the full route.
 The padding of variant h did not make this window fast.
+
+The violation report of run 18 shows where the router spends its effort:
+17,364 of its 43,258 markers name a clock net, 13,239 of them on M2 and M3,
+where the clock rule's double spacing meets the register pins. A smaller
+window of run 20's global route (160 to 190 um by 150 to 180 um, 4,330
+cells) was routed twice on one thread each: once with the clock rule as it
+is, and once with the rule on M4 to M7 only.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Window of 30 by 30 um
+     - Clock rule on M2 to M7
+     - Clock rule on M4 to M7
+   * - Violations after iteration 0
+     - 1,188
+     - 1,043
+   * - Metal spacing on M2 and M3 after iteration 0
+     - 169
+     - 48
+   * - Iteration 0 time
+     - 36.7 min
+     - 30.2 min
+   * - Violations after iteration 1
+     - 187
+     - 139
+   * - Violations after iteration 2
+     - stopped
+     - 110
+
+Both windows fall to about a sixth after iteration 1, so the route does
+converge here, but slowly. At the rate of iteration 0, each iteration over
+the whole die takes well over an hour on 14 threads.
+
+The global route stage was then run twice more on run 20's tree, with the
+slew repair of c2 and the clock rule on M4 to M7 only. Without layer rules
+for M2 and M3 the global router crashed (signal 11 in the parasitics
+estimate of a clock net, trial d). With M2 and M3 in the rule at default
+spacing (trial d2), it converged in 12 extra passes and read -130.1 ps
+before the repair and -19.9 ps (TNS -250 ps, 35 endpoints), hold -26.7 ps
+and 65 slew violations after it. The flow takes this rule from the commit
+after record 20's sign-off figures; it has not been through a full
+detailed route.

@@ -9,6 +9,11 @@
 # get double spacing. Double width broke the kit's width table on M2 and its
 # wide-metal spacing and rectangle rules on M2 to M7, where the detailed
 # router left nine tenths of its violations on clock nets (run 18 record).
+# On M2 and M3 the double spacing only meets the register pins: 13,239 of
+# run 18's violation markers were clock nets on those two layers, and a
+# window routed with default spacing there left 139 violations after
+# iteration 1 instead of 187 (run 20 record). A rule without M2 and M3
+# crashed the global router's parasitics, so they keep default spacing.
 
 set block [ord::get_db_block]
 set tech  [ord::get_db_tech]
@@ -16,11 +21,11 @@ set tech  [ord::get_db_tech]
 set rule [$block findNonDefaultRule clock_2s]
 if {$rule eq "NULL"} {
   set rule [odb::dbTechNonDefaultRule_create $block clock_2s]
-  foreach name {M2 M3 M4 M5 M6 M7} {
+  foreach {name factor} {M2 1 M3 1 M4 2 M5 2 M6 2 M7 2} {
     set layer [$tech findLayer $name]
     set layer_rule [odb::dbTechLayerRule_create $rule $layer]
     $layer_rule setWidth   [$layer getWidth]
-    $layer_rule setSpacing [expr {2 * [$layer getSpacing]}]
+    $layer_rule setSpacing [expr {$factor * [$layer getSpacing]}]
   }
 }
 
