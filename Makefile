@@ -12,7 +12,7 @@ SIGNOFF_FLAGS ?=
 PYTHON       ?= python3
 
 .PHONY: help ci test bench mutants coverage function model early \
-        check-floorplan check-layout fourstate latency mutant-proof targets scan-shift checks \
+        check-floorplan check-layout picture fourstate latency mutant-proof targets scan-shift checks \
         signoff docs
 
 help:
@@ -54,6 +54,10 @@ check-floorplan: place
 # tracks
 check-layout: final
 	$(PYTHON) scripts/check_floorplan.py build/flow/final.odb flow/config.mk --floorplan build/flow/floorplan.odb
+
+# Routed layout picture for runs/, scaled from the flow's final report
+picture: final
+	convert $(FLOW_WORK)/reports/asap7/aare_amsdu/base/final_routing.webp.png -resize 800x -colors 64 PNG8:build/route.png
 
 # ---- Project checks ------------------------------------------------------------
 

@@ -207,3 +207,86 @@ before the repair and -19.9 ps (TNS -250 ps, 35 endpoints), hold -26.7 ps
 and 65 slew violations after it. The flow takes this rule from the commit
 after record 20's sign-off figures; it has not been through a full
 detailed route.
+
+Final and sign-off
+==================
+
+The same ``make signoff SIGNOFF_FLAGS=--record`` ran the remaining stages
+on the routed database: the ECO stage passed it on unchanged (off while the
+route stops after iteration 0), filler cells, the final report, the GDS,
+the hand-off views (GDS, LEF abstract, SS and FF Liberty and SPEF, netlist,
+SDC, pin order and bank latency table) and the full ``signoff run``. The
+flow's final report read setup -43.8 ps (TNS -1,006 ps, 86 endpoints), 123
+hold endpoints and 295 slew violations. The run ended with these lines::
+
+    OPEN  routing      4 of 40 items passed, 1934 s
+    OPEN  drc          3 of 21 items passed, 1969 s
+    OPEN  lvs          6 of 7 items passed, 455 s
+    OPEN  slack        29 of 36 items passed, 353 s
+    OPEN  clocks       8 of 10 items passed, 1086 s
+    OPEN  electrical   7 of 13 items passed, 346 s
+    OPEN  goals        1 of 5 items passed, 0 s
+    SIGNOFF OPEN aare_amsdu (not signed off): 21 passed; open: routing,
+    drc, lvs, slack, clocks, electrical, goals; not applicable: frozen,
+    antenna, rebuilt, levels, faults, record
+
+The verdict is OPEN because every failing group had a pending row, but
+those rows still gave run 18's figures. They now give run 20's. The
+project's own checks all passed: four-state simulation, bank latency,
+mutant proof, scan shift through the 12 chains of the final netlist,
+targets, the routed floorplan check and the abstract check.
+
+The figures of the failing classes, against run 18, are below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - Class
+     - Run 18
+     - Run 20
+   * - Setup (SS)
+     - -160.1 ps, 895 endpoints, -31.5 ns
+     - -43.8 ps, 86 endpoints, -1.0 ns
+   * - Hold (FF)
+     - -72.4 ps, 653 endpoints
+     - -8.7 ps, 87 endpoints
+   * - Slew pins (SS)
+     - 331, worst 877 ps
+     - 295, worst 544 ps
+   * - Capacitance pins
+     - 3
+     - 0
+   * - Port-register skew (SS)
+     - 69.0 ps against 47.05 ps
+     - 42.8 ps, passes
+   * - Clock slew (TT)
+     - 144 ps on 46 pins
+     - 64.9 ps on 11 pins
+   * - Router violations (sign-off count)
+     - 30,602
+     - 30,980
+   * - Routing shorts, LVS shorts
+     - 4,960 and 2,100
+     - 4,957 and 1,988
+   * - Deck markers on 168 of 837 windows
+     - 17 of 20 items fail
+     - 1,756 markers, 18 of 21 items fail
+   * - IR drop, VDD and VSS
+     - 2.13% and 2.49%
+     - 1.93% and 2.20%
+   * - Power (TT, workload)
+     - 170.4 mW
+     - 170.0 mW
+
+The worst setup path now runs from the packer's fill count to its
+emit-beat registers, and the worst hold path into the scan input of a bank
+write-data register. The receive checker's clock detour and the cross-die
+request paths of run 18 are gone. Timing after routing is 25 ps worse than
+at global route, and the slew repair now in the flow was not in this run.
+
+Not done in this run: antenna repair, the ECO, and a detailed route past
+iteration 0. Deck DRC covered a fifth of the die. The layout picture,
+``runs/route-20.png``, is the flow's own routing view from its final
+report, scaled by ``make picture``; the white crosses are the detailed
+router's violation markers.

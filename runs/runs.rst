@@ -325,6 +325,60 @@ utilization of the core. Each run has its own record, named by its number.
      - 0
      - \-
      - 40,464 um2, 50%
+   * - 20-grt-setup-repair (b)
+     - a7ed6ee, on the tree of 19 (h)
+     - grt
+     - -18.8
+     - -169
+     - -28.6
+     - 0
+     - \-
+     - 39,538 um2, 49%
+   * - 20-grt-setup-repair (c2)
+     - 1004e77, on the tree of 19 (h)
+     - grt
+     - -19.7
+     - -302
+     - -28.6
+     - 0
+     - \-
+     - \-
+   * - 20-grt-setup-repair (d2)
+     - 6637484, on the tree of 20
+     - grt
+     - -19.9
+     - -250
+     - -26.7
+     - 0
+     - \-
+     - \-
+   * - 20-grt-setup-repair
+     - a7ed6ee
+     - cts
+     - -16.5
+     - -90
+     - -43.4
+     - \-
+     - \-
+     - 38,244 um2, 48%
+   * - 20-grt-setup-repair
+     - a7ed6ee
+     - grt
+     - -18.8
+     - -169
+     - -28.6
+     - 0
+     - \-
+     - 39,538 um2, 49%
+   * - 20-grt-setup-repair
+     - a7ed6ee
+     - final, sign-off
+     - -43.8
+     - -1,006
+     - -8.7
+     - \-
+     - 30,980
+     - 39,546 um2, 49%
 
 Runs 07 and 08 place the RTL that followed the clock-tree and global-route
 findings of runs 05 and 06. Run 08 is the placement of the CI rehearsal of
@@ -342,7 +396,11 @@ sign-off reads it. Run 19 takes the RTL change after the freeze (commit
 3d32f31) through the tree in nine variants of placement density, padding
 and macro placement. Only the variants whose link row stands 10.8 um above
 the south bank row (g, h and i) converged in global routing; the other
-global routes were stopped (record 19).
+global routes were stopped (record 19). Run 20 repairs setup on global-route
+parasitics after global routing and splits wires at 100 um. Its trials b,
+c2 and d2 are global routes alone, and the run itself is ``make signoff``
+in a clean clone of commit a7ed6ee, with the detailed router again stopped
+after its first iteration (record 20).
 
 Checks
 ======
@@ -367,6 +425,13 @@ The checks that CI runs on the placed database gave the results below.
      - ``signoff run --early``
      - SIGNOFF PARTIAL
    * - 08-place-head
+     - ``scripts/check_floorplan.py``
+     - PASS, all items (12 chains of 1,437 to 1,438 flops)
+   * - 20-grt-setup-repair
+     - ``signoff run --early``
+     - SIGNOFF PARTIAL, lock, placement, exceptions, constrained and sdc
+       passed
+   * - 20-grt-setup-repair
      - ``scripts/check_floorplan.py``
      - PASS, all items (12 chains of 1,437 to 1,438 flops)
 

@@ -8,15 +8,15 @@ aare_amsdu,bench_rate_alone_min_pct,99.73
 aare_amsdu,bench_rate_deep_station_pct,99.84
 aare_amsdu,bench_rate_short_min_pct,30.51
 aare_amsdu,bench_rate_two_station_pct,99.5
-aare_amsdu,cell_area_um2,13883.1
+aare_amsdu,cell_area_um2,13558.3
 aare_amsdu,core_area_um2,80312.9
 aare_amsdu,die_area_um2,82785.2
 aare_amsdu,excepted_endpoints,0
 aare_amsdu,exceptions,2
-aare_amsdu,hold_slack_ns,-0.072398
+aare_amsdu,hold_slack_ns,-0.008733
 aare_amsdu,period_ns,0.941
-aare_amsdu,power_mw,170.403
-aare_amsdu,setup_slack_ns,-0.160064
-aare_amsdu,synth_cells,73290
+aare_amsdu,power_mw,170.01
+aare_amsdu,setup_slack_ns,-0.043795
+aare_amsdu,synth_cells,73181
 aare_amsdu,timed_endpoints,75298
-aare_amsdu,wire_length_um,952979
+aare_amsdu,wire_length_um,972572
