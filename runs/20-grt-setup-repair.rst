@@ -286,7 +286,29 @@ request paths of run 18 are gone. Timing after routing is 25 ps worse than
 at global route, and the slew repair now in the flow was not in this run.
 
 Not done in this run: antenna repair, the ECO, and a detailed route past
-iteration 0. Deck DRC covered a fifth of the die. The layout picture,
+iteration 0. Sign-off's antenna group has nothing to judge, since the kit
+has no antenna rules. Deck DRC covered a fifth of the die. The layout picture,
 ``runs/route-20.png``, is the flow's own routing view from its final
 report, scaled by ``make picture``; the white crosses are the detailed
 router's violation markers.
+
+Routing across sessions
+=======================
+
+The detailed router has no option to start at a later iteration. A 20 um
+window routed to the end of iteration 0 (445 violations in 4.4 minutes on
+2 threads) and saved was routed again from the saved database: the router
+began with an iteration 0 of its own, which took 5.9 minutes and left 405
+violations. A route that does not finish within a session therefore
+cannot be carried on in the next one, and the whole route must fit into
+one session.
+
+CI
+==
+
+``.ci/run`` in a clean clone of commit 6637484 with an empty HOME passed
+in 22.5 minutes: design, bench, coverage and mutants (29 of 30, 20 of 20)
+with all three SRAM models giving a fixed pattern after a write, then the
+flow to placement, ``signoff run --early`` (lock not applicable without
+the lock folder, placement, exceptions, constrained and sdc passed) and the
+floorplan check.
