@@ -231,7 +231,10 @@ hold endpoints and 295 slew violations. The run ended with these lines::
     antenna, rebuilt, levels, faults, record
 
 The verdict is OPEN because every failing group had a pending row, but
-those rows still gave run 18's figures. They now give run 20's. The
+those rows still gave run 18's figures. They now give run 20's. A second
+``signoff run`` on the same build, with the renewed rows and the recorded
+figures, ended in ``SIGNOFF OPEN aare_amsdu (not signed off): 22 passed``,
+the record check passing 23 of 23 items. The
 project's own checks all passed: four-state simulation, bank latency,
 mutant proof, scan shift through the 12 chains of the final netlist,
 targets, the routed floorplan check and the abstract check.

@@ -10,7 +10,7 @@ The RTL is frozen at commit `3ca516d`, with the outline of the specification (se
 
 ## Targets and results
 
-The figures below come from the runs named in the last column; `runs/runs.rst` lists every run with its commit. Run 20 is `make signoff SIGNOFF_FLAGS=--record` in a clean clone of commit `a7ed6ee`, on the RTL with the one change after the freeze: synthesis, floorplan, placement, tree, global and detailed routing, GDS, the hand-off views, the full `signoff run` and the project's own checks. Bench, coverage, mutant and gatesim figures are from that run too. The design is **not signed off**: the run ended in SIGNOFF OPEN (21 passed; open: routing, drc, lvs, slack, clocks, electrical, goals), because every failing group had a row in `signoff/pending`. Those rows still gave run 18's figures then; they now give run 20's, and the sign-off run has not been repeated with them. `runs/signoff.csv` holds run 20's recorded figures.
+The figures below come from the runs named in the last column; `runs/runs.rst` lists every run with its commit. Run 20 is `make signoff SIGNOFF_FLAGS=--record` in a clean clone of commit `a7ed6ee`, on the RTL with the one change after the freeze: synthesis, floorplan, placement, tree, global and detailed routing, GDS, the hand-off views, the full `signoff run` and the project's own checks. Bench, coverage, mutant and gatesim figures are from that run too. The design is **not signed off**: the run ended in SIGNOFF OPEN (21 passed; open: routing, drc, lvs, slack, clocks, electrical, goals), because every failing group had a row in `signoff/pending`. Those rows still gave run 18's figures then; they now give run 20's. The same sign-off run repeated on run 20's build with the renewed rows also ends in SIGNOFF OPEN (22 passed; open: routing, drc, lvs, slack, clocks, electrical, goals), and its record check passes against `runs/signoff.csv`, which holds run 20's recorded figures.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
