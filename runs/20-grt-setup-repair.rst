@@ -284,7 +284,8 @@ The figures of the failing classes, against run 18, are below.
 
 The worst setup path now runs from the packer's fill count to its
 emit-beat registers, and the worst hold path into the scan input of a bank
-write-data register. The receive checker's clock detour and the cross-die
+write-data register. Both are excerpted from sign-off's timing reports in
+``runs/20-signoff-paths.txt``. The receive checker's clock detour and the cross-die
 request paths of run 18 are gone. Timing after routing is 25 ps worse than
 at global route, and the slew repair now in the flow was not in this run.
 
