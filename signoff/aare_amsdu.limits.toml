@@ -76,3 +76,10 @@ min = 85.0
 [[goal]]
 figure = "bench_rate_alone_min_pct"
 min = 100.0
+
+# Outline frozen at RTL freeze: die 306.612 x 270.000 um (46% utilization,
+# aspect 1.136)
+[[goal]]
+figure = "die_area_um2"
+min = 82780.0
+max = 82790.0
