@@ -88,6 +88,22 @@ class aare_tb_util;
   static longint unsigned     state          = 1;
   static int                  next_id        = 0;
 
+  // start state from a seed and a name
+  static function longint unsigned seed_state(int seed, string name);
+    longint unsigned value;
+    value = 64'h9E37_79B9_7F4A_7C15 ^ (64'(seed) * 64'h0000_0100_0000_01B3);
+    for (int i = 0; i < name.len(); i++) value = (value ^ 64'(name[i])) * 64'h0000_0100_0000_01B3;
+    return (value == 0) ? 1 : value;
+  endfunction
+
+  // exchange the current state with a stream's own
+  static function void swap_state(ref longint unsigned other);
+    longint unsigned held;
+    held  = state;
+    state = other;
+    other = held;
+  endfunction
+
   static function int unsigned rand32();
     state = state ^ (state << 13);
     state = state ^ (state >> 7);
@@ -789,8 +805,24 @@ module aare_amsdu_tb;
                          sec_tx_valid, sec_tx_data, sec_tx_last, sec_tx_sta, sec_tx_tid, sec_tx_len, sec_tx_pn,
                          reg_ack, reg_rdata};
 
-  function automatic logic [127:0] rand128();
-    return {rand32(), rand32(), rand32(), rand32()};
+  // Idle port values come from a stream of their own, so that the common
+  // stream's sequence does not follow the design's timing.
+  longint unsigned idle_stream;
+
+  function automatic int unsigned idle32();
+    int unsigned value;
+    aare_tb_util::swap_state(idle_stream);
+    value = aare_tb_util::rand32();
+    aare_tb_util::swap_state(idle_stream);
+    return value;
+  endfunction
+
+  function automatic logic [127:0] idle128();
+    return {idle32(), idle32(), idle32(), idle32()};
+  endfunction
+
+  function automatic logic [47:0] idle48();
+    return {idle32(), idle32()};
   endfunction
 
   function automatic logic [127:0] msdu_beat(aare_tb_msdu m, int beat);
@@ -830,12 +862,12 @@ module aare_amsdu_tb;
       tx_real       = 1'b1;
     end else begin
       host_tx_valid = 1'b0;
-      host_tx_data  = rand128();
-      host_tx_last  = rand32() & 1;
-      host_tx_sta   = rand32();
-      host_tx_tid   = rand32();
-      host_tx_len   = rand32();
-      host_tx_pn    = rand48();
+      host_tx_data  = idle128();
+      host_tx_last  = idle32() & 1;
+      host_tx_sta   = idle32();
+      host_tx_tid   = idle32();
+      host_tx_len   = idle32();
+      host_tx_pn    = idle48();
     end
   endfunction
 
@@ -864,12 +896,12 @@ module aare_amsdu_tb;
       rx_real      = 1'b1;
     end else begin
       sec_rx_valid = 1'b0;
-      sec_rx_data  = rand128();
-      sec_rx_last  = rand32() & 1;
-      sec_rx_sta   = rand32();
-      sec_rx_tid   = rand32();
-      sec_rx_len   = rand32();
-      sec_rx_pn    = rand48();
+      sec_rx_data  = idle128();
+      sec_rx_last  = idle32() & 1;
+      sec_rx_sta   = idle32();
+      sec_rx_tid   = idle32();
+      sec_rx_len   = idle32();
+      sec_rx_pn    = idle48();
     end
   endfunction
 
@@ -1432,9 +1464,9 @@ module aare_amsdu_tb;
           reg_dangling = 1'b1;
         end else begin
           reg_req   = 1'b0;
-          reg_we    = rand32() & 1;
-          reg_addr  = rand32();
-          reg_wdata = rand32();
+          reg_we    = idle32() & 1;
+          reg_addr  = idle32();
+          reg_wdata = idle32();
         end
       end else if (cycle - reg_start_cycle > reg_current.timeout && !reset_phase) begin
         fail($sformatf("no reg_ack within %0d cycles for %s of %h", reg_current.timeout,
@@ -1464,7 +1496,7 @@ module aare_amsdu_tb;
         reg_req         = 1'b1;
         reg_we          = request.write;
         reg_addr        = request.address;
-        reg_wdata       = request.write ? request.data : rand32();
+        reg_wdata       = request.write ? request.data : idle32();
         reg_expect_ack  = 1'b1;
         reg_dangling    = 1'b0;
       end
@@ -1472,9 +1504,9 @@ module aare_amsdu_tb;
     idle = (reg_current == null);
     if (reg_dangling && idle && cycle > reg_free_cycle) begin
       reg_req      = 1'b0;
-      reg_we       = rand32() & 1;
-      reg_addr     = rand32();
-      reg_wdata    = rand32();
+      reg_we       = idle32() & 1;
+      reg_addr     = idle32();
+      reg_wdata    = idle32();
       reg_dangling = 1'b0;
     end
   endfunction
@@ -1775,7 +1807,13 @@ module aare_amsdu_tb;
   int              gen_rx_replay_percent;
   int              gen_rx_bad_percent;
 
-  function automatic aare_tb_msdu generate_msdu();
+  // Frames of each input stream come from a random stream of their own, so
+  // that a draw gives the same frames whatever the design's timing. The
+  // common stream serves stalls, gaps and the tests' own choices.
+  longint unsigned tx_stream;
+  longint unsigned rx_stream;
+
+  function automatic aare_tb_msdu build_msdu();
     aare_tb_msdu m;
     int station;
     int length;
@@ -1794,6 +1832,14 @@ module aare_amsdu_tb;
     end else begin
       m = make_msdu(station, gen_tx_tid[station], length);
     end
+    return m;
+  endfunction
+
+  function automatic aare_tb_msdu generate_msdu();
+    aare_tb_msdu m;
+    aare_tb_util::swap_state(tx_stream);
+    m = build_msdu();
+    aare_tb_util::swap_state(tx_stream);
     return m;
   endfunction
 
@@ -1824,7 +1870,7 @@ module aare_amsdu_tb;
     endcase
   endfunction
 
-  function automatic aare_tb_mpdu generate_mpdu();
+  function automatic aare_tb_mpdu build_mpdu();
     aare_tb_mpdu m;
     int station;
     int target;
@@ -1840,6 +1886,14 @@ module aare_amsdu_tb;
                           : rand_range(gen_rx_length_low, gen_rx_length_high);
     m = make_mpdu_sized(station, rand_range(0, 7), pn, target, gen_rx_body_low, gen_rx_body_high);
     if (chance(gen_rx_bad_percent)) malform_mpdu(m);
+    return m;
+  endfunction
+
+  function automatic aare_tb_mpdu generate_mpdu();
+    aare_tb_mpdu m;
+    aare_tb_util::swap_state(rx_stream);
+    m = build_mpdu();
+    aare_tb_util::swap_state(rx_stream);
     return m;
   endfunction
 
@@ -1920,9 +1974,17 @@ module aare_amsdu_tb;
     end
   endtask
 
+  // The interval comes from a stream of its own, so that the thread leaves
+  // the common stream alone while firmware is off and a draw repeats alone.
+  longint unsigned fw_stream;
+
   task automatic firmware_thread();
+    int interval;
     forever begin
-      wait_cycles(rand_range(fw_interval / 2, fw_interval + fw_interval / 2));
+      aare_tb_util::swap_state(fw_stream);
+      interval = rand_range(fw_interval / 2, fw_interval + fw_interval / 2);
+      aare_tb_util::swap_state(fw_stream);
+      wait_cycles(interval);
       if (fw_on && !reset_phase && high_run > 300) firmware_step();
     end
   endtask
@@ -2007,20 +2069,20 @@ module aare_amsdu_tb;
       while (gen_rx_on && rx_pending.size() < 3) rx_pending.push_back(generate_mpdu());
     end
     if (reset_phase) begin
-      host_tx_valid = rand32() & 1;
-      host_tx_data  = rand128();
-      host_tx_last  = rand32() & 1;
-      host_tx_sta   = rand32();
-      host_tx_tid   = rand32();
-      host_tx_len   = rand32();
-      host_tx_pn    = rand48();
-      sec_rx_valid  = rand32() & 1;
-      sec_rx_data   = rand128();
-      sec_rx_last   = rand32() & 1;
-      sec_rx_sta    = rand32();
-      sec_rx_tid    = rand32();
-      sec_rx_len    = rand32();
-      sec_rx_pn     = rand48();
+      host_tx_valid = idle32() & 1;
+      host_tx_data  = idle128();
+      host_tx_last  = idle32() & 1;
+      host_tx_sta   = idle32();
+      host_tx_tid   = idle32();
+      host_tx_len   = idle32();
+      host_tx_pn    = idle48();
+      sec_rx_valid  = idle32() & 1;
+      sec_rx_data   = idle128();
+      sec_rx_last   = idle32() & 1;
+      sec_rx_sta    = idle32();
+      sec_rx_tid    = idle32();
+      sec_rx_len    = idle32();
+      sec_rx_pn     = idle48();
       sec_tx_ready  = 1'b1;
       host_rx_ready = 1'b1;
       tx_real       = 1'b0;
@@ -2337,9 +2399,10 @@ module aare_amsdu_tb;
     cells = 0;
     count = 0;
     sec_tx_busy_percent = 100;
+    aare_tb_util::swap_state(tx_stream);
     forever begin
       case (kind)
-        0: m = generate_msdu();
+        0: m = build_msdu();
         1: m = make_msdu(200, 0, chance(50) ? 1500 : MAX_MSDU);
         3: m = make_msdu(203, 0, 96);
         4: m = make_msdu(204, 0, length);
@@ -2350,6 +2413,7 @@ module aare_amsdu_tb;
       count++;
       tx_pending.push_back(m);
     end
+    aare_tb_util::swap_state(tx_stream);
     stat_clear();
     wait_sent();
     host_rate = stat_span_pct(HOST_TX);
@@ -2423,6 +2487,7 @@ module aare_amsdu_tb;
     set_quotas(37, CELLS - 37);
     host_rx_busy_percent = 100;
     cells = 0;
+    aare_tb_util::swap_state(rx_stream);
     for (int i = 0; i < 16; i++) begin
       rx_generated_pn[i] = rx_generated_pn[i] + 1;
       p = make_mpdu_sized(i, i % 8, rx_generated_pn[i], mixed_mpdu_length(60, MAX_MPDU), 46, MAX_BODY);
@@ -2430,6 +2495,7 @@ module aare_amsdu_tb;
       cells += (p.length + 63) / 64;
       rx_pending.push_back(p);
     end
+    aare_tb_util::swap_state(rx_stream);
     stat_clear();
     wait_sent();
     rate = stat_span_pct(SEC_RX);
@@ -3899,10 +3965,11 @@ module aare_amsdu_tb;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if (!$value$plusargs("trace_station=%d", trace_station)) trace_station = -1;
-    aare_tb_util::state = 64'h9E37_79B9_7F4A_7C15 ^ (64'(seed) * 64'h0000_0100_0000_01B3);
-    for (int i = 0; i < test_name.len(); i++)
-      aare_tb_util::state = (aare_tb_util::state ^ 64'(test_name[i])) * 64'h0000_0100_0000_01B3;
-    if (aare_tb_util::state == 0) aare_tb_util::state = 1;
+    aare_tb_util::state = aare_tb_util::seed_state(seed, test_name);
+    tx_stream = aare_tb_util::seed_state(seed, {test_name, " host_tx"});
+    rx_stream = aare_tb_util::seed_state(seed, {test_name, " sec_rx"});
+    fw_stream = aare_tb_util::seed_state(seed, {test_name, " firmware"});
+    idle_stream = aare_tb_util::seed_state(seed, {test_name, " idle"});
     aare_tb_util::next_id = 0;
     reg_hold_in_ack = seed[0];
     reset_count     = 4 + seed % 3;
