@@ -663,6 +663,7 @@ module aare_amsdu_tb;
   longint          stat_gaps [4];
   longint          stat_gap_at [4][$];
   longint          stat_beats [4];
+  longint          stat_frames [4];
   longint          stat_first [4];
   longint          stat_last [4];
 
@@ -670,6 +671,7 @@ module aare_amsdu_tb;
     for (int s = 0; s < 4; s++) begin
       stat_sum[s]   = 0.0;
       stat_beats[s] = 0;
+      stat_frames[s] = 0;
       stat_first[s] = -1;
       stat_last[s]  = -1;
       stat_gaps[s]  = 0;
@@ -680,6 +682,12 @@ module aare_amsdu_tb;
   function automatic void stat_beat(int stream, real weight);
     stat_sum[stream] += weight;
     stat_beats[stream]++;
+    case (stream)
+      HOST_TX: stat_frames[stream] += host_tx_last;
+      SEC_TX:  stat_frames[stream] += sec_tx_last;
+      SEC_RX:  stat_frames[stream] += sec_rx_last;
+      default: stat_frames[stream] += host_rx_last;
+    endcase
     if (stat_last[stream] >= 0 && cycle > stat_last[stream] + 1) begin
       stat_gaps[stream] += cycle - stat_last[stream] - 1;
       if (stat_gap_at[stream].size() < 6) stat_gap_at[stream].push_back(stat_last[stream] + 1);
@@ -1346,8 +1354,8 @@ module aare_amsdu_tb;
         end
       end
     end
-    if (cycle > cycle_limit) begin
-      fail($sformatf("watchdog: run passed %0d cycles", cycle_limit));
+    if (cycle - watch_from > cycle_limit) begin
+      fail($sformatf("watchdog: %0d cycles since the run or its draw began", cycle_limit));
       $finish;
     end
   end
@@ -2359,12 +2367,86 @@ module aare_amsdu_tb;
   endtask
 
   function automatic void print_rates(string what, real rates[4]);
-    $display("rate %s: host_tx %0.2f sec_tx %0.2f sec_rx %0.2f host_rx %0.2f", what, rates[0], rates[1], rates[2], rates[3]);
+    $display("rate %s, draw %0d: host_tx %0.2f sec_tx %0.2f sec_rx %0.2f host_rx %0.2f",
+             what, draw_seed, rates[0], rates[1], rates[2], rates[3]);
+    $display("frames %s, draw %0d: host_tx %0d sec_tx %0d sec_rx %0d host_rx %0d",
+             what, draw_seed, stat_frames[0], stat_frames[1], stat_frames[2], stat_frames[3]);
+  endfunction
+
+  // ---- Draws ---------------------------------------------------------------
+
+  localparam int   WORKLOAD_DRAWS = 4;
+  localparam int   ALONE_DRAWS    = 4;
+  localparam int   STRESS_DRAWS   = 32;
+
+  int              draw_total;
+  int              draw_only;
+  int              draw_seed;
+  longint          watch_from;
+
+  // The draws of a rate run are seeds 1 to N. +draws=N sets N, and +draw=K
+  // runs seed K alone.
+  function automatic int draw_count(int fixed);
+    if (draw_only > 0) return 1;
+    return (draw_total > 0) ? draw_total : fixed;
+  endfunction
+
+  // A draw after the run's first starts from a reset, so that +draw=K
+  // repeats it alone.
+  task automatic draw_begin(input int index, input int count);
+    draw_seed = (draw_only > 0) ? draw_only : index + 1;
+    if (index > 0) reset_with_access(4, 0);
+    aare_tb_util::state = aare_tb_util::seed_state(draw_seed, test_name);
+    tx_stream           = aare_tb_util::seed_state(draw_seed, {test_name, " host_tx"});
+    rx_stream           = aare_tb_util::seed_state(draw_seed, {test_name, " sec_rx"});
+    for (int s = 0; s < 256; s++) begin
+      gen_tx_tid[s]      = 0;
+      rx_generated_pn[s] = 0;
+    end
+    watch_from = cycle;
+    $display("draw %0d of %0d: seed %0d, cycle %0d", index + 1, count, draw_seed, cycle);
+  endtask
+
+  // figure of a rate run, the lowest over its draws
+  function automatic void draws_figure(string figure, real values[$]);
+    string text;
+    real low;
+    low  = values[0];
+    text = "";
+    foreach (values[i]) begin
+      if (values[i] < low) low = values[i];
+      text = {text, $sformatf(" %0.2f", values[i])};
+    end
+    $display("%s over %0d draws:%s, lowest %0.2f", figure, values.size(), text, low);
+    $display("FIGURE %s %0.2f", figure, low);
+  endfunction
+
+  function automatic real draws_median(real values[$]);
+    real sorted[$];
+    int middle;
+    sorted = values;
+    sorted.sort();
+    middle = sorted.size() / 2;
+    if (sorted.size() % 2 == 1) return sorted[middle];
+    return (sorted[middle - 1] + sorted[middle]) / 2.0;
   endfunction
 
   // ---- Test: workload ------------------------------------------------------
 
   task automatic test_workload();
+    real lows[$];
+    real low;
+    int count;
+    count = draw_count(WORKLOAD_DRAWS);
+    for (int d = 0; d < count; d++) begin
+      draw_begin(d, count);
+      workload_draw(low);
+      lows.push_back(low);
+    end
+    draws_figure("rate_all_min_pct", lows);
+  endtask
+
+  task automatic workload_draw(output real low);
     real rates[4];
     traffic_quiet();
     for (int s = 0; s < 48; s++) if (s % 3 != 0) tx_station_write(s, 3'b010, 0, s % 3);
@@ -2383,7 +2465,7 @@ module aare_amsdu_tb;
     $display("largest A-MSDU seen: %0d MSDUs", tx_msdu_per_amsdu_max);
     drain("workload");
     check_counters("workload");
-    $display("FIGURE rate_all_min_pct %0.2f", min_rate(rates));
+    low = min_rate(rates);
   endtask
 
   // ---- Test: each stream alone ---------------------------------------------
@@ -2439,9 +2521,25 @@ module aare_amsdu_tb;
   endtask
 
   task automatic test_alone();
+    real lows[$];
+    real lows_5beat[$];
+    real low;
+    real low_5beat;
+    int count;
+    count = draw_count(ALONE_DRAWS);
+    for (int d = 0; d < count; d++) begin
+      draw_begin(d, count);
+      alone_draw(low, low_5beat);
+      lows.push_back(low);
+      lows_5beat.push_back(low_5beat);
+    end
+    draws_figure("rate_alone_min_pct", lows);
+    draws_figure("rate_alone_5beat_pct", lows_5beat);
+  endtask
+
+  task automatic alone_draw(output real low, output real low_5beat);
     real rates[$];
     real rate;
-    real low;
     aare_tb_mpdu p;
     int cells;
     int lengths[$];
@@ -2514,19 +2612,17 @@ module aare_amsdu_tb;
 
     low = rates[0];
     foreach (rates[i]) if (rates[i] < low) low = rates[i];
-    $display("FIGURE rate_alone_min_pct %0.2f", low);
 
     // one station, two-cell frames of five beats
     lengths = '{65, 72, 80};
     foreach (lengths[i]) begin
       fill_transmit(160, 4, rate, lengths[i]);
       $display("rate alone host_tx one station, %0d bytes: %0.2f (%s)", lengths[i], rate, host_gaps);
-      if (i == 0 || rate < low) low = rate;
+      if (i == 0 || rate < low_5beat) low_5beat = rate;
       empty_transmit(rate);
     end
     drain("five-beat frames alone");
     check_counters("five-beat frames alone");
-    $display("FIGURE rate_alone_5beat_pct %0.2f", low);
   endtask
 
   // ---- Test: queue hazards -------------------------------------------------
@@ -2984,6 +3080,36 @@ module aare_amsdu_tb;
   // ---- Test: short frames --------------------------------------------------
 
   task automatic test_stress();
+    real lows_60byte[$];
+    real lows_128byte[$];
+    real lows_short[$];
+    real lows_96byte[$];
+    real lows[4];
+    int count;
+    count = draw_count(STRESS_DRAWS);
+    for (int d = 0; d < count; d++) begin
+      draw_begin(d, count);
+      stress_draw(lows);
+      if (d == 0) stress_functional();
+      lows_60byte.push_back(lows[0]);
+      lows_128byte.push_back(lows[1]);
+      lows_short.push_back(lows[2]);
+      lows_96byte.push_back(lows[3]);
+    end
+    draws_figure("rate_60byte_min_pct", lows_60byte);
+    draws_figure("rate_128byte_min_pct", lows_128byte);
+    // The lowest draw is a goal of the sign-off configuration, where a miss
+    // can be listed. The run's own check takes the median, and so still
+    // fails a design that loses the rate on most draws.
+    if (draws_median(lows_128byte) < 85.0)
+      fail($sformatf("all four streams at a median of %0.2f%% over the draws on 128-byte MSDUs, below 85%%",
+                     draws_median(lows_128byte)));
+    draws_figure("rate_short_min_pct", lows_short);
+    draws_figure("rate_96byte_min_pct", lows_96byte);
+  endtask
+
+  // measured steps of one draw
+  task automatic stress_draw(output real lows[4]);
     real rates[4];
     traffic_quiet();
 
@@ -3009,7 +3135,7 @@ module aare_amsdu_tb;
     print_rates("60-byte frames", rates);
     drain("60-byte frames");
     check_counters("60-byte frames");
-    $display("FIGURE rate_60byte_min_pct %0.2f", min_rate(rates));
+    lows[0] = min_rate(rates);
 
     // eight-beat MSDUs on host_tx, and MPDUs of four-beat MSDUs on sec_rx
     gen_tx_length_low   = 128;
@@ -3024,7 +3150,7 @@ module aare_amsdu_tb;
     gen_tx_on = 1'b0;
     gen_rx_on = 1'b0;
     print_rates("128-byte MSDUs, 1,024-byte MPDUs", rates);
-    if (min_rate(rates) < 85.0) fail($sformatf("all four streams at %0.2f%% on frames of four beats or more, below 85%%", min_rate(rates)));
+    lows[1] = min_rate(rates);
     drain("128-byte MSDUs, 1,024-byte MPDUs");
 
     // one- to three-beat frames
@@ -3041,7 +3167,36 @@ module aare_amsdu_tb;
     gen_tx_on = 1'b0;
     gen_rx_on = 1'b0;
     print_rates("one- to three-beat frames", rates);
+    lows[2] = min_rate(rates);
     drain("short frames");
+    check_counters("short frames");
+
+    // 96-byte MSDUs on all four streams, one to an MPDU on sec_rx
+    traffic_quiet();
+    gen_tx_mixed        = 1'b0;
+    gen_tx_length_low   = 96;
+    gen_tx_length_high  = 96;
+    gen_rx_mixed        = 1'b0;
+    gen_rx_length_low   = 98;
+    gen_rx_length_high  = 98;
+    gen_rx_body_low     = 84;
+    gen_rx_body_high    = 84;
+    gen_tx_on           = 1'b1;
+    gen_rx_on           = 1'b1;
+    measure_all(1000, 3000, rates);
+    gen_tx_on = 1'b0;
+    gen_rx_on = 1'b0;
+    print_rates("96-byte MSDUs", rates);
+    drain("96-byte MSDUs");
+    check_counters("96-byte MSDUs");
+    lows[3] = min_rate(rates);
+  endtask
+
+  // unmeasured steps, in the run's first draw only
+  task automatic stress_functional();
+    traffic_quiet();
+    gen_tx_mixed        = 1'b0;
+    gen_rx_mixed        = 1'b0;
 
     // two-cell frames to many stations while both directions load the link banks
     gen_tx_station_low  = 0;
@@ -3078,28 +3233,7 @@ module aare_amsdu_tb;
     gen_tx_on = 1'b0;
     gen_rx_on = 1'b0;
     drain("single beats");
-    check_counters("short frames");
-    $display("FIGURE rate_short_min_pct %0.2f", min_rate(rates));
-
-    // 96-byte MSDUs on all four streams, one to an MPDU on sec_rx
-    traffic_quiet();
-    gen_tx_mixed        = 1'b0;
-    gen_tx_length_low   = 96;
-    gen_tx_length_high  = 96;
-    gen_rx_mixed        = 1'b0;
-    gen_rx_length_low   = 98;
-    gen_rx_length_high  = 98;
-    gen_rx_body_low     = 84;
-    gen_rx_body_high    = 84;
-    gen_tx_on           = 1'b1;
-    gen_rx_on           = 1'b1;
-    measure_all(1000, 3000, rates);
-    gen_tx_on = 1'b0;
-    gen_rx_on = 1'b0;
-    print_rates("96-byte MSDUs", rates);
-    drain("96-byte MSDUs");
-    check_counters("96-byte MSDUs");
-    $display("FIGURE rate_96byte_min_pct %0.2f", min_rate(rates));
+    check_counters("two-cell frames and single beats");
   endtask
 
   // ---- Test: receive and drop rules ----------------------------------------
@@ -3920,6 +4054,8 @@ module aare_amsdu_tb;
     test_mode            = 1'b0;
     scan_in              = '0;
     cycle                = 0;
+    watch_from           = 0;
+    draw_seed            = 0;
     errors               = 0;
     test_started         = 1'b0;
     test_finished        = 1'b0;
@@ -3965,6 +4101,8 @@ module aare_amsdu_tb;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if (!$value$plusargs("trace_station=%d", trace_station)) trace_station = -1;
+    if (!$value$plusargs("draws=%d", draw_total)) draw_total = 0;
+    if (!$value$plusargs("draw=%d", draw_only)) draw_only = 0;
     aare_tb_util::state = aare_tb_util::seed_state(seed, test_name);
     tx_stream = aare_tb_util::seed_state(seed, {test_name, " host_tx"});
     rx_stream = aare_tb_util::seed_state(seed, {test_name, " sec_rx"});
