@@ -90,5 +90,9 @@ figure = "bench_rate_96byte_min_pct"
 min    = 85.0
 
 [[goal]]
+figure = "bench_rate_128byte_min_pct"
+min    = 85.0
+
+[[goal]]
 figure = "bench_rate_alone_5beat_pct"
 min    = 100.0
