@@ -1093,6 +1093,65 @@ link banks serve four accesses for each cell in each direction, and short
 frames of both directions raise their load in proportion. The ``stress`` run
 measures these rates, and its results are recorded with the run.
 
+Verification
+============
+
+Rate draws
+----------
+
+Every rate run of the testbench repeats its measurement over a fixed list
+of draws. A draw is a seed. The frames of ``host_tx`` and of ``sec_rx``
+come from random streams of their own, seeded from the draw and the run's
+name, so that a draw offers the same frames whatever the design's timing.
+Each draw after a run's first starts from a reset of four cycles. The run
+prints each draw's rates and the frames that each stream carried in the
+window, and its figure is the lowest rate over all its draws. The plusarg
+``+draw=K`` repeats draw K alone with the same rates, and ``+draws=N``
+runs seeds 1 to N instead of the fixed list.
+
+The ``stress`` run makes 32 draws, seeds 1 to 32. In each draw all four
+streams are active with their sinks always ready, and four steps are
+measured as listed below. Each window follows a warm-up of 1,000 cycles,
+and the last column gives the frames that ``host_tx`` and ``sec_rx``
+carry in the window at one beat per cycle. A ``host_tx`` station's TID is
+one of four, drawn again for half of its frames (a fifth in the 96-byte
+step). A ``sec_rx`` MPDU has one of eight TIDs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 28 28 10 16
+
+   * - Step and figure
+     - ``host_tx`` MSDUs
+     - ``sec_rx`` MPDUs
+     - Window, cycles
+     - Frames at full rate
+   * - 60-byte, ``rate_60byte_min_pct``
+     - 60 bytes, stations 0 to 15
+     - 60 bytes, one 46-byte body, stations 0 to 15
+     - 6,000
+     - 1,500 and 1,500
+   * - 128-byte, ``rate_128byte_min_pct``
+     - 128 bytes, stations 0 to 15
+     - 1,024 bytes, 50-byte bodies, stations 0 to 15
+     - 3,000
+     - 375 and 47
+   * - Short, ``rate_short_min_pct``
+     - 13 to 48 bytes, stations 0 to 3
+     - 14 to 48 bytes, bodies of 0 to 12 bytes, stations 0 to 15
+     - 5,000
+     - 1,667 to 5,000 each
+   * - 96-byte, ``rate_96byte_min_pct``
+     - 96 bytes, stations 0 to 15
+     - 98 bytes, one 84-byte body, stations 0 to 15
+     - 3,000
+     - 500 and 429
+
+The first draw of the ``stress`` run then carries two unmeasured steps,
+two-cell frames to 64 stations and single beats under random stalls. The
+``workload`` and ``alone`` runs make four draws each, seeds 1 to 4, of the
+traffic that the section Throughput describes.
+
 Protocol model results
 ======================
 
