@@ -1147,8 +1147,10 @@ step). A ``sec_rx`` MPDU has one of eight TIDs.
      - 3,000
      - 500 and 429
 
-The first draw of the ``stress`` run then carries two unmeasured steps,
-two-cell frames to 64 stations and single beats under random stalls. The
+The 128-byte step also fails the run itself when the median of its draws
+is below 85%. The first draw of the ``stress`` run then carries two
+unmeasured steps, two-cell frames to 64 stations and single beats under
+random stalls. The
 ``workload`` and ``alone`` runs make four draws each, seeds 1 to 4, of the
 traffic that the section Throughput describes.
 
