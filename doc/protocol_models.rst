@@ -7,7 +7,9 @@ Murphi before their RTL was written. Two models are kept in
 ``-O2 -mcx16``, two threads, five-minute limit per model). Both run at the
 smallest size at which requests collide: two stations, three cells, one
 link bank and a packet-number range of 0 to 2, in which 2 stands for all
-ones. Every frame is a single cell, so its link entry is a SINGLE entry.
+ones. Every frame is a single cell, so its link entry is a SINGLE entry. The
+pipeline model's merge queue and transmit link queue hold two entries each,
+as in the RTL.
 
 Message model
 -------------
@@ -29,10 +31,15 @@ Pipeline model
 arbiters choose freely among the requests that they see. It holds the
 transmit station table with its forward register, firmware access and
 reset sweep, and the queue table with the close write-back, the open copy,
-the walk tail and ``after_tail``, the link memory with the enqueue
-read-modify-write of the tail entry, the writer's link write, the walker's
-and packer's link reads and the packer's frees. The stages below were
-fixed for the model and are the timing that the RTL is expected to keep.
+the walk tail and ``after_tail``. It holds the link memory with the merge
+queue, whose entries carry the cell, the new first cell and the station, the
+merge read and write stages, and the transmit link queue of the writer's
+link writes, besides the walker's and packer's link reads and the packer's
+frees. In any cycle the link bank may instead serve a client outside the
+model (allocation, receive writer, splitter, chain free), so that a queued
+merge or link write can wait for any number of cycles. The stages below
+were fixed for the model and are the timing that the RTL is expected to
+keep.
 
 .. list-table:: Pipeline timing used in the model
    :header-rows: 1
@@ -47,16 +54,31 @@ fixed for the model and are the timing that the RTL is expected to keep.
      - Table written
    * - Queue open
      - Entry read, or close write-back forwarded
-     - Walker takes head, tail and count
-     -
+     - Open result waits while a merge of the station or the tail's link
+       write is pending
+     - Walker takes head, tail and count, one edge after the wait ends
    * - Queue close
      - Open copy updated, write-back register loaded
      - Table written
      -
    * - Enqueue to a closed station
      - Entry read
-     - Empty: table written. Otherwise tail link read requested
-     - Link read, link write, then table write, each when granted
+     - Table written. Unless the queue was empty, a merge {tail, first,
+       station} enters the merge queue
+     -
+   * - Enqueue to the open station
+     - Open copy updated, and unless it was empty a merge {O.tail, first,
+       station} enters the merge queue
+     -
+     -
+   * - Merge
+     - Read of the merge queue's head granted
+     - Entry read, next field replaced
+     - Write requested, written when granted
+   * - Writer link write
+     - Entry enters the transmit link queue, frame may be enqueued
+     - Written when granted, in queue order
+     -
    * - Link read
      - Read granted
      - Client takes the entry
@@ -67,9 +89,17 @@ station arbiter grants no read while a read-modify-write is between its
 read and its write-back, and grants nothing to firmware before the sweep
 ends. Every walker write-back loads the forward register, and a firmware
 write reloads it when the station matches. The queue-table arbiter runs
-one operation at a time, and an enqueue holds it through its tail link
-write and table write. A table read waits for a pending close write-back,
-except an open of the same station, which takes the forwarded entry.
+one operation at a time, and an enqueue holds it for its read and its table
+write. A table read waits for a pending close write-back, except an open of
+the same station, which takes the forwarded entry. An enqueue waits while
+the merge queue is full, and an enqueue to the open station waits for the
+open result. The merge read waits for the previous merge's write and for
+the tail's own link write to leave the transmit link queue. The open result
+waits while the merge queue, the merge read or the merge write holds an
+update of the open station, or the transmit link queue holds the tail's
+entry. The close waits while a merge of the open station is pending. These
+are compares against queued updates, and nothing is forwarded around the
+link memory.
 
 Properties
 ----------
@@ -101,8 +131,9 @@ Results
 -------
 
 The protocol as specified passes both models. The state counts below are
-exact, and the run times are those of two ``make model`` runs on the
-project's build host with two threads.
+exact, and the run times are those of one ``make model`` run on the
+project's build host with two threads, on the commit that added the merge
+queue to the pipeline model.
 
 .. list-table:: Model runs
    :header-rows: 1
@@ -114,16 +145,21 @@ project's build host with two threads.
    * - ``amsdu_messages``
      - 810,359
      - 3,023,863
-     - 18 to 22 s
+     - 21 s
    * - ``amsdu_pipeline``
-     - 200,138
-     - 402,840
-     - 3 to 4 s
+     - 1,305,638
+     - 4,285,510
+     - 46 s
 
 Each rule that the protocol adds to the plan is named by a constant in
 the model. ``make model`` also runs each model with one such rule removed
-and fails unless that variant fails. The variants repeat faults in the
-first version of the plan, and each is covered by a bench run.
+and fails unless that variant fails. The first four variants repeat
+faults in the first version of the plan, and each is covered by a bench
+run. The last four are the waits that let the walker proceed without
+draining the merge queue. Their counterexamples are written as the
+generated cases ``tx_merge_race`` (one-beat frames) and ``tx_link_race``
+(two-cell frames), in which frames to two stations alternate their TID
+while the walker runs and ``sec_rx`` loads the link banks.
 
 .. list-table:: Counterexamples
    :header-rows: 1
@@ -131,20 +167,20 @@ first version of the plan, and each is covered by a bench run.
    * - Rule removed
      - Failing trace
      - Steps
-     - Bench run
+     - Test
    * - Close takes ``after_tail`` (both models)
      - Station 0 holds one frame A. The walker opens it with tail A and
        reads A's entry. Frame B is enqueued and merged into A's link
        entry. The walk takes A through the tail and closes with the next
        field that it read earlier, which was never written, so the queue
        is left with count 1 and a stale head.
-     - 16 (messages), 15 (pipeline)
+     - 16 (messages), 16 (pipeline)
      - ``queue_race``
    * - Atomic station read-modify-write
      - Firmware writes station 0's length code. Its read is granted, and
        the walker's read of station 0 is granted in the next cycle, before
        the firmware write-back. The walker takes the old entry.
-     - 12
+     - 13
      - ``firmware``
    * - Firmware held until the sweep ends
      - Firmware writes station 1's length code in the first cycle after
@@ -158,8 +194,44 @@ first version of the plan, and each is covered by a bench run.
        entry in the forward register. Firmware writes a new PN, the
        forward register keeps the old entry, and the next walk of station
        0 would take it.
-     - 33
+     - 36
      - ``firmware``
+   * - Merge read waits for the tail's link write
+     - Station 0 holds frame A, whose SINGLE entry still waits in the
+       transmit link queue behind other link traffic. Frame B is enqueued,
+       and its merge reads A's entry before A's write lands, so it finds a
+       free-list entry, and A's write would then erase the merged next
+       field.
+     - 12
+     - case ``tx_merge_race``
+   * - Open waits for merges of its station
+     - Station 0 holds frame A. Frame B is enqueued behind it, and its merge
+       into A's entry waits behind other link traffic. The walker opens
+       station 0 with head A and tail B, reads A's entry before the merge
+       lands and follows a next field that was never written.
+     - 16
+     - case ``tx_merge_race``
+   * - Open waits for the tail's link write
+     - Frame A is enqueued on the empty station 0 while its SINGLE entry
+       still waits in the transmit link queue. The walker opens station 0
+       and reads A's entry, which is still a free-list entry, for the
+       frame's length and TID.
+     - 13
+     - case ``tx_link_race``
+   * - Close waits for merges of its station
+     - The walker opens station 0 with tail A. Frame B is enqueued to the
+       open station, and its merge into A waits. The walk takes A through
+       the tail and closes, and the packer frees A. The merge then reads a
+       free-list entry, and its write would link B into the free list.
+     - 18
+     - case ``tx_merge_race``
+
+The bench's ``cases`` run reads only the cases that it names, and does not
+name these two yet. With any one of the three waits of the open and the
+close removed from the RTL, neither case nor any bench run fails, because
+the RTL serves a queued merge within a few cycles (the link banks serve
+merges first, after the walker) and the packer frees a cell well after the
+close. The model does not rely on that margin.
 
 The second-review cases are states that the pipeline model reaches. An
 enqueue links behind the walk tail while the station is open. A firmware
@@ -191,18 +263,32 @@ must keep them.
   fall inside its read-modify-write.
 * A table read waits one cycle behind a close write-back, and only an
   open of the closed station is forwarded.
+* An enqueue does not wait for its tail merge. The merge queue holds the
+  merge with the station, and the walker proceeds without draining it. The
+  open and the close of a station wait only for merges of that station, and
+  the open waits for the transmit link write of its tail cell. The writer
+  issues link writes in frame order, so every entry that the walk reads
+  has landed once the tail's has. Entries of frames enqueued during the
+  walk lie behind the tail and are never read by it.
+* The close waits for every merge of the open station, although only a
+  merge into the walk tail, and only when the walk went through it, can
+  land on a cell that the packer frees. The station compare is the simpler
+  rule and costs a few cycles only when the open station is enqueued to
+  during its walk.
 
 What the models leave out
 -------------------------
 
 Multi-cell frames, the FIRST, MID and LAST link types and the four link
-banks are not modelled. The message model carries one TID, because a TID
+banks are not modelled, so the link write of a frame's tail cell stands
+for all of the frame's entries. The message model carries one TID, because a TID
 change stops a walk through the same close as the length limit. The
 pipeline model treats the free list as a set of cells and checks only
 that every free cell holds a free link entry, so the push and pop of a
 free list are checked at message level only. Quotas, reservation, the
 receive cell writer, the descriptor FIFO, the splitter and the buffer
-banks are outside both models. The pipeline model holds the transmit
+banks are outside both models, and the pipeline model lets them take the
+link bank in any cycle. The pipeline model holds the transmit
 station table only. On the transmit side of both models, firmware writes
 either a new PN of zero or one length code once a run, and writes a new
 PN again whenever a station is blocked.

@@ -12,10 +12,17 @@ const
   CODE_TOP     : 1;      -- code c allows c+1 frames per A-MSDU
 
   -- Protocol rules, each set false in one variant that must fail
-  ATOMIC_RMW       : true;   -- no station read between a read and its write-back
-  HOLD_UNTIL_SWEPT : true;   -- firmware waits for the sweep
-  RELOAD_FORWARD   : true;   -- firmware write reloads a matching forward register
-  KEEP_AFTER_TAIL  : true;   -- close takes the head linked behind the walk tail
+  ATOMIC_RMW        : true;  -- no station read between a read and its write-back
+  HOLD_UNTIL_SWEPT  : true;  -- firmware waits for the sweep
+  RELOAD_FORWARD    : true;  -- firmware write reloads a matching forward register
+  KEEP_AFTER_TAIL   : true;  -- close takes the head linked behind the walk tail
+  MERGE_AFTER_WRITE : true;  -- a tail merge waits for the tail's own link write
+  OPEN_WAITS_MERGE  : true;  -- open result waits for merges of its station
+  OPEN_WAITS_TAIL   : true;  -- open result waits for the tail's link write
+  CLOSE_WAITS_MERGE : true;  -- close waits for merges of its station
+
+  MERGE_DEPTH  : 2;      -- enqueue link merges waiting for the link bank
+  LINK_DEPTH   : 2;      -- writer link writes waiting for the link bank
 
 type
   station_t  : 0..STATIONS-1;
@@ -44,15 +51,28 @@ type
     code : code_t;
   end;
 
+  merge_slot_t  : 0..MERGE_DEPTH-1;
+  merge_count_t : 0..MERGE_DEPTH;
+  link_slot_t   : 0..LINK_DEPTH-1;
+  link_count_t  : 0..LINK_DEPTH;
+
+  -- first linked into the next field of cell, for an enqueue to station
+  merge_t : record
+    cell    : cell_t;
+    first   : cell_t;
+    station : station_t;
+  end;
+
   -- ---- Arbiter choices -----------------------------------------------------
-  link_grant_t    : enum {LINK_NONE, LINK_ENQUEUE, LINK_WALKER, LINK_PACKER_READ, LINK_PACKER_FREE, LINK_WRITER};
+  link_grant_t    : enum {LINK_NONE, LINK_OTHER, LINK_MERGE_READ, LINK_MERGE_WRITE, LINK_WALKER,
+                          LINK_PACKER_READ, LINK_PACKER_FREE, LINK_WRITER};
   queue_grant_t   : enum {QUEUE_NONE, QUEUE_ENQUEUE, QUEUE_OPEN, QUEUE_CLOSE};
   station_grant_t : enum {STATION_NONE, STATION_WALKER, STATION_FIRMWARE};
 
-  queue_op_t : enum {Q_IDLE, Q_READ_DATA, Q_LINK_READ, Q_LINK_WRITE, Q_TABLE_WRITE};
+  queue_op_t : enum {Q_IDLE, Q_READ_DATA};
 
   writer_state_t : enum {H_IDLE, H_LINK, H_ENQUEUE};
-  walker_state_t : enum {W_IDLE, W_OPEN, W_OPEN_DATA, W_LINK, W_LINK_DATA, W_CLOSE, W_HANDOFF};
+  walker_state_t : enum {W_IDLE, W_OPEN, W_OPEN_WAIT, W_OPEN_DATA, W_LINK, W_LINK_DATA, W_CLOSE, W_HANDOFF};
   pn_state_t     : enum {PN_NONE, PN_REQUEST, PN_WAIT, PN_DONE, PN_EXHAUSTED};
   packer_state_t : enum {P_IDLE, P_LINK, P_FREE};
   firmware_state_t : enum {F_IDLE, F_REQUEST, F_WAIT};
@@ -92,8 +112,6 @@ var
   op_station     : station_t;
   op_first       : cell_t;
   op_entry       : queue_entry_t;
-  op_link        : link_entry_t;
-  op_open        : boolean;
   open_valid     : boolean;
   open_station   : station_t;
   open_copy      : queue_entry_t;
@@ -101,6 +119,18 @@ var
   after_tail     : cell_t;
   nonempty       : array [station_t] of boolean;
   link           : array [cell_t] of link_entry_t;
+
+  -- ---- Merge queue and transmit link queue ---------------------------------
+  merge_queue    : array [merge_slot_t] of merge_t;
+  merge_count    : merge_count_t;
+  flight_valid   : boolean;             -- merge read granted, data next edge
+  flight         : merge_t;
+  flight_entry   : link_entry_t;
+  write_valid    : boolean;             -- merged entry waits for its write grant
+  write          : merge_t;
+  write_entry    : link_entry_t;
+  link_queue     : array [link_slot_t] of cell_t;
+  link_count     : link_count_t;
 
   -- ---- Transmit writer -----------------------------------------------------
   writer_state   : writer_state_t;
@@ -134,16 +164,94 @@ var
   reference      : array [station_t] of station_entry_t;
   last_assigned  : array [station_t] of pn_t;
 
+-- ---- Pending link updates -------------------------------------------------
+
+function LinkQueueHolds(c : cell_t) : boolean;
+begin
+  for i : link_slot_t do
+    if i < link_count then
+      if link_queue[i] = c then
+        return true;
+      endif;
+    endif;
+  endfor;
+  return false;
+end;
+
+function MergePending(s : station_t) : boolean;
+begin
+  for i : merge_slot_t do
+    if i < merge_count then
+      if merge_queue[i].station = s then
+        return true;
+      endif;
+    endif;
+  endfor;
+  return (flight_valid & flight.station = s) | (write_valid & write.station = s);
+end;
+
+-- Next field of a queued cell, counting merges that have not landed
+function NextOf(c : cell_t) : cell_t;
+begin
+  if write_valid & write.cell = c then
+    return write.first;
+  endif;
+  if flight_valid & flight.cell = c then
+    return flight.first;
+  endif;
+  for i : merge_slot_t do
+    if i < merge_count then
+      if merge_queue[i].cell = c then
+        return merge_queue[i].first;
+      endif;
+    endif;
+  endfor;
+  return link[c].next;
+end;
+
+function NextKnown(c : cell_t) : boolean;
+begin
+  if (write_valid & write.cell = c) | (flight_valid & flight.cell = c) then
+    return true;
+  endif;
+  for i : merge_slot_t do
+    if i < merge_count then
+      if merge_queue[i].cell = c then
+        return true;
+      endif;
+    endif;
+  endfor;
+  return !isundefined(link[c].next);
+end;
+
+-- The open result waits for the station's merges and its tail's link write
+function OpenDone() : boolean;
+begin
+  if OPEN_WAITS_MERGE & MergePending(open_station) then
+    return false;
+  endif;
+  if OPEN_WAITS_TAIL & open_copy.count > 0 then
+    if LinkQueueHolds(open_copy.tail) then
+      return false;
+    endif;
+  endif;
+  return true;
+end;
+
 -- ---- Requests seen by the arbiters -----------------------------------------
 
 function LinkRequest(g : link_grant_t) : boolean;
 begin
   switch g
-  case LINK_ENQUEUE:     return queue_op = Q_LINK_READ | queue_op = Q_LINK_WRITE;
+  case LINK_MERGE_READ:
+    -- one merge at a time, and not before the tail's own link write
+    return merge_count > 0 & !flight_valid & !write_valid
+           & !(MERGE_AFTER_WRITE & LinkQueueHolds(merge_queue[0].cell));
+  case LINK_MERGE_WRITE: return write_valid;
   case LINK_WALKER:      return walker_state = W_LINK;
   case LINK_PACKER_READ: return packer_state = P_LINK;
   case LINK_PACKER_FREE: return packer_state = P_FREE;
-  case LINK_WRITER:      return writer_state = H_LINK;
+  case LINK_WRITER:      return link_count > 0;
   else                   return false;
   endswitch;
 end;
@@ -155,12 +263,20 @@ begin
   endif;
   switch g
   case QUEUE_ENQUEUE:
-    -- a table read waits while the close write-back holds the port
-    return writer_state = H_ENQUEUE & ((open_valid & open_station = writer_station) | !close_valid);
+    -- a table read waits while the close write-back holds the port, and an
+    -- enqueue to the open station waits for the open result
+    if writer_state != H_ENQUEUE | merge_count = MERGE_DEPTH then
+      return false;
+    endif;
+    if open_valid & open_station = writer_station then
+      return walker_state != W_OPEN_WAIT;
+    endif;
+    return !close_valid;
   case QUEUE_OPEN:
     return walker_state = W_OPEN & (!close_valid | close_station = walk_station);
   case QUEUE_CLOSE:
-    return walker_state = W_CLOSE & pn_state != PN_REQUEST & pn_state != PN_WAIT;
+    return walker_state = W_CLOSE & pn_state != PN_REQUEST & pn_state != PN_WAIT
+           & !(CLOSE_WAITS_MERGE & MergePending(open_station));
   else
     return false;
   endswitch;
@@ -179,8 +295,13 @@ begin
   endswitch;
 end;
 
+-- Clients outside the model (allocation, receive writer, splitter, chain
+-- free) may take the link bank in any cycle
 function LinkChoice(g : link_grant_t) : boolean;
 begin
+  if g = LINK_OTHER then
+    return true;
+  endif;
   if g = LINK_NONE then
     return forall k : link_grant_t do !LinkRequest(k) end;
   endif;
@@ -236,10 +357,10 @@ begin
       if i = e.count then
         return position = e.tail;
       endif;
-      if isundefined(link[position].next) then
+      if !NextKnown(position) then
         return false;
       endif;
-      position := link[position].next;
+      position := NextOf(position);
       rank     := rank + 1;
     endif;
   endfor;
@@ -299,6 +420,38 @@ ruleset s : station_t do
   end;
 end;
 
+-- ---- Queue steps -----------------------------------------------------------
+
+procedure MergePush(c : cell_t; first : cell_t; s : station_t);
+begin
+  merge_queue[merge_count].cell    := c;
+  merge_queue[merge_count].first   := first;
+  merge_queue[merge_count].station := s;
+  merge_count := merge_count + 1;
+end;
+
+procedure MergePop();
+begin
+  for i : merge_slot_t do
+    if i + 1 < merge_count then
+      merge_queue[i] := merge_queue[i + 1];
+    endif;
+  endfor;
+  merge_count := merge_count - 1;
+  undefine merge_queue[merge_count];
+end;
+
+procedure LinkPop();
+begin
+  for i : link_slot_t do
+    if i + 1 < link_count then
+      link_queue[i] := link_queue[i + 1];
+    endif;
+  endfor;
+  link_count := link_count - 1;
+  undefine link_queue[link_count];
+end;
+
 -- ---- Clock edge ------------------------------------------------------------
 
 -- Round robin over stations with queued frames that are not blocked
@@ -333,12 +486,22 @@ var
   s      : station_t;
   value  : station_entry_t;
   result : station_entry_t;
+  link_space : boolean;
 begin
+  link_space := link_count < LINK_DEPTH;
 
   -- ---- Walker ----------------------------------------------------------------
   switch walker_state
   case W_IDLE:
     WalkerPick();
+  case W_OPEN_WAIT:
+    if OpenDone() then
+      walk_tail    := open_copy.tail;
+      walk_head    := open_copy.head;
+      walk_last    := open_copy.tail;
+      walk_count   := open_copy.count;
+      walker_state := W_OPEN_DATA;
+    endif;
   case W_OPEN_DATA:
     walk_taken := 0;
     if walk_count = 0 then
@@ -354,6 +517,7 @@ begin
   case W_LINK_DATA:
     c := walk_position;
     assert owner[c] = OWN_QUEUE & cell_station[c] = walk_station "walker reached a cell outside its queue";
+    assert walk_link.kind = LINK_FRAME "walker read a link entry before its write";
     if pn_state = PN_EXHAUSTED then
       walk_taken := 0;
       WalkerClose(false);
@@ -481,14 +645,36 @@ begin
   endswitch;
 
   -- ---- Link memory -----------------------------------------------------------
+  -- merge read data, next field replaced, waits for its write grant
+  if flight_valid then
+    write_valid       := true;
+    write             := flight;
+    write_entry       := flight_entry;
+    write_entry.next  := flight.first;
+    flight_valid      := false;
+    undefine flight;
+    undefine flight_entry;
+  endif;
+
   switch link_grant
+  case LINK_MERGE_READ:
+    flight       := merge_queue[0];
+    flight_entry := link[merge_queue[0].cell];
+    flight_valid := true;
+    assert flight_entry.kind = LINK_FRAME "enqueue merges into a free cell";
+    MergePop();
+  case LINK_MERGE_WRITE:
+    link[write.cell] := write_entry;
+    write_valid := false;
+    undefine write;
+    undefine write_entry;
   case LINK_WALKER:
     walk_link    := link[walk_position];
     walker_state := W_LINK_DATA;
   case LINK_WRITER:
-    link[writer_cell].kind := LINK_FRAME;
-    undefine link[writer_cell].next;
-    writer_state := H_ENQUEUE;
+    link[link_queue[0]].kind := LINK_FRAME;
+    undefine link[link_queue[0]].next;
+    LinkPop();
   case LINK_PACKER_READ:
     assert link[packer_cell].kind = LINK_FRAME & !isundefined(link[packer_cell].next) "packer followed a link that was never written";
     packer_state := P_FREE;
@@ -523,6 +709,13 @@ begin
   else
   endswitch;
 
+  -- writer's link write enters the transmit link queue, then the frame is enqueued
+  if writer_state = H_LINK & link_space then
+    link_queue[link_count] := writer_cell;
+    link_count   := link_count + 1;
+    writer_state := H_ENQUEUE;
+  endif;
+
   -- ---- Queue table -----------------------------------------------------------
   if close_valid then
     queue_memory[close_station] := close_entry;
@@ -531,84 +724,48 @@ begin
     undefine close_entry;
   endif;
 
+  -- second cycle of an enqueue: table write, tail merge queued
   switch queue_op
   case Q_READ_DATA:
     if op_entry.count = 0 then
       queue_memory[op_station].head  := op_first;
-      queue_memory[op_station].tail  := op_first;
-      queue_memory[op_station].count := 1;
-      nonempty[op_station] := true;
-      owner[op_first] := OWN_QUEUE;
-      writer_state := H_IDLE;
-      queue_op     := Q_IDLE;
     else
-      queue_op := Q_LINK_READ;
+      queue_memory[op_station].head  := op_entry.head;
+      MergePush(op_entry.tail, op_first, op_station);
     endif;
-  case Q_LINK_READ:
-    if link_grant = LINK_ENQUEUE then
-      op_link  := link[op_entry.tail];
-      queue_op := Q_LINK_WRITE;
-    endif;
-  case Q_LINK_WRITE:
-    if link_grant = LINK_ENQUEUE then
-      -- merge the next field, keep the rest of the entry
-      assert op_link.kind = LINK_FRAME "enqueue merges into a free cell";
-      op_link.next := op_first;
-      link[op_entry.tail] := op_link;
-      if op_open then
-        if open_copy.tail = walk_tail then
-          after_tail := op_first;
-        endif;
-        open_copy.tail  := op_first;
-        open_copy.count := open_copy.count + 1;
-        owner[op_first] := OWN_QUEUE;
-        writer_state := H_IDLE;
-        queue_op     := Q_IDLE;
-      else
-        queue_op := Q_TABLE_WRITE;
-      endif;
-    endif;
-  case Q_TABLE_WRITE:
-    queue_memory[op_station].head  := op_entry.head;
     queue_memory[op_station].tail  := op_first;
     queue_memory[op_station].count := op_entry.count + 1;
     nonempty[op_station] := true;
     owner[op_first] := OWN_QUEUE;
     writer_state := H_IDLE;
     queue_op     := Q_IDLE;
-  else
-  endswitch;
-  if queue_op = Q_IDLE then
     undefine op_station;
     undefine op_first;
     undefine op_entry;
-    undefine op_link;
-    undefine op_open;
-  endif;
+  else
+  endswitch;
 
   switch queue_grant
   case QUEUE_ENQUEUE:
-    op_station := writer_station;
-    op_first   := writer_cell;
     if open_valid & open_station = writer_station then
-      op_open := true;
+      -- the close writes the open copy, so no table write
       if open_copy.count = 0 then
-        open_copy.head  := writer_cell;
-        open_copy.tail  := writer_cell;
-        open_copy.count := 1;
-        owner[writer_cell] := OWN_QUEUE;
-        writer_state := H_IDLE;
-        undefine op_station;
-        undefine op_first;
-        undefine op_open;
+        open_copy.head := writer_cell;
       else
-        op_entry := open_copy;
-        queue_op := Q_LINK_READ;
+        MergePush(open_copy.tail, writer_cell, writer_station);
+        if open_copy.tail = walk_tail then
+          after_tail := writer_cell;
+        endif;
       endif;
+      open_copy.tail  := writer_cell;
+      open_copy.count := open_copy.count + 1;
+      owner[writer_cell] := OWN_QUEUE;
+      writer_state := H_IDLE;
     else
-      op_open  := false;
-      op_entry := queue_memory[writer_station];
-      queue_op := Q_READ_DATA;
+      op_station := writer_station;
+      op_first   := writer_cell;
+      op_entry   := queue_memory[writer_station];
+      queue_op   := Q_READ_DATA;
     endif;
   case QUEUE_OPEN:
     s := walk_station;
@@ -619,12 +776,8 @@ begin
     else
       open_copy := queue_memory[s];
     endif;
-    walk_tail    := open_copy.tail;
     undefine after_tail;
-    walk_head    := open_copy.head;
-    walk_last    := open_copy.tail;
-    walk_count   := open_copy.count;
-    walker_state := W_OPEN_DATA;
+    walker_state := W_OPEN_WAIT;
   case QUEUE_CLOSE:
     s := open_station;
     c := open_copy.head;
@@ -633,7 +786,7 @@ begin
         assert owner[c] = OWN_QUEUE & cell_station[c] = s "close takes a cell outside the queue";
         owner[c] := OWN_PACKER;
         if i < walk_taken then
-          c := link[c].next;
+          c := NextOf(c);
         endif;
       endif;
     endfor;
@@ -717,8 +870,6 @@ begin
   undefine op_station;
   undefine op_first;
   undefine op_entry;
-  undefine op_link;
-  undefine op_open;
   open_valid := false;
   undefine open_station;
   undefine open_copy;
@@ -739,6 +890,16 @@ begin
     undefine link[c].next;
     owner[c] := OWN_FREE;
   endfor;
+  undefine merge_queue;
+  merge_count := 0;
+  flight_valid := false;
+  undefine flight;
+  undefine flight_entry;
+  write_valid := false;
+  undefine write;
+  undefine write_entry;
+  undefine link_queue;
+  link_count := 0;
   undefine cell_station;
   undefine cell_rank;
 
