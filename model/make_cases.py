@@ -224,6 +224,59 @@ def tx_two_stations():
     case.save()
 
 
+# The two cases below drive frames to two stations while the walker runs and
+# sec_rx loads the link banks. Each frame's TID differs from the one before it
+# on its station, so every A-MSDU holds one MSDU whatever the timing, and the
+# expected output does not depend on when the walks fall.
+
+def receive_load(case, count, bodies, first_pn):
+    body = case.payload
+    for index in range(count):
+        case.sec_rx(20 + index % 2, 0, first_pn + index, [body(length) for length in bodies])
+
+
+def race(case, stations, lengths):
+    sent = 0
+    tid  = {station: 0 for station in stations}
+    for length, station in zip(lengths, stations * len(lengths)):
+        sent += case.host_tx(station, tid[station], length)
+        tid[station] ^= 1
+    return sent
+
+
+def tx_merge_race():
+    # One-beat frames, an enqueue every other cycle: an open while a tail
+    # merge of its station waits, a close through the tail while the merge
+    # behind it waits, and a merge while the tail's own link write waits
+    case = Case("tx_merge_race", 4)
+    receive_load(case, 48, (50, 50, 50, 50), 1)
+    lengths = [case.random.randint(13, 16) for _ in range(480)]
+    sent = race(case, [3, 3, 4, 3, 5], lengths)
+    case.poll(model.TX_MSDUS, sent)
+    case.transmit()
+    case.poll(model.TX_AMSDUS, case.block.counters[model.TX_AMSDUS])
+    case.expect_all()
+    case.expect_station(3)
+    case.expect_station(4)
+    case.save()
+
+
+def tx_link_race():
+    # Two-cell frames: an open whose tail's first and last entries still wait
+    # in the transmit link queue
+    case = Case("tx_link_race", 5)
+    receive_load(case, 40, (100, 100), 1)
+    lengths = [case.random.randint(65, 128) for _ in range(180)]
+    sent = race(case, [6, 6, 7], lengths)
+    case.poll(model.TX_MSDUS, sent)
+    case.transmit()
+    case.poll(model.TX_AMSDUS, case.block.counters[model.TX_AMSDUS])
+    case.expect_all()
+    case.expect_station(6)
+    case.expect_station(7)
+    case.save()
+
+
 def rx_rules():
     case = Case("rx_rules", 3)
     body = case.payload
@@ -257,6 +310,8 @@ def main():
     tx_aggregation()
     tx_two_stations()
     rx_rules()
+    tx_merge_race()
+    tx_link_race()
 
 
 if __name__ == "__main__":
