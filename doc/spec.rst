@@ -333,9 +333,13 @@ meanwhile. The writer then allocates each cell from the next quad in
 rotation that has a free cell, from four LIFO free lists, one in each link
 bank. It writes the beats through buffer port 0, a MID entry for each cell
 whose successor is known, and at the end the FIRST and LAST entries, or the
-SINGLE entry. Once all its link writes have been accepted, it asks the
-buffer manager to enqueue the frame on its station queue. The writer
-sustains one beat per cycle, frame boundaries included.
+SINGLE entry. A frame of two cells writes its FIRST entry at the cell
+change instead of the MID entry of its first cell, and its LAST entry at
+the end. Once all its link writes have been accepted into the manager's
+transmit link queue, it asks the buffer manager to enqueue the frame on its
+station queue. The writer pushes every link write of a frame ahead of the
+last link write of any later frame. The writer sustains one beat per
+cycle, frame boundaries included.
 
 Queue protocol
 --------------

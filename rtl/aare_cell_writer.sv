@@ -199,6 +199,7 @@ module aare_cell_writer #(
   logic        comp_valid;
   logic        final_valid;
   logic        closing_cell;
+  logic        closing_second;
   logic [7:0]  taken_next;
   logic [7:0]  reserved_next;
 
@@ -233,6 +234,11 @@ module aare_cell_writer #(
 
   // Every field of the first and last entries is known once the last cell is taken
   assign closing_cell  = TRANSMIT & new_cell & (taken_next == reserved_next);
+
+  // A two-cell frame writes its first entry at the cell change, in place of
+  // the middle entry, which saves one link write and keeps the writer at one
+  // beat a cycle on 65 to 128-byte frames
+  assign closing_second = closing_cell & (taken_next == 8'd2);
 
   // ============================================================================
   // Frame state
@@ -401,7 +407,7 @@ module aare_cell_writer #(
       final_links <= 2'd0;
     end else if (final_load) begin
       final_valid <= 1'b1;
-      final_links <= (taken_next == 8'd1) ? 2'd1 : 2'd2;
+      final_links <= (taken_next <= 8'd2) ? 2'd1 : 2'd2;
     end else if (final_link_load) begin
       final_valid <= final_links != 2'd1;
       final_links <= final_links - 2'd1;
@@ -459,7 +465,11 @@ module aare_cell_writer #(
 
   // Middle entries as each next cell is taken, then the first and last entries
   always_comb begin
-    if (beat_link_load) begin
+    if (beat_link_load & closing_second) begin
+      link_cell_next   = cell_current;
+      link_data_next   = {TYPE_FIRST, 6'd0, frame_tid, alloc_cell, alloc_cell};
+      link_parity_next = frame_parity;
+    end else if (beat_link_load) begin
       link_cell_next   = cell_current;
       link_data_next   = {22'd0, alloc_cell};
       link_parity_next = frame_parity;
