@@ -365,24 +365,24 @@ operations are defined below.
      - Write {1, last, first}, set the station's non-empty bit
    * - Enqueue (first, last)
      - Station not open, count above 0
-     - Merge first into the ``next`` field of the tail's link entry, then
-       write {count + 1, last, head}
+     - Write {count + 1, last, head}, and queue the merge of first into the
+       ``next`` field of the tail's link entry
    * - Enqueue (first, last)
      - Station open, O.count 0
      - O.head = first, O.tail = last, O.count = 1
    * - Enqueue (first, last)
      - Station open, O.count above 0
-     - Merge first into the ``next`` field of link entry O.tail. If O.tail
-       equals T, set ``after_tail`` = first. Then set O.tail = last and
-       increment O.count
+     - Queue the merge of first into the ``next`` field of link entry
+       O.tail. If O.tail equals T, set ``after_tail`` = first. Then set
+       O.tail = last and increment O.count
    * - Open
      - Any
      - Read the entry, or take the value that the last close of this
        station forwards if that close has not reached the table. Set O to
        it, T to its tail, ``after_tail`` invalid, and return head, tail and
-       count
+       count once no update of the station is pending (see below)
    * - Close (taken, head, through_tail)
-     - Any
+     - No merge of the station pending
      - Subtract taken from O.count. If taken and O.count are above 0, the new
        head is ``after_tail`` when the walk went through T, and the given
        head otherwise. Write O, update the non-empty bit, forward O for an
@@ -395,6 +395,48 @@ stops at T and never follows the ``next`` field of T's entry, which may be
 stale. The close is done before the packer frees any cell of the walk,
 since the walker hands the A-MSDU to the packer only after the close is
 accepted.
+
+Link merges and the pending-update compare
+------------------------------------------
+
+An enqueue does not wait for its link merge. The manager queues the merge
+as {station, first, tail cell} in a merge queue of two entries, and serves
+it as a read-modify-write of the tail's link entry: the read, one cycle for
+the data, then the write. The merge queue goes first at the link banks,
+after the walker's reads. A merge read waits for the previous merge's write
+and for the tail's own entry to leave the transmit link queue. An enqueue
+waits while the merge queue is full.
+
+The walker proceeds without draining the merge queue. The safeguard is the
+pending-update compare, which compares the open station against the
+queued updates and holds only that station's open or close, as listed
+below. Nothing is forwarded around the link memory.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 45 35
+
+   * - Step
+     - Waits while
+     - Because
+   * - Open result
+     - The merge queue, the merge read or the merge write holds a merge of
+       the open station
+     - The walker follows the ``next`` field of every frame before T
+   * - Open result
+     - The transmit link queue holds the entry of the open tail T
+     - The walker reads the type, length and TID of every frame up to T
+   * - Close
+     - A merge of the open station is pending
+     - A merge into T may land after the packer has freed T
+
+The transmit writer pushes every entry of a frame ahead of the last entry
+of any later frame, so every entry up to T has landed once T's has. Frames
+enqueued during the walk lie behind T and are never read by it. The close
+waits for every merge of its station, although only a merge into T, and
+only after a walk through T, can reach a freed cell. An enqueue to the open
+station is held from the open until the open result, so that no merge of
+the station enters the queue while the open result is decided.
 
 Scheduler and walker
 --------------------
@@ -815,6 +857,12 @@ One change has followed. The cell writers' request registers load
 whenever the port is free and a beat waits, so that the bank grant reaches
 their enables through one gate instead of six (commit 3d32f31, reason in
 run record 18). Every bench run gives the same cycles as before.
+
+Two changes have followed for the rates that the bench's stress and alone
+runs miss (run record 21). A two-cell frame writes its FIRST entry at the
+cell change, and the walker no longer waits for the merge queue to drain at
+every open and close, but only for pending updates of its own station (see
+Link merges and the pending-update compare).
 
 Rows, channels and columns
 --------------------------

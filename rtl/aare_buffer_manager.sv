@@ -189,18 +189,21 @@ module aare_buffer_manager #(
   logic [1:0]  merge_count;
   logic        merge_write_slot;
   logic        merge_read_slot;
-  logic [1:0][19:0] merge_entry;
+  logic [1:0][27:0] merge_entry;
   logic        merge_load;
-  logic [19:0] merge_load_data;
+  logic [27:0] merge_load_data;
   logic        merge_flight_valid;
   logic [9:0]  merge_flight_cell;
   logic [9:0]  merge_flight_first;
+  logic [7:0]  merge_flight_station;
   logic        merge_write_valid;
   logic [9:0]  merge_write_cell;
   logic [31:0] merge_write_data;
+  logic [7:0]  merge_write_station;
   logic [31:0] merge_read_result;
-  logic        merge_idle;
   logic        merge_behind_write;
+  logic        merge_of_open;
+  logic        tail_behind_write;
 
   // ---- Chain free ----------------------------------------------------------
 
@@ -796,13 +799,13 @@ module aare_buffer_manager #(
   logic [9:0]  close_new_head;
   logic [31:0] close_entry;
 
-  assign merge_idle      = ~merge_read_valid & ~merge_flight_valid & ~merge_write_valid;
   assign forward_hit     = forward_valid & (forward_station == open_station);
   assign enqueue_to_open = open_active & (enqueue_station == open_station_held);
 
-  // Operation select, one per cycle
+  // Operation select, one per cycle. A close waits for merges of its
+  // station, since one may target the walk tail, which the packer frees.
   assign close_go = init_done & close_valid & open_active & ~open_reading & ~open_waiting
-                  & merge_idle & ~enqueue_busy;
+                  & ~merge_of_open & ~enqueue_busy;
 
   assign open_possible = init_done & open_valid & ~open_active & (forward_hit | ~enqueue_busy);
 
@@ -957,8 +960,11 @@ module aare_buffer_manager #(
     end
   end
 
-  // Merges and transmit link writes of enqueued frames must land before the walker reads them
-  assign open_done  = open_waiting & merge_idle & ~queue_valid[QUEUE_TX];
+  // The walker reads only up to the tail. Merges of the station, and the
+  // transmit link write of the tail cell, must land before it does. The
+  // writer pushes every entry of a frame ahead of the last entry of any later
+  // frame, so all entries up to the tail have landed once the tail's has.
+  assign open_done  = open_waiting & ~merge_of_open & ~tail_behind_write;
   assign open_head  = copy_head;
   assign open_tail  = copy_tail;
   assign open_count = copy_count;
@@ -1005,9 +1011,10 @@ module aare_buffer_manager #(
   // Link merge for enqueues
   // ============================================================================
 
-  // Two pending merges, {first, tail cell}, so that enqueues can follow each other closely
+  // Two pending merges, {station, first, tail cell}, so that enqueues can follow each other closely
   assign merge_load       = (enqueue_busy & enqueue_linked) | (enqueue_go & enqueue_to_open & (copy_count != 12'd0));
-  assign merge_load_data  = enqueue_busy ? {enqueue_first_held, table_read_data[19:10]} : {enqueue_first, copy_tail};
+  assign merge_load_data  = enqueue_busy ? {enqueue_station_held, enqueue_first_held, table_read_data[19:10]}
+                                          : {enqueue_station, enqueue_first, copy_tail};
   assign merge_read_valid = merge_count != 2'd0;
   assign merge_read_cell  = merge_entry[merge_read_slot][9:0];
   assign merge_read_first = merge_entry[merge_read_slot][19:10];
@@ -1061,8 +1068,37 @@ module aare_buffer_manager #(
 
   always_ff @(posedge clk) begin
     if (client_granted[CLIENT_RMW_READ]) begin
-      merge_flight_cell  <= merge_read_cell;
-      merge_flight_first <= merge_read_first;
+      merge_flight_cell    <= merge_read_cell;
+      merge_flight_first   <= merge_read_first;
+      merge_flight_station <= merge_entry[merge_read_slot][27:20];
+    end
+  end
+
+  // Pending merges of the open station, queued, in flight or writing
+  always_comb begin
+    merge_of_open = 1'b0;
+    for (int e = 0; e < 2; e++) begin
+      if ((merge_count == 2'd2 || (merge_read_valid && merge_read_slot == e[0]))
+          && merge_entry[e][27:20] == open_station_held) begin
+        merge_of_open = 1'b1;
+      end
+    end
+    if (merge_flight_valid && merge_flight_station == open_station_held) begin
+      merge_of_open = 1'b1;
+    end
+    if (merge_write_valid && merge_write_station == open_station_held) begin
+      merge_of_open = 1'b1;
+    end
+  end
+
+  // Link write of the open tail cell still in the transmit link queue
+  always_comb begin
+    tail_behind_write = 1'b0;
+    for (int e = 0; e < 2; e++) begin
+      if ((queue_count[QUEUE_TX] == 2'd2 || (queue_valid[QUEUE_TX] && queue_read_slot[QUEUE_TX] == e[0]))
+          && queue_entry[QUEUE_TX][e][9:0] == copy_tail) begin
+        tail_behind_write = 1'b1;
+      end
     end
   end
 
@@ -1076,8 +1112,9 @@ module aare_buffer_manager #(
   );
 
   always_ff @(posedge merge_write_clk) begin
-    merge_write_cell <= merge_flight_cell;
-    merge_write_data <= {merge_read_result[31:10], merge_flight_first};
+    merge_write_cell    <= merge_flight_cell;
+    merge_write_data    <= {merge_read_result[31:10], merge_flight_first};
+    merge_write_station <= merge_flight_station;
   end
 
   // ============================================================================
