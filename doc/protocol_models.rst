@@ -131,9 +131,9 @@ Results
 -------
 
 The protocol as specified passes both models. The state counts below are
-exact, and the run times are those of one ``make model`` run on the
-project's build host with two threads, on the commit that added the merge
-queue to the pipeline model.
+exact, and the run times are those of two ``make model`` runs on the
+project's build host with two threads, after the merge queue was added to
+the pipeline model.
 
 .. list-table:: Model runs
    :header-rows: 1
@@ -145,15 +145,17 @@ queue to the pipeline model.
    * - ``amsdu_messages``
      - 810,359
      - 3,023,863
-     - 21 s
+     - 20 to 21 s
    * - ``amsdu_pipeline``
      - 1,305,638
      - 4,285,510
-     - 46 s
+     - 36 to 46 s
 
 Each rule that the protocol adds to the plan is named by a constant in
 the model. ``make model`` also runs each model with one such rule removed
-and fails unless that variant fails. The first four variants repeat
+and fails unless that variant fails. With two threads the search order
+can differ between runs, and so can the length of a trace. The first four
+variants repeat
 faults in the first version of the plan, and each is covered by a bench
 run. The last four are the waits that let the walker proceed without
 draining the merge queue. Their counterexamples are written as the
@@ -194,7 +196,7 @@ while the walker runs and ``sec_rx`` loads the link banks.
        entry in the forward register. Firmware writes a new PN, the
        forward register keeps the old entry, and the next walk of station
        0 would take it.
-     - 36
+     - 17 to 36
      - ``firmware``
    * - Merge read waits for the tail's link write
      - Station 0 holds frame A, whose SINGLE entry still waits in the
