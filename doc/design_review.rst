@@ -12,8 +12,11 @@ it and who had only the requirements and the plan. They worked concrete
 cases through it step by step and reported each fault that they could
 show, with its failing case (R01 to R11). A second review of the plan added
 five cases (S1 to S5). The plan was then fixed, and the specification holds
-every fix. The findings are listed below, with the bench runs, protocol
-models or flow checks that cover them.
+every fix. The later change of the merge-queue order (specification, Link
+merges and the pending-update compare) was reviewed in the same way from the
+requirements and the changed specification, and added T1 and T2. The
+findings are listed below, with the bench runs, protocol models or flow
+checks that cover them.
 
 .. list-table::
    :header-rows: 1
@@ -180,3 +183,39 @@ models or flow checks that cover them.
      - high
      - ``STA_COMMAND`` is acknowledged only after the sweep has ended.
      - Bench runs ``reset`` and ``registers``
+   * - T1
+     - Station 0 is empty. A three-cell frame A pushes its LAST entry into
+       the transmit link queue ahead of its FIRST entry, which meets the
+       stated rule that every entry of a frame goes ahead of the last entry
+       of any later frame. A is enqueued with both writes in the queue. The
+       LAST write lands, and the open result of station 0 finds no merge of
+       the station and no write of T in the queue. The walker reads A's
+       first cell while its FIRST write still waits and finds the MID
+       entry of the first cell change, which holds no TID, length or last
+       cell. The RTL walker then completes no frame, and the walk never
+       ends. The RTL pushes FIRST ahead of LAST, but the specification does
+       not require it, and the models leave multi-cell frames out.
+     - low
+     - The specification states that a frame's LAST or SINGLE entry is its
+       own last link write (Cell writer, and Link merges and the
+       pending-update compare). The RTL needs no change.
+     - No committed test. A review run on commit 3031960 checked every
+       walker response that the walk used in the eleven bench runs other
+       than ``cases`` and in ``cases`` with ``tx_merge_race`` and
+       ``tx_link_race`` named. None of 22,117 was of the wrong type.
+   * - T2
+     - Each of the three new waits is removed in turn from a copy of the
+       RTL (the open's merge compare, the open's tail compare, the close's
+       merge compare). ``stress``, ``queue_race`` and ``cases`` with
+       ``tx_merge_race`` and ``tx_link_race`` named still pass in every
+       copy, because a queued merge or link write lands within a few cycles
+       and the packer frees a cell well after the close. The bench's
+       ``cases`` run does not name the two generated cases, so sign-off runs
+       neither of these counterexamples.
+     - medium
+     - None in the design, which matches the model. A bench that fails
+       without a wait needs a way to hold the transmit link queue and the
+       merge stages for a chosen number of cycles, and the ``cases`` run
+       has to name the generated cases.
+     - Protocol model variants ``OPEN_WAITS_MERGE``, ``OPEN_WAITS_TAIL``
+       and ``CLOSE_WAITS_MERGE`` (``make model``) only
