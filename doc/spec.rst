@@ -338,8 +338,9 @@ change instead of the MID entry of its first cell, and its LAST entry at
 the end. Once all its link writes have been accepted into the manager's
 transmit link queue, it asks the buffer manager to enqueue the frame on its
 station queue. The writer pushes every link write of a frame ahead of the
-last link write of any later frame. The writer sustains one beat per
-cycle, frame boundaries included.
+last link write of any later frame, and a frame's LAST or SINGLE entry is
+its own last link write. The writer sustains one beat per cycle, frame
+boundaries included.
 
 Queue protocol
 --------------
@@ -431,8 +432,9 @@ below. Nothing is forwarded around the link memory.
      - A merge into T may land after the packer has freed T
 
 The transmit writer pushes every entry of a frame ahead of the last entry
-of any later frame, so every entry up to T has landed once T's has. Frames
-enqueued during the walk lie behind T and are never read by it. The close
+of any later frame, and T's entry after every other entry of its own frame,
+so every entry up to T has landed once T's has. Frames enqueued during the
+walk lie behind T and are never read by it. The close
 waits for every merge of its station, although only a merge into T, and
 only after a walk through T, can reach a freed cell. An enqueue to the open
 station is held from the open until the open result, so that no merge of
