@@ -674,46 +674,47 @@ module aare_agg_packer (
   // ==========================================================================
   // ---- Realignment window ---------------------------------------------------
   // ==========================================================================
-  // The window holds sixteen 2-byte units. Subframes start on 4-byte
-  // boundaries and the inserted length field is two bytes, so every beat
-  // lands on a unit boundary. A beat adds at most ten units (a 16-byte frame
-  // with length and padding) and the window gives eight units a cycle.
-  logic [15:0][15:0] window;
-  logic [4:0]        fill;
-  logic [15:0]       fill_above;
-  logic              closing;
-  logic [1:0]        out_count;
-  logic              out_space;
+  // The window is a ring of 32 two-byte units, read out one slot of eight
+  // units (one output beat) at a time. Subframes start on 4-byte boundaries
+  // and the inserted length field is two bytes, so every beat lands on a unit
+  // boundary. A beat is written with zeros behind it to the end of the next
+  // slot, which clears the rest of an A-MSDU's last slot, and that last beat
+  // moves the tail on to the next slot. The fill level counts this padding,
+  // so the last slot leaves like a full one.
+  localparam int UNITS       = 32;
+  localparam int SLOTS       = UNITS / 8;
 
-  logic [15:0]       produced [10];
-  logic              emit;
-  logic              emit_last;
-  logic              shift;
-  logic              accept_room;
-  logic [4:0]        kept;
-  logic [4:0]        fill_sum;
-  logic [4:0]        fill_sum_shifted;
-  logic [15:0]       keep_unit;
-  logic [7:0]        shift_unit;
-  logic [16:0]       fill_is;
-  logic [15:0]       kept_is;
-  logic [15:0][15:0] window_next;
-  logic [4:0]        fill_next;
+  logic [15:0]            produced [10];
+  logic [UNITS-1:0][15:0] window;
+  logic [4:0]             fill;
+  logic [15:0]            fill_above;
+  logic                   closing;
+  logic [1:0]             out_count;
+  logic                   out_space;
 
-  // ---- Window selects ------------------------------------------------------
-  // Every select below is decoded from flops (fill, closing, out_space and
-  // the stage head), so the window update is one decode and one AND-OR. The
-  // fill level is also kept as a thermometer code (fill_above[j] = fill > j)
-  // to avoid comparators in front of the selects.
+  logic                   emit;
+  logic                   emit_last;
+  logic                   accept_room;
+  logic                   stage_closes;
+  logic [2:0]             tail_offset;
+  logic [4:0]             stage_end;
+  logic [4:0]             span;
+  logic [4:0]             fill_kept;
+  logic [4:0]             fill_next;
+
+  // ---- Window decisions -----------------------------------------------------
+  // Every decision below is taken from flops (fill, closing, out_space and
+  // the stage head). The fill level is also kept as a thermometer code
+  // (fill_above[j] = fill > j) to avoid comparators in front of them. The
+  // decisions steer only clock enables and counters, never a data select.
   always_comb begin
     for (int u = 0; u < 10; u++)
       produced[u] = stage_data[16*u +: 16];
 
-    emit      = out_space && (fill_above[7] || (closing && fill_above[0]));
+    emit      = out_space && fill_above[7];
     emit_last = closing && !fill_above[8];
-    shift     = out_space && fill_above[7];
 
-    // room test on fill itself, so that it does not wait for kept
+    // room test on fill itself, so that it does not wait for the emit
     if (closing)
       accept_room = emit && emit_last;
     else if (stage_first)
@@ -722,63 +723,108 @@ module aare_agg_packer (
       accept_room = !fill_above[7] || (out_space && !fill_above[15]);
     window_accept = stage_valid && accept_room;
 
-    if (!emit)
-      kept = fill;
-    else if (shift)
-      kept = fill - 5'd8;
+    // span of the beat, to the next slot after an A-MSDU's last beat
+    stage_closes = stage_final && stage_last;
+    stage_end    = {2'd0, tail_offset} + stage_units;
+    if (stage_closes)
+      span = ((stage_end + 5'd7) & 5'b11000) - {2'd0, tail_offset};
     else
-      kept = 5'd0;
+      span = stage_units;
 
-    fill_is[0]  = !fill_above[0];
-    fill_is[16] = fill_above[15];
-    for (int k = 1; k < 16; k++)
-      fill_is[k] = fill_above[k - 1] && !fill_above[k];
-
-    for (int k = 0; k < 16; k++)
-      kept_is[k] = !emit && fill_is[k];
-    for (int k = 0; k <= 8; k++)
-      kept_is[k] = kept_is[k] || (shift && fill_is[k + 8]);
-    kept_is[0] = kept_is[0] || (emit && !shift);
-
-    for (int j = 0; j < 16; j++)
-      keep_unit[j] = !emit && fill_above[j];
-    for (int j = 0; j < 8; j++)
-      shift_unit[j] = shift && fill_above[j + 8];
-
-    for (int j = 0; j < 16; j++) begin
-      window_next[j] = keep_unit[j] ? window[j] : 16'd0;
-      if (j < 8)
-        window_next[j] = window_next[j] | (shift_unit[j] ? window[j + 8] : 16'd0);
-      for (int u = 0; u < 10; u++)
-        if (u <= j)
-          window_next[j] = window_next[j] | ((window_accept && kept_is[j - u]) ? produced[u] : 16'd0);
-    end
-
-    // fill after the emit and the accept, sums formed ahead of the selects
-    fill_sum         = fill + stage_units;
-    fill_sum_shifted = fill_sum - 5'd8;
-    if (!window_accept)
-      fill_next = kept;
-    else if (!emit)
-      fill_next = fill_sum;
-    else if (shift)
-      fill_next = fill_sum_shifted;
-    else
-      fill_next = stage_units;
+    fill_kept = emit ? fill - 5'd8 : fill;
+    fill_next = window_accept ? fill_kept + span : fill_kept;
   end
 
-  logic window_clk;
+  // ---- Write side -----------------------------------------------------------
+  // A beat is first rotated to its offset in the tail slot, then written to
+  // the tail slot from that offset on and to the whole next slot. Each
+  // rotated unit keeps its own copy of the offset, and each window unit its
+  // own slot distance from the tail slot, so that no select drives more than
+  // one unit of 16 flops.
+  logic [15:0][2:0]       rotate_offset;
+  logic [15:0][15:0]      aligned;
+  logic [UNITS-1:0][1:0]  slot_distance;
+  logic [UNITS-1:0]       unit_write;
+  logic [1:0]             slot_advance;
+  logic                   window_clk;
+
+  always_comb begin
+    for (int p = 0; p < 16; p++) begin
+      aligned[p] = 16'd0;
+      for (int u = 0; u < 10; u++)
+        if (p - u >= 0 && p - u < 8 && rotate_offset[p] == 3'(p - u))
+          aligned[p] = aligned[p] | produced[u];
+    end
+
+    // tail slot from the offset on, and the next slot
+    for (int j = 0; j < UNITS; j++)
+      unit_write[j] = (slot_distance[j] == 2'd1)
+                   || (slot_distance[j] == 2'd0 && rotate_offset[j % 8] <= 3'(j % 8));
+
+    slot_advance = 2'(({2'd0, tail_offset} + span) >> 3);
+  end
 
   aare_clock_gate window_gate (
     .clk         (clk),
-    .enable      (emit || window_accept || reset),
+    .enable      (window_accept || reset),
     .test_enable (scan_en),
     .gated_clk   (window_clk)
   );
 
-  always_ff @(posedge window_clk)
-    window <= window_next;
+  always_ff @(posedge window_clk) begin
+    for (int j = 0; j < UNITS; j++)
+      if (unit_write[j])
+        window[j] <= slot_distance[j][0] ? aligned[8 + j % 8] : aligned[j % 8];
+  end
 
+  always_ff @(posedge window_clk) begin
+    if (reset) begin
+      tail_offset <= 3'd0;
+      for (int p = 0; p < 16; p++)
+        rotate_offset[p] <= 3'd0;
+      for (int j = 0; j < UNITS; j++)
+        slot_distance[j] <= 2'(j / 8);
+    end
+    else begin
+      tail_offset <= tail_offset + span[2:0];
+      for (int p = 0; p < 16; p++)
+        rotate_offset[p] <= rotate_offset[p] + span[2:0];
+      for (int j = 0; j < UNITS; j++)
+        slot_distance[j] <= slot_distance[j] - slot_advance;
+    end
+  end
+
+  // ---- Read side ------------------------------------------------------------
+  // The head slot is kept one-hot, in a copy for each unit of the beat
+  logic [7:0][SLOTS-1:0]  head_slot;
+  logic [7:0][15:0]       emit_data;
+  logic                   slot_clk;
+
+  always_comb begin
+    for (int u = 0; u < 8; u++) begin
+      emit_data[u] = 16'd0;
+      for (int s = 0; s < SLOTS; s++)
+        if (head_slot[u][s])
+          emit_data[u] = emit_data[u] | window[8*s + u];
+    end
+  end
+
+  aare_clock_gate slot_gate (
+    .clk         (clk),
+    .enable      (emit || reset),
+    .test_enable (scan_en),
+    .gated_clk   (slot_clk)
+  );
+
+  always_ff @(posedge slot_clk) begin
+    for (int u = 0; u < 8; u++)
+      if (reset)
+        head_slot[u] <= SLOTS'(1);
+      else
+        head_slot[u] <= {head_slot[u][SLOTS-2:0], head_slot[u][SLOTS-1]};
+  end
+
+  // ---- Fill and A-MSDU state ------------------------------------------------
   always_ff @(posedge clk) begin
     if (reset) begin
       fill             <= 5'd0;
@@ -792,7 +838,7 @@ module aare_agg_packer (
       fill <= fill_next;
       for (int j = 0; j < 16; j++)
         fill_above[j] <= fill_next > 5'(j);
-      closing <= (closing && !(emit && emit_last)) || (window_accept && stage_final && stage_last);
+      closing <= (closing && !(emit && emit_last)) || (window_accept && stage_closes);
       if (emit && emit_last)
         descriptor_emit <= descriptor_emit + 3'd1;
     end
@@ -814,12 +860,47 @@ module aare_agg_packer (
   logic                 head_clk;
   logic                 tail_clk;
 
-  assign emit_beat = {descriptor_pn_q[descriptor_emit[1:0]],
-                      descriptor_length_q[descriptor_emit[1:0]],
-                      descriptor_tid_q[descriptor_emit[1:0]],
-                      descriptor_station_q[descriptor_emit[1:0]],
-                      emit_last,
-                      window[7:0]};
+  // ---- Sideband of the A-MSDU being sent ------------------------------------
+  // The queue entry being sent is kept one-hot, in a copy for each group of
+  // up to 16 sideband bits: PN in three groups, length, station with TID.
+  localparam int SIDEBAND_GROUPS = 5;
+
+  logic [SIDEBAND_GROUPS-1:0][3:0] emit_entry;
+  logic [47:0]                     emit_pn;
+  logic [13:0]                     emit_length;
+  logic [3:0]                      emit_tid;
+  logic [7:0]                      emit_station;
+
+  always_comb begin
+    emit_pn      = 48'd0;
+    emit_length  = 14'd0;
+    emit_tid     = 4'd0;
+    emit_station = 8'd0;
+    for (int e = 0; e < 4; e++) begin
+      if (emit_entry[0][e])
+        emit_pn[15:0] = emit_pn[15:0] | descriptor_pn_q[e][15:0];
+      if (emit_entry[1][e])
+        emit_pn[31:16] = emit_pn[31:16] | descriptor_pn_q[e][31:16];
+      if (emit_entry[2][e])
+        emit_pn[47:32] = emit_pn[47:32] | descriptor_pn_q[e][47:32];
+      if (emit_entry[3][e])
+        emit_length = emit_length | descriptor_length_q[e];
+      if (emit_entry[4][e]) begin
+        emit_tid     = emit_tid | descriptor_tid_q[e];
+        emit_station = emit_station | descriptor_station_q[e];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int g = 0; g < SIDEBAND_GROUPS; g++)
+      if (reset)
+        emit_entry[g] <= 4'b0001;
+      else if (emit && emit_last)
+        emit_entry[g] <= {emit_entry[g][2:0], emit_entry[g][3]};
+  end
+
+  assign emit_beat = {emit_pn, emit_length, emit_tid, emit_station, emit_last, emit_data};
 
   assign out_pop   = sec_tx_valid && sec_tx_ready;
   assign head_load = out_pop || (emit && out_count == 2'd0);
@@ -839,15 +920,30 @@ module aare_agg_packer (
     .gated_clk   (tail_clk)
   );
 
+  // The head register takes the tail entry when two are held, else the
+  // emitted beat or zeros. Each group of 16 bits reads these selects from
+  // its own copy of the entry count.
+  localparam int GROUPS = (BEAT_BITS + 15) / 16;
+
+  logic [GROUPS-1:0][1:0] group_count;
+  logic [GROUPS-1:0]      group_tail;
+  logic [GROUPS-1:0]      group_emit;
+  logic [BEAT_BITS-1:0]   head_next;
+
+  always_comb begin
+    for (int g = 0; g < GROUPS; g++) begin
+      group_tail[g] = group_count[g] == 2'd2;
+      group_emit[g] = group_count[g] != 2'd2 && fill_above[7];
+    end
+    for (int b = 0; b < BEAT_BITS; b++)
+      head_next[b] = (group_tail[b / 16] && out_tail[b]) || (group_emit[b / 16] && emit_beat[b]);
+  end
+
   always_ff @(posedge head_clk) begin
     if (reset)
       out_head <= '0;
-    else if (out_count == 2'd2)
-      out_head <= out_tail;
-    else if (emit)
-      out_head <= emit_beat;
     else
-      out_head <= '0;
+      out_head <= head_next;
   end
 
   always_ff @(posedge tail_clk)
@@ -862,11 +958,15 @@ module aare_agg_packer (
       out_count    <= 2'd0;
       out_space    <= 1'b1;
       sec_tx_valid <= 1'b0;
+      for (int g = 0; g < GROUPS; g++)
+        group_count[g] <= 2'd0;
     end
     else begin
       out_count    <= out_count_next;
       out_space    <= (out_count_next != 2'd2);
       sec_tx_valid <= (out_count_next != 2'd0);
+      for (int g = 0; g < GROUPS; g++)
+        group_count[g] <= group_count[g] + 2'(emit) - 2'(out_pop);
     end
   end
 

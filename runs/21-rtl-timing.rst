@@ -1,0 +1,48 @@
+=========================================================
+Record 21: Packer Window and Splitter Output, RTL Changes
+=========================================================
+
+.. sectnum::
+
+Cause
+=====
+
+The RTL is frozen, and the changes below follow run 20 (commit ``a7ed6ee``).
+Its worst setup path after routing runs from the packer's fill count to its
+window register at the SS corner:
+
+.. code-block:: text
+
+   Startpoint: u_aggregator.packer.fill_above[7]$_SDFF_PP0_
+   Endpoint: u_aggregator.packer.emit_beat[72]$_DFF_P_
+    14   13.1920    0.1681    0.1333    0.6156 ^ u_aggregator.packer.fill_above[7]$_SDFF_PP0_/QN (SDFHx1_ASAP7_75t_L)
+     3    4.6766    0.0524    0.0482    1.0032 v _076813_/Y (NAND2x2_ASAP7_75t_R)
+    74   82.8330    0.0236    0.0465    1.0497 v place14729/Y (BUFx24_ASAP7_75t_L)
+     1    0.6667    0.0275    0.2241    1.2738 v _077622_/Y (OA222x2_ASAP7_75t_R)
+                                       -0.0438   slack (VIOLATED)
+
+The window shifted by eight units on each emit, and the incoming beat was
+written behind what stayed. Its write position therefore depended on the
+emit decision of the same cycle. The decision took seven gates from the
+fill register, and its select then drove 74 loads of the window
+multiplexer through one buffer.
+
+Packer window
+=============
+
+The window is now a ring of four output beats (32 units of two bytes). A
+beat is written at the tail and a beat is read at the head, so the emit
+decision no longer moves any data. The emit and accept decisions steer only
+the window's clock gate, its counters and the output registers. The write is
+a rotation to the tail offset followed by a choice between the tail slot and
+the next one. Each rotated unit keeps its own copy of the offset, each window
+unit its own slot distance from the tail, and each unit of the output beat
+its own one-hot head slot. These copies count for themselves, so that
+synthesis does not merge them, and every select drives one unit of 16
+flops. The sideband of the A-MSDU being sent and the output head register
+take their selects from copies of the same kind, one for each 16 bits.
+
+The decisions are those of the shifting window, with the fill level counted
+up to the end of an A-MSDU's last slot. Every packer port gives the same
+value in every cycle as before in all twelve bench runs, compared cycle by
+cycle on a bench build that logs the ports.
