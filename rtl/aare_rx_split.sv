@@ -593,10 +593,8 @@ module aare_rx_split #(
   logic [7:0]   host_skid_station;
   logic [3:0]   host_skid_tid;
   logic [47:0]  host_skid_pn;
-  logic         host_fill;
 
   assign host_load = ~host_rx_valid | host_rx_ready;
-  assign host_fill = emit & ~reset;
 
   aare_clock_gate u_host_skid_gate (
     .clk         (clk),
@@ -614,35 +612,46 @@ module aare_rx_split #(
     host_skid_pn      <= mpdu_pn;
   end
 
-  // Outputs are zero while host_rx_valid is low. The port register has a
-  // load enable rather than a clock gate, since host_rx_ready arrives too late
-  // in the cycle to meet a gate's enable setup ahead of its registers.
-  always_ff @(posedge clk) begin
-    if (host_load | reset) begin
-      if (host_skid_valid & ~reset) begin
-        host_rx_data <= host_skid_data;
-        host_rx_last <= host_skid_last;
-        host_rx_len  <= host_skid_length;
-        host_rx_sta  <= host_skid_station;
-        host_rx_tid  <= host_skid_tid;
-        host_rx_pn   <= host_skid_pn;
-      end else if (host_fill) begin
-        host_rx_data <= emit_masked;
-        host_rx_last <= emit_last;
-        host_rx_len  <= emit_length;
-        host_rx_sta  <= mpdu_station;
-        host_rx_tid  <= mpdu_tid;
-        host_rx_pn   <= mpdu_pn;
-      end else begin
-        host_rx_data <= 128'd0;
-        host_rx_last <= 1'b0;
-        host_rx_len  <= 14'd0;
-        host_rx_sta  <= 8'd0;
-        host_rx_tid  <= 4'd0;
-        host_rx_pn   <= 48'd0;
-      end
+  // Outputs are zero while host_rx_valid is low. The port register loads
+  // through clock gates, one for each 16 bits, so that host_rx_ready reaches
+  // only the OR of host_load and the gates' enables. Its data selects do not
+  // depend on host_rx_ready.
+  localparam int HOST_BITS   = 128 + 1 + 14 + 8 + 4 + 48;
+  localparam int HOST_GROUPS = (HOST_BITS + 15) / 16;
+
+  logic [HOST_BITS-1:0] host_port;
+  logic [HOST_BITS-1:0] host_port_next;
+
+  always_comb begin
+    if (reset)
+      host_port_next = '0;
+    else if (host_skid_valid)
+      host_port_next = {host_skid_data, host_skid_last, host_skid_length, host_skid_station, host_skid_tid, host_skid_pn};
+    else if (emit)
+      host_port_next = {emit_masked, emit_last, emit_length, mpdu_station, mpdu_tid, mpdu_pn};
+    else
+      host_port_next = '0;
+  end
+
+  for (genvar g = 0; g < HOST_GROUPS; g++) begin : g_host_port
+    localparam int LOW  = 16 * g;
+    localparam int HIGH = (16 * g + 15 < HOST_BITS) ? 16 * g + 15 : HOST_BITS - 1;
+
+    logic host_port_clk;
+
+    aare_clock_gate u_host_port_gate (
+      .clk         (clk),
+      .enable      (host_load | reset),
+      .test_enable (scan_en),
+      .gated_clk   (host_port_clk)
+    );
+
+    always_ff @(posedge host_port_clk) begin
+      host_port[HIGH:LOW] <= host_port_next[HIGH:LOW];
     end
   end
+
+  assign {host_rx_data, host_rx_last, host_rx_len, host_rx_sta, host_rx_tid, host_rx_pn} = host_port;
 
   always_ff @(posedge clk) begin
     if (reset) begin

@@ -27,6 +27,24 @@ emit decision of the same cycle. The decision took seven gates from the
 fill register, and its select then drove 74 loads of the window
 multiplexer through one buffer.
 
+At global route, all 33 failing endpoints of run 20 were the splitter's
+host-side registers (``runs/20-grt-paths.txt``). The worst loads the port
+register from the input ``host_rx_ready`` through eight gates after its
+518 ps input delay:
+
+.. code-block:: text
+
+   Startpoint: host_rx_ready (input port clocked by clk)
+   Endpoint: u_splitter.host_rx_pn[26]$_DFFE_PP_
+        3    4.25   16.44   23.19 1153.42 ^ _112771_/Y (OR2x6_ASAP7_75t_SL)
+        2    8.72   74.66   23.01 1176.44 v _112784_/Y (NOR2x2_ASAP7_75t_SL)
+        8    9.59   16.25   37.71 1304.95 v place15125/Y (BUFx12f_ASAP7_75t_SL)
+        1    0.96   12.65   20.46 1360.29 v _112860_/Y (OA21x2_ASAP7_75t_SL)
+                                -18.75   slack (VIOLATED)
+
+The port register held its value through a load enable, so the ready input
+drove a hold multiplexer on each of its 203 flops.
+
 Packer window
 =============
 
@@ -46,3 +64,15 @@ The decisions are those of the shifting window, with the fill level counted
 up to the end of an A-MSDU's last slot. Every packer port gives the same
 value in every cycle as before in all twelve bench runs, compared cycle by
 cycle on a bench build that logs the ports.
+
+Splitter output
+===============
+
+The ``host_rx`` port register now loads through clock gates, one for each
+16 bits (13 gates), whose enable is the OR of ``host_rx_ready`` and the
+inverted ``host_rx_valid``. The ready input reaches that OR and the gates'
+enables, and the valid, skid-valid and event flops through one or two more
+gates. The data selects of the port register (skid entry, new beat or
+zeros) no longer depend on it. The ports behave as before: every splitter
+port gives the same value in every cycle in all twelve bench runs, so the
+interface documents are unchanged.
