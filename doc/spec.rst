@@ -471,9 +471,11 @@ Packer and table budget
 The packer follows the cells of each walked frame, inserts headers and
 padding through a realignment window, and frees each cell after its last
 read grant. The window is a ring of four output beats (64 bytes). Each
-A-MSDU starts at a beat boundary of the ring, and the window sends one beat
-at a time from there. It sends one beat per cycle with no gap between
-A-MSDUs while the walker runs ahead.
+A-MSDU starts at a beat boundary of the ring, and the next A-MSDU enters the
+ring while the last beats of the one before leave. The beats held in the
+ring therefore carry over from one A-MSDU to the next, and cover frames whose
+last beat holds only a few bytes. The packer sends one beat per cycle with no
+gap between A-MSDUs while the walker runs ahead.
 
 A single-port table serves one access a cycle. Each frame costs the queue
 table one read and one write, and each A-MSDU one read and one write. With

@@ -607,14 +607,13 @@ module aare_agg_packer (
       produced_flat = {32'd0, beat_masked};
   end
 
-  localparam int STAGE_BITS = 3 + 5 + 160;
+  localparam int STAGE_BITS = 2 + 5 + 160;
 
   logic                  stage_valid;
   logic                  spare_valid;
   logic [STAGE_BITS-1:0] stage_entry;
   logic [STAGE_BITS-1:0] spare_entry;
   logic [STAGE_BITS-1:0] incoming_entry;
-  logic                  stage_first;
   logic                  stage_final;
   logic                  stage_last;
   logic [4:0]            stage_units;
@@ -622,8 +621,8 @@ module aare_agg_packer (
   logic                  stage_advance;
   logic                  spare_load;
 
-  assign incoming_entry = {plan_first, plan_final, plan_last, plan_units, produced_flat};
-  assign {stage_first, stage_final, stage_last, stage_units, stage_data} = stage_entry;
+  assign incoming_entry = {plan_final, plan_last, plan_units, produced_flat};
+  assign {stage_final, stage_last, stage_units, stage_data} = stage_entry;
 
   assign stage_load    = plan_valid && ((data_count != 4'd0) || pack_read_valid) && !spare_valid;
   assign window_remove = stage_load;
@@ -680,48 +679,47 @@ module aare_agg_packer (
   // boundary. A beat is written with zeros behind it to the end of the next
   // slot, which clears the rest of an A-MSDU's last slot, and that last beat
   // moves the tail on to the next slot. The fill level counts this padding,
-  // so the last slot leaves like a full one.
+  // so the last slot leaves like a full one. The next A-MSDU enters the ring
+  // while the last slots of the one before leave, so the beats in hand carry
+  // over and cover frames whose last beat is short.
   localparam int UNITS       = 32;
   localparam int SLOTS       = UNITS / 8;
 
   logic [15:0]            produced [10];
   logic [UNITS-1:0][15:0] window;
-  logic [4:0]             fill;
-  logic [15:0]            fill_above;
-  logic                   closing;
+  logic [5:0]             fill;
+  logic                   fill_slot;
+  logic                   room_now;
+  logic                   room_after_emit;
+  logic [SLOTS-1:0]       slot_last;
+  logic [7:0][SLOTS-1:0]  head_slot;
   logic [1:0]             out_count;
   logic                   out_space;
 
   logic                   emit;
   logic                   emit_last;
-  logic                   accept_room;
   logic                   stage_closes;
   logic [2:0]             tail_offset;
   logic [4:0]             stage_end;
   logic [4:0]             span;
-  logic [4:0]             fill_kept;
-  logic [4:0]             fill_next;
+  logic [5:0]             fill_kept;
+  logic [5:0]             fill_next;
 
   // ---- Window decisions -----------------------------------------------------
-  // Every decision below is taken from flops (fill, closing, out_space and
-  // the stage head). The fill level is also kept as a thermometer code
-  // (fill_above[j] = fill > j) to avoid comparators in front of them. The
+  // Every decision below is taken from flops (the fill flags, the head
+  // slot's last flag, out_space and the stage head). The fill level is
+  // compared ahead into the three flags that the decisions need. The
   // decisions steer only clock enables and counters, never a data select.
+  // A beat needs the rest of the tail slot and the whole next slot free,
+  // which holds up to 16 units of fill, or 24 while the head slot leaves.
   always_comb begin
     for (int u = 0; u < 10; u++)
       produced[u] = stage_data[16*u +: 16];
 
-    emit      = out_space && fill_above[7];
-    emit_last = closing && !fill_above[8];
+    emit      = out_space && fill_slot;
+    emit_last = |(head_slot[0] & slot_last);
 
-    // room test on fill itself, so that it does not wait for the emit
-    if (closing)
-      accept_room = emit && emit_last;
-    else if (stage_first)
-      accept_room = !fill_above[6] || (out_space && fill_above[7] && !fill_above[14]);
-    else
-      accept_room = !fill_above[7] || (out_space && !fill_above[15]);
-    window_accept = stage_valid && accept_room;
+    window_accept = stage_valid && (room_now || (emit && room_after_emit));
 
     // span of the beat, to the next slot after an A-MSDU's last beat
     stage_closes = stage_final && stage_last;
@@ -731,8 +729,8 @@ module aare_agg_packer (
     else
       span = stage_units;
 
-    fill_kept = emit ? fill - 5'd8 : fill;
-    fill_next = window_accept ? fill_kept + span : fill_kept;
+    fill_kept = emit ? fill - 6'd8 : fill;
+    fill_next = window_accept ? fill_kept + 6'(span) : fill_kept;
   end
 
   // ---- Write side -----------------------------------------------------------
@@ -752,8 +750,8 @@ module aare_agg_packer (
     for (int p = 0; p < 16; p++) begin
       aligned[p] = 16'd0;
       for (int u = 0; u < 10; u++)
-        if (p - u >= 0 && p - u < 8 && rotate_offset[p] == 3'(p - u))
-          aligned[p] = aligned[p] | produced[u];
+        if (p - u >= 0 && p - u < 8)
+          aligned[p] = aligned[p] | ({16{rotate_offset[p] == 3'(p - u)}} & produced[u]);
     end
 
     // tail slot from the offset on, and the next slot
@@ -777,6 +775,16 @@ module aare_agg_packer (
         window[j] <= slot_distance[j][0] ? aligned[8 + j % 8] : aligned[j % 8];
   end
 
+  // The slot that holds an A-MSDU's last unit is marked, and every other
+  // slot that a beat writes is cleared.
+  always_ff @(posedge window_clk) begin
+    for (int s = 0; s < SLOTS; s++)
+      if (reset)
+        slot_last[s] <= 1'b0;
+      else if (slot_distance[8*s] == 2'd0 || slot_distance[8*s] == 2'd1)
+        slot_last[s] <= stage_closes && (slot_distance[8*s] == slot_advance - 2'd1);
+  end
+
   always_ff @(posedge window_clk) begin
     if (reset) begin
       tail_offset <= 3'd0;
@@ -796,7 +804,6 @@ module aare_agg_packer (
 
   // ---- Read side ------------------------------------------------------------
   // The head slot is kept one-hot, in a copy for each unit of the beat
-  logic [7:0][SLOTS-1:0]  head_slot;
   logic [7:0][15:0]       emit_data;
   logic                   slot_clk;
 
@@ -804,8 +811,7 @@ module aare_agg_packer (
     for (int u = 0; u < 8; u++) begin
       emit_data[u] = 16'd0;
       for (int s = 0; s < SLOTS; s++)
-        if (head_slot[u][s])
-          emit_data[u] = emit_data[u] | window[8*s + u];
+        emit_data[u] = emit_data[u] | ({16{head_slot[u][s]}} & window[8*s + u]);
     end
   end
 
@@ -827,18 +833,19 @@ module aare_agg_packer (
   // ---- Fill and A-MSDU state ------------------------------------------------
   always_ff @(posedge clk) begin
     if (reset) begin
-      fill             <= 5'd0;
-      fill_above       <= 16'd0;
-      closing          <= 1'b0;
+      fill             <= 6'd0;
+      fill_slot        <= 1'b0;
+      room_now         <= 1'b1;
+      room_after_emit  <= 1'b1;
       descriptor_write <= 3'd0;
       descriptor_emit  <= 3'd0;
     end
     else begin
       descriptor_write <= descriptor_write + 3'(descriptor_push);
-      fill <= fill_next;
-      for (int j = 0; j < 16; j++)
-        fill_above[j] <= fill_next > 5'(j);
-      closing <= (closing && !(emit && emit_last)) || (window_accept && stage_closes);
+      fill             <= fill_next;
+      fill_slot        <= fill_next >= 6'd8;
+      room_now         <= fill_next <= 6'd16;
+      room_after_emit  <= fill_next <= 6'd24;
       if (emit && emit_last)
         descriptor_emit <= descriptor_emit + 3'd1;
     end
@@ -877,18 +884,12 @@ module aare_agg_packer (
     emit_tid     = 4'd0;
     emit_station = 8'd0;
     for (int e = 0; e < 4; e++) begin
-      if (emit_entry[0][e])
-        emit_pn[15:0] = emit_pn[15:0] | descriptor_pn_q[e][15:0];
-      if (emit_entry[1][e])
-        emit_pn[31:16] = emit_pn[31:16] | descriptor_pn_q[e][31:16];
-      if (emit_entry[2][e])
-        emit_pn[47:32] = emit_pn[47:32] | descriptor_pn_q[e][47:32];
-      if (emit_entry[3][e])
-        emit_length = emit_length | descriptor_length_q[e];
-      if (emit_entry[4][e]) begin
-        emit_tid     = emit_tid | descriptor_tid_q[e];
-        emit_station = emit_station | descriptor_station_q[e];
-      end
+      emit_pn[15:0]  = emit_pn[15:0] | ({16{emit_entry[0][e]}} & descriptor_pn_q[e][15:0]);
+      emit_pn[31:16] = emit_pn[31:16] | ({16{emit_entry[1][e]}} & descriptor_pn_q[e][31:16]);
+      emit_pn[47:32] = emit_pn[47:32] | ({16{emit_entry[2][e]}} & descriptor_pn_q[e][47:32]);
+      emit_length    = emit_length | ({14{emit_entry[3][e]}} & descriptor_length_q[e]);
+      emit_tid       = emit_tid | ({4{emit_entry[4][e]}} & descriptor_tid_q[e]);
+      emit_station   = emit_station | ({8{emit_entry[4][e]}} & descriptor_station_q[e]);
     end
   end
 
@@ -933,7 +934,7 @@ module aare_agg_packer (
   always_comb begin
     for (int g = 0; g < GROUPS; g++) begin
       group_tail[g] = group_count[g] == 2'd2;
-      group_emit[g] = group_count[g] != 2'd2 && fill_above[7];
+      group_emit[g] = group_count[g] != 2'd2 && fill_slot;
     end
     for (int b = 0; b < BEAT_BITS; b++)
       head_next[b] = (group_tail[b / 16] && out_tail[b]) || (group_emit[b / 16] && emit_beat[b]);

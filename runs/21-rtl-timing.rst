@@ -45,6 +45,13 @@ register from the input ``host_rx_ready`` through eight gates after its
 The port register held its value through a load enable, so the ready input
 drove a hold multiplexer on each of its 203 flops.
 
+The bench run ``alone`` of run 20 read 99.73% for ``sec_tx`` alone, with
+12 single idle cycles inside A-MSDUs against the specification's one beat per
+cycle. Each follows a frame whose last beat holds only a few bytes. The
+window then held less than one output beat, and it took one beat a cycle.
+It could not build up beats in hand, because it emptied at the end of every
+A-MSDU before it took the next one.
+
 Packer window
 =============
 
@@ -76,3 +83,53 @@ gates. The data selects of the port register (skid entry, new beat or
 zeros) no longer depend on it. The ports behave as before: every splitter
 port gives the same value in every cycle in all twelve bench runs, so the
 interface documents are unchanged.
+
+Packer rates
+============
+
+With the ring in place, the window no longer waits for an A-MSDU to leave.
+The last beat of an A-MSDU moves the tail to the next slot and marks the slot
+that ends it, and the next A-MSDU is written behind it at once. A beat is
+taken while the rest of the tail slot and the next slot are free (fill up to
+16 units, or 24 while the head slot leaves), and a slot leaves when it is
+full or marked. The fill therefore keeps what it gains from first beats and
+padded slots, and covers the short last beats. The stage entry no longer
+carries the first-beat flag, which only the old room test read.
+
+The rates printed by the bench, before (run 20's RTL) and after, are given
+below. Both runs pass.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Bench figure
+     - Before
+     - After
+   * - ``sec_tx`` alone, mixed sizes
+     - 99.73%, 12 idle cycles in 3,285
+     - 100.00%, 3 idle cycles in 3,276
+   * - ``rate_alone_min_pct``
+     - 99.73 (``sec_tx``)
+     - 99.95 (``host_rx``, 2 idle cycles)
+   * - ``rate_all_min_pct``
+     - 98.80
+     - 98.80
+   * - ``sec_tx``, 128-byte MSDUs in the stress run
+     - 91.60
+     - 93.27
+   * - ``rate_96byte_min_pct``
+     - 71.90
+     - 76.60
+   * - ``rate_short_min_pct``
+     - 30.51
+     - 31.20
+   * - ``rate_60byte_min_pct``
+     - 46.47
+     - 46.47
+
+The three idle cycles left on ``sec_tx`` are set by the buffer port. The run
+reads 3,195 beats from the buffer for 3,192 beats on ``sec_tx``, one read a
+cycle, and the rate counts the larger number for each A-MSDU. The
+``host_rx`` figure comes from the splitter, whose test phase now starts
+nine cycles earlier. It lost one cycle in run 20.
