@@ -70,8 +70,8 @@ latency:
 targets:
 	$(PYTHON) scripts/check_targets.py build/flow/final.odb --floorplan build/flow/floorplan.odb --report $(SIGNOFF_OUT)/full/report.json
 
-# Mutant 29 of the sign-off draw survives the bench, because it is
-# equivalent; this proves it by induction
+# The mutant of the splitter's chase count reset survives the bench,
+# because it is equivalent; this proves it by induction
 mutant-proof:
 	$(PYTHON) tests/formal/run_mutant_chase.py
 

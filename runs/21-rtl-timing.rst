@@ -133,3 +133,107 @@ reads 3,195 beats from the buffer for 3,192 beats on ``sec_tx``, one read a
 cycle, and the rate counts the larger number for each A-MSDU. The
 ``host_rx`` figure comes from the splitter, whose test phase now starts
 nine cycles earlier. It lost one cycle in run 20.
+
+Results
+=======
+
+Each commit was run through the bench (sign-off groups lock, design and
+bench), mutants, coverage, ``make fourstate``, ``make synth`` (3 threads)
+and sign-off's ``gatesim`` on the synthesized netlist. The results are given
+below. The baseline column is run 20's RTL (commit ``83c06bd``), synthesized
+and benched the same way, with the mutant and coverage figures of run 20.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Check
+     - Baseline
+     - Ring window (``f69c093``)
+     - Splitter (``7f15504``)
+     - Rates (``07911ee``)
+   * - Bench, 12 runs
+     - pass
+     - pass
+     - pass
+     - pass
+   * - Mutants, all and control
+     - 29 of 30, 20 of 20
+     - 28 of 30, 20 of 20
+     - 28 of 30, 20 of 20
+     - 29 of 30, 20 of 20
+   * - Lines and branches
+     - 99.8%, 99.5%
+     - 99.83%, 99.47%
+     - 99.83%, 99.47%
+     - 99.83%, 99.46%
+   * - Four-state simulation
+     - \-
+     - pass
+     - pass
+     - pass
+   * - Cells after synthesis
+     - 73,204
+     - 76,818
+     - 76,395
+     - 76,538
+   * - Cell area after synthesis
+     - 35,202 um2
+     - 35,638 um2
+     - 35,604 um2
+     - 35,628 um2
+   * - Gatesim on the synthesized netlist
+     - \-
+     - 12 runs pass from 3 random starts and all ones
+     - same
+     - same
+
+The survivor on the first two commits was a stuck bit on the running OR of a
+one-hot multiplexer written as ``if (select) value = value | entry``. The
+one-hot select hides such a bit from every test, so the third commit writes
+these multiplexers as AND-OR terms. The one survivor left is the splitter's
+chase count reset, which ``make mutant-proof`` still proves equivalent. The
+size check passes at 76,515 cells. The ring, its select copies and the
+output group counts add about 3,600 cells, and the splitter's gates remove
+about 400.
+
+A quick OpenSTA session on the synthesized netlists at the SS corner, with
+ideal clocks, no wire load and cells as mapped, gives the worst setup slack
+into the changed registers below. These are estimates before placement and
+repair, for comparison only.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Endpoints
+     - Baseline
+     - Rates (``07911ee``)
+   * - Packer window registers
+     - +327.6 ps, from ``out_space`` through 14 cells with five buffer
+       levels of select fanout
+     - +494.1 ps, from ``rotate_offset`` through 10 cells
+   * - Packer fill and decision registers
+     - +283.8 ps
+     - +301.9 ps
+   * - Packer output registers
+     - +321.2 ps, from ``sec_tx_ready``
+     - +286.4 ps, from ``sec_tx_ready``; the emit multiplexer from
+       ``head_slot`` reads +626.0 ps
+   * - From ``host_rx_ready``
+     - +161.1 ps, into ``host_rx_data[14]``
+     - +268.9 ps, into a port-register clock gate through two cells
+
+The splitter's worst register path at synthesis is now its realignment data
+path into the port register (+137.0 ps, from ``data_read_pointer``). That
+RTL is unchanged, and the same path read +172.4 ps in the baseline
+synthesis, a difference that comes from mapping.
+
+Not run: placement, clock tree, routing and sign-off timing, so the slack
+after routing is not known. A clock gate's clock arrives ahead of its
+registers after the tree is built, which takes from the enable margin of the
+splitter's port-register gates. The lock check fails in every run above,
+because the committed limits file lacks the outline goal that the locked
+copy holds. Gatesim on the final netlist did not run, for want of a routed
+database.
+
