@@ -612,20 +612,22 @@ module aare_rx_split #(
     host_skid_pn      <= mpdu_pn;
   end
 
-  // Outputs are zero while host_rx_valid is low. The port register loads
-  // through clock gates, one for each 16 bits, so that host_rx_ready reaches
-  // only the OR of host_load and the gates' enables. Its data selects do not
-  // depend on host_rx_ready.
+  // Outputs are zero while host_rx_valid is low. The port register takes a
+  // load enable for each 16 bits from its own copy of host_rx_valid, so that
+  // host_rx_ready reaches each group's 16 flops through one OR. Its data
+  // selects do not depend on host_rx_ready, and reset stays out of the
+  // enable. A clock gate would need its enable a gate's tree depth earlier,
+  // which the 518 ps input delay leaves no room for.
   localparam int HOST_BITS   = 128 + 1 + 14 + 8 + 4 + 48;
   localparam int HOST_GROUPS = (HOST_BITS + 15) / 16;
 
-  logic [HOST_BITS-1:0] host_port;
-  logic [HOST_BITS-1:0] host_port_next;
+  logic [HOST_BITS-1:0]   host_port;
+  logic [HOST_BITS-1:0]   host_port_next;
+  logic [HOST_GROUPS-1:0] group_valid;
+  logic [HOST_GROUPS-1:0] group_load;
 
   always_comb begin
-    if (reset)
-      host_port_next = '0;
-    else if (host_skid_valid)
+    if (host_skid_valid)
       host_port_next = {host_skid_data, host_skid_last, host_skid_length, host_skid_station, host_skid_tid, host_skid_pn};
     else if (emit)
       host_port_next = {emit_masked, emit_last, emit_length, mpdu_station, mpdu_tid, mpdu_pn};
@@ -637,17 +639,16 @@ module aare_rx_split #(
     localparam int LOW  = 16 * g;
     localparam int HIGH = (16 * g + 15 < HOST_BITS) ? 16 * g + 15 : HOST_BITS - 1;
 
-    logic host_port_clk;
+    assign group_load[g] = ~group_valid[g] | host_rx_ready;
 
-    aare_clock_gate u_host_port_gate (
-      .clk         (clk),
-      .enable      (host_load | reset),
-      .test_enable (scan_en),
-      .gated_clk   (host_port_clk)
-    );
-
-    always_ff @(posedge host_port_clk) begin
-      host_port[HIGH:LOW] <= host_port_next[HIGH:LOW];
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        host_port[HIGH:LOW] <= '0;
+        group_valid[g]      <= 1'b0;
+      end else if (group_load[g]) begin
+        host_port[HIGH:LOW] <= host_port_next[HIGH:LOW];
+        group_valid[g]      <= host_skid_valid | emit;
+      end
     end
   end
 
