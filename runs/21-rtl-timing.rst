@@ -75,14 +75,24 @@ cycle on a bench build that logs the ports.
 Splitter output
 ===============
 
-The ``host_rx`` port register now loads through clock gates, one for each
-16 bits (13 gates), whose enable is the OR of ``host_rx_ready`` and the
-inverted ``host_rx_valid``. The ready input reaches that OR and the gates'
-enables, and the valid, skid-valid and event flops through one or two more
-gates. The data selects of the port register (skid entry, new beat or
-zeros) no longer depend on it. The ports behave as before: every splitter
-port gives the same value in every cycle in all twelve bench runs, so the
-interface documents are unchanged.
+Each group of 16 bits of the ``host_rx`` port register (13 groups) now keeps
+its own copy of ``host_rx_valid`` and loads when that copy is 0 or
+``host_rx_ready`` is 1. The ready input therefore reaches each group's 16
+hold multiplexers through one OR, and the valid, skid-valid and event flops
+through one or two gates. The data selects of the port register (skid
+entry, new beat or zeros) no longer depend on it. The copies count for
+themselves, so that synthesis keeps them apart.
+
+Commit ``7f15504`` first loaded the port register through a clock gate for
+each 16 bits. Run 07 had taken the same register off its single gate,
+because a gate's clock arrives about 100 ps ahead of its registers and the
+enable from ``host_rx_ready`` then missed setup by 23 to 35 ps. Smaller
+gates shorten that lead but do not remove it, so commit ``898f392`` uses
+the load enables above instead, with reset ahead of the enable.
+
+The ports behave as before. Every splitter and packer port gives the same
+value in every cycle as with the previous commit, in all twelve bench runs,
+so the interface documents are unchanged.
 
 Packer rates
 ============
@@ -140,19 +150,24 @@ Results
 Each commit was run through the bench (sign-off groups lock, design and
 bench), mutants, coverage, ``make fourstate``, ``make synth`` (3 threads)
 and sign-off's ``gatesim`` on the synthesized netlist. The results are given
-below. The baseline column is run 20's RTL (commit ``83c06bd``), synthesized
-and benched the same way, with the mutant and coverage figures of run 20.
+below. The baseline is run 20's RTL (commit ``83c06bd``), benched and
+synthesized the same way, with the mutant and coverage figures of run 20.
+The commits are the ring window (``f69c093``), the splitter's clock gates
+(``7f15504``), the rates (``07911ee``) and the splitter's load enables
+(``898f392``).
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 18 18 18 18
+   :widths: 20 16 16 16 16 16
 
    * - Check
      - Baseline
-     - Ring window (``f69c093``)
-     - Splitter (``7f15504``)
-     - Rates (``07911ee``)
+     - ``f69c093``
+     - ``7f15504``
+     - ``07911ee``
+     - ``898f392``
    * - Bench, 12 runs
+     - pass
      - pass
      - pass
      - pass
@@ -162,13 +177,16 @@ and benched the same way, with the mutant and coverage figures of run 20.
      - 28 of 30, 20 of 20
      - 28 of 30, 20 of 20
      - 29 of 30, 20 of 20
+     - 29 of 30, 20 of 20
    * - Lines and branches
      - 99.8%, 99.5%
      - 99.83%, 99.47%
      - 99.83%, 99.47%
      - 99.83%, 99.46%
+     - 99.83%, 99.47%
    * - Four-state simulation
      - \-
+     - pass
      - pass
      - pass
      - pass
@@ -177,30 +195,37 @@ and benched the same way, with the mutant and coverage figures of run 20.
      - 76,818
      - 76,395
      - 76,538
+     - 75,782
    * - Cell area after synthesis
      - 35,202 um2
      - 35,638 um2
      - 35,604 um2
      - 35,628 um2
+     - 35,565 um2
    * - Gatesim on the synthesized netlist
      - \-
-     - 12 runs pass from 3 random starts and all ones
-     - same
-     - same
+     - pass
+     - pass
+     - pass
+     - pass
 
-The survivor on the first two commits was a stuck bit on the running OR of a
-one-hot multiplexer written as ``if (select) value = value | entry``. The
-one-hot select hides such a bit from every test, so the third commit writes
-these multiplexers as AND-OR terms. The one survivor left is the splitter's
-chase count reset, which ``make mutant-proof`` still proves equivalent. The
-size check passes at 76,515 cells. The ring, its select copies and the
-output group counts add about 3,600 cells, and the splitter's gates remove
-about 400.
+Gatesim passed all twelve runs from three random starts and from all ones
+on each synthesized netlist. The survivor on the first two commits was a
+stuck bit on the running OR of a one-hot multiplexer written as
+``if (select) value = value | entry``. The one-hot select hides such a bit
+from every test, so the third commit writes these multiplexers as AND-OR
+terms. The one survivor left is the splitter's chase count reset, which
+``make mutant-proof`` still proves equivalent (run on ``07911ee``). The
+size check passes at 76,515 cells on ``07911ee``. The ring, its select
+copies and the output group counts add about 3,600 cells after synthesis
+(``f69c093``), and the later commits move the count by 143 to 756 cells
+either way. In all, the block gains 2,578 cells and 363 um2 of cell area
+(1.0%) after synthesis.
 
 A quick OpenSTA session on the synthesized netlists at the SS corner, with
 ideal clocks, no wire load and cells as mapped, gives the worst setup slack
-into the changed registers below. These are estimates before placement and
-repair, for comparison only.
+into the changed registers below. These are estimates before placement,
+sizing and repair, for comparison only.
 
 .. list-table::
    :header-rows: 1
@@ -208,32 +233,33 @@ repair, for comparison only.
 
    * - Endpoints
      - Baseline
-     - Rates (``07911ee``)
+     - ``898f392``
    * - Packer window registers
      - +327.6 ps, from ``out_space`` through 14 cells with five buffer
        levels of select fanout
-     - +494.1 ps, from ``rotate_offset`` through 10 cells
+     - +498.6 ps, from ``rotate_offset`` through 10 cells
    * - Packer fill and decision registers
      - +283.8 ps
-     - +301.9 ps
+     - +319.2 ps
    * - Packer output registers
      - +321.2 ps, from ``sec_tx_ready``
-     - +286.4 ps, from ``sec_tx_ready``; the emit multiplexer from
-       ``head_slot`` reads +626.0 ps
+     - +286.3 ps, from ``sec_tx_ready``; the emit multiplexer from
+       ``head_slot`` reads +626.0 ps on ``07911ee``
    * - From ``host_rx_ready``
-     - +161.1 ps, into ``host_rx_data[14]``
-     - +268.9 ps, into a port-register clock gate through two cells
+     - +161.1 ps, into ``host_rx_data[14]`` through two ORs, three buffers
+       and an OA21
+     - +132.4 ps, into ``group_valid[3]`` through a NOR2, one buffer and an
+       OA21
 
-The splitter's worst register path at synthesis is now its realignment data
-path into the port register (+137.0 ps, from ``data_read_pointer``). That
-RTL is unchanged, and the same path read +172.4 ps in the baseline
-synthesis, a difference that comes from mapping.
+The splitter's figure is lower at this stage although its logic is
+shallower. The ready input now drives 16 loads, and each group's NOR2 is
+mapped at its smallest size with a buffer behind it, which placement
+sizing replaces. With the clock gates of ``7f15504`` the same input read
++268.9 ps at a gate's enable, but that estimate takes no account of the
+gate's lead in the clock tree, which cost run 07 its margin.
 
 Not run: placement, clock tree, routing and sign-off timing, so the slack
-after routing is not known. A clock gate's clock arrives ahead of its
-registers after the tree is built, which takes from the enable margin of the
-splitter's port-register gates. The lock check fails in every run above,
+after routing is not known. The lock check fails in every run above,
 because the committed limits file lacks the outline goal that the locked
 copy holds. Gatesim on the final netlist did not run, for want of a routed
 database.
-
