@@ -607,14 +607,13 @@ module aare_agg_packer (
       produced_flat = {32'd0, beat_masked};
   end
 
-  localparam int STAGE_BITS = 3 + 5 + 160;
+  localparam int STAGE_BITS = 2 + 5 + 160;
 
   logic                  stage_valid;
   logic                  spare_valid;
   logic [STAGE_BITS-1:0] stage_entry;
   logic [STAGE_BITS-1:0] spare_entry;
   logic [STAGE_BITS-1:0] incoming_entry;
-  logic                  stage_first;
   logic                  stage_final;
   logic                  stage_last;
   logic [4:0]            stage_units;
@@ -622,8 +621,8 @@ module aare_agg_packer (
   logic                  stage_advance;
   logic                  spare_load;
 
-  assign incoming_entry = {plan_first, plan_final, plan_last, plan_units, produced_flat};
-  assign {stage_first, stage_final, stage_last, stage_units, stage_data} = stage_entry;
+  assign incoming_entry = {plan_final, plan_last, plan_units, produced_flat};
+  assign {stage_final, stage_last, stage_units, stage_data} = stage_entry;
 
   assign stage_load    = plan_valid && ((data_count != 4'd0) || pack_read_valid) && !spare_valid;
   assign window_remove = stage_load;
@@ -674,125 +673,179 @@ module aare_agg_packer (
   // ==========================================================================
   // ---- Realignment window ---------------------------------------------------
   // ==========================================================================
-  // The window holds sixteen 2-byte units. Subframes start on 4-byte
-  // boundaries and the inserted length field is two bytes, so every beat
-  // lands on a unit boundary. A beat adds at most ten units (a 16-byte frame
-  // with length and padding) and the window gives eight units a cycle.
-  logic [15:0][15:0] window;
-  logic [4:0]        fill;
-  logic [15:0]       fill_above;
-  logic              closing;
-  logic [1:0]        out_count;
-  logic              out_space;
+  // The window is a ring of 32 two-byte units, read out one slot of eight
+  // units (one output beat) at a time. Subframes start on 4-byte boundaries
+  // and the inserted length field is two bytes, so every beat lands on a unit
+  // boundary. A beat is written with zeros behind it to the end of the next
+  // slot, which clears the rest of an A-MSDU's last slot, and that last beat
+  // moves the tail on to the next slot. The fill level counts this padding,
+  // so the last slot leaves like a full one. The next A-MSDU enters the ring
+  // while the last slots of the one before leave, so the beats in hand carry
+  // over and cover frames whose last beat is short.
+  localparam int UNITS       = 32;
+  localparam int SLOTS       = UNITS / 8;
 
-  logic [15:0]       produced [10];
-  logic              emit;
-  logic              emit_last;
-  logic              shift;
-  logic              accept_room;
-  logic [4:0]        kept;
-  logic [4:0]        fill_sum;
-  logic [4:0]        fill_sum_shifted;
-  logic [15:0]       keep_unit;
-  logic [7:0]        shift_unit;
-  logic [16:0]       fill_is;
-  logic [15:0]       kept_is;
-  logic [15:0][15:0] window_next;
-  logic [4:0]        fill_next;
+  logic [15:0]            produced [10];
+  logic [UNITS-1:0][15:0] window;
+  logic [5:0]             fill;
+  logic                   fill_slot;
+  logic                   room_now;
+  logic                   room_after_emit;
+  logic [SLOTS-1:0]       slot_last;
+  logic [7:0][SLOTS-1:0]  head_slot;
+  logic [1:0]             out_count;
+  logic                   out_space;
 
-  // ---- Window selects ------------------------------------------------------
-  // Every select below is decoded from flops (fill, closing, out_space and
-  // the stage head), so the window update is one decode and one AND-OR. The
-  // fill level is also kept as a thermometer code (fill_above[j] = fill > j)
-  // to avoid comparators in front of the selects.
+  logic                   emit;
+  logic                   emit_last;
+  logic                   stage_closes;
+  logic [2:0]             tail_offset;
+  logic [4:0]             stage_end;
+  logic [4:0]             span;
+  logic [5:0]             fill_kept;
+  logic [5:0]             fill_next;
+
+  // ---- Window decisions -----------------------------------------------------
+  // Every decision below is taken from flops (the fill flags, the head
+  // slot's last flag, out_space and the stage head). The fill level is
+  // compared ahead into the three flags that the decisions need. The
+  // decisions steer only clock enables and counters, never a data select.
+  // A beat needs the rest of the tail slot and the whole next slot free,
+  // which holds up to 16 units of fill, or 24 while the head slot leaves.
   always_comb begin
     for (int u = 0; u < 10; u++)
       produced[u] = stage_data[16*u +: 16];
 
-    emit      = out_space && (fill_above[7] || (closing && fill_above[0]));
-    emit_last = closing && !fill_above[8];
-    shift     = out_space && fill_above[7];
+    emit      = out_space && fill_slot;
+    emit_last = |(head_slot[0] & slot_last);
 
-    // room test on fill itself, so that it does not wait for kept
-    if (closing)
-      accept_room = emit && emit_last;
-    else if (stage_first)
-      accept_room = !fill_above[6] || (out_space && fill_above[7] && !fill_above[14]);
+    window_accept = stage_valid && (room_now || (emit && room_after_emit));
+
+    // span of the beat, to the next slot after an A-MSDU's last beat
+    stage_closes = stage_final && stage_last;
+    stage_end    = {2'd0, tail_offset} + stage_units;
+    if (stage_closes)
+      span = ((stage_end + 5'd7) & 5'b11000) - {2'd0, tail_offset};
     else
-      accept_room = !fill_above[7] || (out_space && !fill_above[15]);
-    window_accept = stage_valid && accept_room;
+      span = stage_units;
 
-    if (!emit)
-      kept = fill;
-    else if (shift)
-      kept = fill - 5'd8;
-    else
-      kept = 5'd0;
-
-    fill_is[0]  = !fill_above[0];
-    fill_is[16] = fill_above[15];
-    for (int k = 1; k < 16; k++)
-      fill_is[k] = fill_above[k - 1] && !fill_above[k];
-
-    for (int k = 0; k < 16; k++)
-      kept_is[k] = !emit && fill_is[k];
-    for (int k = 0; k <= 8; k++)
-      kept_is[k] = kept_is[k] || (shift && fill_is[k + 8]);
-    kept_is[0] = kept_is[0] || (emit && !shift);
-
-    for (int j = 0; j < 16; j++)
-      keep_unit[j] = !emit && fill_above[j];
-    for (int j = 0; j < 8; j++)
-      shift_unit[j] = shift && fill_above[j + 8];
-
-    for (int j = 0; j < 16; j++) begin
-      window_next[j] = keep_unit[j] ? window[j] : 16'd0;
-      if (j < 8)
-        window_next[j] = window_next[j] | (shift_unit[j] ? window[j + 8] : 16'd0);
-      for (int u = 0; u < 10; u++)
-        if (u <= j)
-          window_next[j] = window_next[j] | ((window_accept && kept_is[j - u]) ? produced[u] : 16'd0);
-    end
-
-    // fill after the emit and the accept, sums formed ahead of the selects
-    fill_sum         = fill + stage_units;
-    fill_sum_shifted = fill_sum - 5'd8;
-    if (!window_accept)
-      fill_next = kept;
-    else if (!emit)
-      fill_next = fill_sum;
-    else if (shift)
-      fill_next = fill_sum_shifted;
-    else
-      fill_next = stage_units;
+    fill_kept = emit ? fill - 6'd8 : fill;
+    fill_next = window_accept ? fill_kept + 6'(span) : fill_kept;
   end
 
-  logic window_clk;
+  // ---- Write side -----------------------------------------------------------
+  // A beat is first rotated to its offset in the tail slot, then written to
+  // the tail slot from that offset on and to the whole next slot. Each
+  // rotated unit keeps its own copy of the offset, and each window unit its
+  // own slot distance from the tail slot, so that no select drives more than
+  // one unit of 16 flops.
+  logic [15:0][2:0]       rotate_offset;
+  logic [15:0][15:0]      aligned;
+  logic [UNITS-1:0][1:0]  slot_distance;
+  logic [UNITS-1:0]       unit_write;
+  logic [1:0]             slot_advance;
+  logic                   window_clk;
+
+  always_comb begin
+    for (int p = 0; p < 16; p++) begin
+      aligned[p] = 16'd0;
+      for (int u = 0; u < 10; u++)
+        if (p - u >= 0 && p - u < 8)
+          aligned[p] = aligned[p] | ({16{rotate_offset[p] == 3'(p - u)}} & produced[u]);
+    end
+
+    // tail slot from the offset on, and the next slot
+    for (int j = 0; j < UNITS; j++)
+      unit_write[j] = (slot_distance[j] == 2'd1)
+                   || (slot_distance[j] == 2'd0 && rotate_offset[j % 8] <= 3'(j % 8));
+
+    slot_advance = 2'(({2'd0, tail_offset} + span) >> 3);
+  end
 
   aare_clock_gate window_gate (
     .clk         (clk),
-    .enable      (emit || window_accept || reset),
+    .enable      (window_accept || reset),
     .test_enable (scan_en),
     .gated_clk   (window_clk)
   );
 
-  always_ff @(posedge window_clk)
-    window <= window_next;
+  always_ff @(posedge window_clk) begin
+    for (int j = 0; j < UNITS; j++)
+      if (unit_write[j])
+        window[j] <= slot_distance[j][0] ? aligned[8 + j % 8] : aligned[j % 8];
+  end
 
+  // The slot that holds an A-MSDU's last unit is marked, and every other
+  // slot that a beat writes is cleared.
+  always_ff @(posedge window_clk) begin
+    for (int s = 0; s < SLOTS; s++)
+      if (reset)
+        slot_last[s] <= 1'b0;
+      else if (slot_distance[8*s] == 2'd0 || slot_distance[8*s] == 2'd1)
+        slot_last[s] <= stage_closes && (slot_distance[8*s] == slot_advance - 2'd1);
+  end
+
+  always_ff @(posedge window_clk) begin
+    if (reset) begin
+      tail_offset <= 3'd0;
+      for (int p = 0; p < 16; p++)
+        rotate_offset[p] <= 3'd0;
+      for (int j = 0; j < UNITS; j++)
+        slot_distance[j] <= 2'(j / 8);
+    end
+    else begin
+      tail_offset <= tail_offset + span[2:0];
+      for (int p = 0; p < 16; p++)
+        rotate_offset[p] <= rotate_offset[p] + span[2:0];
+      for (int j = 0; j < UNITS; j++)
+        slot_distance[j] <= slot_distance[j] - slot_advance;
+    end
+  end
+
+  // ---- Read side ------------------------------------------------------------
+  // The head slot is kept one-hot, in a copy for each unit of the beat
+  logic [7:0][15:0]       emit_data;
+  logic                   slot_clk;
+
+  always_comb begin
+    for (int u = 0; u < 8; u++) begin
+      emit_data[u] = 16'd0;
+      for (int s = 0; s < SLOTS; s++)
+        emit_data[u] = emit_data[u] | ({16{head_slot[u][s]}} & window[8*s + u]);
+    end
+  end
+
+  aare_clock_gate slot_gate (
+    .clk         (clk),
+    .enable      (emit || reset),
+    .test_enable (scan_en),
+    .gated_clk   (slot_clk)
+  );
+
+  always_ff @(posedge slot_clk) begin
+    for (int u = 0; u < 8; u++)
+      if (reset)
+        head_slot[u] <= SLOTS'(1);
+      else
+        head_slot[u] <= {head_slot[u][SLOTS-2:0], head_slot[u][SLOTS-1]};
+  end
+
+  // ---- Fill and A-MSDU state ------------------------------------------------
   always_ff @(posedge clk) begin
     if (reset) begin
-      fill             <= 5'd0;
-      fill_above       <= 16'd0;
-      closing          <= 1'b0;
+      fill             <= 6'd0;
+      fill_slot        <= 1'b0;
+      room_now         <= 1'b1;
+      room_after_emit  <= 1'b1;
       descriptor_write <= 3'd0;
       descriptor_emit  <= 3'd0;
     end
     else begin
       descriptor_write <= descriptor_write + 3'(descriptor_push);
-      fill <= fill_next;
-      for (int j = 0; j < 16; j++)
-        fill_above[j] <= fill_next > 5'(j);
-      closing <= (closing && !(emit && emit_last)) || (window_accept && stage_final && stage_last);
+      fill             <= fill_next;
+      fill_slot        <= fill_next >= 6'd8;
+      room_now         <= fill_next <= 6'd16;
+      room_after_emit  <= fill_next <= 6'd24;
       if (emit && emit_last)
         descriptor_emit <= descriptor_emit + 3'd1;
     end
@@ -814,12 +867,41 @@ module aare_agg_packer (
   logic                 head_clk;
   logic                 tail_clk;
 
-  assign emit_beat = {descriptor_pn_q[descriptor_emit[1:0]],
-                      descriptor_length_q[descriptor_emit[1:0]],
-                      descriptor_tid_q[descriptor_emit[1:0]],
-                      descriptor_station_q[descriptor_emit[1:0]],
-                      emit_last,
-                      window[7:0]};
+  // ---- Sideband of the A-MSDU being sent ------------------------------------
+  // The queue entry being sent is kept one-hot, in a copy for each group of
+  // up to 16 sideband bits: PN in three groups, length, station with TID.
+  localparam int SIDEBAND_GROUPS = 5;
+
+  logic [SIDEBAND_GROUPS-1:0][3:0] emit_entry;
+  logic [47:0]                     emit_pn;
+  logic [13:0]                     emit_length;
+  logic [3:0]                      emit_tid;
+  logic [7:0]                      emit_station;
+
+  always_comb begin
+    emit_pn      = 48'd0;
+    emit_length  = 14'd0;
+    emit_tid     = 4'd0;
+    emit_station = 8'd0;
+    for (int e = 0; e < 4; e++) begin
+      emit_pn[15:0]  = emit_pn[15:0] | ({16{emit_entry[0][e]}} & descriptor_pn_q[e][15:0]);
+      emit_pn[31:16] = emit_pn[31:16] | ({16{emit_entry[1][e]}} & descriptor_pn_q[e][31:16]);
+      emit_pn[47:32] = emit_pn[47:32] | ({16{emit_entry[2][e]}} & descriptor_pn_q[e][47:32]);
+      emit_length    = emit_length | ({14{emit_entry[3][e]}} & descriptor_length_q[e]);
+      emit_tid       = emit_tid | ({4{emit_entry[4][e]}} & descriptor_tid_q[e]);
+      emit_station   = emit_station | ({8{emit_entry[4][e]}} & descriptor_station_q[e]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int g = 0; g < SIDEBAND_GROUPS; g++)
+      if (reset)
+        emit_entry[g] <= 4'b0001;
+      else if (emit && emit_last)
+        emit_entry[g] <= {emit_entry[g][2:0], emit_entry[g][3]};
+  end
+
+  assign emit_beat = {emit_pn, emit_length, emit_tid, emit_station, emit_last, emit_data};
 
   assign out_pop   = sec_tx_valid && sec_tx_ready;
   assign head_load = out_pop || (emit && out_count == 2'd0);
@@ -839,15 +921,30 @@ module aare_agg_packer (
     .gated_clk   (tail_clk)
   );
 
+  // The head register takes the tail entry when two are held, else the
+  // emitted beat or zeros. Each group of 16 bits reads these selects from
+  // its own copy of the entry count.
+  localparam int GROUPS = (BEAT_BITS + 15) / 16;
+
+  logic [GROUPS-1:0][1:0] group_count;
+  logic [GROUPS-1:0]      group_tail;
+  logic [GROUPS-1:0]      group_emit;
+  logic [BEAT_BITS-1:0]   head_next;
+
+  always_comb begin
+    for (int g = 0; g < GROUPS; g++) begin
+      group_tail[g] = group_count[g] == 2'd2;
+      group_emit[g] = group_count[g] != 2'd2 && fill_slot;
+    end
+    for (int b = 0; b < BEAT_BITS; b++)
+      head_next[b] = (group_tail[b / 16] && out_tail[b]) || (group_emit[b / 16] && emit_beat[b]);
+  end
+
   always_ff @(posedge head_clk) begin
     if (reset)
       out_head <= '0;
-    else if (out_count == 2'd2)
-      out_head <= out_tail;
-    else if (emit)
-      out_head <= emit_beat;
     else
-      out_head <= '0;
+      out_head <= head_next;
   end
 
   always_ff @(posedge tail_clk)
@@ -862,11 +959,15 @@ module aare_agg_packer (
       out_count    <= 2'd0;
       out_space    <= 1'b1;
       sec_tx_valid <= 1'b0;
+      for (int g = 0; g < GROUPS; g++)
+        group_count[g] <= 2'd0;
     end
     else begin
       out_count    <= out_count_next;
       out_space    <= (out_count_next != 2'd2);
       sec_tx_valid <= (out_count_next != 2'd0);
+      for (int g = 0; g < GROUPS; g++)
+        group_count[g] <= group_count[g] + 2'(emit) - 2'(out_pop);
     end
   end
 
