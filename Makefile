@@ -11,7 +11,7 @@ SIGNOFF_OUT  := build/signoff
 SIGNOFF_FLAGS ?=
 PYTHON       ?= python3
 
-.PHONY: help ci test bench mutants coverage function model early \
+.PHONY: help ci test cases-index bench mutants coverage function model early \
         check-floorplan check-layout picture fourstate latency mutant-proof targets scan-shift checks \
         signoff docs
 
@@ -24,7 +24,11 @@ help:
 
 # ---- Function ----------------------------------------------------------------
 
-bench:
+# The bench runs the cases that tests/cases/index.txt names
+cases-index:
+	$(PYTHON) model/make_cases.py --check
+
+bench: cases-index
 	$(SIGNOFF) --only lock,design,bench --out $(SIGNOFF_OUT)/bench
 
 mutants:
@@ -33,7 +37,7 @@ mutants:
 coverage:
 	$(SIGNOFF) --only coverage --out $(SIGNOFF_OUT)/coverage
 
-function:
+function: cases-index
 	$(SIGNOFF) --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/function
 
 model:

@@ -228,8 +228,10 @@ while the walker runs and ``sec_rx`` loads the link banks.
      - 18
      - case ``tx_merge_race``
 
-The bench's ``cases`` run reads only the cases that it names, and does not
-name these two yet. With any one of the three waits of the open and the
+The bench's ``cases`` run takes every case that ``tests/cases/index.txt``
+lists, and the case generator writes that index from the case folders, so
+both cases run in sign-off. A listed case with a missing or unreadable
+file fails the run. With any one of the three waits of the open and the
 close removed from the RTL, neither case nor any bench run fails, because
 the RTL serves a queued merge within a few cycles (the link banks serve
 merges first, after the walker) and the packer frees a cell well after the

@@ -3747,11 +3747,13 @@ module aare_amsdu_tb;
 
   // ---- Test: generated cases -----------------------------------------------
 
-  logic [127:0]    case_words [4096];
+  localparam int CASE_WORDS = 16384;
+
+  logic [127:0]    case_words [CASE_WORDS];
 
   // the files hold 128-bit records ending with type FF
   task automatic load_case(input string name, input string file);
-    for (int i = 0; i < 4096; i++) case_words[i] = '0;
+    for (int i = 0; i < CASE_WORDS; i++) case_words[i] = '0;
     $readmemh({"tests/cases/", name, "/", file, ".hex"}, case_words);
   endtask
 
@@ -3872,7 +3874,7 @@ module aare_amsdu_tb;
     forever begin
       word = case_words[position];
       if (word[127:120] == 8'hFF) break;
-      if (word[127:120] == 8'h00 || position >= 4000) begin
+      if (word[127:120] == 8'h00 || position >= CASE_WORDS - 1) begin
         fail($sformatf("bench: case %s input ends without its end record", name));
         break;
       end
@@ -3953,10 +3955,33 @@ module aare_amsdu_tb;
     note($sformatf("case %s: %0d input records checked", name, records));
   endtask
 
+  // Every case that the index names is run, so that a new generated case
+  // needs no change here. A named case whose files are missing fails.
   task automatic test_cases();
-    run_case("tx_aggregation");
-    run_case("tx_two_stations");
-    run_case("rx_rules");
+    string names [$];
+    string line;
+    string name;
+    int    file;
+    file = $fopen("tests/cases/index.txt", "r");
+    if (file == 0) begin
+      fail("bench: tests/cases/index.txt cannot be read");
+      return;
+    end
+    while (!$feof(file)) begin
+      line = "";
+      void'($fgets(line, file));
+      name = "";
+      if ($sscanf(line, "%s", name) == 1 && name.len() > 0 && name.substr(0, 1) != "//") names.push_back(name);
+    end
+    $fclose(file);
+    if (names.size() == 0) fail("bench: tests/cases/index.txt names no case");
+
+    // watchdog per case
+    foreach (names[i]) begin
+      watch_from = cycle;
+      run_case(names[i]);
+    end
+    note($sformatf("%0d cases of tests/cases/index.txt run", names.size()));
   endtask
 
   // ---- Test processes ------------------------------------------------------
