@@ -1206,11 +1206,25 @@ step). A ``sec_rx`` MPDU has one of eight TIDs.
      - 500 and 429
 
 The 128-byte step also fails the run itself when the median of its draws
-is below 85%. The first draw of the ``stress`` run then carries two
-unmeasured steps, two-cell frames to 64 stations and single beats under
-random stalls. The
+is below 85%. The first draw of the ``stress`` run then carries three
+unmeasured steps. They are two-cell frames to 64 stations, single beats
+under random stalls, and A-MSDUs of 13 to 80-byte MSDUs to 32 stations
+while ``sec_tx_ready`` is low in stretches. A low stretch lasts up to 2,
+4, 12 and then 40 cycles, 1,000 cycles each, and half of the last beats
+on offer start one. The
 ``workload`` and ``alone`` runs make four draws each, seeds 1 to 4, of the
 traffic that the section Throughput describes.
+
+Generated cases
+---------------
+
+The ``cases`` run takes every case that ``tests/cases/index.txt`` lists,
+and the case generator writes that index from the case folders. A listed
+case with a missing or unreadable file fails the run. Each case runs twice,
+first with ``sec_tx_ready`` at 1 and then with it low in stretches of up to
+12 cycles, so that the packer holds A-MSDUs while the next ones enter
+behind them. Each A-MSDU must match the reference model's beats exactly in
+both passes.
 
 Protocol model results
 ======================

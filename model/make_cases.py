@@ -283,6 +283,30 @@ def tx_link_race():
     case.save()
 
 
+def tx_short_amsdus():
+    # Short A-MSDUs of eight stations back to back. The bench runs every case
+    # a second time with sec_tx_ready low in stretches, so that the packer's
+    # ring holds the end of one A-MSDU while the next one enters behind it.
+    case = Case("tx_short_amsdus", 6)
+    stations = tuple(range(40, 48))
+    for station in stations:
+        hold(case, station)
+    tid  = {station: 0 for station in stations}
+    sent = 0
+    for index in range(160):
+        station = stations[index] if index < len(stations) else case.random.choice(stations)
+        if case.random.random() < 0.4:
+            tid[station] ^= 1
+        sent += case.host_tx(station, tid[station], case.random.randint(13, 60))
+    case.transmit()
+    release(case, stations, sent, {station: 0x10 * station for station in stations})
+    case.poll(model.TX_AMSDUS, case.block.counters[model.TX_AMSDUS])
+    case.expect_all()
+    for station in stations:
+        case.expect_station(station)
+    case.save()
+
+
 def rx_rules():
     case = Case("rx_rules", 3)
     body = case.payload
@@ -344,6 +368,7 @@ def main():
     rx_rules()
     tx_merge_race()
     tx_link_race()
+    tx_short_amsdus()
     write_index()
 
 

@@ -797,6 +797,13 @@ module aare_amsdu_tb;
   int              sec_tx_busy_percent;
   int              host_rx_busy_percent;
 
+  // sec_tx_ready in stretches, on while sec_tx_stretch_low is above 0
+  int              sec_tx_stretch_low;
+  int              sec_tx_stretch_high;
+  int              sec_tx_stretch_last;
+  int              sec_tx_stretch_left;
+  bit              sec_tx_stretch_ready;
+
   // register master
   bit              reg_lock;
   bit              reg_expect_ack;
@@ -917,6 +924,21 @@ module aare_amsdu_tb;
     if (busy_percent <= 0) return 1'b1;
     if (busy_percent >= 100) return 1'b0;
     return !chance(busy_percent);
+  endfunction
+
+  // Low for 1 to sec_tx_stretch_low cycles, then high for 1 to
+  // sec_tx_stretch_high. A last beat on offer starts a low stretch in
+  // sec_tx_stretch_last percent of cases, so that the packer holds the end
+  // of an A-MSDU while the next one enters behind it.
+  function automatic logic sec_tx_sink();
+    if (sec_tx_stretch_low <= 0) return sink_ready(sec_tx_busy_percent);
+    if (sec_tx_stretch_ready && sec_tx_valid && sec_tx_last && chance(sec_tx_stretch_last)) sec_tx_stretch_left = 0;
+    if (sec_tx_stretch_left <= 0) begin
+      sec_tx_stretch_ready = !sec_tx_stretch_ready;
+      sec_tx_stretch_left  = rand_range(1, sec_tx_stretch_ready ? sec_tx_stretch_high : sec_tx_stretch_low);
+    end
+    sec_tx_stretch_left--;
+    return sec_tx_stretch_ready;
   endfunction
 
   // ---- Monitor state -------------------------------------------------------
@@ -1315,6 +1337,29 @@ module aare_amsdu_tb;
       fail($sformatf("reg_rdata is %h while reg_ack is 0", reg_rdata));
   endfunction
 
+  // a beat on offer stays unchanged until it moves
+  logic [OUTPUT_BITS-1:0] offer_sec_tx;
+  logic [OUTPUT_BITS-1:0] offer_host_rx;
+  bit                     offer_sec_tx_open;
+  bit                     offer_host_rx_open;
+
+  function automatic void check_output_hold();
+    logic [OUTPUT_BITS-1:0] beat_sec_tx;
+    logic [OUTPUT_BITS-1:0] beat_host_rx;
+    beat_sec_tx  = OUTPUT_BITS'({sec_tx_valid, sec_tx_data, sec_tx_last, sec_tx_sta, sec_tx_tid, sec_tx_len, sec_tx_pn});
+    beat_host_rx = OUTPUT_BITS'({host_rx_valid, host_rx_data, host_rx_last, host_rx_sta, host_rx_tid, host_rx_len,
+                                 host_rx_pn});
+    // a reset may withdraw a beat
+    if (rst_n && offer_sec_tx_open && beat_sec_tx !== offer_sec_tx)
+      fail($sformatf("sec_tx beat changed before it moved: %h -> %h", offer_sec_tx, beat_sec_tx));
+    if (rst_n && offer_host_rx_open && beat_host_rx !== offer_host_rx)
+      fail($sformatf("host_rx beat changed before it moved: %h -> %h", offer_host_rx, beat_host_rx));
+    offer_sec_tx_open  = rst_n && sec_tx_valid && !sec_tx_ready;
+    offer_host_rx_open = rst_n && host_rx_valid && !host_rx_ready;
+    offer_sec_tx       = beat_sec_tx;
+    offer_host_rx      = beat_host_rx;
+  endfunction
+
   function automatic void check_reset_quiet();
     if (low_run >= 4 && (host_tx_ready || sec_rx_ready || host_rx_valid || sec_tx_valid || reg_ack))
       fail($sformatf("port active in reset: host_tx_ready %0d sec_rx_ready %0d host_rx_valid %0d sec_tx_valid %0d reg_ack %0d",
@@ -1343,6 +1388,7 @@ module aare_amsdu_tb;
         fail($sformatf("outputs changed between the falling and the rising edge: %h -> %h",
                        output_snapshot ^ port_outputs, port_outputs));
       check_reset_quiet();
+      check_output_hold();
       if (rst_n) begin
         monitor_host_tx();
         monitor_sec_rx();
@@ -2098,7 +2144,7 @@ module aare_amsdu_tb;
     end else begin
       drive_host_tx();
       drive_sec_rx();
-      sec_tx_ready  = sink_ready(sec_tx_busy_percent);
+      sec_tx_ready  = sec_tx_sink();
       host_rx_ready = sink_ready(host_rx_busy_percent);
     end
 
@@ -2272,6 +2318,7 @@ module aare_amsdu_tb;
     rx_gap_percent       = 0;
     sec_tx_busy_percent  = 0;
     host_rx_busy_percent = 0;
+    sec_tx_stretch_low   = 0;
   endfunction
 
   task automatic send_msdu(input aare_tb_msdu m);
@@ -2627,6 +2674,8 @@ module aare_amsdu_tb;
 
   // ---- Test: queue hazards -------------------------------------------------
 
+  localparam int LINK_RACE_DRAWS = 40;
+
   task automatic enqueue_sweep(input int variant, input int offsets[$]);
     aare_tb_msdu first;
     aare_tb_msdu extra;
@@ -2718,6 +2767,52 @@ module aare_amsdu_tb;
     check_counters("deep queue");
   endtask
 
+  // Transmit frames of two or three beats to many stations race the walker's
+  // opens while sec_rx loads the link banks. Now and then a station that
+  // holds one frame is opened just after its second frame's enqueue, whose
+  // merge then waits behind the merges of other stations.
+  task automatic link_race(input int stations, input int length_low, input int length_high, input int cycles);
+    traffic_quiet();
+    gen_tx_mixed        = 1'b0;
+    gen_tx_station_low  = 120;
+    gen_tx_station_high = 120 + stations - 1;
+    gen_tx_length_low   = length_low;
+    gen_tx_length_high  = length_high;
+    gen_tx_tid_keep     = 0;
+    gen_tx_tid_count    = 2;
+    gen_rx_mixed        = 1'b0;
+    gen_rx_length_low   = 65;
+    gen_rx_length_high  = 256;
+    gen_rx_body_low     = 0;
+    gen_rx_body_high    = 100;
+    gen_rx_on           = 1'b1;
+    gen_tx_on           = 1'b1;
+    wait_cycles(cycles);
+    gen_tx_on = 1'b0;
+    gen_rx_on = 1'b0;
+    drain($sformatf("link race, %0d stations, %0d to %0d bytes", stations, length_low, length_high));
+    check_counters("link race");
+  endtask
+
+  // Queues are short only for a few hundred cycles after they start empty, so
+  // the race runs in short draws. Each starts from a reset with random streams
+  // of its own, and offers the same frames whatever ran before it.
+  task automatic link_race_draws(input int count);
+    for (int k = 1; k <= count; k++) begin
+      reset_with_access(4, 0);
+      aare_tb_util::state = aare_tb_util::seed_state(k, "link race");
+      tx_stream           = aare_tb_util::seed_state(k, "link race host_tx");
+      rx_stream           = aare_tb_util::seed_state(k, "link race sec_rx");
+      for (int s = 0; s < 256; s++) begin
+        gen_tx_tid[s]      = 0;
+        rx_generated_pn[s] = 0;
+      end
+      watch_from = cycle;
+      link_race(32, 17, 48, 800);
+    end
+    note($sformatf("link race: %0d draws", count));
+  endtask
+
   task automatic test_queue_race();
     int offsets[$];
     int lengths[$];
@@ -2778,6 +2873,9 @@ module aare_amsdu_tb;
     end
     check_tx_station(103, "enqueue sweep");
     check_counters("queue race");
+
+    // merges racing the open, from a reset in each draw
+    link_race_draws(LINK_RACE_DRAWS);
   endtask
 
   // ---- Test: firmware in mid-traffic ---------------------------------------
@@ -3192,6 +3290,9 @@ module aare_amsdu_tb;
     lows[3] = min_rate(rates);
   endtask
 
+  // sec_tx_ready stretches, longest low and longest high
+  localparam int STRETCHES [4][2] = '{'{2, 1}, '{4, 2}, '{12, 4}, '{40, 3}};
+
   // unmeasured steps, in the run's first draw only
   task automatic stress_functional();
     traffic_quiet();
@@ -3234,6 +3335,29 @@ module aare_amsdu_tb;
     gen_rx_on = 1'b0;
     drain("single beats");
     check_counters("two-cell frames and single beats");
+
+    // Short A-MSDUs of many stations back to back, with sec_tx_ready low in
+    // stretches of several lengths. The packer's ring fills while the end of
+    // one A-MSDU waits and the next one enters behind it.
+    traffic_quiet();
+    gen_tx_mixed        = 1'b0;
+    gen_tx_station_low  = 0;
+    gen_tx_station_high = 31;
+    gen_tx_length_low   = 13;
+    gen_tx_length_high  = 80;
+    gen_tx_tid_keep     = 50;
+    gen_tx_tid_count    = 2;
+    sec_tx_stretch_last = 50;
+    gen_tx_on           = 1'b1;
+    foreach (STRETCHES[i]) begin
+      sec_tx_stretch_low  = STRETCHES[i][0];
+      sec_tx_stretch_high = STRETCHES[i][1];
+      wait_cycles(1000);
+    end
+    gen_tx_on = 1'b0;
+    drain("short A-MSDUs under sec_tx stretches");
+    sec_tx_stretch_low = 0;
+    check_counters("short A-MSDUs under sec_tx stretches");
   endtask
 
   // ---- Test: receive and drop rules ----------------------------------------
@@ -3845,7 +3969,7 @@ module aare_amsdu_tb;
     end
   endfunction
 
-  task automatic run_case(input string name);
+  task automatic run_case(input string name, input bit stretches);
     logic [127:0] word;
     logic [127:0] words [$];
     logic [31:0] index;
@@ -3857,9 +3981,14 @@ module aare_amsdu_tb;
     int position;
     int beats;
     int records;
-    note($sformatf("case %s", name));
+    note($sformatf("case %s%s", name, stretches ? ", sec_tx_ready in stretches" : ""));
     reset_with_access(4, 0);
     traffic_quiet();
+    if (stretches) begin
+      sec_tx_stretch_low  = 12;
+      sec_tx_stretch_high = 4;
+      sec_tx_stretch_last = 50;
+    end
     for (int s = 0; s < 256; s++) captured_tx[s].delete();
     captured_rx.delete();
     capture_on = 1'b1;
@@ -3976,12 +4105,14 @@ module aare_amsdu_tb;
     $fclose(file);
     if (names.size() == 0) fail("bench: tests/cases/index.txt names no case");
 
-    // watchdog per case
-    foreach (names[i]) begin
-      watch_from = cycle;
-      run_case(names[i]);
+    // each case again with sec_tx held in stretches, watchdog per case
+    for (int pass = 0; pass < 2; pass++) begin
+      foreach (names[i]) begin
+        watch_from = cycle;
+        run_case(names[i], pass == 1);
+      end
     end
-    note($sformatf("%0d cases of tests/cases/index.txt run", names.size()));
+    note($sformatf("%0d cases of tests/cases/index.txt run twice", names.size()));
   endtask
 
   // ---- Test processes ------------------------------------------------------
