@@ -213,9 +213,26 @@ checks that cover them.
        ``cases`` run does not name the two generated cases, so sign-off runs
        neither of these counterexamples.
      - medium
-     - None in the design, which matches the model. A bench that fails
-       without a wait needs a way to hold the transmit link queue and the
-       merge stages for a chosen number of cycles, and the ``cases`` run
-       has to name the generated cases.
-     - Protocol model variants ``OPEN_WAITS_MERGE``, ``OPEN_WAITS_TAIL``
-       and ``CLOSE_WAITS_MERGE`` (``make model``) only
+     - None in the design, which matches the model. The ``cases`` run takes
+       every generated case (specification, Generated cases). ``queue_race``
+       adds 40 short draws, each from a reset, of 17 to 48-byte frames to 32
+       stations under ``sec_rx`` load, in which a station holding one frame
+       is sometimes opened while the merge of its second frame waits behind
+       other merges.
+     - The open's merge compare: bench run ``queue_race`` on commit
+       0f74ca4, three of whose 40 draws fail in a copy of the RTL without
+       it (the walker follows a stale ``next`` field). The open's tail
+       compare and the close's merge compare: protocol model variants
+       ``OPEN_WAITS_TAIL`` and ``CLOSE_WAITS_MERGE`` (``make model``) only.
+       Copies of the RTL without one of these waits, with monitors added,
+       passed ``queue_race`` and ``cases``, and short runs of the link race
+       passed too, 180 without the close's compare (1 to 64 stations, 13 to
+       128-byte frames, TIDs kept or changed, ``sec_tx`` held in stretches,
+       transmit quota at its minimum) and 88 without the tail compare (1 to
+       32 stations, 17 to 128-byte frames). Without the tail compare, ten
+       opens of ``queue_race``
+       found the tail's link write still queued, and every such write
+       landed before the walker read the entry. Without the close's
+       compare, merges pending at a close landed at most 7 cycles after
+       it, and the packer freed a walk's first cell 9 cycles after the
+       close at the earliest, so no merge reached a freed cell.

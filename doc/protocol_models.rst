@@ -212,7 +212,7 @@ while the walker runs and ``sec_rx`` loads the link banks.
        station 0 with head A and tail B, reads A's entry before the merge
        lands and follows a next field that was never written.
      - 16
-     - case ``tx_merge_race``
+     - case ``tx_merge_race``, bench run ``queue_race``
    * - Open waits for the tail's link write
      - Frame A is enqueued on the empty station 0 while its SINGLE entry
        still waits in the transmit link queue. The walker opens station 0
@@ -228,14 +228,14 @@ while the walker runs and ``sec_rx`` loads the link banks.
      - 18
      - case ``tx_merge_race``
 
-The bench's ``cases`` run takes every case that ``tests/cases/index.txt``
-lists, and the case generator writes that index from the case folders, so
-both cases run in sign-off. A listed case with a missing or unreadable
-file fails the run. With any one of the three waits of the open and the
-close removed from the RTL, neither case nor any bench run fails, because
-the RTL serves a queued merge within a few cycles (the link banks serve
-merges first, after the walker) and the packer frees a cell well after the
-close. The model does not rely on that margin.
+Both cases run in the bench's ``cases`` run (section Generated cases),
+and pass with any one of the three waits of the open and the close removed
+from the RTL, because the RTL serves a queued merge within a few cycles
+(the link banks serve merges first, after the walker) and the packer frees
+a cell well after the close. The model does not rely on that margin. The
+link-race draws of the bench run ``queue_race`` fail without the open's
+merge compare. No bench run fails without the open's tail compare or the
+close's merge compare.
 
 The second-review cases are states that the pipeline model reaches. An
 enqueue links behind the walk tail while the station is open. A firmware
