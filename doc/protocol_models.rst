@@ -30,8 +30,10 @@ Pipeline model
 ``amsdu_pipeline.m`` advances every register once per clock edge, and the
 arbiters choose freely among the requests that they see. It holds the
 transmit station table with its forward register, firmware access and
-reset sweep, and the queue table with the close write-back, the open copy,
-the walk tail and ``after_tail``. It holds the link memory with the merge
+reset sweep, and the queue table with the close write-back and two open
+slots, each with its open copy, walk tail and ``after_tail``. The walker
+opens the next station ahead in the younger slot while it walks the older
+one, and starts that walk at the close. It holds the link memory with the merge
 queue, whose entries carry the cell, the new first cell and the station, the
 merge read and write stages, and the transmit link queue of the writer's
 link writes, besides the walker's and packer's link reads and the packer's
@@ -52,13 +54,20 @@ keep.
      - Read granted
      - Modify, forward register and write-back register loaded, result to client
      - Table written
-   * - Queue open
-     - Entry read, or close write-back forwarded
+   * - Queue open, ahead of the walk
+     - Entry read into the free slot, or close write-back forwarded
      - Open result waits while a merge of the station or the tail's link
        write is pending
-     - Walker takes head, tail and count, one edge after the wait ends
+     - Walker holds head, tail and count, one edge after the wait ends
+   * - Walk start
+     - With the close of the older slot, or when the walk is idle, the walk
+       takes the held open and requests the station read and the head's
+       link read
+     -
+     -
    * - Queue close
-     - Open copy updated, write-back register loaded
+     - Older slot's open copy updated, write-back register loaded, younger
+       slot becomes the older
      - Table written
      -
    * - Enqueue to a closed station
@@ -67,8 +76,8 @@ keep.
        station} enters the merge queue
      -
    * - Enqueue to the open station
-     - Open copy updated, and unless it was empty a merge {O.tail, first,
-       station} enters the merge queue
+     - Open copy of its slot updated, and unless it was empty a merge
+       {O.tail, first, station} enters the merge queue
      -
      -
    * - Merge
@@ -92,8 +101,10 @@ write reloads it when the station matches. The queue-table arbiter runs
 one operation at a time, and an enqueue holds it for its read and its table
 write. A table read waits for a pending close write-back, except an open of
 the same station, which takes the forwarded entry. An enqueue waits while
-the merge queue is full, and an enqueue to the open station waits for the
-open result. The merge read waits for the previous merge's write and for
+the merge queue is full, and an enqueue to an open station waits for the
+open result of its slot. The walker opens ahead only a station that no
+slot holds, and otherwise waits for the close. The open ahead always
+finds a free slot, because the walk holds at most one. The merge read waits for the previous merge's write and for
 the tail's own link write to leave the transmit link queue. The open result
 waits while the merge queue, the merge read or the merge write holds an
 update of the open station, or the transmit link queue holds the tail's
@@ -132,7 +143,7 @@ Results
 
 The protocol as specified passes both models. The state counts below are
 exact, and the run times are those of two ``make model`` runs on the
-project's build host with two threads, after the merge queue was added to
+project's build host with two threads, after the open ahead was added to
 the pipeline model.
 
 .. list-table:: Model runs
@@ -145,11 +156,11 @@ the pipeline model.
    * - ``amsdu_messages``
      - 810,359
      - 3,023,863
-     - 20 to 21 s
+     - 16 to 17 s
    * - ``amsdu_pipeline``
-     - 1,305,638
-     - 4,285,510
-     - 36 to 46 s
+     - 1,710,160
+     - 5,604,942
+     - 45 to 48 s
 
 Each rule that the protocol adds to the plan is named by a constant in
 the model. ``make model`` also runs each model with one such rule removed
@@ -157,11 +168,14 @@ and fails unless that variant fails. With two threads the search order
 can differ between runs, and so can the length of a trace. The first four
 variants repeat
 faults in the first version of the plan, and each is covered by a bench
-run. The last four are the waits that let the walker proceed without
+run. The next four are the waits that let the walker proceed without
 draining the merge queue. Their counterexamples are written as the
 generated cases ``tx_merge_race`` (one-beat frames) and ``tx_link_race``
 (two-cell frames), in which frames to two stations alternate their TID
-while the walker runs and ``sec_rx`` loads the link banks.
+while the walker runs and ``sec_rx`` loads the link banks. The last one is
+the rule of the open ahead, whose counterexample is the generated case
+``tx_open_ahead``, in which most frames go to one station so that the
+scheduler offers the walked station again during its walk.
 
 .. list-table:: Counterexamples
    :header-rows: 1
@@ -227,6 +241,14 @@ while the walker runs and ``sec_rx`` loads the link banks.
        free-list entry, and its write would link B into the free list.
      - 18
      - case ``tx_merge_race``
+   * - Open ahead passes over the station held open
+     - Station 1 holds frame A. It is opened and its walk starts, and
+       frame B is enqueued to its open copy. The open ahead opens station 1
+       again into the younger slot and reads the table, which still holds
+       A alone. The walk takes A and closes, and the next walk starts from
+       head A, which the packer now holds.
+     - 17 to 20
+     - case ``tx_open_ahead``
 
 The bench's ``cases`` run reads only the cases that it names, and does not
 name these two yet. With any one of the three waits of the open and the
@@ -272,6 +294,14 @@ must keep them.
   issues link writes in frame order, so every entry that the walk reads
   has landed once the tail's has. Entries of frames enqueued during the
   walk lie behind the tail and are never read by it.
+* The walker opens the next station while it walks, in a second open
+  slot, and starts its walk with the close, so that the pick, the table
+  read and the open result leave the walk's path. It opens ahead only a
+  station that neither slot holds, since two open copies of one queue
+  would each miss the other's frames. A station that the walk holds is
+  opened again after its close, from the forwarded close write-back. Its
+  PN read follows the earlier one in arbiter order, so back-to-back
+  A-MSDUs of one station still take consecutive PNs.
 * The close waits for every merge of the open station, although only a
   merge into the walk tail, and only when the walk went through it, can
   land on a cell that the packer frees. The station compare is the simpler
@@ -291,6 +321,7 @@ free list are checked at message level only. Quotas, reservation, the
 receive cell writer, the descriptor FIFO, the splitter and the buffer
 banks are outside both models, and the pipeline model lets them take the
 link bank in any cycle. The pipeline model holds the transmit
-station table only. On the transmit side of both models, firmware writes
+station table only. The message model keeps one open at a time, so the
+open ahead is checked in the pipeline model alone. On the transmit side of both models, firmware writes
 either a new PN of zero or one length code once a run, and writes a new
 PN again whenever a station is blocked.

@@ -277,6 +277,23 @@ def tx_link_race():
     case.save()
 
 
+def tx_open_ahead():
+    # One-beat frames, most of them to one station: the scheduler offers the
+    # station that the walk holds open, and the open ahead must pass it over
+    # for the other station or wait for the close
+    case = Case("tx_open_ahead", 6)
+    receive_load(case, 24, (50, 50), 1)
+    lengths = [case.random.randint(13, 16) for _ in range(360)]
+    sent = race(case, [8, 8, 8, 9], lengths)
+    case.poll(model.TX_MSDUS, sent)
+    case.transmit()
+    case.poll(model.TX_AMSDUS, case.block.counters[model.TX_AMSDUS])
+    case.expect_all()
+    case.expect_station(8)
+    case.expect_station(9)
+    case.save()
+
+
 def rx_rules():
     case = Case("rx_rules", 3)
     body = case.payload
@@ -312,6 +329,7 @@ def main():
     rx_rules()
     tx_merge_race()
     tx_link_race()
+    tx_open_ahead()
 
 
 if __name__ == "__main__":

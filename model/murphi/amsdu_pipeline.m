@@ -20,6 +20,7 @@ const
   OPEN_WAITS_MERGE  : true;  -- open result waits for merges of its station
   OPEN_WAITS_TAIL   : true;  -- open result waits for the tail's link write
   CLOSE_WAITS_MERGE : true;  -- close waits for merges of its station
+  OPEN_OTHER_STATION : true; -- open ahead skips the station held open
 
   MERGE_DEPTH  : 2;      -- enqueue link merges waiting for the link bank
   LINK_DEPTH   : 2;      -- writer link writes waiting for the link bank
@@ -51,6 +52,7 @@ type
     code : code_t;
   end;
 
+  slot_t        : 0..1;       -- open slots, 0 the older
   merge_slot_t  : 0..MERGE_DEPTH-1;
   merge_count_t : 0..MERGE_DEPTH;
   link_slot_t   : 0..LINK_DEPTH-1;
@@ -72,7 +74,8 @@ type
   queue_op_t : enum {Q_IDLE, Q_READ_DATA};
 
   writer_state_t : enum {H_IDLE, H_LINK, H_ENQUEUE};
-  walker_state_t : enum {W_IDLE, W_OPEN, W_OPEN_WAIT, W_OPEN_DATA, W_LINK, W_LINK_DATA, W_CLOSE, W_HANDOFF};
+  ahead_state_t  : enum {AHEAD_IDLE, AHEAD_OPEN, AHEAD_WAIT, AHEAD_READY};
+  walker_state_t : enum {W_IDLE, W_LINK, W_LINK_DATA, W_CLOSE, W_HANDOFF};
   pn_state_t     : enum {PN_NONE, PN_REQUEST, PN_WAIT, PN_DONE, PN_EXHAUSTED};
   packer_state_t : enum {P_IDLE, P_LINK, P_FREE};
   firmware_state_t : enum {F_IDLE, F_REQUEST, F_WAIT};
@@ -112,11 +115,11 @@ var
   op_station     : station_t;
   op_first       : cell_t;
   op_entry       : queue_entry_t;
-  open_valid     : boolean;
-  open_station   : station_t;
-  open_copy      : queue_entry_t;
-  walk_tail      : cell_t;
-  after_tail     : cell_t;
+  open_valid     : array [slot_t] of boolean;
+  open_station   : array [slot_t] of station_t;
+  open_copy      : array [slot_t] of queue_entry_t;
+  walk_tail      : array [slot_t] of cell_t;
+  after_tail     : array [slot_t] of cell_t;
   nonempty       : array [station_t] of boolean;
   link           : array [cell_t] of link_entry_t;
 
@@ -137,9 +140,16 @@ var
   writer_station : station_t;
   writer_cell    : cell_t;
 
+  -- ---- Walker open ahead ---------------------------------------------------
+  ahead_state    : ahead_state_t;
+  round_robin    : station_t;
+  ahead_station  : station_t;
+  ahead_head     : cell_t;
+  ahead_last     : cell_t;
+  ahead_count    : count_t;
+
   -- ---- Walker --------------------------------------------------------------
   walker_state   : walker_state_t;
-  round_robin    : station_t;
   walk_station   : station_t;
   walk_head      : cell_t;
   walk_last      : cell_t;
@@ -224,14 +234,37 @@ begin
   return !isundefined(link[c].next);
 end;
 
--- The open result waits for the station's merges and its tail's link write
-function OpenDone() : boolean;
+-- The open ahead holds the younger slot while the walk holds the older
+function AheadSlot() : slot_t;
 begin
-  if OPEN_WAITS_MERGE & MergePending(open_station) then
+  if open_valid[1] then
+    return 1;
+  endif;
+  return 0;
+end;
+
+-- Slot that an enqueue to station s updates, the older first
+function OpenSlotOf(s : station_t) : slot_t;
+begin
+  if open_valid[0] & open_station[0] = s then
+    return 0;
+  endif;
+  return 1;
+end;
+
+function IsOpen(s : station_t) : boolean;
+begin
+  return exists k : slot_t do open_valid[k] & open_station[k] = s end;
+end;
+
+-- The open result waits for merges of its station and its tail's link write
+function OpenDone(k : slot_t) : boolean;
+begin
+  if OPEN_WAITS_MERGE & MergePending(open_station[k]) then
     return false;
   endif;
-  if OPEN_WAITS_TAIL & open_copy.count > 0 then
-    if LinkQueueHolds(open_copy.tail) then
+  if OPEN_WAITS_TAIL & open_copy[k].count > 0 then
+    if LinkQueueHolds(open_copy[k].tail) then
       return false;
     endif;
   endif;
@@ -268,15 +301,16 @@ begin
     if writer_state != H_ENQUEUE | merge_count = MERGE_DEPTH then
       return false;
     endif;
-    if open_valid & open_station = writer_station then
-      return walker_state != W_OPEN_WAIT;
+    if IsOpen(writer_station) then
+      return !(ahead_state = AHEAD_WAIT & AheadSlot() = OpenSlotOf(writer_station));
     endif;
     return !close_valid;
   case QUEUE_OPEN:
-    return walker_state = W_OPEN & (!close_valid | close_station = walk_station);
+    -- one slot is always free for it, since the walk holds at most one
+    return ahead_state = AHEAD_OPEN & (!close_valid | close_station = ahead_station);
   case QUEUE_CLOSE:
     return walker_state = W_CLOSE & pn_state != PN_REQUEST & pn_state != PN_WAIT
-           & !(CLOSE_WAITS_MERGE & MergePending(open_station));
+           & !(CLOSE_WAITS_MERGE & MergePending(open_station[0]));
   else
     return false;
   endswitch;
@@ -452,23 +486,74 @@ begin
   undefine link_queue[link_count];
 end;
 
+-- The younger open slot becomes the older one at a close
+procedure SlotShift();
+begin
+  open_valid[0] := open_valid[1];
+  undefine open_station[0];
+  undefine open_copy[0];
+  undefine walk_tail[0];
+  undefine after_tail[0];
+  if open_valid[1] then
+    open_station[0]     := open_station[1];
+    open_copy[0].count  := open_copy[1].count;
+    if open_copy[1].count > 0 then
+      open_copy[0].head := open_copy[1].head;
+      open_copy[0].tail := open_copy[1].tail;
+    endif;
+    if !isundefined(walk_tail[1]) then
+      walk_tail[0] := walk_tail[1];
+    endif;
+    if !isundefined(after_tail[1]) then
+      after_tail[0] := after_tail[1];
+    endif;
+  endif;
+  open_valid[1] := false;
+end;
+
 -- ---- Clock edge ------------------------------------------------------------
 
--- Round robin over stations with queued frames that are not blocked
-procedure WalkerPick();
+-- Round robin over stations with queued frames that are not blocked. The
+-- open ahead passes over the station that the walk holds open.
+procedure AheadPick();
 var
   s : station_t;
 begin
   if sweep_row = STATIONS then
     for k : 0..STATIONS-1 do
       s := (round_robin + k) % STATIONS;
-      if walker_state = W_IDLE & nonempty[s] & !blocked[s] then
-        walker_state := W_OPEN;
-        walk_station := s;
-        round_robin  := (s + 1) % STATIONS;
+      if ahead_state = AHEAD_IDLE & nonempty[s] & !blocked[s] & !(OPEN_OTHER_STATION & IsOpen(s)) then
+        ahead_state   := AHEAD_OPEN;
+        ahead_station := s;
+        round_robin   := (s + 1) % STATIONS;
       endif;
     endfor;
   endif;
+end;
+
+-- Walk takes the opened station; the station read starts beside the first link read
+procedure WalkerStart();
+begin
+  walk_station := ahead_station;
+  walk_head    := ahead_head;
+  walk_last    := ahead_last;
+  walk_count   := ahead_count;
+  walk_taken   := 0;
+  if ahead_count = 0 then
+    undefine walk_head;
+    undefine walk_last;
+    walk_through := false;
+    walker_state := W_CLOSE;
+  else
+    pn_state      := PN_REQUEST;
+    walk_position := ahead_head;
+    walker_state  := W_LINK;
+  endif;
+  ahead_state := AHEAD_IDLE;
+  undefine ahead_station;
+  undefine ahead_head;
+  undefine ahead_last;
+  undefine ahead_count;
 end;
 
 procedure WalkerClose(through : boolean);
@@ -487,32 +572,36 @@ var
   value  : station_entry_t;
   result : station_entry_t;
   link_space : boolean;
+  ahead_ready : boolean;
+  k      : slot_t;
 begin
-  link_space := link_count < LINK_DEPTH;
+  link_space  := link_count < LINK_DEPTH;
+  ahead_ready := ahead_state = AHEAD_READY;
+
+  -- ---- Walker open ahead -----------------------------------------------------
+  switch ahead_state
+  case AHEAD_IDLE:
+    AheadPick();
+  case AHEAD_WAIT:
+    k := AheadSlot();
+    if OpenDone(k) then
+      -- an empty queue has no head or tail
+      if open_copy[k].count > 0 then
+        walk_tail[k] := open_copy[k].tail;
+        ahead_head   := open_copy[k].head;
+        ahead_last   := open_copy[k].tail;
+      endif;
+      ahead_count := open_copy[k].count;
+      ahead_state := AHEAD_READY;
+    endif;
+  else
+  endswitch;
 
   -- ---- Walker ----------------------------------------------------------------
   switch walker_state
   case W_IDLE:
-    WalkerPick();
-  case W_OPEN_WAIT:
-    if OpenDone() then
-      walk_tail    := open_copy.tail;
-      walk_head    := open_copy.head;
-      walk_last    := open_copy.tail;
-      walk_count   := open_copy.count;
-      walker_state := W_OPEN_DATA;
-    endif;
-  case W_OPEN_DATA:
-    walk_taken := 0;
-    if walk_count = 0 then
-      undefine walk_head;
-      undefine walk_last;
-      WalkerClose(false);
-    else
-      -- station read starts beside the first link read
-      pn_state      := PN_REQUEST;
-      walk_position := walk_head;
-      walker_state  := W_LINK;
+    if ahead_ready then
+      WalkerStart();
     endif;
   case W_LINK_DATA:
     c := walk_position;
@@ -559,7 +648,9 @@ begin
       undefine walk_head;
       undefine walk_taken;
       undefine walk_code;
-      WalkerPick();
+      if ahead_ready then
+        WalkerStart();
+      endif;
     endif;
   else
   endswitch;
@@ -747,18 +838,19 @@ begin
 
   switch queue_grant
   case QUEUE_ENQUEUE:
-    if open_valid & open_station = writer_station then
+    if IsOpen(writer_station) then
       -- the close writes the open copy, so no table write
-      if open_copy.count = 0 then
-        open_copy.head := writer_cell;
+      k := OpenSlotOf(writer_station);
+      if open_copy[k].count = 0 then
+        open_copy[k].head := writer_cell;
       else
-        MergePush(open_copy.tail, writer_cell, writer_station);
-        if open_copy.tail = walk_tail then
-          after_tail := writer_cell;
+        MergePush(open_copy[k].tail, writer_cell, writer_station);
+        if !isundefined(walk_tail[k]) & open_copy[k].tail = walk_tail[k] then
+          after_tail[k] := writer_cell;
         endif;
       endif;
-      open_copy.tail  := writer_cell;
-      open_copy.count := open_copy.count + 1;
+      open_copy[k].tail  := writer_cell;
+      open_copy[k].count := open_copy[k].count + 1;
       owner[writer_cell] := OWN_QUEUE;
       writer_state := H_IDLE;
     else
@@ -768,19 +860,25 @@ begin
       queue_op   := Q_READ_DATA;
     endif;
   case QUEUE_OPEN:
-    s := walk_station;
-    open_valid   := true;
-    open_station := s;
-    if close_valid & close_station = s then
-      open_copy := close_entry;
+    s := ahead_station;
+    if open_valid[0] then
+      k := 1;
     else
-      open_copy := queue_memory[s];
+      k := 0;
     endif;
-    undefine after_tail;
-    walker_state := W_OPEN_WAIT;
+    open_valid[k]   := true;
+    open_station[k] := s;
+    if close_valid & close_station = s then
+      open_copy[k] := close_entry;
+    else
+      open_copy[k] := queue_memory[s];
+    endif;
+    undefine walk_tail[k];
+    undefine after_tail[k];
+    ahead_state := AHEAD_WAIT;
   case QUEUE_CLOSE:
-    s := open_station;
-    c := open_copy.head;
+    s := open_station[0];
+    c := open_copy[0].head;
     for i : 1..CELLS do
       if i <= walk_taken then
         assert owner[c] = OWN_QUEUE & cell_station[c] = s "close takes a cell outside the queue";
@@ -790,25 +888,27 @@ begin
         endif;
       endif;
     endfor;
-    open_copy.count := open_copy.count - walk_taken;
-    if open_copy.count = 0 then
-      undefine open_copy.head;
-      undefine open_copy.tail;
+    open_copy[0].count := open_copy[0].count - walk_taken;
+    if open_copy[0].count = 0 then
+      undefine open_copy[0].head;
+      undefine open_copy[0].tail;
     elsif walk_through & KEEP_AFTER_TAIL then
-      assert !isundefined(after_tail) "walk passed the tail but no frame follows it";
-      open_copy.head := after_tail;
+      assert !isundefined(after_tail[0]) "walk passed the tail but no frame follows it";
+      open_copy[0].head := after_tail[0];
     elsif walk_taken > 0 then
-      open_copy.head := walk_position;
+      open_copy[0].head := walk_position;
     endif;
     close_valid   := true;
     close_station := s;
-    close_entry   := open_copy;
-    nonempty[s]   := open_copy.count > 0;
-    open_valid    := false;
-    undefine open_station;
-    undefine open_copy;
-    undefine walk_tail;
-    undefine after_tail;
+    close_entry   := open_copy[0];
+    nonempty[s]   := open_copy[0].count > 0;
+
+    -- the younger slot becomes the older
+    SlotShift();
+    undefine open_station[1];
+    undefine open_copy[1];
+    undefine walk_tail[1];
+    undefine after_tail[1];
     if walk_taken > 0 then
       walker_state := W_HANDOFF;
     else
@@ -824,9 +924,9 @@ begin
     undefine walk_position;
     undefine walk_through;
 
-    -- next open is registered with the close, so it can meet the close write-back
-    if walker_state = W_IDLE then
-      WalkerPick();
+    -- an opened station starts its walk with the close
+    if walker_state = W_IDLE & ahead_ready then
+      WalkerStart();
     endif;
   else
   endswitch;
@@ -870,7 +970,9 @@ begin
   undefine op_station;
   undefine op_first;
   undefine op_entry;
-  open_valid := false;
+  for k : slot_t do
+    open_valid[k] := false;
+  endfor;
   undefine open_station;
   undefine open_copy;
   undefine walk_tail;
@@ -907,8 +1009,14 @@ begin
   undefine writer_station;
   undefine writer_cell;
 
+  ahead_state := AHEAD_IDLE;
+  round_robin := 0;
+  undefine ahead_station;
+  undefine ahead_head;
+  undefine ahead_last;
+  undefine ahead_count;
+
   walker_state := W_IDLE;
-  round_robin  := 0;
   undefine walk_station;
   undefine walk_head;
   undefine walk_last;
@@ -931,14 +1039,14 @@ end;
 
 invariant "each station queue holds its own frames in order"
   forall s : station_t do
-    (open_valid & open_station = s) | (queue_op != Q_IDLE & op_station = s)
+    IsOpen(s) | (queue_op != Q_IDLE & op_station = s)
     | (close_valid & close_station = s & QueueHolds(s, close_entry))
     | (!(close_valid & close_station = s) & QueueHolds(s, queue_memory[s]))
   end;
 
 invariant "nonempty map follows the queue table"
   forall s : station_t do
-    (open_valid & open_station = s) | (queue_op != Q_IDLE & op_station = s)
+    IsOpen(s) | (queue_op != Q_IDLE & op_station = s)
     | (close_valid & close_station = s & nonempty[s] = (close_entry.count > 0))
     | (!(close_valid & close_station = s) & nonempty[s] = (queue_memory[s].count > 0))
   end;
