@@ -61,8 +61,8 @@ keep.
      - Walker holds head, tail and count, one edge after the wait ends
    * - Walk start
      - With the close of the older slot, or when the walk is idle, the walk
-       takes the held open and requests the station read and the head's
-       link read
+       takes the held open, or the open result of that edge, and requests
+       the station read and the head's link read
      -
      -
    * - Queue close
@@ -156,11 +156,11 @@ the pipeline model.
    * - ``amsdu_messages``
      - 810,359
      - 3,023,863
-     - 16 to 17 s
+     - 19 to 20 s
    * - ``amsdu_pipeline``
-     - 1,710,160
-     - 5,604,942
-     - 45 to 48 s
+     - 1,597,000
+     - 5,245,056
+     - 48 to 58 s
 
 Each rule that the protocol adds to the plan is named by a constant in
 the model. ``make model`` also runs each model with one such rule removed
@@ -247,7 +247,7 @@ scheduler offers the walked station again during its walk.
        again into the younger slot and reads the table, which still holds
        A alone. The walk takes A and closes, and the next walk starts from
        head A, which the packer now holds.
-     - 17 to 20
+     - 16 to 20
      - case ``tx_open_ahead``
 
 The bench's ``cases`` run reads only the cases that it names, and does not

@@ -535,16 +535,14 @@ end;
 procedure WalkerStart();
 begin
   walk_station := ahead_station;
-  walk_head    := ahead_head;
-  walk_last    := ahead_last;
   walk_count   := ahead_count;
   walk_taken   := 0;
   if ahead_count = 0 then
-    undefine walk_head;
-    undefine walk_last;
     walk_through := false;
     walker_state := W_CLOSE;
   else
+    walk_head     := ahead_head;
+    walk_last     := ahead_last;
     pn_state      := PN_REQUEST;
     walk_position := ahead_head;
     walker_state  := W_LINK;
@@ -593,6 +591,9 @@ begin
       endif;
       ahead_count := open_copy[k].count;
       ahead_state := AHEAD_READY;
+
+      -- the open result starts a free walk at once
+      ahead_ready := true;
     endif;
   else
   endswitch;
