@@ -57,15 +57,26 @@ module aare_agg_walker (
   localparam logic [1:0] ENTRY_FIRST  = 2'd1;
   localparam logic [1:0] ENTRY_SINGLE = 2'd3;
 
-  typedef enum logic [2:0] {
+  typedef enum logic [1:0] {
     IDLE,
-    OPEN,
-    WAIT_OPEN,
     WALK,
     CLOSE
   } walk_state_t;
 
-  walk_state_t state;
+  typedef enum logic [1:0] {
+    AHEAD_IDLE,
+    AHEAD_OPEN,
+    AHEAD_WAIT,
+    AHEAD_READY
+  } ahead_state_t;
+
+  walk_state_t  state;
+  ahead_state_t ahead_state;
+
+  // ---- Open ahead registers ---------------------------------------------------
+  logic [7:0]  ahead_station;
+  logic [9:0]  ahead_head;
+  logic [11:0] ahead_count;
 
   // ---- Walk registers ---------------------------------------------------------
   logic [7:0]  station;
@@ -119,7 +130,7 @@ module aare_agg_walker (
   assign frame_complete  = response_live && (read_last || (entry_type == ENTRY_SINGLE));
   assign chase_last      = response_live && !read_last && (entry_type == ENTRY_FIRST);
   assign chase_head      = frame_complete && !frame_tail;
-  assign chase_defer     = chase_head && !pn_have;
+  assign chase_defer     = chase_head && !pn_have && !pn_response_valid && (frame_index != 12'd0);
   assign chase_cell      = chase_last ? walk_link_data[19:10] : walk_link_data[9:0];
   assign response_length = walk_link_data[21:10];
   assign response_tid    = read_last ? frame_tid : walk_link_data[25:22];
@@ -155,7 +166,8 @@ module aare_agg_walker (
   assign frame_fits    = (taken == 12'd0)
                       || ((candidate_tid == first_tid) && (trial_length <= {1'b0, maximum_length}));
   assign exhausted_now = (state == WALK) && pn_response_valid && pn_response_exhausted;
-  assign check_now     = (state == WALK) && candidate_valid && !walk_done && !exhausted_now;
+  assign check_now     = (state == WALK) && candidate_valid && !walk_done && !exhausted_now
+                      && ((taken == 12'd0) || pn_have);
   assign take_frame    = check_now && frame_fits;
   assign reject_frame  = check_now && !frame_fits;
   assign stop_walk     = exhausted_now || reject_frame || (take_frame && candidate_tail);
@@ -164,14 +176,42 @@ module aare_agg_walker (
   logic [1:0] in_flight_next;
 
   logic open_result;
+  logic walk_held;
+  logic walk_free;
+  logic walk_start;
+  logic [9:0]  start_head;
+  logic [11:0] start_count;
+  logic walk_end;
+  logic close_now;
+  logic candidate_hold;
 
   assign in_flight_next = in_flight + {1'b0, link_issued} - {1'b0, walk_link_data_valid};
-  assign open_result    = open_done && ((state == WAIT_OPEN) || ((state == OPEN) && open_ready));
-  assign pick_take      = (state == IDLE) && init_done && pick_valid && descriptor_space;
+  assign open_result    = open_done && (ahead_state == AHEAD_WAIT);
+
+  // The open ahead passes over the station that the walk holds open, and
+  // takes it again after the close. A second open of one queue would miss
+  // the frames enqueued to the first.
+  assign walk_held      = (state != IDLE) && (pick_station == station);
+  assign pick_take      = (ahead_state == AHEAD_IDLE) && init_done && pick_valid && !walk_held;
+
+  // walk start, from a held open or the open result itself
+  assign walk_free      = (state == IDLE) || ((state == CLOSE) && close_ready);
+  assign walk_start     = walk_free && ((ahead_state == AHEAD_READY) || open_result);
+  assign start_head     = (ahead_state == AHEAD_READY) ? ahead_head : open_head;
+  assign start_count    = (ahead_state == AHEAD_READY) ? ahead_count : open_count;
+
+  // The close pushes the descriptor, so it is raised only with room for it
+  assign walk_end       = (stop_walk || walk_done) && (pn_have || pn_response_valid);
+  assign close_now      = walk_end && !exhausted_now && descriptor_space;
+
+  // A second frame waits for the length code. The third frame's link read
+  // is deferred until then, so no response can replace a held candidate.
+  assign candidate_hold = candidate_valid && !check_now && !walk_done && !stop_walk;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       state            <= IDLE;
+      ahead_state      <= AHEAD_IDLE;
       open_valid       <= 1'b0;
       close_valid      <= 1'b0;
       pn_request_valid <= 1'b0;
@@ -194,7 +234,7 @@ module aare_agg_walker (
       // unissued link read
       if (stop_walk)
         pending_valid <= 1'b0;
-      else if (open_result && open_count != 12'd0) begin
+      else if (walk_start && start_count != 12'd0) begin
         pending_valid    <= 1'b1;
         pending_needs_pn <= 1'b0;
       end
@@ -208,59 +248,74 @@ module aare_agg_walker (
       if (pn_request_valid && pn_request_ready)
         pn_request_valid <= 1'b0;
 
-      candidate_valid <= frame_complete && !stop_walk;
+      candidate_valid <= (frame_complete && !stop_walk) || candidate_hold;
 
-      case (state)
-        IDLE: begin
+      // open ahead
+      case (ahead_state)
+        AHEAD_IDLE: begin
           if (pick_take) begin
-            state      <= OPEN;
-            open_valid <= 1'b1;
+            ahead_state <= AHEAD_OPEN;
+            open_valid  <= 1'b1;
           end
         end
 
-        OPEN, WAIT_OPEN: begin
-          if (open_ready)
-            open_valid <= 1'b0;
-          if (open_ready && state == OPEN)
-            state <= WAIT_OPEN;
-          if (open_result) begin
-            if (open_count == 12'd0) begin
+        AHEAD_OPEN: begin
+          if (open_ready) begin
+            ahead_state <= AHEAD_WAIT;
+            open_valid  <= 1'b0;
+          end
+        end
+
+        AHEAD_WAIT: begin
+          if (open_result && !walk_free)
+            ahead_state <= AHEAD_READY;
+          else if (open_result)
+            ahead_state <= AHEAD_IDLE;
+        end
+
+        default: begin
+          if (walk_start)
+            ahead_state <= AHEAD_IDLE;
+        end
+      endcase
+
+      // walk
+      if (walk_start) begin
+        pn_have   <= 1'b0;
+        walk_done <= 1'b0;
+        if (start_count == 12'd0) begin
+          state       <= CLOSE;
+          close_valid <= 1'b1;
+        end
+        else begin
+          state            <= WALK;
+          close_valid      <= 1'b0;
+          pn_request_valid <= 1'b1;
+        end
+      end
+      else begin
+        case (state)
+          WALK: begin
+            if (pn_response_valid)
+              pn_have <= 1'b1;
+            if (exhausted_now || close_now) begin
               state       <= CLOSE;
               close_valid <= 1'b1;
             end
-            else begin
-              state            <= WALK;
-              pn_request_valid <= 1'b1;
-              pn_have          <= 1'b0;
-              walk_done        <= 1'b0;
+            else if (stop_walk)
+              walk_done <= 1'b1;
+          end
+
+          CLOSE: begin
+            if (close_ready) begin
+              close_valid <= 1'b0;
+              state       <= IDLE;
             end
           end
-        end
 
-        WALK: begin
-          if (pn_response_valid)
-            pn_have <= 1'b1;
-          if (exhausted_now) begin
-            state       <= CLOSE;
-            close_valid <= 1'b1;
-          end
-          else if (stop_walk)
-            walk_done <= 1'b1;
-          else if (walk_done && pn_have) begin
-            state       <= CLOSE;
-            close_valid <= 1'b1;
-          end
-        end
-
-        CLOSE: begin
-          if (close_ready) begin
-            close_valid <= 1'b0;
-            state       <= IDLE;
-          end
-        end
-
-        default: state <= IDLE;
-      endcase
+          default: state <= IDLE;
+        endcase
+      end
     end
   end
 
@@ -270,7 +325,7 @@ module aare_agg_walker (
   logic walk_load;
   logic walk_clk;
 
-  assign walk_load = pick_take || open_result || response_live || check_now || pn_response_valid;
+  assign walk_load = pick_take || open_result || walk_start || response_live || check_now || pn_response_valid;
 
   aare_clock_gate walk_gate (
     .clk         (clk),
@@ -281,21 +336,27 @@ module aare_agg_walker (
 
   always_ff @(posedge walk_clk) begin
     if (pick_take)
-      station <= pick_station;
+      ahead_station <= pick_station;
 
     if (open_result) begin
-      head         <= open_head;
-      count        <= open_count;
+      ahead_head  <= open_head;
+      ahead_count <= open_count;
+    end
+
+    if (walk_start) begin
+      station      <= ahead_station;
+      head         <= start_head;
+      count        <= start_count;
       frame_index  <= 12'd0;
-      frame_tail   <= (open_count == 12'd1);
+      frame_tail   <= (start_count == 12'd1);
       read_last    <= 1'b0;
-      frame_cell   <= open_head;
-      pending_cell <= open_head;
+      frame_cell   <= start_head;
+      pending_cell <= start_head;
       taken        <= 12'd0;
       padded_sum   <= 14'd0;
       amsdu_length <= 14'd0;
       close_taken  <= 12'd0;
-      close_head   <= open_head;
+      close_head   <= start_head;
       close_through_tail <= 1'b0;
     end
     else begin
@@ -350,7 +411,7 @@ module aare_agg_walker (
   end
 
   // ---- Outputs ------------------------------------------------------------------------
-  assign open_station       = station;
+  assign open_station       = ahead_station;
   assign pn_request_station = station;
 
   assign descriptor_push    = (state == CLOSE) && close_ready && (close_taken != 12'd0);

@@ -202,7 +202,8 @@ module aare_buffer_manager #(
   logic [7:0]  merge_write_station;
   logic [31:0] merge_read_result;
   logic        merge_behind_write;
-  logic        merge_of_open;
+  logic        merge_of_opening;
+  logic        merge_of_closing;
   logic        tail_behind_write;
 
   // ---- Chain free ----------------------------------------------------------
@@ -773,15 +774,21 @@ module aare_buffer_manager #(
   logic [31:0] enqueue_entry;
   logic        enqueue_linked;
 
-  logic        open_active;
+  // Two open slots: the walked station and the one opened ahead of it
+  logic [1:0]  slot_active;
+  logic [7:0]  slot_station [2];
+  logic [9:0]  copy_head    [2];
+  logic [9:0]  copy_tail    [2];
+  logic [11:0] copy_count   [2];
+  logic [9:0]  walk_tail    [2];
+  logic [9:0]  after_tail   [2];
+  logic        older_slot;
+  logic        open_slot;
+  logic        opening_slot;
   logic        open_reading;
   logic        open_waiting;
-  logic [7:0]  open_station_held;
-  logic [9:0]  copy_head;
-  logic [9:0]  copy_tail;
-  logic [11:0] copy_count;
-  logic [9:0]  walk_tail;
-  logic [9:0]  after_tail;
+  logic [1:0]  enqueue_hit;
+  logic        enqueue_slot;
 
   logic        forward_valid;
   logic [7:0]  forward_station;
@@ -799,19 +806,29 @@ module aare_buffer_manager #(
   logic [9:0]  close_new_head;
   logic [31:0] close_entry;
 
-  assign forward_hit     = forward_valid & (forward_station == open_station);
-  assign enqueue_to_open = open_active & (enqueue_station == open_station_held);
+  assign forward_hit = forward_valid & (forward_station == open_station);
 
-  // Operation select, one per cycle. A close waits for merges of its
-  // station, since one may target the walk tail, which the packer frees.
-  assign close_go = init_done & close_valid & open_active & ~open_reading & ~open_waiting
-                  & ~merge_of_open & ~enqueue_busy;
+  // The walker opens only a station that neither slot holds, so at most one slot matches
+  assign enqueue_hit[0]  = slot_active[0] & (enqueue_station == slot_station[0]);
+  assign enqueue_hit[1]  = slot_active[1] & (enqueue_station == slot_station[1]);
+  assign enqueue_to_open = |enqueue_hit;
+  assign enqueue_slot    = enqueue_hit[1];
 
-  assign open_possible = init_done & open_valid & ~open_active & (forward_hit | ~enqueue_busy);
+  // An open takes the older slot when it is free, else the younger
+  assign open_slot = slot_active[older_slot] ? ~older_slot : older_slot;
+
+  // Operation select, one per cycle. A close of the older slot waits for
+  // merges of its station, since one may target the walk tail, which the
+  // packer frees.
+  assign close_go = init_done & close_valid & slot_active[older_slot]
+                  & ~((open_reading | open_waiting) & (opening_slot == older_slot))
+                  & ~merge_of_closing & ~enqueue_busy;
+
+  assign open_possible = init_done & open_valid & ~(&slot_active) & (forward_hit | ~enqueue_busy);
 
   // An enqueue that may merge into a link entry needs room in the merge queue
-  assign enqueue_possible = init_done & enqueue_valid & (merge_count != 2'd2)
-                          & ~enqueue_busy & ~(enqueue_to_open & (open_reading | open_waiting));
+  assign enqueue_possible = init_done & enqueue_valid & (merge_count != 2'd2) & ~enqueue_busy
+                          & ~(enqueue_to_open & (open_reading | open_waiting) & (enqueue_slot == opening_slot));
 
   assign open_go    = open_possible & ~close_go & ~(enqueue_possible & prefer_enqueue);
   assign enqueue_go = enqueue_possible & ~close_go & ~open_go;
@@ -820,21 +837,21 @@ module aare_buffer_manager #(
   assign close_ready   = close_go;
   assign enqueue_ready = enqueue_go;
 
-  // Close entry
-  assign close_count = copy_count - close_taken;
+  // Close entry of the older slot
+  assign close_count = copy_count[older_slot] - close_taken;
 
   // A close that takes nothing keeps the head, which an enqueue may have set during the walk
   always_comb begin
     if (close_taken == 12'd0) begin
-      close_new_head = copy_head;
+      close_new_head = copy_head[older_slot];
     end else if (close_through_tail) begin
-      close_new_head = after_tail;
+      close_new_head = after_tail[older_slot];
     end else begin
       close_new_head = close_head;
     end
   end
 
-  assign close_entry = {close_count, copy_tail, close_new_head};
+  assign close_entry = {close_count, copy_tail[older_slot], close_new_head};
 
   // Second cycle of an enqueue, from the table output
   assign enqueue_linked = table_read_data[31:20] != 12'd0;
@@ -859,7 +876,7 @@ module aare_buffer_manager #(
     end else if (close_go) begin
       table_select     = 1'b1;
       table_write      = 1'b1;
-      table_address    = open_station_held;
+      table_address    = slot_station[older_slot];
       table_write_data = close_entry;
     end else if (open_go & ~forward_hit) begin
       table_select  = 1'b1;
@@ -902,15 +919,22 @@ module aare_buffer_manager #(
     end
   end
 
-  // Open slot state
+  // Open slot state. One open is read at a time, and a close frees the
+  // older slot, so the younger becomes the older.
   always_ff @(posedge clk) begin
     if (reset) begin
-      open_active      <= 1'b0;
-      open_reading     <= 1'b0;
-      open_waiting     <= 1'b0;
+      slot_active  <= 2'b00;
+      older_slot   <= 1'b0;
+      open_reading <= 1'b0;
+      open_waiting <= 1'b0;
     end else begin
       if (open_go) begin
-        open_active  <= 1'b1;
+        slot_active[open_slot] <= 1'b1;
+      end else if (close_go) begin
+        slot_active[older_slot] <= 1'b0;
+        older_slot              <= ~older_slot;
+      end
+      if (open_go) begin
         open_reading <= ~forward_hit;
         open_waiting <= forward_hit;
       end else if (open_reading) begin
@@ -918,45 +942,59 @@ module aare_buffer_manager #(
         open_waiting <= 1'b1;
       end else if (open_done) begin
         open_waiting <= 1'b0;
-      end else if (close_go) begin
-        open_active <= 1'b0;
       end
     end
   end
 
-  // Open copy
-  logic open_copy_load;
-  logic open_copy_clk;
-
-  assign open_copy_load = open_go | open_reading | open_done | (enqueue_go & enqueue_to_open);
-
-  aare_clock_gate open_copy_gate (
-    .clk         (clk),
-    .enable      (open_copy_load | reset),
-    .test_enable (scan_en),
-    .gated_clk   (open_copy_clk)
-  );
-
-  always_ff @(posedge open_copy_clk) begin
+  always_ff @(posedge clk) begin
     if (open_go) begin
-      open_station_held <= open_station;
-      copy_head         <= forward_entry[9:0];
-      copy_tail         <= forward_entry[19:10];
-      copy_count        <= forward_entry[31:20];
-    end else if (open_reading) begin
-      copy_head  <= table_read_data[9:0];
-      copy_tail  <= table_read_data[19:10];
-      copy_count <= table_read_data[31:20];
-    end else if (open_done) begin
-      walk_tail <= copy_tail;
-    end else if (enqueue_go & enqueue_to_open) begin
-      if (copy_count == 12'd0) begin
-        copy_head <= enqueue_first;
-      end else if (copy_tail == walk_tail) begin
-        after_tail <= enqueue_first;
+      opening_slot <= open_slot;
+    end
+  end
+
+  // Open copies
+  for (genvar k = 0; k < 2; k++) begin : slot
+    logic open_here;
+    logic read_here;
+    logic done_here;
+    logic enqueue_here;
+    logic copy_load;
+    logic copy_clk;
+
+    assign open_here    = open_go & (open_slot == 1'(k));
+    assign read_here    = open_reading & (opening_slot == 1'(k));
+    assign done_here    = open_done & (opening_slot == 1'(k));
+    assign enqueue_here = enqueue_go & enqueue_hit[k];
+    assign copy_load    = open_here | read_here | done_here | enqueue_here;
+
+    aare_clock_gate copy_gate (
+      .clk         (clk),
+      .enable      (copy_load | reset),
+      .test_enable (scan_en),
+      .gated_clk   (copy_clk)
+    );
+
+    always_ff @(posedge copy_clk) begin
+      if (open_here) begin
+        slot_station[k] <= open_station;
+        copy_head[k]    <= forward_entry[9:0];
+        copy_tail[k]    <= forward_entry[19:10];
+        copy_count[k]   <= forward_entry[31:20];
+      end else if (read_here) begin
+        copy_head[k]  <= table_read_data[9:0];
+        copy_tail[k]  <= table_read_data[19:10];
+        copy_count[k] <= table_read_data[31:20];
+      end else if (done_here) begin
+        walk_tail[k] <= copy_tail[k];
+      end else if (enqueue_here) begin
+        if (copy_count[k] == 12'd0) begin
+          copy_head[k] <= enqueue_first;
+        end else if (copy_tail[k] == walk_tail[k]) begin
+          after_tail[k] <= enqueue_first;
+        end
+        copy_tail[k]  <= enqueue_last;
+        copy_count[k] <= copy_count[k] + 12'd1;
       end
-      copy_tail  <= enqueue_last;
-      copy_count <= copy_count + 12'd1;
     end
   end
 
@@ -964,10 +1002,10 @@ module aare_buffer_manager #(
   // transmit link write of the tail cell, must land before it does. The
   // writer pushes every entry of a frame ahead of the last entry of any later
   // frame, so all entries up to the tail have landed once the tail's has.
-  assign open_done  = open_waiting & ~merge_of_open & ~tail_behind_write;
-  assign open_head  = copy_head;
-  assign open_tail  = copy_tail;
-  assign open_count = copy_count;
+  assign open_done  = open_waiting & ~merge_of_opening & ~tail_behind_write;
+  assign open_head  = copy_head[opening_slot];
+  assign open_tail  = copy_tail[opening_slot];
+  assign open_count = copy_count[opening_slot];
 
   // Forward of the last close
   logic forward_clk;
@@ -980,7 +1018,7 @@ module aare_buffer_manager #(
   );
 
   always_ff @(posedge forward_clk) begin
-    forward_station <= open_station_held;
+    forward_station <= slot_station[older_slot];
     forward_entry   <= close_entry;
   end
 
@@ -1003,7 +1041,7 @@ module aare_buffer_manager #(
     end else if (enqueue_go & enqueue_to_open) begin
       queue_nonempty[enqueue_station] <= 1'b1;
     end else if (close_go) begin
-      queue_nonempty[open_station_held] <= close_count != 12'd0;
+      queue_nonempty[slot_station[older_slot]] <= close_count != 12'd0;
     end
   end
 
@@ -1012,9 +1050,10 @@ module aare_buffer_manager #(
   // ============================================================================
 
   // Two pending merges, {station, first, tail cell}, so that enqueues can follow each other closely
-  assign merge_load       = (enqueue_busy & enqueue_linked) | (enqueue_go & enqueue_to_open & (copy_count != 12'd0));
+  assign merge_load       = (enqueue_busy & enqueue_linked)
+                          | (enqueue_go & enqueue_to_open & (copy_count[enqueue_slot] != 12'd0));
   assign merge_load_data  = enqueue_busy ? {enqueue_station_held, enqueue_first_held, table_read_data[19:10]}
-                                          : {enqueue_station, enqueue_first, copy_tail};
+                                          : {enqueue_station, enqueue_first, copy_tail[enqueue_slot]};
   assign merge_read_valid = merge_count != 2'd0;
   assign merge_read_cell  = merge_entry[merge_read_slot][9:0];
   assign merge_read_first = merge_entry[merge_read_slot][19:10];
@@ -1074,20 +1113,37 @@ module aare_buffer_manager #(
     end
   end
 
-  // Pending merges of the open station, queued, in flight or writing
+  // Pending merges of the opening and the closing station, queued, in flight or writing
+  logic [7:0] opening_station;
+  logic [7:0] closing_station;
+
+  assign opening_station = slot_station[opening_slot];
+  assign closing_station = slot_station[older_slot];
+
   always_comb begin
-    merge_of_open = 1'b0;
+    merge_of_opening = 1'b0;
+    merge_of_closing = 1'b0;
     for (int e = 0; e < 2; e++) begin
-      if ((merge_count == 2'd2 || (merge_read_valid && merge_read_slot == e[0]))
-          && merge_entry[e][27:20] == open_station_held) begin
-        merge_of_open = 1'b1;
+      if (merge_count == 2'd2 || (merge_read_valid && merge_read_slot == e[0])) begin
+        if (merge_entry[e][27:20] == opening_station) begin
+          merge_of_opening = 1'b1;
+        end
+        if (merge_entry[e][27:20] == closing_station) begin
+          merge_of_closing = 1'b1;
+        end
       end
     end
-    if (merge_flight_valid && merge_flight_station == open_station_held) begin
-      merge_of_open = 1'b1;
+    if (merge_flight_valid && merge_flight_station == opening_station) begin
+      merge_of_opening = 1'b1;
     end
-    if (merge_write_valid && merge_write_station == open_station_held) begin
-      merge_of_open = 1'b1;
+    if (merge_flight_valid && merge_flight_station == closing_station) begin
+      merge_of_closing = 1'b1;
+    end
+    if (merge_write_valid && merge_write_station == opening_station) begin
+      merge_of_opening = 1'b1;
+    end
+    if (merge_write_valid && merge_write_station == closing_station) begin
+      merge_of_closing = 1'b1;
     end
   end
 
@@ -1096,7 +1152,7 @@ module aare_buffer_manager #(
     tail_behind_write = 1'b0;
     for (int e = 0; e < 2; e++) begin
       if ((queue_count[QUEUE_TX] == 2'd2 || (queue_valid[QUEUE_TX] && queue_read_slot[QUEUE_TX] == e[0]))
-          && queue_entry[QUEUE_TX][e][9:0] == copy_tail) begin
+          && queue_entry[QUEUE_TX][e][9:0] == copy_tail[opening_slot]) begin
         tail_behind_write = 1'b1;
       end
     end
