@@ -775,13 +775,14 @@ module aare_buffer_manager #(
   logic        enqueue_linked;
 
   // Two open slots: the walked station and the one opened ahead of it
-  logic [1:0]  slot_active;
-  logic [7:0]  slot_station [2];
-  logic [9:0]  copy_head    [2];
-  logic [9:0]  copy_tail    [2];
-  logic [11:0] copy_count   [2];
-  logic [9:0]  walk_tail    [2];
-  logic [9:0]  after_tail   [2];
+  // Packed, so that synthesis keeps them as registers and not as memories
+  logic [1:0]        slot_active;
+  logic [1:0][7:0]   slot_station;
+  logic [1:0][9:0]   copy_head;
+  logic [1:0][9:0]   copy_tail;
+  logic [1:0][11:0]  copy_count;
+  logic [1:0][9:0]   walk_tail;
+  logic [1:0][9:0]   after_tail;
   logic        older_slot;
   logic        open_slot;
   logic        opening_slot;
