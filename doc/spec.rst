@@ -347,11 +347,13 @@ Queue protocol
 Enqueue and dequeue meet at the queue-table arbiter, which serializes the
 enqueue, open and close operations. Their order is free, and any order
 gives the same queue contents. The walker opens a station's entry with its
-read and closes it with the dequeue write at the end of its walk. Only one
-station is open at a time. While a station is open, the manager keeps the
-open copy O of its entry, the walk tail T (the tail that the open
-returned) and the cell ``after_tail``, which is invalid until set. The
-operations are defined below.
+read and closes it with the dequeue write at the end of its walk. The
+manager has two open slots, so that two stations can be open at a time:
+the one being walked, in the older slot, and the one that the walker opens
+ahead of it. For each open station the slot keeps the open copy O of its
+entry, the walk tail T (the tail that the open returned) and the cell
+``after_tail``, which is invalid until set. A station is never open in
+both slots. The operations are defined below.
 
 .. list-table::
    :header-rows: 1
@@ -376,17 +378,19 @@ operations are defined below.
        O.tail. If O.tail equals T, set ``after_tail`` = first. Then set
        O.tail = last and increment O.count
    * - Open
-     - Any
+     - Station not open, a slot free
      - Read the entry, or take the value that the last close of this
-       station forwards if that close has not reached the table. Set O to
-       it, T to its tail, ``after_tail`` invalid, and return head, tail and
-       count once no update of the station is pending (see below)
+       station forwards if that close has not reached the table. Set the
+       free slot's O to it, T to its tail, ``after_tail`` invalid, and
+       return head, tail and count once no update of the station is pending
+       (see below). The older slot is taken when both are free
    * - Close (taken, head, through_tail)
-     - No merge of the station pending
-     - Subtract taken from O.count. If taken and O.count are above 0, the new
-       head is ``after_tail`` when the walk went through T, and the given
-       head otherwise. Write O, update the non-empty bit, forward O for an
-       immediate re-open, release the open slot
+     - No merge of the older slot's station pending
+     - Applies to the older slot. Subtract taken from O.count. If taken and
+       O.count are above 0, the new head is ``after_tail`` when the walk
+       went through T, and the given head otherwise. Write O, update the
+       non-empty bit, forward O for an immediate re-open, release the slot.
+       The other slot becomes the older
 
 An enqueue while the station is open writes no table entry, because the
 close writes the open copy. A close with nothing taken leaves the head as
@@ -408,9 +412,10 @@ and for the tail's own entry to leave the transmit link queue. An enqueue
 waits while the merge queue is full.
 
 The walker proceeds without draining the merge queue. The safeguard is the
-pending-update compare, which compares the open station against the
-queued updates and holds only that station's open or close, as listed
-below. Nothing is forwarded around the link memory.
+pending-update compare, which compares the station being opened, and the
+station of the older slot, against the queued updates and holds only that
+station's open result or close, as listed below. Nothing is forwarded
+around the link memory.
 
 .. list-table::
    :header-rows: 1
@@ -434,27 +439,60 @@ The transmit writer pushes every entry of a frame ahead of the last entry
 of any later frame, so every entry up to T has landed once T's has. Frames
 enqueued during the walk lie behind T and are never read by it. The close
 waits for every merge of its station, although only a merge into T, and
-only after a walk through T, can reach a freed cell. An enqueue to the open
-station is held from the open until the open result, so that no merge of
-the station enters the queue while the open result is decided.
+only after a walk through T, can reach a freed cell. An enqueue to a
+station being opened is held from the open until its open result, so that
+no merge of the station enters the queue while the open result is decided.
+Enqueues to the other open station go on meanwhile.
 
 Scheduler and walker
 --------------------
 
 The scheduler picks stations whose queue is not empty and which are not
-blocked, by round robin over 256 stations, from station 0 after reset. The
-walker overlaps the walks of successive stations, and a walk that follows
-one of the same station takes the queue entry that the close forwards.
+blocked, by round robin over 256 stations, from station 0 after reset. Its
+pick is two cycles behind the non-empty map, so an open can find an empty
+queue.
 
-A walk opens the station. An empty queue is closed at once with nothing
-taken. Otherwise the walker assigns the packet number (see below) and takes
-frames from the head while the frame's TID equals the first frame's TID and
-the running A-MSDU length stays within the station's maximum. It stops after
-T. It then closes with the count of frames taken, the ``next`` field of the
-last frame taken, and whether the walk went through T. A single frame always
-fits, because its subframe is at most 2,318 bytes. At the 11,454-byte
-maximum, an A-MSDU holds four 2,316-byte MSDUs (9,278 bytes), because a
-fifth would take it to 11,598 bytes.
+The walker opens the next station while it walks the current one. It takes
+a pick only while no open is pending, and passes over the station that it
+walks or is closing, which the scheduler offers again after the close. The
+held open result starts the next walk in the cycle of the close, or at
+once when the walker is idle. A walk that follows one of the same station
+opens after the close and takes the queue entry that the close forwards.
+The order of operations per A-MSDU is given below, with the first cycle of
+the walk as cycle 0 and one-cell frames.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Cycle
+     - Step
+   * - Before 0
+     - Pick, open and open result of the station, during the previous walk
+   * - 0
+     - PN request to the station table, link read of the head
+   * - 1
+     - Head entry returns, link read of the second frame
+   * - 2
+     - First frame checked and taken. PN result returns, and the third
+       frame's link read is issued
+   * - 3
+     - Second frame checked with the length code
+   * - After the last check
+     - Close, and the next walk starts in the same cycle
+
+A walk of an empty queue closes at once with nothing taken. Otherwise the
+walker assigns the packet number (see below) and takes frames from the
+head while the frame's TID equals the first frame's TID and the running
+A-MSDU length stays within the station's maximum. A frame after the first
+is checked only with the length code, and the third frame's link read waits
+for the PN result. The walker stops after T. It then closes with the count
+of frames taken, the ``next`` field of the last frame taken, and whether
+the walk went through T. The close pushes the A-MSDU's descriptor to the
+packer, so it is raised only while the descriptor FIFO has room. A single
+frame always fits, because its subframe is at most 2,318 bytes. At the
+11,454-byte maximum, an A-MSDU holds four 2,316-byte MSDUs (9,278 bytes),
+because a fifth would take it to 11,598 bytes.
 
 A-MSDU format
 -------------
@@ -502,7 +540,9 @@ walker reads the station's entry at the start of the walk (for the maximum
 length code and the PN), gives the A-MSDU the next PN, and writes the
 incremented value back in the same access. A-MSDUs of a station therefore
 take consecutive PNs in walk order, which is also their order on
-``sec_tx``. The incremented value is kept in a forward register beside the
+``sec_tx``. The open ahead requests no PN; the request is made when the
+walk starts, and a walk of a station starts only after the previous walk
+of that station has closed, so its read follows that walk's write-back. The incremented value is kept in a forward register beside the
 table, and a back-to-back A-MSDU of the same station takes it in the next
 cycle. A firmware write of that station reloads the register.
 

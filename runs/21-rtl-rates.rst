@@ -164,3 +164,164 @@ moves with the queue depths that the earlier phases of the run leave, and
 fell from 80.30 to 78.37 with the second change. Closing the gap needs
 the walker to overlap the open of the next station with the current walk,
 which is a change of its order that the model has to check first.
+
+Open Ahead of the Walk
+======================
+
+Reason
+------
+
+After commit 04ae91d the stress run still missed both figures, as the
+earlier section records: ``rate_60byte_min_pct`` 72.42% and
+``rate_96byte_min_pct`` 78.37% against 85%, both on ``sec_tx``. The same
+figures come from ``signoff run --only lock,design,bench`` on commit
+3031960.
+
+Cause
+-----
+
+The walker ran its steps in series for each A-MSDU. The pick, the open,
+the queue-table read and the open result took four cycles before the
+first link read, the second frame's link read waited for the PN result,
+and the close and a cycle in the idle state followed the last check. With
+two 60-byte MSDUs an A-MSDU takes 10 beats on ``sec_tx`` against about 12
+walker cycles, and with one MSDU 5 beats against about 10.
+
+Change
+------
+
+The buffer manager holds two open slots, each with its open copy, walk
+tail and ``after_tail``. The walker picks and opens the next station while
+it walks the current one, and starts that walk in the cycle of the close,
+or at once from the open result when it is idle. Closes apply to the older
+slot. The open ahead passes over the station that the walker walks or is
+closing, because a second open copy of one queue would miss the frames
+enqueued to the first. That station is opened again after its close, from
+the forwarded close write-back, and its PN read follows the earlier
+write-back, so back-to-back A-MSDUs of one station keep consecutive PNs.
+
+Within the walk, the second frame's link read no longer waits for the PN
+result. Its check waits for the length code instead, and the third frame's
+read waits for the PN result, so that no response can replace a held
+frame. The close follows the last check in the next cycle, and is raised
+only while the descriptor FIFO has room, because the pick no longer checks
+it. The specification's sections Queue protocol, Link merges and the
+pending-update compare, Scheduler and walker, and Packet number assignment
+give the new order.
+
+Model
+-----
+
+The pipeline model was extended first (commits e4b4ece and 1197526) with
+the two open slots, the walker's open ahead and the walk start from a held
+open or an open result. The rule that the open ahead skips a station held
+open is the constant ``OPEN_OTHER_STATION``. ``make model`` on commit
+1197526, with two threads::
+
+    amsdu_messages: 810359 states, 3023863 rules fired in 19s.
+    amsdu_pipeline: 1597000 states, 5245056 rules fired in 48s.
+    amsdu_pipeline without OPEN_OTHER_STATION: fails as expected in 16 steps
+
+Every earlier variant still fails as expected, and the whole target took
+2 minutes 13 seconds on the model's first commit. Without the rule, the
+open ahead opens the walked station again from the table, which does not
+hold the frames enqueued during the walk, and the next walk starts at a
+cell that the packer holds (``walker reached a cell outside its queue``).
+The counterexample is the generated case ``tx_open_ahead``, in which most
+frames go to one station. Built with a copy of the bench whose ``cases``
+run names it and the two earlier cases, all three pass on commit 5443192.
+On a copy of that RTL with the walker's station compare removed, the
+committed ``cases`` run already fails in ``tx_aggregation`` (traffic does
+not drain, and A-MSDUs of station 5 are missing).
+
+Results
+-------
+
+The figures below come from ``signoff run --only lock,design,bench``
+before (commit 3031960) and after (commit 5443192) the change. Every
+bench run passes in both.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Figure
+     - 3031960
+     - 5443192
+   * - ``rate_60byte_min_pct``
+     - 72.42
+     - 85.77
+   * - ``rate_96byte_min_pct``
+     - 78.37
+     - 80.30
+   * - ``rate_all_min_pct``
+     - 98.87
+     - 98.77
+   * - ``rate_alone_min_pct``
+     - 99.73
+     - 99.70
+   * - ``rate_alone_5beat_pct``
+     - 100.00
+     - 100.00
+   * - ``rate_short_min_pct``
+     - 42.40
+     - 48.98
+
+On commit 5443192 the stress run prints::
+
+    rate 60-byte frames: host_tx 99.28 sec_tx 85.77 sec_rx 99.85 host_rx 99.40
+    rate 96-byte MSDUs: host_tx 99.16 sec_tx 80.30 sec_rx 97.23 host_rx 82.42
+
+The alone run loses one more idle cycle on ``sec_tx`` (13 in 3,286
+against 12 in 3,285), inside A-MSDUs as before.
+
+Commit 5443192 did not synthesize. Yosys kept the manager's unpacked
+open-slot arrays as memory cells, which the flow does not map::
+
+    Warning: Cell aare_amsdu.u_manager.copy_head is an unmapped internal cell of type $mem_v2.
+    ERROR: Found 6 problems in 'check -assert'.
+
+Commit a17adf3 declares them as packed arrays, with the same logic. On
+that commit every bench run prints the same figures as on 5443192, and
+``make synth`` gives 73,750 cells (73,391 on commit 04ae91d). Sign-off's
+gatesim passes every bench run on that netlist from three random starts
+and from all ones. Its part on the final netlist cannot run without a
+routed database, so the group fails as before::
+
+    ERROR gatesim      12 of 13 items passed, 156 s
+            error final/build: files.odb: there is no file build/flow/final.odb
+
+Mutants pass with 28 of 30 and 20 of 20 in control logic on commit
+a17adf3 (the edited RTL moves the draw). One more mutant, a bit of a
+free-list head in the buffer manager, is proved equivalent, and a clock
+gate's test enable is set aside by rule. The two survivors are a stuck
+station bit in the scheduler's group search and the walker's
+``close_valid`` reset value. The last one cannot be seen, because the
+manager closes only an active slot that is not being opened, and the first
+walk start clears the flag, but sign-off's prover did not prove it. On
+commit 5443192, whose arrays the prover could not model, the draw gave 26
+of 30 and 20 of 20. Coverage passes at 100% of lines and 99.7% of branches
+on both commits. On commit a17adf3 ``make fourstate`` passes, and ``make
+latency`` gives 5 cycles on all 16 banks and both read ports, on the RTL
+and on the synthesized buffer.
+
+Remaining limit
+---------------
+
+The 96-byte figure stays below 85%, and the walker no longer holds it. A
+probe module added to a local build of the bench (not committed) counted
+the cycles of each 1,000-cycle window of the stress run on commit
+5443192. In the 96-byte phase the descriptor FIFO was full in 83% to 92%
+of the cycles, the walker waited with its walk done in 46% to 60%, and
+``sec_tx`` was idle in 17% to 21% of the cycles while the FIFO held
+descriptors. The packer's free requests waited in 23% to 33% of the
+cycles. In the 60-byte phase the FIFO was full in 51% to 61% of the
+cycles, so the packer sets that figure too. ``host_rx`` reaches only
+82.42% in the 96-byte phase, in the receive path, so the figure stays
+below 85% even with ``sec_tx`` at 85%.
+
+Two link-bank priorities in the buffer manager were tried on uncommitted
+copies of commit 5443192 with the same stress run. Frees ahead of the
+round robin gave ``sec_tx`` 84.48% (60-byte) and 81.83% (96-byte). Packer
+link reads ahead of the round robin gave 87.23% and 84.40%, but
+``host_rx`` fell to 79.80% in the 96-byte phase. Neither was kept.

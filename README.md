@@ -6,7 +6,7 @@ Aare-AMSDU is the A-MSDU aggregation and de-aggregation engine of a tri-band Wi-
 
 ## RTL freeze
 
-The RTL is frozen at commit `3ca516d`, with the outline of the specification (section Floorplan, RTL freeze): die 306.612 x 270.000 um, core inset 2.16 um on each side, 46.5% of the core used at the floorplan, aspect ratio 1.136. Since then an RTL change needs a reason from a report, a review or a failing test, given in its commit and in `runs/`. One change has followed, for the reason in record 18: the cell writers' request registers load whenever the port is free and a beat waits, so that the bank grant reaches their enables through one gate instead of six (commit `3d32f31`). Every bench run prints exactly what it printed before. Run 20 took it through the whole flow to GDS and a full sign-off run (record 20). Two more have followed for the bench's stress and alone rates (record 21): a two-cell frame writes its FIRST link entry at the cell change (commit `afef0d3`), and the walker's open and close wait only for pending link updates of their own station instead of a drained merge queue (commit `04ae91d`, after the pipeline model of commit `157508f`). They have not been through the flow.
+The RTL is frozen at commit `3ca516d`, with the outline of the specification (section Floorplan, RTL freeze): die 306.612 x 270.000 um, core inset 2.16 um on each side, 46.5% of the core used at the floorplan, aspect ratio 1.136. Since then an RTL change needs a reason from a report, a review or a failing test, given in its commit and in `runs/`. One change has followed, for the reason in record 18: the cell writers' request registers load whenever the port is free and a beat waits, so that the bank grant reaches their enables through one gate instead of six (commit `3d32f31`). Every bench run prints exactly what it printed before. Run 20 took it through the whole flow to GDS and a full sign-off run (record 20). Three more have followed for the bench's stress and alone rates (record 21): a two-cell frame writes its FIRST link entry at the cell change (commit `afef0d3`), the walker's open and close wait only for pending link updates of their own station instead of a drained merge queue (commit `04ae91d`, after the pipeline model of commit `157508f`), and the walker opens the next station ahead of its walk in a second open slot of the buffer manager (commits `5443192` and `a17adf3`, after the pipeline model of commits `e4b4ece` and `1197526`). They have not been through the flow.
 
 ## Targets and results
 
@@ -25,11 +25,11 @@ The figures below come from the runs named in the last column; `runs/runs.rst` l
 | IR drop | within 3% | 2.20% (VSS), 1.93% (VDD) | runs/20 |
 | Power | \- | 170.0 mW on the workload run at TT | runs/20 |
 | Throughput, all four streams | at least 85% | 98.80% (rate_all_min_pct) | bench run workload |
-| Throughput, each stream alone | 100% | 99.73% (rate_alone_min_pct), 100% on two-cell frames, open | bench run alone (record 21) |
-| Throughput, 60 and 96-byte frames on all four streams | at least 85% (frames of four beats or more) | 72.42% and 78.37% on sec_tx, open | bench run stress (record 21) |
+| Throughput, each stream alone | 100% | 99.70% (rate_alone_min_pct), 100% on two-cell frames, open | bench run alone (record 21) |
+| Throughput, 60 and 96-byte frames on all four streams | at least 85% (frames of four beats or more) | 85.77% and 80.30% on sec_tx, the 96-byte figure open | bench run stress (record 21) |
 | Bank access latency | at most 5 cycles, equal for all 16 banks | 5 cycles on every bank and both read ports, RTL and synthesized buffer | runs/bank_latency.csv |
-| Line and branch coverage | 90% | 99.8% lines, 99.5% branches | signoff coverage |
-| Mutants | 26 of 30, and 14 of 20 in control | 29 of 30, 19 of 20 (record 21); the survivor of the first draw is proved equivalent (`make mutant-proof`), the control survivor `~open_reading` in `close_go` has no proof | signoff mutants |
+| Line and branch coverage | 90% | 100% lines, 99.7% branches (record 21) | signoff coverage |
+| Mutants | 26 of 30, and 14 of 20 in control | 28 of 30, 20 of 20 on the draw of commit `a17adf3` (record 21); the survivors, a scheduler station bit and the walker's `close_valid` reset value, have no proof | signoff mutants |
 
 ## Status
 
@@ -42,7 +42,7 @@ Open, with the reasons in `signoff/pending` and `runs/`:
 - Detailed routing does not converge within a session. Iteration 0 took 100 minutes on 14 threads and left 62,421 violations (run 20), nearly as in run 18, so the flow still stops the router after iteration 0 (flow settings, Detailed route). Routing, DRC and LVS fail on what it leaves (4,957 shorts). Routed windows of 30 um fall to about a sixth of their violations after iteration 1, so the route converges, but each iteration over the die takes well over an hour (record 20).
 - Timing after routing (run 20): setup -43.8 ps (86 endpoints, worst from the packer's fill count to its emit-beat registers), hold -8.7 ps at FF (87 endpoints), 295 slew pins at SS, and clock slew 64.9 ps against 60 ps on 11 register clock pins. The ECO stage (`flow/scripts/eco.tcl`) is written and passed on a small routed test block, closing setup by sizing and hold by buffers, with a clean incremental route. It has not run on this block and is off (`AARE_ECO = 0`) until the route converges, as is antenna repair after routing.
 - Two flow changes followed run 20's sign-off figures and have been through global routing only: the slew repair before the setup repair after global routing, which left no slew violation at global route (trial c2), and the clock rule's double spacing on M4 to M7 only, which in a routed window cut the violations after iteration 1 from 187 to 139 (trial d2, record 20).
-- The stream-alone rate is 0.27 points short of 100%; 60 and 96-byte frames on all four streams reach 72.4% and 78.4% on sec_tx, limited by the walker's cost of about ten cycles per A-MSDU (record 21). The 128-byte step of the stress run passes at 91.6% on the bench's draw, but read 84.27% on another legal random draw.
+- The stream-alone rate is 0.30 points short of 100%. 60-byte frames on all four streams reach 85.8% on sec_tx since the walker opens the next station ahead of its walk; 96-byte MSDUs reach 80.3% on sec_tx, now limited by the packer, and 82.4% on host_rx (record 21). The 128-byte step of the stress run passes at 91.6% on the bench's draw, but read 84.27% on another legal random draw.
 - All three SRAM models give a fixed pattern after a write since commit `2a3a2ff` (only the buffer model did before). The bench, the four-state simulation, mutants (29 of 30, 20 of 20) and coverage (99.8% lines, 99.5% branches) pass with them, the last two in the CI rehearsal of commit `6637484`; gatesim has not run on them.
 - The four-state simulation runs in Icarus on Verilog that Yosys elaborates from the RTL, because Icarus 13 rejects the variable indices into packed arrays of the buffer manager.
 - Sign-off's DRC ran on 168 of the die's 837 windows (its default draw), so its count covers a fifth of the die.
