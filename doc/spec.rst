@@ -86,7 +86,7 @@ data flow as the table below shows.
    * - Buffer manager
      - ``aare_buffer_manager``
      - centre
-     - Free lists, link memory, queue table, non-empty map, open copy,
+     - Free lists, link memory, queue table, non-empty map, two open slots,
        descriptor FIFO, quotas and the reset sweep
    * - Aggregator
      - ``aare_aggregator`` with ``aare_tx_scheduler``,
