@@ -275,6 +275,12 @@ On commit 5443192 the stress run prints::
 The alone run loses one more idle cycle on ``sec_tx`` (13 in 3,286
 against 12 in 3,285), inside A-MSDUs as before.
 
+The same bench, built by sign-off on commit a17adf3, was run again with
+``+test=stress +seed=2``, ``3`` and ``4``. ``sec_tx`` read 85.83%, 86.63%
+and 86.27% on 60-byte frames, and 80.40%, 80.63% and 80.37% on 96-byte
+MSDUs, so the 60-byte figure passes on these draws by less than two
+points.
+
 Commit 5443192 did not synthesize. Yosys kept the manager's unpacked
 open-slot arrays as memory cells, which the flow does not map::
 
