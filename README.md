@@ -24,9 +24,9 @@ The figures below come from the runs named in the last column; `runs/runs.rst` l
 | Routing | M1 to M7, reserved M7 tracks free | global route 0 overflow, 22.0% usage; detailed route stopped after iteration 0, 30,980 violations by sign-off's count; reserved M7 tracks clear in the routed layout | runs/20 |
 | IR drop | within 3% | 2.20% (VSS), 1.93% (VDD) | runs/20 |
 | Power | \- | 170.0 mW on the workload run at TT | runs/20 |
-| Throughput, all four streams | at least 85% | 98.80% (rate_all_min_pct), lowest of draws 1 to 4 | bench run workload |
+| Throughput, all four streams | at least 85% | 98.78% (rate_all_min_pct), lowest of draws 1 to 4 | bench run workload |
 | Throughput, each stream alone | 100% | 99.83% (rate_alone_min_pct), open; 100% on two-cell frames; lowest of draws 1 to 4 | bench run alone (records 21) |
-| Throughput, 60, 96 and 128-byte frames on all four streams | at least 85% (frames of four beats or more) | 67.28%, 77.27% and 93.03% on sec_tx, lowest of draws 1 to 32; 60 and 96-byte open | bench run stress (records 21) |
+| Throughput, 60, 96 and 128-byte frames on all four streams | at least 85% (frames of four beats or more) | 85.13%, 78.30% and 88.87% on sec_tx, lowest of draws 1 to 32; 96-byte open | bench run stress (records 21) |
 | Bank access latency | at most 5 cycles, equal for all 16 banks | 5 cycles on every bank and both read ports, RTL and synthesized buffer | runs/bank_latency.csv |
 | Line and branch coverage | 90% | 99.8% lines, 99.5% branches | signoff coverage |
 | Mutants | 26 of 30, and 14 of 20 in control | 29 of 30, 20 of 20; the survivor is proved equivalent (`make mutant-proof`) | signoff mutants |
@@ -42,7 +42,7 @@ Open, with the reasons in `signoff/pending` and `runs/`:
 - Detailed routing does not converge within a session. Iteration 0 took 100 minutes on 14 threads and left 62,421 violations (run 20), nearly as in run 18, so the flow still stops the router after iteration 0 (flow settings, Detailed route). Routing, DRC and LVS fail on what it leaves (4,957 shorts). Routed windows of 30 um fall to about a sixth of their violations after iteration 1, so the route converges, but each iteration over the die takes well over an hour (record 20).
 - Timing after routing (run 20): setup -43.8 ps (86 endpoints, worst from the packer's fill count to its emit-beat registers), hold -8.7 ps at FF (87 endpoints), 295 slew pins at SS, and clock slew 64.9 ps against 60 ps on 11 register clock pins. The ECO stage (`flow/scripts/eco.tcl`) is written and passed on a small routed test block, closing setup by sizing and hold by buffers, with a clean incremental route. It has not run on this block and is off (`AARE_ECO = 0`) until the route converges, as is antenna repair after routing.
 - Two flow changes followed run 20's sign-off figures and have been through global routing only: the slew repair before the setup repair after global routing, which left no slew violation at global route (trial c2), and the clock rule's double spacing on M4 to M7 only, which in a routed window cut the violations after iteration 1 from 187 to 139 (trial d2, record 20).
-- The stream-alone rate is 0.17 points short of 100% (lowest of four draws, host_rx); sec_tx alone reaches 100% with the packer's ring window, and two-cell frames alone reach 100% since the cell writer writes a frame's first link entry at the cell change (record 21). At their lowest of 32 draws, 60 and 96-byte frames on all four streams reach 67.28% and 77.27% on sec_tx, limited by the walker's cost of about ten cycles per A-MSDU; the 128-byte step reads 93.03% at its lowest.
+- The stream-alone rate is 0.17 points short of 100% (lowest of four draws, host_rx); sec_tx alone reaches 100% with the packer's ring window, and two-cell frames alone reach 100% since the cell writer writes a frame's first link entry at the cell change (record 21). At their lowest of 32 draws, 60, 96 and 128-byte frames on all four streams reach 85.13%, 78.30% and 88.87% on sec_tx, since the walker opens the next station while it walks the current one (record 21). The 96-byte step stays open: the descriptor FIFO to the packer is full in most cycles, and sec_tx idles while descriptors wait.
 - All three SRAM models give a fixed pattern after a write since commit `2a3a2ff` (only the buffer model did before). The bench, the four-state simulation, mutants (29 of 30, 20 of 20) and coverage (99.8% lines, 99.5% branches) pass with them, the last two in the CI rehearsal of commit `6637484`; gatesim has not run on them.
 - The four-state simulation runs in Icarus on Verilog that Yosys elaborates from the RTL, because Icarus 13 rejects the variable indices into packed arrays of the buffer manager.
 - Sign-off's DRC ran on 168 of the die's 837 windows (its default draw), so its count covers a fifth of the die.
