@@ -15,9 +15,9 @@ five cases (S1 to S5). The plan was then fixed, and the specification holds
 every fix. The later change of the merge-queue order (specification, Link
 merges and the pending-update compare) was reviewed in the same way from the
 requirements and the changed specification, and added T1 and T2. The
-packer's window ring of four output beats and the per-group load enables of
-the splitter's ``host_rx`` port register (specification, Packer and table
-budget) were reviewed in the same way on commit dac1034 and added no row.
+packer's window ring of four output beats (specification, Packer and table
+budget) and the per-group load enables of the splitter's ``host_rx`` port
+register were reviewed in the same way on commit dac1034 and added no row.
 The findings are listed below, with the bench runs, protocol models or flow
 checks that cover them.
 
