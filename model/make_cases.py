@@ -294,6 +294,24 @@ def tx_open_ahead():
     case.save()
 
 
+def tx_station_sweep():
+    # One frame at a time to every station, groups of sixteen in descending
+    # order, so that the scheduler finds each station through its group
+    # search and never through the pointer's own group
+    case = Case("tx_station_sweep", 7)
+    sent = 0
+    for position in range(16):
+        for group in reversed(range(16)):
+            sent += case.host_tx(16 * group + position, position % 4, 60)
+            case.transmit()
+            case.poll(model.TX_AMSDUS, case.block.counters[model.TX_AMSDUS])
+    case.poll(model.TX_MSDUS, sent)
+    case.expect_all()
+    for station in (0, 202, 255):
+        case.expect_station(station)
+    case.save()
+
+
 def rx_rules():
     case = Case("rx_rules", 3)
     body = case.payload
@@ -330,6 +348,7 @@ def main():
     tx_merge_race()
     tx_link_race()
     tx_open_ahead()
+    tx_station_sweep()
 
 
 if __name__ == "__main__":
