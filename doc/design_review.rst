@@ -15,6 +15,8 @@ five cases (S1 to S5). The plan was then fixed, and the specification holds
 every fix. The later change of the merge-queue order (specification, Link
 merges and the pending-update compare) was reviewed in the same way from the
 requirements and the changed specification, and added T1 and T2. The
+open ahead of the walker in a second open slot (specification, Scheduler
+and walker) was reviewed in the same way and added U1 to U3. The
 findings are listed below, with the bench runs, protocol models or flow
 checks that cover them.
 
@@ -219,3 +221,52 @@ checks that cover them.
        has to name the generated cases.
      - Protocol model variants ``OPEN_WAITS_MERGE``, ``OPEN_WAITS_TAIL``
        and ``CLOSE_WAITS_MERGE`` (``make model``) only
+   * - U1
+     - A walk of station 8 over one-cell frames of two TIDs (case
+       ``tx_open_ahead``, cycle 0 at bench cycle 16394). The head entry
+       returns in cycle 1, but the second frame's link read leaves only in
+       cycle 2, because the walker issues a chase directly only once the
+       registered PN flag is set and otherwise passes it through its
+       pending read register. The third frame's read leaves in cycle 3
+       and the second frame is checked in cycle 4, each one cycle later
+       than the specification's table of the walk (cycles 1, 2 and 3).
+     - low
+     - Correct the table to the RTL's order. Issuing the first chase at
+       once matches the table, passes every case, and measured no gain on
+       the stress run over its 32 draws (60-byte ``sec_tx`` lowest 84.73%
+       against 85.13%, mean 87.06% against 86.74%), so the RTL needs no
+       change.
+     - Review run on commit cd9ebc7 with a traced copy of the walker, and
+       the stress run on a copy with the one-term change
+   * - U2
+     - The surviving mutant that holds station 202 at 0 in the scheduler's
+       group search is observable. After reset the pointer is 0, a frame
+       is queued on station 202 alone, and the search of group 12 names
+       station 203. Its open finds an empty queue, the pointer moves to
+       204, and every later search names 203 again, so the frame is never
+       sent. No bench run queues a station whose pick comes from that
+       search at that position.
+     - medium
+     - Generated case ``tx_station_sweep``, one frame at a time to every
+       station, groups of sixteen in descending order, so that each
+       station is found through the group search. The bench's ``cases``
+       run has to name it.
+     - Case ``tx_station_sweep``. On commit cd9ebc7 it passes, and with
+       the mutant it fails (``TX_AMSDUS`` stays at 163 where 164 is
+       expected). Not yet named by the ``cases`` run.
+   * - U3
+     - The specification keeps the increment in a forward register from
+       which a back-to-back A-MSDU of one station takes its PN in the
+       next cycle. With the open ahead a walk of the same station starts
+       only after the close (cycle 3 at the earliest for one frame), a
+       pick, an open and an open result, so that the next PN read follows
+       the write-back by at least three cycles. The RTL has no forward
+       register. It writes the incremented entry back in the cycle after
+       the read and starts no access in that cycle. The pipeline model
+       still holds a forward register and its firmware reload rule.
+     - low
+     - Describe the read and write-back of the RTL in the specification.
+       The RTL needs no change, because every read follows the last
+       write-back.
+     - No test. Protocol model variant ``RELOAD_FORWARD`` covers a
+       structure that the RTL does not have.
