@@ -50,9 +50,10 @@ export DIE_AREA                      = 0 0 306.612 270.00
 export CORE_AREA                     = 2.16 2.16 304.452 267.84
 
 # Macro arrangement, read by the floorplan hooks
-export AARE_WEST_COLUMN              = 44.0
-export AARE_BANK_CHANNEL             = 18.0
+export AARE_WEST_COLUMN              = 36.0
+export AARE_BANK_CHANNEL             = 22.0
 export AARE_MACRO_HALO               = 1.0
+export AARE_PIN_HALO                 = 2.0
 # Gap between the south bank row and the link row, five times 2.16 um so
 # that the link banks' M4 pins stay on track
 export AARE_LINK_GAP                 = 10.8
@@ -70,7 +71,8 @@ export MAX_ROUTING_LAYER             = M7
 
 # ---- Placement --------------------------------------------------------------
 
-export PLACE_DENSITY                 = 0.60
+export PLACE_DENSITY                 = 0.45
+export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
 # One free site each side of every cell at legalization. Run 18's clusters
 # reached 93% in 5 um bins and slowed the detailed router; with this padding
 # no 5 um bin passed 90% after global routing (run 19, variant h).

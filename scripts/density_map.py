@@ -1,34 +1,139 @@
-# Cell density map of a database, written as a PNG: 1 um bins by cell centre,
-# white = empty, dark blue = full, macros grey, 3 pixels per um.
-# Usage: openroad -python -exit scripts/density_map.py DATABASE.odb OUT.png
-import odb, sys, zlib, struct
-db = odb.dbDatabase.create(); odb.read_db(db, sys.argv[1]); block = db.getChip().getBlock()
-dbu = block.getDbUnitsPerMicron(); die = block.getDieArea()
-S = 3  # pixels per um
-W = int(die.xMax() / dbu) + 1; H = int(die.yMax() / dbu) + 1
-area = [[0.0] * W for _ in range(H)]; mac = [[False] * W for _ in range(H)]
-for inst in block.getInsts():
-    b = inst.getBBox(); m = inst.getMaster()
-    x0, y0, x1, y1 = b.xMin() / dbu, b.yMin() / dbu, b.xMax() / dbu, b.yMax() / dbu
-    if m.isBlock():
-        for y in range(int(y0), min(H, int(y1) + 1)):
-            for x in range(int(x0), min(W, int(x1) + 1)): mac[y][x] = True
-        continue
-    if m.getName().startswith(("TAPCELL", "FILL")): continue
-    cx, cy = int((x0 + x1) / 2), int((y0 + y1) / 2)
-    if 0 <= cx < W and 0 <= cy < H: area[cy][cx] += (x1 - x0) * (y1 - y0)
-rows = []
-for py in range(H * S):
-    y = H - 1 - py // S
-    row = bytearray([0])
-    for px in range(W * S):
-        x = px // S
-        if mac[y][x]: row += bytes((150, 150, 150)); continue
-        d = min(1.0, area[y][x])
-        row += bytes((int(255 - 235 * d), int(255 - 200 * d), int(255 - 80 * d)))
-    rows.append(bytes(row))
-raw = b"".join(rows)
-def chunk(t, data): return struct.pack(">I", len(data)) + t + data + struct.pack(">I", zlib.crc32(t + data) & 0xffffffff)
-png = b"\x89PNG\r\n\x1a\n" + chunk(b"IHDR", struct.pack(">IIBBBBB", W * S, H * S, 8, 2, 0, 0, 0)) + chunk(b"IDAT", zlib.compress(raw, 9)) + chunk(b"IEND", b"")
-open(sys.argv[2], "wb").write(png)
-print("written", W * S, H * S)
+#!/usr/bin/env python3
+# =============================================================================
+# density_map.py
+# Cell density picture and worst bins
+# =============================================================================
+"""Usage: openroad -python -exit scripts/density_map.py DATABASE.odb OUT.png [BIN_UM]
+
+The picture has 1 um bins by cell centre (white empty, dark blue full, macros
+grey, 3 pixels per um). The report lists the densest BIN_UM bins (default
+10 um), counting cell area against the area that macros leave free.
+"""
+
+import struct
+import sys
+import zlib
+
+import odb
+
+PIXELS_PER_UM = 3
+WORST_BINS = 12
+MIN_FREE_SHARE = 0.3
+SKIPPED_PREFIXES = ("TAPCELL", "FILL")
+
+
+def overlap(low_a, high_a, low_b, high_b):
+    return max(0.0, min(high_a, high_b) - max(low_a, low_b))
+
+
+def read_block(path):
+    database = odb.dbDatabase.create()
+    odb.read_db(database, path)
+    return database.getChip().getBlock()
+
+
+def boxes(block):
+    um = block.getDbUnitsPerMicron()
+    for inst in block.getInsts():
+        master = inst.getMaster()
+        if master.getName().startswith(SKIPPED_PREFIXES):
+            continue
+        box = inst.getBBox()
+        yield master.isBlock(), (box.xMin() / um, box.yMin() / um, box.xMax() / um, box.yMax() / um)
+
+
+# ---- Bins -------------------------------------------------------------------
+
+def bin_densities(block, size):
+    die = block.getDieArea()
+    um = block.getDbUnitsPerMicron()
+    columns = int(die.xMax() / um / size) + 1
+    rows = int(die.yMax() / um / size) + 1
+    cells = [[0.0] * columns for _ in range(rows)]
+    free = [[size * size] * columns for _ in range(rows)]
+    for is_macro, (left, bottom, right, top) in boxes(block):
+        for row in range(int(bottom // size), min(rows, int(top // size) + 1)):
+            for column in range(int(left // size), min(columns, int(right // size) + 1)):
+                area = overlap(left, right, column * size, (column + 1) * size) * \
+                    overlap(bottom, top, row * size, (row + 1) * size)
+                if is_macro:
+                    free[row][column] -= area
+                else:
+                    cells[row][column] += area
+    found = []
+    for row in range(rows):
+        for column in range(columns):
+            if free[row][column] > MIN_FREE_SHARE * size * size:
+                found.append((cells[row][column] / free[row][column], column * size, row * size))
+    return sorted(found, reverse=True)
+
+
+def report(block, size):
+    found = bin_densities(block, size)
+    cell_area = sum((right - left) * (top - bottom) for is_macro, (left, bottom, right, top) in boxes(block)
+                    if not is_macro)
+    print(f"Cell area {cell_area:.0f} um2, {len(found)} bins of {size:g} um with free area")
+    print(f"Densest bins (density, x and y of the lower left corner in um):")
+    for density, x, y in found[:WORST_BINS]:
+        print(f"  {density:5.2f}  {x:6.0f} {y:6.0f}")
+    histogram = [0] * 11
+    for density, x, y in found:
+        histogram[min(10, int(density * 10))] += 1
+    print("Bins by tenth of density, 0-10% first: " + " ".join(str(count) for count in histogram))
+
+
+# ---- Picture ----------------------------------------------------------------
+
+def png_chunk(kind, data):
+    return struct.pack(">I", len(data)) + kind + data + struct.pack(">I", zlib.crc32(kind + data) & 0xffffffff)
+
+
+def picture(block, path):
+    die = block.getDieArea()
+    um = block.getDbUnitsPerMicron()
+    width = int(die.xMax() / um) + 1
+    height = int(die.yMax() / um) + 1
+    area = [[0.0] * width for _ in range(height)]
+    macro = [[False] * width for _ in range(height)]
+    for is_macro, (left, bottom, right, top) in boxes(block):
+        if is_macro:
+            for y in range(int(bottom), min(height, int(top) + 1)):
+                for x in range(int(left), min(width, int(right) + 1)):
+                    macro[y][x] = True
+            continue
+        x = int((left + right) / 2)
+        y = int((bottom + top) / 2)
+        if 0 <= x < width and 0 <= y < height:
+            area[y][x] += (right - left) * (top - bottom)
+
+    lines = []
+    for pixel_row in range(height * PIXELS_PER_UM):
+        y = height - 1 - pixel_row // PIXELS_PER_UM
+        line = bytearray([0])
+        for pixel_column in range(width * PIXELS_PER_UM):
+            x = pixel_column // PIXELS_PER_UM
+            if macro[y][x]:
+                line += bytes((150, 150, 150))
+                continue
+            density = min(1.0, area[y][x])
+            line += bytes((int(255 - 235 * density), int(255 - 200 * density), int(255 - 80 * density)))
+        lines.append(bytes(line))
+
+    header = struct.pack(">IIBBBBB", width * PIXELS_PER_UM, height * PIXELS_PER_UM, 8, 2, 0, 0, 0)
+    with open(path, "wb") as output:
+        output.write(b"\x89PNG\r\n\x1a\n")
+        output.write(png_chunk(b"IHDR", header))
+        output.write(png_chunk(b"IDAT", zlib.compress(b"".join(lines), 9)))
+        output.write(png_chunk(b"IEND", b""))
+
+
+def main():
+    if len(sys.argv) not in (3, 4):
+        sys.exit(__doc__)
+    block = read_block(sys.argv[1])
+    picture(block, sys.argv[2])
+    report(block, float(sys.argv[3]) if len(sys.argv) == 4 else 10.0)
+
+
+if __name__ == "__main__":
+    main()

@@ -26,7 +26,11 @@ set_placement_padding -global \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 detailed_placement
 check_placement -verbose
-global_route -end_incremental \
+# On run 21's first floorplan the repaired nets left one GCell of 20 tracks
+# with 21 wires, and the incremental router stops the stage on any overflow.
+# It is allowed here and counted, so that the stage's database can be
+# judged, and the overflow is reported with the stage's figures.
+global_route -end_incremental -allow_congestion \
   -congestion_report_file $::env(REPORTS_DIR)/congestion_post_setup_repair.rpt
 
 estimate_parasitics -global_routing
