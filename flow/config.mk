@@ -51,7 +51,10 @@ export CORE_AREA                     = 2.16 2.16 304.452 267.84
 
 # Macro arrangement, read by the floorplan hooks
 export AARE_WEST_COLUMN              = 36.0
-export AARE_BANK_CHANNEL             = 22.0
+# Pin channels west to east. The two middle ones also take the link banks'
+# pins and the buses to the outer pairs, and were the fullest on M3 and M5
+# at global route in runs 20 and 21.
+export AARE_BANK_CHANNELS            = 18.0 26.0 26.0 18.0
 export AARE_MACRO_HALO               = 1.0
 export AARE_PIN_HALO                 = 2.0
 # Gap between the south bank row and the link row, five times 2.16 um so

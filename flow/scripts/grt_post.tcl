@@ -8,7 +8,7 @@
 # that read +26.3 ps on placement estimates read -205.9 ps on global-route
 # parasitics, its two nets in the south row carrying three times their
 # estimated load (run 20 record). Setup is repaired here on the routed
-# estimate, and only the nets that the repair changes are routed again.
+# estimate, and the block is then routed again.
 utl::info FLW 770 [format "Before setup repair on global routes: setup %s ps, %d endpoints" \
   [sta::format_time [sta::worst_slack_cmd max] 1] [sta::endpoint_violation_count max]]
 
@@ -18,7 +18,6 @@ utl::info FLW 770 [format "Before setup repair on global routes: setup %s ps, %d
 # Delay chains for hold are not added here: one buffer at a time under the
 # incremental global router did not finish one round in ten minutes
 # (trial c).
-global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 20 -verbose
 repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
 set_placement_padding -global \
@@ -26,11 +25,11 @@ set_placement_padding -global \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 detailed_placement
 check_placement -verbose
-# On run 21's first floorplan the repaired nets left one GCell of 20 tracks
-# with 21 wires, and the incremental router stops the stage on any overflow.
-# It is allowed here and counted, so that the stage's database can be
-# judged, and the overflow is reported with the stage's figures.
-global_route -end_incremental -allow_congestion \
+# The changed nets are routed by a second full global route. The router's
+# incremental mode stopped on an edge usage that wrapped below zero, twice
+# in run 20 (GRT-0228) and once on run 21's second floorplan (GRT-0229),
+# and once it left a GCell over capacity that a full route would clear.
+global_route -congestion_iterations 30 \
   -congestion_report_file $::env(REPORTS_DIR)/congestion_post_setup_repair.rpt
 
 estimate_parasitics -global_routing

@@ -74,8 +74,8 @@ set bank_height [expr {[[[lindex $banks 0] getMaster] getHeight] / double($micro
 set link_width  [expr {[[[lindex $links 0] getMaster] getWidth] / double($micron)}]
 set table_width [expr {[[[lindex $transmit 0] getMaster] getWidth] / double($micron)}]
 set table_height [expr {[[[lindex $transmit 0] getMaster] getHeight] / double($micron)}]
-set channel     $::env(AARE_BANK_CHANNEL)
-set pair_pitch  [expr {2 * $bank_width + $channel}]
+set widths      $::env(AARE_BANK_CHANNELS)
+if {[llength $widths] != 4} { utl::error FLW 716 "AARE_BANK_CHANNELS needs four channel widths." }
 
 # ---- Bank rows --------------------------------------------------------------
 
@@ -86,13 +86,14 @@ set row_left [expr {$core_left + $::env(AARE_WEST_COLUMN)}]
 set north_y  [expr {$core_top - $bank_height}]
 set south_y  $core_bottom
 set channels {}
-for {set pair 0} {$pair < 4} {incr pair} {
-  set x [expr {$row_left + $pair * $pair_pitch}]
+set x $row_left
+foreach channel $widths first_north {0 2 4 6} {
   lappend channels [expr {$x + $bank_width}]
-  foreach row [list $north_y $south_y] first [list 0 8] {
-    place_at [lindex $banks [expr {$first + 2 * $pair}]]     $x $row MY
-    place_at [lindex $banks [expr {$first + 2 * $pair + 1}]] [expr {$x + $bank_width + $channel}] $row R0
+  foreach row [list $north_y $south_y] first [list $first_north [expr {$first_north + 8}]] {
+    place_at [lindex $banks $first]                 $x $row MY
+    place_at [lindex $banks [expr {$first + 1}]] [expr {$x + $bank_width + $channel}] $row R0
   }
+  set x [expr {$x + 2 * $bank_width + $channel}]
 }
 
 # ---- Link row ---------------------------------------------------------------
@@ -105,11 +106,11 @@ for {set pair 0} {$pair < 4} {incr pair} {
 # stopped converging there (record 19). AARE_LINK_GAP leaves a strip of
 # rows between the two for M2 and M4.
 set link_y [expr {$south_y + $bank_height + $::env(AARE_LINK_GAP)}]
-foreach pair {0 1} bank_channel [lrange $channels 1 2] {
+foreach pair {0 1} bank_channel [lrange $channels 1 2] channel [lrange $widths 1 2] {
   place_at [lindex $links [expr {2 * $pair}]]     [expr {$bank_channel - $link_width}] $link_y MY
   place_at [lindex $links [expr {2 * $pair + 1}]] [expr {$bank_channel + $channel}] $link_y R0
 }
-place_at [lindex $queue 0] [expr {[lindex $channels 2] + $channel + $link_width}] $link_y MY
+place_at [lindex $queue 0] [expr {[lindex $channels 2] + [lindex $widths 2] + $link_width}] $link_y MY
 
 # ---- Station tables ---------------------------------------------------------
 

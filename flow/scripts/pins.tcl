@@ -40,7 +40,7 @@ foreach bterm [$block getBTerms] {
 # and the clock enters at the centre.
 set bank_width  [expr {[[[ord::get_db] findMaster fakeram_256x128] getWidth] / double($micron)}]
 set row_left    [expr {$core_left + $::env(AARE_WEST_COLUMN)}]
-set row_right   [expr {$row_left + 8 * $bank_width + 4 * $::env(AARE_BANK_CHANNEL)}]
+set row_right   [expr {$row_left + 8 * $bank_width + [tcl::mathop::+ {*}$::env(AARE_BANK_CHANNELS)]}]
 set centre      [expr {$die_width / 2}]
 
 set test_edge   [format "top:%.3f-%.3f" 1.0 [expr {$row_left - 1.0}]]
