@@ -904,11 +904,36 @@ whenever the port is free and a beat waits, so that the bank grant reaches
 their enables through one gate instead of six (commit 3d32f31, reason in
 run record 18). Every bench run gives the same cycles as before.
 
-Two changes have followed for the rates that the bench's stress and alone
-runs miss (run record 21). A two-cell frame writes its FIRST entry at the
-cell change, and the walker no longer waits for the merge queue to drain at
-every open and close, but only for pending updates of its own station (see
-Link merges and the pending-update compare).
+Five changes followed in run 21, each for a failing figure named below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Change
+     - Reason
+   * - A two-cell frame writes its FIRST link entry at the cell change
+       (Cell writer)
+     - host_tx alone on two-cell frames at 83.51% (bench run alone,
+       record 21-rtl-rates)
+   * - Open and close wait only for pending updates of their own station
+       (Link merges and the pending-update compare)
+     - 60-byte and 96-byte frames on all four streams at 46.47% and 71.9%
+       (bench run stress, record 21-rtl-rates)
+   * - The walker opens the next station in a second open slot (Scheduler
+       and walker)
+     - 60-byte frames still at 72.42% after the change above (bench run
+       stress, record 21-rtl-rates)
+   * - The packer's window is a ring of four output beats with registered,
+       replicated selects, and the next A-MSDU enters it while the last one
+       leaves (Packer and table budget)
+     - Run 20's worst setup path, -43.8 ps from ``fill_above[7]`` through a
+       select of fanout 74, and sec_tx alone at 99.73% (record
+       21-rtl-timing)
+   * - The splitter's ``host_rx`` port register loads by 16-bit groups,
+       each with its own copy of the valid flag
+     - All 33 failing endpoints at run 20's global route loaded on
+       ``host_rx_ready`` through eight gates (record 21-rtl-timing)
 
 Rows, channels and columns
 --------------------------
@@ -917,9 +942,12 @@ The width and height of the outline come from the bank rows. The 16 banks
 stand in two rows, banks 0 to 7 along the north edge and banks 8 to 15
 along the south edge, flush with the core. In each row the banks stand in
 four facing pairs (MY, R0), so that each pin channel lies between the pins
-of two banks and holds their bank slices. The channel width, 12 to 18 um,
-is set from the first congestion map. The sizes are derived below, with
-the widest channel.
+of two banks and holds their bank slices. The channel widths are set from
+the congestion maps of runs 20 and 21. The two middle channels also carry
+the link banks' pins and the buses to the outer pairs, and were the
+fullest on M3 and M5 at global route (95% and 91% of the tracks in 10 um
+bins, run 21 trial a), so they are wider than the outer two. The sizes are
+given below.
 
 .. list-table::
    :header-rows: 1
@@ -928,12 +956,12 @@ the widest channel.
    * - Part
      - Size (um)
    * - West column (transmit cell writer, splitter)
-     - 44
-   * - Four bank pairs, 4 x (2 x 16.72 + 18)
-     - 205.76
+     - 36
+   * - Four bank pairs, 8 x 16.72 + 18 + 26 + 26 + 18
+     - 221.76
    * - East column (aggregator, receive checker and writer, station
        tables, registers)
-     - 52.5
+     - 44.53
    * - Core width
      - 302.29
    * - Two bank rows, 2 x 84.0
@@ -947,17 +975,33 @@ A narrower pin channel leaves its width to the edge columns. Each quad of
 four banks takes two adjacent pin channels. Quads 0 and 1 lie in the north
 row, and quads 2 and 3 in the south row.
 
+Each bank has 269 pins on M4 at a 0.288 um pitch along its pin edge. The
+placement keep-out around a macro is 1 um, and 2 um on its pin edge, so
+that the router can reach every pin with its M4 stub and a V4 cut. In
+run 20, with cells against the pin edges, the router left 2,063 M4
+end-of-line, 514 M4 spacing and 438 V4 spacing violations there.
+
 The central channel runs west to east between the rows. It carries the
 write buses, the read-request rows, the quad registers, the arbiter and the
 buffer manager. The four link banks and the queue table stand in one row in
 the middle of the central channel, 10.8 um above the south bank row, with
-their pins on two short channels. They take 41.8 um of width and 42 um of
-height, which leaves 35.2 um of the channel above them. The macros block
-only M1 to M4, and the crossbar buses pass over them on M6 and beside them
-on M4. Against the south bank row, the row left horizontal wires only M6
-over its height, and global routing stopped converging there once the
-placement spread (run 19 record); the strip of rows below it gives them M2
-and M4 as well.
+their pins on two short channels that continue the middle pin channels. The
+five macros take 41.8 um of width and 42 um of height, which leaves 35.2 um
+of the channel above them. The macros block only M1 to M4, and the crossbar
+buses pass over them on M6 and beside them on M4. Against the south bank
+row, the row left horizontal wires only M6 over its height, and global
+routing stopped converging there once the placement spread (run 19 record);
+the strip of rows below it gives them M2 and M4 as well.
+
+Cells take about 13,700 um2 after global routing, against about 54,700 um2
+of core that the macros and their keep-outs leave free, so the average
+density is 25%. With the placement's target density of 0.60, the cells
+gathered in the central channel and the middle pin channels, and 10 um
+bins reached 77% after global routing (run 20), where the router left most
+of its violations. The target is 0.45, with one site of padding on each
+side of every cell in global placement as in legalization. The densest
+10 um bin then holds 55% after global routing (run 21 trial a), and the
+edge columns take the host and security port logic.
 The two station tables are stacked at the north end of the east column
 beside ``aare_regs``, and take 84 um of its height.
 

@@ -105,12 +105,11 @@ export POST_GLOBAL_ROUTE_TCL         = $(AARE_SCRIPTS)/grt_post.tcl
 
 # ---- Detailed route ---------------------------------------------------------
 
-# The first full pass stops the detailed router after iteration 0, so that
-# it reaches GDS within a working session. Iteration 0 took about an hour on
-# 12 threads and left 62,217 violations, and iteration 1 went six times
-# slower (run 18 record). Antenna repair and the ECO would each start another
-# pass over the whole die, so both wait for a converging route.
-export DETAILED_ROUTE_END_ITERATION  = 0
+# The router runs to its own iteration limit. Run 20 stopped it after
+# iteration 0 (100 minutes on 14 threads, 62,421 violations), and routed
+# windows of run 21 trial a fell to about a fifteenth of their iteration-0 count by
+# iteration 2. Antenna repair and the ECO each start another pass over the
+# whole die, so both wait until a full route has converged.
 export SKIP_ANTENNA_REPAIR_POST_DRT  = 1
 export AARE_ECO                      = 0
 
