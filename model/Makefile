@@ -46,7 +46,7 @@ model:
 	$(call variant,amsdu_pipeline,stuttering,KEEP_AFTER_TAIL,each station queue holds its own frames in order)
 	$(call variant,amsdu_pipeline,stuttering,ATOMIC_RMW,station read returned a stale entry)
 	$(call variant,amsdu_pipeline,stuttering,HOLD_UNTIL_SWEPT,station read returned a stale entry)
-	$(call variant,amsdu_pipeline,stuttering,RELOAD_FORWARD,forward register matches the table)
+	$(call variant,amsdu_pipeline,stuttering,WRITE_NEXT_CYCLE,station read returned a stale entry)
 	$(call variant,amsdu_pipeline,stuttering,MERGE_AFTER_WRITE,enqueue merges into a free cell)
 	$(call variant,amsdu_pipeline,stuttering,OPEN_WAITS_MERGE,walker followed a link that was never written)
 	$(call variant,amsdu_pipeline,stuttering,OPEN_WAITS_TAIL,walker read a link entry before its write)

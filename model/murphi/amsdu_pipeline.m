@@ -12,9 +12,9 @@ const
   CODE_TOP     : 1;      -- code c allows c+1 frames per A-MSDU
 
   -- Protocol rules, each set false in one variant that must fail
-  ATOMIC_RMW        : true;  -- no station read between a read and its write-back
+  ATOMIC_RMW        : true;  -- no station access in the write-back cycle
   HOLD_UNTIL_SWEPT  : true;  -- firmware waits for the sweep
-  RELOAD_FORWARD    : true;  -- firmware write reloads a matching forward register
+  WRITE_NEXT_CYCLE  : true;  -- write-back in the cycle after the read
   KEEP_AFTER_TAIL   : true;  -- close takes the head linked behind the walk tail
   MERGE_AFTER_WRITE : true;  -- a tail merge waits for the tail's own link write
   OPEN_WAITS_MERGE  : true;  -- open result waits for merges of its station
@@ -88,12 +88,9 @@ var
   read_station   : station_t;
   read_client    : station_grant_t;
   read_data      : station_entry_t;
-  writeback_valid   : boolean;
+  writeback_valid   : boolean;     -- late write-back, without WRITE_NEXT_CYCLE only
   writeback_station : station_t;
   writeback_value   : station_entry_t;
-  forward_valid     : boolean;
-  forward_station   : station_t;
-  forward_value     : station_entry_t;
   sweep_row      : row_t;
   blocked        : array [station_t] of boolean;
 
@@ -318,8 +315,8 @@ end;
 
 function StationRequest(g : station_grant_t) : boolean;
 begin
-  -- read-modify-writes are atomic: no read while one is in flight
-  if sweep_row < STATIONS & HOLD_UNTIL_SWEPT | read_valid & ATOMIC_RMW | writeback_valid then
+  -- read-modify-writes are atomic: no access in the write-back cycle
+  if sweep_row < STATIONS & HOLD_UNTIL_SWEPT | read_valid & ATOMIC_RMW then
     return false;
   endif;
   switch g
@@ -571,6 +568,7 @@ var
   result : station_entry_t;
   link_space : boolean;
   ahead_ready : boolean;
+  granted : station_entry_t;
   k      : slot_t;
 begin
   link_space  := link_count < LINK_DEPTH;
@@ -657,24 +655,28 @@ begin
   endswitch;
 
   -- ---- Station table ---------------------------------------------------------
+  -- a read granted in this cycle sees the table before this edge's write
+  switch station_grant
+  case STATION_WALKER:   granted := station_memory[walk_station];
+  case STATION_FIRMWARE: granted := station_memory[firmware_station];
+  else                   undefine granted;
+  endswitch;
+
   if writeback_valid then
     station_memory[writeback_station] := writeback_value;
     writeback_valid := false;
     undefine writeback_station;
     undefine writeback_value;
-  elsif sweep_row < STATIONS then
+  elsif sweep_row < STATIONS & !read_valid then
     station_memory[sweep_row].pn   := 0;
     station_memory[sweep_row].code := 0;
     sweep_row := sweep_row + 1;
   endif;
 
+  -- write-back cycle: the modified entry is written and returned
   if read_valid then
     s := read_station;
-    if forward_valid & forward_station = s then
-      value := forward_value;
-    else
-      value := read_data;
-    endif;
+    value := read_data;
     assert value = reference[s] "station read returned a stale entry";
     result := value;
     if read_client = STATION_WALKER then
@@ -688,9 +690,6 @@ begin
         walk_code := value.code;
         pn_state  := PN_DONE;
       endif;
-      forward_valid   := true;
-      forward_station := s;
-      forward_value   := result;
     else
       if firmware_write_pn then
         result.pn := firmware_pn;
@@ -700,9 +699,6 @@ begin
       if firmware_write_code then
         result.code := firmware_code;
       endif;
-      if RELOAD_FORWARD & forward_valid & forward_station = s then
-        forward_value := result;
-      endif;
       firmware_state := F_IDLE;
       undefine firmware_station;
       undefine firmware_write_pn;
@@ -710,10 +706,14 @@ begin
       undefine firmware_pn;
       undefine firmware_code;
     endif;
-    reference[s]      := result;
-    writeback_valid   := true;
-    writeback_station := s;
-    writeback_value   := result;
+    reference[s] := result;
+    if WRITE_NEXT_CYCLE then
+      station_memory[s] := result;
+    else
+      writeback_valid   := true;
+      writeback_station := s;
+      writeback_value   := result;
+    endif;
     read_valid := false;
     undefine read_station;
     undefine read_client;
@@ -725,13 +725,13 @@ begin
     read_valid   := true;
     read_station := walk_station;
     read_client  := STATION_WALKER;
-    read_data    := station_memory[walk_station];
+    read_data    := granted;
     pn_state     := PN_WAIT;
   case STATION_FIRMWARE:
     read_valid     := true;
     read_station   := firmware_station;
     read_client    := STATION_FIRMWARE;
-    read_data      := station_memory[firmware_station];
+    read_data      := granted;
     firmware_state := F_WAIT;
   else
   endswitch;
@@ -951,9 +951,6 @@ begin
   writeback_valid := false;
   undefine writeback_station;
   undefine writeback_value;
-  forward_valid := false;
-  undefine forward_station;
-  undefine forward_value;
   sweep_row := 0;
 
   firmware_state := F_IDLE;
@@ -1062,6 +1059,3 @@ invariant "swept station entries hold every acknowledged write"
     s >= sweep_row | (writeback_valid & writeback_station = s) | station_memory[s] = reference[s]
   end;
 
-invariant "forward register matches the table"
-  !forward_valid | (writeback_valid & writeback_station = forward_station)
-  | forward_value = station_memory[forward_station];
