@@ -461,7 +461,8 @@ held open result starts the next walk in the cycle of the close, or at
 once when the walker is idle. A walk that follows one of the same station
 opens after the close and takes the queue entry that the close forwards.
 The order of operations per A-MSDU is given below, with the first cycle of
-the walk as cycle 0 and one-cell frames.
+the walk as cycle 0, one-cell frames and no wait at the link banks or the
+station table.
 
 .. list-table::
    :header-rows: 1
@@ -472,16 +473,29 @@ the walk as cycle 0 and one-cell frames.
    * - Before 0
      - Pick, open and open result of the station, during the previous walk
    * - 0
-     - PN request to the station table, link read of the head
+     - PN read in the station table, link read of the head
    * - 1
-     - Head entry returns, link read of the second frame
+     - Head entry returns. The station table writes the incremented entry
+       back. The second frame's link read is held in the pending read
+       register
    * - 2
-     - First frame checked and taken. PN result returns, and the third
-       frame's link read is issued
+     - Second frame's link read issued. First frame checked and taken. PN
+       result returns
    * - 3
+     - Second frame's entry returns, and the third frame's link read is
+       issued in the same cycle
+   * - 4
      - Second frame checked with the length code
-   * - After the last check
-     - Close, and the next walk starts in the same cycle
+   * - Last check + 1
+     - Close raised. The held open starts the next walk in the cycle in
+       which the close is accepted, so that walk's cycle 0 is the next cycle
+
+From the cycle after the PN result returns, the walker issues the link
+read of the next frame in the cycle in which the previous frame's entry
+returns. Before that, the read waits in the pending read register and leaves a cycle
+later, which puts the second frame's read in cycle 2. The read of a frame's
+LAST entry does not wait for the PN result and leaves in the cycle in which
+the FIRST entry returns.
 
 A walk of an empty queue closes at once with nothing taken. Otherwise the
 walker assigns the packet number (see below) and takes frames from the
@@ -544,9 +558,15 @@ incremented value back in the same access. A-MSDUs of a station therefore
 take consecutive PNs in walk order, which is also their order on
 ``sec_tx``. The open ahead requests no PN; the request is made when the
 walk starts, and a walk of a station starts only after the previous walk
-of that station has closed, so its read follows that walk's write-back. The incremented value is kept in a forward register beside the
-table, and a back-to-back A-MSDU of the same station takes it in the next
-cycle. A firmware write of that station reloads the register.
+of that station has closed, so its read follows that walk's write-back.
+
+The table is read in one cycle and written back in the next, with the
+incremented PN taken straight from the macro's read data. The arbiter
+starts no access in the write-back cycle, so every read returns the last
+value written and no forward register is needed. A back-to-back A-MSDU of
+the same station reads its PN only after the close of the previous walk,
+which waits for the PN result, and after a new pick, open and open result
+of the station.
 
 A station whose next PN is all ones is not sent. The walker sets its
 exhausted flag, marks it blocked, raises the exhausted event and closes the
@@ -1133,9 +1153,10 @@ The named risk paths and their plan are listed below.
        edge column.
    * - Write select into the farthest bank
      - Broadcast write buses, grant registered at the slice in copies
-   * - PN increment and forward
-     - 48-bit increment and forward multiplexer beside the transmit station
-       table, one cycle
+   * - PN increment and write-back
+     - 48-bit increment from the transmit station table's read data back to
+       its write data within the write-back cycle, in six 8-bit carry
+       groups
    * - Arbiter grant into SRAM enables
      - Arbiter in the middle of the central channel, enable and select
        registered at the slice
