@@ -29,9 +29,9 @@ Pipeline model
 
 ``amsdu_pipeline.m`` advances every register once per clock edge, and the
 arbiters choose freely among the requests that they see. It holds the
-transmit station table with its forward register, firmware access and
-reset sweep, and the queue table with the close write-back and two open
-slots, each with its open copy, walk tail and ``after_tail``. The walker
+transmit station table, written back in the cycle after each read, with
+firmware access and the reset sweep, and the queue table with the close
+write-back and two open slots, each with its open copy, walk tail and ``after_tail``. The walker
 opens the next station ahead in the younger slot while it walks the older
 one, and starts that walk at the close. It holds the link memory with the merge
 queue, whose entries carry the cell, the new first cell and the station, the
@@ -52,8 +52,8 @@ keep.
      - Edge t+2
    * - Station read-modify-write
      - Read granted
-     - Modify, forward register and write-back register loaded, result to client
-     - Table written
+     - Modify, table written, result to client
+     -
    * - Queue open, ahead of the walk
      - Entry read into the free slot, or close write-back forwarded
      - Open result waits while a merge of the station or the tail's link
@@ -94,10 +94,10 @@ keep.
      -
 
 The following stalls and bypasses are the only ones in the model. The
-station arbiter grants no read while a read-modify-write is between its
-read and its write-back, and grants nothing to firmware before the sweep
-ends. Every walker write-back loads the forward register, and a firmware
-write reloads it when the station matches. The queue-table arbiter runs
+station arbiter grants no access in the write-back cycle of a
+read-modify-write, and grants nothing to firmware before the sweep ends.
+A read granted in the cycle of a write sees the table as it was before
+that write. The queue-table arbiter runs
 one operation at a time, and an enqueue holds it for its read and its table
 write. A table read waits for a pending close write-back, except an open of
 the same station, which takes the forwarded entry. An enqueue waits while
@@ -143,8 +143,8 @@ Results
 
 The protocol as specified passes both models. The state counts below are
 exact, and the run times are those of two ``make model`` runs on the
-project's build host with two threads, after the open ahead was added to
-the pipeline model.
+project's build host with two threads, on commit f859d4d, in which the
+pipeline model's station table writes back in the cycle after the read.
 
 .. list-table:: Model runs
    :header-rows: 1
@@ -156,20 +156,21 @@ the pipeline model.
    * - ``amsdu_messages``
      - 810,359
      - 3,023,863
-     - 19 to 20 s
+     - 16 to 18 s
    * - ``amsdu_pipeline``
-     - 1,597,000
-     - 5,245,056
-     - 48 to 58 s
+     - 891,935
+     - 2,982,700
+     - 25 s
 
 Each rule that the protocol adds to the plan is named by a constant in
 the model. ``make model`` also runs each model with one such rule removed
 and fails unless that variant fails. With two threads the search order
-can differ between runs, and so can the length of a trace. The first four
-variants repeat
-faults in the first version of the plan, and each is covered by a bench
-run. The next four are the waits that let the walker proceed without
-draining the merge queue. Their counterexamples are written as the
+can differ between runs, and so can the length of a trace. The first three
+variants repeat faults in the first version of the plan, and each is
+covered by a bench run. The fourth writes the station table back one cycle
+late, while the arbiter still starts the next access two cycles after a
+read, as the RTL's does. The next four are the waits that let the walker
+proceed without draining the merge queue. Their counterexamples are written as the
 generated cases ``tx_merge_race`` (one-beat frames) and ``tx_link_race``
 (two-cell frames), in which frames to two stations alternate their TID
 while the walker runs and ``sec_rx`` loads the link banks. The last one is
@@ -194,24 +195,26 @@ scheduler offers the walked station again during its walk.
      - ``queue_race``
    * - Atomic station read-modify-write
      - Firmware writes station 0's length code. Its read is granted, and
-       the walker's read of station 0 is granted in the next cycle, before
-       the firmware write-back. The walker takes the old entry.
-     - 13
+       the walker's read of station 0 is granted in the next cycle, the
+       firmware's write-back cycle, and reads the table before that write.
+       The walker takes the old entry.
+     - 12
      - ``firmware``
    * - Firmware held until the sweep ends
      - Firmware writes station 1's length code in the first cycle after
        reset. The read-modify-write is served while row 1 still holds its
-       power-up value, so the merged entry carries that value's PN, and
-       the row is swept between the firmware read and its write-back.
+       power-up value, so the merged entry carries that value, and the
+       sweep clears the row after the write-back, so the acknowledged write
+       is lost.
      - 3
      - ``reset``
-   * - Firmware write reloads the forward register
-     - Station 0 reaches PN all ones and the walker's write-back leaves the
-       entry in the forward register. Firmware writes a new PN, the
-       forward register keeps the old entry, and the next walk of station
-       0 would take it.
-     - 17 to 36
-     - ``firmware``
+   * - Write-back in the cycle after the read
+     - Firmware writes station 0's length code. Its read is granted, and
+       its write-back lands two cycles later, in the cycle in which the
+       walker's read of station 0 is granted. The walker takes the old
+       entry.
+     - 12
+     - None
    * - Merge read waits for the tail's link write
      - Station 0 holds frame A, whose SINGLE entry still waits in the
        transmit link queue behind other link traffic. Frame B is enqueued,
@@ -225,21 +228,21 @@ scheduler offers the walked station again during its walk.
        into A's entry waits behind other link traffic. The walker opens
        station 0 with head A and tail B, reads A's entry before the merge
        lands and follows a next field that was never written.
-     - 16
+     - 15
      - case ``tx_merge_race``
    * - Open waits for the tail's link write
      - Frame A is enqueued on the empty station 0 while its SINGLE entry
        still waits in the transmit link queue. The walker opens station 0
        and reads A's entry, which is still a free-list entry, for the
        frame's length and TID.
-     - 13
+     - 12
      - case ``tx_link_race``
    * - Close waits for merges of its station
      - The walker opens station 0 with tail A. Frame B is enqueued to the
        open station, and its merge into A waits. The walk takes A through
        the tail and closes, and the packer frees A. The merge then reads a
        free-list entry, and its write would link B into the free list.
-     - 18
+     - 16 to 17
      - case ``tx_merge_race``
    * - Open ahead passes over the station held open
      - Station 1 holds frame A. It is opened and its walk starts, and
@@ -247,7 +250,7 @@ scheduler offers the walked station again during its walk.
        again into the younger slot and reads the table, which still holds
        A alone. The walk takes A and closes, and the next walk starts from
        head A, which the packer now holds.
-     - 16 to 20
+     - 15 to 17
      - case ``tx_open_ahead``
 
 The bench's ``cases`` run reads only the cases that it names, and does not
@@ -259,10 +262,11 @@ close. The model does not rely on that margin.
 
 The second-review cases are states that the pipeline model reaches. An
 enqueue links behind the walk tail while the station is open. A firmware
-request waits while a walker read and while its write-back are in flight.
-A walker write-back of one station is pending while another station is
-opened and walked. A firmware request is raised during the sweep. An open
-meets the close write-back of its station and takes the forwarded entry.
+request meets a walker request in the same cycle, and waits in the
+write-back cycle of a walker read. The write-back cycle of one station's
+walk falls while another station is opened ahead. A firmware request is
+raised during the sweep. An open meets the close write-back of its station
+and takes the forwarded entry.
 The forward register is used only for a re-open that is registered
 together with the close of a walk that took no frame. In every other
 sequence the close write-back reaches the table first.
@@ -274,10 +278,11 @@ The writer of the models had to settle the following points, and the RTL
 must keep them.
 
 * A station read-modify-write holds the table arbiter from its read to
-  its write-back, and the same rule applies to the receive station
-  table. The variant without it shows that the forward register alone
-  does not cover a firmware write, because firmware loads the forward
-  register only when its station already matches.
+  its write-back, and the same rule applies to the receive station table.
+  The transmit table writes back in the cycle after the read, so every
+  read returns the last value written without a forward register. A read
+  granted in the write-back cycle, or a write-back one cycle later, gives
+  a walk the entry from before a firmware write, as the two variants show.
 * The walker takes the first frame before the PN result returns, but it
   decides on a second frame only with the length code, and closes only
   after the PN result. A walk that finds the PN exhausted closes with no
@@ -300,8 +305,8 @@ must keep them.
   station that neither slot holds, since two open copies of one queue
   would each miss the other's frames. A station that the walk holds is
   opened again after its close, from the forwarded close write-back. Its
-  PN read follows the earlier one in arbiter order, so back-to-back
-  A-MSDUs of one station still take consecutive PNs.
+  PN read follows the earlier walk's write-back, so back-to-back A-MSDUs
+  of one station still take consecutive PNs.
 * The close waits for every merge of the open station, although only a
   merge into the walk tail, and only when the walk went through it, can
   land on a cell that the packer frees. The station compare is the simpler
