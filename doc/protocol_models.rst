@@ -265,11 +265,14 @@ enqueue links behind the walk tail while the station is open. A firmware
 request meets a walker request in the same cycle, and waits in the
 write-back cycle of a walker read. The write-back cycle of one station's
 walk falls while another station is opened ahead. A firmware request is
-raised during the sweep. An open meets the close write-back of its station
-and takes the forwarded entry.
-The forward register is used only for a re-open that is registered
-together with the close of a walk that took no frame. In every other
-sequence the close write-back reaches the table first.
+raised during the sweep.
+
+No state of the pipeline model has an open of a station waiting while the
+close write-back of that station is pending, on commit 4cd4208 or f859d4d
+(a cover property added to a copy of the model, not kept). The open ahead
+picks a closed station only in the cycle after its close, when the table
+already holds the entry, so the model never takes the forwarded close
+entry.
 
 Decisions
 ---------
