@@ -234,13 +234,22 @@ checks that cover them.
        and the second frame is checked in cycle 4, each one cycle later
        than the specification's table of the walk (cycles 1, 2 and 3).
      - low
-     - Correct the table to the RTL's order. Issuing the first chase at
-       once matches the table, passes every case, and measured no gain on
+     - The specification's table of the walk (Scheduler and walker) now
+       gives the RTL's order. The second frame's read leaves from the
+       pending read register in cycle 2, the third frame's read in cycle
+       3, the second check falls in cycle 4, and the close is raised in
+       the cycle after the last check. Issuing the first chase at once
+       matches the old table, passes every case, and measured no gain on
        the stress run over its 32 draws (60-byte ``sec_tx`` lowest 84.73%
-       against 85.13%, mean 87.06% against 86.74%), so the RTL needs no
-       change.
+       against 85.13%, mean 87.06% against 86.74%), so the RTL is
+       unchanged. The traced run of ``tx_open_ahead`` on commit 4cd4208
+       covers the corrected table.
      - Review run on commit cd9ebc7 with a traced copy of the walker, and
-       the stress run on a copy with the one-term change
+       the stress run on a copy with the one-term change. A traced build
+       of the case ``tx_open_ahead`` alone on commit 4cd4208 (Verilator,
+       trace not committed), in which all 269 walks that read a second
+       frame issue that read in cycle 2, get the PN result in cycle 2,
+       check the second frame in cycle 4 and raise the close in cycle 5
    * - U2
      - The surviving mutant that holds station 202 at 0 in the scheduler's
        group search is observable. After reset the pointer is 0, a frame
@@ -268,8 +277,16 @@ checks that cover them.
        the read and starts no access in that cycle. The pipeline model
        still holds a forward register and its firmware reload rule.
      - low
-     - Describe the read and write-back of the RTL in the specification.
-       The RTL needs no change, because every read follows the last
-       write-back.
-     - No test. Protocol model variant ``RELOAD_FORWARD`` covers a
-       structure that the RTL does not have.
+     - The specification (Packet number assignment, and Risk paths) now
+       describes the RTL's read, its write-back in the next cycle and the
+       cycle without any other access, with no forward register. The
+       pipeline model follows the same order from commit f859d4d, and its
+       variant ``WRITE_NEXT_CYCLE``, which writes back one cycle late,
+       replaces ``RELOAD_FORWARD``. The RTL is unchanged. ``make model`` on
+       commit f859d4d covers the rule.
+     - Protocol model variants ``ATOMIC_RMW`` and ``WRITE_NEXT_CYCLE``
+       (``make model``), both failing as required on commit f859d4d. In the
+       traced build of ``tx_open_ahead`` on commit 4cd4208, no table access
+       started in a write-back cycle, and each of 358 PN reads followed the
+       last write-back of its station by 8 cycles or more. No bench run
+       has been tried on an RTL with a late write-back.
