@@ -76,8 +76,8 @@ checks that cover them.
        back an old PN, and PNs repeat.
      - high
      - Indirect writes name their fields and are merged by an atomic
-       read-modify-write in the table's arbiter, which also reloads the
-       forward register.
+       read-modify-write in the table's arbiter, which starts no other
+       access in the cycle of the write-back.
      - Protocol models (model/murphi, ``make model``), bench run
        ``firmware``
    * - R06
