@@ -60,10 +60,14 @@ def parse_groups(text):
 def cells_in(paths, wanted):
     """Return {name: cell group} for the wanted cells, first library wins."""
     found = {}
+    header = re.compile(r"\bcell\s*\(\s*\"?([^\s\")]+)\"?\s*\)\s*{")
     for path in paths:
         text = read_text(path)
+        starts = {}
+        for match in header.finditer(text):
+            starts.setdefault(match.group(1), match)
         for name in wanted - set(found):
-            start = re.search(r"\bcell\s*\(\s*\"?%s\"?\s*\)\s*{" % re.escape(name), text)
+            start = starts.get(name)
             if not start:
                 continue
             depth = 0
