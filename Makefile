@@ -10,6 +10,7 @@ SIGNOFF      := signoff run $(CONFIG)
 SIGNOFF_OUT  := build/signoff
 SIGNOFF_FLAGS ?=
 PYTHON       ?= python3
+RUN          ?=
 
 .PHONY: help ci test bench mutants coverage function model early \
         check-floorplan check-layout picture fourstate latency mutant-proof targets scan-shift checks \
@@ -64,8 +65,9 @@ picture: final
 fourstate:
 	$(PYTHON) scripts/fourstate_sim.py --elaborate yosys
 
-latency:
-	$(PYTHON) scripts/bank_latency.py --synthesize
+# The table names the run given as RUN (make latency RUN=21)
+latency: final
+	$(PYTHON) scripts/bank_latency.py --netlist build/flow/final.v --run "$(RUN)"
 
 targets:
 	$(PYTHON) scripts/check_targets.py build/flow/final.odb --floorplan build/flow/floorplan.odb --report $(SIGNOFF_OUT)/full/report.json
