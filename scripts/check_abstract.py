@@ -9,6 +9,7 @@
 import argparse
 import bisect
 import csv
+import fnmatch
 import os
 import sys
 from collections import defaultdict
@@ -25,6 +26,9 @@ except ImportError:
 M7_GROUP_UM = 0.192
 M7_RESERVED_UM = 0.144
 EDGE_ORDER = ["west", "north", "east", "south"]
+PIN_COLUMNS = ["pin", "edge", "index", "offset_um", "x_um", "y_um", "layer"]
+PIN_EDGES = [("host_*", "west"), ("sec_*", "east"), ("reg_*", "north"), ("scan_*", "north"),
+             ("test_mode", "north"), ("clk", "north"), ("rst_n", "north")]
 
 
 class Report:
@@ -272,31 +276,49 @@ def check_pin_order(report, path, block):
             continue
         boxes = [box for bpin in bterm.getBPins() for box in bpin.getBoxes()]
         if len(boxes) == 1:
-            edge, offset = pin_edge(boxes[0], die)
-            expected[bterm.getName()] = (edge, offset / um, boxes[0].getTechLayer().getName())
+            box = boxes[0]
+            edge, offset = pin_edge(box, die)
+            expected[bterm.getName()] = (edge, offset / um, (box.xMin() + box.xMax()) / 2 / um,
+                                         (box.yMin() + box.yMax()) / 2 / um, box.getTechLayer().getName())
         else:
-            expected[bterm.getName()] = (None, None, None)
+            expected[bterm.getName()] = (None, None, None, None, None)
 
     with open(path, newline="") as handle:
-        rows = list(csv.DictReader(handle))
-    if rows and list(rows[0].keys()) != ["pin", "edge", "offset_um", "layer"]:
-        raise ValueError(f"{path} has columns {list(rows[0].keys())}")
+        lines = [line for line in handle if not line.startswith("#")]
+    rows = list(csv.DictReader(lines))
+    if not rows or list(rows[0].keys()) != PIN_COLUMNS:
+        raise ValueError(f"{path} has columns {list(rows[0].keys()) if rows else None}, expected {PIN_COLUMNS}")
     names = [row["pin"] for row in rows]
     wrong = []
     for row in rows:
-        edge, offset, layer = expected.get(row["pin"], (None, None, None))
+        edge, offset, x, y, layer = expected.get(row["pin"], (None,) * 5)
         if edge is None or row["edge"] != edge or row["layer"] != layer \
-                or abs(float(row["offset_um"]) - offset) > 0.5 / um:
+                or max(abs(float(row["offset_um"]) - offset), abs(float(row["x_um"]) - x),
+                       abs(float(row["y_um"]) - y)) > 0.5 / um:
             wrong.append(row["pin"])
     keys = [(EDGE_ORDER.index(row["edge"]) if row["edge"] in EDGE_ORDER else -1, float(row["offset_um"]))
             for row in rows]
     ordered = keys == sorted(keys)
+    counted = defaultdict(int)
+    misnumbered = 0
+    for row in rows:
+        counted[row["edge"]] += 1
+        misnumbered += int(row["index"]) != counted[row["edge"]]
     missing = sorted(set(expected) - set(names))
     repeated = len(names) - len(set(names))
-    report.item("pin order", not wrong and not missing and not repeated and ordered,
+    report.item("pin order", not wrong and not missing and not repeated and ordered and not misnumbered,
                 f"{len(rows)} rows for {len(expected)} signal pins, {len(wrong)} differ from the layout, "
-                f"{len(missing)} missing, {repeated} repeated, {'sorted' if ordered else 'not sorted'} by edge and offset"
+                f"{len(missing)} missing, {repeated} repeated, {misnumbered} misnumbered, "
+                f"{'sorted' if ordered else 'not sorted'} by edge and offset"
                 + (f", first wrong {wrong[0]}" if wrong else "") + (f", first missing {missing[0]}" if missing else ""))
+
+    # Edges of the specification (Floorplan, Pins)
+    astray = [row["pin"] for row in rows
+              if next((edge for pattern, edge in PIN_EDGES if fnmatch.fnmatchcase(row["pin"], pattern)), None)
+              != row["edge"]]
+    report.item("pin edges", bool(rows) and not astray,
+                f"{len(rows) - len(astray)} of {len(rows)} pins on their planned edge"
+                + (f", first astray {astray[0]}" if astray else ""))
 
 
 # ---- Main -------------------------------------------------------------------
