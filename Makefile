@@ -89,7 +89,7 @@ scan-shift: final
 signoff: final views
 	status=0; \
 	$(SIGNOFF) --out $(SIGNOFF_OUT)/full -j 8 $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) --no-print-directory -k fourstate latency mutant-proof scan-shift targets check-layout || status=1; \
+	$(MAKE) --no-print-directory -k fourstate latency mutant-proof scan-shift targets check-layout budgets || status=1; \
 	$(PYTHON) scripts/check_abstract.py build/views/aare_amsdu.lef build/flow/final.odb --pins build/views/aare_amsdu_pins.csv || status=1; \
 	exit $$status
 

@@ -16,7 +16,7 @@ PYTHON         ?= python3
 VIEWS_ODB      ?= build/flow/final.odb
 VIEWS_GDS      ?= build/flow/final.gds
 VIEWS_SDC      := $(VIEWS_FLOW)/constraints/aare_amsdu.sdc
-VIEWS_LATENCY  := runs/bank_latency.csv
+VIEWS_DESIGN   := $(shell sed -n 's/^export DESIGN_NAME *= *//p' $(VIEWS_FLOW)/config.mk)
 
 # ---- OpenROAD session -------------------------------------------------------
 
@@ -28,6 +28,7 @@ VIEWS_ODB=$(abspath $(VIEWS_ODB)) \
 VIEWS_SDC=$(abspath $(VIEWS_SDC)) \
 VIEWS_DIR=$(abspath $(VIEWS_DIR)) \
 VIEWS_WORK=$(abspath $(VIEWS_WORK)) \
+VIEWS_RUN="$(RUN)" \
 $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath $(VIEWS_FLOW)/config.mk) \
   WORK_HOME=$(abspath $(VIEWS_WORK)/orfs) \
@@ -39,24 +40,51 @@ endef
 
 # ---- Targets ----------------------------------------------------------------
 
-.PHONY: views views-only views-ss views-ff views-abstract views-copy
+.PHONY: views views-only views-ss views-ff views-func views-shift views-abstract views-latency \
+        views-copy views-check budgets views-budgets-ss views-budgets-ff
 
 views: final
 	$(VIEWS_MAKE) views-only
 
+# Sessions run one after another: the corner sessions write the SPEF that
+# the SDC sessions read.
 views-only:
 	rm -f $(VIEWS_DIR)/aare_amsdu* $(VIEWS_DIR)/bank_latency.csv
 	mkdir -p $(VIEWS_WORK)
-	$(VIEWS_MAKE) views-ss views-ff views-abstract views-copy
-	$(PYTHON) scripts/check_abstract.py $(VIEWS_DIR)/aare_amsdu.lef $(VIEWS_ODB) \
-	  --pins $(VIEWS_DIR)/aare_amsdu_pins.csv
+	$(VIEWS_MAKE) views-ss views-ff views-func views-shift views-abstract views-copy views-latency \
+	  views-check
 
 views-ss views-ff: views-%:
 	VIEWS_CORNER=$* $(call views_run,corner.tcl,corner_$*)
+
+views-func views-shift: views-%:
+	VIEWS_MODE=$* $(call views_run,sdc.tcl,sdc_$*)
+
+# The port budgets timed on each model against the block's own timing at
+# that corner, from the tables that the corner sessions wrote
+budgets:
+	status=0; \
+	$(VIEWS_MAKE) views-budgets-ss || status=1; \
+	$(VIEWS_MAKE) views-budgets-ff || status=1; \
+	exit $$status
+
+views-budgets-ss views-budgets-ff: views-budgets-%:
+	VIEWS_CORNER=$* VIEWS_DIR=$(abspath $(VIEWS_DIR)) VIEWS_WORK=$(abspath $(VIEWS_WORK)) \
+	DESIGN_NAME=$(VIEWS_DESIGN) sta -no_splash -no_init -threads 1 -exit $(VIEWS_SCRIPTS)/budgets.tcl \
+	  2>&1 | tee $(VIEWS_WORK)/budgets_$*.log
 
 views-abstract:
 	$(call views_run,abstract.tcl,abstract)
 
 views-copy:
 	cp $(VIEWS_GDS) $(VIEWS_DIR)/aare_amsdu.gds
-	cp $(VIEWS_LATENCY) $(VIEWS_DIR)/bank_latency.csv
+
+# The latency is simulated on the netlist that is handed off
+views-latency:
+	$(PYTHON) scripts/bank_latency.py --netlist $(VIEWS_DIR)/aare_amsdu.v --run "$(RUN)" \
+	  --csv $(VIEWS_DIR)/bank_latency.csv --build $(VIEWS_WORK)/bank_latency
+
+views-check:
+	$(PYTHON) scripts/check_abstract.py $(VIEWS_DIR)/aare_amsdu.lef $(VIEWS_ODB) \
+	  --pins $(VIEWS_DIR)/aare_amsdu_pins.csv
+	$(PYTHON) scripts/check_gds.py $(VIEWS_DIR)/aare_amsdu.gds $(VIEWS_ODB)
