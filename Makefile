@@ -14,7 +14,7 @@ RUN          ?=
 
 .PHONY: help ci test bench mutants coverage function model early \
         check-floorplan check-layout picture fourstate latency mutant-proof targets scan-shift checks \
-        signoff docs
+        ir ir-power ir-grid signoff docs
 
 help:
 	@echo "make ci          what CI runs: bench, mutants, flow to placement, early sign-off, floorplan check"
@@ -78,6 +78,44 @@ mutant-proof:
 	$(PYTHON) tests/formal/run_mutant_chase.py
 
 checks: fourstate latency mutant-proof
+
+# ---- Analyses ------------------------------------------------------------------
+
+# Static IR drop under stated assumptions: corner (tt, ss), activity file
+# (empty for the tool's default), macro power (liberty, specification,
+# both), layers made ideal and the tool's source model. The activity is the
+# one that sign-off annotates from the workload run. ir-grid alone reuses
+# the instance powers of the run named IR_POWER.
+IR_CORNER   ?= tt
+IR_ACTIVITY ?= $(SIGNOFF_OUT)/full/activity/activity.tcl
+IR_MACROS   ?= specification
+IR_IDEAL    ?=
+IR_SOURCES  ?=
+IR_NETS     ?= VDD VSS
+IR_NAME     ?= $(IR_CORNER)-$(IR_MACROS)
+IR_POWER    ?= $(IR_NAME)
+IR_SPEF     ?= build/views/aare_amsdu_ss.spef
+
+define ir_run
+IR_STEP=$(1) IR_CORNER=$(IR_CORNER) IR_ACTIVITY=$(if $(IR_ACTIVITY),$(abspath $(IR_ACTIVITY))) \
+IR_MACROS=$(IR_MACROS) IR_IDEAL='$(IR_IDEAL)' IR_SOURCES=$(IR_SOURCES) IR_NETS='$(IR_NETS)' \
+IR_OUT=$(abspath build/ir/$(IR_NAME)) IR_POWER_FILE=$(abspath build/ir/$(IR_POWER)/instance_power.tcl) \
+IR_ODB=$(abspath build/flow/final.odb) IR_SDC=$(abspath build/flow/final.sdc) IR_SPEF=$(abspath $(IR_SPEF)) \
+$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(abspath build/ir/orfs) \
+  NUM_CORES=1 RUN_SCRIPT=$(abspath scripts/ir_drop.tcl) RUN_LOG_NAME_STEM=ir_$(IR_NAME)_$(1) run
+endef
+
+ir-power:
+	mkdir -p build/ir/$(IR_NAME)
+	$(call ir_run,power)
+
+ir-grid:
+	mkdir -p build/ir/$(IR_NAME)
+	$(call ir_run,grid)
+
+ir: ir-power
+	$(MAKE) --no-print-directory ir-grid
 
 # ---- Sign-off ------------------------------------------------------------------
 
