@@ -8,59 +8,368 @@ Aare-AMSDU Integration Notes
 Block
 =====
 
-Aare-AMSDU is one flat ASAP7 block, ``aare_amsdu``, on one clock ``clk`` at
-941 ps. It sits between host DMA on its west side and the encryption engine
-on its east side, and firmware reaches it through a 32-bit register port on
-its north side. The outline is about 290 x 256 um (an estimate until the
-first synthesis sets it, frozen at RTL freeze). The hand-off holds the GDS,
-a LEF abstract, SS and FF timing models, the netlist with its parasitics,
-the SDC, the pin order and the simulated access latency per bank.
+Aare-AMSDU is one flat ASAP7 block, ``aare_amsdu``, of 306.612 x 270.000 um,
+on one clock ``clk`` at 941 ps. It sits between host DMA on its west side
+and the encryption engine on its east side, and firmware reaches it through
+a 32-bit register port on its north side. It holds 23 SRAM macros and about
+94,000 placed cells.
+
+The block is not signed off. The figures in these notes come from the final
+database of run 20 (commit ``a7ed6ee``), which is routed with the detailed
+router stopped after its first iteration, and from the analyses of that
+database named in each section. Section Open items lists what is not met.
+
+Hand-off views
+==============
+
+``make views`` writes the hand-off views from the final database into
+``build/views``. Each file and the check that holds it are listed below.
+The views of run 20 were written and checked on its final database (record
+21-handoff-views).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 42 28
+
+   * - File
+     - Contents
+     - Check
+   * - ``aare_amsdu.gds``
+     - Layout as streamed by the flow, with its fill, decap and tap cells.
+       The SRAM cells are empty (section SRAM models).
+     - ``scripts/check_gds.py``
+   * - ``aare_amsdu.lef``
+     - Abstract with size, pins and obstructions
+     - ``scripts/check_abstract.py``
+   * - ``aare_amsdu_ss.lib``
+     - Timing model at SS, 0.63 V, 100 C, functional mode
+     - ``make budgets``
+   * - ``aare_amsdu_ff.lib``
+     - Timing model at FF, 0.77 V, 0 C, functional mode
+     - ``make budgets``
+   * - ``aare_amsdu.v``
+     - Final netlist, without fill, decap and tap cells
+     - ``scripts/bank_latency.py`` simulates it
+   * - ``aare_amsdu_ss.spef``, ``aare_amsdu_ff.spef``
+     - Parasitics extracted from the routed layout
+     - \-
+   * - ``aare_amsdu_func.sdc``, ``aare_amsdu_shift.sdc``
+     - Constraints of each mode as signed off, written out flat
+     - \-
+   * - ``aare_amsdu_pins.csv``
+     - Pin order (section Pins)
+     - ``scripts/check_abstract.py``
+   * - ``bank_latency.csv``
+     - Simulated access latency of each bank and read port
+     - ``scripts/bank_latency.py``
+   * - ``aare_amsdu_budgets_ss.csv``, ``aare_amsdu_budgets_ff.csv``
+     - Port slack on each model against the block's own timing
+     - ``make budgets``
+
+Each timing model is written in an OpenROAD session that holds only its own
+corner, because with several corners loaded every model takes the slow
+corner's clock-to-output. The models are written from the functional SDC
+with every ``set_driving_cell`` left out, the clock port's included, since
+the model would otherwise count the ``BUFx2`` into every arc and the SoC
+adds its own driver. ASAP7 has one set of extraction rules, so both SPEF
+files hold the same extraction.
+
+Clocks
+======
+
+The block has one clock, ``clk``, on the north edge at x = 153.804 um (M5).
+Its two modes are given below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 18 22 44
+
+   * - Mode
+     - Period
+     - ``scan_en``, ``test_mode``
+     - Uncertainty
+   * - ``func``
+     - 941 ps
+     - 0, 0
+     - 30 ps setup, 8 ps hold
+   * - ``shift``
+     - 10 ns
+     - 1, 1
+     - 30 ps setup, 8 ps hold
+
+The block's clock tree starts at the ``clk`` pin, and its latency is part
+of every arc of the models. The models give the latency from the pin to the
+registers as below (run 20, ``min_clock_tree_path`` and
+``max_clock_tree_path``, rising edge).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - Corner
+     - Shortest (ps)
+     - Longest (ps)
+     - ``clk`` pin capacitance (fF)
+   * - SS
+     - 329.8
+     - 473.2
+     - 11.69
+   * - FF
+     - 210.9
+     - 291.2
+     - 12.19
+
+The SoC times the models with the clock propagated. With an ideal clock,
+OpenSTA takes the block's latency off the arcs again and every port reads
+several hundred ps too good.
+
+Reset
+=====
+
+``rst_n`` is asynchronous and active low, and is synchronized inside the
+block in two stages. It must be held low for at least four ``clk`` cycles,
+and ``clk`` must run during that time, because every register has a
+synchronous reset. Its rising edge needs no alignment to ``clk``. In
+``shift`` mode ``test_mode`` bypasses the synchronizer and ``rst_n`` drives
+the internal reset directly.
+
+The internal reset ends two to three cycles after ``rst_n`` rises. The block
+then sweeps its memories for 256 cycles and keeps ``host_tx_ready`` and
+``sec_rx_ready`` at 0 until the sweep has ended. Direct registers can be
+accessed from the first cycle after the internal reset ends. A station-table
+access through ``STA_COMMAND`` is acknowledged only after the sweep, and
+``STATUS[0]`` shows when it has ended. A reset in mid-traffic discards every
+frame in the block, so host DMA and the encryption engine must send a frame
+that was cut again from its first beat, and must discard an output frame
+that ended without ``last``.
+
+Port budgets
+============
+
+Budgets
+-------
+
+Every port is registered inside the block, and no input reaches an output
+without a flop. The budgets below are the input and output delays that the
+SoC may use outside the block. Each counts from the mean clock arrival at
+the block's registers, and assumes a ``BUFx2_ASAP7_75t_L`` driving each
+input and 4 fF on each output.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 14 42
+
+   * - Ports
+     - ``func``
+     - ``shift``
+     - Outside the block
+   * - ``host_*``
+     - 518 ps
+     - 2.0 ns
+     - Host DMA engine across the die
+   * - ``sec_*``
+     - 376 ps
+     - 2.0 ns
+     - Encryption engine beside the east edge
+   * - ``reg_*``
+     - 470 ps
+     - 2.0 ns
+     - Firmware bus
+   * - ``scan_*``, ``test_mode``, ``rst_n``
+     - 470 ps
+     - 2.0 ns
+     - Test controller and reset source
+
+The SDC of each mode names the register clock pin that the budgets count
+from. In run 20 the models place that arrival as below, after the ``clk``
+pin. An SoC that times the models adds these figures to the budgets, as the
+late arrival for ``-max`` delays and the early one for ``-min`` delays.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - Corner
+     - Late (ps)
+     - Early (ps)
+     - Register
+   * - SS
+     - 444.2
+     - 384.6
+     - bank 8 write data
+   * - FF
+     - 274.4
+     - 240.6
+     - packer data slot 7
+
+Slack at the ports
+------------------
+
+``make budgets`` times every port on each model with those delays, the
+clock propagated and the 5% OCV derate on the model's arcs, and compares
+the slack with the block's own timing of the same port at that corner.
+Both are taken without a driving cell, as the models are written. The
+worst slack of the stream ports, the register inputs and the scan outputs
+in run 20 is given below, in ps, on the block and on the model.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 13 13 13 13 13 13
+
+   * - Ports
+     - Setup SS
+     - Hold SS
+     - Setup FF
+     - Hold FF
+     - Model setup SS
+     - Model hold FF
+   * - ``host_tx`` in
+     - 75.4
+     - 12.8
+     - 206.2
+     - -3.0
+     - 107.2
+     - 13.0
+   * - ``host_rx`` out
+     - 30.5
+     - 89.9
+     - 184.8
+     - 42.2
+     - 28.3
+     - 55.2
+   * - ``sec_rx`` in
+     - 149.0
+     - -33.9
+     - 317.6
+     - -18.8
+     - 170.7
+     - -4.7
+   * - ``sec_tx`` out
+     - 290.1
+     - 60.3
+     - 411.7
+     - 23.7
+     - 281.9
+     - 38.1
+   * - ``reg`` in
+     - 76.0
+     - 15.9
+     - 251.8
+     - -6.3
+     - 110.6
+     - 10.0
+   * - ``scan_out``
+     - 14.3
+     - 148.7
+     - 209.5
+     - 81.9
+     - 10.4
+     - 90.8
+
+Two things follow from the table. First, the inputs' hold slack without a
+driver is negative on ``sec_rx`` (-33.9 ps at SS, -18.8 ps at FF). The
+block's hold at these ports therefore rests on the delay of the driver that
+the budget assumes, and the SoC must keep at least that much delay between
+its launching register and the pin. With the ``BUFx2`` of the budget,
+sign-off reads -0.05 ps at SS and -8.7 ps at FF (run 20, section Open
+items).
+
+Second, the models read better than the block. ``write_timing_model``
+leaves out the SDC's OCV derates: a model written without them came out
+identical. The SoC's own 5% derate on the model's arcs covers the output
+setup, but the input setup and hold and the output hold still read up to
+34.6, 32.0 and 31.5 ps better at SS, and 21.4, 19.8 and 16.9 ps better at
+FF, than the block's own timing. Until the models are corrected, the SoC
+must keep those margins at the block's ports. ``make budgets`` fails on
+them, and the miss is listed.
+
+SRAM arcs
+---------
+
+No port reaches an SRAM macro without a register between (``make views``
+searches every path from the inputs to the SRAM pins and from the SRAM
+clock pins to the outputs). No arc of the models therefore rests directly
+on the SRAMs' typical-only view, and each model's header says so. The
+block's internal timing does rest on it (section SRAM models).
 
 Pins
 ====
 
+Pin edges
+---------
+
 Pins follow the data flow, so that each stream enters beside the logic that
-takes it. The pin edges are given below. The exact position and layer of
-every pin are those of the LEF abstract and of the pin order written from
-the final layout.
+takes it. The pins of run 20 lie along the edges as below, with positions
+of the pin centre from the die's lower left corner along the edge. Within
+each group the bits are interleaved as the pin placer left them.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 56 12 18
+   :widths: 12 26 10 16 24 12
 
    * - Edge
      - Ports
      - Pins
-     - Neighbour
+     - Order on edge
+     - Position (um)
+     - Layer
    * - West
-     - ``host_tx_*``, ``host_rx_*``
-     - 410
-     - Host DMA
-   * - East
-     - ``sec_tx_*``, ``sec_rx_*``
-     - 410
-     - Encryption engine
-   * - North, west part
-     - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``, ``rst_n``
+     - ``host_rx_*``
+     - 205
+     - 1 to 205
+     - y = 124.140 to 147.948
+     - M4
+   * - West
+     - ``host_tx_*``
+     - 205
+     - 206 to 410
+     - y = 174.636 to 269.196
+     - M4
+   * - North
+     - ``rst_n``, ``scan_*``, ``test_mode``
      - 27
-     - Test controller and reset
-   * - North, centre
+     - 1 to 27
+     - x = 42.636 to 45.132
+     - M5
+   * - North
      - ``clk``
      - 1
-     - Clock
-   * - North, east part
+     - 28
+     - x = 153.804
+     - M5
+   * - North
      - ``reg_*``
      - 79
-     - Firmware bus
+     - 29 to 107
+     - x = 252.972 to 305.580
+     - M5
+   * - East
+     - ``sec_tx_*``
+     - 205
+     - 1 to 205
+     - y = 86.028 to 149.388
+     - M4
+   * - East
+     - ``sec_rx_*``
+     - 205
+     - 206 to 410
+     - y = 159.948 to 200.460
+     - M4
    * - South
      - None
      - 0
      - \-
+     - \-
+     - \-
 
-The pin order file holds one row for each signal pin, with the columns
-given below. Rows are sorted by edge, in the order west, north, east and
-south, and along each edge by offset. Pins on the west and east edges are
-on M4, and those on the north edge on M5.
+Pin order file
+--------------
+
+``aare_amsdu_pins.csv`` holds one row for each of the 927 signal pins,
+sorted by edge in the order west, north, east and south, and along each edge
+from its lower or left end. Lines that start with ``#`` are comments, which
+name the generator and the run. Run 20's file is kept as
+``runs/aare_amsdu_pins.csv``. The columns are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -72,241 +381,242 @@ on M4, and those on the north edge on M5.
      - Port name, with the bit index of a bus (``host_tx_data[5]``)
    * - ``edge``
      - ``west``, ``north``, ``east`` or ``south``
+   * - ``index``
+     - Position in the order along the edge, from 1
    * - ``offset_um``
-     - Distance of the pin centre from the lower left corner of the die,
-       along the edge (y on the west and east edges, x on the north and
-       south edges), in um
+     - Distance of the pin centre from the die's lower left corner along
+       the edge (y on the west and east edges, x on the north edge)
+   * - ``x_um``, ``y_um``
+     - Pin centre in the block's coordinates
    * - ``layer``
      - Metal layer of the pin shape
+
+The pin placer sets the order within each edge region from the placement,
+so a new run may order the bits differently. The SoC's floorplan must
+therefore read the file of the run that it integrates.
 
 Routing over the block
 ======================
 
 The block routes its signals on M1 to M7 and leaves every third M7 track
-free for the SoC's radio DMA buses. M7 runs vertically at a 0.064 um pitch,
-and the reserved tracks lie at x = 0.144 + 0.192k um from the die origin.
-The LEF abstract obstructs every other layer that the block uses over the
-whole block. On M7 it draws one obstruction of the track width (0.032 um)
-over the full height on each of the block's own tracks, and the reserved
-tracks lie open in the gaps between them. Because every obstruction has the
-minimum width, the SoC may route on the reserved tracks at the ordinary M7
-width and spacing. M8 and M9 carry the block's power grid and no signal.
+free for the SoC's radio DMA buses. M7 runs vertically at a 0.064 um pitch.
+The block uses the tracks at x = 0.016 and 0.080 + 0.192k um from its
+origin, and the reserved tracks lie at x = 0.144 + 0.192k, 1,597 of them
+across the block. The SoC may route on the reserved tracks over the whole
+block, at the ordinary M7 width (0.032 um) and spacing, and nowhere else
+over it.
+
+The LEF abstract obstructs M1 to M6, M8 and M9 over the whole block. On M7
+it draws one obstruction of the track width over the full height on each of
+the block's own 3,194 tracks, and the reserved tracks lie open between
+them. Every obstruction has the minimum width, so a wire on a reserved track
+keeps the ordinary spacing. The abstract check holds this against the
+routed layout: no M7 obstruction within 0.048 um of a reserved track centre,
+and every M7 shape of the layout under an obstruction.
+
+The reserved tracks stay on the SoC's track grid only if the block is
+placed so that its origin lies 0.144 um left of one of the SoC's reserved
+tracks, give or take a multiple of 0.192 um. Only the orientations R0 and
+MX keep the tracks. Mirrored in x (MY or R180), they fall off the grid.
 
 Power
 =====
 
-The supply pins ``VDD`` and ``VSS`` are on M9. The block holds its static IR
-drop within 3% of the supply on each rail, measured from its M9 pins, so
-the SoC's own drop up to those pins adds to it and must be budgeted at the
-SoC level. The analysis assumes 3.0 mW for each of the 16 bank macros,
-2.0 mW for each of the two station tables and 1.2 mW for each of the five
-32-bit macros, 58 mW in all, with the logic power from the workload run.
+Supply pins
+-----------
 
-Views
-=====
+``VDD`` and ``VSS`` are the block's supply pins, each as 14 straps on M9,
+1.6 um wide and 265.7 um long (y = 2.151 to 267.849 um). The ``VDD`` straps
+start at x = 8.960 um and the ``VSS`` straps at x = 5.360 um, both at a
+pitch of 21.504 um. M8 and M9 carry the block's grid and no signal.
 
-The hand-off views are written from the final database by ``make views``
-into ``build/views``. The files are listed below.
+IR drop
+-------
 
-.. list-table::
-   :header-rows: 1
-   :widths: 36 64
-
-   * - File
-     - Contents
-   * - ``aare_amsdu.gds``
-     - Layout, as streamed by the flow
-   * - ``aare_amsdu.lef``
-     - Abstract with size, pins and obstructions
-   * - ``aare_amsdu_ss.lib``
-     - Timing model at SS, 0.63 V, 100 C (estimate)
-   * - ``aare_amsdu_ff.lib``
-     - Timing model at FF, 0.77 V, 0 C (estimate)
-   * - ``aare_amsdu.v``
-     - Final netlist, without taps and fillers
-   * - ``aare_amsdu_ss.spef``, ``aare_amsdu_ff.spef``
-     - Parasitics extracted from the routed layout
-   * - ``aare_amsdu.sdc``
-     - Functional-mode constraints as signed off, written out flat
-   * - ``aare_amsdu_pins.csv``
-     - Pin order
-   * - ``bank_latency.csv``
-     - Simulated access latency of each bank and read port
-
-Each timing model is written in an OpenROAD session that holds only its
-own corner, because with several corners loaded every model takes the slow
-corner's clock-to-output. The models are written from the functional-mode
-SDC with the input driving cell left out, since the model would otherwise
-count the ``BUFx2`` into every arc and the SoC adds its own driver. The
-output loads are kept. Both models and the SDC cover functional mode only.
-
-The SRAM macros have typical views only. Their arcs carry a 10% derate at
-both corners, so every figure in the models that rests on an SRAM arc is an
-estimate, and the header of each Liberty file says so. The ASAP7 kit has
-one set of extraction rules, so both SPEF files hold the same extraction.
-
-The abstract is checked against the layout when it is written. The check
-requires every port to be a pin with the layout's shapes, no M7
-obstruction within 0.048 um of the centre of a reserved track (half the
-wire width and the spacing), and every M7 shape of the layout under an
-obstruction.
-
-The port budgets that the SoC must meet are given below, as input and
-output delays counted from the mean clock arrival at the block's port
-registers. Each input is taken to be driven by a ``BUFx2`` and each output
-to see 4 fF.
+The block's static drop is read from its own M9 pins, taken as ideal
+sources along their whole length. On the specification's assumptions
+(TT, 0.70 V, the macros at 3.0, 2.0 and 1.2 mW, the logic from the workload
+run), run 20's database drops as below (record 21-ir-drop).
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 28 24 24 24
 
-   * - Ports
-     - ``func`` (941 ps)
-     - ``shift`` (10 ns)
-   * - ``host_*``
-     - 518 ps
-     - 2.0 ns
-   * - ``sec_*``
-     - 376 ps
-     - 2.0 ns
-   * - ``reg_*``
-     - 470 ps
-     - 2.0 ns
-   * - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``, ``rst_n``
-     - 470 ps
-     - 2.0 ns
+   * - Corner
+     - ``VDD``
+     - ``VSS``
+     - Limit
+   * - TT, 0.70 V
+     - 1.55% (10.8 mV)
+     - 1.58% (11.0 mV)
+     - 3% (21 mV)
+   * - SS, 0.63 V
+     - 1.58% (10.0 mV)
+     - 1.62% (10.2 mV)
+     - 3% (18.9 mV)
 
-Every port is registered inside the block, and no input reaches an output
-without a flop.
+The block's share of the SoC's drop is therefore about 1.6% on each rail
+at the worst spot, in the central channel below the north bank row. The
+SoC's own drop up to the M9 pins adds to it. The SoC must feed every strap
+along its length, because an M9 strap fed at one end alone has about 59 ohm
+from end to end. With the tool's default activity in place of the workload,
+the drop reads 3.21% and 3.66% at SS, as in the flow's own report.
 
-Test pins in functional mode
-============================
+Power on the workload
+---------------------
 
-In functional mode ``scan_en`` and ``test_mode`` must both be held at 0.
-With ``scan_en`` at 1 every clock gate is open and every flop shifts. With
-``test_mode`` at 1 the reset synchronizer is bypassed and ``rst_n`` drives
-the internal reset directly. ``scan_in`` must be driven to a defined level,
-and ``scan_out`` may be left unconnected. For scan shift, both pins are 1
-and ``clk`` runs at 100 MHz or slower. Each ``scan_in[i]`` feeds chain i,
-which ends at ``scan_out[i]``, and the 12 chains differ in length by one
-flop at most.
+The power of run 20's final netlist on the workload run at TT is given
+below by group (record 21-ir-drop). The macros take the specification's
+analysis values, and their Liberty gives 68.9 mW instead.
 
-Reset
-=====
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
 
-``rst_n`` is asynchronous and active low, and is synchronized inside the
-block. It must be held low for at least four ``clk`` cycles, and ``clk``
-must run during that time, because every register has a synchronous reset.
-Its rising edge needs no alignment to ``clk``.
+   * - Group
+     - Power (mW)
+   * - Registers
+     - 12.4
+   * - Clock tree
+     - 11.9
+   * - Other logic
+     - 18.5
+   * - SRAM macros
+     - 58.0
+   * - Total
+     - 100.8
 
-The internal reset ends two to three cycles after ``rst_n`` rises. The block
-then sweeps its memories for 256 cycles, and keeps ``host_tx_ready`` and
-``sec_rx_ready`` at 0 until the sweep has ended. Direct registers can be
-accessed from the first cycle after the internal reset ends. A station-table
-access through ``STA_COMMAND`` is acknowledged only after the sweep, and
-``STATUS[0]`` shows when the sweep is done.
+Scan
+====
 
-A reset in mid-traffic discards every frame held in the block. Host DMA and
-the encryption engine must send any frame that was cut from its first beat
-again, and must discard an output frame that ended without ``last``.
+All 17,246 flops are scan flops on 12 chains, chain i from ``scan_in[i]`` to
+``scan_out[i]``. Shift runs at 100 MHz or slower with ``scan_en`` and
+``test_mode`` at 1. ``scan_en`` opens every clock gate and selects the scan
+input of every flop, and ``test_mode`` hands the internal reset to ``rst_n``.
+In functional mode both must be held at 0, ``scan_in`` must be driven to a
+defined level, and ``scan_out`` may be left open.
 
-Access latency per bank
-=======================
+The SDFH scan flops have an inverting output only, so some chains invert.
+The chains of run 20 are given below, from the scan shift simulation of its
+final netlist (``make scan-shift``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Chains
+     - Flops
+     - ``scan_out`` shows ``scan_in``
+   * - 0 and 1
+     - 1,438
+     - as shifted in
+   * - 2 to 11
+     - 1,437
+     - inverted
+
+SRAM models
+===========
+
+The 23 macros are the ASAP7 platform's fakeram views (16 ``fakeram_256x128``,
+2 ``fakeram_256x64``, 5 ``fakeram7_256x32``). Their Liberty is typical only
+(0.7 V, 25 C) and is read at both corners, and their GDS is empty. What
+rests on these views is listed below, and every such figure is an estimate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Figure
+     - How it rests on the typical-only view
+   * - Internal setup and hold through an SRAM
+     - Timed at both corners with the typical arcs and a 10% derate
+   * - Port arcs of the timing models
+     - None passes an SRAM (section SRAM arcs)
+   * - Power and IR drop
+     - Liberty gives each macro about 3 mW at TT whatever its size, and the
+       specification's analysis values replace it (section IR drop)
+   * - GDS and LVS
+     - The SRAM cells are empty in the GDS, and the SoC merges the layouts
+       of its memory views
+   * - Simulation
+     - ``sim/fakeram_*.v`` model each macro, with writes that replace the
+       word
+
+Bank access latency
+===================
 
 Every buffer access takes five cycles from the registered request to the
-port output register, for every bank and both read ports. The simulated
-latency of each bank is reported in the table below. It is filled from a
-simulation of the final netlist that reads every bank through both read
-ports (splitter and packer), together with the worst slack of each bank's
-access paths from the sign-off timing of the final layout at SS and FF.
-The cells stay empty until that run has been made.
+port output register, for every bank and both read ports, without bank
+conflict. ``scripts/bank_latency.py`` measures this on the final netlist:
+it drives one 256-byte MSDU on ``host_tx`` and one MPDU on ``sec_rx`` at the
+ports, which the packer and the splitter read from all 16 banks, and times
+each read from its request register to the read tree's port register. Run
+20's final netlist gave the result below (``runs/bank_latency.csv``).
 
 .. list-table::
    :header-rows: 1
-   :widths: 10 18 18 27 27
+   :widths: 25 25 25 25
 
-   * - Bank
-     - Latency, port 1 (cycles)
-     - Latency, port 3 (cycles)
-     - Worst setup slack at SS (ps)
-     - Worst hold slack at FF (ps)
-   * - 0
-     -
-     -
-     -
-     -
-   * - 1
-     -
-     -
-     -
-     -
-   * - 2
-     -
-     -
-     -
-     -
-   * - 3
-     -
-     -
-     -
-     -
-   * - 4
-     -
-     -
-     -
-     -
-   * - 5
-     -
-     -
-     -
-     -
-   * - 6
-     -
-     -
-     -
-     -
-   * - 7
-     -
-     -
-     -
-     -
-   * - 8
-     -
-     -
-     -
-     -
-   * - 9
-     -
-     -
-     -
-     -
-   * - 10
-     -
-     -
-     -
-     -
-   * - 11
-     -
-     -
-     -
-     -
-   * - 12
-     -
-     -
-     -
-     -
-   * - 13
-     -
-     -
-     -
-     -
-   * - 14
-     -
-     -
-     -
-     -
-   * - 15
-     -
-     -
-     -
-     -
+   * - Banks
+     - Splitter (port 1)
+     - Packer (port 3)
+     - Conflicts
+   * - 0 to 15
+     - 5 cycles
+     - 5 cycles
+     - none
+
+The RTL of the buffer alone gives the same 5 cycles, also with a write or
+the other read port on the same bank in the same cycle.
+
+Open items
+==========
+
+The block is not signed off. The misses below stand in the project's
+pending list, each with its figure, and every view of run 20 carries them.
+In particular the GDS of run 20 holds the detailed router's open
+violations and is neither DRC nor LVS clean.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 56 18
+
+   * - Item
+     - Figure
+     - Run
+   * - Detailed routing
+     - Router stopped after iteration 0 with 62,421 violations (30,980 by
+       sign-off's count), 4,957 shorts
+     - 20
+   * - DRC
+     - 1,756 markers on 168 of 837 windows (514 M4 spacing, 438 V4 spacing,
+       297 M4 bends)
+     - 20
+   * - LVS
+     - 1,988 shorts, ``VDD`` to ``VSS`` among them
+     - 20
+   * - Setup
+     - -43.8 ps at SS on 86 endpoints, the worst from the packer's fill
+       count to its emit-beat registers
+     - 20
+   * - Hold
+     - -8.7 ps at FF on 87 endpoints, -1.7 ps at TT, -0.05 ps at SS (one
+       input)
+     - 20
+   * - Clock slew
+     - 64.9 ps against 60 ps at TT on 11 of 17,246 register clock pins
+     - 20
+   * - Slew
+     - 295 pins at SS (worst 544 ps against 320 ps), 154 at TT, 157 at FF
+     - 20
+   * - Rate of each stream alone
+     - 99.73% against 100%, and 83.51% on two-cell frames
+     - 20
+   * - Rate of all four streams on 60 and 96-byte frames
+     - 46.47% and 71.9% on ``sec_tx`` against 85%
+     - 20
+   * - Timing models at the ports
+     - Input setup, input hold and output hold read up to 34.6, 32.0 and
+       31.5 ps better on the SS model than on the block, and 21.4, 19.8
+       and 16.9 ps on the FF model (section Slack at the ports)
+     - 20, record 21-handoff-views

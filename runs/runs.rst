@@ -439,6 +439,18 @@ Bank latency
 ============
 
 ``runs/bank_latency.csv`` is written by ``scripts/bank_latency.py`` (``make
-latency``). It gives, for every bank and both read ports, the cycles from
-the granted request to the read data, on the RTL and on a synthesized
-netlist of the buffer. Every bank reads in 5 cycles, alone and in conflict.
+latency RUN=N``) and names the run whose final netlist it measured. It gives,
+for every bank and both read ports, the cycles from the registered request
+to the port output register. On the final netlist the bench drives frames
+at the block's ports and times every read without a bank conflict from its
+request register. On the RTL of the buffer alone it also times reads that
+meet a write or the other read port on the same bank. Run 20's final
+netlist reads every bank in 5 cycles from both read ports, as the RTL does.
+
+Analyses
+========
+
+Two records analyse run 20's final database without changing it. Record
+21-handoff-views holds the checks of the hand-off views written from it.
+Record 21-ir-drop compares the static IR drop of the flow's final report,
+of sign-off and of the specification's own assumptions.

@@ -22,12 +22,12 @@ The figures below come from the runs named in the last column; `runs/runs.rst` l
 | Vt mix | SLVT at most 32% of cells | 5.7% of 94,328 cells after routing | runs/20 |
 | Scan | 12 balanced chains | 12 chains of 1,437 to 1,438 flops; a pattern shifts through each on the final netlist | runs/20 |
 | Routing | M1 to M7, reserved M7 tracks free | global route 0 overflow, 22.0% usage; detailed route stopped after iteration 0, 30,980 violations by sign-off's count; reserved M7 tracks clear in the routed layout | runs/20 |
-| IR drop | within 3% | 2.20% (VSS), 1.93% (VDD) | runs/20 |
-| Power | \- | 170.0 mW on the workload run at TT | runs/20 |
+| IR drop | within 3% | 1.58% (VSS), 1.55% (VDD) at TT on the specification's macro powers and the workload; sign-off reads 2.20% and 1.93% with the Liberty's macro power added | runs/21-ir-drop (run 20) |
+| Power | \- | 170.0 mW on the workload run at TT (sign-off, macros at their Liberty and the specification's values together); 100.8 mW with the specification's macro powers alone | runs/20, runs/21-ir-drop |
 | Throughput, all four streams | at least 85% | 98.80% (rate_all_min_pct) | bench run workload |
 | Throughput, each stream alone | 100% | 99.73% (rate_alone_min_pct), 83.51% on two-cell frames, open | bench run alone |
 | Throughput, 60 and 96-byte frames on all four streams | at least 85% (frames of four beats or more) | 46.47% and 71.9% on sec_tx, open | bench run stress |
-| Bank access latency | at most 5 cycles, equal for all 16 banks | 5 cycles on every bank and both read ports, RTL and synthesized buffer | runs/bank_latency.csv |
+| Bank access latency | at most 5 cycles, equal for all 16 banks | 5 cycles on every bank and both read ports, final netlist and RTL | runs/bank_latency.csv (run 20) |
 | Line and branch coverage | 90% | 99.8% lines, 99.5% branches | signoff coverage |
 | Mutants | 26 of 30, and 14 of 20 in control | 29 of 30, 20 of 20; the survivor is proved equivalent (`make mutant-proof`) | signoff mutants |
 
@@ -46,6 +46,7 @@ Open, with the reasons in `signoff/pending` and `runs/`:
 - All three SRAM models give a fixed pattern after a write since commit `2a3a2ff` (only the buffer model did before). The bench, the four-state simulation, mutants (29 of 30, 20 of 20) and coverage (99.8% lines, 99.5% branches) pass with them, the last two in the CI rehearsal of commit `6637484`; gatesim has not run on them.
 - The four-state simulation runs in Icarus on Verilog that Yosys elaborates from the RTL, because Icarus 13 rejects the variable indices into packed arrays of the buffer manager.
 - Sign-off's DRC ran on 168 of the die's 837 windows (its default draw), so its count covers a fifth of the die.
+- The timing models read better than the block at its ports, by up to 34.6 ps at SS and 21.4 ps at FF, because `write_timing_model` leaves out the OCV derates (`make budgets`, record 21-handoff-views).
 
 ## Use
 
@@ -57,9 +58,11 @@ Open, with the reasons in `signoff/pending` and `runs/`:
 | `make mutants`, `make coverage` | mutant and coverage checks of `signoff` |
 | `make model` | Murphi protocol models with Rumur (outside CI) |
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `eco`, `final` | ORFS stages; each reruns only when the content of its inputs changes |
-| `make views` | GDS, LEF abstract, SS and FF Liberty (one corner a session), netlist, SPEF, SDC, pin order and bank latency table under `build/views` |
+| `make views` | GDS, LEF abstract, SS and FF Liberty (one corner a session), netlist, SPEF, SDC of both modes, pin order and bank latency table under `build/views`, with the abstract and GDS checks |
+| `make budgets` | the port budgets timed on each timing model against the block's own timing |
+| `make ir` | static IR drop under a stated corner, activity and macro power (`IR_CORNER`, `IR_ACTIVITY`, `IR_MACROS`) |
 | `make signoff` | every stage to GDS, the views, the full `signoff run` and the project's checks; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
-| `make fourstate`, `make latency`, `make mutant-proof`, `make scan-shift`, `make targets`, `make check-layout` | the project's own checks |
+| `make fourstate`, `make latency`, `make mutant-proof`, `make scan-shift`, `make targets`, `make check-layout` | the project's own checks; `make latency RUN=N` names the run in the table |
 | `make picture` | the routed layout picture, scaled from the flow's final report to `build/route.png` |
 | `make docs` | builds the documents and fails on any warning |
 
