@@ -3,11 +3,10 @@
 # Static IR drop of both rails under stated assumptions
 # =============================================================================
 
-# Runs twice in the ORFS environment of the block (make ir). The power step
-# times the block and writes every instance's power. The grid step reads no
-# Liberty and hands the solver exactly those powers: in a session that holds
-# Liberty, psm::set_inst_power adds to the power that the solver finds
-# itself instead of replacing it.
+# In a session that holds Liberty, psm::set_inst_power adds to the power
+# that the solver finds itself instead of replacing it. The powers are
+# therefore timed in one session and the grid solved in another without
+# Liberty.
 set step       $::env(IR_STEP)
 set output     $::env(IR_OUT)
 set powers     $::env(IR_POWER_FILE)

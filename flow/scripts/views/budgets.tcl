@@ -4,11 +4,8 @@
 # =============================================================================
 
 # Runs in OpenSTA alone, which needs no technology to link the wrapper.
-# Every port is timed on the model the way the SoC times it: the block's
-# budgets moved from its reference register to the clk pin, the clock
-# propagated and the SoC's own derate on the model's arcs. The model may
-# come out more pessimistic than the block's own timing, but not more
-# optimistic than the tolerance.
+# A port may read worse on the model than on the block, but not better by
+# more than the tolerance.
 set corner    $::env(VIEWS_CORNER)
 set design    $::env(DESIGN_NAME)
 set views     $::env(VIEWS_DIR)
