@@ -120,8 +120,8 @@ registers as below (run 20, ``min_clock_tree_path`` and
      - 12.19
 
 The SoC times the models with the clock propagated. With an ideal clock,
-OpenSTA takes the block's latency off the arcs again and every port reads
-several hundred ps too good.
+OpenSTA takes the block's latency off the arcs again, and every port reads
+better by about that latency.
 
 Reset
 =====
