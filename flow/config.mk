@@ -86,6 +86,13 @@ export PRE_CTS_TCL                   = $(AARE_SCRIPTS)/cts_pre.tcl
 export POST_CTS_TCL                  = $(AARE_SCRIPTS)/cts_post.tcl
 export CTS_BUF_LIST                  = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
 
+# One tree for clock gates and registers. By default the tree builder gives
+# the gates a tree of their own, split from the registers' at the root and
+# balanced by delay buffers there, so that little of either tree is common.
+# cts_post.tcl balances the gated branches by where each gate taps the tree.
+export CTS_ARGS                      = -sink_clustering_enable -repair_clock_nets -no_insertion_delay \
+                                       -buf_list {$(CTS_BUF_LIST)}
+
 # Timing repair waits for cts_post.tcl, where the SDC measures the built tree
 export SKIP_CTS_REPAIR_TIMING        = 1
 

@@ -1,11 +1,11 @@
 # =============================================================================
 # cts_post.tcl
-# SRAM clock taps, port budgets on the tree, timing repair
+# Clock gate and SRAM taps, port budgets, timing repair
 # =============================================================================
 
 # ORFS sources this file inside a procedure, so what the procedures below
 # share is global.
-global aare_sram_clocks aare_taps aare_micron
+global aare_sram_clocks aare_micron aare_tap_buffers
 
 set block       [ord::get_db_block]
 set aare_micron [$block getDbUnitsPerMicron]
@@ -22,13 +22,9 @@ proc pin_point {iterm} {
   return [list $x $y]
 }
 
-# ---- Gated branch balance ---------------------------------------------------
+# ---- Clock sinks ------------------------------------------------------------
 
-# The tree builder balances the clock gates' branches only roughly. On this
-# block the mean arrivals of the gated groups spread from 398 to 527 ps at
-# the slow corner, and hold repair between early and late groups took 11,000
-# buffers. A chain of BUFx2 ahead of each early gate brings its registers up
-# to the mean arrival of the ungated registers.
+# The registers below a net, down to the next clock gate
 proc clock_sinks {net} {
   set sinks {}
   set pending [list $net]
@@ -57,6 +53,276 @@ proc mean_arrival {pins} {
   return [expr {$total / max(1, [llength $pins])}]
 }
 
+# Late arrival at the slow corner and early arrival at the fast corner, as
+# a pair, for the taps that are balanced at both
+proc arrivals {pins} {
+  set late  0.0
+  set early 0.0
+  foreach pin $pins {
+    set late  [expr {$late + [get_property $pin arrival_max_rise]}]
+    set early [expr {$early + [get_property $pin arrival_min_rise]}]
+  }
+  set count [expr {max(1, [llength $pins])}]
+  return [list [expr {$late / $count}] [expr {$early / $count}]]
+}
+
+proc driver_arrivals {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return [arrivals [sta_pin $iterm]] }
+  }
+  return {0.0 0.0}
+}
+
+# A miss at the fast corner counts as much as one at the slow corner, scaled
+# by the ratio of the goals. Wire delay does not scale with the corner, so a
+# tap with a long wire that meets its goal at the slow corner can still
+# arrive late at the fast one, where hold is checked.
+proc balance_error {arrival goal} {
+  lassign $arrival late early
+  lassign $goal goal_late goal_early
+  return [expr {abs($late - $goal_late) + $goal_late / $goal_early * abs($early - $goal_early)}]
+}
+
+# ---- Tree nets --------------------------------------------------------------
+
+# Every net of the ungated tree, with the arrivals at its driver and the
+# places of its pins. Gated branches are no tap, because a
+# tap is clocked in every cycle. Tap buffers and what they drive are left
+# out, since they are the cells that move.
+proc tree_nets {root} {
+  global aare_tap_buffers
+  set found {}
+  set pending [list $root]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    set arrival {0.0 0.0}
+    set points {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set arrival [arrivals [sta_pin $iterm]]
+        lappend points [pin_point $iterm]
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[dict exists $aare_tap_buffers [$inst getName]]} continue
+      lappend points [pin_point $iterm]
+      if {[[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} continue
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend pending [$output getNet] }
+      }
+    }
+    lappend found [list $net $arrival $points]
+  }
+  return $found
+}
+
+# ---- Tap buffers ------------------------------------------------------------
+
+# Clock gates and SRAMs hang on the tree through a buffer of their own, so
+# that the tree net they tap sees one small input however far they sit.
+proc tap_buffer {inst pin master} {
+  global aare_tap_buffers
+  set block  [ord::get_db_block]
+  set name   [regsub -all {[\\\[\]]} "[$inst getName]_clock" {_}]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set net    [odb::dbNet_create $block "${name}_net"]
+  $net setSigType CLOCK
+  [$buffer findITerm Y] connect $net
+  move_input [$inst findITerm $pin] $net
+  $buffer setPlacementStatus PLACED
+  dict set aare_tap_buffers $name 1
+  return $buffer
+}
+
+proc move_input {iterm net} {
+  if {[$iterm getNet] ne "NULL"} { $iterm disconnect }
+  $iterm connect $net
+}
+
+# The tap is the tree net whose arrivals, plus the delays below the buffer,
+# come nearest the goal. Each um between the buffer's load and the net's
+# nearest pin counts as the given weight in ps.
+proc nearest_tap {taps point goal delay weight} {
+  global aare_micron
+  lassign $point x y
+  set best {}
+  set best_cost 1e9
+  foreach tap $taps {
+    lassign $tap net arrival points
+    set distance 1e9
+    set nearest {}
+    foreach candidate $points {
+      lassign $candidate px py
+      set length [expr {abs($px - $x) + abs($py - $y)}]
+      if {$length < $distance} {
+        set distance $length
+        set nearest $candidate
+      }
+    }
+    set distance [expr {$distance / double($aare_micron)}]
+    set reach [lmap value $arrival step $delay { expr {$value + $step} }]
+    set cost  [expr {[balance_error $reach $goal] + $weight * $distance}]
+    if {$cost < $best_cost} {
+      set best_cost $cost
+      set best [list $net $arrival $nearest]
+    }
+  }
+  return $best
+}
+
+# The buffer stands at the tap's nearest pin, so the tree net gains no long
+# wire and the buffer drives the way to its load.
+proc hang {buffer tap} {
+  lassign $tap net arrival nearest
+  move_input [$buffer findITerm A] $net
+  set master [$buffer getMaster]
+  set core   [[ord::get_db_block] getCoreArea]
+  lassign $nearest px py
+  set bx [expr {min(max($px - [$master getWidth] / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]
+  set by [expr {min(max($py - [$master getHeight] / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
+  $buffer setLocation $bx $by
+}
+
+# Each item holds a tap buffer, the place of its load, the pins whose mean
+# arrival aims at the goal, the delay from the tap to those pins and the
+# weight of distance. The delay depends on the tap's wire and load, so each
+# pass takes the delay last measured, and every buffer keeps the tap that
+# came nearest its goal. Where the goal is the mean arrival of other pins, it
+# is measured again in every pass, because the taps load the tree above them.
+proc settle_taps {root items passes {goal_pins {}}} {
+  dict for {name item} $items { dict set items $name trials {} }
+  for {set pass 0} {$pass < $passes} {incr pass} {
+    set taps [tree_nets $root]
+    if {[llength $goal_pins]} {
+      set goal [arrivals $goal_pins]
+      dict for {name item} $items { dict set items $name goal $goal }
+    }
+    dict for {name item} $items {
+      set tap [nearest_tap $taps [dict get $item point] [dict get $item goal] [dict get $item delay] [dict get $item weight]]
+      hang [dict get $item buffer] $tap
+      dict set items $name tap $tap
+    }
+    estimate_parasitics -placement
+
+    if {[llength $goal_pins]} {
+      set goal [arrivals $goal_pins]
+      dict for {name item} $items { dict set items $name goal $goal }
+    }
+    dict for {name item} $items {
+      set arrival [arrivals [dict get $item pins]]
+      set trial   [list [balance_error $arrival [dict get $item goal]] [dict get $item tap]]
+      dict set items $name trials [linsert [dict get $item trials] end $trial]
+      dict set items $name delay [lmap value $arrival start [lindex [dict get $item tap] 1] { expr {$value - $start} }]
+    }
+  }
+  dict for {name item} $items {
+    set tap [lindex [lsort -real -index 0 [dict get $item trials]] 0 1]
+    hang [dict get $item buffer] $tap
+    dict set items $name tap $tap
+  }
+  estimate_parasitics -placement
+  return $items
+}
+
+# ---- Clock root -------------------------------------------------------------
+
+# The tree builder starts the trunk at its centre, 130 um from the clock port,
+# and the port's BUFx2, as the SDC assumes outside the block, took 90 ps over
+# that wire at the slow corner. A BUFx12f just inside the port drives it.
+set port   [[$block findBTerm clk] getBBox]
+set core   [$block getCoreArea]
+set root_x [expr {min(max(([$port xMin] + [$port xMax]) / 2, [$core xMin] + 10 * $aare_micron), [$core xMax] - 10 * $aare_micron)}]
+set root_y [expr {min(max(([$port yMin] + [$port yMax]) / 2, [$core yMin] + 10 * $aare_micron), [$core yMax] - 10 * $aare_micron)}]
+insert_buffer -net [[[$block findBTerm clk] getNet] getName] -buffer_cell BUFx12f_ASAP7_75t_L \
+  -location [list [expr {$root_x / double($aare_micron)}] [expr {$root_y / double($aare_micron)}]] -buffer_name clock_root
+estimate_parasitics -placement
+
+# ---- Clock gate taps --------------------------------------------------------
+
+# The tree is built with the clock gates as plain sinks (-no_insertion_delay),
+# so that one trunk serves gates and registers alike. Each gated group then
+# arrives after the ungated registers by its gate's branch, the gate and its
+# subtree, 70 to 180 ps at the slow corner. Each gate moves up the tree, to
+# the net whose arrival plus its tap buffer and branch comes nearest the
+# mean arrival of the ungated registers, at both corners. The first pass
+# assumes 25 ps for the buffer at the slow corner and 15 ps at the fast one.
+set aare_tap_buffers {}
+set clock_root [[$block findBTerm clk] getNet]
+set ungated    [clock_sinks $clock_root]
+
+set gates {}
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set sinks [clock_sinks [[$inst findITerm GCLK] getNet]]
+  if {![llength $sinks]} continue
+  set clock  [$inst findITerm CLK]
+  set branch [lmap value [arrivals $sinks] start [driver_arrivals [$clock getNet]] buffer {25.0 15.0} {
+    expr {$value - $start + $buffer}
+  }]
+  dict set gates [$inst getName] [dict create inst $inst point [pin_point $clock] pins $sinks \
+    delay $branch weight 1.0]
+}
+dict for {name gate} $gates {
+  dict set gates $name buffer [tap_buffer [dict get $gate inst] CLK BUFx4_ASAP7_75t_L]
+}
+global_connect
+set gates [settle_taps $clock_root $gates 3 $ungated]
+
+dict for {name gate} $gates {
+  lassign [arrivals [dict get $gate pins]] late early
+  utl::info FLW 762 [format "%-60s from %-26s group %6.1f ps slow, %6.1f ps fast" $name \
+    [[lindex [dict get $gate tap] 0] getName] $late $early]
+}
+
+# ---- Unloaded tree cells ----------------------------------------------------
+
+# A tree buffer whose loads have all moved to other taps, or that is left
+# with only the tree builder's dummy loads, is removed with its net.
+proc dummy_load {iterm} {
+  set master [[$iterm getInst] getMaster]
+  if {[$master isSequential] || [$master isBlock]} { return 0 }
+  foreach output [[$iterm getInst] getITerms] {
+    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { return 0 }
+  }
+  return 1
+}
+
+set removed 0
+set unloaded {none}
+while {[llength $unloaded]} {
+  set unloaded {}
+  foreach tap [tree_nets $clock_root] {
+    set net    [lindex $tap 0]
+    set driver {}
+    set loads  {}
+    set live   0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } else {
+        lappend loads [$iterm getInst]
+        if {![dummy_load $iterm]} { incr live }
+      }
+    }
+    if {$driver ne {} && $live == 0} { lappend unloaded [list $net $driver $loads] }
+  }
+  foreach cell $unloaded {
+    lassign $cell net driver loads
+    foreach load $loads { odb::dbInst_destroy $load }
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    incr removed
+  }
+}
+estimate_parasitics -placement
+
+# ---- Gated branch fallback --------------------------------------------------
+
+# A gate whose group still arrives early from the latest tap near it gets a
+# chain of BUFx2 ahead of it. The first chains assume 25 ps a buffer, a little more
+# than the cell gives, and the second pass adds what is still missing at the
+# measured rate.
 proc delay_gate {gate count {input CLK}} {
   set block  [ord::get_db_block]
   set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
@@ -80,27 +346,14 @@ proc delay_gate {gate count {input CLK}} {
   $clock connect $net
 }
 
-# The branch below a gate stops at the next gate, so the root's own branch
-# holds just the ungated registers.
-set gates {}
-foreach inst [$block getInsts] {
-  if {![string match ICG* [[$inst getMaster] getName]]} continue
-  set sinks [clock_sinks [[$inst findITerm GCLK] getNet]]
-  if {[llength $sinks]} { dict set gates [$inst getName] [list $inst $sinks] }
-}
-set ungated [clock_sinks [[$block findBTerm clk] getNet]]
 set balance_goal [mean_arrival $ungated]
-
-# The first chains assume 25 ps a buffer, a little more than the cell gives,
-# and the second pass adds what is still missing at the measured rate.
 set added 0
 set delays {}
 dict for {name gate} $gates {
-  lassign $gate inst sinks
-  set before [mean_arrival $sinks]
-  set count [expr {int(($balance_goal - $before) / 25.0)}]
+  set before [mean_arrival [dict get $gate pins]]
+  set count  [expr {int(($balance_goal - $before) / 25.0)}]
   if {$count > 0} {
-    delay_gate $inst $count
+    delay_gate [dict get $gate inst] $count
     incr added $count
     dict set delays $name [list $before $count]
   }
@@ -110,21 +363,20 @@ estimate_parasitics -placement
 
 dict for {name delay} $delays {
   lassign $delay before count
-  lassign [dict get $gates $name] inst sinks
-  set after [mean_arrival $sinks]
+  set after [mean_arrival [dict get $gates $name pins]]
   set step  [expr {max(5.0, ($after - $before) / $count)}]
   set more  [expr {int(round(($balance_goal - $after) / $step))}]
   if {$more > 0} {
-    delay_gate $inst $more
+    delay_gate [dict get $gates $name inst] $more
     incr added $more
   }
 }
 global_connect
 estimate_parasitics -placement
 
-set means [lsort -real [dict values [dict map {name gate} $gates { mean_arrival [lindex $gate 1] }]]]
-utl::info FLW 759 [format "Gated branches: %d delay buffers added, group means %.1f to %.1f ps against %.1f ps." \
-  $added [lindex $means 0] [lindex $means end] $balance_goal]
+set means [lsort -real [lmap gate [dict values $gates] { mean_arrival [dict get $gate pins] }]]
+utl::info FLW 759 [format "Gated branches: %d tree cells removed, %d gates delayed by %d buffers, group means %.1f to %.1f ps against %.1f ps." \
+  $removed [dict size $delays] $added [lindex $means 0] [lindex $means end] $balance_goal]
 
 # ---- Leaf balance -----------------------------------------------------------
 
@@ -201,40 +453,6 @@ set means [lsort -real [lmap sinks [dict values $leaves] { mean_arrival $sinks }
 utl::info FLW 760 [format "Leaves: %d of %d raised with %d delay buffers, leaf means %.1f to %.1f ps against %.1f ps." \
   [dict size $raised] [dict size $leaves] $leaf_added [lindex $means 0] [lindex $means end] $leaf_goal]
 
-# ---- Tree nets --------------------------------------------------------------
-
-# Every net of the ungated tree, with the late arrival at its driver (slow
-# corner) and the places of its pins. Gated branches are no tap, because an
-# SRAM is clocked in every cycle.
-proc tree_nets {root} {
-  set found {}
-  set pending [list $root]
-  while {[llength $pending]} {
-    set net [lindex $pending 0]
-    set pending [lrange $pending 1 end]
-    set arrival 0.0
-    set points {}
-    foreach iterm [$net getITerms] {
-      lappend points [pin_point $iterm]
-      if {[$iterm isOutputSignal]} {
-        set arrival [get_property [sta_pin $iterm] arrival_max_rise]
-        continue
-      }
-      set master [[$iterm getInst] getMaster]
-      if {[$master isSequential] || [$master isBlock]} continue
-      foreach output [[$iterm getInst] getITerms] {
-        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend pending [$output getNet] }
-      }
-    }
-    lappend found [list $net $arrival $points]
-  }
-  return $found
-}
-
-set clock_root [[$block findBTerm clk] getNet]
-set aare_taps [tree_nets $clock_root]
-utl::info FLW 755 "[llength $aare_taps] nets in the ungated clock tree."
-
 # ---- SRAM neighbours --------------------------------------------------------
 
 # The registers that launch into an SRAM's inputs and capture from its
@@ -258,7 +476,7 @@ proc sram_pins {inst direction} {
   return $pins
 }
 
-proc neighbour_latency {inst} {
+proc neighbour_arrivals {inst} {
   set clocks {}
   foreach start [get_fanin -to [sram_pins $inst in] -startpoints_only -flat] {
     if {[string first / [get_full_name $start]] < 0} continue
@@ -269,102 +487,61 @@ proc neighbour_latency {inst} {
     lappend clocks {*}[clock_pin_of $end]
   }
   if {![llength $clocks]} { utl::error FLW 756 "SRAM [$inst getName] has no register neighbours." }
-  set total 0.0
-  foreach clock $clocks { set total [expr {$total + [get_property $clock arrival_max_rise]}] }
-  return [expr {$total / [llength $clocks]}]
-}
-
-# ---- SRAM clock buffers -----------------------------------------------------
-
-# The SRAM clock pin is 25 fF, as much as 40 flops. Each SRAM gets a BUFx12 of
-# its own, so that the tree net it taps sees one small input.
-proc sram_buffer {inst} {
-  set block  [ord::get_db_block]
-  set master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
-  set name   [regsub -all {[\\\[\]]} "[$inst getName]_clock" {_}]
-  set buffer [odb::dbInst_create $block $master $name]
-  set net    [odb::dbNet_create $block "${name}_net"]
-  $net setSigType CLOCK
-  [$buffer findITerm Y] connect $net
-  [$inst findITerm clk] connect $net
-  $buffer setPlacementStatus PLACED
-  return $buffer
-}
-
-# ---- Tap choice -------------------------------------------------------------
-
-# The tap is the tree net whose arrival, plus the delay through the SRAM's
-# own buffer, is nearest the goal. Each um between the SRAM's clock pin and
-# the net's nearest pin counts as 1 ps. The buffer stands at that pin of the
-# net, so the tree net gains no long wire and the buffer drives the way to
-# the SRAM.
-proc hang_sram {inst buffer goal delay} {
-  global aare_taps aare_micron
-  set input [$buffer findITerm A]
-  lassign [pin_point [$inst findITerm clk]] x y
-  set best {}
-  set best_cost 1e9
-  foreach tap $aare_taps {
-    lassign $tap net arrival points
-    set distance 1e9
-    set nearest {}
-    foreach point $points {
-      lassign $point px py
-      set length [expr {abs($px - $x) + abs($py - $y)}]
-      if {$length < $distance} {
-        set distance $length
-        set nearest $point
-      }
-    }
-    set distance [expr {$distance / double($aare_micron)}]
-    set cost [expr {abs($arrival + $delay - $goal) + $distance}]
-    if {$cost < $best_cost} {
-      set best_cost $cost
-      set best [list $net $arrival $distance $nearest]
-    }
-  }
-  lassign $best net arrival distance nearest
-  if {[$input getNet] ne "NULL"} { $input disconnect }
-  $input connect $net
-
-  set master [$buffer getMaster]
-  set core   [[ord::get_db_block] getCoreArea]
-  lassign $nearest px py
-  set bx [expr {min(max($px - [$master getWidth] / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]
-  set by [expr {min(max($py - [$master getHeight] / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
-  $buffer setLocation $bx $by
-  return [list $arrival $distance]
+  return [arrivals $clocks]
 }
 
 # ---- SRAM clock taps --------------------------------------------------------
 
-# Each SRAM aims at the mean arrival of its neighbours. One whose input hold
-# at the fast corner falls short of 20 ps aims up to 50 ps earlier, as far as
-# its input setup slack allows with 30 ps to spare. The buffer's delay
-# depends on the wire to its tap, so the choice is made three times, each with
-# the delay last measured, and the tap that came nearest the goal is kept.
-proc sram_arrival {inst} {
-  return [get_property [sta_pin [$inst findITerm clk]] arrival_max_rise]
+proc sram_driver {inst} {
+  global aare_micron
+  set block  [ord::get_db_block]
+  set master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+  set name   [regsub -all {[\\\[\]]} "[$inst getName]_driver" {_}]
+  set driver [odb::dbInst_create $block $master $name]
+  set net    [odb::dbNet_create $block "${name}_net"]
+  $net setSigType CLOCK
+  [$driver findITerm Y] connect $net
+  [$inst findITerm clk] connect $net
+
+  # Just outside the halo of the macro edge that holds the pin
+  set box [$inst getBBox]
+  lassign [pin_point [$inst findITerm clk]] x y
+  if {$x - [$box xMin] < [$box xMax] - $x} {
+    set x [expr {[$box xMin] - [$master getWidth] - 2 * $aare_micron}]
+  } else {
+    set x [expr {[$box xMax] + 2 * $aare_micron}]
+  }
+  $driver setLocation $x [expr {$y - [$master getHeight] / 2}]
+  $driver setPlacementStatus PLACED
+  return $driver
 }
 
-proc tap_net {buffer} {
-  return [[$buffer findITerm A] getNet]
-}
+# The SRAM clock pin is 25 fF, as much as 40 flops. A BUFx12 beside the pin
+# drives it, and a tap buffer drives the BUFx12, so that the wire from the
+# tap carries no large load and its delay scales with the corner like the
+# registers' branches. Each SRAM aims at the mean arrival of its neighbours,
+# and the first pass assumes 45 ps for both buffers at the slow corner and
+# 27 ps at the fast. One whose input hold at the fast corner
+# then falls short of 20 ps aims up to 50 ps earlier, as far as its input
+# setup slack allows with 30 ps to spare. The north bank SRAMs reach such a
+# goal only from a net 40 to 60 um away, and the BUFx12 drives that wire
+# well, so distance counts a quarter as much as for a clock gate.
+utl::info FLW 755 "[llength [tree_nets $clock_root]] nets in the ungated clock tree."
 
 set srams {}
 dict for {name root} $aare_sram_clocks {
-  set inst   [$block findInst $name]
-  set buffer [sram_buffer $inst]
-  set goal   [neighbour_latency $inst]
-  set tap    [hang_sram $inst $buffer $goal 30.0]
-  dict set srams $name [dict create inst $inst buffer $buffer goal $goal tap [lindex $tap 0] trials {}]
+  set inst [$block findInst $name]
+  set driver [sram_driver $inst]
+  dict set srams $name [dict create inst $inst point [pin_point [$driver findITerm A]] \
+    goal [neighbour_arrivals $inst] delay {45.0 27.0} weight 0.25 buffer [tap_buffer $driver A BUFx4_ASAP7_75t_L]]
+  dict set srams $name pins [sta_pin [$inst findITerm clk]]
 }
 global_connect
-estimate_parasitics -placement
+set srams [settle_taps $clock_root $srams 1]
 
 dict for {name sram} $srams {
   set inst  [dict get $sram inst]
-  set goal  [dict get $sram goal]
+  lassign [dict get $sram goal] goal_late goal_early
   set hold  1e9
   set setup 1e9
   foreach pin [sram_pins $inst in] {
@@ -372,40 +549,16 @@ dict for {name sram} $srams {
     set setup [expr {min($setup, [get_property $pin slack_max])}]
   }
   if {$hold < 20.0} {
-    set early [expr {max(0.0, min(50.0, $setup - 30.0 + $goal - [sram_arrival $inst]))}]
-    dict set srams $name goal [expr {$goal - $early}]
+    set early [expr {max(0.0, min(50.0, $setup - 30.0 + $goal_late - [mean_arrival [dict get $sram pins]]))}]
+    dict set srams $name goal [list [expr {$goal_late - $early}] [expr {$goal_early * (1.0 - $early / $goal_late)}]]
   }
 }
-
-for {set pass 0} {$pass < 3} {incr pass} {
-  if {$pass > 0} {
-    dict for {name sram} $srams {
-      set delay [expr {[sram_arrival [dict get $sram inst]] - [dict get $sram tap]}]
-      set tap [hang_sram [dict get $sram inst] [dict get $sram buffer] [dict get $sram goal] $delay]
-      dict set srams $name tap [lindex $tap 0]
-    }
-    estimate_parasitics -placement
-  }
-  dict for {name sram} $srams {
-    set error [expr {abs([sram_arrival [dict get $sram inst]] - [dict get $sram goal])}]
-    set trial [list $error [tap_net [dict get $sram buffer]]]
-    dict set srams $name trials [linsert [dict get $sram trials] end $trial]
-  }
-}
+set srams [settle_taps $clock_root $srams 3]
 
 dict for {name sram} $srams {
-  set net   [lindex [lsort -real -index 0 [dict get $sram trials]] 0 1]
-  set input [[dict get $sram buffer] findITerm A]
-  $input disconnect
-  $input connect $net
-}
-estimate_parasitics -placement
-
-dict for {name sram} $srams {
-  set clock [sta_pin [[dict get $sram inst] findITerm clk]]
-  utl::info FLW 754 [format "%-48s from %-26s goal %6.1f ps, clock %6.1f ps slow, %6.1f ps fast" \
-    $name [[tap_net [dict get $sram buffer]] getName] [dict get $sram goal] \
-    [get_property $clock arrival_max_rise] [get_property $clock arrival_min_rise]]
+  set clock [dict get $sram pins]
+  utl::info FLW 754 [format "%-48s from %-26s goal %6.1f and %6.1f ps, clock %6.1f ps slow, %6.1f ps fast" \
+    $name [[lindex [dict get $sram tap] 0] getName] {*}[dict get $sram goal] {*}[arrivals $clock]]
 }
 
 # ---- Port budgets on the built tree -----------------------------------------
