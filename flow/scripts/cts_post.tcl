@@ -378,6 +378,72 @@ set means [lsort -real [lmap gate [dict values $gates] { mean_arrival [dict get 
 utl::info FLW 759 [format "Gated branches: %d tree cells removed, %d gates delayed by %d buffers, group means %.1f to %.1f ps against %.1f ps." \
   $removed [dict size $delays] $added [lindex $means 0] [lindex $means end] $balance_goal]
 
+# ---- Long leaves ------------------------------------------------------------
+
+# Some gated groups spread over 100 um, and the leaf net that reaches them
+# gave their clock pins up to 79 ps of slew at the slow corner, against the
+# sign-off limit of 60 ps at the typical corner. A leaf whose registers see
+# more than 45 ps is split across its longer side, and a copy of its buffer,
+# fed from the same net, drives the half away from the buffer.
+proc split_leaf {driver} {
+  set block  [ord::get_db_block]
+  set output [[$driver findITerm Y] getNet]
+  set sinks  {}
+  foreach iterm [$output getITerms] {
+    if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isSequential]} { lappend sinks $iterm }
+  }
+  if {[llength $sinks] < 2} { return 0 }
+  set box [$output getTermBBox]
+  set axis [expr {[$box dx] >= [$box dy] ? 0 : 1}]
+  set order [lsort -real -index 1 [lmap iterm $sinks { list $iterm [lindex [pin_point $iterm] $axis] }]]
+  set half [expr {[llength $order] / 2}]
+  lassign [$driver getLocation] x y
+  set here [expr {$axis == 0 ? $x : $y}]
+  set low  [lrange $order 0 [expr {$half - 1}]]
+  set high [lrange $order $half end]
+  set far  [expr {abs([lindex $low 0 1] - $here) > abs([lindex $high end 1] - $here) ? $low : $high}]
+
+  set name  [$driver getName]_split
+  set copy  [odb::dbInst_create $block [$driver getMaster] $name]
+  set net   [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  [$copy findITerm A] connect [[$driver findITerm A] getNet]
+  [$copy findITerm Y] connect $net
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach entry $far {
+    set iterm [lindex $entry 0]
+    move_input $iterm $net
+    lassign [pin_point $iterm] px py
+    set sum_x [expr {$sum_x + $px}]
+    set sum_y [expr {$sum_y + $py}]
+  }
+  $copy setLocation [expr {int($sum_x / [llength $far])}] [expr {int($sum_y / [llength $far])}]
+  $copy setPlacementStatus PLACED
+  return 1
+}
+
+set slews {}
+foreach pin [all_registers -clock_pins] {
+  set iterm [sta::sta_to_db_pin $pin]
+  if {[string match ICG* [[[$iterm getInst] getMaster] getName]] || [[[$iterm getInst] getMaster] isBlock]} continue
+  set net [[$iterm getNet] getName]
+  set slew [get_property $pin slew_max]
+  if {![dict exists $slews $net] || [dict get $slews $net] < $slew} { dict set slews $net $slew }
+}
+set split 0
+dict for {name slew} $slews {
+  if {$slew <= 45.0} continue
+  foreach iterm [[$block findNet $name] getITerms] {
+    if {[$iterm isOutputSignal] && [[$iterm getInst] findITerm A] ne "NULL"} {
+      incr split [split_leaf [$iterm getInst]]
+    }
+  }
+}
+global_connect
+estimate_parasitics -placement
+utl::info FLW 763 "$split long leaves split."
+
 # ---- Leaf balance -----------------------------------------------------------
 
 # Leaves of either kind can still come early, among them those of the host
