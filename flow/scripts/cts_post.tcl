@@ -86,9 +86,9 @@ proc balance_error {arrival goal} {
 # ---- Tree nets --------------------------------------------------------------
 
 # Every net of the ungated tree, with the arrivals at its driver and the
-# places of its pins. Gated branches are no tap, because a
-# tap is clocked in every cycle. Tap buffers and what they drive are left
-# out, since they are the cells that move.
+# places of its pins. Gated branches are no tap, because a tap is clocked in
+# every cycle. Tap buffers and what they drive are left out, since they are
+# the cells that move.
 proc tree_nets {root} {
   global aare_tap_buffers
   set found {}
@@ -234,8 +234,9 @@ set port   [[$block findBTerm clk] getBBox]
 set core   [$block getCoreArea]
 set root_x [expr {min(max(([$port xMin] + [$port xMax]) / 2, [$core xMin] + 10 * $aare_micron), [$core xMax] - 10 * $aare_micron)}]
 set root_y [expr {min(max(([$port yMin] + [$port yMax]) / 2, [$core yMin] + 10 * $aare_micron), [$core yMax] - 10 * $aare_micron)}]
-insert_buffer -net [[[$block findBTerm clk] getNet] getName] -buffer_cell BUFx12f_ASAP7_75t_L \
-  -location [list [expr {$root_x / double($aare_micron)}] [expr {$root_y / double($aare_micron)}]] -buffer_name clock_root
+set root [insert_buffer -net [[[$block findBTerm clk] getNet] getName] -buffer_cell BUFx12f_ASAP7_75t_L \
+  -location [list [expr {$root_x / double($aare_micron)}] [expr {$root_y / double($aare_micron)}]] -buffer_name clock_root]
+[[[sta::sta_to_db_inst $root] findITerm Y] getNet] setSigType CLOCK
 estimate_parasitics -placement
 
 # ---- Clock gate taps --------------------------------------------------------
@@ -320,9 +321,9 @@ estimate_parasitics -placement
 # ---- Gated branch fallback --------------------------------------------------
 
 # A gate whose group still arrives early from the latest tap near it gets a
-# chain of BUFx2 ahead of it. The first chains assume 25 ps a buffer, a little more
-# than the cell gives, and the second pass adds what is still missing at the
-# measured rate.
+# chain of BUFx2 ahead of it. The first chains assume 25 ps a buffer, a
+# little more than the cell gives, and the second pass adds what is still
+# missing at the measured rate.
 proc delay_gate {gate count {input CLK}} {
   set block  [ord::get_db_block]
   set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
@@ -403,45 +404,55 @@ proc split_leaf {driver} {
   set high [lrange $order $half end]
   set far  [expr {abs([lindex $low 0 1] - $here) > abs([lindex $high end 1] - $here) ? $low : $high}]
 
-  set name  [$driver getName]_split
+  set number 0
+  while {[$block findInst "[$driver getName]_split$number"] ne "NULL"} { incr number }
+  set name  [$driver getName]_split$number
   set copy  [odb::dbInst_create $block [$driver getMaster] $name]
   set net   [odb::dbNet_create $block ${name}_net]
   $net setSigType CLOCK
   [$copy findITerm A] connect [[$driver findITerm A] getNet]
   [$copy findITerm Y] connect $net
-  set sum_x 0.0
-  set sum_y 0.0
-  foreach entry $far {
-    set iterm [lindex $entry 0]
-    move_input $iterm $net
-    lassign [pin_point $iterm] px py
-    set sum_x [expr {$sum_x + $px}]
-    set sum_y [expr {$sum_y + $py}]
-  }
-  $copy setLocation [expr {int($sum_x / [llength $far])}] [expr {int($sum_y / [llength $far])}]
+  foreach entry $far { move_input [lindex $entry 0] $net }
   $copy setPlacementStatus PLACED
+
+  # Each buffer stands at the centre of its own half
+  foreach buffer [list $copy $driver] half [list $far [expr {$far eq $low ? $high : $low}]] {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach entry $half {
+      lassign [pin_point [lindex $entry 0]] px py
+      set sum_x [expr {$sum_x + $px}]
+      set sum_y [expr {$sum_y + $py}]
+    }
+    $buffer setLocation [expr {int($sum_x / [llength $half])}] [expr {int($sum_y / [llength $half])}]
+  }
   return 1
 }
 
-set slews {}
-foreach pin [all_registers -clock_pins] {
-  set iterm [sta::sta_to_db_pin $pin]
-  if {[string match ICG* [[[$iterm getInst] getMaster] getName]] || [[[$iterm getInst] getMaster] isBlock]} continue
-  set net [[$iterm getNet] getName]
-  set slew [get_property $pin slew_max]
-  if {![dict exists $slews $net] || [dict get $slews $net] < $slew} { dict set slews $net $slew }
-}
+# A half can still be too long, so the split runs up to three rounds.
 set split 0
-dict for {name slew} $slews {
-  if {$slew <= 45.0} continue
-  foreach iterm [[$block findNet $name] getITerms] {
-    if {[$iterm isOutputSignal] && [[$iterm getInst] findITerm A] ne "NULL"} {
-      incr split [split_leaf [$iterm getInst]]
+for {set round 0} {$round < 3} {incr round} {
+  set slews {}
+  foreach pin [all_registers -clock_pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {[string match ICG* [[[$iterm getInst] getMaster] getName]] || [[[$iterm getInst] getMaster] isBlock]} continue
+    set net  [[$iterm getNet] getName]
+    set slew [get_property $pin slew_max]
+    if {![dict exists $slews $net] || [dict get $slews $net] < $slew} { dict set slews $net $slew }
+  }
+  set before $split
+  dict for {name slew} $slews {
+    if {$slew <= 45.0} continue
+    foreach iterm [[$block findNet $name] getITerms] {
+      if {[$iterm isOutputSignal] && [[$iterm getInst] findITerm A] ne "NULL"} {
+        incr split [split_leaf [$iterm getInst]]
+      }
     }
   }
+  global_connect
+  estimate_parasitics -placement
+  if {$split == $before} break
 }
-global_connect
-estimate_parasitics -placement
 utl::info FLW 763 "$split long leaves split."
 
 # ---- Leaf balance -----------------------------------------------------------
