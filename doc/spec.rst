@@ -725,21 +725,76 @@ gives ``rst_n`` direct control of the internal reset.
 Clock tree
 ----------
 
-The clock enters on the north edge at the centre. The trunk runs south to
-the central channel and branches west and east along it, with branches
-into the pin channels of both bank rows and into the two edge columns. The
-flops and clock buffers are LVT. The SRAM clock pins are taken off the tree
-builder and hung on the register tree afterwards, tapped about 50 ps ahead
-of their bank-slice registers, so that the SRAMs' 50 ps input hold needs
-few buffers. Port registers on the west, east and north edges are balanced
-to the mean clock arrival, against which the port budgets count.
+The clock enters on the north edge at the centre, where a BUFx12f drives
+the trunk south to the root of an H-tree at the centre of the die. One tree
+clocks the registers, the 164 clock gates and the 23 SRAMs, and its upper
+levels are common to all three. The tree builder takes the clock gates as
+plain sinks, so no balancing buffers stand at the root. Each gate then hangs
+on the tree through a BUFx4 of its own, on the net whose arrival, plus the
+gate and its gated subtree, comes nearest the mean arrival of the ungated
+registers at the slow and the fast corner. The SRAM clock pins are taken off
+the tree builder. Each SRAM has a BUFx12 beside its clock pin, fed in the
+same way from the net that brings it nearest the mean arrival of the
+registers next to it, or up to 50 ps earlier where its input hold is short,
+so that the SRAMs' 50 ps input hold needs few buffers. A leaf whose clock
+pins see more than 45 ps of slew is split between two copies of its buffer.
+Chains of BUFx2 remain only where a gate or a leaf is still early from
+every tap near it. Port registers on the west, east and north edges are
+balanced to the mean clock arrival, against which the port budgets count.
+The flops and clock buffers are LVT.
 
 The tree is built and balanced on the M5 wire estimate. Clock nets are
-routed with double width and spacing on M2 to M7, which keeps every tree
-cell within about 12 ps of that estimate at global route. With the default
-rule the router lengthened a third of the tree's nets, and gated branches
-arrived up to 160 ps late. The SDC sets no slew limit on clock paths, so
-the clock slew limits are the Liberty limits.
+routed with double spacing on M4 to M7, which keeps every tree cell within
+about 12 ps of that estimate at global route. With the default rule the
+router lengthened a third of the tree's nets, and gated branches arrived up
+to 160 ps late. The SDC sets no slew limit on clock paths, so the clock
+slew limits are the Liberty limits and sign-off's limit at register clock
+pins.
+
+The targets for the built tree are given below. They hold at the register
+clock pins after the clock tree stage, on placement parasitics with the M5
+clock wire estimate and without derates. Run 21 of the run table meets the
+rows measured on estimates. The port registers and the slew after routing
+are sign-off's limits, checked on the routed block. The insertion delay is the trunk to the root buffer (about 115 ps at
+SS), six levels of the H-tree at about 40 ps each, and a leaf or a gate
+with its subtree. The spread comes from the balance of the gated groups,
+which land within 35 ps of the mean at SS, and from the leaves within each
+group.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - SS
+     - TT
+     - FF
+   * - Insertion delay, mean
+     - 394 ps, at most 420
+     - 295 ps
+     - 238 ps, at most 260
+   * - Register clock arrivals, maximum minus minimum
+     - at most 80 ps
+     - at most 60 ps
+     - at most 55 ps
+   * - Gated group and leaf means against the mean of all registers
+     - within 35 ps
+     - \-
+     - \-
+   * - Port registers against the mean
+     - within 47 ps
+     - within 47 ps
+     - within 47 ps
+   * - Register clock pin slew
+     - at most 55 ps on estimates
+     - at most 60 ps after routing
+     - \-
+
+Two registers in different gated groups share their clock path down to the
+net where the taps of their gates meet, one to five levels below the root
+(about 160 to 340 ps at SS). The 5% OCV applies only below that net. With
+the tree builder's default, which gives the gates a tree of their own, the
+clocks of a gated and an ungated register parted at the root buffer.
 
 Floorplan
 =========
