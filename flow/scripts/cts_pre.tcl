@@ -5,7 +5,7 @@
 
 # The tree builder would put all 23 macros on one macro tree, clocked well
 # ahead of their bank-slice registers. Their clock pins are disconnected here
-# and hung on the register tree by cts_post.tcl.
+# and hung on the tree by cts_post.tcl.
 global aare_sram_clocks
 set aare_sram_clocks {}
 
