@@ -10,10 +10,11 @@ SIGNOFF      := signoff run $(CONFIG)
 SIGNOFF_OUT  := build/signoff
 SIGNOFF_FLAGS ?=
 PYTHON       ?= python3
+RUN          ?=
 
 .PHONY: help ci test cases-index bench mutants coverage function model early \
         check-floorplan check-layout picture fourstate latency mutant-proof targets scan-shift checks \
-        signoff docs
+        ir ir-power ir-grid signoff docs
 
 help:
 	@echo "make ci          what CI runs: bench, mutants, flow to placement, early sign-off, floorplan check"
@@ -68,8 +69,9 @@ picture: final
 fourstate:
 	$(PYTHON) scripts/fourstate_sim.py --elaborate yosys
 
-latency:
-	$(PYTHON) scripts/bank_latency.py --synthesize
+# The table names the run given as RUN (make latency RUN=21)
+latency: final
+	$(PYTHON) scripts/bank_latency.py --netlist build/flow/final.v --run "$(RUN)"
 
 targets:
 	$(PYTHON) scripts/check_targets.py build/flow/final.odb --floorplan build/flow/floorplan.odb --report $(SIGNOFF_OUT)/full/report.json
@@ -81,6 +83,44 @@ mutant-proof:
 
 checks: fourstate latency mutant-proof
 
+# ---- Analyses ------------------------------------------------------------------
+
+# Static IR drop under stated assumptions: corner (tt, ss), activity file
+# (empty for the tool's default), macro power (liberty, specification,
+# both), layers made ideal and the tool's source model. The activity is the
+# one that sign-off annotates from the workload run. ir-grid alone reuses
+# the instance powers of the run named IR_POWER.
+IR_CORNER   ?= tt
+IR_ACTIVITY ?= $(SIGNOFF_OUT)/full/activity/activity.tcl
+IR_MACROS   ?= specification
+IR_IDEAL    ?=
+IR_SOURCES  ?=
+IR_NETS     ?= VDD VSS
+IR_NAME     ?= $(IR_CORNER)-$(IR_MACROS)
+IR_POWER    ?= $(IR_NAME)
+IR_SPEF     ?= build/views/aare_amsdu_ss.spef
+
+define ir_run
+IR_STEP=$(1) IR_CORNER=$(IR_CORNER) IR_ACTIVITY=$(if $(IR_ACTIVITY),$(abspath $(IR_ACTIVITY))) \
+IR_MACROS=$(IR_MACROS) IR_IDEAL='$(IR_IDEAL)' IR_SOURCES=$(IR_SOURCES) IR_NETS='$(IR_NETS)' \
+IR_OUT=$(abspath build/ir/$(IR_NAME)) IR_POWER_FILE=$(abspath build/ir/$(IR_POWER)/instance_power.tcl) \
+IR_ODB=$(abspath build/flow/final.odb) IR_SDC=$(abspath build/flow/final.sdc) IR_SPEF=$(abspath $(IR_SPEF)) \
+$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(abspath build/ir/orfs) \
+  NUM_CORES=1 RUN_SCRIPT=$(abspath scripts/ir_drop.tcl) RUN_LOG_NAME_STEM=ir_$(IR_NAME)_$(1) run
+endef
+
+ir-power:
+	mkdir -p build/ir/$(IR_NAME)
+	$(call ir_run,power)
+
+ir-grid:
+	mkdir -p build/ir/$(IR_NAME)
+	$(call ir_run,grid)
+
+ir: ir-power
+	$(MAKE) --no-print-directory ir-grid
+
 # ---- Sign-off ------------------------------------------------------------------
 
 scan-shift: final
@@ -91,7 +131,7 @@ scan-shift: final
 signoff: final views
 	status=0; \
 	$(SIGNOFF) --out $(SIGNOFF_OUT)/full -j 8 $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) --no-print-directory -k fourstate latency mutant-proof scan-shift targets check-layout || status=1; \
+	$(MAKE) --no-print-directory -k fourstate latency mutant-proof scan-shift targets check-layout budgets || status=1; \
 	$(PYTHON) scripts/check_abstract.py build/views/aare_amsdu.lef build/flow/final.odb --pins build/views/aare_amsdu_pins.csv || status=1; \
 	exit $$status
 

@@ -15,6 +15,11 @@ five cases (S1 to S5). The plan was then fixed, and the specification holds
 every fix. The later change of the merge-queue order (specification, Link
 merges and the pending-update compare) was reviewed in the same way from the
 requirements and the changed specification, and added T1 and T2. The
+packer's window ring of four output beats (specification, Packer and table
+budget) and the per-group load enables of the splitter's ``host_rx`` port
+register were reviewed in the same way on commit dac1034 and added no row.
+The open ahead of the walker in a second open slot (specification,
+Scheduler and walker) was reviewed in the same way and added U1 to U3. The
 findings are listed below, with the bench runs, protocol models or flow
 checks that cover them.
 
@@ -71,8 +76,8 @@ checks that cover them.
        back an old PN, and PNs repeat.
      - high
      - Indirect writes name their fields and are merged by an atomic
-       read-modify-write in the table's arbiter, which also reloads the
-       forward register.
+       read-modify-write in the table's arbiter, which starts no other
+       access in the cycle of the write-back.
      - Protocol models (model/murphi, ``make model``), bench run
        ``firmware``
    * - R06
@@ -236,3 +241,69 @@ checks that cover them.
        compare, merges pending at a close landed at most 7 cycles after
        it, and the packer freed a walk's first cell 9 cycles after the
        close at the earliest, so no merge reached a freed cell.
+   * - U1
+     - A walk of station 8 over one-cell frames of two TIDs (case
+       ``tx_open_ahead``, cycle 0 at bench cycle 16394). The head entry
+       returns in cycle 1, but the second frame's link read leaves only in
+       cycle 2, because the walker issues a chase directly only once the
+       registered PN flag is set and otherwise passes it through its
+       pending read register. The third frame's read leaves in cycle 3
+       and the second frame is checked in cycle 4, each one cycle later
+       than the specification's table of the walk (cycles 1, 2 and 3).
+     - low
+     - The specification's table of the walk (Scheduler and walker) now
+       gives the RTL's order. The second frame's read leaves from the
+       pending read register in cycle 2, the third frame's read in cycle
+       3, the second check falls in cycle 4, and the close is raised in
+       the cycle after the last check. Issuing the first chase at once
+       matches the old table, passes every case, and measured no gain on
+       the stress run over its 32 draws (60-byte ``sec_tx`` lowest 84.73%
+       against 85.13%, mean 87.06% against 86.74%), so the RTL is
+       unchanged. The traced run of ``tx_open_ahead`` on commit 4cd4208
+       covers the corrected table.
+     - Review run on commit cd9ebc7 with a traced copy of the walker, and
+       the stress run on a copy with the one-term change. A traced build
+       of the case ``tx_open_ahead`` alone on commit 4cd4208 (Verilator,
+       trace not committed), in which all 269 walks that read a second
+       frame issue that read in cycle 2, get the PN result in cycle 2,
+       check the second frame in cycle 4 and raise the close in cycle 5
+   * - U2
+     - The surviving mutant that holds station 202 at 0 in the scheduler's
+       group search is observable. After reset the pointer is 0, a frame
+       is queued on station 202 alone, and the search of group 12 names
+       station 203. Its open finds an empty queue, the pointer moves to
+       204, and every later search names 203 again, so the frame is never
+       sent. No bench run queues a station whose pick comes from that
+       search at that position.
+     - medium
+     - Generated case ``tx_station_sweep``, one frame at a time to every
+       station, groups of sixteen in descending order, so that each
+       station is found through the group search. The bench's ``cases``
+       run has to name it.
+     - Case ``tx_station_sweep``. On commit cd9ebc7 it passes, and with
+       the mutant it fails (``TX_AMSDUS`` stays at 163 where 164 is
+       expected). Not yet named by the ``cases`` run.
+   * - U3
+     - The specification keeps the increment in a forward register from
+       which a back-to-back A-MSDU of one station takes its PN in the
+       next cycle. With the open ahead a walk of the same station starts
+       only after the close (cycle 3 at the earliest for one frame), a
+       pick, an open and an open result, so that the next PN read follows
+       the write-back by at least three cycles. The RTL has no forward
+       register. It writes the incremented entry back in the cycle after
+       the read and starts no access in that cycle. The pipeline model
+       still holds a forward register and its firmware reload rule.
+     - low
+     - The specification (Packet number assignment, and Risk paths) now
+       describes the RTL's read, its write-back in the next cycle and the
+       cycle without any other access, with no forward register. The
+       pipeline model follows the same order from commit f859d4d, and its
+       variant ``WRITE_NEXT_CYCLE``, which writes back one cycle late,
+       replaces ``RELOAD_FORWARD``. The RTL is unchanged. ``make model`` on
+       commit f859d4d covers the rule.
+     - Protocol model variants ``ATOMIC_RMW`` and ``WRITE_NEXT_CYCLE``
+       (``make model``), both failing as required on commit f859d4d. In the
+       traced build of ``tx_open_ahead`` on commit 4cd4208, no table access
+       started in a write-back cycle, and each of 358 PN reads followed the
+       last write-back of its station by 8 cycles or more. No bench run
+       has been tried on an RTL with a late write-back.

@@ -86,7 +86,7 @@ data flow as the table below shows.
    * - Buffer manager
      - ``aare_buffer_manager``
      - centre
-     - Free lists, link memory, queue table, non-empty map, open copy,
+     - Free lists, link memory, queue table, non-empty map, two open slots,
        descriptor FIFO, quotas and the reset sweep
    * - Aggregator
      - ``aare_aggregator`` with ``aare_tx_scheduler``,
@@ -348,11 +348,13 @@ Queue protocol
 Enqueue and dequeue meet at the queue-table arbiter, which serializes the
 enqueue, open and close operations. Their order is free, and any order
 gives the same queue contents. The walker opens a station's entry with its
-read and closes it with the dequeue write at the end of its walk. Only one
-station is open at a time. While a station is open, the manager keeps the
-open copy O of its entry, the walk tail T (the tail that the open
-returned) and the cell ``after_tail``, which is invalid until set. The
-operations are defined below.
+read and closes it with the dequeue write at the end of its walk. The
+manager has two open slots, so that two stations can be open at a time:
+the one being walked, in the older slot, and the one that the walker opens
+ahead of it. For each open station the slot keeps the open copy O of its
+entry, the walk tail T (the tail that the open returned) and the cell
+``after_tail``, which is invalid until set. A station is never open in
+both slots. The operations are defined below.
 
 .. list-table::
    :header-rows: 1
@@ -377,17 +379,19 @@ operations are defined below.
        O.tail. If O.tail equals T, set ``after_tail`` = first. Then set
        O.tail = last and increment O.count
    * - Open
-     - Any
+     - Station not open, a slot free
      - Read the entry, or take the value that the last close of this
-       station forwards if that close has not reached the table. Set O to
-       it, T to its tail, ``after_tail`` invalid, and return head, tail and
-       count once no update of the station is pending (see below)
+       station forwards if that close has not reached the table. Set the
+       free slot's O to it, T to its tail, ``after_tail`` invalid, and
+       return head, tail and count once no update of the station is pending
+       (see below). The older slot is taken when both are free
    * - Close (taken, head, through_tail)
-     - No merge of the station pending
-     - Subtract taken from O.count. If taken and O.count are above 0, the new
-       head is ``after_tail`` when the walk went through T, and the given
-       head otherwise. Write O, update the non-empty bit, forward O for an
-       immediate re-open, release the open slot
+     - No merge of the older slot's station pending
+     - Applies to the older slot. Subtract taken from O.count. If taken and
+       O.count are above 0, the new head is ``after_tail`` when the walk
+       went through T, and the given head otherwise. Write O, update the
+       non-empty bit, forward O for an immediate re-open, release the slot.
+       The other slot becomes the older
 
 An enqueue while the station is open writes no table entry, because the
 close writes the open copy. A close with nothing taken leaves the head as
@@ -409,9 +413,10 @@ and for the tail's own entry to leave the transmit link queue. An enqueue
 waits while the merge queue is full.
 
 The walker proceeds without draining the merge queue. The safeguard is the
-pending-update compare, which compares the open station against the
-queued updates and holds only that station's open or close, as listed
-below. Nothing is forwarded around the link memory.
+pending-update compare, which compares the station being opened, and the
+station of the older slot, against the queued updates and holds only that
+station's open result or close, as listed below. Nothing is forwarded
+around the link memory.
 
 .. list-table::
    :header-rows: 1
@@ -436,27 +441,74 @@ of any later frame, and T's entry after every other entry of its own frame,
 so every entry up to T has landed once T's has. Frames enqueued during the
 walk lie behind T and are never read by it. The close
 waits for every merge of its station, although only a merge into T, and
-only after a walk through T, can reach a freed cell. An enqueue to the open
-station is held from the open until the open result, so that no merge of
-the station enters the queue while the open result is decided.
+only after a walk through T, can reach a freed cell. An enqueue to a
+station being opened is held from the open until its open result, so that
+no merge of the station enters the queue while the open result is decided.
+Enqueues to the other open station go on meanwhile.
 
 Scheduler and walker
 --------------------
 
 The scheduler picks stations whose queue is not empty and which are not
-blocked, by round robin over 256 stations, from station 0 after reset. The
-walker overlaps the walks of successive stations, and a walk that follows
-one of the same station takes the queue entry that the close forwards.
+blocked, by round robin over 256 stations, from station 0 after reset. Its
+pick is two cycles behind the non-empty map, so an open can find an empty
+queue.
 
-A walk opens the station. An empty queue is closed at once with nothing
-taken. Otherwise the walker assigns the packet number (see below) and takes
-frames from the head while the frame's TID equals the first frame's TID and
-the running A-MSDU length stays within the station's maximum. It stops after
-T. It then closes with the count of frames taken, the ``next`` field of the
-last frame taken, and whether the walk went through T. A single frame always
-fits, because its subframe is at most 2,318 bytes. At the 11,454-byte
-maximum, an A-MSDU holds four 2,316-byte MSDUs (9,278 bytes), because a
-fifth would take it to 11,598 bytes.
+The walker opens the next station while it walks the current one. It takes
+a pick only while no open is pending, and passes over the station that it
+walks or is closing, which the scheduler offers again after the close. The
+held open result starts the next walk in the cycle of the close, or at
+once when the walker is idle. A walk that follows one of the same station
+opens after the close and takes the queue entry that the close forwards.
+The order of operations per A-MSDU is given below, with the first cycle of
+the walk as cycle 0, one-cell frames and no wait at the link banks or the
+station table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Cycle
+     - Step
+   * - Before 0
+     - Pick, open and open result of the station, during the previous walk
+   * - 0
+     - PN read in the station table, link read of the head
+   * - 1
+     - Head entry returns. The station table writes the incremented entry
+       back. The second frame's link read is held in the pending read
+       register
+   * - 2
+     - Second frame's link read issued. First frame checked and taken. PN
+       result returns
+   * - 3
+     - Second frame's entry returns, and the third frame's link read is
+       issued in the same cycle
+   * - 4
+     - Second frame checked with the length code
+   * - Last check + 1
+     - Close raised. The held open starts the next walk in the cycle in
+       which the close is accepted, so that walk's cycle 0 is the next cycle
+
+From the cycle after the PN result returns, the walker issues the link
+read of the next frame in the cycle in which the previous frame's entry
+returns. Before that, the read waits in the pending read register and leaves a cycle
+later, which puts the second frame's read in cycle 2. The read of a frame's
+LAST entry does not wait for the PN result and leaves in the cycle in which
+the FIRST entry returns.
+
+A walk of an empty queue closes at once with nothing taken. Otherwise the
+walker assigns the packet number (see below) and takes frames from the
+head while the frame's TID equals the first frame's TID and the running
+A-MSDU length stays within the station's maximum. A frame after the first
+is checked only with the length code, and the third frame's link read waits
+for the PN result. The walker stops after T. It then closes with the count
+of frames taken, the ``next`` field of the last frame taken, and whether
+the walk went through T. The close pushes the A-MSDU's descriptor to the
+packer, so it is raised only while the descriptor FIFO has room. A single
+frame always fits, because its subframe is at most 2,318 bytes. At the
+11,454-byte maximum, an A-MSDU holds four 2,316-byte MSDUs (9,278 bytes),
+because a fifth would take it to 11,598 bytes.
 
 A-MSDU format
 -------------
@@ -504,9 +556,17 @@ walker reads the station's entry at the start of the walk (for the maximum
 length code and the PN), gives the A-MSDU the next PN, and writes the
 incremented value back in the same access. A-MSDUs of a station therefore
 take consecutive PNs in walk order, which is also their order on
-``sec_tx``. The incremented value is kept in a forward register beside the
-table, and a back-to-back A-MSDU of the same station takes it in the next
-cycle. A firmware write of that station reloads the register.
+``sec_tx``. The open ahead requests no PN; the request is made when the
+walk starts, and a walk of a station starts only after the previous walk
+of that station has closed, so its read follows that walk's write-back.
+
+The table is read in one cycle and written back in the next, with the
+incremented PN taken straight from the macro's read data. The arbiter
+starts no access in the write-back cycle, so every read returns the last
+value written and no forward register is needed. A back-to-back A-MSDU of
+the same station reads its PN only after the close of the previous walk,
+which waits for the PN result, and after a new pick, open and open result
+of the station.
 
 A station whose next PN is all ones is not sent. The walker sets its
 exhausted flag, marks it blocked, raises the exhausted event and closes the
@@ -777,21 +837,76 @@ gives ``rst_n`` direct control of the internal reset.
 Clock tree
 ----------
 
-The clock enters on the north edge at the centre. The trunk runs south to
-the central channel and branches west and east along it, with branches
-into the pin channels of both bank rows and into the two edge columns. The
-flops and clock buffers are LVT. The SRAM clock pins are taken off the tree
-builder and hung on the register tree afterwards, tapped about 50 ps ahead
-of their bank-slice registers, so that the SRAMs' 50 ps input hold needs
-few buffers. Port registers on the west, east and north edges are balanced
-to the mean clock arrival, against which the port budgets count.
+The clock enters on the north edge at the centre, where a BUFx12f drives
+the trunk south to the root of an H-tree at the centre of the die. One tree
+clocks the registers, the 164 clock gates and the 23 SRAMs, and its upper
+levels are common to all three. The tree builder takes the clock gates as
+plain sinks, so no balancing buffers stand at the root. Each gate then hangs
+on the tree through a BUFx4 of its own, on the net whose arrival, plus the
+gate and its gated subtree, comes nearest the mean arrival of the ungated
+registers at the slow and the fast corner. The SRAM clock pins are taken off
+the tree builder. Each SRAM has a BUFx12 beside its clock pin, fed in the
+same way from the net that brings it nearest the mean arrival of the
+registers next to it, or up to 50 ps earlier where its input hold is short,
+so that the SRAMs' 50 ps input hold needs few buffers. A leaf whose clock
+pins see more than 45 ps of slew is split between two copies of its buffer.
+Chains of BUFx2 remain only where a gate or a leaf is still early from
+every tap near it. Port registers on the west, east and north edges are
+balanced to the mean clock arrival, against which the port budgets count.
+The flops and clock buffers are LVT.
 
 The tree is built and balanced on the M5 wire estimate. Clock nets are
-routed with double width and spacing on M2 to M7, which keeps every tree
-cell within about 12 ps of that estimate at global route. With the default
-rule the router lengthened a third of the tree's nets, and gated branches
-arrived up to 160 ps late. The SDC sets no slew limit on clock paths, so
-the clock slew limits are the Liberty limits.
+routed with double spacing on M4 to M7, which keeps every tree cell within
+about 12 ps of that estimate at global route. With the default rule the
+router lengthened a third of the tree's nets, and gated branches arrived up
+to 160 ps late. The SDC sets no slew limit on clock paths, so the clock
+slew limits are the Liberty limits and sign-off's limit at register clock
+pins.
+
+The targets for the built tree are given below. They hold at the register
+clock pins after the clock tree stage, on placement parasitics with the M5
+clock wire estimate and without derates. Run 21 of the run table meets the
+rows measured on estimates. The port registers and the slew after routing
+are sign-off's limits, checked on the routed block. The insertion delay is the trunk to the root buffer (about 115 ps at
+SS), six levels of the H-tree at about 40 ps each, and a leaf or a gate
+with its subtree. The spread comes from the balance of the gated groups,
+which land within 35 ps of the mean at SS, and from the leaves within each
+group.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - SS
+     - TT
+     - FF
+   * - Insertion delay, mean
+     - 394 ps, at most 420
+     - 295 ps
+     - 238 ps, at most 260
+   * - Register clock arrivals, maximum minus minimum
+     - at most 80 ps
+     - at most 60 ps
+     - at most 55 ps
+   * - Gated group and leaf means against the mean of all registers
+     - within 35 ps
+     - \-
+     - \-
+   * - Port registers against the mean
+     - within 47 ps
+     - within 47 ps
+     - within 47 ps
+   * - Register clock pin slew
+     - at most 55 ps on estimates
+     - at most 60 ps after routing
+     - \-
+
+Two registers in different gated groups share their clock path down to the
+net where the taps of their gates meet, one to five levels below the root
+(about 160 to 340 ps at SS). The 5% OCV applies only below that net. With
+the tree builder's default, which gives the gates a tree of their own, the
+clocks of a gated and an ungated register parted at the root buffer.
 
 Floorplan
 =========
@@ -864,11 +979,36 @@ whenever the port is free and a beat waits, so that the bank grant reaches
 their enables through one gate instead of six (commit 3d32f31, reason in
 run record 18). Every bench run gives the same cycles as before.
 
-Two changes have followed for the rates that the bench's stress and alone
-runs miss (run record 21). A two-cell frame writes its FIRST entry at the
-cell change, and the walker no longer waits for the merge queue to drain at
-every open and close, but only for pending updates of its own station (see
-Link merges and the pending-update compare).
+Five changes followed in run 21, each for a failing figure named below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Change
+     - Reason
+   * - A two-cell frame writes its FIRST link entry at the cell change
+       (Cell writer)
+     - host_tx alone on two-cell frames at 83.51% (bench run alone,
+       record 21-rtl-rates)
+   * - Open and close wait only for pending updates of their own station
+       (Link merges and the pending-update compare)
+     - 60-byte and 96-byte frames on all four streams at 46.47% and 71.9%
+       (bench run stress, record 21-rtl-rates)
+   * - The walker opens the next station in a second open slot (Scheduler
+       and walker)
+     - 60-byte frames still at 72.42% after the change above (bench run
+       stress, record 21-rtl-rates)
+   * - The packer's window is a ring of four output beats with registered,
+       replicated selects, and the next A-MSDU enters it while the last one
+       leaves (Packer and table budget)
+     - Run 20's worst setup path, -43.8 ps from ``fill_above[7]`` through a
+       select of fanout 74, and sec_tx alone at 99.73% (record
+       21-rtl-timing)
+   * - The splitter's ``host_rx`` port register loads by 16-bit groups,
+       each with its own copy of the valid flag
+     - All 33 failing endpoints at run 20's global route loaded on
+       ``host_rx_ready`` through eight gates (record 21-rtl-timing)
 
 Rows, channels and columns
 --------------------------
@@ -877,9 +1017,12 @@ The width and height of the outline come from the bank rows. The 16 banks
 stand in two rows, banks 0 to 7 along the north edge and banks 8 to 15
 along the south edge, flush with the core. In each row the banks stand in
 four facing pairs (MY, R0), so that each pin channel lies between the pins
-of two banks and holds their bank slices. The channel width, 12 to 18 um,
-is set from the first congestion map. The sizes are derived below, with
-the widest channel.
+of two banks and holds their bank slices. The channel widths are set from
+the congestion maps of runs 20 and 21. The two middle channels also carry
+the link banks' pins and the buses to the outer pairs, and were the
+fullest on M3 and M5 at global route (95% and 91% of the tracks in 10 um
+bins, run 21 trial a), so they are wider than the outer two. The sizes are
+given below.
 
 .. list-table::
    :header-rows: 1
@@ -888,12 +1031,12 @@ the widest channel.
    * - Part
      - Size (um)
    * - West column (transmit cell writer, splitter)
-     - 44
-   * - Four bank pairs, 4 x (2 x 16.72 + 18)
-     - 205.76
+     - 36
+   * - Four bank pairs, 8 x 16.72 + 18 + 26 + 26 + 18
+     - 221.76
    * - East column (aggregator, receive checker and writer, station
        tables, registers)
-     - 52.5
+     - 44.53
    * - Core width
      - 302.29
    * - Two bank rows, 2 x 84.0
@@ -907,17 +1050,33 @@ A narrower pin channel leaves its width to the edge columns. Each quad of
 four banks takes two adjacent pin channels. Quads 0 and 1 lie in the north
 row, and quads 2 and 3 in the south row.
 
+Each bank has 269 pins on M4 at a 0.288 um pitch along its pin edge. The
+placement keep-out around a macro is 1 um, and 2 um on its pin edge, so
+that the router can reach every pin with its M4 stub and a V4 cut. In
+run 20, with cells against the pin edges, the router left 2,063 M4
+end-of-line, 514 M4 spacing and 438 V4 spacing violations there.
+
 The central channel runs west to east between the rows. It carries the
 write buses, the read-request rows, the quad registers, the arbiter and the
 buffer manager. The four link banks and the queue table stand in one row in
 the middle of the central channel, 10.8 um above the south bank row, with
-their pins on two short channels. They take 41.8 um of width and 42 um of
-height, which leaves 35.2 um of the channel above them. The macros block
-only M1 to M4, and the crossbar buses pass over them on M6 and beside them
-on M4. Against the south bank row, the row left horizontal wires only M6
-over its height, and global routing stopped converging there once the
-placement spread (run 19 record); the strip of rows below it gives them M2
-and M4 as well.
+their pins on two short channels that continue the middle pin channels. The
+five macros take 41.8 um of width and 42 um of height, which leaves 35.2 um
+of the channel above them. The macros block only M1 to M4, and the crossbar
+buses pass over them on M6 and beside them on M4. Against the south bank
+row, the row left horizontal wires only M6 over its height, and global
+routing stopped converging there once the placement spread (run 19 record);
+the strip of rows below it gives them M2 and M4 as well.
+
+Cells take about 13,700 um2 after global routing, against about 54,700 um2
+of core that the macros and their keep-outs leave free, so the average
+density is 25%. With the placement's target density of 0.60, the cells
+gathered in the central channel and the middle pin channels, and 10 um
+bins reached 77% after global routing (run 20), where the router left most
+of its violations. The target is 0.45, with one site of padding on each
+side of every cell in global placement as in legalization. The densest
+10 um bin then holds 55% after global routing (run 21 trial a), and the
+edge columns take the host and security port logic.
 The two station tables are stacked at the north end of the east column
 beside ``aare_regs``, and take 84 um of its height.
 
@@ -1093,9 +1252,10 @@ The named risk paths and their plan are listed below.
        edge column.
    * - Write select into the farthest bank
      - Broadcast write buses, grant registered at the slice in copies
-   * - PN increment and forward
-     - 48-bit increment and forward multiplexer beside the transmit station
-       table, one cycle
+   * - PN increment and write-back
+     - 48-bit increment from the transmit station table's read data back to
+       its write data within the write-back cycle, in six 8-bit carry
+       groups
    * - Arbiter grant into SRAM enables
      - Arbiter in the middle of the central channel, enable and select
        registered at the slice

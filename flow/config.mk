@@ -50,9 +50,13 @@ export DIE_AREA                      = 0 0 306.612 270.00
 export CORE_AREA                     = 2.16 2.16 304.452 267.84
 
 # Macro arrangement, read by the floorplan hooks
-export AARE_WEST_COLUMN              = 44.0
-export AARE_BANK_CHANNEL             = 18.0
+export AARE_WEST_COLUMN              = 36.0
+# Pin channels west to east. The two middle ones also take the link banks'
+# pins and the buses to the outer pairs, and were the fullest on M3 and M5
+# at global route in runs 20 and 21.
+export AARE_BANK_CHANNELS            = 18.0 26.0 26.0 18.0
 export AARE_MACRO_HALO               = 1.0
+export AARE_PIN_HALO                 = 2.0
 # Gap between the south bank row and the link row, five times 2.16 um so
 # that the link banks' M4 pins stay on track
 export AARE_LINK_GAP                 = 10.8
@@ -70,7 +74,8 @@ export MAX_ROUTING_LAYER             = M7
 
 # ---- Placement --------------------------------------------------------------
 
-export PLACE_DENSITY                 = 0.60
+export PLACE_DENSITY                 = 0.45
+export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
 # One free site each side of every cell at legalization. Run 18's clusters
 # reached 93% in 5 um bins and slowed the detailed router; with this padding
 # no 5 um bin passed 90% after global routing (run 19, variant h).
@@ -86,6 +91,13 @@ export PRE_CTS_TCL                   = $(AARE_SCRIPTS)/cts_pre.tcl
 export POST_CTS_TCL                  = $(AARE_SCRIPTS)/cts_post.tcl
 export CTS_BUF_LIST                  = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
 
+# One tree for clock gates and registers. By default the tree builder gives
+# the gates a tree of their own, split from the registers' at the root and
+# balanced by delay buffers there, so that little of either tree is common.
+# cts_post.tcl balances the gated branches by where each gate taps the tree.
+export CTS_ARGS                      = -sink_clustering_enable -repair_clock_nets -no_insertion_delay \
+                                       -buf_list {$(CTS_BUF_LIST)}
+
 # Timing repair waits for cts_post.tcl, where the SDC measures the built tree
 export SKIP_CTS_REPAIR_TIMING        = 1
 
@@ -100,12 +112,11 @@ export POST_GLOBAL_ROUTE_TCL         = $(AARE_SCRIPTS)/grt_post.tcl
 
 # ---- Detailed route ---------------------------------------------------------
 
-# The first full pass stops the detailed router after iteration 0, so that
-# it reaches GDS within a working session. Iteration 0 took about an hour on
-# 12 threads and left 62,217 violations, and iteration 1 went six times
-# slower (run 18 record). Antenna repair and the ECO would each start another
-# pass over the whole die, so both wait for a converging route.
-export DETAILED_ROUTE_END_ITERATION  = 0
+# The router runs to its own iteration limit. Run 20 stopped it after
+# iteration 0 (100 minutes on 14 threads, 62,421 violations), and routed
+# windows of run 21 trial a fell to about a fifteenth of their iteration-0 count by
+# iteration 2. Antenna repair and the ECO each start another pass over the
+# whole die, so both wait until a full route has converged.
 export SKIP_ANTENNA_REPAIR_POST_DRT  = 1
 export AARE_ECO                      = 0
 

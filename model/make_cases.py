@@ -287,7 +287,7 @@ def tx_short_amsdus():
     # Short A-MSDUs of eight stations back to back. The bench runs every case
     # a second time with sec_tx_ready low in stretches, so that the packer's
     # ring holds the end of one A-MSDU while the next one enters behind it.
-    case = Case("tx_short_amsdus", 6)
+    case = Case("tx_short_amsdus", 8)
     stations = tuple(range(40, 48))
     for station in stations:
         hold(case, station)
@@ -303,6 +303,41 @@ def tx_short_amsdus():
     case.poll(model.TX_AMSDUS, case.block.counters[model.TX_AMSDUS])
     case.expect_all()
     for station in stations:
+        case.expect_station(station)
+    case.save()
+
+
+def tx_open_ahead():
+    # One-beat frames, most of them to one station: the scheduler offers the
+    # station that the walk holds open, and the open ahead must pass it over
+    # for the other station or wait for the close
+    case = Case("tx_open_ahead", 6)
+    receive_load(case, 24, (50, 50), 1)
+    lengths = [case.random.randint(13, 16) for _ in range(360)]
+    sent = race(case, [8, 8, 8, 9], lengths)
+    case.poll(model.TX_MSDUS, sent)
+    case.transmit()
+    case.poll(model.TX_AMSDUS, case.block.counters[model.TX_AMSDUS])
+    case.expect_all()
+    case.expect_station(8)
+    case.expect_station(9)
+    case.save()
+
+
+def tx_station_sweep():
+    # One frame at a time to every station, groups of sixteen in descending
+    # order, so that the scheduler finds each station through its group
+    # search and never through the pointer's own group
+    case = Case("tx_station_sweep", 7)
+    sent = 0
+    for position in range(16):
+        for group in reversed(range(16)):
+            sent += case.host_tx(16 * group + position, position % 4, 60)
+            case.transmit()
+            case.poll(model.TX_AMSDUS, case.block.counters[model.TX_AMSDUS])
+    case.poll(model.TX_MSDUS, sent)
+    case.expect_all()
+    for station in (0, 202, 255):
         case.expect_station(station)
     case.save()
 
@@ -368,6 +403,8 @@ def main():
     rx_rules()
     tx_merge_race()
     tx_link_race()
+    tx_open_ahead()
+    tx_station_sweep()
     tx_short_amsdus()
     write_index()
 
