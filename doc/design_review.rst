@@ -279,10 +279,10 @@ checks that cover them.
      - Generated case ``tx_station_sweep``, one frame at a time to every
        station, groups of sixteen in descending order, so that each
        station is found through the group search. The bench's ``cases``
-       run has to name it.
+       run takes it from the generated index.
      - Case ``tx_station_sweep``. On commit cd9ebc7 it passes, and with
        the mutant it fails (``TX_AMSDUS`` stays at 163 where 164 is
-       expected). Not yet named by the ``cases`` run.
+       expected). The ``cases`` run includes it from commit d8c866e.
    * - U3
      - The specification keeps the increment in a forward register from
        which a back-to-back A-MSDU of one station takes its PN in the
