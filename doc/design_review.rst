@@ -224,23 +224,26 @@ checks that cover them.
        stations under ``sec_rx`` load, in which a station holding one frame
        is sometimes opened while the merge of its second frame waits behind
        other merges.
-     - The open's merge compare: bench run ``queue_race`` on commit
-       0f74ca4, three of whose 40 draws fail in a copy of the RTL without
-       it (the walker follows a stale ``next`` field). The open's tail
-       compare and the close's merge compare: protocol model variants
-       ``OPEN_WAITS_TAIL`` and ``CLOSE_WAITS_MERGE`` (``make model``) only.
-       Copies of the RTL without one of these waits, with monitors added,
-       passed ``queue_race`` and ``cases``, and short runs of the link race
-       passed too, 180 without the close's compare (1 to 64 stations, 13 to
-       128-byte frames, TIDs kept or changed, ``sec_tx`` held in stretches,
-       transmit quota at its minimum) and 88 without the tail compare (1 to
-       32 stations, 17 to 128-byte frames). Without the tail compare, ten
-       opens of ``queue_race``
-       found the tail's link write still queued, and every such write
-       landed before the walker read the entry. Without the close's
-       compare, merges pending at a close landed at most 7 cycles after
-       it, and the packer freed a walk's first cell 9 cycles after the
-       close at the earliest, so no merge reached a freed cell.
+     - The open's merge compare and the open's tail compare: bench run
+       ``queue_race``. In a copy of the RTL without the merge compare, the
+       walker follows a stale ``next`` field in three of the 40 link-race
+       draws on commit 0f74ca4, and in four on commit d8c866e, which holds
+       the open ahead. Without the tail compare, one draw fails on d8c866e
+       and none on 0f74ca4. The close's merge compare: protocol
+       model variant ``CLOSE_WAITS_MERGE`` (``make model``) only. On
+       0f74ca4, copies of the RTL without one of the last two waits, with
+       monitors added, passed ``queue_race`` and ``cases``, and short runs
+       of the link race passed too, 180 without the close's compare (1 to
+       64 stations, 13 to 128-byte frames, TIDs kept or changed, ``sec_tx``
+       held in stretches, transmit quota at its minimum) and 88 without the
+       tail compare (1 to 32 stations, 17 to 128-byte frames). Without the
+       tail compare, ten opens of ``queue_race`` found the tail's link
+       write still queued, and every such write landed before the walker
+       read the entry. Without the close's compare, merges pending at a
+       close landed at most 7 cycles after it, and the packer freed a
+       walk's first cell 9 cycles after the close at the earliest, so no
+       merge reached a freed cell. On d8c866e the copy without the close's
+       compare passes ``queue_race`` and ``cases``.
    * - U1
      - A walk of station 8 over one-cell frames of two TIDs (case
        ``tx_open_ahead``, cycle 0 at bench cycle 16394). The head entry

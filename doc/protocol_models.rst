@@ -236,7 +236,7 @@ scheduler offers the walked station again during its walk.
        and reads A's entry, which is still a free-list entry, for the
        frame's length and TID.
      - 12
-     - case ``tx_link_race``
+     - case ``tx_link_race``, bench run ``queue_race``
    * - Close waits for merges of its station
      - The walker opens station 0 with tail A. Frame B is enqueued to the
        open station, and its merge into A waits. The walk takes A through
@@ -259,8 +259,8 @@ from the RTL, because the RTL serves a queued merge within a few cycles
 (the link banks serve merges first, after the walker) and the packer frees
 a cell well after the close. The model does not rely on that margin. The
 link-race draws of the bench run ``queue_race`` fail without the open's
-merge compare. No bench run fails without the open's tail compare or the
-close's merge compare.
+merge compare, and with the open ahead also without the open's tail
+compare. No bench run fails without the close's merge compare.
 
 The second-review cases are states that the pipeline model reaches. An
 enqueue links behind the walk tail while the station is open. A firmware
