@@ -13,7 +13,7 @@ PYTHON       ?= python3
 RUN          ?=
 
 .PHONY: help ci test cases-index bench mutants coverage function model early \
-        check-floorplan check-layout picture fourstate latency mutant-proof targets scan-shift checks \
+        check-floorplan check-layout maps picture fourstate latency mutant-proof targets scan-shift checks \
         ir ir-power ir-grid signoff docs
 
 help:
@@ -59,6 +59,13 @@ check-floorplan: place
 # tracks
 check-layout: final
 	$(PYTHON) scripts/check_floorplan.py build/flow/final.odb flow/config.mk --floorplan build/flow/floorplan.odb
+
+# Congestion and cell density maps of the global-route database, with their
+# fullest 10 um bins
+maps: grt
+	mkdir -p build/maps
+	openroad -python -exit scripts/congestion_map.py build/flow/grt.odb build/maps/congestion.png | tee build/maps/congestion.txt
+	openroad -python -exit scripts/density_map.py build/flow/grt.odb build/maps/density.png | tee build/maps/density.txt
 
 # Routed layout picture for runs/, scaled from the flow's final report
 picture: final

@@ -12,11 +12,13 @@ at 80%, red at 100% and over). The report lists the fullest BIN_UM bins (default
 usage of each layer over its capacity there.
 """
 
-import struct
+import os
 import sys
-import zlib
 
 import odb
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from png_image import write_png  # noqa: E402
 
 LAYERS = ["M2", "M3", "M4", "M5", "M6", "M7"]
 WORST_BINS = 12
@@ -55,27 +57,6 @@ def colour(ratio):
         step = (ratio - 0.8) / 0.2
         return (255, int(220 - 180 * step), 40)
     return (200, 0, 0)
-
-
-def png_chunk(kind, data):
-    return struct.pack(">I", len(data)) + kind + data + struct.pack(">I", zlib.crc32(kind + data) & 0xffffffff)
-
-
-def write_png(path, pixels):
-    height = len(pixels)
-    width = len(pixels[0])
-    lines = []
-    for row in reversed(pixels):
-        line = bytearray([0])
-        for value in row:
-            line += bytes(value)
-        lines.append(bytes(line))
-    header = struct.pack(">IIBBBBB", width, height, 8, 2, 0, 0, 0)
-    with open(path, "wb") as output:
-        output.write(b"\x89PNG\r\n\x1a\n")
-        output.write(png_chunk(b"IHDR", header))
-        output.write(png_chunk(b"IDAT", zlib.compress(b"".join(lines), 9)))
-        output.write(png_chunk(b"IEND", b""))
 
 
 def main():
@@ -126,7 +107,13 @@ def main():
         pixels.append(line)
     if total_capacity == 0:
         sys.exit("error: every GCell has zero capacity; global routing left no congestion data")
-    write_png(sys.argv[2], pixels)
+    lines = []
+    for row in reversed(pixels):
+        line = bytearray([0])
+        for value in row:
+            line += bytes(value)
+        lines.append(bytes(line))
+    write_png(sys.argv[2], len(xs), len(ys), lines)
 
     # ---- Report -------------------------------------------------------------
     rated = []

@@ -10,11 +10,13 @@ grey, 3 pixels per um). The report lists the densest BIN_UM bins (default
 10 um), counting cell area against the area that macros leave free.
 """
 
-import struct
+import os
 import sys
-import zlib
 
 import odb
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from png_image import write_png  # noqa: E402
 
 PIXELS_PER_UM = 3
 WORST_BINS = 12
@@ -84,10 +86,6 @@ def report(block, size):
 
 # ---- Picture ----------------------------------------------------------------
 
-def png_chunk(kind, data):
-    return struct.pack(">I", len(data)) + kind + data + struct.pack(">I", zlib.crc32(kind + data) & 0xffffffff)
-
-
 def picture(block, path):
     die = block.getDieArea()
     um = block.getDbUnitsPerMicron()
@@ -119,12 +117,7 @@ def picture(block, path):
             line += bytes((int(255 - 235 * density), int(255 - 200 * density), int(255 - 80 * density)))
         lines.append(bytes(line))
 
-    header = struct.pack(">IIBBBBB", width * PIXELS_PER_UM, height * PIXELS_PER_UM, 8, 2, 0, 0, 0)
-    with open(path, "wb") as output:
-        output.write(b"\x89PNG\r\n\x1a\n")
-        output.write(png_chunk(b"IHDR", header))
-        output.write(png_chunk(b"IDAT", zlib.compress(b"".join(lines), 9)))
-        output.write(png_chunk(b"IEND", b""))
+    write_png(path, width * PIXELS_PER_UM, height * PIXELS_PER_UM, lines)
 
 
 def main():
