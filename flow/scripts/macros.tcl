@@ -137,22 +137,6 @@ foreach inst [concat $banks $links $queue $transmit $receive] {
   }
 }
 
-# The placers keep cells out of the rows that MACRO_ROWS_HALO_X removes, but
-# not out of a wider halo: in run 21's first pass 3,683 cells stood in the
-# strips between 1 and 2 um from the pin edges. A placement blockage holds
-# the strip clear.
-foreach inst [concat $banks $links $queue $transmit $receive] {
-  set box [$inst getBBox]
-  if {[$inst getOrient] eq "MY"} {
-    set left  [$box xMax]
-    set right [expr {[$box xMax] + $pin_halo}]
-  } else {
-    set left  [expr {[$box xMin] - $pin_halo}]
-    set right [$box xMin]
-  }
-  odb::dbBlockage_create $block $left [$box yMin] $right [$box yMax]
-}
-
 foreach inst [concat $banks $links $queue $transmit $receive] {
   set box [$inst getBBox]
   utl::info FLW 715 [format "%-60s %-4s %8.3f %8.3f" [$inst getName] [$inst getOrient] \
