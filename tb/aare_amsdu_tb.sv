@@ -2665,6 +2665,7 @@ module aare_amsdu_tb;
     foreach (lengths[i]) begin
       fill_transmit(160, 4, rate, lengths[i]);
       $display("rate alone host_tx one station, %0d bytes: %0.2f (%s)", lengths[i], rate, host_gaps);
+      if (rate < 100.0) fail($sformatf("host_tx alone at %0.2f%% on %0d-byte frames, below one beat per cycle", rate, lengths[i]));
       if (i == 0 || rate < low_5beat) low_5beat = rate;
       empty_transmit(rate);
     end
