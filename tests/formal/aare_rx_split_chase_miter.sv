@@ -24,7 +24,7 @@
   u.host_skid_data, u.host_skid_last, u.host_skid_length, \
   u.host_skid_station, u.host_skid_tid, u.host_skid_pn, \
   u.host_rx_data, u.host_rx_last, u.host_rx_len, u.host_rx_sta, u.host_rx_tid, u.host_rx_pn, \
-  u.host_rx_valid, u.host_skid_valid, u.msdu_event, \
+  u.host_rx_valid, u.host_skid_valid, u.msdu_event, u.group_valid, \
   u.g_cell[0].u_cell_gate.u_cell.enable_latch, u.g_cell[1].u_cell_gate.u_cell.enable_latch, \
   u.g_cell[2].u_cell_gate.u_cell.enable_latch, u.g_cell[3].u_cell_gate.u_cell.enable_latch, \
   u.g_free[0].u_free_gate.u_cell.enable_latch, u.g_free[1].u_free_gate.u_cell.enable_latch, \
