@@ -76,10 +76,11 @@ latency: final
 targets:
 	$(PYTHON) scripts/check_targets.py build/flow/final.odb --floorplan build/flow/floorplan.odb --report $(SIGNOFF_OUT)/full/report.json
 
-# The mutant of the splitter's chase count reset survives the bench,
-# because it is equivalent; this proves it by induction
+# The mutants of the splitter's chase count reset and of the walker's
+# close_valid reset survive the bench, because they are equivalent; this
+# proves them by induction
 mutant-proof:
-	$(PYTHON) tests/formal/run_mutant_chase.py
+	$(PYTHON) tests/formal/run_mutant_proofs.py
 
 checks: fourstate latency mutant-proof
 

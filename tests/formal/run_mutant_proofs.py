@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 # ============================================================================
-# run_mutant_chase.py
-# Chase reset mutant equivalence proof runner
+# run_mutant_proofs.py
+# Reset constant mutant equivalence proof runner
 # ============================================================================
 
 import argparse
@@ -14,10 +14,14 @@ from pathlib import Path
 
 FORMAL_DIR = Path(__file__).resolve().parent
 ROOT       = FORMAL_DIR.parent.parent
-RTL_FILE   = ROOT / "rtl" / "aare_rx_split.sv"
 BUILD_DIR  = ROOT / "build" / "formal"
-MUTANT     = BUILD_DIR / "aare_rx_split_mutant.sv"
-SBY_FILE   = FORMAL_DIR / "mutant_chase_reset.sby"
+
+# ---- Proofs -----------------------------------------------------------------
+# name: module, register, inverted bit of its reset value, SBY file
+PROOFS = {
+    "chase": ("aare_rx_split",   "chase_cells_left", 7, "mutant_chase_reset.sby"),
+    "close": ("aare_agg_walker", "close_valid",      0, "mutant_walker_close.sby"),
+}
 
 RESET_ASSIGN = re.compile(r"^(\s*)(\w+)(\s*)<=\s*(\d+)'([dhb])([0-9a-fA-F_]+);(.*)$")
 RADIX        = {"d": 10, "h": 16, "b": 2}
@@ -33,8 +37,9 @@ def fail(message):
 # mutated source is kept in the repository. The register must have exactly
 # one constant assignment inside an 'if (reset)' branch.
 
-def build_mutant(register, bit):
-    lines = RTL_FILE.read_text().splitlines(keepends=True)
+def build_mutant(module, register, bit):
+    rtl_file = ROOT / "rtl" / f"{module}.sv"
+    lines    = rtl_file.read_text().splitlines(keepends=True)
 
     in_reset = False
     matches  = []
@@ -49,7 +54,7 @@ def build_mutant(register, bit):
             matches.append((number, match))
 
     if len(matches) != 1:
-        fail(f"{register}: {len(matches)} reset assignments in {RTL_FILE.name}, expected exactly one")
+        fail(f"{register}: {len(matches)} reset assignments in {rtl_file.name}, expected exactly one")
 
     number, match = matches[0]
     width = int(match.group(4))
@@ -61,24 +66,24 @@ def build_mutant(register, bit):
     indent, name, gap, tail = match.group(1), match.group(2), match.group(3), match.group(7)
     lines[number] = f"{indent}{name}{gap}<= {width}'d{mutated};{tail}\n"
 
-    header = [i for i, line in enumerate(lines) if line.startswith("module aare_rx_split ")]
+    header = [i for i, line in enumerate(lines) if line.startswith(f"module {module} ")]
     if len(header) != 1:
-        fail(f"module header of aare_rx_split not found in {RTL_FILE.name}")
-    lines[header[0]] = lines[header[0]].replace("module aare_rx_split ", "module aare_rx_split_mutant ", 1)
+        fail(f"module header of {module} not found in {rtl_file.name}")
+    lines[header[0]] = lines[header[0]].replace(f"module {module} ", f"module {module}_mutant ", 1)
 
     BUILD_DIR.mkdir(parents=True, exist_ok=True)
-    MUTANT.write_text("".join(lines))
-    print(f"mutant: {RTL_FILE.relative_to(ROOT)}:{number + 1}: {register} reset {width}'d{value} -> {width}'d{mutated} (bit {bit} inverted)")
+    (BUILD_DIR / f"{module}_mutant.sv").write_text("".join(lines))
+    print(f"mutant: {rtl_file.relative_to(ROOT)}:{number + 1}: {register} reset {width}'d{value} -> {width}'d{mutated} (bit {bit} inverted)")
 
 
 # ---- Proof ------------------------------------------------------------------------
 
-def run_proof(work):
+def run_proof(sby_file, work):
     if shutil.which("sby") is None:
         fail("sby not found")
 
     start  = time.monotonic()
-    result = subprocess.run(["sby", "-f", str(SBY_FILE), "-d", str(work)],
+    result = subprocess.run(["sby", "-f", str(FORMAL_DIR / sby_file), "-d", str(work)],
                             cwd=FORMAL_DIR, capture_output=True, text=True)
     seconds = time.monotonic() - start
     (BUILD_DIR / f"{work.name}.log").write_text(result.stdout + result.stderr)
@@ -95,16 +100,30 @@ def run_proof(work):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--register", default="chase_cells_left")
-    parser.add_argument("--bit", type=int, default=7)
+    parser.add_argument("proofs", nargs="*", default=list(PROOFS), help=", ".join(PROOFS))
+    parser.add_argument("--register", help="another register of the proof's module, to see the proof fail")
+    parser.add_argument("--bit", type=int)
     args = parser.parse_args()
 
-    build_mutant(args.register, args.bit)
+    unknown = [name for name in args.proofs if name not in PROOFS]
+    if unknown:
+        fail(f"unknown proof: {', '.join(unknown)}")
 
-    work = BUILD_DIR / f"mutant_{args.register}_bit{args.bit}"
-    if not run_proof(work):
-        fail("equivalence of the mutant is not proved")
-    print("PASS: mutant proved equivalent at every output")
+    failed = []
+    for name in args.proofs:
+        module, register, bit, sby_file = PROOFS[name]
+        register = args.register or register
+        bit      = bit if args.bit is None else args.bit
+        print(f"---- {name} ----")
+        build_mutant(module, register, bit)
+        if run_proof(sby_file, BUILD_DIR / f"mutant_{register}_bit{bit}"):
+            print(f"PASS: {name} mutant proved equivalent at every output")
+        else:
+            print(f"FAIL: {name} mutant not proved equivalent")
+            failed.append(name)
+
+    if failed:
+        fail(f"equivalence not proved: {', '.join(failed)}")
 
 
 if __name__ == "__main__":

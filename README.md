@@ -72,7 +72,7 @@ The SDC sets no slew limit on clock paths, so the project has no clock slew scri
 
 ## Tools
 
-The project needs the `signoff` command (the project's sign-off), OpenROAD-flow-scripts with the ASAP7 platform, Yosys with `read_slang`, OpenROAD, Verilator, Icarus Verilog, KLayout and Python 3. `make mutant-proof` also needs SymbiYosys with Yices. `make model` also needs Rumur (Debian package `rumur`). `make picture` needs ImageMagick's `convert`.
+The project needs the `signoff` command (the project's sign-off), OpenROAD-flow-scripts with the ASAP7 platform, Yosys with `read_slang`, OpenROAD, Verilator, Icarus Verilog, KLayout and Python 3. `make mutant-proof` also needs SymbiYosys with Yices and Z3. `make model` also needs Rumur (Debian package `rumur`). `make picture` needs ImageMagick's `convert`.
 
 ## Documents
 
