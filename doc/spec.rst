@@ -1373,7 +1373,11 @@ while ``sec_tx_ready`` is low in stretches. A low stretch lasts up to 2,
 4, 12 and then 40 cycles, 1,000 cycles each, and half of the last beats
 on offer start one. The
 ``workload`` and ``alone`` runs make four draws each, seeds 1 to 4, of the
-traffic that the section Throughput describes.
+traffic that the section Throughput describes. The ``alone`` run fails
+when ``host_tx`` alone on one station's frames of 65, 72, 80 or 96 bytes
+falls below one beat per cycle. It also carries 240 MPDUs of 60 bytes
+and then of 128 bytes on ``sec_rx`` with ``host_rx`` always ready, and
+fails when ``sec_rx`` falls below one beat per cycle there.
 
 Generated cases
 ---------------

@@ -2671,6 +2671,26 @@ module aare_amsdu_tb;
     end
     drain("five-beat frames alone");
     check_counters("five-beat frames alone");
+
+    // receive direction alone with host_rx ready, one and two-cell MPDUs
+    lengths = '{60, 128};
+    host_rx_busy_percent = 0;
+    foreach (lengths[i]) begin
+      aare_tb_util::swap_state(rx_stream);
+      for (int m = 0; m < 240; m++) begin
+        rx_generated_pn[m % 16] = rx_generated_pn[m % 16] + 1;
+        rx_pending.push_back(make_mpdu_sized(m % 16, m % 8, rx_generated_pn[m % 16], lengths[i],
+                                             lengths[i] - 14, lengths[i] - 14));
+      end
+      aare_tb_util::swap_state(rx_stream);
+      stat_clear();
+      wait_sent();
+      rate = stat_span_pct(SEC_RX);
+      $display("rate alone sec_rx with host_rx ready, %0d bytes: %0.2f (%s)", lengths[i], rate, stat_gap_text(SEC_RX));
+      if (rate < 100.0) fail($sformatf("sec_rx alone at %0.2f%% on %0d-byte MPDUs with host_rx ready, below one beat per cycle", rate, lengths[i]));
+      drain("receive alone with host_rx ready");
+    end
+    check_counters("receive alone with host_rx ready");
   endtask
 
   // ---- Test: queue hazards -------------------------------------------------
