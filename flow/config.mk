@@ -64,12 +64,7 @@ export AARE_LINK_GAP                 = 10.8
 export IO_CONSTRAINTS                = $(AARE_SCRIPTS)/pins.tcl
 export POST_FLOORPLAN_TCL            = $(AARE_SCRIPTS)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL           = $(AARE_SCRIPTS)/macros.tcl
-# The placers keep cells only out of the rows that are cut, not out of a
-# wider halo: with rows cut at 1 um, 3,683 cells stood inside the 2 um halo
-# of the pin edges (run 21, first pass). A placement blockage over the strip
-# left the row-end cells inside it and failed the placement check, so the
-# rows are cut at the pin halo on both sides.
-export MACRO_ROWS_HALO_X             = $(AARE_PIN_HALO)
+export MACRO_ROWS_HALO_X             = 1.0
 export MACRO_ROWS_HALO_Y             = 1.0
 export PDN_TCL                       = $(AARE_SCRIPTS)/pdn.tcl
 export POST_PDN_TCL                  = $(AARE_SCRIPTS)/reserved_tracks.tcl

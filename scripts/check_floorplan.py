@@ -182,12 +182,18 @@ def check_keepouts(report, block, um):
     missing = [inst.getName() for inst in macros if inst.getHalo() is None]
     report.item("halo", not missing, f"{len(macros) - len(missing)} of {len(macros)} macros carry a halo")
 
+    # A halo counts in the master's frame, so a mirrored macro swaps its sides
     zones = []
     for inst in macros:
         box, halo = inst.getBBox(), inst.getHalo()
-        if halo is not None:
-            zones.append(odb.Rect(box.xMin() - halo.xMin(), box.yMin() - halo.yMin(),
-                                  box.xMax() + halo.xMax(), box.yMax() + halo.yMax()))
+        if halo is None:
+            continue
+        left, bottom, right, top = halo.xMin(), halo.yMin(), halo.xMax(), halo.yMax()
+        if inst.getOrient() in ("MY", "R180"):
+            left, right = right, left
+        if inst.getOrient() in ("MX", "R180"):
+            bottom, top = top, bottom
+        zones.append(odb.Rect(box.xMin() - left, box.yMin() - bottom, box.xMax() + right, box.yMax() + top))
     intruders = [inst.getName() for inst in block.getInsts()
                  if not inst.getMaster().isBlock() and inst.isPlaced()
                  and any(boxes_overlap(zone, inst.getBBox()) for zone in zones)]
