@@ -1050,12 +1050,12 @@ A narrower pin channel leaves its width to the edge columns. Each quad of
 four banks takes two adjacent pin channels. Quads 0 and 1 lie in the north
 row, and quads 2 and 3 in the south row.
 
-Each bank has 269 pins on M4 at a 0.288 um pitch along its pin edge. The
-rows end 2 um from the west and east edges of every macro and 1 um from its
-north and south edges, so that no cell stands within 2 um of a pin edge and
-the router can reach every pin with its M4 stub and a V4 cut. In run 20,
-with cells 1 um from the pin edges, the router left 2,063 M4 end-of-line,
-514 M4 spacing and 438 V4 spacing violations there.
+Each bank has 269 pins on M4 at a 0.288 um pitch along its pin edge. Every
+macro has a halo of 2 um on its pin edge and 1 um on its other edges, and
+the rows are cut at the halo, so that no cell stands within 2 um of a pin
+edge and the router can reach every pin with its M4 stub and a V4 cut. In
+run 20, with cells 1 um from the pin edges, the router left 2,063 M4
+end-of-line, 514 M4 spacing and 438 V4 spacing violations there.
 
 The central channel runs west to east between the rows. It carries the
 write buses, the read-request rows, the quad registers, the arbiter and the

@@ -379,6 +379,60 @@ utilization of the core. Each run has its own record, named by its number.
      - \-
      - 30,980
      - 39,546 um2, 49%
+   * - 21-floorplan-density (a)
+     - d985728, RTL of run 20
+     - cts
+     - -51.3
+     - -798
+     - -37.4
+     - \-
+     - \-
+     - 38,387 um2, 48%
+   * - 21-floorplan-density (a)
+     - d985728, RTL of run 20
+     - grt
+     - -38.5
+     - -1,338
+     - -27.9
+     - one GCell
+     - \-
+     - 39,664 um2, 49%
+   * - 21-floorplan-density (b)
+     - 237c3be, RTL of run 20
+     - cts
+     - -22.6
+     - -610
+     - -16.4
+     - \-
+     - \-
+     - 38,399 um2, 48%
+   * - 21-floorplan-density (b)
+     - 237c3be, RTL of run 20
+     - grt
+     - -34.4
+     - -1,257
+     - -32.5
+     - 0
+     - \-
+     - 39,745 um2, 49%
+   * - 21-floorplan-density, first pass
+     - f544a3e
+     - cts
+     - -17.8
+     - -133
+     - -36.0
+     - \-
+     - \-
+     - 38,928 um2, 48%
+   * - 21-floorplan-density, first pass
+     - f544a3e
+     - grt
+     - -56.7
+     - -6,003
+     - -41.6
+     - 0
+     - \-
+     - 40,098 um2, 50%
 
 Runs 07 and 08 place the RTL that followed the clock-tree and global-route
 findings of runs 05 and 06. Run 08 is the placement of the CI rehearsal of
@@ -400,7 +454,14 @@ global routes were stopped (record 19). Run 20 repairs setup on global-route
 parasitics after global routing and splits wires at 100 um. Its trials b,
 c2 and d2 are global routes alone, and the run itself is ``make signoff``
 in a clean clone of commit a7ed6ee, with the detailed router again stopped
-after its first iteration (record 20).
+after its first iteration (record 20). Run 21 takes the RTL changes for
+the rates and for run 20's worst paths, the new floorplan and the tree of
+one trunk through global routing with ``make grt`` (records
+21-floorplan-density and 21-cts-common-trunk). Its trials a and b are the
+floorplan on run 20's RTL and tree scripts, on 6 threads. Its first pass
+had the 2 um halo of the mirrored SRAMs on their back edges instead of their
+pin edges, and run 21 was placed again with the halos in the macros' own
+frame.
 
 Checks
 ======
