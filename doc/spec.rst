@@ -1378,7 +1378,10 @@ traffic that the section Throughput describes. The ``alone`` run fails
 when ``host_tx`` alone on one station's frames of 65, 72, 80 or 96 bytes
 falls below one beat per cycle. It also carries 240 MPDUs of 60 bytes
 and then of 128 bytes on ``sec_rx`` with ``host_rx`` always ready, and
-fails when ``sec_rx`` falls below one beat per cycle there.
+fails when ``sec_rx`` falls below one beat per cycle there. Then 240
+single-subframe MPDUs each of 65, 72 and 80 bytes pass the same way. Their
+lowest rate is the figure ``rate_alone_sec_rx_5beat_pct``, which does not
+fail the run and is held to 100% by the sign-off configuration.
 
 Generated cases
 ---------------

@@ -80,7 +80,7 @@ workload = "test=workload"
 # ---- Goals ------------------------------------------------------------------
 # Rates that the specification sets beyond the locked goals: all four
 # streams at 85% on frames of four beats or more, and a stream alone at
-# one beat a cycle on two-cell frames too
+# one beat a cycle on two-cell frames too, host_tx and sec_rx each
 [[goal]]
 figure = "bench_rate_60byte_min_pct"
 min    = 85.0
@@ -95,4 +95,8 @@ min    = 85.0
 
 [[goal]]
 figure = "bench_rate_alone_5beat_pct"
+min    = 100.0
+
+[[goal]]
+figure = "bench_rate_alone_sec_rx_5beat_pct"
 min    = 100.0

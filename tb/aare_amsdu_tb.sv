@@ -2570,23 +2570,29 @@ module aare_amsdu_tb;
   task automatic test_alone();
     real lows[$];
     real lows_5beat[$];
+    real lows_receive_5beat[$];
     real low;
     real low_5beat;
+    real low_receive_5beat;
     int count;
     count = draw_count(ALONE_DRAWS);
     for (int d = 0; d < count; d++) begin
       draw_begin(d, count);
-      alone_draw(low, low_5beat);
+      alone_draw(low, low_5beat, low_receive_5beat);
       lows.push_back(low);
       lows_5beat.push_back(low_5beat);
+      lows_receive_5beat.push_back(low_receive_5beat);
     end
     draws_figure("rate_alone_min_pct", lows);
     draws_figure("rate_alone_5beat_pct", lows_5beat);
+    draws_figure("rate_alone_sec_rx_5beat_pct", lows_receive_5beat);
   endtask
 
-  task automatic alone_draw(output real low, output real low_5beat);
+  task automatic alone_draw(output real low, output real low_5beat, output real low_receive_5beat);
     real rates[$];
     real rate;
+    int stall_before[5];
+    longint start;
     aare_tb_mpdu p;
     int cells;
     int lengths[$];
@@ -2691,6 +2697,39 @@ module aare_amsdu_tb;
       drain("receive alone with host_rx ready");
     end
     check_counters("receive alone with host_rx ready");
+
+    // sec_rx alone with host_rx ready, one subframe of five beats
+    // This step does not fail the run. Its lowest draw is a goal of the
+    // sign-off configuration, where a miss stands as a pending figure.
+    lengths = '{65, 72, 80};
+    foreach (lengths[i]) begin
+      aare_tb_util::swap_state(rx_stream);
+      for (int m = 0; m < 240; m++) begin
+        rx_generated_pn[m % 16] = rx_generated_pn[m % 16] + 1;
+        rx_pending.push_back(make_mpdu_sized(m % 16, m % 8, rx_generated_pn[m % 16], lengths[i],
+                                             lengths[i] - 14, lengths[i] - 14));
+      end
+      aare_tb_util::swap_state(rx_stream);
+      stat_clear();
+      stall_before = '{default: 0};
+      start = cycle;
+      while (inputs_busy()) begin
+        @(posedge clk);
+        if (sec_rx_valid && !sec_rx_ready && rx_beat < 5) stall_before[rx_beat]++;
+        if (cycle - start > 40000) begin
+          fail($sformatf("inputs not taken in 40000 cycles (%0d MPDUs left)", rx_pending.size()));
+          break;
+        end
+      end
+      rate = stat_span_pct(SEC_RX);
+      $display("rate alone sec_rx with host_rx ready, %0d bytes, one subframe: %0.2f (%s)", lengths[i], rate,
+               stat_gap_text(SEC_RX));
+      $display("sec_rx_ready low before beats 0 to 4: %0d %0d %0d %0d %0d", stall_before[0], stall_before[1],
+               stall_before[2], stall_before[3], stall_before[4]);
+      if (i == 0 || rate < low_receive_5beat) low_receive_5beat = rate;
+      drain("five-beat MPDUs alone");
+    end
+    check_counters("five-beat MPDUs alone");
   endtask
 
   // ---- Test: queue hazards -------------------------------------------------
