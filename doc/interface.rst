@@ -306,6 +306,11 @@ moves, and the block's outputs keep this rule. The block's ``ready`` outputs
 come from flops and do not wait for ``valid``, and its ``valid`` outputs do
 not wait for ``ready``.
 
+Besides the quotas, ``sec_rx_ready`` is low while the receive descriptor
+FIFO holds 16 MPDUs that ``host_rx`` has not yet taken. With ``host_rx``
+held, ``sec_rx`` therefore stops after 16 MPDUs beyond those that the
+splitter holds, whatever room the receive quota has.
+
 Frame format
 ------------
 
