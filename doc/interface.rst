@@ -308,8 +308,9 @@ not wait for ``ready``.
 
 Besides the quotas, ``sec_rx_ready`` is low while the receive descriptor
 FIFO holds 16 MPDUs that ``host_rx`` has not yet taken. With ``host_rx``
-held, ``sec_rx`` therefore stops after 16 MPDUs beyond those that the
-splitter holds, whatever room the receive quota has.
+held, ``sec_rx`` therefore stops once those 16 and the MPDUs in the splitter
+are waiting (21 to 24 MPDUs of 60 to 200 bytes in a bench trial), whatever
+room the receive quota has.
 
 Frame format
 ------------
