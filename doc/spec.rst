@@ -1051,9 +1051,10 @@ four banks takes two adjacent pin channels. Quads 0 and 1 lie in the north
 row, and quads 2 and 3 in the south row.
 
 Each bank has 269 pins on M4 at a 0.288 um pitch along its pin edge. Every
-macro has a halo of 2 um on its pin edge and 1 um on its other edges, and
-the rows are cut at the halo, so that no cell stands within 2 um of a pin
-edge and the router can reach every pin with its M4 stub and a V4 cut. In
+macro has a halo of 2 um on its west and east edges and 1 um on its north
+and south edges, and the rows are cut at the halo, so that no cell stands
+within 2 um of a pin edge and the router can reach every pin with its M4
+stub and a V4 cut. In
 run 20, with cells 1 um from the pin edges, the router left 2,063 M4
 end-of-line, 514 M4 spacing and 438 V4 spacing violations there.
 
