@@ -459,9 +459,11 @@ the rates and for run 20's worst paths, the new floorplan and the tree of
 one trunk through global routing with ``make grt`` (records
 21-floorplan-density and 21-cts-common-trunk). Its trials a and b are the
 floorplan on run 20's RTL and tree scripts, on 6 threads. Its first pass
-had the 2 um halo of the mirrored SRAMs on their back edges instead of their
-pin edges, and run 21 was placed again with the halos in the macros' own
-frame.
+and its trials kept only 1 um between cells and the SRAM pin edges instead
+of 2 um, because the halo's corners were ordered (record
+21-floorplan-density). Run 21 was started again with 2 um on both sides of
+every macro and had not reached global routing when this table was last
+written.
 
 Checks
 ======
