@@ -56,7 +56,7 @@ Open, with the reasons in `signoff/pending` and `runs/`:
 
 ## Use
 
-`make ci` is the test command; `.ci/run` installs what it needs and calls it. Its last rehearsal, in a clean clone of commit `6637484` with an empty HOME, passed in 22.5 minutes (record 20). It runs the bench, mutants and coverage through `signoff`, the flow through global placement, `signoff run --early` on the placed database and the project's floorplan check.
+`make ci` is the test command; `.ci/run` installs what it needs and calls it. Its last rehearsal, in a clean clone of commit `20f716e` with an empty HOME, passed in 22.3 minutes, over the 20-minute aim since the bench runs every rate over fixed draws. It runs the bench, mutants and coverage through `signoff`, the flow through global placement, `signoff run --early` on the placed database and the project's floorplan check.
 
 | Command | What it does |
 |---|---|
