@@ -210,9 +210,13 @@ first pass's placement with bank 0 moved 1.5 um towards its pin-side cells
 Run 21
 ======
 
-Run 21 with the halos of 2 um on both sides was started at commit b0a4c36
-and had not reached global routing when this record was written; its
-stages are in the build cache of the next session.
+Run 21 with the halos of 2 um on both sides is ``make grt`` at commit
+b0a4c36 on 8 threads. Its placement leaves no cell inside a halo, with
+setup met on placement estimates and the densest 10 um bin at 44%. After
+the tree stage it reads setup -2.4 ps (TNS -8.5 ps) and hold -29.0 ps,
+against -17.8 ps (TNS -133 ps) and -36.0 ps in the first pass. Its global
+route had not finished when this record was written; the stages that
+finished are in the build cache of the next session.
 
 Not done
 ========
