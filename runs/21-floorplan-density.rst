@@ -214,9 +214,13 @@ Run 21 with the halos of 2 um on both sides is ``make grt`` at commit
 b0a4c36 on 8 threads. Its placement leaves no cell inside a halo, with
 setup met on placement estimates and the densest 10 um bin at 44%. After
 the tree stage it reads setup -2.4 ps (TNS -8.5 ps) and hold -29.0 ps,
-against -17.8 ps (TNS -133 ps) and -36.0 ps in the first pass. Its global
-route had not finished when this record was written; the stages that
-finished are in the build cache of the next session.
+against -17.8 ps (TNS -133 ps) and -36.0 ps in the first pass. Its first
+global route needed 14 extra passes and left no overflow, at 25.3% usage
+and 1,337,583 um of wire (first pass: 1,220,051 um in trial b), and setup
+on global routes read -235.3 ps at 1,629 endpoints before the repair
+(first pass: -175.0 ps at 714). The repair after global routing had not
+finished when this record was written, so the stage left no database; the
+stages before it are in the build cache of the next session.
 
 Not done
 ========

@@ -37,7 +37,7 @@ Closed: the full-size RTL of every unit with all 23 macros; the bench of twelve 
 
 Run 21 (records 21-floorplan-density and 21-cts-common-trunk) changed the floorplan and the clock tree from run 20's evidence:
 
-- The pin channels are 18, 26, 26 and 18 um wide, and the placement density is 0.45 with one site of padding in global placement. The 2 um keep-out of the SRAM pin edges was meant to be in force as well, but the halo's corners were ordered and the pin edges kept 1 um in all of run 21's global routes; it is fixed at commit `b0a4c36`. That run's tree stage reads setup -2.4 ps and hold -29.0 ps, against -17.8 ps and -36.0 ps in the first pass; its global route had not finished at this landing. The densest 10 um bin of cells after global routing fell from 77% to 57%, and routed windows of the central channel end iteration 2 with a fifth of run 20's violations or fewer (`runs/congestion-20.png`, `runs/congestion-21.png`, `runs/density-20.png`, `runs/density-21.png`).
+- The pin channels are 18, 26, 26 and 18 um wide, and the placement density is 0.45 with one site of padding in global placement. The 2 um keep-out of the SRAM pin edges was meant to be in force as well, but the halo's corners were ordered and the pin edges kept 1 um in all of run 21's global routes; it is fixed at commit `b0a4c36`. That run's tree stage reads setup -2.4 ps and hold -29.0 ps, against -17.8 ps and -36.0 ps in the first pass; its first global route left no overflow, but setup on global routes read -235.3 ps before the repair (first pass -175.0 ps), and the repair had not finished at this landing. The densest 10 um bin of cells after global routing fell from 77% to 57%, and routed windows of the central channel end iteration 2 with a fifth of run 20's violations or fewer (`runs/congestion-20.png`, `runs/congestion-21.png`, `runs/density-20.png`, `runs/density-21.png`).
 - The clock tree is one tree: clock gates and SRAMs hang on it by tap buffers at the level that balances them, with no delay buffers at the root. On run 20's placement, setup after the tree stage went from -16.5 to -2.2 ps and hold from -39.9 to -3.4 ps, and no register clock pin is over 60 ps of slew at TT.
 - The global-route stage routes the whole block again after its setup repair; the router's incremental mode stopped three times on an edge usage that wrapped below zero (GRT-0228, GRT-0229).
 
