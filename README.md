@@ -10,7 +10,7 @@ The RTL is frozen at commit `3ca516d`, with the outline of the specification (se
 
 ## Targets and results
 
-The figures below come from the runs named in the last column; `runs/runs.rst` lists every run with its commit. Run 20 is the last full pass: `make signoff SIGNOFF_FLAGS=--record` in a clean clone of commit `a7ed6ee`, synthesis to GDS, the hand-off views, the full `signoff run` and the project's own checks. It ended in SIGNOFF OPEN (21 passed; open: routing, drc, lvs, slack, clocks, electrical, goals), so the design is **not signed off**. Run 21 took the current RTL, floorplan and clock tree through global routing only (first pass, commit `f544a3e`); its figures are marked. The halo fix of commit `b0a4c36` followed it. The throughput figures come from the bench of the current commit, which takes each rate as the lowest over fixed draws (specification, section Verification).
+The figures below come from the runs named in the last column; `runs/runs.rst` lists every run with its commit. Run 20 is the last full pass: `make signoff SIGNOFF_FLAGS=--record` in a clean clone of commit `a7ed6ee`, synthesis to GDS, the hand-off views, the full `signoff run` and the project's own checks. It ended in SIGNOFF OPEN (21 passed; open: routing, drc, lvs, slack, clocks, electrical, goals), so the design is **not signed off**. Run 21 took the current RTL, floorplan and clock tree through global routing only (first pass, commit `f544a3e`); its figures are marked. The halo fix of commit `b0a4c36` followed it. The throughput, coverage and mutant figures come from `signoff run --only lock,design,bench,mutants,coverage` on commit `b6beeb3` (the RTL and bench are unchanged since; `runs/signoff.csv` holds its bench figures), and the bench takes each rate as the lowest over fixed draws (specification, section Verification).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -28,8 +28,8 @@ The figures below come from the runs named in the last column; `runs/runs.rst` l
 | Throughput, each stream alone | 100% | 99.83% (rate_alone_min_pct), open; host_tx 100% on two-cell frames; sec_rx 83.51% on 65 to 80-byte MPDUs, open; lowest of draws 1 to 4 | bench run alone (records 21) |
 | Throughput, 60, 96 and 128-byte frames on all four streams | at least 85% (frames of four beats or more) | 85.13%, 78.30% and 88.87% on sec_tx, lowest of draws 1 to 32; 96-byte open | bench run stress (records 21) |
 | Bank access latency | at most 5 cycles, equal for all 16 banks | 5 cycles on every bank and both read ports, final netlist and RTL | runs/bank_latency.csv (run 20) |
-| Line and branch coverage | 90% | 100% lines, 99.74% branches | signoff coverage |
-| Mutants | 26 of 30, and 14 of 20 in control | 29 of 30, 20 of 20 on the current bench; the survivor, the walker's `close_valid` reset value, is proved equivalent (`make mutant-proof`) | signoff mutants (commit 287521e) |
+| Line and branch coverage | 90% | 100% lines, 99.74% branches | signoff coverage (commit b6beeb3) |
+| Mutants | 26 of 30, and 14 of 20 in control | 29 of 30, 20 of 20 on the current bench; the survivor, the walker's `close_valid` reset value, is proved equivalent (`make mutant-proof`) | signoff mutants (commit b6beeb3) |
 
 ## Status
 
