@@ -118,10 +118,16 @@ export POST_GLOBAL_ROUTE_TCL         = $(AARE_SCRIPTS)/grt_post.tcl
 # iteration 2. Antenna repair and the ECO each start another pass over the
 # whole die, so both wait until a full route has converged.
 export SKIP_ANTENNA_REPAIR_POST_DRT  = 1
-export AARE_ECO                      = 0
 
 # Detailed routing is the longest stage and runs alone, on more threads
 export AARE_ROUTE_THREADS            = 14
+
+# ---- ECO --------------------------------------------------------------------
+
+# The ECO stage (eco.tcl) repairs setup and hold on the routed database and
+# routes the touched nets again. Its switch sits in a section of its own, so
+# that turning it on does not start the detailed route again.
+export AARE_ECO                      = 0
 
 # ---- Final ------------------------------------------------------------------
 

@@ -102,7 +102,7 @@ $(eval $(call flow_stage,grt,cts,Detailed route,$(FLOW_GRT_FILES),\
   do-grt,\
   5_1_grt.odb:grt.odb 5_1_grt.sdc:grt.sdc))
 
-$(eval $(call flow_stage,route,grt,Final,$(FLOW_ROUTE_FILES),\
+$(eval $(call flow_stage,route,grt,ECO,$(FLOW_ROUTE_FILES),\
   NUM_CORES=$(FLOW_ROUTE_THREADS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,\
   5_route.odb:route.odb 5_route.sdc:route.sdc))
 
