@@ -218,9 +218,20 @@ against -17.8 ps (TNS -133 ps) and -36.0 ps in the first pass. Its first
 global route needed 14 extra passes and left no overflow, at 25.3% usage
 and 1,337,583 um of wire (first pass: 1,220,051 um in trial b), and setup
 on global routes read -235.3 ps at 1,629 endpoints before the repair
-(first pass: -175.0 ps at 714). The repair after global routing had not
-finished when this record was written, so the stage left no database; the
-stages before it are in the build cache of the next session.
+(first pass: -175.0 ps at 714). The stage was run again from the cached
+tree stage in the next session (``make grt``, 36 minutes on 8 threads). Its
+setup repair ended at -62.3 ps, and after the second full global route the
+stage reads setup -116.7 ps (TNS -17,344.5 ps, 583 endpoints) and hold
+-55.5 ps (228 endpoints), against -56.7 ps (TNS -6,002.9 ps, 278 endpoints)
+and -41.6 ps in the first pass. The second route loses 54 ps that the
+repair had won, where the first pass kept it. The wider halos take 2 um of
+each pin channel on every pin edge, and the cells and wires that stood
+there move further from the banks that they serve.
+
+The first pass's halos, as the ordered corners left them, were 1 um on
+every pin edge and 2 um on the back edge. Its global-route database was
+routed in detail in full (record 22-route-first-pass), so that the pin
+access of 1 um is judged on routed metal, not on windows.
 
 Not done
 ========

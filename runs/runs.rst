@@ -442,6 +442,15 @@ utilization of the core. Each run has its own record, named by its number.
      - \-
      - \-
      - 38,945 um2, 48%
+   * - 21-floorplan-density
+     - b0a4c36
+     - grt
+     - -116.7
+     - -17,345
+     - -55.5
+     - 0
+     - \-
+     - 40,038 um2, 50% before the repair
 
 Runs 07 and 08 place the RTL that followed the clock-tree and global-route
 findings of runs 05 and 06. Run 08 is the placement of the CI rehearsal of
@@ -471,8 +480,10 @@ floorplan on run 20's RTL and tree scripts, on 6 threads. Its first pass
 and its trials kept only 1 um between cells and the SRAM pin edges instead
 of 2 um, because the halo's corners were ordered (record
 21-floorplan-density). Run 21 was started again with 2 um on both sides of
-every macro (commit b0a4c36); its global route had not finished when this
-table was last written.
+every macro (commit b0a4c36); its global route, finished in the next
+session from the cached tree stage, reads far worse timing than the first
+pass, and the first pass's global-route database was routed in detail
+instead (record 22-route-first-pass).
 
 Checks
 ======
