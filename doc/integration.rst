@@ -25,7 +25,8 @@ Hand-off views
 ``make views`` writes the hand-off views from the final database into
 ``build/views``. Each file and the check that holds it are listed below.
 The views of run 20 were written and checked on its final database (record
-21-handoff-views).
+21-handoff-views), and its timing models were written again with the
+block's derates (record 22-views-derates).
 
 .. list-table::
    :header-rows: 1
@@ -41,11 +42,11 @@ The views of run 20 were written and checked on its final database (record
    * - ``aare_amsdu.lef``
      - Abstract with size, pins and obstructions
      - ``scripts/check_abstract.py``
-   * - ``aare_amsdu_ss.lib``
-     - Timing model at SS, 0.63 V, 100 C, functional mode
+   * - ``aare_amsdu_ss_late.lib``, ``aare_amsdu_ss_early.lib``
+     - Timing models at SS, 0.63 V, 100 C, functional mode
      - ``make budgets``
-   * - ``aare_amsdu_ff.lib``
-     - Timing model at FF, 0.77 V, 0 C, functional mode
+   * - ``aare_amsdu_ff_late.lib``, ``aare_amsdu_ff_early.lib``
+     - Timing models at FF, 0.77 V, 0 C, functional mode
      - ``make budgets``
    * - ``aare_amsdu.v``
      - Final netlist, without fill, decap and tap cells
@@ -66,13 +67,35 @@ The views of run 20 were written and checked on its final database (record
      - Port slack on each model against the block's own timing
      - ``make budgets``
 
-Each timing model is written in an OpenROAD session that holds only its own
-corner, because with several corners loaded every model takes the slow
-corner's clock-to-output. The models are written from the functional SDC
-with every ``set_driving_cell`` left out, the clock port's included, since
-the model would otherwise count the ``BUFx2`` into every arc and the SoC
-adds its own driver. ASAP7 has one set of extraction rules, so both SPEF
-files hold the same extraction.
+Each corner has a late and an early timing model. The SoC reads the late
+one with ``read_liberty -max`` and the early one with ``-min``, and sets
+the block instance's own derate to 1.0 (``set_timing_derate -early 1.0
+-cell_delay`` and ``-late 1.0`` on the instance). The two models differ only
+in their output arcs. One Liberty arc gives an output one delay for setup
+and hold alike, so the late model gives each output its latest arrival and
+the early model its earliest. Read alone for both, the late model reads
+the output hold up to 104.6 ps better than the block at SS.
+
+The arcs carry the block's own on-chip variation, the SDC's 5% early and
+late on cells and nets (no port arc passes an SRAM macro, section SRAM
+arcs). ``write_timing_model``
+sets every derate aside while it times the arcs, so
+``flow/scripts/views/model.tcl`` times each arc again in the same session
+with the derates in place and writes it over the value left by
+``write_timing_model``. Input constraints are the worst over the endpoints
+that each port reaches, output arcs are moved to the block's arrival at
+the SDC's 4 fF load, and the clock tree arcs are scaled by the derates. An
+SoC that also applies its own 5% to the instance counts the variation
+twice, which makes the outputs read 22.6 to 43.6 ps worse than the block
+at SS and 13.6 to 25.3 ps worse at FF (record 22-views-derates).
+
+Each corner's models are written in an OpenROAD session that holds only
+its own corner, because with several corners loaded every model takes the
+slow corner's clock-to-output. The models are written from the functional
+SDC with every ``set_driving_cell`` left out, the clock port's included,
+since the model would otherwise count the ``BUFx2`` into every arc and the
+SoC adds its own driver. ASAP7 has one set of extraction rules, so both
+SPEF files hold the same extraction.
 
 Clocks
 ======
@@ -100,7 +123,8 @@ Its two modes are given below.
 The block's clock tree starts at the ``clk`` pin, and its latency is part
 of every arc of the models. The models give the latency from the pin to the
 registers as below (run 20, ``min_clock_tree_path`` and
-``max_clock_tree_path``, rising edge).
+``max_clock_tree_path``, rising edge), with the early derate on the
+shortest and the late derate on the longest.
 
 .. list-table::
    :header-rows: 1
@@ -111,12 +135,12 @@ registers as below (run 20, ``min_clock_tree_path`` and
      - Longest (ps)
      - ``clk`` pin capacitance (fF)
    * - SS
-     - 329.8
-     - 473.2
+     - 313.3
+     - 496.9
      - 11.69
    * - FF
-     - 210.9
-     - 291.2
+     - 200.3
+     - 305.8
      - 12.19
 
 The SoC times the models with the clock propagated. With an ideal clock,
@@ -205,83 +229,63 @@ late arrival for ``-max`` delays and the early one for ``-min`` delays.
 Slack at the ports
 ------------------
 
-``make budgets`` times every port on each model with those delays, the
-clock propagated and the 5% OCV derate on the model's arcs, and compares
-the slack with the block's own timing of the same port at that corner.
-Both are taken without a driving cell, as the models are written. The
-worst slack of the stream ports, the register inputs and the scan outputs
-in run 20 is given below, in ps, on the block and on the model.
+``make budgets`` times every port on each corner's pair of models with
+those delays, the clock propagated and the SoC's 5% derate on everything
+but the block, and compares the slack with the block's own timing of the
+same port at that corner. It compares a rising and a falling edge at each
+port, and fails where a model reads more than 0.02 ps better than the
+block, which is the rounding of the two slack tables. Both are taken
+without a driving cell, as the models are written. The worst slack of the
+stream ports, the register inputs and the scan outputs in run 20 is given
+below, in ps. The models of commit ``facb0e8`` read the same on every
+port edge to within 0.01 ps (record 22-views-derates).
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 13 13 13 13 13 13
+   :widths: 28 18 18 18 18
 
    * - Ports
      - Setup SS
      - Hold SS
      - Setup FF
      - Hold FF
-     - Model setup SS
-     - Model hold FF
    * - ``host_tx`` in
      - 75.4
      - 12.8
      - 206.2
      - -3.0
-     - 107.2
-     - 13.0
    * - ``host_rx`` out
      - 30.5
      - 89.9
      - 184.8
      - 42.2
-     - 28.3
-     - 55.2
    * - ``sec_rx`` in
      - 149.0
      - -33.9
      - 317.6
      - -18.8
-     - 170.7
-     - -4.7
    * - ``sec_tx`` out
      - 290.1
      - 60.3
      - 411.7
      - 23.7
-     - 281.9
-     - 38.1
    * - ``reg`` in
      - 76.0
      - 15.9
      - 251.8
      - -6.3
-     - 110.6
-     - 10.0
    * - ``scan_out``
      - 14.3
      - 148.7
      - 209.5
      - 81.9
-     - 10.4
-     - 90.8
 
-Two things follow from the table. First, the inputs' hold slack without a
-driver is negative on ``sec_rx`` (-33.9 ps at SS, -18.8 ps at FF). The
-block's hold at these ports therefore rests on the delay of the driver that
-the budget assumes, and the SoC must keep at least that much delay between
-its launching register and the pin. With the ``BUFx2`` of the budget,
-sign-off reads -0.05 ps at SS and -8.7 ps at FF (run 20, section Open
-items).
-
-Second, the models read better than the block. ``write_timing_model``
-leaves out the SDC's OCV derates: a model written without them came out
-identical. The SoC's own 5% derate on the model's arcs covers the output
-setup, but the input setup and hold and the output hold still read up to
-34.6, 32.0 and 31.5 ps better at SS, and 21.4, 19.8 and 16.9 ps better at
-FF, than the block's own timing. Until the models are corrected, the SoC
-must keep those margins at the block's ports. ``make budgets`` fails on
-them, and the miss is listed.
+The inputs' hold slack without a driver is negative on ``sec_rx`` (-33.9 ps
+at SS, -18.8 ps at FF). The block's hold at these ports therefore rests on
+the delay of the driver that the budget assumes, and the SoC must keep at
+least that much delay between its launching register and the pin. With the
+``BUFx2`` of the budget, sign-off reads -0.05 ps at SS and -8.7 ps at FF
+(run 20, section Open items).
 
 SRAM arcs
 ---------
@@ -615,8 +619,3 @@ violations and is neither DRC nor LVS clean.
    * - Rate of all four streams on 60 and 96-byte frames
      - 46.47% and 71.9% on ``sec_tx`` against 85%
      - 20
-   * - Timing models at the ports
-     - Input setup, input hold and output hold read up to 34.6, 32.0 and
-       31.5 ps better on the SS model than on the block, and 21.4, 19.8
-       and 16.9 ps on the FF model (section Slack at the ports)
-     - 20, record 21-handoff-views

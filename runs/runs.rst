@@ -522,7 +522,8 @@ netlist reads every bank in 5 cycles from both read ports, as the RTL does.
 Analyses
 ========
 
-Two records analyse run 20's final database without changing it. Record
+Three records analyse run 20's final database without changing it. Record
 21-handoff-views holds the checks of the hand-off views written from it.
 Record 21-ir-drop compares the static IR drop of the flow's final report,
-of sign-off and of the specification's own assumptions.
+of sign-off and of the specification's own assumptions. Record
+22-views-derates writes its timing models again with the block's derates.

@@ -33,7 +33,7 @@ The figures below come from the runs named in the last column; `runs/runs.rst` l
 
 ## Status
 
-Closed: the full-size RTL of every unit with all 23 macros; the bench of twelve runs over fixed draws, which passes on the RTL (and in run 20 on the synthesized and final netlists, sign-off gatesim); coverage and mutants, which run in CI; the Murphi protocol models (`make model`), each with must-fail variants for the rules the RTL relies on; the full pass to GDS, the hand-off views and the full sign-off run of run 20, in which lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure, crossings, placement, macros, grid, parasitics, corners, sdc, constrained, exceptions, power and ir pass, with the project's own checks. Since run 21, two-cell frames alone, sec_tx alone, and 60 and 128-byte frames on all four streams meet their rates, and the static IR drop on the specification's own assumptions is 1.55% (VDD) and 1.58% (VSS) (record 21-ir-drop).
+Closed: the full-size RTL of every unit with all 23 macros; the bench of twelve runs over fixed draws, which passes on the RTL (and in run 20 on the synthesized and final netlists, sign-off gatesim); coverage and mutants, which run in CI; the Murphi protocol models (`make model`), each with must-fail variants for the rules the RTL relies on; the full pass to GDS, the hand-off views and the full sign-off run of run 20, in which lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure, crossings, placement, macros, grid, parasitics, corners, sdc, constrained, exceptions, power and ir pass, with the project's own checks. Since run 21, two-cell frames alone, sec_tx alone, and 60 and 128-byte frames on all four streams meet their rates, and the static IR drop on the specification's own assumptions is 1.55% (VDD) and 1.58% (VSS) (record 21-ir-drop). The timing models of run 20, written again as a late and an early model per corner with the block's derates, read every port edge as the block does at SS and FF to within 0.01 ps (`make budgets`, record 22-views-derates).
 
 Run 21 (records 21-floorplan-density and 21-cts-common-trunk) changed the floorplan and the clock tree from run 20's evidence:
 
@@ -50,7 +50,6 @@ Open, with the reasons in `signoff/pending` and `runs/`:
 - 96-byte frames on all four streams reach 78.30% on sec_tx (lowest of 32 draws), and the stream-alone rate 99.83% (host_rx, lowest of four draws). The descriptor FIFO to the packer is full in most cycles of the 96-byte step, so the packer and the buffer's read service set that rate, not the walker.
 - The close's merge compare (review row T2) has no bench test that fails without it; the protocol model covers it. With `host_rx` always ready, `sec_rx` alone reaches 83.51% on single-subframe MPDUs of 65 to 80 bytes, one idle cycle an MPDU, and 100% at 60 and 128 bytes (bench run alone, draws 1 to 4); the unit that loses the cycle is not found yet.
 - Gatesim has not run on the current RTL since run 20; the bench now simulates about four times as many cycles, so the gatesim step of `make signoff` will take longer.
-- The timing models read better than the block at its ports, by up to 34.6 ps at SS and 21.4 ps at FF, because `write_timing_model` leaves out the OCV derates (`make budgets`, record 21-handoff-views).
 - The four-state simulation runs in Icarus on Verilog that Yosys elaborates from the RTL, because Icarus 13 rejects the variable indices into packed arrays of the buffer manager.
 - Sign-off's DRC ran on 168 of the die's 837 windows (its default draw), so its count covers a fifth of the die.
 
@@ -64,8 +63,8 @@ Open, with the reasons in `signoff/pending` and `runs/`:
 | `make mutants`, `make coverage` | mutant and coverage checks of `signoff` |
 | `make model` | Murphi protocol models with Rumur (outside CI) |
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `eco`, `final` | ORFS stages; each reruns only when the content of its inputs changes |
-| `make views` | GDS, LEF abstract, SS and FF Liberty (one corner a session), netlist, SPEF, SDC of both modes, pin order and bank latency table under `build/views`, with the abstract and GDS checks |
-| `make budgets` | the port budgets timed on each timing model against the block's own timing |
+| `make views` | GDS, LEF abstract, late and early Liberty at SS and FF with the block's derates (one corner a session), netlist, SPEF, SDC of both modes, pin order and bank latency table under `build/views`, with the abstract and GDS checks |
+| `make budgets` | the port budgets timed on each corner's pair of timing models against the block's own timing, on every port edge |
 | `make ir` | static IR drop under a stated corner, activity and macro power (`IR_CORNER`, `IR_ACTIVITY`, `IR_MACROS`) |
 | `make signoff` | every stage to GDS, the views, the full `signoff run` and the project's checks; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
 | `make fourstate`, `make latency`, `make mutant-proof`, `make scan-shift`, `make targets`, `make check-layout` | the project's own checks; `make latency RUN=N` names the run in the table |
