@@ -1051,12 +1051,12 @@ four banks takes two adjacent pin channels. Quads 0 and 1 lie in the north
 row, and quads 2 and 3 in the south row.
 
 Each bank has 269 pins on M4 at a 0.288 um pitch along its pin edge. Every
-macro has a halo of 2 um on its west and east edges and 1 um on its north
-and south edges, and the rows are cut at the halo, so that no cell stands
-within 2 um of a pin edge and the router can reach every pin with its M4
-stub and a V4 cut. In
-run 20, with cells 1 um from the pin edges, the router left 2,063 M4
-end-of-line, 514 M4 spacing and 438 V4 spacing violations there.
+macro has a halo of 1 um on its pin edge and its north and south edges and
+2 um on its back edge, and the rows are cut at the halo. A 2 um halo on the
+pin edge as well was tried in run 21. It took 1 um of width from each side
+of every pin channel, and setup at global route read -116.7 ps against
+-56.7 ps with 1 um, so the pin edge keeps 1 um and pin access is judged on
+the detailed route.
 
 The central channel runs west to east between the rows. It carries the
 write buses, the read-request rows, the quad registers, the arbiter and the

@@ -56,7 +56,8 @@ export AARE_WEST_COLUMN              = 36.0
 # at global route in runs 20 and 21.
 export AARE_BANK_CHANNELS            = 18.0 26.0 26.0 18.0
 export AARE_MACRO_HALO               = 1.0
-export AARE_PIN_HALO                 = 2.0
+export AARE_PIN_HALO                 = 1.0
+export AARE_BACK_HALO                = 2.0
 # Gap between the south bank row and the link row, five times 2.16 um so
 # that the link banks' M4 pins stay on track
 export AARE_LINK_GAP                 = 10.8

@@ -123,17 +123,20 @@ place_at [lindex $receive 0]  $table_x [expr {$core_top - 2 * $table_height}] R0
 # ---- Keep-outs --------------------------------------------------------------
 
 # A halo around every macro keeps cells off its edges, for the macro grid's
-# vias. The pin edge gets a wider one: each bank has 269 M4 pins at a 0.288 um
-# pitch, and in run 20 the detailed router left 2,063 M4 end-of-line, 514 M4
-# spacing and 438 V4 spacing violations where cells stood against them. The
-# row cut reads a halo in the master's frame, but dbBox_create takes a
-# rectangle and orders its corners, so the west and east sides cannot differ:
-# asked for 2 um on the master's west (pin) edge only, every macro got 1 um
-# there (run 21). Both sides get the pin halo.
-set halo     [expr {round($::env(AARE_MACRO_HALO) * $micron)}]
-set pin_halo [expr {round($::env(AARE_PIN_HALO) * $micron)}]
+# vias. A halo counts in the master's frame, where the pins are on the west
+# edge, and the row cut mirrors it with the macro. dbBox_create takes a
+# rectangle and orders its corners, so the west side must not be the wider:
+# the pin edge keeps 1 um and the back edge gets 2 um. Run 21 tried 2 um on
+# the pin edge too: it took rows from the pin channels and read setup
+# -116.7 ps at global route against -56.7 ps with 1 um (runs/runs.rst).
+set halo      [expr {round($::env(AARE_MACRO_HALO) * $micron)}]
+set pin_halo  [expr {round($::env(AARE_PIN_HALO) * $micron)}]
+set back_halo [expr {round($::env(AARE_BACK_HALO) * $micron)}]
+if {$pin_halo > $back_halo} {
+  utl::error FLW 717 "pin halo $pin_halo wider than back halo $back_halo: dbBox_create would swap them"
+}
 foreach inst [concat $banks $links $queue $transmit $receive] {
-  odb::dbBox_create $inst $pin_halo $halo $pin_halo $halo
+  odb::dbBox_create $inst $pin_halo $halo $back_halo $halo
 }
 
 foreach inst [concat $banks $links $queue $transmit $receive] {
