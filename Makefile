@@ -1,7 +1,7 @@
-# ============================================================================
+# =============================================================================
 # Makefile
 # Build, check and sign off Aare-AMSDU
-# ============================================================================
+# =============================================================================
 
 SHELL        := /bin/bash
 .SHELLFLAGS  := -o pipefail -c
@@ -23,7 +23,7 @@ help:
 	@echo "make place       synthesis, floorplan and global placement"
 	@echo "make signoff     every stage to GDS, the full sign-off and the project's own checks"
 
-# ---- Function ----------------------------------------------------------------
+# ---- Function ---------------------------------------------------------------
 
 # The bench runs the cases that tests/cases/index.txt names
 cases-index:
@@ -44,7 +44,7 @@ function: cases-index
 model:
 	$(MAKE) -C model model
 
-# ---- Implementation ----------------------------------------------------------
+# ---- Implementation ---------------------------------------------------------
 
 include flow/flow.mk
 include flow/views.mk
@@ -71,7 +71,7 @@ maps: grt
 picture: final
 	convert $(FLOW_WORK)/reports/asap7/aare_amsdu/base/final_routing.webp.png -resize 800x -colors 64 PNG8:build/route.png
 
-# ---- Project checks ------------------------------------------------------------
+# ---- Project checks ---------------------------------------------------------
 
 fourstate:
 	$(PYTHON) scripts/fourstate_sim.py --elaborate yosys
@@ -91,7 +91,7 @@ mutant-proof:
 
 checks: fourstate latency mutant-proof
 
-# ---- Analyses ------------------------------------------------------------------
+# ---- Analyses ---------------------------------------------------------------
 
 # Static IR drop under stated assumptions: corner (tt, ss), activity file
 # (empty for the tool's default), macro power (liberty, specification,
@@ -129,7 +129,7 @@ ir-grid:
 ir: ir-power
 	$(MAKE) --no-print-directory ir-grid
 
-# ---- Sign-off ------------------------------------------------------------------
+# ---- Sign-off ---------------------------------------------------------------
 
 scan-shift: final
 	$(PYTHON) scripts/scan_shift_sim.py build/flow/final.v
@@ -143,13 +143,13 @@ signoff: final views
 	$(PYTHON) scripts/check_abstract.py build/views/aare_amsdu.lef build/flow/final.odb --pins build/views/aare_amsdu_pins.csv || status=1; \
 	exit $$status
 
-# ---- Continuous integration ----------------------------------------------------
+# ---- Continuous integration -------------------------------------------------
 
 ci: function early check-floorplan
 
 test: ci
 
-# ---- Documents -------------------------------------------------------------------
+# ---- Documents --------------------------------------------------------------
 
 docs:
 	mkdir -p build/docs

@@ -1,7 +1,7 @@
-# ============================================================================
+# =============================================================================
 # Makefile
 # Murphi protocol model checks with rumur
-# ============================================================================
+# =============================================================================
 
 RUMUR   ?= rumur
 CC      ?= cc
@@ -10,7 +10,7 @@ LIMIT   ?= 300
 BUILD   ?= $(abspath ../build/model)
 MURPHI  := $(abspath murphi)
 
-# ---- Model run -------------------------------------------------------------
+# ---- Model run --------------------------------------------------------------
 # $(1) model, $(2) deadlock mode. A run past LIMIT seconds, or any error, fails.
 define check
 $(RUMUR) --threads $(THREADS) --deadlock-detection $(2) --output $(BUILD)/$(1).c $(MURPHI)/$(1).m
@@ -23,7 +23,7 @@ timeout $(LIMIT) $(BUILD)/$(1) > $(BUILD)/$(1).log 2>&1; status=$$?; \
   echo "$(1): PASS"
 endef
 
-# ---- Variant run -----------------------------------------------------------
+# ---- Variant run ------------------------------------------------------------
 # $(1) model, $(2) deadlock mode, $(3) rule constant set false, $(4) expected error.
 # Each variant drops one protocol rule and must fail with the expected error.
 define variant

@@ -1,12 +1,12 @@
-# ============================================================================
+# =============================================================================
 # aare_model.py
 # Transaction-level reference model of Aare-AMSDU
-# ============================================================================
+# =============================================================================
 
 from collections import deque
 from dataclasses import dataclass, field
 
-# ---- Constants -------------------------------------------------------------
+# ---- Constants --------------------------------------------------------------
 
 STATIONS      = 256
 PN_MASK       = (1 << 48) - 1
@@ -20,7 +20,7 @@ TX_QUOTA_MIN  = 37
 RX_QUOTA_MIN  = 179
 BEAT_BYTES    = 16
 
-# ---- Register map ----------------------------------------------------------
+# ---- Register map -----------------------------------------------------------
 
 ID           = 0x000
 STATUS       = 0x004
@@ -61,7 +61,7 @@ def beats_of(length):
     return (length + BEAT_BYTES - 1) // BEAT_BYTES
 
 
-# ---- Records ---------------------------------------------------------------
+# ---- Records ----------------------------------------------------------------
 
 @dataclass
 class Frame:
@@ -106,7 +106,7 @@ class RxEntry:
         return self.last | (int(self.seen) << 48)
 
 
-# ---- Block -----------------------------------------------------------------
+# ---- Block ------------------------------------------------------------------
 
 class AareModel:
 
@@ -128,7 +128,7 @@ class AareModel:
         self.sta_index   = 0
         self.sta_data    = 0
 
-    # ---- Registers ---------------------------------------------------------
+    # ---- Registers ----------------------------------------------------------
 
     def read_register(self, address):
         address &= 0xFFC
@@ -214,7 +214,7 @@ class AareModel:
         if fields & (FIELD_PN | FIELD_FLAG):
             self.blocked[station] = False
 
-    # ---- Transmit path -----------------------------------------------------
+    # ---- Transmit path ------------------------------------------------------
 
     def host_tx(self, station, tid, length, data, beats=None):
         """One host_tx frame; returns True when it is enqueued."""
@@ -270,7 +270,7 @@ class AareModel:
                 sent.append(amsdu)
         return sent
 
-    # ---- Receive path ------------------------------------------------------
+    # ---- Receive path -------------------------------------------------------
 
     def sec_rx(self, station, tid, length, pn, data, beats=None):
         """One sec_rx MPDU; returns its MSDUs, empty when it is dropped."""
@@ -299,7 +299,7 @@ class AareModel:
         return msdus
 
 
-# ---- Subframe format -------------------------------------------------------
+# ---- Subframe format --------------------------------------------------------
 
 def pack_amsdu(frames):
     payload = bytearray()

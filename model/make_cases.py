@@ -1,8 +1,8 @@
 #!/usr/bin/env python3
-# ============================================================================
+# =============================================================================
 # make_cases.py
 # Directed test cases from the reference model
-# ============================================================================
+# =============================================================================
 #
 # Each case is a folder tests/cases/<case>/ with four files that $readmemh
 # reads into a logic [127:0] array. Every file starts with a comment line
@@ -61,7 +61,7 @@ CASE_FILES = ("input", "sec_tx", "host_rx", "registers")
 
 ALL_ONES = model.PN_MASK
 
-# ---- Records ---------------------------------------------------------------
+# ---- Records ----------------------------------------------------------------
 
 def frame_header(kind, station, tid, length, pn, beats):
     return (kind << 120) | (beats << 104) | (station << 96) | (tid << 92) | (length << 78) | (pn << 30)
@@ -93,7 +93,7 @@ class Case:
     def payload(self, length):
         return bytes(self.random.randrange(256) for _ in range(length))
 
-    # ---- Stimulus ----------------------------------------------------------
+    # ---- Stimulus -----------------------------------------------------------
 
     def write(self, address, value):
         self.input.append(register_header(0x03, address, value))
@@ -137,7 +137,7 @@ class Case:
         for amsdu in self.block.run_transmit():
             self.sec_tx.setdefault(amsdu.station, []).append(amsdu)
 
-    # ---- Expected values ---------------------------------------------------
+    # ---- Expected values ----------------------------------------------------
 
     def expect_register(self, address, mask=0xFFFFFFFF):
         value = self.block.read_register(address) & mask
@@ -151,7 +151,7 @@ class Case:
         for address in (model.STATUS, model.FLAGS, model.TX_USED, model.RX_USED) + model.COUNTERS:
             self.expect_register(address)
 
-    # ---- Files -------------------------------------------------------------
+    # ---- Files --------------------------------------------------------------
 
     def save(self):
         folder = CASES / self.name
@@ -172,7 +172,7 @@ class Case:
             (folder / f"{name}.hex").write_text(TITLE + "".join(lines))
 
 
-# ---- Cases -----------------------------------------------------------------
+# ---- Cases ------------------------------------------------------------------
 
 # A station whose next PN is all ones is skipped and blocked, so its frames
 # gather in the queue. A PN write then releases it, and every walk sees the
@@ -371,7 +371,7 @@ def rx_rules():
     case.save()
 
 
-# ---- Index -----------------------------------------------------------------
+# ---- Index ------------------------------------------------------------------
 
 # Every folder that holds a case file is listed, so that a folder with a
 # missing file fails in the bench instead of being left out.

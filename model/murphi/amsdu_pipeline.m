@@ -171,7 +171,7 @@ var
   reference      : array [station_t] of station_entry_t;
   last_assigned  : array [station_t] of pn_t;
 
--- ---- Pending link updates -------------------------------------------------
+-- ---- Pending link updates --------------------------------------------------
 
 function LinkQueueHolds(c : cell_t) : boolean;
 begin
@@ -574,7 +574,7 @@ begin
   link_space  := link_count < LINK_DEPTH;
   ahead_ready := ahead_state = AHEAD_READY;
 
-  -- ---- Walker open ahead -----------------------------------------------------
+  -- ---- Walker open ahead ---------------------------------------------------
   switch ahead_state
   case AHEAD_IDLE:
     AheadPick();
@@ -596,7 +596,7 @@ begin
   else
   endswitch;
 
-  -- ---- Walker ----------------------------------------------------------------
+  -- ---- Walker --------------------------------------------------------------
   switch walker_state
   case W_IDLE:
     if ahead_ready then
@@ -654,7 +654,7 @@ begin
   else
   endswitch;
 
-  -- ---- Station table ---------------------------------------------------------
+  -- ---- Station table -------------------------------------------------------
   -- a read granted in this cycle sees the table before this edge's write
   switch station_grant
   case STATION_WALKER:   granted := station_memory[walk_station];
@@ -736,7 +736,7 @@ begin
   else
   endswitch;
 
-  -- ---- Link memory -----------------------------------------------------------
+  -- ---- Link memory ---------------------------------------------------------
   -- merge read data, next field replaced, waits for its write grant
   if flight_valid then
     write_valid       := true;
@@ -808,7 +808,7 @@ begin
     writer_state := H_ENQUEUE;
   endif;
 
-  -- ---- Queue table -----------------------------------------------------------
+  -- ---- Queue table ---------------------------------------------------------
   if close_valid then
     queue_memory[close_station] := close_entry;
     close_valid := false;

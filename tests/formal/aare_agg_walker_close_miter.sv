@@ -86,7 +86,7 @@ module aare_agg_walker_close_miter (
   localparam logic [1:0] AHEAD_OPEN = 2'd1;
   localparam logic [1:0] AHEAD_WAIT = 2'd2;
 
-  // ---- Walker outputs -------------------------------------------------------
+  // ---- Walker outputs ------------------------------------------------------
 
   logic         original_pick_take;
   logic         original_open_valid;
@@ -126,7 +126,7 @@ module aare_agg_walker_close_miter (
   logic [7:0]   mutant_descriptor_station;
   logic [3:0]   mutant_descriptor_tid;
 
-  // ---- Buffer manager outputs -----------------------------------------------
+  // ---- Buffer manager outputs ----------------------------------------------
 
   logic           manager_init_done;
   logic           manager_sweep_active;
@@ -166,7 +166,7 @@ module aare_agg_walker_close_miter (
   logic           manager_descriptor_pop_valid;
   logic [83:0]    manager_descriptor_pop_data;
 
-  // ---- Close condition of the manager ---------------------------------------
+  // ---- Close condition of the manager --------------------------------------
   // The manager reads close_valid only in its close grant. close_gate is
   // that grant without close_valid, taken from the manager's own state.
 
@@ -182,7 +182,7 @@ module aare_agg_walker_close_miter (
 
   assign mutant_close_ready = mutant_close_valid & close_gate;
 
-  // ---- Buffer manager, driven by the original walker ------------------------
+  // ---- Buffer manager, driven by the original walker -----------------------
 
   aare_buffer_manager #(
     .NUM_BANKS (16)
@@ -276,7 +276,7 @@ module aare_agg_walker_close_miter (
     .descriptor_pop_ready  (descriptor_pop_ready)
   );
 
-  // ---- Original and mutant walkers ------------------------------------------
+  // ---- Original and mutant walkers -----------------------------------------
 
   aare_agg_walker original (
     .clk                   (clk),
@@ -360,7 +360,7 @@ module aare_agg_walker_close_miter (
     .descriptor_tid        (mutant_descriptor_tid)
   );
 
-  // ---- Start from reset -----------------------------------------------------
+  // ---- Start from reset ----------------------------------------------------
   // Both walkers power up in one common, otherwise free state, and reset is
   // asserted until the first rising clock edge has been taken.
 
@@ -378,7 +378,7 @@ module aare_agg_walker_close_miter (
     end
   end
 
-  // ---- Equivalence ----------------------------------------------------------
+  // ---- Equivalence ---------------------------------------------------------
   // Every walker output but close_valid is equal, and the manager would
   // grant the mutant's close exactly when it grants the original's.
 
@@ -388,7 +388,7 @@ module aare_agg_walker_close_miter (
     gate_model:   assert (manager_close_ready == (original_close_valid & close_gate));
   end
 
-  // ---- Strengthening invariants ---------------------------------------------
+  // ---- Strengthening invariants --------------------------------------------
   // close_valid differs only before the first walk since reset, while the
   // walker is idle. The manager then has no open slot, or only the older
   // slot with its open still being read, so it cannot grant a close.

@@ -69,7 +69,7 @@ module aare_rx_split_chase_miter (
 
   localparam logic [1:0] CHASE_IDLE = 2'd0;
 
-  // ---- Original and mutant --------------------------------------------------
+  // ---- Original and mutant -------------------------------------------------
 
   logic         original_descriptor_pop_ready;
   logic         original_split_request_valid;
@@ -171,7 +171,7 @@ module aare_rx_split_chase_miter (
     .msdu_event            (mutant_msdu_event)
   );
 
-  // ---- Start from reset -----------------------------------------------------
+  // ---- Start from reset ----------------------------------------------------
   // Both copies power up in one common, otherwise free state, and reset is
   // asserted until the first rising clock edge has been taken.
 
@@ -189,13 +189,13 @@ module aare_rx_split_chase_miter (
     end
   end
 
-  // ---- Output equivalence ---------------------------------------------------
+  // ---- Output equivalence --------------------------------------------------
 
   always_comb begin
     output_equal: assert (`SPLIT_OUTPUTS(original) == `SPLIT_OUTPUTS(mutant));
   end
 
-  // ---- Strengthening invariants ---------------------------------------------
+  // ---- Strengthening invariants --------------------------------------------
   // Only chase_cells_left may differ, and only while the chase is idle and
   // holds the two reset values. Neither equals one, so the cell entries
   // written meanwhile still match.

@@ -1,8 +1,8 @@
 #!/usr/bin/env python3
-# ============================================================================
+# =============================================================================
 # run_mutant_proofs.py
 # Reset constant mutant equivalence proof runner
-# ============================================================================
+# =============================================================================
 
 import argparse
 import re
@@ -32,7 +32,7 @@ def fail(message):
     sys.exit(1)
 
 
-# ---- Mutant copy --------------------------------------------------------------
+# ---- Mutant copy ------------------------------------------------------------
 # The mutant copy is built from the checked-out RTL on every run, so that no
 # mutated source is kept in the repository. The register must have exactly
 # one constant assignment inside an 'if (reset)' branch.
@@ -76,7 +76,7 @@ def build_mutant(module, register, bit):
     print(f"mutant: {rtl_file.relative_to(ROOT)}:{number + 1}: {register} reset {width}'d{value} -> {width}'d{mutated} (bit {bit} inverted)")
 
 
-# ---- Proof ------------------------------------------------------------------------
+# ---- Proof ------------------------------------------------------------------
 
 def run_proof(sby_file, work):
     if shutil.which("sby") is None:
