@@ -8,20 +8,23 @@ Plan review
 ===========
 
 Before design work, the plan was reviewed by reviewers who had no part in
-it and who had only the requirements and the plan. They worked concrete
-cases through it step by step and reported each fault that they could
-show, with its failing case (R01 to R11). A second review of the plan added
-five cases (S1 to S5). The plan was then fixed, and the specification holds
-every fix. The later change of the merge-queue order (specification, Link
-merges and the pending-update compare) was reviewed in the same way from the
-requirements and the changed specification, and added T1 and T2. The
-packer's window ring of four output beats (specification, Packer and table
-budget) and the per-group load enables of the splitter's ``host_rx`` port
-register were reviewed in the same way on commit dac1034 and added no row.
-The open ahead of the walker in a second open slot (specification,
-Scheduler and walker) was reviewed in the same way and added U1 to U3. The
-findings are listed below, with the bench runs, protocol models or flow
-checks that cover them.
+it and who had only the requirements and the plan. Concrete cases were
+worked through it step by step, and each fault that could be shown was
+reported with its failing case (R01 to R11). A second review of the plan
+added five cases (S1 to S5). The plan was then fixed, and the specification
+holds every fix.
+
+Later changes were reviewed in the same way, from the
+requirements and the changed specification. The change of the merge-queue
+order (Aare-AMSDU Specification, section Link merges and the
+pending-update compare) added T1 and T2. The open ahead of the walker in a
+second open slot (section Scheduler and walker) added U1 to U3. The
+packer's window ring of four output beats (section Packer and table budget)
+and the per-group load enables of the splitter's ``host_rx`` port register
+were reviewed on commit dac1034 and added no row.
+
+The findings are listed below, with the bench runs, protocol models or
+flow checks that cover them.
 
 .. list-table::
    :header-rows: 1
@@ -108,8 +111,8 @@ checks that cover them.
      - The link memory and the queue table stand in one row in the middle
        of the central channel, with the buses over them on M6. The row
        stood against the south bank row up to run 18, and stands 10.8 um
-       above it since run 19 (spec, Floorplan), so that horizontal wires
-       have M2 and M4 below it.
+       above it since run 19 (specification, section Rows, channels and
+       columns), so that horizontal wires have M2 and M4 below it.
      - Floorplan stage, the project's floorplan check (outline, aspect,
        utilization, macros)
    * - R09
@@ -202,7 +205,7 @@ checks that cover them.
        not require it, and the models leave multi-cell frames out.
      - low
      - The specification states that a frame's LAST or SINGLE entry is its
-       own last link write (Cell writer, and Link merges and the
+       own last link write (sections Cell writer, and Link merges and the
        pending-update compare). The RTL needs no change.
      - No committed test. A review run on commit 3031960 checked every
        walker response that the walk used in the eleven bench runs other
@@ -219,31 +222,31 @@ checks that cover them.
        neither of these counterexamples.
      - medium
      - None in the design, which matches the model. The ``cases`` run takes
-       every generated case (specification, Generated cases). ``queue_race``
-       adds 40 short draws, each from a reset, of 17 to 48-byte frames to 32
-       stations under ``sec_rx`` load, in which a station holding one frame
-       is sometimes opened while the merge of its second frame waits behind
-       other merges.
-     - The open's merge compare and the open's tail compare: bench run
-       ``queue_race``. In a copy of the RTL without the merge compare, the
-       walker follows a stale ``next`` field in three of the 40 link-race
-       draws on commit 0f74ca4, and in four on commit d8c866e, which holds
-       the open ahead. Without the tail compare, one draw fails on d8c866e
-       and none on 0f74ca4. The close's merge compare: protocol
-       model variant ``CLOSE_WAITS_MERGE`` (``make model``) only. On
-       0f74ca4, copies of the RTL without one of the last two waits, with
-       monitors added, passed ``queue_race`` and ``cases``, and short runs
-       of the link race passed too, 180 without the close's compare (1 to
-       64 stations, 13 to 128-byte frames, TIDs kept or changed, ``sec_tx``
-       held in stretches, transmit quota at its minimum) and 88 without the
-       tail compare (1 to 32 stations, 17 to 128-byte frames). Without the
-       tail compare, ten opens of ``queue_race`` found the tail's link
-       write still queued, and every such write landed before the walker
-       read the entry. Without the close's compare, merges pending at a
-       close landed at most 7 cycles after it, and the packer freed a
-       walk's first cell 9 cycles after the close at the earliest, so no
-       merge reached a freed cell. On d8c866e the copy without the close's
-       compare passes ``queue_race`` and ``cases``.
+       every generated case (specification, section Generated cases).
+       ``queue_race`` adds 40 short draws, each from a reset, of 17 to
+       48-byte frames to 32 stations under ``sec_rx`` load, in which a
+       station holding one frame is sometimes opened while the merge of its
+       second frame waits behind other merges.
+     - The open's merge compare and the open's tail compare are covered by
+       bench run ``queue_race``. In a copy of the RTL without the merge
+       compare, the walker follows a stale ``next`` field in three of the 40
+       link-race draws on commit 0f74ca4, and in four on commit d8c866e,
+       which holds the open ahead. Without the tail compare, one draw fails
+       on d8c866e and none on 0f74ca4. The close's merge compare is covered
+       only by the protocol model variant ``CLOSE_WAITS_MERGE`` (``make
+       model``). On 0f74ca4, copies of the RTL without one of the last two
+       waits, with monitors added, passed ``queue_race`` and ``cases``, and
+       short runs of the link race passed too, 180 without the close's
+       compare (1 to 64 stations, 13 to 128-byte frames, TIDs kept or
+       changed, ``sec_tx`` held in stretches, transmit quota at its minimum)
+       and 88 without the tail compare (1 to 32 stations, 17 to 128-byte
+       frames). Without the tail compare, ten opens of ``queue_race`` found
+       the tail's link write still queued, and every such write landed
+       before the walker read the entry. Without the close's compare, merges
+       pending at a close landed at most 7 cycles after it, and the packer
+       freed a walk's first cell 9 cycles after the close at the earliest,
+       so no merge reached a freed cell. On d8c866e the copy without the
+       close's compare passes ``queue_race`` and ``cases``.
    * - U1
      - A walk of station 8 over one-cell frames of two TIDs (case
        ``tx_open_ahead``, cycle 0 at bench cycle 16394). The head entry
@@ -254,7 +257,8 @@ checks that cover them.
        and the second frame is checked in cycle 4, each one cycle later
        than the specification's table of the walk (cycles 1, 2 and 3).
      - low
-     - The specification's table of the walk (Scheduler and walker) now
+     - The specification's table of the walk (section Scheduler and
+       walker) now
        gives the RTL's order. The second frame's read leaves from the
        pending read register in cycle 2, the third frame's read in cycle
        3, the second check falls in cycle 4, and the close is raised in
@@ -297,7 +301,8 @@ checks that cover them.
        the read and starts no access in that cycle. The pipeline model
        still holds a forward register and its firmware reload rule.
      - low
-     - The specification (Packet number assignment, and Risk paths) now
+     - The specification (sections Packet number assignment, and Risk
+       paths) now
        describes the RTL's read, its write-back in the next cycle and the
        cycle without any other access, with no forward register. The
        pipeline model follows the same order from commit f859d4d, and its

@@ -391,8 +391,8 @@ counted once. The checks are listed below.
        ``len``, or a subframe that starts with fewer than 14 bytes left
      - ``RX_MALFORMED``
    * - ``sec_rx``
-     - Replay: the station's seen flag is set and ``pn`` is not greater than
-       its last PN
+     - A replay, whose station has its seen flag set and a last PN not
+       below ``pn``
      - ``RX_REPLAYS``
 
 A frame whose ``last`` comes early ends at that beat. A frame whose expected
@@ -418,9 +418,8 @@ stays within the maximum length that the station's entry held when the
 A-MSDU was assigned its PN. The A-MSDUs of one station carry consecutive
 PNs, starting from the entry's next PN, in their order on ``sec_tx``. A
 firmware write of the PN field starts the sequence again from the written
-value.
-Stations take turns by round robin, and the order between stations is not
-fixed. A station whose next PN is all ones sends nothing until firmware
+value. Stations take turns by round robin, and the order between stations is
+not fixed. A station whose next PN is all ones sends nothing until firmware
 writes its entry.
 
 Each ``sec_rx`` MPDU that is not dropped gives one ``host_rx`` frame for
@@ -554,8 +553,9 @@ in parentheses where it differs.
      - ``STA_DATA1``
      - RW
      - 0x00000000
-     - Entry bits [63:32]: [15:0] PN[47:32]. Transmit table: [17:16]
-       length code, [18] exhausted flag. Receive table: [16] seen flag.
+     - Entry bits [63:32], with PN[47:32] in [15:0]. The transmit table
+       holds the length code in [17:16] and the exhausted flag in [18], and
+       the receive table the seen flag in [16].
    * - 0x04C
      - ``STA_COMMAND``
      - WO

@@ -31,17 +31,17 @@ Pipeline model
 arbiters choose freely among the requests that they see. It holds the
 transmit station table, written back in the cycle after each read, with
 firmware access and the reset sweep, and the queue table with the close
-write-back and two open slots, each with its open copy, walk tail and ``after_tail``. The walker
-opens the next station ahead in the younger slot while it walks the older
-one, and starts that walk at the close. It holds the link memory with the merge
-queue, whose entries carry the cell, the new first cell and the station, the
-merge read and write stages, and the transmit link queue of the writer's
-link writes, besides the walker's and packer's link reads and the packer's
-frees. In any cycle the link bank may instead serve a client outside the
-model (allocation, receive writer, splitter, chain free), so that a queued
-merge or link write can wait for any number of cycles. The stages below
-were fixed for the model and are the timing that the RTL is expected to
-keep.
+write-back and two open slots, each with its open copy, walk tail and
+``after_tail``. The walker opens the next station ahead in the younger slot
+while it walks the older one, and starts that walk at the close. It holds
+the link memory with the merge queue, whose entries carry the cell, the new
+first cell and the station, the merge read and write stages, and the
+transmit link queue of the writer's link writes, besides the walker's and
+packer's link reads and the packer's frees. In any cycle the link bank may
+instead serve a client outside the model (allocation, receive writer,
+splitter, chain free), so that a queued merge or link write can wait for any
+number of cycles. The stages below were fixed for the model and are the
+timing that the RTL is expected to keep.
 
 .. list-table:: Pipeline timing used in the model
    :header-rows: 1
@@ -95,17 +95,17 @@ keep.
 
 The following stalls and bypasses are the only ones in the model. The
 station arbiter grants no access in the write-back cycle of a
-read-modify-write, and grants nothing to firmware before the sweep ends.
-A read granted in the cycle of a write sees the table as it was before
-that write. The queue-table arbiter runs
-one operation at a time, and an enqueue holds it for its read and its table
-write. A table read waits for a pending close write-back, except an open of
-the same station, which takes the forwarded entry. An enqueue waits while
-the merge queue is full, and an enqueue to an open station waits for the
-open result of its slot. The walker opens ahead only a station that no
-slot holds, and otherwise waits for the close. The open ahead always
-finds a free slot, because the walk holds at most one. The merge read waits for the previous merge's write and for
-the tail's own link write to leave the transmit link queue. The open result
+read-modify-write, and grants nothing to firmware before the sweep ends. A
+read granted in the cycle of a write sees the table as it was before that
+write. The queue-table arbiter runs one operation at a time, and an enqueue
+holds it for its read and its table write. A table read waits for a pending
+close write-back, except an open of the same station, which takes the
+forwarded entry. An enqueue waits while the merge queue is full, and an
+enqueue to an open station waits for the open result of its slot. The walker
+opens ahead only a station that no slot holds, and otherwise waits for the
+close. The open ahead always finds a free slot, because the walk holds at
+most one. The merge read waits for the previous merge's write and for the
+tail's own link write to leave the transmit link queue. The open result
 waits while the merge queue, the merge read or the merge write holds an
 update of the open station, or the transmit link queue holds the tail's
 entry. The close waits while a merge of the open station is pending. These
@@ -162,21 +162,22 @@ pipeline model's station table writes back in the cycle after the read.
      - 2,982,700
      - 25 s
 
-Each rule that the protocol adds to the plan is named by a constant in
-the model. ``make model`` also runs each model with one such rule removed
-and fails unless that variant fails. With two threads the search order
-can differ between runs, and so can the length of a trace. The first three
-variants repeat faults in the first version of the plan, and each is
-covered by a bench run. The fourth writes the station table back one cycle
-late, while the arbiter still starts the next access two cycles after a
-read, as the RTL's does. The next four are the waits that let the walker
-proceed without draining the merge queue. Their counterexamples are written as the
+Each rule that the protocol adds to the plan is named by a constant in the
+model. ``make model`` also runs each model with one such rule removed and
+fails unless that variant fails. With two threads the search order can
+differ between runs, and so can the length of a trace. The first three
+variants repeat faults in the first version of the plan, and each is covered
+by a bench run. The fourth writes the station table back one cycle late,
+while the arbiter still starts the next access two cycles after a read, as
+the RTL's does. The next four are the waits that let the walker proceed
+without draining the merge queue. Their counterexamples are written as the
 generated cases ``tx_merge_race`` (one-beat frames) and ``tx_link_race``
-(two-cell frames), in which frames to two stations alternate their TID
-while the walker runs and ``sec_rx`` loads the link banks. The last one is
-the rule of the open ahead, whose counterexample is the generated case
+(two-cell frames), in which frames to two stations alternate their TID while
+the walker runs and ``sec_rx`` loads the link banks. The last one is the
+rule of the open ahead, whose counterexample is the generated case
 ``tx_open_ahead``, in which most frames go to one station so that the
-scheduler offers the walked station again during its walk.
+scheduler offers the walked station again during its walk. The
+counterexamples are listed below.
 
 .. list-table:: Counterexamples
    :header-rows: 1
@@ -322,16 +323,16 @@ What the models leave out
 -------------------------
 
 Multi-cell frames, the FIRST, MID and LAST link types and the four link
-banks are not modelled, so the link write of a frame's tail cell stands
-for all of the frame's entries. The message model carries one TID, because a TID
-change stops a walk through the same close as the length limit. The
-pipeline model treats the free list as a set of cells and checks only
-that every free cell holds a free link entry, so the push and pop of a
-free list are checked at message level only. Quotas, reservation, the
-receive cell writer, the descriptor FIFO, the splitter and the buffer
-banks are outside both models, and the pipeline model lets them take the
-link bank in any cycle. The pipeline model holds the transmit
-station table only. The message model keeps one open at a time, so the
-open ahead is checked in the pipeline model alone. On the transmit side of both models, firmware writes
-either a new PN of zero or one length code once a run, and writes a new
-PN again whenever a station is blocked.
+banks are not modelled, so the link write of a frame's tail cell stands for
+all of the frame's entries. The message model carries one TID, because a TID
+change stops a walk through the same close as the length limit. The pipeline
+model treats the free list as a set of cells and checks only that every free
+cell holds a free link entry, so the push and pop of a free list are checked
+at message level only. Quotas, reservation, the receive cell writer, the
+descriptor FIFO, the splitter and the buffer banks are outside both models,
+and the pipeline model lets them take the link bank in any cycle. The
+pipeline model holds the transmit station table only. The message model
+keeps one open at a time, so the open ahead is checked in the pipeline model
+alone. On the transmit side of both models, firmware writes either a new PN
+of zero or one length code once a run, and writes a new PN again whenever a
+station is blocked.

@@ -115,9 +115,9 @@ data flow as the table below shows.
      - \-
      - SRAM macros, clock gates and the reset synchronizer
 
-The buffer ports are numbered as follows: port 0 transmit writer (write
-only), port 1 splitter (read only), port 2 receive writer (write only) and
-port 3 packer (read only).
+Buffer port 0 serves the transmit writer and port 2 the receive writer,
+both for writes only. Port 1 serves the splitter and port 3 the packer, both
+for reads only.
 
 Memories and formats
 ====================
@@ -246,8 +246,8 @@ The remaining formats are given below. Bits not listed are 0.
      - ``pn`` [83:36], ``tid`` [35:32], station [31:24], ``length``
        [23:10], ``head`` [9:0]
 
-The maximum length code selects the station's largest A-MSDU. Code 3 is
-reserved and is never stored.
+The maximum length code selects the station's largest A-MSDU, as listed
+below. Code 3 is reserved and is never stored.
 
 .. list-table::
    :header-rows: 1
@@ -406,17 +406,17 @@ Link merges and the pending-update compare
 
 An enqueue does not wait for its link merge. The manager queues the merge
 as {station, first, tail cell} in a merge queue of two entries, and serves
-it as a read-modify-write of the tail's link entry: the read, one cycle for
-the data, then the write. The merge queue goes first at the link banks,
+it as a read-modify-write of the tail's link entry, which takes a read, a
+cycle for the data and a write. The merge queue goes first at the link banks,
 after the walker's reads. A merge read waits for the previous merge's write
 and for the tail's own entry to leave the transmit link queue. An enqueue
 waits while the merge queue is full.
 
-The walker proceeds without draining the merge queue. The safeguard is the
-pending-update compare, which compares the station being opened, and the
-station of the older slot, against the queued updates and holds only that
-station's open result or close, as listed below. Nothing is forwarded
-around the link memory.
+The walker proceeds without draining the merge queue. Instead, the
+pending-update compare checks the station being opened, and the station of
+the older slot, against the queued updates and holds only that station's
+open result or close, and nothing is forwarded around the link memory.
+The waits are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -439,9 +439,9 @@ around the link memory.
 The transmit writer pushes every entry of a frame ahead of the last entry
 of any later frame, and T's entry after every other entry of its own frame,
 so every entry up to T has landed once T's has. Frames enqueued during the
-walk lie behind T and are never read by it. The close
-waits for every merge of its station, although only a merge into T, and
-only after a walk through T, can reach a freed cell. An enqueue to a
+walk lie behind T and are never read by it. The close waits for every merge
+of its station, although only a merge into T, and only after a walk through
+T, can reach a freed cell. An enqueue to a
 station being opened is held from the open until its open result, so that
 no merge of the station enters the queue while the open result is decided.
 Enqueues to the other open station go on meanwhile.
@@ -490,9 +490,9 @@ station table.
      - Close raised. The held open starts the next walk in the cycle in
        which the close is accepted, so that walk's cycle 0 is the next cycle
 
-From the cycle after the PN result returns, the walker issues the link
-read of the next frame in the cycle in which the previous frame's entry
-returns. Before that, the read waits in the pending read register and leaves a cycle
+From the cycle after the PN result returns, the walker issues the link read
+of the next frame in the cycle in which the previous frame's entry returns.
+Before that, the read waits in the pending read register and leaves a cycle
 later, which puts the second frame's read in cycle 2. The read of a frame's
 LAST entry does not wait for the PN result and leaves in the cycle in which
 the FIRST entry returns.
@@ -556,9 +556,9 @@ walker reads the station's entry at the start of the walk (for the maximum
 length code and the PN), gives the A-MSDU the next PN, and writes the
 incremented value back in the same access. A-MSDUs of a station therefore
 take consecutive PNs in walk order, which is also their order on
-``sec_tx``. The open ahead requests no PN; the request is made when the
-walk starts, and a walk of a station starts only after the previous walk
-of that station has closed, so its read follows that walk's write-back.
+``sec_tx``. The open ahead requests no PN. The request is made when the
+walk starts, and a walk of a station starts only after the previous walk of
+that station has closed, so its read follows that walk's write-back.
 
 The table is read in one cycle and written back in the next, with the
 incremented PN taken straight from the macro's read data. The arbiter
@@ -867,11 +867,11 @@ The targets for the built tree are given below. They hold at the register
 clock pins after the clock tree stage, on placement parasitics with the M5
 clock wire estimate and without derates. Run 21 of the run table meets the
 rows measured on estimates. The port registers and the slew after routing
-are sign-off's limits, checked on the routed block. The insertion delay is the trunk to the root buffer (about 115 ps at
-SS), six levels of the H-tree at about 40 ps each, and a leaf or a gate
-with its subtree. The spread comes from the balance of the gated groups,
-which land within 35 ps of the mean at SS, and from the leaves within each
-group.
+are sign-off's limits, checked on the routed block. The insertion delay is
+the trunk to the root buffer (about 115 ps at SS), six levels of the H-tree
+at about 40 ps each, and a leaf or a gate with its subtree. The spread comes
+from the balance of the gated groups, which land within 35 ps of the mean at
+SS, and from the leaves within each group.
 
 .. list-table::
    :header-rows: 1
@@ -915,11 +915,12 @@ Outline
 -------
 
 The outline follows from the macro area and the cell area at the starting
-utilization. The plan estimated 50,000 cells and 8,500 um2 of cell area.
+utilization. The block was estimated at 50,000 cells and 8,500 um2 of
+cell area.
 The first synthesis of the full design at 16 banks gave about 70,000 cells
 and 9,300 um2, and the floorplan adds about 2,000 um2 of tap and end cells,
 so the core was set from that figure. The cell count lies well above the
-plan's estimate because the design holds about 17,000 flops, most of them
+estimate because the design holds about 17,000 flops, most of them
 in the buffer's pipeline registers and the receive descriptor FIFO, while
 the cell area lies within 10% of it. The derivation is given below, with
 figures from run 07 of the run table.
@@ -1067,8 +1068,9 @@ five macros take 41.8 um of width and 42 um of height, which leaves 35.2 um
 of the channel above them. The macros block only M1 to M4, and the crossbar
 buses pass over them on M6 and beside them on M4. Against the south bank
 row, the row left horizontal wires only M6 over its height, and global
-routing stopped converging there once the placement spread (run 19 record);
-the strip of rows below it gives them M2 and M4 as well.
+routing stopped converging there once the placement spread (record
+19-grt-placement-density). The strip of rows below the row gives them M2
+and M4 as well.
 
 Cells take about 13,700 um2 after global routing, against about 54,700 um2
 of core that the macros and their keep-outs leave free, so the average
@@ -1079,6 +1081,7 @@ of its violations. The target is 0.45, with one site of padding on each
 side of every cell in global placement as in legalization. The densest
 10 um bin then holds 55% after global routing (run 21 trial a), and the
 edge columns take the host and security port logic.
+
 The two station tables are stacked at the north end of the east column
 beside ``aare_regs``, and take 84 um of its height.
 
@@ -1372,9 +1375,10 @@ is below 85%. The first draw of the ``stress`` run then carries three
 unmeasured steps. They are two-cell frames to 64 stations, single beats
 under random stalls, and A-MSDUs of 13 to 80-byte MSDUs to 32 stations
 while ``sec_tx_ready`` is low in stretches. A low stretch lasts up to 2,
-4, 12 and then 40 cycles, 1,000 cycles each, and half of the last beats
-on offer start one. The
-``workload`` and ``alone`` runs make four draws each, seeds 1 to 4, of the
+4, 12 and then 40 cycles, 1,000 cycles each, and half of the last beats on
+offer start one.
+
+The ``workload`` and ``alone`` runs make four draws each, seeds 1 to 4, of the
 traffic that the section Throughput describes. The ``alone`` run fails
 when ``host_tx`` alone on one station's frames of 65, 72, 80 or 96 bytes
 falls below one beat per cycle. It also carries 240 MPDUs of 60 bytes
@@ -1394,8 +1398,5 @@ first with ``sec_tx_ready`` at 1 and then with it low in stretches of up to
 12 cycles, so that the packer holds A-MSDUs while the next ones enter
 behind them. Each A-MSDU must match the reference model's beats exactly in
 both passes.
-
-Protocol model results
-======================
 
 .. include:: protocol_models.rst
