@@ -17,7 +17,8 @@ a 32-bit register port on its north side. It holds 23 SRAM macros and about
 The block is not signed off. The figures in these notes come from the final
 database of run 20 (commit ``a7ed6ee``), which is routed with the detailed
 router stopped after its first iteration, and from the analyses of that
-database named in each section. Section Open items lists what is not met.
+database named in each section. The rates in section Open items come from
+the bench on commit ``b6beeb3``. That section lists what is not met.
 
 Hand-off views
 ==============
@@ -78,10 +79,9 @@ the output hold up to 104.6 ps better than the block at SS.
 
 The arcs carry the block's own on-chip variation, the SDC's 5% early and
 late on cells and nets (no port arc passes an SRAM macro, section SRAM
-arcs). ``write_timing_model``
-sets every derate aside while it times the arcs, so
-``flow/scripts/views/model.tcl`` times each arc again in the same session
-with the derates in place and writes it over the value left by
+arcs). ``write_timing_model`` sets every derate aside while it times the
+arcs, so ``flow/scripts/views/model.tcl`` times each arc again in the same
+session with the derates in place and writes it over the value left by
 ``write_timing_model``. Input constraints are the worst over the endpoints
 that each port reaches, output arcs are moved to the block's arrival at
 the SDC's 4 fF load, and the clock tree arcs are scaled by the derates. An
@@ -415,8 +415,9 @@ it draws one obstruction of the track width over the full height on each of
 the block's own 3,194 tracks, and the reserved tracks lie open between
 them. Every obstruction has the minimum width, so a wire on a reserved track
 keeps the ordinary spacing. The abstract check holds this against the
-routed layout: no M7 obstruction within 0.048 um of a reserved track centre,
-and every M7 shape of the layout under an obstruction.
+routed layout. It fails when an M7 obstruction lies within 0.048 um of a
+reserved track centre, or when an M7 shape of the layout lies outside the
+obstructions.
 
 The reserved tracks stay on the SoC's track grid only if the block is
 placed so that its origin lies 0.144 um left of one of the SoC's reserved
@@ -461,10 +462,13 @@ run), run 20's database drops as below (record 21-ir-drop).
 
 The block's share of the SoC's drop is therefore about 1.6% on each rail
 at the worst spot, in the central channel below the north bank row. The
-SoC's own drop up to the M9 pins adds to it. The SoC must feed every strap
-along its length, because an M9 strap fed at one end alone has about 59 ohm
-from end to end. With the tool's default activity in place of the workload,
-the drop reads 3.21% and 3.66% at SS, as in the flow's own report.
+SoC's own drop up to the M9 pins adds to it, so a 3% limit on the whole
+path leaves the SoC's grid about 1.4% (3% less 1.62% on ``VSS`` at SS).
+
+The SoC must feed every strap along its length, because an M9 strap fed at
+one end alone has about 59 ohm from end to end. With the tool's default
+activity in place of the workload, the drop reads 3.21% and 3.66% at SS, as
+in the flow's own report.
 
 Power on the workload
 ---------------------
@@ -498,7 +502,9 @@ All 17,246 flops are scan flops on 12 chains, chain i from ``scan_in[i]`` to
 ``test_mode`` at 1. ``scan_en`` opens every clock gate and selects the scan
 input of every flop, and ``test_mode`` hands the internal reset to ``rst_n``.
 In functional mode both must be held at 0, ``scan_in`` must be driven to a
-defined level, and ``scan_out`` may be left open.
+defined level, and ``scan_out`` may be left open. The scan ports stand on
+the north edge over the west column, beside ``rst_n`` (section Pin edges),
+and their budgets are those of section Budgets.
 
 The SDFH scan flops have an inverting output only, so some chains invert.
 The chains of run 20 are given below, from the scan shift simulation of its
@@ -551,8 +557,8 @@ Bank access latency
 
 Every buffer access takes five cycles from the registered request to the
 port output register, for every bank and both read ports, without bank
-conflict. ``scripts/bank_latency.py`` measures this on the final netlist:
-it drives one 256-byte MSDU on ``host_tx`` and one MPDU on ``sec_rx`` at the
+conflict. ``scripts/bank_latency.py`` measures this on the final netlist.
+It drives one 256-byte MSDU on ``host_tx`` and one MPDU on ``sec_rx`` at the
 ports, which the packer and the splitter read from all 16 banks, and times
 each read from its request register to the read tree's port register. Run
 20's final netlist gave the result below (``runs/bank_latency.csv``).
@@ -577,45 +583,65 @@ Open items
 ==========
 
 The block is not signed off. The misses below stand in the project's
-pending list, each with its figure, and every view of run 20 carries them.
-In particular the GDS of run 20 holds the detailed router's open
-violations and is neither DRC nor LVS clean.
+pending list, each with its figure and the run that gave it. Every view of
+run 20 carries the layout and timing misses. In particular the GDS of run
+20 holds the detailed router's open violations and is neither DRC nor LVS
+clean. The rates are those of the current RTL, and run 20's netlist holds
+the RTL from before run 21, whose rates the last column also gives.
 
 .. list-table::
    :header-rows: 1
-   :widths: 26 56 18
+   :widths: 22 52 26
 
    * - Item
      - Figure
      - Run
    * - Detailed routing
      - Router stopped after iteration 0 with 62,421 violations (30,980 by
-       sign-off's count), 4,957 shorts
+       sign-off's count), 4,957 shorts. Sign-off's routing check fails 36
+       of 40 items, the largest being 11,964 M2 end-of-line keep-outs,
+       2,830 M2 shorts and 2,063 M4 end-of-line keep-outs.
      - 20
    * - DRC
-     - 1,756 markers on 168 of 837 windows (514 M4 spacing, 438 V4 spacing,
-       297 M4 bends)
+     - 18 of 21 deck items fail, with 1,756 markers on 168 of 837 windows
+       (514 M4 spacing, 438 V4 spacing, 297 M4 bends)
      - 20
    * - LVS
      - 1,988 shorts, ``VDD`` to ``VSS`` among them
      - 20
    * - Setup
-     - -43.8 ps at SS on 86 endpoints, the worst from the packer's fill
-       count to its emit-beat registers
+     - -43.8 ps at SS on 86 endpoints (-1.0 ns in all), the worst from the
+       packer's fill count to its emit-beat registers. The ECO stage is off
+       while the route stops after iteration 0.
      - 20
    * - Hold
      - -8.7 ps at FF on 87 endpoints, -1.7 ps at TT, -0.05 ps at SS (one
-       input)
+       input). The worst is a bank write-data register's scan input, then
+       the splitter's skid registers.
      - 20
    * - Clock slew
      - 64.9 ps against 60 ps at TT on 11 of 17,246 register clock pins
+       (bank 10 write-data registers)
      - 20
    * - Slew
-     - 295 pins at SS (worst 544 ps against 320 ps), 154 at TT, 157 at FF
+     - 295 pins at SS (worst 544 ps against 320 ps), 154 at TT, 157 at FF.
+       The global route stage of run 20 repaired setup only.
      - 20
    * - Rate of each stream alone
-     - 99.73% against 100%, and 83.51% on two-cell frames
-     - 20
-   * - Rate of all four streams on 60 and 96-byte frames
-     - 46.47% and 71.9% on ``sec_tx`` against 85%
-     - 20
+     - 99.83% against 100% (``host_rx``, lowest of draws 1 to 4).
+       ``host_rx`` alone loses up to six single cycles in 3,100, and
+       ``host_tx`` one or two.
+     - Bench run ``alone``, commit ``b6beeb3``. Run 20's RTL gave 99.73%
+       on ``sec_tx`` and 83.51% on ``host_tx`` two-cell frames (records
+       21-rtl-timing and 21-rtl-rates).
+   * - Rate of ``sec_rx`` alone on five-beat MPDUs
+     - 83.51% against 100% on single-subframe MPDUs of 65, 72 and 80 bytes
+       with ``host_rx`` always ready, one idle cycle in each MPDU. MPDUs of
+       60 and 128 bytes pass at 100%.
+     - Bench run ``alone``, commit ``b6beeb3``
+   * - Rate of all four streams on 96-byte frames
+     - 78.30% on ``sec_tx`` against 85%, lowest of draws 1 to 32. The
+       descriptor FIFO to the packer is full in most cycles, so the packer
+       and the buffer's read service set the rate.
+     - Bench run ``stress``, commit ``b6beeb3``. Run 20's RTL gave 46.47%
+       on 60-byte and 71.9% on 96-byte frames (record 21-rtl-rates).
