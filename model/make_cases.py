@@ -3,47 +3,6 @@
 # make_cases.py
 # Directed test cases from the reference model
 # =============================================================================
-#
-# Each case is a folder tests/cases/<case>/ with four files that $readmemh
-# reads into a logic [127:0] array. Every file starts with a comment line
-# naming this script, and every record starts with a 128-bit header word.
-#
-#   input.hex      stimulus in order
-#   sec_tx.hex     expected A-MSDUs, by station, in order within a station
-#   host_rx.hex    expected MSDUs, in order
-#   registers.hex  expected register and station-entry values at the end
-#
-# tests/cases/index.txt names every case folder, one a line, and the
-# bench's cases run takes its list from there. --check compares the index
-# with the folders and writes nothing.
-#
-# Frame header (types 01 host_tx, 02 sec_rx, 11 sec_tx, 12 host_rx),
-# followed by its data beats, byte 0 in bits [7:0] of each beat:
-#
-#   [127:120]  type          [119:104]  beats that follow
-#   [103:96]   station       [95:92]    TID
-#   [91:78]    length        [77:30]    PN (0 for host_tx)
-#
-# The beat count of an input frame can differ from ceil(length/16) on
-# purpose, and the frame is then driven with last on its final beat.
-#
-# Register header (no beats follow):
-#
-#   [127:120]  type          [119:112]  station
-#   [111:108]  table (0 transmit, 1 receive)
-#   [107:96]   address       [95:64]    mask
-#   [63:32]    entry [63:32] (type 14)  [31:0] value or entry [31:0]
-#
-#   03  write value to address
-#   04  poll address until (read & mask) == value
-#   05  read the station entry through STA_INDEX and STA_COMMAND until
-#       (STA_DATA1 & mask) == value
-#   13  at the end, (read of address & mask) must equal value
-#   14  at the end, the station entry must equal [63:0] of the header
-#   FF  end of file
-#
-# host_tx and sec_rx records are driven on their own streams in file order.
-# A register record waits until every earlier input record is complete.
 
 import random
 import sys
@@ -62,6 +21,35 @@ CASE_FILES = ("input", "sec_tx", "host_rx", "registers")
 ALL_ONES = model.PN_MASK
 
 # ---- Records ----------------------------------------------------------------
+
+# Every record starts with a 128-bit header word. A frame header (types 01
+# host_tx, 02 sec_rx, 11 sec_tx, 12 host_rx) is followed by its data beats,
+# byte 0 in bits [7:0] of each beat.
+#
+#   [127:120]  type          [119:104]  beats that follow
+#   [103:96]   station       [95:92]    TID
+#   [91:78]    length        [77:30]    PN (0 for host_tx)
+#
+# The beat count of an input frame can differ from ceil(length/16) on
+# purpose, and the frame is then driven with last on its final beat.
+#
+# A register header has no beats.
+#
+#   [127:120]  type          [119:112]  station
+#   [111:108]  table (0 transmit, 1 receive)
+#   [107:96]   address       [95:64]    mask
+#   [63:32]    entry [63:32] (type 14)  [31:0] value or entry [31:0]
+#
+#   03  write value to address
+#   04  poll address until (read & mask) == value
+#   05  read the station entry through STA_INDEX and STA_COMMAND until
+#       (STA_DATA1 & mask) == value
+#   13  at the end, (read of address & mask) must equal value
+#   14  at the end, the station entry must equal [63:0] of the header
+#   FF  end of file
+#
+# host_tx and sec_rx records are driven on their own streams in file order.
+# A register record waits until every earlier input record is complete.
 
 def frame_header(kind, station, tid, length, pn, beats):
     return (kind << 120) | (beats << 104) | (station << 96) | (tid << 92) | (length << 78) | (pn << 30)
@@ -152,6 +140,14 @@ class Case:
             self.expect_register(address)
 
     # ---- Files --------------------------------------------------------------
+
+    # Each case folder holds four files that $readmemh reads into a
+    # logic [127:0] array, each after a comment line naming this script.
+    #
+    #   input.hex      stimulus in order
+    #   sec_tx.hex     expected A-MSDUs, by station, in order within a station
+    #   host_rx.hex    expected MSDUs, in order
+    #   registers.hex  expected register and station-entry values at the end
 
     def save(self):
         folder = CASES / self.name
@@ -373,6 +369,7 @@ def rx_rules():
 
 # ---- Index ------------------------------------------------------------------
 
+# The bench's cases run takes its list from the index, one folder a line.
 # Every folder that holds a case file is listed, so that a folder with a
 # missing file fails in the bench instead of being left out.
 def case_folders():

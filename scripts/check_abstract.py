@@ -2,9 +2,6 @@
 # check_abstract.py
 # Hold the LEF abstract and pin order to the layout
 # =============================================================================
-#
-# python3 scripts/check_abstract.py build/views/aare_amsdu.lef build/flow/final.odb
-#     [--pins build/views/aare_amsdu_pins.csv]
 
 import argparse
 import bisect
@@ -312,7 +309,7 @@ def check_pin_order(report, path, block):
                 f"{'sorted' if ordered else 'not sorted'} by edge and offset"
                 + (f", first wrong {wrong[0]}" if wrong else "") + (f", first missing {missing[0]}" if missing else ""))
 
-    # Edges of the specification (Floorplan, Pins)
+    # Pin edges
     astray = [row["pin"] for row in rows
               if next((edge for pattern, edge in PIN_EDGES if fnmatch.fnmatchcase(row["pin"], pattern)), None)
               != row["edge"]]

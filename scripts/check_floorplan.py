@@ -2,9 +2,6 @@
 # check_floorplan.py
 # Hold the placed block to its floorplan and scan targets
 # =============================================================================
-#
-# python3 scripts/check_floorplan.py build/flow/place.odb [flow/config.mk]
-#     [--floorplan build/flow/floorplan.odb]
 
 import argparse
 import os

@@ -3,8 +3,6 @@
 # check_gds.py
 # Hold the hand-off GDS to the final layout
 # =============================================================================
-#
-# python3 scripts/check_gds.py build/views/aare_amsdu.gds build/flow/final.odb
 
 import argparse
 import collections

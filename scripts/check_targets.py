@@ -2,10 +2,6 @@
 # check_targets.py
 # Targets of the final block that sign-off does not measure
 # =============================================================================
-#
-# python3 scripts/check_targets.py [build/flow/final.odb]
-#     [--floorplan build/flow/floorplan.odb]
-#     [--report build/signoff/aare_amsdu/report.json]
 
 import argparse
 import hashlib
@@ -224,8 +220,8 @@ def sha256(path):
 
 
 def check_clock(report, report_path, layout_path):
-    # The specification sets no bound on skew or insertion delay. Port
-    # registers are held to the mean arrival by sign-off's own clock check.
+    # Reported without a bound. The tree's own targets hold after the clock
+    # tree stage, and sign-off's clock check holds the port registers.
     targets = (("clock skew", "clock_skew_ns"), ("insertion delay", "clock_latency_ns"))
     try:
         with open(report_path) as handle:

@@ -3,14 +3,6 @@
 # congestion_map.py
 # Global-route congestion picture and worst bins
 # =============================================================================
-"""Usage: openroad -python -exit scripts/congestion_map.py DATABASE.odb OUT.png [BIN_UM]
-
-Reads the usage and capacity that global routing leaves in each GCell of
-the database. A pixel is one GCell, coloured by the usage of its signal
-layers over their capacity (black for no capacity, green up to 50%, yellow
-at 80%, red at 100% and over). The report lists the fullest BIN_UM bins (default 10 um) with the
-usage of each layer over its capacity there.
-"""
 
 import os
 import sys
@@ -59,9 +51,19 @@ def colour(ratio):
     return (200, 0, 0)
 
 
+USAGE = """Usage: openroad -python -exit scripts/congestion_map.py DATABASE.odb OUT.png [BIN_UM]
+
+Reads the usage and capacity that global routing leaves in each GCell of
+the database. A pixel is one GCell, coloured by the usage of its signal
+layers over their capacity (black for no capacity, green up to 50%, yellow
+at 80%, red at 100% and over). The report lists the fullest BIN_UM bins
+(default 10 um) with the usage of each layer over its capacity there.
+"""
+
+
 def main():
     if len(sys.argv) not in (3, 4):
-        sys.exit(__doc__)
+        sys.exit(USAGE)
     database, block = read_block(sys.argv[1])
     size = float(sys.argv[3]) if len(sys.argv) == 4 else 10.0
     um = block.getDbUnitsPerMicron()

@@ -3,12 +3,6 @@
 # density_map.py
 # Cell density picture and worst bins
 # =============================================================================
-"""Usage: openroad -python -exit scripts/density_map.py DATABASE.odb OUT.png [BIN_UM]
-
-The picture has 1 um bins by cell centre (white empty, dark blue full, macros
-grey, 3 pixels per um). The report lists the densest BIN_UM bins (default
-10 um), counting cell area against the area that macros leave free.
-"""
 
 import os
 import sys
@@ -120,9 +114,17 @@ def picture(block, path):
     write_png(path, width * PIXELS_PER_UM, height * PIXELS_PER_UM, lines)
 
 
+USAGE = """Usage: openroad -python -exit scripts/density_map.py DATABASE.odb OUT.png [BIN_UM]
+
+The picture has 1 um bins by cell centre (white empty, dark blue full, macros
+grey, 3 pixels per um). The report lists the densest BIN_UM bins (default
+10 um), counting cell area against the area that macros leave free.
+"""
+
+
 def main():
     if len(sys.argv) not in (3, 4):
-        sys.exit(__doc__)
+        sys.exit(USAGE)
     block = read_block(sys.argv[1])
     picture(block, sys.argv[2])
     report(block, float(sys.argv[3]) if len(sys.argv) == 4 else 10.0)
