@@ -3,14 +3,14 @@
 # Build, check and sign off Aare-AMSDU
 # =============================================================================
 
-SHELL        := /bin/bash
-.SHELLFLAGS  := -o pipefail -c
-CONFIG       := signoff/aare_amsdu.toml
-SIGNOFF      := signoff run $(CONFIG)
-SIGNOFF_OUT  := build/signoff
+SHELL         := /bin/bash
+.SHELLFLAGS   := -o pipefail -c
+CONFIG        := signoff/aare_amsdu.toml
+SIGNOFF       := signoff run $(CONFIG)
+SIGNOFF_OUT   := build/signoff
 SIGNOFF_FLAGS ?=
-PYTHON       ?= python3
-RUN          ?=
+PYTHON        ?= python3
+RUN           ?=
 
 .PHONY: help ci test cases-index bench mutants coverage function model early \
         check-floorplan check-layout maps picture fourstate latency mutant-proof targets scan-shift checks \
@@ -84,8 +84,8 @@ targets:
 	$(PYTHON) scripts/check_targets.py build/flow/final.odb --floorplan build/flow/floorplan.odb --report $(SIGNOFF_OUT)/full/report.json
 
 # The mutants of the splitter's chase count reset and of the walker's
-# close_valid reset survive the bench, because they are equivalent; this
-# proves them by induction
+# close_valid reset survive the bench because they are equivalent, which
+# this target proves by induction
 mutant-proof:
 	$(PYTHON) tests/formal/run_mutant_proofs.py
 
@@ -93,11 +93,10 @@ checks: fourstate latency mutant-proof
 
 # ---- Analyses ---------------------------------------------------------------
 
-# Static IR drop under stated assumptions: corner (tt, ss), activity file
-# (empty for the tool's default), macro power (liberty, specification,
-# both), layers made ideal and the tool's source model. The activity is the
-# one that sign-off annotates from the workload run. ir-grid alone reuses
-# the instance powers of the run named IR_POWER.
+# Static IR drop under stated assumptions. The activity is the one that
+# sign-off annotates from the workload run, and an empty IR_ACTIVITY leaves
+# the tool's default. ir-grid alone reuses the instance powers of the run
+# named IR_POWER.
 IR_CORNER   ?= tt
 IR_ACTIVITY ?= $(SIGNOFF_OUT)/full/activity/activity.tcl
 IR_MACROS   ?= specification

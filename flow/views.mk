@@ -46,8 +46,8 @@ endef
 views: final
 	$(VIEWS_MAKE) views-only
 
-# Sessions run one after another: the corner sessions write the SPEF that
-# the SDC sessions read.
+# Sessions run one after another, because the SDC sessions read the SPEF
+# that the corner sessions write
 views-only:
 	rm -f $(VIEWS_DIR)/aare_amsdu* $(VIEWS_DIR)/bank_latency.csv
 	mkdir -p $(VIEWS_WORK)

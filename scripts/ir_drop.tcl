@@ -52,7 +52,7 @@ if {$step eq "power"} {
   }
   report_power
 
-  # Full-clock macro power of the specification (Power grid and layers), in W
+  # Full-clock macro power, in W
   dict set specified fakeram_256x128 3.0e-3
   dict set specified fakeram_256x64  2.0e-3
   dict set specified fakeram7_256x32 1.2e-3

@@ -315,7 +315,7 @@ end;
 
 function StationRequest(g : station_grant_t) : boolean;
 begin
-  -- read-modify-writes are atomic: no access in the write-back cycle
+  -- atomic read-modify-write, no access in the write-back cycle
   if sweep_row < STATIONS & HOLD_UNTIL_SWEPT | read_valid & ATOMIC_RMW then
     return false;
   endif;
@@ -528,7 +528,7 @@ begin
   endif;
 end;
 
--- Walk takes the opened station; the station read starts beside the first link read
+-- Walk start, station read beside the first link read
 procedure WalkerStart();
 begin
   walk_station := ahead_station;
@@ -673,7 +673,7 @@ begin
     sweep_row := sweep_row + 1;
   endif;
 
-  -- write-back cycle: the modified entry is written and returned
+  -- write-back cycle, entry written and returned
   if read_valid then
     s := read_station;
     value := read_data;

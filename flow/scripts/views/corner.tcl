@@ -128,7 +128,7 @@ foreach call $::views_delays {
       continue
     }
     set_timing_derate {
-      # Only the derates on every cell and net, not the SRAMs' own
+      # Global derates only, not the SRAMs'
       if {[llength $arguments] == 3 && [lindex $arguments 2] eq "-cell_delay"} {
         set derate([string range [lindex $arguments 0] 1 end]) $numbers
       }
@@ -173,8 +173,8 @@ if {[llength $reference] != 1} {
 }
 set reference [lindex $reference 0]
 
-# Clock arrival at the reference pin: late for the launch of input data and
-# the capture of hold at outputs, early for the other two
+# Clock arrival at the reference pin. Input launch and output hold capture
+# take the late arrival, the other two the early one.
 proc clock_arrival {pin side} {
   set times {}
   set vertex [lindex [[get_pins $pin] vertices] 0]

@@ -3,21 +3,21 @@
 # Late and early timing models of one corner
 # =============================================================================
 
-# Sourced by corner.tcl once the constraints and parasitics are in place.
-# write_timing_model sets every derate of the SDC aside while it times the
-# arcs, the SRAMs' own included, so each arc is timed again here with the
-# derates in place and written over the value that it left. One Liberty arc
-# gives an output a single delay for setup and hold alike, so the outputs
-# get two models: the latest arrival for -max, the earliest for -min.
+# Sourced by corner.tcl with the constraints and parasitics in place. Every
+# arc is timed again with the derates and written over the raw model's
+# value, because write_timing_model sets every derate aside, the SRAMs' own
+# included. Outputs get a late and an early model, because one Liberty arc
+# gives an output one delay for setup and hold alike.
 
 set raw $work/${design}_${corner}_raw.lib
 write_timing_model -library_name ${design}_$corner -cell_name $design $raw
 
 # ---- Input checks -----------------------------------------------------------
 
-# Worst over the endpoints that the port reaches, as write_timing_model
-# counts them: setup is data delay less capture clock latency plus the
-# setup time, hold is latency less data delay plus the hold time.
+# Worst over the endpoints that the port reaches, counted as in
+# write_timing_model. Setup is the data delay less the capture clock latency
+# plus the setup time, and hold is the latency less the data delay plus the
+# hold time.
 set arcs {}
 foreach port [all_inputs -no_clocks] {
   set name [get_full_name $port]
@@ -161,9 +161,9 @@ foreach line $lines {
       }
     }
     rising_edge {
-      # Shifted so that the table gives the block's arrival at the load
-      # that the block was timed with: the pin's own capacitance, which
-      # OpenSTA adds to a driver's load, and the SDC's set_load
+      # Shifted so that the table gives the block's arrival at the load it
+      # was timed with, which is the SDC's set_load plus the pin's own
+      # capacitance that OpenSTA adds to a driver's load
       set load [expr {$capacitance + [lindex $loads 0]}]
       set reference [table_value $index $values $load]
       foreach model $models {
