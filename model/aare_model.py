@@ -145,7 +145,7 @@ class AareModel:
         if address == RX_QUOTA:
             return self.rx_quota
         if address in (TX_USED, RX_USED):
-            # transaction level: every frame has left when the block is read
+            # every frame has left when a transaction-level block is read
             return 0
         if address in self.counters:
             return self.counters[address]

@@ -17,9 +17,9 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import liberty_to_verilog  # noqa: E402
 
-ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+ROOT      = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 NUM_BANKS = 16
-PORTS = ("split", "pack")
+PORTS     = ("split", "pack")
 
 BUFFER_RTL = [
     "rtl/aare_clock_gate.sv",
@@ -29,11 +29,11 @@ BUFFER_RTL = [
     "rtl/aare_read_tree.sv",
     "rtl/aare_buffer.sv",
 ]
-SRAM_MODEL = "sim/fakeram_256x128.v"
-GATE_MODEL = "sim/ICGx1_ASAP7_75t_L.v"
-BENCH = "tests/latency/aare_buffer_latency_tb.sv"
+SRAM_MODEL  = "sim/fakeram_256x128.v"
+GATE_MODEL  = "sim/ICGx1_ASAP7_75t_L.v"
+BENCH       = "tests/latency/aare_buffer_latency_tb.sv"
 FINAL_BENCH = "tests/latency/aare_amsdu_latency_tb.sv"
-FINAL_TOP = "aare_amsdu_latency_tb"
+FINAL_TOP   = "aare_amsdu_latency_tb"
 
 
 class CheckError(Exception):

@@ -20,10 +20,10 @@ except ImportError:
 
 # ---- Reserved M7 tracks -----------------------------------------------------
 
-M7_GROUP_UM = 0.192
+M7_GROUP_UM    = 0.192
 M7_RESERVED_UM = 0.144
-EDGE_ORDER = ["west", "north", "east", "south"]
-PIN_COLUMNS = ["pin", "edge", "index", "offset_um", "x_um", "y_um", "layer"]
+EDGE_ORDER     = ["west", "north", "east", "south"]
+PIN_COLUMNS    = ["pin", "edge", "index", "offset_um", "x_um", "y_um", "layer"]
 PIN_EDGES = [("host_*", "west"), ("sec_*", "east"), ("reg_*", "north"), ("scan_*", "north"),
              ("test_mode", "north"), ("clk", "north"), ("rst_n", "north")]
 

@@ -16,14 +16,14 @@ except ImportError:
 
 # ---- Targets ----------------------------------------------------------------
 
-UTILIZATION_PCT = 46.0
+UTILIZATION_PCT           = 46.0
 UTILIZATION_TOLERANCE_PCT = 2.0
-ASPECT_RANGE = (1.0, 1.25)
-CHANNEL_RANGE_UM = (12.0, 26.0)
-SCAN_CHAINS = 12
-TOP_SIGNAL_LEVEL = 7
-M7_GROUP_UM = 0.192
-M7_RESERVED_UM = 0.144
+ASPECT_RANGE              = (1.0, 1.25)
+CHANNEL_RANGE_UM          = (12.0, 26.0)
+SCAN_CHAINS               = 12
+TOP_SIGNAL_LEVEL          = 7
+M7_GROUP_UM               = 0.192
+M7_RESERVED_UM            = 0.144
 
 MACRO_COUNTS = {"fakeram_256x128": 16, "fakeram7_256x32": 5, "fakeram_256x64": 2}
 EDGES = [("host_*", "west"), ("sec_*", "east"), ("reg_*", "north"), ("scan_*", "north"),
@@ -123,7 +123,7 @@ def check_macros(report, block, settings, um):
     tables = [inst for inst in macros if inst.getMaster().getName() == "fakeram_256x64"]
     problems = []
 
-    # Bank rows: 0 to 7 flush north, 8 to 15 flush south, facing pairs
+    # Bank rows in facing pairs, 0 to 7 flush north and 8 to 15 flush south
     if [index_of(bank) for bank in banks] != list(range(16)):
         problems.append("bank indices are not 0 to 15")
     else:
@@ -136,8 +136,8 @@ def check_macros(report, block, settings, um):
                     problems.append(f"bank {index_of(bank)} not flush with the {edge} core edge")
             problems += facing_pairs(row, f"{edge} bank row", um)
 
-    # Link row: AARE_LINK_GAP above the south row, two facing pairs, queue
-    # table back to back
+    # Link row, two facing pairs and the queue table back to back,
+    # AARE_LINK_GAP above the south row
     if len(links) == 4 and len(queue) == 1 and len(banks) == 16:
         link_y = banks[8].getBBox().yMax() + round(float(settings["AARE_LINK_GAP"]) * um)
         for inst in links + queue:
@@ -149,7 +149,7 @@ def check_macros(report, block, settings, um):
     else:
         problems.append("no four indexed link banks and one queue table")
 
-    # Station tables: stacked, R0, in the north-east corner
+    # Station tables stacked in the north-east corner, R0
     if len(tables) == 2:
         upper, lower = sorted(tables, key=lambda inst: -inst.getBBox().yMax())
         if any(inst.getOrient() != "R0" or inst.getBBox().xMax() != core.xMax() for inst in tables):

@@ -12,7 +12,7 @@ import odb
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from png_image import write_png  # noqa: E402
 
-LAYERS = ["M2", "M3", "M4", "M5", "M6", "M7"]
+LAYERS     = ["M2", "M3", "M4", "M5", "M6", "M7"]
 WORST_BINS = 12
 
 

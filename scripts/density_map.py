@@ -12,9 +12,9 @@ import odb
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from png_image import write_png  # noqa: E402
 
-PIXELS_PER_UM = 3
-WORST_BINS = 12
-MIN_FREE_SHARE = 0.3
+PIXELS_PER_UM    = 3
+WORST_BINS       = 12
+MIN_FREE_SHARE   = 0.3
 SKIPPED_PREFIXES = ("TAPCELL", "FILL")
 
 

@@ -11,8 +11,8 @@ import re
 import subprocess
 import sys
 
-ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
-BENCH = "tests/fourstate/aare_amsdu_x_tb.sv"
+ROOT   = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+BENCH  = "tests/fourstate/aare_amsdu_x_tb.sv"
 MODELS = ["sim/fakeram_256x128.v", "sim/fakeram_256x64.v", "sim/fakeram7_256x32.v", "sim/ICGx1_ASAP7_75t_L.v"]
 
 

@@ -16,8 +16,8 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import liberty_to_verilog  # noqa: E402
 
-ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
-BENCH = "tests/scan/scan_shift_tb.sv"
+ROOT   = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+BENCH  = "tests/scan/scan_shift_tb.sv"
 MARGIN = 96
 
 

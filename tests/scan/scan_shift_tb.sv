@@ -19,7 +19,7 @@ module scan_shift_tb;
   // Shift mode at 100 MHz
   always #5 clk = ~clk;
 
-  // Functional inputs stay unconnected: in shift every flop takes SI
+  // Functional inputs stay unconnected, since in shift every flop takes SI
   `SCAN_TOP dut (
     .clk       (clk),
     .rst_n     (1'b1),
