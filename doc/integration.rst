@@ -586,8 +586,10 @@ The block is not signed off. The misses below stand in the project's
 pending list, each with its figure and the run that gave it. Every view of
 run 20 carries the layout and timing misses. In particular the GDS of run
 20 holds the detailed router's open violations and is neither DRC nor LVS
-clean. The rates are those of the current RTL, and run 20's netlist holds
-the RTL from before run 21, whose rates the last column also gives.
+clean. Setup and hold on paths through an SRAM macro rest on its
+typical-only view and are estimates (section SRAM models). The rates are
+those of the current RTL, and run 20's netlist holds the RTL from before
+run 21, whose rates the last column also gives.
 
 .. list-table::
    :header-rows: 1
