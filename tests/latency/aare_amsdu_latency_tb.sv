@@ -221,8 +221,8 @@ module aare_amsdu_latency_tb;
   endtask
 
   // Requests of cycle t are judged in cycle t+1, when the bank slices show
-  // which ones were granted: a read by issue_valid and issue_owner, a write
-  // by sram_write.
+  // which ones were granted, a read by issue_valid and issue_owner and a
+  // write by sram_write.
   task automatic judge_grants();
     int requested [NUM_BANKS];
     for (int bank = 0; bank < NUM_BANKS; bank++) begin
@@ -441,8 +441,8 @@ module aare_amsdu_latency_tb;
   initial begin
     int waited;
 
-    // MSDU bytes, and the one-subframe A-MSDU that carries them: DA and
-    // SA, the length of the rest big-endian, then the rest
+    // MSDU bytes, and the one-subframe A-MSDU that carries them (DA and SA,
+    // the big-endian length of the rest, then the rest)
     for (int k = 0; k < MSDU_LENGTH; k++) begin
       msdu[k] = 8'((k * 37 + 11) ^ (k >> 3));
     end
@@ -483,8 +483,8 @@ module aare_amsdu_latency_tb;
     end
     #0.25;
 
-    // Transmit path alone: the writer, then the packer reads. Frames are
-    // sent one at a time until the packer has read every bank.
+    // Transmit path alone, the writer and then the packer's reads. Frames
+    // are sent one at a time until the packer has read every bank.
     for (int frame = 0; frame < FRAMES && !covered(PACK); frame++) begin
       sec_tx_beats = 0;
       sec_tx_done  = 1'b0;
@@ -501,7 +501,7 @@ module aare_amsdu_latency_tb;
       #0.25;
     end
 
-    // Receive path alone: the writer, then the splitter reads
+    // Receive path alone, the writer and then the splitter's reads
     for (int frame = 0; frame < FRAMES && !covered(SPLIT); frame++) begin
       host_rx_beats = 0;
       host_rx_done  = 1'b0;
