@@ -1,6 +1,6 @@
 // ============================================================================
 // aare_bank_arbiter.sv
-// Per-bank round-robin arbitration of four ports
+// Per-bank arbitration of four ports
 // ============================================================================
 
 module aare_bank_arbiter #(
@@ -22,6 +22,10 @@ module aare_bank_arbiter #(
     end
   endfunction
 
+  // Splitter and receive writer ports
+  localparam int SPLIT_PORT    = 1;
+  localparam int RX_WRITE_PORT = 2;
+
   logic [3:0][NUM_BANKS-1:0] grant_by_port;
 
   for (genvar bank = 0; bank < NUM_BANKS; bank++) begin : g_bank
@@ -34,13 +38,23 @@ module aare_bank_arbiter #(
 
     // ---- Grant -------------------------------------------------------------
     // Port q outranks port p while the pointer lies in (p, q] around the
-    // ring, decoded from flops only so that it settles before the requests
+    // ring, decoded from flops only so that it settles before the requests.
+    // The receive writer outranks the splitter instead. The splitter reads
+    // each MPDU a fixed number of cycles after its write, so both ports can
+    // meet on one bank in every MPDU, and round robin would hand each such
+    // conflict to the splitter, since the writer was granted that bank last.
     for (genvar p = 0; p < 4; p++) begin : g_port
       logic [3:0] outranks;
 
       for (genvar q = 0; q < 4; q++) begin : g_other
         localparam logic [3:0] WINDOW = ring_window(p, q);
-        assign outranks[q] = |(first_port & WINDOW);
+        if (p == SPLIT_PORT && q == RX_WRITE_PORT) begin : g_writer
+          assign outranks[q] = 1'b1;
+        end else if (p == RX_WRITE_PORT && q == SPLIT_PORT) begin : g_reader
+          assign outranks[q] = 1'b0;
+        end else begin : g_ring
+          assign outranks[q] = |(first_port & WINDOW);
+        end
       end
 
       assign request[p]             = request_valid[p] && request_bank[p] == 4'(bank);
