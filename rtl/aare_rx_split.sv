@@ -38,8 +38,10 @@ module aare_rx_split #(
   output logic         msdu_event
 );
 
-  // The cell index width does not depend on the bank count
-  localparam int DATA_DEPTH     = 8;
+  // The cell index width does not depend on the bank count. The read data
+  // queue holds six beats in flight, the two of the window and four more,
+  // which fill while the window pops none and cover the beats that pop two.
+  localparam int DATA_DEPTH     = 12;
   localparam int CELL_DEPTH     = 4;
   localparam int SIDEBAND_DEPTH = 4;
   localparam int FREE_DEPTH     = 4;
@@ -297,10 +299,24 @@ module aare_rx_split #(
 
   logic [127:0] data_entry [DATA_DEPTH];
   logic [DATA_DEPTH-1:0] data_tag;
-  logic [2:0]   tag_write_pointer;
-  logic [2:0]   data_write_pointer;
-  logic [2:0]   data_read_pointer;
+  logic [3:0]   tag_write_pointer;
+  logic [3:0]   data_write_pointer;
+  logic [3:0]   data_read_pointer;
+  logic [3:0]   data_high_pointer;
+  logic [3:0]   data_after_high;
+  logic [3:0]   data_after_next;
   logic [3:0]   data_count;
+
+  // Pointer step around the queue
+  function automatic logic [3:0] data_step(logic [3:0] pointer, logic [1:0] step);
+    logic [4:0] sum;
+    sum = {1'b0, pointer} + {3'd0, step};
+    return (sum >= 5'(DATA_DEPTH)) ? 4'(sum - 5'(DATA_DEPTH)) : sum[3:0];
+  endfunction
+
+  // Read pointer steps from flops, so that the late pop count only selects
+  assign data_after_high = data_step(data_high_pointer, 2'd1);
+  assign data_after_next = data_step(data_high_pointer, 2'd2);
 
   for (genvar i = 0; i < DATA_DEPTH; i++) begin : g_data
     logic         data_clk;
@@ -308,7 +324,7 @@ module aare_rx_split #(
 
     aare_clock_gate u_data_gate (
       .clk         (clk),
-      .enable      ((split_read_valid & (data_write_pointer == 3'(i))) | reset),
+      .enable      ((split_read_valid & (data_write_pointer == 4'(i))) | reset),
       .test_enable (scan_en),
       .gated_clk   (data_clk)
     );
@@ -323,20 +339,34 @@ module aare_rx_split #(
   always_ff @(posedge clk) begin
     if (reset) begin
       data_tag           <= '0;
-      tag_write_pointer  <= 3'd0;
-      data_write_pointer <= 3'd0;
-      data_read_pointer  <= 3'd0;
+      tag_write_pointer  <= 4'd0;
+      data_write_pointer <= 4'd0;
+      data_read_pointer  <= 4'd0;
+      data_high_pointer  <= 4'd1;
       data_count         <= 4'd0;
       occupancy          <= 4'd0;
     end else begin
       if (request_load) begin
         data_tag[tag_write_pointer] <= head_cell_end & head_final;
-        tag_write_pointer           <= tag_write_pointer + 3'd1;
+        tag_write_pointer           <= data_step(tag_write_pointer, 2'd1);
       end
       if (split_read_valid) begin
-        data_write_pointer <= data_write_pointer + 3'd1;
+        data_write_pointer <= data_step(data_write_pointer, 2'd1);
       end
-      data_read_pointer <= data_read_pointer + {1'b0, split_pops};
+      case (split_pops)
+        2'd0: begin
+          data_read_pointer <= data_read_pointer;
+          data_high_pointer <= data_high_pointer;
+        end
+        2'd1: begin
+          data_read_pointer <= data_high_pointer;
+          data_high_pointer <= data_after_high;
+        end
+        default: begin
+          data_read_pointer <= data_after_high;
+          data_high_pointer <= data_after_next;
+        end
+      endcase
       data_count        <= data_count + {3'd0, split_read_valid} - {2'd0, split_pops};
       occupancy         <= occupancy + {3'd0, request_load} - {2'd0, split_pops};
     end
@@ -435,7 +465,7 @@ module aare_rx_split #(
   logic         host_skid_valid;
 
   assign window_low       = data_entry[data_read_pointer];
-  assign window_high      = data_entry[data_read_pointer + 3'd1];
+  assign window_high      = data_entry[data_high_pointer];
   assign window_low_final = data_tag[data_read_pointer];
   assign window_ready     = (data_count >= 4'd2) | ((data_count == 4'd1) & window_low_final);
   assign window           = {window_high, window_low};
