@@ -1787,15 +1787,22 @@ module aare_amsdu_tb;
 
   task automatic drain(input string where, input int timeout = 30000);
     longint start;
+    longint limit;
+    int busy;
     start = cycle;
     if (sec_tx_busy_percent >= 100) sec_tx_busy_percent = 0;
     if (host_rx_busy_percent >= 100) host_rx_busy_percent = 0;
+
+    // A sink that is busy in 95% of cycles takes 20 times as long to empty a
+    // full quota, so the limit grows with the busier output sink
+    busy  = (sec_tx_busy_percent > host_rx_busy_percent) ? sec_tx_busy_percent : host_rx_busy_percent;
+    limit = longint'(timeout) * 100 / (100 - busy);
     forever begin
       @(negedge clk);
       if (!traffic_busy()) break;
-      if (cycle - start > timeout) begin
+      if (cycle - start > limit) begin
         fail($sformatf("%s: traffic did not drain in %0d cycles: %0d transmit frames queued, %0d host_rx frames expected, %0d + %0d pending",
-                       where, timeout, tx_queued_total, rx_expect.size(), tx_pending.size(), rx_pending.size()));
+                       where, limit, tx_queued_total, rx_expect.size(), tx_pending.size(), rx_pending.size()));
         for (int s = 0; s < 256; s++)
           if (tx_queue[s].size() != 0)
             note($sformatf("station %0d: %0d frames left, next PN %h, code %0d", s, tx_queue[s].size(), tx_next_pn[s], tx_code[s]));
