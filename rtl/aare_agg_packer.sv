@@ -130,6 +130,7 @@ module aare_agg_packer (
   logic [5:0]  response_cells_minus_one;
   logic        frame_done;
   logic        amsdu_done;
+  logic        amsdu_next;
   logic        chase_valid;
   logic [9:0]  chase_cell;
   logic [1:0]  chase_kind;
@@ -197,10 +198,19 @@ module aare_agg_packer (
       end
     endcase
 
+    // The head read of the next queued A-MSDU leaves with the last response
+    // of this one. Two idle cycles there took about a tenth of the chase on
+    // A-MSDUs of three short frames, where the chase sets the rate.
     amsdu_done = frame_done && (frames_left == 12'd1);
-    if (frame_done && !amsdu_done) begin
+    amsdu_next = amsdu_done && (descriptor_link != descriptor_write);
+    if (frame_done && (!amsdu_done || amsdu_next)) begin
       chase_valid = 1'b1;
-      chase_cell  = (read_kind == READ_HEAD || read_kind == READ_LAST) ? pack_link_data[9:0] : next_frame;
+      if (amsdu_done)
+        chase_cell = descriptor_head_q[descriptor_link[1:0]];
+      else if (read_kind == READ_HEAD || read_kind == READ_LAST)
+        chase_cell = pack_link_data[9:0];
+      else
+        chase_cell = next_frame;
       chase_kind  = READ_HEAD;
     end
   end
@@ -229,12 +239,14 @@ module aare_agg_packer (
       else if (response)
         in_flight <= 1'b0;
 
-      if (amsdu_start) begin
-        amsdu_active    <= 1'b1;
-        pending_valid   <= 1'b1;
+      if (amsdu_start || amsdu_next)
         descriptor_link <= descriptor_link + 3'd1;
+
+      if (amsdu_start) begin
+        amsdu_active  <= 1'b1;
+        pending_valid <= 1'b1;
       end
-      else if (amsdu_done)
+      else if (amsdu_done && !amsdu_next)
         amsdu_active <= 1'b0;
 
       if (!amsdu_start) begin
@@ -274,7 +286,9 @@ module aare_agg_packer (
         pending_cell <= chase_cell;
       if (chase_valid)
         read_kind <= chase_kind;
-      if (frame_done)
+      if (amsdu_next)
+        frames_left <= descriptor_frames_q[descriptor_link[1:0]];
+      else if (frame_done)
         frames_left <= frames_left - 12'd1;
     end
 
