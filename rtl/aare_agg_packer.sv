@@ -52,7 +52,7 @@ module aare_agg_packer (
   localparam int OP_DEPTH     = 4;
   localparam int RECORD_DEPTH = 8;
   localparam int DATA_DEPTH   = 8;
-  localparam int FREE_DEPTH   = 4;
+  localparam int FREE_DEPTH   = 8;
 
   localparam logic [1:0] ENTRY_SINGLE = 2'd3;
 
@@ -387,13 +387,13 @@ module aare_agg_packer (
   logic        request_load;
   logic        window_accept;
   logic        window_remove;
-  logic [2:0]  free_count;
+  logic [3:0]  free_count;
   logic        free_push;
 
   assign request_load = (!pack_request_valid || pack_request_grant)
                      && (op_count != 3'd0)
                      && ((outstanding < 4'(DATA_DEPTH)) || window_remove)
-                     && (free_count <= 3'(FREE_DEPTH - 2));
+                     && (free_count <= 4'(FREE_DEPTH - 2));
   assign op_pop       = request_load && (op_beat == op_last_beat[op_read]);
   assign free_push    = pack_request_valid && pack_request_grant && request_last;
 
@@ -424,10 +424,12 @@ module aare_agg_packer (
 
   // ---- Cell frees -------------------------------------------------------------------
   // A middle cell is held back while its own link entry is still being read,
-  // because the free overwrites that entry.
+  // because the free overwrites that entry. The queue holds eight cells,
+  // since a free waits in the manager while any link read of the packer is
+  // queued there, and the chase keeps one queued in most cycles.
   logic [9:0]  free_cell [FREE_DEPTH];
-  logic [1:0]  free_write;
-  logic [1:0]  free_read;
+  logic [2:0]  free_write;
+  logic [2:0]  free_read;
   logic        free_pop;
 
   always_ff @(posedge clk) begin
@@ -436,19 +438,19 @@ module aare_agg_packer (
   end
 
   assign pack_free_cell  = free_cell[free_read];
-  assign pack_free_valid = (free_count != 3'd0) && !(block_valid && (block_cell == pack_free_cell));
+  assign pack_free_valid = (free_count != 4'd0) && !(block_valid && (block_cell == pack_free_cell));
   assign free_pop        = pack_free_valid && pack_free_ready;
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      free_write <= 2'd0;
-      free_read  <= 2'd0;
-      free_count <= 3'd0;
+      free_write <= 3'd0;
+      free_read  <= 3'd0;
+      free_count <= 4'd0;
     end
     else begin
-      free_write <= free_write + 2'(free_push);
-      free_read  <= free_read + 2'(free_pop);
-      free_count <= free_count + 3'(free_push) - 3'(free_pop);
+      free_write <= free_write + 3'(free_push);
+      free_read  <= free_read + 3'(free_pop);
+      free_count <= free_count + 4'(free_push) - 4'(free_pop);
     end
   end
 
