@@ -674,8 +674,9 @@ allows.
    * - Requests
      - Outcome
    * - Two buffer ports on one bank
-     - One port is granted by round robin, and the other holds its request
-       and is served in a later cycle. Every granted access keeps its
+     - One port is granted by round robin, except that the receive writer
+       is granted over the splitter. The other holds its request and is
+       served in a later cycle. Every granted access keeps its
        5-cycle latency. Nothing is lost, and the ports see only a stall.
    * - A read and a write of one buffer cell
      - Cannot meet. A cell belongs to its writer until the frame is stored,

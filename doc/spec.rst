@@ -298,7 +298,21 @@ registers of the pipeline are placed as below.
 
 The arbiter sits in the middle of the central channel. It grants each bank
 to one of its requesting ports by round robin, from registered requests, so
-that a port learns its grant in the same cycle. A port reloads its request
+that a port learns its grant in the same cycle. The one exception is that
+the receive writer always wins a bank over the splitter. The splitter reads
+each MPDU a fixed number of cycles after the writer wrote it, and on short
+MPDUs that distance equals the period of the cell rotation, so the two ports
+can meet on one bank in every MPDU. Round robin gave each such meeting to
+the splitter, because the writer had been granted that bank last, and
+``sec_rx`` lost a cycle in every MPDU.
+
+The splitter cannot be starved by this rule. The receive writer requests
+one bank in two consecutive cycles only at a frame change, when a one-beat
+frame and the next frame's first cell lie in the same quad, which the
+rotation over quads allows only while a single quad has free cells. Every
+beat that the writer stores also holds a cell that only the splitter frees,
+so the writer stops at its quota at the latest and the splitter's request
+is then granted. Every other pair of ports stays in round robin. A port reloads its request
 register when it holds no request or its request was granted, and an
 ungranted request is held unchanged. The grant travels to the bank slice
 and drives the write-data select and the SRAM enables before edge 1, and is
@@ -585,6 +599,13 @@ ring therefore carry over from one A-MSDU to the next, and cover frames whose
 last beat holds only a few bytes. The packer sends one beat per cycle with no
 gap between A-MSDUs while the walker runs ahead.
 
+The packer finds the cells by a chain of link reads, one at a time, two
+for a frame of one or two cells (FIRST and LAST, or SINGLE alone), and a
+read takes at least three cycles. The head read of the next queued A-MSDU
+leaves in the cycle of the last response of the one before. Up to eight
+freed cells wait in the packer, because the buffer manager takes a packer
+free only while no packer link read is queued.
+
 A single-port table serves one access a cycle. Each frame costs the queue
 table one read and one write, and each A-MSDU one read and one write. With
 all four streams at 0.85 on 4-beat frames, the queue table is therefore at
@@ -656,7 +677,9 @@ MID entry for each cell. At the end it either pushes a descriptor on the
 the reservation. A full FIFO stalls ``sec_rx``.
 
 The splitter pops descriptors in order and reads the cells through buffer
-port 1. For each subframe it sends one ``host_rx`` frame of DA, SA and
+port 1. Its read data queue holds 12 beats: six cover the read latency, two
+form the realignment window, and the other four cover output beats that
+take two read beats, at the end of a subframe or an MPDU. For each subframe it sends one ``host_rx`` frame of DA, SA and
 body, without the Length field and the padding, realigned to byte 0. The
 frame's ``host_rx_len`` is 12 + Length, and it carries the MPDU's station,
 TID and PN. MPDUs leave in descriptor order and MSDUs in their order in the
@@ -1009,6 +1032,30 @@ Five changes followed in run 21, each for a failing figure named below.
        each with its own copy of the valid flag
      - All 33 failing endpoints at run 20's global route loaded on
        ``host_rx_ready`` through eight gates (record 21-rtl-timing)
+
+Four changes followed in run 22, each for a failing figure named below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Change
+     - Reason
+   * - The receive writer wins a bank conflict over the splitter (Bank
+       access pipeline)
+     - ``sec_rx`` alone on 65 to 80-byte single-subframe MPDUs at 83.51%
+       (bench run alone, record 22-rtl-rates)
+   * - The splitter's read data queue holds 12 beats, not 8 (Receive writer
+       and splitter)
+     - ``host_rx`` alone at 99.83% (bench run alone, record 22-rtl-rates)
+   * - The packer starts the next A-MSDU's link chase with the last
+       response of the one before (Packer and table budget)
+     - 96-byte MSDUs on all four streams at 77.83% on ``sec_tx`` (bench run
+       stress, record 22-rtl-rates)
+   * - The packer's free queue holds 8 cells, not 4 (Packer and table
+       budget)
+     - The same figure at 80.24% after the change above (bench run stress,
+       record 22-rtl-rates)
 
 Rows, channels and columns
 --------------------------
