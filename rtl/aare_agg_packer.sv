@@ -52,7 +52,7 @@ module aare_agg_packer (
   localparam int OP_DEPTH     = 4;
   localparam int RECORD_DEPTH = 8;
   localparam int DATA_DEPTH   = 8;
-  localparam int FREE_DEPTH   = 4;
+  localparam int FREE_DEPTH   = 8;
 
   localparam logic [1:0] ENTRY_SINGLE = 2'd3;
 
@@ -130,6 +130,7 @@ module aare_agg_packer (
   logic [5:0]  response_cells_minus_one;
   logic        frame_done;
   logic        amsdu_done;
+  logic        amsdu_next;
   logic        chase_valid;
   logic [9:0]  chase_cell;
   logic [1:0]  chase_kind;
@@ -197,10 +198,19 @@ module aare_agg_packer (
       end
     endcase
 
+    // The head read of the next queued A-MSDU leaves with the last response
+    // of this one. Two idle cycles there took about a tenth of the chase on
+    // A-MSDUs of three short frames, where the chase sets the rate.
     amsdu_done = frame_done && (frames_left == 12'd1);
-    if (frame_done && !amsdu_done) begin
+    amsdu_next = amsdu_done && (descriptor_link != descriptor_write);
+    if (frame_done && (!amsdu_done || amsdu_next)) begin
       chase_valid = 1'b1;
-      chase_cell  = (read_kind == READ_HEAD || read_kind == READ_LAST) ? pack_link_data[9:0] : next_frame;
+      if (amsdu_done)
+        chase_cell = descriptor_head_q[descriptor_link[1:0]];
+      else if (read_kind == READ_HEAD || read_kind == READ_LAST)
+        chase_cell = pack_link_data[9:0];
+      else
+        chase_cell = next_frame;
       chase_kind  = READ_HEAD;
     end
   end
@@ -229,12 +239,14 @@ module aare_agg_packer (
       else if (response)
         in_flight <= 1'b0;
 
-      if (amsdu_start) begin
-        amsdu_active    <= 1'b1;
-        pending_valid   <= 1'b1;
+      if (amsdu_start || amsdu_next)
         descriptor_link <= descriptor_link + 3'd1;
+
+      if (amsdu_start) begin
+        amsdu_active  <= 1'b1;
+        pending_valid <= 1'b1;
       end
-      else if (amsdu_done)
+      else if (amsdu_done && !amsdu_next)
         amsdu_active <= 1'b0;
 
       if (!amsdu_start) begin
@@ -274,7 +286,9 @@ module aare_agg_packer (
         pending_cell <= chase_cell;
       if (chase_valid)
         read_kind <= chase_kind;
-      if (frame_done)
+      if (amsdu_next)
+        frames_left <= descriptor_frames_q[descriptor_link[1:0]];
+      else if (frame_done)
         frames_left <= frames_left - 12'd1;
     end
 
@@ -373,13 +387,13 @@ module aare_agg_packer (
   logic        request_load;
   logic        window_accept;
   logic        window_remove;
-  logic [2:0]  free_count;
+  logic [3:0]  free_count;
   logic        free_push;
 
   assign request_load = (!pack_request_valid || pack_request_grant)
                      && (op_count != 3'd0)
                      && ((outstanding < 4'(DATA_DEPTH)) || window_remove)
-                     && (free_count <= 3'(FREE_DEPTH - 2));
+                     && (free_count <= 4'(FREE_DEPTH - 2));
   assign op_pop       = request_load && (op_beat == op_last_beat[op_read]);
   assign free_push    = pack_request_valid && pack_request_grant && request_last;
 
@@ -410,10 +424,12 @@ module aare_agg_packer (
 
   // ---- Cell frees -------------------------------------------------------------------
   // A middle cell is held back while its own link entry is still being read,
-  // because the free overwrites that entry.
+  // because the free overwrites that entry. The queue holds eight cells,
+  // since a free waits in the manager while any link read of the packer is
+  // queued there, and the chase keeps one queued in most cycles.
   logic [9:0]  free_cell [FREE_DEPTH];
-  logic [1:0]  free_write;
-  logic [1:0]  free_read;
+  logic [2:0]  free_write;
+  logic [2:0]  free_read;
   logic        free_pop;
 
   always_ff @(posedge clk) begin
@@ -422,19 +438,19 @@ module aare_agg_packer (
   end
 
   assign pack_free_cell  = free_cell[free_read];
-  assign pack_free_valid = (free_count != 3'd0) && !(block_valid && (block_cell == pack_free_cell));
+  assign pack_free_valid = (free_count != 4'd0) && !(block_valid && (block_cell == pack_free_cell));
   assign free_pop        = pack_free_valid && pack_free_ready;
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      free_write <= 2'd0;
-      free_read  <= 2'd0;
-      free_count <= 3'd0;
+      free_write <= 3'd0;
+      free_read  <= 3'd0;
+      free_count <= 4'd0;
     end
     else begin
-      free_write <= free_write + 2'(free_push);
-      free_read  <= free_read + 2'(free_pop);
-      free_count <= free_count + 3'(free_push) - 3'(free_pop);
+      free_write <= free_write + 3'(free_push);
+      free_read  <= free_read + 3'(free_pop);
+      free_count <= free_count + 4'(free_push) - 4'(free_pop);
     end
   end
 
