@@ -21,7 +21,13 @@ pending-update compare) added T1 and T2. The open ahead of the walker in a
 second open slot (section Scheduler and walker) added U1 to U3. The
 packer's window ring of four output beats (section Packer and table budget)
 and the per-group load enables of the splitter's ``host_rx`` port register
-were reviewed on commit dac1034 and added no row.
+were reviewed on commit dac1034 and added no row. The four changes of run
+22 were reviewed on commit c7653fb. The receive writer's precedence over
+the splitter at a bank (section Bank access pipeline) added V1. The
+splitter's read data queue of 12 beats (section Receive writer and
+splitter), and the packer's head read of the next A-MSDU with the last
+response of the one before and its free queue of eight cells (section
+Packer and table budget) added no row.
 
 The findings are listed below, with the bench runs, protocol models or
 flow checks that cover them.
@@ -315,3 +321,38 @@ flow checks that cover them.
        started in a write-back cycle, and each of 358 PN reads followed the
        last write-back of its station by 8 cycles or more. No bench run
        has been tried on an RTL with a late write-back.
+   * - V1
+     - The splitter holds a read of bank 4. The receive writer and the
+       transmit writer each write one-beat cells of quad 1 and present the
+       next two cycles after a grant. The receive writer wins and the
+       pointer moves to port 3, the transmit writer wins and the pointer
+       moves to port 1, and the receive writer again outranks the splitter,
+       so the splitter is never granted while the pattern lasts. Round robin
+       alone grants it every third cycle. The specification's argument
+       misses this case, and three of its premises fail in the RTL. A
+       receive writer request that loses to port 0 or 3 is held, so the
+       writer asks for one bank in consecutive cycles without a frame
+       change. A writer takes the quad of its previous cell again also
+       while a second quad has free cells but a pop of the other writer is
+       pending there. An MPDU dropped as a replay or as malformed is
+       written and then freed by the writer, so its beats hold no cell for
+       the splitter, and neither the quota nor the descriptor FIFO stops a
+       stream of such MPDUs. In the block the pattern needs the one-beat
+       cells of both writers in one quad, and it was not reproduced there.
+     - low
+     - Open on commit c7653fb. The specification states the bound that
+       the arbiter gives, which is that the splitter is granted within
+       three cycles after the receive writer stops requesting its bank, and
+       the cases in which the writer keeps a bank (a held request, a last
+       cell of one beat followed by a cell of the same quad, one-beat cells
+       from a single quad). The RTL needs no change for the rates measured
+       in run 22. A bounded wait in the arbiter itself would need the
+       precedence limited to a splitter request that has not yet lost a
+       cycle, which was not tried.
+     - Review run on commit c7653fb of ``aare_bank_arbiter`` alone against
+       the arbiter before the change (Icarus, harness not committed). With
+       the writers' pattern above, the splitter got no grant in 200 cycles,
+       against 67 grants and a longest wait of 2 cycles with round robin
+       alone. With the pointer at port 0 and ports 0, 1 and 2 on bank 4,
+       port 0 and then the held port 2 were granted, and the splitter in
+       the third cycle. No bench run measures the splitter's longest wait.
