@@ -25,9 +25,16 @@ were reviewed on commit dac1034 and added no row. The four changes of run
 22 were reviewed on commit c7653fb. The receive writer's precedence over
 the splitter at a bank (section Bank access pipeline) added V1. The
 splitter's read data queue of 12 beats (section Receive writer and
-splitter), and the packer's head read of the next A-MSDU with the last
-response of the one before and its free queue of eight cells (section
-Packer and table budget) added no row.
+splitter) added no row, and neither did the packer's head read of the
+next A-MSDU with the last response of the one before or its free queue of
+eight cells (section Packer and table budget). For the packer's two
+changes, a probe bound into the packer of a bench build (Verilator, not committed) compared the first link
+read of every A-MSDU with the head of its descriptor, and every packer free
+with the link read still pending or in flight. In ``stress``, ``workload``,
+``alone``, ``deep_queue`` and ``queue_race`` it found no mismatch among
+82,628 A-MSDU starts, 55,791 of them chased from the previous A-MSDU, and
+no free of a cell whose link read was outstanding among 243,143 frees. The
+free queue held eight cells in 927 cycles of ``stress``.
 
 The findings are listed below, with the bench runs, protocol models or
 flow checks that cover them.
