@@ -306,13 +306,14 @@ can meet on one bank in every MPDU. Round robin gave each such meeting to
 the splitter, because the writer had been granted that bank last, and
 ``sec_rx`` lost a cycle in every MPDU.
 
-The splitter cannot be starved by this rule. The receive writer requests
-one bank in two consecutive cycles only at a frame change, when a one-beat
-frame and the next frame's first cell lie in the same quad, which the
-rotation over quads allows only while a single quad has free cells. Every
-beat that the writer stores also holds a cell that only the splitter frees,
-so the writer stops at its quota at the latest and the splitter's request
-is then granted. Every other pair of ports stays in round robin. A port reloads its request
+The rule gives the splitter no bound of its own. The splitter is granted
+within three cycles after the receive writer stops requesting its bank. The
+writer keeps requesting one bank in consecutive cycles when its request lost
+to another port and is held, when a last cell of one beat is followed by a
+cell of the same quad, and when it writes one-beat cells from a single quad.
+While the transmit writer or the packer writes one-beat cells of that quad
+as well, the splitter can wait as long as the pattern lasts (design review,
+row V1). The longest wait seen in the bench runs is 4 cycles. Every other pair of ports stays in round robin. A port reloads its request
 register when it holds no request or its request was granted, and an
 ungranted request is held unchanged. The grant travels to the bank slice
 and drives the write-data select and the SRAM enables before edge 1, and is
