@@ -451,6 +451,33 @@ utilization of the core. Each run has its own record, named by its number.
      - 0
      - \-
      - 40,038 um2, 50% before the repair
+   * - 22-route, clock cluster trial
+     - a3d586c + uncommitted
+     - cts
+     - -27.7
+     - -38
+     - -19.9
+     - \-
+     - \-
+     - 38,925 um2, 48%
+   * - 22-route
+     - a3d586c
+     - cts
+     - -17.8
+     - -133
+     - -36.0
+     - \-
+     - \-
+     - 38,928 um2, 48%
+   * - 22-route
+     - a3d586c
+     - grt
+     - -56.7
+     - -6,003
+     - -41.6
+     - 0
+     - \-
+     - 40,098 um2, 50%
 
 Runs 07 and 08 place the RTL that followed the clock-tree and global-route
 findings of runs 05 and 06. Run 08 is the placement of the CI rehearsal of
@@ -482,8 +509,12 @@ of 2 um, because the halo's corners were ordered (record
 21-floorplan-density). Run 21 was started again with 2 um on both sides of
 every macro (commit b0a4c36); its global route, finished in the next
 session from the cached tree stage, reads far worse timing than the first
-pass, and the first pass's global-route database was routed in detail
-instead (record 22-route-first-pass).
+pass. The first pass's global-route database was then sent to the detailed
+router, but that session ended during iteration 0 and left no result. Run
+22 takes the first pass's halos back by commit a3d586c and rebuilds every
+stage from an empty build folder with ``make grt`` and ``make route``. Its
+tree and global-route stages repeat the first pass to the last digit (record
+22-route).
 
 Checks
 ======

@@ -2,53 +2,55 @@
 
 Aare-AMSDU is the A-MSDU aggregation and de-aggregation engine of a tri-band Wi-Fi 7 access-point SoC. Transmit MSDUs from host DMA are stored in a 64 KB buffer of 16 SRAM banks, queued per station and packed into A-MSDUs with their packet numbers for the encryption engine. Decrypted A-MSDUs from the encryption engine are checked for replays and malformed lengths and split back into MSDUs for host DMA. The block is one flat ASAP7 macro on one clock at 941 ps (1.0625 GHz), with 23 SRAM macros and four 128-bit streams.
 
-![Routed layout of run 20 (commit a7ed6ee), from the flow's final report (make picture); the white crosses are the detailed router's violation markers after its first iteration](runs/route-20.png)
+![Routed layout of run 20 (commit a7ed6ee), from the flow's final report (make picture); the white crosses are the detailed router's violation markers after its first iteration. Run 22's detailed route was stopped before it wrote a database, so it has no picture yet](runs/route-20.png)
 
 ## RTL freeze
 
-The RTL is frozen at commit `3ca516d`, with the outline of the specification (section Floorplan, RTL freeze): die 306.612 x 270.000 um, core inset 2.16 um on each side, 46.5% of the core used at the floorplan, aspect ratio 1.136. Since then an RTL change needs a reason from a report, a review or a failing test, given in its commit and in `runs/`. Six changes have followed: the cell writers' request enables (commit `3d32f31`, record 18), and in run 21 the first link entry of a two-cell frame, the pending-update compare of the merge queue, the walker's open-ahead slot, the packer's ring window and the splitter's port-register enables (records 21-rtl-rates and 21-rtl-timing, with the reasons listed in the specification). The two changes of the queue protocol were modelled in Murphi first, and all three changes of the aggregator's order were reviewed from the requirements and the changed specification (`doc/design_review.rst`, rows T1, T2 and U1 to U3; the packer's ring added no row).
+The RTL is frozen at commit `3ca516d`, with the outline of the specification (section Floorplan, RTL freeze): die 306.612 x 270.000 um, core inset 2.16 um on each side, 46.5% of the core used at the floorplan, aspect ratio 1.136. Since then an RTL change needs a reason from a report, a review or a failing test, given in its commit and in `runs/`. Ten changes have followed: the cell writers' request enables (commit `3d32f31`, record 18); in run 21 the first link entry of a two-cell frame, the pending-update compare of the merge queue, the walker's open-ahead slot, the packer's ring window and the splitter's port-register enables (records 21-rtl-rates and 21-rtl-timing); and for the rates, after run 22's build, the receive writer's precedence over the splitter at a bank, the splitter's 12-beat read queue, the packer's head read across A-MSDUs and its 8-cell free queue (record 22-rtl-rates). The reasons are listed in the specification. The two changes of the queue protocol were modelled in Murphi first, and all three changes of the aggregator's order were reviewed from the requirements and the changed specification (`doc/design_review.rst`, rows T1, T2 and U1 to U3; the packer's ring added no row). The four rate changes of record 22-rtl-rates were reviewed the same way and added row V1, which is open.
 
 ## Targets and results
 
-The figures below come from the runs named in the last column; `runs/runs.rst` lists every run with its commit. Run 20 is the last full pass: `make signoff SIGNOFF_FLAGS=--record` in a clean clone of commit `a7ed6ee`, synthesis to GDS, the hand-off views, the full `signoff run` and the project's own checks. It ended in SIGNOFF OPEN (21 passed; open: routing, drc, lvs, slack, clocks, electrical, goals), so the design is **not signed off**. Run 21 took the current RTL, floorplan and clock tree through global routing only (first pass, commit `f544a3e`); its figures are marked. The halo fix of commit `b0a4c36` followed it. The throughput, coverage and mutant figures come from `signoff run --only lock,design,bench,mutants,coverage` on commit `b6beeb3` (the RTL and bench are unchanged since; `runs/signoff.csv` holds its bench figures), and the bench takes each rate as the lowest over fixed draws (specification, section Verification).
+The figures below come from the runs named in the last column; `runs/runs.rst` lists every run with its commit. Run 20 is the last full pass: `make signoff SIGNOFF_FLAGS=--record` in a clean clone of commit `a7ed6ee`, synthesis to GDS, the hand-off views, the full `signoff run` and the project's own checks. It ended in SIGNOFF OPEN (21 passed; open: routing, drc, lvs, slack, clocks, electrical, goals), so the design is **not signed off**. Run 22 (commit `a3d586c`, record 22-route) rebuilt run 21's first pass from an empty build folder through global routing, with the same figures to the last digit, and ran the detailed router for three iterations before it was stopped; its figures are marked. The RTL of run 22's build is that of run 21; the four rate changes of record 22-rtl-rates came after it and have not been synthesized. The throughput, coverage and mutant figures come from `signoff run --only lock,design,bench,mutants,coverage` on commit `5fe4ceb` (record 22-rtl-rates; `runs/signoff.csv` still holds run 20's bench figures), and the bench takes each rate as the lowest over fixed draws (specification, section Verification).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock | 941 ps at SS 0.63 V 100 C, 5% OCV, 30 ps setup uncertainty | run 21 (first pass) at global route: -56.7 ps (278 endpoints); run 20 after routing: -43.8 ps (86 endpoints); open | runs/21, runs/20 |
-| Hold | closed at SS and FF, 8 ps uncertainty | run 21 (first pass) at global route: -41.6 ps (108 endpoints); run 20 after routing: -8.7 ps at FF (87 endpoints); open | runs/21, runs/20 |
+| Clock | 941 ps at SS 0.63 V 100 C, 5% OCV, 30 ps setup uncertainty | run 22 at global route: -56.7 ps (278 endpoints), as run 21's first pass; run 20 after routing: -43.8 ps (86 endpoints); open | runs/22-route, runs/20 |
+| Hold | closed at SS and FF, 8 ps uncertainty | run 22 at global route: -41.6 ps (108 endpoints); run 20 after routing: -8.7 ps at FF (87 endpoints); open | runs/22-route, runs/20 |
 | Size | about 50,000 cells (estimate), 23 SRAM macros | 76,642 cells after synthesis in run 21 (73,181 in run 20, where sign-off's size check passed), 23 macros | runs/21, runs/20 |
-| Utilization | 46% at the start | 46.5% at the floorplan, 49.2% after routing | runs/20 |
+| Utilization | 46% at the start | 47.1% at the floorplan (run 22); 49.2% after routing (run 20) | runs/22-route, runs/20 |
 | Outline and aspect | 1:1 to 1.25:1 | die 306.612 x 270.000 um, 1.136 | runs/20 |
 | Vt mix | SLVT at most 32% of cells | 5.7% of 94,328 cells after routing | runs/20 |
-| Scan | 12 balanced chains | 12 chains of 1,437 to 1,438 flops; a pattern shifts through each on the final netlist | runs/20 |
-| Routing | M1 to M7, reserved M7 tracks free | run 21 (first pass): global route 0 overflow, densest 10 um bin of cells 57%, fullest 10 um bin of routing 95% (M3); run 20: detailed route stopped after iteration 0, 30,980 violations by sign-off's count, reserved M7 tracks clear | runs/21, runs/20 |
+| Scan | 12 balanced chains | 12 chains of 1,485 to 1,486 flops in run 22's placement; in run 20 a pattern shifted through each on the final netlist | runs/22-route, runs/20 |
+| Routing | M1 to M7, reserved M7 tracks free | run 22: global route 0 overflow; detailed route 36,404 violations after iteration 0 (62 min on 14 threads), 3,915 after iteration 1 (106 min), 2,262 after iteration 2 (46 min), then stopped for this landing; run 20: detailed route stopped after iteration 0, 30,980 violations by sign-off's count, reserved M7 tracks clear | runs/22-route, runs/20 |
 | IR drop | within 3% | 1.58% (VSS), 1.55% (VDD) at TT on the specification's macro powers and the workload; sign-off reads 2.20% and 1.93% with the Liberty's macro power added | runs/21-ir-drop (run 20) |
 | Power | \- | 170.0 mW on the workload run at TT (sign-off, macros at their Liberty and the specification's values together); 100.8 mW with the specification's macro powers alone | runs/20, runs/21-ir-drop |
-| Throughput, all four streams | at least 85% | 98.78% (rate_all_min_pct), lowest of draws 1 to 4 | bench run workload |
-| Throughput, each stream alone | 100% | 99.83% (rate_alone_min_pct), open; host_tx 100% on two-cell frames; sec_rx 83.51% on 65 to 80-byte MPDUs, open; lowest of draws 1 to 4 | bench run alone (records 21) |
-| Throughput, 60, 96 and 128-byte frames on all four streams | at least 85% (frames of four beats or more) | 85.13%, 78.30% and 88.87% on sec_tx, lowest of draws 1 to 32; 96-byte open | bench run stress (records 21) |
+| Throughput, all four streams | at least 85% | 99.11% (rate_all_min_pct), lowest of draws 1 to 4 | bench run workload (commit 5fe4ceb) |
+| Throughput, each stream alone | 100% | 99.96% (rate_alone_min_pct, host_tx), open; host_tx 100% on two-cell frames; sec_rx 100% on 65 to 80-byte MPDUs; lowest of draws 1 to 4 | bench run alone (commit 5fe4ceb, record 22-rtl-rates) |
+| Throughput, 60, 96 and 128-byte frames on all four streams | at least 85% (frames of four beats or more) | 89.88%, 80.95% and 90.29%, lowest stream of draws 1 to 32 (96-byte: host_rx); 96-byte open | bench run stress (commit 5fe4ceb, record 22-rtl-rates) |
 | Bank access latency | at most 5 cycles, equal for all 16 banks | 5 cycles on every bank and both read ports, final netlist and RTL | runs/bank_latency.csv (run 20) |
-| Line and branch coverage | 90% | 100% lines, 99.74% branches | signoff coverage (commit b6beeb3) |
-| Mutants | 26 of 30, and 14 of 20 in control | 29 of 30, 20 of 20 on the current bench; the survivor, the walker's `close_valid` reset value, is proved equivalent (`make mutant-proof`) | signoff mutants (commit b6beeb3) |
+| Line and branch coverage | 90% | 100% lines, 99.75% branches | signoff coverage (commit 5fe4ceb) |
+| Mutants | 26 of 30, and 14 of 20 in control | 28 of 30, 20 of 20 in control; the survivors are the walker's `close_valid` reset value, proved equivalent (`make mutant-proof`), and bit 1 of the manager's allocation rotation stuck at 0, which no test catches yet | signoff mutants (commit 5fe4ceb) |
 
 ## Status
 
-Closed: the full-size RTL of every unit with all 23 macros; the bench of twelve runs over fixed draws, which passes on the RTL (and in run 20 on the synthesized and final netlists, sign-off gatesim); coverage and mutants, which run in CI; the Murphi protocol models (`make model`), each with must-fail variants for the rules the RTL relies on; the full pass to GDS, the hand-off views and the full sign-off run of run 20, in which lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure, crossings, placement, macros, grid, parasitics, corners, sdc, constrained, exceptions, power and ir pass, with the project's own checks. Since run 21, two-cell frames alone, sec_tx alone, and 60 and 128-byte frames on all four streams meet their rates, and the static IR drop on the specification's own assumptions is 1.55% (VDD) and 1.58% (VSS) (record 21-ir-drop). The timing models of run 20, written again as a late and an early model per corner with the block's derates, read every port edge as the block does at SS and FF to within 0.01 ps (`make budgets`, record 22-views-derates).
+Closed: the full-size RTL of every unit with all 23 macros; the bench of twelve runs over fixed draws, which passes on the RTL (and in run 20 on the synthesized and final netlists, sign-off gatesim); coverage and mutants, which run in CI; the Murphi protocol models (`make model`), each with must-fail variants for the rules the RTL relies on; the full pass to GDS, the hand-off views and the full sign-off run of run 20, in which lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure, crossings, placement, macros, grid, parasitics, corners, sdc, constrained, exceptions, power and ir pass, with the project's own checks. Two-cell frames alone, sec_tx alone, sec_rx alone on 65 to 80-byte MPDUs, and 60 and 128-byte frames on all four streams meet their rates (commit 5fe4ceb). The static IR drop on the specification's own assumptions is 1.55% (VDD) and 1.58% (VSS) (record 21-ir-drop). The timing models of run 20, written again as a late and an early model per corner with the block's derates, read every port edge as the block does at SS and FF to within 0.01 ps (`make budgets`, record 22-views-derates).
 
-Run 21 (records 21-floorplan-density and 21-cts-common-trunk) changed the floorplan and the clock tree from run 20's evidence:
+Run 21 (records 21-floorplan-density and 21-cts-common-trunk) changed the floorplan and the clock tree from run 20's evidence, and run 22 (record 22-route) took it to the detailed router:
 
-- The pin channels are 18, 26, 26 and 18 um wide, and the placement density is 0.45 with one site of padding in global placement. The 2 um keep-out of the SRAM pin edges was meant to be in force as well, but the halo's corners were ordered and the pin edges kept 1 um in all of run 21's global routes; it is fixed at commit `b0a4c36`. That run's tree stage reads setup -2.4 ps and hold -29.0 ps, against -17.8 ps and -36.0 ps in the first pass; its first global route left no overflow, but setup on global routes read -235.3 ps before the repair (first pass -175.0 ps), and the repair had not finished at this landing. The densest 10 um bin of cells after global routing fell from 77% to 57%, and routed windows of the central channel end iteration 2 with a fifth of run 20's violations or fewer (`runs/congestion-20.png`, `runs/congestion-21.png`, `runs/density-20.png`, `runs/density-21.png`).
-- The clock tree is one tree: clock gates and SRAMs hang on it by tap buffers at the level that balances them, with no delay buffers at the root. On run 20's placement, setup after the tree stage went from -16.5 to -2.2 ps and hold from -39.9 to -3.4 ps, and no register clock pin is over 60 ps of slew at TT.
-- The global-route stage routes the whole block again after its setup repair; the router's incremental mode stopped three times on an edge usage that wrapped below zero (GRT-0228, GRT-0229).
+- The pin channels are 18, 26, 26 and 18 um wide, and the placement density is 0.45 with one site of padding in global placement. Each macro keeps 1 um of halo on its pin edge and 2 um on its back edge. A 2 um halo on the pin edge (commit `b0a4c36`) read setup -116.7 ps at global route against -56.7 ps, so commit `a3d586c` went back to 1 um. The densest 10 um bin of cells after global routing fell from 77% to 57% against run 20 (`runs/congestion-21.png`, `runs/density-21.png`).
+- The clock tree is one tree: clock gates and SRAMs hang on it by tap buffers at the level that balances them, with no delay buffers at the root. A trial that gave the buffer manager and its link banks a subtree of their own doubled the reconvergence credit of the link bank paths but ended the tree stage at -27.7 ps against -17.8 ps, and was not adopted (record 22-route).
+- Run 22's detailed route fell from 36,404 violations after iteration 0 to 3,915 after iteration 1, against run 20's 62,421 after iteration 0, so the router converges on this floorplan. Iteration 1 took 106 minutes on 14 threads, and iteration 2 left 2,262 after 46 minutes, 1,011 of them M2 end-of-line keep-outs in the dense logic. The route was stopped for this landing, before it wrote a database.
 
 Open, with the reasons in `signoff/pending` and `runs/`:
 
-- Detailed routing has not run since run 20. The flow now lets the router run to its own iteration limit (flow settings, Detailed route), and the build cache of the next session holds the stages of commit `b0a4c36` that finished before this landing. Run 20's route (iteration 0 only) is the last one, and routing, DRC and LVS fail on what it left (4,957 shorts). Antenna repair after routing and the ECO stage stay off until a full route converges.
-- Timing at the global route of run 21's first pass: setup -56.7 ps (278 endpoints) and hold -41.6 ps (108 endpoints), against -34.4 ps and -32.5 ps in trial b on run 20's RTL. The worst setup paths run from a link bank's read data through eight gates to another link bank's address, and from the transmit writer's beat count through a select buffered as a chain of BUFx2 and BUFx3 with 36 to 47 loads into bank 13's write data (`runs/21-grt-paths.txt`). Run 20's figures after routing stand in `signoff/pending`.
-- The fullest routing bins are still in the second pin channel, over the link banks' pin channel and south of it (95% of M3). Moving the link row out of the central channel was not tried.
-- The tap wires of the new tree are not capped in length; the clock pins of the bank output gates see up to 162 ps of slew at SS. Sign-off's clock check reads register clock pins only.
-- 96-byte frames on all four streams reach 78.30% on sec_tx (lowest of 32 draws), and the stream-alone rate 99.83% (host_rx, lowest of four draws). The descriptor FIFO to the packer is full in most cycles of the 96-byte step, so the packer and the buffer's read service set that rate, not the walker.
-- The close's merge compare (review row T2) has no bench test that fails without it; the protocol model covers it. With `host_rx` always ready, `sec_rx` alone reaches 83.51% on single-subframe MPDUs of 65 to 80 bytes, one idle cycle an MPDU, and 100% at 60 and 128 bytes (bench run alone, draws 1 to 4); the unit that loses the cycle is not found yet.
+- No detailed route has finished. Run 22's first three iterations took 3.6 hours on 14 threads (record 22-route), so a full route needs most of a session started from a cached global-route database, with the ECO stage after it. Routing, DRC, LVS, slack, clocks and electrical stand in `signoff/pending` with run 20's figures. Antenna repair after routing and the ECO stage stay off until a full route converges.
+- Timing at run 22's global route: setup -56.7 ps (278 endpoints) and hold -41.6 ps (108 endpoints). About 200 of the failing endpoints launch from a link bank, whose clock is tapped about 80 ps later than the buffer manager's registers for the setup of its own inputs, and whose paths to the manager share little of the tree. The others run from the transmit writer's beat count through a select buffered as a chain of BUFx2 and BUFx3 into bank 13's write data (`runs/21-grt-paths.txt`).
+- The four rate changes of record 22-rtl-rates have not been synthesized or timed. The packer's link request select and the splitter's 12-entry window select are the paths at risk.
+- Review row V1: the receive writer's precedence over the splitter can hold the splitter off a bank for as long as both writers write one-beat cells of one quad. The bench runs never saw a wait over 4 cycles, and the arbiter has no bound of its own yet.
+- 96-byte frames on all four streams reach 80.95% on host_rx (lowest of 32 draws), and the stream-alone rate 99.96% (host_tx). On 98-byte MPDUs host_rx can reach only 87.5% of the sec_rx rate, so the receive path needs work as well as the packer's link reads.
+- The mutant of the manager's allocation rotation (bit 1 stuck at 0) survives the bench, which sees only a rate loss from it; it needs a better test.
+- The tap wires of the tree are not capped in length; the clock pins of the bank output gates see up to 162 ps of slew at SS. Sign-off's clock check reads register clock pins only.
+- The close's merge compare (review row T2) has no bench test that fails without it; the protocol model covers it.
 - Gatesim has not run on the current RTL since run 20; the bench now simulates about four times as many cycles, so the gatesim step of `make signoff` will take longer.
 - The four-state simulation runs in Icarus on Verilog that Yosys elaborates from the RTL, because Icarus 13 rejects the variable indices into packed arrays of the buffer manager.
 - Sign-off's DRC ran on 168 of the die's 837 windows (its default draw), so its count covers a fifth of the die.
