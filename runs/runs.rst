@@ -478,6 +478,15 @@ utilization of the core. Each run has its own record, named by its number.
      - 0
      - \-
      - 40,098 um2, 50%
+   * - 22-route
+     - a3d586c
+     - route, stopped in iteration 3
+     - \-
+     - \-
+     - \-
+     - \-
+     - 2,262 after iteration 2
+     - \-
 
 Runs 07 and 08 place the RTL that followed the clock-tree and global-route
 findings of runs 05 and 06. Run 08 is the placement of the CI rehearsal of
