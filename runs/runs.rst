@@ -522,8 +522,9 @@ pass. The first pass's global-route database was then sent to the detailed
 router, but that session ended during iteration 0 and left no result. Run
 22 takes the first pass's halos back by commit a3d586c and rebuilds every
 stage from an empty build folder with ``make grt`` and ``make route``. Its
-tree and global-route stages repeat the first pass to the last digit (record
-22-route).
+tree and global-route stages repeat the first pass to the last digit, and
+its detailed route fell to 2,262 violations in three iterations before it
+was stopped for the landing (record 22-route).
 
 Checks
 ======
