@@ -2593,6 +2593,7 @@ module aare_amsdu_tb;
     draws_figure("rate_alone_min_pct", lows);
     draws_figure("rate_alone_5beat_pct", lows_5beat);
     draws_figure("rate_alone_sec_rx_5beat_pct", lows_receive_5beat);
+    bank_walk_sweep();
   endtask
 
   task automatic alone_draw(output real low, output real low_5beat, output real low_receive_5beat);
@@ -2737,6 +2738,65 @@ module aare_amsdu_tb;
       drain("five-beat MPDUs alone");
     end
     check_counters("five-beat MPDUs alone");
+  endtask
+
+  // ---- Bank walk of the two writers ----------------------------------------
+
+  localparam int BANK_WALK_OFFSETS = 24;
+
+  // One whole-cell frame on each input from reset, sec_rx starting a given
+  // number of cycles after host_tx, with both outputs held. The offsets at
+  // which the writers meet on a bank must repeat after 16 cycles and not
+  // after 8, which they would if either writer kept to two quads.
+  task automatic bank_walk_sweep();
+    aare_tb_msdu m;
+    aare_tb_mpdu p;
+    longint start;
+    int lost [BANK_WALK_OFFSETS];
+    int meetings;
+    bit period_8;
+    bit period_16;
+    string text;
+
+    for (int offset = 0; offset < BANK_WALK_OFFSETS; offset++) begin
+      reset_with_access(4, 0);
+      traffic_quiet();
+      sec_tx_busy_percent  = 100;
+      host_rx_busy_percent = 100;
+      start = cycle + 10;
+      m = make_msdu(5, 0, 2304);
+      m.not_before = start;
+      rx_generated_pn[7] = rx_generated_pn[7] + 1;
+      p = make_mpdu_sized(7, 0, rx_generated_pn[7], 2304, 2290, 2290);
+      p.not_before = start + offset;
+      send_msdu(m);
+      send_mpdu(p);
+      stat_clear();
+      wait_sent();
+      lost[offset] = int'(stat_last[HOST_TX] - stat_first[HOST_TX] + 1 - stat_beats[HOST_TX])
+                   + int'(stat_last[SEC_RX] - stat_first[SEC_RX] + 1 - stat_beats[SEC_RX]);
+      if (lost[offset] > 1)
+        fail($sformatf("host_tx and sec_rx lost %0d cycles at offset %0d, so their writers met on a bank more than once",
+                       lost[offset], offset));
+      drain("bank walk");
+    end
+
+    // offsets that cost a cycle
+    meetings  = 0;
+    period_8  = 1'b1;
+    period_16 = 1'b1;
+    text      = "";
+    for (int offset = 0; offset < BANK_WALK_OFFSETS; offset++) begin
+      if (lost[offset] != 0) text = {text, $sformatf(" %0d", offset)};
+      if (offset < 16 && lost[offset] != 0) meetings++;
+      if (offset < 16 && lost[offset] != lost[offset + 8]) period_8 = 1'b0;
+      if (offset < 8 && lost[offset] != lost[offset + 16]) period_16 = 1'b0;
+    end
+    $display("bank walk: host_tx and sec_rx lose a cycle at sec_rx offsets%s of 0 to %0d", text,
+             BANK_WALK_OFFSETS - 1);
+    if (meetings == 0) fail("bank walk: the writers never met on a bank at offsets 0 to 15");
+    if (!period_16) fail("bank walk: the meeting offsets do not repeat after 16 cycles");
+    if (period_8) fail("bank walk: the meeting offsets repeat after 8 cycles, so a writer keeps to two quads");
   endtask
 
   // ---- Test: queue hazards -------------------------------------------------
