@@ -178,6 +178,24 @@ the cell. ``NUM_BANKS`` is a multiple of four, ``NUM_QUADS`` is
 ``NUM_BANKS/4``, and the buffer holds ``256*NUM_QUADS`` cells (1,024 at 16
 banks, 768 at 12). ``NUM_BANKS`` stays at 16 while 23 macros are planned.
 
+Cell allocation
+---------------
+
+Each writer allocates cells with a rotation pointer of its own, which reset
+sets to quad 0 for the transmit writer and to quad 1 for the receive
+writer. A cell is taken from the first quad at or after the pointer whose
+free list can give one, and the pointer then moves to the quad after it. A
+free list cannot give a cell while it is empty, or in the cycle after an
+allocation from it, while its new head is read from the link bank. When
+both writers want one quad in the same cycle, one of them is served and the
+other passes over that quad. Each writer holds up to two allocated cells
+ahead of use.
+
+While every free list has cells, a writer therefore takes successive cells
+from successive quads. A frame of whole cells written at one beat per cycle
+comes back to each bank every ``4*NUM_QUADS`` cycles (16 at 16 banks), and
+the two writers' cells spread over all link banks.
+
 Link entries
 ------------
 
@@ -1434,6 +1452,21 @@ fails when ``sec_rx`` falls below one beat per cycle there. Then 240
 single-subframe MPDUs each of 65, 72 and 80 bytes pass the same way. Their
 lowest rate is the figure ``rate_alone_sec_rx_5beat_pct``, which does not
 fail the run and is held to 100% by the sign-off configuration.
+
+Bank walk of the writers
+------------------------
+
+The ``alone`` run ends with a check of the cell allocation at the ports.
+From a reset, one 2,304-byte MSDU (36 whole cells) enters on ``host_tx`` and
+one 2,304-byte MPDU on ``sec_rx``, with ``sec_tx_ready`` and
+``host_rx_ready`` held low. The MPDU starts 0 to 23 cycles after the MSDU,
+one offset after another, each from its own reset. At an offset where the
+two writers meet on a bank, one input loses a cycle. The run fails when an
+offset loses more than one cycle, when no offset from 0 to 15 loses one, or
+when the losses at offsets d and d+16 differ for some d from 0 to 7. It also
+fails when the losses at d and d+8 agree for every d from 0 to 15, because
+a writer that took its cells from only two quads would return to a bank
+every 8 cycles.
 
 Generated cases
 ---------------
