@@ -282,13 +282,63 @@ out)::
 Coverage reads 100% of lines (1,879) and 99.75% of branches (788 of 790).
 The two uncovered branches are the else branches of the packer's plan
 registers and of the splitter's chase state, neither of them changed.
-Mutants catch 28 of 30 and 20 of 20 in control logic, with one more proved
-equivalent. The survivors are the walker's ``close_valid`` reset value, as
-in run 21, and a new one, bit 1 of the next quad in the manager's allocation
-rotation stuck at 0. That mutant gives cells from quads 0 and 1 first while
-they have free cells, which no bench check sees, since the design only
-loses rate by it. A test for it has not been written. ``make fourstate``
-passes (no unknown control output in 370 cycles after reset).
+Mutants caught 28 of 30 and 20 of 20 in control logic, with one more proved
+equivalent. The survivors were the walker's ``close_valid`` reset value, as
+in run 21, and a new one, bit 1 of the receive writer's next quad in the
+manager's allocation rotation stuck at 0. That mutant gives the receive
+writer cells from quads 1 and 0 in turn while they have free cells, which
+no bench check saw, since the design only loses rate by it. ``make
+fourstate`` passes (no unknown control output in 370 cycles after reset).
+
+The specification did not say where each writer's rotation starts or which
+quads it passes over, so its section Cell allocation now states both, and
+the section Bank walk of the writers adds a check to the ``alone`` run
+(commits ee37e7d and cfc7efb, the RTL unchanged). One 36-cell frame enters
+on ``host_tx`` and on ``sec_rx`` from a reset, the MPDU starting 0 to 23
+cycles after the MSDU. The offsets at which the two writers meet on a bank
+must repeat after 16 cycles and not after 8. With the mutant applied by
+hand in a scratch copy, the run fails::
+
+    bank walk: host_tx and sec_rx lose a cycle at sec_rx offsets 4 12 20 of 0 to 23
+    BENCH FAIL test alone cycle 169067: bank walk: the meeting offsets repeat after 8 cycles, so a writer keeps to two quads
+
+On the design it passes::
+
+    bank walk: host_tx and sec_rx lose a cycle at sec_rx offsets 0 12 16 of 0 to 23
+
+``signoff run --only lock,design,bench,mutants`` on commit ee37e7d passes
+every group (SIGNOFF PARTIAL, since the other groups were left out), and
+the ``alone`` run now catches the rotation mutant::
+
+    PASS  bench        15 of 15 items passed, 324 s
+    PASS  mutants      2 of 2 items passed, 1338 s
+
+The mutant figures before and after the new check are given below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20
+
+   * - Mutants
+     - Commit 5fe4ceb
+     - Commit ee37e7d
+   * - Caught of 30, all logic
+     - 28
+     - 29
+   * - Caught of 20, control logic
+     - 20
+     - 20
+   * - Proved equivalent
+     - 1
+     - 1
+   * - Survivors
+     - 2
+     - 1
+
+The one survivor left is the walker's ``close_valid`` reset value, which
+``make mutant-proof`` proves equivalent. The bench figures did not move.
+Coverage and ``make fourstate`` were not run again, since only the
+testbench changed.
 
 Synthesis, placement and timing were not run on these changes, and ``make
 latency`` was not run again, since the bank pipeline is unchanged. The
