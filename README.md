@@ -10,7 +10,7 @@ The RTL is frozen at commit `3ca516d`, with the outline of the specification (se
 
 ## Targets and results
 
-The figures below come from the runs named in the last column; `runs/runs.rst` lists every run with its commit. Run 20 is the last full pass: `make signoff SIGNOFF_FLAGS=--record` in a clean clone of commit `a7ed6ee`, synthesis to GDS, the hand-off views, the full `signoff run` and the project's own checks. It ended in SIGNOFF OPEN (21 passed; open: routing, drc, lvs, slack, clocks, electrical, goals), so the design is **not signed off**. Run 22 (commit `a3d586c`, record 22-route) rebuilt run 21's first pass from an empty build folder through global routing, with the same figures to the last digit, and ran the detailed router for three iterations before it was stopped; its figures are marked. The RTL of run 22's build is that of run 21; the four rate changes of record 22-rtl-rates came after it and have not been synthesized. The throughput, coverage and mutant figures come from `signoff run --only lock,design,bench,mutants,coverage` on commit `5fe4ceb` (record 22-rtl-rates; `runs/signoff.csv` still holds run 20's bench figures), and the bench takes each rate as the lowest over fixed draws (specification, section Verification).
+The figures below come from the runs named in the last column; `runs/runs.rst` lists every run with its commit. Run 20 is the last full pass: `make signoff SIGNOFF_FLAGS=--record` in a clean clone of commit `a7ed6ee`, synthesis to GDS, the hand-off views, the full `signoff run` and the project's own checks. It ended in SIGNOFF OPEN (21 passed; open: routing, drc, lvs, slack, clocks, electrical, goals), so the design is **not signed off**. Run 22 (commit `a3d586c`, record 22-route) rebuilt run 21's first pass from an empty build folder through global routing, with the same figures to the last digit, and ran the detailed router for three iterations before it was stopped; its figures are marked. The RTL of run 22's build is that of run 21; the four rate changes of record 22-rtl-rates came after it and have not been synthesized. The throughput, coverage and mutant figures come from `signoff run --only lock,design,bench,mutants,coverage` on commit `5fe4ceb` and the mutant figure from `--only lock,design,bench,mutants` on commit `ee37e7d` (record 22-rtl-rates; `runs/signoff.csv` still holds run 20's bench figures), and the bench takes each rate as the lowest over fixed draws (specification, section Verification).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -29,7 +29,7 @@ The figures below come from the runs named in the last column; `runs/runs.rst` l
 | Throughput, 60, 96 and 128-byte frames on all four streams | at least 85% (frames of four beats or more) | 89.88%, 80.95% and 90.29%, lowest stream of draws 1 to 32 (96-byte: host_rx); 96-byte open | bench run stress (commit 5fe4ceb, record 22-rtl-rates) |
 | Bank access latency | at most 5 cycles, equal for all 16 banks | 5 cycles on every bank and both read ports, final netlist and RTL | runs/bank_latency.csv (run 20) |
 | Line and branch coverage | 90% | 100% lines, 99.75% branches | signoff coverage (commit 5fe4ceb) |
-| Mutants | 26 of 30, and 14 of 20 in control | 28 of 30, 20 of 20 in control; the survivors are the walker's `close_valid` reset value, proved equivalent (`make mutant-proof`), and bit 1 of the manager's allocation rotation stuck at 0, which no test catches yet | signoff mutants (commit 5fe4ceb) |
+| Mutants | 26 of 30, and 14 of 20 in control | 29 of 30, 20 of 20 in control; the survivor, the walker's `close_valid` reset value, is proved equivalent (`make mutant-proof`) | signoff mutants (commit ee37e7d) |
 
 ## Status
 
@@ -48,7 +48,7 @@ Open, with the reasons in `signoff/pending` and `runs/`:
 - The four rate changes of record 22-rtl-rates have not been synthesized or timed. The packer's link request select and the splitter's 12-entry window select are the paths at risk.
 - Review row V1: the receive writer's precedence over the splitter can hold the splitter off a bank for as long as both writers write one-beat cells of one quad. The bench runs never saw a wait over 4 cycles, and the arbiter has no bound of its own yet.
 - 96-byte frames on all four streams reach 80.95% on host_rx (lowest of 32 draws), and the stream-alone rate 99.96% (host_tx). On 98-byte MPDUs host_rx can reach only 87.5% of the sec_rx rate, so the receive path needs work as well as the packer's link reads.
-- The mutant of the manager's allocation rotation (bit 1 stuck at 0) survives the bench, which sees only a rate loss from it; it needs a better test.
+- The alone run's bank-walk check, which catches the mutant of the receive writer's allocation rotation, rests on the start offsets at which the two writers meet on a bank; a change to the arbiter or to the cells held ahead can move them, and the check then fails (specification, section Bank walk of the writers).
 - The tap wires of the tree are not capped in length; the clock pins of the bank output gates see up to 162 ps of slew at SS. Sign-off's clock check reads register clock pins only.
 - The close's merge compare (review row T2) has no bench test that fails without it; the protocol model covers it.
 - Gatesim has not run on the current RTL since run 20; the bench now simulates about four times as many cycles, so the gatesim step of `make signoff` will take longer.
