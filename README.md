@@ -10,7 +10,7 @@ The RTL is frozen at commit `3ca516d`, with the outline of the specification (se
 
 ## Targets and results
 
-The figures below come from the runs named in the last column; `runs/runs.rst` lists every run with its commit. Run 20 is the last full pass: `make signoff SIGNOFF_FLAGS=--record` in a clean clone of commit `a7ed6ee`, synthesis to GDS, the hand-off views, the full `signoff run` and the project's own checks. It ended in SIGNOFF OPEN (21 passed; open: routing, drc, lvs, slack, clocks, electrical, goals), so the design is **not signed off**. Run 22 (commit `a3d586c`, record 22-route) rebuilt run 21's first pass from an empty build folder through global routing, with the same figures to the last digit, and ran the detailed router for three iterations before it was stopped; its figures are marked. The RTL of run 22's build is that of run 21; the four rate changes of record 22-rtl-rates came after it and have not been synthesized. The throughput, coverage and mutant figures come from `signoff run --only lock,design,bench,mutants,coverage` on commit `5fe4ceb` and the mutant figure from `--only lock,design,bench,mutants` on commit `ee37e7d` (record 22-rtl-rates; `runs/signoff.csv` still holds run 20's bench figures), and the bench takes each rate as the lowest over fixed draws (specification, section Verification).
+The figures below come from the runs named in the last column; `runs/runs.rst` lists every run with its commit. Run 20 is the last full pass: `make signoff SIGNOFF_FLAGS=--record` in a clean clone of commit `a7ed6ee`, synthesis to GDS, the hand-off views, the full `signoff run` and the project's own checks. It ended in SIGNOFF OPEN (21 passed; open: routing, drc, lvs, slack, clocks, electrical, goals), so the design is **not signed off**. Run 22 (commit `a3d586c`, record 22-route) rebuilt run 21's first pass from an empty build folder through global routing, with the same figures to the last digit, and ran the detailed router for three iterations before it was stopped; its figures are marked. The RTL of run 22's build is that of run 21; the four rate changes of record 22-rtl-rates came after it and have been through placement only, in the CI rehearsal of commit `3f1341d`. The throughput, coverage and mutant figures come from `signoff run --only lock,design,bench,mutants,coverage` on commit `5fe4ceb` and the mutant figure from `--only lock,design,bench,mutants` on commit `ee37e7d` (record 22-rtl-rates; `runs/signoff.csv` still holds run 20's bench figures), and the bench takes each rate as the lowest over fixed draws (specification, section Verification).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -45,7 +45,7 @@ Open, with the reasons in `signoff/pending` and `runs/`:
 
 - No detailed route has finished. Run 22's first three iterations took 3.6 hours on 14 threads (record 22-route), so a full route needs most of a session started from a cached global-route database, with the ECO stage after it. Routing, DRC, LVS, slack, clocks and electrical stand in `signoff/pending` with run 20's figures. Antenna repair after routing and the ECO stage stay off until a full route converges.
 - Timing at run 22's global route: setup -56.7 ps (278 endpoints) and hold -41.6 ps (108 endpoints). About 200 of the failing endpoints launch from a link bank, whose clock is tapped about 80 ps later than the buffer manager's registers for the setup of its own inputs, and whose paths to the manager share little of the tree. The others run from the transmit writer's beat count through a select buffered as a chain of BUFx2 and BUFx3 into bank 13's write data (`runs/21-grt-paths.txt`).
-- The four rate changes of record 22-rtl-rates have not been synthesized or timed. The packer's link request select and the splitter's 12-entry window select are the paths at risk.
+- The four rate changes of record 22-rtl-rates have been placed only, in the CI rehearsal of commit `3f1341d`: the placement stage's repair found 162 endpoints failing setup with ideal clocks (330 on run 22's RTL) and left none, at 38,580 um2 of cells and macros (38,116 um2 in run 22) and 47.7% at the floorplan. The tree, global route and the packer's and splitter's new selects on real wires are unchecked.
 - Review row V1: the receive writer's precedence over the splitter can hold the splitter off a bank for as long as both writers write one-beat cells of one quad. The bench runs never saw a wait over 4 cycles, and the arbiter has no bound of its own yet.
 - 96-byte frames on all four streams reach 80.95% on host_rx (lowest of 32 draws), and the stream-alone rate 99.96% (host_tx). On 98-byte MPDUs host_rx can reach only 87.5% of the sec_rx rate, so the receive path needs work as well as the packer's link reads.
 - The alone run's bank-walk check, which catches the mutant of the receive writer's allocation rotation, rests on the start offsets at which the two writers meet on a bank; a change to the arbiter or to the cells held ahead can move them, and the check then fails (specification, section Bank walk of the writers).
@@ -57,7 +57,7 @@ Open, with the reasons in `signoff/pending` and `runs/`:
 
 ## Use
 
-`make ci` is the test command; `.ci/run` installs what it needs and calls it. Its last rehearsal, in a clean clone of commit `20f716e` with an empty HOME, passed in 22.3 minutes, over the 20-minute aim since the bench runs every rate over fixed draws. It runs the bench, mutants and coverage through `signoff`, the flow through global placement, `signoff run --early` on the placed database and the project's floorplan check.
+`make ci` is the test command; `.ci/run` installs what it needs and calls it. Its last rehearsal, in a clean clone of commit `3f1341d` with an empty HOME, passed in 35.0 minutes, well over the 20-minute aim: the function groups took about 7 minutes and synthesis, floorplan and placement about 25 on 8 threads, with 18,389 scan flops against 17,823 before the rate changes. It runs the bench, mutants and coverage through `signoff`, the flow through global placement, `signoff run --early` on the placed database and the project's floorplan check.
 
 | Command | What it does |
 |---|---|
