@@ -55,7 +55,9 @@ Detailed route
 
 The router ran from 21:51 and was stopped in its fourth iteration after
 3 hours 40 minutes, so that the session could land, and it wrote no
-database. Its log gives the count after each iteration::
+database. Its log gives the count after each iteration, and
+``runs/22-route-log.txt`` holds the table of violations by type and layer
+after each one::
 
     [INFO DRT-0199]   Number of violations = 36404.
     [INFO DRT-0267] cpu time = 13:52:18, elapsed time = 01:01:56, memory = 32779.34 (MB), peak = 36233.96 (MB)
