@@ -618,9 +618,9 @@ ring therefore carry over from one A-MSDU to the next, and cover frames whose
 last beat holds only a few bytes. The packer sends one beat per cycle with no
 gap between A-MSDUs while the walker runs ahead.
 
-The packer finds the cells by a chain of link reads, one at a time, two
-for a frame of one or two cells (FIRST and LAST, or SINGLE alone), and a
-read takes at least three cycles. The head read of the next queued A-MSDU
+The packer finds the cells by a chain of link reads, one at a time. A
+frame of one cell needs one read (SINGLE), a frame of two cells needs two
+(FIRST, then LAST), and a read takes at least three cycles. The head read of the next queued A-MSDU
 leaves in the cycle of the last response of the one before. Up to eight
 freed cells wait in the packer, because the buffer manager takes a packer
 free only while no packer link read is queued.
