@@ -8,7 +8,7 @@ module aare_agg_packer (
   input  logic         reset,
   input  logic         scan_en,
 
-  // descriptors from the walker
+  // Walker descriptors
   output logic         descriptor_space,
   input  logic         descriptor_push,
   input  logic [9:0]   descriptor_head,
@@ -18,7 +18,7 @@ module aare_agg_packer (
   input  logic [7:0]   descriptor_station,
   input  logic [3:0]   descriptor_tid,
 
-  // buffer port 3
+  // Buffer port 3
   output logic         pack_request_valid,
   output logic [9:0]   pack_request_cell,
   output logic [1:0]   pack_request_beat,
@@ -26,19 +26,19 @@ module aare_agg_packer (
   input  logic         pack_read_valid,
   input  logic [127:0] pack_read_data,
 
-  // link reads
+  // Link reads
   output logic         pack_link_valid,
   output logic [9:0]   pack_link_cell,
   input  logic         pack_link_ready,
   input  logic         pack_link_data_valid,
   input  logic [31:0]  pack_link_data,
 
-  // cell frees
+  // Cell frees
   output logic         pack_free_valid,
   output logic [9:0]   pack_free_cell,
   input  logic         pack_free_ready,
 
-  // sec_tx port pins
+  // sec_tx stream
   output logic         sec_tx_valid,
   input  logic         sec_tx_ready,
   output logic [127:0] sec_tx_data,
@@ -56,11 +56,9 @@ module aare_agg_packer (
 
   localparam logic [1:0] ENTRY_SINGLE = 2'd3;
 
-  // ==========================================================================
-  // ---- Descriptor queue -----------------------------------------------------
-  // ==========================================================================
-  // The link stage and the output stage read the same entries through
-  // pointers of their own. An entry is released when its last beat leaves.
+  // ---- Descriptor queue ----------------------------------------------------
+  // The link and output stages read the entries through separate pointers.
+  // An entry is released when its last beat leaves.
   logic [9:0]  descriptor_head_q    [4];
   logic [11:0] descriptor_frames_q  [4];
   logic [13:0] descriptor_length_q  [4];
@@ -92,12 +90,9 @@ module aare_agg_packer (
 
   assign descriptor_space = (descriptor_write - descriptor_emit) != 3'd4;
 
-  // ==========================================================================
-  // ---- Link stage -----------------------------------------------------------
-  // ==========================================================================
-  // Each cell's link entry is read once, in the order FIRST or SINGLE, LAST,
-  // then the middle cells. A cell operation is queued only after the entry
-  // that names the cell has been read.
+  // ---- Link stage ----------------------------------------------------------
+  // Link entries are read once each, head first, then the last cell, then
+  // the middle cells. A cell is queued only after the entry naming it is read.
   localparam logic [1:0] READ_HEAD   = 2'd0;
   localparam logic [1:0] READ_LAST   = 2'd1;
   localparam logic [1:0] READ_MIDDLE = 2'd2;
@@ -123,7 +118,7 @@ module aare_agg_packer (
 
   assign space_ok = (op_count <= 3'(OP_DEPTH - 2)) && (record_count <= 4'(RECORD_DEPTH - 2));
 
-  // ---- Link responses ----------------------------------------------------------
+  // ---- Link responses ------------------------------------------------------
   logic        response;
   logic        response_single;
   logic [11:0] response_length;
@@ -198,9 +193,9 @@ module aare_agg_packer (
       end
     endcase
 
-    // The head read of the next queued A-MSDU leaves with the last response
-    // of this one. Two idle cycles there took about a tenth of the chase on
-    // A-MSDUs of three short frames, where the chase sets the rate.
+    // The next A-MSDU's head read leaves with this one's last response,
+    // because two idle cycles here cost about a tenth of the rate on A-MSDUs
+    // of three short frames.
     amsdu_done = frame_done && (frames_left == 12'd1);
     amsdu_next = amsdu_done && (descriptor_link != descriptor_write);
     if (frame_done && (!amsdu_done || amsdu_next)) begin
@@ -215,7 +210,7 @@ module aare_agg_packer (
     end
   end
 
-  // ---- Link request -----------------------------------------------------------------
+  // ---- Link request --------------------------------------------------------
   logic        link_issued;
   logic        amsdu_start;
 
@@ -312,9 +307,7 @@ module aare_agg_packer (
       block_cell <= chase_cell;
   end
 
-  // ==========================================================================
-  // ---- Cell operations and frame records ------------------------------------
-  // ==========================================================================
+  // ---- Cell operations and frame records -----------------------------------
   logic [9:0]  op_cell      [OP_DEPTH];
   logic [1:0]  op_last_beat [OP_DEPTH];
   logic [1:0]  op_write;
@@ -376,9 +369,7 @@ module aare_agg_packer (
     end
   end
 
-  // ==========================================================================
-  // ---- Buffer read requests -------------------------------------------------
-  // ==========================================================================
+  // ---- Buffer read requests ------------------------------------------------
   // Every loaded beat holds a data-queue credit until the beat stage takes it,
   // because read data returns five cycles after the grant without a stall.
   logic [1:0]  op_beat;
@@ -422,11 +413,11 @@ module aare_agg_packer (
     end
   end
 
-  // ---- Cell frees -------------------------------------------------------------------
-  // A middle cell is held back while its own link entry is still being read,
-  // because the free overwrites that entry. The queue holds eight cells,
-  // since a free waits in the manager while any link read of the packer is
-  // queued there, and the chase keeps one queued in most cycles.
+  // ---- Cell frees ----------------------------------------------------------
+  // A middle cell is held back while its link entry is still being read,
+  // because the free overwrites that entry. Eight entries, because the
+  // manager holds a free while any packer link read is queued there, and the
+  // chase keeps one queued in most cycles.
   logic [9:0]  free_cell [FREE_DEPTH];
   logic [2:0]  free_write;
   logic [2:0]  free_read;
@@ -454,9 +445,7 @@ module aare_agg_packer (
     end
   end
 
-  // ==========================================================================
-  // ---- Read data queue ------------------------------------------------------
-  // ==========================================================================
+  // ---- Read data queue -----------------------------------------------------
   logic [127:0] data_entry [DATA_DEPTH];
   logic [2:0]   data_write;
   logic [2:0]   data_read;
@@ -496,12 +485,9 @@ module aare_agg_packer (
     end
   end
 
-  // ==========================================================================
-  // ---- Beat plan ------------------------------------------------------------
-  // ==========================================================================
-  // The sizes of the next beat are worked out one beat ahead from the frame
-  // record and the bytes left. A record leaves its queue when the plan loads
-  // it, and the plan moves on when its beat is staged.
+  // ---- Beat plan -----------------------------------------------------------
+  // Beat sizes are planned one beat ahead. A record leaves its queue when
+  // the plan loads it.
   logic              plan_valid;
   logic              plan_first;
   logic              plan_final;
@@ -530,7 +516,7 @@ module aare_agg_packer (
   logic              plan_load;
 
   always_comb begin
-    // first beat of the record at the queue head
+    // First beat of a record
     load_length   = record_length[record_read];
     load_last     = record_last_frame[record_read];
     load_final    = load_length <= 12'd16;
@@ -538,7 +524,7 @@ module aare_agg_packer (
     load_pad      = 2'd2 - load_length[1:0];
     load_produced = load_bytes + 5'd2 + ((load_final && !load_last) ? {3'd0, load_pad} : 5'd0);
 
-    // following beat of the same frame
+    // Following beats
     next_remaining = plan_remaining - 12'd16;
     next_final     = plan_remaining <= 12'd32;
     next_bytes     = next_final ? next_remaining[4:0] : 5'd16;
@@ -599,14 +585,10 @@ module aare_agg_packer (
       plan_valid <= record_count != 4'd0;
   end
 
-  // ==========================================================================
-  // ---- Beat stage -----------------------------------------------------------
-  // ==========================================================================
-  // The head data beat is masked, gets the length field on the first beat of
-  // a frame, and waits in units for the window. The stage holds two beats and
-  // takes a new one only while its second entry is free, so that the plan,
-  // record and data queue updates do not wait for the window decision. A beat
-  // that returns to an empty data queue goes straight on to the stage.
+  // ---- Beat stage ----------------------------------------------------------
+  // The stage holds two beats and takes a new one only while its second
+  // entry is free, so that the plan and queue updates never wait for the
+  // window decision. A beat returning to an empty data queue bypasses it.
   logic [127:0]      beat_data;
   logic [127:0]      beat_masked;
   logic [159:0]      produced_flat;
@@ -616,7 +598,7 @@ module aare_agg_packer (
     for (int b = 0; b < 16; b++)
       beat_masked[8*b +: 8] = plan_mask[b] ? beat_data[8*b +: 8] : 8'd0;
 
-    // length after DA and SA, high byte first (byte 12)
+    // Length field at byte 12, high byte first
     if (plan_first)
       produced_flat = {16'd0, beat_masked[127:96], length_field[7:0], 4'd0, length_field[11:8], beat_masked[95:0]};
     else
@@ -686,18 +668,11 @@ module aare_agg_packer (
     end
   end
 
-  // ==========================================================================
-  // ---- Realignment window ---------------------------------------------------
-  // ==========================================================================
-  // The window is a ring of 32 two-byte units, read out one slot of eight
-  // units (one output beat) at a time. Subframes start on 4-byte boundaries
-  // and the inserted length field is two bytes, so every beat lands on a unit
-  // boundary. A beat is written with zeros behind it to the end of the next
-  // slot, which clears the rest of an A-MSDU's last slot, and that last beat
-  // moves the tail on to the next slot. The fill level counts this padding,
-  // so the last slot leaves like a full one. The next A-MSDU enters the ring
-  // while the last slots of the one before leave, so the beats in hand carry
-  // over and cover frames whose last beat is short.
+  // ---- Realignment window --------------------------------------------------
+  // Units are two bytes wide because subframes start on 4-byte boundaries
+  // and the length field is two bytes. A beat writes zeros behind it to the
+  // end of the next slot, and the fill counts them, so an A-MSDU's last slot
+  // leaves like a full one.
   localparam int UNITS       = 32;
   localparam int SLOTS       = UNITS / 8;
 
@@ -721,13 +696,10 @@ module aare_agg_packer (
   logic [5:0]             fill_kept;
   logic [5:0]             fill_next;
 
-  // ---- Window decisions -----------------------------------------------------
-  // Every decision below is taken from flops (the fill flags, the head
-  // slot's last flag, out_space and the stage head). The fill level is
-  // compared ahead into the three flags that the decisions need. The
-  // decisions steer only clock enables and counters, never a data select.
-  // A beat needs the rest of the tail slot and the whole next slot free,
-  // which holds up to 16 units of fill, or 24 while the head slot leaves.
+  // ---- Window decisions ----------------------------------------------------
+  // Every decision is taken from flops and steers only clock enables and
+  // counters, never a data select. A beat fits at a fill of up to 16 units,
+  // or 24 while the head slot leaves.
   always_comb begin
     for (int u = 0; u < 10; u++)
       produced[u] = stage_data[16*u +: 16];
@@ -737,7 +709,7 @@ module aare_agg_packer (
 
     window_accept = stage_valid && (room_now || (emit && room_after_emit));
 
-    // span of the beat, to the next slot after an A-MSDU's last beat
+    // Beat span, to the next slot at an A-MSDU end
     stage_closes = stage_final && stage_last;
     stage_end    = {2'd0, tail_offset} + stage_units;
     if (stage_closes)
@@ -749,12 +721,9 @@ module aare_agg_packer (
     fill_next = window_accept ? fill_kept + 6'(span) : fill_kept;
   end
 
-  // ---- Write side -----------------------------------------------------------
-  // A beat is first rotated to its offset in the tail slot, then written to
-  // the tail slot from that offset on and to the whole next slot. Each
-  // rotated unit keeps its own copy of the offset, and each window unit its
-  // own slot distance from the tail slot, so that no select drives more than
-  // one unit of 16 flops.
+  // ---- Write side ----------------------------------------------------------
+  // Each rotated unit keeps its own copy of the offset, and each window unit
+  // its own slot distance, so that no select drives more than 16 flops.
   logic [15:0][2:0]       rotate_offset;
   logic [15:0][15:0]      aligned;
   logic [UNITS-1:0][1:0]  slot_distance;
@@ -770,7 +739,7 @@ module aare_agg_packer (
           aligned[p] = aligned[p] | ({16{rotate_offset[p] == 3'(p - u)}} & produced[u]);
     end
 
-    // tail slot from the offset on, and the next slot
+    // Tail slot from the offset, next slot whole
     for (int j = 0; j < UNITS; j++)
       unit_write[j] = (slot_distance[j] == 2'd1)
                    || (slot_distance[j] == 2'd0 && rotate_offset[j % 8] <= 3'(j % 8));
@@ -791,8 +760,7 @@ module aare_agg_packer (
         window[j] <= slot_distance[j][0] ? aligned[8 + j % 8] : aligned[j % 8];
   end
 
-  // The slot that holds an A-MSDU's last unit is marked, and every other
-  // slot that a beat writes is cleared.
+  // Last-unit slot marks
   always_ff @(posedge window_clk) begin
     for (int s = 0; s < SLOTS; s++)
       if (reset)
@@ -818,8 +786,8 @@ module aare_agg_packer (
     end
   end
 
-  // ---- Read side ------------------------------------------------------------
-  // The head slot is kept one-hot, in a copy for each unit of the beat
+  // ---- Read side -----------------------------------------------------------
+  // One-hot head slot, one copy per unit
   logic [7:0][15:0]       emit_data;
   logic                   slot_clk;
 
@@ -846,7 +814,7 @@ module aare_agg_packer (
         head_slot[u] <= {head_slot[u][SLOTS-2:0], head_slot[u][SLOTS-1]};
   end
 
-  // ---- Fill and A-MSDU state ------------------------------------------------
+  // ---- Fill and A-MSDU state -----------------------------------------------
   always_ff @(posedge clk) begin
     if (reset) begin
       fill             <= 6'd0;
@@ -867,11 +835,9 @@ module aare_agg_packer (
     end
   end
 
-  // ==========================================================================
-  // ---- Output registers -----------------------------------------------------
-  // ==========================================================================
-  // sec_tx leaves from the head register. The ready input only steers the
-  // head and count registers, and the window sees the registered count.
+  // ---- Output registers ----------------------------------------------------
+  // sec_tx_ready steers only the head and count registers, and the window
+  // sees the registered count.
   localparam int BEAT_BITS = 128 + 1 + 8 + 4 + 14 + 48;
 
   logic [BEAT_BITS-1:0] emit_beat;
@@ -883,9 +849,9 @@ module aare_agg_packer (
   logic                 head_clk;
   logic                 tail_clk;
 
-  // ---- Sideband of the A-MSDU being sent ------------------------------------
-  // The queue entry being sent is kept one-hot, in a copy for each group of
-  // up to 16 sideband bits: PN in three groups, length, station with TID.
+  // ---- Sideband of the A-MSDU being sent -----------------------------------
+  // The entry being sent is kept one-hot, one copy per group of up to 16
+  // sideband bits (three PN groups, length, station with TID).
   localparam int SIDEBAND_GROUPS = 5;
 
   logic [SIDEBAND_GROUPS-1:0][3:0] emit_entry;
@@ -937,9 +903,8 @@ module aare_agg_packer (
     .gated_clk   (tail_clk)
   );
 
-  // The head register takes the tail entry when two are held, else the
-  // emitted beat or zeros. Each group of 16 bits reads these selects from
-  // its own copy of the entry count.
+  // Head register from the tail entry, emitted beat or zeros. Each 16-bit
+  // group reads its selects from its own copy of the entry count.
   localparam int GROUPS = (BEAT_BITS + 15) / 16;
 
   logic [GROUPS-1:0][1:0] group_count;

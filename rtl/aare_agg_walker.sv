@@ -9,12 +9,12 @@ module aare_agg_walker (
   input  logic        scan_en,
   input  logic        init_done,
 
-  // station pick
+  // Station pick
   input  logic        pick_valid,
   input  logic [7:0]  pick_station,
   output logic        pick_take,
 
-  // queue open and close
+  // Queue open and close
   output logic        open_valid,
   output logic [7:0]  open_station,
   input  logic        open_ready,
@@ -27,14 +27,14 @@ module aare_agg_walker (
   output logic        close_through_tail,
   input  logic        close_ready,
 
-  // link reads
+  // Link reads
   output logic        walk_link_valid,
   output logic [9:0]  walk_link_cell,
   input  logic        walk_link_ready,
   input  logic        walk_link_data_valid,
   input  logic [31:0] walk_link_data,
 
-  // packet number read-modify-write
+  // PN read-modify-write
   output logic        pn_request_valid,
   output logic [7:0]  pn_request_station,
   input  logic        pn_request_ready,
@@ -43,7 +43,7 @@ module aare_agg_walker (
   input  logic [1:0]  pn_response_code,
   input  logic        pn_response_exhausted,
 
-  // descriptor to the packer
+  // Descriptor to the packer
   input  logic        descriptor_space,
   output logic        descriptor_push,
   output logic [9:0]  descriptor_head,
@@ -73,12 +73,12 @@ module aare_agg_walker (
   walk_state_t  state;
   ahead_state_t ahead_state;
 
-  // ---- Open ahead registers ---------------------------------------------------
+  // ---- Open ahead registers ------------------------------------------------
   logic [7:0]  ahead_station;
   logic [9:0]  ahead_head;
   logic [11:0] ahead_count;
 
-  // ---- Walk registers ---------------------------------------------------------
+  // ---- Walk registers ------------------------------------------------------
   logic [7:0]  station;
   logic [9:0]  head;
   logic [11:0] count;
@@ -110,7 +110,7 @@ module aare_agg_walker (
   logic [1:0]  in_flight;
   logic [1:0]  discard;
 
-  // ---- Link responses and pointer chase ---------------------------------------
+  // ---- Link responses and pointer chase ------------------------------------
   // The next read leaves in the cycle of the response, so that the link
   // pointer chase costs one manager round trip per entry.
   logic [1:0]  entry_type;
@@ -140,7 +140,7 @@ module aare_agg_walker (
   assign walk_link_cell  = pending_valid ? pending_cell : chase_cell;
   assign link_issued     = walk_link_valid && walk_link_ready;
 
-  // ---- Frame check --------------------------------------------------------------
+  // ---- Frame check ---------------------------------------------------------
   logic [13:0] maximum_length;
   logic [11:0] frame_bytes;
   logic [11:0] frame_padded;
@@ -172,7 +172,7 @@ module aare_agg_walker (
   assign reject_frame  = check_now && !frame_fits;
   assign stop_walk     = exhausted_now || reject_frame || (take_frame && candidate_tail);
 
-  // ---- Control ------------------------------------------------------------------
+  // ---- Control -------------------------------------------------------------
   logic [1:0] in_flight_next;
 
   logic open_result;
@@ -188,13 +188,13 @@ module aare_agg_walker (
   assign in_flight_next = in_flight + {1'b0, link_issued} - {1'b0, walk_link_data_valid};
   assign open_result    = open_done && (ahead_state == AHEAD_WAIT);
 
-  // The open ahead passes over the station that the walk holds open, and
-  // takes it again after the close. A second open of one queue would miss
-  // the frames enqueued to the first.
+  // The open ahead skips the station that the walk holds open until the
+  // close, because a second open of one queue would miss the frames
+  // enqueued to the first.
   assign walk_held      = (state != IDLE) && (pick_station == station);
   assign pick_take      = (ahead_state == AHEAD_IDLE) && init_done && pick_valid && !walk_held;
 
-  // walk start, from a held open or the open result itself
+  // Walk start from a held or fresh open
   assign walk_free      = (state == IDLE) || ((state == CLOSE) && close_ready);
   assign walk_start     = walk_free && ((ahead_state == AHEAD_READY) || open_result);
   assign start_head     = (ahead_state == AHEAD_READY) ? ahead_head : open_head;
@@ -225,13 +225,13 @@ module aare_agg_walker (
     else begin
       in_flight <= in_flight_next;
 
-      // stale responses of an ended walk
+      // Stale responses of an ended walk
       if (stop_walk)
         discard <= in_flight_next;
       else if (walk_link_data_valid && (discard != 2'd0))
         discard <= discard - 2'd1;
 
-      // unissued link read
+      // Unissued link read
       if (stop_walk)
         pending_valid <= 1'b0;
       else if (walk_start && start_count != 12'd0) begin
@@ -250,7 +250,7 @@ module aare_agg_walker (
 
       candidate_valid <= (frame_complete && !stop_walk) || candidate_hold;
 
-      // open ahead
+      // Open ahead
       case (ahead_state)
         AHEAD_IDLE: begin
           if (pick_take) begin
@@ -279,7 +279,7 @@ module aare_agg_walker (
         end
       endcase
 
-      // walk
+      // Walk
       if (walk_start) begin
         pn_have   <= 1'b0;
         walk_done <= 1'b0;
@@ -319,7 +319,7 @@ module aare_agg_walker (
     end
   end
 
-  // ---- Walk data registers --------------------------------------------------------
+  // ---- Walk data registers -------------------------------------------------
   // One clock gate covers the walk registers, which load only while a walk
   // is opened, advanced or closed.
   logic walk_load;
@@ -410,7 +410,7 @@ module aare_agg_walker (
     end
   end
 
-  // ---- Outputs ------------------------------------------------------------------------
+  // ---- Outputs -------------------------------------------------------------
   assign open_station       = ahead_station;
   assign pn_request_station = station;
 

@@ -14,7 +14,7 @@ module aare_aggregator #(
   input  logic [7:0]   sweep_row,
   input  logic [255:0] queue_nonempty,
 
-  // queue open and close, walker link reads
+  // Queue open and close, walker link reads
   output logic         open_valid,
   output logic [7:0]   open_station,
   input  logic         open_ready,
@@ -33,7 +33,7 @@ module aare_aggregator #(
   input  logic         walk_link_data_valid,
   input  logic [31:0]  walk_link_data,
 
-  // packer: buffer port 3, link reads, frees
+  // Packer buffer port, link reads and frees
   output logic         pack_request_valid,
   output logic [9:0]   pack_request_cell,
   output logic [1:0]   pack_request_beat,
@@ -49,7 +49,7 @@ module aare_aggregator #(
   output logic [9:0]   pack_free_cell,
   input  logic         pack_free_ready,
 
-  // sec_tx port pins
+  // sec_tx stream
   output logic         sec_tx_valid,
   input  logic         sec_tx_ready,
   output logic [127:0] sec_tx_data,
@@ -59,7 +59,7 @@ module aare_aggregator #(
   output logic [13:0]  sec_tx_len,
   output logic [47:0]  sec_tx_pn,
 
-  // firmware access to the transmit station table
+  // Firmware station table access
   input  logic         station_request_valid,
   input  logic         station_request_write,
   input  logic [7:0]   station_request_index,
@@ -73,12 +73,12 @@ module aare_aggregator #(
   output logic         station_blocked
 );
 
-  // The walker stops on the frame count of the open, so the tail cell is
-  // not needed here.
+  // The tail cell is unused because the walker stops on the open's frame
+  // count.
   logic unused_open_tail;
   assign unused_open_tail = ^open_tail;
 
-  // ---- Internal connections ---------------------------------------------------
+  // ---- Internal connections ------------------------------------------------
   logic         pick_valid;
   logic [7:0]   pick_station;
   logic         pick_take;
@@ -101,13 +101,11 @@ module aare_aggregator #(
   logic [7:0]   descriptor_station;
   logic [3:0]   descriptor_tid;
 
-  // ==========================================================================
-  // ---- Transmit station table -----------------------------------------------
-  // ==========================================================================
-  // Every access is a read followed by its write-back in the next cycle, and
-  // no access starts in the write-back cycle, so no other request can fall
-  // between a read and its write. The incremented PN goes from the macro
-  // output straight back to its data input within that cycle.
+  // ---- Transmit station table ----------------------------------------------
+  // Every access is a read and its write-back in the next cycle, and no
+  // access starts in a write-back cycle, so no request falls between a read
+  // and its write. The incremented PN goes from the macro output back to its
+  // data input within that cycle.
   logic        table_select;
   logic        table_write;
   logic [7:0]  table_address;
@@ -145,11 +143,10 @@ module aare_aggregator #(
   assign station_request_ready = table_idle && choose_firmware;
   assign pn_request_ready      = table_idle && choose_walker;
 
-  // ---- Write-back values -------------------------------------------------------
-  // The PN increment is written as six 8-bit groups with a carry per group,
-  // so that its depth after the macro output stays at a few gates whatever
-  // the mapper does with a generic adder. An all-ones PN is written back
-  // unchanged.
+  // ---- Write-back values ---------------------------------------------------
+  // The PN increment is written as six 8-bit groups with a carry each, to
+  // keep its depth after the macro output to a few gates whatever the mapper
+  // makes of a generic adder. An all-ones PN is written back unchanged.
   logic [47:0] entry_pn;
   logic [5:0]  group_ones;
   logic [5:0]  group_carry;
@@ -185,7 +182,7 @@ module aare_aggregator #(
                        access_fields[0] ? access_data[47:0]  : entry_pn};
   end
 
-  // ---- Macro pins ----------------------------------------------------------------
+  // ---- Macro pins ----------------------------------------------------------
   always_comb begin
     table_select     = 1'b0;
     table_write      = 1'b0;
@@ -207,7 +204,7 @@ module aare_aggregator #(
     end
   end
 
-  // ---- Access sequencing ----------------------------------------------------------
+  // ---- Access sequencing ---------------------------------------------------
   logic write_back_walker;
   logic write_back_firmware;
 
@@ -251,7 +248,7 @@ module aare_aggregator #(
     access_data   <= station_request_data[50:0];
   end
 
-  // ---- Responses -------------------------------------------------------------------
+  // ---- Responses -----------------------------------------------------------
   logic response_clk;
 
   aare_clock_gate response_gate (
@@ -273,7 +270,7 @@ module aare_aggregator #(
       station_response_data <= 64'd0;
   end
 
-  // ---- Blocked stations ---------------------------------------------------------------
+  // ---- Blocked stations ----------------------------------------------------
   // The map is updated from the registered responses, a cycle after the
   // write-back, to keep the 48-bit all-ones test off the map's fanout. The
   // access registers still hold that station then, because the next access
@@ -309,9 +306,7 @@ module aare_aggregator #(
       station_blocked <= |blocked;
   end
 
-  // ==========================================================================
-  // ---- Units ----------------------------------------------------------------
-  // ==========================================================================
+  // ---- Units ---------------------------------------------------------------
   aare_tx_scheduler scheduler (
     .clk            (clk),
     .reset          (reset),

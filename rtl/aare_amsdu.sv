@@ -249,9 +249,7 @@ module aare_amsdu #(
   logic                 tx_unused_descriptor_valid;
   logic [83:0]          tx_unused_descriptor_data;
 
-  // ==========================================================================
-  // Transmit cell writer (west)
-  // ==========================================================================
+  // ---- Transmit cell writer (west) -----------------------------------------
   aare_cell_writer #(
     .DIRECTION (0),
     .NUM_BANKS (NUM_BANKS)
@@ -302,9 +300,7 @@ module aare_amsdu #(
     .drop_event            (tx_drop_event)
   );
 
-  // ==========================================================================
-  // Receive checker and receive cell writer (east)
-  // ==========================================================================
+  // ---- Receive checker and receive cell writer (east) ----------------------
   aare_rx_check u_rx_check (
     .clk                     (clk),
     .reset                   (reset),
@@ -391,9 +387,7 @@ module aare_amsdu #(
     .drop_event            (rx_writer_drop_event)
   );
 
-  // ==========================================================================
-  // Buffer manager (centre)
-  // ==========================================================================
+  // ---- Buffer manager (centre) ---------------------------------------------
   aare_buffer_manager #(
     .NUM_BANKS (NUM_BANKS)
   ) u_manager (
@@ -486,9 +480,7 @@ module aare_amsdu #(
     .descriptor_pop_ready  (descriptor_pop_ready)
   );
 
-  // ==========================================================================
-  // Banked buffer and crossbar (centre)
-  // ==========================================================================
+  // ---- Banked buffer and crossbar (centre) ---------------------------------
   aare_buffer #(
     .NUM_BANKS (NUM_BANKS)
   ) u_buffer (
@@ -519,9 +511,7 @@ module aare_amsdu #(
     .pack_read_data      (pack_read_data)
   );
 
-  // ==========================================================================
-  // Aggregator (east)
-  // ==========================================================================
+  // ---- Aggregator (east) ---------------------------------------------------
   aare_aggregator #(
     .NUM_BANKS (NUM_BANKS)
   ) u_aggregator (
@@ -584,9 +574,7 @@ module aare_amsdu #(
     .station_blocked        (station_blocked)
   );
 
-  // ==========================================================================
-  // Splitter (west)
-  // ==========================================================================
+  // ---- Splitter (west) -----------------------------------------------------
   aare_rx_split #(
     .NUM_BANKS (NUM_BANKS)
   ) u_splitter (
@@ -622,9 +610,7 @@ module aare_amsdu #(
     .msdu_event            (rx_msdu_event)
   );
 
-  // ==========================================================================
-  // Registers (north-east)
-  // ==========================================================================
+  // ---- Registers (north-east) ----------------------------------------------
   aare_regs #(
     .NUM_BANKS (NUM_BANKS)
   ) u_regs (

@@ -97,8 +97,7 @@ module aare_buffer_manager #(
 
   localparam int NUM_QUADS = NUM_BANKS / 4;
 
-  // ---- Link bank clients ---------------------------------------------------
-
+  // Link bank clients
   localparam int CLIENTS           = 12;
   localparam int CLIENT_POP_TX     = 0;
   localparam int CLIENT_POP_RX     = 1;
@@ -127,9 +126,7 @@ module aare_buffer_manager #(
   localparam logic [CLIENTS-1:0] MERGE_CLIENTS = CLIENTS'((1 << CLIENT_RMW_READ)
                                                         | (1 << CLIENT_RMW_WRITE));
 
-  // ---- Request queues ------------------------------------------------------
-
-  // Two-entry queues in front of the link banks; entry = {data[31:0], cell[9:0]}
+  // Request queues of two entries, each {data[31:0], cell[9:0]}
   localparam int QUEUES      = 7;
   localparam int QUEUE_TX    = 0;
   localparam int QUEUE_RX    = 1;
@@ -150,15 +147,13 @@ module aare_buffer_manager #(
   logic [QUEUES-1:0]            queue_valid;
   logic [QUEUES-1:0]            queue_space;
 
-  // ---- Free lists ----------------------------------------------------------
-
+  // Free lists
   logic [NUM_QUADS-1:0][9:0] free_head;
   logic [NUM_QUADS-1:0][8:0] free_count;
   logic [NUM_QUADS-1:0]      free_pending;
   logic [NUM_QUADS-1:0]      free_available;
 
-  // ---- Link bank ports -----------------------------------------------------
-
+  // Link bank ports
   logic [NUM_QUADS-1:0]              link_select;
   logic [NUM_QUADS-1:0]              link_write;
   logic [NUM_QUADS-1:0][7:0]         link_address;
@@ -181,8 +176,7 @@ module aare_buffer_manager #(
   logic [NUM_QUADS-1:0] read_split;
   logic [NUM_QUADS-1:0] read_chain;
 
-  // ---- Enqueue link merge --------------------------------------------------
-
+  // Enqueue link merge
   logic        merge_read_valid;
   logic [9:0]  merge_read_cell;
   logic [9:0]  merge_read_first;
@@ -206,8 +200,7 @@ module aare_buffer_manager #(
   logic        merge_of_closing;
   logic        tail_behind_write;
 
-  // ---- Chain free ----------------------------------------------------------
-
+  // Chain free
   logic       chain_active;
   logic       chain_flight;
   logic [9:0] chain_cell;
@@ -215,8 +208,7 @@ module aare_buffer_manager #(
   logic       chain_prefer_rx;
   logic [9:0] chain_next;
 
-  // ---- Allocation prefetch -------------------------------------------------
-
+  // Allocation prefetch
   logic [1:0][1:0]          prefetch_count;
   logic [1:0]               prefetch_write_slot;
   logic [1:0]               prefetch_read_slot;
@@ -229,8 +221,7 @@ module aare_buffer_manager #(
   logic [1:0][1:0]          pop_quad;
   logic [1:0]               pop_found;
 
-  // ---- Quota accounting ----------------------------------------------------
-
+  // Quota accounting
   logic [1:0][10:0] used;
   logic [1:0][10:0] outstanding;
   logic [1:0][11:0] room;
@@ -248,9 +239,7 @@ module aare_buffer_manager #(
   logic [1:0][9:0]  drop_head;
   logic [1:0]       single_free;
 
-  // ============================================================================
-  // Reset sweep
-  // ============================================================================
+  // ---- Reset sweep ---------------------------------------------------------
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -266,9 +255,7 @@ module aare_buffer_manager #(
     end
   end
 
-  // ============================================================================
-  // Request queues
-  // ============================================================================
+  // ---- Request queues ------------------------------------------------------
 
   assign queue_push[QUEUE_TX]         = tx_link_valid & tx_link_ready;
   assign queue_push_data[QUEUE_TX]    = {tx_link_data, tx_link_cell};
@@ -344,9 +331,7 @@ module aare_buffer_manager #(
     end
   end
 
-  // ============================================================================
-  // Link bank arbitration
-  // ============================================================================
+  // ---- Link bank arbitration -----------------------------------------------
 
   // Client cells and write data
   always_comb begin
@@ -367,7 +352,8 @@ module aare_buffer_manager #(
     client_cell[CLIENT_CHAIN_FREE] = queue_head[QUEUE_CHAIN][9:0];
   end
 
-  // A free waits for earlier link reads of the same client, which may still target the cell
+  // A free waits for earlier link reads of the same client, because they
+  // may still target the cell
   always_comb begin
     client_want                    = '0;
     client_want[CLIENT_POP_TX]     = prefetch_fill[0] & pop_found[0];
@@ -413,7 +399,7 @@ module aare_buffer_manager #(
       end
     end
 
-    // Enqueue merges, then allocation refills, then round robin among the queued clients
+    // Merges, then refills, then round robin
     assign masked     = bank_request[q] & bank_priority[q];
     assign candidates = ((bank_request[q] & MERGE_CLIENTS) != '0) ? (bank_request[q] & MERGE_CLIENTS)
                       : ((bank_request[q] & POP_CLIENTS) != '0)   ? (bank_request[q] & POP_CLIENTS)
@@ -519,11 +505,10 @@ module aare_buffer_manager #(
     end
   end
 
-  // ============================================================================
-  // Link read responses
-  // ============================================================================
+  // ---- Link read responses -------------------------------------------------
 
-  // Walker data comes straight from the macro output to keep its pointer chase short
+  // Walker data comes straight from the macro output to keep its pointer
+  // chase short
   always_comb begin
     walk_link_data    = '0;
     merge_read_result = '0;
@@ -599,9 +584,7 @@ module aare_buffer_manager #(
     end
   end
 
-  // ============================================================================
-  // Allocation prefetch
-  // ============================================================================
+  // ---- Allocation prefetch -------------------------------------------------
 
   assign prefetch_take[0] = tx_alloc_take & tx_alloc_valid;
   assign prefetch_take[1] = rx_alloc_take & rx_alloc_valid;
@@ -666,9 +649,7 @@ module aare_buffer_manager #(
     end
   end
 
-  // ============================================================================
-  // Quota accounting
-  // ============================================================================
+  // ---- Quota accounting ----------------------------------------------------
 
   assign quota[0]         = tx_quota;
   assign quota[1]         = rx_quota;
@@ -694,7 +675,8 @@ module aare_buffer_manager #(
   assign rx_used          = used[1];
 
   for (genvar w = 0; w < 2; w++) begin : account
-    // The room register lags used by one cycle, so a grant blocks the next cycle's grant
+    // The room register lags used by one cycle, so a grant blocks the next
+    // cycle's grant
     assign reserve_ready[w] = init_done & ~reserved_last[w] & ({4'd0, reserve_count[w]} <= room[w]);
     assign reserve_grant[w] = reserve_valid[w] & reserve_ready[w];
 
@@ -722,9 +704,7 @@ module aare_buffer_manager #(
     end
   end
 
-  // ============================================================================
-  // Chain free
-  // ============================================================================
+  // ---- Chain free ----------------------------------------------------------
 
   logic [1:0] drop_eligible;
 
@@ -757,9 +737,7 @@ module aare_buffer_manager #(
     end
   end
 
-  // ============================================================================
-  // Queue table
-  // ============================================================================
+  // ---- Queue table ---------------------------------------------------------
 
   logic        table_select;
   logic        table_write;
@@ -774,7 +752,7 @@ module aare_buffer_manager #(
   logic [31:0] enqueue_entry;
   logic        enqueue_linked;
 
-  // Two open slots: the walked station and the one opened ahead of it
+  // Two open slots, walked and opened ahead
   // Packed, so that synthesis keeps them as registers and not as memories
   logic [1:0]        slot_active;
   logic [1:0][7:0]   slot_station;
@@ -809,7 +787,8 @@ module aare_buffer_manager #(
 
   assign forward_hit = forward_valid & (forward_station == open_station);
 
-  // The walker opens only a station that neither slot holds, so at most one slot matches
+  // The walker opens only a station that neither slot holds, so at most one
+  // slot matches
   assign enqueue_hit[0]  = slot_active[0] & (enqueue_station == slot_station[0]);
   assign enqueue_hit[1]  = slot_active[1] & (enqueue_station == slot_station[1]);
   assign enqueue_to_open = |enqueue_hit;
@@ -841,7 +820,8 @@ module aare_buffer_manager #(
   // Close entry of the older slot
   assign close_count = copy_count[older_slot] - close_taken;
 
-  // A close that takes nothing keeps the head, which an enqueue may have set during the walk
+  // A close that takes nothing keeps the head, because an enqueue may have
+  // set it during the walk
   always_comb begin
     if (close_taken == 12'd0) begin
       close_new_head = copy_head[older_slot];
@@ -1046,11 +1026,10 @@ module aare_buffer_manager #(
     end
   end
 
-  // ============================================================================
-  // Link merge for enqueues
-  // ============================================================================
+  // ---- Link merge for enqueues ---------------------------------------------
 
-  // Two pending merges, {station, first, tail cell}, so that enqueues can follow each other closely
+  // Two pending merges ({station, first, tail cell}), so that enqueues can
+  // follow each other closely
   assign merge_load       = (enqueue_busy & enqueue_linked)
                           | (enqueue_go & enqueue_to_open & (copy_count[enqueue_slot] != 12'd0));
   assign merge_load_data  = enqueue_busy ? {enqueue_station_held, enqueue_first_held, table_read_data[19:10]}
@@ -1114,7 +1093,7 @@ module aare_buffer_manager #(
     end
   end
 
-  // Pending merges of the opening and the closing station, queued, in flight or writing
+  // Pending merges of the opening and closing stations
   logic [7:0] opening_station;
   logic [7:0] closing_station;
 
@@ -1174,9 +1153,7 @@ module aare_buffer_manager #(
     merge_write_station <= merge_flight_station;
   end
 
-  // ============================================================================
-  // Receive descriptor FIFO
-  // ============================================================================
+  // ---- Receive descriptor FIFO ---------------------------------------------
 
   logic [15:0][83:0] descriptor_entry;
   logic [3:0]        descriptor_write_pointer;
@@ -1185,7 +1162,8 @@ module aare_buffer_manager #(
   logic              descriptor_push;
   logic              descriptor_pop;
 
-  // A descriptor is taken only after its MPDU's link writes have reached the link banks
+  // A descriptor is taken only after its MPDU's link writes have reached
+  // the link banks
   assign descriptor_push_ready = init_done & (descriptor_count != 5'd16) & ~queue_valid[QUEUE_RX];
   assign descriptor_push       = descriptor_push_valid & descriptor_push_ready;
   assign descriptor_pop_valid  = descriptor_count != 5'd0;

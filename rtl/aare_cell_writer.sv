@@ -62,9 +62,7 @@ module aare_cell_writer #(
   localparam logic [1:0] TYPE_LAST   = 2'd2;
   localparam logic [1:0] TYPE_SINGLE = 2'd3;
 
-  // ============================================================================
-  // Input skid buffer
-  // ============================================================================
+  // ---- Input skid buffer ---------------------------------------------------
 
   typedef struct packed {
     logic [127:0] data;
@@ -162,9 +160,7 @@ module aare_cell_writer #(
     end
   end
 
-  // ============================================================================
-  // Beat classification
-  // ============================================================================
+  // ---- Beat classification -------------------------------------------------
 
   logic        in_frame;
   logic        discard;
@@ -232,7 +228,8 @@ module aare_cell_writer #(
   assign taken_next    = (first_beat ? 8'd0 : cells_taken) + {7'd0, new_cell};
   assign reserved_next = first_beat ? (rejected ? 8'd0 : head.cells) : cells_reserved;
 
-  // Every field of the first and last entries is known once the last cell is taken
+  // Every field of the first and last entries is known once the last cell
+  // is taken
   assign closing_cell  = TRANSMIT & new_cell & (taken_next == reserved_next);
 
   // A two-cell frame writes its first entry at the cell change, in place of
@@ -240,9 +237,7 @@ module aare_cell_writer #(
   // beat a cycle on 65 to 128-byte frames
   assign closing_second = closing_cell & (taken_next == 8'd2);
 
-  // ============================================================================
-  // Frame state
-  // ============================================================================
+  // ---- Frame state ---------------------------------------------------------
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -298,9 +293,7 @@ module aare_cell_writer #(
     end
   end
 
-  // ============================================================================
-  // Buffer port request
-  // ============================================================================
+  // ---- Buffer port request -------------------------------------------------
 
   logic request_parity;
   logic request_load;
@@ -317,12 +310,11 @@ module aare_cell_writer #(
     end
   end
 
-  // A load enable, not a clock gate: a gate over these 141 registers sits
-  // about 270 ps above them in the clock tree, which the enable cannot meet.
-  // The enable leaves out the pop decision, so that the grant, which arrives
-  // late from the arbiter, reaches these registers through one gate instead
-  // of the pop logic. A beat that is not popped loads too, while
-  // request_valid stays low.
+  // These 141 registers take a load enable instead of a clock gate, because
+  // a gate over them sits about 270 ps above them in the clock tree, which
+  // the enable cannot meet. The enable leaves out the pop decision, so that
+  // the late grant from the arbiter reaches them through one gate. A beat
+  // that is not popped loads too, while request_valid stays low.
   always_ff @(posedge clk) begin
     if (request_enable | reset) begin
       request_cell   <= new_cell ? alloc_cell : cell_current;
@@ -332,9 +324,7 @@ module aare_cell_writer #(
     end
   end
 
-  // ============================================================================
-  // Frame completion
-  // ============================================================================
+  // ---- Frame completion ----------------------------------------------------
 
   logic        comp_drop;
   logic        comp_parity;
@@ -451,9 +441,7 @@ module aare_cell_writer #(
     comp_pn      <= first_beat ? head.pn      : frame_pn;
   end
 
-  // ============================================================================
-  // Link writes
-  // ============================================================================
+  // ---- Link writes ---------------------------------------------------------
 
   logic        link_load;
   logic [9:0]  link_cell_next;
@@ -509,9 +497,7 @@ module aare_cell_writer #(
     link_parity <= link_parity_next;
   end
 
-  // ============================================================================
-  // Enqueue, descriptor push or drop
-  // ============================================================================
+  // ---- Enqueue, descriptor push or drop ------------------------------------
 
   logic fin_store_ready;
 

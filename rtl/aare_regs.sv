@@ -54,7 +54,7 @@ module aare_regs #(
   localparam logic [31:0] RX_QUOTA_MIN   = 32'd179;
   localparam logic [31:0] ID_VALUE       = 32'h414D_5344;
 
-  // word addresses
+  // Word addresses
   localparam logic [9:0]  ADDRESS_ID           = 10'h000;
   localparam logic [9:0]  ADDRESS_STATUS       = 10'h001;
   localparam logic [9:0]  ADDRESS_FLAGS        = 10'h002;
@@ -71,7 +71,7 @@ module aare_regs #(
 
   localparam int COUNTERS = 7;
 
-  // decoded write targets
+  // Decoded write targets
   localparam int SELECT_TX_QUOTA    = COUNTERS;
   localparam int SELECT_RX_QUOTA    = COUNTERS + 1;
   localparam int SELECT_FLAGS       = COUNTERS + 2;
@@ -81,10 +81,9 @@ module aare_regs #(
   localparam int SELECT_STA_COMMAND = COUNTERS + 6;
   localparam int SELECTS            = COUNTERS + 7;
 
-  // ---- Request capture ------------------------------------------------------
-  // The port inputs go into flops and the access is served from them. The
-  // write targets are decoded on the way in, to keep the address compare
-  // out of the counter increment path.
+  // ---- Request capture -----------------------------------------------------
+  // Write targets are decoded on the way into the flops, to keep the address
+  // compare out of the counter increment path.
 
   logic               busy;
   logic               capture;
@@ -125,7 +124,7 @@ module aare_regs #(
     access_select  <= port_select & {SELECTS{reg_we}};
   end
 
-  // ---- Access decode --------------------------------------------------------
+  // ---- Access decode -------------------------------------------------------
 
   logic        command_access;
   logic        direct_access;
@@ -146,10 +145,10 @@ module aare_regs #(
   assign command_fields  = access_data[3:1];
   assign table_receive   = station_index[8];
 
-  // a transmit write that names the length code with value 3 is refused whole
+  // A transmit write of length code 3 is refused whole
   assign command_refused = ~command_read & ~table_receive & command_fields[1] & (station_data1[17:16] == 2'd3);
 
-  // ---- Quotas ---------------------------------------------------------------
+  // ---- Quotas --------------------------------------------------------------
 
   logic        tx_quota_write;
   logic        rx_quota_write;
@@ -183,7 +182,7 @@ module aare_regs #(
     end
   end
 
-  // ---- Flags and status -----------------------------------------------------
+  // ---- Flags and status ----------------------------------------------------
 
   logic [2:0] flags;
   logic [2:0] flags_set;
@@ -202,7 +201,7 @@ module aare_regs #(
     end
   end
 
-  // ---- Event counters -------------------------------------------------------
+  // ---- Event counters ------------------------------------------------------
   // A write and an event in one cycle leave the written value plus one.
 
   logic [31:0]         counter       [COUNTERS];
@@ -246,7 +245,7 @@ module aare_regs #(
     assign counter[i] = value;
   end
 
-  // ---- Station-table access registers ---------------------------------------
+  // ---- Station-table access registers --------------------------------------
 
   logic station_index_write;
   logic station_data0_write;
@@ -301,7 +300,7 @@ module aare_regs #(
     end
   end
 
-  // ---- Station-table command ------------------------------------------------
+  // ---- Station-table command -----------------------------------------------
   // The request is held until the table arbiter takes it, and the access is
   // acknowledged when its response returns, never before init_done.
 
@@ -350,7 +349,7 @@ module aare_regs #(
     end
   end
 
-  // ---- Read data and acknowledge --------------------------------------------
+  // ---- Read data and acknowledge -------------------------------------------
 
   logic [31:0] read_value;
   logic        acknowledge;

@@ -49,7 +49,7 @@ module aare_rx_check (
   localparam logic [1:0]  TABLE_DATA   = 2'd2;
   localparam logic [1:0]  TABLE_DECIDE = 2'd3;
 
-  // ---- Input skid buffer ----------------------------------------------------
+  // ---- Input skid buffer ---------------------------------------------------
 
   logic [BEAT_BITS-1:0] skid_entry [2];
   logic                 skid_write_pointer;
@@ -98,7 +98,7 @@ module aare_rx_check (
     end
   end
 
-  // ---- Skid head fields -----------------------------------------------------
+  // ---- Skid head fields ----------------------------------------------------
 
   logic [BEAT_BITS-1:0] head;
   logic [127:0]         head_data;
@@ -113,9 +113,8 @@ module aare_rx_check (
   assign {head_pn, head_length, head_tid, head_station, head_last, head_data} = head;
   assign head_length_less_one = head_length - 14'd1;
 
-  // ---- Parse stage ----------------------------------------------------------
-  // The parse stage holds one beat and finds the Length field of the next
-  // subframe header in it.
+  // ---- Parse stage ---------------------------------------------------------
+  // Holds one beat and finds the next subframe's Length field
 
   logic         parse_valid;
   logic [127:0] parse_data;
@@ -166,7 +165,7 @@ module aare_rx_check (
     endcase
   end
 
-  // Next Length field, in words: position + 12 + pad4(Length + 2)
+  // Next Length field in words (position + 12 + pad4(Length + 2))
   assign next_field_word = field_position[13:2] + {2'b00, subframe_length[11:2]} + 12'd4
                          + {11'd0, &subframe_length[1:0]};
 
@@ -219,7 +218,7 @@ module aare_rx_check (
         lookup_pending <= 1'b0;
       end
 
-      // walk position for the beat that follows
+      // Walk position for the next beat
       if (parse_load & ~in_mpdu) begin
         field_position <= 14'd12;
         beat_index     <= 10'd0;
@@ -230,7 +229,7 @@ module aare_rx_check (
         beat_index <= beat_index + 10'd1;
       end
 
-      // beats after a missing last are consumed up to the real last
+      // Beats after a missing last are consumed up to the real last
       if (parse_consume) begin
         if (parse_last) begin
           discarding <= 1'b0;
@@ -241,7 +240,7 @@ module aare_rx_check (
     end
   end
 
-  // ---- Check stage ----------------------------------------------------------
+  // ---- Check stage ---------------------------------------------------------
 
   logic         check_valid;
   logic [127:0] check_data;
@@ -312,7 +311,7 @@ module aare_rx_check (
     check_next_position   <= {next_field_word, 2'b00};
   end
 
-  // Subframe checks; positions are those of the Length field (h + 12)
+  // Subframe checks at Length field positions (h + 12)
   assign walk_done_before = ~check_first & walk_done;
   assign malformed_before = ~check_first & malformed;
   assign length_too_big   = check_subframe_length > MAX_SUBFRAME;
@@ -342,7 +341,7 @@ module aare_rx_check (
     end
   end
 
-  // ---- Output to the cell writer --------------------------------------------
+  // ---- Output to the cell writer -------------------------------------------
 
   logic out_load;
   logic out_clk;
@@ -377,15 +376,15 @@ module aare_rx_check (
       end else if (out_ready) begin
         out_valid <= 1'b0;
       end
-      // the first beat of an out-of-range MPDU is its only beat in this stage
+      // An out-of-range MPDU has only its first beat in this stage
       replay_event    <= check_leave & check_needs_verdict & verdict_replay;
       malformed_event <= check_leave & (check_forward ? (check_end & ~verdict_replay & malformed_now) : 1'b1);
     end
   end
 
-  // ---- Replay verdicts ------------------------------------------------------
-  // At most two MPDUs wait for their verdict: one in the check stage and the
-  // one whose first beat holds the parse stage.
+  // ---- Replay verdicts -----------------------------------------------------
+  // At most two MPDUs wait for a verdict, one in the check stage and one
+  // whose first beat holds the parse stage.
 
   logic [1:0] verdict_replay_bits;
   logic       verdict_read_pointer;
@@ -417,7 +416,7 @@ module aare_rx_check (
     end
   end
 
-  // ---- Station table arbiter ------------------------------------------------
+  // ---- Station table arbiter -----------------------------------------------
   // Every access is a read-modify-write that holds the table from its read to
   // its write, so no other access falls between the two.
 
@@ -497,7 +496,7 @@ module aare_rx_check (
         firmware_turn        <= 1'b0;
       end
 
-      // macro inputs come from flops
+      // Macro inputs from flops
       if (sweep_active) begin
         table_select  <= 1'b1;
         table_write   <= 1'b1;
@@ -520,7 +519,7 @@ module aare_rx_check (
     end
   end
 
-  // ---- Table data registers -------------------------------------------------
+  // ---- Table data registers ------------------------------------------------
 
   logic request_clk;
   logic entry_clk;

@@ -39,8 +39,8 @@ module aare_rx_split #(
 );
 
   // The cell index width does not depend on the bank count. The read data
-  // queue holds six beats in flight, the two of the window and four more,
-  // which fill while the window pops none and cover the beats that pop two.
+  // queue holds the six beats in flight and the two of the window, plus four
+  // that fill while the window pops none and cover the beats that pop two.
   localparam int DATA_DEPTH     = 12;
   localparam int CELL_DEPTH     = 4;
   localparam int SIDEBAND_DEPTH = 4;
@@ -55,7 +55,7 @@ module aare_rx_split #(
   localparam logic [1:0] SPLIT_BODY    = 2'd1;
   localparam logic [1:0] SPLIT_FINISH  = 2'd2;
 
-  // ---- Descriptor fields ----------------------------------------------------
+  // ---- Descriptor fields ---------------------------------------------------
 
   logic [9:0]  descriptor_head;
   logic [13:0] descriptor_length;
@@ -70,9 +70,8 @@ module aare_rx_split #(
   assign descriptor_length_less_one = descriptor_length - 14'd1;
   assign descriptor_threshold       = {1'b0, descriptor_length} - 15'd20;
 
-  // ---- Cell queue -----------------------------------------------------------
-  // Cells of the MPDUs in flight, in order, each with its last beat index and
-  // whether it ends its MPDU.
+  // ---- Cell queue ----------------------------------------------------------
+  // MPDU cells in order, with last beat index and end flag
 
   logic [12:0] cell_entry [CELL_DEPTH];
   logic [1:0]  cell_write_pointer;
@@ -116,9 +115,9 @@ module aare_rx_split #(
     end
   end
 
-  // ---- Link chase -----------------------------------------------------------
-  // One link read at a time; the next is sent from the cell that the previous
-  // one returned, so the chase runs ahead of the beat requests.
+  // ---- Link chase ----------------------------------------------------------
+  // One link read at a time, each sent from the cell that the previous one
+  // returned, so the chase runs ahead of the beat requests.
 
   logic [1:0]  chase_state;
   logic [7:0]  chase_cells_left;
@@ -195,7 +194,7 @@ module aare_rx_split #(
     end
   end
 
-  // ---- Beat requests --------------------------------------------------------
+  // ---- Beat requests -------------------------------------------------------
 
   logic [12:0] cell_head;
   logic [9:0]  head_cell;
@@ -248,7 +247,7 @@ module aare_rx_split #(
     end
   end
 
-  // ---- Cell frees -----------------------------------------------------------
+  // ---- Cell frees ----------------------------------------------------------
 
   logic [9:0] free_entry [FREE_DEPTH];
   logic [1:0] free_write_pointer;
@@ -293,9 +292,9 @@ module aare_rx_split #(
     end
   end
 
-  // ---- Read data queue ------------------------------------------------------
-  // A slot is reserved when its request is loaded, and its tag (last beat of
-  // the MPDU) is written then; the data follows in request order.
+  // ---- Read data queue -----------------------------------------------------
+  // A slot and its tag (last beat of the MPDU) are written when the request
+  // is loaded, and the data follows in request order.
 
   logic [127:0] data_entry [DATA_DEPTH];
   logic [DATA_DEPTH-1:0] data_tag;
@@ -372,7 +371,7 @@ module aare_rx_split #(
     end
   end
 
-  // ---- MPDU sideband queue --------------------------------------------------
+  // ---- MPDU sideband queue -------------------------------------------------
 
   logic [74:0] sideband_entry [SIDEBAND_DEPTH];
   logic [1:0]  sideband_write_pointer;
@@ -419,7 +418,7 @@ module aare_rx_split #(
     end
   end
 
-  // ---- Realignment window ---------------------------------------------------
+  // ---- Realignment window --------------------------------------------------
   // Each output beat takes 16 bytes from two consecutive read beats. The
   // first beat of an MSDU joins DA and SA with the bytes after the Length
   // field, so its low 12 bytes are taken two bytes earlier than the rest.
@@ -497,9 +496,9 @@ module aare_rx_split #(
 
   assign single_beat = field_length <= 16'd4;
 
-  // The MPDU is well formed, so the remaining length after this subframe is
-  // either at least 14 bytes (L <= remaining - 28) or only padding
-  // (L >= remaining - 17); comparing against remaining - 20 tells them apart.
+  // In a well-formed MPDU the length left after this subframe is at least 14
+  // bytes (L <= remaining - 28) or only padding (L >= remaining - 17). A
+  // compare against remaining - 20 tells the two apart.
   assign threshold_now = mpdu_start ? mpdu_threshold : threshold;
   assign final_now     = threshold_now[14] | ({2'b00, field_length[13:0]} >= {1'b0, threshold_now}) | (field_length[15:14] != 2'b00);
 
@@ -568,7 +567,7 @@ module aare_rx_split #(
       second_beat      <= 1'b0;
       bytes_left       <= 14'd0;
     end else begin
-      // remaining length of the MPDU after this subframe, one cycle later
+      // MPDU length left after this subframe, one cycle later
       threshold_update <= 1'b0;
       if (threshold_update) begin
         threshold <= threshold - {3'd0, (held_length + 12'd17) & 12'hffc};
@@ -611,9 +610,9 @@ module aare_rx_split #(
     end
   end
 
-  // ---- host_rx output buffer ------------------------------------------------
-  // The port register is loaded from the skid register first; the stall seen
-  // by the window logic is the skid flop.
+  // ---- host_rx output buffer -----------------------------------------------
+  // The port register loads from the skid register first, and the window
+  // logic sees the skid flop as its stall.
 
   logic         host_load;
   logic         host_skid_clk;
@@ -642,12 +641,11 @@ module aare_rx_split #(
     host_skid_pn      <= mpdu_pn;
   end
 
-  // Outputs are zero while host_rx_valid is low. The port register takes a
-  // load enable for each 16 bits from its own copy of host_rx_valid, so that
-  // host_rx_ready reaches each group's 16 flops through one OR. Its data
-  // selects do not depend on host_rx_ready, and reset stays out of the
-  // enable. A clock gate would need its enable a gate's tree depth earlier,
-  // which the 518 ps input delay leaves no room for.
+  // Outputs are zero while host_rx_valid is low. Each 16 bits of the port
+  // register take a load enable from their own copy of host_rx_valid, so
+  // that host_rx_ready reaches them through one OR, with no data select or
+  // reset behind it. A clock gate would need its enable a tree depth earlier,
+  // which the 518 ps input delay does not leave.
   localparam int HOST_BITS   = 128 + 1 + 14 + 8 + 4 + 48;
   localparam int HOST_GROUPS = (HOST_BITS + 15) / 16;
 

@@ -13,7 +13,7 @@ module aare_tx_scheduler (
   output logic [7:0]  pick_station
 );
 
-  // ---- Lowest set bit of sixteen --------------------------------------------
+  // ---- Lowest set bit of sixteen -------------------------------------------
   function automatic logic [4:0] first_set (input logic [15:0] bits);
     logic [3:0] quad_any;
     logic [1:0] quad_first [4];
@@ -40,7 +40,7 @@ module aare_tx_scheduler (
     return {|quad_any, quad, quad_first[quad]};
   endfunction
 
-  // ---- Positions at or above, or above, a start ------------------------------
+  // ---- Start masks ---------------------------------------------------------
   function automatic logic [15:0] at_or_above (input logic [3:0] start);
     logic [15:0] mask;
     for (int i = 0; i < 16; i++)
@@ -61,7 +61,7 @@ module aare_tx_scheduler (
 
   assign eligible = queue_nonempty & ~blocked;
 
-  // ---- Stage 1: per group of sixteen stations --------------------------------
+  // ---- Stage 1: per group of sixteen stations ------------------------------
   logic [15:0]      group_any;
   logic [3:0]       group_first [16];
   logic [15:0]      pointer_group_bits;
@@ -90,7 +90,7 @@ module aare_tx_scheduler (
     pointer_group_q <= pointer[7:4];
   end
 
-  // ---- Stage 2: first group after the pointer group ---------------------------
+  // ---- Stage 2: first group after the pointer group ------------------------
   logic [4:0] upper_group;
   logic [4:0] lower_group;
   logic       pick_found;
@@ -112,7 +112,7 @@ module aare_tx_scheduler (
     end
   end
 
-  // ---- Pick register and pointer ----------------------------------------------
+  // ---- Pick register and pointer -------------------------------------------
   // A take moves the pointer, so the pick is withheld for the two cycles that
   // the stages need to see it.
   logic pick_found_q;
