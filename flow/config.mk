@@ -78,8 +78,8 @@ export MAX_ROUTING_LAYER             = M7
 export PLACE_DENSITY                 = 0.45
 export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
 # One free site each side of every cell at legalization. Run 18's clusters
-# reached 93% in 5 um bins and slowed the detailed router; with this padding
-# no 5 um bin passed 90% after global routing (run 19, variant h).
+# reached 93% in 5 um bins and slowed the detailed router, and with this
+# padding no 5 um bin passed 90% after global routing (run 19, variant h).
 export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(AARE_SCRIPTS)/scan_stitch.tcl
 export PRE_IO_PLACEMENT_TCL          = $(AARE_SCRIPTS)/pins.tcl
@@ -92,10 +92,10 @@ export PRE_CTS_TCL                   = $(AARE_SCRIPTS)/cts_pre.tcl
 export POST_CTS_TCL                  = $(AARE_SCRIPTS)/cts_post.tcl
 export CTS_BUF_LIST                  = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
 
-# One tree for clock gates and registers. By default the tree builder gives
-# the gates a tree of their own, split from the registers' at the root and
-# balanced by delay buffers there, so that little of either tree is common.
-# cts_post.tcl balances the gated branches by where each gate taps the tree.
+# One tree serves clock gates and registers, because by default the builder
+# gives the gates a tree of their own, split at the root, and little of
+# either tree is common. cts_post.tcl balances the gated branches by where
+# each gate taps the tree.
 export CTS_ARGS                      = -sink_clustering_enable -repair_clock_nets -no_insertion_delay \
                                        -buf_list {$(CTS_BUF_LIST)}
 
@@ -115,9 +115,9 @@ export POST_GLOBAL_ROUTE_TCL         = $(AARE_SCRIPTS)/grt_post.tcl
 
 # The router runs to its own iteration limit. Run 20 stopped it after
 # iteration 0 (100 minutes on 14 threads, 62,421 violations), and routed
-# windows of run 21 trial a fell to about a fifteenth of their iteration-0 count by
-# iteration 2. Antenna repair and the ECO each start another pass over the
-# whole die, so both wait until a full route has converged.
+# windows of run 21 trial a fell to about a fifteenth of their iteration-0
+# count by iteration 2. Antenna repair and the ECO each start another pass
+# over the whole die, so both wait until a full route has converged.
 export SKIP_ANTENNA_REPAIR_POST_DRT  = 1
 
 # Detailed routing is the longest stage and runs alone, on more threads
@@ -125,9 +125,9 @@ export AARE_ROUTE_THREADS            = 14
 
 # ---- ECO --------------------------------------------------------------------
 
-# The ECO stage (eco.tcl) repairs setup and hold on the routed database and
-# routes the touched nets again. Its switch sits in a section of its own, so
-# that turning it on does not start the detailed route again.
+# Setup and hold repair on the routed database (eco.tcl). The switch has a
+# section of its own, so that turning it on does not start the detailed
+# route again.
 export AARE_ECO                      = 0
 
 # ---- Final ------------------------------------------------------------------

@@ -31,17 +31,17 @@ set_clock_uncertainty -hold  8  [get_clocks clk]
 
 if {$aare_flow} {
   # The SI pins are timed only while scan_en is free. Its own paths to SE and
-  # to the clock gates never switch at speed: case analysis holds scan_en in
-  # both sign-off modes.
+  # to the clock gates never switch at speed, because case analysis holds
+  # scan_en in both sign-off modes.
   set_false_path -from [get_ports scan_en]
   # Test mode selects the reset bypass, which is used only while shifting at
   # 10 ns. Left free, it would time rst_n to every register at 941 ps.
   set_case_analysis 0 [get_ports test_mode]
 } else {
   set aare_scan [expr {$aare_mode eq "shift" ? 1 : 0}]
-  # Scan enable is static within a mode: 0 in func, 1 while shifting
+  # Scan enable is static in a mode (0 in func, 1 in shift)
   set_case_analysis $aare_scan [get_ports scan_en]
-  # Test mode bypasses the reset synchronizer: 0 in func, 1 in shift
+  # Test mode bypasses the reset synchronizer (0 in func, 1 in shift)
   set_case_analysis $aare_scan [get_ports test_mode]
 }
 
@@ -63,8 +63,8 @@ set_load 4 [all_outputs]
 
 # ---- Port budgets -----------------------------------------------------------
 
-# Budgets count from the mean clock arrival at the registers: plain -clock
-# before the tree, a reference pin once it is built.
+# Budgets count from the mean clock arrival at the registers, which is the
+# plain -clock before the tree is built and a reference pin after.
 source /opt/signoff/sdc.tcl
 set aare_outside [at_mean_arrival clk]
 
