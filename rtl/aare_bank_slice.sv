@@ -25,7 +25,7 @@ module aare_bank_slice (
   assign write_grant  = grant[0] | grant[2];
   assign read_grant   = grant[1] | grant[3];
 
-  // ---- Edge 1: grant copies ------------------------------------------------
+  // ---- Edge 1 grant copies -------------------------------------------------
   // Each copy drives one destination only, so the SRAM enables see no fanout
   logic sram_select;
   logic sram_write;
@@ -46,7 +46,7 @@ module aare_bank_slice (
     end
   end
 
-  // ---- Edge 1: address -----------------------------------------------------
+  // ---- Edge 1 address ------------------------------------------------------
   logic       address_clk;
   logic [7:0] row_selected;
   logic [7:0] sram_address;
@@ -69,7 +69,7 @@ module aare_bank_slice (
     sram_address <= row_selected;
   end
 
-  // ---- Edge 1: write data --------------------------------------------------
+  // ---- Edge 1 write data ---------------------------------------------------
   logic         write_data_clk;
   logic [127:0] sram_write_data;
 
@@ -84,7 +84,7 @@ module aare_bank_slice (
     sram_write_data <= grant[2] ? rx_data : tx_data;
   end
 
-  // ---- Edge 2: SRAM --------------------------------------------------------
+  // ---- Edge 2 SRAM ---------------------------------------------------------
   logic [127:0] sram_read_data;
   logic         sram_read_valid;
   logic         sram_read_owner;
@@ -108,7 +108,7 @@ module aare_bank_slice (
     end
   end
 
-  // ---- Edge 3: bank output register ----------------------------------------
+  // ---- Edge 3 bank output register -----------------------------------------
   logic output_clk;
 
   aare_clock_gate u_output_gate (

@@ -10,14 +10,14 @@ module aare_buffer #(
   input  logic         reset,
   input  logic         scan_en,
 
-  // ---- Port 0: transmit writer ---------------------------------------------
+  // ---- Port 0, transmit writer ---------------------------------------------
   input  logic         tx_request_valid,
   input  logic [9:0]   tx_request_cell,
   input  logic [1:0]   tx_request_beat,
   input  logic [127:0] tx_request_data,
   output logic         tx_request_grant,
 
-  // ---- Port 1: splitter ----------------------------------------------------
+  // ---- Port 1, splitter ----------------------------------------------------
   input  logic         split_request_valid,
   input  logic [9:0]   split_request_cell,
   input  logic [1:0]   split_request_beat,
@@ -25,14 +25,14 @@ module aare_buffer #(
   output logic         split_read_valid,
   output logic [127:0] split_read_data,
 
-  // ---- Port 2: receive writer ----------------------------------------------
+  // ---- Port 2, receive writer ----------------------------------------------
   input  logic         rx_request_valid,
   input  logic [9:0]   rx_request_cell,
   input  logic [1:0]   rx_request_beat,
   input  logic [127:0] rx_request_data,
   output logic         rx_request_grant,
 
-  // ---- Port 3: packer ------------------------------------------------------
+  // ---- Port 3, packer ------------------------------------------------------
   input  logic         pack_request_valid,
   input  logic [9:0]   pack_request_cell,
   input  logic [1:0]   pack_request_beat,

@@ -28,7 +28,7 @@ module aare_read_tree #(
     logic [NUM_QUADS-1:0]        quad_valid;
     logic [NUM_QUADS-1:0][127:0] quad_data;
 
-    // ---- Edge 4: quad registers --------------------------------------------
+    // ---- Edge 4 quad registers ---------------------------------------------
     for (genvar quad = 0; quad < NUM_QUADS; quad++) begin : g_quad
       logic [3:0]   hit;
       logic [127:0] merged;
@@ -68,7 +68,7 @@ module aare_read_tree #(
       assign quad_data[quad]  = data_register;
     end
 
-    // ---- Edge 5: port output register --------------------------------------
+    // ---- Edge 5 port output register ---------------------------------------
     // Loaded once more after the last valid word, and masked by reset, so
     // that data reads as zero whenever valid is low
     logic [NUM_QUADS-1:0] take;

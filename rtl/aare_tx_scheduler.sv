@@ -61,7 +61,7 @@ module aare_tx_scheduler (
 
   assign eligible = queue_nonempty & ~blocked;
 
-  // ---- Stage 1: per group of sixteen stations ------------------------------
+  // ---- Stage 1, per group of sixteen stations ------------------------------
   logic [15:0]      group_any;
   logic [3:0]       group_first [16];
   logic [15:0]      pointer_group_bits;
@@ -90,7 +90,7 @@ module aare_tx_scheduler (
     pointer_group_q <= pointer[7:4];
   end
 
-  // ---- Stage 2: first group after the pointer group ------------------------
+  // ---- Stage 2, first group after the pointer group ------------------------
   logic [4:0] upper_group;
   logic [4:0] lower_group;
   logic       pick_found;
