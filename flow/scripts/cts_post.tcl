@@ -184,12 +184,12 @@ proc hang {buffer tap} {
   $buffer setLocation $bx $by
 }
 
-# Each item holds a tap buffer, the place of its load, the pins whose mean
-# arrival aims at the goal, the delay from the tap to those pins and the
-# weight of distance. The delay depends on the tap's wire and load, so each
-# pass takes the delay last measured, and every buffer keeps the tap that
-# came nearest its goal. Where the goal is the mean arrival of other pins, it
-# is measured again in every pass, because the taps load the tree above them.
+# Each item holds a tap buffer, its load's place, the pins aimed at the
+# goal, the delay from the tap to them and the weight of distance. A pass
+# uses the delay last measured, since it depends on the tap's wire and load,
+# and every buffer keeps the tap that came nearest its goal. A goal taken
+# from other pins is measured again in every pass, because the taps load the
+# tree above them.
 proc settle_taps {root items passes {goal_pins {}}} {
   dict for {name item} $items { dict set items $name trials {} }
   for {set pass 0} {$pass < $passes} {incr pass} {
@@ -227,9 +227,9 @@ proc settle_taps {root items passes {goal_pins {}}} {
 
 # ---- Clock root -------------------------------------------------------------
 
-# The tree builder starts the trunk at its centre, 130 um from the clock port,
-# and the port's BUFx2, as the SDC assumes outside the block, took 90 ps over
-# that wire at the slow corner. A BUFx12f just inside the port drives it.
+# A BUFx12f just inside the port drives the trunk, because the tree builder
+# starts it at its centre, 130 um away, and the SDC's BUFx2 outside the
+# block took 90 ps over that wire at the slow corner.
 set port   [[$block findBTerm clk] getBBox]
 set core   [$block getCoreArea]
 set root_x [expr {min(max(([$port xMin] + [$port xMax]) / 2, [$core xMin] + 10 * $aare_micron), [$core xMax] - 10 * $aare_micron)}]
@@ -241,13 +241,11 @@ estimate_parasitics -placement
 
 # ---- Clock gate taps --------------------------------------------------------
 
-# The tree is built with the clock gates as plain sinks (-no_insertion_delay),
-# so that one trunk serves gates and registers alike. Each gated group then
-# arrives after the ungated registers by its gate's branch, the gate and its
-# subtree, 70 to 180 ps at the slow corner. Each gate moves up the tree, to
-# the net whose arrival plus its tap buffer and branch comes nearest the
-# mean arrival of the ungated registers, at both corners. The first pass
-# assumes 25 ps for the buffer at the slow corner and 15 ps at the fast one.
+# The clock gates are plain sinks of the tree (-no_insertion_delay), so each
+# gated group arrives 70 to 180 ps after the ungated registers at the slow
+# corner. Each gate moves up to the tree net whose arrival, plus its tap
+# buffer and branch, comes nearest the ungated registers' mean at both
+# corners. The first pass assumes 25 ps for the buffer (15 ps fast).
 set aare_tap_buffers {}
 set clock_root [[$block findBTerm clk] getNet]
 set ungated    [clock_sinks $clock_root]
@@ -381,11 +379,10 @@ utl::info FLW 759 [format "Gated branches: %d tree cells removed, %d gates delay
 
 # ---- Long leaves ------------------------------------------------------------
 
-# Some gated groups spread over 100 um, and the leaf net that reaches them
-# gave their clock pins up to 79 ps of slew at the slow corner, against the
-# sign-off limit of 60 ps at the typical corner. A leaf whose registers see
-# more than 45 ps is split across its longer side, and a copy of its buffer,
-# fed from the same net, drives the half away from the buffer.
+# A leaf whose registers see more than 45 ps of slew is split across its
+# longer side, and a copy of its buffer on the same input drives the far
+# half. Gated groups spread over 100 um reached 79 ps at the slow corner,
+# against the specification's 60 ps at the typical corner.
 proc split_leaf {driver} {
   set block  [ord::get_db_block]
   set output [[$driver findITerm Y] getNet]
@@ -473,8 +470,8 @@ proc clock_leaves {} {
     }
   }
 
-  # A cell that also drives further tree cells is no leaf: a chain ahead of
-  # it would delay its whole branch.
+  # A cell that also drives further tree cells is no leaf, because a chain
+  # ahead of it would delay its whole branch.
   dict for {name pins} $leaves {
     set output {}
     foreach iterm [[[ord::get_db_block] findInst $name] getITerms] {
@@ -593,16 +590,13 @@ proc sram_driver {inst} {
   return $driver
 }
 
-# The SRAM clock pin is 25 fF, as much as 40 flops. A BUFx12 beside the pin
-# drives it, and a tap buffer drives the BUFx12, so that the wire from the
-# tap carries no large load and its delay scales with the corner like the
-# registers' branches. Each SRAM aims at the mean arrival of its neighbours,
-# and the first pass assumes 45 ps for both buffers at the slow corner and
-# 27 ps at the fast. One whose input hold at the fast corner
-# then falls short of 20 ps aims up to 50 ps earlier, as far as its input
-# setup slack allows with 30 ps to spare. The north bank SRAMs reach such a
-# goal only from a net 40 to 60 um away, and the BUFx12 drives that wire
-# well, so distance counts a quarter as much as for a clock gate.
+# The SRAM clock pin is 25 fF, as much as 40 flops. A BUFx12 beside it takes
+# that load off the tap wire, so that the wire's delay scales with the
+# corner like the registers' branches. Each SRAM aims at its neighbours'
+# mean arrival, assuming 45 ps for both buffers (27 ps fast) in the first
+# pass. Distance counts a quarter as much as for a clock gate, since the
+# north banks reach an early goal only from a net 40 to 60 um away, and the
+# BUFx12 drives that wire well.
 utl::info FLW 755 "[llength [tree_nets $clock_root]] nets in the ungated clock tree."
 
 set srams {}
@@ -616,6 +610,8 @@ dict for {name root} $aare_sram_clocks {
 global_connect
 set srams [settle_taps $clock_root $srams 1]
 
+# An SRAM with under 20 ps of input hold at the fast corner aims up to 50 ps
+# earlier, as far as its input setup slack allows with 30 ps to spare
 dict for {name sram} $srams {
   set inst  [dict get $sram inst]
   lassign [dict get $sram goal] goal_late goal_early

@@ -280,8 +280,8 @@ foreach net [$block getNets] {
 }
 utl::info FLW 805 "ECO cells: $added added, $swapped with a new master, $moved with a new footprint or place."
 
-# The resizer removes the wires of the nets that it changes, insert_buffer
-# does not
+# insert_buffer keeps the wires of the nets that it changes, unlike the
+# resizer, so they are removed here
 set destroyed 0
 dict for {name net} $touched {
   incr destroyed [destroy_wire $net]

@@ -3,17 +3,17 @@
 # Clock wire rule and hold repair for global routing
 # =============================================================================
 
-# The tree is built and balanced on the M5 clock wire estimate. Routed with
-# the default rule, a third of the tree's cells arrived over 30 ps later at
-# global-route parasitics than at that estimate (run 10 record). Clock nets
-# get double spacing. Double width broke the kit's width table on M2 and its
-# wide-metal spacing and rectangle rules on M2 to M7, where the detailed
-# router left nine tenths of its violations on clock nets (run 18 record).
-# On M2 and M3 the double spacing only meets the register pins: 13,239 of
-# run 18's violation markers were clock nets on those two layers, and a
-# window routed with default spacing there left 139 violations after
-# iteration 1 instead of 187 (run 20 record). A rule without M2 and M3
-# crashed the global router's parasitics, so they keep default spacing.
+# ---- Clock net rule ---------------------------------------------------------
+
+# Clock nets get double spacing on M4 to M7, because with the default rule a
+# third of the tree's cells arrived over 30 ps later at global route than on
+# the M5 estimate that built the tree (run 10 record). Double width broke
+# the kit's width and wide-metal rules (run 18 record).
+
+# M2 and M3 stay in the rule at default spacing. Double spacing there meets
+# only the register pins, and a window routed without it left 139 violations
+# after iteration 1 instead of 187 (run 20 record). A rule without the two
+# layers crashed the global router's parasitics.
 
 set block [ord::get_db_block]
 set tech  [ord::get_db_tech]
@@ -42,28 +42,22 @@ utl::info FLW 761 "clock_2s rule on $count clock nets"
 
 # ---- Repair before routing --------------------------------------------------
 
-# The stock repairs after global routing reroute every changed net and
-# crawled here (runs 11 to 13), so the stage skips them
-# (SKIP_INCREMENTAL_REPAIR). Slew, capacitance and hold are repaired before
-# routing instead, on placement estimates with the tree's clock wire model,
-# which the clock rule keeps within about 12 ps of global route.
+# Slew, capacitance and hold are repaired here, before routing, because the
+# stock repairs after global routing reroute every changed net and crawled
+# (runs 11 to 13). The clock rule keeps the M5 clock wire model within about
+# 12 ps of global route.
 source $::env(AARE_SCRIPTS)/hold_chains.tcl
 
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
-# Routed nets in the bank rows came out far longer than their estimates
-# (run 14), so long wires are split by length as well. At 50 um the split
-# put 6,410 buffers on 4,439 nets, in chains that ran from channel to
-# channel under the bank rows (run 20 record), and the resizer warns that a
-# limit under 173 um adds delay. At 100 um it put 1,111 buffers, global
-# routing needed 10 extra passes instead of 28, and setup at global route
-# read -148.4 ps instead of -205.9 ps (run 20, variant b).
+# Long wires are split at 100 um, because routed nets in the bank rows came
+# out far longer than their estimates (run 14). At 50 um the split chained
+# 6,410 buffers under the bank rows, and at 100 um setup at global route read
+# -148.4 ps instead of -205.9 ps (run 20, variant b).
 repair_design -max_wire_length 100 -slew_margin 20 -cap_margin 20 -verbose
-# The wire buffers lengthen fanout trees on setup paths: on a tree of
-# run 19 setup went from -5.6 to -70.7 ps, and setup repair on the same
-# estimates, run there after the delay chains, brought it back to -8.3 ps
-# in half a minute (run 19 record). Setup is repaired here before the
-# chains, which take only pins with 60 ps of setup slack.
+# Setup is repaired before the hold chains, which take only pins with 60 ps
+# of setup slack, because the wire buffers lengthen fanout trees on setup
+# paths (-5.6 to -70.7 ps on one tree in run 19).
 repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
 set added [aare_hold_chains grt_hold $::env(HOLD_SLACK_MARGIN) 8]
 utl::info FLW 762 "Hold chains before global routing: $added BUFx2"

@@ -98,13 +98,11 @@ foreach channel $widths first_north {0 2 4 6} {
 
 # ---- Link row ---------------------------------------------------------------
 
-# The link banks stand above the south row in two facing pairs, whose pin
-# channels continue the two middle bank channels upwards. The queue table
-# stands back to back with the last link bank, with its pins to the open
-# central channel. The row blocks M1 to M4, and standing against the south
-# row it left horizontal wires only M6 over its 42 um: global routing then
-# stopped converging there (record 19). AARE_LINK_GAP leaves a strip of
-# rows between the two for M2 and M4.
+# Two facing pairs whose pin channels continue the two middle bank channels,
+# and the queue table back to back with the last link bank. AARE_LINK_GAP
+# leaves rows for M2 and M4 below the link row, because the row blocks M1 to
+# M4, and against the south row it left horizontal wires only M6 over its
+# 42 um, where global routing stopped converging (run 19 record).
 set link_y [expr {$south_y + $bank_height + $::env(AARE_LINK_GAP)}]
 foreach pair {0 1} bank_channel [lrange $channels 1 2] channel [lrange $widths 1 2] {
   place_at [lindex $links [expr {2 * $pair}]]     [expr {$bank_channel - $link_width}] $link_y MY
@@ -122,13 +120,12 @@ place_at [lindex $receive 0]  $table_x [expr {$core_top - 2 * $table_height}] R0
 
 # ---- Keep-outs --------------------------------------------------------------
 
-# A halo around every macro keeps cells off its edges, for the macro grid's
-# vias. A halo counts in the master's frame, where the pins are on the west
-# edge, and the row cut mirrors it with the macro. dbBox_create takes a
-# rectangle and orders its corners, so the west side must not be the wider:
-# the pin edge keeps 1 um and the back edge gets 2 um. Run 21 tried 2 um on
-# the pin edge too: it took rows from the pin channels and read setup
-# -116.7 ps at global route against -56.7 ps with 1 um (runs/runs.rst).
+# Halos keep cells off the macro edges, for the macro grid's vias. A halo
+# counts in the master's frame, with the pins on the west edge, and the row
+# cut mirrors it with the macro. dbBox_create orders the corners of its
+# rectangle, so the west side must not be the wider. The pin edge keeps 1 um
+# because 2 um took rows from the pin channels, and setup at global route
+# read -116.7 ps against -56.7 ps (run 21).
 set halo      [expr {round($::env(AARE_MACRO_HALO) * $micron)}]
 set pin_halo  [expr {round($::env(AARE_PIN_HALO) * $micron)}]
 set back_halo [expr {round($::env(AARE_BACK_HALO) * $micron)}]

@@ -3,8 +3,8 @@
 # Setup repair on the legal placement
 # =============================================================================
 
-# Hold waits for the clock tree: with ideal clocks it would only add buffers
-# that the tree makes useless.
+# Hold waits for the clock tree, because with ideal clocks it would only add
+# buffers that the tree makes useless.
 estimate_parasitics -placement
 repair_timing -setup -repair_tns 100 -verbose
 

@@ -3,10 +3,10 @@
 # Replace every DFFHQN flop by its SDFH scan twin
 # =============================================================================
 
-# SDFH has the extra pins SE and SI, so swapMaster refuses it: each flop is
+# swapMaster refuses SDFH for its extra SE and SI pins, so each flop is
 # rebuilt under its own name with D, CLK and QN on the same nets. SE goes to
-# scan_en at once. SI stays open until the chains are stitched after global
-# placement.
+# scan_en at once, and SI stays open until the chains are stitched after
+# global placement.
 
 set db     [ord::get_db]
 set block  [ord::get_db_block]
