@@ -57,8 +57,7 @@ module aare_agg_packer (
   localparam logic [1:0] ENTRY_SINGLE = 2'd3;
 
   // ---- Descriptor queue ----------------------------------------------------
-  // The link and output stages read the entries through separate pointers.
-  // An entry is released when its last beat leaves.
+  // Link and output read pointers
   logic [9:0]  descriptor_head_q    [4];
   logic [11:0] descriptor_frames_q  [4];
   logic [13:0] descriptor_length_q  [4];
@@ -258,6 +257,7 @@ module aare_agg_packer (
     end
   end
 
+  // Link data registers
   logic link_load;
   logic link_clk;
 
@@ -336,6 +336,7 @@ module aare_agg_packer (
     .gated_clk   (record_clk)
   );
 
+  // Entry writes
   always_ff @(posedge op_clk) begin
     if (op_push) begin
       op_cell[op_write]      <= op_push_cell;
@@ -350,6 +351,7 @@ module aare_agg_packer (
     end
   end
 
+  // Pointers and counts
   always_ff @(posedge clk) begin
     if (reset) begin
       op_write     <= 2'd0;
@@ -486,8 +488,7 @@ module aare_agg_packer (
   end
 
   // ---- Beat plan -----------------------------------------------------------
-  // Beat sizes are planned one beat ahead. A record leaves its queue when
-  // the plan loads it.
+  // Sizes planned one beat ahead
   logic              plan_valid;
   logic              plan_first;
   logic              plan_final;
@@ -541,6 +542,7 @@ module aare_agg_packer (
   assign plan_load  = plan_take && (record_count != 4'd0);
   assign record_pop = plan_load;
 
+  // Plan registers
   logic plan_clk;
 
   aare_clock_gate plan_gate (
@@ -578,6 +580,7 @@ module aare_agg_packer (
     end
   end
 
+  // Plan valid
   always_ff @(posedge clk) begin
     if (reset)
       plan_valid <= 1'b0;
@@ -644,12 +647,14 @@ module aare_agg_packer (
     .gated_clk   (spare_clk)
   );
 
+  // Stage and spare entries
   always_ff @(posedge stage_clk)
     stage_entry <= spare_valid ? spare_entry : incoming_entry;
 
   always_ff @(posedge spare_clk)
     spare_entry <= incoming_entry;
 
+  // Stage valid flags
   always_ff @(posedge clk) begin
     if (reset) begin
       stage_valid <= 1'b0;
@@ -739,7 +744,7 @@ module aare_agg_packer (
           aligned[p] = aligned[p] | ({16{rotate_offset[p] == 3'(p - u)}} & produced[u]);
     end
 
-    // Tail slot from the offset, next slot whole
+    // Tail slot and next slot
     for (int j = 0; j < UNITS; j++)
       unit_write[j] = (slot_distance[j] == 2'd1)
                    || (slot_distance[j] == 2'd0 && rotate_offset[j % 8] <= 3'(j % 8));
@@ -787,7 +792,7 @@ module aare_agg_packer (
   end
 
   // ---- Read side -----------------------------------------------------------
-  // One-hot head slot, one copy per unit
+  // One-hot head slot copies
   logic [7:0][15:0]       emit_data;
   logic                   slot_clk;
 
@@ -875,6 +880,7 @@ module aare_agg_packer (
     end
   end
 
+  // Entry pointer copies
   always_ff @(posedge clk) begin
     for (int g = 0; g < SIDEBAND_GROUPS; g++)
       if (reset)
@@ -885,6 +891,7 @@ module aare_agg_packer (
 
   assign emit_beat = {emit_pn, emit_length, emit_tid, emit_station, emit_last, emit_data};
 
+  // Head and tail loads
   assign out_pop   = sec_tx_valid && sec_tx_ready;
   assign head_load = out_pop || (emit && out_count == 2'd0);
   assign tail_load = emit && (out_count == 2'd1) && !out_pop;
@@ -931,6 +938,7 @@ module aare_agg_packer (
   always_ff @(posedge tail_clk)
     out_tail <= emit_beat;
 
+  // Entry counts and valid
   logic [1:0] out_count_next;
 
   assign out_count_next = out_count + 2'(emit) - 2'(out_pop);
@@ -952,6 +960,7 @@ module aare_agg_packer (
     end
   end
 
+  // Port outputs
   assign {sec_tx_pn, sec_tx_len, sec_tx_tid, sec_tx_sta, sec_tx_last, sec_tx_data} = out_head;
 
 endmodule

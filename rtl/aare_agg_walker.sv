@@ -194,7 +194,7 @@ module aare_agg_walker (
   assign walk_held      = (state != IDLE) && (pick_station == station);
   assign pick_take      = (ahead_state == AHEAD_IDLE) && init_done && pick_valid && !walk_held;
 
-  // Walk start from a held or fresh open
+  // Walk start
   assign walk_free      = (state == IDLE) || ((state == CLOSE) && close_ready);
   assign walk_start     = walk_free && ((ahead_state == AHEAD_READY) || open_result);
   assign start_head     = (ahead_state == AHEAD_READY) ? ahead_head : open_head;
@@ -225,7 +225,7 @@ module aare_agg_walker (
     else begin
       in_flight <= in_flight_next;
 
-      // Stale responses of an ended walk
+      // Stale walk responses
       if (stop_walk)
         discard <= in_flight_next;
       else if (walk_link_data_valid && (discard != 2'd0))
@@ -320,8 +320,6 @@ module aare_agg_walker (
   end
 
   // ---- Walk data registers -------------------------------------------------
-  // One clock gate covers the walk registers, which load only while a walk
-  // is opened, advanced or closed.
   logic walk_load;
   logic walk_clk;
 

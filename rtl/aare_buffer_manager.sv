@@ -257,6 +257,7 @@ module aare_buffer_manager #(
 
   // ---- Request queues ------------------------------------------------------
 
+  // Pushes
   assign queue_push[QUEUE_TX]         = tx_link_valid & tx_link_ready;
   assign queue_push_data[QUEUE_TX]    = {tx_link_data, tx_link_cell};
   assign queue_push[QUEUE_RX]         = rx_link_valid & rx_link_ready;
@@ -272,6 +273,7 @@ module aare_buffer_manager #(
   assign queue_push[QUEUE_CHAIN]      = |read_chain;
   assign queue_push_data[QUEUE_CHAIN] = {32'd0, chain_cell};
 
+  // Pops
   assign queue_pop[QUEUE_TX]    = client_granted[CLIENT_TX_LINK];
   assign queue_pop[QUEUE_RX]    = client_granted[CLIENT_RX_LINK];
   assign queue_pop[QUEUE_PACK]  = client_granted[CLIENT_PACK_READ];
@@ -280,6 +282,7 @@ module aare_buffer_manager #(
   assign queue_pop[QUEUE_SFREE] = client_granted[CLIENT_SPLIT_FREE];
   assign queue_pop[QUEUE_CHAIN] = client_granted[CLIENT_CHAIN_FREE];
 
+  // Client ready
   assign tx_link_ready    = queue_space[QUEUE_TX];
   assign rx_link_ready    = queue_space[QUEUE_RX];
   assign pack_link_ready  = queue_space[QUEUE_PACK];
@@ -287,6 +290,7 @@ module aare_buffer_manager #(
   assign pack_free_ready  = queue_space[QUEUE_PFREE];
   assign split_free_ready = queue_space[QUEUE_SFREE];
 
+  // Two-entry queues
   for (genvar i = 0; i < QUEUES; i++) begin : request_queue
     assign queue_valid[i] = queue_count[i] != 2'd0;
     assign queue_space[i] = init_done & (queue_count[i] != 2'd2);
@@ -437,6 +441,7 @@ module aare_buffer_manager #(
       end
     end
 
+    // Macro pins, sweep first
     always_comb begin
       if (sweep_active) begin
         link_select[q]     = 1'b1;
@@ -465,7 +470,7 @@ module aare_buffer_manager #(
       .read_data  (link_read_data[q])
     );
 
-    // Read owners for the next cycle
+    // Next-cycle read owners
     always_ff @(posedge clk) begin
       if (reset) begin
         read_walk[q]  <= 1'b0;
@@ -526,9 +531,11 @@ module aare_buffer_manager #(
     end
   end
 
+  // Walker port
   assign walk_link_ready      = init_done;
   assign walk_link_data_valid = |read_walk;
 
+  // Packer and splitter responses
   logic        pack_response_load;
   logic        split_response_load;
   logic [31:0] pack_response;
@@ -599,7 +606,7 @@ module aare_buffer_manager #(
     assign prefetch_fill[w] = (prefetch_count[w] != 2'd2)
                             & ((outstanding[w] > {9'd0, prefetch_count[w]}) | room_for_spare[w]);
 
-    // Next quad in rotation with a free cell
+    // Next free quad in rotation
     always_comb begin
       pop_found[w] = 1'b0;
       pop_quad[w]  = rotation[w];
@@ -613,6 +620,7 @@ module aare_buffer_manager #(
       end
     end
 
+    // Popped free cell
     always_comb begin
       prefetch_push[w]      = 1'b0;
       prefetch_push_cell[w] = '0;
@@ -624,6 +632,7 @@ module aare_buffer_manager #(
       end
     end
 
+    // Prefetch count, slots and rotation
     always_ff @(posedge clk) begin
       if (reset) begin
         prefetch_count[w]      <= 2'd0;
@@ -642,6 +651,7 @@ module aare_buffer_manager #(
       end
     end
 
+    // Prefetch entries
     always_ff @(posedge clk) begin
       if (prefetch_push[w]) begin
         prefetch_entry[w][prefetch_write_slot[w]] <= prefetch_push_cell[w];
@@ -817,7 +827,7 @@ module aare_buffer_manager #(
   assign close_ready   = close_go;
   assign enqueue_ready = enqueue_go;
 
-  // Close entry of the older slot
+  // Older slot close entry
   assign close_count = copy_count[older_slot] - close_taken;
 
   // A close that takes nothing keeps the head, because an enqueue may have
@@ -834,7 +844,7 @@ module aare_buffer_manager #(
 
   assign close_entry = {close_count, copy_tail[older_slot], close_new_head};
 
-  // Second cycle of an enqueue, from the table output
+  // Enqueue from the table output
   assign enqueue_linked = table_read_data[31:20] != 12'd0;
   assign enqueue_entry  = enqueue_linked
                         ? {table_read_data[31:20] + 12'd1, enqueue_last_held, table_read_data[9:0]}
@@ -942,6 +952,7 @@ module aare_buffer_manager #(
     logic copy_load;
     logic copy_clk;
 
+    // Copy loads
     assign open_here    = open_go & (open_slot == 1'(k));
     assign read_here    = open_reading & (opening_slot == 1'(k));
     assign done_here    = open_done & (opening_slot == 1'(k));
@@ -1170,6 +1181,7 @@ module aare_buffer_manager #(
   assign descriptor_pop        = descriptor_pop_valid & descriptor_pop_ready;
   assign descriptor_pop_data   = descriptor_entry[descriptor_read_pointer];
 
+  // Pointers and count
   always_ff @(posedge clk) begin
     if (reset) begin
       descriptor_write_pointer <= 4'd0;
@@ -1186,6 +1198,7 @@ module aare_buffer_manager #(
     end
   end
 
+  // Entries
   for (genvar e = 0; e < 16; e++) begin : descriptor_slot
     logic entry_load;
     logic entry_clk;

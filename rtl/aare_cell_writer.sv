@@ -162,6 +162,7 @@ module aare_cell_writer #(
 
   // ---- Beat classification -------------------------------------------------
 
+  // Frame registers
   logic        in_frame;
   logic        discard;
   logic        head_reserved;
@@ -179,6 +180,7 @@ module aare_cell_writer #(
   logic [47:0] frame_pn;
   logic        frame_parity;
 
+  // Beat signals
   logic        first_beat;
   logic        rejected;
   logic        expected_last;
@@ -199,6 +201,7 @@ module aare_cell_writer #(
   logic [7:0]  taken_next;
   logic [7:0]  reserved_next;
 
+  // Beat decode
   assign first_beat    = ~in_frame;
   assign rejected      = first_beat & ~head.range_ok;
   assign expected_last = first_beat ? (head.last_beat == 10'd0) : beat_expected_last;
@@ -213,6 +216,7 @@ module aare_cell_writer #(
   assign link_free     = ~link_valid | link_ready;
   assign request_free  = ~request_valid | request_grant;
 
+  // Pop condition
   assign skid_pop = head_valid
                   & reserve_ok
                   & (~new_cell | alloc_valid)
@@ -221,10 +225,12 @@ module aare_cell_writer #(
                   & (~write_beat | request_free)
                   & (~frame_end | ~comp_valid);
 
+  // Reservation and allocation
   assign reserve_valid = head_valid & need_reserve & ~head_reserved;
   assign reserve_count = head.cells;
   assign alloc_take    = skid_pop & new_cell;
 
+  // Cell counts
   assign taken_next    = (first_beat ? 8'd0 : cells_taken) + {7'd0, new_cell};
   assign reserved_next = first_beat ? (rejected ? 8'd0 : head.cells) : cells_reserved;
 
@@ -239,6 +245,7 @@ module aare_cell_writer #(
 
   // ---- Frame state ---------------------------------------------------------
 
+  // Frame flags
   always_ff @(posedge clk) begin
     if (reset) begin
       in_frame      <= 1'b0;
@@ -265,6 +272,7 @@ module aare_cell_writer #(
     end
   end
 
+  // Frame fields
   always_ff @(posedge clk) begin
     if (skid_pop) begin
       if (first_beat) begin
@@ -326,6 +334,7 @@ module aare_cell_writer #(
 
   // ---- Frame completion ----------------------------------------------------
 
+  // Completed frame
   logic        comp_drop;
   logic        comp_parity;
   logic [9:0]  comp_first;
@@ -340,6 +349,7 @@ module aare_cell_writer #(
   logic        comp_done;
   logic        comp_clk;
 
+  // First and last link entries
   logic [1:0]  final_links;
   logic        final_parity;
   logic [9:0]  final_first;
@@ -352,6 +362,7 @@ module aare_cell_writer #(
   logic        final_link_load;
   logic        final_clk;
 
+  // Finished frame
   logic        fin_valid;
   logic        fin_drop;
   logic [9:0]  fin_first;
@@ -368,6 +379,7 @@ module aare_cell_writer #(
   logic        link_parity;
   logic        beat_link_load;
 
+  // Stage loads
   assign comp_load       = skid_pop & frame_end;
   assign final_load      = skid_pop & closing_cell;
   assign beat_link_load  = skid_pop & link_needed;
@@ -380,6 +392,7 @@ module aare_cell_writer #(
                    & ~(request_valid & (request_parity == comp_parity))
                    & (~fin_valid | fin_accept);
 
+  // Completion valid
   always_ff @(posedge clk) begin
     if (reset) begin
       comp_valid <= 1'b0;
@@ -404,6 +417,7 @@ module aare_cell_writer #(
     end
   end
 
+  // Final entry fields
   aare_clock_gate final_gate (
     .clk         (clk),
     .enable      (final_load | reset),
@@ -421,6 +435,7 @@ module aare_cell_writer #(
     final_length <= first_beat ? head.length[11:0] : frame_length[11:0];
   end
 
+  // Completed frame fields
   aare_clock_gate comp_gate (
     .clk         (clk),
     .enable      (comp_load | reset),
@@ -476,6 +491,7 @@ module aare_cell_writer #(
     end
   end
 
+  // Link write register
   always_ff @(posedge clk) begin
     if (reset) begin
       link_valid <= 1'b0;
@@ -504,6 +520,7 @@ module aare_cell_writer #(
   assign fin_store_ready = TRANSMIT ? enqueue_ready : descriptor_push_ready;
   assign fin_accept      = fin_valid & (fin_drop ? drop_ready : fin_store_ready);
 
+  // Finished valid and events
   always_ff @(posedge clk) begin
     if (reset) begin
       fin_valid     <= 1'b0;
@@ -522,6 +539,7 @@ module aare_cell_writer #(
     end
   end
 
+  // Finished frame fields
   aare_clock_gate fin_gate (
     .clk         (clk),
     .enable      (comp_done | reset),
@@ -547,6 +565,7 @@ module aare_cell_writer #(
     end
   end
 
+  // Drop, enqueue or descriptor
   assign drop_valid = fin_valid & fin_drop;
   assign drop_head  = fin_first;
   assign drop_count = fin_count;

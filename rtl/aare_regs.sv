@@ -247,15 +247,16 @@ module aare_regs #(
 
   // ---- Station-table access registers --------------------------------------
 
-  logic station_index_write;
-  logic station_data0_write;
-  logic station_data1_write;
-  logic station_index_clk;
-  logic station_data_clk;
-  logic response_valid;
+  logic        station_index_write;
+  logic        station_data0_write;
+  logic        station_data1_write;
+  logic        station_index_clk;
+  logic        station_data_clk;
+  logic        response_valid;
   logic [63:0] response_data;
-  logic response_latch;
+  logic        response_latch;
 
+  // Write strobes
   assign station_index_write = busy & access_select[SELECT_STA_INDEX];
   assign station_data0_write = busy & access_select[SELECT_STA_DATA0];
   assign station_data1_write = busy & access_select[SELECT_STA_DATA1];
@@ -275,6 +276,7 @@ module aare_regs #(
     .gated_clk   (station_data_clk)
   );
 
+  // Index register
   always_ff @(posedge station_index_clk) begin
     if (reset) begin
       station_index <= 9'd0;
@@ -283,6 +285,7 @@ module aare_regs #(
     end
   end
 
+  // Data words and read response
   always_ff @(posedge station_data_clk) begin
     if (reset) begin
       station_data0 <= 32'd0;
@@ -315,6 +318,7 @@ module aare_regs #(
                            | (rx_station_request_valid & rx_station_request_ready);
   assign command_done      = response_valid & (command_waiting | command_handshake);
 
+  // Request fields to both tables
   assign tx_station_request_write  = ~command_read;
   assign tx_station_request_index  = station_index[7:0];
   assign tx_station_request_fields = command_fields;
@@ -324,6 +328,7 @@ module aare_regs #(
   assign rx_station_request_fields = command_fields;
   assign rx_station_request_data   = {station_data1, station_data0};
 
+  // Request valid and wait
   always_ff @(posedge clk) begin
     if (reset) begin
       tx_station_request_valid <= 1'b0;
@@ -354,6 +359,7 @@ module aare_regs #(
   logic [31:0] read_value;
   logic        acknowledge;
 
+  // Read map
   always_comb begin
     read_value = 32'd0;
     case (access_address)
@@ -379,6 +385,7 @@ module aare_regs #(
     endcase
   end
 
+  // Acknowledge and busy
   assign acknowledge = direct_access | command_done | (command_access & ~command_active & command_refused);
 
   always_ff @(posedge clk) begin

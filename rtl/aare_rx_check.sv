@@ -62,6 +62,7 @@ module aare_rx_check (
   assign skid_push       = sec_rx_valid & sec_rx_ready;
   assign skid_count_next = skid_count + {1'b0, skid_push} - {1'b0, skid_pop};
 
+  // Skid entries
   for (genvar i = 0; i < 2; i++) begin : g_skid
     logic                 skid_clk;
     logic [BEAT_BITS-1:0] entry;
@@ -80,6 +81,7 @@ module aare_rx_check (
     assign skid_entry[i] = entry;
   end
 
+  // Pointers and ready
   always_ff @(posedge clk) begin
     if (reset) begin
       skid_write_pointer <= 1'b0;
@@ -169,12 +171,14 @@ module aare_rx_check (
   assign next_field_word = field_position[13:2] + {2'b00, subframe_length[11:2]} + 12'd4
                          + {11'd0, &subframe_length[1:0]};
 
+  // Parse handshake
   assign parse_consume = parse_valid
                        & (~lookup_pending | lookup_grant)
                        & (~parse_to_check | check_free);
   assign parse_load    = (skid_count != 2'd0) & (~parse_valid | parse_consume);
   assign skid_pop      = parse_load;
 
+  // Parse registers
   logic parse_clk;
 
   aare_clock_gate u_parse_gate (
@@ -196,6 +200,7 @@ module aare_rx_check (
     parse_last_index <= head_length_less_one[13:4];
   end
 
+  // Parse control
   always_ff @(posedge clk) begin
     if (reset) begin
       parse_valid    <= 1'b0;
@@ -242,6 +247,7 @@ module aare_rx_check (
 
   // ---- Check stage ---------------------------------------------------------
 
+  // Check registers
   logic         check_valid;
   logic [127:0] check_data;
   logic         check_end;
@@ -278,6 +284,7 @@ module aare_rx_check (
   logic         walk_done_now;
   logic         malformed_now;
 
+  // Check handshake
   assign check_load          = parse_consume & parse_to_check;
   assign check_needs_verdict = check_forward & check_end;
   assign out_free            = ~out_valid | out_ready;
@@ -323,6 +330,7 @@ module aare_rx_check (
   assign walk_done_now    = walk_done_before | (check_match & walk_finish);
   assign malformed_now    = malformed_before | field_error | (check_end & (check_count_error | ~walk_done_now));
 
+  // Check control
   always_ff @(posedge clk) begin
     if (reset) begin
       check_valid <= 1'b0;
@@ -420,6 +428,7 @@ module aare_rx_check (
   // Every access is a read-modify-write that holds the table from its read to
   // its write, so no other access falls between the two.
 
+  // Table state
   logic [1:0]  table_phase;
   logic        table_owner_firmware;
   logic        firmware_turn;
@@ -444,11 +453,13 @@ module aare_rx_check (
   logic        decide_write;
   logic [63:0] decide_data;
 
+  // Grants
   assign table_ready           = (table_phase == TABLE_IDLE) & init_done & ~sweep_active;
   assign lookup_grant          = table_ready & lookup_pending & ~(station_request_valid & firmware_turn);
   assign firmware_grant        = table_ready & station_request_valid & ~(lookup_pending & ~firmware_turn);
   assign station_request_ready = firmware_grant;
 
+  // Replay decision
   assign stored_seen  = table_entry[48];
   assign stored_pn    = table_entry[47:0];
   assign replay       = stored_seen & (pending_data[47:0] <= stored_pn);
@@ -462,6 +473,7 @@ module aare_rx_check (
   assign verdict_push        = decide & ~table_owner_firmware;
   assign verdict_push_replay = replay;
 
+  // Table sequence
   always_ff @(posedge clk) begin
     if (reset) begin
       table_phase          <= TABLE_IDLE;
@@ -554,6 +566,7 @@ module aare_rx_check (
     .gated_clk   (response_clk)
   );
 
+  // Register loads
   always_ff @(posedge request_clk) begin
     pending_data    <= lookup_grant ? {16'd0, parse_pn} : station_request_data;
     firmware_write  <= station_request_write;
@@ -580,6 +593,7 @@ module aare_rx_check (
     end
   end
 
+  // Receive station table
   aare_sram_256x64 u_station_table (
     .clk        (clk),
     .select     (table_select),

@@ -128,6 +128,7 @@ module aare_rx_split #(
   logic [7:0]  take_cells_left;
   logic        room_after_push;
 
+  // Descriptor take and cell push
   assign sideband_full        = sideband_count == 3'(SIDEBAND_DEPTH);
   assign take_cells_left      = descriptor_length_less_one[13:6];
   assign link_return          = (chase_state == CHASE_WAIT) & split_link_data_valid;
@@ -136,6 +137,7 @@ module aare_rx_split #(
   assign cell_push            = descriptor_take | link_return;
   assign room_after_push      = cell_count < 3'(CELL_DEPTH - 1);
 
+  // Cell queue entry
   always_comb begin
     if (descriptor_take) begin
       cell_push_entry = {take_cells_left == 8'd0,
@@ -148,6 +150,7 @@ module aare_rx_split #(
     end
   end
 
+  // Chase state
   always_ff @(posedge clk) begin
     if (reset) begin
       chase_state      <= CHASE_IDLE;
@@ -317,6 +320,7 @@ module aare_rx_split #(
   assign data_after_high = data_step(data_high_pointer, 2'd1);
   assign data_after_next = data_step(data_high_pointer, 2'd2);
 
+  // Data entries
   for (genvar i = 0; i < DATA_DEPTH; i++) begin : g_data
     logic         data_clk;
     logic [127:0] entry;
@@ -335,6 +339,7 @@ module aare_rx_split #(
     assign data_entry[i] = entry;
   end
 
+  // Tags, pointers and count
   always_ff @(posedge clk) begin
     if (reset) begin
       data_tag           <= '0;
@@ -382,6 +387,7 @@ module aare_rx_split #(
   logic [7:0]  mpdu_station;
   logic [14:0] mpdu_threshold;
 
+  // Sideband entries
   for (genvar i = 0; i < SIDEBAND_DEPTH; i++) begin : g_sideband
     logic        sideband_clk;
     logic [74:0] entry;
@@ -402,6 +408,7 @@ module aare_rx_split #(
 
   assign {mpdu_pn, mpdu_tid, mpdu_station, mpdu_threshold} = sideband_entry[sideband_read_pointer];
 
+  // Sideband pointers and count
   always_ff @(posedge clk) begin
     if (reset) begin
       sideband_write_pointer <= 2'd0;
@@ -423,6 +430,7 @@ module aare_rx_split #(
   // first beat of an MSDU joins DA and SA with the bytes after the Length
   // field, so its low 12 bytes are taken two bytes earlier than the rest.
 
+  // Split state
   logic [1:0]   split_phase;
   logic [1:0]   offset_word;
   logic         mpdu_start;
@@ -437,6 +445,7 @@ module aare_rx_split #(
   logic         second_beat;
   logic [13:0]  bytes_left;
 
+  // Window and emit signals
   logic [127:0] window_low;
   logic [127:0] window_high;
   logic         window_low_final;
@@ -463,6 +472,7 @@ module aare_rx_split #(
   logic [127:0] emit_masked;
   logic         host_skid_valid;
 
+  // Two-beat window
   assign window_low       = data_entry[data_read_pointer];
   assign window_high      = data_entry[data_high_pointer];
   assign window_low_final = data_tag[data_read_pointer];
@@ -507,11 +517,13 @@ module aare_rx_split #(
   assign remainder_padded = ({1'b0, remainder} + 5'd3) & 5'b11100;
   assign offset_sum       = {1'b0, offset_word, 2'b00} + remainder_padded;
 
+  // Body end and pops
   assign body_last = second_beat ? (held_length <= 12'd20) : (bytes_left <= 14'd16);
   assign end_pops  = msdu_final ? (window_low_final ? 2'd1 : 2'd2) : end_pops_within;
 
   assign output_open = ~host_skid_valid;
 
+  // Split phase decode
   always_comb begin
     split_run   = 1'b0;
     emit        = 1'b0;
@@ -544,6 +556,7 @@ module aare_rx_split #(
     endcase
   end
 
+  // Byte mask
   for (genvar i = 0; i < 16; i++) begin : g_mask
     assign emit_masked[8*i +: 8] = (4'(i) <= emit_last_byte) ? emit_data[8*i +: 8] : 8'd0;
   end
@@ -551,6 +564,7 @@ module aare_rx_split #(
   assign sideband_pop = split_run & msdu_final
                       & (((split_phase == SPLIT_BODY) & body_last) | (split_phase == SPLIT_FINISH));
 
+  // Split registers
   always_ff @(posedge clk) begin
     if (reset) begin
       split_phase      <= SPLIT_FIRST;
@@ -663,6 +677,7 @@ module aare_rx_split #(
       host_port_next = '0;
   end
 
+  // Port register groups
   for (genvar g = 0; g < HOST_GROUPS; g++) begin : g_host_port
     localparam int LOW  = 16 * g;
     localparam int HIGH = (16 * g + 15 < HOST_BITS) ? 16 * g + 15 : HOST_BITS - 1;
@@ -682,6 +697,7 @@ module aare_rx_split #(
 
   assign {host_rx_data, host_rx_last, host_rx_len, host_rx_sta, host_rx_tid, host_rx_pn} = host_port;
 
+  // Valid, skid and event
   always_ff @(posedge clk) begin
     if (reset) begin
       host_rx_valid   <= 1'b0;
