@@ -5,16 +5,19 @@
 
 # ---- Design -----------------------------------------------------------------
 
+# Platform and names
 export PLATFORM                      = asap7
 export DESIGN_NAME                   = aare_amsdu
 export DESIGN_NICKNAME               = aare_amsdu
 
+# Sources and scripts
 export PROJECT_DIR                   = $(abspath $(DESIGN_DIR)/..)
 export VERILOG_FILES                 = $(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv))
 export SDC_FILE                      = $(DESIGN_DIR)/constraints/aare_amsdu.sdc
 export AARE_SDC_FILE                 = $(SDC_FILE)
 export AARE_SCRIPTS                  = $(DESIGN_DIR)/scripts
 
+# SRAM views
 export ADDITIONAL_LEFS               = $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
                                        $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
                                        $(PLATFORM_DIR)/lef/fakeram7_256x32.lef
@@ -49,7 +52,7 @@ export ADDER_MAP_FILE                =
 export DIE_AREA                      = 0 0 306.612 270.00
 export CORE_AREA                     = 2.16 2.16 304.452 267.84
 
-# Macro arrangement, read by the floorplan hooks
+# Macro arrangement for the hooks
 export AARE_WEST_COLUMN              = 36.0
 # Pin channels west to east. The two middle ones also take the link banks'
 # pins and the buses to the outer pairs, and were the fullest on M3 and M5
@@ -62,6 +65,7 @@ export AARE_BACK_HALO                = 2.0
 # that the link banks' M4 pins stay on track
 export AARE_LINK_GAP                 = 10.8
 
+# Floorplan hooks
 export IO_CONSTRAINTS                = $(AARE_SCRIPTS)/pins.tcl
 export POST_FLOORPLAN_TCL            = $(AARE_SCRIPTS)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL           = $(AARE_SCRIPTS)/macros.tcl
@@ -70,6 +74,7 @@ export MACRO_ROWS_HALO_Y             = 1.0
 export PDN_TCL                       = $(AARE_SCRIPTS)/pdn.tcl
 export POST_PDN_TCL                  = $(AARE_SCRIPTS)/reserved_tracks.tcl
 
+# Signal routing layers
 export MIN_ROUTING_LAYER             = M2
 export MAX_ROUTING_LAYER             = M7
 
@@ -81,6 +86,7 @@ export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
 # reached 93% in 5 um bins and slowed the detailed router, and with this
 # padding no 5 um bin passed 90% after global routing (run 19, variant h).
 export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
+# Placement hooks and scan chains
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(AARE_SCRIPTS)/scan_stitch.tcl
 export PRE_IO_PLACEMENT_TCL          = $(AARE_SCRIPTS)/pins.tcl
 export POST_DETAIL_PLACE_TCL         = $(AARE_SCRIPTS)/place_repair.tcl
@@ -88,6 +94,7 @@ export AARE_SCAN_CHAINS              = 12
 
 # ---- Clock tree -------------------------------------------------------------
 
+# Hooks and tree buffers
 export PRE_CTS_TCL                   = $(AARE_SCRIPTS)/cts_pre.tcl
 export POST_CTS_TCL                  = $(AARE_SCRIPTS)/cts_post.tcl
 export CTS_BUF_LIST                  = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
@@ -107,6 +114,7 @@ export HOLD_SLACK_MARGIN             = 10
 
 # ---- Global route -----------------------------------------------------------
 
+# Repair hooks
 export PRE_GLOBAL_ROUTE_TCL          = $(AARE_SCRIPTS)/grt_pre.tcl
 export SKIP_INCREMENTAL_REPAIR       = 1
 export POST_GLOBAL_ROUTE_TCL         = $(AARE_SCRIPTS)/grt_post.tcl

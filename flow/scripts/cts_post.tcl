@@ -24,7 +24,7 @@ proc pin_point {iterm} {
 
 # ---- Clock sinks ------------------------------------------------------------
 
-# The registers below a net, down to the next clock gate
+# Registers below a net
 proc clock_sinks {net} {
   set sinks {}
   set pending [list $net]
@@ -53,8 +53,7 @@ proc mean_arrival {pins} {
   return [expr {$total / max(1, [llength $pins])}]
 }
 
-# Late arrival at the slow corner and early arrival at the fast corner, as
-# a pair, for the taps that are balanced at both
+# Slow late and fast early arrivals
 proc arrivals {pins} {
   set late  0.0
   set early 0.0
@@ -412,7 +411,7 @@ proc split_leaf {driver} {
   foreach entry $far { move_input [lindex $entry 0] $net }
   $copy setPlacementStatus PLACED
 
-  # Each buffer stands at the centre of its own half
+  # Buffers at their half's centre
   foreach buffer [list $copy $driver] half [list $far [expr {$far eq $low ? $high : $low}]] {
     set sum_x 0.0
     set sum_y 0.0
@@ -529,8 +528,7 @@ utl::info FLW 760 [format "Leaves: %d of %d raised with %d delay buffers, leaf m
 
 # ---- SRAM neighbours --------------------------------------------------------
 
-# The registers that launch into an SRAM's inputs and capture from its
-# outputs, by their clock pins
+# Clock pins of SRAM neighbours
 proc clock_pin_of {pin} {
   set inst [[sta::sta_to_db_pin $pin] getInst]
   if {[[$inst getMaster] isBlock]} { return {} }
@@ -577,7 +575,7 @@ proc sram_driver {inst} {
   [$driver findITerm Y] connect $net
   [$inst findITerm clk] connect $net
 
-  # Just outside the halo of the macro edge that holds the pin
+  # Beside the pin edge's halo
   set box [$inst getBBox]
   lassign [pin_point [$inst findITerm clk]] x y
   if {$x - [$box xMin] < [$box xMax] - $x} {

@@ -68,7 +68,7 @@ proc destroy_wire {net} {
   return 1
 }
 
-# The nets that a router message names, directly or by an instance pin
+# Nets named in router messages
 proc nets_in_messages {file id} {
   set block [ord::get_db_block]
   set nets  {}
