@@ -62,9 +62,7 @@ module aare_cell_writer #(
   localparam logic [1:0] TYPE_LAST   = 2'd2;
   localparam logic [1:0] TYPE_SINGLE = 2'd3;
 
-  // ============================================================================
-  // Input skid buffer
-  // ============================================================================
+  // ---- Input skid buffer ---------------------------------------------------
 
   typedef struct packed {
     logic [127:0] data;
@@ -162,10 +160,9 @@ module aare_cell_writer #(
     end
   end
 
-  // ============================================================================
-  // Beat classification
-  // ============================================================================
+  // ---- Beat classification -------------------------------------------------
 
+  // Frame registers
   logic        in_frame;
   logic        discard;
   logic        head_reserved;
@@ -183,6 +180,7 @@ module aare_cell_writer #(
   logic [47:0] frame_pn;
   logic        frame_parity;
 
+  // Beat signals
   logic        first_beat;
   logic        rejected;
   logic        expected_last;
@@ -203,6 +201,7 @@ module aare_cell_writer #(
   logic [7:0]  taken_next;
   logic [7:0]  reserved_next;
 
+  // Beat decode
   assign first_beat    = ~in_frame;
   assign rejected      = first_beat & ~head.range_ok;
   assign expected_last = first_beat ? (head.last_beat == 10'd0) : beat_expected_last;
@@ -217,6 +216,7 @@ module aare_cell_writer #(
   assign link_free     = ~link_valid | link_ready;
   assign request_free  = ~request_valid | request_grant;
 
+  // Pop condition
   assign skid_pop = head_valid
                   & reserve_ok
                   & (~new_cell | alloc_valid)
@@ -225,14 +225,17 @@ module aare_cell_writer #(
                   & (~write_beat | request_free)
                   & (~frame_end | ~comp_valid);
 
+  // Reservation and allocation
   assign reserve_valid = head_valid & need_reserve & ~head_reserved;
   assign reserve_count = head.cells;
   assign alloc_take    = skid_pop & new_cell;
 
+  // Cell counts
   assign taken_next    = (first_beat ? 8'd0 : cells_taken) + {7'd0, new_cell};
   assign reserved_next = first_beat ? (rejected ? 8'd0 : head.cells) : cells_reserved;
 
-  // Every field of the first and last entries is known once the last cell is taken
+  // Every field of the first and last entries is known once the last cell
+  // is taken
   assign closing_cell  = TRANSMIT & new_cell & (taken_next == reserved_next);
 
   // A two-cell frame writes its first entry at the cell change, in place of
@@ -240,10 +243,9 @@ module aare_cell_writer #(
   // beat a cycle on 65 to 128-byte frames
   assign closing_second = closing_cell & (taken_next == 8'd2);
 
-  // ============================================================================
-  // Frame state
-  // ============================================================================
+  // ---- Frame state ---------------------------------------------------------
 
+  // Frame flags
   always_ff @(posedge clk) begin
     if (reset) begin
       in_frame      <= 1'b0;
@@ -270,6 +272,7 @@ module aare_cell_writer #(
     end
   end
 
+  // Frame fields
   always_ff @(posedge clk) begin
     if (skid_pop) begin
       if (first_beat) begin
@@ -298,9 +301,7 @@ module aare_cell_writer #(
     end
   end
 
-  // ============================================================================
-  // Buffer port request
-  // ============================================================================
+  // ---- Buffer port request -------------------------------------------------
 
   logic request_parity;
   logic request_load;
@@ -317,12 +318,11 @@ module aare_cell_writer #(
     end
   end
 
-  // A load enable, not a clock gate: a gate over these 141 registers sits
-  // about 270 ps above them in the clock tree, which the enable cannot meet.
-  // The enable leaves out the pop decision, so that the grant, which arrives
-  // late from the arbiter, reaches these registers through one gate instead
-  // of the pop logic. A beat that is not popped loads too, while
-  // request_valid stays low.
+  // These 141 registers take a load enable instead of a clock gate, because
+  // a gate over them sits about 270 ps above them in the clock tree, which
+  // the enable cannot meet. The enable leaves out the pop decision, so that
+  // the late grant from the arbiter reaches them through one gate. A beat
+  // that is not popped loads too, while request_valid stays low.
   always_ff @(posedge clk) begin
     if (request_enable | reset) begin
       request_cell   <= new_cell ? alloc_cell : cell_current;
@@ -332,10 +332,9 @@ module aare_cell_writer #(
     end
   end
 
-  // ============================================================================
-  // Frame completion
-  // ============================================================================
+  // ---- Frame completion ----------------------------------------------------
 
+  // Completed frame
   logic        comp_drop;
   logic        comp_parity;
   logic [9:0]  comp_first;
@@ -350,6 +349,7 @@ module aare_cell_writer #(
   logic        comp_done;
   logic        comp_clk;
 
+  // First and last link entries
   logic [1:0]  final_links;
   logic        final_parity;
   logic [9:0]  final_first;
@@ -362,6 +362,7 @@ module aare_cell_writer #(
   logic        final_link_load;
   logic        final_clk;
 
+  // Finished frame
   logic        fin_valid;
   logic        fin_drop;
   logic [9:0]  fin_first;
@@ -378,6 +379,7 @@ module aare_cell_writer #(
   logic        link_parity;
   logic        beat_link_load;
 
+  // Stage loads
   assign comp_load       = skid_pop & frame_end;
   assign final_load      = skid_pop & closing_cell;
   assign beat_link_load  = skid_pop & link_needed;
@@ -390,6 +392,7 @@ module aare_cell_writer #(
                    & ~(request_valid & (request_parity == comp_parity))
                    & (~fin_valid | fin_accept);
 
+  // Completion valid
   always_ff @(posedge clk) begin
     if (reset) begin
       comp_valid <= 1'b0;
@@ -414,6 +417,7 @@ module aare_cell_writer #(
     end
   end
 
+  // Final entry fields
   aare_clock_gate final_gate (
     .clk         (clk),
     .enable      (final_load | reset),
@@ -431,6 +435,7 @@ module aare_cell_writer #(
     final_length <= first_beat ? head.length[11:0] : frame_length[11:0];
   end
 
+  // Completed frame fields
   aare_clock_gate comp_gate (
     .clk         (clk),
     .enable      (comp_load | reset),
@@ -451,9 +456,7 @@ module aare_cell_writer #(
     comp_pn      <= first_beat ? head.pn      : frame_pn;
   end
 
-  // ============================================================================
-  // Link writes
-  // ============================================================================
+  // ---- Link writes ---------------------------------------------------------
 
   logic        link_load;
   logic [9:0]  link_cell_next;
@@ -488,6 +491,7 @@ module aare_cell_writer #(
     end
   end
 
+  // Link write register
   always_ff @(posedge clk) begin
     if (reset) begin
       link_valid <= 1'b0;
@@ -509,15 +513,14 @@ module aare_cell_writer #(
     link_parity <= link_parity_next;
   end
 
-  // ============================================================================
-  // Enqueue, descriptor push or drop
-  // ============================================================================
+  // ---- Enqueue, descriptor push or drop ------------------------------------
 
   logic fin_store_ready;
 
   assign fin_store_ready = TRANSMIT ? enqueue_ready : descriptor_push_ready;
   assign fin_accept      = fin_valid & (fin_drop ? drop_ready : fin_store_ready);
 
+  // Finished valid and events
   always_ff @(posedge clk) begin
     if (reset) begin
       fin_valid     <= 1'b0;
@@ -536,6 +539,7 @@ module aare_cell_writer #(
     end
   end
 
+  // Finished frame fields
   aare_clock_gate fin_gate (
     .clk         (clk),
     .enable      (comp_done | reset),
@@ -561,6 +565,7 @@ module aare_cell_writer #(
     end
   end
 
+  // Drop, enqueue or descriptor
   assign drop_valid = fin_valid & fin_drop;
   assign drop_head  = fin_first;
   assign drop_count = fin_count;

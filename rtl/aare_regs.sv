@@ -54,7 +54,7 @@ module aare_regs #(
   localparam logic [31:0] RX_QUOTA_MIN   = 32'd179;
   localparam logic [31:0] ID_VALUE       = 32'h414D_5344;
 
-  // word addresses
+  // Word addresses
   localparam logic [9:0]  ADDRESS_ID           = 10'h000;
   localparam logic [9:0]  ADDRESS_STATUS       = 10'h001;
   localparam logic [9:0]  ADDRESS_FLAGS        = 10'h002;
@@ -71,7 +71,7 @@ module aare_regs #(
 
   localparam int COUNTERS = 7;
 
-  // decoded write targets
+  // Decoded write targets
   localparam int SELECT_TX_QUOTA    = COUNTERS;
   localparam int SELECT_RX_QUOTA    = COUNTERS + 1;
   localparam int SELECT_FLAGS       = COUNTERS + 2;
@@ -81,10 +81,9 @@ module aare_regs #(
   localparam int SELECT_STA_COMMAND = COUNTERS + 6;
   localparam int SELECTS            = COUNTERS + 7;
 
-  // ---- Request capture ------------------------------------------------------
-  // The port inputs go into flops and the access is served from them. The
-  // write targets are decoded on the way in, to keep the address compare
-  // out of the counter increment path.
+  // ---- Request capture -----------------------------------------------------
+  // Write targets are decoded on the way into the flops, to keep the address
+  // compare out of the counter increment path.
 
   logic               busy;
   logic               capture;
@@ -125,7 +124,7 @@ module aare_regs #(
     access_select  <= port_select & {SELECTS{reg_we}};
   end
 
-  // ---- Access decode --------------------------------------------------------
+  // ---- Access decode -------------------------------------------------------
 
   logic        command_access;
   logic        direct_access;
@@ -146,10 +145,10 @@ module aare_regs #(
   assign command_fields  = access_data[3:1];
   assign table_receive   = station_index[8];
 
-  // a transmit write that names the length code with value 3 is refused whole
+  // A transmit write of length code 3 is refused whole
   assign command_refused = ~command_read & ~table_receive & command_fields[1] & (station_data1[17:16] == 2'd3);
 
-  // ---- Quotas ---------------------------------------------------------------
+  // ---- Quotas --------------------------------------------------------------
 
   logic        tx_quota_write;
   logic        rx_quota_write;
@@ -183,7 +182,7 @@ module aare_regs #(
     end
   end
 
-  // ---- Flags and status -----------------------------------------------------
+  // ---- Flags and status ----------------------------------------------------
 
   logic [2:0] flags;
   logic [2:0] flags_set;
@@ -202,7 +201,7 @@ module aare_regs #(
     end
   end
 
-  // ---- Event counters -------------------------------------------------------
+  // ---- Event counters ------------------------------------------------------
   // A write and an event in one cycle leave the written value plus one.
 
   logic [31:0]         counter       [COUNTERS];
@@ -246,17 +245,18 @@ module aare_regs #(
     assign counter[i] = value;
   end
 
-  // ---- Station-table access registers ---------------------------------------
+  // ---- Station-table access registers --------------------------------------
 
-  logic station_index_write;
-  logic station_data0_write;
-  logic station_data1_write;
-  logic station_index_clk;
-  logic station_data_clk;
-  logic response_valid;
+  logic        station_index_write;
+  logic        station_data0_write;
+  logic        station_data1_write;
+  logic        station_index_clk;
+  logic        station_data_clk;
+  logic        response_valid;
   logic [63:0] response_data;
-  logic response_latch;
+  logic        response_latch;
 
+  // Write strobes
   assign station_index_write = busy & access_select[SELECT_STA_INDEX];
   assign station_data0_write = busy & access_select[SELECT_STA_DATA0];
   assign station_data1_write = busy & access_select[SELECT_STA_DATA1];
@@ -276,6 +276,7 @@ module aare_regs #(
     .gated_clk   (station_data_clk)
   );
 
+  // Index register
   always_ff @(posedge station_index_clk) begin
     if (reset) begin
       station_index <= 9'd0;
@@ -284,6 +285,7 @@ module aare_regs #(
     end
   end
 
+  // Data words and read response
   always_ff @(posedge station_data_clk) begin
     if (reset) begin
       station_data0 <= 32'd0;
@@ -301,7 +303,7 @@ module aare_regs #(
     end
   end
 
-  // ---- Station-table command ------------------------------------------------
+  // ---- Station-table command -----------------------------------------------
   // The request is held until the table arbiter takes it, and the access is
   // acknowledged when its response returns, never before init_done.
 
@@ -316,6 +318,7 @@ module aare_regs #(
                            | (rx_station_request_valid & rx_station_request_ready);
   assign command_done      = response_valid & (command_waiting | command_handshake);
 
+  // Request fields to both tables
   assign tx_station_request_write  = ~command_read;
   assign tx_station_request_index  = station_index[7:0];
   assign tx_station_request_fields = command_fields;
@@ -325,6 +328,7 @@ module aare_regs #(
   assign rx_station_request_fields = command_fields;
   assign rx_station_request_data   = {station_data1, station_data0};
 
+  // Request valid and wait
   always_ff @(posedge clk) begin
     if (reset) begin
       tx_station_request_valid <= 1'b0;
@@ -350,11 +354,12 @@ module aare_regs #(
     end
   end
 
-  // ---- Read data and acknowledge --------------------------------------------
+  // ---- Read data and acknowledge -------------------------------------------
 
   logic [31:0] read_value;
   logic        acknowledge;
 
+  // Read map
   always_comb begin
     read_value = 32'd0;
     case (access_address)
@@ -380,6 +385,7 @@ module aare_regs #(
     endcase
   end
 
+  // Acknowledge and busy
   assign acknowledge = direct_access | command_done | (command_access & ~command_active & command_refused);
 
   always_ff @(posedge clk) begin

@@ -49,7 +49,7 @@ module aare_rx_check (
   localparam logic [1:0]  TABLE_DATA   = 2'd2;
   localparam logic [1:0]  TABLE_DECIDE = 2'd3;
 
-  // ---- Input skid buffer ----------------------------------------------------
+  // ---- Input skid buffer ---------------------------------------------------
 
   logic [BEAT_BITS-1:0] skid_entry [2];
   logic                 skid_write_pointer;
@@ -62,6 +62,7 @@ module aare_rx_check (
   assign skid_push       = sec_rx_valid & sec_rx_ready;
   assign skid_count_next = skid_count + {1'b0, skid_push} - {1'b0, skid_pop};
 
+  // Skid entries
   for (genvar i = 0; i < 2; i++) begin : g_skid
     logic                 skid_clk;
     logic [BEAT_BITS-1:0] entry;
@@ -80,6 +81,7 @@ module aare_rx_check (
     assign skid_entry[i] = entry;
   end
 
+  // Pointers and ready
   always_ff @(posedge clk) begin
     if (reset) begin
       skid_write_pointer <= 1'b0;
@@ -98,7 +100,7 @@ module aare_rx_check (
     end
   end
 
-  // ---- Skid head fields -----------------------------------------------------
+  // ---- Skid head fields ----------------------------------------------------
 
   logic [BEAT_BITS-1:0] head;
   logic [127:0]         head_data;
@@ -113,9 +115,8 @@ module aare_rx_check (
   assign {head_pn, head_length, head_tid, head_station, head_last, head_data} = head;
   assign head_length_less_one = head_length - 14'd1;
 
-  // ---- Parse stage ----------------------------------------------------------
-  // The parse stage holds one beat and finds the Length field of the next
-  // subframe header in it.
+  // ---- Parse stage ---------------------------------------------------------
+  // Holds one beat and finds the next subframe's Length field
 
   logic         parse_valid;
   logic [127:0] parse_data;
@@ -166,16 +167,18 @@ module aare_rx_check (
     endcase
   end
 
-  // Next Length field, in words: position + 12 + pad4(Length + 2)
+  // Next Length field in words (position + 12 + pad4(Length + 2))
   assign next_field_word = field_position[13:2] + {2'b00, subframe_length[11:2]} + 12'd4
                          + {11'd0, &subframe_length[1:0]};
 
+  // Parse handshake
   assign parse_consume = parse_valid
                        & (~lookup_pending | lookup_grant)
                        & (~parse_to_check | check_free);
   assign parse_load    = (skid_count != 2'd0) & (~parse_valid | parse_consume);
   assign skid_pop      = parse_load;
 
+  // Parse registers
   logic parse_clk;
 
   aare_clock_gate u_parse_gate (
@@ -197,6 +200,7 @@ module aare_rx_check (
     parse_last_index <= head_length_less_one[13:4];
   end
 
+  // Parse control
   always_ff @(posedge clk) begin
     if (reset) begin
       parse_valid    <= 1'b0;
@@ -219,7 +223,7 @@ module aare_rx_check (
         lookup_pending <= 1'b0;
       end
 
-      // walk position for the beat that follows
+      // Walk position for the next beat
       if (parse_load & ~in_mpdu) begin
         field_position <= 14'd12;
         beat_index     <= 10'd0;
@@ -230,7 +234,7 @@ module aare_rx_check (
         beat_index <= beat_index + 10'd1;
       end
 
-      // beats after a missing last are consumed up to the real last
+      // Beats after a missing last are consumed up to the real last
       if (parse_consume) begin
         if (parse_last) begin
           discarding <= 1'b0;
@@ -241,8 +245,9 @@ module aare_rx_check (
     end
   end
 
-  // ---- Check stage ----------------------------------------------------------
+  // ---- Check stage ---------------------------------------------------------
 
+  // Check registers
   logic         check_valid;
   logic [127:0] check_data;
   logic         check_end;
@@ -279,6 +284,7 @@ module aare_rx_check (
   logic         walk_done_now;
   logic         malformed_now;
 
+  // Check handshake
   assign check_load          = parse_consume & parse_to_check;
   assign check_needs_verdict = check_forward & check_end;
   assign out_free            = ~out_valid | out_ready;
@@ -312,7 +318,7 @@ module aare_rx_check (
     check_next_position   <= {next_field_word, 2'b00};
   end
 
-  // Subframe checks; positions are those of the Length field (h + 12)
+  // Subframe checks at Length field positions (h + 12)
   assign walk_done_before = ~check_first & walk_done;
   assign malformed_before = ~check_first & malformed;
   assign length_too_big   = check_subframe_length > MAX_SUBFRAME;
@@ -324,6 +330,7 @@ module aare_rx_check (
   assign walk_done_now    = walk_done_before | (check_match & walk_finish);
   assign malformed_now    = malformed_before | field_error | (check_end & (check_count_error | ~walk_done_now));
 
+  // Check control
   always_ff @(posedge clk) begin
     if (reset) begin
       check_valid <= 1'b0;
@@ -342,7 +349,7 @@ module aare_rx_check (
     end
   end
 
-  // ---- Output to the cell writer --------------------------------------------
+  // ---- Output to the cell writer -------------------------------------------
 
   logic out_load;
   logic out_clk;
@@ -377,15 +384,15 @@ module aare_rx_check (
       end else if (out_ready) begin
         out_valid <= 1'b0;
       end
-      // the first beat of an out-of-range MPDU is its only beat in this stage
+      // An out-of-range MPDU has only its first beat in this stage
       replay_event    <= check_leave & check_needs_verdict & verdict_replay;
       malformed_event <= check_leave & (check_forward ? (check_end & ~verdict_replay & malformed_now) : 1'b1);
     end
   end
 
-  // ---- Replay verdicts ------------------------------------------------------
-  // At most two MPDUs wait for their verdict: one in the check stage and the
-  // one whose first beat holds the parse stage.
+  // ---- Replay verdicts -----------------------------------------------------
+  // At most two MPDUs wait for a verdict, one in the check stage and one
+  // whose first beat holds the parse stage.
 
   logic [1:0] verdict_replay_bits;
   logic       verdict_read_pointer;
@@ -417,10 +424,11 @@ module aare_rx_check (
     end
   end
 
-  // ---- Station table arbiter ------------------------------------------------
+  // ---- Station table arbiter -----------------------------------------------
   // Every access is a read-modify-write that holds the table from its read to
   // its write, so no other access falls between the two.
 
+  // Table state
   logic [1:0]  table_phase;
   logic        table_owner_firmware;
   logic        firmware_turn;
@@ -445,11 +453,13 @@ module aare_rx_check (
   logic        decide_write;
   logic [63:0] decide_data;
 
+  // Grants
   assign table_ready           = (table_phase == TABLE_IDLE) & init_done & ~sweep_active;
   assign lookup_grant          = table_ready & lookup_pending & ~(station_request_valid & firmware_turn);
   assign firmware_grant        = table_ready & station_request_valid & ~(lookup_pending & ~firmware_turn);
   assign station_request_ready = firmware_grant;
 
+  // Replay decision
   assign stored_seen  = table_entry[48];
   assign stored_pn    = table_entry[47:0];
   assign replay       = stored_seen & (pending_data[47:0] <= stored_pn);
@@ -463,6 +473,7 @@ module aare_rx_check (
   assign verdict_push        = decide & ~table_owner_firmware;
   assign verdict_push_replay = replay;
 
+  // Table sequence
   always_ff @(posedge clk) begin
     if (reset) begin
       table_phase          <= TABLE_IDLE;
@@ -497,7 +508,7 @@ module aare_rx_check (
         firmware_turn        <= 1'b0;
       end
 
-      // macro inputs come from flops
+      // Macro inputs from flops
       if (sweep_active) begin
         table_select  <= 1'b1;
         table_write   <= 1'b1;
@@ -520,7 +531,7 @@ module aare_rx_check (
     end
   end
 
-  // ---- Table data registers -------------------------------------------------
+  // ---- Table data registers ------------------------------------------------
 
   logic request_clk;
   logic entry_clk;
@@ -555,6 +566,7 @@ module aare_rx_check (
     .gated_clk   (response_clk)
   );
 
+  // Register loads
   always_ff @(posedge request_clk) begin
     pending_data    <= lookup_grant ? {16'd0, parse_pn} : station_request_data;
     firmware_write  <= station_request_write;
@@ -581,6 +593,7 @@ module aare_rx_check (
     end
   end
 
+  // Receive station table
   aare_sram_256x64 u_station_table (
     .clk        (clk),
     .select     (table_select),
