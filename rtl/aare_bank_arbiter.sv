@@ -35,26 +35,26 @@ module aare_bank_arbiter #(
     logic [3:0] first_port;
     logic [3:0] request;
     logic [3:0] grant;
-    logic       splitter_lost;
+    logic       splitter_passed;
 
     // ---- Grant -------------------------------------------------------------
     // Port q outranks port p while the pointer lies in (p, q] around the
     // ring, decoded from flops only so that it settles before the requests.
-    // The receive writer outranks the splitter instead, unless the splitter
-    // lost this bank in the cycle before. The splitter reads each MPDU a
-    // fixed number of cycles after its write, so both ports can meet on one
-    // bank in every MPDU, and round robin would hand each such conflict to
-    // the splitter, since the writer was granted that bank last. A held
-    // splitter request falls back to round robin, which bounds its wait.
+    // The receive writer outranks the splitter instead, until it has won
+    // over the splitter's request once. The splitter reads each MPDU a fixed
+    // number of cycles after its write, so both ports can meet on one bank
+    // in every MPDU, and round robin would hand each such conflict to the
+    // splitter, since the writer was granted that bank last. A held splitter
+    // request then falls back to round robin, which bounds its wait.
     for (genvar p = 0; p < 4; p++) begin : g_port
       logic [3:0] outranks;
 
       for (genvar q = 0; q < 4; q++) begin : g_other
         localparam logic [3:0] WINDOW = ring_window(p, q);
         if (p == SPLIT_PORT && q == RX_WRITE_PORT) begin : g_writer
-          assign outranks[q] = splitter_lost ? |(first_port & WINDOW) : 1'b1;
+          assign outranks[q] = splitter_passed ? |(first_port & WINDOW) : 1'b1;
         end else if (p == RX_WRITE_PORT && q == SPLIT_PORT) begin : g_reader
-          assign outranks[q] = splitter_lost ? |(first_port & WINDOW) : 1'b0;
+          assign outranks[q] = splitter_passed ? |(first_port & WINDOW) : 1'b0;
         end else begin : g_ring
           assign outranks[q] = |(first_port & WINDOW);
         end
@@ -76,13 +76,13 @@ module aare_bank_arbiter #(
       end
     end
 
-    // ---- Splitter loss -----------------------------------------------------
-    // An ungranted request is held, so a loss marks the same request
+    // ---- Splitter passed by the writer -------------------------------------
+    // An ungranted request is held, so the flag stays with the same request
     always_ff @(posedge clk) begin
       if (reset) begin
-        splitter_lost <= 1'b0;
+        splitter_passed <= 1'b0;
       end else begin
-        splitter_lost <= request[SPLIT_PORT] && !grant[SPLIT_PORT];
+        splitter_passed <= request[SPLIT_PORT] && !grant[SPLIT_PORT] && (splitter_passed || grant[RX_WRITE_PORT]);
       end
     end
   end
