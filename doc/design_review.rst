@@ -348,23 +348,21 @@ flow checks that cover them.
        cells of both writers in one quad, and the bench runs probed for
        this review never kept the splitter waiting longer than 4 cycles.
      - low
-     - Open on commit c7653fb. The specification states the bound that
-       the arbiter gives, which is that the splitter is granted within
-       three cycles after the receive writer stops requesting its bank, and
-       the cases in which the writer keeps a bank (a held request, a last
-       cell of one beat followed by a cell of the same quad, one-beat cells
-       from a single quad). The RTL needs no change for the rates measured
-       in run 22. A bounded wait in the arbiter itself would need the
-       precedence limited to a splitter request that has not yet lost a
-       cycle, which was not tried.
-     - Review run on commit c7653fb of ``aare_bank_arbiter`` alone against
-       the arbiter before the change (Icarus, harness not committed). With
-       the writers' pattern above, the splitter got no grant in 200 cycles,
-       against 67 grants and a longest wait of 2 cycles with round robin
-       alone. With the pointer at port 0 and ports 0, 1 and 2 on bank 4,
-       port 0 and then the held port 2 were granted, and the splitter in
-       the third cycle. A probe bound into the arbiter of the bench build
-       (Verilator, not committed) measured the splitter's longest wait for
-       a bank at 4 cycles in ``stress`` (32 draws), 3 in ``workload`` and 1
-       in ``alone``, and at 3 cycles in ``stress`` with the arbiter before
-       the change. No committed bench run checks the wait.
+     - The receive writer outranks a splitter request only until it has
+       won over it once (commits 2ef09ea and 6301060). A flag in each bank
+       marks a splitter request that the writer has passed, and from then
+       on the two rank by round robin, which bounds the wait of every port
+       (specification, section Bank access pipeline). The bench's figures
+       are those of commit 5fe4ceb (record 23-rtl-arbiter).
+     - Review runs of ``aare_bank_arbiter`` alone on commit 6301060
+       (harnesses not committed). A proof (SymbiYosys, abc pdr), with
+       every request held until granted as the buffer's request registers
+       hold it, shows the specification's bound for every port, and that
+       each bank grants exactly one of its requesting ports. Bounds one
+       cycle tighter fail. The same property fails on the arbiter before
+       the change, when the splitter loses its sixth cycle. With the
+       writers' pattern above (Icarus), the splitter got 66 grants in 200
+       cycles and waited at most 3 cycles, against no grant before the
+       change. Every bench run passes and prints the same lines as on the
+       arbiter before the change, so no committed bench run tells the two
+       apart or checks the wait.

@@ -675,11 +675,11 @@ allows.
      - Outcome
    * - Two buffer ports on one bank
      - One port is granted by round robin, except that the receive writer
-       is granted over the splitter. The other holds its request and is
-       served in a later cycle, the splitter only once the receive writer
-       stops requesting that bank (specification, section Bank access
-       pipeline). Every granted access keeps its
-       5-cycle latency. Nothing is lost, and the ports see only a stall.
+       is granted over a splitter request until it has won over it once.
+       The other holds its request and is served in a later cycle, within
+       the bound of the specification (section Bank access pipeline).
+       Every granted access keeps its 5-cycle latency. Nothing is lost, and
+       the ports see only a stall.
    * - A read and a write of one buffer cell
      - Cannot meet. A cell belongs to its writer until the frame is stored,
        and is freed only after its last read grant.

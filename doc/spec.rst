@@ -316,26 +316,41 @@ registers of the pipeline are placed as below.
 
 The arbiter sits in the middle of the central channel. It grants each bank
 to one of its requesting ports by round robin, from registered requests, so
-that a port learns its grant in the same cycle. The one exception is that
-the receive writer always wins a bank over the splitter. The splitter reads
-each MPDU a fixed number of cycles after the writer wrote it, and on short
-MPDUs that distance equals the period of the cell rotation, so the two ports
-can meet on one bank in every MPDU. Round robin gave each such meeting to
-the splitter, because the writer had been granted that bank last, and
-``sec_rx`` lost a cycle in every MPDU.
-
-The rule gives the splitter no bound of its own. The splitter is granted
-within three cycles after the receive writer stops requesting its bank. The
-writer keeps requesting one bank in consecutive cycles when its request lost
-to another port and is held, when a last cell of one beat is followed by a
-cell of the same quad, and when it writes one-beat cells from a single quad.
-While the transmit writer or the packer writes one-beat cells of that quad
-as well, the splitter can wait as long as the pattern lasts (design review,
-row V1). The longest wait seen in the bench runs is 4 cycles. Every other pair of ports stays in round robin. A port reloads its request
+that a port learns its grant in the same cycle. A port reloads its request
 register when it holds no request or its request was granted, and an
 ungranted request is held unchanged. The grant travels to the bank slice
 and drives the write-data select and the SRAM enables before edge 1, and is
 registered in several copies at the slice to bound fanout.
+
+The one exception to round robin is that the receive writer wins a bank
+over a splitter request until it has won over that request once. The
+splitter reads each MPDU a fixed number of cycles after the writer wrote
+it, and on short MPDUs that distance equals the period of the cell
+rotation, so the two ports can meet on one bank in every MPDU. Round robin
+gave each such meeting to the splitter, because the writer had been granted
+that bank last, and ``sec_rx`` lost a cycle in every MPDU. After one lost
+cycle the splitter follows the writer one bank behind, and the two do not
+meet again inside the cell. Each bank keeps a flag that is set when the
+receive writer is granted the bank while the splitter requests it, and is
+cleared when the splitter is granted. While it is set, the splitter and the
+receive writer rank by round robin like every other pair of ports. A flag
+that followed any lost cycle of the splitter would hand the writer's bank
+to a splitter that had first lost to the transmit writer or the packer,
+which lowered ``sec_rx`` on 1,024-byte MPDUs from 99.17% to 88.90% (record
+23-rtl-arbiter).
+
+The splitter's request is granted after at most five lost cycles, and every
+other request after at most three. The pointer marks the port that ranks
+first, and a grant moves it to the port after the winner. A request that
+ranks by round robin and loses a cycle therefore has fewer ports ahead of it
+in the next, and at most three to begin with. This covers the transmit
+writer, the packer and the receive writer, since the exception never puts a
+port ahead of the receive writer. Before the writer wins over it, the
+splitter loses at most twice to the transmit writer and the packer, since
+each of these losses moves the pointer past the winner. The writer's win
+then leaves the pointer at the packer, and from there the splitter ranks
+by round robin with only the packer and the transmit writer ahead of it.
+That gives at most two, one and two lost cycles in turn.
 
 A read granted in cycle t returns its data in cycle t+5. A write granted in
 cycle t is in the SRAM at edge 2, and a read granted in a later cycle sees
@@ -1076,6 +1091,13 @@ Four changes followed in run 22, each for a failing figure named below.
        budget)
      - The same figure at 80.24% after the change above (bench run stress,
        record 22-rtl-rates)
+
+One change followed from the design review. The receive writer outranks
+a splitter request only until it has won over it once (Bank access
+pipeline), so that every bank request is granted within a bound. Before it,
+two writers of one-beat cells in one quad could hold the splitter off a bank
+for as long as their pattern lasted (design review, row V1, record
+23-rtl-arbiter).
 
 Rows, channels and columns
 --------------------------

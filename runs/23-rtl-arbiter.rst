@@ -1,0 +1,145 @@
+==============================================
+Run 23: Bounded Receive Writer Precedence
+==============================================
+
+.. sectnum::
+
+Reason
+======
+
+Run 22 let the receive writer win every bank conflict with the splitter
+(commit bf5294c, record 22-rtl-rates). Row V1 of the design review shows
+that this precedence, together with round robin among the other ports, can
+hold the splitter off a bank without bound. The splitter holds a read of
+bank 4 while the receive writer and the transmit writer write one-beat cells
+of quad 1 and present their next request two cycles after each grant. The
+receive writer wins over the splitter, the transmit writer wins by round
+robin and moves the pointer to the splitter, and the receive writer wins
+again. In a harness of the arbiter alone the splitter got no grant in 200
+cycles. The bench never showed such a wait, but the specification gave the
+splitter no bound of its own.
+
+Change
+======
+
+Each bank of ``aare_bank_arbiter`` gains one flag. While it is set, the
+splitter and the receive writer rank by round robin like every other pair
+of ports. The priority decode still reads flops only (the pointer and the
+flag), so the grant path from the requests is unchanged, and every bank
+keeps its 5-cycle pipeline.
+
+The first version (commit 2ef09ea) set the flag after any lost cycle of the
+splitter. Every bench run passed, but the stress run fell on 1,024-byte
+MPDUs, where a splitter request that had first lost to the transmit writer
+or the packer then won the bank from the streaming receive writer::
+
+    f5935f6  rate 128-byte MSDUs, 1,024-byte MPDUs, draw 1: host_tx 90.29 sec_tx 100.00 sec_rx 99.17 host_rx 94.33
+    2ef09ea  rate 128-byte MSDUs, 1,024-byte MPDUs, draw 1: host_tx 90.29 sec_tx 100.00 sec_rx 88.90 host_rx 88.87
+
+Commit 6301060 sets the flag only when the receive writer is granted the
+bank while the splitter requests it, and clears it when the splitter is
+granted. The writer therefore wins over a splitter request once at most.
+The splitter's request is granted after at most five lost cycles and every
+other request after at most three, as the specification derives (section
+Bank access pipeline).
+
+Results
+=======
+
+The figures below come from ``signoff run --only lock,design,bench`` with
+the project's fixed draws (``workload`` and ``alone`` draws 1 to 4,
+``stress`` draws 1 to 32, as in record 22-rtl-rates). The arbiter before
+the change is that of commit f5935f6, whose RTL is that of commit 5fe4ceb.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - Figure
+     - Bench run
+     - f5935f6
+     - 2ef09ea
+     - 6301060
+   * - ``rate_alone_sec_rx_5beat_pct``
+     - ``alone``
+     - 100.00
+     - 100.00
+     - 100.00
+   * - ``rate_alone_5beat_pct``
+     - ``alone``
+     - 100.00
+     - 100.00
+     - 100.00
+   * - ``rate_alone_min_pct``
+     - ``alone``
+     - 99.96
+     - 99.96
+     - 99.96
+   * - ``rate_all_min_pct``
+     - ``workload``
+     - 99.11
+     - 99.11
+     - 99.11
+   * - ``rate_60byte_min_pct``
+     - ``stress``
+     - 89.88
+     - 89.88
+     - 89.88
+   * - ``rate_96byte_min_pct``
+     - ``stress``
+     - 80.95
+     - 79.73
+     - 80.95
+   * - ``rate_128byte_min_pct``
+     - ``stress``
+     - 90.29
+     - 88.87
+     - 90.29
+   * - ``rate_short_min_pct``
+     - ``stress``
+     - 48.91
+     - 48.80
+     - 48.91
+   * - ``rate_deep_station_pct``
+     - ``deep_queue``
+     - 100.00
+     - 100.00
+     - 100.00
+   * - ``rate_two_station_pct``
+     - ``deep_queue``
+     - 99.68
+     - 99.68
+     - 99.68
+
+Every bench run passes on both commits. On commit 6301060 each of the
+twelve runs prints the same lines as on commit f5935f6, the bank walk of
+the ``alone`` run included::
+
+    bank walk: host_tx and sec_rx lose a cycle at sec_rx offsets 0 12 16 of 0 to 23
+
+Bound
+=====
+
+The bound was checked on ``aare_bank_arbiter`` alone, with harnesses that
+are not committed. A proof (SymbiYosys, abc pdr) drives every port with a
+free request that is held until granted, as the buffer's request registers
+hold it. On commit 6301060 it proves that the splitter loses at most five
+cycles and every other port at most three, and that each bank grants exactly
+one of its requesting ports whenever one requests. A bound of four for the
+splitter, or of two for the other ports, fails, so both bounds are reached.
+On commit f5935f6 the property fails when the splitter loses its sixth
+cycle. In the pattern of row V1 (Icarus), the splitter was granted 66 times
+in 200 cycles and waited at most 3 cycles, against no grant on commit
+f5935f6.
+
+Not checked
+===========
+
+No bench run tells the two arbiters apart, since the bench never meets a
+receive writer that passes one splitter request twice, and no bench run
+measures a bank wait. A mutant of the new flag would therefore survive.
+Synthesis, placement and timing were not run. The flag adds one load on the
+receive writer's and the splitter's grant in each bank, on the short,
+high-fanout path from the grants into the SRAM enables. ``make latency``
+was not run, since the bank pipeline and the grant cycle are unchanged, and
+neither were ``make fourstate`` and gate-level simulation.

@@ -6,7 +6,7 @@ Aare-AMSDU is the A-MSDU aggregation and de-aggregation engine of a tri-band Wi-
 
 ## RTL freeze
 
-The RTL is frozen at commit `3ca516d`, with the outline of the specification (section Floorplan, RTL freeze): die 306.612 x 270.000 um, core inset 2.16 um on each side, 46.5% of the core used at the floorplan, aspect ratio 1.136. Since then an RTL change needs a reason from a report, a review or a failing test, given in its commit and in `runs/`. Ten changes have followed: the cell writers' request enables (commit `3d32f31`, record 18); in run 21 the first link entry of a two-cell frame, the pending-update compare of the merge queue, the walker's open-ahead slot, the packer's ring window and the splitter's port-register enables (records 21-rtl-rates and 21-rtl-timing); and for the rates, after run 22's build, the receive writer's precedence over the splitter at a bank, the splitter's 12-beat read queue, the packer's head read across A-MSDUs and its 8-cell free queue (record 22-rtl-rates). The reasons are listed in the specification. The two changes of the queue protocol were modelled in Murphi first, and all three changes of the aggregator's order were reviewed from the requirements and the changed specification (`doc/design_review.rst`, rows T1, T2 and U1 to U3; the packer's ring added no row). The four rate changes of record 22-rtl-rates were reviewed the same way and added row V1, which is open.
+The RTL is frozen at commit `3ca516d`, with the outline of the specification (section Floorplan, RTL freeze): die 306.612 x 270.000 um, core inset 2.16 um on each side, 46.5% of the core used at the floorplan, aspect ratio 1.136. Since then an RTL change needs a reason from a report, a review or a failing test, given in its commit and in `runs/`. Eleven changes have followed: the cell writers' request enables (commit `3d32f31`, record 18); in run 21 the first link entry of a two-cell frame, the pending-update compare of the merge queue, the walker's open-ahead slot, the packer's ring window and the splitter's port-register enables (records 21-rtl-rates and 21-rtl-timing); and for the rates, after run 22's build, the receive writer's precedence over the splitter at a bank, the splitter's 12-beat read queue, the packer's head read across A-MSDUs and its 8-cell free queue (record 22-rtl-rates); and for review row V1, the bound on that precedence (record 23-rtl-arbiter). The reasons are listed in the specification. The two changes of the queue protocol were modelled in Murphi first, and all three changes of the aggregator's order were reviewed from the requirements and the changed specification (`doc/design_review.rst`, rows T1, T2 and U1 to U3; the packer's ring added no row). The four rate changes of record 22-rtl-rates were reviewed the same way and added row V1, which the bound of record 23-rtl-arbiter closes.
 
 ## Targets and results
 
@@ -46,7 +46,7 @@ Open, with the reasons in `signoff/pending` and `runs/`:
 - No detailed route has finished. Run 22's first three iterations took 3.6 hours on 14 threads (record 22-route), so a full route needs most of a session started from a cached global-route database, with the ECO stage after it. Routing, DRC, LVS, slack, clocks and electrical stand in `signoff/pending` with run 20's figures. Antenna repair after routing and the ECO stage stay off until a full route converges.
 - Timing at run 22's global route: setup -56.7 ps (278 endpoints) and hold -41.6 ps (108 endpoints). About 200 of the failing endpoints launch from a link bank, whose clock is tapped about 80 ps later than the buffer manager's registers for the setup of its own inputs, and whose paths to the manager share little of the tree. The others run from the transmit writer's beat count through a select buffered as a chain of BUFx2 and BUFx3 into bank 13's write data (`runs/21-grt-paths.txt`).
 - The four rate changes of record 22-rtl-rates have been placed only, in the CI rehearsal of commit `3f1341d`: the placement stage's repair found 162 endpoints failing setup with ideal clocks (330 on run 22's RTL) and left none, at 38,580 um2 of cells and macros (38,116 um2 in run 22) and 47.7% at the floorplan. The tree, global route and the packer's and splitter's new selects on real wires are unchecked.
-- Review row V1: the receive writer's precedence over the splitter can hold the splitter off a bank for as long as both writers write one-beat cells of one quad. The bench runs never saw a wait over 4 cycles, and the arbiter has no bound of its own yet.
+- Review row V1 is closed by a bound on the receive writer's precedence (commit `6301060`, record 23-rtl-arbiter), proved on the arbiter alone by a harness that is not committed. No bench run checks a bank wait or tells the bounded arbiter from the one before, and the change has not been synthesized or placed.
 - 96-byte frames on all four streams reach 80.95% on host_rx (lowest of 32 draws), and the stream-alone rate 99.96% (host_tx). On 98-byte MPDUs host_rx can reach only 87.5% of the sec_rx rate, so the receive path needs work as well as the packer's link reads.
 - The alone run's bank-walk check, which catches the mutant of the receive writer's allocation rotation, rests on the start offsets at which the two writers meet on a bank; a change to the arbiter or to the cells held ahead can move them, and the check then fails (specification, section Bank walk of the writers).
 - The tap wires of the tree are not capped in length; the clock pins of the bank output gates see up to 162 ps of slew at SS. Sign-off's clock check reads register clock pins only.
