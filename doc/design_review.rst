@@ -34,7 +34,9 @@ with the link read still pending or in flight. In ``stress``, ``workload``,
 ``alone``, ``deep_queue`` and ``queue_race`` it found no mismatch among
 82,628 A-MSDU starts, 55,791 of them chased from the previous A-MSDU, and
 no free of a cell whose link read was outstanding among 243,143 frees. The
-free queue held eight cells in 927 cycles of ``stress``.
+free queue held eight cells in 927 cycles of ``stress``. The bound on the
+receive writer's precedence that fixes V1 (commit 6301060) has not yet been
+reviewed in this way.
 
 The findings are listed below, with the bench runs, protocol models or
 flow checks that cover them.

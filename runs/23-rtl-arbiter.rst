@@ -117,6 +117,17 @@ the ``alone`` run included::
 
     bank walk: host_tx and sec_rx lose a cycle at sec_rx offsets 0 12 16 of 0 to 23
 
+``signoff run --only coverage`` on commit 6301060 passes with 100% of lines
+(1,886) and 99.75% of branches (794 of 796). Both arms of the new flag's
+selects are reached, and the two uncovered branches are those of record
+22-rtl-rates, in the packer and the splitter. ``signoff run --only
+mutants`` on the same commit passes with 29 of 30 caught and 20 of 20 in
+control logic, as on commit ee37e7d. The draw took no mutant in the
+arbiter's new flag, and the one survivor is again the walker's
+``close_valid`` reset value, which ``make mutant-proof`` proves equivalent.
+``make fourstate`` passes (no unknown control output in 370 cycles after
+reset).
+
 Bound
 =====
 
@@ -142,4 +153,5 @@ Synthesis, placement and timing were not run. The flag adds one load on the
 receive writer's and the splitter's grant in each bank, on the short,
 high-fanout path from the grants into the SRAM enables. ``make latency``
 was not run, since the bank pipeline and the grant cycle are unchanged, and
-neither were ``make fourstate`` and gate-level simulation.
+neither were gate-level simulation and ``make mutant-proof``. The bound has
+not been through a design review of its own.
