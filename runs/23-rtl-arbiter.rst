@@ -153,5 +153,16 @@ Synthesis, placement and timing were not run. The flag adds one load on the
 receive writer's and the splitter's grant in each bank, on the short,
 high-fanout path from the grants into the SRAM enables. ``make latency``
 was not run, since the bank pipeline and the grant cycle are unchanged, and
-neither were gate-level simulation and ``make mutant-proof``. The bound has
-not been through a design review of its own.
+neither was gate-level simulation. The bound has not been through a design
+review of its own.
+
+``make mutant-proof`` fails on commit 6301060, and in the same way on commit
+f5935f6, whose splitter is unchanged here. Its proof of the splitter's chase
+count mutant fails in the base case, while the walker's ``close_valid`` proof
+passes::
+
+    summary:   failed assertion aare_rx_split_chase_miter.state_equal at aare_rx_split_chase_miter.sv:204.5-204.74 step 1
+    FAIL: equivalence not proved: chase
+
+The chase mutant is not among the survivors of this draw, so the failing
+proof does not bear on the mutant figures above.
