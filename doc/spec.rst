@@ -334,9 +334,9 @@ meet again inside the cell. Each bank keeps a flag that is set when the
 receive writer is granted the bank while the splitter requests it, and is
 cleared when the splitter is granted. While it is set, the splitter and the
 receive writer rank by round robin like every other pair of ports. A flag
-that followed any lost cycle of the splitter would hand the writer's bank
-to a splitter that had first lost to the transmit writer or the packer,
-which lowered ``sec_rx`` on 1,024-byte MPDUs from 99.17% to 88.90% (record
+set by any lost cycle of the splitter also hands the writer's bank to a
+splitter that first lost to the transmit writer or the packer, and with it
+``sec_rx`` on 1,024-byte MPDUs fell from 99.17% to 88.90% (record
 23-rtl-arbiter).
 
 The splitter's request is granted after at most five lost cycles, and every

@@ -30,8 +30,10 @@ keeps its 5-cycle pipeline.
 
 The first version (commit 2ef09ea) set the flag after any lost cycle of the
 splitter. Every bench run passed, but the stress run fell on 1,024-byte
-MPDUs, where a splitter request that had first lost to the transmit writer
-or the packer then won the bank from the streaming receive writer::
+MPDUs. With that flag, a splitter request that first lost to the transmit
+writer or the packer also wins the bank from the streaming receive writer.
+No probe confirmed that this is the loss seen, but the second version below
+removes it and restores every figure::
 
     f5935f6  rate 128-byte MSDUs, 1,024-byte MPDUs, draw 1: host_tx 90.29 sec_tx 100.00 sec_rx 99.17 host_rx 94.33
     2ef09ea  rate 128-byte MSDUs, 1,024-byte MPDUs, draw 1: host_tx 90.29 sec_tx 100.00 sec_rx 88.90 host_rx 88.87
@@ -46,8 +48,9 @@ Bank access pipeline).
 Results
 =======
 
-The figures below come from ``signoff run --only lock,design,bench`` with
-the project's fixed draws (``workload`` and ``alone`` draws 1 to 4,
+The figures below come from ``signoff run --only lock,design,bench`` on
+commits 2ef09ea and 6301060, and ``--only design,bench`` on commit f5935f6
+in a second checkout, with the project's fixed draws (``workload`` and ``alone`` draws 1 to 4,
 ``stress`` draws 1 to 32, as in record 22-rtl-rates). The arbiter before
 the change is that of commit f5935f6, whose RTL is that of commit 5fe4ceb.
 
