@@ -7,7 +7,7 @@
 
 // ---- Frame records ---------------------------------------------------------
 
-// host_tx MSDU as driven
+// Driven host_tx MSDU
 class aare_tb_msdu;
   int              id;
   int              station;
@@ -23,7 +23,7 @@ class aare_tb_msdu;
   real             weight;
 endclass
 
-// sec_rx MPDU as driven
+// Driven sec_rx MPDU
 class aare_tb_mpdu;
   int              id;
   int              station;
@@ -41,14 +41,14 @@ class aare_tb_mpdu;
   real             weight;
 endclass
 
-// expected host_rx frame
+// Expected host_rx frame
 class aare_tb_rx_frame;
   aare_tb_mpdu     mpdu;
   int              offset;
   int              body;
 endclass
 
-// output frame as seen, for comparison with a generated case
+// Captured frame for case comparison
 class aare_tb_record;
   int              station;
   int              tid;
@@ -57,7 +57,7 @@ class aare_tb_record;
   logic [127:0]    beats[$];
 endclass
 
-// register access queued for the falling-edge engine
+// Queued register access
 class aare_tb_reg_request;
   bit              write;
   logic [11:0]     address;
@@ -74,8 +74,8 @@ class aare_tb_reg_request;
   longint          ack_cycle;
 endclass
 
-// frame construction and random numbers, kept in a class so that the
-// simulator compiles them once rather than inlining them at each call
+// Frame construction and random numbers sit in a class, because the
+// simulator then compiles them once instead of inlining them at each call.
 class aare_tb_util;
   localparam longint unsigned PN_ALL_ONES    = 64'h0000_FFFF_FFFF_FFFF;
   localparam int              MAX_MSDU       = 2316;
@@ -88,7 +88,7 @@ class aare_tb_util;
   static longint unsigned     state          = 1;
   static int                  next_id        = 0;
 
-  // start state from a seed and a name
+  // State from seed and name
   static function longint unsigned seed_state(int seed, string name);
     longint unsigned value;
     value = 64'h9E37_79B9_7F4A_7C15 ^ (64'(seed) * 64'h0000_0100_0000_01B3);
@@ -96,7 +96,7 @@ class aare_tb_util;
     return (value == 0) ? 1 : value;
   endfunction
 
-  // exchange the current state with a stream's own
+  // Swap in a stream's state
   static function void swap_state(ref longint unsigned other);
     longint unsigned held;
     held  = state;
@@ -180,7 +180,7 @@ class aare_tb_util;
     return m;
   endfunction
 
-  // move last to another beat (beat count error)
+  // Beat count error
   static function void msdu_set_last(aare_tb_msdu m, int last_beat);
     int old_size;
     old_size    = m.data.size();
@@ -194,7 +194,7 @@ class aare_tb_util;
     m.weight = real'(m.beats);
   endfunction
 
-  // body lengths of an A-MSDU of exactly target bytes
+  // Subframe bodies for target length
   static function void plan_bodies(int target, int body_low, int body_high, ref int bodies[$]);
     int h;
     int room;
@@ -255,7 +255,7 @@ class aare_tb_util;
     m.weight = real_max(real'(m.beats), real'(out_beats));
   endfunction
 
-  // bodies, then trailing pad bytes after the last subframe
+  // Subframes then trailing bytes
   static function aare_tb_mpdu make_mpdu(int station, int tid, longint unsigned pn, int bodies[$],
                                             int trailing, bit junk_padding);
     aare_tb_mpdu m;
@@ -305,7 +305,7 @@ class aare_tb_util;
     return make_mpdu(station, tid, pn, bodies, 0, chance(20));
   endfunction
 
-  // move last to another beat (beat count error)
+  // Beat count error
   static function void mpdu_set_last(aare_tb_mpdu m, int last_beat);
     int old_size;
     old_size    = m.data.size();
@@ -318,7 +318,7 @@ class aare_tb_util;
     classify_mpdu(m);
   endfunction
 
-  // MPDU length on the sideband differs from the bytes
+  // Sideband length mismatch
   static function void mpdu_set_length(aare_tb_mpdu m, int length);
     int old_size;
     old_size    = m.data.size();
@@ -332,7 +332,7 @@ class aare_tb_util;
     classify_mpdu(m);
   endfunction
 
-  // frames of a generated case, from their data beats
+  // Generated case frames
   static function aare_tb_msdu msdu_from_words(int station, int tid, int length, logic [127:0] words[$]);
     aare_tb_msdu m;
     int size;
@@ -375,7 +375,7 @@ class aare_tb_util;
     return m;
   endfunction
 
-  // length distributions
+  // Length distributions
   static function int mixed_msdu_length(int low, int high);
     int pick;
     pick = rand_range(0, 99);
@@ -576,7 +576,7 @@ module aare_amsdu_tb;
     $display("[%0d] %s", cycle, message);
   endfunction
 
-  // ---- Random numbers and arithmetic --------------------------------------
+  // ---- Random numbers and arithmetic ---------------------------------------
 
   function automatic int unsigned rand32();
     return aare_tb_util::rand32();
@@ -669,12 +669,12 @@ module aare_amsdu_tb;
 
   function automatic void stat_clear();
     for (int s = 0; s < 4; s++) begin
-      stat_sum[s]   = 0.0;
-      stat_beats[s] = 0;
+      stat_sum[s]    = 0.0;
+      stat_beats[s]  = 0;
       stat_frames[s] = 0;
-      stat_first[s] = -1;
-      stat_last[s]  = -1;
-      stat_gaps[s]  = 0;
+      stat_first[s]  = -1;
+      stat_last[s]   = -1;
+      stat_gaps[s]   = 0;
       stat_gap_at[s].delete();
     end
   endfunction
@@ -696,7 +696,7 @@ module aare_amsdu_tb;
     stat_last[stream] = cycle;
   endfunction
 
-  // rate over the span from the first to the last beat
+  // Rate over the beat span
   function automatic real stat_span_pct(int stream);
     if (stat_beats[stream] == 0) return 0.0;
     return 100.0 * stat_sum[stream] / real'(stat_last[stream] - stat_first[stream] + 1);
@@ -712,7 +712,7 @@ module aare_amsdu_tb;
     return text;
   endfunction
 
-  // rate over a fixed window of cycles
+  // Rate over a fixed window
   function automatic real stat_window_pct(int stream, longint window);
     return 100.0 * stat_sum[stream] / real'(window);
   endfunction
@@ -797,14 +797,14 @@ module aare_amsdu_tb;
   int              sec_tx_busy_percent;
   int              host_rx_busy_percent;
 
-  // sec_tx_ready in stretches, on while sec_tx_stretch_low is above 0
+  // sec_tx_ready stretches
   int              sec_tx_stretch_low;
   int              sec_tx_stretch_high;
   int              sec_tx_stretch_last;
   int              sec_tx_stretch_left;
   bit              sec_tx_stretch_ready;
 
-  // register master
+  // Register master
   bit              reg_lock;
   bit              reg_expect_ack;
   bit              reg_dangling;
@@ -975,7 +975,7 @@ module aare_amsdu_tb;
 
   // ---- Transmit checks -----------------------------------------------------
 
-  // weight of an A-MSDU from the frames at the head of its queue
+  // A-MSDU weight from queue head
   function automatic real predict_amsdu_weight(int station, int length);
     int running;
     int in_beats;
@@ -1001,7 +1001,7 @@ module aare_amsdu_tb;
     found = -1;
     foreach (tx_pending_pn[station][i]) if (found < 0 && tx_pending_pn[station][i] == pn) found = i;
     if (found >= 0) begin
-      // earlier writes that no A-MSDU used still left their length code in the entry
+      // Writes that no A-MSDU used still left their length code in the entry.
       for (int i = 0; i <= found; i++) begin
         if (tx_pending_code[station][0] >= 0) begin
           tx_code[station]        = tx_pending_code[station][0];
@@ -1058,7 +1058,7 @@ module aare_amsdu_tb;
       return;
     end
 
-    // subframes
+    // Subframe contents
     h = 0;
     frames = 0;
     bad = 1'b0;
@@ -1119,7 +1119,7 @@ module aare_amsdu_tb;
       end
     end
 
-    // filled as far as the maximum allows
+    // Filled to the maximum
     if (!bad && tx_strict[station] && tx_queue[station].size() != 0) begin
       m = tx_queue[station][0];
       if (m.tid == stx_tid && pad4(length) + m.length + 2 <= code_limit(tx_code[station]))
@@ -1196,7 +1196,8 @@ module aare_amsdu_tb;
 
   // ---- Receive checks ------------------------------------------------------
 
-  // the station entry changes at the first beat, also for an MPDU dropped later as malformed
+  // The station entry changes at the first beat, even for an MPDU that is later
+  // dropped as malformed.
   function automatic void receive_first_beat(aare_tb_mpdu m);
     int station;
     bit replay;
@@ -1287,7 +1288,7 @@ module aare_amsdu_tb;
       frame  = hrx_frame;
       length = 12 + frame.body;
       for (int i = 0; i < 16; i++) begin
-        index    = 16 * hrx_beat + i;
+        index = 16 * hrx_beat + i;
         if (index >= length) expected = 8'h00;
         else if (index < 12) expected = frame.mpdu.data[frame.offset + index];
         else expected = frame.mpdu.data[frame.offset + 2 + index];
@@ -1337,7 +1338,7 @@ module aare_amsdu_tb;
       fail($sformatf("reg_rdata is %h while reg_ack is 0", reg_rdata));
   endfunction
 
-  // a beat on offer stays unchanged until it moves
+  // Offered beat held until taken
   logic [OUTPUT_BITS-1:0] offer_sec_tx;
   logic [OUTPUT_BITS-1:0] offer_host_rx;
   bit                     offer_sec_tx_open;
@@ -1349,7 +1350,7 @@ module aare_amsdu_tb;
     beat_sec_tx  = OUTPUT_BITS'({sec_tx_valid, sec_tx_data, sec_tx_last, sec_tx_sta, sec_tx_tid, sec_tx_len, sec_tx_pn});
     beat_host_rx = OUTPUT_BITS'({host_rx_valid, host_rx_data, host_rx_last, host_rx_sta, host_rx_tid, host_rx_len,
                                  host_rx_pn});
-    // a reset may withdraw a beat
+    // Reset may withdraw a beat
     if (rst_n && offer_sec_tx_open && beat_sec_tx !== offer_sec_tx)
       fail($sformatf("sec_tx beat changed before it moved: %h -> %h", offer_sec_tx, beat_sec_tx));
     if (rst_n && offer_host_rx_open && beat_host_rx !== offer_host_rx)
@@ -1418,7 +1419,8 @@ module aare_amsdu_tb;
   longint             reg_start_cycle;
   longint             reg_free_cycle;
 
-  // epoch: an access queued before a reset is dropped rather than issued after it
+  // With an epoch given, an access queued before a reset is dropped instead of
+  // issued after it.
   task automatic reg_access(input bit write, input logic [11:0] address, input logic [31:0] wdata,
                             output logic [31:0] rdata, input int epoch = -1, input int timeout = 3000);
     aare_tb_reg_request request;
@@ -1435,7 +1437,8 @@ module aare_amsdu_tb;
     reg_last_ack_cycle = request.ack_cycle;
   endtask
 
-  // at reset the access in flight is held and served afterwards; queued ones are dropped
+  // At reset the access in flight is held and served afterwards, and queued
+  // ones are dropped.
   function automatic void reg_abort_all();
     foreach (reg_queue[i]) begin
       reg_queue[i].aborted = 1'b1;
@@ -1459,7 +1462,7 @@ module aare_amsdu_tb;
     endcase
   endfunction
 
-  // a quota may be lowered below the cells in use, which then drain to it
+  // A quota can be lowered below the cells in use, which then drain to it.
   int tx_quota_high;
   int rx_quota_high;
 
@@ -1474,7 +1477,7 @@ module aare_amsdu_tb;
     if (rx_quota > rx_quota_high) rx_quota_high = rx_quota;
   endfunction
 
-  // an access held through a reset takes effect after it
+  // Access held through reset
   function automatic void held_access_done(aare_tb_reg_request request);
     logic [11:0] address;
     address = {request.address[11:2], 2'b00};
@@ -1500,7 +1503,7 @@ module aare_amsdu_tb;
     end
   endfunction
 
-  // a new request never starts on the edge that saw the previous ack
+  // A new request starts no earlier than the edge after the previous ack.
   function automatic void register_step();
     aare_tb_reg_request request;
     bit idle;
@@ -1542,17 +1545,17 @@ module aare_amsdu_tb;
         request.aborted = 1'b1;
         request.done    = 1'b1;
       end else begin
-        reg_current     = request;
-        idle            = 1'b0;
-        reg_start_cycle = cycle;
+        reg_current         = request;
+        idle                = 1'b0;
+        reg_start_cycle     = cycle;
         request.issue_epoch = reset_epoch;
         request.start_cycle = cycle;
-        reg_req         = 1'b1;
-        reg_we          = request.write;
-        reg_addr        = request.address;
-        reg_wdata       = request.write ? request.data : idle32();
-        reg_expect_ack  = 1'b1;
-        reg_dangling    = 1'b0;
+        reg_req             = 1'b1;
+        reg_we              = request.write;
+        reg_addr            = request.address;
+        reg_wdata           = request.write ? request.data : idle32();
+        reg_expect_ack      = 1'b1;
+        reg_dangling        = 1'b0;
       end
     end
     idle = (reg_current == null);
@@ -1607,7 +1610,7 @@ module aare_amsdu_tb;
     end
   endtask
 
-  // one indirect sequence at a time
+  // Indirect access lock
   bit station_lock;
 
   task automatic station_lock_take();
@@ -1615,7 +1618,8 @@ module aare_amsdu_tb;
     station_lock = 1'b1;
   endtask
 
-  // expected table effect of a transmit write, applied before its command; returns 1 when refused
+  // The model applies a transmit write before its command and returns 1 when
+  // the write is refused.
   function automatic bit tx_station_model(int station, int fields, longint unsigned pn, int code);
     int grace;
     if (fields[1] && code == 3) begin
@@ -1641,7 +1645,7 @@ module aare_amsdu_tb;
     return 1'b0;
   endfunction
 
-  // A-MSDUs walked before a length code write may still carry the old maximum for a while
+  // A-MSDUs walked before a code write may still carry the old maximum.
   function automatic void tx_station_model_done(int station, int fields, bit refused);
     if (station == trace_station)
       note($sformatf("station %0d write fields %b acknowledged", station, fields));
@@ -1653,7 +1657,7 @@ module aare_amsdu_tb;
     if (fields[1]) rx_seen[station] = seen[0];
   endfunction
 
-  // fields: bit 0 PN, bit 1 length code, bit 2 exhausted flag
+  // Bits 0 to 2 of fields select PN, length code and exhausted flag.
   task automatic tx_station_write(input int station, input int fields, input longint unsigned pn,
                                   input int code, input int flag = 0);
     bit refused;
@@ -1673,7 +1677,7 @@ module aare_amsdu_tb;
     if (epoch == reset_epoch) tx_station_model_done(station, fields, refused);
   endtask
 
-  // fields: bit 0 PN, bit 1 seen flag; the station must be quiet
+  // Bits 0 and 1 of fields select PN and seen flag. The station must be quiet.
   task automatic rx_station_write(input int station, input int fields, input longint unsigned pn, input int seen);
     int epoch;
     station_lock_take();
@@ -1702,7 +1706,7 @@ module aare_amsdu_tb;
     pn = {high[15:0], low};
   endtask
 
-  // transmit table as the bench expects it once traffic has stopped
+  // Expected table PN once idle
   function automatic longint unsigned tx_table_pn(int station);
     if (tx_pending_pn[station].size() != 0) return tx_pending_pn[station][tx_pending_pn[station].size() - 1];
     return tx_next_pn[station];
@@ -1774,8 +1778,8 @@ module aare_amsdu_tb;
     repeat (count) @(negedge clk);
   endtask
 
-  // null tests stand in statements of their own, because Verilator 5.046 folds
-  // them wrongly into integer tests when they share a || chain
+  // Keep each null test in a statement of its own, because Verilator 5.046
+  // folds null tests wrongly into integer tests when they share a || chain.
   function automatic bit traffic_busy();
     bit transmit_active;
     bit receive_active;
@@ -1793,8 +1797,8 @@ module aare_amsdu_tb;
     if (sec_tx_busy_percent >= 100) sec_tx_busy_percent = 0;
     if (host_rx_busy_percent >= 100) host_rx_busy_percent = 0;
 
-    // A sink that is busy in 95% of cycles takes 20 times as long to empty a
-    // full quota, so the limit grows with the busier output sink
+    // The limit grows with the busier output sink, because a sink that is busy
+    // in 95% of cycles takes 20 times as long to empty a full quota.
     busy  = (sec_tx_busy_percent > host_rx_busy_percent) ? sec_tx_busy_percent : host_rx_busy_percent;
     limit = longint'(timeout) * 100 / (100 - busy);
     forever begin
@@ -2050,7 +2054,7 @@ module aare_amsdu_tb;
     end
   endtask
 
-  // ---- Reset ---------------------------------------------------------------
+  // ---- Model reset ---------------------------------------------------------
 
   function automatic void clear_models();
     if (tx_current != null) begin
@@ -2104,11 +2108,11 @@ module aare_amsdu_tb;
   int              reset_request;
   int              reset_count;
 
-  // inputs change on the falling edge, so the design samples settled values
+  // Inputs change on falling edges
   always @(negedge clk) begin
     output_snapshot = port_outputs;
 
-    // reset: rst_n low for reset_count rising edges
+    // Reset for reset_count edges
     if (reset_request > 0) begin
       rst_n         = 1'b0;
       reset_phase   = 1'b1;
@@ -2124,7 +2128,7 @@ module aare_amsdu_tb;
       end
     end
 
-    // sources
+    // Stream sources
     if (!reset_phase) begin
       while (gen_tx_on && tx_pending.size() < 4) tx_pending.push_back(generate_msdu());
       while (gen_rx_on && rx_pending.size() < 3) rx_pending.push_back(generate_mpdu());
@@ -2155,11 +2159,11 @@ module aare_amsdu_tb;
       host_rx_ready = sink_ready(host_rx_busy_percent);
     end
 
-    // register port
+    // Register port
     register_step();
   end
 
-  // returns on a falling edge inside the reset, after the models were cleared
+  // Returns on a falling edge inside the reset, after the models are cleared.
   task automatic reset_assert(input int length);
     reset_request = length;
     while (!reset_phase) @(negedge clk);
@@ -2169,7 +2173,7 @@ module aare_amsdu_tb;
     while (reset_phase) @(negedge clk);
   endtask
 
-  // queued inside a reset, so the engine issues it on the edge where rst_n rises
+  // A request posted inside a reset is issued on the edge where rst_n rises.
   function automatic aare_tb_reg_request reg_post(bit write, logic [11:0] address, logic [31:0] wdata);
     aare_tb_reg_request request;
     request         = new;
@@ -2198,8 +2202,8 @@ module aare_amsdu_tb;
       fail($sformatf("%s: ports ready %0d cycles after reset, before the sweep could end", where, cycle - release_cycle));
   endtask
 
-  // first access in the first cycle after reset: 0 none, 1 read, 2 quota write, 3 transmit station 255,
-  // 4 receive station 255, 5 station read
+  // The action picks the access in the first cycle after reset (0 none, 1 read,
+  // 2 quota write, 3 and 4 transmit and receive station 255, 5 station read).
   task automatic reset_with_access(input int length, input int action, input bit hold = 1'b0);
     aare_tb_reg_request first;
     logic [11:0] address;
@@ -2214,17 +2218,17 @@ module aare_amsdu_tb;
     reset_assert(length);
     held = (reg_current != null);
 
-    // an access raised inside the reset is held and served first afterwards
+    // An access raised inside the reset is held and served first afterwards.
     if (hold) begin
-      during = new;
-      during.write   = chance(50);
-      during.address = during.write ? (chance(50) ? A_TX_QUOTA : A_COUNTERS + 4 * rand_range(0, 6))
-                                    : A_ID + 4 * rand_range(0, 19);
-      during.data     = during.address == A_TX_QUOTA ? rand_range(37, CELLS - QUOTA_RESET) : rand32();
-      during.epoch    = -1;
-      during.in_reset = 1'b1;
+      during            = new;
+      during.write      = chance(50);
+      during.address    = during.write ? (chance(50) ? A_TX_QUOTA : A_COUNTERS + 4 * rand_range(0, 6))
+                                       : A_ID + 4 * rand_range(0, 19);
+      during.data       = during.address == A_TX_QUOTA ? rand_range(37, CELLS - QUOTA_RESET) : rand32();
+      during.epoch      = -1;
+      during.in_reset   = 1'b1;
       during.not_before = cycle + 2;
-      during.timeout  = 3000;
+      during.timeout    = 3000;
       reg_queue.push_back(during);
       held = 1'b1;
     end
@@ -2371,7 +2375,7 @@ module aare_amsdu_tb;
     end
   endtask
 
-  // the station's next PN becomes all ones, then the first frame queues it blocked
+  // An all-ones next PN blocks the station once its first frame is queued.
   task automatic block_station(input int station, input aare_tb_msdu first);
     tx_station_write(station, 3'b001, PN_ALL_ONES, 0);
     send_msdu(first);
@@ -2379,7 +2383,7 @@ module aare_amsdu_tb;
     wait_status_blocked(1'b1, $sformatf("station %0d with an all-ones PN", station));
   endtask
 
-  // queue the frames behind a blocked station, then release it with a PN write
+  // Queue blocked, then release
   task automatic send_strict(input int station, input int code, input int lengths[$], input int tids[$],
                              input longint unsigned pn);
     aare_tb_msdu m;
@@ -2410,7 +2414,7 @@ module aare_amsdu_tb;
     return low;
   endfunction
 
-  // all four streams over a window of cycles after a warm-up
+  // All streams after warm-up
   task automatic measure_all(input int warm, input int window, output real rates[4]);
     longint start;
     wait_cycles(warm);
@@ -2461,7 +2465,7 @@ module aare_amsdu_tb;
     $display("draw %0d of %0d: seed %0d, cycle %0d", index + 1, count, draw_seed, cycle);
   endtask
 
-  // figure of a rate run, the lowest over its draws
+  // Lowest rate over draws
   function automatic void draws_figure(string figure, real values[$]);
     string text;
     real low;
@@ -2485,7 +2489,7 @@ module aare_amsdu_tb;
     return (sorted[middle - 1] + sorted[middle]) / 2.0;
   endfunction
 
-  // ---- Test: workload ------------------------------------------------------
+  // ---- Workload ------------------------------------------------------------
 
   task automatic test_workload();
     real lows[$];
@@ -2522,9 +2526,9 @@ module aare_amsdu_tb;
     low = min_rate(rates);
   endtask
 
-  // ---- Test: each stream alone ---------------------------------------------
+  // ---- Each stream alone ---------------------------------------------------
 
-  // fill the transmit buffer while sec_tx is held, measuring host_tx
+  // Fill with sec_tx held
   string host_gaps;
   string sec_gaps;
 
@@ -2610,7 +2614,7 @@ module aare_amsdu_tb;
     tx_station_write(202, 3'b010, 0, 2);
     set_quotas(CELLS - 179, 179);
 
-    // transmit, mixed stations and sizes
+    // Mixed transmit traffic
     fill_transmit(CELLS - 179 - 4, 0, rate);
     $display("rate alone host_tx mixed: %0.2f (%s)", rate, host_gaps);
     rates.push_back(rate);
@@ -2618,7 +2622,7 @@ module aare_amsdu_tb;
     $display("rate alone sec_tx mixed: %0.2f (%s)", rate, sec_gaps);
     rates.push_back(rate);
 
-    // one station, deep queue of 1,500 and 2,316-byte MSDUs
+    // One deep station queue
     fill_transmit(CELLS - 179 - 4, 1, rate);
     $display("rate alone host_tx one station: %0.2f (%s)", rate, host_gaps);
     rates.push_back(rate);
@@ -2626,13 +2630,13 @@ module aare_amsdu_tb;
     $display("rate alone sec_tx one station, deep queue: %0.2f (%s)", rate, sec_gaps);
     rates.push_back(rate);
 
-    // a 60-byte station alternating with a deep 2,316-byte station
+    // 60-byte and 2,316-byte stations
     fill_transmit(CELLS - 179 - 4, 2, rate);
     empty_transmit(rate);
     $display("rate alone sec_tx two stations, 60 and 2,316 bytes: %0.2f (%s)", rate, sec_gaps);
     rates.push_back(rate);
 
-    // one station, two-cell frames of six beats
+    // Six-beat two-cell frames
     // Each frame's first and last link entries must be written before the
     // next frame closes its second cell, six beats later.
     fill_transmit(240, 3, rate);
@@ -2642,7 +2646,7 @@ module aare_amsdu_tb;
     empty_transmit(rate);
     drain("transmit alone");
 
-    // receive, mixed sizes
+    // Mixed receive traffic
     set_quotas(37, CELLS - 37);
     host_rx_busy_percent = 100;
     cells = 0;
@@ -2674,7 +2678,7 @@ module aare_amsdu_tb;
     low = rates[0];
     foreach (rates[i]) if (rates[i] < low) low = rates[i];
 
-    // one station, two-cell frames of five beats
+    // Five-beat two-cell frames
     lengths = '{65, 72, 80};
     foreach (lengths[i]) begin
       fill_transmit(160, 4, rate, lengths[i]);
@@ -2686,7 +2690,7 @@ module aare_amsdu_tb;
     drain("five-beat frames alone");
     check_counters("five-beat frames alone");
 
-    // receive direction alone with host_rx ready, one and two-cell MPDUs
+    // Receive with host_rx ready
     lengths = '{60, 128};
     host_rx_busy_percent = 0;
     foreach (lengths[i]) begin
@@ -2706,7 +2710,7 @@ module aare_amsdu_tb;
     end
     check_counters("receive alone with host_rx ready");
 
-    // sec_rx alone with host_rx ready, one subframe of five beats
+    // Five-beat single-subframe MPDUs
     // This step does not fail the run. Its lowest draw is a goal of the
     // sign-off configuration, where a miss stands as a pending figure.
     lengths = '{65, 72, 80};
@@ -2781,7 +2785,7 @@ module aare_amsdu_tb;
       drain("bank walk");
     end
 
-    // offsets that cost a cycle
+    // Offsets that cost a cycle
     meetings  = 0;
     period_8  = 1'b1;
     period_16 = 1'b1;
@@ -2799,7 +2803,7 @@ module aare_amsdu_tb;
     if (period_8) fail("bank walk: the meeting offsets repeat after 8 cycles, so a writer keeps to two quads");
   endtask
 
-  // ---- Test: queue hazards -------------------------------------------------
+  // ---- Queue hazards -------------------------------------------------------
 
   localparam int LINK_RACE_DRAWS = 40;
 
@@ -2844,7 +2848,7 @@ module aare_amsdu_tb;
     longint stop;
     traffic_quiet();
 
-    // one station, deep queue, fed continuously
+    // Deep queue, fed continuously
     gen_tx_station_low  = 100;
     gen_tx_station_high = 100;
     gen_tx_mixed        = 1'b0;
@@ -2868,7 +2872,7 @@ module aare_amsdu_tb;
     check_tx_station(100, "deep queue");
     $display("FIGURE rate_deep_station_pct %0.2f", rates[SEC_TX]);
 
-    // a 60-byte station between A-MSDUs of a deep 2,316-byte station
+    // Short station between long A-MSDUs
     tx_station_write(102, 3'b010, 0, 2);
     stop = cycle + 6000;
     pattern = 0;
@@ -2947,7 +2951,7 @@ module aare_amsdu_tb;
     aare_tb_msdu m;
     traffic_quiet();
 
-    // single-cell frames followed by other TIDs and lengths
+    // Single cells before other TIDs
     lengths = '{60, 60, 100, 64, 65, 13, MAX_MSDU, 64, 60, 16, 17, 48};
     tids    = '{1, 1, 2, 2, 2, 3, 3, 3, 1, 1, 4, 4};
     send_strict(104, 0, lengths, tids, 1000);
@@ -2968,7 +2972,7 @@ module aare_amsdu_tb;
     end
     send_strict(105, rand_range(0, 2), lengths, tids, rand48() >> 4);
 
-    // enqueues landing in each cycle of a walk and of packing
+    // Enqueue offset sweeps
     for (int d = 0; d <= 40; d++) offsets.push_back(d);
     enqueue_sweep(0, offsets);
     enqueue_sweep(2, offsets);
@@ -2979,7 +2983,7 @@ module aare_amsdu_tb;
     for (int d = 0; d <= 170; d += 3) offsets.push_back(d);
     enqueue_sweep(3, offsets);
 
-    // enqueue sweep while another station keeps the walker busy
+    // Sweep beside a busy station
     gen_defaults();
     gen_tx_station_low  = 110;
     gen_tx_station_high = 111;
@@ -3001,11 +3005,11 @@ module aare_amsdu_tb;
     check_tx_station(103, "enqueue sweep");
     check_counters("queue race");
 
-    // merges racing the open, from a reset in each draw
+    // Merges racing the open
     link_race_draws(LINK_RACE_DRAWS);
   endtask
 
-  // ---- Test: firmware in mid-traffic ---------------------------------------
+  // ---- Firmware and station tables -----------------------------------------
 
   task automatic test_firmware();
     int lengths[$];
@@ -3018,7 +3022,7 @@ module aare_amsdu_tb;
     traffic_quiet();
     amsdu_log_on = 1'b1;
 
-    // largest A-MSDU of each code, and one byte over
+    // Largest A-MSDU per code
     lengths = '{MAX_MSDU, 1517, MAX_MSDU, 1518, 1519, MAX_MSDU, 1517, MAX_MSDU, 60};
     tids    = '{0, 0, 1, 1, 2, 2, 3, 3, 4};
     send_strict(112, 0, lengths, tids, 77);
@@ -3034,7 +3038,7 @@ module aare_amsdu_tb;
     check_tx_station(114, "after the largest A-MSDUs");
     clear_flags();
 
-    // PN exhaustion: one A-MSDU with the last PN, then the station is skipped
+    // PN exhaustion
     tx_station_write(120, 3'b001, PN_ALL_ONES - 1, 0);
     send_msdu(make_msdu(120, 0, 100));
     send_msdu(make_msdu(120, 1, 100));
@@ -3056,14 +3060,14 @@ module aare_amsdu_tb;
     check_flags("blocked station is not walked again", 1'b0);
     reg_expect(A_STATUS, 32'h3, "STATUS with a blocked station");
 
-    // clearing the flag alone finds the PN still exhausted
+    // Flag cleared with PN exhausted
     tx_station_write(120, 3'b100, 0, 0, 0);
     wait_cycles(100);
     check_flags("flag write leaves the PN exhausted", 1'b1);
     reg_expect(A_STATUS, 32'h3, "STATUS after the flag write");
     clear_flags();
 
-    // a PN write releases the station
+    // Release by PN write
     tx_station_write(120, 3'b101, 5, 0, 0);
     drain("PN exhaustion released");
     reg_expect(A_STATUS, 32'h1, "STATUS after release");
@@ -3072,7 +3076,7 @@ module aare_amsdu_tb;
     if (pn != 7 || high[18] != 1'b0)
       fail($sformatf("released station 120 reads PN %h flag %0d, expected 7 and 0", pn, high[18]));
 
-    // PN increments carried across each bit, by back-to-back A-MSDUs of one station
+    // PN carry into each bit
     for (int bit_index = 1; bit_index < 48; bit_index++) begin
       pn = ((rand48() << (bit_index + 1)) | ((64'd1 << bit_index) - 2)) & PN_ALL_ONES;
       tx_station_write(150 + bit_index % 4, 3'b001, pn, 0);
@@ -3082,7 +3086,7 @@ module aare_amsdu_tb;
     drain("PN carries");
     for (int s = 150; s < 154; s++) check_tx_station(s, "after PN carries");
 
-    // length code and PN writes in mid-traffic
+    // Table writes in mid-traffic
     gen_tx_station_low  = 0;
     gen_tx_station_high = 11;
     gen_tx_tid_count    = 2;
@@ -3106,7 +3110,7 @@ module aare_amsdu_tb;
     for (int s = 0; s < 12; s++) check_tx_station(s, "after firmware in mid-traffic");
     check_flags("after firmware in mid-traffic", 1'b0);
 
-    // receive table writes on a quiet station
+    // Receive table writes
     rx_station_write(130, 3'b011, 100, 1);
     check_rx_station(130, "receive station written");
     bodies = '{100};
@@ -3129,7 +3133,7 @@ module aare_amsdu_tb;
     check_counters("firmware");
   endtask
 
-  // ---- Test: quotas --------------------------------------------------------
+  // ---- Quotas --------------------------------------------------------------
 
   task automatic test_quota();
     bit waiting;
@@ -3143,7 +3147,7 @@ module aare_amsdu_tb;
     longint start;
     traffic_quiet();
 
-    // bounds, each side and across
+    // Quota bounds
     write_quota(1'b0, 36);
     write_quota(1'b0, 37);
     write_quota(1'b0, 512);
@@ -3166,7 +3170,8 @@ module aare_amsdu_tb;
     check_flags("quota writes refused at the other bound", 1'b0);
     clear_flags();
 
-    // a 2,316-byte MSDU fills a quota of 37 cells exactly; the packer may free a few cells it has read
+    // A 2,316-byte MSDU fills a quota of 37 cells exactly. The packer may free
+    // a few cells it has read.
     sec_tx_busy_percent = 100;
     big = make_msdu(140, 0, MAX_MSDU);
     send_msdu(big);
@@ -3180,7 +3185,7 @@ module aare_amsdu_tb;
     sec_tx_busy_percent = 0;
     drain("full transmit quota");
 
-    // an 11,454-byte MPDU fills a quota of 179 cells exactly
+    // Full receive quota
     set_quotas(QUOTA_RESET, 179);
     host_rx_busy_percent = 100;
     bodies = '{2304, 2304, 2304, 2304, 2160};
@@ -3198,7 +3203,7 @@ module aare_amsdu_tb;
     host_rx_busy_percent = 0;
     drain("full receive quota");
 
-    // both directions fill their quotas at once
+    // Both quotas full at once
     set_quotas(200, 400);
     sec_tx_busy_percent  = 100;
     host_rx_busy_percent = 100;
@@ -3219,7 +3224,7 @@ module aare_amsdu_tb;
     reg_read(A_RX_USED, used);
     if (used > rx_quota) fail($sformatf("RX_USED %0d above the receive quota %0d", used, rx_quota));
 
-    // quota lowered below what is held
+    // Quota lowered below use
     set_quotas(100, 400);
     wait_cycles(200);
     reg_read(A_TX_USED, used);
@@ -3231,7 +3236,7 @@ module aare_amsdu_tb;
     drain("both quotas full");
     check_flags("after filling both quotas", 1'b0);
 
-    // the whole buffer held by both directions at once
+    // Whole buffer held
     set_quotas(CELLS - 179, 179);
     sec_tx_busy_percent  = 100;
     host_rx_busy_percent = 100;
@@ -3250,7 +3255,7 @@ module aare_amsdu_tb;
     check_flags("after holding the whole buffer", 1'b0);
     gen_rx_length_low = 60;
 
-    // every cell held, then transmit cells freed and taken again a few at a time
+    // Whole buffer recycled
     // One 11,454-byte MPDU fills the receive quota, and single-cell MSDUs fill
     // the transmit quota, so that the free lists run empty in turn.
     host_rx_busy_percent = 100;
@@ -3280,7 +3285,7 @@ module aare_amsdu_tb;
     gen_tx_mixed       = 1'b1;
     gen_tx_length_high = MAX_MSDU;
 
-    // both filling again under random stalls
+    // Quotas under random stalls
     set_quotas(300, 700);
     sec_tx_busy_percent  = 60;
     host_rx_busy_percent = 60;
@@ -3302,7 +3307,7 @@ module aare_amsdu_tb;
     check_counters("quota");
   endtask
 
-  // ---- Test: short frames --------------------------------------------------
+  // ---- Short frames --------------------------------------------------------
 
   task automatic test_stress();
     real lows_60byte[$];
@@ -3333,12 +3338,12 @@ module aare_amsdu_tb;
     draws_figure("rate_96byte_min_pct", lows_96byte);
   endtask
 
-  // measured steps of one draw
+  // Measured steps
   task automatic stress_draw(output real lows[4]);
     real rates[4];
     traffic_quiet();
 
-    // 60-byte frames on all four streams
+    // 60-byte frames
     gen_tx_station_low  = 0;
     gen_tx_station_high = 15;
     gen_tx_mixed        = 1'b0;
@@ -3362,7 +3367,7 @@ module aare_amsdu_tb;
     check_counters("60-byte frames");
     lows[0] = min_rate(rates);
 
-    // eight-beat MSDUs on host_tx, and MPDUs of four-beat MSDUs on sec_rx
+    // 128-byte MSDUs and 1,024-byte MPDUs
     gen_tx_length_low   = 128;
     gen_tx_length_high  = 128;
     gen_rx_length_low   = 1024;
@@ -3378,7 +3383,7 @@ module aare_amsdu_tb;
     lows[1] = min_rate(rates);
     drain("128-byte MSDUs, 1,024-byte MPDUs");
 
-    // one- to three-beat frames
+    // One- to three-beat frames
     gen_tx_length_low   = 13;
     gen_tx_length_high  = 48;
     gen_tx_station_high = 3;
@@ -3396,7 +3401,7 @@ module aare_amsdu_tb;
     drain("short frames");
     check_counters("short frames");
 
-    // 96-byte MSDUs on all four streams, one to an MPDU on sec_rx
+    // 96-byte MSDUs, one per MPDU
     traffic_quiet();
     gen_tx_mixed        = 1'b0;
     gen_tx_length_low   = 96;
@@ -3417,16 +3422,16 @@ module aare_amsdu_tb;
     lows[3] = min_rate(rates);
   endtask
 
-  // sec_tx_ready stretches, longest low and longest high
+  // sec_tx_ready stretch limits
   localparam int STRETCHES [4][2] = '{'{2, 1}, '{4, 2}, '{12, 4}, '{40, 3}};
 
-  // unmeasured steps, in the run's first draw only
+  // Unmeasured steps, first draw only
   task automatic stress_functional();
     traffic_quiet();
     gen_tx_mixed        = 1'b0;
     gen_rx_mixed        = 1'b0;
 
-    // two-cell frames to many stations while both directions load the link banks
+    // Two-cell frames, many stations
     gen_tx_station_low  = 0;
     gen_tx_station_high = 63;
     gen_tx_length_low   = 65;
@@ -3444,7 +3449,7 @@ module aare_amsdu_tb;
     gen_rx_on = 1'b0;
     drain("two-cell frames");
 
-    // single beats with random stalls
+    // Single beats under stalls
     gen_tx_station_high  = 3;
     gen_tx_length_low    = 13;
     gen_tx_length_high   = 16;
@@ -3487,7 +3492,7 @@ module aare_amsdu_tb;
     check_counters("short A-MSDUs under sec_tx stretches");
   endtask
 
-  // ---- Test: receive and drop rules ----------------------------------------
+  // ---- Receive and drop rules ----------------------------------------------
 
   task automatic test_rx_rules();
     aare_tb_mpdu p;
@@ -3495,7 +3500,7 @@ module aare_amsdu_tb;
     int bodies[$];
     traffic_quiet();
 
-    // replays: equal and lower PN, seen clear after reset
+    // Replayed PNs
     bodies = '{60, 100};
     send_mpdu(make_mpdu(1, 0, 10, bodies, 0, 0));
     send_mpdu(make_mpdu(1, 0, 10, bodies, 0, 0));
@@ -3510,7 +3515,7 @@ module aare_amsdu_tb;
     check_rx_station(1, "replays");
     check_rx_station(5, "all-ones receive PN");
 
-    // subframe length over 2,304, and exactly 2,304
+    // Subframe length limit
     bodies = '{100, 2304, 50};
     p = make_mpdu(3, 0, 20, bodies, 0, 0);
     send_mpdu(p);
@@ -3523,14 +3528,14 @@ module aare_amsdu_tb;
     send_mpdu(make_mpdu(3, 0, 21, bodies, 0, 0));
     send_mpdu(make_mpdu(3, 0, 22, bodies, 0, 0));
 
-    // subframe past the MPDU length
+    // Subframe past MPDU end
     bodies = '{200, 300};
     p = make_mpdu(4, 0, 1, bodies, 0, 0);
     p.data[p.sub_offset[1] + 13] = p.data[p.sub_offset[1] + 13] + 1;
     classify_mpdu(p);
     send_mpdu(p);
 
-    // trailing bytes: 1 to 3 pad bytes pass, a short tail is malformed
+    // Trailing pad and short tail
     bodies = '{51};
     send_mpdu(make_mpdu(4, 0, 2, bodies, 3, 0));
     bodies = '{53};
@@ -3544,7 +3549,7 @@ module aare_amsdu_tb;
     mpdu_set_length(p, p.length + 13);
     send_mpdu(p);
 
-    // MPDU length out of 14..11,454
+    // MPDU length range
     bodies = '{0};
     send_mpdu(make_mpdu(6, 0, 1, bodies, 0, 0));
     p = make_mpdu(6, 0, 2, bodies, 0, 0);
@@ -3567,7 +3572,7 @@ module aare_amsdu_tb;
     send_mpdu(p);
     send_mpdu(make_mpdu(6, 0, 7, bodies, 0, 0));
 
-    // beat count: last early and late
+    // Last beat early and late
     bodies = '{186};
     p = make_mpdu(7, 0, 1, bodies, 0, 0);
     mpdu_set_last(p, 5);
@@ -3584,7 +3589,7 @@ module aare_amsdu_tb;
     send_mpdu(make_mpdu(7, 0, 4, bodies, 0, 0));
     send_mpdu(make_mpdu(7, 0, 5, bodies, 0, 0));
 
-    // replay and malformed together count as a replay
+    // A replay that is also malformed counts as a replay.
     bodies = '{100, 100};
     p = make_mpdu(1, 0, 3, bodies, 0, 0);
     p.data[12] = 8'hFF;
@@ -3594,7 +3599,7 @@ module aare_amsdu_tb;
     check_counters("malformed MPDUs");
     for (int s = 1; s <= 7; s++) check_rx_station(s, "after malformed MPDUs");
 
-    // largest A-MSDUs and MPDUs
+    // Largest A-MSDUs and MPDUs
     bodies = '{2304, 1505};
     send_mpdu(make_mpdu(8, 0, 1, bodies, 0, 0));
     bodies = '{2304, 2304, 2304, 961};
@@ -3609,7 +3614,7 @@ module aare_amsdu_tb;
     send_mpdu(make_mpdu_sized(8, 3, 6, MAX_MPDU, 0, MAX_BODY));
     drain("largest MPDUs");
 
-    // transmit drops: length range and beat count
+    // Transmit drops
     send_msdu(make_msdu(9, 0, 13));
     send_msdu(make_msdu(9, 0, 12));
     send_msdu(make_msdu(9, 0, 0));
@@ -3634,7 +3639,7 @@ module aare_amsdu_tb;
     drain("transmit drops");
     check_counters("transmit drops");
 
-    // mixed stream with replays and errors under stalls
+    // Mixed errors under stalls
     gen_tx_station_low    = 10;
     gen_tx_station_high   = 20;
     gen_tx_bad_percent    = 10;
@@ -3659,7 +3664,7 @@ module aare_amsdu_tb;
     for (int s = 10; s <= 20; s++) check_rx_station(s, "after mixed receive traffic");
   endtask
 
-  // ---- Test: reset ---------------------------------------------------------
+  // ---- Reset ---------------------------------------------------------------
 
   task automatic random_traffic_setup();
     int transmit;
@@ -3712,7 +3717,7 @@ module aare_amsdu_tb;
     aare_tb_mpdu p;
     int bodies[$];
 
-    // mid-traffic from random activity
+    // Reset in mid-traffic
     for (int iteration = 0; iteration < 6; iteration++) begin
       random_traffic_setup();
       wait_cycles(rand_range(200, 2500));
@@ -3748,7 +3753,7 @@ module aare_amsdu_tb;
       end
     end
 
-    // reset in each cycle of a transfer on every stream
+    // Reset in each transfer cycle
     for (int offset = 0; offset < 12; offset++) begin
       traffic_quiet();
       bodies = '{60, 60};
@@ -3770,7 +3775,7 @@ module aare_amsdu_tb;
       check_counters($sformatf("restart after a reset at offset %0d", offset));
     end
 
-    // a reset inside the sweep starts the sweep again
+    // Reset inside the sweep
     for (int i = 0; i < 3; i++) begin
       reset_assert(4);
       wait_release();
@@ -3783,7 +3788,7 @@ module aare_amsdu_tb;
     end
     $display("register accesses held through a reset: %0d", held_access_count);
 
-    // test_mode takes rst_n straight to the internal reset
+    // In test mode rst_n drives the internal reset directly.
     traffic_quiet();
     test_mode = 1'b1;
     wait_cycles(2);
@@ -3795,7 +3800,7 @@ module aare_amsdu_tb;
     check_counters("reset in test mode");
   endtask
 
-  // ---- Test: registers -----------------------------------------------------
+  // ---- Registers -----------------------------------------------------------
 
   task automatic test_registers();
     logic [31:0] value;
@@ -3809,7 +3814,7 @@ module aare_amsdu_tb;
     longint start;
     traffic_quiet();
 
-    // reset values, read from the first cycle after reset, inside the sweep
+    // Reset values inside the sweep
     reset_assert(4);
     first = reg_post(1'b0, A_ID, 0);
     reg_finish(first);
@@ -3830,7 +3835,7 @@ module aare_amsdu_tb;
     if (cycle - release_cycle > 250) fail("register reads took past the sweep");
     check_after_sweep("register reset values");
 
-    // read-write registers
+    // Read-write registers
     reg_write(A_STA_INDEX, 32'hFFFF_FFFF);
     reg_expect(A_STA_INDEX, 32'h1FF, "STA_INDEX all ones");
     reg_write(A_STA_INDEX, 32'h0000_00A5);
@@ -3852,14 +3857,14 @@ module aare_amsdu_tb;
     end
     for (int i = 0; i < 7; i++) write_counter(i, 0);
 
-    // address bits 1:0 are ignored
+    // Address bits 1:0 ignored
     reg_expect(12'h001, ID_VALUE, "ID at address 001");
     reg_expect(12'h002, ID_VALUE, "ID at address 002");
     reg_expect(12'h003, ID_VALUE, "ID at address 003");
     reg_write(12'h043, 32'h17);
     reg_expect(A_STA_INDEX, 32'h17, "STA_INDEX written at address 043");
 
-    // read-only registers ignore writes
+    // Writes to read-only registers
     reg_write(A_ID, 32'h0);
     reg_write(A_STATUS, 32'hFFFF_FFFF);
     reg_write(A_CONFIG, 32'h0);
@@ -3871,7 +3876,7 @@ module aare_amsdu_tb;
     reg_expect(A_TX_USED, 0, "TX_USED after a write");
     reg_expect(A_RX_USED, 0, "RX_USED after a write");
 
-    // unmapped addresses
+    // Unmapped addresses
     unmapped = '{12'h03C, 12'h050, 12'h054, 12'h07C, 12'h100, 12'h400, 12'h800, 12'hFFC};
     foreach (unmapped[i]) begin
       reg_write(unmapped[i], 32'hFFFF_FFFF);
@@ -3882,7 +3887,7 @@ module aare_amsdu_tb;
     check_flags("after unmapped writes", 1'b0);
     check_counters("after unmapped writes");
 
-    // write-one-to-clear flags
+    // Write-one-to-clear flags
     write_quota(1'b0, 20);
     tx_station_write(9, 3'b010, 0, 3);
     tx_station_write(10, 3'b001, PN_ALL_ONES, 0);
@@ -3900,7 +3905,7 @@ module aare_amsdu_tb;
     flag_code = 1'b0;
     check_flags("FLAGS after clearing all", 1'b0);
 
-    // station table fields: transmit
+    // Transmit station fields
     tx_station_write(10, 3'b011, 64'h0000_0000_0000_0040, 0, 0);
     drain("station 10 released");
     check_tx_station(10, "transmit station after its frame");
@@ -3925,7 +3930,7 @@ module aare_amsdu_tb;
     drain("station 13 traffic");
     check_tx_station(13, "transmit station 13 after its frame");
 
-    // station table fields: receive
+    // Receive station fields
     rx_station_write(11, 3'b011, 64'h0000_8000_0000_0001, 1);
     check_rx_station(11, "receive station, both fields");
     reg_expect(A_STA_DATA1, 32'h0001_8000, "STA_DATA1 latched by a receive station read");
@@ -3937,7 +3942,7 @@ module aare_amsdu_tb;
     check_rx_station(11, "receive station, no field named");
     check_tx_station(11, "transmit station 11 untouched by receive writes");
 
-    // counter write meeting an increment
+    // Counter write meeting an increment
     for (int d = -4; d <= 20; d++) begin
       m = make_msdu(12, 0, 5);
       start = cycle + 10;
@@ -3962,7 +3967,7 @@ module aare_amsdu_tb;
       fail("counter write sweep did not cross the drop event");
     $display("counter write sweep (offsets -4..20): %p", results);
 
-    // counter wrap
+    // Counter wrap
     write_counter(TX_MSDUS, 32'hFFFF_FFFF);
     write_counter(RX_MSDUS, 32'hFFFF_FFFF);
     send_msdu(make_msdu(12, 0, 60));
@@ -3970,7 +3975,7 @@ module aare_amsdu_tb;
     drain("counter wrap");
     check_counters("counter wrap");
 
-    // register port with the request held through the ack cycle
+    // Request held through ack
     reg_hold_in_ack = !reg_hold_in_ack;
     for (int i = 0; i < 4; i++) begin
       reg_write(A_STA_DATA0, 32'hC0DE_0000 + i);
@@ -3982,7 +3987,7 @@ module aare_amsdu_tb;
     check_counters("registers");
   endtask
 
-  // ---- Test: random --------------------------------------------------------
+  // ---- Random traffic ------------------------------------------------------
 
   task automatic test_random();
     longint stop;
@@ -3996,13 +4001,13 @@ module aare_amsdu_tb;
     settle("random end");
   endtask
 
-  // ---- Test: generated cases -----------------------------------------------
+  // ---- Generated cases -----------------------------------------------------
 
   localparam int CASE_WORDS = 16384;
 
   logic [127:0]    case_words [CASE_WORDS];
 
-  // the files hold 128-bit records ending with type FF
+  // Each file holds 128-bit records and ends with a record of type FF.
   task automatic load_case(input string name, input string file);
     for (int i = 0; i < CASE_WORDS; i++) case_words[i] = '0;
     $readmemh({"tests/cases/", name, "/", file, ".hex"}, case_words);
@@ -4123,7 +4128,7 @@ module aare_amsdu_tb;
     low = 0;
     high = 0;
 
-    // stimulus
+    // Case stimulus
     load_case(name, "input");
     position = 0;
     records = 0;
@@ -4153,7 +4158,7 @@ module aare_amsdu_tb;
     drain($sformatf("case %s", name));
     capture_on = 1'b0;
 
-    // A-MSDUs, in order within each station
+    // A-MSDUs in station order
     load_case(name, "sec_tx");
     position = 0;
     while (case_words[position][127:120] == 8'h11) begin
@@ -4187,7 +4192,7 @@ module aare_amsdu_tb;
     if (case_words[position][127:120] != 8'hFF) fail($sformatf("bench: case %s host_rx file unreadable", name));
     if (captured_rx.size() != 0) fail($sformatf("case %s: %0d host_rx frames beyond the expected ones", name, captured_rx.size()));
 
-    // registers and station entries at the end
+    // Final registers and stations
     load_case(name, "registers");
     position = 0;
     while (case_words[position][127:120] == 8'h13 || case_words[position][127:120] == 8'h14) begin
@@ -4232,7 +4237,7 @@ module aare_amsdu_tb;
     $fclose(file);
     if (names.size() == 0) fail("bench: tests/cases/index.txt names no case");
 
-    // each case again with sec_tx held in stretches, watchdog per case
+    // Second pass with sec_tx stretches
     for (int pass = 0; pass < 2; pass++) begin
       foreach (names[i]) begin
         watch_from = cycle;
@@ -4244,7 +4249,7 @@ module aare_amsdu_tb;
 
   // ---- Test processes ------------------------------------------------------
 
-  // one process per test keeps each compiled routine small
+  // Each test runs in a process of its own to keep the compiled routines small.
   bit test_started;
   bit test_finished;
 
@@ -4311,66 +4316,66 @@ module aare_amsdu_tb;
   // ---- Main ----------------------------------------------------------------
 
   initial begin
-    rst_n                = 1'b0;
-    reset_phase          = 1'b1;
-    host_tx_valid        = 1'b0;
-    host_tx_data         = '0;
-    host_tx_last         = 1'b0;
-    host_tx_sta          = '0;
-    host_tx_tid          = '0;
-    host_tx_len          = '0;
-    host_tx_pn           = '0;
-    sec_rx_valid         = 1'b0;
-    sec_rx_data          = '0;
-    sec_rx_last          = 1'b0;
-    sec_rx_sta           = '0;
-    sec_rx_tid           = '0;
-    sec_rx_len           = '0;
-    sec_rx_pn            = '0;
-    sec_tx_ready         = 1'b0;
-    host_rx_ready        = 1'b0;
-    reg_req              = 1'b0;
-    reg_we               = 1'b0;
-    reg_addr             = '0;
-    reg_wdata            = '0;
-    scan_en              = 1'b0;
-    test_mode            = 1'b0;
-    scan_in              = '0;
-    cycle                = 0;
-    watch_from           = 0;
-    draw_seed            = 0;
-    errors               = 0;
-    test_started         = 1'b0;
-    test_finished        = 1'b0;
-    checks_on            = 1'b0;
-    low_run              = 0;
-    high_run             = 0;
-    release_cycle        = 0;
-    reset_epoch          = 0;
-    tx_current           = null;
-    rx_current           = null;
-    tx_fire              = 1'b0;
-    rx_fire              = 1'b0;
-    reg_lock             = 1'b0;
-    reg_hold_in_ack      = 1'b0;
-    reg_aborted          = 1'b0;
-    reg_last_ack_cycle   = 0;
-    reg_current          = null;
-    held_access_count    = 0;
-    station_lock         = 1'b0;
-    capture_on           = 1'b0;
-    reg_free_cycle       = 0;
-    reg_start_cycle      = 0;
-    reset_request        = 0;
-    reset_count          = 4;
-    output_snapshot      = '0;
+    rst_n                 = 1'b0;
+    reset_phase           = 1'b1;
+    host_tx_valid         = 1'b0;
+    host_tx_data          = '0;
+    host_tx_last          = 1'b0;
+    host_tx_sta           = '0;
+    host_tx_tid           = '0;
+    host_tx_len           = '0;
+    host_tx_pn            = '0;
+    sec_rx_valid          = 1'b0;
+    sec_rx_data           = '0;
+    sec_rx_last           = 1'b0;
+    sec_rx_sta            = '0;
+    sec_rx_tid            = '0;
+    sec_rx_len            = '0;
+    sec_rx_pn             = '0;
+    sec_tx_ready          = 1'b0;
+    host_rx_ready         = 1'b0;
+    reg_req               = 1'b0;
+    reg_we                = 1'b0;
+    reg_addr              = '0;
+    reg_wdata             = '0;
+    scan_en               = 1'b0;
+    test_mode             = 1'b0;
+    scan_in               = '0;
+    cycle                 = 0;
+    watch_from            = 0;
+    draw_seed             = 0;
+    errors                = 0;
+    test_started          = 1'b0;
+    test_finished         = 1'b0;
+    checks_on             = 1'b0;
+    low_run               = 0;
+    high_run              = 0;
+    release_cycle         = 0;
+    reset_epoch           = 0;
+    tx_current            = null;
+    rx_current            = null;
+    tx_fire               = 1'b0;
+    rx_fire               = 1'b0;
+    reg_lock              = 1'b0;
+    reg_hold_in_ack       = 1'b0;
+    reg_aborted           = 1'b0;
+    reg_last_ack_cycle    = 0;
+    reg_current           = null;
+    held_access_count     = 0;
+    station_lock          = 1'b0;
+    capture_on            = 1'b0;
+    reg_free_cycle        = 0;
+    reg_start_cycle       = 0;
+    reset_request         = 0;
+    reset_count           = 4;
+    output_snapshot       = '0;
     tx_msdu_per_amsdu_max = 0;
-    amsdu_log_on         = 1'b0;
-    fw_on                = 1'b0;
-    fw_writes            = 0;
-    fw_interval          = 200;
-    fw_station_low       = 0;
-    fw_station_high      = 15;
+    amsdu_log_on          = 1'b0;
+    fw_on                 = 1'b0;
+    fw_writes             = 0;
+    fw_interval           = 200;
+    fw_station_low        = 0;
+    fw_station_high       = 15;
     for (int s = 0; s < 256; s++) begin
       rx_generated_pn[s] = 0;
       gen_tx_tid[s]      = 0;
@@ -4387,27 +4392,27 @@ module aare_amsdu_tb;
     if (!$value$plusargs("draws=%d", draw_total)) draw_total = 0;
     if (!$value$plusargs("draw=%d", draw_only)) draw_only = 0;
     aare_tb_util::state = aare_tb_util::seed_state(seed, test_name);
-    tx_stream = aare_tb_util::seed_state(seed, {test_name, " host_tx"});
-    rx_stream = aare_tb_util::seed_state(seed, {test_name, " sec_rx"});
-    fw_stream = aare_tb_util::seed_state(seed, {test_name, " firmware"});
-    idle_stream = aare_tb_util::seed_state(seed, {test_name, " idle"});
+    tx_stream           = aare_tb_util::seed_state(seed, {test_name, " host_tx"});
+    rx_stream           = aare_tb_util::seed_state(seed, {test_name, " sec_rx"});
+    fw_stream           = aare_tb_util::seed_state(seed, {test_name, " firmware"});
+    idle_stream         = aare_tb_util::seed_state(seed, {test_name, " idle"});
     aare_tb_util::next_id = 0;
     reg_hold_in_ack = seed[0];
     reset_count     = 4 + seed % 3;
 
     case (test_name)
-      "workload":  cycle_limit = 120000;
-      "alone":     cycle_limit = 80000;
+      "workload":   cycle_limit = 120000;
+      "alone":      cycle_limit = 80000;
       "deep_queue": cycle_limit = 60000;
       "queue_race": cycle_limit = 100000;
-      "firmware":  cycle_limit = 120000;
-      "quota":     cycle_limit = 80000;
-      "stress":    cycle_limit = 80000;
-      "rx_rules":  cycle_limit = 120000;
-      "reset":     cycle_limit = 120000;
-      "registers": cycle_limit = 60000;
-      "cases":     cycle_limit = 60000;
-      default:     cycle_limit = 150000;
+      "firmware":   cycle_limit = 120000;
+      "quota":      cycle_limit = 80000;
+      "stress":     cycle_limit = 80000;
+      "rx_rules":   cycle_limit = 120000;
+      "reset":      cycle_limit = 120000;
+      "registers":  cycle_limit = 60000;
+      "cases":      cycle_limit = 60000;
+      default:      cycle_limit = 150000;
     endcase
 
     fork
