@@ -83,9 +83,10 @@ latency: final
 targets:
 	$(PYTHON) scripts/check_targets.py build/flow/final.odb --floorplan build/flow/floorplan.odb --report $(SIGNOFF_OUT)/full/report.json
 
-# The mutants of the splitter's chase count reset and of the walker's
-# close_valid reset survive the bench because they are equivalent, which
-# this target proves by induction
+# The reset mutants of the splitter's chase count and of the walker's
+# close_valid change no output, so no bench can catch them, and this target
+# proves both equivalent by induction. The walker's survives the present
+# mutant draw, and the splitter's survived an earlier one.
 mutant-proof:
 	$(PYTHON) tests/formal/run_mutant_proofs.py
 

@@ -169,3 +169,57 @@ passes::
 
 The chase mutant is not among the survivors of this draw, so the failing
 proof does not bear on the mutant figures above.
+
+Chase mutant proof
+==================
+
+The proof of the splitter's chase count mutant failed because its harness
+had fallen behind the splitter, not because the mutant had changed. The
+harness holds every register of the splitter equal in the two copies, and
+its list still had the eight entries of the read data queue from before
+the queue grew to 12 beats (commit eb8c7f0, record 22-rtl-rates). Entries
+8 to 11, their clock-gate latches and the new pointer ``data_high_pointer``
+were free at power-up, and in the failing trace ``data_high_pointer`` starts
+at 12 with entry 8 apart in the two copies. The skid register of
+``host_rx`` loads the window during reset, so ``host_skid_data`` differs
+after the first edge and ``state_equal`` fails at step 1.
+
+With those registers in the list, the base case still failed at step 1. A
+pointer value of 12 to 15 reads past the last entry, and the proof draws
+such a read as a separate free value in each copy. The harness now starts
+both read pointers inside the queue and asserts that they stay there. The
+lines that read and write ``chase_cells_left`` are those of commit
+07911ee, on which the proof last passed (record 21-rtl-timing), so the
+mutant is still equivalent, and the proof again shows it. Its
+results on this branch are listed below (SymbiYosys, smtbmc with Yices at
+depth 2, one core).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Harness
+     - Result
+     - Time
+   * - Before (commit 39ed4a8)
+     - fail, base case step 1
+     - 13 s
+   * - Queue registers added
+     - fail, base case step 1
+     - 14 s
+   * - Pointers kept inside the queue
+     - pass, basecase and induction
+     - 1,692 s (844 s of CPU)
+
+The repaired harness still fails on a mutant that does change an output.
+With the reset of ``split_request_beat`` bit 0 inverted instead
+(``run_mutant_proofs.py chase --register split_request_beat --bit 0``) it
+fails ``output_equal`` at step 1 of the base case. The walker's
+``close_valid`` proof passes as before, in 49 s.
+
+The mutant run of commit 6301060 did not draw the chase mutant at all
+(``mutants.csv`` holds no mutant of ``chase_cells_left``), and that, not a
+new test, is why it has one survivor. A mutant that changes no output can
+never be caught, so the chase proof stays in ``make mutant-proof``. The
+Makefile no longer says that it covers a survivor of the present draw. The
+splitter holds no sum wider than 15 bits, so the proof keeps Yices.

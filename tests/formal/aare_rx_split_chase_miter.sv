@@ -14,7 +14,9 @@
   u.free_write_pointer, u.free_read_pointer, u.free_count, \
   u.g_data[0].entry, u.g_data[1].entry, u.g_data[2].entry, u.g_data[3].entry, \
   u.g_data[4].entry, u.g_data[5].entry, u.g_data[6].entry, u.g_data[7].entry, \
+  u.g_data[8].entry, u.g_data[9].entry, u.g_data[10].entry, u.g_data[11].entry, \
   u.data_tag, u.tag_write_pointer, u.data_write_pointer, u.data_read_pointer, \
+  u.data_high_pointer, \
   u.data_count, u.occupancy, \
   u.g_sideband[0].entry, u.g_sideband[1].entry, u.g_sideband[2].entry, u.g_sideband[3].entry, \
   u.sideband_write_pointer, u.sideband_read_pointer, u.sideband_count, \
@@ -33,6 +35,8 @@
   u.g_data[2].u_data_gate.u_cell.enable_latch, u.g_data[3].u_data_gate.u_cell.enable_latch, \
   u.g_data[4].u_data_gate.u_cell.enable_latch, u.g_data[5].u_data_gate.u_cell.enable_latch, \
   u.g_data[6].u_data_gate.u_cell.enable_latch, u.g_data[7].u_data_gate.u_cell.enable_latch, \
+  u.g_data[8].u_data_gate.u_cell.enable_latch, u.g_data[9].u_data_gate.u_cell.enable_latch, \
+  u.g_data[10].u_data_gate.u_cell.enable_latch, u.g_data[11].u_data_gate.u_cell.enable_latch, \
   u.g_sideband[0].u_sideband_gate.u_cell.enable_latch, \
   u.g_sideband[1].u_sideband_gate.u_cell.enable_latch, \
   u.g_sideband[2].u_sideband_gate.u_cell.enable_latch, \
@@ -68,6 +72,9 @@ module aare_rx_split_chase_miter (
   localparam logic [7:0] MUTANT_CHASE_RESET = 8'h80;
 
   localparam logic [1:0] CHASE_IDLE = 2'd0;
+
+  // Entries of the splitter's read data queue
+  localparam int DATA_DEPTH = 12;
 
   // ---- Original and mutant -------------------------------------------------
 
@@ -173,7 +180,10 @@ module aare_rx_split_chase_miter (
 
   // ---- Start from reset ----------------------------------------------------
   // Both copies power up in one common, otherwise free state, and reset is
-  // asserted until the first rising clock edge has been taken.
+  // asserted until the first rising clock edge has been taken. The queue's
+  // read pointers start inside the queue, because the proof draws an index
+  // past the last entry as a separate free value in each copy, and the skid
+  // register loads the window during reset.
 
   logic started = 1'b0;
 
@@ -186,6 +196,8 @@ module aare_rx_split_chase_miter (
       assume (`SPLIT_STATE(original) == `SPLIT_STATE(mutant));
       assume (original.chase_cells_left == mutant.chase_cells_left);
       assume (reset);
+      assume (original.data_read_pointer < 4'(DATA_DEPTH));
+      assume (original.data_high_pointer < 4'(DATA_DEPTH));
     end
   end
 
@@ -198,7 +210,8 @@ module aare_rx_split_chase_miter (
   // ---- Strengthening invariants --------------------------------------------
   // Only chase_cells_left may differ, and only while the chase is idle and
   // holds the two reset values. Neither equals one, so the cell entries
-  // written meanwhile still match.
+  // written meanwhile still match. Both read pointers of the data queue stay
+  // inside it.
 
   always_comb begin
     state_equal: assert (`SPLIT_STATE(original) == `SPLIT_STATE(mutant));
@@ -206,6 +219,8 @@ module aare_rx_split_chase_miter (
                        | ((original.chase_state == CHASE_IDLE)
                         & (original.chase_cells_left == 8'd0)
                         & (mutant.chase_cells_left == MUTANT_CHASE_RESET)));
+    read_in_queue: assert ((original.data_read_pointer < 4'(DATA_DEPTH))
+                         & (original.data_high_pointer < 4'(DATA_DEPTH)));
   end
 
 endmodule
