@@ -13,7 +13,7 @@ PYTHON        ?= python3
 RUN           ?=
 
 .PHONY: help ci test cases-index bench mutants coverage function model early \
-        check-floorplan check-layout maps picture fourstate latency mutant-proof targets scan-shift checks \
+        check-floorplan check-layout maps picture fourstate latency mutant-proof arbiter-proof targets scan-shift checks \
         ir ir-power ir-grid signoff docs
 
 help:
@@ -90,7 +90,13 @@ targets:
 mutant-proof:
 	$(PYTHON) tests/formal/run_mutant_proofs.py
 
-checks: fourstate latency mutant-proof
+# Grants of every bank and the lost-cycle bound of each port, with a held
+# request, on the arbiter alone. The cover task reaches each port's bound.
+arbiter-proof:
+	mkdir -p build/formal
+	cd tests/formal && sby -f --sequential --prefix ../../build/formal/arbiter_bound arbiter_bound.sby bound cover
+
+checks: fourstate latency mutant-proof arbiter-proof
 
 # ---- Analyses ---------------------------------------------------------------
 
@@ -139,7 +145,7 @@ scan-shift: final
 signoff: final views
 	status=0; \
 	$(SIGNOFF) --out $(SIGNOFF_OUT)/full -j 8 $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) --no-print-directory -k fourstate latency mutant-proof scan-shift targets check-layout budgets || status=1; \
+	$(MAKE) --no-print-directory -k fourstate latency mutant-proof arbiter-proof scan-shift targets check-layout budgets || status=1; \
 	$(PYTHON) scripts/check_abstract.py build/views/aare_amsdu.lef build/flow/final.odb --pins build/views/aare_amsdu_pins.csv || status=1; \
 	exit $$status
 

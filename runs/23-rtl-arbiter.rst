@@ -223,3 +223,68 @@ new test, is why it has one survivor. A mutant that changes no output can
 never be caught, so the chase proof stays in ``make mutant-proof``. The
 Makefile no longer says that it covers a survivor of the present draw. The
 splitter holds no sum wider than 15 bits, so the proof keeps Yices.
+
+Bound proof
+===========
+
+The bound of section Bound is now proved by a committed harness, run by
+``make arbiter-proof`` and included in ``make checks`` and ``make
+signoff``. It takes ``aare_bank_arbiter`` alone with its 16 banks, asserts
+reset in the first cycle only, and drives every port with a free request
+that is held, bank included, until it is granted, which is the
+specification's assumption. From the first cycle after reset it asserts
+for every bank that at most one port is granted, that only a port
+requesting the bank is granted, and that some port is granted whenever one
+requests it. For each port it counts the cycles that the present request
+has lost and asserts that the splitter loses at most five and every other
+port at most three. A cover task reaches each port's bound. The runs below
+were made on the arbiter of commit 39ed4a8, which is that of commit
+6301060, on one core.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 22 22 18
+
+   * - Run
+     - Engine
+     - Result
+     - Time
+   * - Bound (task ``bound``)
+     - abc pdr
+     - pass
+     - 8 s
+   * - Cover (task ``cover``)
+     - smtbmc, Z3
+     - every port's bound reached
+     - 10 s
+   * - Splitter bound 4 (task ``split_tighter``)
+     - abc pdr
+     - fail, splitter, step 6
+     - 4 s
+   * - Other bound 2 (task ``other_tighter``)
+     - abc pdr
+     - fail, transmit writer, step 4
+     - 4 s
+   * - Arbiter of commit f5935f6
+     - abc pdr
+     - fail, splitter, step 6
+     - 4 s
+   * - Arbiter of commit f5935f6, splitter bound 14
+     - abc pdr
+     - fail, splitter, step 15
+     - 5 s
+
+The cover reaches the splitter's fifth lost cycle at step 7. The splitter
+holds a read of bank 10 and loses to the packer, the transmit writer, the
+receive writer, the packer and the transmit writer, the two, one and two of
+the specification. On the arbiter of commit f5935f6, taken from that commit
+into a scratch folder and not committed, the splitter loses 15 cycles in a
+row, the most the harness counts. The three grant properties were also seen
+to fail on scratch copies of the arbiter, one granting every requester
+(``one_grant``), one never granting the transmit writer (``grant_given``)
+and one granting the packer unasked (``grant_requested``).
+
+The proof covers the arbiter alone. It does not show that the buffer's
+request registers hold an ungranted request, which the specification
+states and the bench exercises, nor anything before the first reset edge,
+while the pointer holds its power-up value.
