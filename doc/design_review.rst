@@ -356,15 +356,15 @@ flow checks that cover them.
        on the two rank by round robin, which bounds the wait of every port
        (specification, section Bank access pipeline). The bench's figures
        are those of commit 5fe4ceb (record 23-rtl-arbiter).
-     - Review runs of ``aare_bank_arbiter`` alone on commit 6301060
-       (harnesses not committed). A proof (SymbiYosys, abc pdr), with
-       every request held until granted as the buffer's request registers
-       hold it, shows the specification's bound for every port, and that
-       each bank grants exactly one of its requesting ports. Bounds one
-       cycle tighter fail. The same property fails on the arbiter before
-       the change, when the splitter loses its sixth cycle. With the
-       writers' pattern above (Icarus), the splitter got 66 grants in 200
-       cycles and waited at most 3 cycles, against no grant before the
-       change. Every bench run passes and prints the same lines as on the
-       arbiter before the change, so no committed bench run tells the two
-       apart or checks the wait.
+     - ``make arbiter-proof`` (SymbiYosys, abc pdr) on
+       ``aare_bank_arbiter`` alone, with every request held until granted
+       as the buffer's request registers hold it. It proves the
+       specification's bound for every port, and that each bank grants
+       exactly one of its requesting ports, and its cover reaches every
+       port's bound. Bounds one cycle tighter fail, and so does the arbiter
+       before the change, when the splitter loses its sixth cycle (record
+       23-rtl-arbiter). With the writers' pattern above (Icarus, harness
+       not committed), the splitter got 66 grants in 200 cycles and waited
+       at most 3 cycles, against no grant before the change. Every bench
+       run passes and prints the same lines as on the arbiter before the
+       change, so no bench run tells the two apart or checks the wait.

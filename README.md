@@ -46,7 +46,7 @@ Open, with the reasons in `signoff/pending` and `runs/`:
 - No detailed route has finished. Run 22's first three iterations took 3.6 hours on 14 threads (record 22-route), so a full route needs most of a session started from a cached global-route database, with the ECO stage after it. Routing, DRC, LVS, slack, clocks and electrical stand in `signoff/pending` with run 20's figures. Antenna repair after routing and the ECO stage stay off until a full route converges.
 - Timing at run 22's global route: setup -56.7 ps (278 endpoints) and hold -41.6 ps (108 endpoints). About 200 of the failing endpoints launch from a link bank, whose clock is tapped about 80 ps later than the buffer manager's registers for the setup of its own inputs, and whose paths to the manager share little of the tree. The others run from the transmit writer's beat count through a select buffered as a chain of BUFx2 and BUFx3 into bank 13's write data (`runs/21-grt-paths.txt`).
 - The four rate changes of record 22-rtl-rates have been placed only, in the CI rehearsal of commit `3f1341d`: the placement stage's repair found 162 endpoints failing setup with ideal clocks (330 on run 22's RTL) and left none, at 38,580 um2 of cells and macros (38,116 um2 in run 22) and 47.7% at the floorplan. The tree, global route and the packer's and splitter's new selects on real wires are unchecked.
-- Review row V1 is closed by a bound on the receive writer's precedence (commit `6301060`, record 23-rtl-arbiter), proved on the arbiter alone by a harness that is not committed. No bench run checks a bank wait or tells the bounded arbiter from the one before, and the change has not been synthesized or placed.
+- Review row V1 is closed by a bound on the receive writer's precedence (commit `6301060`, record 23-rtl-arbiter), proved on the arbiter alone by `make arbiter-proof`. No bench run checks a bank wait or tells the bounded arbiter from the one before, and the change has not been synthesized or placed.
 - 96-byte frames on all four streams reach 80.95% on host_rx (lowest of 32 draws), and the stream-alone rate 99.96% (host_tx). On 98-byte MPDUs host_rx can reach only 87.5% of the sec_rx rate, so the receive path needs work as well as the packer's link reads.
 - The alone run's bank-walk check, which catches the mutant of the receive writer's allocation rotation, rests on the start offsets at which the two writers meet on a bank; a change to the arbiter or to the cells held ahead can move them, and the check then fails (specification, section Bank walk of the writers).
 - The tap wires of the tree are not capped in length; the clock pins of the bank output gates see up to 162 ps of slew at SS. Sign-off's clock check reads register clock pins only.
@@ -69,7 +69,7 @@ Open, with the reasons in `signoff/pending` and `runs/`:
 | `make budgets` | the port budgets timed on each corner's pair of timing models against the block's own timing, on every port edge |
 | `make ir` | static IR drop under a stated corner, activity and macro power (`IR_CORNER`, `IR_ACTIVITY`, `IR_MACROS`) |
 | `make signoff` | every stage to GDS, the views, the full `signoff run` and the project's checks; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
-| `make fourstate`, `make latency`, `make mutant-proof`, `make scan-shift`, `make targets`, `make check-layout` | the project's own checks; `make latency RUN=N` names the run in the table |
+| `make fourstate`, `make latency`, `make mutant-proof`, `make arbiter-proof`, `make scan-shift`, `make targets`, `make check-layout` | the project's own checks; `make latency RUN=N` names the run in the table |
 | `make maps` | congestion and cell density maps of the global-route database, with the fullest 10 um bins, under `build/maps` (the pictures in `runs/` are these, scaled with ImageMagick) |
 | `make picture` | the routed layout picture, scaled from the flow's final report to `build/route.png` |
 | `make docs` | builds the documents and fails on any warning |
@@ -80,7 +80,7 @@ The SDC sets no slew limit on clock paths, so the project has no clock slew scri
 
 ## Tools
 
-The project needs the `signoff` command (the project's sign-off), OpenROAD-flow-scripts with the ASAP7 platform, Yosys with `read_slang`, OpenROAD, Verilator, Icarus Verilog, KLayout and Python 3. `make mutant-proof` also needs SymbiYosys with Yices and Z3. `make model` also needs Rumur (Debian package `rumur`). `make picture` needs ImageMagick's `convert`.
+The project needs the `signoff` command (the project's sign-off), OpenROAD-flow-scripts with the ASAP7 platform, Yosys with `read_slang`, OpenROAD, Verilator, Icarus Verilog, KLayout and Python 3. `make mutant-proof` and `make arbiter-proof` also need SymbiYosys with Yices, Z3 and ABC. `make model` also needs Rumur (Debian package `rumur`). `make picture` needs ImageMagick's `convert`.
 
 ## Documents
 
