@@ -214,8 +214,9 @@ depth 2, one core).
 The repaired harness still fails on a mutant that does change an output.
 With the reset of ``split_request_beat`` bit 0 inverted instead
 (``run_mutant_proofs.py chase --register split_request_beat --bit 0``) it
-fails ``output_equal`` at step 1 of the base case. The walker's
-``close_valid`` proof passes as before, in 49 s.
+fails ``output_equal`` at step 1 of the base case. ``make mutant-proof``
+on commit 5c96af4 passes both proofs in 30 minutes (chase 1,766 s, the
+walker's ``close_valid`` 49 s).
 
 The mutant run of commit 6301060 did not draw the chase mutant at all
 (``mutants.csv`` holds no mutant of ``chase_cells_left``), and that, not a
