@@ -169,3 +169,123 @@ passes::
 
 The chase mutant is not among the survivors of this draw, so the failing
 proof does not bear on the mutant figures above.
+
+Chase mutant proof
+==================
+
+The proof of the splitter's chase count mutant failed because its harness
+had fallen behind the splitter, not because the mutant had changed. The
+harness holds every register of the splitter equal in the two copies, and
+its list still had the eight entries of the read data queue from before
+the queue grew to 12 beats (commit eb8c7f0, record 22-rtl-rates). Entries
+8 to 11, their clock-gate latches and the new pointer ``data_high_pointer``
+were free at power-up, and in the failing trace ``data_high_pointer`` starts
+at 12 with entry 8 apart in the two copies. The skid register of
+``host_rx`` loads the window during reset, so ``host_skid_data`` differs
+after the first edge and ``state_equal`` fails at step 1.
+
+With those registers in the list, the base case still failed at step 1. A
+pointer value of 12 to 15 reads past the last entry, and the proof draws
+such a read as a separate free value in each copy. The harness now starts
+both read pointers inside the queue and asserts that they stay there. The
+lines that read and write ``chase_cells_left`` are those of commit
+07911ee, on which the proof last passed (record 21-rtl-timing), so the
+mutant is still equivalent, and the proof again shows it. Its
+results on this branch are listed below (SymbiYosys, smtbmc with Yices at
+depth 2, one core).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Harness
+     - Result
+     - Time
+   * - Before (commit 39ed4a8)
+     - fail, base case step 1
+     - 13 s
+   * - Queue registers added
+     - fail, base case step 1
+     - 14 s
+   * - Pointers kept inside the queue
+     - pass, basecase and induction
+     - 1,692 s (844 s of CPU)
+
+The repaired harness still fails on a mutant that does change an output.
+With the reset of ``split_request_beat`` bit 0 inverted instead
+(``run_mutant_proofs.py chase --register split_request_beat --bit 0``) it
+fails ``output_equal`` at step 1 of the base case. ``make mutant-proof``
+on commit 5c96af4 passes both proofs in 30 minutes (chase 1,766 s, the
+walker's ``close_valid`` 49 s).
+
+The mutant run of commit 6301060 did not draw the chase mutant at all
+(``mutants.csv`` holds no mutant of ``chase_cells_left``), and that, not a
+new test, is why it has one survivor. A mutant that changes no output can
+never be caught, so the chase proof stays in ``make mutant-proof``. The
+Makefile no longer says that it covers a survivor of the present draw. The
+splitter holds no sum wider than 15 bits, so the proof keeps Yices.
+
+Bound proof
+===========
+
+The bound of section Bound is now proved by a committed harness, run by
+``make arbiter-proof`` and included in ``make checks`` and ``make
+signoff``. It takes ``aare_bank_arbiter`` alone with its 16 banks, asserts
+reset in the first cycle only, and drives every port with a free request
+that is held, bank included, until it is granted, which is the
+specification's assumption. From the first cycle after reset it asserts
+for every bank that at most one port is granted, that only a port
+requesting the bank is granted, and that some port is granted whenever one
+requests it. For each port it counts the cycles that the present request
+has lost and asserts that the splitter loses at most five and every other
+port at most three. A cover task reaches each port's bound. The runs below
+were made on the arbiter of commit 39ed4a8, which is that of commit
+6301060, on one core.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 22 22 18
+
+   * - Run
+     - Engine
+     - Result
+     - Time
+   * - Bound (task ``bound``)
+     - abc pdr
+     - pass
+     - 8 s
+   * - Cover (task ``cover``)
+     - smtbmc, Z3
+     - every port's bound reached
+     - 10 s
+   * - Splitter bound 4 (task ``split_tighter``)
+     - abc pdr
+     - fail, splitter, step 6
+     - 4 s
+   * - Other bound 2 (task ``other_tighter``)
+     - abc pdr
+     - fail, transmit writer, step 4
+     - 4 s
+   * - Arbiter of commit f5935f6
+     - abc pdr
+     - fail, splitter, step 6
+     - 4 s
+   * - Arbiter of commit f5935f6, splitter bound 14
+     - abc pdr
+     - fail, splitter, step 15
+     - 5 s
+
+The cover reaches the splitter's fifth lost cycle at step 7. The splitter
+holds a read of bank 10 and loses to the packer, the transmit writer, the
+receive writer, the packer and the transmit writer, the two, one and two of
+the specification. On the arbiter of commit f5935f6, taken from that commit
+into a scratch folder and not committed, the splitter loses 15 cycles in a
+row, the most the harness counts. The three grant properties were also seen
+to fail on scratch copies of the arbiter, one granting every requester
+(``one_grant``), one never granting the transmit writer (``grant_given``)
+and one granting the packer unasked (``grant_requested``).
+
+The proof covers the arbiter alone. It does not show that the buffer's
+request registers hold an ungranted request, which the specification
+states and the bench exercises, nor anything before the first reset edge,
+while the pointer holds its power-up value.
