@@ -632,6 +632,129 @@ dict for {name sram} $srams {
 }
 set srams [settle_taps $clock_root $srams 3]
 
+# ---- SRAM groups ------------------------------------------------------------
+
+# SRAMs that launch into each other share one tap buffer, so that the paths
+# among them share the clock down to that buffer. In run 22 the link banks
+# hung on three branches of the tree, and the worst setup path at global
+# route, from link bank 0 into link bank 3, parted from its capture clock at
+# the tree's first buffer with 15 ps of reconvergence credit. The shared
+# buffer is a BUFx8, because it drives a wire across the group to every SRAM
+# driver.
+set reach {}
+dict for {name sram} $srams {
+  set targets {}
+  foreach end [get_fanout -from [sram_pins [dict get $sram inst] out] -endpoints_only -flat] {
+    if {[string first / [get_full_name $end]] < 0} continue
+    set other [[[sta::sta_to_db_pin $end] getInst] getName]
+    if {$other ne $name && [dict exists $srams $other]} { dict set targets $other 1 }
+  }
+  dict set reach $name [dict keys $targets]
+}
+
+set groups {}
+dict for {name targets} $reach {
+  foreach other $targets {
+    if {$name ni [dict get $reach $other]} continue
+    set merged [list $name $other]
+    set rest   {}
+    foreach group $groups {
+      if {$name in $group || $other in $group} { lappend merged {*}$group } else { lappend rest $group }
+    }
+    set groups [linsert $rest end [lsort -unique $merged]]
+  }
+}
+
+set taps {}
+dict for {name sram} $srams { dict set taps $name [dict merge $sram [dict create members [list $name]]] }
+set shared {}
+foreach group $groups {
+  set first  [dict get $srams [lindex $group 0]]
+  set buffer [dict get $first buffer]
+  set net    [[$buffer findITerm Y] getNet]
+  set sum_x  0.0
+  set sum_y  0.0
+  set late   0.0
+  set early  0.0
+  foreach name $group {
+    set sram [dict get $srams $name]
+    set own  [dict get $sram buffer]
+    if {$own ne $buffer} {
+      set own_net [[$own findITerm Y] getNet]
+      foreach iterm [$own_net getITerms] {
+        if {[$iterm isInputSignal]} { move_input $iterm $net }
+      }
+      dict unset aare_tap_buffers [$own getName]
+      odb::dbInst_destroy $own
+      odb::dbNet_destroy $own_net
+      dict set srams $name buffer $buffer
+    }
+    lassign [dict get $sram point] x y
+    lassign [dict get $sram goal] goal_late goal_early
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+    set late  [expr {$late + $goal_late}]
+    set early [expr {$early + $goal_early}]
+    dict unset taps $name
+  }
+  $buffer swapMaster [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
+  set count [llength $group]
+  set key   "[lindex $group 0] and [expr {$count - 1}] more"
+  dict set shared $key [dict create members $group buffer $buffer weight 0.25 delay [dict get $first delay] \
+    point [list [expr {int($sum_x / $count)}] [expr {int($sum_y / $count)}]] \
+    goal [list [expr {$late / $count}] [expr {$early / $count}]] \
+    pins [lmap name $group { dict get $srams $name pins }]]
+  utl::info FLW 764 "[$buffer getName] clocks $count SRAMs that launch into each other: $group"
+}
+if {[dict size $shared]} {
+  set taps [dict merge $taps [settle_taps $clock_root $shared 3]]
+}
+
+# ---- SRAM useful skew -------------------------------------------------------
+
+# An SRAM, or a group, whose outputs have less setup slack than its inputs
+# is clocked earlier by half the difference, so that both sides end with
+# the same slack. At global route in run 22 the link banks launched 208 of
+# the 278 setup misses, though their clocks came 5 to 11 ps before the
+# registers that captured them. The move keeps 20 ps of output hold at
+# either corner, and one under 5 ps is left alone. Two rounds, each with
+# the slack after the last.
+proc worst_slack {pins property} {
+  set worst 1e9
+  foreach pin $pins { set worst [expr {min($worst, [get_property $pin $property])}] }
+  return $worst
+}
+
+for {set round 0} {$round < 2} {incr round} {
+  set moved {}
+  dict for {name item} $taps {
+    set outputs {}
+    set inputs  {}
+    foreach member [dict get $item members] {
+      lappend outputs {*}[sram_pins [dict get $srams $member inst] out]
+      lappend inputs  {*}[sram_pins [dict get $srams $member inst] in]
+    }
+    set launch  [worst_slack $outputs slack_max]
+    set capture [worst_slack $inputs slack_max]
+    set advance [expr {min(($capture - $launch) / 2.0, [worst_slack $outputs slack_min] - 20.0)}]
+    if {$advance < 5.0} continue
+    lassign [arrivals [dict get $item pins]] late early
+    dict set item goal [list [expr {$late - $advance}] [expr {$early * (1.0 - $advance / $late)}]]
+    dict set moved $name $item
+    utl::info FLW 758 [format "%-48s round %d: launch %6.1f ps, capture %6.1f ps, clock %6.1f ps earlier" \
+      $name $round $launch $capture $advance]
+  }
+  if {![dict size $moved]} break
+  set taps [dict merge $taps [settle_taps $clock_root $moved 3]]
+}
+
+dict for {name item} $taps {
+  foreach member [dict get $item members] {
+    dict set srams $member tap  [dict get $item tap]
+    dict set srams $member goal [dict get $item goal]
+  }
+}
+
 dict for {name sram} $srams {
   set clock [dict get $sram pins]
   utl::info FLW 754 [format "%-48s from %-26s goal %6.1f and %6.1f ps, clock %6.1f ps slow, %6.1f ps fast" \
