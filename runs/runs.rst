@@ -487,6 +487,42 @@ utilization of the core. Each run has its own record, named by its number.
      - \-
      - 2,262 after iteration 2
      - \-
+   * - 23-cts-sram-skew, build 24
+     - f5935f6
+     - cts
+     - -8.05
+     - -28.9
+     - -46.5
+     - \-
+     - \-
+     - 39,423 um2, 49%
+   * - 23-cts-sram-skew, build 24
+     - f5935f6
+     - grt
+     - -36.0
+     - -1,316
+     - -21.4
+     - 0
+     - \-
+     - 40,621 um2, 51%
+   * - 23-cts-sram-skew
+     - d42f06f
+     - cts
+     - -7.47
+     - -26.6
+     - -46.5
+     - \-
+     - \-
+     - 39,423 um2, 49%
+   * - 23-cts-sram-skew
+     - d42f06f
+     - grt
+     - -31.9
+     - -743
+     - -19.6
+     - 0
+     - \-
+     - 40,619 um2, 51%
 
 Runs 07 and 08 place the RTL that followed the clock-tree and global-route
 findings of runs 05 and 06. Run 08 is the placement of the CI rehearsal of
@@ -524,7 +560,10 @@ router, but that session ended during iteration 0 and left no result. Run
 stage from an empty build folder with ``make grt`` and ``make route``. Its
 tree and global-route stages repeat the first pass to the last digit, and
 its detailed route fell to 2,262 violations in three iterations before it
-was stopped for the landing (record 22-route).
+was stopped for the landing (record 22-route). Run 23 takes the RTL of record
+22-rtl-rates through global route twice on one placement: build 24 with
+the tree of run 22, and commit d42f06f with the link banks on one shared
+tap buffer (record 23-cts-sram-skew).
 
 Checks
 ======
