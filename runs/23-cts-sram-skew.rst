@@ -190,7 +190,7 @@ Trial
 =====
 
 The trial ran ``make grt`` in a clone of commit d42f06f on cpu 14 with 8
-flow threads. Its build folder started as a copy of build 24, which is
+flow threads. Its build folder started as a copy of the base build, which is
 ``make grt`` of commit f5935f6 (the RTL of record 22-rtl-rates) with the
 same settings, so synthesis, floorplan and placement were reported as
 "inputs unchanged" and both builds share the same placement. Only the
@@ -205,14 +205,14 @@ lines in both builds. The four link banks formed the only group::
 The group's tap came 16 to 24 ps before its goal, and no FLW-0758 line
 was written: after the group was tapped, no SRAM's launch setup fell more
 than 10 ps below its capture setup. The table below compares both stages
-with build 24's own logs.
+with the base build's own logs.
 
 .. list-table::
    :header-rows: 1
    :widths: 40 30 30
 
    * - Figure
-     - Build 24, f5935f6
+     - Base build, f5935f6
      - This run, d42f06f
    * - Link bank clocks at SS (FLW-0754)
      - 424.4 to 431.2 ps, from four tree nets
@@ -256,7 +256,7 @@ hold by 1.8 ps, at the same area and with 15 fewer hold buffers in the
 tree stage. Before
 the setup repair on global routes the trial read 8.7 ps worse, with 25
 more failing endpoints. The stage times are not comparable, because
-build 24 shared cpu 14 with the report sessions of this record.
+the base build shared cpu 14 with the report sessions of this record.
 
 The rule is kept. Its gain here comes from the shared tap and from the
 earlier tap that the group found, not from the useful-skew step, which
@@ -268,7 +268,7 @@ Not checked
 The classes of the 125 endpoints that still fail at global route were not
 taken, so it is not known how many of them still start at a link bank.
 The per-SRAM table and the classes come from run 22's database (commit
-a3d586c), before the RTL of build 24, and were not measured again on
+a3d586c), before the RTL of the base build, and were not measured again on
 either build of this record. The useful-skew step logs only the SRAMs that
 it moves, so its launch and capture figures in the trial are not known.
 Its slacks are read on placement parasitics before the tree stage's

@@ -487,7 +487,7 @@ utilization of the core. Each run has its own record, named by its number.
      - \-
      - 2,262 after iteration 2
      - \-
-   * - 23-cts-sram-skew, build 24
+   * - 23-cts-sram-skew, base build
      - f5935f6
      - cts
      - -8.05
@@ -496,7 +496,7 @@ utilization of the core. Each run has its own record, named by its number.
      - \-
      - \-
      - 39,423 um2, 49%
-   * - 23-cts-sram-skew, build 24
+   * - 23-cts-sram-skew, base build
      - f5935f6
      - grt
      - -36.0
@@ -561,7 +561,7 @@ stage from an empty build folder with ``make grt`` and ``make route``. Its
 tree and global-route stages repeat the first pass to the last digit, and
 its detailed route fell to 2,262 violations in three iterations before it
 was stopped for the landing (record 22-route). Run 23 takes the RTL of record
-22-rtl-rates through global route twice on one placement: build 24 with
+22-rtl-rates through global route twice on one placement: a base build with
 the tree of run 22, and commit d42f06f with the link banks on one shared
 tap buffer (record 23-cts-sram-skew).
 
