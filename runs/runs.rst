@@ -523,6 +523,24 @@ utilization of the core. Each run has its own record, named by its number.
      - 0
      - \-
      - 40,619 um2, 51%
+   * - 25-grt-link-mux
+     - 39ed4a8
+     - cts
+     - -15.8
+     - -129
+     - -38.4
+     - \-
+     - \-
+     - 39,424 um2, 49%
+   * - 25-grt-link-mux
+     - 39ed4a8
+     - grt
+     - -168.1
+     - -16,369
+     - -45.7
+     - 0
+     - \-
+     - 40,572 um2, 51%
 
 Runs 07 and 08 place the RTL that followed the clock-tree and global-route
 findings of runs 05 and 06. Run 08 is the placement of the CI rehearsal of
@@ -563,7 +581,10 @@ its detailed route fell to 2,262 violations in three iterations before it
 was stopped for the landing (record 22-route). Run 23 takes the RTL of record
 22-rtl-rates through global route twice on one placement: a base build with
 the tree of run 22, and commit d42f06f with the link banks on one shared
-tap buffer (record 23-cts-sram-skew).
+tap buffer (record 23-cts-sram-skew). Run 25 takes commit 39ed4a8, with
+the bounded arbiter of record 23-rtl-arbiter, through global route from an
+empty build folder, and misses by -168.1 ps on a link read select that the
+placer put 68 um from link bank 0 (record 25-grt-link-mux).
 
 Checks
 ======
