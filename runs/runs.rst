@@ -487,6 +487,15 @@ utilization of the core. Each run has its own record, named by its number.
      - \-
      - 2,262 after iteration 2
      - \-
+   * - 24-route
+     - a3d586c
+     - route, 60 iterations
+     - \-
+     - \-
+     - \-
+     - \-
+     - 1 (router's count)
+     - \-
    * - 23-cts-sram-skew, base build
      - f5935f6
      - cts
@@ -584,7 +593,10 @@ the tree of run 22, and commit d42f06f with the link banks on one shared
 tap buffer (record 23-cts-sram-skew). Run 25 takes commit 39ed4a8, with
 the bounded arbiter of record 23-rtl-arbiter, through global route from an
 empty build folder, and misses by -168.1 ps on a link read select that the
-placer put 68 um from link bank 0 (record 25-grt-link-mux).
+placer put 68 um from link bank 0 (record 25-grt-link-mux). Run 24 is
+the first detailed route to finish: started from run 22's global-route
+database, it repeated run 22's first three iterations exactly and ended
+after 5 hours 14 minutes with one M4 spacing violation (record 24-route).
 
 Checks
 ======

@@ -2,7 +2,7 @@
 
 Aare-AMSDU is the A-MSDU aggregation and de-aggregation engine of a tri-band Wi-Fi 7 access-point SoC. Transmit MSDUs from host DMA are stored in a 64 KB buffer of 16 SRAM banks, queued per station and packed into A-MSDUs with their packet numbers for the encryption engine. Decrypted A-MSDUs from the encryption engine are checked for replays and malformed lengths and split back into MSDUs for host DMA. The block is one flat ASAP7 macro on one clock at 941 ps (1.0625 GHz), with 23 SRAM macros and four 128-bit streams.
 
-![Routed layout of run 20 (commit a7ed6ee), from the flow's final report (make picture); the white crosses are the detailed router's violation markers after its first iteration. Run 22's detailed route was stopped before it wrote a database, so it has no picture yet](runs/route-20.png)
+![Routed layout of run 20 (commit a7ed6ee), from the flow's final report (make picture); the white crosses are the detailed router's violation markers after its first iteration. Run 24's routed database had not been through the final stage at this landing, so it has no picture yet](runs/route-20.png)
 
 ## RTL freeze
 
@@ -10,18 +10,18 @@ The RTL is frozen at commit `3ca516d`, with the outline of the specification (se
 
 ## Targets and results
 
-The figures below come from the runs named in the last column; `runs/runs.rst` lists every run with its commit. Run 20 is the last full pass: `make signoff SIGNOFF_FLAGS=--record` in a clean clone of commit `a7ed6ee`, synthesis to GDS, the hand-off views, the full `signoff run` and the project's own checks. It ended in SIGNOFF OPEN (21 passed; open: routing, drc, lvs, slack, clocks, electrical, goals), so the design is **not signed off**. Run 22 (commit `a3d586c`, record 22-route) rebuilt run 21's first pass from an empty build folder through global routing, with the same figures to the last digit, and ran the detailed router for three iterations before it was stopped; its figures are marked. The RTL of run 22's build is that of run 21; the four rate changes of record 22-rtl-rates came after it and have been through placement only, in the CI rehearsal of commit `3f1341d`. The throughput, coverage and mutant figures come from `signoff run --only lock,design,bench,mutants,coverage` on commit `5fe4ceb` and the mutant figure from `--only lock,design,bench,mutants` on commit `ee37e7d` (record 22-rtl-rates; `runs/signoff.csv` still holds run 20's bench figures), and the bench takes each rate as the lowest over fixed draws (specification, section Verification).
+The figures below come from the runs named in the last column; `runs/runs.rst` lists every run with its commit. Run 20 is the last full pass: `make signoff SIGNOFF_FLAGS=--record` in a clean clone of commit `a7ed6ee`, synthesis to GDS, the hand-off views, the full `signoff run` and the project's own checks. It ended in SIGNOFF OPEN (21 passed; open: routing, drc, lvs, slack, clocks, electrical, goals), so the design is **not signed off**. Run 22 (commit `a3d586c`, record 22-route) rebuilt run 21's first pass from an empty build folder through global routing, with the same figures to the last digit, and run 24 (record 24-route) took its global-route database through the first detailed route to finish, which ended with one violation by the router's count; the ECO, final stage and sign-off have not yet run on it. The RTL of runs 22 and 24 is that of run 21. The four rate changes of record 22-rtl-rates went through global route in the base build of record 23-cts-sram-skew (commit `f5935f6`), and the bounded arbiter of record 23-rtl-arbiter in run 25 (commit `39ed4a8`, record 25-grt-link-mux). The throughput, coverage and mutant figures come from `signoff run --only lock,design,bench,mutants,coverage` on commit `5fe4ceb` and the mutant figure from `--only lock,design,bench,mutants` on commit `ee37e7d` (record 22-rtl-rates; `runs/signoff.csv` still holds run 20's bench figures), and the bench takes each rate as the lowest over fixed draws (specification, section Verification).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock | 941 ps at SS 0.63 V 100 C, 5% OCV, 30 ps setup uncertainty | run 22 at global route: -56.7 ps (278 endpoints), as run 21's first pass; run 20 after routing: -43.8 ps (86 endpoints); open | runs/22-route, runs/20 |
-| Hold | closed at SS and FF, 8 ps uncertainty | run 22 at global route: -41.6 ps (108 endpoints); run 20 after routing: -8.7 ps at FF (87 endpoints); open | runs/22-route, runs/20 |
+| Clock | 941 ps at SS 0.63 V 100 C, 5% OCV, 30 ps setup uncertainty | at global route: -168.1 ps (382 endpoints) in run 25 (commit 39ed4a8), -36.0 ps (120 endpoints) on the rate RTL of commit f5935f6 and -31.9 ps (125 endpoints) with its link banks on one tap (run 23), -56.7 ps (278 endpoints) in run 22; run 20 after routing: -43.8 ps (86 endpoints); open | runs/25-grt-link-mux, runs/23-cts-sram-skew, runs/22-route, runs/20 |
+| Hold | closed at SS and FF, 8 ps uncertainty | at global route: -45.7 ps (379 endpoints) in run 25, -19.6 ps in run 23, -41.6 ps (108 endpoints) in run 22; run 20 after routing: -8.7 ps at FF (87 endpoints); open | runs/25-grt-link-mux, runs/23-cts-sram-skew, runs/22-route, runs/20 |
 | Size | about 50,000 cells (estimate), 23 SRAM macros | 76,642 cells after synthesis in run 21 (73,181 in run 20, where sign-off's size check passed), 23 macros | runs/21, runs/20 |
 | Utilization | 46% at the start | 47.1% at the floorplan (run 22); 49.2% after routing (run 20) | runs/22-route, runs/20 |
 | Outline and aspect | 1:1 to 1.25:1 | die 306.612 x 270.000 um, 1.136 | runs/20 |
 | Vt mix | SLVT at most 32% of cells | 5.7% of 94,328 cells after routing | runs/20 |
 | Scan | 12 balanced chains | 12 chains of 1,485 to 1,486 flops in run 22's placement; in run 20 a pattern shifted through each on the final netlist | runs/22-route, runs/20 |
-| Routing | M1 to M7, reserved M7 tracks free | run 22: global route 0 overflow; detailed route 36,404 violations after iteration 0 (62 min on 14 threads), 3,915 after iteration 1 (106 min), 2,262 after iteration 2 (46 min), then stopped for this landing; run 20: detailed route stopped after iteration 0, 30,980 violations by sign-off's count, reserved M7 tracks clear | runs/22-route, runs/20 |
+| Routing | M1 to M7, reserved M7 tracks free | run 24 (commit a3d586c): detailed route finished after 60 iterations in 5 h 14 min on 14 threads from run 22's global route (0 overflow), 36,404 violations after iteration 0, 2,262 after iteration 2, 92 after iteration 3 and 1 (M4 spacing at the receive station table) from iteration 6 on, by the router's count; run 20: detailed route stopped after iteration 0, 30,980 violations by sign-off's count, reserved M7 tracks clear | runs/24-route, runs/20 |
 | IR drop | within 3% | 1.58% (VSS), 1.55% (VDD) at TT on the specification's macro powers and the workload; sign-off reads 2.20% and 1.93% with the Liberty's macro power added | runs/21-ir-drop (run 20) |
 | Power | \- | 170.0 mW on the workload run at TT (sign-off, macros at their Liberty and the specification's values together); 100.8 mW with the specification's macro powers alone | runs/20, runs/21-ir-drop |
 | Throughput, all four streams | at least 85% | 99.11% (rate_all_min_pct), lowest of draws 1 to 4 | bench run workload (commit 5fe4ceb) |
@@ -39,14 +39,14 @@ Run 21 (records 21-floorplan-density and 21-cts-common-trunk) changed the floorp
 
 - The pin channels are 18, 26, 26 and 18 um wide, and the placement density is 0.45 with one site of padding in global placement. Each macro keeps 1 um of halo on its pin edge and 2 um on its back edge. A 2 um halo on the pin edge (commit `b0a4c36`) read setup -116.7 ps at global route against -56.7 ps, so commit `a3d586c` went back to 1 um. The densest 10 um bin of cells after global routing fell from 77% to 57% against run 20 (`runs/congestion-21.png`, `runs/density-21.png`).
 - The clock tree is one tree: clock gates and SRAMs hang on it by tap buffers at the level that balances them, with no delay buffers at the root. A trial that gave the buffer manager and its link banks a subtree of their own doubled the reconvergence credit of the link bank paths but ended the tree stage at -27.7 ps against -17.8 ps, and was not adopted (record 22-route).
-- Run 22's detailed route fell from 36,404 violations after iteration 0 to 3,915 after iteration 1, against run 20's 62,421 after iteration 0, so the router converges on this floorplan. Iteration 1 took 106 minutes on 14 threads, and iteration 2 left 2,262 after 46 minutes, 1,011 of them M2 end-of-line keep-outs in the dense logic. The route was stopped for this landing, before it wrote a database.
+- Run 24's detailed route, started from run 22's global-route database, repeated run 22's first three iterations exactly (36,404, 3,915 and 2,262 violations, against run 20's 62,421 after iteration 0) and went on to 92 after iteration 3 and one from iteration 6 on. It ended at the router's iteration limit after 5 hours 14 minutes with 37.4 GiB of peak memory, so the router converges on this floorplan (record 24-route).
 
 Open, with the reasons in `signoff/pending` and `runs/`:
 
-- No detailed route has finished. Run 22's first three iterations took 3.6 hours on 14 threads (record 22-route), so a full route needs most of a session started from a cached global-route database, with the ECO stage after it. Routing, DRC, LVS, slack, clocks and electrical stand in `signoff/pending` with run 20's figures. Antenna repair after routing and the ECO stage stay off until a full route converges.
-- Timing at run 22's global route: setup -56.7 ps (278 endpoints) and hold -41.6 ps (108 endpoints). About 200 of the failing endpoints launch from a link bank, whose clock is tapped about 80 ps later than the buffer manager's registers for the setup of its own inputs, and whose paths to the manager share little of the tree. The others run from the transmit writer's beat count through a select buffered as a chain of BUFx2 and BUFx3 into bank 13's write data (`runs/21-grt-paths.txt`).
-- The four rate changes of record 22-rtl-rates have been placed only, in the CI rehearsal of commit `3f1341d`: the placement stage's repair found 162 endpoints failing setup with ideal clocks (330 on run 22's RTL) and left none, at 38,580 um2 of cells and macros (38,116 um2 in run 22) and 47.7% at the floorplan. The tree, global route and the packer's and splitter's new selects on real wires are unchecked.
-- Review row V1 is closed by a bound on the receive writer's precedence (commit `6301060`, record 23-rtl-arbiter), proved on the arbiter alone by `make arbiter-proof`. No bench run checks a bank wait or tells the bounded arbiter from the one before, and the change has not been synthesized or placed.
+- Run 24's routed database (commit `a3d586c`) has one M4 spacing violation by the router's count and has not been through the ECO stage, the final stage or sign-off; its ECO was still running at this landing. Its RTL predates the rate changes and the bounded arbiter. Synthesis to global route take 75 minutes and the route over 5 hours, so a `make signoff` from a clean checkout does not fit in one session as the aim asks. DRC, LVS, slack, clocks and electrical stand in `signoff/pending` with run 20's figures. Antenna repair after routing stays off in the committed settings, and so does the ECO switch.
+- Timing at global route. On the rate RTL (commit `f5935f6`) setup reads -36.0 ps (TNS -1,316 ps, 120 endpoints) and hold -21.4 ps, and -31.9 ps (TNS -743 ps) and -19.6 ps with the four link banks on one shared tap buffer, which is now in the tree script (record 23-cts-sram-skew). That record's report session on run 22's database found the link banks clocked 5 to 11 ps before the registers that capture their failing paths, not late as this README said before; their misses come from 240 ps of clock-to-output and about 600 ps of logic and wire behind it. The transmit writer's beat count reaches the bank write data over a long wire behind a BUFx2.
+- Run 25 (commit `39ed4a8`, bounded arbiter) reads -168.1 ps (TNS -16,369 ps, 382 endpoints) and hold -45.7 ps at global route. Its worst path carries link bank 0's read data over 68 um of unbuffered wire to a link read select that the placer put near bank 3, because the four link banks stand over 102 um of the link row (record 25-grt-link-mux). Link banks side by side, or a buffer at each bank's read data pins, were not tried. Run 26, the tree of record 23-cts-sram-skew on run 25's placement, had not finished at this landing.
+- Review row V1 is closed by a bound on the receive writer's precedence (commit `6301060`, record 23-rtl-arbiter), proved on the arbiter alone by `make arbiter-proof`. No bench run checks a bank wait or tells the bounded arbiter from the one before. The change went through global route in run 25.
 - 96-byte frames on all four streams reach 80.95% on host_rx (lowest of 32 draws), and the stream-alone rate 99.96% (host_tx). On 98-byte MPDUs host_rx can reach only 87.5% of the sec_rx rate, so the receive path needs work as well as the packer's link reads.
 - The alone run's bank-walk check, which catches the mutant of the receive writer's allocation rotation, rests on the start offsets at which the two writers meet on a bank; a change to the arbiter or to the cells held ahead can move them, and the check then fails (specification, section Bank walk of the writers).
 - The tap wires of the tree are not capped in length; the clock pins of the bank output gates see up to 162 ps of slew at SS. Sign-off's clock check reads register clock pins only.
