@@ -107,15 +107,28 @@ build folder (run 22), so synthesis to a routed database takes about
 six and a half hours, and a route started from an empty build folder
 does not leave time in one session for the ECO, the final stage and
 sign-off. The ECO stage (``AARE_ECO = 1`` in this checkout, not in the
-committed settings) was started on the routed database at 08:01 and had
-not finished at this landing.
+committed settings) was started on the routed database. Its own
+extraction of the routed database (OpenRCX, the flow's corners, not
+sign-off's) reads before any repair::
+
+    [INFO FLW-0814] Routing violations before the ECO: 1
+    [INFO FLW-0802] before setup WNS   -55.4 ps  TNS   -4786.5 ps   249 endpoints
+    [INFO FLW-0803] before hold  WNS   -38.4 ps  TNS    -257.3 ps    72 endpoints
+    [INFO FLW-0805] ECO cells: 1309 added, 44 with a new master, 14 with a new footprint or place.
+
+Setup after routing is thus within 1.3 ps of global route (-56.7 ps) and
+hold 3.2 ps better (-41.6 ps). Sizing, Vt and pin swaps left the repair's
+own worst setup at -31.8 ps, and hold repair reached its 10 ps margin.
+The ECO's incremental route of the 2,688 touched nets had not finished
+at this landing, so its result is not recorded.
 
 Not checked
 ===========
 
-The routed database was not yet through the ECO, the final stage, the
-views or sign-off, so no timing, DRC, LVS or antenna figure after
-detailed routing exists for it, and there is no layout picture. Its RTL
+The routed database was not yet through the ECO's route, the final
+stage, the views or sign-off, so its only timing figures are the ECO's
+own readings above, it has no DRC, LVS or antenna figure, and there is no
+layout picture. Its RTL
 is that of run 22 (commit a3d586c), before the rate changes of record
 22-rtl-rates and the bounded arbiter of record 23-rtl-arbiter. The
 router's count is its own reading; sign-off's DRC has not read this

@@ -10,7 +10,7 @@ The RTL is frozen at commit `3ca516d`, with the outline of the specification (se
 
 ## Targets and results
 
-The figures below come from the runs named in the last column; `runs/runs.rst` lists every run with its commit. Run 20 is the last full pass: `make signoff SIGNOFF_FLAGS=--record` in a clean clone of commit `a7ed6ee`, synthesis to GDS, the hand-off views, the full `signoff run` and the project's own checks. It ended in SIGNOFF OPEN (21 passed; open: routing, drc, lvs, slack, clocks, electrical, goals), so the design is **not signed off**. Run 22 (commit `a3d586c`, record 22-route) rebuilt run 21's first pass from an empty build folder through global routing, with the same figures to the last digit, and run 24 (record 24-route) took its global-route database through the first detailed route to finish, which ended with one violation by the router's count; the ECO, final stage and sign-off have not yet run on it. The RTL of runs 22 and 24 is that of run 21. The four rate changes of record 22-rtl-rates went through global route in the base build of record 23-cts-sram-skew (commit `f5935f6`), and the bounded arbiter of record 23-rtl-arbiter in run 25 (commit `39ed4a8`, record 25-grt-link-mux). The throughput, coverage and mutant figures come from `signoff run --only lock,design,bench,mutants,coverage` on commit `5fe4ceb` and the mutant figure from `--only lock,design,bench,mutants` on commit `ee37e7d` (record 22-rtl-rates; `runs/signoff.csv` still holds run 20's bench figures), and the bench takes each rate as the lowest over fixed draws (specification, section Verification).
+The figures below come from the runs named in the last column; `runs/runs.rst` lists every run with its commit. Run 20 is the last full pass: `make signoff SIGNOFF_FLAGS=--record` in a clean clone of commit `a7ed6ee`, synthesis to GDS, the hand-off views, the full `signoff run` and the project's own checks. It ended in SIGNOFF OPEN (21 passed; open: routing, drc, lvs, slack, clocks, electrical, goals), so the design is **not signed off**. Run 22 (commit `a3d586c`, record 22-route) rebuilt run 21's first pass from an empty build folder through global routing, with the same figures to the last digit, and run 24 (record 24-route) took its global-route database through the first detailed route to finish, which ended with one violation by the router's count; the ECO, final stage and sign-off have not yet run on it. The RTL of runs 22 and 24 is that of run 21. The four rate changes of record 22-rtl-rates went through global route in the base build of record 23-cts-sram-skew (commit `f5935f6`), and the bounded arbiter of record 23-rtl-arbiter in run 25 (commit `39ed4a8`, record 25-grt-link-mux). The throughput, coverage and mutant figures come from `signoff run --only lock,design,bench,mutants,coverage` on commit `5fe4ceb` and the mutant figure from `--only lock,design,bench,mutants` on commit `ee37e7d` (record 22-rtl-rates; `runs/signoff.csv` still holds run 20's bench figures), and the bench takes each rate as the lowest over fixed draws (specification, section Verification). `make function` on commit `fc9b37c` (bounded arbiter and style pass) gave the same rate, coverage and mutant figures.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -43,7 +43,7 @@ Run 21 (records 21-floorplan-density and 21-cts-common-trunk) changed the floorp
 
 Open, with the reasons in `signoff/pending` and `runs/`:
 
-- Run 24's routed database (commit `a3d586c`) has one M4 spacing violation by the router's count and has not been through the ECO stage, the final stage or sign-off; its ECO was still running at this landing. Its RTL predates the rate changes and the bounded arbiter. Synthesis to global route take 75 minutes and the route over 5 hours, so a `make signoff` from a clean checkout does not fit in one session as the aim asks. DRC, LVS, slack, clocks and electrical stand in `signoff/pending` with run 20's figures. Antenna repair after routing stays off in the committed settings, and so does the ECO switch.
+- Run 24's routed database (commit `a3d586c`) has one M4 spacing violation by the router's count. The ECO stage's own extraction reads setup -55.4 ps (249 endpoints) and hold -38.4 ps (72 endpoints) on it before repair, within a few ps of global route; the ECO's incremental route, the final stage and sign-off had not finished at this landing. Its RTL predates the rate changes and the bounded arbiter. Synthesis to global route take 75 minutes and the route over 5 hours, so a `make signoff` from a clean checkout does not fit in one session as the aim asks. DRC, LVS, slack, clocks and electrical stand in `signoff/pending` with run 20's figures. Antenna repair after routing stays off in the committed settings, and so does the ECO switch.
 - Timing at global route. On the rate RTL (commit `f5935f6`) setup reads -36.0 ps (TNS -1,316 ps, 120 endpoints) and hold -21.4 ps, and -31.9 ps (TNS -743 ps) and -19.6 ps with the four link banks on one shared tap buffer, which is now in the tree script (record 23-cts-sram-skew). That record's report session on run 22's database found the link banks clocked 5 to 11 ps before the registers that capture their failing paths, not late as this README said before; their misses come from 240 ps of clock-to-output and about 600 ps of logic and wire behind it. The transmit writer's beat count reaches the bank write data over a long wire behind a BUFx2.
 - Run 25 (commit `39ed4a8`, bounded arbiter) reads -168.1 ps (TNS -16,369 ps, 382 endpoints) and hold -45.7 ps at global route. Its worst path carries link bank 0's read data over 68 um of unbuffered wire to a link read select that the placer put near bank 3, because the four link banks stand over 102 um of the link row (record 25-grt-link-mux). Link banks side by side, or a buffer at each bank's read data pins, were not tried. Run 26, the tree of record 23-cts-sram-skew on run 25's placement, had not finished at this landing.
 - Review row V1 is closed by a bound on the receive writer's precedence (commit `6301060`, record 23-rtl-arbiter), proved on the arbiter alone by `make arbiter-proof`. No bench run checks a bank wait or tells the bounded arbiter from the one before. The change went through global route in run 25.
