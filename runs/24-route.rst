@@ -48,7 +48,7 @@ The router's log gives the count after each iteration::
     [INFO DRT-0198] Complete detail routing.
     Elapsed time: 5:14:13[h:]min:sec. CPU time: user 221209.65 sys 2196.15 (1184%). Peak memory: 39250080KB.
 
-The table below sets the iterations beside run 22.
+``runs/24-route-log.txt`` holds the violation tables by type and layer after iterations 3 to 6; those of iterations 0 to 2 equal run 22's line for line. The table below sets the iterations beside run 22.
 
 .. list-table::
    :header-rows: 1
