@@ -64,6 +64,8 @@ export AARE_BACK_HALO                = 2.0
 # Gap between the south bank row and the link row, five times 2.16 um so
 # that the link banks' M4 pins stay on track
 export AARE_LINK_GAP                 = 10.8
+# Pin channel of each facing pair of link banks
+export AARE_LINK_CHANNEL             = 10.8
 
 # Floorplan hooks
 export IO_CONSTRAINTS                = $(AARE_SCRIPTS)/pins.tcl
@@ -127,6 +129,10 @@ export POST_GLOBAL_ROUTE_TCL         = $(AARE_SCRIPTS)/grt_post.tcl
 # count by iteration 2. Antenna repair and the ECO each start another pass
 # over the whole die, so both wait until a full route has converged.
 export SKIP_ANTENNA_REPAIR_POST_DRT  = 1
+# Run 24 reached one violation at iteration 6 and kept it through iteration
+# 60, the router's limit, for 29 more minutes; 15 iterations leave room for
+# a slower start and pass what is left to the ECO stage's route.
+export DETAILED_ROUTE_END_ITERATION  = 15
 
 # Detailed routing is the longest stage and runs alone, on more threads
 export AARE_ROUTE_THREADS            = 14

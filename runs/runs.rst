@@ -550,6 +550,24 @@ utilization of the core. Each run has its own record, named by its number.
      - 0
      - \-
      - 40,572 um2, 51%
+   * - 26, stopped in repair
+     - 204ec22
+     - grt
+     - -144.8 before repair
+     - \-
+     - \-
+     - 0
+     - \-
+     - \-
+   * - 27-grt-link-cluster
+     - see record
+     - grt
+     - -53.3
+     - -426
+     - -6.7
+     - 0
+     - \-
+     - 40,673 um2, 51%
 
 Runs 07 and 08 place the RTL that followed the clock-tree and global-route
 findings of runs 05 and 06. Run 08 is the placement of the CI rehearsal of
@@ -597,6 +615,10 @@ placer put 68 um from link bank 0 (record 25-grt-link-mux). Run 24 is
 the first detailed route to finish: started from run 22's global-route
 database, it repeated run 22's first three iterations exactly and ended
 after 5 hours 14 minutes with one M4 spacing violation (record 24-route).
+Run 26 rebuilt run 25 with the shared link-bank tap and was stopped in
+its repair on global routes. Run 27 stands the four link banks side by
+side and reads -53.3 ps with TNS -426 ps at global route (record
+27-grt-link-cluster).
 
 Checks
 ======

@@ -98,17 +98,30 @@ foreach channel $widths first_north {0 2 4 6} {
 
 # ---- Link row ---------------------------------------------------------------
 
-# Two facing pairs whose pin channels continue the two middle bank channels,
-# and the queue table back to back with the last link bank. AARE_LINK_GAP
-# leaves rows for M2 and M4 below the link row, because the row blocks M1 to
-# M4, and against the south row it left horizontal wires only M6 over its
-# 42 um, where global routing stopped converging (run 19 record).
-set link_y [expr {$south_y + $bank_height + $::env(AARE_LINK_GAP)}]
-foreach pair {0 1} bank_channel [lrange $channels 1 2] channel [lrange $widths 1 2] {
-  place_at [lindex $links [expr {2 * $pair}]]     [expr {$bank_channel - $link_width}] $link_y MY
-  place_at [lindex $links [expr {2 * $pair + 1}]] [expr {$bank_channel + $channel}] $link_y R0
+# The four link banks stand side by side as two facing pairs, each pair
+# round a pin channel of AARE_LINK_CHANNEL, with the queue table back to
+# back with the last link bank. The group is centred on the line where the
+# two middle bank pairs stand back to back, so that the link read select,
+# which chases a link entry into the next link address in one cycle, lies
+# within about 30 um of every link bank's pins. Run 25 had the pairs in the
+# two middle bank channels, 85 um from pin edge to pin edge, and its worst
+# path was 68 um of unbuffered wire from link bank 0 (record
+# 25-grt-link-mux). The gaps left on either side continue the two middle
+# bank channels past the row. AARE_LINK_GAP leaves rows for M2 and M4
+# below the link row, because the row blocks M1 to M4, and against the
+# south row it left horizontal wires only M6 over its 42 um, where global
+# routing stopped converging (run 19 record).
+set link_y       [expr {$south_y + $bank_height + $::env(AARE_LINK_GAP)}]
+set link_channel $::env(AARE_LINK_CHANNEL)
+set group_width  [expr {5 * $link_width + 2 * $link_channel}]
+set group_centre [expr {[lindex $channels 1] + [lindex $widths 1] + $bank_width}]
+set x            [expr {$group_centre - $group_width / 2.0}]
+foreach pair {0 1} {
+  place_at [lindex $links [expr {2 * $pair}]]     $x $link_y MY
+  place_at [lindex $links [expr {2 * $pair + 1}]] [expr {$x + $link_width + $link_channel}] $link_y R0
+  set x [expr {$x + 2 * $link_width + $link_channel}]
 }
-place_at [lindex $queue 0] [expr {[lindex $channels 2] + [lindex $widths 2] + $link_width}] $link_y MY
+place_at [lindex $queue 0] $x $link_y MY
 
 # ---- Station tables ---------------------------------------------------------
 
