@@ -48,8 +48,8 @@ Both builds ran ``make grt`` from an empty build folder at the same time,
 23-cts-sram-skew. Its figure before repair equals the one taken in the
 last session on the same commit to the last digit. It was stopped during
 the repair on global routes to free the cores for run 27's detailed route.
-Run 27 is run 26 with the change above, and took 62 minutes from
-synthesis to the end of global routing.
+Run 27 is commit d2b9cd8, run 26 with the change above, and took 62
+minutes from synthesis to the end of global routing.
 
 The table below compares the two runs. The tree-stage figures are the
 stage's own report after its repair, and hold buffers are counted by name

@@ -560,7 +560,7 @@ utilization of the core. Each run has its own record, named by its number.
      - \-
      - \-
    * - 27-grt-link-cluster
-     - see record
+     - d2b9cd8
      - grt
      - -53.3
      - -426
