@@ -151,7 +151,17 @@ signoff: final views
 
 # ---- Continuous integration -------------------------------------------------
 
-ci: function early check-floorplan
+# The function groups and the flow to placement share no file, so they run
+# side by side. The function log follows the flow's. make -j is not used,
+# because it would pass its job slots on to the flow's own make.
+ci:
+	@mkdir -p build
+	$(MAKE) --no-print-directory function > build/ci-function.log 2>&1 & function=$$!; \
+	$(MAKE) --no-print-directory place; place=$$?; \
+	wait $$function; status=$$?; \
+	cat build/ci-function.log; \
+	[ $$status = 0 ] && [ $$place = 0 ]
+	$(MAKE) --no-print-directory early check-floorplan
 
 test: ci
 

@@ -112,6 +112,8 @@ $(eval $(call flow_stage,route,grt,ECO,$(FLOW_ROUTE_FILES),\
 # the route stage's copy, because an earlier ECO left its own result under
 # those names. Its result then takes them, where do-finish reads it, and the
 # router's database stays beside it as 5_route_pre_eco.odb and .sdc.
+# The ECO runs on the router's thread count, since its incremental detailed
+# route takes most of its time.
 define flow_eco
 .PHONY: eco
 eco: route
@@ -132,7 +134,7 @@ eco: route
 	  rm -f $(FLOW_BUILD)/eco.key && \
 	  cp $(FLOW_BUILD)/route.odb $(FLOW_RESULTS)/5_route.odb && \
 	  cp $(FLOW_BUILD)/route.sdc $(FLOW_RESULTS)/5_route.sdc && \
-	  ( $(FLOW_ORFS) RUN_SCRIPT=$(abspath $(FLOW_SCRIPTS)/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco run ) && \
+	  ( $(FLOW_ORFS) NUM_CORES=$(FLOW_ROUTE_THREADS) RUN_SCRIPT=$(abspath $(FLOW_SCRIPTS)/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco run ) && \
 	  cp $(FLOW_BUILD)/route.odb $(FLOW_RESULTS)/5_route_pre_eco.odb && \
 	  cp $(FLOW_BUILD)/route.sdc $(FLOW_RESULTS)/5_route_pre_eco.sdc && \
 	  cp $(FLOW_RESULTS)/5_route_eco.odb $(FLOW_RESULTS)/5_route.odb && \
