@@ -125,10 +125,10 @@ Three changes were tried on copies of the RTL, none of them committed:
 - Writer. The final entries of two frames wait in a queue of two, a
   completed transmit frame moves on at once and takes its wait for its own
   link writes in the finished stage, ahead of the enqueue, and a two-bit
-  frame tag replaces the parity bit. The receive direction first took the
-  same wait, and kept its old timing in the later trials, since its
-  descriptors then left one cycle earlier and the splitter met the receive
-  writer more often (lost grants 24 against 38 in the workload, draw 3).
+  frame tag replaces the parity bit. The receive direction takes the same
+  wait in the columns Writer and Writer, arbiter below. In the later trials
+  it keeps its old timing, under which its descriptors leave a cycle after
+  the first trial's, and the workload figure moved from 99.07% to 99.09% by it.
 - Arbiter. The transmit writer outranks a packer request until it has won
   over it once, as the receive writer does over the splitter. On a scratch
   copy of the bound harness, abc pdr proves that the splitter and the packer
