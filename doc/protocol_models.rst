@@ -8,8 +8,8 @@ Murphi before their RTL was written. Two models are kept in
 smallest size at which requests collide: two stations, three cells, one
 link bank and a packet-number range of 0 to 2, in which 2 stands for all
 ones. Every frame is a single cell, so its link entry is a SINGLE entry. The
-pipeline model's merge queue and transmit link queue hold two entries each,
-as in the RTL.
+pipeline model's merge queue, transmit link queue and packer free queue
+hold two entries each, as in the RTL.
 
 Message model
 -------------
@@ -36,8 +36,13 @@ write-back and two open slots, each with its open copy, walk tail and
 while it walks the older one, and starts that walk at the close. It holds
 the link memory with the merge queue, whose entries carry the cell, the new
 first cell and the station, the merge read and write stages, and the
-transmit link queue of the writer's link writes, besides the walker's and
-packer's link reads and the packer's frees. In any cycle the link bank may
+transmit link queue of the writer's link writes, besides the walker's link
+reads. The packer follows an A-MSDU by a chain of link reads, one at a
+time, through its link read queue, and frees each cell through its free
+queue. It may queue the free of a cell in any cycle after that cell's link
+read was queued, which is earlier than either client of the RTL frees it,
+so that the manager's free order is checked without the clients' own
+margin. In any cycle the link bank may
 instead serve a client outside the model (allocation, receive writer,
 splitter, chain free), so that a queued merge or link write can wait for any
 number of cycles. The stages below were fixed for the model and are the
@@ -92,6 +97,12 @@ timing that the RTL is expected to keep.
      - Read granted
      - Client takes the entry
      -
+   * - Packer free
+     - Cell sent and its free queued, in any cycle after its link read was
+       queued
+     - Written when granted, not while the packer's read queue holds a
+       read of the same cell
+     -
 
 The following stalls and bypasses are the only ones in the model. The
 station arbiter grants no access in the write-back cycle of a
@@ -108,9 +119,10 @@ most one. The merge read waits for the previous merge's write and for the
 tail's own link write to leave the transmit link queue. The open result
 waits while the merge queue, the merge read or the merge write holds an
 update of the open station, or the transmit link queue holds the tail's
-entry. The close waits while a merge of the open station is pending. These
-are compares against queued updates, and nothing is forwarded around the
-link memory.
+entry. The close waits while a merge of the open station is pending. A
+packer free waits while the packer's link read queue holds a read of its
+cell, and passes reads of other cells. These are compares against queued
+updates, and nothing is forwarded around the link memory.
 
 Properties
 ----------
@@ -123,13 +135,13 @@ Both models check the same properties, listed in the table below.
    * - Property
      - Check
    * - Ownership
-     - Every cell is free, held by the writer, queued on one station, or
-       held by the packer. The free list and every queue at rest hold
+     - Every cell is free, held by the writer, queued on one station, held
+       by the packer, or sent and waiting for its free. The free list and every queue at rest hold
        exactly their own cells.
    * - Data
      - A station read returns the last value written in arbiter order. A
-       tail link merge never lands on a free entry. An acknowledged
-       firmware write persists.
+       tail link merge never lands on a free entry, and a packer link read
+       never reaches a freed cell. An acknowledged firmware write persists.
    * - Order
      - Frames leave in enqueue order per station. PNs assigned to a station
        strictly increase until firmware writes its PN. A replay is dropped
@@ -142,9 +154,11 @@ Results
 -------
 
 The protocol as specified passes both models. The state counts below are
-exact, and the run times are those of two ``make model`` runs on the
-project's build host with two threads, on commit f859d4d, in which the
-pipeline model's station table writes back in the cycle after the read.
+exact. The run times are those of one ``make model`` run with its two
+threads on one core of the build host, on the model of the free order of
+record 27-rtl-rates, which adds the packer's link read and free queues to
+the pipeline model. Before it, on commit f859d4d, the pipeline model had
+891,935 states and took 25 s on two cores.
 
 .. list-table:: Model runs
    :header-rows: 1
@@ -156,11 +170,11 @@ pipeline model's station table writes back in the cycle after the read.
    * - ``amsdu_messages``
      - 810,359
      - 3,023,863
-     - 16 to 18 s
+     - 31 s
    * - ``amsdu_pipeline``
-     - 891,935
-     - 2,982,700
-     - 25 s
+     - 1,145,913
+     - 6,589,658
+     - 108 s
 
 Each rule that the protocol adds to the plan is named by a constant in the
 model. ``make model`` also runs each model with one such rule removed and
@@ -176,8 +190,11 @@ generated cases ``tx_merge_race`` (one-beat frames) and ``tx_link_race``
 the walker runs and ``sec_rx`` loads the link banks. The last one is the
 rule of the open ahead, whose counterexample is the generated case
 ``tx_open_ahead``, in which most frames go to one station so that the
-scheduler offers the walked station again during its walk. The
-counterexamples are listed below.
+scheduler offers the walked station again during its walk. The free order
+comes after it. Its counterexample needs a client that queues a free of a
+cell while its link read of that cell is still queued, which neither the
+packer nor the splitter of the RTL does, so no bench run or case covers it.
+The counterexamples are listed below.
 
 .. list-table:: Counterexamples
    :header-rows: 1
@@ -236,7 +253,7 @@ counterexamples are listed below.
        still waits in the transmit link queue. The walker opens station 0
        and reads A's entry, which is still a free-list entry, for the
        frame's length and TID.
-     - 12
+     - 11 to 12
      - case ``tx_link_race``, bench run ``queue_race``
    * - Close waits for merges of its station
      - The walker opens station 0 with tail A. Frame B is enqueued to the
@@ -253,6 +270,13 @@ counterexamples are listed below.
        head A, which the packer now holds.
      - 15 to 17
      - case ``tx_open_ahead``
+   * - Packer free waits for a queued read of its own cell
+     - Station 0 holds frames A and B, and the walk takes both. The packer
+       queues the link read of A, sends A and queues its free. The free is
+       granted while the read still waits, and writes a free-list entry
+       into A. The read then reaches a freed cell.
+     - 36
+     - None
 
 Both cases run in the bench's ``cases`` run (section Generated cases),
 and pass with any one of the three waits of the open and the close removed
@@ -313,6 +337,12 @@ must keep them.
   opened again after its close, from the forwarded close write-back. Its
   PN read follows the earlier walk's write-back, so back-to-back A-MSDUs
   of one station still take consecutive PNs.
+* A free of the packer or the splitter waits only for a queued link read
+  of its own cell. It overwrites only that cell's entry, and a read and a
+  free of one cell meet at the same link bank, which serves them in grant
+  order. Holding a free behind every queued read of its client, as the
+  earlier rule did, is not needed for the order and kept the packer's free
+  queue waiting behind its chase.
 * The close waits for every merge of the open station, although only a
   merge into the walk tail, and only when the walk went through it, can
   land on a cell that the packer frees. The station compare is the simpler
@@ -331,6 +361,10 @@ cell holds a free link entry, so the push and pop of a free list are checked
 at message level only. Quotas, reservation, the receive cell writer, the
 descriptor FIFO, the splitter and the buffer banks are outside both models,
 and the pipeline model lets them take the link bank in any cycle. The
+splitter's link reads and frees follow the packer's rule, which the model
+checks for the packer alone. The packer's link read queue holds one read at
+most in the model, because the chase issues the next read only after the
+entry returns. The
 pipeline model holds the transmit station table only. The message model
 keeps one open at a time, so the open ahead is checked in the pipeline model
 alone. On the transmit side of both models, firmware writes either a new PN

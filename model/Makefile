@@ -52,3 +52,4 @@ model:
 	$(call variant,amsdu_pipeline,stuttering,OPEN_WAITS_TAIL,walker read a link entry before its write)
 	$(call variant,amsdu_pipeline,stuttering,CLOSE_WAITS_MERGE,enqueue merges into a free cell)
 	$(call variant,amsdu_pipeline,stuttering,OPEN_OTHER_STATION,walker reached a cell outside its queue)
+	$(call variant,amsdu_pipeline,stuttering,FREE_WAITS_READ,packer link read reached a freed cell)

@@ -21,9 +21,11 @@ const
   OPEN_WAITS_TAIL   : true;  -- open result waits for the tail's link write
   CLOSE_WAITS_MERGE : true;  -- close waits for merges of its station
   OPEN_OTHER_STATION : true; -- open ahead skips the station held open
+  FREE_WAITS_READ   : true;  -- a packer free waits for a queued read of its cell
 
   MERGE_DEPTH  : 2;      -- enqueue link merges waiting for the link bank
   LINK_DEPTH   : 2;      -- writer link writes waiting for the link bank
+  FREE_DEPTH   : 2;      -- packer frees waiting for the link bank
 
 type
   station_t  : 0..STATIONS-1;
@@ -57,6 +59,10 @@ type
   merge_count_t : 0..MERGE_DEPTH;
   link_slot_t   : 0..LINK_DEPTH-1;
   link_count_t  : 0..LINK_DEPTH;
+  free_slot_t   : 0..FREE_DEPTH-1;
+  free_count_t  : 0..FREE_DEPTH;
+  send_slot_t   : 0..1;
+  send_count_t  : 0..2;
 
   -- first linked into the next field of cell, for an enqueue to station
   merge_t : record
@@ -77,9 +83,9 @@ type
   ahead_state_t  : enum {AHEAD_IDLE, AHEAD_OPEN, AHEAD_WAIT, AHEAD_READY};
   walker_state_t : enum {W_IDLE, W_LINK, W_LINK_DATA, W_CLOSE, W_HANDOFF};
   pn_state_t     : enum {PN_NONE, PN_REQUEST, PN_WAIT, PN_DONE, PN_EXHAUSTED};
-  packer_state_t : enum {P_IDLE, P_LINK, P_FREE};
+  packer_state_t : enum {P_IDLE, P_READ, P_WAIT};
   firmware_state_t : enum {F_IDLE, F_REQUEST, F_WAIT};
-  owner_t        : enum {OWN_FREE, OWN_WRITER, OWN_QUEUE, OWN_PACKER};
+  owner_t        : enum {OWN_FREE, OWN_WRITER, OWN_QUEUE, OWN_PACKER, OWN_SENT};
 
 var
   -- ---- Transmit station table ----------------------------------------------
@@ -132,6 +138,12 @@ var
   link_queue     : array [link_slot_t] of cell_t;
   link_count     : link_count_t;
 
+  -- ---- Packer link read and free queues ------------------------------------
+  read_valid_packer : boolean;         -- the chase keeps one read queued at most
+  read_cell_packer  : cell_t;
+  free_queue     : array [free_slot_t] of cell_t;
+  free_count     : free_count_t;
+
   -- ---- Transmit writer -----------------------------------------------------
   writer_state   : writer_state_t;
   writer_station : station_t;
@@ -160,9 +172,10 @@ var
 
   -- ---- Packer --------------------------------------------------------------
   packer_state   : packer_state_t;
-  packer_station : station_t;
-  packer_cell    : cell_t;
-  packer_left    : count_t;
+  packer_cell    : cell_t;             -- chase position
+  packer_left    : count_t;            -- frames from the chase position on
+  send_list      : array [send_slot_t] of cell_t;   -- reached, not yet freed
+  send_count     : send_count_t;
 
   -- ---- Reference state -----------------------------------------------------
   owner          : array [cell_t] of owner_t;
@@ -279,8 +292,11 @@ begin
            & !(MERGE_AFTER_WRITE & LinkQueueHolds(merge_queue[0].cell));
   case LINK_MERGE_WRITE: return write_valid;
   case LINK_WALKER:      return walker_state = W_LINK;
-  case LINK_PACKER_READ: return packer_state = P_LINK;
-  case LINK_PACKER_FREE: return packer_state = P_FREE;
+  case LINK_PACKER_READ: return read_valid_packer;
+  case LINK_PACKER_FREE:
+    -- a free passes every queued read except one of its own cell
+    return free_count > 0
+           & !(FREE_WAITS_READ & read_valid_packer & read_cell_packer = free_queue[0]);
   case LINK_WRITER:      return link_count > 0;
   else                   return false;
   endswitch;
@@ -557,7 +573,7 @@ begin
   walker_state := W_CLOSE;
 end;
 
-ruleset link_grant : link_grant_t; queue_grant : queue_grant_t; station_grant : station_grant_t do
+ruleset link_grant : link_grant_t; queue_grant : queue_grant_t; station_grant : station_grant_t; send : boolean do
 rule "clock"
   LinkChoice(link_grant) & QueueChoice(queue_grant) & StationChoice(station_grant)
 ==>
@@ -632,14 +648,14 @@ begin
       walk_through := false;
     endif;
   case W_HANDOFF:
-    if packer_state = P_IDLE then
-      packer_station := walk_station;
-      packer_cell    := walk_head;
-      packer_left    := walk_taken;
+    if packer_state = P_IDLE & send_count = 0 then
       if walk_taken > 1 then
-        packer_state := P_LINK;
+        packer_cell  := walk_head;
+        packer_left  := walk_taken;
+        packer_state := P_READ;
       else
-        packer_state := P_FREE;
+        send_list[0] := walk_head;
+        send_count   := 1;
       endif;
       walker_state := W_IDLE;
       pn_state     := PN_NONE;
@@ -768,38 +784,73 @@ begin
     undefine link[link_queue[0]].next;
     LinkPop();
   case LINK_PACKER_READ:
-    assert link[packer_cell].kind = LINK_FRAME & !isundefined(link[packer_cell].next) "packer followed a link that was never written";
-    packer_state := P_FREE;
+    -- the chase moves on, and the last frame's cell needs no read
+    c := read_cell_packer;
+    assert owner[c] = OWN_PACKER | owner[c] = OWN_SENT "packer link read reached a freed cell";
+    assert link[c].kind = LINK_FRAME & !isundefined(link[c].next) "packer followed a link that was never written";
+    read_valid_packer := false;
+    undefine read_cell_packer;
+    packer_cell := link[c].next;
+    packer_left := packer_left - 1;
+    if packer_left > 1 then
+      packer_state := P_READ;
+    else
+      send_list[send_count] := packer_cell;
+      send_count   := send_count + 1;
+      packer_state := P_IDLE;
+      undefine packer_cell;
+      undefine packer_left;
+    endif;
   case LINK_PACKER_FREE:
-    c := packer_cell;
-    assert owner[c] = OWN_PACKER & cell_station[c] = packer_station "packer sends a cell it does not hold";
+    c := free_queue[0];
+    assert owner[c] = OWN_SENT "packer frees a cell it has not sent";
+    for i : free_slot_t do
+      if i + 1 < free_count then
+        free_queue[i] := free_queue[i + 1];
+      endif;
+    endfor;
+    free_count := free_count - 1;
+    undefine free_queue[free_count];
+    link[c].kind := LINK_FREE;
+    undefine link[c].next;
+    owner[c] := OWN_FREE;
+  else
+  endswitch;
+
+  -- ---- Packer ----------------------------------------------------------------
+  -- A cell is sent, and its free queued, in any cycle after its link read
+  -- is queued, because the last beat read of a cell can come before the
+  -- read of its link entry is granted.
+  if send & send_count > 0 & free_count < FREE_DEPTH then
+    c := send_list[0];
+    assert owner[c] = OWN_PACKER "packer sends a cell it does not hold";
     assert cell_rank[c] = 0 "frame sent out of enqueue order";
     for k : cell_t do
-      if k != c & owner[k] != OWN_FREE then
-        if cell_station[k] = packer_station then
+      if k != c & (owner[k] = OWN_WRITER | owner[k] = OWN_QUEUE | owner[k] = OWN_PACKER) then
+        if cell_station[k] = cell_station[c] then
           cell_rank[k] := cell_rank[k] - 1;
         endif;
       endif;
     endfor;
-    packer_left := packer_left - 1;
-    if packer_left > 0 then
-      packer_cell := link[c].next;
-      if packer_left > 1 then
-        packer_state := P_LINK;
-      endif;
-    else
-      packer_state := P_IDLE;
-      undefine packer_station;
-      undefine packer_cell;
-      undefine packer_left;
-    endif;
-    link[c].kind := LINK_FREE;
-    undefine link[c].next;
-    owner[c] := OWN_FREE;
+    owner[c] := OWN_SENT;
     undefine cell_station[c];
     undefine cell_rank[c];
-  else
-  endswitch;
+    free_queue[free_count] := c;
+    free_count := free_count + 1;
+    if send_count = 2 then
+      send_list[0] := send_list[1];
+    endif;
+    send_count := send_count - 1;
+    undefine send_list[send_count];
+  endif;
+
+  if packer_state = P_READ & !read_valid_packer then
+    read_valid_packer := true;
+    read_cell_packer  := packer_cell;
+    send_list[send_count] := packer_cell;
+    send_count   := send_count + 1;
+    packer_state := P_WAIT;
+  endif;
 
   -- writer's link write enters the transmit link queue, then the frame is enqueued
   if writer_state = H_LINK & link_space then
@@ -1027,9 +1078,14 @@ begin
   undefine walk_code;
 
   packer_state := P_IDLE;
-  undefine packer_station;
   undefine packer_cell;
   undefine packer_left;
+  undefine send_list;
+  send_count := 0;
+  read_valid_packer := false;
+  undefine read_cell_packer;
+  undefine free_queue;
+  free_count := 0;
 end;
 end;
 
