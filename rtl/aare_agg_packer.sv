@@ -417,9 +417,7 @@ module aare_agg_packer (
 
   // ---- Cell frees ----------------------------------------------------------
   // A middle cell is held back while its link entry is still being read,
-  // because the free overwrites that entry. Eight entries, because the
-  // manager holds a free while any packer link read is queued there, and the
-  // chase keeps one queued in most cycles.
+  // because the free overwrites that entry
   logic [9:0]  free_cell [FREE_DEPTH];
   logic [2:0]  free_write;
   logic [2:0]  free_read;

@@ -22,9 +22,11 @@ module aare_bank_arbiter #(
     end
   endfunction
 
-  // Splitter and receive writer ports
+  // Writer and reader ports of each direction
+  localparam int TX_WRITE_PORT = 0;
   localparam int SPLIT_PORT    = 1;
   localparam int RX_WRITE_PORT = 2;
+  localparam int PACK_PORT     = 3;
 
   logic [3:0][NUM_BANKS-1:0] grant_by_port;
 
@@ -36,16 +38,17 @@ module aare_bank_arbiter #(
     logic [3:0] request;
     logic [3:0] grant;
     logic       splitter_passed;
+    logic       packer_passed;
 
     // ---- Grant -------------------------------------------------------------
     // Port q outranks port p while the pointer lies in (p, q] around the
     // ring, decoded from flops only so that it settles before the requests.
-    // The receive writer outranks the splitter instead, until it has won
-    // over the splitter's request once. The splitter reads each MPDU a fixed
-    // number of cycles after its write, so both ports can meet on one bank
-    // in every MPDU, and round robin would hand each such conflict to the
-    // splitter, since the writer was granted that bank last. A held splitter
-    // request then falls back to round robin, which bounds its wait.
+    // Each writer outranks the reader of its own direction instead, until it
+    // has won over that reader's request once. A streaming writer was granted
+    // the bank last, so round robin would hand every first meeting with a
+    // reader to the reader, and the writer's input would lose the cycle. A
+    // held reader request then falls back to round robin, which bounds its
+    // wait.
     for (genvar p = 0; p < 4; p++) begin : g_port
       logic [3:0] outranks;
 
@@ -55,6 +58,10 @@ module aare_bank_arbiter #(
           assign outranks[q] = splitter_passed ? |(first_port & WINDOW) : 1'b1;
         end else if (p == RX_WRITE_PORT && q == SPLIT_PORT) begin : g_reader
           assign outranks[q] = splitter_passed ? |(first_port & WINDOW) : 1'b0;
+        end else if (p == PACK_PORT && q == TX_WRITE_PORT) begin : g_tx_writer
+          assign outranks[q] = packer_passed ? |(first_port & WINDOW) : 1'b1;
+        end else if (p == TX_WRITE_PORT && q == PACK_PORT) begin : g_tx_reader
+          assign outranks[q] = packer_passed ? |(first_port & WINDOW) : 1'b0;
         end else begin : g_ring
           assign outranks[q] = |(first_port & WINDOW);
         end
@@ -76,13 +83,15 @@ module aare_bank_arbiter #(
       end
     end
 
-    // ---- Splitter passed by the writer -------------------------------------
-    // An ungranted request is held, so the flag stays with the same request
+    // ---- Readers passed by their writers -----------------------------------
+    // An ungranted request is held, so each flag stays with the same request
     always_ff @(posedge clk) begin
       if (reset) begin
         splitter_passed <= 1'b0;
+        packer_passed   <= 1'b0;
       end else begin
         splitter_passed <= request[SPLIT_PORT] && !grant[SPLIT_PORT] && (splitter_passed || grant[RX_WRITE_PORT]);
+        packer_passed   <= request[PACK_PORT] && !grant[PACK_PORT] && (packer_passed || grant[TX_WRITE_PORT]);
       end
     end
   end

@@ -356,8 +356,26 @@ module aare_buffer_manager #(
     client_cell[CLIENT_CHAIN_FREE] = queue_head[QUEUE_CHAIN][9:0];
   end
 
-  // A free waits for earlier link reads of the same client, because they
-  // may still target the cell
+  // A packer or splitter free waits for a queued link read of its own cell,
+  // because the free overwrites the entry that the read returns. Reads of
+  // other cells may still be queued.
+  logic [1:0] read_ahead;
+
+  always_comb begin
+    read_ahead = '0;
+    for (int e = 0; e < 2; e++) begin
+      if ((queue_count[QUEUE_PACK] == 2'd2 || (queue_valid[QUEUE_PACK] && queue_read_slot[QUEUE_PACK] == e[0]))
+          && queue_entry[QUEUE_PACK][e][9:0] == queue_head[QUEUE_PFREE][9:0]) begin
+        read_ahead[0] = 1'b1;
+      end
+      if ((queue_count[QUEUE_SPLIT] == 2'd2 || (queue_valid[QUEUE_SPLIT] && queue_read_slot[QUEUE_SPLIT] == e[0]))
+          && queue_entry[QUEUE_SPLIT][e][9:0] == queue_head[QUEUE_SFREE][9:0]) begin
+        read_ahead[1] = 1'b1;
+      end
+    end
+  end
+
+  // Link bank requests
   always_comb begin
     client_want                    = '0;
     client_want[CLIENT_POP_TX]     = prefetch_fill[0] & pop_found[0];
@@ -370,8 +388,8 @@ module aare_buffer_manager #(
                                    & (queue_count[QUEUE_CHAIN] != 2'd2);
     client_want[CLIENT_TX_LINK]    = queue_valid[QUEUE_TX];
     client_want[CLIENT_RX_LINK]    = queue_valid[QUEUE_RX];
-    client_want[CLIENT_PACK_FREE]  = queue_valid[QUEUE_PFREE] & ~queue_valid[QUEUE_PACK];
-    client_want[CLIENT_SPLIT_FREE] = queue_valid[QUEUE_SFREE] & ~queue_valid[QUEUE_SPLIT];
+    client_want[CLIENT_PACK_FREE]  = queue_valid[QUEUE_PFREE] & ~read_ahead[0];
+    client_want[CLIENT_SPLIT_FREE] = queue_valid[QUEUE_SFREE] & ~read_ahead[1];
     client_want[CLIENT_CHAIN_FREE] = queue_valid[QUEUE_CHAIN];
   end
 

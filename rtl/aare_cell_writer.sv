@@ -178,7 +178,7 @@ module aare_cell_writer #(
   logic [3:0]  frame_tid;
   logic [13:0] frame_length;
   logic [47:0] frame_pn;
-  logic        frame_parity;
+  logic [1:0]  frame_tag;
 
   // Beat signals
   logic        first_beat;
@@ -196,6 +196,7 @@ module aare_cell_writer #(
   logic        request_free;
   logic        comp_valid;
   logic        final_valid;
+  logic        final_space;
   logic        closing_cell;
   logic        closing_second;
   logic [7:0]  taken_next;
@@ -221,7 +222,7 @@ module aare_cell_writer #(
                   & reserve_ok
                   & (~new_cell | alloc_valid)
                   & (~link_needed | link_free)
-                  & (~closing_cell | ~final_valid)
+                  & (~closing_cell | final_space)
                   & (~write_beat | request_free)
                   & (~frame_end | ~comp_valid);
 
@@ -251,7 +252,7 @@ module aare_cell_writer #(
       in_frame      <= 1'b0;
       discard       <= 1'b0;
       head_reserved <= 1'b0;
-      frame_parity  <= 1'b0;
+      frame_tag     <= 2'd0;
     end else begin
       if (skid_pop) begin
         head_reserved <= 1'b0;
@@ -266,7 +267,7 @@ module aare_cell_writer #(
           discard <= 1'b1;
         end
         if (frame_end) begin
-          frame_parity <= ~frame_parity;
+          frame_tag <= frame_tag + 2'd1;
         end
       end
     end
@@ -303,7 +304,7 @@ module aare_cell_writer #(
 
   // ---- Buffer port request -------------------------------------------------
 
-  logic request_parity;
+  logic [1:0] request_tag;
   logic request_load;
   logic request_enable;
 
@@ -328,7 +329,7 @@ module aare_cell_writer #(
       request_cell   <= new_cell ? alloc_cell : cell_current;
       request_beat   <= beat_position;
       request_data   <= head.data;
-      request_parity <= frame_parity;
+      request_tag    <= frame_tag;
     end
   end
 
@@ -336,7 +337,7 @@ module aare_cell_writer #(
 
   // Completed frame
   logic        comp_drop;
-  logic        comp_parity;
+  logic [1:0]  comp_tag;
   logic [9:0]  comp_first;
   logic [9:0]  comp_last;
   logic [7:0]  comp_count;
@@ -346,25 +347,38 @@ module aare_cell_writer #(
   logic [13:0] comp_length;
   logic [47:0] comp_pn;
   logic        comp_load;
+  logic        comp_landed;
   logic        comp_done;
   logic        comp_clk;
 
-  // First and last link entries
-  logic [1:0]  final_links;
-  logic        final_parity;
-  logic [9:0]  final_first;
-  logic [9:0]  final_second;
-  logic [9:0]  final_last;
-  logic        final_single;
-  logic [3:0]  final_tid;
-  logic [11:0] final_length;
-  logic        final_load;
-  logic        final_link_load;
-  logic        final_clk;
+  // First and last link entries, or the single entry, of up to two frames
+  typedef struct packed {
+    logic [1:0]  tag;
+    logic [9:0]  first;
+    logic [9:0]  second;
+    logic [9:0]  last;
+    logic        single;
+    logic        pair;
+    logic [3:0]  tid;
+    logic [11:0] length;
+  } final_t;
+
+  final_t [1:0] final_entry;
+  final_t       final_head;
+  final_t       final_next;
+  logic [1:0]   final_count;
+  logic         final_write_slot;
+  logic         final_read_slot;
+  logic         final_first_sent;
+  logic         final_pop;
+  logic [1:0]   final_held;
+  logic         final_load;
+  logic         final_link_load;
 
   // Finished frame
   logic        fin_valid;
   logic        fin_drop;
+  logic [1:0]  fin_tag;
   logic [9:0]  fin_first;
   logic [9:0]  fin_last;
   logic [7:0]  fin_count;
@@ -373,10 +387,11 @@ module aare_cell_writer #(
   logic [3:0]  fin_tid;
   logic [13:0] fin_length;
   logic [47:0] fin_pn;
+  logic        fin_landed;
   logic        fin_accept;
   logic        fin_clk;
 
-  logic        link_parity;
+  logic [1:0]  link_tag;
   logic        beat_link_load;
 
   // Stage loads
@@ -385,12 +400,12 @@ module aare_cell_writer #(
   assign beat_link_load  = skid_pop & link_needed;
   assign final_link_load = final_valid & link_free & ~beat_link_load;
 
-  // Done once the frame's last beat and link entries have left this unit
-  assign comp_done = comp_valid
-                   & ~(final_valid & (final_parity == comp_parity))
-                   & ~(link_valid & (link_parity == comp_parity))
-                   & ~(request_valid & (request_parity == comp_parity))
-                   & (~fin_valid | fin_accept);
+  // A transmit frame moves on as soon as the finished stage is free, and
+  // waits for its own link writes there, so that the next frame's last beat
+  // never waits for a link write of the one before.
+  assign comp_landed = TRANSMIT
+                     | (~(link_valid & (link_tag == comp_tag)) & ~(request_valid & (request_tag == comp_tag)));
+  assign comp_done   = comp_valid & comp_landed & (~fin_valid | fin_accept);
 
   // Completion valid
   always_ff @(posedge clk) begin
@@ -403,36 +418,66 @@ module aare_cell_writer #(
     end
   end
 
-  // First and last entries, or the single entry
+  // Final entry queue
+  // A frame whose last cell has one or two beats still holds its first and
+  // last entries when a following one-cell frame closes, so two frames fit.
+  assign final_valid = final_count != 2'd0;
+  assign final_space = final_count != 2'd2;
+  assign final_head  = final_entry[final_read_slot];
+  assign final_pop   = final_link_load & (final_head.single | ~final_head.pair | final_first_sent);
+
+  always_comb begin
+    final_next.tag    = frame_tag;
+    final_next.first  = first_beat ? alloc_cell : cell_first;
+    final_next.second = (!first_beat && cells_taken == 8'd1) ? alloc_cell : cell_second;
+    final_next.last   = alloc_cell;
+    final_next.single = taken_next == 8'd1;
+    final_next.pair   = taken_next > 8'd2;
+    final_next.tid    = first_beat ? head.tid : frame_tid;
+    final_next.length = first_beat ? head.length[11:0] : frame_length[11:0];
+  end
+
   always_ff @(posedge clk) begin
     if (reset) begin
-      final_valid <= 1'b0;
-      final_links <= 2'd0;
-    end else if (final_load) begin
-      final_valid <= 1'b1;
-      final_links <= (taken_next <= 8'd2) ? 2'd1 : 2'd2;
-    end else if (final_link_load) begin
-      final_valid <= final_links != 2'd1;
-      final_links <= final_links - 2'd1;
+      final_count      <= 2'd0;
+      final_write_slot <= 1'b0;
+      final_read_slot  <= 1'b0;
+      final_first_sent <= 1'b0;
+    end else begin
+      final_count <= final_count + {1'b0, final_load} - {1'b0, final_pop};
+      if (final_load) begin
+        final_write_slot <= ~final_write_slot;
+      end
+      if (final_pop) begin
+        final_read_slot  <= ~final_read_slot;
+        final_first_sent <= 1'b0;
+      end else if (final_link_load) begin
+        final_first_sent <= 1'b1;
+      end
     end
   end
 
-  // Final entry fields
-  aare_clock_gate final_gate (
-    .clk         (clk),
-    .enable      (final_load | reset),
-    .test_enable (scan_en),
-    .gated_clk   (final_clk)
-  );
+  for (genvar e = 0; e < 2; e++) begin : final_slot
+    logic   slot_load;
+    logic   slot_clk;
+    final_t stored;
 
-  always_ff @(posedge final_clk) begin
-    final_parity <= frame_parity;
-    final_first  <= first_beat ? alloc_cell : cell_first;
-    final_second <= (!first_beat && cells_taken == 8'd1) ? alloc_cell : cell_second;
-    final_last   <= alloc_cell;
-    final_single <= taken_next == 8'd1;
-    final_tid    <= first_beat ? head.tid : frame_tid;
-    final_length <= first_beat ? head.length[11:0] : frame_length[11:0];
+    assign slot_load     = final_load & (final_write_slot == e[0]);
+    assign final_held[e] = ((final_count == 2'd2) | (final_valid & (final_read_slot == e[0])))
+                         & (stored.tag == fin_tag);
+
+    aare_clock_gate slot_gate (
+      .clk         (clk),
+      .enable      (slot_load | reset),
+      .test_enable (scan_en),
+      .gated_clk   (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      stored <= final_next;
+    end
+
+    assign final_entry[e] = stored;
   end
 
   // Completed frame fields
@@ -445,7 +490,7 @@ module aare_cell_writer #(
 
   always_ff @(posedge comp_clk) begin
     comp_drop    <= rejected | beat_error;
-    comp_parity  <= frame_parity;
+    comp_tag     <= frame_tag;
     comp_first   <= first_beat ? alloc_cell : cell_first;
     comp_last    <= new_cell ? alloc_cell : cell_current;
     comp_count   <= taken_next;
@@ -461,7 +506,7 @@ module aare_cell_writer #(
   logic        link_load;
   logic [9:0]  link_cell_next;
   logic [31:0] link_data_next;
-  logic        link_parity_next;
+  logic [1:0]  link_tag_next;
   logic        link_clk;
 
   assign link_load = beat_link_load | final_link_load;
@@ -469,25 +514,25 @@ module aare_cell_writer #(
   // Middle entries as each next cell is taken, then the first and last entries
   always_comb begin
     if (beat_link_load & closing_second) begin
-      link_cell_next   = cell_current;
-      link_data_next   = {TYPE_FIRST, 6'd0, frame_tid, alloc_cell, alloc_cell};
-      link_parity_next = frame_parity;
+      link_cell_next = cell_current;
+      link_data_next = {TYPE_FIRST, 6'd0, frame_tid, alloc_cell, alloc_cell};
+      link_tag_next  = frame_tag;
     end else if (beat_link_load) begin
-      link_cell_next   = cell_current;
-      link_data_next   = {22'd0, alloc_cell};
-      link_parity_next = frame_parity;
-    end else if (final_single) begin
-      link_cell_next   = final_first;
-      link_data_next   = {TYPE_SINGLE, 4'd0, final_tid, final_length, 10'd0};
-      link_parity_next = final_parity;
-    end else if (final_links == 2'd2) begin
-      link_cell_next   = final_first;
-      link_data_next   = {TYPE_FIRST, 6'd0, final_tid, final_last, final_second};
-      link_parity_next = final_parity;
+      link_cell_next = cell_current;
+      link_data_next = {22'd0, alloc_cell};
+      link_tag_next  = frame_tag;
+    end else if (final_head.single) begin
+      link_cell_next = final_head.first;
+      link_data_next = {TYPE_SINGLE, 4'd0, final_head.tid, final_head.length, 10'd0};
+      link_tag_next  = final_head.tag;
+    end else if (final_head.pair & ~final_first_sent) begin
+      link_cell_next = final_head.first;
+      link_data_next = {TYPE_FIRST, 6'd0, final_head.tid, final_head.last, final_head.second};
+      link_tag_next  = final_head.tag;
     end else begin
-      link_cell_next   = final_last;
-      link_data_next   = {TYPE_LAST, 8'd0, final_length, 10'd0};
-      link_parity_next = final_parity;
+      link_cell_next = final_head.last;
+      link_data_next = {TYPE_LAST, 8'd0, final_head.length, 10'd0};
+      link_tag_next  = final_head.tag;
     end
   end
 
@@ -508,17 +553,21 @@ module aare_cell_writer #(
   );
 
   always_ff @(posedge link_clk) begin
-    link_cell   <= link_cell_next;
-    link_data   <= link_data_next;
-    link_parity <= link_parity_next;
+    link_cell <= link_cell_next;
+    link_data <= link_data_next;
+    link_tag  <= link_tag_next;
   end
 
   // ---- Enqueue, descriptor push or drop ------------------------------------
 
   logic fin_store_ready;
 
+  // Done once the frame's last beat and link entries have left this unit
+  assign fin_landed = ~TRANSMIT
+                    | (~(|final_held) & ~(link_valid & (link_tag == fin_tag)) & ~(request_valid & (request_tag == fin_tag)));
+
   assign fin_store_ready = TRANSMIT ? enqueue_ready : descriptor_push_ready;
-  assign fin_accept      = fin_valid & (fin_drop ? drop_ready : fin_store_ready);
+  assign fin_accept      = fin_valid & fin_landed & (fin_drop ? drop_ready : fin_store_ready);
 
   // Finished valid and events
   always_ff @(posedge clk) begin
@@ -549,6 +598,7 @@ module aare_cell_writer #(
 
   always_ff @(posedge fin_clk) begin
     fin_drop    <= comp_drop;
+    fin_tag     <= comp_tag;
     fin_first   <= comp_first;
     fin_last    <= comp_last;
     fin_count   <= comp_count;
@@ -566,12 +616,12 @@ module aare_cell_writer #(
   end
 
   // Drop, enqueue or descriptor
-  assign drop_valid = fin_valid & fin_drop;
+  assign drop_valid = fin_valid & fin_landed & fin_drop;
   assign drop_head  = fin_first;
   assign drop_count = fin_count;
 
   if (TRANSMIT) begin : transmit_outputs
-    assign enqueue_valid         = fin_valid & ~fin_drop;
+    assign enqueue_valid         = fin_valid & fin_landed & ~fin_drop;
     assign enqueue_station       = fin_station;
     assign enqueue_first         = fin_first;
     assign enqueue_last          = fin_last;
@@ -582,7 +632,7 @@ module aare_cell_writer #(
     assign enqueue_station       = '0;
     assign enqueue_first         = '0;
     assign enqueue_last          = '0;
-    assign descriptor_push_valid = fin_valid & ~fin_drop;
+    assign descriptor_push_valid = fin_valid & fin_landed & ~fin_drop;
     assign descriptor_push_data  = {fin_pn, fin_tid, fin_station, fin_length, fin_first};
   end
 
