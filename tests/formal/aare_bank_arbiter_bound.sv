@@ -5,6 +5,7 @@
 
 module aare_bank_arbiter_bound #(
   parameter int SPLIT_BOUND = 5,
+  parameter int PACK_BOUND  = 5,
   parameter int OTHER_BOUND = 3
 ) (
   input  logic            clk,
@@ -15,6 +16,7 @@ module aare_bank_arbiter_bound #(
 
   localparam int NUM_BANKS  = 16;
   localparam int SPLIT_PORT = 1;
+  localparam int PACK_PORT  = 3;
 
   logic [3:0]                port_grant;
   logic [NUM_BANKS-1:0][3:0] bank_grant;
@@ -86,7 +88,9 @@ module aare_bank_arbiter_bound #(
   // The count holds the cycles that the present request has lost so far
 
   for (genvar p = 0; p < 4; p++) begin : g_wait
-    localparam int BOUND = (p == SPLIT_PORT) ? SPLIT_BOUND : OTHER_BOUND;
+    localparam int BOUND = (p == SPLIT_PORT) ? SPLIT_BOUND
+                         : (p == PACK_PORT)  ? PACK_BOUND
+                         :                     OTHER_BOUND;
 
     logic [3:0] lost;
 
