@@ -322,35 +322,43 @@ ungranted request is held unchanged. The grant travels to the bank slice
 and drives the write-data select and the SRAM enables before edge 1, and is
 registered in several copies at the slice to bound fanout.
 
-The one exception to round robin is that the receive writer wins a bank
-over a splitter request until it has won over that request once. The
-splitter reads each MPDU a fixed number of cycles after the writer wrote
-it, and on short MPDUs that distance equals the period of the cell
-rotation, so the two ports can meet on one bank in every MPDU. Round robin
-gave each such meeting to the splitter, because the writer had been granted
-that bank last, and ``sec_rx`` lost a cycle in every MPDU. After one lost
-cycle the splitter follows the writer one bank behind, and the two do not
-meet again inside the cell. Each bank keeps a flag that is set when the
-receive writer is granted the bank while the splitter requests it, and is
-cleared when the splitter is granted. While it is set, the splitter and the
-receive writer rank by round robin like every other pair of ports. A flag
-set by any lost cycle of the splitter also hands the writer's bank to a
-splitter that first lost to the transmit writer or the packer, and with it
-``sec_rx`` on 1,024-byte MPDUs fell from 99.17% to 88.90% (record
-23-rtl-arbiter).
+Round robin has two exceptions, one for each direction. The receive writer
+wins a bank over a splitter request until it has won over that request
+once, and the transmit writer wins over a packer request in the same way. A
+streaming writer was granted the bank last, so round robin would give
+every first meeting with the reader of its own direction to the reader,
+and the writer's input stream would lose the cycle. The splitter reads each
+MPDU a fixed number of cycles after the writer wrote it, and on short MPDUs
+that distance equals the period of the cell rotation, so the two ports
+can meet on one bank in every MPDU (``sec_rx`` lost a cycle in every MPDU
+under round robin). The packer reads the first A-MSDU of a step while the
+transmit writer streams, and ``host_tx`` alone lost a cycle at such a
+meeting. After one lost cycle the reader follows the writer one bank
+behind, and the two do not meet again inside the cell.
 
-The splitter's request is granted after at most five lost cycles, and every
-other request after at most three. The pointer marks the port that ranks
-first, and a grant moves it to the port after the winner. A request that
-ranks by round robin and loses a cycle therefore has fewer ports ahead of it
-in the next, and at most three to begin with. This covers the transmit
-writer, the packer and the receive writer, since the exception never puts a
-port ahead of the receive writer. Before the writer wins over it, the
-splitter loses at most twice to the transmit writer and the packer, since
-each of these losses moves the pointer past the winner. The writer's win
-then leaves the pointer at the packer, and from there the splitter ranks
-by round robin with only the packer and the transmit writer ahead of it.
-That gives at most two, one and two lost cycles in turn.
+Each bank keeps one flag for each reader. It is set when the reader's
+writer is granted the bank while the reader requests it, and is cleared
+when the reader is granted. While it is set, the reader and its writer
+rank by round robin like every other pair of ports. A flag set by any lost
+cycle of the splitter also hands the writer's bank to a splitter that first
+lost to the transmit writer or the packer, and with it ``sec_rx`` on
+1,024-byte MPDUs fell from 99.17% to 88.90% (record 23-rtl-arbiter).
+
+The splitter's and the packer's requests are granted after at most five
+lost cycles, and each writer's after at most three. The pointer marks the
+port that ranks first, and a grant moves it to the port after the winner.
+A request that ranks by round robin and loses a cycle therefore has fewer
+ports ahead of it in the next, and at most three to begin with. This covers
+both writers, since neither exception puts a port ahead of a writer. The
+rules map onto each other when the transmit and receive ports are
+exchanged, so the packer's bound is the splitter's. Before the receive
+writer wins over it, the splitter loses at most twice to the transmit
+writer and the packer, since each of these losses moves the pointer past
+the winner. The writer's win then leaves the pointer at the packer, and
+from there the splitter ranks by round robin with only the packer and the
+transmit writer ahead of it. That gives at most two, one and two lost
+cycles in turn. ``make arbiter-proof`` proves these bounds on the arbiter
+alone.
 
 A read granted in cycle t returns its data in cycle t+5. A write granted in
 cycle t is in the SRAM at edge 2, and a read granted in a later cycle sees
@@ -383,12 +391,24 @@ bank. It writes the beats through buffer port 0, a MID entry for each cell
 whose successor is known, and at the end the FIRST and LAST entries, or the
 SINGLE entry. A frame of two cells writes its FIRST entry at the cell
 change instead of the MID entry of its first cell, and its LAST entry at
-the end. Once all its link writes have been accepted into the manager's
-transmit link queue, it asks the buffer manager to enqueue the frame on its
-station queue. The writer pushes every link write of a frame ahead of the
-last link write of any later frame, and a frame's LAST or SINGLE entry is
-its own last link write. The writer sustains one beat per cycle, frame
-boundaries included.
+the end. The FIRST and LAST entries, or the SINGLE entry, of up to two
+frames wait in the writer's final queue, and leave it in frame order when
+the link register has no MID entry to send. Two frames fit because a frame
+whose last cell holds one or two beats still holds its entries there when
+a following one-cell frame ends.
+
+A completed frame passes through the completion stage and the finished
+stage. Once all its link writes have been accepted into the manager's
+transmit link queue, and its last beat has left the port request
+register, the writer asks the buffer manager to enqueue the frame on its
+station queue. The transmit writer moves a completed frame to the finished
+stage at once and takes this wait there, ahead of the enqueue, so the next
+frame's last beat never waits for a link write of the frame before. The
+receive writer takes the same wait in its completion stage. A two-bit tag
+on every stage tells the frames apart. The writer pushes every link write
+of a frame ahead of the last link write of any later frame, and a frame's
+LAST or SINGLE entry is its own last link write. The writer sustains one
+beat per cycle, frame boundaries included.
 
 Queue protocol
 --------------
@@ -493,6 +513,18 @@ T, can reach a freed cell. An enqueue to a
 station being opened is held from the open until its open result, so that
 no merge of the station enters the queue while the open result is decided.
 Enqueues to the other open station go on meanwhile.
+
+The packer and the splitter each queue their link reads and their frees in
+two-entry queues at the manager. A free overwrites the cell's link entry
+with a free-list entry, so a free waits while the same client's read queue
+holds a read of that cell. Reads of other cells do not hold it, and the
+link banks serve the two queues in any order otherwise. A read and a free
+of one cell go to the same link bank, which serves them in grant order.
+Both clients free a cell only after its link read has returned, since the
+packer holds such a free back and the splitter reads the last beat of a
+cell only once the next cell is known. The compare is therefore the
+order's safeguard, and held no free in the bench runs probed for it
+(record 27-rtl-rates).
 
 Scheduler and walker
 --------------------
@@ -637,8 +669,10 @@ The packer finds the cells by a chain of link reads, one at a time. A
 frame of one cell needs one read (SINGLE), a frame of two cells needs two
 (FIRST, then LAST), and a read takes at least three cycles. The head read of the next queued A-MSDU
 leaves in the cycle of the last response of the one before. Up to eight
-freed cells wait in the packer, because the buffer manager takes a packer
-free only while no packer link read is queued.
+freed cells wait in the packer. It holds back the free of a cell whose link
+read is still outstanding, and the buffer manager holds a free only behind
+a queued read of the same cell (section Link merges and the pending-update
+compare).
 
 A single-port table serves one access a cycle. Each frame costs the queue
 table one read and one write, and each A-MSDU one read and one write. With
@@ -1098,6 +1132,31 @@ pipeline), so that every bank request is granted within a bound. Before it,
 two writers of one-beat cells in one quad could hold the splitter off a bank
 for as long as their pattern lasted (design review, row V1, record
 23-rtl-arbiter).
+
+Three changes followed in run 27, each for a failing figure named below.
+They were made together. The first two remove the three causes of the
+cycles that ``host_tx`` lost when run alone, and with them alone the
+96-byte figure fell to 80.00%.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Change
+     - Reason
+   * - The transmit writer's final queue holds the final entries of two
+       frames, and a completed transmit frame waits for its own link writes
+       in the finished stage (Cell writer)
+     - ``host_tx`` alone at 99.96% against 100%
+       (``rate_alone_min_pct``, bench run alone, record 27-rtl-rates)
+   * - The transmit writer outranks a packer request until it has won over
+       it once (Bank access pipeline)
+     - The same figure
+   * - A packer or splitter free waits only for a queued link read of its
+       own cell (Link merges and the pending-update compare)
+     - ``host_rx`` on 96-byte frames with all four streams active at 80.95%
+       against 85% (``rate_96byte_min_pct``, bench run stress, record
+       27-rtl-rates), 81.33% with all three changes
 
 Rows, channels and columns
 --------------------------
