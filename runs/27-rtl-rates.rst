@@ -31,8 +31,10 @@ lock,design,bench`` on commit 204ec22.
 The investigation used the bench built by Verilator with sign-off's
 options, with probe modules bound into the design in a local build (not
 committed). The ``alone`` run was repeated over 32 draws with
-``+draws=32``, and single draws of the ``stress`` run with ``+draw=K``. No
-change was kept, and the RTL of commit 204ec22 stands.
+``+draws=32``, and single draws of the ``stress`` run with ``+draw=K``. Three
+changes, which remove the causes found for ``host_tx``, were committed
+together in commit 4ca6aa3 (section Change). Nothing found for the 96-byte
+figure reaches its goal.
 
 Lost cycles of host_tx alone
 ============================
@@ -117,10 +119,13 @@ writer was granted that bank last. This is the pattern that record
 first two causes removed, draw 2 of the mixed step lost one cycle this way
 (99.99%).
 
-Changes tried
-=============
+Change
+======
 
-Three changes were tried on copies of the RTL, none of them committed:
+Three changes were tried on copies of the RTL and then committed together
+in commit 4ca6aa3. The commit differs from the trial copy only in two
+comments and in the place of the manager's new compare, which now stands
+ahead of its use. The changes are listed below.
 
 - Writer. The final entries of two frames wait in a queue of two, a
   completed transmit frame moves on at once and takes its wait for its own
@@ -130,22 +135,33 @@ Three changes were tried on copies of the RTL, none of them committed:
   it keeps its old timing, under which its descriptors leave a cycle after
   the first trial's, and the workload figure moved from 99.07% to 99.09% by it.
 - Arbiter. The transmit writer outranks a packer request until it has won
-  over it once, as the receive writer does over the splitter. On a scratch
-  copy of the bound harness, abc pdr proves that the splitter and the packer
-  lose at most five cycles and the writers at most three. The cover task
-  reaches five lost cycles for both readers and three for both writers.
+  over it once, as the receive writer does over the splitter. The bound
+  harness proves that the splitter and the packer lose at most five cycles
+  and the writers at most three (section Model and proof).
 - Manager. A free of the packer or the splitter waits only for a queued
   link read of the same client and the same cell, not for any queued read
   of that client. Both clients free a cell only after their own link read of
   it has returned, and a probe saw the compare hold no free in the
   ``alone``, ``stress``, ``workload``, ``deep_queue``, ``queue_race``,
   ``cases`` and ``quota`` runs. This changes the order of the link protocol,
-  and the Murphi model was not extended for it.
+  so the pipeline model was extended for it before the RTL was committed
+  (section Model and proof).
 
-The figures below come from the same bench build (``+test=...``, every
-draw of each run). The column for the three changes together also comes from
-``signoff run --only lock,design,bench`` on that copy, with the same
-figures and every bench run passing.
+The writer and the arbiter together remove the three causes, and the
+manager's change keeps ``rate_all_min_pct`` and ``rate_96byte_min_pct``
+from falling under them. The columns Writer and Writer, arbiter come from
+the bench build of the copies (``+test=...``, every draw of each run). The
+column 4ca6aa3 comes from ``signoff run --only
+lock,design,bench,coverage`` on commit e30ede7, whose RTL is that of
+commit 4ca6aa3, in which every bench run passed. It gives the same figures
+as the trial copy of the three changes. Its lines read::
+
+    PASS  bench        15 of 15 items passed, 174 s
+    PASS  coverage     3 of 3 items passed, 175 s
+    rate_alone_min_pct over 4 draws: 100.00 100.00 100.00 100.00, lowest 100.00
+    rate_short_min_pct over 32 draws: ... 49.63 48.88 50.28 ... lowest 48.88
+
+Every rate figure of the bench before and after is given below.
 
 .. list-table::
    :header-rows: 1
@@ -155,7 +171,7 @@ figures and every bench run passing.
      - 204ec22
      - Writer
      - Writer, arbiter
-     - All three
+     - 4ca6aa3
    * - ``rate_alone_min_pct``
      - 99.96
      - 99.99
@@ -207,10 +223,18 @@ figures and every bench run passing.
      - 80.00
      - 81.33
 
+Coverage in the same run reads 100% of lines and 99.75% of branches, as
+on commit 204ec22.
+
 With all three changes, ``host_tx`` alone lost no cycle in any step of the
 32 draws, and each of draws 1 to 4 reads 100.00%, against 99.98, 99.96,
-100.00 and 100.00% before. The one figure below its value on commit 204ec22
-is ``rate_short_min_pct``, from ``host_rx`` in draw 16. In that window the
+100.00 and 100.00% before. The goal of ``rate_alone_min_pct`` is met.
+
+The one figure below its value on commit 204ec22 is ``rate_short_min_pct``,
+48.88% against 48.91%. It has no goal, because the rate targets hold only
+for frames of four beats or more (specification, section Throughput), and
+the short step carries frames of 13 to 48 bytes. It falls by one
+``host_rx`` beat at the edge of the window of draw 16. In that window the
 splitter read 2,499 beats against 2,500 and sent 2,416 ``host_rx`` beats
 against 2,417, while ``sec_rx`` rose from 60.89% to 60.92%. The splitter
 waited for descriptors in 2,347 of the 5,000 cycles, so the step's
@@ -218,6 +242,9 @@ waited for descriptors in 2,347 of the 5,000 cycles, so the step's
 window's edge. The writer alone lowers ``sec_tx`` in the short step from a
 mean of 52.99% to 50.90%, since the transmit quota binds there, and the
 three changes together leave it at 51.25%.
+
+Other trials
+------------
 
 The other trials, each on a copy with the writer and arbiter changes, are
 listed below with the figures that fell below commit 204ec22.
@@ -363,14 +390,48 @@ No change on the receive path that was tried reached 85% in any draw, so
 the figure stays as it is, with the bench, its measure and its goal
 unchanged.
 
+Model and proof
+===============
+
+The manager's change lets a free pass queued link reads of its client's
+other cells. The pipeline model now holds the packer's link read queue and
+free queue, and its packer may queue a cell's free in any cycle after that
+cell's link read was queued, which is earlier than either client of the
+RTL does it. A free waits only while the read queue holds a read of its
+own cell, as in the RTL, and a variant without that wait must fail. ``make
+model``, run with its two threads on core 14 on commit 2fa06d5, gave the
+lines below::
+
+    amsdu_messages: 810359 states, 3023863 rules fired in 31s.
+    amsdu_messages: PASS
+    amsdu_pipeline: 1145913 states, 6589658 rules fired in 108s.
+    amsdu_pipeline: PASS
+    amsdu_pipeline without FREE_WAITS_READ: fails as expected in 36 steps
+
+In the failing trace the packer queues the link read of the first frame of
+a two-frame A-MSDU and then its free, the free is granted first, and the
+read reaches a freed cell. Every earlier variant still fails as expected.
+No bench run or case reproduces the trace, because neither RTL client
+queues such a free.
+
+The arbiter's bound harness takes the packer's bound of five lost cycles,
+and a task ``pack_tighter`` asks for four. On commit e30ede7 ``make
+arbiter-proof`` passed (abc pdr, 2 s), and its cover reached five lost
+cycles for the splitter at step 7 and for the packer at step 6, and three
+for both writers at step 5. The tasks ``split_tighter``, ``pack_tighter``
+and ``other_tighter`` failed on the splitter at step 6, the packer at
+step 5 and the transmit writer at step 5.
+
 Not checked
 ===========
 
-Nothing was committed to the RTL, so sign-off's groups on commit 204ec22
-stand as recorded before. For the copies tried, neither coverage, mutants
-nor gate-level simulation was run, and synthesis, placement, timing and
-``make latency`` were not run. The bank pipeline was not changed in any
-copy. The arbiter's bound was proved only on a scratch harness, and the
-manager's change was not added to the Murphi model. The writer copy adds
-about 60 flops for the second final slot and the tags, whose timing was not
-checked.
+Mutants and gate-level simulation were not run on commit 4ca6aa3, and
+neither were synthesis, placement, timing and ``make latency``. The
+writer's second final slot and its two-bit tags add about 60 flops, and
+neither their timing nor that of the manager's new compare, which feeds
+the link bank requests of both free queues, has been checked. The bank
+pipeline was not changed, so every bank keeps its 5-cycle latency by
+construction, but this was not measured. The arbiter's second flag and the new
+free order change the architecture, and neither has had the design review
+that such a change gets. The
+free order's counterexample has no test in the bench.
