@@ -38,6 +38,27 @@ free queue held eight cells in 927 cycles of ``stress``. The bound on the
 receive writer's precedence that fixes V1 (commit 6301060) has not yet been
 reviewed in this way.
 
+The three changes of run 27 were reviewed on commit d1e7324 and added W1 to
+W9. They are the transmit writer's final queue of two frames with its wait
+in the finished stage (section Cell writer), its precedence over the packer
+at a bank (section Bank access pipeline), and the free order of the packer
+and the splitter (section Link merges and the pending-update compare). A
+probe bound into a bench build (Verilator, not committed) followed every
+transmit frame from its cells to its enqueue or drop, every transmit link
+write, every packer and splitter free, and the lost cycles of each buffer
+port. The twelve runs of the bench on that commit found no fault among
+173,912 transmit frames, 274,892 transmit link writes and 506,203 frees,
+and ``alone`` with 32 draws and ``random`` with seed 3 were clean as well.
+The rate figures read (``alone``, and the 128-byte, 96-byte and short rows
+of ``stress``) equal those of record 27-rtl-rates. The probe reports a
+fault on a copy of the RTL without the finished stage's wait. Test copies
+of the buffer manager, in which a packer or splitter link read may ask for
+its link bank in only 15 of 100 cycles, were used to reach the free order.
+Not checked were gate-level runs of the change, timing of the arbiter's
+second flag on the grant path, the message model and the model variants
+other than ``FREE_WAITS_READ``, the bench's mutant and coverage runs, and
+the rate figures not named here.
+
 The findings are listed below, with the bench runs, protocol models or
 flow checks that cover them.
 
@@ -368,3 +389,133 @@ flow checks that cover them.
        at most 3 cycles, against no grant before the change. Every bench
        run passes and prints the same lines as on the arbiter before the
        change, so no bench run tells the two apart or checks the wait.
+   * - W1
+     - A transmit frame of three or more cells whose last cell holds one
+       beat is followed by one-cell frames, so that its FIRST and LAST
+       entries wait in the final queue behind the next frame's middle
+       entries while the frame already stands in the finished stage. The
+       enqueue must wait for the final queue, the link register and the
+       port request register to hold nothing of the frame. At most three
+       frames carry a tag at once (finished, completed and in progress),
+       because a frame can end only while the completion stage is empty,
+       and that stage empties only when the finished frame leaves. The
+       two-bit tag therefore cannot alias, and the final queue drains
+       without waiting for the finished stage.
+     - held
+     - None needed. In the twelve bench runs no frame was enqueued or
+       dropped while a link write, a final entry or a beat of its own was
+       still in the writer, and the final queue was full in 2,639 cycles.
+     - Bench run ``queue_race``. A copy of the RTL without the finished
+       stage's wait fails two of its 40 link-race draws (traffic does not
+       drain, ``TX_AMSDUS`` one above the expected count, ``TX_USED`` not
+       0), while ``stress``, ``alone``, ``workload`` and ``cases`` still
+       pass on it. The review probe reports that copy in each of these
+       five runs.
+   * - W2
+     - Every transmit link write accepted by the buffer manager is checked
+       against the rule that each link write of a frame goes ahead of the
+       LAST or SINGLE entry of any later frame, and that this entry is the
+       frame's own last link write. With the final queue of two frames,
+       middle entries of the frame in progress pass queued final entries
+       of earlier frames, which the rule allows.
+     - held
+     - None needed. No write broke the rule among 274,892, and middle
+       entries passed queued final entries 3,356 times.
+     - Review probe only (not committed)
+   * - W3
+     - The transmit writer outranks a packer request until it has won over
+       it once, while the receive writer keeps its rule over the splitter.
+       For each of the four pointer positions, with both flags clear, the
+       two rules together still give a total order of the ports (pointer at 0: ports 0, 2, 1, 3. At
+       1: 2, 1, 0, 3. At 2: 2, 0, 3, 1. At 3: 0, 3, 2, 1), so each bank
+       grants exactly one port. The proof's premise that an ungranted
+       request is held with its bank holds for the transmit writer's and
+       the packer's request registers.
+     - held
+     - None needed. The bounds of five lost cycles for the packer and the
+       splitter and three for both writers are met. The bench's largest
+       waits are three cycles for the packer and the splitter and two for
+       each writer.
+     - ``make arbiter-proof`` on commit d1e7324 (abc pdr, 2 s). Its cover
+       reaches five lost cycles for the packer and the splitter and three
+       for both writers, and the must-fail task ``pack_tighter`` fails.
+   * - W4
+     - The interface document, section Concurrent requests, row "Two buffer
+       ports on one bank", still names only the receive writer's
+       precedence over the splitter. A testbench written from that
+       document expects ``host_tx`` writes and packer reads to meet by
+       round robin, while the RTL grants the transmit writer first.
+     - low
+     - The row should name both rules, each writer over the reader of its
+       own direction until it has won over that request once. The RTL
+       needs no change. The row is not changed in this review.
+     - None
+   * - W5
+     - The packer reads a middle cell's link entry while the cell's beats
+       are read, and the free of that cell reaches the manager before the
+       read is granted. Either the packer's hold of a free behind its
+       outstanding read or the manager's same-cell compare keeps the read
+       ahead of the free. In the bench neither wait ever acts. The compare
+       held no free in any run, where the earlier rule would have held
+       frees in 284,640 cycles, and a copy without the packer's hold gives
+       exactly the same figures. With the packer's and splitter's link
+       reads held back at the link bank in 85 of 100 cycles, the RTL
+       passes apart from rate misses. Without the packer's hold the
+       compare holds frees in 6,745 to 32,548 cycles in each of these runs
+       except ``stress``, and nothing breaks. Without both, the packer
+       frees a cell while its link read is queued (43 to 192 times per
+       run), and ``alone``, ``queue_race`` and ``workload`` all fail on
+       ``sec_tx`` data within their first 3,800 cycles.
+     - medium
+     - The free order holds, and either wait alone is enough. The fault is
+       in coverage, since no committed test reaches either wait, the
+       counterexample of ``FREE_WAITS_READ`` has no test, and a mutant that
+       removes either wait cannot be caught by the bench. A test-only delay
+       of the link reads, or a test of the buffer manager alone, would
+       cover both. Neither is added here.
+     - Protocol model variant ``FREE_WAITS_READ`` (``make model``) only.
+       The delayed-read runs of ``stress``, ``queue_race``, ``alone`` and
+       ``workload`` used copies of the RTL that are not committed.
+   * - W6
+     - The splitter's frees are outside the models. A splitter free is
+       queued at the grant of a cell's last beat read, which is issued
+       only for the final cell of an MPDU, whose link entry is never read,
+       or once the next cell stands in the cell queue. That cell enters
+       only from the return of this cell's link read, and a new descriptor
+       is taken only when the chase is idle, after every read of the MPDU
+       has returned. No splitter free can therefore meet a queued read of
+       its own cell.
+     - held
+     - None needed. In the twelve bench runs, and in the runs with
+       delayed link reads, no splitter free was granted while the chase
+       held a read of the same cell.
+     - Review probe only (not committed)
+   * - W7
+     - A reset in mid-frame must leave no state of the change behind. The
+       final queue's count, pointers and first-entry flag, the frame tag
+       and the arbiter's packer flag are reset. The final queue's slots
+       load at reset and are masked by the count, and the finished
+       stage's wait acts only while that stage is valid, which is reset.
+     - held
+     - None needed. Bench run ``reset`` passes with the probe clean.
+     - Bench run ``reset``. The four-state check of ``make fourstate``
+       (Yosys elaboration, Icarus) passes on commit d1e7324 with no unknown control output in 370
+       cycles after reset. Gate-level runs were not repeated.
+   * - W8
+     - Frames of one station must be enqueued in arrival order, and their
+       A-MSDUs must take consecutive PNs. The finished stage takes one
+       frame at a time in frame order, and no PN path was changed.
+     - held
+     - None needed
+     - Every bench run, which checks the order and the PN of each A-MSDU
+   * - W9
+     - The protocol model's results are repeated on commit d1e7324. The
+       pipeline model gives the stated 1,145,913 states and 6,589,658
+       rules fired (140 s on one core, alongside a compile). The variant
+       ``FREE_WAITS_READ`` fails with "packer link read reached a freed
+       cell" in 24 steps, where the protocol models document gives 36,
+       because the two-thread search finds a different trace in each run.
+     - low
+     - The step count should be given as a range, as for the other
+       counterexamples. Not changed in this review.
+     - ``make model``
