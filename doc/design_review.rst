@@ -449,7 +449,7 @@ flow checks that cover them.
      - The row should name both rules, each writer over the reader of its
        own direction until it has won over that request once. The RTL
        needs no change. The row is not changed in this review.
-     - None
+     - The interface row names both rules since the merge of the change.
    * - W5
      - The packer reads a middle cell's link entry while the cell's beats
        are read, and the free of that cell reaches the manager before the
@@ -518,4 +518,5 @@ flow checks that cover them.
      - low
      - The step count should be given as a range, as for the other
        counterexamples. Not changed in this review.
-     - ``make model``
+     - ``make model``. The protocol models document gives 24 to 36 steps
+       since the merge of the change.

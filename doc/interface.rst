@@ -674,9 +674,10 @@ allows.
    * - Requests
      - Outcome
    * - Two buffer ports on one bank
-     - One port is granted by round robin, except that the receive writer
-       is granted over a splitter request until it has won over it once.
-       The other holds its request and is served in a later cycle, within
+     - One port is granted by round robin, except that each writer is
+       granted over the reader of its own direction (the receive writer
+       over the splitter, the transmit writer over the packer) until it has
+       won over that request once. The other holds its request and is served in a later cycle, within
        the bound of the specification (section Bank access pipeline).
        Every granted access keeps its 5-cycle latency. Nothing is lost, and
        the ports see only a stall.

@@ -275,7 +275,7 @@ The counterexamples are listed below.
        queues the link read of A, sends A and queues its free. The free is
        granted while the read still waits, and writes a free-list entry
        into A. The read then reaches a freed cell.
-     - 36
+     - 24 to 36
      - None
 
 Both cases run in the bench's ``cases`` run (section Generated cases),
