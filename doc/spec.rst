@@ -1209,10 +1209,16 @@ the detailed route.
 The central channel runs west to east between the rows. It carries the
 write buses, the read-request rows, the quad registers, the arbiter and the
 buffer manager. The four link banks and the queue table stand in one row in
-the middle of the central channel, 10.8 um above the south bank row, with
-their pins on two short channels that continue the middle pin channels. The
-five macros take 41.8 um of width and 42 um of height, which leaves 35.2 um
-of the channel above them. The macros block only M1 to M4, and the crossbar
+the middle of the central channel, 10.8 um above the south bank row. The
+link banks form two facing pairs side by side, each round a pin channel of
+12 um, and the queue table stands back to back with the last link bank.
+The group is 65.8 um wide and centred where the two middle bank pairs stand
+back to back, so that the link read select, which chases a link entry into
+the next link address in one cycle, lies within about 20 um of every link
+bank's pins. With the pairs in the two middle pin channels, 85 um apart,
+that path read -168.1 ps at global route (record 25-grt-link-mux). Gaps of
+9.8 um on either side continue the middle pin channels past the row, and
+35.2 um of the channel are left above it. The macros block only M1 to M4, and the crossbar
 buses pass over them on M6 and beside them on M4. Against the south bank
 row, the row left horizontal wires only M6 over its height, and global
 routing stopped converging there once the placement spread (record
@@ -1230,7 +1236,9 @@ side of every cell in global placement as in legalization. The densest
 edge columns take the host and security port logic.
 
 The two station tables are stacked at the north end of the east column
-beside ``aare_regs``, and take 84 um of its height.
+beside ``aare_regs``, 2.16 um apart, and take 86.16 um of its height.
+Abutting tables left one M4 spacing violation at the shared corner of
+their pin edges in the detailed routes of runs 24 and 27.
 
 Pins
 ----

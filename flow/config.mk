@@ -64,8 +64,12 @@ export AARE_BACK_HALO                = 2.0
 # Gap between the south bank row and the link row, five times 2.16 um so
 # that the link banks' M4 pins stay on track
 export AARE_LINK_GAP                 = 10.8
-# Pin channel of each facing pair of link banks
-export AARE_LINK_CHANNEL             = 10.8
+# Pin channel of each facing pair of link banks, the narrowest that the
+# floorplan check takes (run 27 had 10.8 um)
+export AARE_LINK_CHANNEL             = 12.0
+# Gap between the two station tables, a multiple of 2.16 um so that the
+# receive table's M4 pins stay on track
+export AARE_TABLE_GAP                = 2.16
 
 # Floorplan hooks
 export IO_CONSTRAINTS                = $(AARE_SCRIPTS)/pins.tcl

@@ -149,13 +149,14 @@ def check_macros(report, block, settings, um):
     else:
         problems.append("no four indexed link banks and one queue table")
 
-    # Station tables stacked in the north-east corner, R0
+    # Station tables stacked in the north-east corner, R0, AARE_TABLE_GAP apart
     if len(tables) == 2:
         upper, lower = sorted(tables, key=lambda inst: -inst.getBBox().yMax())
+        table_gap = round(float(settings["AARE_TABLE_GAP"]) * um)
         if any(inst.getOrient() != "R0" or inst.getBBox().xMax() != core.xMax() for inst in tables):
             problems.append("station tables not R0 against the east core edge")
-        if upper.getBBox().yMax() != core.yMax() or lower.getBBox().yMax() != upper.getBBox().yMin():
-            problems.append("station tables not stacked from the north core edge")
+        if upper.getBBox().yMax() != core.yMax() or lower.getBBox().yMax() != upper.getBBox().yMin() - table_gap:
+            problems.append("station tables not stacked from the north core edge, AARE_TABLE_GAP apart")
     report.item("macro plan", not problems, "bank rows, link row and station tables as planned" if not problems
                 else "; ".join(problems[:4]))
 

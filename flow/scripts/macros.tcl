@@ -126,10 +126,13 @@ place_at [lindex $queue 0] $x $link_y MY
 # ---- Station tables ---------------------------------------------------------
 
 # Stacked in the north-east corner with their pins facing west into the east
-# column, next to the aggregator (transmit) and the receive checker.
+# column, next to the aggregator (transmit) and the receive checker. Where
+# the two tables abut, runs 24 and 27 both ended the detailed route with one
+# M4 spacing violation at the shared corner of their pin edges, so
+# AARE_TABLE_GAP leaves a track row between them.
 set table_x [expr {$core_right - $table_width}]
 place_at [lindex $transmit 0] $table_x [expr {$core_top - $table_height}] R0
-place_at [lindex $receive 0]  $table_x [expr {$core_top - 2 * $table_height}] R0
+place_at [lindex $receive 0]  $table_x [expr {$core_top - 2 * $table_height - $::env(AARE_TABLE_GAP)}] R0
 
 # ---- Keep-outs --------------------------------------------------------------
 
