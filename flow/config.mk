@@ -146,7 +146,8 @@ export AARE_ROUTE_THREADS            = 14
 # Setup and hold repair on the routed database (eco.tcl). The switch has a
 # section of its own, so that turning it on does not start the detailed
 # route again.
-export AARE_ECO                      = 0
+export AARE_ECO                      = 1
+export AARE_ECO_HOLD_MARGIN          = 3
 
 # ---- Final ------------------------------------------------------------------
 

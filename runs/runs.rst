@@ -568,6 +568,15 @@ utilization of the core. Each run has its own record, named by its number.
      - 0
      - \-
      - 40,673 um2, 51%
+   * - 27-route
+     - d2b9cd8
+     - route, 15 iterations
+     - \-
+     - \-
+     - \-
+     - \-
+     - 1 (router's count)
+     - \-
 
 Runs 07 and 08 place the RTL that followed the clock-tree and global-route
 findings of runs 05 and 06. Run 08 is the placement of the CI rehearsal of
@@ -618,7 +627,10 @@ after 5 hours 14 minutes with one M4 spacing violation (record 24-route).
 Run 26 rebuilt run 25 with the shared link-bank tap and was stopped in
 its repair on global routes. Run 27 stands the four link banks side by
 side and reads -53.3 ps with TNS -426 ps at global route (record
-27-grt-link-cluster).
+27-grt-link-cluster). Its database went to the detailed router in the
+same session, which ended after 15 iterations and 3 hours 8 minutes with
+the one violation of run 24 at the same corner of the station tables
+(record 27-route).
 
 Checks
 ======

@@ -212,7 +212,11 @@ global_route -start_incremental
 repair_timing -setup -setup_margin 0 -repair_tns 100 \
   -sequence sizeup,swap,vt_swap -skip_last_gasp -verbose
 
-set hold_margin $::env(HOLD_SLACK_MARGIN)
+# The margin is smaller than the earlier stages' margin, because the routed
+# parasitics are final. With their 10 ps, run 27's ECO added 1,327 cells and
+# touched 2,671 nets for 37 endpoints below zero, and its incremental route
+# took 8 minutes for a tenth of its first iteration.
+set hold_margin $::env(AARE_ECO_HOLD_MARGIN)
 repair_timing -hold -hold_margin $hold_margin -verbose
 
 # Hold repair can stop short on a pin (RSZ-0064), which then gets a chain
