@@ -84,6 +84,7 @@ Not checked
 ===========
 
 No ECO database exists, so there is no timing after the ECO's route, and
-the repair figures above are the repair's own. Sign-off has not read this
-layout. The final stage and the layout picture of run 27 come from the
+the repair figures above are the repair's own. Sign-off's routing, DRC
+and LVS groups read the layout without the ECO (record 27-route); its
+timing groups did not. The final stage and the layout picture of run 27 come from the
 routed database without the ECO.

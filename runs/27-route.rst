@@ -128,10 +128,32 @@ Its worst hold path, at the fast corner, runs from the input
 Fifteen pins exceed the 320 ps slew limit at SS (worst 387 ps). These are
 the figures before any repair of the routed database.
 
+Sign-off on the routed layout
+=============================
+
+``signoff run --only routing,drc,lvs,antenna`` read the final database
+and GDS of the run (``-D flow`` set to its build folder, 8 jobs)::
+
+    N/A   antenna      the kit has no antenna rules
+    FAIL  lvs          7 of 8 items passed, 211 s
+            fail pending/*: nothing fails under the pending row aare_amsdu:lvs: remove the row
+    OPEN  routing      5 of 6 items passed, 1144 s
+            fail rules/Metal_Spacing/M4: 1 in .../routing/violations.txt: inst:u_rx_check.u_station_table.u_macro and u_aggregator.bit_carry[1] at 287.744 225.864 um
+    FAIL  drc          3 of 4 items passed, 1154 s
+            fail pending/*: nothing fails under the pending row aare_amsdu:drc: remove the row
+            note: the deck ran on 168 of the die's 837 windows; --seed draws others
+            note: 65556 markers lie in 16 rules that stock blocks break too, and are not judged
+
+LVS (traced metal and vias, since the kit has no LVS deck) and DRC pass,
+and routing finds only the router's own violation. The two failures are
+the pending rows of run 20, which nothing fails any more, so both rows are
+removed and the routing row takes this figure.
+
 Not checked
 ===========
 
-Sign-off has not read this layout. The router's count is its own, and the
+Sign-off's other groups (timing, electrical, clocks, power, IR drop) have
+not read this layout, and DRC covered 168 of the die's 837 windows. The
 violation left is not yet removed. Antenna repair after routing stays off.
 The RTL of this run is that of commit d2b9cd8, before the rate changes of
 record 27-rtl-rates.

@@ -10,7 +10,7 @@ The RTL is frozen at commit `3ca516d`, with the outline of the specification (se
 
 ## Targets and results
 
-The figures below come from the runs named in the last column; `runs/runs.rst` lists every run with its commit. Run 20 is the last full pass: `make signoff SIGNOFF_FLAGS=--record` in a clean clone of commit `a7ed6ee`, synthesis to GDS, the hand-off views, the full `signoff run` and the project's own checks. It ended in SIGNOFF OPEN (21 passed; open: routing, drc, lvs, slack, clocks, electrical, goals), so the design is **not signed off**. Run 27 (commit `d2b9cd8`, records 27-grt-link-cluster, 27-route and 27-eco) stands the four link banks side by side and went from an empty build folder through global route (62 minutes on 8 threads) and the detailed route (3 hours 8 minutes on 14 threads, 15 iterations) in one session, ending with one violation by the router's count. Its ECO stage read setup -38.0 ps on 6 endpoints and hold -7.8 ps on 37 on the routed database and repaired both, but its incremental route would have taken over an hour and was stopped, so the ECO left no database, and sign-off has not read run 27's layout. The RTL of run 27 predates the rate changes of record 27-rtl-rates. Run 24 (commit `a3d586c`) was the first route to finish, on run 21's RTL and floorplan. The throughput, coverage and mutant figures come from `signoff run --only lock,design,bench,mutants,coverage` on commit `ff80c83`, with the RTL of record 27-rtl-rates (`runs/signoff.csv` still holds run 20's bench figures), and the bench takes each rate as the lowest over fixed draws (specification, section Verification).
+The figures below come from the runs named in the last column; `runs/runs.rst` lists every run with its commit. Run 20 is the last full pass: `make signoff SIGNOFF_FLAGS=--record` in a clean clone of commit `a7ed6ee`, synthesis to GDS, the hand-off views, the full `signoff run` and the project's own checks. It ended in SIGNOFF OPEN (21 passed; open: routing, drc, lvs, slack, clocks, electrical, goals), so the design is **not signed off**. Run 27 (commit `d2b9cd8`, records 27-grt-link-cluster, 27-route and 27-eco) stands the four link banks side by side and went from an empty build folder through global route (62 minutes on 8 threads) and the detailed route (3 hours 8 minutes on 14 threads, 15 iterations) in one session, ending with one violation by the router's count. Its ECO stage read setup -38.0 ps on 6 endpoints and hold -7.8 ps on 37 on the routed database and repaired both, but its incremental route would have taken over an hour and was stopped, so the ECO left no database. Sign-off's routing, DRC and LVS groups read run 27's final layout without the ECO: LVS and DRC (168 of 837 windows) pass, and routing finds only the router's one violation. The RTL of run 27 predates the rate changes of record 27-rtl-rates. Run 24 (commit `a3d586c`) was the first route to finish, on run 21's RTL and floorplan. The throughput, coverage and mutant figures come from `signoff run --only lock,design,bench,mutants,coverage` on commit `ff80c83`, with the RTL of record 27-rtl-rates (`runs/signoff.csv` still holds run 20's bench figures), and the bench takes each rate as the lowest over fixed draws (specification, section Verification).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -21,7 +21,7 @@ The figures below come from the runs named in the last column; `runs/runs.rst` l
 | Outline and aspect | 1:1 to 1.25:1 | die 306.612 x 270.000 um, 1.136 | runs/20 |
 | Vt mix | SLVT at most 32% of cells | 5.7% of 94,328 cells after routing | runs/20 |
 | Scan | 12 balanced chains | 12 chains of 1,533 to 1,534 flops in run 27's placement (floorplan check); in run 20 a pattern shifted through each on the final netlist | runs/27-grt-link-cluster, runs/20 |
-| Routing | M1 to M7, reserved M7 tracks free | run 27 (commit d2b9cd8): detailed route of 15 iterations in 3 h 8 min on 14 threads from the session's own global route (0 overflow), 36,624 violations after iteration 0, 2,267 after iteration 2, 87 after iteration 3 and 1 from iteration 7 on (M4 spacing where the two station tables meet, as in run 24), by the router's count; run 20: 30,980 violations by sign-off's count after one iteration, reserved M7 tracks clear | runs/27-route, runs/24-route, runs/20 |
+| Routing | M1 to M7, reserved M7 tracks free | run 27 (commit d2b9cd8): detailed route of 15 iterations in 3 h 8 min on 14 threads from the session's own global route (0 overflow), 36,624 violations after iteration 0, 2,267 after iteration 2, 87 after iteration 3 and 1 from iteration 7 on, by the router's count; sign-off's routing check finds the same one (M4 spacing where the two station tables meet, as in run 24), and its DRC (168 of 837 windows) and LVS pass on the final layout without the ECO; run 20: 30,980 violations by sign-off's count after one iteration, reserved M7 tracks clear | runs/27-route, runs/24-route, runs/20 |
 | IR drop | within 3% | 1.58% (VSS), 1.55% (VDD) at TT on the specification's macro powers and the workload; sign-off reads 2.20% and 1.93% with the Liberty's macro power added | runs/21-ir-drop (run 20) |
 | Power | \- | 170.0 mW on the workload run at TT (sign-off, macros at their Liberty and the specification's values together); 100.8 mW with the specification's macro powers alone | runs/20, runs/21-ir-drop |
 | Throughput, all four streams | at least 85% | 99.22% (rate_all_min_pct), lowest of draws 1 to 4 | bench run workload (commit ff80c83) |
@@ -44,7 +44,7 @@ Run 21 (records 21-floorplan-density and 21-cts-common-trunk) changed the floorp
 
 Open, with the reasons in `signoff/pending` and `runs/`:
 
-- No routed database has been through the ECO stage, the final stage with the ECO, or sign-off since run 20. Run 27's ECO stage repaired setup to +0.3 ps and hold to +3.0 ps by its own reading, but its incremental route took 8 minutes for a tenth of its first iteration, whether it had 224 or 2,671 nets to route, and stopped at a scan-enable pin without an access point (DRT-1231), so it was stopped (record 27-eco). With 62 minutes to global route, 3 hours 8 minutes of routing and an ECO route of over an hour, `make signoff` from a clean checkout does not yet fit in one session. DRC, LVS, slack, clocks and electrical stand in `signoff/pending` with run 20's figures. Antenna repair after routing stays off. The ECO switch is on, with a hold margin of 3 ps of its own.
+- No routed database has been through the ECO stage, or through a full sign-off run since run 20. Run 27's ECO stage repaired setup to +0.3 ps and hold to +3.0 ps by its own reading, but its incremental route took 8 minutes for a tenth of its first iteration, whether it had 224 or 2,671 nets to route, and stopped at a scan-enable pin without an access point (DRT-1231), so it was stopped (record 27-eco). With 62 minutes to global route, 3 hours 8 minutes of routing and an ECO route of over an hour, `make signoff` from a clean checkout does not yet fit in one session. Slack, clocks and electrical stand in `signoff/pending` with run 20's figures; the DRC and LVS rows are gone, since both pass on run 27's layout (record 27-route). Antenna repair after routing stays off. The ECO switch is on, with a hold margin of 3 ps of its own.
 - The RTL of record 27-rtl-rates and the floorplan of commit `4426374` have not been through a route; their global route (from commit `4426374`) was running at this landing.
 - Timing at global route in run 27: the worst paths are the manager's queue count into link bank 2's write data through a regular-Vt OA222x2 with 134 ps of slew (-53.3 ps), and the splitter's host data registers behind a BUFx16f with 47 fF (-39.3 ps). The repair's own last reading was -17.7 ps, and the second global route of the changed nets took it back to -53.3 ps. The transmit writer's beat count reaches the bank write data over a long wire behind a BUFx2.
 - The tree stage adds about 13,000 hold buffers, most of them on scan inputs, at a hold margin of 10 ps (record 27-grt-link-cluster); a smaller margin there was not tried.
