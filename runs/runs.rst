@@ -577,6 +577,15 @@ utilization of the core. Each run has its own record, named by its number.
      - \-
      - 1 (router's count)
      - \-
+   * - 28-grt
+     - 4426374
+     - grt
+     - -15.6
+     - -263
+     - -4.0
+     - 0
+     - \-
+     - 40,804 um2, 51%
 
 Runs 07 and 08 place the RTL that followed the clock-tree and global-route
 findings of runs 05 and 06. Run 08 is the placement of the CI rehearsal of
@@ -630,7 +639,9 @@ side and reads -53.3 ps with TNS -426 ps at global route (record
 27-grt-link-cluster). Its database went to the detailed router in the
 same session, which ended after 15 iterations and 3 hours 8 minutes with
 the one violation of run 24 at the same corner of the station tables
-(record 27-route).
+(record 27-route). Run 28 takes the rate RTL of record 27-rtl-rates, 12 um
+link pin channels and the station tables 2.16 um apart through global
+route, which reads -15.6 ps with TNS -263 ps (record 28-grt).
 
 Checks
 ======

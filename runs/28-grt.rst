@@ -1,0 +1,75 @@
+==================================================
+Run 28: Global Route of the Rate RTL, Tables Apart
+==================================================
+
+.. sectnum::
+
+Reason
+======
+
+Commit 4426374 carries the rate changes of record 27-rtl-rates (the
+transmit writer's final queue, its precedence over the packer and the
+same-cell free order), link pin channels of 12 um instead of run 27's
+10.8 um, and 2.16 um between the two station tables, where runs 24 and 27
+each left their one routing violation (record 27-route). Its global-route
+database is the start of the next detailed route.
+
+Run
+===
+
+``make grt`` ran from an empty build folder on 8 flow threads and cores
+10 to 14, beside run 27's final stage and sign-off groups. The checkout was
+commit ff80c83 with the floorplan files of commit 4426374, which is the
+content of 4426374 for every stage up to global route. The run was
+restarted once at the floorplan stage, before any floorplan result
+existed, to take the final settings file. The table below sets it beside run 27.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Run 27, d2b9cd8
+     - Run 28, 4426374
+   * - Tree stage setup / TNS (ps)
+     - -22.74 / -255.3
+     - -11.60 / -29.5
+   * - Tree stage hold (ps)
+     - -17.7
+     - -36.7
+   * - Hold buffers of the tree stage
+     - 13,298
+     - 11,524
+   * - First global route, wire length
+     - 1,282,543 um
+     - 1,192,115 um
+   * - Before repair on global routes
+     - -83.7 ps, 670 endpoints
+     - -66.7 ps, 885 endpoints
+   * - After repair, setup / TNS (ps)
+     - -53.3 / -426.4, 72 endpoints
+     - -15.6 / -263.0, 51 endpoints
+   * - After repair, hold (ps)
+     - -6.7, 32 endpoints
+     - -4.0, 23 endpoints
+   * - Overflow
+     - 0
+     - 0
+   * - Area at global route
+     - 40,673 um2, 51%
+     - 40,804 um2, 51%
+
+The global-route stage reports::
+
+    [INFO FLW-0770] Before setup repair on global routes: setup -66.7 ps, 885 endpoints
+    [INFO FLW-0771] After setup repair on global routes: setup -15.6 ps TNS -263.0 ps, 51 endpoints; hold -4.0 ps, 23 endpoints
+
+``make maps`` on the database reads 0.92 in the fullest 10 um routing bin,
+at (120, 140) um on M2 where the second bank channel meets the link row,
+as in run 27, and 55% in the densest 10 um bin of cells.
+
+Not checked
+===========
+
+The failing paths were not traced, so it is not known which of the three
+changes moved which figure. The database has not been routed in detail.

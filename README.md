@@ -45,7 +45,7 @@ Run 21 (records 21-floorplan-density and 21-cts-common-trunk) changed the floorp
 Open, with the reasons in `signoff/pending` and `runs/`:
 
 - No routed database has been through the ECO stage, or through a full sign-off run since run 20. Run 27's ECO stage repaired setup to +0.3 ps and hold to +3.0 ps by its own reading, but its incremental route took 8 minutes for a tenth of its first iteration, whether it had 224 or 2,671 nets to route, and stopped at a scan-enable pin without an access point (DRT-1231), so it was stopped (record 27-eco). With 62 minutes to global route, 3 hours 8 minutes of routing and an ECO route of over an hour, `make signoff` from a clean checkout does not yet fit in one session. Slack, clocks and electrical stand in `signoff/pending` with run 20's figures; the DRC and LVS rows are gone, since both pass on run 27's layout (record 27-route). Antenna repair after routing stays off. The ECO switch is on, with a hold margin of 3 ps of its own.
-- The RTL of record 27-rtl-rates and the floorplan of commit `4426374` have not been through a route; their global route (from commit `4426374`) was running at this landing.
+- The RTL of record 27-rtl-rates and the floorplan of commit `4426374` went through global route in run 28: setup -15.6 ps (TNS -263 ps, 51 endpoints) and hold -4.0 ps, with no overflow (record 28-grt). That database has not been routed in detail.
 - Timing at global route in run 27: the worst paths are the manager's queue count into link bank 2's write data through a regular-Vt OA222x2 with 134 ps of slew (-53.3 ps), and the splitter's host data registers behind a BUFx16f with 47 fF (-39.3 ps). The repair's own last reading was -17.7 ps, and the second global route of the changed nets took it back to -53.3 ps. The transmit writer's beat count reaches the bank write data over a long wire behind a BUFx2.
 - The tree stage adds about 13,000 hold buffers, most of them on scan inputs, at a hold margin of 10 ps (record 27-grt-link-cluster); a smaller margin there was not tried.
 - Review row V1 is closed by a bound on the receive writer's precedence (commit `6301060`, record 23-rtl-arbiter), proved on the arbiter alone by `make arbiter-proof`. No bench run checks a bank wait or tells the bounded arbiter from the one before. The change went through global route in run 25.
@@ -54,7 +54,7 @@ Open, with the reasons in `signoff/pending` and `runs/`:
 - The alone run's bank-walk check, which catches the mutant of the receive writer's allocation rotation, rests on the start offsets at which the two writers meet on a bank; a change to the arbiter or to the cells held ahead can move them, and the check then fails (specification, section Bank walk of the writers).
 - The tap wires of the tree are not capped in length; the clock pins of the bank output gates see up to 162 ps of slew at SS. Sign-off's clock check reads register clock pins only.
 - The close's merge compare (review row T2) has no bench test that fails without it; the protocol model covers it.
-- Gatesim has not run on the current RTL since run 20, and the rate changes of record 27-rtl-rates have not been synthesized or timed; the bench now simulates about four times as many cycles, so the gatesim step of `make signoff` will take longer.
+- Gatesim has not run on the current RTL since run 20, and the rate changes of record 27-rtl-rates have been timed only at global route (run 28); the bench now simulates about four times as many cycles, so the gatesim step of `make signoff` will take longer.
 - The four-state simulation runs in Icarus on Verilog that Yosys elaborates from the RTL, because Icarus 13 rejects the variable indices into packed arrays of the buffer manager.
 - Sign-off's DRC ran on 168 of the die's 837 windows (its default draw), so its count covers a fifth of the die.
 
