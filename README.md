@@ -16,7 +16,7 @@ The figures below come from the runs named in the last column; `runs/runs.rst` l
 |---|---|---|---|
 | Clock | 941 ps at SS 0.63 V 100 C, 5% OCV, 30 ps setup uncertainty | run 27 (commit d2b9cd8): -53.3 ps (TNS -426 ps, 72 endpoints) at global route, -38.0 ps (TNS -54.3 ps, 6 endpoints) on the routed database by the ECO stage's extraction, +0.3 ps after its repair, whose route did not finish; at global route -168.1 ps in run 25 and -56.7 ps in run 22; run 20 after routing: -43.8 ps (86 endpoints); open | runs/27-grt-link-cluster, runs/27-eco, runs/25-grt-link-mux, runs/20 |
 | Hold | closed at SS and FF, 8 ps uncertainty | run 27: -6.7 ps (32 endpoints) at global route, -7.8 ps (37 endpoints) on the routed database by the ECO stage's extraction, +3.0 ps after its repair, whose route did not finish; run 20 after routing: -8.7 ps at FF (87 endpoints); open | runs/27-grt-link-cluster, runs/27-eco, runs/20 |
-| Size | about 50,000 cells (estimate), 23 SRAM macros | 76,642 cells after synthesis in run 21 (73,181 in run 20, where sign-off's size check passed), 23 macros | runs/21, runs/20 |
+| Size | about 50,000 cells (estimate), 23 SRAM macros | 81,065 cells after synthesis in run 28 (80,308 in run 27; 73,181 in run 20, where sign-off's size check passed), 23 macros | runs/28-grt, runs/20 |
 | Utilization | 46% at the start | 47.7% at the floorplan (run 27); 49.2% after routing (run 20) | runs/27-grt-link-cluster, runs/20 |
 | Outline and aspect | 1:1 to 1.25:1 | die 306.612 x 270.000 um, 1.136 | runs/20 |
 | Vt mix | SLVT at most 32% of cells | 5.7% of 94,328 cells after routing | runs/20 |
