@@ -59,7 +59,8 @@ existed, to take the final settings file. The table below sets it beside run 27.
      - 40,673 um2, 51%
      - 40,804 um2, 51%
 
-The global-route stage reports::
+Synthesis gave 81,065 cells, against 80,308 in run 27. The global-route
+stage reports::
 
     [INFO FLW-0770] Before setup repair on global routes: setup -66.7 ps, 885 endpoints
     [INFO FLW-0771] After setup repair on global routes: setup -15.6 ps TNS -263.0 ps, 51 endpoints; hold -4.0 ps, 23 endpoints
