@@ -149,11 +149,26 @@ and routing finds only the router's own violation. The two failures are
 the pending rows of run 20, which nothing fails any more, so both rows are
 removed and the routing row takes this figure.
 
+``signoff run --only parasitics,corners,slack,clocks,electrical`` on the
+same layout read::
+
+    OPEN  electrical   11 of 13 items passed, 285 s
+            fail slew/func/SS: 15 pins over; worst _098225_/C 0.3869 ns (at most 0.32), _098224_/Y 0.3728 ns (at most 0.32)
+    PASS  parasitics   3 of 3 items passed, 287 s
+    OPEN  slack        31 of 36 items passed, 289 s
+            fail setup/func/SS: -0.038006 ns (at least 0), u_manager.queue_count[1]$_SDFF_PP0_/QN to u_manager.link_bank[2].link_memory.u_macro/wd_in[13]; 6 of 39518 endpoints miss, by 0.05455 ns in all
+            fail hold/func/TT: -0.003137 ns (at least 0), reg_wdata[7] to u_regs.access_data[7]$_DFF_P_/D; 1 of 39518 endpoints miss, by 0.003137 ns in all
+            fail hold/func/FF: -0.008473 ns (at least 0), host_tx_data[107] to u_tx_writer.skid_entry[202]$_DFFE_PP_/D; 44 of 39518 endpoints miss, by 0.09803 ns in all
+    PASS  corners      11 of 11 items passed, 289 s
+
+The shift mode reads the same. Sign-off's setup equals the ECO stage's own
+reading before repair to 0.1 ps, and its hold at FF is 0.7 ps worse. The
+slack and electrical rows of the pending list take these figures.
+
 Not checked
 ===========
 
-Sign-off's other groups (timing, electrical, clocks, power, IR drop) have
-not read this layout, and DRC covered 168 of the die's 837 windows. The
-violation left is not yet removed. Antenna repair after routing stays off.
-The RTL of this run is that of commit d2b9cd8, before the rate changes of
-record 27-rtl-rates.
+Sign-off's clock, power and IR-drop groups have not read this layout, and
+DRC covered 168 of the die's 837 windows. The violation left is not yet
+removed. Antenna repair after routing stays off. The RTL of this run is
+that of commit d2b9cd8, before the rate changes of record 27-rtl-rates.

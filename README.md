@@ -14,8 +14,8 @@ The figures below come from the runs named in the last column; `runs/runs.rst` l
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock | 941 ps at SS 0.63 V 100 C, 5% OCV, 30 ps setup uncertainty | run 27 (commit d2b9cd8): -53.3 ps (TNS -426 ps, 72 endpoints) at global route, -38.0 ps (TNS -54.3 ps, 6 endpoints) on the routed database by the ECO stage's extraction, +0.3 ps after its repair, whose route did not finish; at global route -168.1 ps in run 25 and -56.7 ps in run 22; run 20 after routing: -43.8 ps (86 endpoints); open | runs/27-grt-link-cluster, runs/27-eco, runs/25-grt-link-mux, runs/20 |
-| Hold | closed at SS and FF, 8 ps uncertainty | run 27: -6.7 ps (32 endpoints) at global route, -7.8 ps (37 endpoints) on the routed database by the ECO stage's extraction, +3.0 ps after its repair, whose route did not finish; run 20 after routing: -8.7 ps at FF (87 endpoints); open | runs/27-grt-link-cluster, runs/27-eco, runs/20 |
+| Clock | 941 ps at SS 0.63 V 100 C, 5% OCV, 30 ps setup uncertainty | run 27 (commit d2b9cd8): -53.3 ps (TNS -426 ps, 72 endpoints) at global route; after routing, without the ECO, sign-off reads -38.0 ps (6 endpoints, -54.6 ps in all), and the ECO stage's repair reached +0.3 ps by its own reading but its route did not finish; run 28 (commit 4426374, rate RTL): -15.6 ps (TNS -263 ps, 51 endpoints) at global route; open | runs/27-route, runs/27-eco, runs/28-grt |
+| Hold | closed at SS and FF, 8 ps uncertainty | run 27: -6.7 ps (32 endpoints) at global route; after routing, without the ECO, sign-off reads -8.5 ps at FF (44 endpoints) and -3.1 ps at TT (one input), and the ECO stage's repair reached +3.0 ps by its own reading; run 28: -4.0 ps (23 endpoints) at global route; open | runs/27-route, runs/27-eco, runs/28-grt |
 | Size | about 50,000 cells (estimate), 23 SRAM macros | 81,065 cells after synthesis in run 28 (80,308 in run 27; 73,181 in run 20, where sign-off's size check passed), 23 macros | runs/28-grt, runs/20 |
 | Utilization | 46% at the start | 47.7% at the floorplan (run 27); 49.2% after routing (run 20) | runs/27-grt-link-cluster, runs/20 |
 | Outline and aspect | 1:1 to 1.25:1 | die 306.612 x 270.000 um, 1.136 | runs/20 |
@@ -44,7 +44,7 @@ Run 21 (records 21-floorplan-density and 21-cts-common-trunk) changed the floorp
 
 Open, with the reasons in `signoff/pending` and `runs/`:
 
-- No routed database has been through the ECO stage, or through a full sign-off run since run 20. Run 27's ECO stage repaired setup to +0.3 ps and hold to +3.0 ps by its own reading, but its incremental route took 8 minutes for a tenth of its first iteration, whether it had 224 or 2,671 nets to route, and stopped at a scan-enable pin without an access point (DRT-1231), so it was stopped (record 27-eco). With 62 minutes to global route, 3 hours 8 minutes of routing and an ECO route of over an hour, `make signoff` from a clean checkout does not yet fit in one session. Slack, clocks and electrical stand in `signoff/pending` with run 20's figures; the DRC and LVS rows are gone, since both pass on run 27's layout (record 27-route). Antenna repair after routing stays off. The ECO switch is on, with a hold margin of 3 ps of its own.
+- No routed database has been through the ECO stage, or through a full sign-off run since run 20. Run 27's ECO stage repaired setup to +0.3 ps and hold to +3.0 ps by its own reading, but its incremental route took 8 minutes for a tenth of its first iteration, whether it had 224 or 2,671 nets to route, and stopped at a scan-enable pin without an access point (DRT-1231), so it was stopped (record 27-eco). With 62 minutes to global route, 3 hours 8 minutes of routing and an ECO route of over an hour, `make signoff` from a clean checkout does not yet fit in one session. The DRC and LVS rows of `signoff/pending` are gone, since both pass on run 27's layout, and the slack and electrical rows take run 27's sign-off figures before any ECO: setup -38.0 ps at SS (6 endpoints), hold -8.5 ps at FF (44 endpoints) and 15 slew pins (record 27-route). The clocks row keeps run 20's figure. Antenna repair after routing stays off. The ECO switch is on, with a hold margin of 3 ps of its own.
 - The RTL of record 27-rtl-rates and the floorplan of commit `4426374` went through global route in run 28: setup -15.6 ps (TNS -263 ps, 51 endpoints) and hold -4.0 ps, with no overflow (record 28-grt). That database has not been routed in detail.
 - Timing at global route in run 27: the worst paths are the manager's queue count into link bank 2's write data through a regular-Vt OA222x2 with 134 ps of slew (-53.3 ps), and the splitter's host data registers behind a BUFx16f with 47 fF (-39.3 ps). The repair's own last reading was -17.7 ps, and the second global route of the changed nets took it back to -53.3 ps. The transmit writer's beat count reaches the bank write data over a long wire behind a BUFx2.
 - The tree stage adds about 13,000 hold buffers, most of them on scan inputs, at a hold margin of 10 ps (record 27-grt-link-cluster); a smaller margin there was not tried.
