@@ -160,15 +160,18 @@ same layout read::
             fail hold/func/TT: -0.003137 ns (at least 0), reg_wdata[7] to u_regs.access_data[7]$_DFF_P_/D; 1 of 39518 endpoints miss, by 0.003137 ns in all
             fail hold/func/FF: -0.008473 ns (at least 0), host_tx_data[107] to u_tx_writer.skid_entry[202]$_DFFE_PP_/D; 44 of 39518 endpoints miss, by 0.09803 ns in all
     PASS  corners      11 of 11 items passed, 289 s
+    FAIL  clocks       10 of 11 items passed, 987 s
+            fail pending/*: nothing fails under the pending row aare_amsdu:clocks: remove the row
 
-The shift mode reads the same. Sign-off's setup equals the ECO stage's own
+The shift mode reads the same, and the clock check passes apart from run
+20's pending row, which is removed. Sign-off's setup equals the ECO stage's own
 reading before repair to 0.1 ps, and its hold at FF is 0.7 ps worse. The
 slack and electrical rows of the pending list take these figures.
 
 Not checked
 ===========
 
-Sign-off's clock, power and IR-drop groups have not read this layout, and
+Sign-off's power and IR-drop groups have not read this layout, and
 DRC covered 168 of the die's 837 windows. The violation left is not yet
 removed. Antenna repair after routing stays off. The RTL of this run is
 that of commit d2b9cd8, before the rate changes of record 27-rtl-rates.

@@ -44,7 +44,7 @@ Run 21 (records 21-floorplan-density and 21-cts-common-trunk) changed the floorp
 
 Open, with the reasons in `signoff/pending` and `runs/`:
 
-- No routed database has been through the ECO stage, or through a full sign-off run since run 20. Run 27's ECO stage repaired setup to +0.3 ps and hold to +3.0 ps by its own reading, but its incremental route took 8 minutes for a tenth of its first iteration, whether it had 224 or 2,671 nets to route, and met a scan-enable pin without an access point (DRT-1231), so it was stopped (record 27-eco). With 62 minutes to global route, 3 hours 8 minutes of routing and an ECO route of over an hour, `make signoff` from a clean checkout does not yet fit in one session. The DRC and LVS rows of `signoff/pending` are gone, since both pass on run 27's layout, and the slack and electrical rows take run 27's sign-off figures before any ECO: setup -38.0 ps at SS (6 endpoints), hold -8.5 ps at FF (44 endpoints) and 15 slew pins (record 27-route). The clocks row keeps run 20's figure. Antenna repair after routing stays off. The ECO switch is on, with a hold margin of 3 ps of its own.
+- No routed database has been through the ECO stage, or through a full sign-off run since run 20. Run 27's ECO stage repaired setup to +0.3 ps and hold to +3.0 ps by its own reading, but its incremental route took 8 minutes for a tenth of its first iteration, whether it had 224 or 2,671 nets to route, and met a scan-enable pin without an access point (DRT-1231), so it was stopped (record 27-eco). With 62 minutes to global route, 3 hours 8 minutes of routing and an ECO route of over an hour, `make signoff` from a clean checkout does not yet fit in one session. The DRC and LVS rows of `signoff/pending` are gone, since both pass on run 27's layout, and the slack and electrical rows take run 27's sign-off figures before any ECO: setup -38.0 ps at SS (6 endpoints), hold -8.5 ps at FF (44 endpoints) and 15 slew pins (record 27-route). Sign-off's clock check passes on run 27's layout too, so the clocks row is gone as well. Antenna repair after routing stays off. The ECO switch is on, with a hold margin of 3 ps of its own.
 - The RTL of record 27-rtl-rates and the floorplan of commit `4426374` went through global route in run 28: setup -15.6 ps (TNS -263 ps, 51 endpoints) and hold -4.0 ps, with no overflow (record 28-grt). That database has not been routed in detail.
 - Timing at global route in run 27: the worst paths are the manager's queue count into link bank 2's write data through a regular-Vt OA222x2 with 134 ps of slew (-53.3 ps), and the splitter's host data registers behind a BUFx16f with 47 fF (-39.3 ps). The repair's own last reading was -17.7 ps, and the second global route of the changed nets took it back to -53.3 ps. The transmit writer's beat count reaches the bank write data over a long wire behind a BUFx2.
 - The tree stage adds about 13,000 hold buffers, most of them on scan inputs, at a hold margin of 10 ps (record 27-grt-link-cluster); a smaller margin there was not tried.
@@ -79,7 +79,7 @@ Open, with the reasons in `signoff/pending` and `runs/`:
 
 `build/` is not part of the repository; every result is rebuilt from the committed files.
 
-The SDC sets no slew limit on clock paths, so the project has no clock slew script of its own. Sign-off's clocks check measures clock slew at every register clock pin against its own 60 ps limit, and failed it on 11 pins in run 20 (`signoff/pending`).
+The SDC sets no slew limit on clock paths, so the project has no clock slew script of its own. Sign-off's clocks check measures clock slew at every register clock pin against its own 60 ps limit, and failed it on 11 pins in run 20; on run 27's routed layout it passes (record 27-route).
 
 ## Tools
 
