@@ -10,7 +10,7 @@ The RTL is frozen at commit `3ca516d`, with the outline of the specification (se
 
 ## Targets and results
 
-The figures below come from the runs named in the last column; `runs/runs.rst` lists every run with its commit. Run 20 is the last full pass: `make signoff SIGNOFF_FLAGS=--record` in a clean clone of commit `a7ed6ee`, synthesis to GDS, the hand-off views, the full `signoff run` and the project's own checks. It ended in SIGNOFF OPEN (21 passed; open: routing, drc, lvs, slack, clocks, electrical, goals), so the design is **not signed off**. Run 27 (commit `d2b9cd8`, records 27-grt-link-cluster, 27-route and 27-eco) stands the four link banks side by side and went from an empty build folder through global route (62 minutes on 8 threads) and the detailed route (3 hours 8 minutes on 14 threads, 15 iterations) in one session, ending with one violation by the router's count. Its ECO stage read setup -38.0 ps on 6 endpoints and hold -7.8 ps on 37 on the routed database and repaired both, but its incremental route would have taken over an hour and was stopped, so the ECO left no database. Sign-off's routing, DRC and LVS groups read run 27's final layout without the ECO: LVS and DRC (168 of 837 windows) pass, and routing finds only the router's one violation. The RTL of run 27 predates the rate changes of record 27-rtl-rates. Run 24 (commit `a3d586c`) was the first route to finish, on run 21's RTL and floorplan. The throughput, coverage and mutant figures come from `signoff run --only lock,design,bench,mutants,coverage` on commit `ff80c83`, with the RTL of record 27-rtl-rates (`runs/signoff.csv` still holds run 20's bench figures), and the bench takes each rate as the lowest over fixed draws (specification, section Verification).
+The figures below come from the runs named in the last column; `runs/runs.rst` lists every run with its commit. Run 20 is the last full pass: `make signoff SIGNOFF_FLAGS=--record` in a clean clone of commit `a7ed6ee`, synthesis to GDS, the hand-off views, the full `signoff run` and the project's own checks. It ended in SIGNOFF OPEN (21 passed; open: routing, drc, lvs, slack, clocks, electrical, goals), so the design is **not signed off**. Run 27 (commit `d2b9cd8`, records 27-grt-link-cluster, 27-route and 27-eco) stands the four link banks side by side and went from an empty build folder through global route (62 minutes on 8 threads) and the detailed route (3 hours 8 minutes on 14 threads, 15 iterations) in one session, ending with one violation by the router's count. Its ECO stage read setup -38.0 ps on 6 endpoints and hold -7.8 ps on 37 on the routed database and repaired both, but its incremental route would have taken over an hour and was stopped, so the ECO left no database. Sign-off's routing, DRC, LVS, timing and clock groups read run 27's final layout without the ECO: LVS, DRC (168 of 837 windows) and the clock check pass, routing finds only the router's one violation, setup reads -38.0 ps at SS and hold -8.5 ps at FF, and 15 pins exceed the slew limit. The RTL of run 27 predates the rate changes of record 27-rtl-rates. Run 24 (commit `a3d586c`) was the first route to finish, on run 21's RTL and floorplan. The throughput, coverage and mutant figures come from `signoff run --only lock,design,bench,mutants,coverage` on commit `ff80c83`, with the RTL of record 27-rtl-rates (`runs/signoff.csv` still holds run 20's bench figures), and the bench takes each rate as the lowest over fixed draws (specification, section Verification).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
