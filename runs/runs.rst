@@ -577,6 +577,15 @@ utilization of the core. Each run has its own record, named by its number.
      - \-
      - 1 (router's count)
      - \-
+   * - 27-eco, stopped in its route
+     - d2b9cd8
+     - eco
+     - +0.3 by its own repair
+     - \-
+     - +3.0 by its own repair
+     - \-
+     - \-
+     - \-
    * - 28-grt
      - 4426374
      - grt
@@ -639,7 +648,9 @@ side and reads -53.3 ps with TNS -426 ps at global route (record
 27-grt-link-cluster). Its database went to the detailed router in the
 same session, which ended after 15 iterations and 3 hours 8 minutes with
 the one violation of run 24 at the same corner of the station tables
-(record 27-route). Run 28 takes the rate RTL of record 27-rtl-rates, 12 um
+(record 27-route). Its ECO stage repaired setup and hold by its own
+reading, but its incremental route was stopped in its first iteration and
+left no database (record 27-eco). Run 28 takes the rate RTL of record 27-rtl-rates, 12 um
 link pin channels and the station tables 2.16 um apart through global
 route, which reads -15.6 ps with TNS -263 ps (record 28-grt).
 
