@@ -13,11 +13,11 @@ PYTHON        ?= python3
 RUN           ?=
 
 .PHONY: help ci test cases-index bench mutants coverage function model early \
-        check-floorplan check-layout maps picture fourstate latency mutant-proof arbiter-proof targets scan-shift checks \
+        check-floorplan check-layout maps picture fourstate latency mutant-proof arbiter-proof units targets scan-shift checks \
         ir ir-power ir-grid signoff docs
 
 help:
-	@echo "make ci          what CI runs: bench, mutants, flow to placement, early sign-off, floorplan check"
+	@echo "make ci          what CI runs: bench, mutants, unit benches, flow to placement, early sign-off, floorplan check"
 	@echo "make bench       bench on the RTL (signoff groups lock, design, bench)"
 	@echo "make model       Murphi protocol models (outside CI)"
 	@echo "make place       synthesis, floorplan and global placement"
@@ -96,7 +96,12 @@ arbiter-proof:
 	mkdir -p build/formal
 	cd tests/formal && sby -f --sequential --prefix ../../build/formal/arbiter_bound arbiter_bound.sby bound cover
 
-checks: fourstate latency mutant-proof arbiter-proof
+# The buffer manager and the packer alone, each against its own wait in the
+# free order of a cell, which no top-level run reaches
+units:
+	$(PYTHON) scripts/unit_benches.py
+
+checks: fourstate latency mutant-proof arbiter-proof units
 
 # ---- Analyses ---------------------------------------------------------------
 
@@ -145,18 +150,19 @@ scan-shift: final
 signoff: final views
 	status=0; \
 	$(SIGNOFF) --out $(SIGNOFF_OUT)/full -j 8 $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) --no-print-directory -k fourstate latency mutant-proof arbiter-proof scan-shift targets check-layout budgets || status=1; \
+	$(MAKE) --no-print-directory -k fourstate latency mutant-proof arbiter-proof units scan-shift targets check-layout budgets || status=1; \
 	$(PYTHON) scripts/check_abstract.py build/views/aare_amsdu.lef build/flow/final.odb --pins build/views/aare_amsdu_pins.csv || status=1; \
 	exit $$status
 
 # ---- Continuous integration -------------------------------------------------
 
-# The function groups and the flow to placement share no file, so they run
-# side by side. The function log follows the flow's. make -j is not used,
-# because it would pass its job slots on to the flow's own make.
+# The function groups, followed by the unit benches, and the flow to placement
+# share no file, so they run side by side. The function log follows the
+# flow's. make -j is not used, because it would pass its job slots on to the
+# flow's own make.
 ci:
 	@mkdir -p build
-	$(MAKE) --no-print-directory function > build/ci-function.log 2>&1 & function=$$!; \
+	{ $(MAKE) --no-print-directory function && $(MAKE) --no-print-directory units; } > build/ci-function.log 2>&1 & function=$$!; \
 	$(MAKE) --no-print-directory place; place=$$?; \
 	wait $$function; status=$$?; \
 	cat build/ci-function.log; \
