@@ -468,14 +468,26 @@ flow checks that cover them.
        ``sec_tx`` data within their first 3,800 cycles.
      - medium
      - The free order holds, and either wait alone is enough. The fault is
-       in coverage, since no committed test reaches either wait, the
-       counterexample of ``FREE_WAITS_READ`` has no test, and a mutant that
-       removes either wait cannot be caught by the bench. A test-only delay
-       of the link reads, or a test of the buffer manager alone, would
-       cover both. Neither is added here.
-     - Protocol model variant ``FREE_WAITS_READ`` (``make model``) only.
-       The delayed-read runs of ``stress``, ``queue_race``, ``alone`` and
-       ``workload`` used copies of the RTL that are not committed.
+       in coverage, since no committed test reached either wait, the
+       counterexample of ``FREE_WAITS_READ`` had no test, and a mutant that
+       removes either wait cannot be caught by the bench. Because either
+       wait alone keeps the order, no run at the block's ports can fail
+       without one of them. Each wait now has a unit bench (specification,
+       section Unit benches). The buffer manager's bench queues a free
+       behind a held link read of its own cell, and the packer's bench
+       delays its link reads. Sign-off's mutant check does not count them,
+       because it inserts its mutants in a flattened copy of the top.
+     - ``make units`` on commit 5de36bb. The buffer manager's bench passes
+       its 16 cases, and fails on copies of the RTL without the compare: in
+       all 16 with both clients' compares removed, in the 8 of the client
+       concerned with only the packer's or only the splitter's removed, and
+       in the 8 in which the read stands second with only the queue's head
+       compared. The packer's bench passes 400 A-MSDUs (6,303 cells), in
+       which 2,872 cells had their last beat read before their link entry
+       returned, and fails on a copy without the packer's hold, first with
+       "free of cell 403 while its link read is outstanding" at cycle
+       5,452. The copies are not committed. Protocol model variant
+       ``FREE_WAITS_READ`` (``make model``) covers the order as well.
    * - W6
      - The splitter's frees are outside the models. A splitter free is
        queued at the grant of a cell's last beat read, which is issued

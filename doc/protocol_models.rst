@@ -194,7 +194,8 @@ scheduler offers the walked station again during its walk. The free order
 comes after it. Its counterexample needs a client that queues a free of a
 cell while its link read of that cell is still queued, which neither the
 packer nor the splitter of the RTL does, so no bench run or case covers it.
-The counterexamples are listed below.
+The unit bench of the buffer manager queues such frees at the manager's
+ports (section Unit benches). The counterexamples are listed below.
 
 .. list-table:: Counterexamples
    :header-rows: 1
@@ -276,7 +277,7 @@ The counterexamples are listed below.
        granted while the read still waits, and writes a free-list entry
        into A. The read then reaches a freed cell.
      - 24 to 36
-     - None
+     - Unit bench ``aare_buffer_manager_tb``
 
 Both cases run in the bench's ``cases`` run (section Generated cases),
 and pass with any one of the three waits of the open and the close removed

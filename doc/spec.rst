@@ -1569,4 +1569,52 @@ first with ``sec_tx_ready`` at 1 and then with it low in stretches of up to
 behind them. Each A-MSDU must match the reference model's beats exactly in
 both passes.
 
+Unit benches
+------------
+
+The free order of a cell (section Link merges and the pending-update
+compare) has two waits: the packer holds a free behind its own outstanding
+link read, and the manager holds a free behind a queued read of the same
+cell. Either alone keeps the read ahead of the free, so no run at the
+block's ports can fail without one of them, and neither acts in the
+testbench's runs. Each wait therefore has a unit bench, which drives its
+unit at the unit's own ports and judges it by the unit's own rule, as
+listed below. ``make units`` builds both with Verilator and runs them, and
+CI runs it after the function groups. They are not registered with
+sign-off, which inserts its mutants in a flattened copy of the top, so a
+bench of one unit would never simulate a mutant.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 44 40
+
+   * - Bench
+     - Traffic
+     - Fails when
+   * - ``aare_buffer_manager_tb``
+     - For each client (packer and splitter), quad and place in the client's
+       two-entry read queue (head or second), two fresh cells get their link
+       entries through the writer's link queue. A walker read then holds the
+       quad's link bank while the client queues a read of one cell (behind
+       a read of the other when it is to stand second) and that cell's
+       free, and releases the bank three cycles later. The write was the
+       bank's last grant, so round robin alone would grant the free first.
+       There are 16 cases.
+     - A read returns anything but the written entry, a read is served
+       while the walker holds the bank, the cell holds no free-list entry
+       of its quad after the free, or the used counts differ from the
+       cells that were freed
+   * - ``aare_agg_packer_tb``
+     - 400 A-MSDUs of 1 to 4 MSDUs of 13 to 2,316 bytes, in five phases of
+       80. Cells are taken in turn from a pool to which freed cells return.
+       Link reads are accepted in 15% to 100% of cycles and answered 2 to
+       42 edges later, beat reads are granted in 70% to 100% of cycles with
+       data 5 edges after the grant, and frees and ``sec_tx`` are accepted
+       in 60% to 100% of cycles. A free overwrites the cell's link entry at
+       once.
+     - A free of a cell whose link read is queued or outstanding, a read of
+       a freed cell, a free before the cell's last beat read, a byte, flag
+       or sideband field of ``sec_tx`` that differs from the A-MSDU format,
+       or a run in which no cell's last beat is read before its link entry
+
 .. include:: protocol_models.rst

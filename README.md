@@ -50,7 +50,7 @@ Open, with the reasons in `signoff/pending` and `runs/`:
 - The tree stage adds about 13,000 hold buffers, most of them on scan inputs, at a hold margin of 10 ps (record 27-grt-link-cluster); a smaller margin there was not tried.
 - Review row V1 is closed by a bound on the receive writer's precedence (commit `6301060`, record 23-rtl-arbiter), proved on the arbiter alone by `make arbiter-proof`. No bench run checks a bank wait or tells the bounded arbiter from the one before. The change went through global route in run 25.
 - 96-byte frames on all four streams reach 81.33% on host_rx (lowest of 32 draws). On 98-byte MPDUs host_rx can reach at most 87.5% of the sec_rx rate, so 85% needs the splitter to read in 97.1% of the cycles, against 92.5% at the worst draw (record 27-rtl-rates); no receive-path change tried reached it.
-- Review row W5: no bench test reaches either wait of the new free order (the packer's own hold of a free and the manager's same-cell compare), so a mutant that removes one of them cannot be caught by the bench; the protocol model's variant covers the order.
+- Review row W5: either wait of the free order (the packer's own hold of a free and the manager's same-cell compare) keeps the order alone, so no bench run at the block's ports fails without one of them. Each has a unit bench that fails without it (`make units`, in CI), but sign-off's mutant check does not count them, because it mutates a flattened copy of the top.
 - The alone run's bank-walk check, which catches the mutant of the receive writer's allocation rotation, rests on the start offsets at which the two writers meet on a bank; a change to the arbiter or to the cells held ahead can move them, and the check then fails (specification, section Bank walk of the writers).
 - The tap wires of the tree are not capped in length; the clock pins of the bank output gates see up to 162 ps of slew at SS. Sign-off's clock check reads register clock pins only.
 - The close's merge compare (review row T2) has no bench test that fails without it; the protocol model covers it.
@@ -60,7 +60,7 @@ Open, with the reasons in `signoff/pending` and `runs/`:
 
 ## Use
 
-`make ci` is the test command; `.ci/run` installs what it needs and calls it. It runs the bench, mutants and coverage through `signoff` beside the flow through global placement, then `signoff run --early` on the placed database and the project's floorplan check. Its last rehearsal, in a clean clone of commit `3f1341d` with an empty HOME, passed in 35.0 minutes, well over the 20-minute aim, with the two parts one after the other: the function groups took about 7 minutes and synthesis, floorplan and placement about 25 on 8 threads. In run 27 synthesis to placement took about 16 minutes on 8 threads, and the function groups 20 minutes on one core; the side-by-side order has not been timed in CI yet.
+`make ci` is the test command; `.ci/run` installs what it needs and calls it. It runs the bench, mutants and coverage through `signoff`, and then the unit benches, beside the flow through global placement, then `signoff run --early` on the placed database and the project's floorplan check. Its last rehearsal, in a clean clone of commit `3f1341d` with an empty HOME, passed in 35.0 minutes, well over the 20-minute aim, with the two parts one after the other: the function groups took about 7 minutes and synthesis, floorplan and placement about 25 on 8 threads. In run 27 synthesis to placement took about 16 minutes on 8 threads, and the function groups 20 minutes on one core; the side-by-side order has not been timed in CI yet.
 
 | Command | What it does |
 |---|---|
@@ -72,6 +72,7 @@ Open, with the reasons in `signoff/pending` and `runs/`:
 | `make budgets` | the port budgets timed on each corner's pair of timing models against the block's own timing, on every port edge |
 | `make ir` | static IR drop under a stated corner, activity and macro power (`IR_CORNER`, `IR_ACTIVITY`, `IR_MACROS`) |
 | `make signoff` | every stage to GDS, the views, the full `signoff run` and the project's checks; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
+| `make units` | unit benches of the buffer manager and the packer on the free order of a cell (Verilator) |
 | `make fourstate`, `make latency`, `make mutant-proof`, `make arbiter-proof`, `make scan-shift`, `make targets`, `make check-layout` | the project's own checks; `make latency RUN=N` names the run in the table |
 | `make maps` | congestion and cell density maps of the global-route database, with the fullest 10 um bins, under `build/maps` (the pictures in `runs/` are these, scaled with ImageMagick) |
 | `make picture` | the routed layout picture, scaled from the flow's final report to `build/route.png` |
