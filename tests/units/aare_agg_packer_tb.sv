@@ -169,7 +169,6 @@ module aare_agg_packer_tb;
   cell_state_t  cell_state  [CELLS];
   int           beats_owed  [CELLS];
   int           beats_read  [CELLS];
-  int           cell_amsdu  [CELLS];
   int           free_pool   [$];
   int           cells_taken = 0;
   int           cells_freed = 0;
@@ -185,7 +184,7 @@ module aare_agg_packer_tb;
   int pushed    = 0;
   int delivered = 0;
 
-  function automatic int take_cell(int amsdu);
+  function automatic int take_cell();
     int cell_id;
 
     cell_id = free_pool.pop_front();
@@ -193,7 +192,6 @@ module aare_agg_packer_tb;
       fail($sformatf("pool gave cell %0d in use", cell_id));
     end
     cell_state[cell_id] = CELL_WRITTEN;
-    cell_amsdu[cell_id] = amsdu;
     cells_taken++;
     return cell_id;
   endfunction
@@ -211,8 +209,7 @@ module aare_agg_packer_tb;
   // A-MSDU built as the cell writer and the walker would leave it: cells of
   // every frame with FIRST, MID and LAST entries or one SINGLE entry, and a
   // descriptor naming the head, the frame count and the length
-  task automatic build_amsdu(int amsdu, output logic [9:0] head, output int frames, output int length,
-                             output logic [3:0] tid);
+  task automatic build_amsdu(output logic [9:0] head, output int frames, output int length, output logic [3:0] tid);
     byte unsigned stream [$];
     int           lengths [4];
     int           firsts [4];
@@ -225,7 +222,7 @@ module aare_agg_packer_tb;
     // Cells first, so that each LAST or SINGLE entry can name the next frame
     for (int f = 0; f < frames; f++) begin
       lengths[f] = frame_length();
-      for (int c = 0; c < (lengths[f] + 63) / 64; c++) cells[f].push_back(take_cell(amsdu));
+      for (int c = 0; c < (lengths[f] + 63) / 64; c++) cells[f].push_back(take_cell());
       firsts[f] = cells[f][0];
     end
 
@@ -261,7 +258,7 @@ module aare_agg_packer_tb;
       if (count == 1) begin
         link_entry[cells[f][0]] = {2'd3, 4'd0, 4'(tid), 12'(lengths[f]), 10'(next_frame)};
       end else begin
-        link_entry[cells[f][0]]         = {2'd1, 6'(rand32()), 4'(tid), 10'(cells[f][count - 1]), 10'(cells[f][1])};
+        link_entry[cells[f][0]]         = {2'd1, 6'd0, 4'(tid), 10'(cells[f][count - 1]), 10'(cells[f][1])};
         link_entry[cells[f][count - 1]] = {2'd2, 8'd0, 12'(lengths[f]), 10'(next_frame)};
         for (int c = 1; c < count - 1; c++) link_entry[cells[f][c]] = {22'd0, 10'(cells[f][c + 1])};
       end
@@ -308,7 +305,7 @@ module aare_agg_packer_tb;
         logic [47:0] pn;
         logic [7:0]  station;
 
-        build_amsdu(pushed, head, frames, length, tid);
+        build_amsdu(head, frames, length, tid);
         pn      = {16'(rand32()), rand32()};
         station = 8'(rand32());
         expect_pn.push_back(pn);
