@@ -477,17 +477,19 @@ flow checks that cover them.
        behind a held link read of its own cell, and the packer's bench
        delays its link reads. Sign-off's mutant check does not count them,
        because it inserts its mutants in a flattened copy of the top.
-     - ``make units`` on commit 5de36bb. The buffer manager's bench passes
+     - ``make units`` on commit f7192cb. The buffer manager's bench passes
        its 16 cases, and fails on copies of the RTL without the compare: in
        all 16 with both clients' compares removed, in the 8 of the client
        concerned with only the packer's or only the splitter's removed, and
        in the 8 in which the read stands second with only the queue's head
-       compared. The packer's bench passes 400 A-MSDUs (6,303 cells), in
-       which 2,872 cells had their last beat read before their link entry
+       compared. The packer's bench passes 400 A-MSDUs (6,306 cells), in
+       which 2,850 cells had their last beat read before their link entry
        returned, and fails on a copy without the packer's hold, first with
-       "free of cell 403 while its link read is outstanding" at cycle
-       5,452. The copies are not committed. Protocol model variant
-       ``FREE_WAITS_READ`` (``make model``) covers the order as well.
+       "free of cell 223 while its link read is outstanding" at cycle
+       4,685. With every link read answered at once, no cell waits and the
+       bench fails its own check that the hold is reached. The copies are
+       not committed. Protocol model variant ``FREE_WAITS_READ`` (``make
+       model``) covers the order as well.
    * - W6
      - The splitter's frees are outside the models. A splitter free is
        queued at the grant of a cell's last beat read, which is issued
