@@ -524,7 +524,8 @@ Both clients free a cell only after its link read has returned, since the
 packer holds such a free back and the splitter reads the last beat of a
 cell only once the next cell is known. The compare is therefore the
 order's safeguard, and held no free in the bench runs probed for it
-(record 27-rtl-rates).
+(record 27-rtl-rates). Each of the two waits is tested alone by a unit
+bench (section Unit benches).
 
 Scheduler and walker
 --------------------
