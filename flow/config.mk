@@ -148,6 +148,9 @@ export AARE_ROUTE_THREADS            = 14
 # route again.
 export AARE_ECO                      = 1
 export AARE_ECO_HOLD_MARGIN          = 3
+# Nets with a shape within this many microns of a changed cell are routed
+# again. The rest stay as they are (eco_hold.tcl).
+export AARE_ECO_ROUTE_MARGIN         = 1.0
 
 # ---- Final ------------------------------------------------------------------
 

@@ -4,6 +4,7 @@
 # =============================================================================
 
 source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(AARE_SCRIPTS)/eco_hold.tcl
 
 # ---- Procedures -------------------------------------------------------------
 
@@ -103,6 +104,27 @@ proc count_violations {file} {
   return $count
 }
 
+# Cells added, resized or moved since the snapshot
+proc changed_cells {} {
+  global cells_before
+  set changed {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq [cell_state $inst]} continue
+    lappend changed $inst
+  }
+  return $changed
+}
+
+proc route_held {command} {
+  eco_hold_nets [changed_cells] [ord::microns_to_dbu $::env(AARE_ECO_ROUTE_MARGIN)]
+  set failed [catch {uplevel #0 $command} message]
+  eco_release_nets
+  if {$failed} {
+    error $message
+  }
+}
+
 # The router can stop on a pin without access point (DRT-1231) of a net
 # that the ECO did not touch. That net's wire is removed and the router
 # runs once more.
@@ -110,10 +132,10 @@ proc route_and_check {} {
   global route_args reports
   set drc_report $reports/5_route_eco_drc.rpt
   set route_log  $reports/5_route_eco_drt.log
-  set command    [list detailed_route -output_drc $drc_report -verbose 1 {*}$route_args]
+  set command    [list tee -file $route_log [list detailed_route -output_drc $drc_report -verbose 1 {*}$route_args]]
   file delete $drc_report
 
-  if {[catch {tee -file $route_log $command} message]} {
+  if {[catch {route_held $command} message]} {
     if {$message ne "DRT-1231"} {
       error $message
     }
@@ -125,7 +147,7 @@ proc route_and_check {} {
       destroy_wire $net
     }
     utl::warn FLW 808 "DRT-1231 on [dict size $nets] nets, routed again without their wires: [dict keys $nets]"
-    detailed_route -output_drc $drc_report -verbose 1 {*}$route_args
+    route_held [list detailed_route -output_drc $drc_report -verbose 1 {*}$route_args]
   }
 
   if {![file exists $drc_report]} {
