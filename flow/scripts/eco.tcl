@@ -162,6 +162,72 @@ proc route_and_check {} {
   }
 }
 
+# Pins over their slew limit in any corner
+proc slew_violators {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^\s*(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> pin]} {
+      dict set pins $pin 1
+    }
+  }
+  return [dict keys $pins]
+}
+
+# The driver of each violating net takes the next wider cell of its own
+# function and Vt. Kit cells differ only in the drive strength of the name
+# (INVx2, INVx3), and the equivalence search of the timer crashed here.
+proc cell_family {name} {
+  if {[regexp {^(.+?)x(p?[0-9]+(p[0-9]+)?f?)_(ASAP7_.*)$} $name -> function drive fraction kind]} {
+    return $function,$kind
+  }
+  return ""
+}
+
+proc size_up_slew_drivers {} {
+  set families {}
+  foreach library [[ord::get_db] getLibs] {
+    foreach master [$library getMasters] {
+      set name [$master getName]
+      if {[lsearch -glob -inline $::env(DONT_USE_CELLS) $name] ne ""} continue
+      set family [cell_family $name]
+      if {$family ne ""} {
+        dict lappend families $family [list [$master getWidth] $name]
+      }
+    }
+  }
+
+  set drivers {}
+  foreach name [slew_violators] {
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} continue
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} continue
+    foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+      set cell [get_cells -of_objects $driver]
+      dict set drivers [get_full_name $cell] $cell
+    }
+  }
+
+  set sized 0
+  dict for {inst_name cell} $drivers {
+    set master [[sta::sta_to_db_inst $cell] getMaster]
+    set family [cell_family [$master getName]]
+    if {$family eq "" || ![dict exists $families $family]} continue
+    foreach candidate [lsort -integer -index 0 [dict get $families $family]] {
+      lassign $candidate width name
+      if {$width > [$master getWidth]} {
+        replace_cell $cell $name
+        incr sized
+        break
+      }
+    }
+  }
+  return $sized
+}
+
 # ---- Routed database --------------------------------------------------------
 
 load_design 5_route.odb 5_route.sdc
@@ -231,6 +297,13 @@ global_route -start_incremental
 # Setup moves that rebuild a net need its global route, which the routed
 # database keeps incomplete (RSZ-0074, with -skip_buffering too). Setup is
 # repaired by sizing, Vt swap and pin swap alone.
+# A larger driver loads the net before it, so the sizing runs in rounds
+for {set round 0} {$round < 4 && [llength [slew_violators]]} {incr round} {
+  set sized [size_up_slew_drivers]
+  utl::info FLW 815 "Slew round $round: $sized drivers sized up, [llength [slew_violators]] pins over their limit left"
+  if {!$sized} break
+}
+
 repair_timing -setup -setup_margin 0 -repair_tns 100 \
   -sequence sizeup,swap,vt_swap -skip_last_gasp -verbose
 
