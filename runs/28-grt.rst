@@ -69,6 +69,28 @@ stage reports::
 at (120, 140) um on M2 where the second bank channel meets the link row,
 as in run 27, and 55% in the densest 10 um bin of cells.
 
+Gate-level simulation
+=====================
+
+``signoff run --only gatesim -D flow=FOLDER`` ran on this run's build
+folder, on one core, after the route of the next section had started. All
+twelve bench runs pass on the synthesized netlist from each of the three
+random starts and from all ones, in 1,278 s. The final netlist's half of
+the check failed, since no final database exists yet::
+
+    error final/build: files.odb: there is no file .../flow/final.odb
+
+Route
+=====
+
+``make route`` started from this database on 14 threads and cores 0 to
+13. Iteration 0 ended with 34,306 violations after 45 min 20 s, against
+36,624 after 48 min 51 s in run 27. During iteration 1 the kernel's
+out-of-memory killer stopped the router at 1 h 36 min, when it held 37.6
+GB and smaller jobs were started beside it on the last core. The route
+was started again from the same database, with nothing else of size
+beside it.
+
 Not checked
 ===========
 

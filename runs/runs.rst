@@ -595,6 +595,15 @@ utilization of the core. Each run has its own record, named by its number.
      - 0
      - \-
      - 40,804 um2, 51%
+   * - 28-route, stopped by the kernel
+     - 4426374
+     - route, iteration 1
+     - \-
+     - \-
+     - \-
+     - \-
+     - 34,306 after iteration 0 (router's count)
+     - \-
 
 Runs 07 and 08 place the RTL that followed the clock-tree and global-route
 findings of runs 05 and 06. Run 08 is the placement of the CI rehearsal of
@@ -652,7 +661,11 @@ the one violation of run 24 at the same corner of the station tables
 reading, but its incremental route was stopped in its first iteration and
 left no database (record 27-eco). Run 28 takes the rate RTL of record 27-rtl-rates, 12 um
 link pin channels and the station tables 2.16 um apart through global
-route, which reads -15.6 ps with TNS -263 ps (record 28-grt).
+route, which reads -15.6 ps with TNS -263 ps (record 28-grt). Its
+detailed route was stopped by the kernel's out-of-memory killer in
+iteration 1 and started again (record 28-grt). Record 28-eco-hold shows
+that the router's ECO route redid the whole die and how the ECO stage now
+holds the nets away from its changes.
 
 Checks
 ======

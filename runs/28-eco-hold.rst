@@ -1,0 +1,123 @@
+===================================================
+Run 28: ECO Route with the Untouched Nets Held
+===================================================
+
+.. sectnum::
+
+Cause
+=====
+
+Run 27's ECO stage (record 27-eco) touched 224 nets, yet its detailed
+route took as long for the first tenth of iteration 0 as the full route
+took for a third. Its log shows why. Track assignment handled the whole
+design again, and the first iteration ripped up every net:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Router step
+     - Run 27 route
+     - Run 27 ECO, 224 nets touched
+   * - Track assignment, vertical wires
+     - 470,698
+     - 470,982
+   * - Track assignment, horizontal wires
+     - 354,057
+     - 354,247
+   * - First tenth of iteration 0
+     - 1 min 27 s
+     - 7 min 56 s
+
+The same was seen on the flow's own small example (gcd on the ASAP7
+platform, one thread). After a hold repair that added 39 buffers, the
+router took 127 s in a new session and 123 s in the session of the first
+route, against 94 s for the first route itself, and it assigned tracks to
+1,604 and 1,602 vertical wires against 1,464. The router of this OpenROAD
+build therefore has no incremental mode on a routed database: an ECO route
+costs a full route, about three hours for this block.
+
+Fix
+===
+
+The ECO stage now makes every net that keeps its wire and has no shape
+within ``AARE_ECO_ROUTE_MARGIN`` (1.0 um) of a changed cell a special net
+for the route, with its wire copied as special wiring, which the router
+only avoids. Its own wire and its guides are detached and kept. Nets of
+changed cells, whose wires were removed, and the nets passing near a
+changed cell are routed. After the route the special wiring is removed,
+and each held net gets its wire and guides back (``eco_hold.tcl``). Two
+hazards were met on the way:
+
+- Held nets that keep their guides stop the router (DRT-0218, guide not
+  connected to the design), so their guides are cleared for the route and
+  made again afterwards.
+- The access points saved by the first route crash the router when it
+  writes its result (signal 11 in ``dbITerm::setAccessPoint``). All
+  preferred access points are cleared before the route, and the router
+  makes them anew.
+
+A net held right over a new buffer blocked its pin access and left a
+short that the router could not clear, so the nets near a changed cell
+are routed again. The stage also sizes up the driver of every net over
+its slew limit, in up to four rounds, before the timing repair, since run
+27 left 15 slew pins at SS (record 27-route).
+
+Trials
+======
+
+Every trial below ran on gcd, on one thread, from the flow's routed
+database. The last row ran ``eco.tcl`` itself with the fast corner only
+and a hold margin of 40 ps, so that the repair had work to do.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Trial
+     - Nets routed
+     - Track assignment (vertical, horizontal)
+     - Router's violations at the end
+   * - Full route
+     - every net
+     - 1,464, 917
+     - 0
+   * - ECO route, nothing held
+     - every net
+     - 1,604, 1,021
+     - 0
+   * - Held, hold margin 30 ps
+     - 13 touched
+     - 42, 32
+     - 0
+   * - Held without the 1 um margin, 40 ps
+     - 116 touched
+     - not read
+     - 1 short to a held clock net, still open after 8 iterations
+   * - Held with the 1 um margin, 40 ps
+     - 116 touched, 306 near
+     - 1,484, 945
+     - 0
+   * - ``eco.tcl``, 40 ps
+     - 77 touched, 241 near, 43 held
+     - not read
+     - 0
+
+In the ``eco.tcl`` trial hold went from +28.6 ps to +41.0 ps against the
+40 ps margin, with 19 cells added. On gcd most nets lie within 1 um of a
+changed cell, so the trials show that the method works, not what it
+saves. On run 27's routed database, holding the nets round 100 cells
+spread over the die took 170 s and held 96,800 nets (1,581,972 shapes),
+with 6,593 nets near those cells left to the router, and releasing them
+took 10 s. The database was routed afterwards by ``design_is_routed``.
+
+Not checked
+===========
+
+The stage has not run on a routed database of this block, so the time of
+its route and its violations here are not known. ``drt::check_drc`` on
+gcd found 3 markers in one place after the ``eco.tcl`` trial (M2
+end-of-line keep-out between two routed nets) and 5 on the flow's own
+route, where the router reported none in either. Sign-off's routing check
+leaves out such markers at the checker's tile edges, and whether these lie
+on one was not examined.

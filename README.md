@@ -6,7 +6,7 @@ Aare-AMSDU is the A-MSDU aggregation and de-aggregation engine of a tri-band Wi-
 
 ## RTL freeze
 
-The RTL is frozen at commit `3ca516d`, with the outline of the specification (section Floorplan, RTL freeze): die 306.612 x 270.000 um, core inset 2.16 um on each side, 46.5% of the core used at the floorplan, aspect ratio 1.136. Since then an RTL change needs a reason from a report, a review or a failing test, given in its commit and in `runs/`. Fourteen changes have followed: the cell writers' request enables (commit `3d32f31`, record 18); in run 21 the first link entry of a two-cell frame, the pending-update compare of the merge queue, the walker's open-ahead slot, the packer's ring window and the splitter's port-register enables (records 21-rtl-rates and 21-rtl-timing); and for the rates, after run 22's build, the receive writer's precedence over the splitter at a bank, the splitter's 12-beat read queue, the packer's head read across A-MSDUs and its 8-cell free queue (record 22-rtl-rates); for review row V1, the bound on that precedence (record 23-rtl-arbiter); and for the stream-alone rate, the transmit writer's final queue of two frames, its precedence over the packer at a bank and the free order of the packer and splitter, which waits only for a queued link read of the same cell (commit `4ca6aa3`, record 27-rtl-rates). The reasons are listed in the specification. The three changes of the queue protocol were modelled in Murphi first, and all three changes of the aggregator's order were reviewed from the requirements and the changed specification (`doc/design_review.rst`, rows T1, T2 and U1 to U3; the packer's ring added no row). The four rate changes of record 22-rtl-rates were reviewed the same way and added row V1, which the bound of record 23-rtl-arbiter closes, and the three changes of record 27-rtl-rates added rows W1 to W9, of which W5 (no bench test reaches either wait of the new free order) stays open.
+The RTL is frozen at commit `3ca516d`, with the outline of the specification (section Floorplan, RTL freeze): die 306.612 x 270.000 um, core inset 2.16 um on each side, 46.5% of the core used at the floorplan, aspect ratio 1.136. Since then an RTL change needs a reason from a report, a review or a failing test, given in its commit and in `runs/`. Fourteen changes have followed: the cell writers' request enables (commit `3d32f31`, record 18); in run 21 the first link entry of a two-cell frame, the pending-update compare of the merge queue, the walker's open-ahead slot, the packer's ring window and the splitter's port-register enables (records 21-rtl-rates and 21-rtl-timing); and for the rates, after run 22's build, the receive writer's precedence over the splitter at a bank, the splitter's 12-beat read queue, the packer's head read across A-MSDUs and its 8-cell free queue (record 22-rtl-rates); for review row V1, the bound on that precedence (record 23-rtl-arbiter); and for the stream-alone rate, the transmit writer's final queue of two frames, its precedence over the packer at a bank and the free order of the packer and splitter, which waits only for a queued link read of the same cell (commit `4ca6aa3`, record 27-rtl-rates). The reasons are listed in the specification. The three changes of the queue protocol were modelled in Murphi first, and all three changes of the aggregator's order were reviewed from the requirements and the changed specification (`doc/design_review.rst`, rows T1, T2 and U1 to U3; the packer's ring added no row). The four rate changes of record 22-rtl-rates were reviewed the same way and added row V1, which the bound of record 23-rtl-arbiter closes, and the three changes of record 27-rtl-rates added rows W1 to W9. Row W5 (no bench run at the block's ports reaches either wait of the new free order) is covered by two unit benches (`make units`).
 
 ## Targets and results
 
@@ -44,8 +44,8 @@ Run 21 (records 21-floorplan-density and 21-cts-common-trunk) changed the floorp
 
 Open, with the reasons in `signoff/pending` and `runs/`:
 
-- No routed database has been through the ECO stage, or through a full sign-off run since run 20. Run 27's ECO stage repaired setup to +0.3 ps and hold to +3.0 ps by its own reading, but its incremental route took 8 minutes for a tenth of its first iteration, whether it had 224 or 2,671 nets to route, and met a scan-enable pin without an access point (DRT-1231), so it was stopped (record 27-eco). With 62 minutes to global route, 3 hours 8 minutes of routing and an ECO route of over an hour, `make signoff` from a clean checkout does not yet fit in one session. The DRC and LVS rows of `signoff/pending` are gone, since both pass on run 27's layout, and the slack and electrical rows take run 27's sign-off figures before any ECO: setup -38.0 ps at SS (6 endpoints), hold -8.5 ps at FF (44 endpoints) and 15 slew pins (record 27-route). Sign-off's clock check passes on run 27's layout too, so the clocks row is gone as well. Antenna repair after routing stays off. The ECO switch is on, with a hold margin of 3 ps of its own.
-- The RTL of record 27-rtl-rates and the floorplan of commit `4426374` went through global route in run 28: setup -15.6 ps (TNS -263 ps, 51 endpoints) and hold -4.0 ps, with no overflow (record 28-grt). That database has not been routed in detail.
+- No routed database has been through the ECO stage, or through a full sign-off run since run 20. Run 27's ECO stage repaired setup to +0.3 ps and hold to +3.0 ps by its own reading, but its route was stopped (record 27-eco): the router of this OpenROAD build has no incremental mode on a routed database, so it assigned tracks to the whole design again and ripped up every net, which costs a full route of about three hours. The stage now holds every net away from its changes as special wiring for its route and gives each its own wire back afterwards, and it sizes up the drivers of nets over the slew limit (record 28-eco-hold). That was tried on the flow's small gcd example and, for the holding alone, on run 27's routed database, but the stage has not run on a routed database of this block. `make signoff` from a clean checkout does not yet fit in one session (about 4 hours 10 minutes to a routed database). The DRC, LVS and clocks rows of `signoff/pending` are gone, since all three pass on run 27's layout, and the slack and electrical rows take run 27's sign-off figures before any ECO: setup -38.0 ps at SS (6 endpoints), hold -8.5 ps at FF (44 endpoints) and 15 slew pins (record 27-route). Antenna repair after routing stays off. The ECO switch is on, with a hold margin of 3 ps of its own.
+- The RTL of record 27-rtl-rates and the floorplan of commit `4426374` went through global route in run 28: setup -15.6 ps (TNS -263 ps, 51 endpoints) and hold -4.0 ps, with no overflow (record 28-grt). Its detailed route was stopped by the kernel's out-of-memory killer in iteration 1, after 34,306 violations at the end of iteration 0 (36,624 in run 27), and was started again (record 28-grt).
 - Timing at global route in run 27: the worst paths are the manager's queue count into link bank 2's write data through a regular-Vt OA222x2 with 134 ps of slew (-53.3 ps), and the splitter's host data registers behind a BUFx16f with 47 fF (-39.3 ps). The repair's own last reading was -17.7 ps, and the second global route of the changed nets took it back to -53.3 ps. The transmit writer's beat count reaches the bank write data over a long wire behind a BUFx2.
 - The tree stage adds about 13,000 hold buffers, most of them on scan inputs, at a hold margin of 10 ps (record 27-grt-link-cluster); a smaller margin there was not tried.
 - Review row V1 is closed by a bound on the receive writer's precedence (commit `6301060`, record 23-rtl-arbiter), proved on the arbiter alone by `make arbiter-proof`. No bench run checks a bank wait or tells the bounded arbiter from the one before. The change went through global route in run 25.
@@ -54,7 +54,7 @@ Open, with the reasons in `signoff/pending` and `runs/`:
 - The alone run's bank-walk check, which catches the mutant of the receive writer's allocation rotation, rests on the start offsets at which the two writers meet on a bank; a change to the arbiter or to the cells held ahead can move them, and the check then fails (specification, section Bank walk of the writers).
 - The tap wires of the tree are not capped in length; the clock pins of the bank output gates see up to 162 ps of slew at SS. Sign-off's clock check reads register clock pins only.
 - The close's merge compare (review row T2) has no bench test that fails without it; the protocol model covers it.
-- Gatesim has not run on the current RTL since run 20, and the rate changes of record 27-rtl-rates have been timed only at global route (run 28); the bench now simulates about four times as many cycles, so the gatesim step of `make signoff` will take longer.
+- Gatesim on the current RTL has run on the synthesized netlist only: all twelve bench runs pass on run 28's netlist from three random starts and from all ones (record 28-grt). The final netlist of the current RTL does not exist yet, and the rate changes of record 27-rtl-rates have been timed only at global route (run 28).
 - The four-state simulation runs in Icarus on Verilog that Yosys elaborates from the RTL, because Icarus 13 rejects the variable indices into packed arrays of the buffer manager.
 - Sign-off's DRC ran on 168 of the die's 837 windows (its default draw), so its count covers a fifth of the die.
 
