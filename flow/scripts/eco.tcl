@@ -4,6 +4,7 @@
 # =============================================================================
 
 source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(AARE_SCRIPTS)/eco_hold.tcl
 
 # ---- Procedures -------------------------------------------------------------
 
@@ -103,6 +104,27 @@ proc count_violations {file} {
   return $count
 }
 
+# Cells added, resized or moved since the snapshot
+proc changed_cells {} {
+  global cells_before
+  set changed {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq [cell_state $inst]} continue
+    lappend changed $inst
+  }
+  return $changed
+}
+
+proc route_held {command} {
+  eco_hold_nets [changed_cells] [ord::microns_to_dbu $::env(AARE_ECO_ROUTE_MARGIN)]
+  set failed [catch {uplevel #0 $command} message]
+  eco_release_nets
+  if {$failed} {
+    error $message
+  }
+}
+
 # The router can stop on a pin without access point (DRT-1231) of a net
 # that the ECO did not touch. That net's wire is removed and the router
 # runs once more.
@@ -110,10 +132,10 @@ proc route_and_check {} {
   global route_args reports
   set drc_report $reports/5_route_eco_drc.rpt
   set route_log  $reports/5_route_eco_drt.log
-  set command    [list detailed_route -output_drc $drc_report -verbose 1 {*}$route_args]
+  set command    [list tee -file $route_log [list detailed_route -output_drc $drc_report -verbose 1 {*}$route_args]]
   file delete $drc_report
 
-  if {[catch {tee -file $route_log $command} message]} {
+  if {[catch {route_held $command} message]} {
     if {$message ne "DRT-1231"} {
       error $message
     }
@@ -125,7 +147,7 @@ proc route_and_check {} {
       destroy_wire $net
     }
     utl::warn FLW 808 "DRT-1231 on [dict size $nets] nets, routed again without their wires: [dict keys $nets]"
-    detailed_route -output_drc $drc_report -verbose 1 {*}$route_args
+    route_held [list detailed_route -output_drc $drc_report -verbose 1 {*}$route_args]
   }
 
   if {![file exists $drc_report]} {
@@ -138,6 +160,72 @@ proc route_and_check {} {
   if {![design_is_routed -verbose]} {
     utl::error FLW 811 "Unrouted nets after the ECO."
   }
+}
+
+# Pins over their slew limit in any corner
+proc slew_violators {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^\s*(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> pin]} {
+      dict set pins $pin 1
+    }
+  }
+  return [dict keys $pins]
+}
+
+# The driver of each violating net takes the next wider cell of its own
+# function and Vt. Kit cells differ only in the drive strength of the name
+# (INVx2, INVx3), and the equivalence search of the timer crashed here.
+proc cell_family {name} {
+  if {[regexp {^(.+?)x(p?[0-9]+(p[0-9]+)?f?)_(ASAP7_.*)$} $name -> function drive fraction kind]} {
+    return $function,$kind
+  }
+  return ""
+}
+
+proc size_up_slew_drivers {} {
+  set families {}
+  foreach library [[ord::get_db] getLibs] {
+    foreach master [$library getMasters] {
+      set name [$master getName]
+      if {[lsearch -glob -inline $::env(DONT_USE_CELLS) $name] ne ""} continue
+      set family [cell_family $name]
+      if {$family ne ""} {
+        dict lappend families $family [list [$master getWidth] $name]
+      }
+    }
+  }
+
+  set drivers {}
+  foreach name [slew_violators] {
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} continue
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} continue
+    foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+      set cell [get_cells -of_objects $driver]
+      dict set drivers [get_full_name $cell] $cell
+    }
+  }
+
+  set sized 0
+  dict for {inst_name cell} $drivers {
+    set master [[sta::sta_to_db_inst $cell] getMaster]
+    set family [cell_family [$master getName]]
+    if {$family eq "" || ![dict exists $families $family]} continue
+    foreach candidate [lsort -integer -index 0 [dict get $families $family]] {
+      lassign $candidate width name
+      if {$width > [$master getWidth]} {
+        replace_cell $cell $name
+        incr sized
+        break
+      }
+    }
+  }
+  return $sized
 }
 
 # ---- Routed database --------------------------------------------------------
@@ -209,6 +297,13 @@ global_route -start_incremental
 # Setup moves that rebuild a net need its global route, which the routed
 # database keeps incomplete (RSZ-0074, with -skip_buffering too). Setup is
 # repaired by sizing, Vt swap and pin swap alone.
+# A larger driver loads the net before it, so the sizing runs in rounds
+for {set round 0} {$round < 4 && [llength [slew_violators]]} {incr round} {
+  set sized [size_up_slew_drivers]
+  utl::info FLW 815 "Slew round $round: $sized drivers sized up, [llength [slew_violators]] pins over their limit left"
+  if {!$sized} break
+}
+
 repair_timing -setup -setup_margin 0 -repair_tns 100 \
   -sequence sizeup,swap,vt_swap -skip_last_gasp -verbose
 
