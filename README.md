@@ -49,7 +49,7 @@ Open, with the reasons in `signoff/pending` and `runs/`:
 - Timing at global route in run 27: the worst paths are the manager's queue count into link bank 2's write data through a regular-Vt OA222x2 with 134 ps of slew (-53.3 ps), and the splitter's host data registers behind a BUFx16f with 47 fF (-39.3 ps). The repair's own last reading was -17.7 ps, and the second global route of the changed nets took it back to -53.3 ps. The transmit writer's beat count reaches the bank write data over a long wire behind a BUFx2.
 - The tree stage adds about 13,000 hold buffers, most of them on scan inputs, at a hold margin of 10 ps (record 27-grt-link-cluster); a smaller margin there was not tried.
 - Review row V1 is closed by a bound on the receive writer's precedence (commit `6301060`, record 23-rtl-arbiter), proved on the arbiter alone by `make arbiter-proof`. No bench run checks a bank wait or tells the bounded arbiter from the one before. The change went through global route in run 25.
-- 96-byte frames on all four streams reach 81.33% on host_rx (lowest of 32 draws). On 98-byte MPDUs host_rx can reach at most 87.5% of the sec_rx rate, so 85% needs the splitter to read in 97.1% of the cycles, against 92.5% at the worst draw (record 27-rtl-rates); no receive-path change tried reached it.
+- 96-byte frames on all four streams reach 81.33% on host_rx (lowest of 32 draws). On 98-byte MPDUs host_rx can reach at most 87.5% of the sec_rx rate, so 85% needs the splitter to read in 97.1% of the cycles, against 92.5% at the worst draw (record 27-rtl-rates); no receive-path change tried reached it. Three rounds of RTL changes for this rate (records 21-rtl-rates, 22-rtl-rates and 27-rtl-rates) took it from 71.9% in run 20 to 81.33%, each short of 85%, so it stays in `signoff/pending` as a target missed three times.
 - Review row W5: either wait of the free order (the packer's own hold of a free and the manager's same-cell compare) keeps the order alone, so no bench run at the block's ports fails without one of them. Each has a unit bench that fails without it (`make units`, in CI), but sign-off's mutant check does not count them, because it mutates a flattened copy of the top.
 - The alone run's bank-walk check, which catches the mutant of the receive writer's allocation rotation, rests on the start offsets at which the two writers meet on a bank; a change to the arbiter or to the cells held ahead can move them, and the check then fails (specification, section Bank walk of the writers).
 - The tap wires of the tree are not capped in length; the clock pins of the bank output gates see up to 162 ps of slew at SS. Sign-off's clock check reads register clock pins only.
