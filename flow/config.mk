@@ -151,6 +151,7 @@ export AARE_ECO_HOLD_MARGIN          = 3
 # Nets with a shape within this many microns of a changed cell are routed
 # again. The rest stay as they are (eco_hold.tcl).
 export AARE_ECO_ROUTE_MARGIN         = 1.0
+export AARE_ECO_SLEW_BUFFER          = BUFx4_ASAP7_75t_R
 
 # ---- Final ------------------------------------------------------------------
 

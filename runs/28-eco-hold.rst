@@ -59,9 +59,18 @@ hazards were met on the way:
 
 A net held right over a new buffer blocked its pin access and left a
 short that the router could not clear, so the nets near a changed cell
-are routed again. The stage also sizes up the driver of every net over
-its slew limit, in up to four rounds, before the timing repair, since run
-27 left 15 slew pins at SS (record 27-route).
+are routed again.
+
+The stage also sizes up the driver of every net over its slew limit, in up
+to four rounds, before the timing repair, since run 27 left 15 slew pins at
+SS (record 27-route). A driver that is already the widest cell of its kind
+gets one ``AARE_ECO_SLEW_BUFFER`` (BUFx4) at its output instead. On run
+27's routed database with the ECO's own extraction, the stage's reading
+found the same 15 pins as sign-off. The first round sized up 3 drivers and
+buffered 3 (two OAI22x1 and an AOI21x1), and the second found nothing more
+to do. Four pins stayed over the limit by that reading, all on the
+buffered nets, whose routed parasitics still describe the old wire until
+the stage extracts again after its route.
 
 Trials
 ======

@@ -207,25 +207,48 @@ proc size_up_slew_drivers {} {
     if {$net eq ""} continue
     foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
       set cell [get_cells -of_objects $driver]
-      dict set drivers [get_full_name $cell] $cell
+      dict set drivers [get_full_name $cell] [list $cell $net]
     }
   }
 
   set sized 0
-  dict for {inst_name cell} $drivers {
+  dict for {inst_name driver} $drivers {
+    lassign $driver cell net
     set master [[sta::sta_to_db_inst $cell] getMaster]
     set family [cell_family [$master getName]]
-    if {$family eq "" || ![dict exists $families $family]} continue
-    foreach candidate [lsort -integer -index 0 [dict get $families $family]] {
-      lassign $candidate width name
-      if {$width > [$master getWidth]} {
-        replace_cell $cell $name
-        incr sized
-        break
+    set larger ""
+    if {$family ne "" && [dict exists $families $family]} {
+      foreach candidate [lsort -integer -index 0 [dict get $families $family]] {
+        lassign $candidate width name
+        if {$width > [$master getWidth]} {
+          set larger $name
+          break
+        }
       }
     }
+    if {$larger ne ""} {
+      replace_cell $cell $larger
+    } elseif {![dict exists $::slew_buffered $inst_name]} {
+      buffer_driver $cell $net
+      dict set ::slew_buffered $inst_name 1
+    } else {
+      continue
+    }
+    incr sized
   }
   return $sized
+}
+
+# A driver that is already the widest of its kind (OAI22x1, AOI21x1) gets a
+# buffer at its output for the whole net, once only, since the routed
+# parasitics still show the old net until the next extraction
+proc buffer_driver {cell net} {
+  global slew_buffers
+  incr slew_buffers
+  lassign [[sta::sta_to_db_inst $cell] getLocation] x y
+  insert_buffer -buffer_cell $::env(AARE_ECO_SLEW_BUFFER) -net $net \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+    -buffer_name eco_slew_$slew_buffers -net_name eco_slew_net_$slew_buffers
 }
 
 # ---- Routed database --------------------------------------------------------
@@ -298,6 +321,8 @@ global_route -start_incremental
 # database keeps incomplete (RSZ-0074, with -skip_buffering too). Setup is
 # repaired by sizing, Vt swap and pin swap alone.
 # A larger driver loads the net before it, so the sizing runs in rounds
+set slew_buffers 0
+set slew_buffered {}
 for {set round 0} {$round < 4 && [llength [slew_violators]]} {incr round} {
   set sized [size_up_slew_drivers]
   utl::info FLW 815 "Slew round $round: $sized drivers sized up, [llength [slew_violators]] pins over their limit left"
