@@ -120,11 +120,40 @@ spread over the die took 170 s and held 96,800 nets (1,581,972 shapes),
 with 6,593 nets near those cells left to the router, and releasing them
 took 10 s. The database was routed afterwards by ``design_is_routed``.
 
+The whole stage then ran on run 27's routed database, on one thread and
+core 14, beside run 28's route. Its repair read as in record 27-eco
+(setup -38.0 ps on 6 endpoints, hold -7.8 ps on 37) and gave::
+
+    [INFO FLW-0805] ECO cells: 111 added, 11 with a new master, 8 with a new footprint or place.
+    [INFO FLW-0806] Touched nets: 252, wires removed here: 141
+    [INFO FLW-0820] Held for the ECO's route: 99070 nets, 1714733 shapes; 4165 nets near a changed cell are routed again.
+
+The router read 4,484 nets and 99,072 special nets, and the table below
+sets its track assignment beside run 27's ECO.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Track assignment
+     - Run 27 ECO, nothing held
+     - Run 27 ECO, held
+   * - Vertical wires
+     - 470,982
+     - 41,117
+   * - Horizontal wires
+     - 354,247
+     - 33,024
+
+Three minutes into iteration 0 the kernel's out-of-memory killer stopped
+this run at 14.7 GB, while run 28's route held 33 GB beside it, so the
+time of the held route is still not known.
+
 Not checked
 ===========
 
-The stage has not run on a routed database of this block, so the time of
-its route and its violations here are not known. ``drt::check_drc`` on
+The stage has not finished on a routed database of this block, so the
+time of its route and its violations here are not known. ``drt::check_drc`` on
 gcd found 3 markers in one place after the ``eco.tcl`` trial (M2
 end-of-line keep-out between two routed nets) and 5 on the flow's own
 route, where the router reported none in either. Sign-off's routing check
