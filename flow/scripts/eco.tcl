@@ -153,8 +153,10 @@ proc route_and_check {} {
   if {![file exists $drc_report]} {
     utl::error FLW 809 "The detailed router wrote no report to $drc_report."
   }
+  # A failed ECO still leaves its database for a look at the violations
   set violations [count_violations $drc_report]
   if {$violations > $::violations_before} {
+    write_db $::env(RESULTS_DIR)/5_route_eco_failed.odb
     utl::error FLW 810 "$violations routing violations after the ECO, $::violations_before before, see $drc_report."
   }
   if {![design_is_routed -verbose]} {
