@@ -89,10 +89,45 @@ Route
 out-of-memory killer stopped the router at 1 h 36 min, when it held 37.6
 GB and smaller jobs were started beside it on the last core. The route
 was started again from the same database, with nothing else of size
-beside it.
+beside it, and repeated iteration 0 to the last violation. The table below
+gives its counts by the router beside run 27's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Iteration
+     - Run 27
+     - Run 28, second start
+   * - 0
+     - 36,624 (48 min 51 s)
+     - 34,306 (49 min 59 s)
+   * - 1
+     - 3,782 (1 h 13 min)
+     - 3,405 (1 h 2 min)
+   * - 2
+     - 2,267 (36 min)
+     - 1,838 (30 min)
+   * - 3
+     - 87 (17 min)
+     - 28 (14 min)
+   * - 4
+     - 12
+     - 6
+   * - 5
+     - 6
+     - 2
+   * - 6
+     - 6
+     - 2
+
+Iteration 0 of the second start took 4.6 minutes longer than the first,
+because a single-threaded ECO test shared the machine with it.
 
 Not checked
 ===========
 
 The failing paths were not traced, so it is not known which of the three
-changes moved which figure. The database has not been routed in detail.
+changes moved which figure. The route of the second start had not ended
+when this record was written, and no routed database of run 28 has been
+read by sign-off.

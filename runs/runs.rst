@@ -604,6 +604,15 @@ utilization of the core. Each run has its own record, named by its number.
      - \-
      - 34,306 after iteration 0 (router's count)
      - \-
+   * - 28-route, second start
+     - 4426374
+     - route, at iteration 7
+     - \-
+     - \-
+     - \-
+     - \-
+     - 2 after iteration 6 (router's count)
+     - \-
 
 Runs 07 and 08 place the RTL that followed the clock-tree and global-route
 findings of runs 05 and 06. Run 08 is the placement of the CI rehearsal of

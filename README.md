@@ -45,7 +45,7 @@ Run 21 (records 21-floorplan-density and 21-cts-common-trunk) changed the floorp
 Open, with the reasons in `signoff/pending` and `runs/`:
 
 - No routed database has been through the ECO stage, or through a full sign-off run since run 20. Run 27's ECO stage repaired setup to +0.3 ps and hold to +3.0 ps by its own reading, but its route was stopped (record 27-eco): the router of this OpenROAD build has no incremental mode on a routed database, so it assigned tracks to the whole design again and ripped up every net, which costs a full route of about three hours. The stage now holds every net away from its changes as special wiring for its route and gives each its own wire back afterwards, and it sizes up the drivers of nets over the slew limit (record 28-eco-hold). That was tried on the flow's small gcd example and, for the holding alone, on run 27's routed database, but the stage has not run on a routed database of this block. `make signoff` from a clean checkout does not yet fit in one session (about 4 hours 10 minutes to a routed database). The DRC, LVS and clocks rows of `signoff/pending` are gone, since all three pass on run 27's layout, and the slack and electrical rows take run 27's sign-off figures before any ECO: setup -38.0 ps at SS (6 endpoints), hold -8.5 ps at FF (44 endpoints) and 15 slew pins (record 27-route). Antenna repair after routing stays off. The ECO switch is on, with a hold margin of 3 ps of its own.
-- The RTL of record 27-rtl-rates and the floorplan of commit `4426374` went through global route in run 28: setup -15.6 ps (TNS -263 ps, 51 endpoints) and hold -4.0 ps, with no overflow (record 28-grt). Its detailed route was stopped by the kernel's out-of-memory killer in iteration 1, after 34,306 violations at the end of iteration 0 (36,624 in run 27), and was started again (record 28-grt).
+- The RTL of record 27-rtl-rates and the floorplan of commit `4426374` went through global route in run 28: setup -15.6 ps (TNS -263 ps, 51 endpoints) and hold -4.0 ps, with no overflow (record 28-grt). Its detailed route was stopped by the kernel's out-of-memory killer in iteration 1 and started again from the same database; the second start read 34,306, 3,405, 1,838, 28, 6 and 2 violations after iterations 0 to 5 (run 27: 36,624, 3,782, 2,267, 87, 12 and 6), by the router's count, and had not ended at this commit (record 28-grt).
 - Timing at global route in run 27: the worst paths are the manager's queue count into link bank 2's write data through a regular-Vt OA222x2 with 134 ps of slew (-53.3 ps), and the splitter's host data registers behind a BUFx16f with 47 fF (-39.3 ps). The repair's own last reading was -17.7 ps, and the second global route of the changed nets took it back to -53.3 ps. The transmit writer's beat count reaches the bank write data over a long wire behind a BUFx2.
 - The tree stage adds about 13,000 hold buffers, most of them on scan inputs, at a hold margin of 10 ps (record 27-grt-link-cluster); a smaller margin there was not tried.
 - Review row V1 is closed by a bound on the receive writer's precedence (commit `6301060`, record 23-rtl-arbiter), proved on the arbiter alone by `make arbiter-proof`. No bench run checks a bank wait or tells the bounded arbiter from the one before. The change went through global route in run 25.
