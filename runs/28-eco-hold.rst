@@ -149,11 +149,68 @@ Three minutes into iteration 0 the kernel's out-of-memory killer stopped
 this run at 14.7 GB, while run 28's route held 33 GB beside it, so the
 time of the held route is still not known.
 
+Run 28
+======
+
+Run 28's routed database (record 28-grt, no router violation) went
+through the stage on 14 threads as soon as its route ended. Before repair
+it read setup -7.0 ps (3 endpoints, TNS -14.4 ps) and hold -4.0 ps (30
+endpoints, TNS -44.1 ps), with no pin over its slew limit. One cell sized
+up took setup to +0.7 ps, and 81 hold buffers took hold to +3.0 ps, by the
+stage's own reading::
+
+    [INFO FLW-0805] ECO cells: 105 added, 1 with a new master, 1 with a new footprint or place.
+    [INFO FLW-0820] Held for the ECO's route: 100097 nets, 1684368 shapes; 3938 nets near a changed cell are routed again.
+
+The router then read 4,199 nets and 100,099 special nets and assigned
+tracks to 34,288 vertical and 27,423 horizontal wires. The table below
+gives its iterations.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Iteration
+     - Violations
+     - Time
+   * - 0
+     - 429
+     - 12 min 27 s
+   * - 1
+     - 323
+     - 12 min 13 s
+   * - 2
+     - 325
+     - 1 min 39 s
+   * - 3
+     - 4
+     - 1 min 23 s
+   * - 4
+     - 0
+     - under 1 min
+
+The route thus converged in 28 minutes, against 2 hours 44 minutes for
+the full route, with a peak of 36.9 GB. The router then crashed while it
+wrote its wires back to the database, so the stage left no database::
+
+    [INFO DRT-0180] Post processing.
+    Signal 11 received
+     2# odb::dbWireEncoder::newPath(odb::dbTechLayer*, odb::dbWireType, odb::dbTechLayerRule*)
+     3# drt::io::Writer::updateDbConn(odb::dbBlock*, odb::dbTech*, bool)
+
+The gcd trials wrote back without a crash. The cause was not found. One
+lead is the non-default rule of this block's clock nets, since the
+crashing call takes a layer rule; whether gcd's nets carry such a rule was
+not checked. Another is to route
+the held design in a scratch session read from DEF rather than from the
+database and to copy the touched nets' wires back, which avoids the
+router's state from the first route altogether.
+
 Not checked
 ===========
 
-The stage has not finished on a routed database of this block, so the
-time of its route and its violations here are not known. ``drt::check_drc`` on
+The stage has not finished on a routed database of this block, since its
+router crashed in the write-back on run 28. ``drt::check_drc`` on
 gcd found 3 markers in one place after the ``eco.tcl`` trial (M2
 end-of-line keep-out between two routed nets) and 5 on the flow's own
 route, where the router reported none in either. Sign-off's routing check

@@ -1,6 +1,6 @@
-==================================================
-Run 28: Global Route of the Rate RTL, Tables Apart
-==================================================
+=================================================
+Run 28: The Rate RTL, Tables Apart, to a Layout
+=================================================
 
 .. sectnum::
 
@@ -120,14 +120,82 @@ gives its counts by the router beside run 27's.
    * - 6
      - 6
      - 2
+   * - 7
+     - 1
+     - 0
+   * - End
+     - 1 after 15 iterations, 3 h 6 min
+     - 0 after 8 iterations, 2 h 44 min
 
 Iteration 0 of the second start took 4.6 minutes longer than the first,
-because a single-threaded ECO test shared the machine with it.
+because a single-threaded ECO test shared the machine with it. The route
+ended with no violation by the router's count, the first route of this
+block to do so, so the station tables 2.16 um apart removed the M4
+spacing violation where runs 24 and 27 left theirs.
+
+Sign-off on the routed layout
+=============================
+
+The ECO stage crashed in its router's write-back (record 28-eco-hold), so
+the final stage ran on the routed database with ``AARE_ECO = 0`` set in
+the checkout, as run 27's did, and ``make picture`` gave
+``runs/route-28.png``. ``signoff run --only routing, drc, lvs, antenna,
+parasitics, corners, slack, clocks, electrical, size, placement, macros,
+grid, structure`` then read the final layout on 14 cores::
+
+    PASS  lvs          7 of 7 items passed, 275 s
+    PASS  drc          3 of 3 items passed, 704 s
+    FAIL  routing      6 of 7 items passed, 952 s
+            fail pending/*: nothing fails under the pending row aare_amsdu:routing: remove the row
+    FAIL  electrical   13 of 14 items passed, 354 s
+            fail pending/*: nothing fails under the pending row aare_amsdu:electrical: remove the row
+    OPEN  slack        31 of 36 items passed, 357 s
+    FAIL  clocks       8 of 10 items passed, 1022 s
+            fail slew/func/TT: 99.355 ps (at most 60), u_rx_check.g_skid[0].entry[62]$_DFF_P_/CLK; 1 of 18538 pins over
+
+Size, structure, placement, grid, parasitics, corners and macros pass,
+and the kit has no antenna rules. The table below sets the timing beside
+run 27's layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Sign-off figure
+     - Run 27, d2b9cd8
+     - Run 28, 4426374
+   * - Setup at SS
+     - -38.0 ps, 6 endpoints
+     - -7.0 ps, 3 endpoints
+   * - Hold at FF
+     - -8.5 ps, 44 endpoints
+     - -6.4 ps, 46 endpoints
+   * - Hold at TT
+     - -3.1 ps, 1 endpoint
+     - -2.3 ps, 5 endpoints
+   * - Slew pins at SS
+     - 15
+     - 0
+   * - Register clock pins over 60 ps at TT
+     - 0
+     - 1
+   * - Routing violations
+     - 1
+     - 0
+   * - Wire length
+     - 1,089,400 um
+     - 1,002,400 um
+
+The worst setup path runs from the splitter's data read pointer to its
+host_rx PN register, and the worst hold path at FF from ``host_tx_len[2]``
+to the transmit writer's skid entry. The routing and electrical rows of
+``signoff/pending`` are removed, the slack row takes these figures, and a
+clocks row names the one clock pin.
 
 Not checked
 ===========
 
 The failing paths were not traced, so it is not known which of the three
-changes moved which figure. The route of the second start had not ended
-when this record was written, and no routed database of run 28 has been
-read by sign-off.
+changes moved which figure. The clock pin over the slew limit was not
+traced either. The function groups, gatesim on the final netlist, power,
+IR drop and the constraint groups were not run on this layout.

@@ -606,12 +606,30 @@ utilization of the core. Each run has its own record, named by its number.
      - \-
    * - 28-route, second start
      - 4426374
-     - route, at iteration 7
+     - route, 8 iterations
      - \-
      - \-
      - \-
      - \-
-     - 2 after iteration 6 (router's count)
+     - 0 (router's count)
+     - \-
+   * - 28-final, without the ECO
+     - 4426374
+     - final, sign-off
+     - -7.0
+     - -14.4
+     - -6.4
+     - \-
+     - 0 (sign-off's routing check)
+     - \-
+   * - 28-eco, crashed in its write-back
+     - dfe4f59 on 28-route
+     - eco
+     - +0.7 by its own repair
+     - \-
+     - +3.0 by its own repair
+     - \-
+     - 0 (router's count)
      - \-
 
 Runs 07 and 08 place the RTL that followed the clock-tree and global-route
@@ -672,7 +690,12 @@ left no database (record 27-eco). Run 28 takes the rate RTL of record 27-rtl-rat
 link pin channels and the station tables 2.16 um apart through global
 route, which reads -15.6 ps with TNS -263 ps (record 28-grt). Its
 detailed route was stopped by the kernel's out-of-memory killer in
-iteration 1 and started again (record 28-grt). Record 28-eco-hold shows
+iteration 1 and started again, and the second start ended after 8
+iterations and 2 hours 44 minutes with no violation (record 28-grt). Its
+ECO stage routed its changes with the untouched nets held in 28 minutes,
+but the router crashed while writing its wires back (record 28-eco-hold).
+The final stage then ran without the ECO, and sign-off's layout and
+timing groups read that layout (record 28-grt). Record 28-eco-hold shows
 that the router's ECO route redid the whole die and how the ECO stage now
 holds the nets away from its changes.
 

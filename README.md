@@ -2,7 +2,7 @@
 
 Aare-AMSDU is the A-MSDU aggregation and de-aggregation engine of a tri-band Wi-Fi 7 access-point SoC. Transmit MSDUs from host DMA are stored in a 64 KB buffer of 16 SRAM banks, queued per station and packed into A-MSDUs with their packet numbers for the encryption engine. Decrypted A-MSDUs from the encryption engine are checked for replays and malformed lengths and split back into MSDUs for host DMA. The block is one flat ASAP7 macro on one clock at 941 ps (1.0625 GHz), with 23 SRAM macros and four 128-bit streams.
 
-![Routed layout of run 27 (commit d2b9cd8), from the flow's final report (make picture), taken from the routed database without the ECO, since the ECO's route did not finish; the router's one violation left is at the corner where the two station tables meet](runs/route-27.png)
+![Routed layout of run 28 (commit 4426374), from the flow's final report (make picture), taken from the routed database without the ECO, since the ECO's router crashed in its write-back; the router left no violation](runs/route-28.png)
 
 ## RTL freeze
 
@@ -10,18 +10,18 @@ The RTL is frozen at commit `3ca516d`, with the outline of the specification (se
 
 ## Targets and results
 
-The figures below come from the runs named in the last column; `runs/runs.rst` lists every run with its commit. Run 20 is the last full pass: `make signoff SIGNOFF_FLAGS=--record` in a clean clone of commit `a7ed6ee`, synthesis to GDS, the hand-off views, the full `signoff run` and the project's own checks. It ended in SIGNOFF OPEN (21 passed; open: routing, drc, lvs, slack, clocks, electrical, goals), so the design is **not signed off**. Run 27 (commit `d2b9cd8`, records 27-grt-link-cluster, 27-route and 27-eco) stands the four link banks side by side and went from an empty build folder through global route (62 minutes on 8 threads) and the detailed route (3 hours 8 minutes on 14 threads, 15 iterations) in one session, ending with one violation by the router's count. Its ECO stage read setup -38.0 ps on 6 endpoints and hold -7.8 ps on 37 on the routed database and repaired both, but its incremental route would have taken over an hour and was stopped, so the ECO left no database. Sign-off's routing, DRC, LVS, timing and clock groups read run 27's final layout without the ECO: LVS, DRC (168 of 837 windows) and the clock check pass, routing finds only the router's one violation, setup reads -38.0 ps at SS and hold -8.5 ps at FF, and 15 pins exceed the slew limit. The RTL of run 27 predates the rate changes of record 27-rtl-rates. Run 24 (commit `a3d586c`) was the first route to finish, on run 21's RTL and floorplan. The throughput, coverage and mutant figures come from `signoff run --only lock,design,bench,mutants,coverage` on commit `ff80c83`, with the RTL of record 27-rtl-rates (`runs/signoff.csv` still holds run 20's bench figures), and the bench takes each rate as the lowest over fixed draws (specification, section Verification).
+The figures below come from the runs named in the last column; `runs/runs.rst` lists every run with its commit. Run 20 is the last full pass: `make signoff SIGNOFF_FLAGS=--record` in a clean clone of commit `a7ed6ee`, synthesis to GDS, the hand-off views, the full `signoff run` and the project's own checks. It ended in SIGNOFF OPEN (21 passed; open: routing, drc, lvs, slack, clocks, electrical, goals), so the design is **not signed off**. Run 28 (commit `4426374`, records 28-grt and 28-eco-hold) takes the rate RTL of record 27-rtl-rates, 12 um link pin channels and the station tables 2.16 um apart from global route through a detailed route of 8 iterations and 2 hours 44 minutes on 14 threads, which left no violation by the router's count. Its ECO stage repaired setup to +0.7 ps and hold to +3.0 ps by its own reading and routed its changes with the untouched nets held in 28 minutes, but the router crashed while writing its wires back, so the ECO left no database. Sign-off's layout, timing and clock groups (not the function, power, IR and constraint groups) read run 28's final layout without the ECO: routing, DRC (168 of 837 windows), LVS, the slew limits, size, structure, placement, macros, grid, parasitics and corners pass, setup reads -7.0 ps at SS and hold -6.4 ps at FF, and one register clock pin exceeds the clock slew limit at TT. Run 27 (commit `d2b9cd8`) was the first route of the link banks side by side, and run 24 (commit `a3d586c`) the first route to finish. The throughput, coverage and mutant figures come from `signoff run --only lock,design,bench,mutants,coverage` on commit `ff80c83`, with the RTL of record 27-rtl-rates (`runs/signoff.csv` still holds run 20's bench figures), and the bench takes each rate as the lowest over fixed draws (specification, section Verification).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock | 941 ps at SS 0.63 V 100 C, 5% OCV, 30 ps setup uncertainty | run 27 (commit d2b9cd8): -53.3 ps (TNS -426 ps, 72 endpoints) at global route; after routing, without the ECO, sign-off reads -38.0 ps (6 endpoints, -54.6 ps in all), and the ECO stage's repair reached +0.3 ps by its own reading but its route did not finish; run 28 (commit 4426374, rate RTL): -15.6 ps (TNS -263 ps, 51 endpoints) at global route; open | runs/27-route, runs/27-eco, runs/28-grt |
-| Hold | closed at SS and FF, 8 ps uncertainty | run 27: -6.7 ps (32 endpoints) at global route; after routing, without the ECO, sign-off reads -8.5 ps at FF (44 endpoints) and -3.1 ps at TT (one input), and the ECO stage's repair reached +3.0 ps by its own reading; run 28: -4.0 ps (23 endpoints) at global route; open | runs/27-route, runs/27-eco, runs/28-grt |
+| Clock | 941 ps at SS 0.63 V 100 C, 5% OCV, 30 ps setup uncertainty | run 28 (commit 4426374, rate RTL): -15.6 ps (TNS -263 ps, 51 endpoints) at global route; after routing, without the ECO, sign-off reads -7.0 ps (3 endpoints, -14.4 ps in all), and the ECO stage's repair reached +0.7 ps by its own reading but its router crashed in the write-back; run 27 (commit d2b9cd8): -38.0 ps after routing; open | runs/28-grt, runs/28-eco-hold, runs/27-route |
+| Hold | closed at SS and FF, 8 ps uncertainty | run 28: -4.0 ps (23 endpoints) at global route; after routing, without the ECO, sign-off reads -6.4 ps at FF (46 endpoints) and -2.3 ps at TT (5 endpoints), and the ECO stage's repair reached +3.0 ps by its own reading; run 27: -8.5 ps at FF after routing; open | runs/28-grt, runs/28-eco-hold, runs/27-route |
 | Size | about 50,000 cells (estimate), 23 SRAM macros | 81,065 cells after synthesis in run 28 (80,308 in run 27; 73,181 in run 20, where sign-off's size check passed), 23 macros | runs/28-grt, runs/20 |
 | Utilization | 46% at the start | 47.7% at the floorplan (run 27); 49.2% after routing (run 20) | runs/27-grt-link-cluster, runs/20 |
 | Outline and aspect | 1:1 to 1.25:1 | die 306.612 x 270.000 um, 1.136 | runs/20 |
 | Vt mix | SLVT at most 32% of cells | 5.7% of 94,328 cells after routing | runs/20 |
 | Scan | 12 balanced chains | 12 chains of 1,533 to 1,534 flops in run 27's placement (floorplan check); in run 20 a pattern shifted through each on the final netlist | runs/27-grt-link-cluster, runs/20 |
-| Routing | M1 to M7, reserved M7 tracks free | run 27 (commit d2b9cd8): detailed route of 15 iterations in 3 h 8 min on 14 threads from the session's own global route (0 overflow), 36,624 violations after iteration 0, 2,267 after iteration 2, 87 after iteration 3 and 1 from iteration 7 on, by the router's count; sign-off's routing check finds the same one (M4 spacing where the two station tables meet, as in run 24), and its DRC (168 of 837 windows) and LVS pass on the final layout without the ECO; run 20: 30,980 violations by sign-off's count after one iteration, reserved M7 tracks clear | runs/27-route, runs/24-route, runs/20 |
+| Routing | M1 to M7, reserved M7 tracks free | run 28 (commit 4426374): detailed route of 8 iterations in 2 h 44 min on 14 threads from run 28's global route, 34,306 violations after iteration 0, 1,838 after iteration 2 and none after iteration 7, by the router's count; on the final layout without the ECO sign-off's routing check, DRC (168 of 837 windows) and LVS pass; run 27 (commit d2b9cd8): 15 iterations in 3 h 8 min, one violation left where the two station tables met | runs/28-grt, runs/27-route |
 | IR drop | within 3% | 1.58% (VSS), 1.55% (VDD) at TT on the specification's macro powers and the workload; sign-off reads 2.20% and 1.93% with the Liberty's macro power added | runs/21-ir-drop (run 20) |
 | Power | \- | 170.0 mW on the workload run at TT (sign-off, macros at their Liberty and the specification's values together); 100.8 mW with the specification's macro powers alone | runs/20, runs/21-ir-drop |
 | Throughput, all four streams | at least 85% | 99.22% (rate_all_min_pct), lowest of draws 1 to 4 | bench run workload (commit ff80c83) |
@@ -44,8 +44,8 @@ Run 21 (records 21-floorplan-density and 21-cts-common-trunk) changed the floorp
 
 Open, with the reasons in `signoff/pending` and `runs/`:
 
-- No routed database has been through the ECO stage, or through a full sign-off run since run 20. Run 27's ECO stage repaired setup to +0.3 ps and hold to +3.0 ps by its own reading, but its route was stopped (record 27-eco): the router of this OpenROAD build has no incremental mode on a routed database, so it assigned tracks to the whole design again and ripped up every net, which costs a full route of about three hours. The stage now holds every net away from its changes as special wiring for its route and gives each its own wire back afterwards, and it sizes up the drivers of nets over the slew limit (record 28-eco-hold). That was tried on the flow's small gcd example and, for the holding alone, on run 27's routed database, but the stage has not run on a routed database of this block. `make signoff` from a clean checkout does not yet fit in one session (about 4 hours 10 minutes to a routed database). The DRC, LVS and clocks rows of `signoff/pending` are gone, since all three pass on run 27's layout, and the slack and electrical rows take run 27's sign-off figures before any ECO: setup -38.0 ps at SS (6 endpoints), hold -8.5 ps at FF (44 endpoints) and 15 slew pins (record 27-route). Antenna repair after routing stays off. The ECO switch is on, with a hold margin of 3 ps of its own.
-- The RTL of record 27-rtl-rates and the floorplan of commit `4426374` went through global route in run 28: setup -15.6 ps (TNS -263 ps, 51 endpoints) and hold -4.0 ps, with no overflow (record 28-grt). Its detailed route was stopped by the kernel's out-of-memory killer in iteration 1 and started again from the same database; the second start read 34,306, 3,405, 1,838, 28, 6 and 2 violations after iterations 0 to 5 (run 27: 36,624, 3,782, 2,267, 87, 12 and 6), by the router's count, and had not ended at this commit (record 28-grt).
+- No routed database has been through the ECO stage, or through a full sign-off run since run 20. The router of this OpenROAD build has no incremental mode on a routed database: run 27's ECO route assigned tracks to the whole design again and ripped up every net, which costs a full route. The stage now holds every net away from its changes as special wiring for its route and gives each its own wire back afterwards, and it sizes up the drivers of nets over the slew limit (record 28-eco-hold). On run 28 that route converged in 28 minutes (429 violations after iteration 0, none after iteration 4), but the router crashed in its write-back to the database (signal 11 in `dbWireEncoder::newPath`), and the cause was not found. `make signoff` from a clean checkout does not yet fit in one session (about 3 hours 50 minutes to a routed database). The slack row of `signoff/pending` takes run 28's sign-off figures before any ECO: setup -7.0 ps at SS (3 endpoints), hold -6.4 ps at FF (46 endpoints) and -2.3 ps at TT (5 endpoints). The routing and electrical rows are gone, since both pass on run 28's layout, and a clocks row names the one register clock pin at 99.4 ps against 60 ps at TT (u_rx_check.g_skid[0].entry[62]), which was not traced. Antenna repair after routing stays off. The ECO switch is on, with a hold margin of 3 ps of its own.
+- Run 28's detailed route was stopped once by the kernel's out-of-memory killer in iteration 1, while other jobs without a raised OOM score ran beside it, and was started again from the same database, which it followed to the last violation (record 28-grt). Gatesim on its final netlist, power, IR drop and the function groups have not run on run 28's layout.
 - Timing at global route in run 27: the worst paths are the manager's queue count into link bank 2's write data through a regular-Vt OA222x2 with 134 ps of slew (-53.3 ps), and the splitter's host data registers behind a BUFx16f with 47 fF (-39.3 ps). The repair's own last reading was -17.7 ps, and the second global route of the changed nets took it back to -53.3 ps. The transmit writer's beat count reaches the bank write data over a long wire behind a BUFx2.
 - The tree stage adds about 13,000 hold buffers, most of them on scan inputs, at a hold margin of 10 ps (record 27-grt-link-cluster); a smaller margin there was not tried.
 - Review row V1 is closed by a bound on the receive writer's precedence (commit `6301060`, record 23-rtl-arbiter), proved on the arbiter alone by `make arbiter-proof`. No bench run checks a bank wait or tells the bounded arbiter from the one before. The change went through global route in run 25.
@@ -80,7 +80,7 @@ Open, with the reasons in `signoff/pending` and `runs/`:
 
 `build/` is not part of the repository; every result is rebuilt from the committed files.
 
-The SDC sets no slew limit on clock paths, so the project has no clock slew script of its own. Sign-off's clocks check measures clock slew at every register clock pin against its own 60 ps limit, and failed it on 11 pins in run 20; on run 27's routed layout it passes (record 27-route).
+The SDC sets no slew limit on clock paths, so the project has no clock slew script of its own. Sign-off's clocks check measures clock slew at every register clock pin against its own 60 ps limit, and failed it on 11 pins in run 20. On run 27's routed layout it passes (record 27-route), and on run 28's it fails on one pin at TT (record 28-grt).
 
 ## Tools
 
