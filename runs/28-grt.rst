@@ -67,7 +67,8 @@ stage reports::
 
 ``make maps`` on the database reads 0.92 in the fullest 10 um routing bin,
 at (120, 140) um on M2 where the second bank channel meets the link row,
-as in run 27, and 55% in the densest 10 um bin of cells.
+as in run 27, and 55% in the densest 10 um bin of cells
+(``runs/congestion-28.png``, ``runs/density-28.png``).
 
 Gate-level simulation
 =====================
