@@ -15,7 +15,7 @@ The figures below come from the runs named in the last column; `runs/runs.rst` l
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Clock | 941 ps at SS 0.63 V 100 C, 5% OCV, 30 ps setup uncertainty | run 28 (commit 4426374, rate RTL): -15.6 ps (TNS -263 ps, 51 endpoints) at global route; after routing, without the ECO, sign-off reads -7.0 ps (3 endpoints, -14.4 ps in all), and the ECO stage's repair reached +0.7 ps by its own reading but its router crashed in the write-back; run 27 (commit d2b9cd8): -38.0 ps after routing; open | runs/28-grt, runs/28-eco-hold, runs/27-route |
-| Hold | closed at SS and FF, 8 ps uncertainty | run 28: -4.0 ps (23 endpoints) at global route; after routing, without the ECO, sign-off reads -6.4 ps at FF (46 endpoints) and -2.3 ps at TT (5 endpoints), and the ECO stage's repair reached +3.0 ps by its own reading; run 27: -8.5 ps at FF after routing; open | runs/28-grt, runs/28-eco-hold, runs/27-route |
+| Hold | closed at SS and FF, 8 ps uncertainty | run 28 (commit 4426374): -4.0 ps (23 endpoints) at global route; after routing, without the ECO, sign-off reads -6.4 ps at FF (46 endpoints) and -2.3 ps at TT (5 endpoints), and the ECO stage's repair reached +3.0 ps by its own reading; run 27 (commit d2b9cd8): -8.5 ps at FF after routing; open | runs/28-grt, runs/28-eco-hold, runs/27-route |
 | Size | about 50,000 cells (estimate), 23 SRAM macros | 81,065 cells after synthesis in run 28 (80,308 in run 27; 73,181 in run 20, where sign-off's size check passed), 23 macros | runs/28-grt, runs/20 |
 | Utilization | 46% at the start | 47.7% at the floorplan (run 27); 49.2% after routing (run 20) | runs/27-grt-link-cluster, runs/20 |
 | Outline and aspect | 1:1 to 1.25:1 | die 306.612 x 270.000 um, 1.136 | runs/20 |
