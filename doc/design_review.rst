@@ -14,29 +14,28 @@ reported with its failing case (R01 to R11). A second review of the plan
 added five cases (S1 to S5). The plan was then fixed, and the specification
 holds every fix.
 
-Later changes were reviewed in the same way, from the
-requirements and the changed specification. The change of the merge-queue
-order (Aare-AMSDU Specification, section Link merges and the
-pending-update compare) added T1 and T2. The open ahead of the walker in a
-second open slot (section Scheduler and walker) added U1 to U3. The
-packer's window ring of four output beats (section Packer and table budget)
-and the per-group load enables of the splitter's ``host_rx`` port register
-were reviewed on commit dac1034 and added no row. The four changes of run
-22 were reviewed on commit c7653fb. The receive writer's precedence over
-the splitter at a bank (section Bank access pipeline) added V1. The
-splitter's read data queue of 12 beats (section Receive writer and
-splitter) added no row, and neither did the packer's head read of the
-next A-MSDU with the last response of the one before or its free queue of
-eight cells (section Packer and table budget). For the packer's two
-changes, a probe bound into the packer of a bench build (Verilator, not committed) compared the first link
-read of every A-MSDU with the head of its descriptor, and every packer free
-with the link read still pending or in flight. In ``stress``, ``workload``,
-``alone``, ``deep_queue`` and ``queue_race`` it found no mismatch among
-82,628 A-MSDU starts, 55,791 of them chased from the previous A-MSDU, and
-no free of a cell whose link read was outstanding among 243,143 frees. The
-free queue held eight cells in 927 cycles of ``stress``. The bound on the
-receive writer's precedence that fixes V1 (commit 6301060) has not yet been
-reviewed in this way.
+Later changes were reviewed in the same way, from the requirements and the
+changed specification. The change of the merge-queue order (Aare-AMSDU
+Specification, section Link merges and the pending-update compare) added T1
+and T2. The open ahead of the walker in a second open slot (section
+Scheduler and walker) added U1 to U3. The packer's window ring of four
+output beats (section Packer and table budget) and the per-group load
+enables of the splitter's ``host_rx`` port register were reviewed on commit
+dac1034 and added no row. The four changes of run 22 were reviewed on commit
+c7653fb. The receive writer's precedence over the splitter at a bank
+(section Bank access pipeline) added V1. The splitter's read data queue of
+12 beats (section Receive writer and splitter) added no row, and neither did
+the packer's head read of the next A-MSDU with the last response of the one
+before or its free queue of eight cells (section Packer and table budget).
+For the packer's two changes, a probe bound into the packer of a bench build
+(Verilator, not committed) compared the first link read of every A-MSDU with
+the head of its descriptor, and every packer free with the link read still
+pending or in flight. In ``stress``, ``workload``, ``alone``, ``deep_queue``
+and ``queue_race`` it found no mismatch among 82,628 A-MSDU starts, 55,791
+of them chased from the previous A-MSDU, and no free of a cell whose link
+read was outstanding among 243,143 frees. The free queue held eight cells in
+927 cycles of ``stress``. The bound on the receive writer's precedence that
+fixes V1 (commit 6301060) has not yet been reviewed in this way.
 
 The three changes of run 27 were reviewed on commit d1e7324 and added W1 to
 W9. They are the transmit writer's final queue of two frames with its wait
@@ -293,17 +292,16 @@ flow checks that cover them.
        and the second frame is checked in cycle 4, each one cycle later
        than the specification's table of the walk (cycles 1, 2 and 3).
      - low
-     - The specification's table of the walk (section Scheduler and
-       walker) now
-       gives the RTL's order. The second frame's read leaves from the
-       pending read register in cycle 2, the third frame's read in cycle
-       3, the second check falls in cycle 4, and the close is raised in
-       the cycle after the last check. Issuing the first chase at once
-       matches the old table, passes every case, and measured no gain on
-       the stress run over its 32 draws (60-byte ``sec_tx`` lowest 84.73%
-       against 85.13%, mean 87.06% against 86.74%), so the RTL is
-       unchanged. The traced run of ``tx_open_ahead`` on commit 4cd4208
-       covers the corrected table.
+     - The specification's table of the walk (section Scheduler and walker)
+       now gives the RTL's order. The second frame's read leaves from the
+       pending read register in cycle 2, the third frame's read in cycle 3,
+       the second check falls in cycle 4, and the close is raised in the
+       cycle after the last check. Issuing the first chase at once matches
+       the old table, passes every case, and measured no gain on the stress
+       run over its 32 draws (60-byte ``sec_tx`` lowest 84.73% against
+       85.13%, mean 87.06% against 86.74%), so the RTL is unchanged. The
+       traced run of ``tx_open_ahead`` on commit 4cd4208 covers the
+       corrected table.
      - Review run on commit cd9ebc7 with a traced copy of the walker, and
        the stress run on a copy with the one-term change. A traced build
        of the case ``tx_open_ahead`` alone on commit 4cd4208 (Verilator,
@@ -337,10 +335,9 @@ flow checks that cover them.
        the read and starts no access in that cycle. The pipeline model
        still holds a forward register and its firmware reload rule.
      - low
-     - The specification (sections Packet number assignment, and Risk
-       paths) now
-       describes the RTL's read, its write-back in the next cycle and the
-       cycle without any other access, with no forward register. The
+     - The specification (sections Packet number assignment, and Risk paths)
+       now describes the RTL's read, its write-back in the next cycle and
+       the cycle without any other access, with no forward register. The
        pipeline model follows the same order from commit f859d4d, and its
        variant ``WRITE_NEXT_CYCLE``, which writes back one cycle late,
        replaces ``RELOAD_FORWARD``. The RTL is unchanged. ``make model`` on
@@ -513,8 +510,9 @@ flow checks that cover them.
      - held
      - None needed. Bench run ``reset`` passes with the probe clean.
      - Bench run ``reset``. The four-state check of ``make fourstate``
-       (Yosys elaboration, Icarus) passes on commit d1e7324 with no unknown control output in 370
-       cycles after reset. Gate-level runs were not repeated.
+       (Yosys elaboration, Icarus) passes on commit d1e7324 with no unknown
+       control output in 370 cycles after reset. Gate-level runs were not
+       repeated.
    * - W8
      - Frames of one station must be enqueued in arrival order, and their
        A-MSDUs must take consecutive PNs. The finished stage takes one

@@ -675,12 +675,12 @@ allows.
      - Outcome
    * - Two buffer ports on one bank
      - One port is granted by round robin, except that each writer is
-       granted over the reader of its own direction (the receive writer
-       over the splitter, the transmit writer over the packer) until it has
-       won over that request once. The other holds its request and is served in a later cycle, within
-       the bound of the specification (section Bank access pipeline).
-       Every granted access keeps its 5-cycle latency. Nothing is lost, and
-       the ports see only a stall.
+       granted over the reader of its own direction (the receive writer over
+       the splitter, the transmit writer over the packer) until it has won
+       over that request once. The other holds its request and is served in
+       a later cycle, within the bound of the specification (section Bank
+       access pipeline). Every granted access keeps its 5-cycle latency.
+       Nothing is lost, and the ports see only a stall.
    * - A read and a write of one buffer cell
      - Cannot meet. A cell belongs to its writer until the frame is stored,
        and is freed only after its last read grant.

@@ -37,16 +37,15 @@ while it walks the older one, and starts that walk at the close. It holds
 the link memory with the merge queue, whose entries carry the cell, the new
 first cell and the station, the merge read and write stages, and the
 transmit link queue of the writer's link writes, besides the walker's link
-reads. The packer follows an A-MSDU by a chain of link reads, one at a
-time, through its link read queue, and frees each cell through its free
-queue. It may queue the free of a cell in any cycle after that cell's link
-read was queued, which is earlier than either client of the RTL frees it,
-so that the manager's free order is checked without the clients' own
-margin. In any cycle the link bank may
-instead serve a client outside the model (allocation, receive writer,
-splitter, chain free), so that a queued merge or link write can wait for any
-number of cycles. The stages below were fixed for the model and are the
-timing that the RTL is expected to keep.
+reads. The packer follows an A-MSDU by a chain of link reads, one at a time,
+through its link read queue, and frees each cell through its free queue. It
+may queue the free of a cell in any cycle after that cell's link read was
+queued, which is earlier than either client of the RTL frees it, so that the
+manager's free order is checked without the clients' own margin. In any
+cycle the link bank may instead serve a client outside the model
+(allocation, receive writer, splitter, chain free), so that a queued merge
+or link write can wait for any number of cycles. The stages below were fixed
+for the model and are the timing that the RTL is expected to keep.
 
 .. list-table:: Pipeline timing used in the model
    :header-rows: 1
@@ -136,8 +135,8 @@ Both models check the same properties, listed in the table below.
      - Check
    * - Ownership
      - Every cell is free, held by the writer, queued on one station, held
-       by the packer, or sent and waiting for its free. The free list and every queue at rest hold
-       exactly their own cells.
+       by the packer, or sent and waiting for its free. The free list and
+       every queue at rest hold exactly their own cells.
    * - Data
      - A station read returns the last value written in arbiter order. A
        tail link merge never lands on a free entry, and a packer link read
@@ -365,9 +364,8 @@ and the pipeline model lets them take the link bank in any cycle. The
 splitter's link reads and frees follow the packer's rule, which the model
 checks for the packer alone. The packer's link read queue holds one read at
 most in the model, because the chase issues the next read only after the
-entry returns. The
-pipeline model holds the transmit station table only. The message model
-keeps one open at a time, so the open ahead is checked in the pipeline model
-alone. On the transmit side of both models, firmware writes either a new PN
-of zero or one length code once a run, and writes a new PN again whenever a
-station is blocked.
+entry returns. The pipeline model holds the transmit station table only. The
+message model keeps one open at a time, so the open ahead is checked in the
+pipeline model alone. On the transmit side of both models, firmware writes
+either a new PN of zero or one length code once a run, and writes a new PN
+again whenever a station is blocked.

@@ -504,15 +504,15 @@ The waits are listed below.
      - A merge of the open station is pending
      - A merge into T may land after the packer has freed T
 
-The transmit writer pushes every entry of a frame ahead of the last entry
-of any later frame, and T's entry after every other entry of its own frame,
-so every entry up to T has landed once T's has. Frames enqueued during the
-walk lie behind T and are never read by it. The close waits for every merge
-of its station, although only a merge into T, and only after a walk through
-T, can reach a freed cell. An enqueue to a
-station being opened is held from the open until its open result, so that
-no merge of the station enters the queue while the open result is decided.
-Enqueues to the other open station go on meanwhile.
+The transmit writer pushes every entry of a frame ahead of the last entry of
+any later frame, and T's entry after every other entry of its own frame, so
+every entry up to T has landed once T's has. Frames enqueued during the walk
+lie behind T and are never read by it. The close waits for every merge of
+its station, although only a merge into T, and only after a walk through T,
+can reach a freed cell. An enqueue to a station being opened is held from
+the open until its open result, so that no merge of the station enters the
+queue while the open result is decided. Enqueues to the other open station
+go on meanwhile.
 
 The packer and the splitter each queue their link reads and their frees in
 two-entry queues at the manager. A free overwrites the cell's link entry
@@ -666,14 +666,14 @@ ring therefore carry over from one A-MSDU to the next, and cover frames whose
 last beat holds only a few bytes. The packer sends one beat per cycle with no
 gap between A-MSDUs while the walker runs ahead.
 
-The packer finds the cells by a chain of link reads, one at a time. A
-frame of one cell needs one read (SINGLE), a frame of two cells needs two
-(FIRST, then LAST), and a read takes at least three cycles. The head read of the next queued A-MSDU
-leaves in the cycle of the last response of the one before. Up to eight
-freed cells wait in the packer. It holds back the free of a cell whose link
-read is still outstanding, and the buffer manager holds a free only behind
-a queued read of the same cell (section Link merges and the pending-update
-compare).
+The packer finds the cells by a chain of link reads, one at a time. A frame
+of one cell needs one read (SINGLE), a frame of two cells needs two (FIRST,
+then LAST), and a read takes at least three cycles. The head read of the
+next queued A-MSDU leaves in the cycle of the last response of the one
+before. Up to eight freed cells wait in the packer. It holds back the free
+of a cell whose link read is still outstanding, and the buffer manager holds
+a free only behind a queued read of the same cell (section Link merges and
+the pending-update compare).
 
 A single-port table serves one access a cycle. Each frame costs the queue
 table one read and one write, and each A-MSDU one read and one write. With
@@ -747,13 +747,14 @@ the reservation. A full FIFO stalls ``sec_rx``.
 
 The splitter pops descriptors in order and reads the cells through buffer
 port 1. Its read data queue holds 12 beats: six cover the read latency, two
-form the realignment window, and the other four cover output beats that
-take two read beats, at the end of a subframe or an MPDU. For each subframe it sends one ``host_rx`` frame of DA, SA and
-body, without the Length field and the padding, realigned to byte 0. The
-frame's ``host_rx_len`` is 12 + Length, and it carries the MPDU's station,
-TID and PN. MPDUs leave in descriptor order and MSDUs in their order in the
-MPDU. The splitter frees each cell after its last read grant and sends one
-beat per cycle with no gap between frames while descriptors wait.
+form the realignment window, and the other four cover output beats that take
+two read beats, at the end of a subframe or an MPDU. For each subframe it
+sends one ``host_rx`` frame of DA, SA and body, without the Length field and
+the padding, realigned to byte 0. The frame's ``host_rx_len`` is 12 +
+Length, and it carries the MPDU's station, TID and PN. MPDUs leave in
+descriptor order and MSDUs in their order in the MPDU. The splitter frees
+each cell after its last read grant and sends one beat per cycle with no gap
+between frames while descriptors wait.
 
 Quotas
 ======
@@ -898,11 +899,11 @@ and one reset, and a reset covers the whole block.
 When ``reset`` ends, the buffer manager sweeps the memories in 256 cycles.
 In sweep cycle r it writes row r of each link bank as a MID entry whose
 ``next`` is cell {r+1, q}, clears row r of the queue table, and the
-station-table owners clear row r of both station tables. The free lists
-then hold 256 cells each, from row 0 upward, with their free counts marking
-the ends, all queues and the descriptor FIFO are empty,
-and the used counts are 0. The buffer banks are not cleared, because a
-cell is always written before it is read.
+station-table owners clear row r of both station tables. The free lists then
+hold 256 cells each, from row 0 upward, with their free counts marking the
+ends, all queues and the descriptor FIFO are empty, and the used counts
+are 0. The buffer banks are not cleared, because a cell is always written
+before it is read.
 
 The first access after reset is served as follows. Direct registers are
 served from the first cycle after ``reset`` ends and read their reset
@@ -1007,15 +1008,14 @@ Outline
 -------
 
 The outline follows from the macro area and the cell area at the starting
-utilization. The block was estimated at 50,000 cells and 8,500 um2 of
-cell area.
-The first synthesis of the full design at 16 banks gave about 70,000 cells
-and 9,300 um2, and the floorplan adds about 2,000 um2 of tap and end cells,
-so the core was set from that figure. The cell count lies well above the
-estimate because the design holds about 17,000 flops, most of them
-in the buffer's pipeline registers and the receive descriptor FIFO, while
-the cell area lies within 10% of it. The derivation is given below, with
-figures from run 07 of the run table.
+utilization. The block was estimated at 50,000 cells and 8,500 um2 of cell
+area. The first synthesis of the full design at 16 banks gave about 70,000
+cells and 9,300 um2, and the floorplan adds about 2,000 um2 of tap and end
+cells, so the core was set from that figure. The cell count lies well above
+the estimate because the design holds about 17,000 flops, most of them in
+the buffer's pipeline registers and the receive descriptor FIFO, while the
+cell area lies within 10% of it. The derivation is given below, with figures
+from run 07 of the run table.
 
 .. list-table::
    :header-rows: 1
@@ -1207,24 +1207,24 @@ of every pin channel, and setup at global route read -116.7 ps against
 -56.7 ps with 1 um, so the pin edge keeps 1 um and pin access is judged on
 the detailed route.
 
-The central channel runs west to east between the rows. It carries the
-write buses, the read-request rows, the quad registers, the arbiter and the
-buffer manager. The four link banks and the queue table stand in one row in
-the middle of the central channel, 10.8 um above the south bank row. The
-link banks form two facing pairs side by side, each round a pin channel of
-12 um, and the queue table stands back to back with the last link bank.
-The group is 65.8 um wide and centred where the two middle bank pairs stand
-back to back, so that the link read select, which chases a link entry into
-the next link address in one cycle, lies within about 20 um of every link
-bank's pins. With the pairs in the two middle pin channels, 85 um apart,
-that path read -168.1 ps at global route (record 25-grt-link-mux). Gaps of
-9.8 um on either side continue the middle pin channels past the row, and
-35.2 um of the channel are left above it. The macros block only M1 to M4, and the crossbar
-buses pass over them on M6 and beside them on M4. Against the south bank
-row, the row left horizontal wires only M6 over its height, and global
+The central channel runs west to east between the rows. It carries the write
+buses, the read-request rows, the quad registers, the arbiter and the buffer
+manager. The four link banks and the queue table stand in one row in the
+middle of the central channel, 10.8 um above the south bank row. The link
+banks form two facing pairs side by side, each round a pin channel of 12 um,
+and the queue table stands back to back with the last link bank. The group
+is 65.8 um wide and centred where the two middle bank pairs stand back to
+back, so that the link read select, which chases a link entry into the next
+link address in one cycle, lies within about 20 um of every link bank's
+pins. With the pairs in the two middle pin channels, 85 um apart, that path
+read -168.1 ps at global route (record 25-grt-link-mux). Gaps of 9.8 um on
+either side continue the middle pin channels past the row, and 35.2 um of
+the channel are left above it. The macros block only M1 to M4, and the
+crossbar buses pass over them on M6 and beside them on M4. Against the south
+bank row, the row left horizontal wires only M6 over its height, and global
 routing stopped converging there once the placement spread (record
-19-grt-placement-density). The strip of rows below the row gives them M2
-and M4 as well.
+19-grt-placement-density). The strip of rows below the row gives them M2 and
+M4 as well.
 
 Cells take about 13,700 um2 after global routing, against about 54,700 um2
 of core that the macros and their keep-outs leave free, so the average
