@@ -65,7 +65,7 @@ flow checks that cover them.
    :header-rows: 1
    :widths: 6 38 8 28 20
 
-   * - Id
+   * - ID
      - Failing case
      - Severity
      - Fix
@@ -423,11 +423,12 @@ flow checks that cover them.
      - The transmit writer outranks a packer request until it has won over
        it once, while the receive writer keeps its rule over the splitter.
        For each of the four pointer positions, with both flags clear, the
-       two rules together still give a total order of the ports (pointer at 0: ports 0, 2, 1, 3. At
-       1: 2, 1, 0, 3. At 2: 2, 0, 3, 1. At 3: 0, 3, 2, 1), so each bank
-       grants exactly one port. The proof's premise that an ungranted
-       request is held with its bank holds for the transmit writer's and
-       the packer's request registers.
+       two rules together still give a total order of the ports, so each
+       bank grants exactly one port. The ports rank
+       (0, 2, 1, 3), (2, 1, 0, 3), (2, 0, 3, 1) and (0, 3, 2, 1) with the
+       pointer at 0, 1, 2 and 3 in turn. The proof's premise that an
+       ungranted request is held with its bank holds for the transmit
+       writer's and the packer's request registers.
      - held
      - None needed. The bounds of five lost cycles for the packer and the
        splitter and three for both writers are met. The bench's largest
@@ -522,13 +523,14 @@ flow checks that cover them.
      - Every bench run, which checks the order and the PN of each A-MSDU
    * - W9
      - The protocol model's results are repeated on commit d1e7324. The
-       pipeline model gives the stated 1,145,913 states and 6,589,658
-       rules fired (140 s on one core, alongside a compile). The variant
+       pipeline model gives the stated 1,145,913 states and 6,589,658 rules
+       fired (140 s on one core, alongside a compile). The variant
        ``FREE_WAITS_READ`` fails with "packer link read reached a freed
-       cell" in 24 steps, where the protocol models document gives 36,
-       because the two-thread search finds a different trace in each run.
+       cell" in 24 steps, where the specification (section Protocol models)
+       then gave 36, because the two-thread search finds a different trace
+       in each run.
      - low
      - The step count should be given as a range, as for the other
        counterexamples. Not changed in this review.
-     - ``make model``. The protocol models document gives 24 to 36 steps
-       since the merge of the change.
+     - ``make model``. The specification (section Protocol models) gives 24
+       to 36 steps since the merge of the change.

@@ -23,7 +23,7 @@ mode where it differs. The budgets assume a ``BUFx2`` driving each input and
    :widths: 22 8 8 8 16 38
 
    * - Port
-     - Dir
+     - Direction
      - Width
      - Edge
      - Budget
@@ -339,7 +339,7 @@ The frames and sideband of each stream are given below.
      - ``len`` (bytes)
      - Sideband
    * - ``host_tx``
-     - MSDU: DA, SA, body
+     - MSDU (DA, SA, body)
      - 13 to 2,316
      - Station and TID of the MSDU. ``pn`` is not read.
    * - ``sec_tx``
@@ -352,7 +352,7 @@ The frames and sideband of each stream are given below.
      - 14 to 11,454
      - Station, TID and PN of the MPDU
    * - ``host_rx``
-     - MSDU: DA, SA, body
+     - MSDU (DA, SA, body)
      - 12 to 2,316
      - Station, TID and PN of the MPDU that held it
 

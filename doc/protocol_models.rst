@@ -278,14 +278,15 @@ ports (section Unit benches). The counterexamples are listed below.
      - 24 to 36
      - Unit bench ``aare_buffer_manager_tb``
 
-Both cases run in the bench's ``cases`` run (section Generated cases),
-and pass with any one of the three waits of the open and the close removed
-from the RTL, because the RTL serves a queued merge within a few cycles
-(the link banks serve merges first, after the walker) and the packer frees
-a cell well after the close. The model does not rely on that margin. The
-link-race draws of the bench run ``queue_race`` fail without the open's
-merge compare, and with the open ahead also without the open's tail
-compare. No bench run fails without the close's merge compare.
+The cases ``tx_merge_race`` and ``tx_link_race`` run in the bench's
+``cases`` run (section Generated cases), and pass with any one of the three
+waits of the open and the close removed from the RTL, because the RTL serves
+a queued merge within a few cycles (the link banks serve merges first, after
+the walker) and the packer frees a cell well after the close. The model does
+not rely on that margin. The link-race draws of the bench run ``queue_race``
+fail without the open's merge compare, and with the open ahead also without
+the open's tail compare. No bench run fails without the close's merge
+compare.
 
 The second-review cases are states that the pipeline model reaches. An
 enqueue links behind the walk tail while the station is open. A firmware

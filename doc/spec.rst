@@ -414,15 +414,15 @@ Queue protocol
 --------------
 
 Enqueue and dequeue meet at the queue-table arbiter, which serializes the
-enqueue, open and close operations. Their order is free, and any order
-gives the same queue contents. The walker opens a station's entry with its
-read and closes it with the dequeue write at the end of its walk. The
-manager has two open slots, so that two stations can be open at a time:
-the one being walked, in the older slot, and the one that the walker opens
-ahead of it. For each open station the slot keeps the open copy O of its
-entry, the walk tail T (the tail that the open returned) and the cell
-``after_tail``, which is invalid until set. A station is never open in
-both slots. The operations are defined below.
+enqueue, open and close operations. Their order is free, and any order gives
+the same queue contents. The walker opens a station's entry with its read
+and closes it with the dequeue write at the end of its walk. The manager has
+two open slots, so that two stations can be open at a time. The station
+being walked holds the older slot, and the station that the walker opens
+ahead of it holds the other. For each open station the slot keeps the open
+copy O of its entry, the walk tail T (the tail that the open returned) and
+the cell ``after_tail``, which is invalid until set. A station is never open
+in both slots. The operations are defined below.
 
 .. list-table::
    :header-rows: 1
@@ -448,11 +448,12 @@ both slots. The operations are defined below.
        O.tail = last and increment O.count
    * - Open
      - Station not open, a slot free
-     - Read the entry, or take the value that the last close of this
-       station forwards if that close has not reached the table. Set the
-       free slot's O to it, T to its tail, ``after_tail`` invalid, and
-       return head, tail and count once no update of the station is pending
-       (see below). The older slot is taken when both are free
+     - Read the entry, or take the value that the last close of this station
+       forwards if that close has not reached the table. Set the free slot's
+       O to it, T to its tail, ``after_tail`` invalid, and return head, tail
+       and count once no update of the station is pending (section Link
+       merges and the pending-update compare). The older slot is taken when
+       both are free
    * - Close (taken, head, through_tail)
      - No merge of the older slot's station pending
      - Applies to the older slot. Subtract taken from O.count. If taken and
@@ -579,17 +580,17 @@ LAST entry does not wait for the PN result and leaves in the cycle in which
 the FIRST entry returns.
 
 A walk of an empty queue closes at once with nothing taken. Otherwise the
-walker assigns the packet number (see below) and takes frames from the
-head while the frame's TID equals the first frame's TID and the running
-A-MSDU length stays within the station's maximum. A frame after the first
-is checked only with the length code, and the third frame's link read waits
-for the PN result. The walker stops after T. It then closes with the count
-of frames taken, the ``next`` field of the last frame taken, and whether
-the walk went through T. The close pushes the A-MSDU's descriptor to the
-packer, so it is raised only while the descriptor FIFO has room. A single
-frame always fits, because its subframe is at most 2,318 bytes. At the
-11,454-byte maximum, an A-MSDU holds four 2,316-byte MSDUs (9,278 bytes),
-because a fifth would take it to 11,598 bytes.
+walker assigns the packet number (section Packet number assignment) and
+takes frames from the head while the frame's TID equals the first frame's
+TID and the running A-MSDU length stays within the station's maximum. A
+frame after the first is checked only with the length code, and the third
+frame's link read waits for the PN result. The walker stops after T. It then
+closes with the count of frames taken, the ``next`` field of the last frame
+taken, and whether the walk went through T. The close pushes the A-MSDU's
+descriptor to the packer, so it is raised only while the descriptor FIFO has
+room. A single frame always fits, because its subframe is at most 2,318
+bytes. At the 11,454-byte maximum, an A-MSDU holds four 2,316-byte MSDUs
+(9,278 bytes), because a fifth would take it to 11,598 bytes.
 
 A-MSDU format
 -------------
@@ -746,7 +747,7 @@ MID entry for each cell. At the end it either pushes a descriptor on the
 the reservation. A full FIFO stalls ``sec_rx``.
 
 The splitter pops descriptors in order and reads the cells through buffer
-port 1. Its read data queue holds 12 beats: six cover the read latency, two
+port 1. Its read data queue holds 12 beats. Six cover the read latency, two
 form the realignment window, and the other four cover output beats that take
 two read beats, at the end of a subframe or an MPDU. For each subframe it
 sends one ``host_rx`` frame of DA, SA and body, without the Length field and
@@ -1574,16 +1575,16 @@ Unit benches
 ------------
 
 The free order of a cell (section Link merges and the pending-update
-compare) has two waits: the packer holds a free behind its own outstanding
-link read, and the manager holds a free behind a queued read of the same
-cell. Either alone keeps the read ahead of the free, so no run at the
-block's ports can fail without one of them, and neither acts in the
+compare) rests on two waits. The packer holds a free behind its own
+outstanding link read, and the manager holds a free behind a queued read of
+the same cell. Either alone keeps the read ahead of the free, so no run at
+the block's ports can fail without one of them, and neither acts in the
 testbench's runs. Each wait therefore has a unit bench, which drives its
-unit at the unit's own ports and judges it by the unit's own rule, as
-listed below. ``make units`` builds both with Verilator and runs them, and
-CI runs it after the function groups. They are not registered with
-sign-off, which inserts its mutants in a flattened copy of the top, so a
-bench of one unit would never simulate a mutant.
+unit at the unit's own ports and judges it by the unit's own rule, as listed
+below. ``make units`` builds both with Verilator and runs them, and CI runs
+it after the function groups. They are not registered with sign-off, which
+inserts its mutants in a flattened copy of the top, so a bench of one unit
+would never simulate a mutant.
 
 .. list-table::
    :header-rows: 1
