@@ -1,6 +1,6 @@
 # =============================================================================
 # check_abstract.py
-# Hold the LEF abstract and pin order to the layout
+# LEF abstract and pin order against the layout
 # =============================================================================
 
 import argparse

@@ -1,6 +1,6 @@
 # =============================================================================
 # check_floorplan.py
-# Hold the placed block to its floorplan and scan targets
+# Placed block against its floorplan and scan targets
 # =============================================================================
 
 import argparse

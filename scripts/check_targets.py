@@ -1,6 +1,6 @@
 # =============================================================================
 # check_targets.py
-# Targets of the final block that sign-off does not measure
+# Block targets that sign-off does not measure
 # =============================================================================
 
 import argparse
