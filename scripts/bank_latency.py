@@ -247,6 +247,8 @@ def judge(view, measured, limit):
     return table, problems
 
 
+# ---- Main -------------------------------------------------------------------
+
 def describe(path):
     with open(path, "rb") as handle:
         digest = hashlib.sha256(handle.read()).hexdigest()[:12]

@@ -18,14 +18,14 @@ except ImportError:
     os.execvp("openroad", ["openroad", "-python", "-exit", "-no_init", "-threads", "2",
                            os.path.abspath(__file__), *sys.argv[1:]])
 
-# ---- Reserved M7 tracks -----------------------------------------------------
+# ---- Targets ----------------------------------------------------------------
 
 M7_GROUP_UM    = 0.192
 M7_RESERVED_UM = 0.144
 EDGE_ORDER     = ["west", "north", "east", "south"]
 PIN_COLUMNS    = ["pin", "edge", "index", "offset_um", "x_um", "y_um", "layer"]
-PIN_EDGES = [("host_*", "west"), ("sec_*", "east"), ("reg_*", "north"), ("scan_*", "north"),
-             ("test_mode", "north"), ("clk", "north"), ("rst_n", "north")]
+PIN_EDGES      = [("host_*", "west"), ("sec_*", "east"), ("reg_*", "north"), ("scan_*", "north"),
+                  ("test_mode", "north"), ("clk", "north"), ("rst_n", "north")]
 
 
 class Report:
@@ -218,6 +218,7 @@ def check_obstructions(report, macro, block):
     # A wire on a reserved track needs the layer's spacing from every shape
     clear = half + m7.getSpacing()
     strips = sorted(macro["obstructions"].get("M7", []))
+
     def near_reserved(strip):
         first = (strip[0] - clear - reserved_offset) // group
         last = (strip[2] + clear - reserved_offset) // group + 1

@@ -293,7 +293,7 @@ def check_routing(report, block, settings, um):
     half = m7.getWidth() // 2
     reserved = list(range(reserved_offset, die.xMax() - half + 1, group))
 
-    # A wire on a reserved track needs the layer's spacing from our shapes
+    # A wire on a reserved track needs the layer's spacing from every shape
     clear = half + m7.getSpacing()
 
     def on_reserved(x_low, x_high):

@@ -11,8 +11,6 @@ import os
 import subprocess
 import sys
 
-HERE = os.path.abspath(__file__)
-
 
 class Report:
     def __init__(self):

@@ -64,6 +64,8 @@ def yosys_elaborate(top, files, build):
     return [output]
 
 
+# ---- Main -------------------------------------------------------------------
+
 def main():
     parser = argparse.ArgumentParser(description="Four-state simulation of the top after reset")
     parser.add_argument("--replace", action="append", default=[], metavar="RTL=COPY",

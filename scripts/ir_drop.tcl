@@ -3,9 +3,9 @@
 # Static IR drop of both rails under stated assumptions
 # =============================================================================
 
-# In a session that holds Liberty, psm::set_inst_power adds to the power
-# that the solver finds itself instead of replacing it. The powers are
-# therefore timed in one session and the grid solved in another without
+# With Liberty loaded, psm::set_inst_power adds to the power that the
+# solver finds itself instead of replacing it. The powers are therefore
+# found in one OpenROAD run and the grid is solved in another without
 # Liberty.
 set step       $::env(IR_STEP)
 set output     $::env(IR_OUT)

@@ -286,6 +286,8 @@ def match_chains(inputs, samples, window):
     return found
 
 
+# ---- Main -------------------------------------------------------------------
+
 def main():
     parser = argparse.ArgumentParser(description="Shift a pattern through every scan chain of a stitched netlist")
     parser.add_argument("netlist", help="stitched gate netlist")
