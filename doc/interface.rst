@@ -23,7 +23,7 @@ mode where it differs. The budgets assume a ``BUFx2`` driving each input and
    :widths: 22 8 8 8 16 38
 
    * - Port
-     - Dir
+     - Direction
      - Width
      - Edge
      - Budget
@@ -339,7 +339,7 @@ The frames and sideband of each stream are given below.
      - ``len`` (bytes)
      - Sideband
    * - ``host_tx``
-     - MSDU: DA, SA, body
+     - MSDU (DA, SA, body)
      - 13 to 2,316
      - Station and TID of the MSDU. ``pn`` is not read.
    * - ``sec_tx``
@@ -352,7 +352,7 @@ The frames and sideband of each stream are given below.
      - 14 to 11,454
      - Station, TID and PN of the MPDU
    * - ``host_rx``
-     - MSDU: DA, SA, body
+     - MSDU (DA, SA, body)
      - 12 to 2,316
      - Station, TID and PN of the MPDU that held it
 
@@ -675,12 +675,12 @@ allows.
      - Outcome
    * - Two buffer ports on one bank
      - One port is granted by round robin, except that each writer is
-       granted over the reader of its own direction (the receive writer
-       over the splitter, the transmit writer over the packer) until it has
-       won over that request once. The other holds its request and is served in a later cycle, within
-       the bound of the specification (section Bank access pipeline).
-       Every granted access keeps its 5-cycle latency. Nothing is lost, and
-       the ports see only a stall.
+       granted over the reader of its own direction (the receive writer over
+       the splitter, the transmit writer over the packer) until it has won
+       over that request once. The other holds its request and is served in
+       a later cycle, within the bound of the specification (section Bank
+       access pipeline). Every granted access keeps its 5-cycle latency.
+       Nothing is lost, and the ports see only a stall.
    * - A read and a write of one buffer cell
      - Cannot meet. A cell belongs to its writer until the frame is stored,
        and is freed only after its last read grant.
