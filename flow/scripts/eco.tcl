@@ -418,6 +418,21 @@ utl::info FLW 806 "Touched nets: [dict size $touched], wires removed here: $dest
 
 global_route -end_incremental -congestion_report_file $reports/congestion_eco.rpt
 
+# The clock rule names M2 to M7 only. After a route with held nets the
+# router's write-back crashed on it (signal 11 in dbWireEncoder::newPath),
+# and with a layer rule on every routing layer it did not (the flow's gcd
+# example under this clock rule). The added layer rules keep each layer's
+# own width and spacing.
+foreach rule [$block getNonDefaultRules] {
+  foreach layer [[ord::get_db_tech] getLayers] {
+    if {[$layer getType] ne "ROUTING" || [$rule getLayerRule $layer] ne "NULL"} continue
+    set layer_rule [odb::dbTechLayerRule_create $rule $layer]
+    $layer_rule setWidth   [$layer getWidth]
+    $layer_rule setSpacing [$layer getSpacing]
+    utl::info FLW 816 "Rule [$rule getName] on [$layer getName] at default width and spacing"
+  }
+}
+
 set route_args {}
 append_env_var route_args dbProcessNode -db_process_node 1
 append_env_var route_args OR_SEED -or_seed 1
