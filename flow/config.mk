@@ -147,7 +147,11 @@ export AARE_ROUTE_THREADS            = 14
 # section of its own, so that turning it on does not start the detailed
 # route again.
 export AARE_ECO                      = 1
-export AARE_ECO_HOLD_MARGIN          = 3
+# Sign-off read run 28's ECO at a 3 ps hold margin and no setup margin 1.3 ps
+# worse in hold than the stage's own reading (-1.5 ps on the input ports at
+# FF against -0.2 ps), and its setup fell 1.8 ps in the ECO's route
+export AARE_ECO_SETUP_MARGIN         = 5
+export AARE_ECO_HOLD_MARGIN          = 6
 # Nets with a shape within this many microns of a changed cell are routed
 # again. The rest stay as they are (eco_hold.tcl).
 export AARE_ECO_ROUTE_MARGIN         = 1.0

@@ -331,7 +331,7 @@ for {set round 0} {$round < 4 && [llength [slew_violators]]} {incr round} {
   if {!$sized} break
 }
 
-repair_timing -setup -setup_margin 0 -repair_tns 100 \
+repair_timing -setup -setup_margin $::env(AARE_ECO_SETUP_MARGIN) -repair_tns 100 \
   -sequence sizeup,swap,vt_swap -skip_last_gasp -verbose
 
 # The margin is smaller than the earlier stages' margin, because the routed
