@@ -116,8 +116,69 @@ proc changed_cells {} {
   return $changed
 }
 
+# Register clock pins on nets that also drive two or more tree cells
+proc trunk_sinks {} {
+  set sinks {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set tree      {}
+    set registers {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} continue
+      set inst   [$iterm getInst]
+      set master [$inst getMaster]
+      set leaf   ""
+      foreach output [$inst getITerms] {
+        if {[$output getIoType] ne "OUTPUT"} continue
+        set driven [$output getNet]
+        if {$driven ne "NULL" && [$driven getSigType] eq "CLOCK"} {
+          set leaf $driven
+        }
+      }
+      if {$leaf ne ""} {
+        lappend tree [list $inst $leaf]
+      } elseif {[$master getType] eq "CORE" && [$master isSequential]} {
+        lappend registers $iterm
+      }
+    }
+    if {[llength $tree] < 2} continue
+    foreach iterm $registers {
+      lappend sinks [list $iterm $tree]
+    }
+  }
+  return $sinks
+}
+
+# Each goes to the net of the nearest tree cell on its trunk
+proc move_trunk_sinks {} {
+  global moved_sinks
+  set moved_sinks {}
+  foreach sink [trunk_sinks] {
+    lassign $sink iterm tree
+    set inst [$iterm getInst]
+    lassign [$inst getLocation] x y
+    set best ""
+    foreach cell $tree {
+      lassign $cell buffer leaf
+      lassign [$buffer getLocation] bx by
+      set distance [expr {abs($bx - $x) + abs($by - $y)}]
+      if {$best eq "" || $distance < [lindex $best 0]} {
+        set best [list $distance $leaf]
+      }
+    }
+    lassign $best distance leaf
+    set trunk [$iterm getNet]
+    $iterm disconnect
+    $iterm connect $leaf
+    lappend moved_sinks $inst
+    utl::info FLW 817 [format "Clock pin of %s moved from %s to %s, %.1f um away" \
+      [$inst getName] [$trunk getName] [$leaf getName] [ord::dbu_to_microns $distance]]
+  }
+  return [llength $moved_sinks]
+}
+
 proc route_held {command} {
-  eco_hold_nets [changed_cells] [ord::microns_to_dbu $::env(AARE_ECO_ROUTE_MARGIN)]
+  eco_hold_nets [concat [changed_cells] $::moved_sinks] [ord::microns_to_dbu $::env(AARE_ECO_ROUTE_MARGIN)]
   set failed [catch {uplevel #0 $command} message]
   eco_release_nets
   if {$failed} {
@@ -313,6 +374,15 @@ foreach net [$block getNets] {
   if {[$net isSpecial]} continue
   dict set nets_before [$net getName] [net_pins $net]
 }
+
+# ---- Clock pins on trunks ---------------------------------------------------
+
+# A register that the tree builder left on a trunk beside its leaf buffers
+# sees the trunk's slew at its clock pin. In run 28 that was 99.4 ps at TT on
+# u_rx_check.g_skid[0].entry[62], against sign-off's 60 ps, so such a pin
+# moves to the nearest leaf before the repair, which then sees its new clock.
+# Nets near the register are routed again, as near a changed cell.
+utl::info FLW 818 "Clock pins moved from a trunk to a leaf: [move_trunk_sinks]"
 
 # ---- Repair -----------------------------------------------------------------
 
