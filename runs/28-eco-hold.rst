@@ -198,21 +198,108 @@ wrote its wires back to the database, so the stage left no database::
      2# odb::dbWireEncoder::newPath(odb::dbTechLayer*, odb::dbWireType, odb::dbTechLayerRule*)
      3# drt::io::Writer::updateDbConn(odb::dbBlock*, odb::dbTech*, bool)
 
-The gcd trials wrote back without a crash. The cause was not found. One
-lead is the non-default rule of this block's clock nets, since the
-crashing call takes a layer rule; whether gcd's nets carry such a rule was
-not checked. Another is to route
-the held design in a scratch session read from DEF rather than from the
-database and to copy the touched nets' wires back, which avoids the
-router's state from the first route altogether.
+The gcd trials wrote back without a crash, and the cause is in the next
+section.
+
+Write-back crash
+================
+
+The crash came from the clock nets' non-default rule. That rule
+(``clock_2s``, made before global routing) has layer rules on M2 to M7
+only. The flow's gcd example was routed with the same rule on its 6 clock
+nets and then run through ``eco.tcl``, and its held route crashed at the
+same call after it had converged (51, 19, 23 and 0 violations). With a
+layer rule added to the clock rule on every other routing layer (M1, M8,
+M9 and the pad layer), at the layer's own width and spacing, the same ECO
+wrote its wires back and released its 271 held nets. The write-back looks
+up a net's layer rule for the paths it writes, and on a layer without one
+it passes none to the encoder. Which layer the gcd route used there was
+not read. The ECO stage now adds those layer rules before its route
+(commit 3589dee). They change no width or spacing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - gcd under the clock rule, held ECO route
+     - Rule on M2 to M7
+     - Rule on every routing layer
+   * - Nets held, nets routed again
+     - 271, 32
+     - 271, 32
+   * - Router's violations by iteration
+     - 51, 19, 23, 0
+     - 51, 19, 23, 0
+   * - Write-back
+     - signal 11 in ``dbWireEncoder::newPath``
+     - done, held nets released
+
+Run 28 with the fix
+===================
+
+The stage ran again on run 28's routed database, on 14 threads, at commit
+3589dee. Its repair was that of the crashed attempt, and the router read
+4,199 nets and assigned tracks to 34,288 vertical and 27,423 horizontal
+wires. It converged in 25 minutes (429, 323, 325, 4 and 0 violations) with
+a peak of 37.1 GB, and wrote its wires back. The whole stage took 31
+minutes. Its own reading after extraction::
+
+    [INFO FLW-0802] after  setup WNS    -1.1 ps  TNS      -1.1 ps     1 endpoints
+    [INFO FLW-0803] after  hold  WNS    -0.2 ps  TNS      -0.2 ps     1 endpoints
+
+Sign-off's layout and timing checks then read the final layout
+(``--only slack,clocks,electrical,routing,lvs,antenna``). LVS and the slew
+limits passed. Setup read -1.1 ps at SS on one endpoint (the splitter's
+data read pointer to its host_rx PN register), and hold -1.5 ps at FF on 13
+endpoints, all but two from input ports into the transmit writer's skid
+entries (host_tx_data, host_tx_tid, host_tx_sta). Hold at TT passed. The
+register clock pin of run 28 stayed over the clock slew limit (99.4 ps at
+TT). The routing check did not finish: the kernel's out-of-memory killer
+stopped one of its tiles, which ran with a raised OOM score, after the next
+ECO had been started beside it. That check has no result for this layout.
+
+Margins and the trunk pin
+=========================
+
+Sign-off thus read hold 1.3 ps worse than the stage's own reading, and
+setup fell 1.8 ps in the ECO's route, against +0.7 ps before it. The stage
+now repairs setup to a margin of 5 ps (``AARE_ECO_SETUP_MARGIN``) and hold
+to 6 ps (commit 8dec1aa).
+
+The pin over the clock slew limit, ``u_rx_check.g_skid[0].entry[62]/CLK``,
+hangs on a trunk of its tree: the net of ``clkbuf_2_0__f`` of the receive
+checker's first skid clock drives seven BUFx12 leaf buffers over 60 um and
+this one register, which stands 46 um west of the driver. It is the only
+register on a clock net that drives two or more tree cells. Its clock also
+arrives first among the port registers (0.345 ns against a mean of 0.379
+ns at TT). The stage now moves such a clock pin to the net of the nearest
+tree cell on its trunk before the repair, which then times the new clock
+(commit eca9018). Here that is ``clknet_leaf_30`` of the same clock, 14.4 um
+away, and the nets near the register are routed again.
+
+The stage ran once more on run 28's routed database at commit eca9018, on
+14 threads. It moved the pin above, repaired setup to +7.1 ps (15 cells to
+a lower Vt, one sized up, three pin swaps) and hold to +6.0 ps with 173
+buffers, and added 420 cells in all. The router then read 13,134 nets near
+a changed cell, against 4,199 at the smaller margins, and its iterations
+took about 20 minutes each at a peak of 40.7 GB (1,257 violations after
+iteration 0 and 621 after iteration 1). In iteration 2 it stopped on a pin
+without an access point (DRT-1231, the scan enable pin of
+``u_rx_check.g_skid[1].entry[8]``, on a held net), and the stage removed
+that net's wire and started the held route again, as it is written to do.
+The machine was shut down during that second route, so this attempt has no
+result. The route near about three times as many nets thus took about
+three times as long per iteration.
 
 Not checked
 ===========
 
-The stage has not finished on a routed database of this block, since its
-router crashed in the write-back on run 28. ``drt::check_drc`` on
-gcd found 3 markers in one place after the ``eco.tcl`` trial (M2
-end-of-line keep-out between two routed nets) and 5 on the flow's own
-route, where the router reported none in either. Sign-off's routing check
-leaves out such markers at the checker's tile edges, and whether these lie
-on one was not examined.
+The stage has finished on a routed database of this block once, at the
+margins of commit 3589dee; at the larger margins and with the moved clock
+pin it has not finished, and sign-off's routing check has no result for
+any ECO layout of run 28. Why a held net lost its access point in the
+third attempt was not traced. ``drt::check_drc`` on gcd found 3 markers
+in one place after the ``eco.tcl`` trial (M2 end-of-line keep-out between
+two routed nets) and 5 on the flow's own route, where the router reported
+none in either. Sign-off's routing check leaves out such markers at the
+checker's tile edges, and whether these lie on one was not examined.

@@ -10,12 +10,12 @@ The RTL is frozen at commit `3ca516d`, with the outline of the specification (se
 
 ## Targets and results
 
-The figures below come from the runs named in the last column; `runs/runs.rst` lists every run with its commit. Run 20 is the last full pass: `make signoff SIGNOFF_FLAGS=--record` in a clean clone of commit `a7ed6ee`, synthesis to GDS, the hand-off views, the full `signoff run` and the project's own checks. It ended in SIGNOFF OPEN (21 passed; open: routing, drc, lvs, slack, clocks, electrical, goals), so the design is **not signed off**. Run 28 (commit `4426374`, records 28-grt and 28-eco-hold) takes the rate RTL of record 27-rtl-rates, 12 um link pin channels and the station tables 2.16 um apart from global route through a detailed route of 8 iterations and 2 hours 44 minutes on 14 threads, which left no violation by the router's count. Its ECO stage repaired setup to +0.7 ps and hold to +3.0 ps by its own reading and routed its changes with the untouched nets held in 28 minutes, but the router crashed while writing its wires back, so the ECO left no database. Sign-off's layout, timing and clock groups (not the function, power, IR and constraint groups) read run 28's final layout without the ECO: routing, DRC (168 of 837 windows), LVS, the slew limits, size, structure, placement, macros, grid, parasitics and corners pass, setup reads -7.0 ps at SS and hold -6.4 ps at FF, and one register clock pin exceeds the clock slew limit at TT. Run 27 (commit `d2b9cd8`) was the first route of the link banks side by side, and run 24 (commit `a3d586c`) the first route to finish. The throughput, coverage and mutant figures come from `signoff run --only lock,design,bench,mutants,coverage` on commit `ff80c83`, with the RTL of record 27-rtl-rates (`runs/signoff.csv` still holds run 20's bench figures), and the bench takes each rate as the lowest over fixed draws (specification, section Verification).
+The figures below come from the runs named in the last column; `runs/runs.rst` lists every run with its commit. Run 20 is the last full pass: `make signoff SIGNOFF_FLAGS=--record` in a clean clone of commit `a7ed6ee`, synthesis to GDS, the hand-off views, the full `signoff run` and the project's own checks. It ended in SIGNOFF OPEN (21 passed; open: routing, drc, lvs, slack, clocks, electrical, goals), so the design is **not signed off**. Run 28 (commit `4426374`, records 28-grt and 28-eco-hold) takes the rate RTL of record 27-rtl-rates, 12 um link pin channels and the station tables 2.16 um apart from global route through a detailed route of 8 iterations and 2 hours 44 minutes on 14 threads, which left no violation by the router's count. Its ECO stage first crashed in the router's write-back; with the clock rule given a layer rule on every routing layer (commit `3589dee`) it routed its changes with the untouched nets held in 25 minutes and wrote them back, and sign-off's slack check then read setup -1.1 ps at SS (1 endpoint) and hold -1.5 ps at FF (13 endpoints) on that layout, with LVS and the slew limits passing (record 28-eco-hold). Sign-off's layout, timing and clock groups (not the function, power, IR and constraint groups) read run 28's final layout without the ECO: routing, DRC (168 of 837 windows), LVS, the slew limits, size, structure, placement, macros, grid, parasitics and corners pass, setup reads -7.0 ps at SS and hold -6.4 ps at FF, and one register clock pin exceeds the clock slew limit at TT. Run 27 (commit `d2b9cd8`) was the first route of the link banks side by side, and run 24 (commit `a3d586c`) the first route to finish. The throughput, coverage and mutant figures come from `signoff run --only lock,design,bench,mutants,coverage` on commit `ff80c83`, with the RTL of record 27-rtl-rates (`runs/signoff.csv` still holds run 20's bench figures), and the bench takes each rate as the lowest over fixed draws (specification, section Verification).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock | 941 ps at SS 0.63 V 100 C, 5% OCV, 30 ps setup uncertainty | run 28 (commit 4426374, rate RTL): -15.6 ps (TNS -263 ps, 51 endpoints) at global route; after routing, without the ECO, sign-off reads -7.0 ps (3 endpoints, -14.4 ps in all), and the ECO stage's repair reached +0.7 ps by its own reading but its router crashed in the write-back; run 27 (commit d2b9cd8): -38.0 ps after routing; open | runs/28-grt, runs/28-eco-hold, runs/27-route |
-| Hold | closed at SS and FF, 8 ps uncertainty | run 28 (commit 4426374): -4.0 ps (23 endpoints) at global route; after routing, without the ECO, sign-off reads -6.4 ps at FF (46 endpoints) and -2.3 ps at TT (5 endpoints), and the ECO stage's repair reached +3.0 ps by its own reading; run 27 (commit d2b9cd8): -8.5 ps at FF after routing; open | runs/28-grt, runs/28-eco-hold, runs/27-route |
+| Clock | 941 ps at SS 0.63 V 100 C, 5% OCV, 30 ps setup uncertainty | run 28 (commit 4426374, rate RTL): -15.6 ps (TNS -263 ps, 51 endpoints) at global route; after routing, without the ECO, sign-off reads -7.0 ps (3 endpoints, -14.4 ps in all), and after the ECO stage at commit 3589dee -1.1 ps (1 endpoint); run 27 (commit d2b9cd8): -38.0 ps after routing; open | runs/28-grt, runs/28-eco-hold, runs/27-route |
+| Hold | closed at SS and FF, 8 ps uncertainty | run 28 (commit 4426374): -4.0 ps (23 endpoints) at global route; after routing, without the ECO, sign-off reads -6.4 ps at FF (46 endpoints) and -2.3 ps at TT (5 endpoints), and after the ECO stage at commit 3589dee -1.5 ps at FF (13 endpoints, from input ports) with TT passing; run 27 (commit d2b9cd8): -8.5 ps at FF after routing; open | runs/28-grt, runs/28-eco-hold, runs/27-route |
 | Size | about 50,000 cells (estimate), 23 SRAM macros | 81,065 cells after synthesis in run 28 (80,308 in run 27; 73,181 in run 20, where sign-off's size check passed), 23 macros | runs/28-grt, runs/20 |
 | Utilization | 46% at the start | 47.7% at the floorplan (run 27); 49.2% after routing (run 20) | runs/27-grt-link-cluster, runs/20 |
 | Outline and aspect | 1:1 to 1.25:1 | die 306.612 x 270.000 um, 1.136 | runs/20 |
@@ -44,7 +44,7 @@ Run 21 (records 21-floorplan-density and 21-cts-common-trunk) changed the floorp
 
 Open, with the reasons in `signoff/pending` and `runs/`:
 
-- No routed database has been through the ECO stage, or through a full sign-off run since run 20. The router of this OpenROAD build has no incremental mode on a routed database: run 27's ECO route assigned tracks to the whole design again and ripped up every net, which costs a full route. The stage now holds every net away from its changes as special wiring for its route and gives each its own wire back afterwards, and it sizes up the drivers of nets over the slew limit (record 28-eco-hold). On run 28 that route converged in 28 minutes (429 violations after iteration 0, none after iteration 4), but the router crashed in its write-back to the database (signal 11 in `dbWireEncoder::newPath`), and the cause was not found. `make signoff` from a clean checkout does not yet fit in one session (about 3 hours 50 minutes to a routed database). The slack row of `signoff/pending` takes run 28's sign-off figures before any ECO: setup -7.0 ps at SS (3 endpoints), hold -6.4 ps at FF (46 endpoints) and -2.3 ps at TT (5 endpoints). The routing and electrical rows are gone, since both pass on run 28's layout, and a clocks row names the one register clock pin at 99.4 ps against 60 ps at TT (u_rx_check.g_skid[0].entry[62]), which was not traced. Antenna repair after routing stays off. The ECO switch is on, with a hold margin of 3 ps of its own.
+- The ECO stage has finished on one routed database, run 28's at commit `3589dee` (record 28-eco-hold). The router of this OpenROAD build has no incremental mode on a routed database, so the stage holds every net away from its changes as special wiring for its route and gives each its own wire back afterwards; its write-back crashed until the clock rule got a layer rule on every routing layer. Sign-off's slack check read that layout at setup -1.1 ps and hold -1.5 ps at FF, so the stage now repairs to margins of 5 ps setup and 6 ps hold, and moves a register clock pin off a trunk net to the nearest leaf net, for the one pin over the clock slew limit (commits `8dec1aa` and `eca9018`). At those settings it has not finished: the route near 13,134 nets took about 20 minutes an iteration, and it was cut off in its second held route, started after a pin without an access point (DRT-1231). Sign-off's routing check has no result on an ECO layout. `make signoff` from a clean checkout does not yet fit in one session (about 3 hours 50 minutes to a routed database). The slack and clocks rows of `signoff/pending` take the figures after the ECO at commit `3589dee`. Antenna repair after routing stays off.
 - Run 28's detailed route was stopped once by the kernel's out-of-memory killer in iteration 1, while other jobs without a raised OOM score ran beside it, and was started again from the same database, which it followed to the last violation (record 28-grt). Gatesim on its final netlist, power, IR drop and the function groups have not run on run 28's layout.
 - Timing at global route in run 27: the worst paths are the manager's queue count into link bank 2's write data through a regular-Vt OA222x2 with 134 ps of slew (-53.3 ps), and the splitter's host data registers behind a BUFx16f with 47 fF (-39.3 ps). The repair's own last reading was -17.7 ps, and the second global route of the changed nets took it back to -53.3 ps. The transmit writer's beat count reaches the bank write data over a long wire behind a BUFx2.
 - The tree stage adds about 13,000 hold buffers, most of them on scan inputs, at a hold margin of 10 ps (record 27-grt-link-cluster); a smaller margin there was not tried.
