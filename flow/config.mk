@@ -149,9 +149,14 @@ export AARE_ROUTE_THREADS            = 14
 export AARE_ECO                      = 1
 # Sign-off read run 28's ECO at a 3 ps hold margin and no setup margin 1.3 ps
 # worse in hold than the stage's own reading (-1.5 ps on the input ports at
-# FF against -0.2 ps), and its setup fell 1.8 ps in the ECO's route
+# FF against -0.2 ps), and its setup fell 1.8 ps in the ECO's route. The
+# route took up to 3.2 ps of hold from a path inside the block (-0.2 ps
+# after it at a 3 ps margin), so the margin there is 4 ps, and paths from
+# the input ports get 7 ps. A margin of 6 ps on every path added four times
+# the cells and three times the nets to route again.
 export AARE_ECO_SETUP_MARGIN         = 5
-export AARE_ECO_HOLD_MARGIN          = 6
+export AARE_ECO_HOLD_MARGIN          = 4
+export AARE_ECO_PORT_HOLD_MARGIN     = 7
 # Nets with a shape within this many microns of a changed cell are routed
 # again. The rest stay as they are (eco_hold.tcl).
 export AARE_ECO_ROUTE_MARGIN         = 1.0

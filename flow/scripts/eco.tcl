@@ -225,6 +225,33 @@ proc route_and_check {} {
   }
 }
 
+# Endpoints of paths from the input ports that still fail hold by the
+# margin, and have room for setup, get one BUFx2 ahead of them in each
+# round. Endpoints that are ports take none.
+proc port_hold_chains {margin rounds} {
+  set cell  [lindex [get_lib_cells */BUFx2_ASAP7_75t_R] 0]
+  set ports [all_inputs -no_clocks]
+  set added 0
+  for {set round 0} {$round < $rounds} {incr round} {
+    set paths [find_timing_paths -from $ports -path_delay min -slack_max $margin \
+                 -group_path_count 5000 -endpoint_path_count 1]
+    set names [lsort -unique [lmap path $paths {get_full_name [get_property $path endpoint]}]]
+
+    set count 0
+    foreach name $names {
+      set pin [get_pins -quiet $name]
+      if {$pin eq "" || [get_property $pin slack_max] < 60} continue
+      incr added
+      incr count
+      insert_buffer -buffer_cell $cell -load_pins $pin \
+        -buffer_name eco_port_hold_$added -net_name eco_port_hold_net_$added
+    }
+    utl::info FLW 819 "Port hold round $round: $count pins below $margin ps"
+    if {!$count} break
+  }
+  return $added
+}
+
 # Pins over their slew limit in any corner
 proc slew_violators {} {
   sta::redirect_string_begin
@@ -416,6 +443,15 @@ repair_timing -hold -hold_margin $hold_margin -verbose
 source $::env(AARE_SCRIPTS)/hold_chains.tcl
 set chained [aare_hold_chains eco_hold $hold_margin 8]
 utl::info FLW 804 "Hold chains: $chained BUFx2"
+
+# Sign-off read run 28's ECO (hold margin 3 ps) at -1.5 ps at FF, on 11
+# paths from the host_tx ports and one from rst_n, where the stage itself
+# read no port path below -0.2 ps. Paths from the input ports therefore get
+# a margin of their own, larger than the rest. A margin of 6 ps everywhere
+# added 420 cells, against 105 at 3 ps, and left 13,134 nets near them to
+# the route, at about 20 minutes an iteration.
+set port_chained [port_hold_chains $::env(AARE_ECO_PORT_HOLD_MARGIN) 8]
+utl::info FLW 804 "Hold chains from the input ports: $port_chained BUFx2"
 
 # ---- Legalization -----------------------------------------------------------
 

@@ -44,7 +44,7 @@ Run 21 (records 21-floorplan-density and 21-cts-common-trunk) changed the floorp
 
 Open, with the reasons in `signoff/pending` and `runs/`:
 
-- The ECO stage has finished on one routed database, run 28's at commit `3589dee` (record 28-eco-hold). The router of this OpenROAD build has no incremental mode on a routed database, so the stage holds every net away from its changes as special wiring for its route and gives each its own wire back afterwards; its write-back crashed until the clock rule got a layer rule on every routing layer. Sign-off's slack check read that layout at setup -1.1 ps and hold -1.5 ps at FF, so the stage now repairs to margins of 5 ps setup and 6 ps hold, and moves a register clock pin off a trunk net to the nearest leaf net, for the one pin over the clock slew limit (commits `8dec1aa` and `eca9018`). At those settings it has not finished: the route near 13,134 nets took about 20 minutes an iteration, and it was cut off in its second held route, started after a pin without an access point (DRT-1231). Sign-off's routing check has no result on an ECO layout. `make signoff` from a clean checkout does not yet fit in one session (about 3 hours 50 minutes to a routed database). The slack and clocks rows of `signoff/pending` take the figures after the ECO at commit `3589dee`. Antenna repair after routing stays off.
+- The ECO stage has finished on one routed database, run 28's at commit `3589dee` (record 28-eco-hold). The router of this OpenROAD build has no incremental mode on a routed database, so the stage holds every net away from its changes as special wiring for its route and gives each its own wire back afterwards; its write-back crashed until the clock rule got a layer rule on every routing layer. Sign-off's slack check read that layout at setup -1.1 ps and hold -1.5 ps at FF, so the stage now repairs setup to a margin of 5 ps, and moves a register clock pin off a trunk net to the nearest leaf net, for the one pin over the clock slew limit (commits `8dec1aa` and `eca9018`). A hold margin of 6 ps on every path added 420 cells, and the route near their 13,134 nets took about 20 minutes an iteration; that attempt was cut off in its second held route, started after a pin without an access point (DRT-1231). The stage now repairs hold to 4 ps, and to 7 ps on paths from the input ports, where sign-off read worse than the stage. Sign-off's routing check has no result on an ECO layout. `make signoff` from a clean checkout does not yet fit in one session (about 3 hours 50 minutes to a routed database). The slack and clocks rows of `signoff/pending` take the figures after the ECO at commit `3589dee`. Antenna repair after routing stays off: the kit's LEF files carry no antenna rules, so neither that repair nor the ECO stage's antenna count has anything to find, and sign-off's antenna check had nothing to judge on run 28's ECO layout (N/A).
 - Run 28's detailed route was stopped once by the kernel's out-of-memory killer in iteration 1, while other jobs without a raised OOM score ran beside it, and was started again from the same database, which it followed to the last violation (record 28-grt). Gatesim on its final netlist, power, IR drop and the function groups have not run on run 28's layout.
 - Timing at global route in run 27: the worst paths are the manager's queue count into link bank 2's write data through a regular-Vt OA222x2 with 134 ps of slew (-53.3 ps), and the splitter's host data registers behind a BUFx16f with 47 fF (-39.3 ps). The repair's own last reading was -17.7 ps, and the second global route of the changed nets took it back to -53.3 ps. The transmit writer's beat count reaches the bank write data over a long wire behind a BUFx2.
 - The tree stage adds about 13,000 hold buffers, most of them on scan inputs, at a hold margin of 10 ps (record 27-grt-link-cluster); a smaller margin there was not tried.
