@@ -631,6 +631,24 @@ utilization of the core. Each run has its own record, named by its number.
      - \-
      - 0 (router's count)
      - \-
+   * - 28-eco, with the write-back fix
+     - 3589dee on 28-route
+     - eco, sign-off's slack check
+     - -1.1
+     - -1.1
+     - -1.5 (FF)
+     - \-
+     - 0 (router's count)
+     - \-
+   * - 28-eco, hold margin 6 ps, cut off
+     - eca9018 on 28-route
+     - eco, second held route
+     - +7.1 by its own repair
+     - \-
+     - +6.0 by its own repair
+     - \-
+     - 621 after iteration 1 (router's count)
+     - \-
 
 Runs 07 and 08 place the RTL that followed the clock-tree and global-route
 findings of runs 05 and 06. Run 08 is the placement of the CI rehearsal of
@@ -697,7 +715,11 @@ but the router crashed while writing its wires back (record 28-eco-hold).
 The final stage then ran without the ECO, and sign-off's layout and
 timing groups read that layout (record 28-grt). Record 28-eco-hold shows
 that the router's ECO route redid the whole die and how the ECO stage now
-holds the nets away from its changes.
+holds the nets away from its changes. With the clock rule given a layer rule on every
+routing layer, the ECO stage wrote its held route back (commit 3589dee),
+and sign-off's slack check read that layout at setup -1.1 ps and hold
+-1.5 ps at FF. A third attempt at larger margins (commit eca9018) was cut
+off by a machine shutdown in its second held route (record 28-eco-hold).
 
 Checks
 ======
