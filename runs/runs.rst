@@ -649,6 +649,33 @@ utilization of the core. Each run has its own record, named by its number.
      - \-
      - 621 after iteration 1 (router's count)
      - \-
+   * - 29-grt, from an empty build folder
+     - e28c0dd
+     - grt
+     - -15.6
+     - -263
+     - -4.0
+     - 0
+     - \-
+     - 40,804 um2, 51%
+   * - 29-route
+     - e28c0dd
+     - route, 8 iterations
+     - \-
+     - \-
+     - \-
+     - \-
+     - 0 (router's count)
+     - \-
+   * - 29-eco, final, sign-off's slack check
+     - e28c0dd
+     - eco, final
+     - met (+3.96 in the final report)
+     - 0
+     - -0.2 (FF, 1 endpoint)
+     - \-
+     - 0 (router's count)
+     - \-
 
 Runs 07 and 08 place the RTL that followed the clock-tree and global-route
 findings of runs 05 and 06. Run 08 is the placement of the CI rehearsal of
@@ -719,7 +746,12 @@ holds the nets away from its changes. With the clock rule given a layer rule on 
 routing layer, the ECO stage wrote its held route back (commit 3589dee),
 and sign-off's slack check read that layout at setup -1.1 ps and hold
 -1.5 ps at FF. A third attempt at larger margins (commit eca9018) was cut
-off by a machine shutdown in its second held route (record 28-eco-hold).
+off by a machine shutdown in its second held route (record 28-eco-hold). Run 29
+rebuilds every stage from an empty build folder with ``make signoff`` at
+commit e28c0dd, repeats run 28's global route and detailed route, and
+takes the ECO stage with a hold margin of its own on port paths to a final
+layout on which sign-off's setup passes and hold misses by 0.2 ps on one
+endpoint (record 29-clean-build).
 
 Checks
 ======

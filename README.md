@@ -2,7 +2,7 @@
 
 Aare-AMSDU is the A-MSDU aggregation and de-aggregation engine of a tri-band Wi-Fi 7 access-point SoC. Transmit MSDUs from host DMA are stored in a 64 KB buffer of 16 SRAM banks, queued per station and packed into A-MSDUs with their packet numbers for the encryption engine. Decrypted A-MSDUs from the encryption engine are checked for replays and malformed lengths and split back into MSDUs for host DMA. The block is one flat ASAP7 macro on one clock at 941 ps (1.0625 GHz), with 23 SRAM macros and four 128-bit streams.
 
-![Routed layout of run 28 (commit 4426374), from the flow's final report (make picture), taken from the routed database without the ECO, since the ECO's router crashed in its write-back; the router left no violation](runs/route-28.png)
+![Routed layout of run 29 (commit e28c0dd) after the ECO stage, from the flow's final report (make picture); neither the detailed route nor the ECO's route left a violation by the router's count](runs/route-29.png)
 
 ## RTL freeze
 
@@ -10,18 +10,18 @@ The RTL is frozen at commit `3ca516d`, with the outline of the specification (se
 
 ## Targets and results
 
-The figures below come from the runs named in the last column; `runs/runs.rst` lists every run with its commit. Run 20 is the last full pass: `make signoff SIGNOFF_FLAGS=--record` in a clean clone of commit `a7ed6ee`, synthesis to GDS, the hand-off views, the full `signoff run` and the project's own checks. It ended in SIGNOFF OPEN (21 passed; open: routing, drc, lvs, slack, clocks, electrical, goals), so the design is **not signed off**. Run 28 (commit `4426374`, records 28-grt and 28-eco-hold) takes the rate RTL of record 27-rtl-rates, 12 um link pin channels and the station tables 2.16 um apart from global route through a detailed route of 8 iterations and 2 hours 44 minutes on 14 threads, which left no violation by the router's count. Its ECO stage first crashed in the router's write-back; with the clock rule given a layer rule on every routing layer (commit `3589dee`) it routed its changes with the untouched nets held in 25 minutes and wrote them back, and sign-off's slack check then read setup -1.1 ps at SS (1 endpoint) and hold -1.5 ps at FF (13 endpoints) on that layout, with LVS and the slew limits passing (record 28-eco-hold). Sign-off's layout, timing and clock groups (not the function, power, IR and constraint groups) read run 28's final layout without the ECO: routing, DRC (168 of 837 windows), LVS, the slew limits, size, structure, placement, macros, grid, parasitics and corners pass, setup reads -7.0 ps at SS and hold -6.4 ps at FF, and one register clock pin exceeds the clock slew limit at TT. Run 27 (commit `d2b9cd8`) was the first route of the link banks side by side, and run 24 (commit `a3d586c`) the first route to finish. The throughput, coverage and mutant figures come from `signoff run --only lock,design,bench,mutants,coverage` on commit `ff80c83`, with the RTL of record 27-rtl-rates (`runs/signoff.csv` still holds run 20's bench figures), and the bench takes each rate as the lowest over fixed draws (specification, section Verification).
+The figures below come from the runs named in the last column; `runs/runs.rst` lists every run with its commit. Run 20 is the last full pass: `make signoff SIGNOFF_FLAGS=--record` in a clean clone of commit `a7ed6ee`, synthesis to GDS, the hand-off views, the full `signoff run` and the project's own checks. It ended in SIGNOFF OPEN (21 passed; open: routing, drc, lvs, slack, clocks, electrical, goals), so the design is **not signed off**. Run 29 (commit `e28c0dd`, record 29-clean-build) rebuilt every stage from an empty build folder with `make signoff RUN=29`: a routed database after 4 hours 20 minutes (global route and every router iteration as in run 28), the ECO stage in 47 minutes, whose held route ended clean, and the final layout after 5 hours 19 minutes. The run was stopped in the hand-off views, and sign-off's slack, clocks, electrical, LVS and routing checks read the final layout: LVS, the slew limits and every clock item pass (the register clock pin of run 28 moved off its trunk net), setup passes (+4.0 ps at SS), hold misses by 0.2 ps at FF on one endpoint, and the routing check finds 132 spacing markers (corner spacing on M2 to M5, end-of-line keep-out on M4) where the router counted none, so that run ended in SIGNOFF FAIL for routing and clocks (the clocks row of `signoff/pending` had nothing left under it and is removed). Run 28 (commit `4426374`, records 28-grt and 28-eco-hold) takes the rate RTL of record 27-rtl-rates, 12 um link pin channels and the station tables 2.16 um apart from global route through a detailed route of 8 iterations and 2 hours 44 minutes on 14 threads, which left no violation by the router's count. Its ECO stage first crashed in the router's write-back; with the clock rule given a layer rule on every routing layer (commit `3589dee`) it routed its changes with the untouched nets held in 25 minutes and wrote them back, and sign-off's slack check then read setup -1.1 ps at SS (1 endpoint) and hold -1.5 ps at FF (13 endpoints) on that layout, with LVS and the slew limits passing (record 28-eco-hold). Sign-off's layout, timing and clock groups (not the function, power, IR and constraint groups) read run 28's final layout without the ECO: routing, DRC (168 of 837 windows), LVS, the slew limits, size, structure, placement, macros, grid, parasitics and corners pass, setup reads -7.0 ps at SS and hold -6.4 ps at FF, and one register clock pin exceeds the clock slew limit at TT. Run 27 (commit `d2b9cd8`) was the first route of the link banks side by side, and run 24 (commit `a3d586c`) the first route to finish. The throughput, coverage and mutant figures come from `signoff run --only lock,design,bench,mutants,coverage` on commit `ff80c83`, with the RTL of record 27-rtl-rates (`runs/signoff.csv` still holds run 20's bench figures), and the bench takes each rate as the lowest over fixed draws (specification, section Verification).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock | 941 ps at SS 0.63 V 100 C, 5% OCV, 30 ps setup uncertainty | run 28 (commit 4426374, rate RTL): -15.6 ps (TNS -263 ps, 51 endpoints) at global route; after routing, without the ECO, sign-off reads -7.0 ps (3 endpoints, -14.4 ps in all), and after the ECO stage at commit 3589dee -1.1 ps (1 endpoint); run 27 (commit d2b9cd8): -38.0 ps after routing; open | runs/28-grt, runs/28-eco-hold, runs/27-route |
-| Hold | closed at SS and FF, 8 ps uncertainty | run 28 (commit 4426374): -4.0 ps (23 endpoints) at global route; after routing, without the ECO, sign-off reads -6.4 ps at FF (46 endpoints) and -2.3 ps at TT (5 endpoints), and after the ECO stage at commit 3589dee -1.5 ps at FF (13 endpoints, from input ports) with TT passing; run 27 (commit d2b9cd8): -8.5 ps at FF after routing; open | runs/28-grt, runs/28-eco-hold, runs/27-route |
+| Clock | 941 ps at SS 0.63 V 100 C, 5% OCV, 30 ps setup uncertainty | run 29 (commit e28c0dd), after the ECO stage: sign-off reads +4.0 ps at SS in the functional mode, and setup passes in the shift mode too; the flow's final report reads +3.96 ps; run 28 (commit 4426374, rate RTL): -15.6 ps (TNS -263 ps, 51 endpoints) at global route; after routing, without the ECO, sign-off reads -7.0 ps (3 endpoints, -14.4 ps in all), and after the ECO stage at commit 3589dee -1.1 ps (1 endpoint); run 27 (commit d2b9cd8): -38.0 ps after routing; met in run 29 | runs/29-clean-build, runs/28-grt, runs/28-eco-hold, runs/27-route |
+| Hold | closed at SS and FF, 8 ps uncertainty | run 29 (commit e28c0dd), after the ECO stage: sign-off reads -0.2 ps at FF in both modes on one endpoint (bank 12's write-data register to its SRAM's wd_in[28]), every port path passing; run 28 (commit 4426374): -4.0 ps (23 endpoints) at global route; after routing, without the ECO, sign-off reads -6.4 ps at FF (46 endpoints) and -2.3 ps at TT (5 endpoints), and after the ECO stage at commit 3589dee -1.5 ps at FF (13 endpoints, from input ports) with TT passing; run 27 (commit d2b9cd8): -8.5 ps at FF after routing; open | runs/29-clean-build, runs/28-grt, runs/28-eco-hold, runs/27-route |
 | Size | about 50,000 cells (estimate), 23 SRAM macros | 81,065 cells after synthesis in run 28 (80,308 in run 27; 73,181 in run 20, where sign-off's size check passed), 23 macros | runs/28-grt, runs/20 |
 | Utilization | 46% at the start | 47.7% at the floorplan (run 27); 49.2% after routing (run 20) | runs/27-grt-link-cluster, runs/20 |
 | Outline and aspect | 1:1 to 1.25:1 | die 306.612 x 270.000 um, 1.136 | runs/20 |
 | Vt mix | SLVT at most 32% of cells | 5.7% of 94,328 cells after routing | runs/20 |
 | Scan | 12 balanced chains | 12 chains of 1,533 to 1,534 flops in run 27's placement (floorplan check); in run 20 a pattern shifted through each on the final netlist | runs/27-grt-link-cluster, runs/20 |
-| Routing | M1 to M7, reserved M7 tracks free | run 28 (commit 4426374): detailed route of 8 iterations in 2 h 44 min on 14 threads from run 28's global route, 34,306 violations after iteration 0, 1,838 after iteration 2 and none after iteration 7, by the router's count; on the final layout without the ECO sign-off's routing check, DRC (168 of 837 windows) and LVS pass; run 27 (commit d2b9cd8): 15 iterations in 3 h 8 min, one violation left where the two station tables met | runs/28-grt, runs/27-route |
+| Routing | M1 to M7, reserved M7 tracks free | run 29 (commit e28c0dd): from an empty build folder, 8 iterations in 3 h 23 min on 14 threads with run 28's counts, and the ECO's held route in 40 min (927, 527, 513, 7, 0); on the final layout after the ECO sign-off's routing check finds 132 spacing markers and LVS passes; run 28 (commit 4426374): detailed route of 8 iterations in 2 h 44 min on 14 threads from run 28's global route, 34,306 violations after iteration 0, 1,838 after iteration 2 and none after iteration 7, by the router's count; on the final layout without the ECO sign-off's routing check, DRC (168 of 837 windows) and LVS pass; run 27 (commit d2b9cd8): 15 iterations in 3 h 8 min, one violation left where the two station tables met; open | runs/29-clean-build, runs/28-grt, runs/27-route |
 | IR drop | within 3% | 1.58% (VSS), 1.55% (VDD) at TT on the specification's macro powers and the workload; sign-off reads 2.20% and 1.93% with the Liberty's macro power added | runs/21-ir-drop (run 20) |
 | Power | \- | 170.0 mW on the workload run at TT (sign-off, macros at their Liberty and the specification's values together); 100.8 mW with the specification's macro powers alone | runs/20, runs/21-ir-drop |
 | Throughput, all four streams | at least 85% | 99.22% (rate_all_min_pct), lowest of draws 1 to 4 | bench run workload (commit ff80c83) |
@@ -44,7 +44,8 @@ Run 21 (records 21-floorplan-density and 21-cts-common-trunk) changed the floorp
 
 Open, with the reasons in `signoff/pending` and `runs/`:
 
-- The ECO stage has finished on one routed database, run 28's at commit `3589dee` (record 28-eco-hold). The router of this OpenROAD build has no incremental mode on a routed database, so the stage holds every net away from its changes as special wiring for its route and gives each its own wire back afterwards; its write-back crashed until the clock rule got a layer rule on every routing layer. Sign-off's slack check read that layout at setup -1.1 ps and hold -1.5 ps at FF, so the stage now repairs setup to a margin of 5 ps, and moves a register clock pin off a trunk net to the nearest leaf net, for the one pin over the clock slew limit (commits `8dec1aa` and `eca9018`). A hold margin of 6 ps on every path added 420 cells, and the route near their 13,134 nets took about 20 minutes an iteration; that attempt was cut off in its second held route, started after a pin without an access point (DRT-1231). The stage now repairs hold to 4 ps, and to 7 ps on paths from the input ports, where sign-off read worse than the stage. Sign-off's routing check has no result on an ECO layout. `make signoff` from a clean checkout does not yet fit in one session (about 3 hours 50 minutes to a routed database). The slack and clocks rows of `signoff/pending` take the figures after the ECO at commit `3589dee`. Antenna repair after routing stays off: the kit's LEF files carry no antenna rules, so neither that repair nor the ECO stage's antenna count has anything to find, and sign-off's antenna check had nothing to judge on run 28's ECO layout (N/A).
+- Sign-off's routing check finds 132 spacing markers on run 29's layout after the ECO stage: corner spacing (32 on M2, 92 on M3, 3 on M4, 1 on M5) and 3 end-of-line keep-outs on M4, two of the M4 markers between port pins at the west edge. Run 28's routed layout without the ECO passed that check, and the ECO's router counted none after its held route, so they come from the ECO stage; their cause was not traced (record 29-clean-build).
+- The ECO stage has finished on two routed databases: run 28's at commit `3589dee` (record 28-eco-hold) and run 29's at commit `e28c0dd` (record 29-clean-build). The router of this OpenROAD build has no incremental mode on a routed database, so the stage holds every net away from its changes as special wiring for its route and gives each its own wire back afterwards; its write-back crashed until the clock rule got a layer rule on every routing layer. It now repairs setup to a margin of 5 ps, hold to 4 ps and to 7 ps on paths from the input ports, where sign-off read run 28's ECO worse than the stage, and moves a register clock pin off a trunk net to the nearest leaf net. In run 29 that added 192 cells, and the route of the 6,880 nets near them took 40 minutes (927, 527, 513, 7 and 0 violations). A hold margin of 6 ps on every path had added 420 cells and left 13,134 nets to a route of about 20 minutes an iteration, cut off in run 28. One endpoint, bank 12's write-data register to its SRAM's wd_in[28], ends 0.2 ps short of hold at FF after the ECO's route by the stage's reading and by sign-off's, at a 3 ps margin in run 28 and at 4 ps in run 29: the path (the register's QN through one inverter to the SRAM pin) carries no ECO cell, every endpoint stood at 4 ps or more after the repair by the stage's reading, and the route thus took at least 4.2 ps from this one; which of its nets changed was not traced. A second repair on the routed ECO database, on extracted wires, has not been written. `make signoff` from a clean checkout does not fit in one session on this machine: run 29 reached the final layout after 5 hours 19 minutes, before the views and the full `signoff run`. Antenna repair after routing stays off: the kit's LEF files carry no antenna rules, so neither that repair nor the ECO stage's antenna count has anything to find, and sign-off's antenna check had nothing to judge on run 28's ECO layout (N/A).
 - Run 28's detailed route was stopped once by the kernel's out-of-memory killer in iteration 1, while other jobs without a raised OOM score ran beside it, and was started again from the same database, which it followed to the last violation (record 28-grt). Gatesim on its final netlist, power, IR drop and the function groups have not run on run 28's layout.
 - Timing at global route in run 27: the worst paths are the manager's queue count into link bank 2's write data through a regular-Vt OA222x2 with 134 ps of slew (-53.3 ps), and the splitter's host data registers behind a BUFx16f with 47 fF (-39.3 ps). The repair's own last reading was -17.7 ps, and the second global route of the changed nets took it back to -53.3 ps. The transmit writer's beat count reaches the bank write data over a long wire behind a BUFx2.
 - The tree stage adds about 13,000 hold buffers, most of them on scan inputs, at a hold margin of 10 ps (record 27-grt-link-cluster); a smaller margin there was not tried.
