@@ -33,7 +33,7 @@ The figures below come from the runs named in the last column; `runs/runs.rst` l
 
 ## Status
 
-Closed: the full-size RTL of every unit with all 23 macros; the bench of twelve runs over fixed draws, which passes on the RTL (and in run 20 on the synthesized and final netlists, sign-off gatesim); coverage and mutants, which run in CI; the Murphi protocol models (`make model`), each with must-fail variants for the rules the RTL relies on; the full pass to GDS, the hand-off views and the full sign-off run of run 20, in which lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure, crossings, placement, macros, grid, parasitics, corners, sdc, constrained, exceptions, power and ir pass, with the project's own checks. Every stream alone, two-cell frames alone, sec_rx alone on 65 to 80-byte MPDUs, and 60 and 128-byte frames on all four streams meet their rates (commit ff80c83, record 27-rtl-rates). The static IR drop on the specification's own assumptions is 1.55% (VDD) and 1.58% (VSS) (record 21-ir-drop). The timing models of run 20, written again as a late and an early model per corner with the block's derates, read every port edge as the block does at SS and FF to within 0.01 ps (`make budgets`, record 22-views-derates).
+Closed: the full-size RTL of every unit with all 23 macros; the bench of twelve runs over fixed draws, which passes on the RTL (and in run 20 on the synthesized and final netlists, sign-off gatesim); coverage and mutants, which run in CI; the Murphi protocol models (`make model`), each with must-fail variants for the rules the RTL relies on; the full pass to GDS, the hand-off views and the full sign-off run of run 20, in which lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure, crossings, placement, macros, grid, parasitics, corners, sdc, constrained, exceptions, power and ir pass, with the project's own checks. Every stream alone, two-cell frames alone, sec_rx alone on 65 to 80-byte MPDUs, and 60 and 128-byte frames on all four streams meet their rates (commit ff80c83, record 27-rtl-rates). On run 29's final layout after the ECO stage (commit e28c0dd), setup (+4.0 ps at SS), LVS, the slew limits and every clock item pass in sign-off's checks (record 29-clean-build). The static IR drop on the specification's own assumptions is 1.55% (VDD) and 1.58% (VSS) (record 21-ir-drop). The timing models of run 20, written again as a late and an early model per corner with the block's derates, read every port edge as the block does at SS and FF to within 0.01 ps (`make budgets`, record 22-views-derates).
 
 Run 21 (records 21-floorplan-density and 21-cts-common-trunk) changed the floorplan and the clock tree from run 20's evidence, and run 22 (record 22-route) took it to the detailed router:
 
@@ -81,7 +81,7 @@ Open, with the reasons in `signoff/pending` and `runs/`:
 
 `build/` is not part of the repository; every result is rebuilt from the committed files.
 
-The SDC sets no slew limit on clock paths, so the project has no clock slew script of its own. Sign-off's clocks check measures clock slew at every register clock pin against its own 60 ps limit, and failed it on 11 pins in run 20. On run 27's routed layout it passes (record 27-route), and on run 28's it fails on one pin at TT (record 28-grt).
+The SDC sets no slew limit on clock paths, so the project has no clock slew script of its own. Sign-off's clocks check measures clock slew at every register clock pin against its own 60 ps limit, and failed it on 11 pins in run 20. On run 27's routed layout it passes (record 27-route), on run 28's it fails on one pin at TT (record 28-grt), and on run 29's layout after the ECO stage, which moves that pin off its trunk net, every clock item passes (record 29-clean-build).
 
 ## Tools
 
