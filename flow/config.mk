@@ -160,6 +160,12 @@ export AARE_ECO_PORT_HOLD_MARGIN     = 7
 # Nets with a shape within this many microns of a changed cell are routed
 # again. The rest stay as they are (eco_hold.tcl).
 export AARE_ECO_ROUTE_MARGIN         = 1.0
+# After the route the stage checks the released layout with the router's
+# checker and its own extraction, and routes again round markers and new
+# hold buffers, at most this many times (eco.tcl, check_round). Endpoints
+# under the routed hold margin (ps) take a buffer in such a round.
+export AARE_ECO_CHECK_ROUNDS         = 2
+export AARE_ECO_ROUTED_HOLD_MARGIN   = 1
 export AARE_ECO_SLEW_BUFFER          = BUFx4_ASAP7_75t_R
 
 # ---- Final ------------------------------------------------------------------

@@ -35,7 +35,7 @@ FLOW_PLACE_FILES     = $(addprefix $(FLOW_SCRIPTS)/,scan_stitch.tcl pins.tcl pla
 FLOW_CTS_FILES       = $(addprefix $(FLOW_SCRIPTS)/,cts_pre.tcl cts_post.tcl) $(FLOW_SDC)
 FLOW_GRT_FILES       = $(addprefix $(FLOW_SCRIPTS)/,grt_pre.tcl grt_post.tcl hold_chains.tcl)
 FLOW_ROUTE_FILES     =
-FLOW_ECO_FILES       = $(addprefix $(FLOW_SCRIPTS)/,eco.tcl eco_hold.tcl hold_chains.tcl)
+FLOW_ECO_FILES       = $(addprefix $(FLOW_SCRIPTS)/,eco.tcl eco_lib.tcl eco_check.tcl eco_hold.tcl hold_chains.tcl)
 FLOW_ECO            := $(shell sed -n 's/^export AARE_ECO *= *//p' $(FLOW_DIR)/config.mk)
 FLOW_ROUTE_THREADS  := $(shell sed -n 's/^export AARE_ROUTE_THREADS *= *//p' $(FLOW_DIR)/config.mk)
 FLOW_FINAL_FILES     = $(FLOW_SCRIPTS)/final_pre.tcl
@@ -113,7 +113,8 @@ $(eval $(call flow_stage,route,grt,ECO,$(FLOW_ROUTE_FILES),\
 # those names. Its result then takes them, where do-finish reads it, and the
 # router's database stays beside it as 5_route_pre_eco.odb and .sdc.
 # The ECO runs on the router's thread count, since its incremental detailed
-# route takes most of its time.
+# route takes most of its time. Its check rounds (eco_check.tcl) follow in
+# sessions of their own until one of them writes "done".
 define flow_eco
 .PHONY: eco
 eco: route
@@ -135,6 +136,14 @@ eco: route
 	  cp $(FLOW_BUILD)/route.odb $(FLOW_RESULTS)/5_route.odb && \
 	  cp $(FLOW_BUILD)/route.sdc $(FLOW_RESULTS)/5_route.sdc && \
 	  ( $(FLOW_ORFS) NUM_CORES=$(FLOW_ROUTE_THREADS) RUN_SCRIPT=$(abspath $(FLOW_SCRIPTS)/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco run ) && \
+	  round=1 && \
+	  while :; do \
+	    ( $(FLOW_ORFS) NUM_CORES=$(FLOW_ROUTE_THREADS) AARE_ECO_ROUND=$$$$round RUN_SCRIPT=$(abspath $(FLOW_SCRIPTS)/eco_check.tcl) RUN_LOG_NAME_STEM=5_4_eco_check_$$$$round run ) || exit 1; \
+	    status=$$$$(cat $(FLOW_RESULTS)/5_route_eco_status.txt 2>/dev/null); \
+	    [ "$$$$status" = done ] && break; \
+	    [ "$$$$status" = again ] && [ $$$$round -lt 10 ] || { echo "eco: check round $$$$round ended without a status"; exit 1; }; \
+	    round=$$$$((round + 1)); \
+	  done && \
 	  cp $(FLOW_BUILD)/route.odb $(FLOW_RESULTS)/5_route_pre_eco.odb && \
 	  cp $(FLOW_BUILD)/route.sdc $(FLOW_RESULTS)/5_route_pre_eco.sdc && \
 	  cp $(FLOW_RESULTS)/5_route_eco.odb $(FLOW_RESULTS)/5_route.odb && \

@@ -38,16 +38,75 @@ proc eco_wire_shapes {wire} {
   return $shapes
 }
 
+# The router's patches (RECT entries of a wire), which the path iterator
+# above leaves out. Run 29's held nets lost theirs for the ECO's route. Each
+# patch follows a path of its own and a point on the patch's layer; any
+# other order is refused, and the net is then routed again, not held.
+proc eco_wire_patches {wire} {
+  global eco_layer_of
+  if {![info exists eco_layer_of]} {
+    set eco_layer_of {}
+    foreach layer [[ord::get_db_tech] getLayers] {
+      dict set eco_layer_of [$layer getId] $layer
+    }
+  }
+  set patches {}
+  set layer ""
+  set x ""
+  set y ""
+  set count [$wire length]
+  for {set i 0} {$i < $count} {incr i} {
+    set op   [expr {[$wire getOpcode $i] & 31}]
+    set data [$wire getData $i]
+    switch -- $op {
+      0 {
+        set layer [dict get $eco_layer_of $data]
+        set x ""
+        set y ""
+      }
+      1 - 2 - 7 - 8 {
+        set layer ""
+      }
+      4 {
+        set x $data
+      }
+      5 {
+        set y $data
+      }
+      14 {
+        if {$layer eq "" || $x eq "" || $y eq "" || $i + 3 >= $count} {
+          error "patch at wire entry $i without a path layer and point"
+        }
+        set y1 [$wire getData [incr i]]
+        set x2 [$wire getData [incr i]]
+        set y2 [$wire getData [incr i]]
+        lappend patches [list $layer {} [list [expr {$x + $data}] [expr {$y + $y1}] \
+          [expr {$x + $x2}] [expr {$y + $y2}]]]
+      }
+    }
+  }
+  return $patches
+}
+
 # Boxes round the changed cells, filed by bin
 proc eco_zone {insts margin} {
-  global eco_hold_bin
-  set zone {}
+  set boxes {}
   foreach inst $insts {
     set bbox [$inst getBBox]
-    set x1 [expr {[$bbox xMin] - $margin}]
-    set y1 [expr {[$bbox yMin] - $margin}]
-    set x2 [expr {[$bbox xMax] + $margin}]
-    set y2 [expr {[$bbox yMax] + $margin}]
+    lappend boxes [list [$bbox xMin] [$bbox yMin] [$bbox xMax] [$bbox yMax]]
+  }
+  return [eco_zone_boxes {} $boxes $margin]
+}
+
+# Boxes (x1 y1 x2 y2 in database units) widened by the margin, added to a zone
+proc eco_zone_boxes {zone boxes margin} {
+  global eco_hold_bin
+  foreach box $boxes {
+    lassign $box x1 y1 x2 y2
+    set x1 [expr {$x1 - $margin}]
+    set y1 [expr {$y1 - $margin}]
+    set x2 [expr {$x2 + $margin}]
+    set y2 [expr {$y2 + $margin}]
     for {set i [expr {$x1 / $eco_hold_bin}]} {$i <= $x2 / $eco_hold_bin} {incr i} {
       for {set j [expr {$y1 / $eco_hold_bin}]} {$j <= $y2 / $eco_hold_bin} {incr j} {
         dict lappend zone $i,$j [list $x1 $y1 $x2 $y2]
@@ -74,19 +133,27 @@ proc eco_in_zone {zone box} {
   return 0
 }
 
-proc eco_hold_nets {changed margin} {
+# Every net with a wire and no shape in the zone is held
+proc eco_hold_nets {zone} {
   global eco_held
   set eco_held {}
   set block  [ord::get_db_block]
-  set zone   [eco_zone $changed $margin]
-  set shapes 0
-  set near   0
+  set shapes  0
+  set patches 0
+  set near    0
+  set refused 0
 
   foreach net [$block getNets] {
     if {[$net isSpecial]} continue
     set wire [$net getWire]
     if {$wire eq "NULL"} continue
-    set list [eco_wire_shapes $wire]
+    if {[catch {eco_wire_patches $wire} patch_list]} {
+      utl::warn FLW 823 "[$net getName] is routed again, not held: $patch_list"
+      incr refused
+      incr near
+      continue
+    }
+    set list [concat [eco_wire_shapes $wire] $patch_list]
     set hit 0
     foreach shape $list {
       if {[eco_in_zone $zone [lindex $shape 2]]} {
@@ -117,6 +184,7 @@ proc eco_hold_nets {changed margin} {
       }
     }
     incr shapes [llength $list]
+    incr patches [llength $patch_list]
     $wire detach
     $net clearGuides
     $net setSpecial
@@ -134,7 +202,7 @@ proc eco_hold_nets {changed margin} {
     odb::dbAccessPoint_destroy $point
   }
 
-  utl::info FLW 820 "Held for the ECO's route: [llength $eco_held] nets, $shapes shapes; $near nets near a changed cell are routed again."
+  utl::info FLW 820 "Held for the ECO's route: [llength $eco_held] nets, $shapes shapes ($patches patches); $near nets near a changed cell or marker, or refused ($refused), are routed again."
 }
 
 proc eco_release_nets {} {
