@@ -164,7 +164,7 @@ export AARE_ECO_ROUTE_MARGIN         = 1.0
 # checker and its own extraction, and routes again round markers and new
 # hold buffers, at most this many times (eco.tcl, check_round). Endpoints
 # under the routed hold margin (ps) take a buffer in such a round.
-export AARE_ECO_CHECK_ROUNDS         = 2
+export AARE_ECO_CHECK_ROUNDS         = 1
 export AARE_ECO_ROUTED_HOLD_MARGIN   = 1
 export AARE_ECO_SLEW_BUFFER          = BUFx4_ASAP7_75t_R
 

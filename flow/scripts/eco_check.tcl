@@ -27,7 +27,8 @@ file delete $status
 if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
   set_dont_use $::env(DONT_USE_CELLS)
 }
-if {![design_is_routed -verbose]} {
+set zone_file $results/5_route_eco_zone.txt
+if {![file exists $zone_file] && ![design_is_routed -verbose]} {
   utl::error FLW 829 "5_route_eco_round$previous.odb has unrouted nets."
 }
 
@@ -37,6 +38,24 @@ set moved_sinks  {}
 set footprints   {}
 set route_args   [eco_route_args]
 set markers_left 0
+
+# ---- Route left by DRT-1231 -------------------------------------------------
+
+# A route that stopped on DRT-1231 in the session before runs here again
+# with its zone, and the check follows in the next round
+if {[file exists $zone_file]} {
+  set in [open $zone_file]
+  set eco_zone_next [eco_zone_boxes {} [read $in] 0]
+  close $in
+  file delete $zone_file
+  route_and_check
+  save_rerouted $results/5_route_eco_rerouted.txt
+  write_db $results/5_route_eco_round$round.odb
+  set out [open $status w]
+  puts $out again
+  close $out
+  exit
+}
 
 # ---- Check ------------------------------------------------------------------
 

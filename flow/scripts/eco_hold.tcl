@@ -9,6 +9,12 @@
 # route, with their shapes as special wiring that the router only avoids,
 # and get their own wires and guides back afterwards.
 
+# The path iterator below leaves out the router's patches (RECT entries),
+# so the router does not see a held net's patches. Held with them (run 30's
+# first attempt), the route read 2,286 violations after iteration 0 against
+# 927 without, and twice stopped on DRT-1231 in iteration 2; the check
+# rounds of eco_check.tcl find what the missing patches cause instead.
+
 set eco_hold_bin 5000
 
 proc eco_wire_shapes {wire} {
@@ -36,56 +42,6 @@ proc eco_wire_shapes {wire} {
   odb::delete_dbWirePath $path
   odb::delete_dbWirePathShape $step
   return $shapes
-}
-
-# The router's patches (RECT entries of a wire), which the path iterator
-# above leaves out. Run 29's held nets lost theirs for the ECO's route. Each
-# patch follows a path of its own and a point on the patch's layer; any
-# other order is refused, and the net is then routed again, not held.
-proc eco_wire_patches {wire} {
-  global eco_layer_of
-  if {![info exists eco_layer_of]} {
-    set eco_layer_of {}
-    foreach layer [[ord::get_db_tech] getLayers] {
-      dict set eco_layer_of [$layer getId] $layer
-    }
-  }
-  set patches {}
-  set layer ""
-  set x ""
-  set y ""
-  set count [$wire length]
-  for {set i 0} {$i < $count} {incr i} {
-    set op   [expr {[$wire getOpcode $i] & 31}]
-    set data [$wire getData $i]
-    switch -- $op {
-      0 {
-        set layer [dict get $eco_layer_of $data]
-        set x ""
-        set y ""
-      }
-      1 - 2 - 7 - 8 {
-        set layer ""
-      }
-      4 {
-        set x $data
-      }
-      5 {
-        set y $data
-      }
-      14 {
-        if {$layer eq "" || $x eq "" || $y eq "" || $i + 3 >= $count} {
-          error "patch at wire entry $i without a path layer and point"
-        }
-        set y1 [$wire getData [incr i]]
-        set x2 [$wire getData [incr i]]
-        set y2 [$wire getData [incr i]]
-        lappend patches [list $layer {} [list [expr {$x + $data}] [expr {$y + $y1}] \
-          [expr {$x + $x2}] [expr {$y + $y2}]]]
-      }
-    }
-  }
-  return $patches
 }
 
 # Boxes round the changed cells, filed by bin
@@ -138,22 +94,14 @@ proc eco_hold_nets {zone} {
   global eco_held
   set eco_held {}
   set block  [ord::get_db_block]
-  set shapes  0
-  set patches 0
-  set near    0
-  set refused 0
+  set shapes 0
+  set near   0
 
   foreach net [$block getNets] {
     if {[$net isSpecial]} continue
     set wire [$net getWire]
     if {$wire eq "NULL"} continue
-    if {[catch {eco_wire_patches $wire} patch_list]} {
-      utl::warn FLW 823 "[$net getName] is routed again, not held: $patch_list"
-      incr refused
-      incr near
-      continue
-    }
-    set list [concat [eco_wire_shapes $wire] $patch_list]
+    set list [eco_wire_shapes $wire]
     set hit 0
     foreach shape $list {
       if {[eco_in_zone $zone [lindex $shape 2]]} {
@@ -184,7 +132,6 @@ proc eco_hold_nets {zone} {
       }
     }
     incr shapes [llength $list]
-    incr patches [llength $patch_list]
     $wire detach
     $net clearGuides
     $net setSpecial
@@ -202,7 +149,7 @@ proc eco_hold_nets {zone} {
     odb::dbAccessPoint_destroy $point
   }
 
-  utl::info FLW 820 "Held for the ECO's route: [llength $eco_held] nets, $shapes shapes ($patches patches); $near nets near a changed cell or marker, or refused ($refused), are routed again."
+  utl::info FLW 820 "Held for the ECO's route: [llength $eco_held] nets, $shapes shapes; $near nets near a changed cell or marker are routed again."
 }
 
 proc eco_release_nets {} {

@@ -198,8 +198,10 @@ proc route_held {command} {
 }
 
 # The router can stop on a pin without access point (DRT-1231) of a net
-# that the ECO did not touch. That net's wire is removed and the router
-# runs once more.
+# that the ECO did not touch. That net's wire is removed, and the route runs
+# again in a session of its own (the next check round), since the router's
+# second run in one session stopped on DRT-0218 on the flow's gcd example.
+# The zone of the route is kept in a file for that session.
 proc route_and_check {} {
   global route_args reports
   set drc_report $reports/5_route_eco_drc.rpt
@@ -218,8 +220,11 @@ proc route_and_check {} {
     dict for {name net} $nets {
       destroy_wire $net
     }
-    utl::warn FLW 808 "DRT-1231 on [dict size $nets] nets, routed again without their wires: [dict keys $nets]"
-    route_held [list detailed_route -output_drc $drc_report -verbose 1 {*}$route_args]
+    utl::warn FLW 808 "DRT-1231 on [dict size $nets] nets, which lose their wires and are routed in the next session with the same zone: [dict keys $nets]"
+    set out [open $::env(RESULTS_DIR)/5_route_eco_zone.txt w]
+    puts $out [lsort -unique [concat {*}[dict values $::eco_zone_next]]]
+    close $out
+    return
   }
 
   if {![file exists $drc_report]} {
