@@ -676,6 +676,24 @@ utilization of the core. Each run has its own record, named by its number.
      - \-
      - 0 (router's count)
      - \-
+   * - 30-eco, held wiring with patches, stopped
+     - fb9e585 on 29-route
+     - eco, first route
+     - \-
+     - \-
+     - \-
+     - \-
+     - 1,898 after iteration 1, then DRT-1231 (router's count)
+     - \-
+   * - 30-eco, check round
+     - f49ee8b on 29-route
+     - eco, first route and check round 1
+     - +4.0 by the round's extraction
+     - 0
+     - -0.2 (1 endpoint) by the round's extraction
+     - \-
+     - 0 after the first route; 1,028 checker markers, 283 on nets the ECO routed; 4 after the round's route of 7,506 nets (router's count), stage stopped
+     - \-
 
 Runs 07 and 08 place the RTL that followed the clock-tree and global-route
 findings of runs 05 and 06. Run 08 is the placement of the CI rehearsal of
@@ -751,7 +769,10 @@ rebuilds every stage from an empty build folder with ``make signoff`` at
 commit e28c0dd, repeats run 28's global route and detailed route, and
 takes the ECO stage with a hold margin of its own on port paths to a final
 layout on which sign-off's setup passes and hold misses by 0.2 ps on one
-endpoint (record 29-clean-build).
+endpoint (record 29-clean-build). Run 30 traces run 29's routing markers and its
+hold miss to the ECO stage's held wiring and the repair's estimate, and
+adds check rounds to the ECO stage that read the released layout with the
+router's checker and its own extraction (record 30-eco-check).
 
 Checks
 ======

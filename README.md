@@ -10,7 +10,7 @@ The RTL is frozen at commit `3ca516d`, with the outline of the specification (se
 
 ## Targets and results
 
-The figures below come from the runs named in the last column; `runs/runs.rst` lists every run with its commit. Run 20 is the last full pass: `make signoff SIGNOFF_FLAGS=--record` in a clean clone of commit `a7ed6ee`, synthesis to GDS, the hand-off views, the full `signoff run` and the project's own checks. It ended in SIGNOFF OPEN (21 passed; open: routing, drc, lvs, slack, clocks, electrical, goals), so the design is **not signed off**. Run 29 (commit `e28c0dd`, record 29-clean-build) rebuilt every stage from an empty build folder with `make signoff RUN=29`: a routed database after 4 hours 20 minutes (global route and every router iteration as in run 28), the ECO stage in 47 minutes, whose held route ended clean, and the final layout after 5 hours 19 minutes. The run was stopped in the hand-off views, and sign-off's slack, clocks, electrical, LVS and routing checks read the final layout: LVS, the slew limits and every clock item pass (the register clock pin of run 28 moved off its trunk net), setup passes (+4.0 ps at SS), hold misses by 0.2 ps at FF on one endpoint, and the routing check finds 132 spacing markers (corner spacing on M2 to M5, end-of-line keep-out on M4) where the router counted none, so that run ended in SIGNOFF FAIL for routing and clocks (the clocks row of `signoff/pending` had nothing left under it and is removed). Run 28 (commit `4426374`, records 28-grt and 28-eco-hold) takes the rate RTL of record 27-rtl-rates, 12 um link pin channels and the station tables 2.16 um apart from global route through a detailed route of 8 iterations and 2 hours 44 minutes on 14 threads, which left no violation by the router's count. Its ECO stage first crashed in the router's write-back; with the clock rule given a layer rule on every routing layer (commit `3589dee`) it routed its changes with the untouched nets held in 25 minutes and wrote them back, and sign-off's slack check then read setup -1.1 ps at SS (1 endpoint) and hold -1.5 ps at FF (13 endpoints) on that layout, with LVS and the slew limits passing (record 28-eco-hold). Sign-off's layout, timing and clock groups (not the function, power, IR and constraint groups) read run 28's final layout without the ECO: routing, DRC (168 of 837 windows), LVS, the slew limits, size, structure, placement, macros, grid, parasitics and corners pass, setup reads -7.0 ps at SS and hold -6.4 ps at FF, and one register clock pin exceeds the clock slew limit at TT. Run 27 (commit `d2b9cd8`) was the first route of the link banks side by side, and run 24 (commit `a3d586c`) the first route to finish. The throughput, coverage and mutant figures come from `signoff run --only lock,design,bench,mutants,coverage` on commit `ff80c83`, with the RTL of record 27-rtl-rates (`runs/signoff.csv` still holds run 20's bench figures), and the bench takes each rate as the lowest over fixed draws (specification, section Verification).
+The figures below come from the runs named in the last column; `runs/runs.rst` lists every run with its commit. Run 20 is the last full pass: `make signoff SIGNOFF_FLAGS=--record` in a clean clone of commit `a7ed6ee`, synthesis to GDS, the hand-off views, the full `signoff run` and the project's own checks. It ended in SIGNOFF OPEN (21 passed; open: routing, drc, lvs, slack, clocks, electrical, goals), so the design is **not signed off**. Run 29 (commit `e28c0dd`, record 29-clean-build) rebuilt every stage from an empty build folder with `make signoff RUN=29`: a routed database after 4 hours 20 minutes (global route and every router iteration as in run 28), the ECO stage in 47 minutes, whose held route ended clean, and the final layout after 5 hours 19 minutes. The run was stopped in the hand-off views, and sign-off's slack, clocks, electrical, LVS and routing checks read the final layout: LVS, the slew limits and every clock item pass (the register clock pin of run 28 moved off its trunk net), setup passes (+4.0 ps at SS), hold misses by 0.2 ps at FF on one endpoint, and the routing check finds 132 spacing markers (corner spacing on M2 to M5, end-of-line keep-out on M4) where the router counted none, so that run ended in SIGNOFF FAIL for routing and clocks (the clocks row of `signoff/pending` had nothing left under it and is removed). Run 30 (commits `fb9e585` and `f49ee8b`, record 30-eco-check) traced run 29's routing markers and its hold miss and ran the ECO stage again with a check round on run 29's routed database; its check round's route ended with 4 metal spacing violations, so the stage stopped and no layout came of it. Run 28 (commit `4426374`, records 28-grt and 28-eco-hold) takes the rate RTL of record 27-rtl-rates, 12 um link pin channels and the station tables 2.16 um apart from global route through a detailed route of 8 iterations and 2 hours 44 minutes on 14 threads, which left no violation by the router's count. Its ECO stage first crashed in the router's write-back; with the clock rule given a layer rule on every routing layer (commit `3589dee`) it routed its changes with the untouched nets held in 25 minutes and wrote them back, and sign-off's slack check then read setup -1.1 ps at SS (1 endpoint) and hold -1.5 ps at FF (13 endpoints) on that layout, with LVS and the slew limits passing (record 28-eco-hold). Sign-off's layout, timing and clock groups (not the function, power, IR and constraint groups) read run 28's final layout without the ECO: routing, DRC (168 of 837 windows), LVS, the slew limits, size, structure, placement, macros, grid, parasitics and corners pass, setup reads -7.0 ps at SS and hold -6.4 ps at FF, and one register clock pin exceeds the clock slew limit at TT. Run 27 (commit `d2b9cd8`) was the first route of the link banks side by side, and run 24 (commit `a3d586c`) the first route to finish. The throughput, coverage and mutant figures come from `signoff run --only lock,design,bench,mutants,coverage` on commit `ff80c83`, with the RTL of record 27-rtl-rates (`runs/signoff.csv` still holds run 20's bench figures), and the bench takes each rate as the lowest over fixed draws (specification, section Verification).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -44,8 +44,8 @@ Run 21 (records 21-floorplan-density and 21-cts-common-trunk) changed the floorp
 
 Open, with the reasons in `signoff/pending` and `runs/`:
 
-- Sign-off's routing check finds 132 spacing markers on run 29's layout after the ECO stage: corner spacing (32 on M2, 92 on M3, 3 on M4, 1 on M5) and 3 end-of-line keep-outs on M4, two of the M4 markers between port pins at the west edge. Run 28's routed layout without the ECO passed that check, and the ECO's router counted none after its held route, so they come from the ECO stage; their cause was not traced (record 29-clean-build).
-- The ECO stage has finished on two routed databases: run 28's at commit `3589dee` (record 28-eco-hold) and run 29's at commit `e28c0dd` (record 29-clean-build). The router of this OpenROAD build has no incremental mode on a routed database, so the stage holds every net away from its changes as special wiring for its route and gives each its own wire back afterwards; its write-back crashed until the clock rule got a layer rule on every routing layer. It now repairs setup to a margin of 5 ps, hold to 4 ps and to 7 ps on paths from the input ports, where sign-off read run 28's ECO worse than the stage, and moves a register clock pin off a trunk net to the nearest leaf net. In run 29 that added 192 cells, and the route of the 6,880 nets near them took 40 minutes (927, 527, 513, 7 and 0 violations). A hold margin of 6 ps on every path had added 420 cells and left 13,134 nets to a route of about 20 minutes an iteration, cut off in run 28. One endpoint, bank 12's write-data register to its SRAM's wd_in[28], ends 0.2 ps short of hold at FF after the ECO's route by the stage's reading and by sign-off's, at a 3 ps margin in run 28 and at 4 ps in run 29: the path (the register's QN through one inverter to the SRAM pin) carries no ECO cell, every endpoint stood at 4 ps or more after the repair by the stage's reading, and the route thus took at least 4.2 ps from this one; which of its nets changed was not traced. A second repair on the routed ECO database, on extracted wires, has not been written. `make signoff` from a clean checkout does not fit in one session on this machine: run 29 reached the final layout after 5 hours 19 minutes, before the views and the full `signoff run`. Antenna repair after routing stays off: the kit's LEF files carry no antenna rules, so neither that repair nor the ECO stage's antenna count has anything to find, and sign-off's antenna check had nothing to judge on run 28's ECO layout (N/A).
+- Sign-off's routing check finds 132 spacing markers on run 29's layout after the ECO stage: corner spacing (32 on M2, 92 on M3, 3 on M4, 1 on M5) and 3 end-of-line keep-outs on M4, two of the M4 markers between port pins at the west edge. Record 30-eco-check traces them: 117 of the 131 places lie at a patch that the ECO's route added to a net that it routed again, beside a net that was held as special wiring for that route; the router does not judge the corners of special wiring, so it counted none. The stage's held wiring also lacked the held nets' own patches, which the path iterator leaves out; held with them (run 30's first attempt) the route read 2,286 violations after iteration 0 against 927 and stopped on DRT-1231, so they are left out again. Since commit `f49ee8b` the ECO stage ends with a check round in a session of its own: the router's checker and the stage's own extraction read the released layout, and nets in markers that name a net the ECO routed, with every net within 1 um of those markers, are routed again. On run 29's routed database that round's checker read 1,028 markers, 745 between held nets alone and 283 on nets that the ECO routed, and routed 7,506 nets again. That route went 1,923, 83, 28, 7 and ended after 11 iterations with 4 metal spacing violations by the router's count, so the stage stopped (FLW-0810) and run 30 left no layout; sign-off has read none (run 30).
+- The ECO stage has finished on two routed databases: run 28's at commit `3589dee` (record 28-eco-hold) and run 29's at commit `e28c0dd` (record 29-clean-build). The router of this OpenROAD build has no incremental mode on a routed database, so the stage holds every net away from its changes as special wiring for its route and gives each its own wire back afterwards; its write-back crashed until the clock rule got a layer rule on every routing layer. It now repairs setup to a margin of 5 ps, hold to 4 ps and to 7 ps on paths from the input ports, where sign-off read run 28's ECO worse than the stage, and moves a register clock pin off a trunk net to the nearest leaf net. In run 29 that added 192 cells, and the route of the 6,880 nets near them took 40 minutes (927, 527, 513, 7 and 0 violations). A hold margin of 6 ps on every path had added 420 cells and left 13,134 nets to a route of about 20 minutes an iteration, cut off in run 28. One endpoint, bank 12's write-data register to its SRAM's wd_in[28], ends 0.2 ps short of hold at FF after the ECO's route by the stage's reading and by sign-off's, at a 3 ps margin in run 28 and at 4 ps in run 29. Record 30-eco-check traces it: the path read -0.22 ps before the repair too; a hold buffer on the other load of the launching register's net raised the resizer's estimate of that net from 6.0 to 8.4 fF, so the path read +7.9 ps until it was routed and extracted again. The check round puts a BUFx2 on each endpoint under 1 ps of hold on the extracted layout (one in run 30), but that round's route did not end clean, so sign-off has not read the result. `make signoff` from a clean checkout does not fit in one session on this machine: run 29 reached the final layout after 5 hours 19 minutes, before the views and the full `signoff run`. Antenna repair after routing stays off: the kit's LEF files carry no antenna rules, so neither that repair nor the ECO stage's antenna count has anything to find, and sign-off's antenna check had nothing to judge on run 28's ECO layout (N/A).
 - Run 28's detailed route was stopped once by the kernel's out-of-memory killer in iteration 1, while other jobs without a raised OOM score ran beside it, and was started again from the same database, which it followed to the last violation (record 28-grt). Gatesim on its final netlist, power, IR drop and the function groups have not run on run 28's layout.
 - Timing at global route in run 27: the worst paths are the manager's queue count into link bank 2's write data through a regular-Vt OA222x2 with 134 ps of slew (-53.3 ps), and the splitter's host data registers behind a BUFx16f with 47 fF (-39.3 ps). The repair's own last reading was -17.7 ps, and the second global route of the changed nets took it back to -53.3 ps. The transmit writer's beat count reaches the bank write data over a long wire behind a BUFx2.
 - The tree stage adds about 13,000 hold buffers, most of them on scan inputs, at a hold margin of 10 ps (record 27-grt-link-cluster); a smaller margin there was not tried.
