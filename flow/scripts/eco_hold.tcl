@@ -9,6 +9,12 @@
 # route, with their shapes as special wiring that the router only avoids,
 # and get their own wires and guides back afterwards.
 
+# The path iterator below leaves out the router's patches (RECT entries),
+# so the router does not see a held net's patches. Held with them (run 30's
+# first attempt), the route read 2,286 violations after iteration 0 against
+# 927 without, and twice stopped on DRT-1231 in iteration 2; the check
+# rounds of eco_check.tcl find what the missing patches cause instead.
+
 set eco_hold_bin 5000
 
 proc eco_wire_shapes {wire} {
@@ -40,14 +46,23 @@ proc eco_wire_shapes {wire} {
 
 # Boxes round the changed cells, filed by bin
 proc eco_zone {insts margin} {
-  global eco_hold_bin
-  set zone {}
+  set boxes {}
   foreach inst $insts {
     set bbox [$inst getBBox]
-    set x1 [expr {[$bbox xMin] - $margin}]
-    set y1 [expr {[$bbox yMin] - $margin}]
-    set x2 [expr {[$bbox xMax] + $margin}]
-    set y2 [expr {[$bbox yMax] + $margin}]
+    lappend boxes [list [$bbox xMin] [$bbox yMin] [$bbox xMax] [$bbox yMax]]
+  }
+  return [eco_zone_boxes {} $boxes $margin]
+}
+
+# Boxes (x1 y1 x2 y2 in database units) widened by the margin, added to a zone
+proc eco_zone_boxes {zone boxes margin} {
+  global eco_hold_bin
+  foreach box $boxes {
+    lassign $box x1 y1 x2 y2
+    set x1 [expr {$x1 - $margin}]
+    set y1 [expr {$y1 - $margin}]
+    set x2 [expr {$x2 + $margin}]
+    set y2 [expr {$y2 + $margin}]
     for {set i [expr {$x1 / $eco_hold_bin}]} {$i <= $x2 / $eco_hold_bin} {incr i} {
       for {set j [expr {$y1 / $eco_hold_bin}]} {$j <= $y2 / $eco_hold_bin} {incr j} {
         dict lappend zone $i,$j [list $x1 $y1 $x2 $y2]
@@ -74,11 +89,11 @@ proc eco_in_zone {zone box} {
   return 0
 }
 
-proc eco_hold_nets {changed margin} {
+# Every net with a wire and no shape in the zone is held
+proc eco_hold_nets {zone} {
   global eco_held
   set eco_held {}
   set block  [ord::get_db_block]
-  set zone   [eco_zone $changed $margin]
   set shapes 0
   set near   0
 
@@ -134,7 +149,7 @@ proc eco_hold_nets {changed margin} {
     odb::dbAccessPoint_destroy $point
   }
 
-  utl::info FLW 820 "Held for the ECO's route: [llength $eco_held] nets, $shapes shapes; $near nets near a changed cell are routed again."
+  utl::info FLW 820 "Held for the ECO's route: [llength $eco_held] nets, $shapes shapes; $near nets near a changed cell or marker are routed again."
 }
 
 proc eco_release_nets {} {
