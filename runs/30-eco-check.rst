@@ -160,7 +160,18 @@ tile-edge markers too. The round's route went 1,923, 83, 28, 7, 7 and
 ended after 11 iterations with 4 metal spacing violations by the
 router's count, so the stage stopped (FLW-0810, more violations than the
 router's database had) and left no layout. Sign-off read nothing of run
-30. Why 4 violations stayed was not examined; the next step is to leave
+30. Each of the 4 lies between a signal net and a clock net under the
+clock's non-default rule (M4 three times, M6 once); the router's report,
+cut to the first two::
+
+    violation type: Metal Spacing
+        srcs: net:net22905 net:clknet_0_u_manager.descriptor_slot\[8\].entry_clk
+        bbox = (181.8250, 166.4880) - (182.0090, 166.5120) on Layer M4
+    violation type: Metal Spacing
+        srcs: net:clknet_4_10__leaf_u_buffer.g_bank\[4\].u_slice.u_write_data_gate.gated_clk net:net35578
+        bbox = (161.5570, 249.5040) - (163.5710, 249.5360) on Layer M6
+
+Why they stayed was not examined; the next step is to leave
 the tile-edge markers out of the round as sign-off does, which shrinks
 its zone, and to read the 4 violations in ``5_route_eco_drc.rpt``.
 
