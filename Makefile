@@ -12,7 +12,7 @@ SIGNOFF_FLAGS ?=
 PYTHON        ?= python3
 RUN           ?=
 
-.PHONY: help ci test cases-index bench mutants coverage function model early \
+.PHONY: help ci test cases-index bench bench12 mutants coverage function model early \
         check-floorplan check-layout maps picture fourstate latency mutant-proof arbiter-proof units targets scan-shift checks \
         ir ir-power ir-grid signoff docs
 
@@ -31,6 +31,11 @@ cases-index:
 
 bench: cases-index
 	$(SIGNOFF) --only lock,design,bench --out $(SIGNOFF_OUT)/bench
+
+# The bench at 12 banks against the specification's rates for that size,
+# since sign-off builds the design at its default of 16
+bench12:
+	$(PYTHON) scripts/bench_12_banks.py
 
 mutants:
 	$(SIGNOFF) --only mutants --out $(SIGNOFF_OUT)/mutants
@@ -101,7 +106,7 @@ arbiter-proof:
 units:
 	$(PYTHON) scripts/unit_benches.py
 
-checks: fourstate latency mutant-proof arbiter-proof units
+checks: fourstate latency mutant-proof arbiter-proof units bench12
 
 # ---- Analyses ---------------------------------------------------------------
 
@@ -150,7 +155,7 @@ scan-shift: final
 signoff: final views
 	status=0; \
 	$(SIGNOFF) --out $(SIGNOFF_OUT)/full -j 8 $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) --no-print-directory -k fourstate latency mutant-proof arbiter-proof units scan-shift targets check-layout budgets || status=1; \
+	$(MAKE) --no-print-directory -k fourstate latency mutant-proof arbiter-proof units bench12 scan-shift targets check-layout budgets || status=1; \
 	$(PYTHON) scripts/check_abstract.py build/views/aare_amsdu.lef build/flow/final.odb --pins build/views/aare_amsdu_pins.csv || status=1; \
 	exit $$status
 

@@ -58,6 +58,43 @@ second flag on the grant path, the message model and the model variants
 other than ``FREE_WAITS_READ``, the bench's mutant and coverage runs, and
 the rate figures not named here.
 
+The receive checker's lookup queue at the port, with its verdict queue of
+four and its order against ``STA_COMMAND`` (specification, section Checks
+and drop rules, and interface, sections Input checks and drops and
+Concurrent requests), was reviewed on commit 3448eb6 and added no row. A
+bench of the checker alone (Verilator, not committed) compared every table
+access with the order of first beats and firmware arrivals, every verdict
+and firmware response with a model of the table, and every table write with
+its expected edge. It sent MPDUs of one to three beats back to back, longer
+ones, lengths out of range, an early or missing ``last`` and replays on one
+to three stations, with firmware reads and writes, long stalls of the
+receive writer's input and resets at random. In 51 runs it took 3,210,691
+MPDUs and 1,639,267 firmware accesses. No access left the order, no verdict
+or response differed from the model, and neither queue held more than four
+entries or took a push while full, also in the 965 resets that met queued
+entries or an access in flight. The bound of 19 cycles from a first beat to
+its table write holds and is reached, for example when a firmware access is
+granted in the cycle before the one in which the first beat moves and three
+one-beat MPDUs wait ahead of it. An MPDU out of range left the lookup queue
+no later than its first beat left the check stage. A harness of the block
+(Verilator, not committed) moved the first beat of an MPDU at each edge
+from four before to three after the edge at which the register block takes
+a ``STA_COMMAND`` read or rekey of the same station, with and without two
+MPDUs ahead and with ``host_rx`` ready in half the cycles. The MPDU was
+served first up to one edge after that edge and after the command from the
+second edge on, as the interface states. The rekey sweep of the
+``rx_rules`` run (commit cd1f929) passes with this checker and loses 32 of
+76 rekeys with the previous one. The checker placed alone at SS with LVT
+cells and ideal clocks (OpenROAD, estimate) has 211 ps of slack from the
+``sec_rx`` inputs at their 376 ps delay, against 337 ps before the change.
+Its worst path, from the lookup read pointer through the grant to the
+select of the pending PN, has 43 ps, where the worst path before the change
+had 158 ps. The transmit table's arbiter is unchanged. The bench's lock,
+design and bench groups on the merge commit 41437fb fail only the reset
+run, at its test-mode reset, and the bench fails the same way on the commit
+before the merge. Not checked were a proof of the bound, gate-level runs,
+the mutant and coverage runs, and timing of the whole block.
+
 The findings are listed below, with the bench runs, protocol models or
 flow checks that cover them.
 

@@ -92,7 +92,9 @@ at SS and 13.6 to 25.3 ps worse at FF (record 22-views-derates).
 Each corner's models are written in an OpenROAD session that holds only
 its own corner, because with several corners loaded every model takes the
 slow corner's clock-to-output. The models are written from the functional
-SDC with every ``set_driving_cell`` left out, the clock port's included,
+SDC with ``scan_en`` free and timed for setup and hold, so that they
+carry its arcs, and with every
+``set_driving_cell`` left out, the clock port's included,
 since the model would otherwise count the ``BUFx2`` into every arc and the
 SoC adds its own driver. ASAP7 has one set of extraction rules, so both
 SPEF files hold the same extraction.
@@ -502,7 +504,9 @@ All 17,246 flops are scan flops on 12 chains, chain i from ``scan_in[i]`` to
 ``test_mode`` at 1. ``scan_en`` opens every clock gate and selects the scan
 input of every flop, and ``test_mode`` hands the internal reset to ``rst_n``.
 In functional mode both must be held at 0, ``scan_in`` must be driven to a
-defined level, and ``scan_out`` may be left open. The scan ports stand on
+defined level, and ``scan_out`` may be left open. ``scan_en`` is timed for
+setup at the shift period only, so it must change only while the clock
+runs at that period or is stopped. The scan ports stand on
 the north edge over the west column, beside ``rst_n`` (section Pin edges),
 and their budgets are those of section Budgets.
 
@@ -539,7 +543,8 @@ rests on these views is listed below, and every such figure is an estimate.
    * - Figure
      - How it rests on the typical-only view
    * - Internal setup and hold through an SRAM
-     - Timed at both corners with the typical arcs and a 10% derate
+     - Timed at both corners with the typical arcs and a 10% derate on the
+       arcs and on the setup and hold checks
    * - Port arcs of the timing models
      - None passes an SRAM (section SRAM arcs)
    * - Power and IR drop

@@ -402,10 +402,14 @@ The subframe walk starts at offset 0, reads each Length field big-endian
 at offsets h+12 and h+13, continues at the next multiple of 4 after the
 subframe, and ends when that offset is at or past ``len``.
 
-The receive station entry is updated at the first beat of each MPDU whose
-``len`` is in range and which is not a replay. Its last PN becomes the
-MPDU's ``pn`` and its seen flag is set, even when the MPDU is later dropped
-as malformed. An MPDU whose ``len`` is out of range leaves the entry alone.
+Each MPDU whose ``len`` is in range is judged against its station's
+receive entry and, unless it is a replay, updates it. Its last PN becomes
+the MPDU's ``pn`` and its seen flag is set, even when the MPDU is later
+dropped as malformed. An MPDU whose ``len`` is out of range leaves the entry
+alone. The MPDUs access the entry in the order of their first beats on
+``sec_rx``, each within the bound of the specification (section Checks and
+drop rules) after its first beat moves, also while ``host_rx`` or the
+receive buffer holds ``sec_rx``.
 
 Output content and order
 ------------------------
@@ -433,12 +437,13 @@ Register port
 The register port carries one access at a time. The master raises
 ``reg_req`` with ``reg_we``, ``reg_addr`` and ``reg_wdata`` and holds all
 four until it sees ``reg_ack``. The block answers with ``reg_ack`` high for
-exactly one cycle, at least one cycle after ``reg_req`` rises, and ignores
-``reg_req`` in that cycle. ``reg_rdata`` holds the read data in the ack
-cycle, is 0 in the ack cycle of a write, and is 0 in all cycles without
-``reg_ack``. The master may present the next access in the cycle after
-``reg_ack``, with ``reg_req`` still high. The master must not rely on a
-fixed latency, because an indirect station access waits for its table.
+exactly one cycle and ignores ``reg_req`` in that cycle. A direct access is
+acknowledged two cycles after it is presented, and a ``STA_COMMAND`` after
+at most one pipeline access of its table once the sweep has ended.
+``reg_rdata`` holds the read data in the ack cycle, is 0 in the ack cycle
+of a write, and is 0 in all cycles without ``reg_ack``. The master may
+present the next access in the cycle after ``reg_ack``, with ``reg_req``
+still high.
 
 Addresses are byte addresses of 32-bit registers, and ``reg_addr[1:0]`` is
 ignored. Accesses to unmapped addresses are acknowledged, with reads
@@ -555,23 +560,24 @@ in parentheses where it differs.
      - 0x00000000
      - Entry bits [63:32], with PN[47:32] in [15:0]. The transmit table
        holds the length code in [17:16] and the exhausted flag in [18], and
-       the receive table the seen flag in [16].
+       the receive table the seen flag in [16]. ``STA_DATA1`` keeps all 32
+       written bits, and a read command loads 0 above the entry's fields.
    * - 0x04C
      - ``STA_COMMAND``
      - WO
      - \-
      - [0] 1 read, 0 write. [3:1] fields of a write: [1] PN, [2] length
        code (transmit) or seen flag (receive), [3] exhausted flag
-       (transmit)
+       (transmit, ignored for the receive table)
 
 The other addresses of the 4 KB space are unmapped.
 
 Quotas
 ------
 
-A quota write is refused when it would leave the transmit quota below 37,
-the receive quota below 179, or ``TX_QUOTA`` + ``RX_QUOTA`` above the cell
-count. A refused write leaves the register unchanged and sets ``FLAGS[0]``.
+A quota write takes bits [10:0] of the write data and ignores the rest. It
+is refused when it would leave the transmit quota below 37, the receive
+quota below 179, or ``TX_QUOTA`` + ``RX_QUOTA`` above the cell count. A refused write leaves the register unchanged and sets ``FLAGS[0]``.
 An accepted quota write applies to all reservations made after its
 ``reg_ack``. It may be lower than the cells in use, and reservations of that
 direction then wait until enough cells are freed. ``TX_USED`` and
@@ -584,10 +590,14 @@ Counters
 The seven counters are 32 bits wide and wrap. Each one counts one event
 inside the block, as listed in the map, at most once a cycle. An event is
 counted when it happens inside the block, which can be some cycles after the
-related beat at a port. A bench therefore compares counters once the traffic
-has drained. ``TX_AMSDUS`` counts walks that send, and a station skipped for
-an exhausted PN is not counted there. A counter can be written with any
-value.
+related beat at a port. A receive drop is counted when the receive checker
+passes the MPDU's ending beat to the receive writer, or, when ``len`` is out
+of range, when the checker discards its first beat. Beats wait in the
+checker while the receive writer's input is full, which it becomes while
+the descriptor FIFO stays full. A bench therefore compares counters once
+the traffic has drained. ``TX_AMSDUS`` counts walks that send, and a
+station skipped for an exhausted PN is not counted there. A counter can be
+written with any value.
 
 Status and flags
 ----------------
@@ -608,8 +618,8 @@ whole entry into ``STA_DATA0`` and ``STA_DATA1`` before it acknowledges the
 command. To write, firmware writes ``STA_INDEX``, the new values into
 ``STA_DATA0`` and ``STA_DATA1``, and then ``STA_COMMAND`` with bit 0 at 0
 and the fields to change in bits [3:1]. The block merges the named fields
-into the entry and keeps the others. A write that names no field changes
-nothing.
+into the entry and keeps the others. A write command leaves ``STA_DATA0``
+and ``STA_DATA1`` unchanged. A write that names no field changes nothing.
 
 A ``STA_COMMAND`` write is acknowledged only after its table access is done
 and never before the reset sweep has ended. A write to the transmit table
@@ -643,17 +653,19 @@ ends two to three cycles after ``rst_n`` falls and rises (at once in
    * - Phase
      - Behaviour
    * - Internal reset asserted
-     - ``host_tx_ready``, ``sec_rx_ready``, ``host_rx_valid``,
-       ``sec_tx_valid`` and ``reg_ack`` are 0, and every data and sideband
-       output is 0. No transfer is accepted.
+     - ``host_tx_ready``, ``sec_rx_ready``, ``reg_ack`` and ``reg_rdata``
+       are 0 at every edge at which the internal reset is asserted, so no
+       transfer is accepted. ``host_rx_valid`` and ``sec_tx_valid`` can
+       still be 1 at the first edge that samples the internal reset, and
+       are 0, with their data and sideband, from the next edge on.
    * - Sweep, 256 cycles after the internal reset ends
      - The stream outputs stay as during reset. Direct registers are served
        from the first cycle and read their reset values. A ``STA_COMMAND``
        is held without ``reg_ack`` until the sweep has ended.
        ``STATUS[0]`` is 0.
    * - After the sweep
-     - ``STATUS[0]`` is 1, the input streams raise ``ready``, and a held
-       ``STA_COMMAND`` is served
+     - ``STATUS[0]`` is 1, the input streams raise ``ready`` 257 cycles
+       after the internal reset ends, and a held ``STA_COMMAND`` is served
 
 After reset each transmit station has next PN 0, length code 0 (3,839
 bytes) and no flags, and each receive station has last PN 0 and seen 0.
@@ -693,9 +705,14 @@ allows.
        can be allocated from the next cycle. Each cell is given to one
        writer at a time, and the quotas keep a reserved cell available.
    * - Firmware and pipeline on one station entry
-     - Both are atomic read-modify-writes, in a free order. The later one
-       sees the earlier one's result, so no PN is given twice, no write is
-       lost, and a rekey write is never overwritten by a pending update.
+     - Both are atomic read-modify-writes. The later one sees the earlier
+       one's result, so no PN is given twice and no write is lost. On the
+       transmit table the order is free. On the receive table a
+       ``STA_COMMAND`` access follows every MPDU whose first beat moves on
+       ``sec_rx`` no later than one edge after the first edge at which the
+       command's ``reg_req`` is high, and precedes every later MPDU. A rekey
+       write is therefore never overwritten by the update of an MPDU taken
+       before it.
    * - Firmware read of a station entry during traffic
      - Returns the entry as it stood at the read's table access.
    * - Register write and counter increment on one counter

@@ -160,7 +160,8 @@ read-modify-write in the arbiter of that macro.
      - Receive station table
 
 The macros take 25,632 um2. Their Liberty views are typical only. The SRAM
-arcs carry a 10% derate, and figures that rest on these views are
+arcs and their setup and hold checks carry a 10% derate, and figures that
+rest on these views are
 estimates. A read gives its data after the clock edge that takes the
 access (clock-to-output 218 ps before the derate), and the data holds
 until the next access of that macro. Read data after a write, or while the
@@ -379,13 +380,14 @@ range is checked at the first beat, and an out-of-range frame is consumed
 without a reservation or a buffer write. A frame that ends early ends at
 its ``last`` beat. A frame whose expected beat count passes without
 ``last`` is consumed and discarded up to its ``last`` beat. Cells already
-written for a dropped frame are freed as a chain, and its unused
-reservation is released.
+written for a dropped frame are freed as a chain once the frames ahead of
+it have left the writer, at no fixed cycle, and its unused reservation is
+released with them.
 
 At the first beat the writer reserves ceil(``len``/64) cells against the
-transmit quota, and ``host_tx_ready`` stays low on the following beats until
-the reservation is granted. The first beat waits in the input skid buffer
-meanwhile. The writer then allocates each cell from the next quad in
+transmit quota. ``host_tx_ready`` falls once the two-entry input skid buffer
+is full, so up to two beats of the frame wait there until the reservation
+is granted. The writer then allocates each cell from the next quad in
 rotation that has a free cell, from four LIFO free lists, one in each link
 bank. It writes the beats through buffer port 0, a MID entry for each cell
 whose successor is known, and at the end the FIRST and LAST entries, or the
@@ -653,7 +655,9 @@ of the station.
 A station whose next PN is all ones is not sent. The walker sets its
 exhausted flag, marks it blocked, raises the exhausted event and closes the
 queue with nothing taken. The station stays blocked until firmware writes
-its entry naming the PN field or the flag field.
+its entry naming the PN field or the flag field. Its queued frames keep
+their cells meanwhile, so they can fill the transmit quota and stop
+``host_tx`` for every station.
 
 Packer and table budget
 -----------------------
@@ -690,13 +694,37 @@ Receive path
 Checks and drop rules
 ---------------------
 
-The receive checker treats each ``sec_rx`` MPDU as an A-MSDU. At the first
-beat it checks the length and does one atomic read-modify-write of the
+The receive checker treats each ``sec_rx`` MPDU as an A-MSDU. Each MPDU
+whose ``len`` is in range makes one atomic read-modify-write of its
 station's receive entry. An MPDU is a replay when the seen flag is set and
 its PN is not greater than the last PN. A replay leaves the entry as it
 was. Any other MPDU writes last PN = its PN and sets the seen flag in the
 same access. The next MPDU of the station is judged against that value. An
 MPDU that is later dropped as malformed has still updated the entry.
+
+The station, PN and length check of each MPDU enter a four-entry lookup
+queue beside the input skid buffer at the edge at which its first beat moves
+on ``sec_rx``, and the table is read and written from that queue. A stall of
+the receive writer, for the descriptor FIFO or for a reservation, holds the
+skid buffer and the parse and check stages but not the table. An MPDU whose
+``len`` is out of range leaves the queue without a table access. Each access
+holds the table for four cycles. The table samples its read two edges after
+the grant and its write five edges after it. The verdict waits in a
+four-entry queue until the MPDU's last checked beat leaves the check stage.
+Every MPDU between its first beat and its verdict holds one of the four beat
+places of the skid buffer and the two stages, so neither queue can fill.
+
+The table arbiter serves the lookup queue and the firmware requests in their
+order of arrival. A ``STA_COMMAND`` request reaches the arbiter at the edge
+after the one at which the register block takes the command. It goes after
+every MPDU whose first beat has moved by that edge and ahead of every later
+one. When a first beat moves, ``sec_rx_ready`` was high in the cycle before,
+so at most three older MPDUs and one firmware access can be ahead of it. All
+four can be ahead only when the first of them was granted two or more cycles
+before the beat. The MPDU is therefore granted at most 14 cycles after its
+first beat moves, and its entry is written at most 19 cycles after it (5
+cycles with the table free). These bounds hold whatever ``host_rx`` and the
+receive buffer do.
 
 The checker walks the subframes as the beats pass. A subframe starts at a
 4-aligned offset h, which is 0 for the first. Its Length field is bytes
@@ -718,16 +746,16 @@ it is one and as malformed otherwise.
      - None, and no cell is reserved
    * - ``last`` on a beat other than ceil(``len``/16) - 1
      - malformed
-     - Done at the first beat
+     - Done
    * - A Length field above 2,304
      - malformed
-     - Done at the first beat
+     - Done
    * - A subframe that runs past ``len`` (h + 14 + Length > ``len``)
      - malformed
-     - Done at the first beat
+     - Done
    * - A subframe start h below ``len`` with fewer than 14 bytes left
      - malformed
-     - Done at the first beat
+     - Done
    * - Seen flag set and PN not greater than last PN
      - replay
      - Done, entry unchanged
@@ -742,7 +770,8 @@ Receive writer and splitter
 
 The receive writer reserves ceil(``len``/64) cells against the receive
 quota at the first beat and writes the MPDU through buffer port 2 with a
-MID entry for each cell. At the end it either pushes a descriptor on the
+MID entry for each cell. ``sec_rx`` takes up to seven beats of an MPDU whose
+reservation waits. At the end it either pushes a descriptor on the
 16-entry receive FIFO or frees the written cells and releases the rest of
 the reservation. A full FIFO stalls ``sec_rx``.
 
@@ -854,6 +883,12 @@ There is one clock domain, ``clk``. The two modes are given below.
      - 1, 1
      - Scan shift on 12 chains
 
+The functional constraints hold ``scan_en`` and ``test_mode`` at 0. The
+shift constraints hold ``test_mode`` at 1 and time ``scan_en`` against its
+2.0 ns budget. The flow times the functional and scan paths at 941 ps with
+``scan_en`` free, and its hold but not its setup, which only the shift
+period constrains.
+
 Register groups with a load enable (datapath stages, bank slices, quad
 registers, table copies, register banks) are clocked through
 ``aare_clock_gate`` instances (ICGx1). A gate's enable is the group's load
@@ -893,9 +928,14 @@ between clocks that a reset would have to clear.
 
 While ``reset`` is asserted, all state is cleared. Frames in flight, queued
 frames, receive descriptors and reservations are discarded, and a source
-must restart any frame from its first beat. Each ``ready`` and ``valid``
-output of the streams is 0, and ``reg_ack`` is 0. The block has one clock
-and one reset, and a reset covers the whole block.
+must restart any frame from its first beat. The ``ready`` outputs of the
+input streams, ``reg_ack`` and ``reg_rdata`` are masked by the second
+synchronizer stage, so they are 0 at every edge at which ``reset`` is
+asserted. In test mode the mask still follows the synchronizer, two edges
+behind ``rst_n``, so that ``rst_n`` reaches no output without a flop. The ``valid`` outputs of
+the output streams are flops, which are 0 from the edge after the first
+one that samples ``reset``. The block has one clock and one reset, and a
+reset covers the whole block.
 
 When ``reset`` ends, the buffer manager sweeps the memories in 256 cycles.
 In sweep cycle r it writes row r of each link bank as a MID entry whose
@@ -1159,6 +1199,28 @@ cycles that ``host_tx`` lost when run alone, and with them alone the
      - ``host_rx`` on 96-byte frames with all four streams active at 80.95%
        against 85% (``rate_96byte_min_pct``, bench run stress, record
        27-rtl-rates), 81.33% with all three changes
+
+Three changes followed in run 31, each for a failing case named below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Change
+     - Reason
+   * - A first beat queues the station-table lookup of its MPDU at the
+       port, and the table serves lookups and firmware in order of arrival
+       (Checks and drop rules)
+     - A rekey written after an MPDU's first beat had moved was overwritten
+       by that MPDU's update while the descriptor FIFO was full, about once
+       in twenty rekeys (bench run rx_rules)
+   * - ``host_tx_ready``, ``sec_rx_ready``, ``reg_ack`` and ``reg_rdata``
+       are masked by the internal reset (Reset)
+     - A beat moved on ``host_tx`` and ``sec_rx`` at the first edge of the
+       internal reset in every reset, and a register access was
+       acknowledged there in some (bench run reset)
+   * - A quota write compares and sums bits [10:0] alone (Quotas)
+     - ``TX_QUOTA`` = 0x0001012C was refused (bench run quota)
 
 Rows, channels and columns
 --------------------------
@@ -1437,9 +1499,12 @@ largest of the beats that the frame takes on its input stream, in the
 buffer and on its output stream, and divides the sum by the window's
 cycles. A rate of 1.0 therefore means that the block never stalls a stream
 beyond what the frame format needs. For example, an MPDU of eight 65-byte
-MSDUs takes 34 beats on ``sec_rx`` but 40 on ``host_rx``, and counts 40. An
-input stream alone is measured while its quota has room, and an output
-stream alone from a filled buffer.
+MSDUs takes 34 beats on ``sec_rx`` but 40 on ``host_rx``, and counts 40. On
+``sec_tx`` the frame is the A-MSDU, with the ``host_tx`` beats of its MSDUs
+as its input beats. On ``host_tx`` and ``host_rx`` the frame is the MSDU,
+and its beats in the A-MSDU count as (``len`` + 2)/16. An input stream
+alone is measured while its quota has room, and an output stream alone from
+a filled buffer.
 
 The rate targets are given below. They hold for frames of four beats or
 more (49 bytes and longer).
@@ -1456,9 +1521,38 @@ more (49 bytes and longer).
      - 85
      - 80
      - ``workload``
+   * - ``rate_60byte_min_pct``, ``rate_96byte_min_pct`` and
+       ``rate_128byte_min_pct``, the same in the 60, 96 and 128-byte steps
+     - 85
+     - 80
+     - ``stress``
+   * - ``rate_1subframe_min_pct``, the same with one MSDU in each A-MSDU
+     - 85
+     - 80
+     - ``stress``
    * - ``rate_alone_min_pct``, lowest rate of each stream alone
      - 100
-     - \-
+     - 100
+     - ``alone``
+   * - ``rate_alone_5beat_pct``, ``host_tx`` alone on 65, 72 and 80-byte
+       frames
+     - 100
+     - 100
+     - ``alone``
+   * - ``rate_alone_sec_rx_5beat_pct``, ``sec_rx`` alone on 65, 72 and
+       80-byte MPDUs of one subframe
+     - 100
+     - 100
+     - ``alone``
+   * - ``rate_alone_sec_tx_1subframe_pct``, ``sec_tx`` alone with one MSDU
+       in each A-MSDU
+     - 100
+     - 100
+     - ``alone``
+   * - ``rate_alone_host_tx_short_pct``, ``host_tx`` alone on 49 to
+       200-byte frames
+     - 100
+     - 100
      - ``alone``
 
 The workload drives all four streams on mixed frame sizes, with MSDUs of
@@ -1476,6 +1570,112 @@ measures these rates, and its results are recorded with the run.
 Verification
 ============
 
+Bench runs
+----------
+
+The top-level testbench has twelve runs, each selected by the plusarg
+``+test=NAME``. Every run checks each frame on ``sec_tx`` and ``host_rx``,
+the port rules of the interface, and the counters once the traffic has
+drained, and any failed check fails the run. A run also fails when more
+cycles than its limit pass from the start of the run, or of its current
+draw or case. The runs are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 70 16
+
+   * - Run
+     - Traffic and checks
+     - Cycle limit
+   * - ``workload``
+     - All four streams on mixed frames, four draws (section Rate draws),
+       and the activity for power analysis
+     - 120,000
+   * - ``alone``
+     - Each stream alone, four draws, then the bank walk of the writers
+     - 160,000
+   * - ``deep_queue``
+     - One station's queue of 1,500 and 2,316-byte MSDUs, then a 60-byte
+       station between 2,316-byte A-MSDUs of another, with the ``sec_tx``
+       rates printed as ``rate_deep_station_pct`` and
+       ``rate_two_station_pct``, which have no target
+     - 60,000
+   * - ``queue_race``
+     - Frame order of two station queues filled while blocked and then
+       released, a second frame enqueued 0 to 40 cycles after the first in
+       three variants and 0 to 170 cycles in a fourth, the same beside a
+       busy station, and 40 draws of 800 cycles of 17 to 48-byte frames to
+       32 stations while ``sec_rx`` loads the link banks
+     - 100,000
+   * - ``firmware``
+     - The largest A-MSDU of each length code, PN exhaustion and its
+       release, a PN carry into each of bits 1 to 47, station-table
+       accesses in mid-traffic, and receive-entry writes
+     - 120,000
+   * - ``quota``
+     - Quota writes at each bound, full transmit and receive quotas alone
+       and together, a quota lowered below use, the whole buffer held and
+       recycled, quotas under random stalls, and the bits above [10:0]
+     - 80,000
+   * - ``stress``
+     - Short frames and A-MSDUs of one MSDU on all four streams, 32
+       draws, and three unmeasured steps (section Rate draws)
+     - 80,000
+   * - ``rx_rules``
+     - Replays, each drop rule of the receive checker, the largest MPDUs,
+       transmit drops, mixed errors under stalls, and the rekey sweep
+     - 200,000
+   * - ``reset``
+     - Six resets in mid-traffic, five of them with an access in the
+       first cycle after, a reset at each of 12 cycles into a transfer,
+       three resets inside the sweep, one in test mode, and the reset-edge
+       sweep
+     - 150,000
+   * - ``registers``
+     - Reset values inside the sweep, read-write fields, ignored address
+       bits 1:0, read-only and unmapped addresses, write-one-to-clear flags,
+       station-table fields, a counter write beside an increment, counter
+       wrap, and a request held through its acknowledge
+     - 60,000
+   * - ``cases``
+     - Every generated case, twice (section Generated cases)
+     - 60,000
+   * - ``random``
+     - With ``+seed=3``, phases of 1,000 to 4,000 cycles for 30,000 cycles,
+       each with its own stations, lengths, error and replay rates, stalls,
+       quotas and firmware accesses
+     - 150,000
+
+The ``quota`` run ends by writing ``TX_QUOTA`` with 300 or 301 and
+``RX_QUOTA`` with 400 or 401 in bits [10:0], each time with one of bits 11
+to 31 set. The register must read back the value in bits [10:0] with
+``FLAGS[0]`` clear, and the misses of each register fail the run once,
+with the bits listed.
+
+The ``rx_rules`` run ends with a rekey sweep. ``host_rx_ready`` is high in
+half the cycles, so the descriptor FIFO stays full, and ``sec_rx`` carries
+300 to 2,500-byte MPDUs of stations 48 to 51 throughout, starting 3,000
+cycles before the first rekey. For each delay d from 5 to 80 cycles, three
+MPDUs of 14 to 48 bytes to those stations go in, followed by the old key's
+last MPDU of station 40 + (d mod 8), of 300 to 2,500 bytes at PN
+1,000 + d. A ``STA_COMMAND`` that writes the station's receive entry with
+last PN 0 and seen 0 is first sampled d edges after that MPDU's first beat
+moves. After its ``reg_ack`` the new key's first MPDU follows at PN 1. The
+run fails when an MPDU at PN 1 does not reach ``host_rx``, with one failure
+that lists the delays, and when ``RX_REPLAYS`` has risen over the sweep.
+
+The ``reset`` run ends with a reset-edge sweep of eight resets, one for
+each offset from -3 to 4. In each, ``host_tx`` and ``sec_rx`` carry a
+1,500-byte frame of station 4, ``rst_n`` falls 4 cycles after both have
+moved at least four beats, and the beat on offer stays on offer through
+the reset. ``rst_n`` stays low for 4, 5 and 6 cycles in turn, and a read of
+``ID`` is raised at the offset in cycles from the fall. From the third edge
+after ``rst_n`` falls to the second edge after it rises, ``host_tx_ready``,
+``sec_rx_ready``, ``reg_ack`` and ``reg_rdata`` must be 0. A read raised
+inside the reset, or still open when it starts, must return the value of
+``ID`` within 8 cycles after the reset ends or after the read is raised,
+whichever is later.
+
 Rate draws
 ----------
 
@@ -1487,15 +1687,19 @@ Each draw after a run's first starts from a reset of four cycles. The run
 prints each draw's rates and the frames that each stream carried in the
 window, and its figure is the lowest rate over all its draws. The plusarg
 ``+draw=K`` repeats draw K alone with the same rates, and ``+draws=N``
-runs seeds 1 to N instead of the fixed list.
+runs seeds 1 to N instead of the fixed list. A rate fails its run only
+where a step below says so. The sign-off configuration holds each figure of
+the section Throughput to its 16-bank target as a goal named ``bench_``
+and the figure, for example ``bench_rate_all_min_pct``.
 
 The ``stress`` run makes 32 draws, seeds 1 to 32. In each draw all four
-streams are active with their sinks always ready, and four steps are
+streams are active with their sinks always ready, and five steps are
 measured as listed below. Each window follows a warm-up of 1,000 cycles,
 and the last column gives the frames that ``host_tx`` and ``sec_rx``
-carry in the window at one beat per cycle. A ``host_tx`` station's TID is
-one of four, drawn again for half of its frames (a fifth in the 96-byte
-step). A ``sec_rx`` MPDU has one of eight TIDs.
+carry in the window at one beat per cycle. Outside the one-frame step, a
+``host_tx`` station's TID is one of four, drawn again for half of its
+frames (a fifth in the 96-byte step). A ``sec_rx`` MPDU has one of eight
+TIDs.
 
 .. list-table::
    :header-rows: 1
@@ -1526,24 +1730,87 @@ step). A ``sec_rx`` MPDU has one of eight TIDs.
      - 98 bytes, one 84-byte body, stations 0 to 15
      - 3,000
      - 500 and 429
+   * - One-frame, ``rate_1subframe_min_pct``
+     - 49 to 110 bytes, stations 0 to 15, the station's TID changing
+       between 0 and 1 with each frame, so that each A-MSDU carries one
+       MSDU
+     - 51 to 110 bytes, one body of 37 to 96 bytes, stations 0 to 15
+     - 3,000
+     - 429 to 750 each
 
 The 128-byte step also fails the run itself when the median of its draws
-is below 85%. The first draw of the ``stress`` run then carries three
-unmeasured steps. They are two-cell frames to 64 stations, single beats
-under random stalls, and A-MSDUs of 13 to 80-byte MSDUs to 32 stations
-while ``sec_tx_ready`` is low in stretches. A low stretch lasts up to 2,
-4, 12 and then 40 cycles, 1,000 cycles each, and half of the last beats on
-offer start one.
+is below the target of the section Throughput for the bank count, 85% at
+16 banks and 80% at 12. The first draw of the ``stress`` run carries three
+unmeasured steps after the 96-byte step. They are two-cell frames to 64
+stations, single beats under random stalls, and A-MSDUs of 13 to 80-byte
+MSDUs to 32 stations while ``sec_tx_ready`` is low in stretches. A low
+stretch lasts up to 2, 4, 12 and then 40 cycles, 1,000 cycles each, and
+half of the last beats on offer start one. The one-frame step comes last in each draw. It
+starts from a reset of four cycles, with streams seeded from the draw and
+the name ``stress one-frame``, so that ``+draw=K`` gives the same rates
+although the first draw runs the unmeasured steps before it.
 
-The ``workload`` and ``alone`` runs make four draws each, seeds 1 to 4, of the
-traffic that the section Throughput describes. The ``alone`` run fails
-when ``host_tx`` alone on one station's frames of 65, 72, 80 or 96 bytes
-falls below one beat per cycle. It also carries 240 MPDUs of 60 bytes
-and then of 128 bytes on ``sec_rx`` with ``host_rx`` always ready, and
-fails when ``sec_rx`` falls below one beat per cycle there. Then 240
-single-subframe MPDUs each of 65, 72 and 80 bytes pass the same way. Their
-lowest rate is the figure ``rate_alone_sec_rx_5beat_pct``, which does not
-fail the run and is held to 100% by the sign-off configuration.
+The ``workload`` run makes four draws, seeds 1 to 4, of the traffic that
+the section Throughput describes, on stations 0 to 47 and measured over
+24,000 cycles after a warm-up of 2,000.
+
+The ``alone`` run makes four draws, seeds 1 to 4, each of the steps listed
+below in this order. A step that fills or empties the buffer measures a
+stream from its first beat to its last.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 50 18 18
+
+   * - Step
+     - Traffic
+     - Figure
+     - Fails the run when
+   * - Mixed
+     - ``host_tx`` fills the buffer with ``sec_tx`` held, and ``sec_tx``
+       empties it, on mixed frames of stations 0 to 31, on 1,500 and
+       2,316-byte frames of one station, and on 60 and 2,316-byte frames
+       of two stations, where only ``sec_tx`` is measured. ``host_tx``
+       then carries 240 cells of 96-byte frames of one station. ``sec_rx``
+       fills the buffer with up to 16 mixed MPDUs with ``host_rx`` held,
+       and ``host_rx`` empties it.
+     - ``rate_alone_min_pct``
+     - ``host_tx`` on the 96-byte frames is below 100%
+   * - Five-beat transmit
+     - ``host_tx`` on 160 cells of 65, 72 and then 80-byte frames of one
+       station
+     - ``rate_alone_5beat_pct``
+     - ``host_tx`` is below 100%
+   * - Receive
+     - 240 MPDUs of one subframe, of 60 and then 128 bytes, to stations 0
+       to 15 on ``sec_rx`` with ``host_rx`` ready
+     - None
+     - ``sec_rx`` is below 100%
+   * - Five-beat receive
+     - The same with MPDUs of 65, 72 and 80 bytes
+     - ``rate_alone_sec_rx_5beat_pct``
+     - Never
+   * - One-frame
+     - For each length of 53 to 62, 72, 87 and 120 bytes, MSDUs to
+       stations 0 to 63 fill the buffer with ``sec_tx`` held and the
+       transmit quota at its largest, and ``sec_tx`` empties it. A fill
+       holds 300 MSDUs, or fewer when their cells would pass the largest
+       transmit quota less four cells (64 x ``NUM_BANKS`` - 183). At 16
+       banks every fill holds 300 MSDUs, and at 12 banks a fill of
+       two-cell MSDUs holds 292. A station's TID changes between 0 and 1
+       with each frame, so that each A-MSDU carries one MSDU.
+     - ``rate_alone_sec_tx_1subframe_pct``
+     - Never
+   * - Short transmit
+     - ``host_tx`` with ``sec_tx`` ready, over 20,000 cycles after a
+       warm-up of 1,000, on 49 to 200-byte frames to stations 0 to n - 1,
+       with n = 1 + (5(K - 1) mod 16) at seed K (1, 6, 11 and 16 at seeds
+       1 to 4). The TID is 0 or 1, drawn again for half of the frames. A
+       length of 15 or 0 modulo 16 is drawn again, so that no subframe
+       takes more beats than its frame. ``TX_USED`` is read every 250
+       cycles, and its highest value is printed.
+     - ``rate_alone_host_tx_short_pct``
+     - Never
 
 Bank walk of the writers
 ------------------------
@@ -1554,11 +1821,65 @@ one 2,304-byte MPDU on ``sec_rx``, with ``sec_tx_ready`` and
 ``host_rx_ready`` held low. The MPDU starts 0 to 23 cycles after the MSDU,
 one offset after another, each from its own reset. At an offset where the
 two writers meet on a bank, one input loses a cycle. The run fails when an
-offset loses more than one cycle, when no offset from 0 to 15 loses one, or
-when the losses at offsets d and d+16 differ for some d from 0 to 7. It also
-fails when the losses at d and d+8 agree for every d from 0 to 15, because
-a writer that took its cells from only two quads would return to a bank
-every 8 cycles.
+offset loses more than one cycle, when no offset below ``NUM_BANKS`` loses
+one, or when the losses at offsets d and d + ``NUM_BANKS`` differ for some
+d below 24 - ``NUM_BANKS`` (0 to 7 at 16 banks). The repeat period is thus
+the bank count (section Cell allocation). The run also fails when the
+losses at d and d+8 agree for every d from 0 to 15, because a writer that
+took its cells from only two quads would return to a bank every 8 cycles.
+
+Bench at 12 banks
+-----------------
+
+Sign-off builds the design at its default of 16 banks, and ``make
+bench12`` checks the rates at 12. It writes a copy of the top module with
+the default of ``NUM_BANKS`` changed to 12, and fails unless the top holds
+exactly one default of 16. It builds the testbench with Verilator at
+``NUM_BANKS`` = 12 and runs ``workload``, ``stress`` and ``alone`` with the
+plusargs of the sign-off bench. The build is given 3,600 s and each run
+900 s.
+
+The testbench derives every size that follows the bank count from its own
+parameter ``NUM_BANKS``, and these take their 16-bank values at the
+default. They are the cell count (64 x ``NUM_BANKS``), the quotas' reset
+value (32 x ``NUM_BANKS``), the quota bounds that the ``quota`` run
+writes, the transmit fills with ``sec_tx`` held (section Rate draws), the
+quotas of 300 and 700 cells that the ``quota`` and ``registers`` runs set
+at 16 banks and in the same shares at 12, the target of the ``stress``
+run's 128-byte median, and the bank walk's repeat period. The
+``queue_race`` run queues 40 random frames on a blocked station and drops
+the last ones where their cells would pass the transmit quota, which
+leaves 37 at 12 banks and all 40 at 16.
+
+``make bench12`` holds the figures below to their 12-bank targets of the
+section Throughput. It prints ``rate_short_min_pct`` without a target.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Figure
+     - Run
+     - Target at 12 banks
+   * - ``rate_all_min_pct``
+     - ``workload``
+     - 80
+   * - ``rate_60byte_min_pct``, ``rate_96byte_min_pct``,
+       ``rate_128byte_min_pct`` and ``rate_1subframe_min_pct``
+     - ``stress``
+     - 80
+   * - ``rate_alone_min_pct``, ``rate_alone_5beat_pct``,
+       ``rate_alone_sec_rx_5beat_pct``,
+       ``rate_alone_sec_tx_1subframe_pct`` and
+       ``rate_alone_host_tx_short_pct``
+     - ``alone``
+     - 100
+
+``make bench12`` also fails on a missing figure and on a run that times
+out, ends with a nonzero status, prints ``BENCH FAIL`` or ends without
+``BENCH PASS``. A run's own checks therefore hold at 12 banks as well,
+among them the ``stress`` run's check of the 128-byte median at 80%. The
+last line is PASS or FAIL ``bench12_rates``.
 
 Generated cases
 ---------------

@@ -155,6 +155,9 @@ export AARE_ECO                      = 1
 # the input ports get 7 ps. A margin of 6 ps on every path added four times
 # the cells and three times the nets to route again.
 export AARE_ECO_SETUP_MARGIN         = 5
+# A hold swap to a slower Vt takes a cell whose output has at least this
+# much setup slack (ps)
+export AARE_ECO_VT_GUARD             = 30
 export AARE_ECO_HOLD_MARGIN          = 4
 export AARE_ECO_PORT_HOLD_MARGIN     = 7
 # Nets with a shape within this many microns of a changed cell are routed

@@ -114,7 +114,8 @@ $(eval $(call flow_stage,route,grt,ECO,$(FLOW_ROUTE_FILES),\
 # router's database stays beside it as 5_route_pre_eco.odb and .sdc.
 # The ECO runs on the router's thread count, since its incremental detailed
 # route takes most of its time. Its check rounds (eco_check.tcl) follow in
-# sessions of their own until one of them writes "done".
+# sessions of their own until one of them writes "done", which eco.tcl
+# writes itself when Vt swaps alone meet timing.
 define flow_eco
 .PHONY: eco
 eco: route
@@ -138,10 +139,10 @@ eco: route
 	  ( $(FLOW_ORFS) NUM_CORES=$(FLOW_ROUTE_THREADS) RUN_SCRIPT=$(abspath $(FLOW_SCRIPTS)/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco run ) && \
 	  round=1 && \
 	  while :; do \
-	    ( $(FLOW_ORFS) NUM_CORES=$(FLOW_ROUTE_THREADS) AARE_ECO_ROUND=$$$$round RUN_SCRIPT=$(abspath $(FLOW_SCRIPTS)/eco_check.tcl) RUN_LOG_NAME_STEM=5_4_eco_check_$$$$round run ) || exit 1; \
 	    status=$$$$(cat $(FLOW_RESULTS)/5_route_eco_status.txt 2>/dev/null); \
 	    [ "$$$$status" = done ] && break; \
-	    [ "$$$$status" = again ] && [ $$$$round -lt 10 ] || { echo "eco: check round $$$$round ended without a status"; exit 1; }; \
+	    [ "$$$$status" = again ] && [ $$$$round -le 10 ] || { echo "eco: round $$$$((round - 1)) ended without a status"; exit 1; }; \
+	    ( $(FLOW_ORFS) NUM_CORES=$(FLOW_ROUTE_THREADS) AARE_ECO_ROUND=$$$$round RUN_SCRIPT=$(abspath $(FLOW_SCRIPTS)/eco_check.tcl) RUN_LOG_NAME_STEM=5_4_eco_check_$$$$round run ) || exit 1; \
 	    round=$$$$((round + 1)); \
 	  done && \
 	  cp $(FLOW_BUILD)/route.odb $(FLOW_RESULTS)/5_route_pre_eco.odb && \

@@ -66,16 +66,32 @@ module aare_amsdu #(
 
   // ---- Reset and sweep -----------------------------------------------------
   logic reset;
+  logic port_reset;
   logic init_done;
   logic sweep_active;
   logic [7:0] sweep_row;
 
   aare_reset_sync u_reset_sync (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .test_mode (test_mode),
-    .reset     (reset)
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .test_mode  (test_mode),
+    .reset      (reset),
+    .port_reset (port_reset)
   );
+
+  // ---- Ports in reset ------------------------------------------------------
+  // These flops clear only at the first edge that samples the internal reset,
+  // so they are masked by it to refuse a transfer at that edge. In test mode
+  // the mask still follows the synchronizer, two edges behind rst_n.
+  logic        host_tx_room;
+  logic        sec_rx_room;
+  logic        reg_done;
+  logic [31:0] reg_result;
+
+  assign host_tx_ready = host_tx_room & ~port_reset;
+  assign sec_rx_ready  = sec_rx_room & ~port_reset;
+  assign reg_ack       = reg_done & ~port_reset;
+  assign reg_rdata     = reg_result & {32{~port_reset}};
 
   // Chains are stitched after placement
   assign scan_out = 12'd0;
@@ -259,7 +275,7 @@ module aare_amsdu #(
     .scan_en               (scan_en),
     .init_done             (init_done),
     .in_valid              (host_tx_valid),
-    .in_ready              (host_tx_ready),
+    .in_ready              (host_tx_room),
     .in_data               (host_tx_data),
     .in_last               (host_tx_last),
     .in_station            (host_tx_sta),
@@ -309,7 +325,7 @@ module aare_amsdu #(
     .sweep_active            (sweep_active),
     .sweep_row               (sweep_row),
     .sec_rx_valid            (sec_rx_valid),
-    .sec_rx_ready            (sec_rx_ready),
+    .sec_rx_ready            (sec_rx_room),
     .sec_rx_data             (sec_rx_data),
     .sec_rx_last             (sec_rx_last),
     .sec_rx_sta              (sec_rx_sta),
@@ -622,8 +638,8 @@ module aare_amsdu #(
     .reg_we                    (reg_we),
     .reg_addr                  (reg_addr),
     .reg_wdata                 (reg_wdata),
-    .reg_ack                   (reg_ack),
-    .reg_rdata                 (reg_rdata),
+    .reg_ack                   (reg_done),
+    .reg_rdata                 (reg_result),
     .tx_quota                  (tx_quota),
     .rx_quota                  (rx_quota),
     .tx_used                   (tx_used),

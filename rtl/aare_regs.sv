@@ -49,9 +49,9 @@ module aare_regs #(
 
   localparam int          CELLS          = 64 * NUM_BANKS;
   localparam logic [10:0] QUOTA_RESET    = 11'(32 * NUM_BANKS);
-  localparam logic [32:0] CELL_COUNT     = 33'(CELLS);
-  localparam logic [31:0] TX_QUOTA_MIN   = 32'd37;
-  localparam logic [31:0] RX_QUOTA_MIN   = 32'd179;
+  localparam logic [11:0] CELL_COUNT     = 12'(CELLS);
+  localparam logic [10:0] TX_QUOTA_MIN   = 11'd37;
+  localparam logic [10:0] RX_QUOTA_MIN   = 11'd179;
   localparam logic [31:0] ID_VALUE       = 32'h414D_5344;
 
   // Word addresses
@@ -158,8 +158,8 @@ module aare_regs #(
 
   assign tx_quota_write   = busy & access_select[SELECT_TX_QUOTA];
   assign rx_quota_write   = busy & access_select[SELECT_RX_QUOTA];
-  assign tx_quota_refused = (access_data < TX_QUOTA_MIN) | (({1'b0, access_data} + {22'd0, rx_quota}) > CELL_COUNT);
-  assign rx_quota_refused = (access_data < RX_QUOTA_MIN) | (({1'b0, access_data} + {22'd0, tx_quota}) > CELL_COUNT);
+  assign tx_quota_refused = (access_data[10:0] < TX_QUOTA_MIN) | (({1'b0, access_data[10:0]} + {1'b0, rx_quota}) > CELL_COUNT);
+  assign rx_quota_refused = (access_data[10:0] < RX_QUOTA_MIN) | (({1'b0, access_data[10:0]} + {1'b0, tx_quota}) > CELL_COUNT);
 
   aare_clock_gate u_quota_gate (
     .clk         (clk),

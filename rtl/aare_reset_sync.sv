@@ -7,7 +7,8 @@ module aare_reset_sync (
   input  logic clk,
   input  logic rst_n,
   input  logic test_mode,
-  output logic reset
+  output logic reset,
+  output logic port_reset
 );
 
   logic first_stage;
@@ -21,5 +22,9 @@ module aare_reset_sync (
 
   // Scan controls reset directly from the pin
   assign reset = test_mode ? !rst_n : !second_stage;
+
+  // The port masks take the flop alone, so that rst_n reaches no output
+  // without a flop
+  assign port_reset = !second_stage;
 
 endmodule

@@ -39,15 +39,18 @@ module aare_rx_check (
   output logic         malformed_event
 );
 
-  localparam int          BEAT_BITS    = 203;
-  localparam logic [13:0] MIN_LENGTH   = 14'd14;
-  localparam logic [13:0] MAX_LENGTH   = 14'd11454;
-  localparam logic [15:0] MAX_SUBFRAME = 16'd2304;
+  localparam int          BEAT_BITS     = 203;
+  localparam logic [13:0] MIN_LENGTH    = 14'd14;
+  localparam logic [13:0] MAX_LENGTH    = 14'd11454;
+  localparam logic [15:0] MAX_SUBFRAME  = 16'd2304;
 
-  localparam logic [1:0]  TABLE_IDLE   = 2'd0;
-  localparam logic [1:0]  TABLE_READ   = 2'd1;
-  localparam logic [1:0]  TABLE_DATA   = 2'd2;
-  localparam logic [1:0]  TABLE_DECIDE = 2'd3;
+  // MPDUs between first beat and verdict, one for each beat place
+  localparam int          WAITING_MPDUS = 4;
+
+  localparam logic [1:0]  TABLE_IDLE    = 2'd0;
+  localparam logic [1:0]  TABLE_READ    = 2'd1;
+  localparam logic [1:0]  TABLE_DATA    = 2'd2;
+  localparam logic [1:0]  TABLE_DECIDE  = 2'd3;
 
   // ---- Input skid buffer ---------------------------------------------------
 
@@ -100,6 +103,73 @@ module aare_rx_check (
     end
   end
 
+  // ---- Lookup queue --------------------------------------------------------
+  // Station and PN are queued at the first beat on the port, so that the
+  // table access never waits for a stall behind the skid buffer. An MPDU
+  // keeps its entry or verdict until its last checked beat leaves the check
+  // stage and holds a beat place meanwhile, so neither queue of four fills.
+  // Out-of-range MPDUs are queued too, which keeps the length compare off
+  // the push, and leave without a table access.
+
+  logic [56:0] lookup_entry [WAITING_MPDUS];
+  logic [2:0]  lookup_write_pointer;
+  logic [2:0]  lookup_read_pointer;
+  logic [2:0]  lookup_count;
+  logic        lookup_empty;
+  logic        port_in_mpdu;
+  logic        lookup_push;
+  logic        lookup_pop;
+  logic        lookup_grant;
+  logic        lookup_in_range;
+  logic [7:0]  lookup_station;
+  logic [47:0] lookup_pn;
+
+  // The push only enables the write pointer, and the fill level comes from
+  // the pointers, to keep the path from the port short.
+  assign lookup_push  = skid_push & ~port_in_mpdu;
+  assign lookup_count = lookup_write_pointer - lookup_read_pointer;
+  assign lookup_empty = lookup_write_pointer == lookup_read_pointer;
+
+  // Lookup entries
+  for (genvar i = 0; i < WAITING_MPDUS; i++) begin : g_lookup
+    logic        lookup_clk;
+    logic [56:0] entry;
+
+    aare_clock_gate u_lookup_gate (
+      .clk         (clk),
+      .enable      ((lookup_push & (lookup_write_pointer[1:0] == 2'(i))) | reset),
+      .test_enable (scan_en),
+      .gated_clk   (lookup_clk)
+    );
+
+    always_ff @(posedge lookup_clk) begin
+      entry <= {(sec_rx_len >= MIN_LENGTH) & (sec_rx_len <= MAX_LENGTH), sec_rx_sta, sec_rx_pn};
+    end
+
+    assign lookup_entry[i] = entry;
+  end
+
+  assign {lookup_in_range, lookup_station, lookup_pn} = lookup_entry[lookup_read_pointer[1:0]];
+
+  // Lookup pointers and MPDU boundary at the port
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      port_in_mpdu         <= 1'b0;
+      lookup_write_pointer <= 3'd0;
+      lookup_read_pointer  <= 3'd0;
+    end else begin
+      if (skid_push) begin
+        port_in_mpdu <= ~sec_rx_last;
+      end
+      if (lookup_push) begin
+        lookup_write_pointer <= lookup_write_pointer + 3'd1;
+      end
+      if (lookup_pop) begin
+        lookup_read_pointer <= lookup_read_pointer + 3'd1;
+      end
+    end
+  end
+
   // ---- Skid head fields ----------------------------------------------------
 
   logic [BEAT_BITS-1:0] head;
@@ -131,7 +201,6 @@ module aare_rx_check (
 
   logic         in_mpdu;
   logic         discarding;
-  logic         lookup_pending;
   logic [13:0]  field_position;
   logic [9:0]   beat_index;
 
@@ -146,7 +215,6 @@ module aare_rx_check (
   logic         field_match;
   logic [15:0]  subframe_length;
   logic [11:0]  next_field_word;
-  logic         lookup_grant;
   logic         check_free;
 
   assign parse_forward       = parse_in_range & ~discarding;
@@ -172,9 +240,7 @@ module aare_rx_check (
                          + {11'd0, &subframe_length[1:0]};
 
   // Parse handshake
-  assign parse_consume = parse_valid
-                       & (~lookup_pending | lookup_grant)
-                       & (~parse_to_check | check_free);
+  assign parse_consume = parse_valid & (~parse_to_check | check_free);
   assign parse_load    = (skid_count != 2'd0) & (~parse_valid | parse_consume);
   assign skid_pop      = parse_load;
 
@@ -206,7 +272,6 @@ module aare_rx_check (
       parse_valid    <= 1'b0;
       in_mpdu        <= 1'b0;
       discarding     <= 1'b0;
-      lookup_pending <= 1'b0;
       field_position <= 14'd12;
       beat_index     <= 10'd0;
     end else begin
@@ -215,12 +280,6 @@ module aare_rx_check (
         in_mpdu     <= ~head_last;
       end else if (parse_consume) begin
         parse_valid <= 1'b0;
-      end
-
-      if (parse_load & ~in_mpdu) begin
-        lookup_pending <= (head_length >= MIN_LENGTH) & (head_length <= MAX_LENGTH);
-      end else if (lookup_grant) begin
-        lookup_pending <= 1'b0;
       end
 
       // Walk position for the next beat
@@ -391,47 +450,51 @@ module aare_rx_check (
   end
 
   // ---- Replay verdicts -----------------------------------------------------
-  // At most two MPDUs wait for a verdict, one in the check stage and one
-  // whose first beat holds the parse stage.
 
-  logic [1:0] verdict_replay_bits;
-  logic       verdict_read_pointer;
-  logic       verdict_write_pointer;
-  logic [1:0] verdict_count;
-  logic       verdict_push;
-  logic       verdict_pop;
-  logic       verdict_push_replay;
+  logic [WAITING_MPDUS-1:0] verdict_replay_bits;
+  logic [1:0]               verdict_read_pointer;
+  logic [1:0]               verdict_write_pointer;
+  logic [2:0]               verdict_count;
+  logic                     verdict_push;
+  logic                     verdict_pop;
+  logic                     verdict_push_replay;
 
-  assign verdict_available = verdict_count != 2'd0;
+  assign verdict_available = verdict_count != 3'd0;
   assign verdict_replay    = verdict_replay_bits[verdict_read_pointer];
   assign verdict_pop       = check_leave & check_needs_verdict;
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      verdict_replay_bits   <= 2'b00;
-      verdict_read_pointer  <= 1'b0;
-      verdict_write_pointer <= 1'b0;
-      verdict_count         <= 2'd0;
+      verdict_replay_bits   <= '0;
+      verdict_read_pointer  <= 2'd0;
+      verdict_write_pointer <= 2'd0;
+      verdict_count         <= 3'd0;
     end else begin
       if (verdict_push) begin
         verdict_replay_bits[verdict_write_pointer] <= verdict_push_replay;
-        verdict_write_pointer                      <= ~verdict_write_pointer;
+        verdict_write_pointer                      <= verdict_write_pointer + 2'd1;
       end
       if (verdict_pop) begin
-        verdict_read_pointer <= ~verdict_read_pointer;
+        verdict_read_pointer <= verdict_read_pointer + 2'd1;
       end
-      verdict_count <= verdict_count + {1'b0, verdict_push} - {1'b0, verdict_pop};
+      verdict_count <= verdict_count + {2'd0, verdict_push} - {2'd0, verdict_pop};
     end
   end
 
   // ---- Station table arbiter -----------------------------------------------
   // Every access is a read-modify-write that holds the table from its read to
-  // its write, so no other access falls between the two.
+  // its write, so no other access falls between the two. Accesses are granted
+  // in order of arrival, so a firmware request goes after the lookups queued
+  // when it was raised and ahead of every later one. A rekey is therefore
+  // never overwritten by an MPDU whose first beat came before it.
 
   // Table state
   logic [1:0]  table_phase;
   logic        table_owner_firmware;
-  logic        firmware_turn;
+  logic        firmware_waiting;
+  logic [2:0]  firmware_ahead;
+  logic [2:0]  lookups_before_firmware;
+  logic        firmware_next;
   logic        firmware_write;
   logic [2:0]  firmware_fields;
   logic [63:0] pending_data;
@@ -454,10 +517,14 @@ module aare_rx_check (
   logic [63:0] decide_data;
 
   // Grants
-  assign table_ready           = (table_phase == TABLE_IDLE) & init_done & ~sweep_active;
-  assign lookup_grant          = table_ready & lookup_pending & ~(station_request_valid & firmware_turn);
-  assign firmware_grant        = table_ready & station_request_valid & ~(lookup_pending & ~firmware_turn);
-  assign station_request_ready = firmware_grant;
+  assign lookups_before_firmware = firmware_waiting ? firmware_ahead : lookup_count;
+  assign firmware_next           = station_request_valid
+                                 & (firmware_waiting ? (firmware_ahead == 3'd0) : lookup_empty);
+  assign table_ready             = (table_phase == TABLE_IDLE) & init_done & ~sweep_active;
+  assign lookup_pop              = ~lookup_empty & ~firmware_next & (table_ready | ~lookup_in_range);
+  assign lookup_grant            = lookup_pop & lookup_in_range;
+  assign firmware_grant          = table_ready & firmware_next;
+  assign station_request_ready   = firmware_grant;
 
   // Replay decision
   assign stored_seen  = table_entry[48];
@@ -478,7 +545,8 @@ module aare_rx_check (
     if (reset) begin
       table_phase          <= TABLE_IDLE;
       table_owner_firmware <= 1'b0;
-      firmware_turn        <= 1'b0;
+      firmware_waiting     <= 1'b0;
+      firmware_ahead       <= 3'd0;
       table_select         <= 1'b0;
       table_write          <= 1'b0;
       table_address        <= 8'd0;
@@ -502,11 +570,13 @@ module aare_rx_check (
 
       if (lookup_grant) begin
         table_owner_firmware <= 1'b0;
-        firmware_turn        <= 1'b1;
       end else if (firmware_grant) begin
         table_owner_firmware <= 1'b1;
-        firmware_turn        <= 1'b0;
       end
+
+      // Entries still ahead of a waiting firmware request
+      firmware_waiting <= station_request_valid & ~firmware_grant;
+      firmware_ahead   <= lookups_before_firmware - {2'd0, lookup_pop};
 
       // Macro inputs from flops
       if (sweep_active) begin
@@ -516,7 +586,7 @@ module aare_rx_check (
       end else if (lookup_grant) begin
         table_select  <= 1'b1;
         table_write   <= 1'b0;
-        table_address <= parse_station;
+        table_address <= lookup_station;
       end else if (firmware_grant) begin
         table_select  <= 1'b1;
         table_write   <= 1'b0;
@@ -568,7 +638,7 @@ module aare_rx_check (
 
   // Register loads
   always_ff @(posedge request_clk) begin
-    pending_data    <= lookup_grant ? {16'd0, parse_pn} : station_request_data;
+    pending_data    <= lookup_grant ? {16'd0, lookup_pn} : station_request_data;
     firmware_write  <= station_request_write;
     firmware_fields <= station_request_fields;
   end

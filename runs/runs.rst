@@ -694,6 +694,24 @@ utilization of the core. Each run has its own record, named by its number.
      - \-
      - 0 after the first route; 1,028 checker markers, 283 on nets the ECO routed; 4 after the round's route of 7,506 nets (router's count), stage stopped
      - \-
+   * - 31-place, scan_en timed at 470 ps in the flow, stopped
+     - 78a87c2
+     - place
+     - -175.0 (placement repair)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+   * - 31-grt, from an empty build folder
+     - 93c4c9f
+     - grt
+     - -7.9
+     - -104.8
+     - -6.1
+     - 0
+     - \-
+     - 39,644 um2, 49% (tree stage)
 
 Runs 07 and 08 place the RTL that followed the clock-tree and global-route
 findings of runs 05 and 06. Run 08 is the placement of the CI rehearsal of
@@ -772,7 +790,10 @@ layout on which sign-off's setup passes and hold misses by 0.2 ps on one
 endpoint (record 29-clean-build). Run 30 traces run 29's routing markers and its
 hold miss to the ECO stage's held wiring and the repair's estimate, and
 adds check rounds to the ECO stage that read the released layout with the
-router's checker and its own extraction (record 30-eco-check).
+router's checker and its own extraction (record 30-eco-check). Run 31
+builds the RTL of record 31-rtl-fixes with the SRAM check derate and
+``scan_en`` timed, from an empty build folder, to global route with no
+overflow at -7.9 ps (record 31-grt).
 
 Checks
 ======

@@ -100,3 +100,15 @@ min    = 100.0
 [[goal]]
 figure = "bench_rate_alone_sec_rx_5beat_pct"
 min    = 100.0
+
+[[goal]]
+figure = "bench_rate_alone_sec_tx_1subframe_pct"
+min    = 100.0
+
+[[goal]]
+figure = "bench_rate_alone_host_tx_short_pct"
+min    = 100.0
+
+[[goal]]
+figure = "bench_rate_1subframe_min_pct"
+min    = 85.0

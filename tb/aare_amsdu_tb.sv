@@ -398,12 +398,14 @@ class aare_tb_util;
 
 endclass
 
-module aare_amsdu_tb;
+module aare_amsdu_tb #(
+  parameter int NUM_BANKS = 16
+);
 
   // ---- Constants -----------------------------------------------------------
 
-  localparam int              CELLS          = 1024;
-  localparam int              BANKS          = 16;
+  localparam int              BANKS          = NUM_BANKS;
+  localparam int              CELLS          = 64 * BANKS;
   localparam longint unsigned PN_ALL_ONES    = 64'h0000_FFFF_FFFF_FFFF;
   localparam int              MAX_MSDU       = 2316;
   localparam int              MAX_MPDU       = 11454;
@@ -443,6 +445,17 @@ module aare_amsdu_tb;
   localparam int unsigned     ID_VALUE       = 32'h414D_5344;
   localparam int unsigned     CONFIG_VALUE   = (CELLS << 8) | BANKS;
   localparam int              QUOTA_RESET    = 32 * BANKS;
+
+  // Transmit fills with sec_tx held stay four cells inside the largest
+  // transmit quota, which leaves the receive quota at its minimum of 179.
+  localparam int              TX_FILL_CELLS  = CELLS - 179 - 4;
+
+  // Quotas of 300 and 700 cells at 16 banks, the same shares at fewer
+  localparam int              SPLIT_TX_QUOTA = CELLS * 300 / 1024;
+  localparam int              SPLIT_RX_QUOTA = CELLS * 700 / 1024;
+
+  // The specification's all-stream rate, 85% at 16 banks and 80% at 12
+  localparam real             RATE_ALL_PCT   = (BANKS < 16) ? 80.0 : 85.0;
 
   // ---- Ports ---------------------------------------------------------------
 
@@ -1247,6 +1260,27 @@ module aare_amsdu_tb;
     end
   endfunction
 
+  // An MPDU sent at PN 1 after a rekey is dropped as a replay when the rekey
+  // was overwritten. Its frames are then taken off the expected list once a
+  // later frame shows up, so that the frames behind it are still compared.
+  int              rekey_delay [int];
+  int              rekey_lost_delays [$];
+
+  function automatic void skip_lost_rekey_mpdus();
+    aare_tb_mpdu m;
+    while (rx_expect.size() != 0) begin
+      m = rx_expect[0].mpdu;
+      if (!rekey_delay.exists(m.id)) break;
+      if (host_rx_sta == m.station[7:0] && host_rx_pn == m.pn[47:0]) break;
+      note($sformatf("MPDU %0d of station %0d at PN %h, sent after a rekey %0d cycles behind the old key's last MPDU, did not reach host_rx",
+                     m.id, m.station, m.pn, rekey_delay[m.id]));
+      rekey_lost_delays.push_back(rekey_delay[m.id]);
+      event_count[RX_MPDUS]--;
+      event_count[RX_REPLAYS]++;
+      while (rx_expect.size() != 0 && rx_expect[0].mpdu == m) void'(rx_expect.pop_front());
+    end
+  endfunction
+
   function automatic void monitor_host_rx();
     aare_tb_rx_frame frame;
     int length;
@@ -1260,6 +1294,7 @@ module aare_amsdu_tb;
       hrx_length  = host_rx_len;
       hrx_pn      = host_rx_pn;
       hrx_error   = 1'b0;
+      skip_lost_rekey_mpdus();
       if (rx_expect.size() == 0) begin
         fail($sformatf("host_rx frame (station %0d, %0d bytes, PN %h) with none expected", hrx_station, hrx_length, hrx_pn));
         hrx_frame = null;
@@ -1371,6 +1406,21 @@ module aare_amsdu_tb;
       fail($sformatf("reg_ack %0d cycles after rst_n rose, while the design is still in reset", high_run));
   endfunction
 
+  // The internal reset is asserted from the third edge after rst_n falls to
+  // the second edge after it rises. The check is switched on by the reset
+  // run's edge sweep alone.
+  bit     reset_edge_check;
+  longint reset_fall_cycle;
+
+  function automatic void check_reset_edges();
+    bit asserted;
+    if (!reset_edge_check || test_mode) return;
+    asserted = rst_n ? (high_run <= 2) : (low_run >= 3);
+    if (asserted && (host_tx_ready || sec_rx_ready || reg_ack || reg_rdata != 0))
+      fail($sformatf("edge %0d after rst_n fell, internal reset asserted: host_tx_ready %0d sec_rx_ready %0d reg_ack %0d reg_rdata %h",
+                     cycle - reset_fall_cycle, host_tx_ready, sec_rx_ready, reg_ack, reg_rdata));
+  endfunction
+
   always @(posedge clk) begin
     cycle++;
     if (!rst_n) begin
@@ -1389,6 +1439,7 @@ module aare_amsdu_tb;
         fail($sformatf("outputs changed between the falling and the rising edge: %h -> %h",
                        output_snapshot ^ port_outputs, port_outputs));
       check_reset_quiet();
+      check_reset_edges();
       check_output_hold();
       if (rst_n) begin
         monitor_host_tx();
@@ -1595,7 +1646,7 @@ module aare_amsdu_tb;
     else refused = (value < 37) || (value + rx_quota > CELLS);
     reg_write(receive ? A_RX_QUOTA : A_TX_QUOTA, value, epoch);
     if (epoch != reset_epoch || reg_aborted) return;
-    model_quota_write(receive, value);
+    model_quota_write(receive, value & 32'h7FF);
     reg_expect(receive ? A_RX_QUOTA : A_TX_QUOTA, receive ? rx_quota : tx_quota,
                $sformatf("%s quota after writing %0d", receive ? "receive" : "transmit", value), 32'hFFFF_FFFF, epoch);
   endtask
@@ -1859,6 +1910,8 @@ module aare_amsdu_tb;
   int              gen_tx_tid_count;
   int              gen_tx_tid_keep;
   int              gen_tx_bad_percent;
+  bit              gen_tx_tid_step;
+  bit              gen_tx_subframe_fit;
   int              gen_tx_tid [256];
 
   bit              gen_rx_on;
@@ -1884,9 +1937,14 @@ module aare_amsdu_tb;
     int length;
     int pick;
     station = rand_range(gen_tx_station_low, gen_tx_station_high);
-    if (!chance(gen_tx_tid_keep)) gen_tx_tid[station] = rand_range(0, gen_tx_tid_count - 1);
+    if (gen_tx_tid_step) gen_tx_tid[station] = (gen_tx_tid[station] + 1) % gen_tx_tid_count;
+    else if (!chance(gen_tx_tid_keep)) gen_tx_tid[station] = rand_range(0, gen_tx_tid_count - 1);
     length = gen_tx_mixed ? mixed_msdu_length(gen_tx_length_low, gen_tx_length_high)
                           : rand_range(gen_tx_length_low, gen_tx_length_high);
+
+    // Subframe within the frame's beats
+    while (gen_tx_subframe_fit && beats_of(length + 2) > beats_of(length))
+      length = rand_range(gen_tx_length_low, gen_tx_length_high);
     if (chance(gen_tx_bad_percent)) begin
       pick = rand_range(0, 3);
       if (pick == 0) length = rand_range(0, 12);
@@ -1972,6 +2030,8 @@ module aare_amsdu_tb;
     gen_tx_tid_count      = 4;
     gen_tx_tid_keep       = 80;
     gen_tx_bad_percent    = 0;
+    gen_tx_tid_step       = 1'b0;
+    gen_tx_subframe_fit   = 1'b0;
     gen_rx_on             = 1'b0;
     gen_rx_station_low    = 0;
     gen_rx_station_high   = 15;
@@ -2107,18 +2167,30 @@ module aare_amsdu_tb;
 
   int              reset_request;
   int              reset_count;
+  longint          reset_not_before;
+  int              reset_read_delay;
+  bit              reset_hold_inputs;
+  aare_tb_reg_request reset_read;
 
   // Inputs change on falling edges
   always @(negedge clk) begin
     output_snapshot = port_outputs;
 
     // Reset for reset_count edges
-    if (reset_request > 0) begin
-      rst_n         = 1'b0;
-      reset_phase   = 1'b1;
-      reset_count   = reset_request;
-      reset_request = 0;
+    if (reset_request > 0 && cycle >= reset_not_before) begin
+      rst_n            = 1'b0;
+      reset_phase      = 1'b1;
+      reset_count      = reset_request;
+      reset_request    = 0;
+      reset_fall_cycle = cycle;
       clear_models();
+
+      // Read raised a set number of cycles into the reset
+      if (reset_read_delay >= 0) begin
+        reset_read            = reg_post(1'b0, A_ID, 0);
+        reset_read.in_reset   = 1'b1;
+        reset_read.not_before = cycle + reset_read_delay;
+      end
     end else if (reset_phase) begin
       reset_count--;
       if (reset_count <= 0) begin
@@ -2133,21 +2205,24 @@ module aare_amsdu_tb;
       while (gen_tx_on && tx_pending.size() < 4) tx_pending.push_back(generate_msdu());
       while (gen_rx_on && rx_pending.size() < 3) rx_pending.push_back(generate_mpdu());
     end
+    // Held inputs keep the mid-frame beat on offer through the reset.
     if (reset_phase) begin
-      host_tx_valid = idle32() & 1;
-      host_tx_data  = idle128();
-      host_tx_last  = idle32() & 1;
-      host_tx_sta   = idle32();
-      host_tx_tid   = idle32();
-      host_tx_len   = idle32();
-      host_tx_pn    = idle48();
-      sec_rx_valid  = idle32() & 1;
-      sec_rx_data   = idle128();
-      sec_rx_last   = idle32() & 1;
-      sec_rx_sta    = idle32();
-      sec_rx_tid    = idle32();
-      sec_rx_len    = idle32();
-      sec_rx_pn     = idle48();
+      if (!reset_hold_inputs) begin
+        host_tx_valid = idle32() & 1;
+        host_tx_data  = idle128();
+        host_tx_last  = idle32() & 1;
+        host_tx_sta   = idle32();
+        host_tx_tid   = idle32();
+        host_tx_len   = idle32();
+        host_tx_pn    = idle48();
+        sec_rx_valid  = idle32() & 1;
+        sec_rx_data   = idle128();
+        sec_rx_last   = idle32() & 1;
+        sec_rx_sta    = idle32();
+        sec_rx_tid    = idle32();
+        sec_rx_len    = idle32();
+        sec_rx_pn     = idle48();
+      end
       sec_tx_ready  = 1'b1;
       host_rx_ready = 1'b1;
       tx_real       = 1'b0;
@@ -2454,16 +2529,20 @@ module aare_amsdu_tb;
   task automatic draw_begin(input int index, input int count);
     draw_seed = (draw_only > 0) ? draw_only : index + 1;
     if (index > 0) reset_with_access(4, 0);
-    aare_tb_util::state = aare_tb_util::seed_state(draw_seed, test_name);
-    tx_stream           = aare_tb_util::seed_state(draw_seed, {test_name, " host_tx"});
-    rx_stream           = aare_tb_util::seed_state(draw_seed, {test_name, " sec_rx"});
+    draw_streams(test_name);
+    watch_from = cycle;
+    $display("draw %0d of %0d: seed %0d, cycle %0d", index + 1, count, draw_seed, cycle);
+  endtask
+
+  function automatic void draw_streams(string name);
+    aare_tb_util::state = aare_tb_util::seed_state(draw_seed, name);
+    tx_stream           = aare_tb_util::seed_state(draw_seed, {name, " host_tx"});
+    rx_stream           = aare_tb_util::seed_state(draw_seed, {name, " sec_rx"});
     for (int s = 0; s < 256; s++) begin
       gen_tx_tid[s]      = 0;
       rx_generated_pn[s] = 0;
     end
-    watch_from = cycle;
-    $display("draw %0d of %0d: seed %0d, cycle %0d", index + 1, count, draw_seed, cycle);
-  endtask
+  endfunction
 
   // Lowest rate over draws
   function automatic void draws_figure(string figure, real values[$]);
@@ -2582,21 +2661,30 @@ module aare_amsdu_tb;
     real lows[$];
     real lows_5beat[$];
     real lows_receive_5beat[$];
+    real lows_one_frame[$];
+    real lows_host_short[$];
     real low;
     real low_5beat;
     real low_receive_5beat;
+    real low_one_frame;
+    real low_host_short;
     int count;
     count = draw_count(ALONE_DRAWS);
     for (int d = 0; d < count; d++) begin
       draw_begin(d, count);
       alone_draw(low, low_5beat, low_receive_5beat);
+      alone_short_draw(low_one_frame, low_host_short);
       lows.push_back(low);
       lows_5beat.push_back(low_5beat);
       lows_receive_5beat.push_back(low_receive_5beat);
+      lows_one_frame.push_back(low_one_frame);
+      lows_host_short.push_back(low_host_short);
     end
     draws_figure("rate_alone_min_pct", lows);
     draws_figure("rate_alone_5beat_pct", lows_5beat);
     draws_figure("rate_alone_sec_rx_5beat_pct", lows_receive_5beat);
+    draws_figure("rate_alone_sec_tx_1subframe_pct", lows_one_frame);
+    draws_figure("rate_alone_host_tx_short_pct", lows_host_short);
     bank_walk_sweep();
   endtask
 
@@ -2615,7 +2703,7 @@ module aare_amsdu_tb;
     set_quotas(CELLS - 179, 179);
 
     // Mixed transmit traffic
-    fill_transmit(CELLS - 179 - 4, 0, rate);
+    fill_transmit(TX_FILL_CELLS, 0, rate);
     $display("rate alone host_tx mixed: %0.2f (%s)", rate, host_gaps);
     rates.push_back(rate);
     empty_transmit(rate);
@@ -2623,7 +2711,7 @@ module aare_amsdu_tb;
     rates.push_back(rate);
 
     // One deep station queue
-    fill_transmit(CELLS - 179 - 4, 1, rate);
+    fill_transmit(TX_FILL_CELLS, 1, rate);
     $display("rate alone host_tx one station: %0.2f (%s)", rate, host_gaps);
     rates.push_back(rate);
     empty_transmit(rate);
@@ -2631,7 +2719,7 @@ module aare_amsdu_tb;
     rates.push_back(rate);
 
     // 60-byte and 2,316-byte stations
-    fill_transmit(CELLS - 179 - 4, 2, rate);
+    fill_transmit(TX_FILL_CELLS, 2, rate);
     empty_transmit(rate);
     $display("rate alone sec_tx two stations, 60 and 2,316 bytes: %0.2f (%s)", rate, sec_gaps);
     rates.push_back(rate);
@@ -2744,14 +2832,90 @@ module aare_amsdu_tb;
     check_counters("five-beat MPDUs alone");
   endtask
 
+  // Neither step fails the run. Their lowest draws are goals of the
+  // sign-off configuration.
+  task automatic alone_short_draw(output real low_one_frame, output real low_host_short);
+    real rates[4];
+    real rate;
+    int lengths[$];
+    int cells;
+    int stations;
+    logic [31:0] used;
+    int used_high;
+    bit measured;
+    string gaps;
+
+    // One-frame A-MSDUs on sec_tx
+    // A station's TID changes with each frame, so every MSDU is an A-MSDU of
+    // its own. 300 MSDUs on 64 stations fill the buffer with sec_tx held, or
+    // fewer where the transmit quota cannot take them (292 of two cells at 12
+    // banks).
+    traffic_quiet();
+    set_quotas(CELLS - 179, 179);
+    gen_tx_station_low  = 0;
+    gen_tx_station_high = 63;
+    gen_tx_mixed        = 1'b0;
+    gen_tx_tid_count    = 2;
+    gen_tx_tid_step     = 1'b1;
+    lengths = '{53, 54, 55, 56, 57, 58, 59, 60, 61, 62, 72, 87, 120};
+    foreach (lengths[i]) begin
+      gen_tx_length_low  = lengths[i];
+      gen_tx_length_high = lengths[i];
+      cells = 300 * ((lengths[i] + 63) / 64);
+      fill_transmit((cells < TX_FILL_CELLS) ? cells : TX_FILL_CELLS, 0, rate);
+      empty_transmit(rate);
+      $display("rate alone sec_tx, one-frame A-MSDUs of %0d bytes: %0.2f (%s)", lengths[i], rate, sec_gaps);
+      if (i == 0 || rate < low_one_frame) low_one_frame = rate;
+    end
+    drain("one-frame A-MSDUs alone");
+    set_quotas(QUOTA_RESET, QUOTA_RESET);
+    check_counters("one-frame A-MSDUs alone");
+
+    // Short frames on host_tx
+    // Each subframe takes no more beats than its frame, so sec_tx, always
+    // ready, cannot hold host_tx back. TX_USED is read meanwhile to show
+    // that the quota has room.
+    traffic_quiet();
+    stations = 1 + (draw_seed - 1) * 5 % 16;
+    gen_tx_station_low  = 0;
+    gen_tx_station_high = stations - 1;
+    gen_tx_mixed        = 1'b0;
+    gen_tx_length_low   = 49;
+    gen_tx_length_high  = 200;
+    gen_tx_subframe_fit = 1'b1;
+    gen_tx_tid_count    = 2;
+    gen_tx_tid_keep     = 50;
+    gen_tx_on           = 1'b1;
+    used_high = 0;
+    measured  = 1'b0;
+    fork
+      begin
+        measure_all(1000, 20000, rates);
+        gaps     = stat_gap_text(HOST_TX);
+        measured = 1'b1;
+      end
+      while (!measured) begin
+        reg_read(A_TX_USED, used);
+        if (used > used_high) used_high = used;
+        wait_cycles(250);
+      end
+    join
+    gen_tx_on = 1'b0;
+    $display("rate alone host_tx, 49 to 200 bytes on %0d stations: %0.2f (%s), TX_USED at most %0d of %0d",
+             stations, rates[HOST_TX], gaps, used_high, tx_quota);
+    low_host_short = rates[HOST_TX];
+    drain("short frames on host_tx alone");
+    check_counters("short frames on host_tx alone");
+  endtask
+
   // ---- Bank walk of the two writers ----------------------------------------
 
   localparam int BANK_WALK_OFFSETS = 24;
 
   // One whole-cell frame on each input from reset, sec_rx starting a given
   // number of cycles after host_tx, with both outputs held. The offsets at
-  // which the writers meet on a bank must repeat after 16 cycles and not
-  // after 8, which they would if either writer kept to two quads.
+  // which the writers meet on a bank must repeat after one cycle per bank and
+  // not after 8, which they would if either writer kept to two quads.
   task automatic bank_walk_sweep();
     aare_tb_msdu m;
     aare_tb_mpdu p;
@@ -2759,7 +2923,7 @@ module aare_amsdu_tb;
     int lost [BANK_WALK_OFFSETS];
     int meetings;
     bit period_8;
-    bit period_16;
+    bit repeating;
     string text;
 
     for (int offset = 0; offset < BANK_WALK_OFFSETS; offset++) begin
@@ -2788,18 +2952,18 @@ module aare_amsdu_tb;
     // Offsets that cost a cycle
     meetings  = 0;
     period_8  = 1'b1;
-    period_16 = 1'b1;
+    repeating = 1'b1;
     text      = "";
     for (int offset = 0; offset < BANK_WALK_OFFSETS; offset++) begin
       if (lost[offset] != 0) text = {text, $sformatf(" %0d", offset)};
-      if (offset < 16 && lost[offset] != 0) meetings++;
-      if (offset < 16 && lost[offset] != lost[offset + 8]) period_8 = 1'b0;
-      if (offset < 8 && lost[offset] != lost[offset + 16]) period_16 = 1'b0;
+      if (offset < BANKS && lost[offset] != 0) meetings++;
+      if (offset < BANK_WALK_OFFSETS - 8 && lost[offset] != lost[offset + 8]) period_8 = 1'b0;
+      if (offset < BANK_WALK_OFFSETS - BANKS && lost[offset] != lost[offset + BANKS]) repeating = 1'b0;
     end
     $display("bank walk: host_tx and sec_rx lose a cycle at sec_rx offsets%s of 0 to %0d", text,
              BANK_WALK_OFFSETS - 1);
-    if (meetings == 0) fail("bank walk: the writers never met on a bank at offsets 0 to 15");
-    if (!period_16) fail("bank walk: the meeting offsets do not repeat after 16 cycles");
+    if (meetings == 0) fail($sformatf("bank walk: the writers never met on a bank at offsets 0 to %0d", BANKS - 1));
+    if (!repeating) fail($sformatf("bank walk: the meeting offsets do not repeat after %0d cycles", BANKS));
     if (period_8) fail("bank walk: the meeting offsets repeat after 8 cycles, so a writer keeps to two quads");
   endtask
 
@@ -2948,6 +3112,7 @@ module aare_amsdu_tb;
     int offsets[$];
     int lengths[$];
     int tids[$];
+    int cells;
     aare_tb_msdu m;
     traffic_quiet();
 
@@ -2969,6 +3134,20 @@ module aare_amsdu_tb;
         default: lengths.push_back(60);
       endcase
       tids.push_back(rand_range(0, 2));
+    end
+
+    // The station is blocked while its frames enter, and a frame beyond the
+    // transmit quota would wait for ever, so the list keeps to the quota.
+    cells = 0;
+    foreach (lengths[i]) cells += (lengths[i] + 63) / 64;
+    if (cells > tx_quota) begin
+      while (cells > tx_quota) begin
+        cells -= (lengths[lengths.size() - 1] + 63) / 64;
+        void'(lengths.pop_back());
+        void'(tids.pop_back());
+      end
+      note($sformatf("strict queue cut to %0d frames of %0d cells, within the transmit quota of %0d",
+                     lengths.size(), cells, tx_quota));
     end
     send_strict(105, rand_range(0, 2), lengths, tids, rand48() >> 4);
 
@@ -3150,12 +3329,12 @@ module aare_amsdu_tb;
     // Quota bounds
     write_quota(1'b0, 36);
     write_quota(1'b0, 37);
-    write_quota(1'b0, 512);
-    write_quota(1'b0, 513);
+    write_quota(1'b0, CELLS - QUOTA_RESET);
+    write_quota(1'b0, CELLS - QUOTA_RESET + 1);
     write_quota(1'b1, 178);
     write_quota(1'b1, 179);
-    write_quota(1'b0, 845);
-    write_quota(1'b0, 846);
+    write_quota(1'b0, CELLS - 179);
+    write_quota(1'b0, CELLS - 178);
     write_quota(1'b1, 180);
     write_quota(1'b0, 0);
     write_quota(1'b0, 2047);
@@ -3164,8 +3343,8 @@ module aare_amsdu_tb;
     clear_flags();
     check_flags("quota flag cleared", 1'b0);
     write_quota(1'b0, 37);
-    write_quota(1'b1, 987);
-    write_quota(1'b1, 988);
+    write_quota(1'b1, CELLS - 37);
+    write_quota(1'b1, CELLS - 36);
     write_quota(1'b0, 38);
     check_flags("quota writes refused at the other bound", 1'b0);
     clear_flags();
@@ -3286,7 +3465,7 @@ module aare_amsdu_tb;
     gen_tx_length_high = MAX_MSDU;
 
     // Quotas under random stalls
-    set_quotas(300, 700);
+    set_quotas(SPLIT_TX_QUOTA, SPLIT_RX_QUOTA);
     sec_tx_busy_percent  = 60;
     host_rx_busy_percent = 60;
     gen_tx_length_low    = 13;
@@ -3304,7 +3483,44 @@ module aare_amsdu_tb;
     gen_rx_on = 1'b0;
     drain("quotas under stalls");
     set_quotas(QUOTA_RESET, QUOTA_RESET);
+
+    // Bits above the quota field
+    quota_high_bits(1'b0, 300);
+    quota_high_bits(1'b1, 400);
     check_counters("quota");
+  endtask
+
+  // A legal quota in [10:0] with one of bits 31:11 set must be taken as the
+  // value in [10:0]. Misses are gathered into one failure per register, and
+  // the model follows the value read back.
+  task automatic quota_high_bits(input bit receive, input int base);
+    logic [11:0] address;
+    logic [31:0] written;
+    logic [31:0] value;
+    logic [31:0] flags;
+    string       missed;
+    string       first_miss;
+    address    = receive ? A_RX_QUOTA : A_TX_QUOTA;
+    missed     = "";
+    first_miss = "";
+    for (int bit_index = 11; bit_index < 32; bit_index++) begin
+      written = (32'h1 << bit_index) | (base + bit_index % 2);
+      reg_write(address, written);
+      reg_read(address, value);
+      reg_read(A_FLAGS, flags);
+      if (value != (base + bit_index % 2) || flags[0]) begin
+        missed = {missed, $sformatf(" %0d", bit_index)};
+        if (first_miss.len() == 0)
+          first_miss = $sformatf("%h reads back %h with FLAGS[0] %0d", written, value, flags[0]);
+        if (flags[0]) reg_write(A_FLAGS, 32'h1);
+      end
+      if (receive) rx_quota = value[10:0];
+      else tx_quota = value[10:0];
+    end
+    if (missed.len() != 0)
+      fail($sformatf("%s writes of %0d or %0d with one bit above [10:0] set are not taken as the value in [10:0] at bits%s (first, %s)",
+                     receive ? "RX_QUOTA" : "TX_QUOTA", base, base + 1, missed, first_miss));
+    check_flags(receive ? "after RX_QUOTA writes with high bits" : "after TX_QUOTA writes with high bits", 1'b0);
   endtask
 
   // ---- Short frames --------------------------------------------------------
@@ -3314,13 +3530,17 @@ module aare_amsdu_tb;
     real lows_128byte[$];
     real lows_short[$];
     real lows_96byte[$];
+    real lows_one_frame[$];
     real lows[4];
+    real low_one_frame;
     int count;
     count = draw_count(STRESS_DRAWS);
     for (int d = 0; d < count; d++) begin
       draw_begin(d, count);
       stress_draw(lows);
       if (d == 0) stress_functional();
+      stress_one_frame(low_one_frame);
+      lows_one_frame.push_back(low_one_frame);
       lows_60byte.push_back(lows[0]);
       lows_128byte.push_back(lows[1]);
       lows_short.push_back(lows[2]);
@@ -3331,11 +3551,42 @@ module aare_amsdu_tb;
     // The lowest draw is a goal of the sign-off configuration, where a miss
     // can be listed. The run's own check takes the median, and so still
     // fails a design that loses the rate on most draws.
-    if (draws_median(lows_128byte) < 85.0)
-      fail($sformatf("all four streams at a median of %0.2f%% over the draws on 128-byte MSDUs, below 85%%",
-                     draws_median(lows_128byte)));
+    if (draws_median(lows_128byte) < RATE_ALL_PCT)
+      fail($sformatf("all four streams at a median of %0.2f%% over the draws on 128-byte MSDUs, below %0.0f%%",
+                     draws_median(lows_128byte), RATE_ALL_PCT));
     draws_figure("rate_short_min_pct", lows_short);
     draws_figure("rate_96byte_min_pct", lows_96byte);
+    draws_figure("rate_1subframe_min_pct", lows_one_frame);
+  endtask
+
+  // One-frame A-MSDUs and single-subframe MPDUs
+  // A station's TID changes with each frame, so every MSDU of 49 to 110
+  // bytes is an A-MSDU of its own. The step runs last in each draw and does
+  // not fail the run. It starts from a reset with streams of its own, so
+  // that +draw=K repeats it whether or not the unmeasured steps ran first.
+  task automatic stress_one_frame(output real low);
+    real rates[4];
+    reset_with_access(4, 0);
+    draw_streams({test_name, " one-frame"});
+    traffic_quiet();
+    gen_tx_mixed        = 1'b0;
+    gen_tx_length_low   = 49;
+    gen_tx_length_high  = 110;
+    gen_tx_tid_count    = 2;
+    gen_tx_tid_step     = 1'b1;
+    gen_rx_mixed        = 1'b0;
+    gen_rx_length_low   = 51;
+    gen_rx_length_high  = 110;
+    gen_rx_body_low     = 0;
+    gen_tx_on           = 1'b1;
+    gen_rx_on           = 1'b1;
+    measure_all(1000, 3000, rates);
+    gen_tx_on = 1'b0;
+    gen_rx_on = 1'b0;
+    print_rates("one-frame A-MSDUs and single-subframe MPDUs", rates);
+    drain("one-frame A-MSDUs and single-subframe MPDUs");
+    check_counters("one-frame A-MSDUs and single-subframe MPDUs");
+    low = min_rate(rates);
   endtask
 
   // Measured steps
@@ -3662,6 +3913,97 @@ module aare_amsdu_tb;
     drain("receive rules under stalls");
     check_counters("receive rules");
     for (int s = 10; s <= 20; s++) check_rx_station(s, "after mixed receive traffic");
+
+    // Rekey while the receive path is held
+    rekey_sweep();
+  endtask
+
+  function automatic int mpdus_waiting();
+    aare_tb_mpdu previous;
+    int count;
+    previous = null;
+    count = 0;
+    foreach (rx_expect[i]) begin
+      if (rx_expect[i].mpdu != previous) count++;
+      previous = rx_expect[i].mpdu;
+    end
+    return count;
+  endfunction
+
+  // host_rx_ready is high in half the cycles, so the descriptor FIFO stays
+  // full. The old key's last MPDU of a station is sent among MPDUs of four
+  // other stations, the rekey command is raised 5 to 80 cycles after its
+  // first beat moved, and the new key's first MPDU at PN 1 follows the ack.
+  // Three MPDUs of one to three beats go just ahead of the old key's last
+  // one. They fill the receive path while the writer waits for the FIFO, and
+  // the first beat behind them can then wait before its table access.
+  task automatic rekey_sweep();
+    aare_tb_mpdu last_old;
+    aare_tb_mpdu first_new;
+    aare_tb_reg_request command;
+    logic [31:0] replays_before;
+    logic [31:0] replays_after;
+    int station;
+    int other;
+    int waiting;
+    int waiting_low;
+    int waiting_high;
+    string text;
+    traffic_quiet();
+    gen_rx_station_low   = 48;
+    gen_rx_station_high  = 51;
+    gen_rx_mixed         = 1'b0;
+    gen_rx_length_low    = 300;
+    gen_rx_length_high   = 2500;
+    host_rx_busy_percent = 50;
+    rekey_lost_delays.delete();
+    waiting_low  = 1000;
+    waiting_high = 0;
+    reg_read(A_COUNTERS + 4 * RX_REPLAYS, replays_before);
+    gen_rx_on = 1'b1;
+    wait_cycles(3000);
+    for (int delay = 5; delay <= 80; delay++) begin
+      station = 40 + delay % 8;
+      reg_write(A_STA_INDEX, 32'h100 | station);
+      reg_write(A_STA_DATA0, 0);
+      reg_write(A_STA_DATA1, 0);
+      for (int k = 0; k < 3; k++) begin
+        other = rand_range(48, 51);
+        rx_generated_pn[other] = rx_generated_pn[other] + 1;
+        send_mpdu(make_mpdu_sized(other, 0, rx_generated_pn[other], rand_range(14, 48), 0, MAX_BODY));
+      end
+      last_old = make_mpdu_sized(station, 0, 1000 + delay, rand_range(300, 2500), 46, MAX_BODY);
+      send_mpdu(last_old);
+      while (last_old.accepted < 0) @(negedge clk);
+      waiting = mpdus_waiting();
+      if (waiting < waiting_low) waiting_low = waiting;
+      if (waiting > waiting_high) waiting_high = waiting;
+      command            = reg_post(1'b1, A_STA_COMMAND, 32'h6);
+      command.not_before = last_old.accepted + delay - 1;
+      rx_station_model(station, 3'b011, 0, 0);
+      reg_finish(command);
+      first_new = make_mpdu_sized(station, 0, 1, rand_range(300, 2500), 46, MAX_BODY);
+      rekey_delay[first_new.id] = delay;
+      send_mpdu(first_new);
+    end
+    gen_rx_on = 1'b0;
+
+    // A later frame reveals a lost MPDU
+    send_mpdu(generate_mpdu());
+    drain("rekey sweep");
+    host_rx_busy_percent = 0;
+    $display("rekey sweep: %0d to %0d MPDUs waited for host_rx when the old key's last MPDU moved", waiting_low,
+             waiting_high);
+    if (rekey_lost_delays.size() != 0) begin
+      text = "";
+      foreach (rekey_lost_delays[i]) text = {text, $sformatf(" %0d", rekey_lost_delays[i])};
+      fail($sformatf("rekey sweep: the new key's MPDU at PN 1 was dropped after %0d of 76 rekeys, at delays%s",
+                     rekey_lost_delays.size(), text));
+    end
+    reg_read(A_COUNTERS + 4 * RX_REPLAYS, replays_after);
+    if (replays_after != replays_before)
+      fail($sformatf("rekey sweep: RX_REPLAYS rose by %0d, where no MPDU was a replay", replays_after - replays_before));
+    check_counters("rekey sweep");
   endtask
 
   // ---- Reset ---------------------------------------------------------------
@@ -3798,6 +4140,62 @@ module aare_amsdu_tb;
     send_mpdu(make_mpdu_sized(2, 0, 1, 300, 10, 100));
     drain("reset in test mode");
     check_counters("reset in test mode");
+
+    // Ready and acknowledge at the reset edges
+    reset_edge_sweep();
+  endtask
+
+  // host_tx and sec_rx hold a mid-frame beat on offer through each reset,
+  // and a read of ID is raised from three cycles before rst_n falls to four
+  // cycles after, one offset in each reset. No ready or reg_ack may be seen
+  // at an edge where the internal reset is asserted.
+  task automatic reset_edge_sweep();
+    aare_tb_msdu m;
+    aare_tb_mpdu p;
+    aare_tb_reg_request read;
+    bit transmit_mid;
+    bit receive_mid;
+    longint start;
+    string text;
+    text = "";
+    for (int offset = -3; offset <= 4; offset++) begin
+      traffic_quiet();
+      m = make_msdu(4, 0, 1500);
+      p = make_mpdu_sized(4, 0, 1, 1500, 46, MAX_BODY);
+      send_msdu(m);
+      send_mpdu(p);
+      forever begin
+        transmit_mid = (tx_current == m);
+        receive_mid  = (rx_current == p);
+        if (transmit_mid && receive_mid && tx_beat >= 4 && rx_beat >= 4) break;
+        @(negedge clk);
+      end
+      start = cycle + 4;
+      read  = null;
+      if (offset < 0) begin
+        read            = reg_post(1'b0, A_ID, 0);
+        read.not_before = start + offset;
+      end else begin
+        reset_read_delay = offset;
+      end
+      reset_not_before  = start;
+      reset_hold_inputs = 1'b1;
+      reset_edge_check  = 1'b1;
+      reset_assert(4 + (offset + 3) % 3);
+      reset_not_before = 0;
+      reset_read_delay = -1;
+      if (offset >= 0) read = reset_read;
+      wait_release();
+      reset_hold_inputs = 1'b0;
+      wait_cycles(4);
+      reset_edge_check = 1'b0;
+      reg_finish(read);
+      text = {text, $sformatf(" %0d:%0d", read.start_cycle - reset_fall_cycle, read.ack_cycle - reset_fall_cycle)};
+      check_after_sweep($sformatf("reset with inputs held, read at offset %0d", offset));
+      drain($sformatf("restart after a reset with inputs held, read at offset %0d", offset));
+      check_counters($sformatf("restart after a reset with inputs held, read at offset %0d", offset));
+    end
+    $display("reset edge sweep: ID read raised and acknowledged at cycles from rst_n falling:%s", text);
   endtask
 
   // ---- Registers -----------------------------------------------------------
@@ -3848,8 +4246,8 @@ module aare_amsdu_tb;
     reg_expect(A_STA_DATA1, 32'h0007_FFFF, "STA_DATA1 all ones", 32'h0007_FFFF);
     reg_write(A_STA_DATA1, 32'h0002_ABCD);
     reg_expect(A_STA_DATA1, 32'h0002_ABCD, "STA_DATA1", 32'h0007_FFFF);
-    write_quota(1'b0, 300);
-    write_quota(1'b1, 700);
+    write_quota(1'b0, SPLIT_TX_QUOTA);
+    write_quota(1'b1, SPLIT_RX_QUOTA);
     set_quotas(QUOTA_RESET, QUOTA_RESET);
     for (int i = 0; i < 7; i++) begin
       write_counter(i, 32'hA5A5_0000 + i * 32'h0101);
@@ -4368,6 +4766,11 @@ module aare_amsdu_tb;
     reg_start_cycle       = 0;
     reset_request         = 0;
     reset_count           = 4;
+    reset_not_before      = 0;
+    reset_read_delay      = -1;
+    reset_hold_inputs     = 1'b0;
+    reset_edge_check      = 1'b0;
+    reset_fall_cycle      = 0;
     output_snapshot       = '0;
     tx_msdu_per_amsdu_max = 0;
     amsdu_log_on          = 1'b0;
@@ -4402,14 +4805,14 @@ module aare_amsdu_tb;
 
     case (test_name)
       "workload":   cycle_limit = 120000;
-      "alone":      cycle_limit = 80000;
+      "alone":      cycle_limit = 160000;
       "deep_queue": cycle_limit = 60000;
       "queue_race": cycle_limit = 100000;
       "firmware":   cycle_limit = 120000;
       "quota":      cycle_limit = 80000;
       "stress":     cycle_limit = 80000;
-      "rx_rules":   cycle_limit = 120000;
-      "reset":      cycle_limit = 120000;
+      "rx_rules":   cycle_limit = 200000;
+      "reset":      cycle_limit = 150000;
       "registers":  cycle_limit = 60000;
       "cases":      cycle_limit = 60000;
       default:      cycle_limit = 150000;

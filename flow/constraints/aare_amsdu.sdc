@@ -7,7 +7,7 @@
 
 # Sign-off sets SIGNOFF_MODE to func or shift. The implementation flow sets
 # nothing and times the functional clock with scan_en free, so that the scan
-# paths get their hold repair as well.
+# paths and scan_en itself get their repair as well.
 if {[info exists ::env(SIGNOFF_MODE)]} {
   set aare_mode $::env(SIGNOFF_MODE)
   set aare_flow 0
@@ -29,20 +29,19 @@ set_clock_uncertainty -hold  8  [get_clocks clk]
 
 # ---- Test ports -------------------------------------------------------------
 
+# Test mode selects the reset bypass, which is used only while shifting at
+# 10 ns. Left free, it would time rst_n to every register at 941 ps.
+set_case_analysis [expr {$aare_mode eq "shift" ? 1 : 0}] [get_ports test_mode]
+
+# Scan enable is held at 0 in the functional mode and timed against its
+# 2.0 ns budget in the shift mode. It switches only while the clock runs at
+# the shift period, so the flow leaves its setup to that mode and repairs
+# its hold, which does not depend on the period.
+if {$aare_mode eq "func" && !$aare_flow} {
+  set_case_analysis 0 [get_ports scan_en]
+}
 if {$aare_flow} {
-  # The SI pins are timed only while scan_en is free. Its own paths to SE and
-  # to the clock gates never switch at speed, because case analysis holds
-  # scan_en in both sign-off modes.
-  set_false_path -from [get_ports scan_en]
-  # Test mode selects the reset bypass, which is used only while shifting at
-  # 10 ns. Left free, it would time rst_n to every register at 941 ps.
-  set_case_analysis 0 [get_ports test_mode]
-} else {
-  set aare_scan [expr {$aare_mode eq "shift" ? 1 : 0}]
-  # Scan enable is static in a mode (0 in func, 1 in shift)
-  set_case_analysis $aare_scan [get_ports scan_en]
-  # Test mode bypasses the reset synchronizer (0 in func, 1 in shift)
-  set_case_analysis $aare_scan [get_ports test_mode]
+  set_false_path -setup -from [get_ports scan_en]
 }
 
 # ---- On-chip variation ------------------------------------------------------
@@ -52,9 +51,13 @@ set_timing_derate -late  1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late  1.05 -net_delay
 
-# The fakeram Liberty has a typical view only, so its arcs carry 10% both ways
+# The fakeram Liberty has a typical view only, so its arcs carry 10% both
+# ways. Its setup and hold checks grow by 10% each, and OpenSTA takes the
+# hold check from the early factor.
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram*]
 set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram*]
+set_timing_derate -early 1.10 -cell_check [get_lib_cells */fakeram*]
+set_timing_derate -late  1.10 -cell_check [get_lib_cells */fakeram*]
 
 # ---- Drive and load ---------------------------------------------------------
 

@@ -14,6 +14,7 @@ set_propagated_clock [all_clocks]
 set block   [ord::get_db_block]
 set results $::env(RESULTS_DIR)
 set reports $::env(REPORTS_DIR)
+file delete $results/5_route_eco_status.txt
 
 if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
   set_dont_use $::env(DONT_USE_CELLS)
@@ -65,6 +66,36 @@ set nets_before {}
 foreach net [$block getNets] {
   if {[$net isSpecial]} continue
   dict set nets_before [$net getName] [net_pins $net]
+}
+
+# ---- Vt swaps ---------------------------------------------------------------
+
+# A Vt swap keeps the cell's footprint and pins, so the routed wires stay as
+# they are. Setup and hold are first repaired by swaps alone, and when they
+# meet the margins, with no slew violator and no clock pin on a trunk, the
+# stage writes the swapped database as its result and routes nothing. The
+# parasitics read above then stay exact, so no check round follows. The
+# held route below left spacing markers in run 29 that the router had not
+# counted.
+repair_timing -setup -setup_margin $::env(AARE_ECO_SETUP_MARGIN) -repair_tns 100 \
+  -sequence vt_swap -skip_last_gasp -verbose
+set guard $::env(AARE_ECO_VT_GUARD)
+set vt_swaps [hold_vt_swaps {} $::env(AARE_ECO_HOLD_MARGIN) $guard 10]
+incr vt_swaps [hold_vt_swaps [all_inputs -no_clocks] $::env(AARE_ECO_PORT_HOLD_MARGIN) $guard 10]
+report_eco_timing swaps
+set trunk_pins [llength [trunk_sinks]]
+set slew_pins  [llength [slew_violators]]
+utl::info FLW 831 "Vt swaps for hold: $vt_swaps; clock pins on trunks: $trunk_pins; pins over their slew limit: $slew_pins"
+if {[sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= $::env(AARE_ECO_ROUTED_HOLD_MARGIN) * 1e-12
+    && !$trunk_pins && !$slew_pins} {
+  utl::info FLW 832 "Vt swaps alone meet timing, so the stage routes nothing"
+  write_db $results/5_route_eco.odb
+  write_sdc -no_timestamp $results/5_route_eco.sdc
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+  set out [open $results/5_route_eco_status.txt w]
+  puts $out done
+  close $out
+  exit
 }
 
 # ---- Clock pins on trunks ---------------------------------------------------
@@ -206,4 +237,7 @@ write_sdc -no_timestamp $results/5_route_eco_round0.sdc
 save_rerouted $results/5_route_eco_rerouted.txt
 set out [open $results/5_route_eco_antennas_before.txt w]
 puts $out $antennas_before
+close $out
+set out [open $results/5_route_eco_status.txt w]
+puts $out again
 close $out

@@ -66,17 +66,24 @@ foreach iterm $clock_loads {
 
 # write_timing_model counts a driving cell into every arc, the clock port's
 # too, and the SoC counts its own driver again. The models are therefore
-# written from the functional SDC with its set_driving_cell calls left out.
-# The port delays are recorded on the way, so that the budgets can be
-# checked against the models.
-set ::env(SIGNOFF_MODE) func
+# written from the SDC with its set_driving_cell calls left out. It is read
+# as the flow reads it, the functional mode with scan_en free, and without
+# the flow's false path on scan_en's setup, so that the models carry both
+# of scan_en's arcs. The port delays are recorded on the way, so that the
+# budgets can be checked against the models.
+unset -nocomplain ::env(SIGNOFF_MODE)
 set ::views_drivers {}
+set ::views_false   {}
 set ::views_delays  {}
 set loads {}
 set constant {}
 rename ::set_driving_cell ::views_set_driving_cell
 proc ::set_driving_cell {args} {
   lappend ::views_drivers $args
+}
+rename ::set_false_path ::views_set_false_path
+proc ::set_false_path {args} {
+  lappend ::views_false $args
 }
 set recorded {set_input_delay set_output_delay set_clock_uncertainty set_load set_timing_derate set_case_analysis}
 foreach command $recorded {
@@ -89,12 +96,17 @@ foreach command $recorded {
 source $::env(VIEWS_SDC)
 rename ::set_driving_cell {}
 rename ::views_set_driving_cell ::set_driving_cell
+rename ::set_false_path {}
+rename ::views_set_false_path ::set_false_path
 foreach command $recorded {
   rename ::$command {}
   rename ::views_$command ::$command
 }
 if {![llength $::views_drivers]} {
   utl::error FLW 782 "No driving cell was held back from the SDC, so the models may count one."
+}
+if {[llength $::views_false] != 1} {
+  utl::error FLW 790 "[llength $::views_false] false paths were held back from the SDC, expected the one on scan_en's setup."
 }
 
 # A load set after read_spef is timed wrongly until the SPEF is read again
