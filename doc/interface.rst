@@ -438,8 +438,11 @@ The register port carries one access at a time. The master raises
 ``reg_req`` with ``reg_we``, ``reg_addr`` and ``reg_wdata`` and holds all
 four until it sees ``reg_ack``. The block answers with ``reg_ack`` high for
 exactly one cycle and ignores ``reg_req`` in that cycle. A direct access is
-acknowledged two cycles after it is presented, and a ``STA_COMMAND`` after
-at most one pipeline access of its table once the sweep has ended.
+acknowledged two cycles after it is presented. A ``STA_COMMAND`` is
+acknowledged after its table access, once the sweep has ended. On the
+transmit table the access waits for at most one pipeline access, and on the
+receive table for the MPDU lookups queued ahead of it, at most four, and the
+access in progress (specification, Checks and drop rules).
 ``reg_rdata`` holds the read data in the ack cycle, is 0 in the ack cycle
 of a write, and is 0 in all cycles without ``reg_ack``. The master may
 present the next access in the cycle after ``reg_ack``, with ``reg_req``
