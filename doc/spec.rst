@@ -1811,6 +1811,14 @@ stream from its first beat to its last.
        cycles, and its highest value is printed.
      - ``rate_alone_host_tx_short_pct``
      - Never
+   * - Short receive
+     - From a reset of four cycles, ``sec_rx`` with ``host_rx`` ready, over
+       20,000 cycles after a warm-up of 3,000, on MPDUs of one subframe of
+       51 to 134 bytes, drawn for each MPDU, to stations 0 to n - 1 at TID 0
+       with rising PNs, with n = 1 + (5(K - 1) mod 8) at seed K (1, 6, 3
+       and 8 at seeds 1 to 4). The ``host_rx`` rate is printed.
+     - ``rate_alone_sec_rx_short_pct``
+     - ``sec_rx`` is below 100%
 
 Bank walk of the writers
 ------------------------
@@ -1870,8 +1878,8 @@ section Throughput. It prints ``rate_short_min_pct`` without a target.
      - 80
    * - ``rate_alone_min_pct``, ``rate_alone_5beat_pct``,
        ``rate_alone_sec_rx_5beat_pct``,
-       ``rate_alone_sec_tx_1subframe_pct`` and
-       ``rate_alone_host_tx_short_pct``
+       ``rate_alone_sec_tx_1subframe_pct``,
+       ``rate_alone_host_tx_short_pct`` and ``rate_alone_sec_rx_short_pct``
      - ``alone``
      - 100
 

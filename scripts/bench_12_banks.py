@@ -36,6 +36,7 @@ FIGURES = [
     ("rate_alone_sec_rx_5beat_pct",     "alone",    100.0),
     ("rate_alone_sec_tx_1subframe_pct", "alone",    100.0),
     ("rate_alone_host_tx_short_pct",    "alone",    100.0),
+    ("rate_alone_sec_rx_short_pct",     "alone",    100.0),
 ]
 
 FIGURE_LINE = re.compile(r"^FIGURE (\w+) (-?\d+(?:\.\d+)?)$")

@@ -1922,6 +1922,7 @@ module aare_amsdu_tb #(
   bit              gen_rx_mixed;
   int              gen_rx_body_low;
   int              gen_rx_body_high;
+  int              gen_rx_tid_high;
   int              gen_rx_replay_percent;
   int              gen_rx_bad_percent;
 
@@ -2007,7 +2008,7 @@ module aare_amsdu_tb #(
     end
     target = gen_rx_mixed ? mixed_mpdu_length(gen_rx_length_low, gen_rx_length_high)
                           : rand_range(gen_rx_length_low, gen_rx_length_high);
-    m = make_mpdu_sized(station, rand_range(0, 7), pn, target, gen_rx_body_low, gen_rx_body_high);
+    m = make_mpdu_sized(station, rand_range(0, gen_rx_tid_high), pn, target, gen_rx_body_low, gen_rx_body_high);
     if (chance(gen_rx_bad_percent)) malform_mpdu(m);
     return m;
   endfunction
@@ -2040,6 +2041,7 @@ module aare_amsdu_tb #(
     gen_rx_mixed          = 1'b1;
     gen_rx_body_low       = 46;
     gen_rx_body_high      = MAX_BODY;
+    gen_rx_tid_high       = 7;
     gen_rx_replay_percent = 0;
     gen_rx_bad_percent    = 0;
   endfunction
@@ -2663,28 +2665,33 @@ module aare_amsdu_tb #(
     real lows_receive_5beat[$];
     real lows_one_frame[$];
     real lows_host_short[$];
+    real lows_receive_short[$];
     real low;
     real low_5beat;
     real low_receive_5beat;
     real low_one_frame;
     real low_host_short;
+    real low_receive_short;
     int count;
     count = draw_count(ALONE_DRAWS);
     for (int d = 0; d < count; d++) begin
       draw_begin(d, count);
       alone_draw(low, low_5beat, low_receive_5beat);
       alone_short_draw(low_one_frame, low_host_short);
+      alone_receive_short_draw(low_receive_short);
       lows.push_back(low);
       lows_5beat.push_back(low_5beat);
       lows_receive_5beat.push_back(low_receive_5beat);
       lows_one_frame.push_back(low_one_frame);
       lows_host_short.push_back(low_host_short);
+      lows_receive_short.push_back(low_receive_short);
     end
     draws_figure("rate_alone_min_pct", lows);
     draws_figure("rate_alone_5beat_pct", lows_5beat);
     draws_figure("rate_alone_sec_rx_5beat_pct", lows_receive_5beat);
     draws_figure("rate_alone_sec_tx_1subframe_pct", lows_one_frame);
     draws_figure("rate_alone_host_tx_short_pct", lows_host_short);
+    draws_figure("rate_alone_sec_rx_short_pct", lows_receive_short);
     bank_walk_sweep();
   endtask
 
@@ -2906,6 +2913,38 @@ module aare_amsdu_tb #(
     low_host_short = rates[HOST_TX];
     drain("short frames on host_tx alone");
     check_counters("short frames on host_tx alone");
+  endtask
+
+  // Short MPDUs on sec_rx
+  // Each MPDU carries one MSDU of 37 to 120 bytes, so the splitter reads
+  // every beat that the receive writer writes, a fixed distance behind it.
+  // The step starts from a reset with streams of its own, so that +draw=K
+  // repeats it alone.
+  task automatic alone_receive_short_draw(output real low);
+    real rates[4];
+    int stations;
+    reset_with_access(4, 0);
+    draw_streams({test_name, " short receive"});
+    traffic_quiet();
+    stations = 1 + (draw_seed - 1) * 5 % 8;
+    gen_rx_station_low  = 0;
+    gen_rx_station_high = stations - 1;
+    gen_rx_tid_high     = 0;
+    gen_rx_mixed        = 1'b0;
+    gen_rx_length_low   = 51;
+    gen_rx_length_high  = 134;
+    gen_rx_body_low     = 0;
+    gen_rx_on           = 1'b1;
+    measure_all(3000, 20000, rates);
+    gen_rx_on = 1'b0;
+    $display("rate alone sec_rx, 51 to 134-byte MPDUs of one subframe on %0d stations: %0.2f (%s), host_rx %0.2f",
+             stations, rates[SEC_RX], stat_gap_text(SEC_RX), rates[HOST_RX]);
+    if (rates[SEC_RX] < 100.0)
+      fail($sformatf("sec_rx alone at %0.2f%% on 51 to 134-byte MPDUs of one subframe, below one beat per cycle",
+                     rates[SEC_RX]));
+    low = rates[SEC_RX];
+    drain("short MPDUs on sec_rx alone");
+    check_counters("short MPDUs on sec_rx alone");
   endtask
 
   // ---- Bank walk of the two writers ----------------------------------------
