@@ -1613,7 +1613,8 @@ draw or case. The runs are listed below.
        accesses in mid-traffic, and receive-entry writes
      - 120,000
    * - ``quota``
-     - Quota writes at each bound, full transmit and receive quotas alone
+     - Quota writes at each bound, each refused write's ``FLAGS[0]``
+       alone, full transmit and receive quotas alone
        and together, a quota lowered below use, the whole buffer held and
        recycled, quotas under random stalls, and the bits above [10:0]
      - 80,000

@@ -3362,6 +3362,7 @@ module aare_amsdu_tb #(
     aare_tb_mpdu p;
     int held;
     int bodies[$];
+    int refusals[$];
     longint start;
     traffic_quiet();
 
@@ -3387,6 +3388,16 @@ module aare_amsdu_tb #(
     write_quota(1'b0, 38);
     check_flags("quota writes refused at the other bound", 1'b0);
     clear_flags();
+
+    // Each refusal alone
+    // The groups above refuse a transmit write first, which would hide a
+    // receive refusal that leaves FLAGS[0] clear.
+    refusals = '{178, CELLS - 36, 36, 38};
+    foreach (refusals[i]) begin
+      write_quota(i < 2, refusals[i]);
+      check_flags($sformatf("%s write of %0d refused", (i < 2) ? "RX_QUOTA" : "TX_QUOTA", refusals[i]), 1'b0);
+      clear_flags();
+    end
 
     // A 2,316-byte MSDU fills a quota of 37 cells exactly. The packer may free
     // a few cells it has read.
