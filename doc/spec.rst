@@ -1624,7 +1624,8 @@ draw or case. The runs are listed below.
      - 80,000
    * - ``rx_rules``
      - Replays, each drop rule of the receive checker, the largest MPDUs,
-       transmit drops, mixed errors under stalls, and the rekey sweep
+       transmit drops, mixed errors under stalls, a receive-table write
+       behind queued lookups, and the rekey sweep
      - 200,000
    * - ``reset``
      - Six resets in mid-traffic, five of them with an access in the
@@ -1652,6 +1653,12 @@ The ``quota`` run ends by writing ``TX_QUOTA`` with 300 or 301 and
 to 31 set. The register must read back the value in bits [10:0] with
 ``FLAGS[0]`` clear, and the misses of each register fail the run once,
 with the bits listed.
+
+Before its rekey sweep, the ``rx_rules`` run sends ten one-beat MPDUs of
+one station back to back. A ``STA_COMMAND`` that writes the station's
+receive entry with last PN 1,000 and the seen flag set is raised 1 to 16
+cycles after the first of them moves, so that each MPDU is taken or dropped
+as a replay by the order of section Checks and drop rules.
 
 The ``rx_rules`` run ends with a rekey sweep. ``host_rx_ready`` is high in
 half the cycles, so the descriptor FIFO stays full, and ``sec_rx`` carries

@@ -3964,8 +3964,59 @@ module aare_amsdu_tb #(
     check_counters("receive rules");
     for (int s = 10; s <= 20; s++) check_rx_station(s, "after mixed receive traffic");
 
+    // Table command behind queued lookups
+    command_order_sweep();
+
     // Rekey while the receive path is held
     rekey_sweep();
+  endtask
+
+  // Ten one-beat MPDUs of one station go in back to back. Each lookup holds
+  // the table for four cycles, so the later ones queue behind the first. A
+  // write of the station's entry with last PN 1,000 and the seen flag set is
+  // raised 1 to 16 cycles after the first beat moved. It follows every MPDU whose first
+  // beat moved by the edge after the first edge of its reg_req, which are
+  // taken, and precedes the later ones, which are replays.
+  task automatic command_order_sweep();
+    aare_tb_mpdu p;
+    aare_tb_mpdu first;
+    aare_tb_reg_request command;
+    aare_tb_mpdu batch[$];
+    int bodies[$];
+    int station;
+    int ahead;
+    string text;
+    traffic_quiet();
+    bodies = '{2};
+    text   = "";
+    for (int offset = 1; offset <= 16; offset++) begin
+      station = 96 + offset;
+      reg_write(A_STA_INDEX, 32'h100 | station);
+      reg_write(A_STA_DATA0, 1000);
+      reg_write(A_STA_DATA1, 32'h0001_0000);
+      batch.delete();
+      for (int k = 0; k < 10; k++) begin
+        p = make_mpdu(station, 0, k + 1, bodies, 0, 0);
+        batch.push_back(p);
+        send_mpdu(p);
+      end
+      first = batch[0];
+      while (first.accepted < 0) @(negedge clk);
+      command            = reg_post(1'b1, A_STA_COMMAND, 32'h6);
+      command.not_before = first.accepted + offset;
+
+      // The model takes the write after the monitors of that edge
+      while (command.start_cycle == 0 || cycle < command.start_cycle + 2) @(negedge clk);
+      rx_station_model(station, 3'b011, 1000, 1);
+      ahead = 0;
+      foreach (batch[k]) ahead += (batch[k].accepted >= 0);
+      text = {text, $sformatf(" %0d", ahead)};
+      reg_finish(command);
+      drain("table command behind queued lookups");
+      check_rx_station(station, $sformatf("table command %0d cycles after the first beat", offset));
+    end
+    $display("table command behind queued lookups: MPDUs ahead of it at offsets 1 to 16:%s", text);
+    check_counters("table command behind queued lookups");
   endtask
 
   function automatic int mpdus_waiting();
