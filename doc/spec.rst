@@ -1613,7 +1613,8 @@ draw or case. The runs are listed below.
        accesses in mid-traffic, and receive-entry writes
      - 120,000
    * - ``quota``
-     - Quota writes at each bound, full transmit and receive quotas alone
+     - Quota writes at each bound, each refused write's ``FLAGS[0]``
+       alone, full transmit and receive quotas alone
        and together, a quota lowered below use, the whole buffer held and
        recycled, quotas under random stalls, and the bits above [10:0]
      - 80,000
@@ -1623,7 +1624,8 @@ draw or case. The runs are listed below.
      - 80,000
    * - ``rx_rules``
      - Replays, each drop rule of the receive checker, the largest MPDUs,
-       transmit drops, mixed errors under stalls, and the rekey sweep
+       transmit drops, mixed errors under stalls, a receive-table write
+       behind queued lookups, and the rekey sweep
      - 200,000
    * - ``reset``
      - Six resets in mid-traffic, five of them with an access in the
@@ -1651,6 +1653,12 @@ The ``quota`` run ends by writing ``TX_QUOTA`` with 300 or 301 and
 to 31 set. The register must read back the value in bits [10:0] with
 ``FLAGS[0]`` clear, and the misses of each register fail the run once,
 with the bits listed.
+
+Before its rekey sweep, the ``rx_rules`` run sends ten one-beat MPDUs of
+one station back to back. A ``STA_COMMAND`` that writes the station's
+receive entry with last PN 1,000 and the seen flag set is raised 1 to 16
+cycles after the first of them moves, so that each MPDU is taken or dropped
+as a replay by the order of section Checks and drop rules.
 
 The ``rx_rules`` run ends with a rekey sweep. ``host_rx_ready`` is high in
 half the cycles, so the descriptor FIFO stays full, and ``sec_rx`` carries
@@ -1811,6 +1819,14 @@ stream from its first beat to its last.
        cycles, and its highest value is printed.
      - ``rate_alone_host_tx_short_pct``
      - Never
+   * - Short receive
+     - From a reset of four cycles, ``sec_rx`` with ``host_rx`` ready, over
+       20,000 cycles after a warm-up of 3,000, on MPDUs of one subframe of
+       51 to 134 bytes, drawn for each MPDU, to stations 0 to n - 1 at TID 0
+       with rising PNs, with n = 1 + (5(K - 1) mod 8) at seed K (1, 6, 3
+       and 8 at seeds 1 to 4). The ``host_rx`` rate is printed.
+     - ``rate_alone_sec_rx_short_pct``
+     - ``sec_rx`` is below 100%
 
 Bank walk of the writers
 ------------------------
@@ -1870,8 +1886,8 @@ section Throughput. It prints ``rate_short_min_pct`` without a target.
      - 80
    * - ``rate_alone_min_pct``, ``rate_alone_5beat_pct``,
        ``rate_alone_sec_rx_5beat_pct``,
-       ``rate_alone_sec_tx_1subframe_pct`` and
-       ``rate_alone_host_tx_short_pct``
+       ``rate_alone_sec_tx_1subframe_pct``,
+       ``rate_alone_host_tx_short_pct`` and ``rate_alone_sec_rx_short_pct``
      - ``alone``
      - 100
 

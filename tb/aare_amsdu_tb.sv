@@ -1922,6 +1922,7 @@ module aare_amsdu_tb #(
   bit              gen_rx_mixed;
   int              gen_rx_body_low;
   int              gen_rx_body_high;
+  int              gen_rx_tid_high;
   int              gen_rx_replay_percent;
   int              gen_rx_bad_percent;
 
@@ -2007,7 +2008,7 @@ module aare_amsdu_tb #(
     end
     target = gen_rx_mixed ? mixed_mpdu_length(gen_rx_length_low, gen_rx_length_high)
                           : rand_range(gen_rx_length_low, gen_rx_length_high);
-    m = make_mpdu_sized(station, rand_range(0, 7), pn, target, gen_rx_body_low, gen_rx_body_high);
+    m = make_mpdu_sized(station, rand_range(0, gen_rx_tid_high), pn, target, gen_rx_body_low, gen_rx_body_high);
     if (chance(gen_rx_bad_percent)) malform_mpdu(m);
     return m;
   endfunction
@@ -2040,6 +2041,7 @@ module aare_amsdu_tb #(
     gen_rx_mixed          = 1'b1;
     gen_rx_body_low       = 46;
     gen_rx_body_high      = MAX_BODY;
+    gen_rx_tid_high       = 7;
     gen_rx_replay_percent = 0;
     gen_rx_bad_percent    = 0;
   endfunction
@@ -2663,28 +2665,33 @@ module aare_amsdu_tb #(
     real lows_receive_5beat[$];
     real lows_one_frame[$];
     real lows_host_short[$];
+    real lows_receive_short[$];
     real low;
     real low_5beat;
     real low_receive_5beat;
     real low_one_frame;
     real low_host_short;
+    real low_receive_short;
     int count;
     count = draw_count(ALONE_DRAWS);
     for (int d = 0; d < count; d++) begin
       draw_begin(d, count);
       alone_draw(low, low_5beat, low_receive_5beat);
       alone_short_draw(low_one_frame, low_host_short);
+      alone_receive_short_draw(low_receive_short);
       lows.push_back(low);
       lows_5beat.push_back(low_5beat);
       lows_receive_5beat.push_back(low_receive_5beat);
       lows_one_frame.push_back(low_one_frame);
       lows_host_short.push_back(low_host_short);
+      lows_receive_short.push_back(low_receive_short);
     end
     draws_figure("rate_alone_min_pct", lows);
     draws_figure("rate_alone_5beat_pct", lows_5beat);
     draws_figure("rate_alone_sec_rx_5beat_pct", lows_receive_5beat);
     draws_figure("rate_alone_sec_tx_1subframe_pct", lows_one_frame);
     draws_figure("rate_alone_host_tx_short_pct", lows_host_short);
+    draws_figure("rate_alone_sec_rx_short_pct", lows_receive_short);
     bank_walk_sweep();
   endtask
 
@@ -2906,6 +2913,38 @@ module aare_amsdu_tb #(
     low_host_short = rates[HOST_TX];
     drain("short frames on host_tx alone");
     check_counters("short frames on host_tx alone");
+  endtask
+
+  // Short MPDUs on sec_rx
+  // Each MPDU carries one MSDU of 37 to 120 bytes, so the splitter reads
+  // every beat that the receive writer writes, a fixed distance behind it.
+  // The step starts from a reset with streams of its own, so that +draw=K
+  // repeats it alone.
+  task automatic alone_receive_short_draw(output real low);
+    real rates[4];
+    int stations;
+    reset_with_access(4, 0);
+    draw_streams({test_name, " short receive"});
+    traffic_quiet();
+    stations = 1 + (draw_seed - 1) * 5 % 8;
+    gen_rx_station_low  = 0;
+    gen_rx_station_high = stations - 1;
+    gen_rx_tid_high     = 0;
+    gen_rx_mixed        = 1'b0;
+    gen_rx_length_low   = 51;
+    gen_rx_length_high  = 134;
+    gen_rx_body_low     = 0;
+    gen_rx_on           = 1'b1;
+    measure_all(3000, 20000, rates);
+    gen_rx_on = 1'b0;
+    $display("rate alone sec_rx, 51 to 134-byte MPDUs of one subframe on %0d stations: %0.2f (%s), host_rx %0.2f",
+             stations, rates[SEC_RX], stat_gap_text(SEC_RX), rates[HOST_RX]);
+    if (rates[SEC_RX] < 100.0)
+      fail($sformatf("sec_rx alone at %0.2f%% on 51 to 134-byte MPDUs of one subframe, below one beat per cycle",
+                     rates[SEC_RX]));
+    low = rates[SEC_RX];
+    drain("short MPDUs on sec_rx alone");
+    check_counters("short MPDUs on sec_rx alone");
   endtask
 
   // ---- Bank walk of the two writers ----------------------------------------
@@ -3323,6 +3362,7 @@ module aare_amsdu_tb #(
     aare_tb_mpdu p;
     int held;
     int bodies[$];
+    int refusals[$];
     longint start;
     traffic_quiet();
 
@@ -3348,6 +3388,16 @@ module aare_amsdu_tb #(
     write_quota(1'b0, 38);
     check_flags("quota writes refused at the other bound", 1'b0);
     clear_flags();
+
+    // Each refusal alone
+    // The groups above refuse a transmit write first, which would hide a
+    // receive refusal that leaves FLAGS[0] clear.
+    refusals = '{178, CELLS - 36, 36, 38};
+    foreach (refusals[i]) begin
+      write_quota(i < 2, refusals[i]);
+      check_flags($sformatf("%s write of %0d refused", (i < 2) ? "RX_QUOTA" : "TX_QUOTA", refusals[i]), 1'b0);
+      clear_flags();
+    end
 
     // A 2,316-byte MSDU fills a quota of 37 cells exactly. The packer may free
     // a few cells it has read.
@@ -3914,8 +3964,59 @@ module aare_amsdu_tb #(
     check_counters("receive rules");
     for (int s = 10; s <= 20; s++) check_rx_station(s, "after mixed receive traffic");
 
+    // Table command behind queued lookups
+    command_order_sweep();
+
     // Rekey while the receive path is held
     rekey_sweep();
+  endtask
+
+  // Ten one-beat MPDUs of one station go in back to back. Each lookup holds
+  // the table for four cycles, so the later ones queue behind the first. A
+  // write of the station's entry with last PN 1,000 and the seen flag set is
+  // raised 1 to 16 cycles after the first beat moved. It follows every MPDU whose first
+  // beat moved by the edge after the first edge of its reg_req, which are
+  // taken, and precedes the later ones, which are replays.
+  task automatic command_order_sweep();
+    aare_tb_mpdu p;
+    aare_tb_mpdu first;
+    aare_tb_reg_request command;
+    aare_tb_mpdu batch[$];
+    int bodies[$];
+    int station;
+    int ahead;
+    string text;
+    traffic_quiet();
+    bodies = '{2};
+    text   = "";
+    for (int offset = 1; offset <= 16; offset++) begin
+      station = 96 + offset;
+      reg_write(A_STA_INDEX, 32'h100 | station);
+      reg_write(A_STA_DATA0, 1000);
+      reg_write(A_STA_DATA1, 32'h0001_0000);
+      batch.delete();
+      for (int k = 0; k < 10; k++) begin
+        p = make_mpdu(station, 0, k + 1, bodies, 0, 0);
+        batch.push_back(p);
+        send_mpdu(p);
+      end
+      first = batch[0];
+      while (first.accepted < 0) @(negedge clk);
+      command            = reg_post(1'b1, A_STA_COMMAND, 32'h6);
+      command.not_before = first.accepted + offset;
+
+      // The model takes the write after the monitors of that edge
+      while (command.start_cycle == 0 || cycle < command.start_cycle + 2) @(negedge clk);
+      rx_station_model(station, 3'b011, 1000, 1);
+      ahead = 0;
+      foreach (batch[k]) ahead += (batch[k].accepted >= 0);
+      text = {text, $sformatf(" %0d", ahead)};
+      reg_finish(command);
+      drain("table command behind queued lookups");
+      check_rx_station(station, $sformatf("table command %0d cycles after the first beat", offset));
+    end
+    $display("table command behind queued lookups: MPDUs ahead of it at offsets 1 to 16:%s", text);
+    check_counters("table command behind queued lookups");
   endtask
 
   function automatic int mpdus_waiting();
