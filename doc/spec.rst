@@ -192,10 +192,32 @@ both writers want one quad in the same cycle, one of them is served and the
 other passes over that quad. Each writer holds up to two allocated cells
 ahead of use.
 
-While every free list has cells, a writer therefore takes successive cells
-from successive quads. A frame of whole cells written at one beat per cycle
-comes back to each bank every ``4*NUM_QUADS`` cycles (16 at 16 banks), and
-the two writers' cells spread over all link banks.
+At three quads (12 banks) the receive writer starts its search at the quad
+of the cell's phase instead of its pointer. The phase is the number of beats
+that the writer has written before the cell's first beat, modulo 3. The
+writer registers the phase of the cell after its next one whenever it takes
+a cell, and it counts a cell that opens the next frame as four beats. While
+the writer still holds a cell, its allocation waits out the cycle in which
+the free list of that quad reads its new head, so that two cells in a row
+can share a quad (a three-beat cell is followed by one in its own quad).
+Otherwise the search passes on from that quad as from the pointer.
+
+The splitter reads the beats that the receive writer wrote, in the same
+order and a fixed number of cycles d later while both run at one beat per
+cycle. Two of their cells that start in one cycle therefore start at beats
+that lie d apart, and under the phase rule they share a quad only when d is
+a multiple of 3. A meeting delays the splitter by one cycle and moves d off
+that multiple, so the two ports do not meet again while d holds. Under a
+rotation by cells, the quads of these two cells differ by the number of
+cells between them, which on random short MPDUs is often a multiple of 3.
+At four quads a whole cell would leave the phase unchanged, and the
+rotation is kept.
+
+While every free list has cells, either writer takes successive whole cells
+from successive quads, since four beats move the phase by one at three
+quads. A frame of whole cells written at one beat per
+cycle comes back to each bank every ``4*NUM_QUADS`` cycles (16 at 16
+banks), and the two writers' cells spread over all link banks.
 
 Link entries
 ------------
@@ -1221,6 +1243,21 @@ Three changes followed in run 31, each for a failing case named below.
        acknowledged there in some (bench run reset)
    * - A quota write compares and sums bits [10:0] alone (Quotas)
      - ``TX_QUOTA`` = 0x0001012C was refused (bench run quota)
+
+One change followed for the failing figure named below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Change
+     - Reason
+   * - At three quads the receive writer takes each cell from the quad of
+       the cell's phase in its stream (Cell allocation)
+     - ``sec_rx`` alone at 12 banks on single-subframe MPDUs of 51 to 134
+       bytes at 98.35% against 100% (``rate_alone_sec_rx_short_pct``, bench
+       run alone at 12 banks), with about 300 splitter requests in 20,000
+       cycles that lost their bank to the receive writer
 
 Rows, channels and columns
 --------------------------

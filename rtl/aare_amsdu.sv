@@ -146,6 +146,7 @@ module aare_amsdu #(
   logic         rx_alloc_valid;
   logic [9:0]   rx_alloc_cell;
   logic         rx_alloc_take;
+  logic [1:0]   rx_alloc_quad;
 
   logic         tx_link_valid;
   logic [9:0]   tx_link_cell;
@@ -264,6 +265,7 @@ module aare_amsdu #(
   logic [9:0]           rx_unused_enqueue_last;
   logic                 tx_unused_descriptor_valid;
   logic [83:0]          tx_unused_descriptor_data;
+  logic [1:0]           tx_unused_alloc_quad;
 
   // ---- Transmit cell writer (west) -----------------------------------------
   aare_cell_writer #(
@@ -296,6 +298,7 @@ module aare_amsdu #(
     .alloc_valid           (tx_alloc_valid),
     .alloc_cell            (tx_alloc_cell),
     .alloc_take            (tx_alloc_take),
+    .alloc_quad            (tx_unused_alloc_quad),
     .link_valid            (tx_link_valid),
     .link_cell             (tx_link_cell),
     .link_data             (tx_link_data),
@@ -383,6 +386,7 @@ module aare_amsdu #(
     .alloc_valid           (rx_alloc_valid),
     .alloc_cell            (rx_alloc_cell),
     .alloc_take            (rx_alloc_take),
+    .alloc_quad            (rx_alloc_quad),
     .link_valid            (rx_link_valid),
     .link_cell             (rx_link_cell),
     .link_data             (rx_link_data),
@@ -433,6 +437,7 @@ module aare_amsdu #(
     .rx_alloc_valid        (rx_alloc_valid),
     .rx_alloc_cell         (rx_alloc_cell),
     .rx_alloc_take         (rx_alloc_take),
+    .rx_alloc_quad         (rx_alloc_quad),
     .tx_link_valid         (tx_link_valid),
     .tx_link_cell          (tx_link_cell),
     .tx_link_data          (tx_link_data),

@@ -32,6 +32,7 @@ module aare_buffer_manager #(
   output logic         rx_alloc_valid,
   output logic [9:0]   rx_alloc_cell,
   input  logic         rx_alloc_take,
+  input  logic [1:0]   rx_alloc_quad,
   input  logic         tx_link_valid,
   input  logic [9:0]   tx_link_cell,
   input  logic [31:0]  tx_link_data,
@@ -218,6 +219,8 @@ module aare_buffer_manager #(
   logic [1:0]               prefetch_take;
   logic [1:0]               prefetch_fill;
   logic [1:0][1:0]          rotation;
+  logic [1:0][1:0]          pop_start;
+  logic [1:0]               pop_hold;
   logic [1:0][1:0]          pop_quad;
   logic [1:0]               pop_found;
 
@@ -378,8 +381,8 @@ module aare_buffer_manager #(
   // Link bank requests
   always_comb begin
     client_want                    = '0;
-    client_want[CLIENT_POP_TX]     = prefetch_fill[0] & pop_found[0];
-    client_want[CLIENT_POP_RX]     = prefetch_fill[1] & pop_found[1];
+    client_want[CLIENT_POP_TX]     = prefetch_fill[0] & pop_found[0] & ~pop_hold[0];
+    client_want[CLIENT_POP_RX]     = prefetch_fill[1] & pop_found[1] & ~pop_hold[1];
     client_want[CLIENT_RMW_READ]   = merge_read_valid & ~merge_flight_valid & ~merge_write_valid & ~merge_behind_write;
     client_want[CLIENT_RMW_WRITE]  = merge_write_valid;
     client_want[CLIENT_PACK_READ]  = queue_valid[QUEUE_PACK];
@@ -624,13 +627,27 @@ module aare_buffer_manager #(
     assign prefetch_fill[w] = (prefetch_count[w] != 2'd2)
                             & ((outstanding[w] > {9'd0, prefetch_count[w]}) | room_for_spare[w]);
 
-    // Next free quad in rotation
+    // At three quads the receive writer's search starts at the quad that its
+    // cell's stream phase selects. While the writer still holds a cell, a pop
+    // waits out the cycle in which that quad reads its new head, so that two
+    // cells in a row can share a quad.
+    if (w == 1 && NUM_QUADS == 3) begin : phase_start
+      assign pop_start[w] = rx_alloc_quad;
+      assign pop_hold[w]  = (prefetch_count[w] != 2'd0)
+                          & free_pending[pop_start[w]]
+                          & (free_count[pop_start[w]] != 9'd0);
+    end else begin : rotation_start
+      assign pop_start[w] = rotation[w];
+      assign pop_hold[w]  = 1'b0;
+    end
+
+    // Next free quad from the start
     always_comb begin
       pop_found[w] = 1'b0;
-      pop_quad[w]  = rotation[w];
+      pop_quad[w]  = pop_start[w];
       for (int step = NUM_QUADS - 1; step >= 0; step--) begin
         for (int q = 0; q < NUM_QUADS; q++) begin
-          if ((32'(rotation[w]) + 32'(step)) % NUM_QUADS == q && free_available[q]) begin
+          if ((32'(pop_start[w]) + 32'(step)) % NUM_QUADS == q && free_available[q]) begin
             pop_found[w] = 1'b1;
             pop_quad[w]  = 2'(q);
           end

@@ -33,6 +33,7 @@ module aare_cell_writer #(
   input  logic         alloc_valid,
   input  logic [9:0]   alloc_cell,
   output logic         alloc_take,
+  output logic [1:0]   alloc_quad,
   output logic         link_valid,
   output logic [9:0]   link_cell,
   output logic [31:0]  link_data,
@@ -53,7 +54,8 @@ module aare_cell_writer #(
   output logic         drop_event
 );
 
-  localparam bit TRANSMIT = DIRECTION == 0;
+  localparam bit TRANSMIT  = DIRECTION == 0;
+  localparam int NUM_QUADS = NUM_BANKS / 4;
 
   localparam logic [13:0] MIN_LENGTH = TRANSMIT ? 14'd13   : 14'd14;
   localparam logic [13:0] MAX_LENGTH = TRANSMIT ? 14'd2316 : 14'd11454;
@@ -298,6 +300,51 @@ module aare_cell_writer #(
         if (!first_beat && cells_taken == 8'd1) begin
           cell_second <= alloc_cell;
         end
+      end
+    end
+  end
+
+  // ---- Cell phase ----------------------------------------------------------
+
+  // Stream phase of a beat, counted in written beats modulo the quad count
+  function automatic logic [1:0] phase_step(logic [1:0] phase, logic [2:0] beats);
+    logic [2:0] sum;
+    sum = {1'b0, phase} + beats;
+    if (sum >= 3'(NUM_QUADS)) begin
+      sum = sum - 3'(NUM_QUADS);
+    end
+    if (sum >= 3'(NUM_QUADS)) begin
+      sum = sum - 3'(NUM_QUADS);
+    end
+    return sum[1:0];
+  endfunction
+
+  logic [1:0] beat_phase;
+  logic [9:0] beats_after;
+  logic [2:0] cell_beats;
+  logic [2:0] second_beats;
+  logic [1:0] next_phase;
+
+  // Beats of this cell and of the one after it. A cell that opens the next
+  // frame is taken as whole, since frames of four beats or more start with
+  // one.
+  assign beats_after  = (first_beat ? head.last_beat : frame_last_beat) - (first_beat ? 10'd0 : beat_index);
+  assign cell_beats   = (beats_after >= 10'd3) ? 3'd4 : 3'(beats_after + 10'd1);
+  assign second_beats = (beats_after >= 10'd7) ? 3'd4
+                      : (beats_after >= 10'd4) ? 3'(beats_after - 10'd3)
+                      :                          3'd4;
+  assign next_phase   = phase_step(beat_phase, cell_beats);
+
+  // The allocator wants the cell after the next one in the quad of the phase
+  // at which that cell will start
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      beat_phase <= 2'd0;
+      alloc_quad <= 2'd1;
+    end else if (skid_pop & write_beat) begin
+      beat_phase <= phase_step(beat_phase, 3'd1);
+      if (new_cell) begin
+        alloc_quad <= phase_step(next_phase, second_beats);
       end
     end
   end
