@@ -13,7 +13,7 @@ PYTHON        ?= python3
 RUN           ?=
 
 .PHONY: help ci test cases-index bench bench12 mutants coverage function model early \
-        check-floorplan check-layout maps picture fourstate latency mutant-proof arbiter-proof units targets scan-shift checks \
+        check-floorplan check-layout maps picture fourstate latency mutant-proof arbiter-proof units rtl-equiv targets scan-shift checks \
         ir ir-power ir-grid signoff docs
 
 help:
@@ -95,6 +95,12 @@ targets:
 mutant-proof:
 	$(PYTHON) tests/formal/run_mutant_proofs.py
 
+# The RTL at 16 banks against that of the commit from which run 31's layout
+# was built, so that the layout stands for the RTL as long as this passes
+EQUIV_BASE ?= 10f6285
+rtl-equiv:
+	$(PYTHON) scripts/rtl_equiv.py $(EQUIV_BASE) --banks 16
+
 # Grants of every bank and the lost-cycle bound of each port, with a held
 # request, on the arbiter alone. The cover task reaches each port's bound.
 arbiter-proof:
@@ -106,7 +112,7 @@ arbiter-proof:
 units:
 	$(PYTHON) scripts/unit_benches.py
 
-checks: fourstate latency mutant-proof arbiter-proof units bench12
+checks: fourstate latency mutant-proof arbiter-proof units bench12 rtl-equiv
 
 # ---- Analyses ---------------------------------------------------------------
 

@@ -61,7 +61,7 @@ the rate figures not named here.
 The receive checker's lookup queue at the port, with its verdict queue of
 four and its order against ``STA_COMMAND`` (specification, section Checks
 and drop rules, and interface, sections Input checks and drops and
-Concurrent requests), was reviewed on commit 3448eb6 and added no row. A
+Concurrent requests), was reviewed on the RTL of commit 10f6285 and added no row. A
 bench of the checker alone (Verilator, not committed) compared every table
 access with the order of first beats and firmware arrivals, every verdict
 and firmware response with a model of the table, and every table write with
@@ -83,14 +83,14 @@ a ``STA_COMMAND`` read or rekey of the same station, with and without two
 MPDUs ahead and with ``host_rx`` ready in half the cycles. The MPDU was
 served first up to one edge after that edge and after the command from the
 second edge on, as the interface states. The rekey sweep of the
-``rx_rules`` run (commit cd1f929) passes with this checker and loses 32 of
+``rx_rules`` run passes with this checker and loses 32 of
 76 rekeys with the previous one. The checker placed alone at SS with LVT
 cells and ideal clocks (OpenROAD, estimate) has 211 ps of slack from the
 ``sec_rx`` inputs at their 376 ps delay, against 337 ps before the change.
 Its worst path, from the lookup read pointer through the grant to the
 select of the pending PN, has 43 ps, where the worst path before the change
 had 158 ps. The transmit table's arbiter is unchanged. The bench's lock,
-design and bench groups on the merge commit 41437fb fail only the reset
+design and bench groups on the merge of the change fail only the reset
 run, at its test-mode reset, and the bench fails the same way on the commit
 before the merge. Not checked were a proof of the bound, gate-level runs,
 the mutant and coverage runs, and timing of the whole block.

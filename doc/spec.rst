@@ -1222,7 +1222,7 @@ cycles that ``host_tx`` lost when run alone, and with them alone the
        against 85% (``rate_96byte_min_pct``, bench run stress, record
        27-rtl-rates), 81.33% with all three changes
 
-Three changes followed in run 31, each for a failing case named below.
+Four changes followed in run 31, each for a failing case named below.
 
 .. list-table::
    :header-rows: 1
@@ -1243,15 +1243,6 @@ Three changes followed in run 31, each for a failing case named below.
        acknowledged there in some (bench run reset)
    * - A quota write compares and sums bits [10:0] alone (Quotas)
      - ``TX_QUOTA`` = 0x0001012C was refused (bench run quota)
-
-One change followed for the failing figure named below.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 40 60
-
-   * - Change
-     - Reason
    * - At three quads the receive writer takes each cell from the quad of
        the cell's phase in its stream (Cell allocation)
      - ``sec_rx`` alone at 12 banks on single-subframe MPDUs of 51 to 134

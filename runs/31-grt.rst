@@ -7,11 +7,13 @@ Run 31: Global Route of the Current RTL
 Setup
 =====
 
-Run 31 builds commit 93c4c9f from an empty build folder with ``make
-route`` on 8 threads: the RTL of record 31-rtl-fixes, and constraints that
-give the SRAM setup and hold checks the 10% derate of the typical-only
-views (both checks 50 to 55 ps) and time ``scan_en`` (commit 78a87c2 and
-b84876e). Synthesis to a global-route database took 60 minutes, of which
+Run 31 builds the RTL of record 31-rtl-fixes from an empty build folder
+with ``make route`` on 8 threads, with constraints that give the SRAM
+setup and hold checks the 10% derate of the typical-only views (both
+checks 50 to 55 ps) and time ``scan_en``. The build ran from a commit
+that was not kept; commit 10f6285 holds the same sources, and ``make
+route`` from commit 10f6285 in the build folder finds every stage key
+unchanged. Synthesis to a global-route database took 60 minutes, of which
 the tree stage and global route took 19 minutes each.
 
 scan_en in the flow
@@ -36,7 +38,7 @@ from the stage's own reports (``FLW-0770``, ``FLW-0771``, ``RSZ-0032``).
 
    * - Figure
      - Run 29 (commit e28c0dd)
-     - Run 31 (commit 93c4c9f)
+     - Run 31 (commit 10f6285)
    * - Setup before the repair on global routes
      - \-
      - -63.3 ps, 565 endpoints

@@ -45,7 +45,7 @@ taken at the port could therefore sit in the skid buffer for hundreds of
 cycles, and a rekey granted meanwhile was overwritten by that MPDU's
 update. The first beat now pushes the lookup into a queue of four at the
 port, the table serves lookups and firmware in order of arrival, and the
-check stage waits for the verdict in a queue of four (commit 3448eb6). The
+check stage waits for the verdict in a queue of four. The
 entry is written at most 19 cycles after the first beat.
 
 The two ready flops and the acknowledge and read data flops clear at the
@@ -53,17 +53,17 @@ first edge that samples the internal reset, one edge after it is asserted.
 They are now masked at the top. A mask by the internal reset itself failed
 the ``reset`` run's test-mode reset, in which ``rst_n`` drives the reset
 directly, because the outputs then changed between clock edges. The mask
-is the synchronizer's second stage (commit 93c4c9f), so ``rst_n`` reaches
+is the synchronizer's second stage, so ``rst_n`` reaches
 no output without a flop.
 
 A quota write compared and summed all 32 bits of the write data. It now
-takes bits [10:0] (commit 78a87c2).
+takes bits [10:0].
 
 Results
 =======
 
 ``signoff run --only lock,design,bench`` passes 15 of 15 items on commit
-93c4c9f. The figures that changed are listed below. Every other figure
+10f6285. The figures that changed are listed below. Every other figure
 of the bench is unchanged.
 
 .. list-table::
@@ -72,7 +72,7 @@ of the bench is unchanged.
 
    * - Figure
      - 5ba3ff8
-     - 93c4c9f
+     - 10f6285
      - Target
    * - ``rate_96byte_min_pct``
      - 81.33%
@@ -99,5 +99,5 @@ queue's read pointer through the grant to the select of the pending data.
 Not run
 =======
 
-Mutants, coverage and gatesim have not run on commit 93c4c9f. Whole-block
+Mutants, coverage and gatesim have not run on commit 10f6285. Whole-block
 timing of the change comes from run 31's flow.

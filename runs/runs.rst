@@ -694,8 +694,8 @@ utilization of the core. Each run has its own record, named by its number.
      - \-
      - 0 after the first route; 1,028 checker markers, 283 on nets the ECO routed; 4 after the round's route of 7,506 nets (router's count), stage stopped
      - \-
-   * - 31-place, scan_en timed at 470 ps in the flow, stopped
-     - 78a87c2
+   * - 31-place, scan_en timed at 470 ps in the flow, stopped (commit not kept)
+     - \-
      - place
      - -175.0 (placement repair)
      - \-
@@ -704,7 +704,7 @@ utilization of the core. Each run has its own record, named by its number.
      - \-
      - \-
    * - 31-grt, from an empty build folder
-     - 93c4c9f
+     - 10f6285
      - grt
      - -7.9
      - -104.8
