@@ -95,6 +95,19 @@ run, at its test-mode reset, and the bench fails the same way on the commit
 before the merge. Not checked were a proof of the bound, gate-level runs,
 the mutant and coverage runs, and timing of the whole block.
 
+The receive writer's allocation by stream phase at 12 banks (section Cell
+allocation) was reviewed on commit 2bc8ce6 and added X1 to X9. ``make
+bench12`` was run on that commit and on its parent 69c7bc9, and
+``rate_alone_sec_rx_short_pct`` rose from 98.35% to 100.00% in each of its
+four draws. A Yosys equivalence check of the buffer manager at 16 banks and
+of both cell writers at 16 and 12 banks, every output but the new quad,
+found the parent and the change equal (not committed), and ``make
+rtl-equiv`` does the same for the whole block at 16 banks. A probe bound
+into a 12-bank bench build (Verilator, not committed) compared the quad of
+every receive cell with the phase of its first beat and counted the pop
+waits. Not checked were gate-level runs, the mutant and coverage runs, and
+any flow run or timing of the block at 12 banks.
+
 The findings are listed below, with the bench runs, protocol models or
 flow checks that cover them.
 
@@ -571,3 +584,97 @@ flow checks that cover them.
        counterexamples. Not changed in this review.
      - ``make model``. The specification (section Protocol models) gives 24
        to 36 steps since the merge of the change.
+   * - X1
+     - The receive pop at 12 banks waits while the free list of the phase
+       quad reads its new head. A wait that never ended, or the transmit
+       writer winning that quad again and again, would starve the receive
+       writer. The wait acts only while the receive writer holds a cell,
+       and a quad reads its new head in exactly the one cycle after its
+       pop. Two waits in a row need a take in between, and a third is not
+       possible, since the second take leaves the writer without a cell.
+       The transmit writer wins every pop tie at a quad, as before.
+     - held
+     - None needed
+     - Review probe in ``alone``, ``stress``, ``rx_rules``, ``quota``,
+       ``reset`` and ``random`` (seed 3) at 12 banks: at most two wait
+       cycles in a row, in 302,431 wait cycles over 240,319 receive cells.
+       After the reset sweep a wanted receive refill waited at most 15
+       cycles. Every run passes.
+   * - X2
+     - A cell given twice, a quota overrun or a pop during the reset sweep.
+       The wait only withdraws the receive pop request. The grant, the head
+       read, the block on a quad that reads its new head, the fill rule for
+       spare cells and the used and outstanding counts are unchanged, and
+       pops still wait for the end of the sweep. The phase quad resets to 1
+       and never reaches 3, so the free list index stays in range.
+     - held
+     - None needed
+     - The bench runs of X1, which check every cell, frame and quota
+       against their model, and ``make units``
+   * - X3
+     - The 16-bank logic must be unchanged, since the design is built and
+       laid out at 16 banks. At four quads the manager keeps the rotation
+       with no wait, and the writers' phase registers have no load, so
+       synthesis removes them.
+     - held
+     - None needed
+     - ``make rtl-equiv``: the block at 16 banks against commit 10f6285,
+       63,590 compare points proven, and the same comparison at 12 banks
+       fails. The 16-bank bench gives every figure as before.
+   * - X4
+     - At 12 banks the receive pop's search starts from a register in the
+       receive writer instead of the manager's own pointer, and runs
+       through the search, the wait and the link bank grant into the link
+       SRAM pins (section Risk paths). In a synthesis of the manager alone
+       (LVT, SS, ideal clock, no wires, estimate) the logic after the
+       register takes 820 ps against 816 ps from the old pointer, so the
+       cost is the wire from the writer. The writer's phase logic reaches
+       its register with 99 ps of slack in the same kind of estimate.
+     - low
+     - None needed while the block is built at 16 banks. A 12-bank build
+       must time this path. If it fails, the wait terms can be formed
+       before the quad select, or the phase quad registered again beside
+       the manager.
+     - Not covered. No flow run at 12 banks.
+   * - X5
+     - The phase quad is missed after a reset (the first two receive cells
+       both come from quad 1), after an MPDU under four beats or dropped at
+       its last beat, when the writer holds no cell, and when a pop waits
+       past the next take. Each missed cell can meet the splitter once more,
+       so only the rate suffers.
+     - low
+     - The specification (section Cell allocation) states the reset value
+       and these cases.
+     - Review probe: in ``alone`` 40,073 of 40,105 receive cells lie in
+       their phase quad, and the 32 misses are the first cells after its
+       32 resets. The other cases are reasoned, not counted apart.
+   * - X6
+     - The specification left out that the pop waits only while the free
+       list of the phase quad is not empty, and its sentence on two writers
+       meeting at a quad still said that the other passes over it.
+     - low
+     - Both stated in section Cell allocation.
+     - Read only
+   * - X7
+     - The RTL freeze row said that the receive writer takes each cell from
+       the quad of its phase, while it starts its search there, named no
+       run record and did not say that the 16-bank logic is unchanged.
+     - low
+     - Row reworded, with record 31-rtl-rates.
+     - Read only
+   * - X8
+     - The README's target table and ``signoff/pending`` gave the 12-bank
+       figures of the RTL before the change. ``make bench12`` is not run in
+       CI, so a 12-bank regression is seen only when it is run by hand.
+     - low
+     - Both lists give the figures of the change. ``make bench12`` stays
+       outside CI, in ``make checks`` and ``make signoff``.
+     - ``make bench12``
+   * - X9
+     - The rule needs a test that fails without it. The short receive step
+       of ``alone`` at 12 banks gives 98.35% on the parent, and 99.95% in
+       one draw on a copy of the change whose receive pop never waits.
+     - held
+     - None needed
+     - ``make bench12`` (``rate_alone_sec_rx_short_pct``), and the copy
+       without the wait (not committed)

@@ -189,35 +189,38 @@ free list can give one, and the pointer then moves to the quad after it. A
 free list cannot give a cell while it is empty, or in the cycle after an
 allocation from it, while its new head is read from the link bank. When
 both writers want one quad in the same cycle, one of them is served and the
-other passes over that quad. Each writer holds up to two allocated cells
-ahead of use.
+other passes over that quad, except for the receive writer at three quads
+(below). Each writer holds up to two allocated cells ahead of use.
 
 At three quads (12 banks) the receive writer starts its search at the quad
 of the cell's phase instead of its pointer. The phase is the number of beats
 that the writer has written before the cell's first beat, modulo 3. The
 writer registers the phase of the cell after its next one whenever it takes
-a cell, and it counts a cell that opens the next frame as four beats. While
-the writer still holds a cell, its allocation waits out the cycle in which
-the free list of that quad reads its new head, so that two cells in a row
-can share a quad (a three-beat cell is followed by one in its own quad).
-Otherwise the search passes on from that quad as from the pointer.
+a cell, and it counts a cell that opens the next frame as four beats. Reset
+sets this predicted quad to 1, so the first two cells after a reset both
+come from quad 1. While the writer still holds a cell and the free list of
+the phase quad is not empty, the allocation waits out the cycle in which
+that free list reads its new head, so that two cells in a row can share a
+quad (a three-beat cell is followed by one in its own quad). Otherwise the
+search passes on from that quad as from the pointer. The logic at four
+quads is the rotation alone.
 
 The splitter reads the beats that the receive writer wrote, in the same
 order and a fixed number of cycles d later while both run at one beat per
 cycle. Two of their cells that start in one cycle therefore start at beats
 that lie d apart, and under the phase rule they share a quad only when d is
 a multiple of 3. A meeting delays the splitter by one cycle and moves d off
-that multiple, so the two ports do not meet again while d holds. Under a
-rotation by cells, the quads of these two cells differ by the number of
-cells between them, which on random short MPDUs is often a multiple of 3.
-At four quads a whole cell would leave the phase unchanged, and the
-rotation is kept.
+that multiple, so the two ports do not meet again while d holds and every
+cell lies in the quad of its phase. A cell misses that quad after a reset,
+after an MPDU shorter than four beats or dropped at its last beat, when the
+writer holds no cell, or when its pop waits past the next take. Each such
+cell can cost one more meeting.
 
 While every free list has cells, either writer takes successive whole cells
 from successive quads, since four beats move the phase by one at three
-quads. A frame of whole cells written at one beat per
-cycle comes back to each bank every ``4*NUM_QUADS`` cycles (16 at 16
-banks), and the two writers' cells spread over all link banks.
+quads. A frame of whole cells written at one beat per cycle comes back to
+each bank every ``4*NUM_QUADS`` cycles (16 at 16 banks), and the two
+writers' cells spread over all link banks.
 
 Link entries
 ------------
@@ -1243,12 +1246,14 @@ Four changes followed in run 31, each for a failing case named below.
        acknowledged there in some (bench run reset)
    * - A quota write compares and sums bits [10:0] alone (Quotas)
      - ``TX_QUOTA`` = 0x0001012C was refused (bench run quota)
-   * - At three quads the receive writer takes each cell from the quad of
-       the cell's phase in its stream (Cell allocation)
+   * - At three quads the receive writer starts the search for each cell
+       at the quad of the cell's phase in its stream (Cell allocation). The
+       logic at 16 banks is unchanged
      - ``sec_rx`` alone at 12 banks on single-subframe MPDUs of 51 to 134
        bytes at 98.35% against 100% (``rate_alone_sec_rx_short_pct``, bench
        run alone at 12 banks), with about 300 splitter requests in 20,000
-       cycles that lost their bank to the receive writer
+       cycles that lost their bank to the receive writer (record
+       31-rtl-rates)
 
 Rows, channels and columns
 --------------------------

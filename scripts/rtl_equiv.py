@@ -73,7 +73,7 @@ def main():
             handle.write("design -copy-from gate -as gate gate\n")
             handle.write("equiv_make gold gate equiv\n")
             handle.write("hierarchy -top equiv\n")
-            handle.write("equiv_simple\nequiv_induct\nequiv_status\n")
+            handle.write("equiv_simple\nequiv_status\n")
 
         log = os.path.join(build, "equiv.log")
         try:
