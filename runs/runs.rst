@@ -712,6 +712,15 @@ utilization of the core. Each run has its own record, named by its number.
      - 0
      - \-
      - 39,644 um2, 49% (tree stage)
+   * - 31-route, detailed route, then the ECO stage to check round 1
+     - 10f6285
+     - eco
+     - +8.0 by the stage's extraction
+     - 0
+     - +2.8 after the ECO's first route, by the stage's extraction
+     - \-
+     - 0 after the detailed route (router's count); 1,034 checker markers at check round 1, 894 between held nets alone
+     - 48.00% at the floorplan
 
 Runs 07 and 08 place the RTL that followed the clock-tree and global-route
 findings of runs 05 and 06. Run 08 is the placement of the CI rehearsal of
