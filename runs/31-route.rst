@@ -41,12 +41,59 @@ read::
     [INFO FLW-0802] check 1 setup WNS     8.0 ps  TNS       0.0 ps     0 endpoints
     [INFO FLW-0803] check 1 hold  WNS     2.8 ps  TNS       0.0 ps     0 endpoints
 
-The round's route of 3,771 nets went from 1,284 violations to 56 and 46
-in its first three iterations; its first iteration took about 70 minutes
-with other jobs on the machine.
+The round's route of 3,771 nets went from 1,284 violations to 56, 46 and
+then 15 in each of six iterations, and the stage stopped at 08:21 after 3
+hours 17 minutes::
 
-Not yet run
-===========
+    [ERROR FLW-0810] 15 routing violations after the ECO, 0 before, see .../5_route_eco_drc.rpt.
 
-The end of the check round, the final stage, the hand-off views and
-sign-off had not run when this record was written.
+All 15 are metal spacing on M4 or M5 between a signal net and a clock net
+under the clock's non-default rule, for example ``host_tx_data[117]``
+against ``clknet_2_1_0_u_splitter.g_data\[10\].data_clk`` on M4, as the 4
+of run 30's round were. Why the round's route cannot clear them was not
+examined. The round left no layout.
+
+Final layout without the ECO stage
+==================================
+
+Since the ECO stage left no layout, the final stage ran on the router's
+database itself, in a copy of the build folder with ``AARE_ECO`` at 0, the
+setting of commit 3cfcec3 (``make final`` there finds every stage key
+unchanged). ``runs/route-31.png`` is its picture (``make picture``).
+``signoff run --only slack,clocks,electrical,lvs,routing`` read it on 6
+jobs with its own output folder. The lines below are its own, with the
+pending reasons cut off and the shift mode's lines, which name the same
+endpoints, left out.
+
+::
+
+    PASS  lvs          7 of 7 items passed, 296 s
+    PASS  electrical   13 of 13 items passed, 360 s
+    PASS  clocks       10 of 10 items passed, 1183 s
+    FAIL  slack        30 of 36 items passed, 362 s
+            fail hold/func/SS: -0.002319 ns (at least 0), sec_rx_data[110] to u_rx_check.g_skid[1].entry[110]$_DFF_P_/D; 2 of 40274 endpoints miss, by 0.002765 ns in all
+            fail hold/func/TT: -0.003365 ns (at least 0), u_buffer.u_read_tree.g_port[0].g_quad[3].data_register[52]$_DFF_P_/QN to u_buffer.u_read_tree.g_port[1].g_quad[2].data_register[2]$_DFF_P_/SI; 4 of 40274 endpoints miss, by 0.009237 ns in all
+            fail hold/func/FF: -0.007834 ns (at least 0), sec_rx_data[110] to u_rx_check.g_skid[1].entry[110]$_DFF_P_/D; 52 of 40274 endpoints miss, by 0.107 ns in all
+    FAIL  routing      6 of 8 items passed, 979 s
+            fail pending/rules/Corner_Spacing/*: nothing fails under the pending row aare_amsdu:routing:rules/Corner_Spacing/*: remove the row
+            fail pending/rules/Lef58EolKeepOut/M4: nothing fails under the pending row aare_amsdu:routing:rules/Lef58EolKeepOut/M4: remove the row
+            note: nets with a non-default rule were held to the LEF's spacing, not to that rule's
+
+Setup passes in every mode and corner: +8.0 ps at SS in the functional
+mode, +0.127 ns at TT and +0.176 ns at FF, and the shift mode has 3.99 ns
+or more. The routing check finds no marker on this layout, so the two
+routing rows of ``signoff/pending``, which named run 29's ECO route, are
+removed. Its note says that it holds nets under the clock's non-default
+rule to the LEF's spacing, which is not the spacing that the 15
+violations of the check round break. The hold misses are those that the
+ECO stage was to repair (-7.4 ps on 50 endpoints by the stage's own
+reading before its Vt swaps), and they stay open in ``signoff/pending``.
+
+Not run
+=======
+
+The full ``signoff run``, the project's layout checks (``make
+check-layout``, ``make latency``, ``make scan-shift``, ``make budgets``)
+and gatesim did not run on this layout. A run of the ECO stage with no check
+round (``AARE_ECO_CHECK_ROUNDS`` at 0) was killed by the system for memory
+in its first route, while sign-off ran beside it, and was started again.

@@ -721,6 +721,24 @@ utilization of the core. Each run has its own record, named by its number.
      - \-
      - 0 after the detailed route (router's count); 1,034 checker markers at check round 1, 894 between held nets alone
      - 48.00% at the floorplan
+   * - 31-route, ECO check round 1 stopped (FLW-0810)
+     - 10f6285
+     - eco
+     - +8.0 by the stage's extraction
+     - 0
+     - +2.8 before the round, by the stage's extraction
+     - \-
+     - 15 metal spacing violations against clock nets after the round's route (router's count), no layout
+     - \-
+   * - 31-final, ECO stage off
+     - 3cfcec3 (sources of 10f6285)
+     - final
+     - +8.0 (sign-off, SS)
+     - 0
+     - -7.8 (sign-off, FF, 52 endpoints)
+     - \-
+     - 0 markers (sign-off routing check)
+     - 48.00% at the floorplan
 
 Runs 07 and 08 place the RTL that followed the clock-tree and global-route
 findings of runs 05 and 06. Run 08 is the placement of the CI rehearsal of

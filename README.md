@@ -2,9 +2,9 @@
 
 Aare-AMSDU is the A-MSDU aggregation and de-aggregation engine of a tri-band Wi-Fi 7 access-point SoC. Transmit MSDUs from host DMA are stored in a 64 KB buffer of 16 SRAM banks, queued per station and packed into A-MSDUs with their packet numbers for the encryption engine. Decrypted A-MSDUs from the encryption engine are checked for replays and malformed lengths and split back into MSDUs for host DMA. The block is one flat ASAP7 macro on one clock at 941 ps (1.0625 GHz), with 23 SRAM macros and four 128-bit streams.
 
-![Routed layout of run 29 (commit e28c0dd) after the ECO stage, from the flow's final report (make picture); the layout of the current RTL (run 31) has not reached its final stage yet](runs/route-29.png)
+![Routed layout of run 31 (sources of commit 10f6285, ECO stage off), from the flow's final report (make picture)](runs/route-31.png)
 
-The design is **not signed off**. Run 31 lays out the current RTL: it was built from the sources of commit `10f6285`, and `make rtl-equiv` proves the RTL of this commit equal to them at 16 banks (record 31-rtl-rates). Its detailed route ended with no violation by the router's count after 3 hours 11 minutes; its ECO stage and sign-off have not finished (record 31-route). Run 20 (commit `a7ed6ee`) is the last full `make signoff`, which ended in SIGNOFF OPEN.
+The design is **not signed off**. Run 31 lays out the current RTL: it was built from the sources of commit `10f6285`, and `make rtl-equiv` proves the RTL of this commit equal to them at 16 banks (record 31-rtl-rates). Its detailed route ended with no violation by the router's count. The ECO stage's check round stopped on 15 spacing violations against clock nets and left no layout, so the final layout was made from the router's database with the ECO stage off (`AARE_ECO` 0, commit `3cfcec3`, record 31-route). On it `signoff run --only slack,clocks,electrical,lvs,routing` passes lvs, electrical and clocks, finds no routing marker, passes setup at every corner (+8.0 ps at SS), and fails hold at all three corners (-7.8 ps at FF on 52 endpoints), which the ECO stage was to repair. The full sign-off run has not run on it; run 20 (commit `a7ed6ee`) is the last full `make signoff`, which ended in SIGNOFF OPEN.
 
 ## RTL freeze
 
@@ -12,18 +12,18 @@ The RTL is frozen at commit `3ca516d`, with the outline of the specification (se
 
 ## Targets and results
 
-Each figure names the run or commit that gave it; `runs/runs.rst` lists every run with its commit. The bench figures come from `signoff run --only lock,design,bench,coverage,mutants` on commit `00ff3bb`, and each rate is the lowest over fixed draws (specification, section Verification). The 12-bank figures come from `make bench12` on commit `00ff3bb`. The layout figures of the current RTL come from run 31; those after the ECO stage come from run 29, the layout of the RTL before record 31-rtl-fixes, until run 31's have been read.
+Each figure names the run or commit that gave it; `runs/runs.rst` lists every run with its commit. The bench figures come from `signoff run --only lock,design,bench,coverage,mutants` on commit `00ff3bb`, and each rate is the lowest over fixed draws (specification, section Verification). The 12-bank figures come from `make bench12` on commit `00ff3bb`. The layout figures come from run 31's final layout without the ECO stage, read by sign-off's slack, clocks, electrical, lvs and routing groups, unless another run is named.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock | 941 ps at SS 0.63 V 100 C, 5% OCV, 30 ps setup uncertainty, 10% on the SRAM arcs and checks | run 31: +8.0 ps by the ECO stage's own extraction after the detailed route, with the SRAM check derate; not yet read by sign-off; run 29: +4.0 ps at SS by sign-off, without that derate | runs/31-route, runs/29-clean-build |
-| Hold | closed at SS and FF, 8 ps uncertainty | run 31: -7.4 ps (50 endpoints) after the detailed route, -3.0 ps after the ECO's Vt swaps and +2.8 ps after its first route, by the stage's own extraction; not yet read by sign-off | runs/31-route |
+| Clock | 941 ps at SS 0.63 V 100 C, 5% OCV, 30 ps setup uncertainty, 10% on the SRAM arcs and checks | +8.0 ps at SS, +0.127 ns at TT, +0.176 ns at FF in the functional mode; the shift mode 3.99 ns or more | runs/31-route |
+| Hold | closed at SS and FF, 8 ps uncertainty | -7.8 ps at FF (52 endpoints), -3.4 ps at TT (4), -2.3 ps at SS (2), in both modes, with the ECO stage off; open | runs/31-route |
 | Size | about 50,000 cells (estimate), 23 SRAM macros | 102,342 cells after global route in run 31, with 11,102 tree-stage and 2,620 chained hold buffers; 23 macros | runs/31-grt |
 | Utilization | 46% at the start | 48.00% at the floorplan in run 31 (48.02% for the RTL of this commit), outside the floorplan check's 46 +- 2; open | runs/31-route |
 | Outline and aspect | 1:1 to 1.25:1 | die 306.612 x 270.000 um, 1.136 | runs/20 |
 | Vt mix | SLVT at most 32% of cells | 5.7% of 94,328 cells after routing | runs/20 |
-| Scan | 12 balanced chains, shift at 100 MHz | 12 chains of 1,565 flops in run 31's placement (floorplan check); in run 20 a pattern shifted through each on the final netlist; `scan_en` is timed against its 2.0 ns budget in the shift mode, not yet by sign-off | runs/31-route, runs/20 |
-| Routing | M1 to M7, reserved M7 tracks free | run 31: no overflow at global route, and no violation by the router's count after the detailed route; the ECO stage's checker read 1,034 markers on its first route; not yet read by sign-off | runs/31-route |
+| Scan | 12 balanced chains, shift at 100 MHz | 12 chains of 1,565 flops in run 31's placement (floorplan check); `scan_en` is timed against its 2.0 ns budget in the shift mode, where setup has 3.99 ns or more at every corner; in run 20 a pattern shifted through each chain on the final netlist | runs/31-route, runs/20 |
+| Routing | M1 to M7, reserved M7 tracks free | no violation by the router's count and no marker by sign-off's routing check (which holds nets under the clock rule to the LEF's spacing); lvs, electrical and every clock item pass | runs/31-route |
 | IR drop | within 3% | 1.58% (VSS), 1.55% (VDD) at TT on the specification's macro powers and the workload; sign-off reads 2.20% and 1.93% with the Liberty's macro power added | runs/21-ir-drop (run 20) |
 | Power | \- | 170.0 mW on the workload run at TT (sign-off, macros at their Liberty and the specification's values together); 100.8 mW with the specification's macro powers alone | runs/20, runs/21-ir-drop |
 | Throughput, all four streams | at least 85% | 99.22% (rate_all_min_pct) | bench run workload |
@@ -36,11 +36,11 @@ Each figure names the run or commit that gave it; `runs/runs.rst` lists every ru
 
 ## Status
 
-Closed: the full-size RTL of every unit with all 23 macros; the bench of twelve runs over fixed draws, which passes on the RTL (and in run 20 on the synthesized and final netlists, sign-off gatesim); the bench at 12 banks (`make bench12`) except the five figures listed; coverage and mutants, which run in CI; the Murphi protocol models (`make model`), each with must-fail variants for the rules the RTL relies on; the full pass to GDS, the hand-off views and the full sign-off run of run 20, in which lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure, crossings, placement, macros, grid, parasitics, corners, sdc, constrained, exceptions, power and ir pass, with the project's own checks. Run 31's placement passes `signoff run --early` (sdc, constrained, exceptions). The static IR drop on the specification's own assumptions is 1.55% (VDD) and 1.58% (VSS) (record 21-ir-drop). The timing models read every port edge as the block does at SS and FF to within 0.01 ps (`make budgets`, record 22-views-derates, run 20).
+Closed: the full-size RTL of every unit with all 23 macros; the bench of twelve runs over fixed draws, which passes on the RTL (and in run 20 on the synthesized and final netlists, sign-off gatesim); the bench at 12 banks (`make bench12`) except the five figures listed; coverage and mutants, which run in CI; the Murphi protocol models (`make model`), each with must-fail variants for the rules the RTL relies on; the full pass to GDS, the hand-off views and the full sign-off run of run 20, in which lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure, crossings, placement, macros, grid, parasitics, corners, sdc, constrained, exceptions, power and ir pass, with the project's own checks. Run 31's placement passes `signoff run --early` (sdc, constrained, exceptions), and its final layout without the ECO stage passes sign-off's lvs, electrical and clocks groups and its routing rules, and setup at every corner (record 31-route). The static IR drop on the specification's own assumptions is 1.55% (VDD) and 1.58% (VSS) (record 21-ir-drop). The timing models read every port edge as the block does at SS and FF to within 0.01 ps (`make budgets`, record 22-views-derates, run 20).
 
 Open, each with its figure and cause in `signoff/pending` and `runs/`:
 
-- Run 31's ECO stage, final layout, hand-off views and sign-off. Since commit `10f6285` the SRAM setup and hold checks carry the 10% derate of the typical-only views, and `scan_en` is timed in the shift mode and carried into the timing models; the flow repairs its hold and leaves its setup to the shift mode. The ECO stage first repairs setup and hold by Vt swaps alone, which keep every wire; in run 31 they left hold at -3.0 ps on 5 endpoints and one clock pin on a trunk, so the stage routed as in runs 29 and 30. `make signoff` from a clean checkout has not fitted in one session on this machine.
+- Hold on run 31's final layout, at every corner (worst -7.8 ps at FF). The ECO stage that repairs it stopped in its check round on 15 metal spacing violations between signal nets and clock nets under the non-default rule, as run 30's stopped on 4; its first route, before the round, read hold +2.8 ps and setup +8.0 ps by the stage's own extraction. A run of the stage without a check round had not finished when these figures were written. The full sign-off run, gatesim and the project's layout checks (`make check-layout`, `make latency`, `make scan-shift`, `make budgets`) did not run on run 31. `make signoff` from a clean checkout has not fitted in one session on this machine.
 - The project's floorplan check fails on utilization: 48.0% of the core at the floorplan against 46 +- 2, in run 31 (48.0032%) and for the RTL of this commit (48.0199%), after the lookup queue of record 31-rtl-fixes. `make ci` therefore fails at its last step.
 - Rates: 96-byte frames on all four streams (81.26%, host_rx); one-frame A-MSDUs, alone on sec_tx (68.12%) and on all four streams (71.10%), bound by the walker's close and the packer's two link reads of a two-cell frame; host_tx alone on short frames (99.79%), bound by the manager's two-entry transmit link queue; and at 12 banks the five figures above, whose receive side waits at the three link banks. The 96-byte figure has had four rounds of changes; the others one or two each, fewer than three, listed in record 31-rtl-rates. A change that ranks the link reads and queues the splitter's frees per quad (`runs/31-link-rank.patch`) raised 96-byte frames to 84.25% and the 12-bank 60-byte figure to 86.05%; it changes the 16-bank logic, so it needs a layout of its own, and it has not been reviewed or synthesized.
 - Mutant survivor at `rtl/aare_buffer_manager.sv` line 650 (bit 1 of the quad search sum, in `pop_found`): equivalent by reasoning, with no proof or test that kills it.
