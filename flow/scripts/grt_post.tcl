@@ -12,10 +12,20 @@ utl::info FLW 770 [format "Before setup repair on global routes: setup %s ps, %d
 
 # Slew and capacitance are repaired first, because the setup repair alone
 # left 172 slew violations and this repair left none (run 20, trials b and
-# c2). Hold chains are not added here, since one buffer at a time under the
-# incremental global router did not finish a round in ten minutes (trial c).
+# c2).
 repair_design -slew_margin 20 -cap_margin 20 -verbose
 repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
+
+# Hold chains follow on the global routes, before the second global route,
+# since the setup repair left hold at -6.1 ps on 28 endpoints and the
+# detailed route at -7.8 ps at FF on 52, with no hold repair in between
+# (run 31). Pins still take a buffer only with 60 ps of setup slack. The
+# new buffers' nets have no global route until the second one below.
+source $::env(AARE_SCRIPTS)/hold_chains.tcl
+utl::info FLW 772 [format "Before hold chains on global routes: hold %s ps, %d endpoints" \
+  [sta::format_time [sta::worst_slack_cmd min] 1] [sta::endpoint_violation_count min]]
+set added [aare_hold_chains grt_post_hold $::env(HOLD_SLACK_MARGIN) 8]
+utl::info FLW 773 "Hold chains on global routes: $added BUFx2"
 set_placement_padding -global \
   -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
