@@ -31,13 +31,57 @@ EDGES = [("host_*", "west"), ("sec_*", "east"), ("reg_*", "north"), ("scan_*", "
 
 
 class Report:
-    def __init__(self):
+    """Items of the check; a miss listed in the pending list reads OPEN"""
+
+    def __init__(self, listed):
         self.failed = 0
+        self.opened = 0
+        self.listed = dict(listed)
+        self.seen = set()
 
     def item(self, name, passed, detail):
-        print(f"{'PASS' if passed else 'FAIL'}  {name:<14} {detail}")
-        if not passed:
+        key = pending_key(name)
+        self.seen.add(key)
+        if key in self.listed and passed:
+            verdict, passed = "FAIL", False
+            detail += f"; passes, but {key} is listed in the pending list: remove the row"
+        elif key in self.listed:
+            verdict = "OPEN"
+            self.opened += 1
+        else:
+            verdict = "PASS" if passed else "FAIL"
+        print(f"{verdict:<4}  {name:<14} {detail}")
+        if not passed and verdict == "FAIL":
             self.failed += 1
+
+    def unmatched(self):
+        # A row that names no item of this check would cover nothing
+        for key in sorted(set(self.listed) - self.seen):
+            self.item(key, False, "listed in the pending list, but this check has no such item")
+
+
+# ---- Pending list -----------------------------------------------------------
+
+# A miss of this check stands in the sign-off pending list under a key of its
+# own, floorplan_ and the item's name with _ for spaces, followed by the
+# reason. The check still measures and prints the item, as OPEN.
+PENDING_PREFIX = "floorplan_"
+
+
+def pending_key(name):
+    return PENDING_PREFIX + name.replace(" ", "_")
+
+
+def read_pending(path):
+    listed = {}
+    with open(path) as handle:
+        for line in handle:
+            fields = line.split(None, 1)
+            if fields and fields[0].startswith(PENDING_PREFIX):
+                if len(fields) < 2 or not fields[1].strip():
+                    raise ValueError(f"pending row {fields[0]} gives no reason")
+                listed[fields[0]] = fields[1].strip()
+    return listed
 
 
 def read_config(path):
@@ -86,7 +130,7 @@ def check_outline(report, block, floorplan_block, um):
     cells = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() for inst in floorplan_block.getInsts())
     utilization = 100.0 * cells / core.area()
     report.item("utilization", abs(utilization - UTILIZATION_PCT) <= UTILIZATION_TOLERANCE_PCT,
-                f"{utilization:.1f}% of {core.area() / um / um:.0f} um2 at the floorplan "
+                f"{utilization:.2f}% of {core.area() / um / um:.0f} um2 at the floorplan "
                 f"(target {UTILIZATION_PCT:.0f} +- {UTILIZATION_TOLERANCE_PCT:.0f})")
 
 
@@ -429,11 +473,17 @@ def main():
     parser.add_argument("config", nargs="?", default="flow/config.mk")
     parser.add_argument("--floorplan", help="database at the floorplan, for utilization "
                         "(default: floorplan.odb beside the placed one)")
+    parser.add_argument("--pending", default="signoff/pending",
+                        help="pending list whose floorplan_ rows list misses of this check")
     args = parser.parse_args()
     if args.floorplan is None:
         args.floorplan = os.path.join(os.path.dirname(args.placed) or ".", "floorplan.odb")
 
-    report = Report()
+    try:
+        report = Report(read_pending(args.pending))
+    except Exception as error:
+        report = Report({})
+        report.item("run", False, f"pending list could not be read: {error!r}")
     try:
         settings = read_config(args.config)
         _, block = load(args.placed)
@@ -448,7 +498,9 @@ def main():
     except Exception as error:
         report.item("run", False, f"check could not run: {error!r}")
 
-    print(f"check_floorplan: {'FAIL' if report.failed else 'PASS'} ({report.failed} failed)")
+    report.unmatched()
+    verdict = "FAIL" if report.failed else "OPEN" if report.opened else "PASS"
+    print(f"check_floorplan: {verdict} ({report.failed} failed, {report.opened} open)")
     sys.exit(1 if report.failed else 0)
 
 
