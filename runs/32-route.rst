@@ -46,8 +46,10 @@ The check now prints an item whose key (``floorplan_`` and the item's name)
 stands in ``signoff/pending`` as OPEN and exits 0 when nothing else fails,
 as sign-off treats its own rows. It fails on a listed item that passes, on
 a row that names no item of the check and on a row without a reason. The
-five cases below ran on run 31's placed database with a copy of the pending
-list.
+target check (``make targets``) measures utilization in the same way and
+reads the same row for it. The five cases below ran on run 31's placed
+database with a copy of the pending list, and the target check on run 31's
+final layout read FAIL without the row and OPEN with it (exit 1 and 0).
 
 .. list-table::
    :header-rows: 1

@@ -8,6 +8,9 @@ import os
 import re
 import sys
 
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import listed_misses
+
 # The odb module lives inside OpenROAD, so a plain interpreter hands over
 try:
     import odb
@@ -28,60 +31,6 @@ M7_RESERVED_UM            = 0.144
 MACRO_COUNTS = {"fakeram_256x128": 16, "fakeram7_256x32": 5, "fakeram_256x64": 2}
 EDGES = [("host_*", "west"), ("sec_*", "east"), ("reg_*", "north"), ("scan_*", "north"),
          ("test_mode", "north"), ("clk", "north"), ("rst_n", "north")]
-
-
-class Report:
-    """Items of the check; a miss listed in the pending list reads OPEN"""
-
-    def __init__(self, listed):
-        self.failed = 0
-        self.opened = 0
-        self.listed = dict(listed)
-        self.seen = set()
-
-    def item(self, name, passed, detail):
-        key = pending_key(name)
-        self.seen.add(key)
-        if key in self.listed and passed:
-            verdict, passed = "FAIL", False
-            detail += f"; passes, but {key} is listed in the pending list: remove the row"
-        elif key in self.listed:
-            verdict = "OPEN"
-            self.opened += 1
-        else:
-            verdict = "PASS" if passed else "FAIL"
-        print(f"{verdict:<4}  {name:<14} {detail}")
-        if not passed and verdict == "FAIL":
-            self.failed += 1
-
-    def unmatched(self):
-        # A row that names no item of this check would cover nothing
-        for key in sorted(set(self.listed) - self.seen):
-            self.item(key, False, "listed in the pending list, but this check has no such item")
-
-
-# ---- Pending list -----------------------------------------------------------
-
-# A miss of this check stands in the sign-off pending list under a key of its
-# own, floorplan_ and the item's name with _ for spaces, followed by the
-# reason. The check still measures and prints the item, as OPEN.
-PENDING_PREFIX = "floorplan_"
-
-
-def pending_key(name):
-    return PENDING_PREFIX + name.replace(" ", "_")
-
-
-def read_pending(path):
-    listed = {}
-    with open(path) as handle:
-        for line in handle:
-            fields = line.split(None, 1)
-            if fields and fields[0].startswith(PENDING_PREFIX):
-                if len(fields) < 2 or not fields[1].strip():
-                    raise ValueError(f"pending row {fields[0]} gives no reason")
-                listed[fields[0]] = fields[1].strip()
-    return listed
 
 
 def read_config(path):
@@ -474,15 +423,15 @@ def main():
     parser.add_argument("--floorplan", help="database at the floorplan, for utilization "
                         "(default: floorplan.odb beside the placed one)")
     parser.add_argument("--pending", default="signoff/pending",
-                        help="pending list whose floorplan_ rows list misses of this check")
+                        help="pending list whose floorplan_ rows list misses of the check")
     args = parser.parse_args()
     if args.floorplan is None:
         args.floorplan = os.path.join(os.path.dirname(args.placed) or ".", "floorplan.odb")
 
     try:
-        report = Report(read_pending(args.pending))
+        report = listed_misses.Report(listed_misses.read(args.pending), 14)
     except Exception as error:
-        report = Report({})
+        report = listed_misses.Report({}, 14)
         report.item("run", False, f"pending list could not be read: {error!r}")
     try:
         settings = read_config(args.config)
@@ -499,8 +448,7 @@ def main():
         report.item("run", False, f"check could not run: {error!r}")
 
     report.unmatched()
-    verdict = "FAIL" if report.failed else "OPEN" if report.opened else "PASS"
-    print(f"check_floorplan: {verdict} ({report.failed} failed, {report.opened} open)")
+    print(f"check_floorplan: {report.verdict()} ({report.failed} failed, {report.opened} open)")
     sys.exit(1 if report.failed else 0)
 
 

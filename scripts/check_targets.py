@@ -10,6 +10,9 @@ import os
 import re
 import sys
 
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import listed_misses
+
 # The odb module lives inside OpenROAD, so a plain interpreter hands over
 try:
     import odb
@@ -28,16 +31,6 @@ SCAN_IMBALANCE            = 1
 
 EDGES = [("host_*", "west"), ("sec_*", "east"), ("reg_*", "north"), ("scan_*", "north"),
          ("test_mode", "north"), ("clk", "north"), ("rst_n", "north")]
-
-
-class Report:
-    def __init__(self):
-        self.failed = 0
-
-    def item(self, name, passed, detail):
-        print(f"{'PASS' if passed else 'FAIL'}  {name:<16} {detail}")
-        if not passed:
-            self.failed += 1
 
 
 def load(path):
@@ -66,7 +59,7 @@ def check_utilization(report, floorplan):
     utilization = 100.0 * area / core.area()
     um = floorplan.getDbUnitsPerMicron()
     report.item("utilization", abs(utilization - UTILIZATION_PCT) <= UTILIZATION_TOLERANCE_PCT,
-                f"{utilization:.1f}% of {core.area() / um / um:.0f} um2 of core at the floorplan, cells, taps and "
+                f"{utilization:.2f}% of {core.area() / um / um:.0f} um2 of core at the floorplan, cells, taps and "
                 f"macros (target {UTILIZATION_PCT:.0f} +- {UTILIZATION_TOLERANCE_PCT:.0f})")
 
 
@@ -269,11 +262,18 @@ def main():
     parser.add_argument("--floorplan", help="database at the floorplan (default: floorplan.odb beside the layout)")
     parser.add_argument("--report", default="build/signoff/aare_amsdu/report.json",
                         help="sign-off report.json of the same database")
+    parser.add_argument("--pending", default="signoff/pending",
+                        help="pending list whose floorplan_ rows list misses of the floorplan items")
     args = parser.parse_args()
     if args.floorplan is None:
         args.floorplan = os.path.join(os.path.dirname(args.layout) or ".", "floorplan.odb")
 
-    report = Report()
+    # Rows of items that only the floorplan check has are its own to judge
+    try:
+        report = listed_misses.Report(listed_misses.read(args.pending), 16)
+    except Exception as error:
+        report = listed_misses.Report({}, 16)
+        report.item("pending list", False, f"could not be read: {error!r}")
     inputs = Inputs()
     targets = [
         ("utilization", lambda: check_utilization(report, inputs.database(args.floorplan))),
@@ -289,7 +289,7 @@ def main():
         except Exception as error:
             report.item(name, False, f"could not be read: {type(error).__name__}: {error}")
 
-    print(f"check_targets: {'FAIL' if report.failed else 'PASS'} ({report.failed} failed)")
+    print(f"check_targets: {report.verdict()} ({report.failed} failed, {report.opened} open)")
     sys.exit(1 if report.failed else 0)
 
 

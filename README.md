@@ -41,7 +41,7 @@ Closed: the full-size RTL of every unit with all 23 macros; the bench of twelve 
 Open, each with its figure and cause in `signoff/pending` and `runs/`:
 
 - Hold on run 31's final layout, at every corner (worst -7.8 ps at FF). The ECO stage that repairs it stopped in its check round on 15 metal spacing violations between signal nets and clock nets under the non-default rule, as run 30's stopped on 4; its first route, before the round, read hold +2.8 ps and setup +8.0 ps by the stage's own extraction. A run of the stage without a check round had not finished when these figures were written. The full sign-off run, gatesim and the project's layout checks (`make check-layout`, `make latency`, `make scan-shift`, `make budgets`) did not run on run 31. `make signoff` from a clean checkout has not fitted in one session on this machine.
-- Utilization at the floorplan: 48.02% of the core for the RTL of this commit, against the floorplan check's 46 +- 2 (47.87% at commit `5ba3ff8`, before the repairs of run 31 added 107 um2 of cells). The outline is fixed at RTL freeze, so it stays. The check prints the item as OPEN while its row `floorplan_utilization` stands in `signoff/pending`, as sign-off does with its own rows, and fails on a listed item that passes or on a row that names no item of the check.
+- Utilization at the floorplan: 48.02% of the core for the RTL of this commit, against the floorplan check's 46 +- 2 (47.87% at commit `5ba3ff8`, before the repairs of run 31 added 107 um2 of cells). The outline is fixed at RTL freeze, so it stays. The floorplan check and `make targets` print the item as OPEN while its row `floorplan_utilization` stands in `signoff/pending`, as sign-off does with its own rows, and fail on a listed item that passes (the floorplan check also on a row that names none of its items).
 - Rates: 96-byte frames on all four streams (81.26%, host_rx); one-frame A-MSDUs, alone on sec_tx (68.12%) and on all four streams (71.10%), bound by the walker's close and the packer's two link reads of a two-cell frame; host_tx alone on short frames (99.79%), bound by the manager's two-entry transmit link queue; and at 12 banks the five figures above, whose receive side waits at the three link banks. The 96-byte figure has had four rounds of changes; the others one or two each, fewer than three, listed in record 31-rtl-rates. A change that ranks the link reads and queues the splitter's frees per quad (`runs/31-link-rank.patch`) raised 96-byte frames to 84.25% and the 12-bank 60-byte figure to 86.05%; it changes the 16-bank logic, so it needs a layout of its own, and it has not been reviewed or synthesized.
 - Mutant survivor at `rtl/aare_buffer_manager.sv` line 650 (bit 1 of the quad search sum, in `pop_found`): equivalent by reasoning, with no proof or test that kills it.
 - Review row X4: the 12-bank phase allocation's path from the receive writer to the link banks is untimed, since no 12-bank netlist is laid out.
