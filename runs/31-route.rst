@@ -89,11 +89,56 @@ violations of the check round break. The hold misses are those that the
 ECO stage was to repair (-7.4 ps on 50 endpoints by the stage's own
 reading before its Vt swaps), and they stay open in ``signoff/pending``.
 
+ECO stage without a check round
+===============================
+
+The ECO stage ran again from the routed database with
+``AARE_ECO_CHECK_ROUNDS`` at 0 (an uncommitted setting in its checkout),
+so that its check only reports. It repeated the first start's repair (42
+port-path BUFx2, 221 cells with a new master, 2,590 nets routed again) and
+its route ended with no violation. Its check read::
+
+    [INFO FLW-0826] Check 1: 1034 markers, 894 between held nets alone; 140 markers with 153 nets to route again
+    [INFO FLW-0803] check 1 hold  WNS     2.8 ps  TNS       0.0 ps     0 endpoints
+
+``signoff run --only slack,clocks,electrical,lvs,routing`` on its final
+layout then passed lvs, electrical and clocks and found hold met at every
+corner, and failed routing on 62 corner-spacing markers (1 on M2, 59 on M3
+and 2 on M4), the kind that run 29's ECO route left.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Sign-off item
+     - Without the ECO stage
+     - ECO stage, no check round
+   * - Setup at SS
+     - +8.0 ps
+     - +8.0 ps
+   * - Hold at FF, TT, SS
+     - -7.8, -3.4, -2.3 ps
+     - +2.8, +3.3, +5.5 ps
+   * - Routing markers
+     - 0
+     - 62
+   * - lvs, electrical, clocks
+     - pass
+     - pass
+
+Neither layout passes both, so run 32 repairs hold on the global routes
+before the detailed route instead (record 32-route).
+
 Not run
 =======
 
-The full ``signoff run``, the project's layout checks (``make
-check-layout``, ``make latency``, ``make scan-shift``, ``make budgets``)
-and gatesim did not run on this layout. A run of the ECO stage with no check
-round (``AARE_ECO_CHECK_ROUNDS`` at 0) was killed by the system for memory
-in its first route, while sign-off ran beside it, and was started again.
+The project's layout checks ran on the final layout without the ECO
+stage. ``make scan-shift`` shifted a pattern through each of the 12 chains
+of 1,565 flops, and ``make latency`` read 5 cycles on all 16 banks and both
+read ports on the RTL and the final netlist. ``make check-layout`` passed
+every item but utilization (48.0%, before that item was listed), and
+``make targets`` failed utilization as well and could not read the clock
+items, which take the full sign-off report. The full ``signoff run``,
+``make budgets`` and gatesim did not run on either layout. A first run of
+the ECO stage with no check round was killed by the system for memory in
+its route, while sign-off ran beside it.
