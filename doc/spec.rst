@@ -1649,7 +1649,9 @@ draw or case. The runs are listed below.
      - Quota writes at each bound, each refused write's ``FLAGS[0]``
        alone, full transmit and receive quotas alone
        and together, a quota lowered below use, the whole buffer held and
-       recycled, quotas under random stalls, and the bits above [10:0]
+       recycled, quotas under random stalls, the bits above [10:0], and
+       the transmit quota filled until one quad alone has free cells, once
+       for each quad
      - 80,000
    * - ``stress``
      - Short frames and A-MSDUs of one MSDU on all four streams, 32
@@ -1681,11 +1683,22 @@ draw or case. The runs are listed below.
        quotas and firmware accesses
      - 150,000
 
-The ``quota`` run ends by writing ``TX_QUOTA`` with 300 or 301 and
+Near its end, the ``quota`` run writes ``TX_QUOTA`` with 300 or 301 and
 ``RX_QUOTA`` with 400 or 401 in bits [10:0], each time with one of bits 11
 to 31 set. The register must read back the value in bits [10:0] with
 ``FLAGS[0]`` clear, and the misses of each register fail the run once,
 with the bits listed.
+
+The ``quota`` run ends with one phase for each quad, each after a reset.
+With ``sec_tx`` held, the receive quota at 179 and the transmit quota at
+the rest of the cells, one-beat MSDUs go in until 183 cells fewer than the
+cell count are held (841 at 16 banks). Every ``NUM_QUADS``-th frame, from
+the phase's index on, is a 48-byte MSDU whose ``last`` comes on beat 1,
+which the writer drops after it has taken a cell. By the rules of section
+Cell allocation, the dropped frames take their cells from one quad, which
+changes with the phase, and the other quads run empty. All frames of a
+phase must be taken within 8 cycles per frame, since the transmit quota
+has room and that quad has free cells.
 
 Before its rekey sweep, the ``rx_rules`` run sends ten one-beat MPDUs of
 one station back to back. A ``STA_COMMAND`` that writes the station's

@@ -3538,6 +3538,52 @@ module aare_amsdu_tb #(
     quota_high_bits(1'b0, 300);
     quota_high_bits(1'b1, 400);
     check_counters("quota");
+
+    // One quad left
+    for (int phase = 0; phase < BANKS / 4; phase++) one_quad_left(phase);
+  endtask
+
+  // One-beat frames fill the transmit quota with sec_tx held. Each frame
+  // whose index matches the phase modulo the quad count is cut short at its
+  // second beat and dropped, which returns its cell to the quad it came from,
+  // so that quad keeps free cells while the others run empty. The reset ahead
+  // of each phase repeats the allocation sequence, so every quad in turn is
+  // the last with free cells.
+  task automatic one_quad_left(input int phase);
+    aare_tb_msdu m;
+    aare_tb_msdu frames[$];
+    logic [31:0] used;
+    logic [31:0] value;
+    int held;
+    int left;
+    longint start;
+    reset_with_access(4, 0);
+    set_quotas(CELLS - 179, 179);
+    sec_tx_busy_percent = 100;
+    held = 0;
+    for (int i = 0; held < TX_FILL_CELLS; i++) begin
+      if (i % (BANKS / 4) == phase) begin
+        m = make_msdu(160 + i % 8, 0, 48);
+        msdu_set_last(m, 1);
+      end else begin
+        m = make_msdu(160 + i % 8, 0, 16);
+        held++;
+      end
+      frames.push_back(m);
+      send_msdu(m);
+    end
+    start = cycle;
+    while (inputs_busy() && cycle - start < 8 * frames.size()) @(negedge clk);
+    if (inputs_busy()) begin
+      left = 0;
+      foreach (frames[i]) left += (frames[i].accepted < 0);
+      reg_read(A_TX_USED, used);
+      reg_read(A_RX_USED, value);
+      fail($sformatf("one quad left, phase %0d: %0d of %0d host_tx frames not taken in %0d cycles, TX_USED %0d of quota %0d, RX_USED %0d, %0d cells",
+                     phase, left, frames.size(), cycle - start, used, tx_quota, value, CELLS));
+    end
+    drain($sformatf("one quad left, phase %0d", phase));
+    check_counters($sformatf("one quad left, phase %0d", phase));
   endtask
 
   // A legal quota in [10:0] with one of bits 31:11 set must be taken as the
