@@ -32,7 +32,7 @@ Each figure names the run or commit that gave it; `runs/runs.rst` lists every ru
 | Throughput at 12 banks | at least 80% on all four streams, 100% for each stream alone | 97.73% on the workload; 76.90%, 60.71% and 85.17% on 60, 96 and 128-byte frames and 46.85% on one-frame A-MSDUs; alone 100.00% (sec_rx on short single-subframe MPDUs among them) except sec_tx on one-frame A-MSDUs (67.84%) and host_tx on short frames (99.49%); five figures open | `make bench12` (commit 00ff3bb) |
 | Bank access latency | at most 5 cycles, equal for all 16 banks | 5 cycles on every bank and both read ports, final netlist and RTL | runs/bank_latency.csv (run 20) |
 | Line and branch coverage | 90% | passes (3 of 3 items) | signoff coverage (commit 00ff3bb) |
-| Mutants | 26 of 30, and 14 of 20 in control | passes (2 of 2 items) with two survivors: the walker's `close_valid` reset value, proved equivalent (`make mutant-proof`), and bit 1 of the manager's quad search sum in `pop_found`, which at four quads only permutes the quads searched and is equivalent by reasoning, not proved | signoff mutants (commit 00ff3bb) |
+| Mutants | 26 of 30, and 14 of 20 in control | passes (2 of 2 items), 29 of 30 and 20 of 20, with one survivor, the walker's `close_valid` reset value, proved equivalent (`make mutant-proof`) | signoff mutants (commit 25b6458) |
 
 ## Status
 
@@ -43,7 +43,6 @@ Open, each with its figure and cause in `signoff/pending` and `runs/`:
 - Hold on run 31's final layout, at every corner (worst -7.8 ps at FF). The ECO stage that repairs it stopped in its check round on 15 metal spacing violations between signal nets and clock nets under the non-default rule, as run 30's stopped on 4; its first route, before the round, read hold +2.8 ps and setup +8.0 ps by the stage's own extraction. A run of the stage without a check round had not finished when these figures were written. The full sign-off run, gatesim and the project's layout checks (`make check-layout`, `make latency`, `make scan-shift`, `make budgets`) did not run on run 31. `make signoff` from a clean checkout has not fitted in one session on this machine.
 - The project's floorplan check fails on utilization: 48.0% of the core at the floorplan against 46 +- 2, in run 31 (48.0032%) and for the RTL of this commit (48.0199%), after the lookup queue of record 31-rtl-fixes. `make ci` therefore fails at its last step.
 - Rates: 96-byte frames on all four streams (81.26%, host_rx); one-frame A-MSDUs, alone on sec_tx (68.12%) and on all four streams (71.10%), bound by the walker's close and the packer's two link reads of a two-cell frame; host_tx alone on short frames (99.79%), bound by the manager's two-entry transmit link queue; and at 12 banks the five figures above, whose receive side waits at the three link banks. The 96-byte figure has had four rounds of changes; the others one or two each, fewer than three, listed in record 31-rtl-rates. A change that ranks the link reads and queues the splitter's frees per quad (`runs/31-link-rank.patch`) raised 96-byte frames to 84.25% and the 12-bank 60-byte figure to 86.05%; it changes the 16-bank logic, so it needs a layout of its own, and it has not been reviewed or synthesized.
-- Mutant survivor at `rtl/aare_buffer_manager.sv` line 650 (bit 1 of the quad search sum, in `pop_found`): equivalent by reasoning, with no proof or test that kills it.
 - Review row X4: the 12-bank phase allocation's path from the receive writer to the link banks is untimed, since no 12-bank netlist is laid out.
 - Gatesim has not run on the RTL of run 31.
 - Review row W5: either wait of the free order keeps the order alone, so no bench run at the block's ports fails without one of them; each has a unit bench that fails without it (`make units`), which sign-off's mutant check does not count.
