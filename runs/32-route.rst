@@ -73,3 +73,29 @@ final layout read FAIL without the row and OPEN with it (exit 1 and 0).
    * - ``floorplan_utilization`` without a reason
      - FAIL, the list could not be read
      - 1
+
+Hold on the global routes
+=========================
+
+Run 31's detailed route left hold at -7.8 ps at FF on 52 endpoints, and its
+global-route stage had already read -6.1 ps after the setup repair there,
+with no hold repair between that repair and the detailed route::
+
+    [INFO FLW-0771] After setup repair on global routes: setup -7.9 ps TNS -104.8 ps, 39 endpoints; hold -6.1 ps, 28 endpoints
+
+Run 32 builds the RTL of this commit from synthesis. Its first start
+(commit 028da66) added hold chains on the global routes, after their setup
+repair and before the second global route, at the tree stage's 10 ps::
+
+    [INFO FLW-0772] Before hold chains on global routes: hold -12.5 ps, 20 endpoints
+    [INFO FLW-0773] Hold chains on global routes: 1039 BUFx2
+    [INFO FLW-0771] After setup repair on global routes: setup -32.5 ps TNS -621.6 ps, 105 endpoints; hold -4.2 ps, 37 endpoints
+
+The setup repair had reached -11.6 ps before the chains, and the second
+global route took 21 ps of setup where run 31's took 8 (+0.1 to -7.9 ps).
+Hold gained 2 ps. The detailed route was stopped 15 minutes in. The
+second start (commit 7989aea) adds chains only below 3 ps, and after the
+second global route repairs setup and hold by Vt swaps, which keep every
+footprint and so every global route: setup by the resizer's Vt swap, and
+hold one Vt step slower on cells with 30 ps of setup slack, below 6 ps
+inside the block and 9 ps on paths from the input ports.
