@@ -125,14 +125,6 @@ export PRE_GLOBAL_ROUTE_TCL          = $(AARE_SCRIPTS)/grt_pre.tcl
 export SKIP_INCREMENTAL_REPAIR       = 1
 export POST_GLOBAL_ROUTE_TCL         = $(AARE_SCRIPTS)/grt_post.tcl
 
-# Hold on the global routes (grt_post.tcl): chains below this margin (ps)
-# ahead of the second global route, then Vt swaps after it below their own
-# margins, on cells with at least the guard of setup slack (ps)
-export AARE_GRT_HOLD_MARGIN          = 3
-export AARE_GRT_SWAP_HOLD_MARGIN     = 6
-export AARE_GRT_SWAP_PORT_HOLD_MARGIN = 9
-export AARE_GRT_VT_GUARD             = 30
-
 # ---- Detailed route ---------------------------------------------------------
 
 # The router runs to its own iteration limit. Run 20 stopped it after

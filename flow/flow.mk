@@ -33,9 +33,9 @@ FLOW_SYNTH_FILES     = $(FLOW_RTL) $(FLOW_SDC)
 FLOW_FLOORPLAN_FILES = $(addprefix $(FLOW_SCRIPTS)/,tracks.tcl pins.tcl scan_swap.tcl macros.tcl pdn.tcl reserved_tracks.tcl)
 FLOW_PLACE_FILES     = $(addprefix $(FLOW_SCRIPTS)/,scan_stitch.tcl pins.tcl place_repair.tcl)
 FLOW_CTS_FILES       = $(addprefix $(FLOW_SCRIPTS)/,cts_pre.tcl cts_post.tcl) $(FLOW_SDC)
-FLOW_GRT_FILES       = $(addprefix $(FLOW_SCRIPTS)/,grt_pre.tcl grt_post.tcl hold_chains.tcl vt_swaps.tcl)
+FLOW_GRT_FILES       = $(addprefix $(FLOW_SCRIPTS)/,grt_pre.tcl grt_post.tcl hold_chains.tcl)
 FLOW_ROUTE_FILES     =
-FLOW_ECO_FILES       = $(addprefix $(FLOW_SCRIPTS)/,eco.tcl eco_lib.tcl eco_check.tcl eco_hold.tcl hold_chains.tcl vt_swaps.tcl)
+FLOW_ECO_FILES       = $(addprefix $(FLOW_SCRIPTS)/,eco.tcl eco_lib.tcl eco_check.tcl eco_hold.tcl hold_chains.tcl)
 FLOW_ECO            := $(shell sed -n 's/^export AARE_ECO *= *//p' $(FLOW_DIR)/config.mk)
 FLOW_ROUTE_THREADS  := $(shell sed -n 's/^export AARE_ROUTE_THREADS *= *//p' $(FLOW_DIR)/config.mk)
 FLOW_FINAL_FILES     = $(FLOW_SCRIPTS)/final_pre.tcl
