@@ -99,3 +99,60 @@ second global route repairs setup and hold by Vt swaps, which keep every
 footprint and so every global route: setup by the resizer's Vt swap, and
 hold one Vt step slower on cells with 30 ps of setup slack, below 6 ps
 inside the block and 9 ps on paths from the input ports.
+
+The second start read::
+
+    [INFO FLW-0772] Before hold chains on global routes: hold -12.5 ps, 20 endpoints
+    [INFO FLW-0773] Hold chains on global routes: 34 BUFx2
+    [INFO FLW-0774] Before Vt swaps on global routes: setup -35.3 ps, hold -13.3 ps
+    [INFO FLW-0830] Hold Vt round 0: 295 endpoints under 6 ps, 278 cells one Vt slower
+    [INFO FLW-0830] Hold Vt round 6: 279 endpoints under 6 ps, 0 cells one Vt slower
+    [INFO FLW-0775] Vt swaps for hold on global routes: 575
+    [INFO FLW-0771] After setup repair on global routes: setup -12.6 ps TNS -66.7 ps, 15 endpoints; hold -41.7 ps, 199 endpoints
+
+With 34 chains the second global route still took 24 ps of setup, so the
+loss of the first start came from this netlist's global route more than
+from the chains. The swaps then took setup to -12.6 ps and hold to
+-41.7 ps. The resizer's summary after the Vt-swap setup repair also counts
+108 cells sized up, and the hold swaps never lowered the count of
+endpoints under their margin; neither was traced. The run was stopped
+before its detailed route.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - After the second global route
+     - Run 31
+     - Run 32, first start
+     - Run 32, second start
+   * - Setup before repair on global routes
+     - -63.3 ps
+     - -90.4 ps
+     - -90.4 ps
+   * - Setup after that repair
+     - +0.1 ps
+     - -11.6 ps
+     - -11.6 ps
+   * - Setup after the second global route
+     - -7.9 ps
+     - -32.5 ps
+     - -35.3 ps (-12.6 ps after swaps)
+   * - Hold after the second global route
+     - -6.1 ps
+     - -4.2 ps
+     - -13.3 ps (-41.7 ps after swaps)
+
+Run 32's netlist, synthesized from the RTL of commit 028da66, starts
+27 ps worse than run 31's at the same stage, although ``make rtl-equiv``
+proves the two RTLs equal at 16 banks, so the loss comes from synthesis
+and placement of an equal design. The flow went back to run 31's
+global-route stage (commit 6429681), and run 31's layout stays the
+layout of the block.
+
+Not run
+=======
+
+Neither start of run 32 reached a detailed route, so it has no layout and
+no sign-off figures. The cause of the hold loss after the Vt swaps, which
+the ECO stage uses as well, was not traced.
