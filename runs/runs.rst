@@ -739,6 +739,33 @@ utilization of the core. Each run has its own record, named by its number.
      - \-
      - 0 markers (sign-off routing check)
      - 48.00% at the floorplan
+   * - 31-eco, ECO stage with no check round (uncommitted setting)
+     - 3cfcec3 (sources of 10f6285)
+     - final
+     - +8.0 (sign-off, SS)
+     - 0
+     - +2.8 (sign-off, FF)
+     - \-
+     - 62 corner-spacing markers (sign-off routing check)
+     - 48.00% at the floorplan
+   * - 32-route, first start, hold chains on global routes at 10 ps, stopped
+     - 028da66
+     - grt
+     - -32.5
+     - -621.6
+     - -4.2
+     - \-
+     - \-
+     - 48.02% at the floorplan
+   * - 32-route, second start, Vt swaps on global routes, stopped
+     - 7989aea
+     - grt
+     - -12.6
+     - -66.7
+     - -41.7
+     - \-
+     - \-
+     - 48.02% at the floorplan
 
 Runs 07 and 08 place the RTL that followed the clock-tree and global-route
 findings of runs 05 and 06. Run 08 is the placement of the CI rehearsal of
