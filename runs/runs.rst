@@ -739,6 +739,15 @@ utilization of the core. Each run has its own record, named by its number.
      - \-
      - 0 markers (sign-off routing check)
      - 48.00% at the floorplan
+   * - 31-signoff, full sign-off run on 31-final (SIGNOFF OPEN)
+     - 3bd9992 (layout from the sources of 10f6285)
+     - final
+     - +8.0 (sign-off, SS)
+     - 0
+     - -7.8 (sign-off, FF, 52 endpoints)
+     - \-
+     - 0 (sign-off routing and DRC)
+     - 14,863 um2 of cells, 25,632 um2 of macros
    * - 31-eco, ECO stage with no check round (uncommitted setting)
      - 3cfcec3 (sources of 10f6285)
      - final

@@ -1,0 +1,69 @@
+=====================================
+Run 31: Full Sign-off Run
+=====================================
+
+.. sectnum::
+
+Run
+===
+
+The full ``signoff run --record`` ran on run 31's final layout without the
+ECO stage, from a checkout of commit 3bd9992 (the current RTL, and the
+bench with its one-quad-left step), with
+``-D flow`` naming run 31's build folder, on 12 cores in 39 minutes. Its
+verdict::
+
+    SIGNOFF OPEN aare_amsdu (not signed off): 26 passed; open: slack, goals; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Every group passed except the two whose misses stand in
+``signoff/pending``: hold in slack, and four rates in goals.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 20 58
+
+   * - Group
+     - Result
+     - Note
+   * - lock, design, bench, coverage
+     - pass
+     - bench 15 of 15
+   * - mutants
+     - pass
+     - 29 of 30 and 20 of 20; one survivor, the walker's ``close_valid`` reset value
+   * - gatesim
+     - pass, 24 of 24
+     - the bench on the synthesized and the final netlist
+   * - size, structure, crossings, equiv, rtl
+     - pass
+     - ``rtl`` proves run 31's final netlist equal to the RTL of this commit
+   * - placement, macros, grid, parasitics, corners
+     - pass
+     - one set of RC rules serves both corners
+   * - sdc, constrained, exceptions, clocks, electrical
+     - pass
+     - clock skew 77.2 ps, port skew 42.6 ps
+   * - slack
+     - open, 30 of 36
+     - setup +8.0 ps at SS; hold -7.8 ps at FF (52 endpoints), -3.4 ps at TT (4), -2.3 ps at SS (2), in both modes
+   * - lvs, drc, routing
+     - pass
+     - DRC on 168 of the die's 837 windows, the deck's default draw
+   * - power, ir
+     - pass
+     - 174.4 mW on the workload at TT (127.0 mW of it in the macros); IR drop 2.50% (17.5 mV)
+   * - goals
+     - open, 8 of 12
+     - 96-byte 81.26%, sec_tx alone on one-frame A-MSDUs 68.12%, host_tx alone on short frames 99.79%, one-frame A-MSDUs 71.10%
+
+The run wrote its figures to ``runs/signoff.csv``, which held run 20's.
+
+Not run
+=======
+
+``make targets`` read utilization as OPEN and the other floorplan items as
+passing, but failed both clock items, since the report of a run on a
+build folder outside the checkout lists no database among its inputs, so
+the script could not tie it to the layout. ``make budgets`` and the hand-off
+views did not run on this layout, so ``doc/integration.rst`` still gives
+run 20's view figures.
