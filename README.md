@@ -4,7 +4,7 @@ Aare-AMSDU is the A-MSDU aggregation and de-aggregation engine of a tri-band Wi-
 
 ![Routed layout of run 31 (sources of commit 10f6285, ECO stage off), from the flow's final report (make picture)](runs/route-31.png)
 
-The design is **not signed off**. Run 31 lays out the current RTL: it was built from the sources of commit `10f6285`, and `make rtl-equiv` proves the RTL of this commit equal to them at 16 banks (record 31-rtl-rates). Its detailed route ended with no violation by the router's count. The ECO stage's check round stopped on 15 spacing violations against clock nets and left no layout, so the final layout was made from the router's database with the ECO stage off (`AARE_ECO` 0, commit `3cfcec3`, record 31-route). On it `signoff run --only slack,clocks,electrical,lvs,routing` passes lvs, electrical and clocks, finds no routing marker, passes setup at every corner (+8.0 ps at SS), and fails hold at all three corners (-7.8 ps at FF on 52 endpoints), which the ECO stage was to repair. The full sign-off run has not run on it; run 20 (commit `a7ed6ee`) is the last full `make signoff`, which ended in SIGNOFF OPEN.
+The design is **not signed off**. Run 31 is the layout of the block. It was built from the sources of commit `10f6285`, and `make rtl-equiv` proves the RTL of this commit equal to them at 16 banks, as sign-off's `rtl` check does for its final netlist. The ECO stage's check round stopped on 15 spacing violations against clock nets and left no layout, so the final layout was made from the router's database with the ECO stage off (`AARE_ECO` 0, record 31-route). The full `signoff run --record` on it (record 31-signoff, commit `3bd9992`) ends in **SIGNOFF OPEN**: 26 groups pass, among them gatesim, rtl, drc, lvs, routing, power and ir, and only hold (-7.8 ps at FF on 52 endpoints) and four rates in goals are open. The ECO stage without its check round meets hold at every corner (+2.8 ps at FF) but leaves 62 routing markers, so it stays off. Run 32, a layout of this commit's RTL from synthesis, was stopped at global route twice, since its netlist read 27 ps worse there than run 31's (record 32-route).
 
 ## RTL freeze
 
@@ -17,40 +17,40 @@ Each figure names the run or commit that gave it; `runs/runs.rst` lists every ru
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Clock | 941 ps at SS 0.63 V 100 C, 5% OCV, 30 ps setup uncertainty, 10% on the SRAM arcs and checks | +8.0 ps at SS, +0.127 ns at TT, +0.176 ns at FF in the functional mode; the shift mode 3.99 ns or more | runs/31-route |
-| Hold | closed at SS and FF, 8 ps uncertainty | -7.8 ps at FF (52 endpoints), -3.4 ps at TT (4), -2.3 ps at SS (2), in both modes, with the ECO stage off; open | runs/31-route |
+| Hold | closed at SS and FF, 8 ps uncertainty | -7.8 ps at FF (52 endpoints), -3.4 ps at TT (4), -2.3 ps at SS (2), in both modes, with the ECO stage off; open. With the ECO stage and no check round +2.8 ps at FF, but 62 routing markers | runs/31-signoff, runs/31-route |
 | Size | about 50,000 cells (estimate), 23 SRAM macros | 102,342 cells after global route in run 31, with 11,102 tree-stage and 2,620 chained hold buffers; 23 macros | runs/31-grt |
 | Utilization | 46% at the start | 48.02% of the core at the floorplan for the RTL of this commit (run 32), 48.00% in run 31, against the floorplan check's 46 +- 2; open, listed as `floorplan_utilization` | run 32 floorplan, runs/31-route |
 | Outline and aspect | 1:1 to 1.25:1 | die 306.612 x 270.000 um, 1.136 | runs/20 |
-| Vt mix | SLVT at most 32% of cells | 5.7% of 94,328 cells after routing | runs/20 |
-| Scan | 12 balanced chains, shift at 100 MHz | 12 chains of 1,565 flops in run 31's placement (floorplan check); `scan_en` is timed against its 2.0 ns budget in the shift mode, where setup has 3.99 ns or more at every corner; in run 20 a pattern shifted through each chain on the final netlist | runs/31-route, runs/20 |
-| Routing | M1 to M7, reserved M7 tracks free | no violation by the router's count and no marker by sign-off's routing check (which holds nets under the clock rule to the LEF's spacing); lvs, electrical and every clock item pass | runs/31-route |
-| IR drop | within 3% | 1.58% (VSS), 1.55% (VDD) at TT on the specification's macro powers and the workload; sign-off reads 2.20% and 1.93% with the Liberty's macro power added | runs/21-ir-drop (run 20) |
-| Power | \- | 170.0 mW on the workload run at TT (sign-off, macros at their Liberty and the specification's values together); 100.8 mW with the specification's macro powers alone | runs/20, runs/21-ir-drop |
+| Vt mix | SLVT at most 32% of cells | 6.3% of 102,342 cells in run 31's final layout (`make targets`) | runs/31-signoff |
+| Scan | 12 balanced chains, shift at 100 MHz | 12 chains of 1,565 flops in run 31's layout (`make check-layout`), a pattern shifted through each chain on its final netlist (`make scan-shift`); `scan_en` is timed against its 2.0 ns budget in the shift mode, where setup has 3.99 ns or more at every corner | runs/31-route |
+| Routing | M1 to M7, reserved M7 tracks free | no violation by the router's count and no marker by sign-off's routing check (which holds nets under the clock rule to the LEF's spacing); drc (168 of 837 windows), lvs, electrical and every clock item pass; reserved M7 tracks free (`make check-layout`) | runs/31-signoff |
+| IR drop | within 3% | sign-off reads 2.50% (17.5 mV) in run 31 with the Liberty's macro power added; 1.58% (VSS), 1.55% (VDD) at TT on the specification's macro powers alone in run 20 | runs/31-signoff, runs/21-ir-drop |
+| Power | \- | 174.4 mW on the workload run at TT in run 31 (sign-off, 127.0 mW of it in the macros at their Liberty and the specification's values together); 100.8 mW with the specification's macro powers alone in run 20 | runs/31-signoff, runs/21-ir-drop |
 | Throughput, all four streams | at least 85% | 99.22% (rate_all_min_pct) | bench run workload |
 | Throughput, each stream alone | 100% | 100.00% (rate_alone_min_pct, rate_alone_5beat_pct, rate_alone_sec_rx_5beat_pct, rate_alone_sec_rx_short_pct); sec_tx on one-frame A-MSDUs of 4 to 6 beats 68.12% (rate_alone_sec_tx_1subframe_pct); host_tx on 49 to 200-byte frames 99.79% (rate_alone_host_tx_short_pct); the last two open | bench run alone |
 | Throughput, frames of four beats or more on all four streams | at least 85% | 89.90% on 60-byte, 81.26% on 96-byte and 96.93% on 128-byte frames, 71.10% on one-frame A-MSDUs of 49 to 110 bytes; 96-byte and one-frame open | bench run stress |
 | Throughput at 12 banks | at least 80% on all four streams, 100% for each stream alone | 97.73% on the workload; 76.90%, 60.71% and 85.17% on 60, 96 and 128-byte frames and 46.85% on one-frame A-MSDUs; alone 100.00% (sec_rx on short single-subframe MPDUs among them) except sec_tx on one-frame A-MSDUs (67.84%) and host_tx on short frames (99.49%); five figures open | `make bench12` (commit 00ff3bb) |
-| Bank access latency | at most 5 cycles, equal for all 16 banks | 5 cycles on every bank and both read ports, final netlist and RTL | runs/bank_latency.csv (run 20) |
-| Line and branch coverage | 90% | passes (3 of 3 items) | signoff coverage (commit 00ff3bb) |
-| Mutants | 26 of 30, and 14 of 20 in control | passes (2 of 2 items), 29 of 30 and 20 of 20, with one survivor, the walker's `close_valid` reset value, proved equivalent (`make mutant-proof`) | signoff mutants (commit 25b6458) |
+| Bank access latency | at most 5 cycles, equal for all 16 banks | 5 cycles on every bank and both read ports, on run 31's final netlist and the RTL (`make latency`); runs/bank_latency.csv holds run 20's table | runs/31-route |
+| Line and branch coverage | 90% | passes (3 of 3 items) | signoff coverage (commit 3bd9992) |
+| Mutants | 26 of 30, and 14 of 20 in control | passes (2 of 2 items), 29 of 30 and 20 of 20, with one survivor, the walker's `close_valid` reset value, proved equivalent (`make mutant-proof`) | signoff mutants (commit 3bd9992) |
 
 ## Status
 
-Closed: the full-size RTL of every unit with all 23 macros; the bench of twelve runs over fixed draws, which passes on the RTL (and in run 20 on the synthesized and final netlists, sign-off gatesim); the bench at 12 banks (`make bench12`) except the five figures listed; coverage and mutants, which run in CI; the Murphi protocol models (`make model`), each with must-fail variants for the rules the RTL relies on; the full pass to GDS, the hand-off views and the full sign-off run of run 20, in which lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure, crossings, placement, macros, grid, parasitics, corners, sdc, constrained, exceptions, power and ir pass, with the project's own checks. Run 31's placement passes `signoff run --early` (sdc, constrained, exceptions), and its final layout without the ECO stage passes sign-off's lvs, electrical and clocks groups and its routing rules, and setup at every corner (record 31-route). The static IR drop on the specification's own assumptions is 1.55% (VDD) and 1.58% (VSS) (record 21-ir-drop). The timing models read every port edge as the block does at SS and FF to within 0.01 ps (`make budgets`, record 22-views-derates, run 20).
+Closed: the full-size RTL of every unit with all 23 macros; the bench of twelve runs over fixed draws, which passes on the RTL and on run 31's synthesized and final netlists (sign-off gatesim); the bench at 12 banks (`make bench12`) except the five figures listed; coverage and mutants, which run in CI; the Murphi protocol models (`make model`), each with must-fail variants for the rules the RTL relies on; the full pass to GDS of run 31, whose full sign-off run passes lock, design, bench, coverage, mutants, gatesim, size, structure, crossings, equiv, rtl, placement, macros, grid, parasitics, corners, sdc, constrained, exceptions, clocks, electrical, lvs, drc, routing, power and ir (record 31-signoff), with the project's layout checks `make check-layout`, `make scan-shift` and `make latency` (record 31-route). The hand-off views and `make budgets` were last made in run 20: the timing models read every port edge as the block does at SS and FF to within 0.01 ps (record 22-views-derates). The static IR drop on the specification's own assumptions is 1.55% (VDD) and 1.58% (VSS) (record 21-ir-drop, run 20).
 
 Open, each with its figure and cause in `signoff/pending` and `runs/`:
 
-- Hold on run 31's final layout, at every corner (worst -7.8 ps at FF). The ECO stage that repairs it stopped in its check round on 15 metal spacing violations between signal nets and clock nets under the non-default rule, as run 30's stopped on 4; its first route, before the round, read hold +2.8 ps and setup +8.0 ps by the stage's own extraction. A run of the stage without a check round had not finished when these figures were written. The full sign-off run, gatesim and the project's layout checks (`make check-layout`, `make latency`, `make scan-shift`, `make budgets`) did not run on run 31. `make signoff` from a clean checkout has not fitted in one session on this machine.
+- Hold on run 31's final layout, at every corner (worst -7.8 ps at FF; of the 52 endpoints at FF, 23 lie on paths from the input ports, 13 on paths from the packer's window register, 14 on other scan paths and 2 elsewhere). The ECO stage repairs it (+2.8 ps at FF without its check round) but its route leaves 62 corner-spacing markers beside the nets that it holds, and its check round, which routes them again, stopped on 15 spacing violations against clock nets under the non-default rule (record 31-route). Two starts of run 32 that repaired hold on the global routes instead were stopped there (record 32-route). `make signoff` from a clean checkout has not fitted in one session on this machine.
 - Utilization at the floorplan: 48.02% of the core for the RTL of this commit, against the floorplan check's 46 +- 2 (47.87% at commit `5ba3ff8`, before the repairs of run 31 added 107 um2 of cells). The outline is fixed at RTL freeze, so it stays. The floorplan check and `make targets` print the item as OPEN while its row `floorplan_utilization` stands in `signoff/pending`, as sign-off does with its own rows, and fail on a listed item that passes (the floorplan check also on a row that names none of its items).
-- Rates: 96-byte frames on all four streams (81.26%, host_rx); one-frame A-MSDUs, alone on sec_tx (68.12%) and on all four streams (71.10%), bound by the walker's close and the packer's two link reads of a two-cell frame; host_tx alone on short frames (99.79%), bound by the manager's two-entry transmit link queue; and at 12 banks the five figures above, whose receive side waits at the three link banks. The 96-byte figure has had four rounds of changes; the others one or two each, fewer than three, listed in record 31-rtl-rates. A change that ranks the link reads and queues the splitter's frees per quad (`runs/31-link-rank.patch`) raised 96-byte frames to 84.25% and the 12-bank 60-byte figure to 86.05%; it changes the 16-bank logic, so it needs a layout of its own, and it has not been reviewed or synthesized.
+- Rates: 96-byte frames on all four streams (81.26%, host_rx); one-frame A-MSDUs, alone on sec_tx (68.12%) and on all four streams (71.10%), bound by the walker's close and the packer's two link reads of a two-cell frame; host_tx alone on short frames (99.79%), bound by the manager's two-entry transmit link queue; and at 12 banks the five figures above, whose receive side waits at the three link banks. The 96-byte figure has had four rounds of changes and host_tx alone on short frames three attempts, the best 99.99% (records 31- and 32-rtl-rates, `runs/32-txshort-*.patch`); the others one or two each, fewer than three (record 31-rtl-rates). A change that ranks the link reads and queues the splitter's frees per quad (`runs/31-link-rank.patch`) raised 96-byte frames to 84.25% and the 12-bank 60-byte figure to 86.05%; it changes the 16-bank logic, so it needs a layout of its own, and it has not been reviewed or synthesized.
 - Review row X4: the 12-bank phase allocation's path from the receive writer to the link banks is untimed, since no 12-bank netlist is laid out.
-- Gatesim has not run on the RTL of run 31.
 - Review row W5: either wait of the free order keeps the order alone, so no bench run at the block's ports fails without one of them; each has a unit bench that fails without it (`make units`), which sign-off's mutant check does not count.
 - The alone run's bank-walk check rests on the start offsets at which the two writers meet on a bank; a change to the arbiter or to the cells held ahead can move them (specification, section Bank walk of the writers).
 - The tap wires of the tree are not capped in length; the clock pins of the bank output gates saw up to 162 ps of slew at SS in run 28. Sign-off's clock check reads register clock pins only.
 - The close's merge compare (review row T2) has no bench test that fails without it; the protocol model covers it.
 - The four-state simulation runs in Icarus on Verilog that Yosys elaborates from the RTL, because Icarus 13 rejects the variable indices into packed arrays of the buffer manager.
-- Sign-off's DRC ran on 168 of the die's 837 windows (its default draw) in run 27, a fifth of the die.
+- Sign-off's DRC ran on 168 of the die's 837 windows (its default draw) in run 31, a fifth of the die.
+- The hand-off views, `make budgets` and `doc/integration.rst` still give run 20's figures; no views were written from run 31's layout without the ECO stage.
 - CI's last rehearsal (commit `3f1341d`, clean clone, empty HOME) passed in 35.0 minutes, over the 20-minute aim. CI on commit `a64df1d` failed at the floorplan check's utilization item after 1,091 s, before that item was listed.
 
 ## Use
