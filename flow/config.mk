@@ -146,7 +146,10 @@ export AARE_ROUTE_THREADS            = 14
 # Setup and hold repair on the routed database (eco.tcl). The switch has a
 # section of its own, so that turning it on does not start the detailed
 # route again.
-export AARE_ECO                      = 0
+export AARE_ECO                      = 1
+# At 0 the stage keeps its Vt swaps and routes nothing, whether or not they
+# meet timing
+export AARE_ECO_ROUTE                = 0
 # Sign-off read run 28's ECO at a 3 ps hold margin and no setup margin 1.3 ps
 # worse in hold than the stage's own reading (-1.5 ps on the input ports at
 # FF against -0.2 ps), and its setup fell 1.8 ps in the ECO's route. The

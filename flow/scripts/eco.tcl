@@ -98,6 +98,22 @@ if {[sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= $::env(AARE
   exit
 }
 
+# Without a route the swaps alone are the result, met or not, so that the
+# route stays the router's own (record 31-route: the ECO's route left 62
+# spacing markers beside the nets that it held)
+if {!$::env(AARE_ECO_ROUTE)} {
+  utl::warn FLW 833 [format "AARE_ECO_ROUTE is 0, so the stage keeps its Vt swaps alone: setup %s ps, hold %s ps, %d hold endpoints" \
+    [sta::format_time [sta::worst_slack_cmd max] 1] [sta::format_time [sta::worst_slack_cmd min] 1] \
+    [sta::endpoint_violation_count min]]
+  write_db $results/5_route_eco.odb
+  write_sdc -no_timestamp $results/5_route_eco.sdc
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+  set out [open $results/5_route_eco_status.txt w]
+  puts $out done
+  close $out
+  exit
+}
+
 # ---- Clock pins on trunks ---------------------------------------------------
 
 # A register that the tree builder left on a trunk beside its leaf buffers
