@@ -51,11 +51,11 @@ Open, each with its figure and cause in `signoff/pending` and `runs/`:
 - The four-state simulation runs in Icarus on Verilog that Yosys elaborates from the RTL, because Icarus 13 rejects the variable indices into packed arrays of the buffer manager.
 - Sign-off's DRC ran on 168 of the die's 837 windows (its default draw) in run 31, a fifth of the die.
 - The hand-off views, `make budgets` and `doc/integration.rst` still give run 20's figures; no views were written from run 31's layout without the ECO stage.
-- CI's last rehearsal (commit `3f1341d`, clean clone, empty HOME) passed in 35.0 minutes, over the 20-minute aim. CI on commit `a64df1d` failed at the floorplan check's utilization item after 1,091 s, before that item was listed.
+- CI on commit `a64df1d` failed at the floorplan check's utilization item after 1,091 s, before that item was listed. The rehearsal of commit `aa73a90` (clean clone, empty HOME, other jobs on the machine) passed in 20.3 minutes, just over the 20-minute aim.
 
 ## Use
 
-`make ci` is the test command; `.ci/run` installs what it needs and calls it. It runs the bench, mutants and coverage through `signoff`, and then the unit benches, beside the flow through global placement, then `signoff run --early` on the placed database and the project's floorplan check. Its last rehearsal, in a clean clone of commit `3f1341d` with an empty HOME, passed in 35.0 minutes, well over the 20-minute aim, with the two parts one after the other: the function groups took about 7 minutes and synthesis, floorplan and placement about 25 on 8 threads. In run 27 synthesis to placement took about 16 minutes on 8 threads, and the function groups 20 minutes on one core; the side-by-side order has not been timed in CI yet.
+`make ci` is the test command; `.ci/run` installs what it needs and calls it. It runs the bench, mutants and coverage through `signoff`, and then the unit benches, beside the flow through global placement, then `signoff run --early` on the placed database and the project's floorplan check. Its last rehearsal, in a clean clone of commit `aa73a90` with an empty HOME, passed in 20.3 minutes with the two parts side by side, while other jobs shared the machine; the function groups and unit benches took about 5 minutes.
 
 | Command | What it does |
 |---|---|
