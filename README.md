@@ -55,7 +55,7 @@ Open, each with its figure and cause in `signoff/pending` and `runs/`:
 
 ## Use
 
-`make ci` is the test command; `.ci/run` installs what it needs and calls it. It runs the bench, mutants and coverage through `signoff`, and then the unit benches, beside the flow through global placement, then `signoff run --early` on the placed database and the project's floorplan check. Its last rehearsal, in a clean clone of commit `aa73a90` with an empty HOME, passed in 20.3 minutes with the two parts side by side, while other jobs shared the machine; the function groups and unit benches took about 5 minutes.
+`make ci` is the test command; `.ci/run` installs what it needs and calls it. It runs the bench, mutants and coverage through `signoff`, and then the unit benches, beside the flow through global placement, then `signoff run --early` on the placed database and the project's floorplan check. Its last rehearsal, in a clean clone of commit `aa73a90` with an empty HOME, passed in 20.3 minutes with the two parts side by side, while other jobs shared the machine; its mutant group took 243 s.
 
 | Command | What it does |
 |---|---|
