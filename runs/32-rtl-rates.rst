@@ -1,11 +1,11 @@
-=================================================
-Run 32: Attempts at host_tx Alone on Short Frames
-=================================================
+=============================================
+Run 32: Attempts at the Rates of Short Frames
+=============================================
 
 .. sectnum::
 
-Cause
-=====
+host_tx Alone on Short Frames
+=============================
 
 ``host_tx`` alone on 49 to 200-byte frames (bench run ``alone``) reads
 99.79% at 16 banks and 99.49% at 12 against one beat per cycle. A local
@@ -66,8 +66,8 @@ quad for 4 to 7 cycles.
      - 8
      - 2 quota full, 1 completion busy
 
-Attempts
-========
+Attempts at host_tx
+===================
 
 The three-entry queue of record 31-rtl-rates was the first attempt (99.97%
 at its lowest). Two more followed, each in its own build from commit
@@ -153,11 +153,103 @@ sweep at the ports), where the bench expects the reset value. The bench
 was not changed. ``make units`` passed on both attempts, ``make
 mutant-proof`` on attempt 1 and ``make arbiter-proof`` on attempt 2.
 
+sec_tx Alone on One-frame A-MSDUs
+=================================
+
+``sec_tx`` alone on A-MSDUs of one frame reads 68.12% (bench run
+``alone``). A probe copy of the bench (not committed) traced each idle
+``sec_tx`` cycle back to the cycle in which the packer made no beat
+request, and its totals equal the bench's idle counts in every group. Of
+19,162 lost cycles on 4-beat frames, 17,018 wait for the walker and 2,144
+for the packer's chase of two link entries in turn; at 72 bytes 1,664 and
+1,130 of 2,804. Walks of successive A-MSDUs start 6 cycles apart (8 for
+two-cell frames), and 4 at a station's last frame.
+
+The walker close on a TID mismatch of record 31-rtl-rates was the first
+attempt. Two more followed, each in its own build from commit 5a7ff7e, and
+neither is in the RTL. ``runs/32-sectx-walk.patch`` and
+``runs/32-sectx-pick.patch`` hold them as ``git diff`` wrote them against
+that commit.
+
+Attempt 1 issues the walker's second link read in the cycle of the head
+response and stops the walk at a later frame of another TID once the frame
+before it is taken, so a one-cell A-MSDU takes 4 cycles instead of 6. The
+packer sends the next A-MSDU's head read behind the LAST read of a two-cell
+frame, with two reads outstanding, and the descriptor queue holds six
+entries (four gave about 83% on 4-beat frames, five 99.01% at the lowest
+draw). The packer's unit bench models two reads in order. Attempt 2 adds,
+on top of it, that the walker takes the pick of the station that it closes
+in the cycle of the close, so that walks of one station follow after 6
+cycles instead of 7.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - Figure
+     - RTL
+     - Attempt 1
+     - Attempt 2
+     - Target
+   * - ``rate_alone_sec_tx_1subframe_pct``, 16 banks
+     - 68.12%
+     - 99.59%
+     - 99.75%
+     - 100%
+   * - ``rate_1subframe_min_pct``, 16 banks
+     - 71.10%
+     - 83.98%
+     - 83.98%
+     - 85%
+   * - ``rate_60byte_min_pct``, 16 banks
+     - 89.90%
+     - 98.40%
+     - 98.40%
+     - 85%
+   * - ``rate_96byte_min_pct``, 16 banks
+     - 81.26%
+     - 82.42%
+     - 82.42%
+     - 85%
+   * - ``rate_all_min_pct``, 16 banks
+     - 99.22%
+     - 99.10%
+     - 99.09%
+     - 85%
+   * - ``sec_tx`` alone on one-frame A-MSDUs, 12 banks
+     - 67.84%
+     - 97.86%
+     - 97.86%
+     - 100%
+   * - 60-byte frames, 12 banks
+     - 76.90%
+     - 85.30%
+     - 85.30%
+     - 80%
+   * - One-frame A-MSDUs, 12 banks
+     - 46.85%
+     - 52.22%
+     - 52.22%
+     - 80%
+
+Both attempts pass the sign-off bench (15 of 15), ``make units``, ``make
+mutant-proof`` and, on attempt 2, ``make model``, whose models do not cover
+the packer's second queued read or the cycle at which the walker stops.
+The 8 lost cycles left by attempt 2 lie on 4-beat frames at the end of the
+drain, where one station's walks follow 6 cycles apart instead of 4; 100%
+needs a combined close and reopen of the queue, which changes the queue
+protocol and its models. Neither attempt was synthesized; the link data
+now passes through a TID compare into the walker's stop and on to the
+close and its clock-gate enables, the manager's close drives the
+scheduler's pick, and the two add about 230 flops.
+
 Result
 ======
 
-Three attempts miss 100%, so the figure stays listed with its best value
-and cause. The lost cycles left by attempt 2 wait 5 to 13 cycles at one
+Three attempts at each figure miss 100%, so both stay listed with their
+best values and causes. The attempts at ``sec_tx`` also raise figures that
+are listed misses, and they change the 16-bank logic, so they need a
+layout of their own before they can enter the RTL. The lost cycles left by attempt 2 wait 5 to 13 cycles at one
 link bank behind walker reads, merges, allocations and packer reads; a
 higher rank for the writer starves the packer at 12 banks.
 
