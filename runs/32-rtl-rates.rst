@@ -243,11 +243,102 @@ now passes through a TID compare into the walker's stop and on to the
 close and its clock-gate enables, the manager's close drives the
 scheduler's pick, and the two add about 230 flops.
 
+Receive Side at 12 Banks
+========================
+
+At 12 banks the splitter loads no read in 20.1% of the window on 60-byte
+frames and 26.8% on 96-byte frames (probe copy of the bench over all 32
+``stress`` draws, not committed). Its free queue is full in 94.0% and
+87.3% of those cycles. The head of that queue loses its link bank to
+allocations (26.8% and 32.7% of the lost cycles, counting the cycle after
+each allocation in which the free list reads back its new head), to its
+own grant two cycles before the queue frees, to merges, packer frees, the
+walker, link writes and link reads. The link banks are busy in 74% and 80%
+of the cycles.
+
+The link-rank change of record 31-rtl-rates was the first attempt. Two
+more followed from commit 5a7ff7e, and neither is in the RTL.
+``runs/32-b12-alloc.patch`` holds attempt A and
+``runs/32-b12-alloc-rank.patch`` attempts A and B together, as ``git
+diff`` wrote them for the RTL and the documents.
+
+Attempt A keeps, in each quad, the rows of up to two cells that follow its
+free-list head, which its own frees wrote into the link bank, so that an
+allocation takes its next head without a link read and leaves no pending
+cycle (18 flops a quad). The link memory's contents stay as they were.
+Attempt B ranks the head of a full splitter free queue ahead of the round
+robin at its link bank, after the walker, merges and allocations.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - Figure
+     - RTL
+     - A
+     - A and B
+     - Target
+   * - 60-byte frames, 12 banks
+     - 76.90%
+     - 89.28%
+     - 89.38%
+     - 80%
+   * - 96-byte frames, 12 banks
+     - 60.71%
+     - 77.24%
+     - 81.87%
+     - 80%
+   * - One-frame A-MSDUs, 12 banks
+     - 46.85%
+     - 66.49%
+     - 66.03%
+     - 80%
+   * - ``host_tx`` alone on short frames, 12 banks
+     - 99.49%
+     - 99.86%
+     - 99.86%
+     - 100%
+   * - ``rate_96byte_min_pct``, 16 banks
+     - 81.26%
+     - 85.14%
+     - 85.27%
+     - 85%
+   * - ``rate_60byte_min_pct``, 16 banks
+     - 89.90%
+     - 92.20%
+     - 92.18%
+     - 85%
+   * - ``rate_all_min_pct``, 16 banks
+     - 99.22%
+     - 99.24%
+     - 99.24%
+     - 85%
+   * - ``rate_alone_host_tx_short_pct``, 16 banks
+     - 99.79%
+     - 99.98%
+     - 99.98%
+     - 100%
+
+Attempts A and B together meet 80% on all four streams at 12 banks on 60-
+and 96-byte frames, and 85% on 96-byte frames at 16 banks, by 0.27 points,
+in simulation. The sign-off bench passed 15 of 15 items on both, and
+``make units``, ``make mutant-proof``, ``make arbiter-proof`` and, on A,
+``make model`` passed. The mutant check passed its bars with 28 of 30, one
+survivor more than the RTL: the quad-search mutant that the ``quota`` run's
+one-quad-left phases catch on the RTL survives on both attempts, which was
+not traced. Neither attempt was reviewed, synthesized or timed: A drives a
+select from the allocation's quad search onto the write data of a free
+into the link memory, and B adds a rank to the link bank's grant, which
+drives the SRAM enables. Both change the 16-bank logic, so they need a
+layout of their own and review rows before they can enter the RTL.
+
 Result
 ======
 
-Three attempts at each figure miss 100%, so both stay listed with their
-best values and causes. The attempts at ``sec_tx`` also raise figures that
+Three attempts at each alone figure miss 100%, so both stay listed with
+their best values and causes. Attempts A and B at the receive side meet
+three listed figures in simulation and are the first candidates for the
+next layout. The attempts at ``sec_tx`` also raise figures that
 are listed misses, and they change the 16-bank logic, so they need a
 layout of their own before they can enter the RTL. The lost cycles left by attempt 2 wait 5 to 13 cycles at one
 link bank behind walker reads, merges, allocations and packer reads; a

@@ -42,7 +42,7 @@ Open, each with its figure and cause in `signoff/pending` and `runs/`:
 
 - Hold on run 31's final layout, at every corner (worst -7.8 ps at FF; of the 52 endpoints at FF, 23 lie on paths from the input ports, 13 on paths from the packer's window register, 14 on other scan paths and 2 elsewhere). The ECO stage repairs it (+2.8 ps at FF without its check round) but its route leaves 62 corner-spacing markers beside the nets that it holds, and its check round, which routes them again, stopped on 15 spacing violations against clock nets under the non-default rule (record 31-route). Two starts of run 32 that repaired hold on the global routes instead were stopped there (record 32-route). `make signoff` from a clean checkout has not fitted in one session on this machine.
 - Utilization at the floorplan: 48.02% of the core for the RTL of this commit, against the floorplan check's 46 +- 2 (47.87% at commit `5ba3ff8`, before the repairs of run 31 added 107 um2 of cells). The outline is fixed at RTL freeze, so it stays. The floorplan check and `make targets` print the item as OPEN while its row `floorplan_utilization` stands in `signoff/pending`, as sign-off does with its own rows, and fail on a listed item that passes (the floorplan check also on a row that names none of its items).
-- Rates: 96-byte frames on all four streams (81.26%, host_rx); one-frame A-MSDUs, alone on sec_tx (68.12%) and on all four streams (71.10%), bound by the walker's close and the packer's two link reads of a two-cell frame; host_tx alone on short frames (99.79%), bound by the manager's two-entry transmit link queue; and at 12 banks the five figures above, whose receive side waits at the three link banks. The 96-byte figure has had four rounds of changes, and host_tx alone on short frames and sec_tx alone on one-frame A-MSDUs three attempts each, the best at 99.99% and 99.75% (records 31- and 32-rtl-rates, `runs/32-*.patch`); they change the 16-bank logic, so none is in the RTL without a layout of its own. The one-frame figure on all four streams follows sec_tx (83.98% at best); the 12-bank figures have had one or two attempts each. A change that ranks the link reads and queues the splitter's frees per quad (`runs/31-link-rank.patch`) raised 96-byte frames to 84.25% and the 12-bank 60-byte figure to 86.05%; it changes the 16-bank logic, so it needs a layout of its own, and it has not been reviewed or synthesized.
+- Rates: 96-byte frames on all four streams (81.26%, host_rx); one-frame A-MSDUs, alone on sec_tx (68.12%) and on all four streams (71.10%), bound by the walker's close and the packer's two link reads of a two-cell frame; host_tx alone on short frames (99.79%), bound by the manager's two-entry transmit link queue; and at 12 banks the five figures above, whose receive side waits at the three link banks. The 96-byte figure has had four rounds of changes, and host_tx alone on short frames and sec_tx alone on one-frame A-MSDUs three attempts each, the best at 99.99% and 99.75% (records 31- and 32-rtl-rates, `runs/32-*.patch`); they change the 16-bank logic, so none is in the RTL without a layout of its own. The one-frame figure on all four streams follows sec_tx (83.98% at best). Kept rows after each quad's free-list head with a higher rank for a full splitter free queue (`runs/32-b12-alloc-rank.patch`) meet 85.27% on 96-byte frames and 80% on all four streams at 12 banks on 60- and 96-byte frames in simulation; like the others it changes the 16-bank logic and waits for a layout and a review. A change that ranks the link reads and queues the splitter's frees per quad (`runs/31-link-rank.patch`) raised 96-byte frames to 84.25% and the 12-bank 60-byte figure to 86.05%; it changes the 16-bank logic, so it needs a layout of its own, and it has not been reviewed or synthesized.
 - Review row X4: the 12-bank phase allocation's path from the receive writer to the link banks is untimed, since no 12-bank netlist is laid out.
 - Review row W5: either wait of the free order keeps the order alone, so no bench run at the block's ports fails without one of them; each has a unit bench that fails without it (`make units`), which sign-off's mutant check does not count.
 - The alone run's bank-walk check rests on the start offsets at which the two writers meet on a bank; a change to the arbiter or to the cells held ahead can move them (specification, section Bank walk of the writers).
