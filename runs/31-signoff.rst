@@ -58,6 +58,54 @@ Every group passed except the two whose misses stand in
 
 The run wrote its figures to ``runs/signoff.csv``, which held run 20's.
 
+ECO stage by Vt swaps alone
+===========================
+
+Since the hold misses need cells that the ECO's route cannot place
+cleanly, the ECO stage got a setting that keeps its Vt swaps and routes
+nothing (``AARE_ECO_ROUTE`` 0, commit 67b0209). It ran on run 31's routed
+database from a checkout of commit 10f6285 with the ``flow`` folder of
+commit 67b0209, the same route as the layout above::
+
+    [INFO FLW-0803] before hold  WNS    -7.4 ps  TNS     -97.0 ps    50 endpoints
+    [INFO FLW-0803] swaps  hold  WNS    -3.0 ps  TNS      -9.1 ps     5 endpoints
+    [WARNING FLW-0833] AARE_ECO_ROUTE is 0, so the stage keeps its Vt swaps alone: setup 8.0 ps, hold -3.0 ps, 5 hold endpoints
+
+The full ``signoff run --record`` on that final layout (run 31c, from a
+checkout of commit 67b0209, 37 minutes on 12 cores) passed the same 26
+groups and found hold met at TT (+3.3 ps) and SS (+5.5 ps) and -3.2 ps at
+FF on 5 endpoints, all on paths from the input ports (``sec_rx_data[110]``,
+``host_tx_data[122]``, ``host_tx_data[67]`` twice and ``scan_in[6]``). Its
+verdict was SIGNOFF FAIL, because the pending rows of hold at TT and SS had
+nothing left under them. With those rows removed and the FF row renewed,
+``signoff run --only slack`` on the same layout read slack OPEN.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - Run 31, ECO stage off
+     - Run 31c, Vt swaps alone
+   * - Setup at SS, TT, FF
+     - +8.0, +127.3, +175.8 ps
+     - +8.0, +127.3, +176.1 ps
+   * - Hold at SS, TT, FF
+     - -2.3, -3.4, -7.8 ps
+     - +5.5, +3.3, -3.2 ps
+   * - Hold endpoints missed at FF
+     - 52
+     - 5
+   * - Other groups
+     - 26 pass, goals open
+     - 26 pass, goals open
+   * - Power, IR drop
+     - 174.4 mW, 2.50%
+     - 174.3 mW, 2.50%
+
+``runs/signoff.csv`` holds run 31c's figures, and ``runs/route-31c.png`` is
+its layout picture, whose wires are run 31's.
+
 Not run
 =======
 

@@ -748,6 +748,15 @@ utilization of the core. Each run has its own record, named by its number.
      - \-
      - 0 (sign-off routing and DRC)
      - 14,863 um2 of cells, 25,632 um2 of macros
+   * - 31c, ECO stage by Vt swaps alone, full sign-off run
+     - 67b0209 (flow; sources of 10f6285)
+     - final
+     - +8.0 (sign-off, SS)
+     - 0
+     - -3.2 (sign-off, FF, 5 endpoints)
+     - \-
+     - 0 (sign-off routing and DRC)
+     - 14,863 um2 of cells, 25,632 um2 of macros
    * - 31-eco, ECO stage with no check round (uncommitted setting)
      - 3cfcec3 (sources of 10f6285)
      - final

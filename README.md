@@ -2,9 +2,9 @@
 
 Aare-AMSDU is the A-MSDU aggregation and de-aggregation engine of a tri-band Wi-Fi 7 access-point SoC. Transmit MSDUs from host DMA are stored in a 64 KB buffer of 16 SRAM banks, queued per station and packed into A-MSDUs with their packet numbers for the encryption engine. Decrypted A-MSDUs from the encryption engine are checked for replays and malformed lengths and split back into MSDUs for host DMA. The block is one flat ASAP7 macro on one clock at 941 ps (1.0625 GHz), with 23 SRAM macros and four 128-bit streams.
 
-![Routed layout of run 31 (sources of commit 10f6285, ECO stage off), from the flow's final report (make picture)](runs/route-31.png)
+![Routed layout of run 31c (sources of commit 10f6285, the ECO stage's Vt swaps without a route), from the flow's final report (make picture)](runs/route-31c.png)
 
-The design is **not signed off**. Run 31 is the layout of the block. It was built from the sources of commit `10f6285`, and `make rtl-equiv` proves the RTL of this commit equal to them at 16 banks, as sign-off's `rtl` check does for its final netlist. The ECO stage's check round stopped on 15 spacing violations against clock nets and left no layout, so the final layout was made from the router's database with the ECO stage off (`AARE_ECO` 0, record 31-route). The full `signoff run --record` on it (record 31-signoff, commit `3bd9992`) ends in **SIGNOFF OPEN**: 26 groups pass, among them gatesim, rtl, drc, lvs, routing, power and ir, and only hold (-7.8 ps at FF on 52 endpoints) and four rates in goals are open. The ECO stage without its check round meets hold at every corner (+2.8 ps at FF) but leaves 62 routing markers, so it stays off. Run 32, a layout of this commit's RTL from synthesis, was stopped at global route twice, since its netlist read 27 ps worse there than run 31's (record 32-route).
+The design is **not signed off**. Run 31c is the layout of the block. It was built from the sources of commit `10f6285` with the `flow` folder of commit `67b0209`, and `make rtl-equiv` proves the RTL of this commit equal to those sources at 16 banks, as sign-off's `rtl` check does for its final netlist. Its route is run 31's router's own. The ECO stage's route left 62 spacing markers and its check round stopped on 15 spacing violations against clock nets, so the stage now keeps its Vt swaps and routes nothing (`AARE_ECO_ROUTE` 0, record 31-signoff). The full `signoff run --record` on run 31c passes 26 groups, among them gatesim, rtl, drc, lvs, routing, power and ir, and leaves hold at FF (-3.2 ps on 5 paths from the input ports) and four rates in goals open; it ended in SIGNOFF FAIL only because two hold rows of `signoff/pending` had nothing left under them, and they are removed. Run 32, a layout of this commit's RTL from synthesis, was stopped at global route twice, since its netlist read 27 ps worse there than run 31's (record 32-route).
 
 ## RTL freeze
 
@@ -16,12 +16,12 @@ Each figure names the run or commit that gave it; `runs/runs.rst` lists every ru
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock | 941 ps at SS 0.63 V 100 C, 5% OCV, 30 ps setup uncertainty, 10% on the SRAM arcs and checks | +8.0 ps at SS, +0.127 ns at TT, +0.176 ns at FF in the functional mode; the shift mode 3.99 ns or more | runs/31-route |
-| Hold | closed at SS and FF, 8 ps uncertainty | -7.8 ps at FF (52 endpoints), -3.4 ps at TT (4), -2.3 ps at SS (2), in both modes, with the ECO stage off; open. With the ECO stage and no check round +2.8 ps at FF, but 62 routing markers | runs/31-signoff, runs/31-route |
+| Clock | 941 ps at SS 0.63 V 100 C, 5% OCV, 30 ps setup uncertainty, 10% on the SRAM arcs and checks | +8.0 ps at SS, +0.127 ns at TT, +0.176 ns at FF in the functional mode; the shift mode 3.99 ns or more | runs/31-signoff |
+| Hold | closed at SS and FF, 8 ps uncertainty | -3.2 ps at FF on 5 paths from the input ports, +3.3 ps at TT, +5.5 ps at SS, in both modes; open at FF. Without the ECO stage -7.8 ps at FF (52 endpoints); with its route +2.8 ps at FF but 62 routing markers | runs/31-signoff, runs/31-route |
 | Size | about 50,000 cells (estimate), 23 SRAM macros | 102,342 cells after global route in run 31, with 11,102 tree-stage and 2,620 chained hold buffers; 23 macros | runs/31-grt |
 | Utilization | 46% at the start | 48.02% of the core at the floorplan for the RTL of this commit (run 32), 48.00% in run 31, against the floorplan check's 46 +- 2; open, listed as `floorplan_utilization` | run 32 floorplan, runs/31-route |
 | Outline and aspect | 1:1 to 1.25:1 | die 306.612 x 270.000 um, 1.136 | runs/20 |
-| Vt mix | SLVT at most 32% of cells | 6.3% of 102,342 cells in run 31's final layout (`make targets`) | runs/31-signoff |
+| Vt mix | SLVT at most 32% of cells | 6.3% of 102,342 cells in run 31's final layout without the ECO stage (`make targets`), whose Vt swaps in run 31c only slow cells down | runs/31-signoff |
 | Scan | 12 balanced chains, shift at 100 MHz | 12 chains of 1,565 flops in run 31's layout (`make check-layout`), a pattern shifted through each chain on its final netlist (`make scan-shift`); `scan_en` is timed against its 2.0 ns budget in the shift mode, where setup has 3.99 ns or more at every corner | runs/31-route |
 | Routing | M1 to M7, reserved M7 tracks free | no violation by the router's count and no marker by sign-off's routing check (which holds nets under the clock rule to the LEF's spacing); drc (168 of 837 windows), lvs, electrical and every clock item pass; reserved M7 tracks free (`make check-layout`) | runs/31-signoff |
 | IR drop | within 3% | sign-off reads 2.50% (17.5 mV) in run 31 with the Liberty's macro power added; 1.58% (VSS), 1.55% (VDD) at TT on the specification's macro powers alone in run 20 | runs/31-signoff, runs/21-ir-drop |
@@ -36,11 +36,11 @@ Each figure names the run or commit that gave it; `runs/runs.rst` lists every ru
 
 ## Status
 
-Closed: the full-size RTL of every unit with all 23 macros; the bench of twelve runs over fixed draws, which passes on the RTL and on run 31's synthesized and final netlists (sign-off gatesim); the bench at 12 banks (`make bench12`) except the five figures listed; coverage and mutants, which run in CI; the Murphi protocol models (`make model`), each with must-fail variants for the rules the RTL relies on; the full pass to GDS of run 31, whose full sign-off run passes lock, design, bench, coverage, mutants, gatesim, size, structure, crossings, equiv, rtl, placement, macros, grid, parasitics, corners, sdc, constrained, exceptions, clocks, electrical, lvs, drc, routing, power and ir (record 31-signoff), with the project's layout checks `make check-layout`, `make scan-shift` and `make latency` (record 31-route). The hand-off views and `make budgets` were last made in run 20: the timing models read every port edge as the block does at SS and FF to within 0.01 ps (record 22-views-derates). The static IR drop on the specification's own assumptions is 1.55% (VDD) and 1.58% (VSS) (record 21-ir-drop, run 20).
+Closed: the full-size RTL of every unit with all 23 macros; the bench of twelve runs over fixed draws, which passes on the RTL and on run 31's synthesized and final netlists (sign-off gatesim); the bench at 12 banks (`make bench12`) except the five figures listed; coverage and mutants, which run in CI; the Murphi protocol models (`make model`), each with must-fail variants for the rules the RTL relies on; the full pass to GDS of run 31, whose full sign-off runs, without the ECO stage and as run 31c with its Vt swaps, pass lock, design, bench, coverage, mutants, gatesim, size, structure, crossings, equiv, rtl, placement, macros, grid, parasitics, corners, sdc, constrained, exceptions, clocks, electrical, lvs, drc, routing, power and ir (record 31-signoff), with the project's layout checks `make check-layout`, `make scan-shift` and `make latency` on run 31 without the ECO stage (record 31-route). The hand-off views and `make budgets` were last made in run 20: the timing models read every port edge as the block does at SS and FF to within 0.01 ps (record 22-views-derates). The static IR drop on the specification's own assumptions is 1.55% (VDD) and 1.58% (VSS) (record 21-ir-drop, run 20).
 
 Open, each with its figure and cause in `signoff/pending` and `runs/`:
 
-- Hold on run 31's final layout, at every corner (worst -7.8 ps at FF; of the 52 endpoints at FF, 23 lie on paths from the input ports, 13 on paths from the packer's window register, 14 on other scan paths and 2 elsewhere). The ECO stage repairs it (+2.8 ps at FF without its check round) but its route leaves 62 corner-spacing markers beside the nets that it holds, and its check round, which routes them again, stopped on 15 spacing violations against clock nets under the non-default rule (record 31-route). Two starts of run 32 that repaired hold on the global routes instead were stopped there (record 32-route). `make signoff` from a clean checkout has not fitted in one session on this machine.
+- Hold at FF on run 31c: -3.2 ps on 5 paths from the input ports (`sec_rx_data[110]`, `host_tx_data[122]`, `host_tx_data[67]` twice, `scan_in[6]`). These need delay cells, which need a route. The ECO stage's own route meets hold (+2.8 ps at FF) but leaves 62 corner-spacing markers beside the nets that it holds, and its check round stopped on 15 spacing violations against clock nets under the non-default rule (record 31-route). Two starts of run 32 that repaired hold on the global routes instead were stopped there (record 32-route). `make signoff` from a clean checkout has not fitted in one session on this machine.
 - Utilization at the floorplan: 48.02% of the core for the RTL of this commit, against the floorplan check's 46 +- 2 (47.87% at commit `5ba3ff8`, before the repairs of run 31 added 107 um2 of cells). The outline is fixed at RTL freeze, so it stays. The floorplan check and `make targets` print the item as OPEN while its row `floorplan_utilization` stands in `signoff/pending`, as sign-off does with its own rows, and fail on a listed item that passes (the floorplan check also on a row that names none of its items).
 - Rates: 96-byte frames on all four streams (81.26%, host_rx); one-frame A-MSDUs, alone on sec_tx (68.12%) and on all four streams (71.10%), bound by the walker's close and the packer's two link reads of a two-cell frame; host_tx alone on short frames (99.79%), bound by the manager's two-entry transmit link queue; and at 12 banks the five figures above, whose receive side waits at the three link banks. The 96-byte figure has had four rounds of changes, and host_tx alone on short frames and sec_tx alone on one-frame A-MSDUs three attempts each, the best at 99.99% and 99.75% (records 31- and 32-rtl-rates, `runs/32-*.patch`); they change the 16-bank logic, so none is in the RTL without a layout of its own. The one-frame figure on all four streams follows sec_tx (83.98% at best). Kept rows after each quad's free-list head with a higher rank for a full splitter free queue (`runs/32-b12-alloc-rank.patch`) meet 85.27% on 96-byte frames and 80% on all four streams at 12 banks on 60- and 96-byte frames in simulation; like the others it changes the 16-bank logic and waits for a layout and a review. A change that ranks the link reads and queues the splitter's frees per quad (`runs/31-link-rank.patch`) raised 96-byte frames to 84.25% and the 12-bank 60-byte figure to 86.05%; it changes the 16-bank logic, so it needs a layout of its own, and it has not been reviewed or synthesized.
 - Review row X4: the 12-bank phase allocation's path from the receive writer to the link banks is untimed, since no 12-bank netlist is laid out.
