@@ -11,14 +11,18 @@ Block
 Aare-AMSDU is one flat ASAP7 block, ``aare_amsdu``, of 306.612 x 270.000 um,
 on one clock ``clk`` at 941 ps. It sits between host DMA on its west side
 and the encryption engine on its east side, and firmware reaches it through
-a 32-bit register port on its north side. It holds 23 SRAM macros and about
-94,000 placed cells.
+a 32-bit register port on its north side. It holds 23 SRAM macros and
+102,342 placed cells.
 
-The block is not signed off. The figures in these notes come from the final
-database of run 20 (commit ``a7ed6ee``), which is routed with the detailed
-router stopped after its first iteration, and from the analyses of that
-database named in each section. The rates in section Open items come from
-the bench on commit ``b6beeb3``. That section lists what is not met.
+The block is not signed off. Its layout is run 31c (the RTL of commit
+``10f6285``, which the current RTL equals at 16 banks, laid out by the flow
+of commit ``67b0209``), whose full sign-off run leaves only hold at FF on
+five input paths and four rates open (section Open items). The figures of
+sections Scan, Power on the workload, Bank access latency and Open items
+come from run 31c. Sections Hand-off views, Clocks, Port budgets, Pins and
+IR drop still give run 20's figures (commit ``a7ed6ee``), from views written
+on a layout whose route was stopped after its first iteration, where they
+say so.
 
 Hand-off views
 ==============
@@ -286,8 +290,9 @@ The inputs' hold slack without a driver is negative on ``sec_rx`` (-33.9 ps
 at SS, -18.8 ps at FF). The block's hold at these ports therefore rests on
 the delay of the driver that the budget assumes, and the SoC must keep at
 least that much delay between its launching register and the pin. With the
-``BUFx2`` of the budget, sign-off reads -0.05 ps at SS and -8.7 ps at FF
-(run 20, section Open items).
+``BUFx2`` of the budget, sign-off read -0.05 ps at SS and -8.7 ps at FF in
+run 20, and finds hold met at SS and -3.2 ps at FF in run 31c (section Open
+items).
 
 SRAM arcs
 ---------
@@ -475,9 +480,12 @@ in the flow's own report.
 Power on the workload
 ---------------------
 
-The power of run 20's final netlist on the workload run at TT is given
-below by group (record 21-ir-drop). The macros take the specification's
-analysis values, and their Liberty gives 68.9 mW instead.
+Sign-off reads 174.3 mW on run 31c's final netlist for the workload run at
+TT, of which 127.0 mW lie in the macros, at their Liberty and the
+specification's analysis values together, and 14.1 mW in the clock tree
+(record 31-signoff). The power of run 20's final netlist on the same run,
+with the macros at the specification's values alone, is given below by
+group (record 21-ir-drop). Their Liberty gives 68.9 mW instead.
 
 .. list-table::
    :header-rows: 1
@@ -499,7 +507,7 @@ analysis values, and their Liberty gives 68.9 mW instead.
 Scan
 ====
 
-All 17,246 flops are scan flops on 12 chains, chain i from ``scan_in[i]`` to
+All 18,780 flops are scan flops on 12 chains, chain i from ``scan_in[i]`` to
 ``scan_out[i]``. Shift runs at 100 MHz or slower with ``scan_en`` and
 ``test_mode`` at 1. ``scan_en`` opens every clock gate and selects the scan
 input of every flop, and ``test_mode`` hands the internal reset to ``rst_n``.
@@ -510,9 +518,10 @@ runs at that period or is stopped. The scan ports stand on
 the north edge over the west column, beside ``rst_n`` (section Pin edges),
 and their budgets are those of section Budgets.
 
-The SDFH scan flops have an inverting output only, so some chains invert.
-The chains of run 20 are given below, from the scan shift simulation of its
-final netlist (``make scan-shift``).
+The SDFH scan flops have an inverting output only, so a chain of an odd
+number of flops inverts. The chains of run 31 are given below, from the
+scan shift simulation of its final netlist (``make scan-shift``); run 31c
+only swaps the Vt of some cells.
 
 .. list-table::
    :header-rows: 1
@@ -521,11 +530,8 @@ final netlist (``make scan-shift``).
    * - Chains
      - Flops
      - ``scan_out`` shows ``scan_in``
-   * - 0 and 1
-     - 1,438
-     - as shifted in
-   * - 2 to 11
-     - 1,437
+   * - 0 to 11
+     - 1,565
      - inverted
 
 SRAM models
@@ -566,7 +572,8 @@ conflict. ``scripts/bank_latency.py`` measures this on the final netlist.
 It drives one 256-byte MSDU on ``host_tx`` and one MPDU on ``sec_rx`` at the
 ports, which the packer and the splitter read from all 16 banks, and times
 each read from its request register to the read tree's port register. Run
-20's final netlist gave the result below (``runs/bank_latency.csv``).
+31's final netlist gave the result below (``make latency``), as run 20's
+did (``runs/bank_latency.csv``).
 
 .. list-table::
    :header-rows: 1
@@ -588,13 +595,13 @@ Open items
 ==========
 
 The block is not signed off. The misses below stand in the project's
-pending list, each with its figure and the run that gave it. Every view of
-run 20 carries the layout and timing misses. In particular the GDS of run
-20 holds the detailed router's open violations and is neither DRC nor LVS
-clean. Setup and hold on paths through an SRAM macro rest on its
-typical-only view and are estimates (section SRAM models). The rates are
-those of the current RTL, and run 20's netlist holds the RTL from before
-run 21, whose rates the last column also gives.
+pending list, each with its figure and cause, from the full sign-off run of
+run 31c (record 31-signoff) and the bench of the current RTL. Every other
+sign-off group passes: gatesim, the final netlist against the current RTL,
+DRC on 168 of the die's 837 windows, LVS, routing, clocks, electrical,
+power and IR drop among them. Setup and hold on paths through an SRAM
+macro rest on its typical-only view and are estimates (section SRAM
+models).
 
 .. list-table::
    :header-rows: 1
@@ -602,53 +609,33 @@ run 21, whose rates the last column also gives.
 
    * - Item
      - Figure
-     - Run
-   * - Detailed routing
-     - Router stopped after iteration 0 with 62,421 violations (30,980 by
-       sign-off's count), 4,957 shorts. Sign-off's routing check fails 36
-       of 40 items, the largest being 11,964 M2 end-of-line keep-outs,
-       2,830 M2 shorts and 2,063 M4 end-of-line keep-outs.
-     - 20
-   * - DRC
-     - 18 of 21 deck items fail, with 1,756 markers on 168 of 837 windows
-       (514 M4 spacing, 438 V4 spacing, 297 M4 bends)
-     - 20
-   * - LVS
-     - 1,988 shorts, ``VDD`` to ``VSS`` among them
-     - 20
-   * - Setup
-     - -43.8 ps at SS on 86 endpoints (-1.0 ns in all), the worst from the
-       packer's fill count to its emit-beat registers. The ECO stage is off
-       while the route stops after iteration 0.
-     - 20
-   * - Hold
-     - -8.7 ps at FF on 87 endpoints, -1.7 ps at TT, -0.05 ps at SS (one
-       input). The worst is a bank write-data register's scan input, then
-       the splitter's skid registers.
-     - 20
-   * - Clock slew
-     - 64.9 ps against 60 ps at TT on 11 of 17,246 register clock pins
-       (bank 10 write-data registers)
-     - 20
-   * - Slew
-     - 295 pins at SS (worst 544 ps against 320 ps), 154 at TT, 157 at FF.
-       The global route stage of run 20 repaired setup only.
-     - 20
-   * - Rate of each stream alone
-     - 99.83% against 100% (``host_rx``, lowest of draws 1 to 4).
-       ``host_rx`` alone loses up to six single cycles in 3,100, and
-       ``host_tx`` one or two.
-     - Bench run ``alone``, commit ``b6beeb3``. Run 20's RTL gave 99.73%
-       on ``sec_tx`` and 83.51% on ``host_tx`` two-cell frames (records
-       21-rtl-timing and 21-rtl-rates).
-   * - Rate of ``sec_rx`` alone on five-beat MPDUs
-     - 83.51% against 100% on single-subframe MPDUs of 65, 72 and 80 bytes
-       with ``host_rx`` always ready, one idle cycle in each MPDU. MPDUs of
-       60 and 128 bytes pass at 100%.
-     - Bench run ``alone``, commit ``b6beeb3``
-   * - Rate of all four streams on 96-byte frames
-     - 78.30% on ``sec_tx`` against 85%, lowest of draws 1 to 32. The
-       descriptor FIFO to the packer is full in most cycles, so the packer
-       and the buffer's read service set the rate.
-     - Bench run ``stress``, commit ``b6beeb3``. Run 20's RTL gave 46.47%
-       on 60-byte and 71.9% on 96-byte frames (record 21-rtl-rates).
+     - Source
+   * - Hold at FF
+     - -3.2 ps in both modes on five paths from the input ports
+       (``sec_rx_data[110]``, ``host_tx_data[122]``, ``host_tx_data[67]``
+       to two registers, ``scan_in[6]``), with the budget's ``BUFx2``
+       driving each input. TT and SS pass (+3.3 and +5.5 ps), and setup
+       passes at every corner (+8.0 ps at SS).
+     - Run 31c
+   * - 96-byte frames on all four streams
+     - 81.26% against 85%, ``host_rx`` lowest
+     - Bench run ``stress``
+   * - One-frame A-MSDUs on all four streams
+     - 71.10% against 85%, ``sec_tx`` lowest
+     - Bench run ``stress``
+   * - ``sec_tx`` alone on one-frame A-MSDUs
+     - 68.12% against 100% on A-MSDUs of 4 to 6 beats; 100% from 8 beats
+     - Bench run ``alone``
+   * - ``host_tx`` alone on 49 to 200-byte frames
+     - 99.79% against 100%
+     - Bench run ``alone``
+   * - 12 banks
+     - 76.90% on 60-byte, 60.71% on 96-byte frames and 46.85% on one-frame
+       A-MSDUs against 80%; alone 67.84% on one-frame A-MSDUs and 99.49% for
+       ``host_tx`` on short frames against 100%. The block is laid out at
+       16 banks only.
+     - ``make bench12``
+   * - Utilization
+     - 48.02% of the core at the floorplan against the project's 46 +- 2,
+       under the outline fixed at RTL freeze
+     - Floorplan check
