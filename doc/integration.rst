@@ -448,7 +448,9 @@ IR drop
 The block's static drop is read from its own M9 pins, taken as ideal
 sources along their whole length. On the specification's assumptions
 (TT, 0.70 V, the macros at 3.0, 2.0 and 1.2 mW, the logic from the workload
-run), run 20's database drops as below (record 21-ir-drop).
+run), run 31c's database drops as below (``make ir`` with sign-off's
+workload activity, record 31-signoff). Run 20's read 1.55% and 1.58% at
+TT (record 21-ir-drop).
 
 .. list-table::
    :header-rows: 1
@@ -459,23 +461,24 @@ run), run 20's database drops as below (record 21-ir-drop).
      - ``VSS``
      - Limit
    * - TT, 0.70 V
-     - 1.55% (10.8 mV)
-     - 1.58% (11.0 mV)
+     - 1.22% (8.5 mV)
+     - 1.31% (9.2 mV)
      - 3% (21 mV)
    * - SS, 0.63 V
-     - 1.58% (10.0 mV)
-     - 1.62% (10.2 mV)
+     - 1.28% (8.1 mV)
+     - 1.39% (8.8 mV)
      - 3% (18.9 mV)
 
-The block's share of the SoC's drop is therefore about 1.6% on each rail
-at the worst spot, in the central channel below the north bank row. The
-SoC's own drop up to the M9 pins adds to it, so a 3% limit on the whole
-path leaves the SoC's grid about 1.4% (3% less 1.62% on ``VSS`` at SS).
+The block's share of the SoC's drop is therefore about 1.4% on each rail
+at the worst spot. The SoC's own drop up to the M9 pins adds to it, so a
+3% limit on the whole path leaves the SoC's grid about 1.6% (3% less 1.39%
+on ``VSS`` at SS). With the macros at their Liberty and the specification's
+values together, sign-off reads 2.50% (17.5 mV).
 
 The SoC must feed every strap along its length, because an M9 strap fed at
 one end alone has about 59 ohm from end to end. With the tool's default
-activity in place of the workload, the drop reads 3.21% and 3.66% at SS, as
-in the flow's own report.
+activity in place of the workload, run 20's drop read 3.21% and 3.66% at
+SS, as in the flow's own report.
 
 Power on the workload
 ---------------------
@@ -483,7 +486,9 @@ Power on the workload
 Sign-off reads 174.3 mW on run 31c's final netlist for the workload run at
 TT, of which 127.0 mW lie in the macros, at their Liberty and the
 specification's analysis values together, and 14.1 mW in the clock tree
-(record 31-signoff). The power of run 20's final netlist on the same run,
+(record 31-signoff). With the macros at the specification's values alone,
+``make ir`` reads 105.2 mW, 58.0 mW of it in the macros. The power of run
+20's final netlist on the same run,
 with the macros at the specification's values alone, is given below by
 group (record 21-ir-drop). Their Liberty gives 68.9 mW instead.
 
