@@ -103,6 +103,11 @@ nothing left under them. With those rows removed and the FF row renewed,
      - 174.4 mW, 2.50%
      - 174.3 mW, 2.50%
 
+``make ir`` on run 31c, with the activity of the sign-off run, the macros
+at the specification's values and the SS extraction of ``make views``, read
+1.22% (VDD) and 1.31% (VSS) at TT, with 105.2 mW in all, and 1.28% and
+1.39% at SS.
+
 ``runs/signoff.csv`` holds run 31c's figures, and ``runs/route-31c.png`` is
 its layout picture, whose wires are run 31's.
 
