@@ -19,19 +19,18 @@ The block is not signed off. Its layout is run 31c (the RTL of commit
 of commit ``67b0209``), whose full sign-off run leaves only hold at FF on
 five input paths and four rates open (section Open items). The figures of
 sections Scan, Power on the workload, Bank access latency and Open items
-come from run 31c. Sections Hand-off views, Clocks, Port budgets, Pins and
-IR drop still give run 20's figures (commit ``a7ed6ee``), from views written
-on a layout whose route was stopped after its first iteration, where they
-say so.
+come from run 31c, as do the views and the figures of sections Clocks,
+Port budgets, Pins and IR drop. Figures that still come from run 20 (commit
+``a7ed6ee``) say so.
 
 Hand-off views
 ==============
 
 ``make views`` writes the hand-off views from the final database into
 ``build/views``. Each file and the check that holds it are listed below.
-The views of run 20 were written and checked on its final database (record
-21-handoff-views), and its timing models were written again with the
-block's derates (record 22-views-derates).
+The views of run 31c were written and checked on its final database
+(record 31-signoff), with the block's derates in the timing models (record
+22-views-derates).
 
 .. list-table::
    :header-rows: 1
@@ -79,7 +78,7 @@ the block instance's own derate to 1.0 (``set_timing_derate -early 1.0
 in their output arcs. One Liberty arc gives an output one delay for setup
 and hold alike, so the late model gives each output its latest arrival and
 the early model its earliest. Read alone for both, the late model reads
-the output hold up to 104.6 ps better than the block at SS.
+the output hold up to 104.6 ps better than the block at SS in run 20.
 
 The arcs carry the block's own on-chip variation, the SDC's 5% early and
 late on cells and nets (no port arc passes an SRAM macro, section SRAM
@@ -91,7 +90,7 @@ that each port reaches, output arcs are moved to the block's arrival at
 the SDC's 4 fF load, and the clock tree arcs are scaled by the derates. An
 SoC that also applies its own 5% to the instance counts the variation
 twice, which makes the outputs read 22.6 to 43.6 ps worse than the block
-at SS and 13.6 to 25.3 ps worse at FF (record 22-views-derates).
+at SS and 13.6 to 25.3 ps worse at FF in run 20 (record 22-views-derates).
 
 Each corner's models are written in an OpenROAD session that holds only
 its own corner, because with several corners loaded every model takes the
@@ -128,7 +127,7 @@ Its two modes are given below.
 
 The block's clock tree starts at the ``clk`` pin, and its latency is part
 of every arc of the models. The models give the latency from the pin to the
-registers as below (run 20, ``min_clock_tree_path`` and
+registers as below (run 31c, ``min_clock_tree_path`` and
 ``max_clock_tree_path``, rising edge), with the early derate on the
 shortest and the late derate on the longest.
 
@@ -141,13 +140,13 @@ shortest and the late derate on the longest.
      - Longest (ps)
      - ``clk`` pin capacitance (fF)
    * - SS
-     - 313.3
-     - 496.9
-     - 11.69
+     - 257.0
+     - 423.1
+     - 4.27
    * - FF
-     - 200.3
-     - 305.8
-     - 12.19
+     - 163.2
+     - 273.4
+     - 4.73
 
 The SoC times the models with the clock propagated. With an ideal clock,
 OpenSTA takes the block's latency off the arcs again, and every port reads
@@ -211,7 +210,7 @@ input and 4 fF on each output.
      - Test controller and reset source
 
 The SDC of each mode names the register clock pin that the budgets count
-from. In run 20 the models place that arrival as below, after the ``clk``
+from. In run 31c the models place that arrival as below, after the ``clk``
 pin. An SoC that times the models adds these figures to the budgets, as the
 late arrival for ``-max`` delays and the early one for ``-min`` delays.
 
@@ -224,13 +223,13 @@ late arrival for ``-max`` delays and the early one for ``-min`` delays.
      - Early (ps)
      - Register
    * - SS
-     - 444.2
-     - 384.6
-     - bank 8 write data
+     - 387.0
+     - 332.9
+     - transmit writer request data
    * - FF
-     - 274.4
-     - 240.6
-     - packer data slot 7
+     - 241.4
+     - 209.5
+     - splitter sideband entry
 
 Slack at the ports
 ------------------
@@ -242,9 +241,9 @@ same port at that corner. It compares a rising and a falling edge at each
 port, and fails where a model reads more than 0.02 ps better than the
 block, which is the rounding of the two slack tables. Both are taken
 without a driving cell, as the models are written. The worst slack of the
-stream ports, the register inputs and the scan outputs in run 20 is given
-below, in ps. The models of commit ``facb0e8`` read the same on every
-port edge to within 0.01 ps (record 22-views-derates).
+stream ports, the register inputs and the scan outputs in run 31c is given
+below, in ps. Its models read the same as the block on every port edge to
+within 0.01 ps at both corners, as run 20's did (record 22-views-derates).
 
 .. list-table::
    :header-rows: 1
@@ -256,39 +255,40 @@ port edge to within 0.01 ps (record 22-views-derates).
      - Setup FF
      - Hold FF
    * - ``host_tx`` in
-     - 75.4
-     - 12.8
-     - 206.2
-     - -3.0
+     - 86.5
+     - -11.8
+     - 221.4
+     - -15.3
    * - ``host_rx`` out
-     - 30.5
-     - 89.9
-     - 184.8
-     - 42.2
+     - 45.1
+     - 25.0
+     - 184.5
+     - 9.8
    * - ``sec_rx`` in
-     - 149.0
-     - -33.9
-     - 317.6
-     - -18.8
+     - 67.4
+     - -26.4
+     - 285.0
+     - -19.0
    * - ``sec_tx`` out
-     - 290.1
-     - 60.3
-     - 411.7
-     - 23.7
+     - 100.9
+     - 59.6
+     - 304.8
+     - 22.8
    * - ``reg`` in
-     - 76.0
-     - 15.9
-     - 251.8
-     - -6.3
+     - 52.4
+     - 6.8
+     - 244.2
+     - -5.2
    * - ``scan_out``
-     - 14.3
-     - 148.7
-     - 209.5
-     - 81.9
+     - 97.0
+     - 114.8
+     - 233.9
+     - 59.1
 
-The inputs' hold slack without a driver is negative on ``sec_rx`` (-33.9 ps
-at SS, -18.8 ps at FF). The block's hold at these ports therefore rests on
-the delay of the driver that the budget assumes, and the SoC must keep at
+The inputs' hold slack without a driver is negative on ``sec_rx`` (-26.4 ps
+at SS, -19.0 ps at FF), on ``host_tx`` (-11.8 and -15.3 ps) and on the
+register inputs at FF (-5.2 ps). The block's hold at these ports therefore
+rests on the delay of the driver that the budget assumes, and the SoC must keep at
 least that much delay between its launching register and the pin. With the
 ``BUFx2`` of the budget, sign-off read -0.05 ps at SS and -8.7 ps at FF in
 run 20, and finds hold met at SS and -3.2 ps at FF in run 31c (section Open
@@ -310,9 +310,10 @@ Pin edges
 ---------
 
 Pins follow the data flow, so that each stream enters beside the logic that
-takes it. The pins of run 20 lie along the edges as below, with positions
-of the pin centre from the die's lower left corner along the edge. Within
-each group the bits are interleaved as the pin placer left them.
+takes it. The pins of run 31c lie along the edges as below, with positions
+of the pin centre from the die's lower left corner along the edge. The pin
+placer interleaves the two streams of an edge where their regions overlap,
+so the order on the edge of one group has gaps.
 
 .. list-table::
    :header-rows: 1
@@ -325,22 +326,22 @@ each group the bits are interleaved as the pin placer left them.
      - Position (um)
      - Layer
    * - West
-     - ``host_rx_*``
-     - 205
-     - 1 to 205
-     - y = 124.140 to 147.948
-     - M4
-   * - West
      - ``host_tx_*``
      - 205
-     - 206 to 410
-     - y = 174.636 to 269.196
+     - 1 to 410
+     - y = 95.052 to 269.196
+     - M4
+   * - West
+     - ``host_rx_*``
+     - 205
+     - 98 to 362
+     - y = 122.124 to 180.684
      - M4
    * - North
      - ``rst_n``, ``scan_*``, ``test_mode``
      - 27
      - 1 to 27
-     - x = 42.636 to 45.132
+     - x = 34.572 to 37.068
      - M5
    * - North
      - ``clk``
@@ -352,19 +353,19 @@ each group the bits are interleaved as the pin placer left them.
      - ``reg_*``
      - 79
      - 29 to 107
-     - x = 252.972 to 305.580
+     - x = 260.940 to 305.580
      - M5
    * - East
      - ``sec_tx_*``
      - 205
-     - 1 to 205
-     - y = 86.028 to 149.388
+     - 1 to 306
+     - y = 70.956 to 164.940
      - M4
    * - East
      - ``sec_rx_*``
      - 205
-     - 206 to 410
-     - y = 159.948 to 200.460
+     - 101 to 410
+     - y = 122.700 to 212.076
      - M4
    * - South
      - None
@@ -379,7 +380,7 @@ Pin order file
 ``aare_amsdu_pins.csv`` holds one row for each of the 927 signal pins,
 sorted by edge in the order west, north, east and south, and along each edge
 from its lower or left end. Lines that start with ``#`` are comments, which
-name the generator and the run. Run 20's file is kept as
+name the generator and the run. Run 31c's file is kept as
 ``runs/aare_amsdu_pins.csv``. The columns are listed below.
 
 .. list-table::

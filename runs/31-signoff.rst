@@ -108,6 +108,17 @@ at the specification's values and the SS extraction of ``make views``, read
 1.22% (VDD) and 1.31% (VSS) at TT, with 105.2 mW in all, and 1.28% and
 1.39% at SS.
 
+``make views`` on run 31c wrote the hand-off views in 25 minutes: the
+abstract check and the GDS check passed, and the bank latency simulation
+of the handed-off netlist read 5 cycles on all 16 banks and both read
+ports. ``make budgets`` then passed at both corners::
+
+    PASS budgets ss: 3500 port edges on aare_amsdu_ss_late.lib and _early.lib at most 0.02 ps better than on the block
+    PASS budgets ff: 3500 port edges on aare_amsdu_ff_late.lib and _early.lib at most 0.02 ps better than on the block
+
+``runs/aare_amsdu_pins.csv`` and ``runs/bank_latency.csv`` are run 31c's,
+as the views wrote them with ``RUN=31c``.
+
 ``runs/signoff.csv`` holds run 31c's figures, and ``runs/route-31c.png`` is
 its layout picture, whose wires are run 31's.
 
@@ -117,6 +128,5 @@ Not run
 ``make targets`` read utilization as OPEN and the other floorplan items as
 passing, but failed both clock items, since the report of a run on a
 build folder outside the checkout lists no database among its inputs, so
-the script could not tie it to the layout. ``make budgets`` and the hand-off
-views did not run on this layout, so ``doc/integration.rst`` still gives
-run 20's view figures.
+the script could not tie it to the layout. The hand-off views were not
+written from run 31 without the ECO stage.

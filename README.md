@@ -30,13 +30,13 @@ Each figure names the run or commit that gave it; `runs/runs.rst` lists every ru
 | Throughput, each stream alone | 100% | 100.00% (rate_alone_min_pct, rate_alone_5beat_pct, rate_alone_sec_rx_5beat_pct, rate_alone_sec_rx_short_pct); sec_tx on one-frame A-MSDUs of 4 to 6 beats 68.12% (rate_alone_sec_tx_1subframe_pct); host_tx on 49 to 200-byte frames 99.79% (rate_alone_host_tx_short_pct); the last two open | bench run alone |
 | Throughput, frames of four beats or more on all four streams | at least 85% | 89.90% on 60-byte, 81.26% on 96-byte and 96.93% on 128-byte frames, 71.10% on one-frame A-MSDUs of 49 to 110 bytes; 96-byte and one-frame open | bench run stress |
 | Throughput at 12 banks | at least 80% on all four streams, 100% for each stream alone | 97.73% on the workload; 76.90%, 60.71% and 85.17% on 60, 96 and 128-byte frames and 46.85% on one-frame A-MSDUs; alone 100.00% (sec_rx on short single-subframe MPDUs among them) except sec_tx on one-frame A-MSDUs (67.84%) and host_tx on short frames (99.49%); five figures open | `make bench12` (commit 00ff3bb) |
-| Bank access latency | at most 5 cycles, equal for all 16 banks | 5 cycles on every bank and both read ports, on run 31's final netlist and the RTL (`make latency`); runs/bank_latency.csv holds run 20's table | runs/31-route |
+| Bank access latency | at most 5 cycles, equal for all 16 banks | 5 cycles on every bank and both read ports, on run 31c's handed-off netlist and the RTL | runs/bank_latency.csv (run 31c) |
 | Line and branch coverage | 90% | passes (3 of 3 items) | signoff coverage (commit 3bd9992) |
 | Mutants | 26 of 30, and 14 of 20 in control | passes (2 of 2 items), 29 of 30 and 20 of 20, with one survivor, the walker's `close_valid` reset value, proved equivalent (`make mutant-proof`) | signoff mutants (commit 3bd9992) |
 
 ## Status
 
-Closed: the full-size RTL of every unit with all 23 macros; the bench of twelve runs over fixed draws, which passes on the RTL and on run 31's synthesized and final netlists (sign-off gatesim); the bench at 12 banks (`make bench12`) except the five figures listed; coverage and mutants, which run in CI; the Murphi protocol models (`make model`), each with must-fail variants for the rules the RTL relies on; the full pass to GDS of run 31, whose full sign-off runs, without the ECO stage and as run 31c with its Vt swaps, pass lock, design, bench, coverage, mutants, gatesim, size, structure, crossings, equiv, rtl, placement, macros, grid, parasitics, corners, sdc, constrained, exceptions, clocks, electrical, lvs, drc, routing, power and ir (record 31-signoff), with the project's layout checks `make check-layout`, `make scan-shift` and `make latency` on run 31 without the ECO stage (record 31-route). The hand-off views and `make budgets` were last made in run 20: the timing models read every port edge as the block does at SS and FF to within 0.01 ps (record 22-views-derates). The static IR drop on the specification's own assumptions is 1.22% (VDD) and 1.31% (VSS) at TT on run 31c (`make ir`).
+Closed: the full-size RTL of every unit with all 23 macros; the bench of twelve runs over fixed draws, which passes on the RTL and on run 31's synthesized and final netlists (sign-off gatesim); the bench at 12 banks (`make bench12`) except the five figures listed; coverage and mutants, which run in CI; the Murphi protocol models (`make model`), each with must-fail variants for the rules the RTL relies on; the full pass to GDS of run 31, whose full sign-off runs, without the ECO stage and as run 31c with its Vt swaps, pass lock, design, bench, coverage, mutants, gatesim, size, structure, crossings, equiv, rtl, placement, macros, grid, parasitics, corners, sdc, constrained, exceptions, clocks, electrical, lvs, drc, routing, power and ir (record 31-signoff), with the project's layout checks `make check-layout`, `make scan-shift` and `make latency` on run 31 without the ECO stage (record 31-route). The hand-off views of run 31c pass their abstract and GDS checks, and its timing models read every port edge as the block does at SS and FF to within 0.01 ps (`make budgets`, record 31-signoff). The static IR drop on the specification's own assumptions is 1.22% (VDD) and 1.31% (VSS) at TT on run 31c (`make ir`).
 
 Open, each with its figure and cause in `signoff/pending` and `runs/`:
 
@@ -50,7 +50,6 @@ Open, each with its figure and cause in `signoff/pending` and `runs/`:
 - The close's merge compare (review row T2) has no bench test that fails without it; the protocol model covers it.
 - The four-state simulation runs in Icarus on Verilog that Yosys elaborates from the RTL, because Icarus 13 rejects the variable indices into packed arrays of the buffer manager.
 - Sign-off's DRC ran on 168 of the die's 837 windows (its default draw) in run 31, a fifth of the die.
-- The hand-off views, `make budgets` and `doc/integration.rst` still give run 20's figures; no views were written from run 31's layout without the ECO stage.
 - CI on commit `a64df1d` failed at the floorplan check's utilization item after 1,091 s, before that item was listed. The rehearsal of commit `aa73a90` (clean clone, empty HOME, other jobs on the machine) passed in 20.3 minutes, just over the 20-minute aim.
 
 ## Use
