@@ -108,7 +108,7 @@ at the specification's values and the SS extraction of ``make views``, read
 1.22% (VDD) and 1.31% (VSS) at TT, with 105.2 mW in all, and 1.28% and
 1.39% at SS.
 
-``make views`` on run 31c wrote the hand-off views in 25 minutes: the
+``make views`` on run 31c wrote the hand-off views in 27 minutes: the
 abstract check and the GDS check passed, and the bank latency simulation
 of the handed-off netlist read 5 cycles on all 16 banks and both read
 ports. ``make budgets`` then passed at both corners::
