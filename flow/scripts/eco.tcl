@@ -86,25 +86,20 @@ report_eco_timing swaps
 set trunk_pins [llength [trunk_sinks]]
 set slew_pins  [llength [slew_violators]]
 utl::info FLW 831 "Vt swaps for hold: $vt_swaps; clock pins on trunks: $trunk_pins; pins over their slew limit: $slew_pins"
-if {[sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= $::env(AARE_ECO_ROUTED_HOLD_MARGIN) * 1e-12
-    && !$trunk_pins && !$slew_pins} {
-  utl::info FLW 832 "Vt swaps alone meet timing, so the stage routes nothing"
-  write_db $results/5_route_eco.odb
-  write_sdc -no_timestamp $results/5_route_eco.sdc
-  report_check_types -max_slew -max_capacitance -max_fanout -violators
-  set out [open $results/5_route_eco_status.txt w]
-  puts $out done
-  close $out
-  exit
-}
-
 # Without a route the swaps alone are the result, met or not, so that the
 # route stays the router's own (record 31-route: the ECO's route left 62
 # spacing markers beside the nets that it held)
-if {!$::env(AARE_ECO_ROUTE)} {
-  utl::warn FLW 833 [format "AARE_ECO_ROUTE is 0, so the stage keeps its Vt swaps alone: setup %s ps, hold %s ps, %d hold endpoints" \
-    [sta::format_time [sta::worst_slack_cmd max] 1] [sta::format_time [sta::worst_slack_cmd min] 1] \
-    [sta::endpoint_violation_count min]]
+set met [expr {[sta::worst_slack_cmd max] >= 0
+               && [sta::worst_slack_cmd min] >= $::env(AARE_ECO_ROUTED_HOLD_MARGIN) * 1e-12
+               && !$trunk_pins && !$slew_pins}]
+if {$met || !$::env(AARE_ECO_ROUTE)} {
+  if {$met} {
+    utl::info FLW 832 "Vt swaps alone meet timing, so the stage routes nothing"
+  } else {
+    utl::warn FLW 833 [format "AARE_ECO_ROUTE is 0, so the stage keeps its Vt swaps alone: setup %s ps, hold %s ps, %d hold endpoints" \
+      [sta::format_time [sta::worst_slack_cmd max] 1] [sta::format_time [sta::worst_slack_cmd min] 1] \
+      [sta::endpoint_violation_count min]]
+  }
   write_db $results/5_route_eco.odb
   write_sdc -no_timestamp $results/5_route_eco.sdc
   report_check_types -max_slew -max_capacitance -max_fanout -violators
