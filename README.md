@@ -12,7 +12,7 @@ The RTL is frozen at commit `3ca516d`, with the outline of the specification (se
 
 ## Targets and results
 
-Each figure names the run or commit that gave it; `runs/runs.rst` lists every run with its commit. The bench figures come from `signoff run --only lock,design,bench,coverage,mutants` on commit `00ff3bb`, and each rate is the lowest over fixed draws (specification, section Verification). The 12-bank figures come from `make bench12` on commit `00ff3bb`. The layout figures come from run 31's final layout without the ECO stage, read by sign-off's slack, clocks, electrical, lvs and routing groups, unless another run is named.
+Each figure names the run or commit that gave it; `runs/runs.rst` lists every run with its commit. The bench and layout figures come from the full sign-off run on run 31c from commit `67b0209` (record 31-signoff), whose bench and RTL are those of this commit, unless another run is named; each rate is the lowest over fixed draws (specification, section Verification) and equals the figure of commit `00ff3bb`. The 12-bank figures come from `make bench12` on commit `00ff3bb`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -25,14 +25,14 @@ Each figure names the run or commit that gave it; `runs/runs.rst` lists every ru
 | Scan | 12 balanced chains, shift at 100 MHz | 12 chains of 1,565 flops in run 31's layout (`make check-layout`), a pattern shifted through each chain on its final netlist (`make scan-shift`); `scan_en` is timed against its 2.0 ns budget in the shift mode, where setup has 3.99 ns or more at every corner | runs/31-route |
 | Routing | M1 to M7, reserved M7 tracks free | no violation by the router's count and no marker by sign-off's routing check (which holds nets under the clock rule to the LEF's spacing); drc (168 of 837 windows), lvs, electrical and every clock item pass; reserved M7 tracks free (`make check-layout`) | runs/31-signoff |
 | IR drop | within 3% | 1.22% (VDD) and 1.31% (VSS) at TT, 1.28% and 1.39% at SS, on the specification's macro powers and the workload (`make ir` on run 31c); sign-off reads 2.50% (17.5 mV) with the Liberty's macro power added | runs/31-signoff |
-| Power | \- | 174.4 mW on the workload run at TT in run 31 (sign-off, 127.0 mW of it in the macros at their Liberty and the specification's values together); 100.8 mW with the specification's macro powers alone in run 20 | runs/31-signoff, runs/21-ir-drop |
+| Power | \- | 174.3 mW on the workload run at TT in run 31c (sign-off, 127.0 mW of it in the macros at their Liberty and the specification's values together); 100.8 mW with the specification's macro powers alone in run 20 | runs/31-signoff, runs/21-ir-drop |
 | Throughput, all four streams | at least 85% | 99.22% (rate_all_min_pct) | bench run workload |
 | Throughput, each stream alone | 100% | 100.00% (rate_alone_min_pct, rate_alone_5beat_pct, rate_alone_sec_rx_5beat_pct, rate_alone_sec_rx_short_pct); sec_tx on one-frame A-MSDUs of 4 to 6 beats 68.12% (rate_alone_sec_tx_1subframe_pct); host_tx on 49 to 200-byte frames 99.79% (rate_alone_host_tx_short_pct); the last two open | bench run alone |
 | Throughput, frames of four beats or more on all four streams | at least 85% | 89.90% on 60-byte, 81.26% on 96-byte and 96.93% on 128-byte frames, 71.10% on one-frame A-MSDUs of 49 to 110 bytes; 96-byte and one-frame open | bench run stress |
 | Throughput at 12 banks | at least 80% on all four streams, 100% for each stream alone | 97.73% on the workload; 76.90%, 60.71% and 85.17% on 60, 96 and 128-byte frames and 46.85% on one-frame A-MSDUs; alone 100.00% (sec_rx on short single-subframe MPDUs among them) except sec_tx on one-frame A-MSDUs (67.84%) and host_tx on short frames (99.49%); five figures open | `make bench12` (commit 00ff3bb) |
 | Bank access latency | at most 5 cycles, equal for all 16 banks | 5 cycles on every bank and both read ports, on run 31c's handed-off netlist and the RTL | runs/bank_latency.csv (run 31c) |
-| Line and branch coverage | 90% | passes (3 of 3 items) | signoff coverage (commit 3bd9992) |
-| Mutants | 26 of 30, and 14 of 20 in control | passes (2 of 2 items), 29 of 30 and 20 of 20, with one survivor, the walker's `close_valid` reset value, proved equivalent (`make mutant-proof`) | signoff mutants (commit 3bd9992) |
+| Line and branch coverage | 90% | passes (3 of 3 items) | signoff coverage (run 31c, commit 67b0209) |
+| Mutants | 26 of 30, and 14 of 20 in control | passes (2 of 2 items), 29 of 30 and 20 of 20, with one survivor, the walker's `close_valid` reset value, proved equivalent (`make mutant-proof`) | signoff mutants (run 31c, commit 67b0209) |
 
 ## Status
 
