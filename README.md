@@ -74,7 +74,7 @@ Open, each with its figure and cause in `signoff/pending` and `runs/`:
 | `make picture` | the routed layout picture, scaled from the flow's final report to `build/route.png` |
 | `make docs` | builds the documents and fails on any warning |
 
-`build/` is not part of the repository; every result is rebuilt from the committed files.
+`build/` is not part of the repository; every result is rebuilt from the committed files. Run 31c is rebuilt from a checkout of commit `10f6285` with the `flow` folder of commit `67b0209`. `make` on this commit synthesizes this commit's RTL, which gave run 32's netlist (record 32-route). The ECO stage keeps its Vt swaps and routes nothing while `AARE_ECO_ROUTE` is 0.
 
 The SDC sets no slew limit on clock paths, so the project has no clock slew script of its own. Sign-off's clocks check measures clock slew at every register clock pin against its own 60 ps limit, and failed it on 11 pins in run 20. On run 27's routed layout it passes (record 27-route), on run 28's it fails on one pin at TT (record 28-grt), and on run 29's layout after the ECO stage, which moves that pin off its trunk net, every clock item passes (record 29-clean-build).
 
