@@ -865,7 +865,14 @@ adds check rounds to the ECO stage that read the released layout with the
 router's checker and its own extraction (record 30-eco-check). Run 31
 builds the RTL of record 31-rtl-fixes with the SRAM check derate and
 ``scan_en`` timed, from an empty build folder, to global route with no
-overflow at -7.9 ps (record 31-grt).
+overflow at -7.9 ps (record 31-grt), and routes it with no violation; its
+ECO stage's route left spacing markers, so the final layout was made
+without it (record 31-route). Run 31c keeps the ECO stage's Vt swaps
+without a route, and the full sign-off runs on both layouts leave only
+hold and four rates open (record 31-signoff). Run 32 builds the current
+RTL and was stopped twice at global route (record 32-route). Records
+31-rtl-rates and 32-rtl-rates hold the rate attempts that are not in the
+RTL.
 
 Checks
 ======
