@@ -12,11 +12,11 @@ The RTL is frozen at commit `3ca516d`, with the outline of the specification (se
 
 ## Targets and results
 
-Each figure names the run or commit that gave it; `runs/runs.rst` lists every run with its commit. The bench and layout figures come from the full sign-off run on run 31c from commit `67b0209` (record 31-signoff), whose bench and RTL are those of this commit, unless another run is named; each rate is the lowest over fixed draws (specification, section Verification) and equals the figure of commit `00ff3bb`. The 12-bank figures come from `make bench12` on commit `00ff3bb`.
+Each figure names the run or commit that gave it; `runs/runs.rst` lists every run with its commit. The bench and layout figures come from the full sign-off run on run 31c from commit `67b0209` (record 31-signoff, log excerpt `runs/31c-signoff.txt`), whose bench and RTL are those of this commit, unless another run is named; each rate is the lowest over fixed draws (specification, section Verification) and equals the figure of commit `00ff3bb`. The 12-bank figures come from `make bench12` on commit `00ff3bb`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock | 941 ps at SS 0.63 V 100 C, 5% OCV, 30 ps setup uncertainty, 10% on the SRAM arcs and checks | +8.0 ps at SS, +0.127 ns at TT, +0.176 ns at FF in the functional mode; the shift mode 3.99 ns or more | runs/31-signoff |
+| Clock | 941 ps at SS 0.63 V 100 C, 5% OCV, 30 ps setup uncertainty, 10% on the SRAM arcs and checks | +8.0 ps at SS, +0.127 ns at TT, +0.176 ns at FF in the functional mode; the shift mode 3.99 ns or more | runs/31-signoff (run 31c) |
 | Hold | closed at SS and FF, 8 ps uncertainty | -3.2 ps at FF on 5 paths from the input ports, +3.3 ps at TT, +5.5 ps at SS, in both modes; open at FF. Without the ECO stage -7.8 ps at FF (52 endpoints); with its route +2.8 ps at FF but 62 routing markers | runs/31-signoff, runs/31-route |
 | Size | about 50,000 cells (estimate), 23 SRAM macros | 102,342 cells after global route in run 31, with 11,102 tree-stage and 2,620 chained hold buffers; 23 macros | runs/31-grt |
 | Utilization | 46% at the start | 48.02% of the core at the floorplan for the RTL of this commit (run 32), 48.00% in run 31, against the floorplan check's 46 +- 2; open, listed as `floorplan_utilization` | run 32 floorplan, runs/31-route |
@@ -26,9 +26,9 @@ Each figure names the run or commit that gave it; `runs/runs.rst` lists every ru
 | Routing | M1 to M7, reserved M7 tracks free | no violation by the router's count and no marker by sign-off's routing check (which holds nets under the clock rule to the LEF's spacing); drc (168 of 837 windows), lvs, electrical and every clock item pass; reserved M7 tracks free (`make check-layout`) | runs/31-signoff |
 | IR drop | within 3% | 1.22% (VDD) and 1.31% (VSS) at TT, 1.28% and 1.39% at SS, on the specification's macro powers and the workload (`make ir` on run 31c); sign-off reads 2.50% (17.5 mV) with the Liberty's macro power added | runs/31-signoff |
 | Power | \- | 174.3 mW on the workload run at TT in run 31c (sign-off, 127.0 mW of it in the macros at their Liberty and the specification's values together); 100.8 mW with the specification's macro powers alone in run 20 | runs/31-signoff, runs/21-ir-drop |
-| Throughput, all four streams | at least 85% | 99.22% (rate_all_min_pct) | bench run workload |
-| Throughput, each stream alone | 100% | 100.00% (rate_alone_min_pct, rate_alone_5beat_pct, rate_alone_sec_rx_5beat_pct, rate_alone_sec_rx_short_pct); sec_tx on one-frame A-MSDUs of 4 to 6 beats 68.12% (rate_alone_sec_tx_1subframe_pct); host_tx on 49 to 200-byte frames 99.79% (rate_alone_host_tx_short_pct); the last two open | bench run alone |
-| Throughput, frames of four beats or more on all four streams | at least 85% | 89.90% on 60-byte, 81.26% on 96-byte and 96.93% on 128-byte frames, 71.10% on one-frame A-MSDUs of 49 to 110 bytes; 96-byte and one-frame open | bench run stress |
+| Throughput, all four streams | at least 85% | 99.22% (rate_all_min_pct) | bench run workload, run 31c (commit 67b0209) |
+| Throughput, each stream alone | 100% | 100.00% (rate_alone_min_pct, rate_alone_5beat_pct, rate_alone_sec_rx_5beat_pct, rate_alone_sec_rx_short_pct); sec_tx on one-frame A-MSDUs of 4 to 6 beats 68.12% (rate_alone_sec_tx_1subframe_pct); host_tx on 49 to 200-byte frames 99.79% (rate_alone_host_tx_short_pct); the last two open | bench run alone, run 31c (commit 67b0209) |
+| Throughput, frames of four beats or more on all four streams | at least 85% | 89.90% on 60-byte, 81.26% on 96-byte and 96.93% on 128-byte frames, 71.10% on one-frame A-MSDUs of 49 to 110 bytes; 96-byte and one-frame open | bench run stress, run 31c (commit 67b0209) |
 | Throughput at 12 banks | at least 80% on all four streams, 100% for each stream alone | 97.73% on the workload; 76.90%, 60.71% and 85.17% on 60, 96 and 128-byte frames and 46.85% on one-frame A-MSDUs; alone 100.00% (sec_rx on short single-subframe MPDUs among them) except sec_tx on one-frame A-MSDUs (67.84%) and host_tx on short frames (99.49%); five figures open | `make bench12` (commit 00ff3bb) |
 | Bank access latency | at most 5 cycles, equal for all 16 banks | 5 cycles on every bank and both read ports, on run 31c's handed-off netlist and the RTL | runs/bank_latency.csv (run 31c) |
 | Line and branch coverage | 90% | passes (3 of 3 items) | signoff coverage (run 31c, commit 67b0209) |
@@ -50,7 +50,7 @@ Open, each with its figure and cause in `signoff/pending` and `runs/`:
 - The close's merge compare (review row T2) has no bench test that fails without it; the protocol model covers it.
 - The four-state simulation runs in Icarus on Verilog that Yosys elaborates from the RTL, because Icarus 13 rejects the variable indices into packed arrays of the buffer manager.
 - Sign-off's DRC ran on 168 of the die's 837 windows (its default draw) in run 31, a fifth of the die.
-- CI on commit `a64df1d` failed at the floorplan check's utilization item after 1,091 s, before that item was listed. The rehearsal of commit `aa73a90` (clean clone, empty HOME, other jobs on the machine) passed in 20.3 minutes, just over the 20-minute aim.
+- CI on commit `a64df1d` failed at the floorplan check's utilization item after 1,091 s, before that item was listed. The rehearsal of commit `aa73a90` (clean clone, empty HOME, other jobs on the machine) passed in 20.3 minutes, just over the 20-minute aim (`runs/ci-rehearsal-aa73a90.txt`).
 
 ## Use
 
