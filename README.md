@@ -19,7 +19,7 @@ Each figure names the run or commit that gave it; `runs/runs.rst` lists every ru
 | Clock | 941 ps at SS 0.63 V 100 C, 5% OCV, 30 ps setup uncertainty, 10% on the SRAM arcs and checks | +8.0 ps at SS, +0.127 ns at TT, +0.176 ns at FF in the functional mode; the shift mode 3.99 ns or more | runs/31-signoff (run 31c) |
 | Hold | closed at SS and FF, 8 ps uncertainty | -3.2 ps at FF on 5 paths from the input ports, +3.3 ps at TT, +5.5 ps at SS, in both modes; open at FF. Without the ECO stage -7.8 ps at FF (52 endpoints); with its route +2.8 ps at FF but 62 routing markers | runs/31-signoff, runs/31-route |
 | Size | about 50,000 cells (estimate), 23 SRAM macros | 102,342 cells after global route in run 31, with 11,102 tree-stage and 2,620 chained hold buffers; 23 macros | runs/31-grt |
-| Utilization | 46% at the start | 48.02% of the core at the floorplan for the RTL of this commit (run 32), 48.00% in run 31, against the floorplan check's 46 +- 2; open, listed as `floorplan_utilization` | run 32 floorplan, runs/31-route |
+| Utilization | 46% at the start | 48.02% of the core at the floorplan for the RTL of this commit (run 32), 48.00% in run 31, against the floorplan check's 46 +- 2; open, listed as `floorplan_utilization` | run 32 floorplan (commit 028da66), runs/31-route |
 | Outline and aspect | 1:1 to 1.25:1 | die 306.612 x 270.000 um, 1.136 | runs/20 |
 | Vt mix | SLVT at most 32% of cells | 6.3% of 102,342 cells in run 31's final layout without the ECO stage (`make targets`), whose Vt swaps in run 31c only slow cells down | runs/31-signoff |
 | Scan | 12 balanced chains, shift at 100 MHz | 12 chains of 1,565 flops in run 31's layout (`make check-layout`), a pattern shifted through each chain on its final netlist (`make scan-shift`); `scan_en` is timed against its 2.0 ns budget in the shift mode, where setup has 3.99 ns or more at every corner | runs/31-route |
