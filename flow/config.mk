@@ -163,6 +163,10 @@ export AARE_ECO_SETUP_MARGIN         = 5
 export AARE_ECO_VT_GUARD             = 30
 export AARE_ECO_HOLD_MARGIN          = 4
 export AARE_ECO_PORT_HOLD_MARGIN     = 7
+# Endpoints still under these margins after the data-path swaps try their
+# register one Vt slower and up to this many cells of its clock path, leaf
+# first, one Vt faster
+export AARE_ECO_CAPTURE_LEVELS       = 6
 # Nets with a shape within this many microns of a changed cell are routed
 # again. The rest stay as they are (eco_hold.tcl).
 export AARE_ECO_ROUTE_MARGIN         = 1.0

@@ -82,6 +82,12 @@ repair_timing -setup -setup_margin $::env(AARE_ECO_SETUP_MARGIN) -repair_tns 100
 set guard $::env(AARE_ECO_VT_GUARD)
 set vt_swaps [hold_vt_swaps {} $::env(AARE_ECO_HOLD_MARGIN) $guard 10]
 incr vt_swaps [hold_vt_swaps [all_inputs -no_clocks] $::env(AARE_ECO_PORT_HOLD_MARGIN) $guard 10]
+# Paths from the input ports end where the data path holds one buffer and
+# perhaps a gate, both slow already: run 31's swaps left 5 of them at -3.0 ps
+# here (-3.2 ps at sign-off). Such endpoints take their swaps at the capture
+# side instead (eco_lib.tcl, capture_vt_swaps).
+incr vt_swaps [capture_vt_swaps $::env(AARE_ECO_HOLD_MARGIN) $::env(AARE_ECO_PORT_HOLD_MARGIN) \
+  $::env(AARE_ECO_SETUP_MARGIN) $::env(AARE_ECO_CAPTURE_LEVELS)]
 report_eco_timing swaps
 set trunk_pins [llength [trunk_sinks]]
 set slew_pins  [llength [slew_violators]]

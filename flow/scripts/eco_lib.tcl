@@ -638,3 +638,116 @@ proc hold_vt_swaps {from margin guard rounds} {
   }
   return $swapped
 }
+
+# ---- Capture-side Vt swaps --------------------------------------------------
+
+# The next faster Vt of a kit cell with the same footprint, or ""
+proc faster_vt {name} {
+  if {![regexp {^(.+_ASAP7_75t_)(SL|L|R)$} $name -> base vt]} {
+    return ""
+  }
+  set next [dict get {R L L SL SL {}} $vt]
+  if {$next eq "" || [[ord::get_db] findMaster $base$next] eq "NULL"} {
+    return ""
+  }
+  return $base$next
+}
+
+# Hold shortfall below the margins, summed over endpoints (ps): every
+# endpoint against the hold margin, and paths from the input ports once
+# more against the port margin
+proc hold_shortfall {margin port_margin} {
+  set total 0.0
+  foreach {from limit} [list {} $margin [all_inputs -no_clocks] $port_margin] {
+    set options [list -path_delay min -slack_max $limit -group_path_count 20000 -endpoint_path_count 1]
+    if {$from ne ""} {
+      lappend options -from $from
+    }
+    foreach end [find_timing_paths {*}$options] {
+      set total [expr {$total + $limit - [get_property $end slack]}]
+    }
+  }
+  return $total
+}
+
+# The names of the cells of a register's clock path, leaf first: tree
+# buffers and clock gates up to the clock port, at most levels of them
+proc clock_path_cells {name levels} {
+  set cells {}
+  set pin [get_pins -quiet $name/CLK]
+  while {$pin ne "" && [llength $cells] < $levels} {
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} break
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {[llength $driver] != 1} break
+    set cell [get_full_name [get_cells -of_objects $driver]]
+    lappend cells $cell
+    set pin [get_pins -quiet $cell/A]
+    if {$pin eq ""} {
+      set pin [get_pins -quiet $cell/CLK]
+    }
+  }
+  return $cells
+}
+
+# Endpoints that stay under the hold margin once their data paths have no
+# slower cell with setup room take the swap at the capture side: the
+# register one Vt slower (a smaller hold check at FF), then the cells of its
+# clock path one Vt faster, leaf first, which clock the register earlier. A
+# clock cell also clocks the other registers of its branch, so that each
+# swap is kept only when the summed shortfall under the margins falls, the
+# worst hold slack does not fall, and the worst setup slack stays above the
+# setup margin or where it was; otherwise it is undone. The wires stay as
+# routed, since the footprint is the same.
+#   returns the number of cells swapped
+proc capture_vt_swaps {margin port_margin setup_margin levels} {
+  set ends {}
+  foreach {from limit} [list {} $margin [all_inputs -no_clocks] $port_margin] {
+    set options [list -path_delay min -slack_max $limit -group_path_count 20000 -endpoint_path_count 1]
+    if {$from ne ""} {
+      lappend options -from $from
+    }
+    foreach end [find_timing_paths {*}$options] {
+      set pin [get_property $end endpoint]
+      if {[get_property $pin is_port]} continue
+      dict set ends [get_full_name $pin] [list [get_full_name [get_cells -of_objects $pin]] $limit]
+    }
+  }
+
+  set swapped 0
+  set tried 0
+  set shortfall [hold_shortfall $margin $port_margin]
+  dict for {pin_name end} $ends {
+    lassign $end reg limit
+    set candidates [list [list $reg [slower_vt [get_property [get_cells $reg] ref_name]]]]
+    foreach name [clock_path_cells $reg $levels] {
+      lappend candidates [list $name [faster_vt [get_property [get_cells $name] ref_name]]]
+    }
+    foreach candidate $candidates {
+      if {[get_property [get_pins $pin_name] slack_min] >= $limit} break
+      lassign $candidate name master
+      if {$master eq ""} continue
+      set cell   [get_cells $name]
+      set before [get_property $cell ref_name]
+      set setup  [sta::worst_slack_cmd max]
+      set hold   [sta::worst_slack_cmd min]
+      replace_cell $cell $master
+      incr tried
+      set now [hold_shortfall $margin $port_margin]
+      set setup_now [sta::worst_slack_cmd max]
+      set hold_now  [sta::worst_slack_cmd min]
+      if {$now < $shortfall - 0.01
+          && $hold_now >= $hold
+          && $setup_now >= min($setup, $setup_margin * 1e-12)} {
+        set shortfall $now
+        incr swapped
+        utl::info FLW 835 [format "Capture-side swap %s: %s to %s, shortfall %.1f ps" $name $before $master $now]
+      } else {
+        replace_cell $cell $before
+      }
+    }
+  }
+  utl::info FLW 834 [format "Capture-side Vt swaps: %d endpoints under the margins, %d tries, %d kept, shortfall %.1f ps" \
+    [dict size $ends] $tried $swapped $shortfall]
+  return $swapped
+}
