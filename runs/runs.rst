@@ -784,6 +784,24 @@ utilization of the core. Each run has its own record, named by its number.
      - \-
      - \-
      - 48.02% at the floorplan
+   * - 33, run 31's route with capture-side Vt swaps, full sign-off run
+     - 31b0c03 (flow; sources of 10f6285)
+     - final
+     - +6.2 (sign-off, SS)
+     - 0
+     - +1.9 (sign-off, FF)
+     - \-
+     - 0 (sign-off routing and DRC)
+     - 14,863 um2 of cells, 25,632 um2 of macros
+   * - 34-grt, receive rate change of record 32-rtl-rates, stopped
+     - 31b0c03 (flow; patch 32-b12-alloc-rank)
+     - grt
+     - -56.6
+     - -464.9
+     - -24.2
+     - 0
+     - \-
+     - 48% at the floorplan
 
 Runs 07 and 08 place the RTL that followed the clock-tree and global-route
 findings of runs 05 and 06. Run 08 is the placement of the CI rehearsal of
@@ -870,9 +888,13 @@ ECO stage's route left spacing markers, so the final layout was made
 without it (record 31-route). Run 31c keeps the ECO stage's Vt swaps
 without a route, and the full sign-off runs on both layouts leave only
 hold and four rates open (record 31-signoff). Run 32 builds the current
-RTL and was stopped twice at global route (record 32-route). Records
-31-rtl-rates and 32-rtl-rates hold the rate attempts that are not in the
-RTL.
+RTL and was stopped twice at global route (record 32-route). Run 33 takes
+run 31's route through an ECO stage that also swaps Vt at the capture side
+of the paths from the input ports, and its full sign-off run leaves only
+four rates open (record 33-eco). Run 34 lays out the receive rate change
+of record 32-rtl-rates and was stopped at global route (record 34-grt).
+Records 31-rtl-rates and 32-rtl-rates hold the rate attempts that are not
+in the RTL.
 
 Checks
 ======

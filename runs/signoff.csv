@@ -19,10 +19,10 @@ aare_amsdu,core_area_um2,80312.9
 aare_amsdu,die_area_um2,82785.2
 aare_amsdu,excepted_endpoints,0
 aare_amsdu,exceptions,2
-aare_amsdu,hold_slack_ns,-0.003187
+aare_amsdu,hold_slack_ns,0.00194
 aare_amsdu,period_ns,0.941
-aare_amsdu,power_mw,174.346
-aare_amsdu,setup_slack_ns,0.007993
+aare_amsdu,power_mw,174.37
+aare_amsdu,setup_slack_ns,0.006173
 aare_amsdu,synth_cells,81427
 aare_amsdu,timed_endpoints,100414
 aare_amsdu,wire_length_um,1.0282e+06

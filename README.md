@@ -2,9 +2,9 @@
 
 Aare-AMSDU is the A-MSDU aggregation and de-aggregation engine of a tri-band Wi-Fi 7 access-point SoC. Transmit MSDUs from host DMA are stored in a 64 KB buffer of 16 SRAM banks, queued per station and packed into A-MSDUs with their packet numbers for the encryption engine. Decrypted A-MSDUs from the encryption engine are checked for replays and malformed lengths and split back into MSDUs for host DMA. The block is one flat ASAP7 macro on one clock at 941 ps (1.0625 GHz), with 23 SRAM macros and four 128-bit streams.
 
-![Routed layout of run 31c (sources of commit 10f6285, the ECO stage's Vt swaps without a route), from the flow's final report (make picture)](runs/route-31c.png)
+![Routed layout of run 33 (sources of commit 10f6285, run 31's route with the ECO stage's Vt swaps), from the flow's final report (make picture)](runs/route-33.png)
 
-The design is **not signed off**. Run 31c is the layout of the block. It was built from the sources of commit `10f6285` with the `flow` folder of commit `67b0209`, and `make rtl-equiv` proves the RTL of this commit equal to those sources at 16 banks, as sign-off's `rtl` check does for its final netlist. Its route is run 31's router's own. The ECO stage's route left 62 spacing markers and its check round stopped on 15 spacing violations against clock nets, so the stage now keeps its Vt swaps and routes nothing (`AARE_ECO_ROUTE` 0, record 31-signoff). The full `signoff run --record` on run 31c passes 26 groups, among them gatesim, rtl, drc, lvs, routing, power and ir, and leaves hold at FF (-3.2 ps on 5 paths from the input ports) and four rates in goals open; it ended in SIGNOFF FAIL only because two hold rows of `signoff/pending` had nothing left under them, and they are removed. Run 32, a layout of this commit's RTL from synthesis, was stopped at global route twice, since its netlist read 27 ps worse there than run 31's (record 32-route).
+The design is **not signed off**. Run 33 is the layout of the block. It was built from the sources of commit `10f6285` with the `flow` folder of commit `31b0c03`, and `make rtl-equiv` proves the RTL of this commit equal to those sources at 16 banks, as sign-off's `rtl` check does for its final netlist. Its route is run 31's router's own, and the ECO stage changes only the Vt of cells, on data paths and, for the paths from the input ports, at the capture side: the register one Vt slower and its clock path one Vt faster (record 33-eco). The full `signoff run --record` on run 33, from a checkout of commit `82368b3`, ended in SIGNOFF OPEN: 27 groups pass, among them slack (setup +6.2 ps at SS, hold +1.9 ps at FF), clocks, gatesim, rtl, drc, lvs, routing, power and ir, and goals holds the four listed rates (`runs/33-signoff.txt`). Run 34 laid out the receive rate change of record 32-rtl-rates from synthesis and was stopped at global route, 56.6 ps short of setup (record 34-grt).
 
 ## RTL freeze
 
@@ -12,44 +12,44 @@ The RTL is frozen at commit `3ca516d`, with the outline of the specification (se
 
 ## Targets and results
 
-Each figure names the run or commit that gave it; `runs/runs.rst` lists every run with its commit. The bench and layout figures come from the full sign-off run on run 31c from commit `67b0209` (record 31-signoff, log excerpt `runs/31c-signoff.txt`), whose bench and RTL are those of this commit, unless another run is named; each rate is the lowest over fixed draws (specification, section Verification) and equals the figure of commit `00ff3bb`. The 12-bank figures come from `make bench12` on commit `00ff3bb`.
+Each figure names the run or commit that gave it; `runs/runs.rst` lists every run with its commit. The bench and layout figures come from the full sign-off run on run 33 from commit `82368b3` (record 33-eco, log excerpt `runs/33-signoff.txt`), whose bench and RTL are those of this commit, unless another run is named; each rate is the lowest over fixed draws (specification, section Verification) and equals the figure of commit `00ff3bb`. The 12-bank figures come from `make bench12` on commit `00ff3bb`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock | 941 ps at SS 0.63 V 100 C, 5% OCV, 30 ps setup uncertainty, 10% on the SRAM arcs and checks | +8.0 ps at SS, +0.127 ns at TT, +0.176 ns at FF in the functional mode; the shift mode 3.99 ns or more | runs/31-signoff (run 31c) |
-| Hold | closed at SS and FF, 8 ps uncertainty | -3.2 ps at FF on 5 paths from the input ports, +3.3 ps at TT, +5.5 ps at SS, in both modes; open at FF. Without the ECO stage -7.8 ps at FF (52 endpoints); with its route +2.8 ps at FF but 62 routing markers | runs/31-signoff, runs/31-route |
+| Clock | 941 ps at SS 0.63 V 100 C, 5% OCV, 30 ps setup uncertainty, 10% on the SRAM arcs and checks | +6.2 ps at SS, +0.124 ns at TT, +0.175 ns at FF in the functional mode; the shift mode 3.99 ns or more | runs/33-eco (run 33) |
+| Hold | closed at SS and FF, 8 ps uncertainty | +1.9 ps at FF, +3.3 ps at TT, +4.3 ps at SS, in both modes; -3.2 ps at FF on 5 paths from the input ports in run 31c, before the capture-side swaps | runs/33-eco (run 33), runs/31-signoff |
 | Size | about 50,000 cells (estimate), 23 SRAM macros | 102,342 cells after global route in run 31, with 11,102 tree-stage and 2,620 chained hold buffers; 23 macros | runs/31-grt |
 | Utilization | 46% at the start | 48.02% of the core at the floorplan for the RTL of this commit (run 32), 48.00% in run 31, against the floorplan check's 46 +- 2; open, listed as `floorplan_utilization` | run 32 floorplan (commit 028da66), runs/31-route |
 | Outline and aspect | 1:1 to 1.25:1 | die 306.612 x 270.000 um, 1.136 | runs/20 |
-| Vt mix | SLVT at most 32% of cells | 6.3% of 102,342 cells in run 31's final layout without the ECO stage (`make targets`), whose Vt swaps in run 31c only slow cells down | runs/31-signoff |
-| Scan | 12 balanced chains, shift at 100 MHz | 12 chains of 1,565 flops in run 31's layout (`make check-layout`), a pattern shifted through each chain on its final netlist (`make scan-shift`); `scan_en` is timed against its 2.0 ns budget in the shift mode, where setup has 3.99 ns or more at every corner | runs/31-route |
-| Routing | M1 to M7, reserved M7 tracks free | no violation by the router's count and no marker by sign-off's routing check (which holds nets under the clock rule to the LEF's spacing); drc (168 of 837 windows), lvs, electrical and every clock item pass; reserved M7 tracks free (`make check-layout`) | runs/31-signoff |
-| IR drop | within 3% | 1.22% (VDD) and 1.31% (VSS) at TT, 1.28% and 1.39% at SS, on the specification's macro powers and the workload (`make ir` on run 31c); sign-off reads 2.50% (17.5 mV) with the Liberty's macro power added | runs/31-signoff |
-| Power | \- | 174.3 mW on the workload run at TT in run 31c (sign-off, 127.0 mW of it in the macros at their Liberty and the specification's values together); 100.8 mW with the specification's macro powers alone in run 20 | runs/31-signoff, runs/21-ir-drop |
-| Throughput, all four streams | at least 85% | 99.22% (rate_all_min_pct) | bench run workload, run 31c (commit 67b0209) |
-| Throughput, each stream alone | 100% | 100.00% (rate_alone_min_pct, rate_alone_5beat_pct, rate_alone_sec_rx_5beat_pct, rate_alone_sec_rx_short_pct); sec_tx on one-frame A-MSDUs of 4 to 6 beats 68.12% (rate_alone_sec_tx_1subframe_pct); host_tx on 49 to 200-byte frames 99.79% (rate_alone_host_tx_short_pct); the last two open | bench run alone, run 31c (commit 67b0209) |
-| Throughput, frames of four beats or more on all four streams | at least 85% | 89.90% on 60-byte, 81.26% on 96-byte and 96.93% on 128-byte frames, 71.10% on one-frame A-MSDUs of 49 to 110 bytes; 96-byte and one-frame open | bench run stress, run 31c (commit 67b0209) |
+| Vt mix | SLVT at most 32% of cells | 6.3% of 102,342 cells in run 33's final layout (`make targets`) | runs/33-eco |
+| Scan | 12 balanced chains, shift at 100 MHz | 12 chains of 1,565 flops in run 33's layout (`make check-layout`), a pattern shifted through each chain on its final netlist (`make scan-shift`); `scan_en` is timed against its 2.0 ns budget in the shift mode, where setup has 3.99 ns or more at every corner | runs/33-eco |
+| Routing | M1 to M7, reserved M7 tracks free | no violation by the router's count and no marker by sign-off's routing check (which holds nets under the clock rule to the LEF's spacing); drc (168 of 837 windows), lvs, electrical and every clock item pass; reserved M7 tracks free (`make check-layout`) | runs/33-eco (run 33) |
+| IR drop | within 3% | 1.22% (VDD) and 1.31% (VSS) at TT, 1.28% and 1.39% at SS, on the specification's macro powers and the workload (`make ir` on run 31c); sign-off reads 2.50% (17.5 mV) on run 33 with the Liberty's macro power added | runs/31-signoff, runs/33-eco |
+| Power | \- | 174.4 mW on the workload run at TT in run 33 (sign-off; 174.3 mW in run 31c, 127.0 mW of it in the macros at their Liberty and the specification's values together); 100.8 mW with the specification's macro powers alone in run 20 | runs/33-eco, runs/31-signoff, runs/21-ir-drop |
+| Throughput, all four streams | at least 85% | 99.22% (rate_all_min_pct) | bench run workload, run 33 (commit 82368b3) |
+| Throughput, each stream alone | 100% | 100.00% (rate_alone_min_pct, rate_alone_5beat_pct, rate_alone_sec_rx_5beat_pct, rate_alone_sec_rx_short_pct); sec_tx on one-frame A-MSDUs of 4 to 6 beats 68.12% (rate_alone_sec_tx_1subframe_pct); host_tx on 49 to 200-byte frames 99.79% (rate_alone_host_tx_short_pct); the last two open | bench run alone, run 33 (commit 82368b3) |
+| Throughput, frames of four beats or more on all four streams | at least 85% | 89.90% on 60-byte, 81.26% on 96-byte and 96.93% on 128-byte frames, 71.10% on one-frame A-MSDUs of 49 to 110 bytes; 96-byte and one-frame open | bench run stress, run 33 (commit 82368b3) |
 | Throughput at 12 banks | at least 80% on all four streams, 100% for each stream alone | 97.73% on the workload; 76.90%, 60.71% and 85.17% on 60, 96 and 128-byte frames and 46.85% on one-frame A-MSDUs; alone 100.00% (sec_rx on short single-subframe MPDUs among them) except sec_tx on one-frame A-MSDUs (67.84%) and host_tx on short frames (99.49%); five figures open | `make bench12` (commit 00ff3bb) |
-| Bank access latency | at most 5 cycles, equal for all 16 banks | 5 cycles on every bank and both read ports, on run 31c's handed-off netlist and the RTL | runs/bank_latency.csv (run 31c) |
-| Line and branch coverage | 90% | passes (3 of 3 items) | signoff coverage (run 31c, commit 67b0209) |
-| Mutants | 26 of 30, and 14 of 20 in control | passes (2 of 2 items), 29 of 30 and 20 of 20, with one survivor, the walker's `close_valid` reset value, proved equivalent (`make mutant-proof`) | signoff mutants (run 31c, commit 67b0209) |
+| Bank access latency | at most 5 cycles, equal for all 16 banks | 5 cycles on every bank and both read ports, on run 33's handed-off netlist and the RTL | runs/bank_latency.csv (run 33) |
+| Line and branch coverage | 90% | passes (3 of 3 items) | signoff coverage (run 33, commit 82368b3) |
+| Mutants | 26 of 30, and 14 of 20 in control | passes (2 of 2 items), 29 of 30 and 20 of 20, with one survivor, the walker's `close_valid` reset value, proved equivalent (`make mutant-proof`) | signoff mutants (run 33, commit 82368b3) |
 
 ## Status
 
-Closed: the full-size RTL of every unit with all 23 macros; the bench of twelve runs over fixed draws, which passes on the RTL and on run 31's synthesized and final netlists (sign-off gatesim); the bench at 12 banks (`make bench12`) except the five figures listed; coverage and mutants, which run in CI; the Murphi protocol models (`make model`), each with must-fail variants for the rules the RTL relies on; the full pass to GDS of run 31, whose full sign-off runs, without the ECO stage and as run 31c with its Vt swaps, pass lock, design, bench, coverage, mutants, gatesim, size, structure, crossings, equiv, rtl, placement, macros, grid, parasitics, corners, sdc, constrained, exceptions, clocks, electrical, lvs, drc, routing, power and ir (record 31-signoff), with the project's layout checks `make check-layout`, `make scan-shift` and `make latency` on run 31 without the ECO stage (record 31-route). The hand-off views of run 31c pass their abstract and GDS checks, and its timing models read every port edge as the block does at SS and FF to within 0.01 ps (`make budgets`, record 31-signoff). The static IR drop on the specification's own assumptions is 1.22% (VDD) and 1.31% (VSS) at TT on run 31c (`make ir`).
+Closed: the full-size RTL of every unit with all 23 macros; the bench of twelve runs over fixed draws, which passes on the RTL and on run 31's synthesized netlist and run 33's final netlist (sign-off gatesim); the bench at 12 banks (`make bench12`) except the five figures listed; coverage and mutants, which run in CI; the Murphi protocol models (`make model`), each with must-fail variants for the rules the RTL relies on; the full pass to GDS of run 33, whose full sign-off run passes lock, design, bench, coverage, mutants, gatesim, size, structure, crossings, equiv, rtl, placement, macros, grid, parasitics, corners, slack, sdc, constrained, exceptions, clocks, electrical, lvs, drc, routing, power and ir, with goals open on four listed rates (record 33-eco); the project's layout checks `make check-layout`, `make targets`, `make scan-shift` and `make latency` on run 33, each passing but the listed utilization. The hand-off views of run 31c pass their abstract and GDS checks, and its timing models read every port edge as the block does at SS and FF to within 0.01 ps (`make budgets`, record 31-signoff). The static IR drop on the specification's own assumptions is 1.22% (VDD) and 1.31% (VSS) at TT on run 31c (`make ir`).
 
 Open, each with its figure and cause in `signoff/pending` and `runs/`:
 
-- Hold at FF on run 31c: -3.2 ps on 5 paths from the input ports (`sec_rx_data[110]`, `host_tx_data[122]`, `host_tx_data[67]` twice, `scan_in[6]`). These need delay cells, which need a route. The ECO stage's own route meets hold (+2.8 ps at FF) but leaves 62 corner-spacing markers beside the nets that it holds, and its check round stopped on 15 spacing violations against clock nets under the non-default rule (record 31-route). Two starts of run 32 that repaired hold on the global routes instead were stopped there (record 32-route). `make signoff` from a clean checkout has not fitted in one session on this machine.
 - Utilization at the floorplan: 48.02% of the core for the RTL of this commit, against the floorplan check's 46 +- 2 (47.87% at commit `5ba3ff8`, before the repairs of run 31 added 107 um2 of cells). The outline is fixed at RTL freeze, so it stays. The floorplan check and `make targets` print the item as OPEN while its row `floorplan_utilization` stands in `signoff/pending`, as sign-off does with its own rows, and fail on a listed item that passes (the floorplan check also on a row that names none of its items).
-- Rates: 96-byte frames on all four streams (81.26%, host_rx); one-frame A-MSDUs, alone on sec_tx (68.12%) and on all four streams (71.10%), bound by the walker's close and the packer's two link reads of a two-cell frame; host_tx alone on short frames (99.79%), bound by the manager's two-entry transmit link queue; and at 12 banks the five figures above, whose receive side waits at the three link banks. The 96-byte figure has had four rounds of changes, and host_tx alone on short frames and sec_tx alone on one-frame A-MSDUs three attempts each, the best at 99.99% and 99.75% (records 31- and 32-rtl-rates, `runs/32-*.patch`); they change the 16-bank logic, so none is in the RTL without a layout of its own. The one-frame figure on all four streams follows sec_tx (83.98% at best). Kept rows after each quad's free-list head with a higher rank for a full splitter free queue (`runs/32-b12-alloc-rank.patch`) meet 85.27% on 96-byte frames and 80% on all four streams at 12 banks on 60- and 96-byte frames in simulation; like the others it changes the 16-bank logic and waits for a layout and a review. A change that ranks the link reads and queues the splitter's frees per quad (`runs/31-link-rank.patch`) raised 96-byte frames to 84.25% and the 12-bank 60-byte figure to 86.05%; it changes the 16-bank logic, so it needs a layout of its own, and it has not been reviewed or synthesized.
+- Rates: 96-byte frames on all four streams (81.26%, host_rx); one-frame A-MSDUs, alone on sec_tx (68.12%) and on all four streams (71.10%), bound by the walker's close and the packer's two link reads of a two-cell frame; host_tx alone on short frames (99.79%), bound by the manager's two-entry transmit link queue; and at 12 banks the five figures above, whose receive side waits at the three link banks. The 96-byte figure has had four rounds of changes, and host_tx alone on short frames and sec_tx alone on one-frame A-MSDUs three attempts each, the best at 99.99% and 99.75% (records 31- and 32-rtl-rates, `runs/32-*.patch`); they change the 16-bank logic, so none is in the RTL without a layout of its own. The one-frame figure on all four streams follows sec_tx (83.98% at best). Kept rows after each quad's free-list head with a higher rank for a full splitter free queue (`runs/32-b12-alloc-rank.patch`) meet 85.27% on 96-byte frames and 80% on all four streams at 12 banks on 60- and 96-byte frames in simulation. Its review found no cell lost or given twice, and one weakness: the higher rank can hold off other link-bank clients while the splitter keeps its queue full. Its layout, run 34, read setup -56.6 ps and hold -24.2 ps after repair at global route, against -7.9 and -6.1 ps in run 31, and was stopped there (record 34-grt); the change is not in the RTL. A change that ranks the link reads and queues the splitter's frees per quad (`runs/31-link-rank.patch`) raised 96-byte frames to 84.25% and the 12-bank 60-byte figure to 86.05%; it changes the 16-bank logic, so it needs a layout of its own, and it has not been reviewed or synthesized.
+- `make signoff` from a clean checkout has not fitted in one session on this machine: the detailed route alone took 3 hours 11 minutes in run 31 (record 31-route). Release 1.0 is not made.
 - Review row X4: the 12-bank phase allocation's path from the receive writer to the link banks is untimed, since no 12-bank netlist is laid out.
 - Review row W5: either wait of the free order keeps the order alone, so no bench run at the block's ports fails without one of them; each has a unit bench that fails without it (`make units`), which sign-off's mutant check does not count.
 - The alone run's bank-walk check rests on the start offsets at which the two writers meet on a bank; a change to the arbiter or to the cells held ahead can move them (specification, section Bank walk of the writers).
 - The tap wires of the tree are not capped in length; the clock pins of the bank output gates saw up to 162 ps of slew at SS in run 28. Sign-off's clock check reads register clock pins only.
 - The close's merge compare (review row T2) has no bench test that fails without it; the protocol model covers it.
 - The four-state simulation runs in Icarus on Verilog that Yosys elaborates from the RTL, because Icarus 13 rejects the variable indices into packed arrays of the buffer manager.
-- Sign-off's DRC ran on 168 of the die's 837 windows (its default draw) in run 31, a fifth of the die.
+- Sign-off's DRC ran on 168 of the die's 837 windows (its default draw) in runs 31c and 33, a fifth of the die.
 - CI on commit `a64df1d` failed at the floorplan check's utilization item after 1,091 s, before that item was listed. The rehearsal of commit `aa73a90` (clean clone, empty HOME, other jobs on the machine) passed in 20.3 minutes, just over the 20-minute aim (`runs/ci-rehearsal-aa73a90.txt`).
 
 ## Use
@@ -74,7 +74,7 @@ Open, each with its figure and cause in `signoff/pending` and `runs/`:
 | `make picture` | the routed layout picture, scaled from the flow's final report to `build/route.png` |
 | `make docs` | builds the documents and fails on any warning |
 
-`build/` is not part of the repository; every result is rebuilt from the committed files. Run 31c is rebuilt from a checkout of commit `10f6285` with the `flow` folder of commit `67b0209`. `make` on this commit synthesizes this commit's RTL, which gave run 32's netlist (record 32-route). The ECO stage keeps its Vt swaps and routes nothing while `AARE_ECO_ROUTE` is 0.
+`build/` is not part of the repository; every result is rebuilt from the committed files. Run 33 is rebuilt from a checkout of commit `10f6285` with the `flow` folder of commit `31b0c03` (or later, while the ECO and final stages' inputs are unchanged). `make` on this commit synthesizes this commit's RTL, which gave run 32's netlist (record 32-route). The ECO stage keeps its Vt swaps and routes nothing while `AARE_ECO_ROUTE` is 0.
 
 The SDC sets no slew limit on clock paths, so the project has no clock slew script of its own. Sign-off's clocks check measures clock slew at every register clock pin against its own 60 ps limit, and failed it on 11 pins in run 20. On run 27's routed layout it passes (record 27-route), on run 28's it fails on one pin at TT (record 28-grt), and on run 29's layout after the ECO stage, which moves that pin off its trunk net, every clock item passes (record 29-clean-build).
 
