@@ -14,13 +14,12 @@ and the encryption engine on its east side, and firmware reaches it through
 a 32-bit register port on its north side. It holds 23 SRAM macros and
 102,342 placed cells.
 
-The block is not signed off. Its layout is run 31c (the RTL of commit
+The block is not signed off. Its layout is run 33 (the RTL of commit
 ``10f6285``, which the current RTL equals at 16 banks, laid out by the flow
-of commit ``67b0209``), whose full sign-off run leaves only hold at FF on
-five input paths and four rates open (section Open items). The figures of
-sections Scan, Power on the workload, Bank access latency and Open items
-come from run 31c, as do the views and the figures of sections Clocks,
-Port budgets, Pins and IR drop. Figures that still come from run 20 (commit
+of commit ``31b0c03``), whose full sign-off run leaves only four rates open
+(section Open items). The figures of sections Scan, Power on the workload,
+Bank access latency and Open items come from run 33, as do the views and
+the figures of sections Clocks, Port budgets, Pins and IR drop. Figures that still come from run 20 (commit
 ``a7ed6ee``) say so.
 
 Hand-off views
@@ -28,8 +27,8 @@ Hand-off views
 
 ``make views`` writes the hand-off views from the final database into
 ``build/views``. Each file and the check that holds it are listed below.
-The views of run 31c were written and checked on its final database
-(record 31-signoff), with the block's derates in the timing models (record
+The views of run 33 were written and checked on its final database
+(record 33-eco), with the block's derates in the timing models (record
 22-views-derates).
 
 .. list-table::
@@ -127,7 +126,7 @@ Its two modes are given below.
 
 The block's clock tree starts at the ``clk`` pin, and its latency is part
 of every arc of the models. The models give the latency from the pin to the
-registers as below (run 31c, ``min_clock_tree_path`` and
+registers as below (run 33, ``min_clock_tree_path`` and
 ``max_clock_tree_path``, rising edge), with the early derate on the
 shortest and the late derate on the longest.
 
@@ -210,7 +209,7 @@ input and 4 fF on each output.
      - Test controller and reset source
 
 The SDC of each mode names the register clock pin that the budgets count
-from. In run 31c the models place that arrival as below, after the ``clk``
+from. In run 33 the models place that arrival as below, after the ``clk``
 pin. An SoC that times the models adds these figures to the budgets, as the
 late arrival for ``-max`` delays and the early one for ``-min`` delays.
 
@@ -223,13 +222,13 @@ late arrival for ``-max`` delays and the early one for ``-min`` delays.
      - Early (ps)
      - Register
    * - SS
-     - 387.0
-     - 332.9
-     - transmit writer request data
+     - 385.1
+     - 332.7
+     - buffer slice write data
    * - FF
-     - 241.4
-     - 209.5
-     - splitter sideband entry
+     - 240.5
+     - 209.7
+     - buffer slice write data
 
 Slack at the ports
 ------------------
@@ -241,7 +240,7 @@ same port at that corner. It compares a rising and a falling edge at each
 port, and fails where a model reads more than 0.02 ps better than the
 block, which is the rounding of the two slack tables. Both are taken
 without a driving cell, as the models are written. The worst slack of the
-stream ports, the register inputs and the scan outputs in run 31c is given
+stream ports, the register inputs and the scan outputs in run 33 is given
 below, in ps. Its models read the same as the block on every port edge to
 within 0.01 ps at both corners, as run 20's did (record 22-views-derates).
 
@@ -255,44 +254,45 @@ within 0.01 ps at both corners, as run 20's did (record 22-views-derates).
      - Setup FF
      - Hold FF
    * - ``host_tx`` in
-     - 86.5
-     - -11.8
-     - 221.4
-     - -15.3
+     - 84.6
+     - 2.7
+     - 220.5
+     - -7.6
    * - ``host_rx`` out
-     - 45.1
-     - 25.0
-     - 184.5
-     - 9.8
+     - 37.5
+     - 33.4
+     - 183.3
+     - 12.6
    * - ``sec_rx`` in
-     - 67.4
-     - -26.4
-     - 285.0
-     - -19.0
+     - 69.3
+     - -16.4
+     - 285.9
+     - -11.8
    * - ``sec_tx`` out
-     - 100.9
-     - 59.6
-     - 304.8
-     - 22.8
+     - 102.8
+     - 59.8
+     - 305.7
+     - 22.5
    * - ``reg`` in
-     - 52.4
-     - 6.8
-     - 244.2
-     - -5.2
+     - 49.8
+     - 17.3
+     - 244.0
+     - -0.1
    * - ``scan_out``
-     - 97.0
-     - 114.8
-     - 233.9
-     - 59.1
+     - 95.1
+     - 115.0
+     - 233.0
+     - 58.9
 
-The inputs' hold slack without a driver is negative on ``sec_rx`` (-26.4 ps
-at SS, -19.0 ps at FF), on ``host_tx`` (-11.8 and -15.3 ps) and on the
-register inputs at FF (-5.2 ps). The block's hold at these ports therefore
-rests on the delay of the driver that the budget assumes, and the SoC must keep at
+The inputs' hold slack without a driver is negative on ``sec_rx`` (-16.4 ps
+at SS, -11.8 ps at FF), on ``host_tx`` at FF (-7.6 ps) and on the register
+inputs at FF (-0.1 ps). The block's hold at these ports therefore rests on
+the delay of the driver that the budget assumes, and the SoC must keep at
 least that much delay between its launching register and the pin. With the
 ``BUFx2`` of the budget, sign-off read -0.05 ps at SS and -8.7 ps at FF in
-run 20, and finds hold met at SS and -3.2 ps at FF in run 31c (section Open
-items).
+run 20, -3.2 ps at FF in run 31c, and finds hold met at every corner in run
+33, whose ECO stage clocks the input registers that missed earlier (record
+33-eco).
 
 SRAM arcs
 ---------
@@ -310,7 +310,7 @@ Pin edges
 ---------
 
 Pins follow the data flow, so that each stream enters beside the logic that
-takes it. The pins of run 31c lie along the edges as below, with positions
+takes it. The pins of run 33 lie along the edges as below, with positions
 of the pin centre from the die's lower left corner along the edge. The pin
 placer interleaves the two streams of an edge where their regions overlap,
 so the order on the edge of one group has gaps.
@@ -380,7 +380,7 @@ Pin order file
 ``aare_amsdu_pins.csv`` holds one row for each of the 927 signal pins,
 sorted by edge in the order west, north, east and south, and along each edge
 from its lower or left end. Lines that start with ``#`` are comments, which
-name the generator and the run. Run 31c's file is kept as
+name the generator and the run. Run 33's file is kept as
 ``runs/aare_amsdu_pins.csv``. The columns are listed below.
 
 .. list-table::
@@ -449,8 +449,8 @@ IR drop
 The block's static drop is read from its own M9 pins, taken as ideal
 sources along their whole length. On the specification's assumptions
 (TT, 0.70 V, the macros at 3.0, 2.0 and 1.2 mW, the logic from the workload
-run), run 31c's database drops as below (``make ir`` with sign-off's
-workload activity, record 31-signoff). Run 20's read 1.55% and 1.58% at
+run), run 33's database drops as below (``make ir`` with sign-off's
+workload activity, record 33-eco), as run 31c's did. Run 20's read 1.55% and 1.58% at
 TT (record 21-ir-drop).
 
 .. list-table::
@@ -484,10 +484,10 @@ SS, as in the flow's own report.
 Power on the workload
 ---------------------
 
-Sign-off reads 174.3 mW on run 31c's final netlist for the workload run at
-TT, of which 127.0 mW lie in the macros, at their Liberty and the
-specification's analysis values together, and 14.1 mW in the clock tree
-(record 31-signoff). With the macros at the specification's values alone,
+Sign-off reads 174.4 mW on run 33's final netlist for the workload run at
+TT (record 33-eco). On run 31c it read 174.3 mW, of which 127.0 mW lie in
+the macros, at their Liberty and the specification's analysis values
+together, and 14.1 mW in the clock tree (record 31-signoff). With the macros at the specification's values alone,
 ``make ir`` reads 105.2 mW, 58.0 mW of it in the macros. The power of run
 20's final netlist on the same run,
 with the macros at the specification's values alone, is given below by
@@ -526,8 +526,8 @@ and their budgets are those of section Budgets.
 
 The SDFH scan flops have an inverting output only, so a chain of an odd
 number of flops inverts. The chains of run 31 are given below, from the
-scan shift simulation of its final netlist (``make scan-shift``); run 31c
-only swaps the Vt of some cells.
+scan shift simulation of its final netlist (``make scan-shift``); runs 31c
+and 33 only swap the Vt of some cells, and run 33's chains shift the same.
 
 .. list-table::
    :header-rows: 1
@@ -602,7 +602,7 @@ Open items
 
 The block is not signed off. The misses below stand in the project's
 pending list, each with its figure and cause, from the full sign-off run of
-run 31c (record 31-signoff) and the bench of the current RTL. Every other
+run 33 (record 33-eco) and the bench of the current RTL. Every other
 sign-off group passes: gatesim, the final netlist against the current RTL,
 DRC on 168 of the die's 837 windows, LVS, routing, clocks, electrical,
 power and IR drop among them. Setup and hold on paths through an SRAM
@@ -616,13 +616,6 @@ models).
    * - Item
      - Figure
      - Source
-   * - Hold at FF
-     - -3.2 ps in both modes on five paths from the input ports
-       (``sec_rx_data[110]``, ``host_tx_data[122]``, ``host_tx_data[67]``
-       to two registers, ``scan_in[6]``), with the budget's ``BUFx2``
-       driving each input. TT and SS pass (+3.3 and +5.5 ps), and setup
-       passes at every corner (+8.0 ps at SS).
-     - Run 31c
    * - 96-byte frames on all four streams
      - 81.26% against 85%, ``host_rx`` lowest
      - Bench run ``stress``

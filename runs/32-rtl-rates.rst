@@ -324,9 +324,10 @@ and 96-byte frames, and 85% on 96-byte frames at 16 banks, by 0.27 points,
 in simulation. The sign-off bench passed 15 of 15 items on both, and
 ``make units``, ``make mutant-proof``, ``make arbiter-proof`` and, on A,
 ``make model`` passed. The mutant check passed its bars with 28 of 30, one
-survivor more than the RTL: the quad-search mutant that the ``quota`` run's
-one-quad-left phases catch on the RTL survives on both attempts, which was
-not traced. Neither attempt was reviewed, synthesized or timed: A drives a
+survivor more than the RTL: mutant 19 of that draw, the receive writer's
+quad search stuck at step 0 from quad 0, which the ``alone`` run catches on
+the RTL through the ``sec_rx`` short-MPDU rate, survives on both attempts
+(record 34-grt). Neither attempt was reviewed, synthesized or timed: A drives a
 select from the allocation's quad search onto the write data of a free
 into the link memory, and B adds a rank to the link bank's grant, which
 drives the SRAM enables. Both change the 16-bank logic, so they need a

@@ -118,6 +118,24 @@ other item, the M7 reservation among them. ``make scan-shift`` shifted a
 pattern through each of the 12 chains, and ``make latency`` read 5 cycles
 on all 16 banks and both read ports on the RTL and the final netlist.
 
+Hand-off views
+==============
+
+``make views-only RUN=33`` in the run's checkout wrote the views in 28
+minutes, and their abstract, GDS and latency checks passed. ``make
+budgets`` then passed at both corners::
+
+    PASS budgets ss: 3500 port edges on aare_amsdu_ss_late.lib and _early.lib at most 0.02 ps better than on the block
+    PASS budgets ff: 3500 port edges on aare_amsdu_ff_late.lib and _early.lib at most 0.02 ps better than on the block
+
+The clock swaps moved the mean clock arrival, so the budgets now count from
+a buffer slice's write data register: 385.1 ps late and 332.7 ps early at
+SS (387.0 and 332.9 ps in run 31c), 240.5 and 209.7 ps at FF. The shortest
+and longest clock tree paths of the models are those of run 31c within
+0.1 ps. ``make ir`` with the full run's activity read 1.22% (VDD) and
+1.31% (VSS) at TT and 1.28% and 1.39% at SS, as on run 31c.
+``runs/aare_amsdu_pins.csv`` and ``runs/bank_latency.csv`` are run 33's.
+
 Not run
 =======
 

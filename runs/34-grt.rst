@@ -95,10 +95,41 @@ The review found one weakness and three gaps:
   search into the link write data, and from the splitter queue's count
   through the grant into the link memories' enables.
 
+Surviving mutant
+================
+
+The mutant check on the change catches 28 of 30 mutants. Besides the
+walker's ``close_valid`` reset, mutant 19 of that draw survives: the
+condition of the manager's quad search stuck at 0 at step 0 from quad 0 of
+the receive writer's search. A receive writer at quad 0 then takes cells
+from quads 1 to 3 alone while they can give one. On the RTL the ``alone``
+run catches it, because the ``sec_rx`` short-MPDU rate falls to 98.35% to
+98.60%; with the kept rows that rate stays at 100.00%. The phases of the
+``quota`` run with one quad left drive ``host_tx`` alone, and they still
+catch the mutant that they were written for (mutant 30 in this draw).
+
+A receive fill at the end of the ``quota`` run, written from the
+specification, catches it (``runs/34-receive-fill-test.patch``, on the
+RTL of the change). From reset, with ``sec_tx`` and ``host_rx`` held,
+8,192-byte MPDUs take as many cells as all quads but one hold, which leaves
+free cells in every quad, and then a 4,096-byte MPDU and 60 MSDUs of 65 to
+80 bytes go in together, each stream held to the all-stream rate. On the
+change it reads ``host_tx`` 97.09% and ``sec_rx`` 99.61%, and the mutant
+fails it::
+
+    BENCH FAIL test quota cycle 67285: receive fill of 768 cells, then both writers: host_tx 68.81% and sec_rx 51.93%, below 85% with free cells in every quad
+
+With the phase the mutant check catches 29 of 30 (20 of 20 in control),
+the one survivor being the walker's reset, which is proved equivalent.
+The phase adds about 7,100 cycles to the ``quota`` run (70,492 of its
+80,000). On the RTL of this commit, the bench with the phase
+(``signoff run --only lock,design,bench``) passes 15 of 15 items with the
+same rate figures. Coverage and the mutant check were not run with it
+there, and the phase is not in this commit's bench.
+
 Not run
 =======
 
-The detailed route, the ECO stage and sign-off did not run on run 34. The
-mutant check on the change keeps the quad-search mutant as a survivor
-(record 32-rtl-rates). Gate-level runs, ``make model`` and the unit
-benches did not run on it.
+The detailed route, the ECO stage and sign-off did not run on run 34.
+Gate-level runs, ``make model`` and the unit benches did not run on the
+change.

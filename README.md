@@ -24,7 +24,7 @@ Each figure names the run or commit that gave it; `runs/runs.rst` lists every ru
 | Vt mix | SLVT at most 32% of cells | 6.3% of 102,342 cells in run 33's final layout (`make targets`) | runs/33-eco |
 | Scan | 12 balanced chains, shift at 100 MHz | 12 chains of 1,565 flops in run 33's layout (`make check-layout`), a pattern shifted through each chain on its final netlist (`make scan-shift`); `scan_en` is timed against its 2.0 ns budget in the shift mode, where setup has 3.99 ns or more at every corner | runs/33-eco |
 | Routing | M1 to M7, reserved M7 tracks free | no violation by the router's count and no marker by sign-off's routing check (which holds nets under the clock rule to the LEF's spacing); drc (168 of 837 windows), lvs, electrical and every clock item pass; reserved M7 tracks free (`make check-layout`) | runs/33-eco (run 33) |
-| IR drop | within 3% | 1.22% (VDD) and 1.31% (VSS) at TT, 1.28% and 1.39% at SS, on the specification's macro powers and the workload (`make ir` on run 31c); sign-off reads 2.50% (17.5 mV) on run 33 with the Liberty's macro power added | runs/31-signoff, runs/33-eco |
+| IR drop | within 3% | 1.22% (VDD) and 1.31% (VSS) at TT, 1.28% and 1.39% at SS, on the specification's macro powers and the workload (`make ir` on run 33, as on run 31c); sign-off reads 2.50% (17.5 mV) on run 33 with the Liberty's macro power added | runs/33-eco |
 | Power | \- | 174.4 mW on the workload run at TT in run 33 (sign-off; 174.3 mW in run 31c, 127.0 mW of it in the macros at their Liberty and the specification's values together); 100.8 mW with the specification's macro powers alone in run 20 | runs/33-eco, runs/31-signoff, runs/21-ir-drop |
 | Throughput, all four streams | at least 85% | 99.22% (rate_all_min_pct) | bench run workload, run 33 (commit 82368b3) |
 | Throughput, each stream alone | 100% | 100.00% (rate_alone_min_pct, rate_alone_5beat_pct, rate_alone_sec_rx_5beat_pct, rate_alone_sec_rx_short_pct); sec_tx on one-frame A-MSDUs of 4 to 6 beats 68.12% (rate_alone_sec_tx_1subframe_pct); host_tx on 49 to 200-byte frames 99.79% (rate_alone_host_tx_short_pct); the last two open | bench run alone, run 33 (commit 82368b3) |
@@ -36,7 +36,7 @@ Each figure names the run or commit that gave it; `runs/runs.rst` lists every ru
 
 ## Status
 
-Closed: the full-size RTL of every unit with all 23 macros; the bench of twelve runs over fixed draws, which passes on the RTL and on run 31's synthesized netlist and run 33's final netlist (sign-off gatesim); the bench at 12 banks (`make bench12`) except the five figures listed; coverage and mutants, which run in CI; the Murphi protocol models (`make model`), each with must-fail variants for the rules the RTL relies on; the full pass to GDS of run 33, whose full sign-off run passes lock, design, bench, coverage, mutants, gatesim, size, structure, crossings, equiv, rtl, placement, macros, grid, parasitics, corners, slack, sdc, constrained, exceptions, clocks, electrical, lvs, drc, routing, power and ir, with goals open on four listed rates (record 33-eco); the project's layout checks `make check-layout`, `make targets`, `make scan-shift` and `make latency` on run 33, each passing but the listed utilization. The hand-off views of run 31c pass their abstract and GDS checks, and its timing models read every port edge as the block does at SS and FF to within 0.01 ps (`make budgets`, record 31-signoff). The static IR drop on the specification's own assumptions is 1.22% (VDD) and 1.31% (VSS) at TT on run 31c (`make ir`).
+Closed: the full-size RTL of every unit with all 23 macros; the bench of twelve runs over fixed draws, which passes on the RTL and on run 31's synthesized netlist and run 33's final netlist (sign-off gatesim); the bench at 12 banks (`make bench12`) except the five figures listed; coverage and mutants, which run in CI; the Murphi protocol models (`make model`), each with must-fail variants for the rules the RTL relies on; the full pass to GDS of run 33, whose full sign-off run passes lock, design, bench, coverage, mutants, gatesim, size, structure, crossings, equiv, rtl, placement, macros, grid, parasitics, corners, slack, sdc, constrained, exceptions, clocks, electrical, lvs, drc, routing, power and ir, with goals open on four listed rates (record 33-eco); the project's layout checks `make check-layout`, `make targets`, `make scan-shift` and `make latency` on run 33, each passing but the listed utilization. The hand-off views of run 33 pass their abstract and GDS checks, and its timing models read every port edge as the block does at SS and FF to within 0.01 ps (`make budgets`, record 33-eco). The static IR drop on the specification's own assumptions is 1.22% (VDD) and 1.31% (VSS) at TT on run 33 (`make ir`).
 
 Open, each with its figure and cause in `signoff/pending` and `runs/`:
 
