@@ -136,6 +136,17 @@ and longest clock tree paths of the models are those of run 31c within
 1.31% (VSS) at TT and 1.28% and 1.39% at SS, as on run 31c.
 ``runs/aare_amsdu_pins.csv`` and ``runs/bank_latency.csv`` are run 33's.
 
+Rebuild
+=======
+
+The ECO procedures were then restructured (one procedure for the next Vt
+in either direction), which changes the stage's key. The ECO and final
+stages ran again from run 31's routed database with the restructured
+``flow`` folder, in a copy of the build folder. Their log lines of the
+stage (``FLW-08xx``) and the final netlist were identical to run 33's,
+and the GDS differed only in the timestamps of its library and structure
+headers.
+
 Not run
 =======
 

@@ -55,10 +55,22 @@ The stage's report gives the worst path before the repair, from
 ``u_tx_writer.request_beat[1]`` to ``u_manager.outstanding[19]`` (-80.0 ps
 at SS). It runs through 22 cells, into the manager's reservation count, which
 the change does not touch, and its capture register is clocked 88 ps
-before its launch register. Whether the change itself or the placement and
-tree that followed it cost the slack was not traced. Run 32, whose RTL is
-proved equal to run 31's, also read 27 ps worse than run 31 at global
-route (record 32-route).
+before its launch register.
+
+The global-route databases of runs 31 and 34 were then timed alike at SS
+in OpenROAD (not committed), with the tree propagated and wires estimated
+from placement, which reads both less pessimistically than the stage. Run
+31 read -5.3 ps and run 34 -36.4 ps. Paths through the link memories,
+whose write data and enables the change drives, were among the worst in
+both (-4.1 ps in run 31, -6.6 ps in run 34). Run 34's worst endpoints lie
+elsewhere: the reservation count from the transmit writer (-36.4 ps), the
+receive checker's clock gate enable (-14.6 ps), the splitter's cell read
+pointer (-13.1 ps) and ``host_rx_ready`` into the splitter's PN register
+(-12.1 ps), none of which the change touches. The loss therefore comes
+with the placement and tree that followed the change rather than from its
+own paths, as run 32, whose RTL is proved equal to run 31's, read 27 ps
+worse than run 31 at global route (record 32-route). This was not traced
+further.
 
 Review of the change
 ====================

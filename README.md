@@ -50,11 +50,10 @@ Open, each with its figure and cause in `signoff/pending` and `runs/`:
 - The close's merge compare (review row T2) has no bench test that fails without it; the protocol model covers it.
 - The four-state simulation runs in Icarus on Verilog that Yosys elaborates from the RTL, because Icarus 13 rejects the variable indices into packed arrays of the buffer manager.
 - Sign-off's DRC ran on 168 of the die's 837 windows (its default draw) in runs 31c and 33, a fifth of the die.
-- CI on commit `a64df1d` failed at the floorplan check's utilization item after 1,091 s, before that item was listed. The rehearsal of commit `aa73a90` (clean clone, empty HOME, other jobs on the machine) passed in 20.3 minutes, just over the 20-minute aim (`runs/ci-rehearsal-aa73a90.txt`).
 
 ## Use
 
-`make ci` is the test command; `.ci/run` installs what it needs and calls it. It runs the bench, mutants and coverage through `signoff`, and then the unit benches, beside the flow through global placement, then `signoff run --early` on the placed database and the project's floorplan check. Its last rehearsal, in a clean clone of commit `aa73a90` with an empty HOME, passed in 20.3 minutes with the two parts side by side, while other jobs shared the machine; its mutant group took 243 s.
+`make ci` is the test command; `.ci/run` installs what it needs and calls it. It runs the bench, mutants and coverage through `signoff`, and then the unit benches, beside the flow through global placement, then `signoff run --early` on the placed database and the project's floorplan check. Its last rehearsal, in a clean clone of commit `1e7f875` with an empty HOME, passed in 20.1 minutes with the two parts side by side, while other jobs shared the machine; its mutant group took 246 s (`runs/ci-rehearsal-1e7f875.txt`).
 
 | Command | What it does |
 |---|---|
@@ -74,7 +73,7 @@ Open, each with its figure and cause in `signoff/pending` and `runs/`:
 | `make picture` | the routed layout picture, scaled from the flow's final report to `build/route.png` |
 | `make docs` | builds the documents and fails on any warning |
 
-`build/` is not part of the repository; every result is rebuilt from the committed files. Run 33 is rebuilt from a checkout of commit `10f6285` with the `flow` folder of commit `31b0c03` (or later, while the ECO and final stages' inputs are unchanged). `make` on this commit synthesizes this commit's RTL, which gave run 32's netlist (record 32-route). The ECO stage keeps its Vt swaps and routes nothing while `AARE_ECO_ROUTE` is 0.
+`build/` is not part of the repository; every result is rebuilt from the committed files. Run 33 is rebuilt from a checkout of commit `10f6285` with the `flow` folder of this commit. It was built with that of commit `31b0c03`, and this commit's, whose ECO procedures were only restructured, gave the same netlist and the same GDS but for its timestamps (record 33-eco). `make` on this commit synthesizes this commit's RTL, which gave run 32's netlist (record 32-route). The ECO stage keeps its Vt swaps and routes nothing while `AARE_ECO_ROUTE` is 0.
 
 The SDC sets no slew limit on clock paths, so the project has no clock slew script of its own. Sign-off's clocks check measures clock slew at every register clock pin against its own 60 ps limit, and failed it on 11 pins in run 20. On run 27's routed layout it passes (record 27-route), on run 28's it fails on one pin at TT (record 28-grt), and on run 29's layout after the ECO stage, which moves that pin off its trunk net, every clock item passes (record 29-clean-build).
 
