@@ -42,7 +42,7 @@ Open, each with its figure and cause in `signoff/pending` and `runs/`:
 
 - Utilization at the floorplan: 48.02% of the core for the RTL of this commit, against the floorplan check's 46 +- 2 (47.87% at commit `5ba3ff8`, before the repairs of run 31 added 107 um2 of cells). The outline is fixed at RTL freeze, so it stays. The floorplan check and `make targets` print the item as OPEN while its row `floorplan_utilization` stands in `signoff/pending`, as sign-off does with its own rows, and fail on a listed item that passes (the floorplan check also on a row that names none of its items).
 - Rates: 96-byte frames on all four streams (81.26%, host_rx); one-frame A-MSDUs, alone on sec_tx (68.12%) and on all four streams (71.10%), bound by the walker's close and the packer's two link reads of a two-cell frame; host_tx alone on short frames (99.79%), bound by the manager's two-entry transmit link queue; and at 12 banks the five figures above, whose receive side waits at the three link banks. The 96-byte figure has had four rounds of changes, and host_tx alone on short frames and sec_tx alone on one-frame A-MSDUs three attempts each, the best at 99.99% and 99.75% (records 31- and 32-rtl-rates, `runs/32-*.patch`); they change the 16-bank logic, so none is in the RTL without a layout of its own. The one-frame figure on all four streams follows sec_tx (83.98% at best). Kept rows after each quad's free-list head with a higher rank for a full splitter free queue (`runs/32-b12-alloc-rank.patch`) meet 85.27% on 96-byte frames and 80% on all four streams at 12 banks on 60- and 96-byte frames in simulation. Its review found no cell lost or given twice, and one weakness: the higher rank can hold off other link-bank clients while the splitter keeps its queue full. Its layout, run 34, read setup -56.6 ps and hold -24.2 ps after repair at global route, against -7.9 and -6.1 ps in run 31, and was stopped there (record 34-grt); the change is not in the RTL. A change that ranks the link reads and queues the splitter's frees per quad (`runs/31-link-rank.patch`) raised 96-byte frames to 84.25% and the 12-bank 60-byte figure to 86.05%; it changes the 16-bank logic, so it needs a layout of its own, and it has not been reviewed or synthesized.
-- `make signoff` from a clean checkout has not fitted in one session on this machine: the detailed route alone took 3 hours 11 minutes in run 31 (record 31-route). Release 1.0 is not made.
+- `make signoff` from a clean checkout has not been run end to end on this machine; the detailed route alone took 3 hours 11 minutes in run 31 (record 31-route). Release 1.0 is not made.
 - Review row X4: the 12-bank phase allocation's path from the receive writer to the link banks is untimed, since no 12-bank netlist is laid out.
 - Review row W5: either wait of the free order keeps the order alone, so no bench run at the block's ports fails without one of them; each has a unit bench that fails without it (`make units`), which sign-off's mutant check does not count.
 - The alone run's bank-walk check rests on the start offsets at which the two writers meet on a bank; a change to the arbiter or to the cells held ahead can move them (specification, section Bank walk of the writers).
