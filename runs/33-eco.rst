@@ -118,6 +118,11 @@ other item, the M7 reservation among them. ``make scan-shift`` shifted a
 pattern through each of the 12 chains, and ``make latency`` read 5 cycles
 on all 16 banks and both read ports on the RTL and the final netlist.
 
+Two more draws of the DRC windows, ``signoff run --only drc --seed 2``
+and ``--seed 3`` on 7 cores each, passed 3 of 3 items in about 18 minutes
+each, on 168 of the die's 837 windows each. How far the three draws
+overlap was not counted.
+
 Hand-off views
 ==============
 

@@ -49,7 +49,7 @@ Open, each with its figure and cause in `signoff/pending` and `runs/`:
 - The tap wires of the tree are not capped in length; the clock pins of the bank output gates saw up to 162 ps of slew at SS in run 28. Sign-off's clock check reads register clock pins only.
 - The close's merge compare (review row T2) has no bench test that fails without it; the protocol model covers it.
 - The four-state simulation runs in Icarus on Verilog that Yosys elaborates from the RTL, because Icarus 13 rejects the variable indices into packed arrays of the buffer manager.
-- Sign-off's DRC ran on 168 of the die's 837 windows (its default draw) in runs 31c and 33, a fifth of the die.
+- Sign-off's DRC ran on 168 of the die's 837 windows (its default draw) in runs 31c and 33, a fifth of the die. Two more draws of 168 windows (seeds 2 and 3) passed on run 33; their overlap with the first was not counted (record 33-eco).
 
 ## Use
 
