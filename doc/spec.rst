@@ -1535,9 +1535,12 @@ beyond what the frame format needs. For example, an MPDU of eight 65-byte
 MSDUs takes 34 beats on ``sec_rx`` but 40 on ``host_rx``, and counts 40. On
 ``sec_tx`` the frame is the A-MSDU, with the ``host_tx`` beats of its MSDUs
 as its input beats. On ``host_tx`` and ``host_rx`` the frame is the MSDU,
-and its beats in the A-MSDU count as (``len`` + 2)/16. An input stream
-alone is measured while its quota has room, and an output stream alone from
-a filled buffer.
+and it counts its share of its A-MSDU's or MPDU's count, in proportion to
+its subframe's bytes. A subframe's bytes are its MSDU's ``len`` + 2, with
+the padding that follows it unless it is the last subframe. A 96-byte MSDU
+alone in a 98-byte MPDU thus counts the MPDU's 7 beats on ``host_rx``,
+although it takes 6. An input stream alone is measured while its quota has
+room, and an output stream alone from a filled buffer.
 
 The rate targets are given below. They hold for frames of four beats or
 more (49 bytes and longer).
@@ -1563,6 +1566,11 @@ more (49 bytes and longer).
      - 85
      - 80
      - ``stress``
+   * - ``rate_130byte_min_pct``, the same on 128-byte MSDUs and 130-byte
+       MPDUs of one subframe
+     - 85
+     - 80
+     - ``workload``
    * - ``rate_alone_min_pct``, lowest rate of each stream alone
      - 100
      - 100
@@ -1621,8 +1629,8 @@ draw or case. The runs are listed below.
      - Traffic and checks
      - Cycle limit
    * - ``workload``
-     - All four streams on mixed frames, four draws (section Rate draws),
-       and the activity for power analysis
+     - All four streams on mixed frames and then in the 130-byte step, four
+       draws (section Rate draws), and the activity for power analysis
      - 120,000
    * - ``alone``
      - Each stream alone, four draws, then the bank walk of the writers
@@ -1739,7 +1747,14 @@ come from random streams of their own, seeded from the draw and the run's
 name, so that a draw offers the same frames whatever the design's timing.
 Each draw after a run's first starts from a reset of four cycles. The run
 prints each draw's rates and the frames that each stream carried in the
-window, and its figure is the lowest rate over all its draws. The plusarg
+window, and its figure is the lowest rate over all its draws.
+
+A ``host_tx`` MSDU's count is known when its A-MSDU starts on ``sec_tx``.
+The ``host_tx`` rate of a window or a fill is therefore taken once every
+MSDU with beats in it has started on ``sec_tx``, while the traffic goes on,
+and no beat after the window's end counts. Shares of a count are not exact
+in floating point, so each rate is rounded to 10\ :sup:`-6` percent before
+it is printed or judged. The plusarg
 ``+draw=K`` repeats draw K alone with the same rates, and ``+draws=N``
 runs seeds 1 to N instead of the fixed list. A rate fails its run only
 where a step below says so. The sign-off configuration holds each figure of
@@ -1806,7 +1821,15 @@ although the first draw runs the unmeasured steps before it.
 
 The ``workload`` run makes four draws, seeds 1 to 4, of the traffic that
 the section Throughput describes, on stations 0 to 47 and measured over
-24,000 cycles after a warm-up of 2,000.
+24,000 cycles after a warm-up of 2,000. Each draw then measures the 130-byte
+step over 30,000 cycles after a warm-up of 4,000. The step starts from a
+reset of four cycles, with streams seeded from the draw and the name
+``workload 130-byte``, and keeps the quotas and station entries at their
+reset values. ``host_tx`` carries 128-byte MSDUs to stations 0 to 15 at TID
+0, and ``sec_rx`` MPDUs of 130 bytes, each one subframe with a 116-byte
+body, to the same stations at TID 0 with rising PNs. ``sec_tx_ready`` and
+``host_rx_ready`` are 1 throughout. The step gives
+``rate_130byte_min_pct`` and does not fail the run.
 
 The ``alone`` run makes four draws, seeds 1 to 4, each of the steps listed
 below in this order. A step that fills or empties the buffer measures a
@@ -1923,7 +1946,7 @@ section Throughput. It prints ``rate_short_min_pct`` without a target.
    * - Figure
      - Run
      - Target at 12 banks
-   * - ``rate_all_min_pct``
+   * - ``rate_all_min_pct`` and ``rate_130byte_min_pct``
      - ``workload``
      - 80
    * - ``rate_60byte_min_pct``, ``rate_96byte_min_pct``,

@@ -26,6 +26,7 @@ RUNS  = ["workload", "stress", "alone"]
 # target, so the short step is printed and not judged.
 FIGURES = [
     ("rate_all_min_pct",                "workload", 80.0),
+    ("rate_130byte_min_pct",            "workload", 80.0),
     ("rate_60byte_min_pct",             "stress",   80.0),
     ("rate_96byte_min_pct",             "stress",   80.0),
     ("rate_128byte_min_pct",            "stress",   80.0),

@@ -112,3 +112,7 @@ min    = 100.0
 [[goal]]
 figure = "bench_rate_1subframe_min_pct"
 min    = 85.0
+
+[[goal]]
+figure = "bench_rate_130byte_min_pct"
+min    = 85.0

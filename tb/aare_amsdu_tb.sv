@@ -21,6 +21,9 @@ class aare_tb_msdu;
   longint          not_before;
   longint          accepted;
   real             weight;
+  int              counted_beats;
+  int              counted_epoch;
+  bit              settled;
 endclass
 
 // Driven sec_rx MPDU
@@ -680,7 +683,18 @@ module aare_amsdu_tb #(
   longint          stat_first [4];
   longint          stat_last [4];
 
+  // A host_tx MSDU's count is known only when its A-MSDU starts on sec_tx,
+  // so its beats are credited then, to the window that counted them.
+  int              stat_epoch;
+  bit              stat_open = 1'b1;
+  real             host_tx_credit [int];
+  int              host_tx_unsettled [int];
+
   function automatic void stat_clear();
+    stat_epoch++;
+    stat_open = 1'b1;
+    host_tx_credit[stat_epoch]    = 0.0;
+    host_tx_unsettled[stat_epoch] = 0;
     for (int s = 0; s < 4; s++) begin
       stat_sum[s]    = 0.0;
       stat_beats[s]  = 0;
@@ -693,6 +707,7 @@ module aare_amsdu_tb #(
   endfunction
 
   function automatic void stat_beat(int stream, real weight);
+    if (!stat_open) return;
     stat_sum[stream] += weight;
     stat_beats[stream]++;
     case (stream)
@@ -709,10 +724,30 @@ module aare_amsdu_tb #(
     stat_last[stream] = cycle;
   endfunction
 
+  // Shares of a count are not exact in floating point, so a rate is rounded
+  // to 1e-6 percent, and a stream that never stalls reads exactly 100.
+  function automatic real rate_pct(real sum, longint cycles);
+    return real'(longint'(1.0e8 * sum / real'(cycles))) / 1.0e6;
+  endfunction
+
+  function automatic real stat_total(int stream);
+    if (stream != HOST_TX) return stat_sum[stream];
+    return host_tx_credit.exists(stat_epoch) ? host_tx_credit[stat_epoch] : 0.0;
+  endfunction
+
+  // Share of an A-MSDU's count
+  function automatic void host_tx_settle(aare_tb_msdu m, real count);
+    if (m.settled) return;
+    m.settled = 1'b1;
+    if (m.counted_beats == 0) return;
+    host_tx_credit[m.counted_epoch] += count * real'(m.counted_beats) / real'(m.beats);
+    if (m.good) host_tx_unsettled[m.counted_epoch]--;
+  endfunction
+
   // Rate over the beat span
   function automatic real stat_span_pct(int stream);
     if (stat_beats[stream] == 0) return 0.0;
-    return 100.0 * stat_sum[stream] / real'(stat_last[stream] - stat_first[stream] + 1);
+    return rate_pct(stat_total(stream), stat_last[stream] - stat_first[stream] + 1);
   endfunction
 
   function automatic string stat_gap_text(int stream);
@@ -727,7 +762,7 @@ module aare_amsdu_tb #(
 
   // Rate over a fixed window
   function automatic real stat_window_pct(int stream, longint window);
-    return 100.0 * stat_sum[stream] / real'(window);
+    return rate_pct(stat_total(stream), window);
   endfunction
 
   function automatic string stream_name(int stream);
@@ -988,21 +1023,40 @@ module aare_amsdu_tb #(
 
   // ---- Transmit checks -----------------------------------------------------
 
-  // A-MSDU weight from queue head
-  function automatic real predict_amsdu_weight(int station, int length);
+  // A-MSDU count from queue head
+  // Each MSDU of the A-MSDU is credited its share of the count, in
+  // proportion to its subframe's bytes with padding. These add up to the
+  // A-MSDU's length.
+  function automatic real amsdu_count(int station, int length);
+    aare_tb_msdu m;
     int running;
     int in_beats;
     int beats;
+    int frames;
+    int bytes;
+    real count;
     beats = beats_of(length);
     running = 0;
     in_beats = 0;
+    frames = 0;
     foreach (tx_queue[station][i]) begin
       running = (i == 0 ? 0 : pad4(running)) + tx_queue[station][i].length + 2;
       in_beats += tx_queue[station][i].beats;
-      if (running == length) return real_max(real'(beats), real'(in_beats));
+      if (running == length) begin
+        frames = i + 1;
+        break;
+      end
       if (running > length) break;
     end
-    return real'(beats);
+    if (frames == 0) return real'(beats);
+
+    count = real_max(real'(beats), real'(in_beats));
+    for (int i = 0; i < frames; i++) begin
+      m = tx_queue[station][i];
+      bytes = (i == frames - 1) ? m.length + 2 : pad4(m.length + 2);
+      host_tx_settle(m, count * real'(bytes) / real'(length));
+    end
+    return count;
   endfunction
 
   function automatic void check_transmit_pn(int station, longint unsigned pn);
@@ -1150,7 +1204,7 @@ module aare_amsdu_tb #(
       stx_pn             = sec_tx_pn;
       stx_side_error     = 1'b0;
       stx_expected_beats = beats_of(stx_length);
-      stx_weight         = predict_amsdu_weight(stx_station, stx_length) / real'(stx_expected_beats);
+      stx_weight         = amsdu_count(stx_station, stx_length) / real'(stx_expected_beats);
     end else if (!stx_side_error && (sec_tx_sta != stx_station[7:0] || sec_tx_tid != stx_tid[3:0] ||
                                      sec_tx_len != stx_length[13:0] || sec_tx_pn != stx_pn[47:0])) begin
       fail($sformatf("sec_tx sideband changed inside an A-MSDU at beat %0d", stx_beat));
@@ -1190,15 +1244,24 @@ module aare_amsdu_tb #(
       fail("host_tx beat taken while no frame was driven");
       return;
     end
-    stat_beat(HOST_TX, m.weight / real'(m.beats));
+    if (stat_open) begin
+      if (m.counted_epoch != stat_epoch) begin
+        m.counted_epoch = stat_epoch;
+        m.counted_beats = 0;
+      end
+      m.counted_beats++;
+    end
+    stat_beat(HOST_TX, 0.0);
     if (tx_beat == m.last_beat) begin
       m.accepted = cycle;
       if (m.good) begin
         tx_queue[m.station].push_back(m);
         tx_queued_total++;
         event_count[TX_MSDUS]++;
+        if (m.counted_beats != 0) host_tx_unsettled[m.counted_epoch]++;
       end else begin
         event_count[TX_DROPS]++;
+        host_tx_settle(m, m.weight);
       end
       tx_current = null;
       tx_beat    = 0;
@@ -1281,6 +1344,23 @@ module aare_amsdu_tb #(
     end
   endfunction
 
+  // Share of an MPDU's count
+  // A subframe's bytes run to the next subframe, or to the end of the last
+  // body, so the shares add up to the MPDU's count.
+  function automatic real receive_share(aare_tb_rx_frame frame);
+    aare_tb_mpdu m;
+    int last;
+    int bytes;
+    int total;
+    m     = frame.mpdu;
+    last  = m.sub_offset.size() - 1;
+    total = m.sub_offset[last] + 14 + m.sub_length[last];
+    bytes = 14 + frame.body;
+    foreach (m.sub_offset[i])
+      if (m.sub_offset[i] == frame.offset && i < last) bytes = m.sub_offset[i + 1] - frame.offset;
+    return m.weight * real'(bytes) / real'(total);
+  endfunction
+
   function automatic void monitor_host_rx();
     aare_tb_rx_frame frame;
     int length;
@@ -1305,7 +1385,7 @@ module aare_amsdu_tb #(
         hrx_frame = rx_expect.pop_front();
         length = 12 + hrx_frame.body;
         hrx_expected_beats = beats_of(length);
-        hrx_weight = real_max(real'(hrx_expected_beats), real'(14 + hrx_frame.body) / 16.0) / real'(hrx_expected_beats);
+        hrx_weight = receive_share(hrx_frame) / real'(hrx_expected_beats);
         if (hrx_station != hrx_frame.mpdu.station || hrx_tid != hrx_frame.mpdu.tid ||
             hrx_pn != hrx_frame.mpdu.pn || hrx_length != length) begin
           fail($sformatf("host_rx frame of MPDU %0d subframe at %0d: expected station %0d TID %0d PN %h length %0d, seen %0d %0d %h %0d",
@@ -2491,14 +2571,33 @@ module aare_amsdu_tb #(
     return low;
   endfunction
 
+  // MSDUs of an epoch on sec_tx
+  task automatic settle_host_tx(input int epoch);
+    longint start;
+    start = cycle;
+    while (host_tx_unsettled[epoch] != 0) begin
+      @(negedge clk);
+      if (cycle - start > 40000) begin
+        fail($sformatf("%0d host_tx MSDUs of a measured window did not start on sec_tx in 40000 cycles",
+                       host_tx_unsettled[epoch]));
+        break;
+      end
+    end
+  endtask
+
   // All streams after warm-up
+  // The window closes before host_tx settles, so that no later beat counts.
   task automatic measure_all(input int warm, input int window, output real rates[4]);
     longint start;
+    longint cycles;
     wait_cycles(warm);
     stat_clear();
     start = cycle;
     wait_cycles(window);
-    for (int s = 0; s < 4; s++) rates[s] = stat_window_pct(s, cycle - start);
+    stat_open = 1'b0;
+    cycles = cycle - start;
+    settle_host_tx(stat_epoch);
+    for (int s = 0; s < 4; s++) rates[s] = stat_window_pct(s, cycles);
   endtask
 
   function automatic void print_rates(string what, real rates[4]);
@@ -2574,6 +2673,7 @@ module aare_amsdu_tb #(
 
   task automatic test_workload();
     real lows[$];
+    real lows_130byte[$];
     real low;
     int count;
     count = draw_count(WORKLOAD_DRAWS);
@@ -2581,8 +2681,46 @@ module aare_amsdu_tb #(
       draw_begin(d, count);
       workload_draw(low);
       lows.push_back(low);
+      workload_130byte_draw(low);
+      lows_130byte.push_back(low);
     end
     draws_figure("rate_all_min_pct", lows);
+    draws_figure("rate_130byte_min_pct", lows_130byte);
+  endtask
+
+  // 128-byte MSDUs and 130-byte MPDUs of one subframe
+  // Each MPDU's 116-byte body takes one beat more on sec_rx than on host_rx.
+  // The step does not fail the run. It starts from a reset with streams of
+  // its own, so that +draw=K repeats it, and keeps the reset quotas and
+  // station entries.
+  task automatic workload_130byte_draw(output real low);
+    real rates[4];
+    reset_with_access(4, 0);
+    draw_streams({test_name, " 130-byte"});
+    traffic_quiet();
+    gen_tx_station_low  = 0;
+    gen_tx_station_high = 15;
+    gen_tx_mixed        = 1'b0;
+    gen_tx_length_low   = 128;
+    gen_tx_length_high  = 128;
+    gen_tx_tid_count    = 1;
+    gen_rx_station_low  = 0;
+    gen_rx_station_high = 15;
+    gen_rx_mixed        = 1'b0;
+    gen_rx_length_low   = 130;
+    gen_rx_length_high  = 130;
+    gen_rx_body_low     = 116;
+    gen_rx_body_high    = 116;
+    gen_rx_tid_high     = 0;
+    gen_tx_on           = 1'b1;
+    gen_rx_on           = 1'b1;
+    measure_all(4000, 30000, rates);
+    gen_tx_on = 1'b0;
+    gen_rx_on = 1'b0;
+    print_rates("128-byte MSDUs, 130-byte MPDUs of one subframe", rates);
+    drain("130-byte MPDUs");
+    check_counters("130-byte MPDUs");
+    low = min_rate(rates);
   endtask
 
   task automatic workload_draw(output real low);
@@ -2613,7 +2751,10 @@ module aare_amsdu_tb #(
   string host_gaps;
   string sec_gaps;
 
-  task automatic fill_transmit(input int limit_cells, input int kind, output real host_rate, input int length = 0);
+  int              fill_epoch;
+  longint          fill_cycles;
+
+  task automatic fill_transmit(input int limit_cells, input int kind, input int length = 0);
     aare_tb_msdu m;
     int cells;
     int count;
@@ -2637,12 +2778,14 @@ module aare_amsdu_tb #(
     aare_tb_util::swap_state(tx_stream);
     stat_clear();
     wait_sent();
-    host_rate = stat_span_pct(HOST_TX);
-    host_gaps = stat_gap_text(HOST_TX);
+    fill_epoch  = stat_epoch;
+    fill_cycles = (stat_beats[HOST_TX] == 0) ? 1 : stat_last[HOST_TX] - stat_first[HOST_TX] + 1;
+    host_gaps   = stat_gap_text(HOST_TX);
     wait_cycles(50);
   endtask
 
-  task automatic empty_transmit(output real sec_rate);
+  // The fill's host_tx rate is known once its MSDUs have left.
+  task automatic empty_transmit(output real sec_rate, output real host_rate);
     longint start;
     stat_clear();
     sec_tx_busy_percent = 0;
@@ -2656,6 +2799,8 @@ module aare_amsdu_tb #(
     end
     sec_rate = stat_span_pct(SEC_TX);
     sec_gaps = stat_gap_text(SEC_TX);
+    settle_host_tx(fill_epoch);
+    host_rate = rate_pct(host_tx_credit[fill_epoch], fill_cycles);
     wait_cycles(50);
   endtask
 
@@ -2698,6 +2843,7 @@ module aare_amsdu_tb #(
   task automatic alone_draw(output real low, output real low_5beat, output real low_receive_5beat);
     real rates[$];
     real rate;
+    real host_rate;
     int stall_before[5];
     longint start;
     aare_tb_mpdu p;
@@ -2710,35 +2856,36 @@ module aare_amsdu_tb #(
     set_quotas(CELLS - 179, 179);
 
     // Mixed transmit traffic
-    fill_transmit(TX_FILL_CELLS, 0, rate);
-    $display("rate alone host_tx mixed: %0.2f (%s)", rate, host_gaps);
-    rates.push_back(rate);
-    empty_transmit(rate);
+    fill_transmit(TX_FILL_CELLS, 0);
+    empty_transmit(rate, host_rate);
+    $display("rate alone host_tx mixed: %0.2f (%s)", host_rate, host_gaps);
+    rates.push_back(host_rate);
     $display("rate alone sec_tx mixed: %0.2f (%s)", rate, sec_gaps);
     rates.push_back(rate);
 
     // One deep station queue
-    fill_transmit(TX_FILL_CELLS, 1, rate);
-    $display("rate alone host_tx one station: %0.2f (%s)", rate, host_gaps);
-    rates.push_back(rate);
-    empty_transmit(rate);
+    fill_transmit(TX_FILL_CELLS, 1);
+    empty_transmit(rate, host_rate);
+    $display("rate alone host_tx one station: %0.2f (%s)", host_rate, host_gaps);
+    rates.push_back(host_rate);
     $display("rate alone sec_tx one station, deep queue: %0.2f (%s)", rate, sec_gaps);
     rates.push_back(rate);
 
     // 60-byte and 2,316-byte stations
-    fill_transmit(TX_FILL_CELLS, 2, rate);
-    empty_transmit(rate);
+    fill_transmit(TX_FILL_CELLS, 2);
+    empty_transmit(rate, host_rate);
     $display("rate alone sec_tx two stations, 60 and 2,316 bytes: %0.2f (%s)", rate, sec_gaps);
     rates.push_back(rate);
 
     // Six-beat two-cell frames
     // Each frame's first and last link entries must be written before the
     // next frame closes its second cell, six beats later.
-    fill_transmit(240, 3, rate);
-    $display("rate alone host_tx one station, 96 bytes: %0.2f (%s)", rate, host_gaps);
-    if (rate < 100.0) fail($sformatf("host_tx alone at %0.2f%% on 96-byte frames, below one beat per cycle", rate));
-    rates.push_back(rate);
-    empty_transmit(rate);
+    fill_transmit(240, 3);
+    empty_transmit(rate, host_rate);
+    $display("rate alone host_tx one station, 96 bytes: %0.2f (%s)", host_rate, host_gaps);
+    if (host_rate < 100.0)
+      fail($sformatf("host_tx alone at %0.2f%% on 96-byte frames, below one beat per cycle", host_rate));
+    rates.push_back(host_rate);
     drain("transmit alone");
 
     // Mixed receive traffic
@@ -2776,11 +2923,12 @@ module aare_amsdu_tb #(
     // Five-beat two-cell frames
     lengths = '{65, 72, 80};
     foreach (lengths[i]) begin
-      fill_transmit(160, 4, rate, lengths[i]);
-      $display("rate alone host_tx one station, %0d bytes: %0.2f (%s)", lengths[i], rate, host_gaps);
-      if (rate < 100.0) fail($sformatf("host_tx alone at %0.2f%% on %0d-byte frames, below one beat per cycle", rate, lengths[i]));
-      if (i == 0 || rate < low_5beat) low_5beat = rate;
-      empty_transmit(rate);
+      fill_transmit(160, 4, lengths[i]);
+      empty_transmit(rate, host_rate);
+      $display("rate alone host_tx one station, %0d bytes: %0.2f (%s)", lengths[i], host_rate, host_gaps);
+      if (host_rate < 100.0)
+        fail($sformatf("host_tx alone at %0.2f%% on %0d-byte frames, below one beat per cycle", host_rate, lengths[i]));
+      if (i == 0 || host_rate < low_5beat) low_5beat = host_rate;
     end
     drain("five-beat frames alone");
     check_counters("five-beat frames alone");
@@ -2844,6 +2992,7 @@ module aare_amsdu_tb #(
   task automatic alone_short_draw(output real low_one_frame, output real low_host_short);
     real rates[4];
     real rate;
+    real host_rate;
     int lengths[$];
     int cells;
     int stations;
@@ -2869,8 +3018,8 @@ module aare_amsdu_tb #(
       gen_tx_length_low  = lengths[i];
       gen_tx_length_high = lengths[i];
       cells = 300 * ((lengths[i] + 63) / 64);
-      fill_transmit((cells < TX_FILL_CELLS) ? cells : TX_FILL_CELLS, 0, rate);
-      empty_transmit(rate);
+      fill_transmit((cells < TX_FILL_CELLS) ? cells : TX_FILL_CELLS, 0);
+      empty_transmit(rate, host_rate);
       $display("rate alone sec_tx, one-frame A-MSDUs of %0d bytes: %0.2f (%s)", lengths[i], rate, sec_gaps);
       if (i == 0 || rate < low_one_frame) low_one_frame = rate;
     end
