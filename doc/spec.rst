@@ -205,6 +205,18 @@ quad (a three-beat cell is followed by one in its own quad). Otherwise the
 search passes on from that quad as from the pointer. The logic at four
 quads is the rotation alone.
 
+At three quads each quad also keeps the rows of up to two cells that follow
+the head of its free list. A quad gains a kept row when a free links a cell
+in front of a list that is not empty, since the freed cell's link entry
+then names the old head. An allocation from a quad with a kept row takes
+the head, and the first kept row becomes the new head without a link bank
+access, so the free list can give its next cell in the next cycle. A free
+in the cycle of such an allocation links the freed cell in front of the new
+head, and the kept rows stay as they are. Only a quad with no kept row
+reads its new head from the link bank. When both writers want a quad with a
+kept row in the same cycle, the transmit writer is served, as with a read.
+At four quads no row is kept.
+
 The splitter reads the beats that the receive writer wrote, in the same
 order and a fixed number of cycles d later while both run at one beat per
 cycle. Two of their cells that start in one cycle therefore start at beats
@@ -711,7 +723,8 @@ all four streams at 0.85 on 4-beat frames, the queue table is therefore at
 most 85% busy. The link banks serve each cell with one allocation, one
 write, one read and one free, and each frame with the enqueue
 read-modify-write and the walker's reads. That is under 65% of the four link
-banks on 4-beat frames at 0.85.
+banks on 4-beat frames at 0.85. At 12 banks an allocation from a kept row
+takes no link bank access (Cell allocation).
 
 Receive path
 ============
@@ -1254,6 +1267,14 @@ Four changes followed in run 31, each for a failing case named below.
        run alone at 12 banks), with about 300 splitter requests in 20,000
        cycles that lost their bank to the receive writer (record
        31-rtl-rates)
+   * - At 12 banks each quad keeps the rows of up to two cells after its
+       free-list head, and an allocation from a kept row needs no link
+       bank access (Cell allocation). The logic at 16 banks is unchanged
+     - ``sec_rx`` and ``host_rx`` at 12 banks at 73.65% against 80% on
+       128-byte MSDUs and 130-byte MPDUs of one subframe
+       (``rate_130byte_min_pct``, bench run workload at 12 banks), with the
+       splitter's free queue waiting at the three link banks (record
+       35-rtl-rates)
 
 Rows, channels and columns
 --------------------------
@@ -1604,8 +1625,8 @@ access a cycle and needs a read and a write for each frame and for each
 A-MSDU. A transmit stream of n-beat frames (n below 4), each sent as an
 A-MSDU of its own, therefore reaches at most n/4 of a beat per cycle (0.25,
 0.50 and 0.75), and at most n/2 when each A-MSDU carries many MSDUs. The
-link banks serve four accesses for each cell in each direction, and short
-frames of both directions raise their load in proportion. The ``stress`` run
+link banks serve up to four accesses for each cell in each direction, and
+short frames of both directions raise their load in proportion. The ``stress`` run
 measures these rates, and its results are recorded with the run.
 
 Verification
@@ -1754,7 +1775,7 @@ The ``host_tx`` rate of a window or a fill is therefore taken once every
 MSDU with beats in it has started on ``sec_tx``, while the traffic goes on,
 and no beat after the window's end counts. Shares of a count are not exact
 in floating point, so each rate is rounded to 10\ :sup:`-6` percent before
-it is printed or judged. The plusarg
+it is judged, and a figure is printed with six decimals. The plusarg
 ``+draw=K`` repeats draw K alone with the same rates, and ``+draws=N``
 runs seeds 1 to N instead of the fixed list. A rate fails its run only
 where a step below says so. The sign-off configuration holds each figure of

@@ -153,6 +153,8 @@ module aare_buffer_manager #(
   logic [NUM_QUADS-1:0][8:0] free_count;
   logic [NUM_QUADS-1:0]      free_pending;
   logic [NUM_QUADS-1:0]      free_available;
+  logic [NUM_QUADS-1:0][1:0] known_count;
+  logic [NUM_QUADS-1:0][1:0] quick_pop;
 
   // Link bank ports
   logic [NUM_QUADS-1:0]              link_select;
@@ -408,14 +410,19 @@ module aare_buffer_manager #(
     logic [CLIENTS-1:0] candidates;
     logic [7:0]         row;
     logic [31:0]        data;
+    logic [1:0][7:0]    known_row;
+    logic [9:0]         head_after_pop;
+    logic               free_access;
+    logic               list_update;
+    logic               quick_any;
 
     // Requests
     always_comb begin
       for (int c = 0; c < CLIENTS; c++) begin
         bank_request[q][c] = client_want[c] & (client_cell[c][1:0] == 2'(q));
       end
-      bank_request[q][CLIENT_POP_TX] = client_want[CLIENT_POP_TX] & (pop_quad[0] == 2'(q));
-      bank_request[q][CLIENT_POP_RX] = client_want[CLIENT_POP_RX] & (pop_quad[1] == 2'(q));
+      bank_request[q][CLIENT_POP_TX] = client_want[CLIENT_POP_TX] & (pop_quad[0] == 2'(q)) & (known_count[q] == 2'd0);
+      bank_request[q][CLIENT_POP_RX] = client_want[CLIENT_POP_RX] & (pop_quad[1] == 2'(q)) & (known_count[q] == 2'd0);
       if (free_pending[q]) begin
         bank_request[q] = bank_request[q] & ~(FREE_CLIENTS | POP_CLIENTS);
       end
@@ -423,6 +430,13 @@ module aare_buffer_manager #(
         bank_request[q] = '0;
       end
     end
+
+    // Pops with a known successor leave the link bank to others
+    assign quick_pop[q][0] = init_done & client_want[CLIENT_POP_TX] & (pop_quad[0] == 2'(q)) & (known_count[q] != 2'd0);
+    assign quick_pop[q][1] = init_done & client_want[CLIENT_POP_RX] & (pop_quad[1] == 2'(q)) & (known_count[q] != 2'd0)
+                           & ~quick_pop[q][0];
+    assign quick_any       = quick_pop[q] != 2'd0;
+    assign head_after_pop  = quick_any ? {known_row[0], 2'(q)} : free_head[q];
 
     // Merges, then refills, then round robin
     assign masked     = bank_request[q] & bank_priority[q];
@@ -458,7 +472,7 @@ module aare_buffer_manager #(
         row = free_head[q][9:2];
       end
       if ((bank_grant[q] & FREE_CLIENTS) != '0) begin
-        data = {22'd0, free_head[q]};
+        data = {22'd0, head_after_pop};
       end
     end
 
@@ -512,6 +526,8 @@ module aare_buffer_manager #(
 
     // Free list head and count
     assign free_available[q] = (free_count[q] != 9'd0) & ~free_pending[q];
+    assign free_access       = (bank_access[q] & FREE_CLIENTS) != '0;
+    assign list_update       = ~read_pop[q] & ((bank_access[q] & POP_CLIENTS) == '0);
 
     always_ff @(posedge clk) begin
       if (reset) begin
@@ -524,10 +540,44 @@ module aare_buffer_manager #(
       end else if ((bank_access[q] & POP_CLIENTS) != '0) begin
         free_count[q]   <= free_count[q] - 9'd1;
         free_pending[q] <= 1'b1;
-      end else if ((bank_access[q] & FREE_CLIENTS) != '0) begin
-        free_head[q]  <= {row, 2'(q)};
-        free_count[q] <= free_count[q] + 9'd1;
+      end else begin
+        if (free_access) begin
+          free_head[q] <= {row, 2'(q)};
+        end else if (quick_any) begin
+          free_head[q] <= {known_row[0], 2'(q)};
+        end
+        free_count[q] <= free_count[q] + {8'd0, free_access} - {8'd0, quick_any};
       end
+    end
+
+    // Kept rows
+    // At three quads the link banks are the receive side's limit, so each
+    // quad keeps the rows of up to two cells after its free-list head, as
+    // its own frees wrote them, and a pop from a kept row needs no link bank
+    // read. A free in the cycle of such a pop links the new head, and the
+    // kept rows stay as they are. At four quads no row is kept.
+    if (NUM_QUADS == 3) begin : kept
+      always_ff @(posedge clk) begin
+        if (reset) begin
+          known_count[q] <= 2'd0;
+        end else if (list_update & free_access & ~quick_any & (free_count[q] != 9'd0) & (known_count[q] != 2'd2)) begin
+          known_count[q] <= known_count[q] + 2'd1;
+        end else if (list_update & ~free_access & quick_any) begin
+          known_count[q] <= known_count[q] - 2'd1;
+        end
+      end
+
+      always_ff @(posedge clk) begin
+        if (free_access & ~quick_any) begin
+          known_row[0] <= free_head[q][9:2];
+          known_row[1] <= known_row[0];
+        end else if (~free_access & quick_any) begin
+          known_row[0] <= known_row[1];
+        end
+      end
+    end else begin : none_kept
+      assign known_count[q] = 2'd0;
+      assign known_row      = '0;
     end
   end
 
@@ -660,7 +710,7 @@ module aare_buffer_manager #(
       prefetch_push[w]      = 1'b0;
       prefetch_push_cell[w] = '0;
       for (int q = 0; q < NUM_QUADS; q++) begin
-        if (bank_access[q][CLIENT_POP_TX + w]) begin
+        if (bank_access[q][CLIENT_POP_TX + w] | quick_pop[q][w]) begin
           prefetch_push[w]      = 1'b1;
           prefetch_push_cell[w] = free_head[q];
         end

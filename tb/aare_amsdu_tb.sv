@@ -741,7 +741,7 @@ module aare_amsdu_tb #(
     m.settled = 1'b1;
     if (m.counted_beats == 0) return;
     host_tx_credit[m.counted_epoch] += count * real'(m.counted_beats) / real'(m.beats);
-    if (m.good) host_tx_unsettled[m.counted_epoch]--;
+    host_tx_unsettled[m.counted_epoch]--;
   endfunction
 
   // Rate over the beat span
@@ -1245,9 +1245,10 @@ module aare_amsdu_tb #(
       return;
     end
     if (stat_open) begin
-      if (m.counted_epoch != stat_epoch) begin
+      if (m.counted_epoch != stat_epoch || m.counted_beats == 0) begin
         m.counted_epoch = stat_epoch;
         m.counted_beats = 0;
+        host_tx_unsettled[stat_epoch]++;
       end
       m.counted_beats++;
     end
@@ -1258,7 +1259,6 @@ module aare_amsdu_tb #(
         tx_queue[m.station].push_back(m);
         tx_queued_total++;
         event_count[TX_MSDUS]++;
-        if (m.counted_beats != 0) host_tx_unsettled[m.counted_epoch]++;
       end else begin
         event_count[TX_DROPS]++;
         host_tx_settle(m, m.weight);
@@ -2656,7 +2656,7 @@ module aare_amsdu_tb #(
       text = {text, $sformatf(" %0.2f", values[i])};
     end
     $display("%s over %0d draws:%s, lowest %0.2f", figure, values.size(), text, low);
-    $display("FIGURE %s %0.2f", figure, low);
+    $display("FIGURE %s %0.6f", figure, low);
   endfunction
 
   function automatic real draws_median(real values[$]);
@@ -2726,6 +2726,7 @@ module aare_amsdu_tb #(
   task automatic workload_draw(output real low);
     real rates[4];
     traffic_quiet();
+    tx_msdu_per_amsdu_max = 0;
     for (int s = 0; s < 48; s++) if (s % 3 != 0) tx_station_write(s, 3'b010, 0, s % 3);
     gen_tx_station_low  = 0;
     gen_tx_station_high = 47;
@@ -3222,7 +3223,7 @@ module aare_amsdu_tb #(
     $display("rate one station, deep queue: host_tx %0.2f sec_tx %0.2f", rates[HOST_TX], rates[SEC_TX]);
     drain("deep queue");
     check_tx_station(100, "deep queue");
-    $display("FIGURE rate_deep_station_pct %0.2f", rates[SEC_TX]);
+    $display("FIGURE rate_deep_station_pct %0.6f", rates[SEC_TX]);
 
     // Short station between long A-MSDUs
     tx_station_write(102, 3'b010, 0, 2);
@@ -3246,7 +3247,7 @@ module aare_amsdu_tb #(
     join
     $display("rate two stations, 60 and 2,316 bytes: host_tx %0.2f sec_tx %0.2f", rates[HOST_TX], rates[SEC_TX]);
     drain("two stations");
-    $display("FIGURE rate_two_station_pct %0.2f", rates[SEC_TX]);
+    $display("FIGURE rate_two_station_pct %0.6f", rates[SEC_TX]);
     check_counters("deep queue");
   endtask
 
