@@ -108,6 +108,16 @@ every receive cell with the phase of its first beat and counted the pop
 waits. Not checked were gate-level runs, the mutant and coverage runs, and
 any flow run or timing of the block at 12 banks.
 
+The kept rows after each quad's free-list head at 12 banks (section Cell
+allocation) were reviewed on commit e4b807d and added Y1 to Y7. A probe
+bound into 12-bank bench builds (Verilator, not committed) kept a model of
+each quad's free list and a shadow of the link memory, and compared the
+head, count, kept count and kept rows of every quad with them in each
+cycle, with a walk of each whole list every 512 cycles. It also compared
+the manager's link-bank waits of every client with those of the parent's
+manager. Not checked were the unit benches, ``make model``, gate-level
+runs, the four-state check, and any synthesis or timing at 12 banks.
+
 The findings are listed below, with the bench runs, protocol models or
 flow checks that cover them.
 
@@ -678,3 +688,73 @@ flow checks that cover them.
      - None needed
      - ``make bench12`` (``rate_alone_sec_rx_short_pct``), and the copy
        without the wait (not committed)
+
+   * - Y1
+     - A cell lost or given twice at 12 banks, where a pop from a kept row
+       and a free meet in one cycle, or a kept row goes stale. The probe
+       found none in 77 runs of 8.0 million cycles (the twelve runs of
+       the bench, ``random`` at seeds 1 to 40, ``reset`` at seeds 2 to 9
+       and more seeds of ``queue_race``, ``rx_rules`` and ``quota``):
+       2,592,474 allocations, 1,949,842 of them from kept rows, 2,577,493
+       frees, 278,795 of them in the cycle of a kept-row pop, and
+       26,874,817 kept rows compared. At the end of each run the free
+       lists and the cells in use came to 768.
+     - held
+     - None needed
+     - Review probe. On a copy in which such a free links the old head
+       it reports a fault in ``workload`` near cycle 770, before the
+       bench's own first failure at cycle 4,714, and in ``random`` and
+       ``reset``.
+   * - Y2
+     - A link-bank client held off longer by the kept-row pops. A pop
+       from a kept row takes no grant, sets no pending cycle and leaves
+       the round-robin pointer alone. With quads 0 and 2 empty and quad 1
+       holding two kept rows, the receive writer waits 2 cycles behind
+       the transmit writer, against 4 on the parent. The mean wait of
+       every client fell (splitter frees 2.82 to 1.49 cycles, packer frees
+       1.95 to 1.16); the longest packer free wait, 43 cycles in
+       ``queue_race``, lost its bank to link-bank pops, pending cycles,
+       merges and the walker alone.
+     - held
+     - None needed
+     - Review probe, twelve bench runs on each manager
+   * - Y3
+     - The 16-bank logic must be unchanged, since the block is laid out
+       at 16 banks. At four quads the kept count and rows are tied to
+       zero.
+     - held
+     - None needed
+     - ``make rtl-equiv``: the block at 16 banks against commit 10f6285,
+       63,590 compare points proven
+   * - Y4
+     - The specification did not give the reset state. The sweep leaves a
+       chain of known rows, yet reset keeps no row, so the first
+       allocation from each quad reads its new head.
+     - low
+     - Stated in section Cell allocation
+     - Read only
+   * - Y5
+     - The specification did not say what the receive writer does when it
+       loses a quad with a kept row to the transmit writer at three quads.
+       It asks the same quad again in the next cycle.
+     - low
+     - Stated in section Cell allocation
+     - Read only
+   * - Y6
+     - The change stood in the table of run 31's changes and named a
+       record that was not yet written, and the pending list gave the
+       12-bank figures of commit 00ff3bb.
+     - low
+     - The change has its own paragraph in section RTL freeze, with record
+       35-rtl-rates, and the pending row gives the three figures left.
+     - ``make bench12``
+   * - Y7
+     - At 12 banks a free's link write data selects a kept row after the
+       quad search, and the free count adds the kept-row pop after the
+       link bank grant. The write data select arrives after its new input,
+       so no depth is added at the link memory pins, but the count's carry
+       chain now follows the grant into a register.
+     - low
+     - None needed while the block is built at 16 banks. A 12-bank build
+       must time the link memory pins and the free count.
+     - Not covered. No flow run at 12 banks.

@@ -213,9 +213,11 @@ the head, and the first kept row becomes the new head without a link bank
 access, so the free list can give its next cell in the next cycle. A free
 in the cycle of such an allocation links the freed cell in front of the new
 head, and the kept rows stay as they are. Only a quad with no kept row
-reads its new head from the link bank. When both writers want a quad with a
-kept row in the same cycle, the transmit writer is served, as with a read.
-At four quads no row is kept.
+reads its new head from the link bank. Reset leaves no row kept, so the
+first allocation from each quad after a reset reads its new head. When both
+writers want a quad with a kept row in the same cycle, the transmit writer
+is served, as with a read, and the receive writer asks that quad again in
+the next cycle. At four quads no row is kept.
 
 The splitter reads the beats that the receive writer wrote, in the same
 order and a fixed number of cycles d later while both run at one beat per
@@ -1267,14 +1269,14 @@ Four changes followed in run 31, each for a failing case named below.
        run alone at 12 banks), with about 300 splitter requests in 20,000
        cycles that lost their bank to the receive writer (record
        31-rtl-rates)
-   * - At 12 banks each quad keeps the rows of up to two cells after its
-       free-list head, and an allocation from a kept row needs no link
-       bank access (Cell allocation). The logic at 16 banks is unchanged
-     - ``sec_rx`` and ``host_rx`` at 12 banks at 73.65% against 80% on
-       128-byte MSDUs and 130-byte MPDUs of one subframe
-       (``rate_130byte_min_pct``, bench run workload at 12 banks), with the
-       splitter's free queue waiting at the three link banks (record
-       35-rtl-rates)
+
+One change followed in run 35. At 12 banks each quad keeps the rows of up
+to two cells after its free-list head, and an allocation from a kept row
+needs no link bank access (Cell allocation). The logic at 16 banks is
+unchanged. The reason was ``sec_rx`` and ``host_rx`` at 12 banks at 73.65%
+against 80% on 128-byte MSDUs and 130-byte MPDUs of one subframe
+(``rate_130byte_min_pct``, bench run workload at 12 banks), with the
+splitter's frees waiting at the three link banks (record 35-rtl-rates).
 
 Rows, channels and columns
 --------------------------
@@ -1772,8 +1774,9 @@ window, and its figure is the lowest rate over all its draws.
 
 A ``host_tx`` MSDU's count is known when its A-MSDU starts on ``sec_tx``.
 The ``host_tx`` rate of a window or a fill is therefore taken once every
-MSDU with beats in it has started on ``sec_tx``, while the traffic goes on,
-and no beat after the window's end counts. Shares of a count are not exact
+MSDU with beats in it has started on ``sec_tx``. The generators of
+``host_tx`` and ``sec_rx`` stop at the window's end, and no later beat
+counts. Shares of a count are not exact
 in floating point, so each rate is rounded to 10\ :sup:`-6` percent before
 it is judged, and a figure is printed with six decimals. The plusarg
 ``+draw=K`` repeats draw K alone with the same rates, and ``+draws=N``

@@ -2586,7 +2586,8 @@ module aare_amsdu_tb #(
   endtask
 
   // All streams after warm-up
-  // The window closes before host_tx settles, so that no later beat counts.
+  // The window closes and the generators stop before host_tx settles, so
+  // that no later beat counts and the settling overlaps the drain.
   task automatic measure_all(input int warm, input int window, output real rates[4]);
     longint start;
     longint cycles;
@@ -2595,6 +2596,8 @@ module aare_amsdu_tb #(
     start = cycle;
     wait_cycles(window);
     stat_open = 1'b0;
+    gen_tx_on = 1'b0;
+    gen_rx_on = 1'b0;
     cycles = cycle - start;
     settle_host_tx(stat_epoch);
     for (int s = 0; s < 4; s++) rates[s] = stat_window_pct(s, cycles);
