@@ -16,10 +16,12 @@ a 32-bit register port on its north side. It holds 23 SRAM macros and
 
 The block is not signed off. Its layout is run 33 (the RTL of commit
 ``10f6285``, which the current RTL equals at 16 banks, laid out by the flow
-of commit ``31b0c03``), whose full sign-off run leaves only four rates open
-(section Open items). The figures of sections Scan, Power on the workload,
-Bank access latency and Open items come from run 33, as do the views and
-the figures of sections Clocks, Port budgets, Pins and IR drop. Figures that still come from run 20 (commit
+of commit ``31b0c03``), whose full sign-off run leaves only three rates open
+(section Open items). The figures of sections Scan and Bank access latency
+come from run 33, as do the views and the figures of sections Clocks, Port
+budgets and Pins. Those of sections Power on the workload, IR drop and Open
+items come from run 35, the full sign-off run on run 33's layout with the
+current RTL and bench. Figures that still come from run 20 (commit
 ``a7ed6ee``) say so.
 
 Hand-off views
@@ -449,8 +451,8 @@ IR drop
 The block's static drop is read from its own M9 pins, taken as ideal
 sources along their whole length. On the specification's assumptions
 (TT, 0.70 V, the macros at 3.0, 2.0 and 1.2 mW, the logic from the workload
-run), run 33's database drops as below (``make ir`` with sign-off's
-workload activity, record 33-eco), as run 31c's did. Run 20's read 1.55% and 1.58% at
+run), run 33's database drops as below (``make ir`` with the workload
+activity of sign-off's run 35). Run 20's read 1.55% and 1.58% at
 TT (record 21-ir-drop).
 
 .. list-table::
@@ -462,12 +464,12 @@ TT (record 21-ir-drop).
      - ``VSS``
      - Limit
    * - TT, 0.70 V
-     - 1.22% (8.5 mV)
+     - 1.21% (8.5 mV)
      - 1.31% (9.2 mV)
      - 3% (21 mV)
    * - SS, 0.63 V
-     - 1.28% (8.1 mV)
-     - 1.39% (8.8 mV)
+     - 1.28% (8.0 mV)
+     - 1.39% (8.7 mV)
      - 3% (18.9 mV)
 
 The block's share of the SoC's drop is therefore about 1.4% on each rail
@@ -484,11 +486,11 @@ SS, as in the flow's own report.
 Power on the workload
 ---------------------
 
-Sign-off reads 174.4 mW on run 33's final netlist for the workload run at
-TT (record 33-eco). On run 31c it read 174.3 mW, of which 127.0 mW lie in
+Sign-off reads 174.4 mW on run 33's final netlist for the workload run of
+the current bench at TT (run 35, record 35-rtl-rates). On run 31c it read 174.3 mW, of which 127.0 mW lie in
 the macros, at their Liberty and the specification's analysis values
 together, and 14.1 mW in the clock tree (record 31-signoff). With the macros at the specification's values alone,
-``make ir`` reads 105.2 mW, 58.0 mW of it in the macros. The power of run
+``make ir`` reads 105.3 mW, 58.0 mW of it in the macros. The power of run
 20's final netlist on the same run,
 with the macros at the specification's values alone, is given below by
 group (record 21-ir-drop). Their Liberty gives 68.9 mW instead.
@@ -601,8 +603,9 @@ Open items
 ==========
 
 The block is not signed off. The misses below stand in the project's
-pending list, each with its figure and cause, from the full sign-off run of
-run 33 (record 33-eco) and the bench of the current RTL. Every other
+pending list, each with its figure and cause, from run 35, the full
+sign-off run on run 33's layout with the current RTL and bench (record
+35-rtl-rates). Every other
 sign-off group passes: gatesim, the final netlist against the current RTL,
 DRC on 168 of the die's 837 windows, LVS, routing, clocks, electrical,
 power and IR drop among them. Setup and hold on paths through an SRAM
@@ -616,9 +619,6 @@ models).
    * - Item
      - Figure
      - Source
-   * - 96-byte frames on all four streams
-     - 81.26% against 85%, ``host_rx`` lowest
-     - Bench run ``stress``
    * - One-frame A-MSDUs on all four streams
      - 71.10% against 85%, ``sec_tx`` lowest
      - Bench run ``stress``
@@ -629,10 +629,11 @@ models).
      - 99.79% against 100%
      - Bench run ``alone``
    * - 12 banks
-     - 76.90% on 60-byte, 60.71% on 96-byte frames and 46.85% on one-frame
-       A-MSDUs against 80%; alone 67.84% on one-frame A-MSDUs and 99.49% for
-       ``host_tx`` on short frames against 100%. The block is laid out at
-       16 banks only.
+     - 67.87% on one-frame A-MSDUs against 80%; alone 67.84% on one-frame
+       A-MSDUs and 99.87% for ``host_tx`` on short frames against 100%.
+       The receive side meets 80% in every step, 84.23% on 128-byte MSDUs
+       with 130-byte MPDUs of one subframe among them. The block is laid
+       out at 16 banks only, so the 12-bank paths are not timed.
      - ``make bench12``
    * - Utilization
      - 48.02% of the core at the floorplan against the project's 46 +- 2,

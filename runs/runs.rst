@@ -802,6 +802,16 @@ utilization of the core. Each run has its own record, named by its number.
      - 0
      - \-
      - 48% at the floorplan
+   * - 35, run 33's layout, full sign-off run with the share weight and
+       the kept rows at 12 banks
+     - f972e9c (sources; layout of run 33)
+     - final
+     - +6.2 (sign-off, SS)
+     - 0
+     - +1.9 (sign-off, FF)
+     - \-
+     - 0 (sign-off routing and DRC)
+     - 14,863 um2 of cells, 25,632 um2 of macros
 
 Runs 07 and 08 place the RTL that followed the clock-tree and global-route
 findings of runs 05 and 06. Run 08 is the placement of the CI rehearsal of
@@ -893,8 +903,10 @@ run 31's route through an ECO stage that also swaps Vt at the capture side
 of the paths from the input ports, and its full sign-off run leaves only
 four rates open (record 33-eco). Run 34 lays out the receive rate change
 of record 32-rtl-rates and was stopped at global route (record 34-grt).
-Records 31-rtl-rates and 32-rtl-rates hold the rate attempts that are not
-in the RTL.
+Run 35 is the full sign-off run on run 33's layout with the bench's share
+weight and the kept rows at 12 banks, whose RTL equals run 33's at 16 banks
+(record 35-rtl-rates). Records 31-rtl-rates and 32-rtl-rates hold the rate
+attempts that are not in the RTL.
 
 Checks
 ======

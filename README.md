@@ -4,15 +4,15 @@ Aare-AMSDU is the A-MSDU aggregation and de-aggregation engine of a tri-band Wi-
 
 ![Routed layout of run 33 (sources of commit 10f6285, run 31's route with the ECO stage's Vt swaps), from the flow's final report (make picture)](runs/route-33.png)
 
-The design is **not signed off**. Run 33 is the layout of the block. It was built from the sources of commit `10f6285` with the `flow` folder of commit `31b0c03`, and `make rtl-equiv` proves the RTL of this commit equal to those sources at 16 banks, as sign-off's `rtl` check does for its final netlist. Its route is run 31's router's own, and the ECO stage changes only the Vt of cells, on data paths and, for the paths from the input ports, at the capture side: the register one Vt slower and its clock path one Vt faster (record 33-eco). The full `signoff run --record` on run 33, from a checkout of commit `82368b3`, ended in SIGNOFF OPEN: 27 groups pass, among them slack (setup +6.2 ps at SS, hold +1.9 ps at FF), clocks, gatesim, rtl, drc, lvs, routing, power and ir, and goals holds the four listed rates (`runs/33-signoff.txt`). Run 34 laid out the receive rate change of record 32-rtl-rates from synthesis and was stopped at global route, 56.6 ps short of setup (record 34-grt).
+The design is **not signed off**. Run 33 is the layout of the block. It was built from the sources of commit `10f6285` with the `flow` folder of commit `31b0c03`, and `make rtl-equiv` proves the RTL of this commit equal to those sources at 16 banks, as sign-off's `rtl` check does for its final netlist. Its route is run 31's router's own, and the ECO stage changes only the Vt of cells, on data paths and, for the paths from the input ports, at the capture side: the register one Vt slower and its clock path one Vt faster (record 33-eco). The full `signoff run --record` on run 33, from a checkout of commit `f972e9c` (run 35), ended in SIGNOFF OPEN: 27 groups pass, among them slack (setup +6.2 ps at SS, hold +1.9 ps at FF), clocks, gatesim, rtl, drc, lvs, routing, power and ir, and goals holds the three listed rates (`runs/35-signoff.txt`).
 
 ## RTL freeze
 
-The RTL is frozen at commit `3ca516d`, with the outline of the specification (section Floorplan, RTL freeze): die 306.612 x 270.000 um, core inset 2.16 um on each side, 46.5% of the core used at the floorplan, aspect ratio 1.136. Since then an RTL change needs a reason from a report, a review or a failing test, given in its commit and in `runs/`, and the specification lists each change with its reason (section RTL freeze). Eighteen changes have followed, the last four in run 31. The receive checker queues the station-table lookup of each MPDU at the port and serves it in order of arrival with firmware, so that a rekey is never overwritten by the update of an MPDU taken before it. The input readies, `reg_ack` and `reg_rdata` are masked by the reset synchronizer, so that no transfer is accepted at the first edge of the internal reset. A quota write takes bits [10:0] only (record 31-rtl-fixes). At 12 banks the receive writer takes each cell from the quad of its stream phase, so that the splitter no longer loses a bank to it at a cell start (record 31-rtl-rates); the logic at 16 banks is unchanged. The lookup queue added no review row, and the phase allocation added rows X1 to X9 (`doc/design_review.rst`).
+The RTL is frozen at commit `3ca516d`, with the outline of the specification (section Floorplan, RTL freeze): die 306.612 x 270.000 um, core inset 2.16 um on each side, 46.5% of the core used at the floorplan, aspect ratio 1.136. Since then an RTL change needs a reason from a report, a review or a failing test, given in its commit and in `runs/`, and the specification lists each change with its reason (section RTL freeze). Nineteen changes have followed, four in run 31 and the last in run 35. The receive checker queues the station-table lookup of each MPDU at the port and serves it in order of arrival with firmware, so that a rekey is never overwritten by the update of an MPDU taken before it. The input readies, `reg_ack` and `reg_rdata` are masked by the reset synchronizer, so that no transfer is accepted at the first edge of the internal reset. A quota write takes bits [10:0] only (record 31-rtl-fixes). At 12 banks the receive writer takes each cell from the quad of its stream phase, so that the splitter no longer loses a bank to it at a cell start (record 31-rtl-rates); the logic at 16 banks is unchanged. At 12 banks each quad also keeps the rows of up to two cells after its free-list head, so that an allocation from a kept row needs no link bank read; the logic at 16 banks is unchanged (record 35-rtl-rates). The lookup queue added no review row, the phase allocation added rows X1 to X9 and the kept rows Y1 to Y7 (`doc/design_review.rst`).
 
 ## Targets and results
 
-Each figure names the run or commit that gave it; `runs/runs.rst` lists every run with its commit. The bench and layout figures come from the full sign-off run on run 33 from commit `82368b3` (record 33-eco, log excerpt `runs/33-signoff.txt`), whose bench and RTL are those of this commit, unless another run is named; each rate is the lowest over fixed draws (specification, section Verification) and equals the figure of commit `00ff3bb`. The 12-bank figures come from `make bench12` on commit `00ff3bb`.
+Each figure names the run or commit that gave it; `runs/runs.rst` lists every run with its commit. The bench and layout figures come from run 35, the full sign-off run on run 33's layout from commit `f972e9c` (record 35-rtl-rates, log excerpt `runs/35-signoff.txt`), whose bench and RTL are those of this commit, unless another run is named. Each rate is the lowest over fixed draws (specification, section Verification), and an MSDU on `host_tx` or `host_rx` counts its share of its A-MSDU's or MPDU's beats (section Throughput). The 12-bank figures come from `make bench12` on commit `f972e9c`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -24,32 +24,32 @@ Each figure names the run or commit that gave it; `runs/runs.rst` lists every ru
 | Vt mix | SLVT at most 32% of cells | 6.3% of 102,342 cells in run 33's final layout (`make targets`) | runs/33-eco |
 | Scan | 12 balanced chains, shift at 100 MHz | 12 chains of 1,565 flops in run 33's layout (`make check-layout`), a pattern shifted through each chain on its final netlist (`make scan-shift`); `scan_en` is timed against its 2.0 ns budget in the shift mode, where setup has 3.99 ns or more at every corner | runs/33-eco |
 | Routing | M1 to M7, reserved M7 tracks free | no violation by the router's count and no marker by sign-off's routing check (which holds nets under the clock rule to the LEF's spacing); drc (168 of 837 windows), lvs, electrical and every clock item pass; reserved M7 tracks free (`make check-layout`) | runs/33-eco (run 33) |
-| IR drop | within 3% | 1.22% (VDD) and 1.31% (VSS) at TT, 1.28% and 1.39% at SS, on the specification's macro powers and the workload (`make ir` on run 33, as on run 31c); sign-off reads 2.50% (17.5 mV) on run 33 with the Liberty's macro power added | runs/33-eco |
-| Power | \- | 174.4 mW on the workload run at TT in run 33 (sign-off; 174.3 mW in run 31c, 127.0 mW of it in the macros at their Liberty and the specification's values together); 100.8 mW with the specification's macro powers alone in run 20 | runs/33-eco, runs/31-signoff, runs/21-ir-drop |
-| Throughput, all four streams | at least 85% | 99.22% (rate_all_min_pct) | bench run workload, run 33 (commit 82368b3) |
-| Throughput, each stream alone | 100% | 100.00% (rate_alone_min_pct, rate_alone_5beat_pct, rate_alone_sec_rx_5beat_pct, rate_alone_sec_rx_short_pct); sec_tx on one-frame A-MSDUs of 4 to 6 beats 68.12% (rate_alone_sec_tx_1subframe_pct); host_tx on 49 to 200-byte frames 99.79% (rate_alone_host_tx_short_pct); the last two open | bench run alone, run 33 (commit 82368b3) |
-| Throughput, frames of four beats or more on all four streams | at least 85% | 89.90% on 60-byte, 81.26% on 96-byte and 96.93% on 128-byte frames, 71.10% on one-frame A-MSDUs of 49 to 110 bytes; 96-byte and one-frame open | bench run stress, run 33 (commit 82368b3) |
-| Throughput at 12 banks | at least 80% on all four streams, 100% for each stream alone | 97.73% on the workload; 76.90%, 60.71% and 85.17% on 60, 96 and 128-byte frames and 46.85% on one-frame A-MSDUs; alone 100.00% (sec_rx on short single-subframe MPDUs among them) except sec_tx on one-frame A-MSDUs (67.84%) and host_tx on short frames (99.49%); five figures open | `make bench12` (commit 00ff3bb) |
+| IR drop | within 3% | 1.21% (VDD) and 1.31% (VSS) at TT, 1.28% and 1.39% at SS, on the specification's macro powers and the workload (`make ir` on run 33 with run 35's activity); sign-off reads 2.50% (17.5 mV) on run 33 with the Liberty's macro power added | run 35 |
+| Power | \- | 174.4 mW on the workload run at TT (sign-off, run 35; 174.3 mW in run 31c, 127.0 mW of it in the macros at their Liberty and the specification's values together); 100.8 mW with the specification's macro powers alone in run 20 | run 35, runs/31-signoff, runs/21-ir-drop |
+| Throughput, all four streams | at least 85% | 99.23% (rate_all_min_pct) | bench run workload, run 35 |
+| Throughput, each stream alone | 100% | 100.00% (rate_alone_min_pct, rate_alone_5beat_pct, rate_alone_sec_rx_5beat_pct, rate_alone_sec_rx_short_pct); sec_tx on one-frame A-MSDUs of 4 to 6 beats 68.12% (rate_alone_sec_tx_1subframe_pct); host_tx on 49 to 200-byte frames 99.79% (rate_alone_host_tx_short_pct); the last two open | bench run alone, run 35 |
+| Throughput, frames of four beats or more on all four streams | at least 85% | 89.90% on 60-byte, 86.37% on 96-byte and 96.93% on 128-byte frames, 71.10% on one-frame A-MSDUs of 49 to 110 bytes (bench run stress); 88.74% on 128-byte MSDUs with 130-byte MPDUs of one subframe (bench run workload); one-frame open | run 35 |
+| Throughput at 12 banks | at least 80% on all four streams, 100% for each stream alone | 99.04% on the workload; 89.28%, 83.13% and 91.57% in the 60, 96 and 128-byte steps and 84.23% on 128-byte MSDUs with 130-byte MPDUs of one subframe; 67.87% on one-frame A-MSDUs; alone 100.00% (sec_rx on short single-subframe MPDUs among them) except sec_tx on one-frame A-MSDUs (67.84%) and host_tx on short frames (99.87%); three figures open | `make bench12` (commit f972e9c) |
 | Bank access latency | at most 5 cycles, equal for all 16 banks | 5 cycles on every bank and both read ports, on run 33's handed-off netlist and the RTL | runs/bank_latency.csv (run 33) |
-| Line and branch coverage | 90% | passes (3 of 3 items) | signoff coverage (run 33, commit 82368b3) |
-| Mutants | 26 of 30, and 14 of 20 in control | passes (2 of 2 items), 29 of 30 and 20 of 20, with one survivor, the walker's `close_valid` reset value, proved equivalent (`make mutant-proof`) | signoff mutants (run 33, commit 82368b3) |
+| Line and branch coverage | 90% | passes (3 of 3 items) | signoff coverage (run 35, commit f972e9c) |
+| Mutants | 26 of 30, and 14 of 20 in control | passes (2 of 2 items), 29 of 30 and 20 of 20, with one survivor, the walker's `close_valid` reset value, proved equivalent (`make mutant-proof`) | signoff mutants (run 35, commit f972e9c) |
 
 ## Status
 
-Closed: the full-size RTL of every unit with all 23 macros; the bench of twelve runs over fixed draws, which passes on the RTL and on run 31's synthesized netlist and run 33's final netlist (sign-off gatesim); the bench at 12 banks (`make bench12`) except the five figures listed; coverage and mutants, which run in CI; the Murphi protocol models (`make model`), each with must-fail variants for the rules the RTL relies on; the full pass to GDS of run 33, whose full sign-off run passes lock, design, bench, coverage, mutants, gatesim, size, structure, crossings, equiv, rtl, placement, macros, grid, parasitics, corners, slack, sdc, constrained, exceptions, clocks, electrical, lvs, drc, routing, power and ir, with goals open on four listed rates (record 33-eco); the project's layout checks `make check-layout`, `make targets`, `make scan-shift` and `make latency` on run 33, each passing but the listed utilization. The hand-off views of run 33 pass their abstract and GDS checks, and its timing models read every port edge as the block does at SS and FF to within 0.01 ps (`make budgets`, record 33-eco). The static IR drop on the specification's own assumptions is 1.22% (VDD) and 1.31% (VSS) at TT on run 33 (`make ir`).
+Closed: the full-size RTL of every unit with all 23 macros; the bench of twelve runs over fixed draws, which passes on the RTL and on run 31's synthesized netlist and run 33's final netlist (sign-off gatesim); the bench at 12 banks (`make bench12`) except the three figures listed; coverage and mutants, which run in CI; the Murphi protocol models (`make model`), each with must-fail variants for the rules the RTL relies on; the full pass to GDS of run 33, whose full sign-off run from this commit's sources (run 35) passes lock, design, bench, coverage, mutants, gatesim, size, structure, crossings, equiv, rtl, placement, macros, grid, parasitics, corners, slack, sdc, constrained, exceptions, clocks, electrical, lvs, drc, routing, power and ir, with goals open on three listed rates (record 35-rtl-rates); the project's layout checks `make check-layout`, `make targets`, `make scan-shift` and `make latency` on run 33, each passing but the listed utilization. The hand-off views of run 33 pass their abstract and GDS checks, and its timing models read every port edge as the block does at SS and FF to within 0.01 ps (`make budgets`, record 33-eco). The static IR drop on the specification's own assumptions is 1.21% (VDD) and 1.31% (VSS) at TT on run 33 with run 35's activity (`make ir`).
 
 Open, each with its figure and cause in `signoff/pending` and `runs/`:
 
 - Utilization at the floorplan: 48.02% of the core for the RTL of this commit, against the floorplan check's 46 +- 2 (47.87% at commit `5ba3ff8`, before the repairs of run 31 added 107 um2 of cells). The outline is fixed at RTL freeze, so it stays. The floorplan check and `make targets` print the item as OPEN while its row `floorplan_utilization` stands in `signoff/pending`, as sign-off does with its own rows, and fail on a listed item that passes (the floorplan check also on a row that names none of its items).
-- Rates: 96-byte frames on all four streams (81.26%, host_rx); one-frame A-MSDUs, alone on sec_tx (68.12%) and on all four streams (71.10%), bound by the walker's close and the packer's two link reads of a two-cell frame; host_tx alone on short frames (99.79%), bound by the manager's two-entry transmit link queue; and at 12 banks the five figures above, whose receive side waits at the three link banks. The 96-byte figure has had four rounds of changes, and host_tx alone on short frames and sec_tx alone on one-frame A-MSDUs three attempts each, the best at 99.99% and 99.75% (records 31- and 32-rtl-rates, `runs/32-*.patch`); they change the 16-bank logic, so none is in the RTL without a layout of its own. The one-frame figure on all four streams follows sec_tx (83.98% at best). Kept rows after each quad's free-list head with a higher rank for a full splitter free queue (`runs/32-b12-alloc-rank.patch`) meet 85.27% on 96-byte frames and 80% on all four streams at 12 banks on 60- and 96-byte frames in simulation. Its review found no cell lost or given twice, and one weakness: the higher rank can hold off other link-bank clients while the splitter keeps its queue full. Its layout, run 34, read setup -56.6 ps and hold -24.2 ps after repair at global route, against -7.9 and -6.1 ps in run 31, and was stopped there (record 34-grt); the change is not in the RTL. A change that ranks the link reads and queues the splitter's frees per quad (`runs/31-link-rank.patch`) raised 96-byte frames to 84.25% and the 12-bank 60-byte figure to 86.05%; it changes the 16-bank logic, so it needs a layout of its own, and it has not been reviewed or synthesized.
+- Rates: one-frame A-MSDUs, alone on sec_tx (68.12%) and on all four streams (71.10%), bound by the walker's close and the packer's two link reads of a two-cell frame; host_tx alone on short frames (99.79%), bound by the manager's two-entry transmit link queue; and the same three figures at 12 banks. host_tx alone on short frames and sec_tx alone on one-frame A-MSDUs had three attempts each, the best at 99.99% and 99.75% (records 31- and 32-rtl-rates, `runs/32-*.patch`); they change the 16-bank logic, so none is in the RTL without a layout of its own. The one-frame figure on all four streams follows sec_tx.
+- Review row Y7 and row X4: the 12-bank paths of the kept rows and of the phase allocation into the link banks are untimed, since no 12-bank netlist is laid out.
 - `make signoff` from a clean checkout has not been run end to end on this machine; the detailed route alone took 3 hours 11 minutes in run 31 (record 31-route). Release 1.0 is not made.
-- Review row X4: the 12-bank phase allocation's path from the receive writer to the link banks is untimed, since no 12-bank netlist is laid out.
 - Review row W5: either wait of the free order keeps the order alone, so no bench run at the block's ports fails without one of them; each has a unit bench that fails without it (`make units`), which sign-off's mutant check does not count.
 - The alone run's bank-walk check rests on the start offsets at which the two writers meet on a bank; a change to the arbiter or to the cells held ahead can move them (specification, section Bank walk of the writers).
 - The tap wires of the tree are not capped in length; the clock pins of the bank output gates saw up to 162 ps of slew at SS in run 28. Sign-off's clock check reads register clock pins only.
 - The close's merge compare (review row T2) has no bench test that fails without it; the protocol model covers it.
 - The four-state simulation runs in Icarus on Verilog that Yosys elaborates from the RTL, because Icarus 13 rejects the variable indices into packed arrays of the buffer manager.
-- Sign-off's DRC ran on 168 of the die's 837 windows (its default draw) in runs 31c and 33, a fifth of the die. Two more draws of 168 windows (seeds 2 and 3) passed on run 33; their overlap with the first was not counted (record 33-eco).
+- Sign-off's DRC ran on 168 of the die's 837 windows (its default draw) in runs 31c, 33 and 35, a fifth of the die. Two more draws of 168 windows (seeds 2 and 3) passed on run 33; their overlap with the first was not counted (record 33-eco).
 
 ## Use
 
