@@ -575,16 +575,25 @@ proc load_rerouted {file} {
 
 # ---- Vt swaps ---------------------------------------------------------------
 
-# The next slower Vt of a kit cell with the same footprint, or ""
-proc slower_vt {name} {
+# The next Vt of a kit cell in the given order with the same footprint,
+# or ""
+proc next_vt {name order} {
   if {![regexp {^(.+_ASAP7_75t_)(SL|L|R)$} $name -> base vt]} {
     return ""
   }
-  set next [dict get {SL L L R R {}} $vt]
+  set next [dict get $order $vt]
   if {$next eq "" || [[ord::get_db] findMaster $base$next] eq "NULL"} {
     return ""
   }
   return $base$next
+}
+
+proc slower_vt {name} {
+  return [next_vt $name {SL L L R R {}}]
+}
+
+proc faster_vt {name} {
+  return [next_vt $name {R L L SL SL {}}]
 }
 
 # Paths under the hold margin slow down by one Vt step a round, at the cell
@@ -640,18 +649,6 @@ proc hold_vt_swaps {from margin guard rounds} {
 }
 
 # ---- Capture-side Vt swaps --------------------------------------------------
-
-# The next faster Vt of a kit cell with the same footprint, or ""
-proc faster_vt {name} {
-  if {![regexp {^(.+_ASAP7_75t_)(SL|L|R)$} $name -> base vt]} {
-    return ""
-  }
-  set next [dict get {R L L SL SL {}} $vt]
-  if {$next eq "" || [[ord::get_db] findMaster $base$next] eq "NULL"} {
-    return ""
-  }
-  return $base$next
-}
 
 # Hold shortfall below the margins, summed over endpoints (ps): every
 # endpoint against the hold margin, and paths from the input ports once
