@@ -635,7 +635,3 @@ models).
        with 130-byte MPDUs of one subframe among them. The block is laid
        out at 16 banks only, so the 12-bank paths are not timed.
      - ``make bench12``
-   * - Utilization
-     - 48.02% of the core at the floorplan against the project's 46 +- 2,
-       under the outline fixed at RTL freeze
-     - Floorplan check

@@ -228,6 +228,16 @@ drop of 2.50%, and ``make ir`` with that activity reads 1.21% (VDD) and
 1.31% (VSS) at TT and 1.28% and 1.39% at SS, against 1.22%, 1.31%, 1.28%
 and 1.39% with run 33's.
 
+The CI rehearsal of commit ab47a3b (clean clone, empty ``HOME``) then
+failed only the floorplan check, which read the RTL of this change at
+48.00% of the core at the floorplan, within 46 +- 2, against 48.02% for
+the RTL of run 32::
+
+    FAIL  utilization    48.00% of 80313 um2 at the floorplan (target 46 +- 2); passes, but floorplan_utilization is listed in the pending list: remove the row
+
+Run 31's RTL, to which the current RTL is proved equal at 16 banks, read
+48.00% as well. The row was removed from the pending list.
+
 Not run
 =======
 
