@@ -635,3 +635,8 @@ models).
        with 130-byte MPDUs of one subframe among them. The block is laid
        out at 16 banks only, so the 12-bank paths are not timed.
      - ``make bench12``
+   * - Utilization
+     - 48.003% of the core at the floorplan of run 33's layout against the
+       project's 46 +- 2, under the outline fixed at RTL freeze; the
+       current RTL reads 47.995% in the flow through placement
+     - Floorplan check

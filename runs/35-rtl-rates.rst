@@ -231,12 +231,16 @@ and 1.39% with run 33's.
 The CI rehearsal of commit ab47a3b (clean clone, empty ``HOME``) then
 failed only the floorplan check, which read the RTL of this change at
 48.00% of the core at the floorplan, within 46 +- 2, against 48.02% for
-the RTL of run 32::
+the RTL of run 32 and the listed row::
 
     FAIL  utilization    48.00% of 80313 um2 at the floorplan (target 46 +- 2); passes, but floorplan_utilization is listed in the pending list: remove the row
 
-Run 31's RTL, to which the current RTL is proved equal at 16 banks, read
-48.00% as well. The row was removed from the pending list.
+Read to six decimals, this RTL gives 47.995% and run 31's floorplan, that
+of run 33's layout, 48.003%. The RTL is proved equal to run 31's at 16
+banks, so the difference of about 6 um2 comes from synthesis. The row was
+removed from the pending list, since the check fails on a listed item that
+passes. ``make targets`` and ``make check-layout`` on run 33's layout
+therefore fail on utilization alone, which the README lists as open.
 
 Not run
 =======

@@ -19,7 +19,7 @@ Each figure names the run or commit that gave it; `runs/runs.rst` lists every ru
 | Clock | 941 ps at SS 0.63 V 100 C, 5% OCV, 30 ps setup uncertainty, 10% on the SRAM arcs and checks | +6.2 ps at SS, +0.124 ns at TT, +0.175 ns at FF in the functional mode; the shift mode 3.99 ns or more | runs/33-eco (run 33) |
 | Hold | closed at SS and FF, 8 ps uncertainty | +1.9 ps at FF, +3.3 ps at TT, +4.3 ps at SS, in both modes; -3.2 ps at FF on 5 paths from the input ports in run 31c, before the capture-side swaps | runs/33-eco (run 33), runs/31-signoff |
 | Size | about 50,000 cells (estimate), 23 SRAM macros | 102,342 cells after global route in run 31, with 11,102 tree-stage and 2,620 chained hold buffers; 23 macros | runs/31-grt |
-| Utilization | 46% at the start | 48.00% of the core at the floorplan for the RTL of this commit, as in run 31, within the floorplan check's 46 +- 2 at its upper edge; 48.02% for the RTL of commit 028da66 (run 32) | CI rehearsal of commit ab47a3b, runs/31-route |
+| Utilization | 46% at the start | 47.995% of the core at the floorplan for the RTL of this commit, within the floorplan check's 46 +- 2; 48.003% in run 31, the floorplan of run 33's layout, 0.003 points over (open, see Status) | CI rehearsal of commit 23c1e1a, runs/31-route |
 | Outline and aspect | 1:1 to 1.25:1 | die 306.612 x 270.000 um, 1.136 | runs/20 |
 | Vt mix | SLVT at most 32% of cells | 6.3% of 102,342 cells in run 33's final layout (`make targets`) | runs/33-eco |
 | Scan | 12 balanced chains, shift at 100 MHz | 12 chains of 1,565 flops in run 33's layout (`make check-layout`), a pattern shifted through each chain on its final netlist (`make scan-shift`); `scan_en` is timed against its 2.0 ns budget in the shift mode, where setup has 3.99 ns or more at every corner | runs/33-eco |
@@ -36,10 +36,11 @@ Each figure names the run or commit that gave it; `runs/runs.rst` lists every ru
 
 ## Status
 
-Closed: the full-size RTL of every unit with all 23 macros; the bench of twelve runs over fixed draws, which passes on the RTL and on run 31's synthesized netlist and run 33's final netlist (sign-off gatesim); the bench at 12 banks (`make bench12`) except the three figures listed; coverage and mutants, which run in CI; the Murphi protocol models (`make model`), each with must-fail variants for the rules the RTL relies on; the full pass to GDS of run 33, whose full sign-off run from this commit's sources (run 35) passes lock, design, bench, coverage, mutants, gatesim, size, structure, crossings, equiv, rtl, placement, macros, grid, parasitics, corners, slack, sdc, constrained, exceptions, clocks, electrical, lvs, drc, routing, power and ir, with goals open on three listed rates (record 35-rtl-rates); the project's layout checks `make check-layout`, `make targets`, `make scan-shift` and `make latency` on run 33, each passing. The hand-off views of run 33 pass their abstract and GDS checks, and its timing models read every port edge as the block does at SS and FF to within 0.01 ps (`make budgets`, record 33-eco). The static IR drop on the specification's own assumptions is 1.21% (VDD) and 1.31% (VSS) at TT on run 33 with run 35's activity (`make ir`).
+Closed: the full-size RTL of every unit with all 23 macros; the bench of twelve runs over fixed draws, which passes on the RTL and on run 31's synthesized netlist and run 33's final netlist (sign-off gatesim); the bench at 12 banks (`make bench12`) except the three figures listed; coverage and mutants, which run in CI; the Murphi protocol models (`make model`), each with must-fail variants for the rules the RTL relies on; the full pass to GDS of run 33, whose full sign-off run from this commit's sources (run 35) passes lock, design, bench, coverage, mutants, gatesim, size, structure, crossings, equiv, rtl, placement, macros, grid, parasitics, corners, slack, sdc, constrained, exceptions, clocks, electrical, lvs, drc, routing, power and ir, with goals open on three listed rates (record 35-rtl-rates); the project's layout checks `make check-layout`, `make targets`, `make scan-shift` and `make latency` on run 33, each passing but utilization (48.003%, open). The hand-off views of run 33 pass their abstract and GDS checks, and its timing models read every port edge as the block does at SS and FF to within 0.01 ps (`make budgets`, record 33-eco). The static IR drop on the specification's own assumptions is 1.21% (VDD) and 1.31% (VSS) at TT on run 33 with run 35's activity (`make ir`).
 
 Open, each with its figure and cause in `signoff/pending` and `runs/`:
 
+- Utilization of run 33's layout: 48.003% of the core at its floorplan (run 31's netlist) against the floorplan check's 46 +- 2, so `make targets` and `make check-layout` on it fail on this item alone. The RTL of this commit, proved equal to run 31's at 16 banks, synthesizes about 6 um2 smaller and reads 47.995% in the flow through placement that CI runs. The floorplan check fails on a pending row whose item passes, so the miss has no row in `signoff/pending`. The outline is fixed at RTL freeze.
 - Rates: one-frame A-MSDUs, alone on sec_tx (68.12%) and on all four streams (71.10%), bound by the walker's close and the packer's two link reads of a two-cell frame; host_tx alone on short frames (99.79%), bound by the manager's two-entry transmit link queue; and the same three figures at 12 banks. host_tx alone on short frames and sec_tx alone on one-frame A-MSDUs had three attempts each, the best at 99.99% and 99.75% (records 31- and 32-rtl-rates, `runs/32-*.patch`); they change the 16-bank logic, so none is in the RTL without a layout of its own. The one-frame figure on all four streams follows sec_tx.
 - Review row Y7 and row X4: the 12-bank paths of the kept rows and of the phase allocation into the link banks are untimed, since no 12-bank netlist is laid out.
 - `make signoff` from a clean checkout has not been run end to end on this machine; the detailed route alone took 3 hours 11 minutes in run 31 (record 31-route). Release 1.0 is not made.
@@ -52,7 +53,7 @@ Open, each with its figure and cause in `signoff/pending` and `runs/`:
 
 ## Use
 
-`make ci` is the test command; `.ci/run` installs what it needs and calls it. It runs the bench, mutants and coverage through `signoff`, and then the unit benches, beside the flow through global placement, then `signoff run --early` on the placed database and the project's floorplan check. Its last rehearsal, in a clean clone of commit `1e7f875` with an empty HOME, passed in 20.1 minutes with the two parts side by side, while other jobs shared the machine; its mutant group took 246 s (`runs/ci-rehearsal-1e7f875.txt`).
+`make ci` is the test command; `.ci/run` installs what it needs and calls it. It runs the bench, mutants and coverage through `signoff`, and then the unit benches, beside the flow through global placement, then `signoff run --early` on the placed database and the project's floorplan check. Its last rehearsal, in a clean clone of commit `23c1e1a` with an empty HOME, passed in 24.1 minutes with the two parts side by side, over the 20 minutes that CI aims at; its function part ended after 4 minutes, and global placement alone took 18 minutes of the flow part (`runs/ci-rehearsal-23c1e1a.txt`).
 
 | Command | What it does |
 |---|---|
