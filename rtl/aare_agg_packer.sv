@@ -49,6 +49,7 @@ module aare_agg_packer (
   output logic [47:0]  sec_tx_pn
 );
 
+  localparam int DESCRIPTOR_DEPTH = 6;
   localparam int OP_DEPTH     = 4;
   localparam int RECORD_DEPTH = 8;
   localparam int DATA_DEPTH   = 8;
@@ -57,17 +58,25 @@ module aare_agg_packer (
   localparam logic [1:0] ENTRY_SINGLE = 2'd3;
 
   // ---- Descriptor queue ----------------------------------------------------
-  // Link and output read pointers
-  logic [9:0]  descriptor_head_q    [4];
-  logic [11:0] descriptor_frames_q  [4];
-  logic [13:0] descriptor_length_q  [4];
-  logic [47:0] descriptor_pn_q      [4];
-  logic [7:0]  descriptor_station_q [4];
-  logic [3:0]  descriptor_tid_q     [4];
-  logic [2:0]  descriptor_write;
-  logic [2:0]  descriptor_link;
-  logic [2:0]  descriptor_emit;
+  // Each pointer is a slot index with a wrap bit. Six entries cover the
+  // descriptors between the walker and the last beat on sec_tx, so that
+  // A-MSDUs of four beats can follow each other.
+  logic [9:0]  descriptor_head_q    [DESCRIPTOR_DEPTH];
+  logic [11:0] descriptor_frames_q  [DESCRIPTOR_DEPTH];
+  logic [13:0] descriptor_length_q  [DESCRIPTOR_DEPTH];
+  logic [47:0] descriptor_pn_q      [DESCRIPTOR_DEPTH];
+  logic [7:0]  descriptor_station_q [DESCRIPTOR_DEPTH];
+  logic [3:0]  descriptor_tid_q     [DESCRIPTOR_DEPTH];
+  logic [3:0]  descriptor_write;
+  logic [3:0]  descriptor_link;
+  logic [3:0]  descriptor_emit;
   logic        descriptor_clk;
+
+  function automatic logic [3:0] descriptor_step(input logic [3:0] pointer);
+    if (pointer[2:0] == 3'(DESCRIPTOR_DEPTH - 1))
+      return {~pointer[3], 3'd0};
+    return pointer + 4'd1;
+  endfunction
 
   aare_clock_gate descriptor_gate (
     .clk         (clk),
@@ -78,16 +87,16 @@ module aare_agg_packer (
 
   always_ff @(posedge descriptor_clk) begin
     if (descriptor_push) begin
-      descriptor_head_q   [descriptor_write[1:0]] <= descriptor_head;
-      descriptor_frames_q [descriptor_write[1:0]] <= descriptor_frames;
-      descriptor_length_q [descriptor_write[1:0]] <= descriptor_length;
-      descriptor_pn_q     [descriptor_write[1:0]] <= descriptor_pn;
-      descriptor_station_q[descriptor_write[1:0]] <= descriptor_station;
-      descriptor_tid_q    [descriptor_write[1:0]] <= descriptor_tid;
+      descriptor_head_q   [descriptor_write[2:0]] <= descriptor_head;
+      descriptor_frames_q [descriptor_write[2:0]] <= descriptor_frames;
+      descriptor_length_q [descriptor_write[2:0]] <= descriptor_length;
+      descriptor_pn_q     [descriptor_write[2:0]] <= descriptor_pn;
+      descriptor_station_q[descriptor_write[2:0]] <= descriptor_station;
+      descriptor_tid_q    [descriptor_write[2:0]] <= descriptor_tid;
     end
   end
 
-  assign descriptor_space = (descriptor_write - descriptor_emit) != 3'd4;
+  assign descriptor_space = (descriptor_write[2:0] != descriptor_emit[2:0]) || (descriptor_write[3] == descriptor_emit[3]);
 
   // ---- Link stage ----------------------------------------------------------
   // Link entries are read once each, head first, then the last cell, then
@@ -100,7 +109,14 @@ module aare_agg_packer (
   logic [11:0] frames_left;
   logic [1:0]  read_kind;
   logic [9:0]  read_cell;
+  logic [1:0]  flight_count;
   logic        in_flight;
+  logic        final_read;
+  logic        ahead_taken;
+  logic        ahead_want;
+  logic        ahead_issued;
+  logic [9:0]  ahead_cell;
+  logic [11:0] ahead_frames;
   logic        pending_valid;
   logic [9:0]  pending_cell;
   logic [9:0]  second_cell;
@@ -196,51 +212,72 @@ module aare_agg_packer (
     // because two idle cycles here cost about a tenth of the rate on A-MSDUs
     // of three short frames.
     amsdu_done = frame_done && (frames_left == 12'd1);
-    amsdu_next = amsdu_done && (descriptor_link != descriptor_write);
+    amsdu_next = amsdu_done && !ahead_taken && (descriptor_link != descriptor_write);
     if (frame_done && (!amsdu_done || amsdu_next)) begin
       chase_valid = 1'b1;
       if (amsdu_done)
-        chase_cell = descriptor_head_q[descriptor_link[1:0]];
+        chase_cell = descriptor_head_q[descriptor_link[2:0]];
       else if (read_kind == READ_HEAD || read_kind == READ_LAST)
         chase_cell = pack_link_data[9:0];
       else
         chase_cell = next_frame;
       chase_kind  = READ_HEAD;
     end
+
+    if (ahead_want)
+      chase_cell = descriptor_head_q[descriptor_link[2:0]];
   end
 
   // ---- Link request --------------------------------------------------------
   logic        link_issued;
   logic        amsdu_start;
 
-  assign pack_link_valid = space_ok && (pending_valid || chase_valid);
+  // Next head read ahead of the last response
+  // While the LAST read of a two-cell frame that ends the A-MSDU is out, the
+  // head read of the next A-MSDU leaves behind it, because the FIRST entry
+  // already names every cell of the frame. The manager returns the two in
+  // order.
+  assign ahead_want      = final_read && (flight_count == 2'd1) && !response && !ahead_taken
+                        && !pending_valid && (descriptor_link != descriptor_write);
+  assign ahead_issued    = ahead_want && link_issued;
+
+  assign pack_link_valid = space_ok && (pending_valid || chase_valid || ahead_want);
   assign pack_link_cell  = pending_valid ? pending_cell : chase_cell;
   assign link_issued     = pack_link_valid && pack_link_ready;
+  assign in_flight       = flight_count != 2'd0;
   assign amsdu_start     = !amsdu_active && !pending_valid && !in_flight
                         && (descriptor_link != descriptor_write);
 
   always_ff @(posedge clk) begin
     if (reset) begin
       amsdu_active    <= 1'b0;
-      in_flight       <= 1'b0;
+      flight_count    <= 2'd0;
+      final_read      <= 1'b0;
+      ahead_taken     <= 1'b0;
       pending_valid   <= 1'b0;
       block_valid     <= 1'b0;
-      descriptor_link <= 3'd0;
+      descriptor_link <= 4'd0;
     end
     else begin
-      if (link_issued)
-        in_flight <= 1'b1;
-      else if (response)
-        in_flight <= 1'b0;
+      flight_count <= flight_count + 2'(link_issued) - 2'(response);
 
-      if (amsdu_start || amsdu_next)
-        descriptor_link <= descriptor_link + 3'd1;
+      if (response)
+        final_read <= (read_kind == READ_HEAD) && !response_single && (frames_left == 12'd1)
+                   && (pack_link_data[9:0] == pack_link_data[19:10]);
+
+      if (ahead_issued)
+        ahead_taken <= 1'b1;
+      else if (amsdu_done)
+        ahead_taken <= 1'b0;
+
+      if (amsdu_start || amsdu_next || ahead_issued)
+        descriptor_link <= descriptor_step(descriptor_link);
 
       if (amsdu_start) begin
         amsdu_active  <= 1'b1;
         pending_valid <= 1'b1;
       end
-      else if (amsdu_done && !amsdu_next)
+      else if (amsdu_done && !amsdu_next && !ahead_taken)
         amsdu_active <= 1'b0;
 
       if (!amsdu_start) begin
@@ -272,8 +309,8 @@ module aare_agg_packer (
 
   always_ff @(posedge link_clk) begin
     if (amsdu_start) begin
-      pending_cell <= descriptor_head_q[descriptor_link[1:0]];
-      frames_left  <= descriptor_frames_q[descriptor_link[1:0]];
+      pending_cell <= descriptor_head_q[descriptor_link[2:0]];
+      frames_left  <= descriptor_frames_q[descriptor_link[2:0]];
       read_kind    <= READ_HEAD;
     end
     else begin
@@ -281,13 +318,24 @@ module aare_agg_packer (
         pending_cell <= chase_cell;
       if (chase_valid)
         read_kind <= chase_kind;
+      else if (amsdu_done && ahead_taken)
+        read_kind <= READ_HEAD;
       if (amsdu_next)
-        frames_left <= descriptor_frames_q[descriptor_link[1:0]];
+        frames_left <= descriptor_frames_q[descriptor_link[2:0]];
+      else if (amsdu_done && ahead_taken)
+        frames_left <= ahead_frames;
       else if (frame_done)
         frames_left <= frames_left - 12'd1;
     end
 
-    if (link_issued)
+    // Cells of the oldest read and of the read ahead
+    if (ahead_issued) begin
+      ahead_cell   <= pack_link_cell;
+      ahead_frames <= descriptor_frames_q[descriptor_link[2:0]];
+    end
+    if (response && ahead_taken)
+      read_cell <= ahead_cell;
+    else if (link_issued && !ahead_issued)
       read_cell <= pack_link_cell;
 
     if (response && read_kind == READ_HEAD && !response_single) begin
@@ -824,17 +872,18 @@ module aare_agg_packer (
       fill_slot        <= 1'b0;
       room_now         <= 1'b1;
       room_after_emit  <= 1'b1;
-      descriptor_write <= 3'd0;
-      descriptor_emit  <= 3'd0;
+      descriptor_write <= 4'd0;
+      descriptor_emit  <= 4'd0;
     end
     else begin
-      descriptor_write <= descriptor_write + 3'(descriptor_push);
+      if (descriptor_push)
+        descriptor_write <= descriptor_step(descriptor_write);
       fill             <= fill_next;
       fill_slot        <= fill_next >= 6'd8;
       room_now         <= fill_next <= 6'd16;
       room_after_emit  <= fill_next <= 6'd24;
       if (emit && emit_last)
-        descriptor_emit <= descriptor_emit + 3'd1;
+        descriptor_emit <= descriptor_step(descriptor_emit);
     end
   end
 
@@ -857,7 +906,7 @@ module aare_agg_packer (
   // sideband bits (three PN groups, length, station with TID).
   localparam int SIDEBAND_GROUPS = 5;
 
-  logic [SIDEBAND_GROUPS-1:0][3:0] emit_entry;
+  logic [SIDEBAND_GROUPS-1:0][DESCRIPTOR_DEPTH-1:0] emit_entry;
   logic [47:0]                     emit_pn;
   logic [13:0]                     emit_length;
   logic [3:0]                      emit_tid;
@@ -868,7 +917,7 @@ module aare_agg_packer (
     emit_length  = 14'd0;
     emit_tid     = 4'd0;
     emit_station = 8'd0;
-    for (int e = 0; e < 4; e++) begin
+    for (int e = 0; e < DESCRIPTOR_DEPTH; e++) begin
       emit_pn[15:0]  = emit_pn[15:0] | ({16{emit_entry[0][e]}} & descriptor_pn_q[e][15:0]);
       emit_pn[31:16] = emit_pn[31:16] | ({16{emit_entry[1][e]}} & descriptor_pn_q[e][31:16]);
       emit_pn[47:32] = emit_pn[47:32] | ({16{emit_entry[2][e]}} & descriptor_pn_q[e][47:32]);
@@ -882,9 +931,9 @@ module aare_agg_packer (
   always_ff @(posedge clk) begin
     for (int g = 0; g < SIDEBAND_GROUPS; g++)
       if (reset)
-        emit_entry[g] <= 4'b0001;
+        emit_entry[g] <= DESCRIPTOR_DEPTH'(1);
       else if (emit && emit_last)
-        emit_entry[g] <= {emit_entry[g][2:0], emit_entry[g][3]};
+        emit_entry[g] <= {emit_entry[g][DESCRIPTOR_DEPTH-2:0], emit_entry[g][DESCRIPTOR_DEPTH-1]};
   end
 
   assign emit_beat = {emit_pn, emit_length, emit_tid, emit_station, emit_last, emit_data};

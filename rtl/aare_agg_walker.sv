@@ -136,7 +136,7 @@ module aare_agg_walker (
   assign response_tid    = read_last ? frame_tid : walk_link_data[25:22];
 
   assign pending_issue   = pending_valid && (!pending_needs_pn || pn_have);
-  assign walk_link_valid = pending_issue || chase_last || (chase_head && pn_have);
+  assign walk_link_valid = pending_issue || chase_last || (chase_head && !chase_defer);
   assign walk_link_cell  = pending_valid ? pending_cell : chase_cell;
   assign link_issued     = walk_link_valid && walk_link_ready;
 
@@ -150,6 +150,10 @@ module aare_agg_walker (
   logic        take_frame;
   logic        reject_frame;
   logic        exhausted_now;
+  logic        response_first;
+  logic [3:0]  entry_tid;
+  logic [3:0]  walk_tid;
+  logic        tid_change;
   logic        stop_walk;
 
   always_comb begin
@@ -170,7 +174,18 @@ module aare_agg_walker (
                       && ((taken == 12'd0) || pn_have);
   assign take_frame    = check_now && frame_fits;
   assign reject_frame  = check_now && !frame_fits;
-  assign stop_walk     = exhausted_now || reject_frame || (take_frame && candidate_tail);
+
+  // TID change at the entry
+  // A later frame whose SINGLE or FIRST entry carries another TID ends the
+  // walk in the cycle of its response, a cycle ahead of its check, once the
+  // frame before it is taken.
+  assign response_first = response_live && !read_last && (frame_index != 12'd0)
+                       && ((entry_type == ENTRY_SINGLE) || (entry_type == ENTRY_FIRST));
+  assign entry_tid      = (entry_type == ENTRY_SINGLE) ? walk_link_data[25:22] : walk_link_data[23:20];
+  assign walk_tid       = (taken == 12'd0) ? candidate_tid : first_tid;
+  assign tid_change     = response_first && (entry_tid != walk_tid) && !exhausted_now
+                       && (!candidate_valid || (take_frame && !candidate_tail));
+  assign stop_walk      = exhausted_now || reject_frame || (take_frame && candidate_tail) || tid_change;
 
   // ---- Control -------------------------------------------------------------
   logic [1:0] in_flight_next;
@@ -190,8 +205,9 @@ module aare_agg_walker (
 
   // The open ahead skips the station that the walk holds open until the
   // close, because a second open of one queue would miss the frames
-  // enqueued to the first.
-  assign walk_held      = (state != IDLE) && (pick_station == station);
+  // enqueued to the first. The pick is taken in the cycle of the close, and
+  // its open follows the close.
+  assign walk_held      = (state != IDLE) && (pick_station == station) && !((state == CLOSE) && close_ready);
   assign pick_take      = (ahead_state == AHEAD_IDLE) && init_done && pick_valid && !walk_held;
 
   // Walk start
@@ -398,6 +414,11 @@ module aare_agg_walker (
       else if (reject_frame) begin
         close_taken        <= taken;
         close_head         <= candidate_cell;
+        close_through_tail <= 1'b0;
+      end
+      else if (tid_change) begin
+        close_taken        <= taken + 12'(take_frame);
+        close_head         <= frame_cell;
         close_through_tail <= 1'b0;
       end
     end

@@ -127,7 +127,8 @@ module aare_buffer_manager #(
   localparam logic [CLIENTS-1:0] MERGE_CLIENTS = CLIENTS'((1 << CLIENT_RMW_READ)
                                                         | (1 << CLIENT_RMW_WRITE));
 
-  // Request queues of two entries, each {data[31:0], cell[9:0]}
+  // Request queues of two entries, three for the transmit link writes, each
+  // {data[31:0], cell[9:0]}
   localparam int QUEUES      = 7;
   localparam int QUEUE_TX    = 0;
   localparam int QUEUE_RX    = 1;
@@ -141,9 +142,10 @@ module aare_buffer_manager #(
   logic [QUEUES-1:0][41:0]      queue_push_data;
   logic [QUEUES-1:0]            queue_pop;
   logic [QUEUES-1:0][1:0]       queue_count;
-  logic [QUEUES-1:0]            queue_write_slot;
-  logic [QUEUES-1:0]            queue_read_slot;
-  logic [QUEUES-1:0][1:0][41:0] queue_entry;
+  logic [QUEUES-1:0][1:0]       queue_write_slot;
+  logic [QUEUES-1:0][1:0]       queue_read_slot;
+  logic [QUEUES-1:0][2:0][41:0] queue_entry;
+  logic [QUEUES-1:0][2:0]       queue_live;
   logic [QUEUES-1:0][41:0]      queue_head;
   logic [QUEUES-1:0]            queue_valid;
   logic [QUEUES-1:0]            queue_space;
@@ -295,33 +297,51 @@ module aare_buffer_manager #(
   assign pack_free_ready  = queue_space[QUEUE_PFREE];
   assign split_free_ready = queue_space[QUEUE_SFREE];
 
-  // Two-entry queues
+  // The transmit writer's link writes come in bursts at the ends of short
+  // frames, and it stalls at its next cell change while its link register
+  // and this queue are full, so the queue takes a third entry.
   for (genvar i = 0; i < QUEUES; i++) begin : request_queue
+    localparam int DEPTH = (i == QUEUE_TX) ? 3 : 2;
+
     assign queue_valid[i] = queue_count[i] != 2'd0;
-    assign queue_space[i] = init_done & (queue_count[i] != 2'd2);
+    assign queue_space[i] = init_done & (queue_count[i] != 2'(DEPTH));
     assign queue_head[i]  = queue_entry[i][queue_read_slot[i]];
+
+    // Entries held
+    for (genvar e = 0; e < 3; e++) begin : live
+      if (e < DEPTH) begin : held
+        logic [1:0] offset;
+
+        assign offset           = (2'(e) >= queue_read_slot[i]) ? 2'(e) - queue_read_slot[i]
+                                                                : 2'(e + DEPTH) - queue_read_slot[i];
+        assign queue_live[i][e] = offset < queue_count[i];
+      end else begin : absent
+        assign queue_live[i][e]  = 1'b0;
+        assign queue_entry[i][e] = '0;
+      end
+    end
 
     always_ff @(posedge clk) begin
       if (reset) begin
         queue_count[i]      <= 2'd0;
-        queue_write_slot[i] <= 1'b0;
-        queue_read_slot[i]  <= 1'b0;
+        queue_write_slot[i] <= 2'd0;
+        queue_read_slot[i]  <= 2'd0;
       end else begin
         queue_count[i] <= queue_count[i] + {1'b0, queue_push[i]} - {1'b0, queue_pop[i]};
         if (queue_push[i]) begin
-          queue_write_slot[i] <= ~queue_write_slot[i];
+          queue_write_slot[i] <= (queue_write_slot[i] == 2'(DEPTH - 1)) ? 2'd0 : queue_write_slot[i] + 2'd1;
         end
         if (queue_pop[i]) begin
-          queue_read_slot[i] <= ~queue_read_slot[i];
+          queue_read_slot[i] <= (queue_read_slot[i] == 2'(DEPTH - 1)) ? 2'd0 : queue_read_slot[i] + 2'd1;
         end
       end
     end
 
-    for (genvar e = 0; e < 2; e++) begin : slot
+    for (genvar e = 0; e < DEPTH; e++) begin : slot
       logic entry_load;
       logic entry_clk;
 
-      assign entry_load = queue_push[i] & (queue_write_slot[i] == e[0]);
+      assign entry_load = queue_push[i] & (queue_write_slot[i] == 2'(e));
 
       aare_clock_gate entry_gate (
         .clk         (clk),
@@ -369,11 +389,11 @@ module aare_buffer_manager #(
   always_comb begin
     read_ahead = '0;
     for (int e = 0; e < 2; e++) begin
-      if ((queue_count[QUEUE_PACK] == 2'd2 || (queue_valid[QUEUE_PACK] && queue_read_slot[QUEUE_PACK] == e[0]))
+      if (queue_live[QUEUE_PACK][e]
           && queue_entry[QUEUE_PACK][e][9:0] == queue_head[QUEUE_PFREE][9:0]) begin
         read_ahead[0] = 1'b1;
       end
-      if ((queue_count[QUEUE_SPLIT] == 2'd2 || (queue_valid[QUEUE_SPLIT] && queue_read_slot[QUEUE_SPLIT] == e[0]))
+      if (queue_live[QUEUE_SPLIT][e]
           && queue_entry[QUEUE_SPLIT][e][9:0] == queue_head[QUEUE_SFREE][9:0]) begin
         read_ahead[1] = 1'b1;
       end
@@ -691,13 +711,28 @@ module aare_buffer_manager #(
       assign pop_hold[w]  = 1'b0;
     end
 
+    // The transmit search passes over a quad whose link bank a merge takes
+    // in this cycle, because the merge outranks the allocation there and the
+    // writer's two held cells can run out behind it on short frames.
+    logic [NUM_QUADS-1:0] pop_open;
+
+    for (genvar q = 0; q < NUM_QUADS; q++) begin : open_quad
+      if (w == 0) begin : past_merge
+        assign pop_open[q] = free_available[q]
+                           & ~(client_want[CLIENT_RMW_READ] & (merge_read_cell[1:0] == 2'(q)))
+                           & ~(client_want[CLIENT_RMW_WRITE] & (merge_write_cell[1:0] == 2'(q)));
+      end else begin : any
+        assign pop_open[q] = free_available[q];
+      end
+    end
+
     // Next free quad from the start
     always_comb begin
       pop_found[w] = 1'b0;
       pop_quad[w]  = pop_start[w];
       for (int step = NUM_QUADS - 1; step >= 0; step--) begin
         for (int q = 0; q < NUM_QUADS; q++) begin
-          if ((32'(pop_start[w]) + 32'(step)) % NUM_QUADS == q && free_available[q]) begin
+          if ((32'(pop_start[w]) + 32'(step)) % NUM_QUADS == q && pop_open[q]) begin
             pop_found[w] = 1'b1;
             pop_quad[w]  = 2'(q);
           end
@@ -1173,8 +1208,8 @@ module aare_buffer_manager #(
   // The tail's own entry may still wait in the transmit link queue
   always_comb begin
     merge_behind_write = 1'b0;
-    for (int e = 0; e < 2; e++) begin
-      if ((queue_count[QUEUE_TX] == 2'd2 || (queue_valid[QUEUE_TX] && queue_read_slot[QUEUE_TX] == e[0]))
+    for (int e = 0; e < 3; e++) begin
+      if (queue_live[QUEUE_TX][e]
           && queue_entry[QUEUE_TX][e][9:0] == merge_read_cell) begin
         merge_behind_write = 1'b1;
       end
@@ -1226,8 +1261,8 @@ module aare_buffer_manager #(
   // Link write of the open tail cell still in the transmit link queue
   always_comb begin
     tail_behind_write = 1'b0;
-    for (int e = 0; e < 2; e++) begin
-      if ((queue_count[QUEUE_TX] == 2'd2 || (queue_valid[QUEUE_TX] && queue_read_slot[QUEUE_TX] == e[0]))
+    for (int e = 0; e < 3; e++) begin
+      if (queue_live[QUEUE_TX][e]
           && queue_entry[QUEUE_TX][e][9:0] == copy_tail[opening_slot]) begin
         tail_behind_write = 1'b1;
       end

@@ -326,18 +326,18 @@ module aare_agg_packer_tb;
   end
 
   // ---- Buffer port, link reads and frees ----------------------------------
-  // A beat read granted in one cycle returns its data five edges later. One
-  // link read is outstanding at a time, and it is served when its response
-  // is loaded, at least two edges after it was accepted, as in the manager.
+  // A beat read granted in one cycle returns its data five edges later. Up
+  // to two link reads are outstanding, as in the manager's two-entry read
+  // queue, and they are answered in order, each at least two edges after it
+  // was accepted.
   // A free overwrites the cell's link entry at once, as a manager without a
   // compare of its own would. Frees are judged first, against the state that
   // the packer saw before the edge.
   logic         grant_allowed;
   logic [4:0]   read_pipe_valid;
   logic [127:0] read_pipe_data [5];
-  logic         pending_read;
-  int           pending_cell;
-  int           pending_due;
+  int           pending_cell [$];
+  int           pending_due [$];
   int           link_reads = 0;
 
   assign pack_request_grant = pack_request_valid && grant_allowed;
@@ -351,7 +351,8 @@ module aare_agg_packer_tb;
       pack_free_ready      <= 1'b0;
       pack_link_ready      <= 1'b0;
       pack_link_data_valid <= 1'b0;
-      pending_read         <= 1'b0;
+      pending_cell.delete();
+      pending_due.delete();
     end else begin
       // Frees
       if (pack_free_valid && pack_free_ready) begin
@@ -399,21 +400,21 @@ module aare_agg_packer_tb;
 
       // Link reads
       pack_link_data_valid <= 1'b0;
-      if (pending_read && cycle >= pending_due) begin
-        pack_link_data_valid     <= 1'b1;
-        pack_link_data           <= link_entry[pending_cell];
-        cell_state[pending_cell] = CELL_LINKED;
-        pending_read             <= 1'b0;
+      if (pending_cell.size() != 0 && cycle >= pending_due[0]) begin
+        pack_link_data_valid        <= 1'b1;
+        pack_link_data              <= link_entry[pending_cell[0]];
+        cell_state[pending_cell[0]] = CELL_LINKED;
+        void'(pending_cell.pop_front());
+        void'(pending_due.pop_front());
       end
       if (pack_link_valid && pack_link_ready) begin
-        if (pending_read) fail("second link read while one is outstanding");
+        if (pending_cell.size() == 2) fail("third link read while two are outstanding");
         if (cell_state[pack_link_cell] != CELL_WRITTEN) begin
           fail($sformatf("link read of cell %0d, which is %s", pack_link_cell, cell_state[pack_link_cell].name()));
         end
         cell_state[pack_link_cell] = CELL_READING;
-        pending_read <= 1'b1;
-        pending_cell <= pack_link_cell;
-        pending_due  <= cycle + 2 + rand_range(0, profile.link_extra_max);
+        pending_cell.push_back(pack_link_cell);
+        pending_due.push_back(cycle + 2 + rand_range(0, profile.link_extra_max));
         link_reads++;
       end
       pack_link_ready <= chance(profile.link_ready_pct);
