@@ -365,8 +365,14 @@ and the pipeline model lets them take the link bank in any cycle. The
 splitter's link reads and frees follow the packer's rule, which the model
 checks for the packer alone. The packer's link read queue holds one read at
 most in the model, because the chase issues the next read only after the
-entry returns. The pipeline model holds the transmit station table only. The
-message model keeps one open at a time, so the open ahead is checked in the
+entry returns. The RTL's packer also queues the next A-MSDU's head read
+behind the LAST read of a two-cell frame that ends an A-MSDU, which the
+model leaves out, since its frames are single cells. The model's open
+ahead takes the pick of a closed station in the cycle after the close,
+while the RTL's walker takes it in the cycle of the close, so the model
+never opens a station from the forwarded close entry, which the RTL does.
+The pipeline model holds the transmit station table only. The message model
+keeps one open at a time, so the open ahead is checked in the
 pipeline model alone. On the transmit side of both models, firmware writes
 either a new PN of zero or one length code once a run, and writes a new PN
 again whenever a station is blocked.

@@ -190,7 +190,11 @@ free list cannot give a cell while it is empty, or in the cycle after an
 allocation from it, while its new head is read from the link bank. When
 both writers want one quad in the same cycle, one of them is served and the
 other passes over that quad, except for the receive writer at three quads
-(below). Each writer holds up to two allocated cells ahead of use.
+(below). The transmit writer also passes over a quad whose link bank a link
+merge requests in that cycle, because the merge ranks ahead of allocations
+at the link bank (section Link merges and the pending-update compare), and
+the writer's two held cells can run out behind it on short frames. Each
+writer holds up to two allocated cells ahead of use.
 
 At three quads (12 banks) the receive writer starts its search at the quad
 of the cell's phase instead of its pointer. The phase is the number of beats
@@ -518,9 +522,14 @@ An enqueue does not wait for its link merge. The manager queues the merge
 as {station, first, tail cell} in a merge queue of two entries, and serves
 it as a read-modify-write of the tail's link entry, which takes a read, a
 cycle for the data and a write. The merge queue goes first at the link banks,
-after the walker's reads. A merge read waits for the previous merge's write
-and for the tail's own entry to leave the transmit link queue. An enqueue
-waits while the merge queue is full.
+after the walker's reads. The transmit writer's link writes wait in a queue
+of three entries at the manager, and those of the receive writer in one of
+two. The transmit queue takes a third entry because the writer's link
+writes come in bursts at the ends of short frames, and the writer stalls
+at its next cell change while its link register and the queue are full. A
+merge read waits for the previous merge's write and for the tail's own
+entry to leave the transmit link queue. An enqueue waits while the merge
+queue is full.
 
 The walker proceeds without draining the merge queue. Instead, the
 pending-update compare checks the station being opened, and the station of
@@ -578,14 +587,21 @@ pick is two cycles behind the non-empty map, so an open can find an empty
 queue.
 
 The walker opens the next station while it walks the current one. It takes
-a pick only while no open is pending, and passes over the station that it
-walks or is closing, which the scheduler offers again after the close. The
-held open result starts the next walk in the cycle of the close, or at
-once when the walker is idle. A walk that follows one of the same station
-opens after the close and takes the queue entry that the close forwards.
-The order of operations per A-MSDU is given below, with the first cycle of
-the walk as cycle 0, one-cell frames and no wait at the link banks or the
-station table.
+a pick only while no open is pending. It passes over the station that it
+walks or is closing until the cycle in which that station's close is
+accepted, and the scheduler keeps offering that station meanwhile. The held
+open result starts the next walk in the cycle of the close, or at once when
+the walker is idle. A walk that follows one of the same station takes the
+pick in the cycle of the close, opens in the next cycle with the queue entry
+that the close forwards, and has its open result a cycle later, so its
+cycle 0 is the third cycle after the close. On A-MSDUs of one single-cell
+frame, walks of one station therefore start six cycles apart, and walks of
+different stations four.
+
+The walker's link reads take the link bank ahead of every other client, and
+each entry returns in the cycle after its read. The order of operations per
+A-MSDU is given below, with the first cycle of the walk as cycle 0,
+one-cell frames and no wait at the station table.
 
 .. list-table::
    :header-rows: 1
@@ -598,34 +614,35 @@ station table.
    * - 0
      - PN read in the station table, link read of the head
    * - 1
-     - Head entry returns. The station table writes the incremented entry
-       back. The second frame's link read is held in the pending read
-       register
+     - Head entry returns, and the second frame's link read is issued. The
+       station table writes the incremented entry back
    * - 2
-     - Second frame's link read issued. First frame checked and taken. PN
-       result returns
-   * - 3
      - Second frame's entry returns, and the third frame's link read is
-       issued in the same cycle
-   * - 4
-     - Second frame checked with the length code
+       issued. First frame checked and taken. PN result returns
+   * - 3
+     - Third frame's entry returns, and the fourth frame's link read is
+       issued. Second frame checked with the length code
    * - Last check + 1
      - Close raised. The held open starts the next walk in the cycle in
        which the close is accepted, so that walk's cycle 0 is the next cycle
 
-From the cycle after the PN result returns, the walker issues the link read
-of the next frame in the cycle in which the previous frame's entry returns.
-Before that, the read waits in the pending read register and leaves a cycle
-later, which puts the second frame's read in cycle 2. The read of a frame's
-LAST entry does not wait for the PN result and leaves in the cycle in which
-the FIRST entry returns.
+The walker issues the link read of the next frame in the cycle in which the
+previous frame's SINGLE or LAST entry returns, and the read of a frame's
+LAST entry in the cycle in which its FIRST entry returns. The read of the
+third or a later frame waits in the pending read register while the PN
+result has not returned, because the second frame waits for the length code
+and no entry may replace it before its check.
 
 A walk of an empty queue closes at once with nothing taken. Otherwise the
 walker assigns the packet number (section Packet number assignment) and
 takes frames from the head while the frame's TID equals the first frame's
 TID and the running A-MSDU length stays within the station's maximum. A
-frame after the first is checked only with the length code, and the third
-frame's link read waits for the PN result. The walker stops after T. It then
+frame after the first is checked only with the length code, a cycle after
+its entry returns. A later frame whose SINGLE or FIRST entry carries another
+TID stops the walk in the cycle in which that entry returns, once the frame
+before it is taken. The close of a one-frame A-MSDU followed by a frame of
+another TID is therefore raised in cycle 3, or in cycle 4 when the first
+frame has two cells. The walker stops after T. It then
 closes with the count of frames taken, the ``next`` field of the last frame
 taken, and whether the walk went through T. The close pushes the A-MSDU's
 descriptor to the packer, so it is raised only while the descriptor FIFO has
@@ -710,11 +727,22 @@ ring therefore carry over from one A-MSDU to the next, and cover frames whose
 last beat holds only a few bytes. The packer sends one beat per cycle with no
 gap between A-MSDUs while the walker runs ahead.
 
-The packer finds the cells by a chain of link reads, one at a time. A frame
-of one cell needs one read (SINGLE), a frame of two cells needs two (FIRST,
-then LAST), and a read takes at least three cycles. The head read of the
-next queued A-MSDU leaves in the cycle of the last response of the one
-before. Up to eight freed cells wait in the packer. It holds back the free
+The packer finds the cells by a chain of link reads. A frame of one cell
+needs one read (SINGLE), a frame of two cells needs two (FIRST, then LAST),
+and a read takes at least three cycles. The head read of the next queued
+A-MSDU leaves in the cycle of the last response of the one before, so one
+read is outstanding at a time, with one exception. The FIRST entry of a
+two-cell frame already names both of its cells, so when such a frame ends
+the A-MSDU, the next A-MSDU's head read is queued behind its LAST read
+while that read is outstanding. The manager's two-entry read queue answers
+the two in order.
+
+The descriptor FIFO between the walker and the packer holds six A-MSDUs.
+An entry is written at the walker's close and freed when the A-MSDU's last
+beat leaves the realignment window. Six entries cover the A-MSDUs in that
+span, so that A-MSDUs of four beats can follow each other on ``sec_tx``.
+
+Up to eight freed cells wait in the packer. It holds back the free
 of a cell whose link read is still outstanding, and the buffer manager holds
 a free only behind a queued read of the same cell (section Link merges and
 the pending-update compare).
@@ -2039,14 +2067,15 @@ would never simulate a mutant.
    * - ``aare_agg_packer_tb``
      - 400 A-MSDUs of 1 to 4 MSDUs of 13 to 2,316 bytes, in five phases of
        80. Cells are taken in turn from a pool to which freed cells return.
-       Link reads are accepted in 15% to 100% of cycles and answered 2 to
-       42 edges later, beat reads are granted in 70% to 100% of cycles with
-       data 5 edges after the grant, and frees and ``sec_tx`` are accepted
-       in 60% to 100% of cycles. A free overwrites the cell's link entry at
-       once.
-     - A free of a cell whose link read is queued or outstanding, a read of
-       a freed cell, a free before the cell's last beat read, a byte, flag
-       or sideband field of ``sec_tx`` that differs from the A-MSDU format,
-       or a run in which no cell's last beat is read before its link entry
+       Link reads are accepted in 15% to 100% of cycles, up to two at a
+       time, and answered in order 2 to 42 edges later. Beat reads are
+       granted in 70% to 100% of cycles with data 5 edges after the grant,
+       and frees and ``sec_tx`` are accepted in 60% to 100% of cycles. A
+       free overwrites the cell's link entry at once.
+     - A free of a cell whose link read is queued or outstanding, a third
+       outstanding link read, a read of a freed cell, a free before the
+       cell's last beat read, a byte, flag or sideband field of ``sec_tx``
+       that differs from the A-MSDU format, or a run in which no cell's last
+       beat is read before its link entry
 
 .. include:: protocol_models.rst
