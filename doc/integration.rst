@@ -78,8 +78,9 @@ the block instance's own derate to 1.0 (``set_timing_derate -early 1.0
 -cell_delay`` and ``-late 1.0`` on the instance). The two models differ only
 in their output arcs. One Liberty arc gives an output one delay for setup
 and hold alike, so the late model gives each output its latest arrival and
-the early model its earliest. Read alone for both, the late model reads
-the output hold up to 104.6 ps better than the block at SS in run 20.
+the early model its earliest. Read alone for both, the late model would
+read the output hold up to 104.6 ps better than the block at SS (record
+22-views-derates).
 
 The arcs carry the block's own on-chip variation, the SDC's 5% early and
 late on cells and nets (no port arc passes an SRAM macro, section SRAM
@@ -244,7 +245,7 @@ block, which is the rounding of the two slack tables. Both are taken
 without a driving cell, as the models are written. The worst slack of the
 stream ports, the register inputs and the scan outputs in run 33 is given
 below, in ps. Its models read the same as the block on every port edge to
-within 0.01 ps at both corners, as run 20's did (record 22-views-derates).
+within 0.01 ps at both corners.
 
 .. list-table::
    :header-rows: 1
@@ -291,10 +292,8 @@ at SS, -11.8 ps at FF), on ``host_tx`` at FF (-7.6 ps) and on the register
 inputs at FF (-0.1 ps). The block's hold at these ports therefore rests on
 the delay of the driver that the budget assumes, and the SoC must keep at
 least that much delay between its launching register and the pin. With the
-``BUFx2`` of the budget, sign-off read -0.05 ps at SS and -8.7 ps at FF in
-run 20, -3.2 ps at FF in run 31c, and finds hold met at every corner in run
-33, whose ECO stage clocks the input registers that missed earlier (record
-33-eco).
+``BUFx2`` of the budget, sign-off finds hold met at these ports at every
+corner in run 33 (record 33-eco).
 
 SRAM arcs
 ---------
@@ -452,8 +451,7 @@ The block's static drop is read from its own M9 pins, taken as ideal
 sources along their whole length. On the specification's assumptions
 (TT, 0.70 V, the macros at 3.0, 2.0 and 1.2 mW, the logic from the workload
 run), run 33's database drops as below (``make ir`` with the workload
-activity of sign-off's run 35). Run 20's read 1.55% and 1.58% at
-TT (record 21-ir-drop).
+activity of sign-off's run 35).
 
 .. list-table::
    :header-rows: 1
@@ -479,21 +477,22 @@ on ``VSS`` at SS). With the macros at their Liberty and the specification's
 values together, sign-off reads 2.50% (17.5 mV).
 
 The SoC must feed every strap along its length, because an M9 strap fed at
-one end alone has about 59 ohm from end to end. With the tool's default
-activity in place of the workload, run 20's drop read 3.21% and 3.66% at
-SS, as in the flow's own report.
+one end alone has about 59 ohm from end to end. The flow's own IR report
+takes the tool's default activity in place of the workload and reads above
+the limit (3.21% and 3.66% at SS on run 20's database).
 
 Power on the workload
 ---------------------
 
 Sign-off reads 174.4 mW on run 33's final netlist for the workload run of
-the current bench at TT (run 35, record 35-rtl-rates). On run 31c it read 174.3 mW, of which 127.0 mW lie in
-the macros, at their Liberty and the specification's analysis values
-together, and 14.1 mW in the clock tree (record 31-signoff). With the macros at the specification's values alone,
-``make ir`` reads 105.3 mW, 58.0 mW of it in the macros. The power of run
-20's final netlist on the same run,
-with the macros at the specification's values alone, is given below by
-group (record 21-ir-drop). Their Liberty gives 68.9 mW instead.
+the current bench at TT (run 35, record 35-rtl-rates). Of a total of
+174.3 mW on run 31c, the macros took 127.0 mW, at their Liberty and the
+specification's analysis values together, and the clock tree 14.1 mW
+(record 31-signoff). With the macros at the specification's values
+alone, ``make ir`` reads 105.3 mW, 58.0 mW of it in the macros. The split
+by group below is that of run 20's final netlist on the same workload, with
+the macros at the specification's values alone (record 21-ir-drop). Their
+Liberty gives 68.9 mW instead.
 
 .. list-table::
    :header-rows: 1
@@ -580,8 +579,7 @@ conflict. ``scripts/bank_latency.py`` measures this on the final netlist.
 It drives one 256-byte MSDU on ``host_tx`` and one MPDU on ``sec_rx`` at the
 ports, which the packer and the splitter read from all 16 banks, and times
 each read from its request register to the read tree's port register. Run
-31's final netlist gave the result below (``make latency``), as run 20's
-did (``runs/bank_latency.csv``).
+31's final netlist gave the result below (``make latency``).
 
 .. list-table::
    :header-rows: 1

@@ -154,10 +154,7 @@ Results
 
 The protocol as specified passes both models. The state counts below are
 exact. The run times are those of one ``make model`` run with its two
-threads on one core of the build host, on the model of the free order of
-record 27-rtl-rates, which adds the packer's link read and free queues to
-the pipeline model. Before it, on commit f859d4d, the pipeline model had
-891,935 states and took 25 s on two cores.
+threads on one core of the build host.
 
 .. list-table:: Model runs
    :header-rows: 1
@@ -178,15 +175,15 @@ the pipeline model. Before it, on commit f859d4d, the pipeline model had
 Each rule that the protocol adds to the plan is named by a constant in the
 model. ``make model`` also runs each model with one such rule removed and
 fails unless that variant fails. With two threads the search order can
-differ between runs, and so can the length of a trace. The first three
-variants repeat faults in the first version of the plan, and each is covered
-by a bench run. The fourth writes the station table back one cycle late,
-while the arbiter still starts the next access two cycles after a read, as
-the RTL's does. The next four are the waits that let the walker proceed
-without draining the merge queue. Their counterexamples are written as the
-generated cases ``tx_merge_race`` (one-beat frames) and ``tx_link_race``
-(two-cell frames), in which frames to two stations alternate their TID while
-the walker runs and ``sec_rx`` loads the link banks. The last one is the
+differ between runs, and so can the length of a trace. Each of the first
+three variants is covered by a bench run. The fourth writes the station
+table back one cycle late, while the arbiter still starts the next access
+two cycles after a read, as the RTL's does. The next four are the waits
+that let the walker proceed without draining the merge queue. Their
+counterexamples are written as the generated cases ``tx_merge_race``
+(one-beat frames) and ``tx_link_race`` (two-cell frames), in which frames
+to two stations alternate their TID while the walker runs and ``sec_rx``
+loads the link banks. The last one is the
 rule of the open ahead, whose counterexample is the generated case
 ``tx_open_ahead``, in which most frames go to one station so that the
 scheduler offers the walked station again during its walk. The free order
@@ -341,9 +338,9 @@ must keep them.
 * A free of the packer or the splitter waits only for a queued link read
   of its own cell. It overwrites only that cell's entry, and a read and a
   free of one cell meet at the same link bank, which serves them in grant
-  order. Holding a free behind every queued read of its client, as the
-  earlier rule did, is not needed for the order and kept the packer's free
-  queue waiting behind its chase.
+  order. Holding a free behind every queued read of its client is not
+  needed for the order, and would keep the packer's free queue waiting
+  behind its chase.
 * The close waits for every merge of the open station, although only a
   merge into the walk tail, and only when the walk went through it, can
   land on a cell that the packer frees. The station compare is the simpler

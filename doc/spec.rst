@@ -364,7 +364,10 @@ that a port learns its grant in the same cycle. A port reloads its request
 register when it holds no request or its request was granted, and an
 ungranted request is held unchanged. The grant travels to the bank slice
 and drives the write-data select and the SRAM enables before edge 1, and is
-registered in several copies at the slice to bound fanout.
+registered in several copies at the slice to bound fanout. A cell writer's
+request register loads whenever the port is free and a beat waits, also for
+a beat that is not popped, so that the grant reaches its enables through
+one gate.
 
 Round robin has two exceptions, one for each direction. The receive writer
 wins a bank over a splitter request until it has won over that request
@@ -374,19 +377,20 @@ every first meeting with the reader of its own direction to the reader,
 and the writer's input stream would lose the cycle. The splitter reads each
 MPDU a fixed number of cycles after the writer wrote it, and on short MPDUs
 that distance equals the period of the cell rotation, so the two ports
-can meet on one bank in every MPDU (``sec_rx`` lost a cycle in every MPDU
-under round robin). The packer reads the first A-MSDU of a step while the
-transmit writer streams, and ``host_tx`` alone lost a cycle at such a
-meeting. After one lost cycle the reader follows the writer one bank
+can meet on one bank in every MPDU, and round robin would cost ``sec_rx`` a
+cycle in each. The packer reads the first A-MSDU of a step while the
+transmit writer streams, and round robin would cost ``host_tx`` a cycle at
+such a meeting. After one lost cycle the reader follows the writer one bank
 behind, and the two do not meet again inside the cell.
 
 Each bank keeps one flag for each reader. It is set when the reader's
 writer is granted the bank while the reader requests it, and is cleared
 when the reader is granted. While it is set, the reader and its writer
-rank by round robin like every other pair of ports. A flag set by any lost
-cycle of the splitter also hands the writer's bank to a splitter that first
-lost to the transmit writer or the packer, and with it ``sec_rx`` on
-1,024-byte MPDUs fell from 99.17% to 88.90% (record 23-rtl-arbiter).
+rank by round robin like every other pair of ports. A loss to another port
+does not set the flag, because the flag would then also hand the writer's
+bank to a splitter that first lost to the transmit writer or the packer,
+which costs ``sec_rx`` about a tenth of its rate on 1,024-byte MPDUs
+(record 23-rtl-arbiter).
 
 The splitter's and the packer's requests are granted after at most five
 lost cycles, and each writer's after at most three. The pointer marks the
@@ -720,7 +724,9 @@ Packer and table budget
 
 The packer follows the cells of each walked frame, inserts headers and
 padding through a realignment window, and frees each cell after its last
-read grant. The window is a ring of four output beats (64 bytes). Each
+read grant. The window is a ring of four output beats (64 bytes). Its
+decisions are taken from flops and steer only clock enables and counters,
+and its selects are replicated so that none drives more than 16 flops. Each
 A-MSDU starts at a beat boundary of the ring, and the next A-MSDU enters the
 ring while the last beats of the one before leave. The beats held in the
 ring therefore carry over from one A-MSDU to the next, and cover frames whose
@@ -852,7 +858,9 @@ the padding, realigned to byte 0. The frame's ``host_rx_len`` is 12 +
 Length, and it carries the MPDU's station, TID and PN. MPDUs leave in
 descriptor order and MSDUs in their order in the MPDU. The splitter frees
 each cell after its last read grant and sends one beat per cycle with no gap
-between frames while descriptors wait.
+between frames while descriptors wait. Each 16 bits of its ``host_rx`` port
+register load from their own copy of the valid flag, so that
+``host_rx_ready`` reaches them through one gate.
 
 Quotas
 ======
@@ -1059,19 +1067,19 @@ The flops and clock buffers are LVT.
 
 The tree is built and balanced on the M5 wire estimate. Clock nets are
 routed with double spacing on M4 to M7, which keeps every tree cell within
-about 12 ps of that estimate at global route. With the default rule the
-router lengthened a third of the tree's nets, and gated branches arrived up
-to 160 ps late. The SDC sets no slew limit on clock paths, so the clock
-slew limits are the Liberty limits and sign-off's limit at register clock
-pins.
+about 12 ps of that estimate at global route. Under the default rule the
+router lengthens about a third of the tree's nets, and gated branches
+arrive up to 160 ps late. The SDC sets no slew limit on clock paths, so the
+clock slew limits are the Liberty limits and sign-off's limit at register
+clock pins.
 
 The targets for the built tree are given below. They hold at the register
 clock pins after the clock tree stage, on placement parasitics with the M5
-clock wire estimate and without derates. Run 21 of the run table meets the
-rows measured on estimates. The port registers and the slew after routing
-are sign-off's limits, checked on the routed block. The insertion delay is
-the trunk to the root buffer (about 115 ps at SS), six levels of the H-tree
-at about 40 ps each, and a leaf or a gate with its subtree. The spread comes
+clock wire estimate and without derates. The port registers and the slew
+after routing are sign-off's limits, checked on the routed block. The
+insertion delay is the trunk to the root buffer (about 115 ps at SS), six
+levels of the H-tree at about 40 ps each, and a leaf or a gate with its
+subtree. The spread comes
 from the balance of the gated groups, which land within 35 ps of the mean at
 SS, and from the leaves within each group.
 
@@ -1106,9 +1114,10 @@ SS, and from the leaves within each group.
 
 Two registers in different gated groups share their clock path down to the
 net where the taps of their gates meet, one to five levels below the root
-(about 160 to 340 ps at SS). The 5% OCV applies only below that net. With
-the tree builder's default, which gives the gates a tree of their own, the
-clocks of a gated and an ungated register parted at the root buffer.
+(about 160 to 340 ps at SS). The 5% OCV applies only below that net. The
+gates hang on the common tree, and not on a tree of their own as the tree
+builder gives them by default, because the clocks of a gated and an ungated
+register would then part at the root buffer.
 
 Floorplan
 =========
@@ -1117,14 +1126,13 @@ Outline
 -------
 
 The outline follows from the macro area and the cell area at the starting
-utilization. The block was estimated at 50,000 cells and 8,500 um2 of cell
-area. The first synthesis of the full design at 16 banks gave about 70,000
-cells and 9,300 um2, and the floorplan adds about 2,000 um2 of tap and end
-cells, so the core was set from that figure. The cell count lies well above
-the estimate because the design holds about 17,000 flops, most of them in
-the buffer's pipeline registers and the receive descriptor FIFO, while the
-cell area lies within 10% of it. The derivation is given below, with figures
-from run 07 of the run table.
+utilization. The cell area is that of the first synthesis of the full
+design at 16 banks, about 70,000 cells and 9,300 um2, and the floorplan
+adds about 2,000 um2 of tap and end cells. The cell count lies well above
+the estimate of 50,000 cells because the design holds about 17,000 flops,
+most of them in the buffer's pipeline registers and the receive descriptor
+FIFO, while the cell area lies within 10% of the estimate of 8,500 um2. The
+derivation is given below, with figures from run 07 of the run table.
 
 .. list-table::
    :header-rows: 1
@@ -1176,136 +1184,6 @@ the aspect ratio of 1 to 1.25, as given below.
 A later RTL change needs a reason from a report, a review or a failing
 test, given in its commit and in the run records.
 
-One change has followed. The cell writers' request registers load
-whenever the port is free and a beat waits, so that the bank grant reaches
-their enables through one gate instead of six (commit 3d32f31, reason in
-run record 18). Every bench run gives the same cycles as before.
-
-Five changes followed in run 21, each for a failing figure named below.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 40 60
-
-   * - Change
-     - Reason
-   * - A two-cell frame writes its FIRST link entry at the cell change
-       (Cell writer)
-     - host_tx alone on two-cell frames at 83.51% (bench run alone,
-       record 21-rtl-rates)
-   * - Open and close wait only for pending updates of their own station
-       (Link merges and the pending-update compare)
-     - 60-byte and 96-byte frames on all four streams at 46.47% and 71.9%
-       (bench run stress, record 21-rtl-rates)
-   * - The walker opens the next station in a second open slot (Scheduler
-       and walker)
-     - 60-byte frames still at 72.42% after the change above (bench run
-       stress, record 21-rtl-rates)
-   * - The packer's window is a ring of four output beats with registered,
-       replicated selects, and the next A-MSDU enters it while the last one
-       leaves (Packer and table budget)
-     - Run 20's worst setup path, -43.8 ps from ``fill_above[7]`` through a
-       select of fanout 74, and sec_tx alone at 99.73% (record
-       21-rtl-timing)
-   * - The splitter's ``host_rx`` port register loads by 16-bit groups,
-       each with its own copy of the valid flag
-     - All 33 failing endpoints at run 20's global route loaded on
-       ``host_rx_ready`` through eight gates (record 21-rtl-timing)
-
-Four changes followed in run 22, each for a failing figure named below.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 40 60
-
-   * - Change
-     - Reason
-   * - The receive writer wins a bank conflict over the splitter (Bank
-       access pipeline)
-     - ``sec_rx`` alone on 65 to 80-byte single-subframe MPDUs at 83.51%
-       (bench run alone, record 22-rtl-rates)
-   * - The splitter's read data queue holds 12 beats, not 8 (Receive writer
-       and splitter)
-     - ``host_rx`` alone at 99.83% (bench run alone, record 22-rtl-rates)
-   * - The packer starts the next A-MSDU's link chase with the last
-       response of the one before (Packer and table budget)
-     - 96-byte MSDUs on all four streams at 77.83% on ``sec_tx`` (bench run
-       stress, record 22-rtl-rates)
-   * - The packer's free queue holds 8 cells, not 4 (Packer and table
-       budget)
-     - The same figure at 80.24% after the change above (bench run stress,
-       record 22-rtl-rates)
-
-One change followed from the design review. The receive writer outranks
-a splitter request only until it has won over it once (Bank access
-pipeline), so that every bank request is granted within a bound. Before it,
-two writers of one-beat cells in one quad could hold the splitter off a bank
-for as long as their pattern lasted (design review, row V1, record
-23-rtl-arbiter).
-
-Three changes followed in run 27, each for a failing figure named below.
-They were made together. The first two remove the three causes of the
-cycles that ``host_tx`` lost when run alone, and with them alone the
-96-byte figure fell to 80.00%.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 40 60
-
-   * - Change
-     - Reason
-   * - The transmit writer's final queue holds the final entries of two
-       frames, and a completed transmit frame waits for its own link writes
-       in the finished stage (Cell writer)
-     - ``host_tx`` alone at 99.96% against 100%
-       (``rate_alone_min_pct``, bench run alone, record 27-rtl-rates)
-   * - The transmit writer outranks a packer request until it has won over
-       it once (Bank access pipeline)
-     - The same figure
-   * - A packer or splitter free waits only for a queued link read of its
-       own cell (Link merges and the pending-update compare)
-     - ``host_rx`` on 96-byte frames with all four streams active at 80.95%
-       against 85% (``rate_96byte_min_pct``, bench run stress, record
-       27-rtl-rates), 81.33% with all three changes
-
-Four changes followed in run 31, each for a failing case named below.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 40 60
-
-   * - Change
-     - Reason
-   * - A first beat queues the station-table lookup of its MPDU at the
-       port, and the table serves lookups and firmware in order of arrival
-       (Checks and drop rules)
-     - A rekey written after an MPDU's first beat had moved was overwritten
-       by that MPDU's update while the descriptor FIFO was full, about once
-       in twenty rekeys (bench run rx_rules)
-   * - ``host_tx_ready``, ``sec_rx_ready``, ``reg_ack`` and ``reg_rdata``
-       are masked by the internal reset (Reset)
-     - A beat moved on ``host_tx`` and ``sec_rx`` at the first edge of the
-       internal reset in every reset, and a register access was
-       acknowledged there in some (bench run reset)
-   * - A quota write compares and sums bits [10:0] alone (Quotas)
-     - ``TX_QUOTA`` = 0x0001012C was refused (bench run quota)
-   * - At three quads the receive writer starts the search for each cell
-       at the quad of the cell's phase in its stream (Cell allocation). The
-       logic at 16 banks is unchanged
-     - ``sec_rx`` alone at 12 banks on single-subframe MPDUs of 51 to 134
-       bytes at 98.35% against 100% (``rate_alone_sec_rx_short_pct``, bench
-       run alone at 12 banks), with about 300 splitter requests in 20,000
-       cycles that lost their bank to the receive writer (record
-       31-rtl-rates)
-
-One change followed in run 35. At 12 banks each quad keeps the rows of up
-to two cells after its free-list head, and an allocation from a kept row
-needs no link bank access (Cell allocation). The logic at 16 banks is
-unchanged. The reason was ``sec_rx`` and ``host_rx`` at 12 banks at 73.65%
-against 80% on 128-byte MSDUs and 130-byte MPDUs of one subframe
-(``rate_130byte_min_pct``, bench run workload at 12 banks), with the
-splitter's frees waiting at the three link banks (record 35-rtl-rates).
-
 Rows, channels and columns
 --------------------------
 
@@ -1314,11 +1192,10 @@ stand in two rows, banks 0 to 7 along the north edge and banks 8 to 15
 along the south edge, flush with the core. In each row the banks stand in
 four facing pairs (MY, R0), so that each pin channel lies between the pins
 of two banks and holds their bank slices. The channel widths are set from
-the congestion maps of runs 20 and 21. The two middle channels also carry
-the link banks' pins and the buses to the outer pairs, and were the
-fullest on M3 and M5 at global route (95% and 91% of the tracks in 10 um
-bins, run 21 trial a), so they are wider than the outer two. The sizes are
-given below.
+the congestion maps at global route. The two middle channels also carry
+the link banks' pins and the buses to the outer pairs, and are the fullest
+on M3 and M5 (95% and 91% of the tracks in 10 um bins in run 21), so they
+are wider than the outer two. The sizes are given below.
 
 .. list-table::
    :header-rows: 1
@@ -1348,11 +1225,10 @@ row, and quads 2 and 3 in the south row.
 
 Each bank has 269 pins on M4 at a 0.288 um pitch along its pin edge. Every
 macro has a halo of 1 um on its pin edge and its north and south edges and
-2 um on its back edge, and the rows are cut at the halo. A 2 um halo on the
-pin edge as well was tried in run 21. It took 1 um of width from each side
-of every pin channel, and setup at global route read -116.7 ps against
--56.7 ps with 1 um, so the pin edge keeps 1 um and pin access is judged on
-the detailed route.
+2 um on its back edge, and the rows are cut at the halo. The pin edge keeps
+1 um, and pin access is judged on the detailed route, because a 2 um halo
+there takes 1 um of width from each side of every pin channel and costs
+about 60 ps of setup at global route (record 21-floorplan-density).
 
 The central channel runs west to east between the rows. It carries the write
 buses, the read-request rows, the quad registers, the arbiter and the buffer
@@ -1363,30 +1239,31 @@ and the queue table stands back to back with the last link bank. The group
 is 65.8 um wide and centred where the two middle bank pairs stand back to
 back, so that the link read select, which chases a link entry into the next
 link address in one cycle, lies within about 20 um of every link bank's
-pins. With the pairs in the two middle pin channels, 85 um apart, that path
-read -168.1 ps at global route (record 25-grt-link-mux). Gaps of 9.8 um on
+pins. With the link banks in the two middle pin channels, 85 um apart, the
+path reads -168.1 ps at global route (record 25-grt-link-mux). Gaps of
+9.8 um on
 either side continue the middle pin channels past the row, and 35.2 um of
 the channel are left above it. The macros block only M1 to M4, and the
-crossbar buses pass over them on M6 and beside them on M4. Against the south
-bank row, the row left horizontal wires only M6 over its height, and global
-routing stopped converging there once the placement spread (record
-19-grt-placement-density). The strip of rows below the row gives them M2 and
-M4 as well.
+crossbar buses pass over them on M6 and beside them on M4. The strip of
+cell rows between the row and the south bank row gives horizontal wires M2
+and M4 as well as M6, because with M6 alone over the row's height global
+routing does not converge there once the placement spreads (record
+19-grt-placement-density).
 
 Cells take about 13,700 um2 after global routing, against about 54,700 um2
 of core that the macros and their keep-outs leave free, so the average
-density is 25%. With the placement's target density of 0.60, the cells
-gathered in the central channel and the middle pin channels, and 10 um
-bins reached 77% after global routing (run 20), where the router left most
-of its violations. The target is 0.45, with one site of padding on each
-side of every cell in global placement as in legalization. The densest
-10 um bin then holds 55% after global routing (run 21 trial a), and the
-edge columns take the host and security port logic.
+density is 25%. The placement's target density is 0.45, with one site of
+padding on each side of every cell in global placement as in legalization,
+so that the densest 10 um bin holds about 55% after global routing and the
+edge columns take the host and security port logic. At a target of 0.60
+the cells gather in the central channel and the middle pin channels, where
+10 um bins reach 77% after global routing and the router leaves most of
+its violations (record 21-floorplan-density).
 
 The two station tables are stacked at the north end of the east column
-beside ``aare_regs``, 2.16 um apart, and take 86.16 um of its height.
-Abutting tables left one M4 spacing violation at the shared corner of
-their pin edges in the detailed routes of runs 24 and 27.
+beside ``aare_regs``, 2.16 um apart, and take 86.16 um of its height. The
+gap avoids an M4 spacing violation at the shared corner of their pin edges,
+which abutting tables give in the detailed route.
 
 Pins
 ----

@@ -136,8 +136,8 @@ module aare_cell_writer #(
   end
 
   // The free slot loads whenever in_ready is high, valid or not, so that
-  // in_valid reaches only the count and the slot pointer. A late port
-  // signal fanned out to every slot flop missed setup after the clock tree.
+  // in_valid reaches only the count and the slot pointer. The port signal
+  // arrives late and would miss setup if it fanned out to every slot flop.
   for (genvar e = 0; e < 2; e++) begin : skid_slot
     port_beat_t stored;
 
