@@ -706,9 +706,10 @@ allows.
    * - Free and allocate on one free list
      - Serialized by the link bank's arbiter, in a free order. A freed cell
        can be allocated from the next cycle. At 12 banks a free and an
-       allocation from a kept row can meet in one cycle, and act as the
-       allocation followed by the free. Each cell is given to one writer at
-       a time, and the quotas keep a reserved cell available.
+       allocation from a kept row, or from the splitter frees that a quad
+       holds, can meet in one cycle, and act as the allocation followed by
+       the free. Each cell is given to one writer at a time, and the quotas
+       keep a reserved cell available.
    * - Firmware and pipeline on one station entry
      - Both are atomic read-modify-writes. The later one sees the earlier
        one's result, so no PN is given twice and no write is lost. On the

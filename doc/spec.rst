@@ -198,12 +198,12 @@ that the writer has written before the cell's first beat, modulo 3. The
 writer registers the phase of the cell after its next one whenever it takes
 a cell, and it counts a cell that opens the next frame as four beats. Reset
 sets this predicted quad to 1, so the first two cells after a reset both
-come from quad 1. While the writer still holds a cell and the free list of
-the phase quad is not empty, the allocation waits out the cycle in which
-that free list reads its new head, so that two cells in a row can share a
-quad (a three-beat cell is followed by one in its own quad). Otherwise the
-search passes on from that quad as from the pointer. The logic at four
-quads is the rotation alone.
+come from quad 1. While the writer still holds a cell, the free list of the
+phase quad is not empty and that quad holds no splitter free (below), the
+allocation waits out the cycle in which that free list reads its new head,
+so that two cells in a row can share a quad (a three-beat cell is followed
+by one in its own quad). Otherwise the search passes on from that quad as
+from the pointer. The logic at four quads is the rotation alone.
 
 At three quads each quad also keeps the rows of up to two cells that follow
 the head of its free list. A quad gains a kept row when a free links a cell
@@ -218,6 +218,17 @@ first allocation from each quad after a reset reads its new head. When both
 writers want a quad with a kept row in the same cycle, the transmit writer
 is served, as with a read, and the receive writer asks that quad again in
 the next cycle. At four quads no row is kept.
+
+At three quads each quad also holds up to two cells that the splitter
+freed, outside its free list. A splitter free to a quad that holds fewer
+than two is taken without a link bank access, and the freed cell's link
+entry is left as it was. An allocation from a quad that holds such a cell
+takes the one held last, ahead of the free list and again without a link
+bank access. A free and an allocation of the same quad in one cycle act as
+the allocation followed by the free, so a held cell can be allocated from
+the next cycle. When both writers want such a quad in the same cycle, the
+transmit writer is served. Packer and chain frees always go to the free
+list. Reset leaves no cell held, and at four quads no cell is held.
 
 The splitter reads the beats that the receive writer wrote, in the same
 order and a fixed number of cycles d later while both run at one beat per
@@ -725,8 +736,9 @@ all four streams at 0.85 on 4-beat frames, the queue table is therefore at
 most 85% busy. The link banks serve each cell with one allocation, one
 write, one read and one free, and each frame with the enqueue
 read-modify-write and the walker's reads. That is under 65% of the four link
-banks on 4-beat frames at 0.85. At 12 banks an allocation from a kept row
-takes no link bank access (Cell allocation).
+banks on 4-beat frames at 0.85. At 12 banks an allocation from a kept row,
+a splitter free that a quad holds and the allocation that takes it back
+need no link bank access (Cell allocation).
 
 Receive path
 ============

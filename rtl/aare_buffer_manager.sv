@@ -157,6 +157,10 @@ module aare_buffer_manager #(
   logic [NUM_QUADS-1:0]      free_available;
   logic [NUM_QUADS-1:0][1:0] known_count;
   logic [NUM_QUADS-1:0][1:0] quick_pop;
+  logic [NUM_QUADS-1:0][1:0] recycle_count;
+  logic [NUM_QUADS-1:0]      recycle_take;
+  logic [NUM_QUADS-1:0][1:0] recycle_pop;
+  logic [NUM_QUADS-1:0][7:0] recycle_row;
 
   // Link bank ports
   logic [NUM_QUADS-1:0]              link_select;
@@ -422,6 +426,7 @@ module aare_buffer_manager #(
     client_granted = '0;
     for (int q = 0; q < NUM_QUADS; q++) begin
       client_granted = client_granted | bank_access[q];
+      client_granted[CLIENT_SPLIT_FREE] = client_granted[CLIENT_SPLIT_FREE] | recycle_take[q];
     end
   end
 
@@ -441,8 +446,11 @@ module aare_buffer_manager #(
       for (int c = 0; c < CLIENTS; c++) begin
         bank_request[q][c] = client_want[c] & (client_cell[c][1:0] == 2'(q));
       end
-      bank_request[q][CLIENT_POP_TX] = client_want[CLIENT_POP_TX] & (pop_quad[0] == 2'(q)) & (known_count[q] == 2'd0);
-      bank_request[q][CLIENT_POP_RX] = client_want[CLIENT_POP_RX] & (pop_quad[1] == 2'(q)) & (known_count[q] == 2'd0);
+      bank_request[q][CLIENT_POP_TX] = client_want[CLIENT_POP_TX] & (pop_quad[0] == 2'(q)) & (known_count[q] == 2'd0)
+                                     & (recycle_count[q] == 2'd0);
+      bank_request[q][CLIENT_POP_RX] = client_want[CLIENT_POP_RX] & (pop_quad[1] == 2'(q)) & (known_count[q] == 2'd0)
+                                     & (recycle_count[q] == 2'd0);
+      bank_request[q][CLIENT_SPLIT_FREE] = bank_request[q][CLIENT_SPLIT_FREE] & ~recycle_take[q];
       if (free_pending[q]) begin
         bank_request[q] = bank_request[q] & ~(FREE_CLIENTS | POP_CLIENTS);
       end
@@ -452,9 +460,10 @@ module aare_buffer_manager #(
     end
 
     // Pops with a known successor leave the link bank to others
-    assign quick_pop[q][0] = init_done & client_want[CLIENT_POP_TX] & (pop_quad[0] == 2'(q)) & (known_count[q] != 2'd0);
+    assign quick_pop[q][0] = init_done & client_want[CLIENT_POP_TX] & (pop_quad[0] == 2'(q)) & (known_count[q] != 2'd0)
+                           & (recycle_count[q] == 2'd0);
     assign quick_pop[q][1] = init_done & client_want[CLIENT_POP_RX] & (pop_quad[1] == 2'(q)) & (known_count[q] != 2'd0)
-                           & ~quick_pop[q][0];
+                           & (recycle_count[q] == 2'd0) & ~quick_pop[q][0];
     assign quick_any       = quick_pop[q] != 2'd0;
     assign head_after_pop  = quick_any ? {known_row[0], 2'(q)} : free_head[q];
 
@@ -545,7 +554,7 @@ module aare_buffer_manager #(
     end
 
     // Free list head and count
-    assign free_available[q] = (free_count[q] != 9'd0) & ~free_pending[q];
+    assign free_available[q] = ((free_count[q] != 9'd0) & ~free_pending[q]) | (recycle_count[q] != 2'd0);
     assign free_access       = (bank_access[q] & FREE_CLIENTS) != '0;
     assign list_update       = ~read_pop[q] & ((bank_access[q] & POP_CLIENTS) == '0);
 
@@ -598,6 +607,49 @@ module aare_buffer_manager #(
     end else begin : none_kept
       assign known_count[q] = 2'd0;
       assign known_row      = '0;
+    end
+
+    // Recycled splitter frees
+    // At three quads each quad holds up to two cells that the splitter freed
+    // outside its free list, and allocations take them first, so neither the
+    // free nor the allocation takes a link bank cycle. The splitter stops
+    // reading while its frees wait, and the receive stream with it.
+    if (NUM_QUADS == 3) begin : recycled
+      assign recycle_take[q]   = init_done & client_want[CLIENT_SPLIT_FREE]
+                               & (client_cell[CLIENT_SPLIT_FREE][1:0] == 2'(q)) & (recycle_count[q] != 2'd2);
+      assign recycle_pop[q][0] = init_done & client_want[CLIENT_POP_TX] & (pop_quad[0] == 2'(q))
+                               & (recycle_count[q] != 2'd0);
+      assign recycle_pop[q][1] = init_done & client_want[CLIENT_POP_RX] & (pop_quad[1] == 2'(q))
+                               & (recycle_count[q] != 2'd0) & ~recycle_pop[q][0];
+
+      logic [7:0] recycle_below;
+      logic       recycle_any;
+
+      assign recycle_any = recycle_pop[q] != 2'd0;
+
+      always_ff @(posedge clk) begin
+        if (reset) begin
+          recycle_count[q] <= 2'd0;
+        end else begin
+          recycle_count[q] <= recycle_count[q] + {1'b0, recycle_take[q]} - {1'b0, recycle_any};
+        end
+      end
+
+      always_ff @(posedge clk) begin
+        if (recycle_take[q]) begin
+          recycle_row[q] <= client_cell[CLIENT_SPLIT_FREE][9:2];
+        end else if (recycle_any) begin
+          recycle_row[q] <= recycle_below;
+        end
+        if (recycle_take[q] & ~recycle_any) begin
+          recycle_below <= recycle_row[q];
+        end
+      end
+    end else begin : none_recycled
+      assign recycle_count[q] = 2'd0;
+      assign recycle_take[q]  = 1'b0;
+      assign recycle_pop[q]   = 2'd0;
+      assign recycle_row[q]   = 8'd0;
     end
   end
 
@@ -705,7 +757,8 @@ module aare_buffer_manager #(
       assign pop_start[w] = rx_alloc_quad;
       assign pop_hold[w]  = (prefetch_count[w] != 2'd0)
                           & free_pending[pop_start[w]]
-                          & (free_count[pop_start[w]] != 9'd0);
+                          & (free_count[pop_start[w]] != 9'd0)
+                          & (recycle_count[pop_start[w]] == 2'd0);
     end else begin : rotation_start
       assign pop_start[w] = rotation[w];
       assign pop_hold[w]  = 1'b0;
@@ -748,6 +801,10 @@ module aare_buffer_manager #(
         if (bank_access[q][CLIENT_POP_TX + w] | quick_pop[q][w]) begin
           prefetch_push[w]      = 1'b1;
           prefetch_push_cell[w] = free_head[q];
+        end
+        if (recycle_pop[q][w]) begin
+          prefetch_push[w]      = 1'b1;
+          prefetch_push_cell[w] = {recycle_row[q], 2'(q)};
         end
       end
     end
