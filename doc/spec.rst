@@ -2031,8 +2031,10 @@ would never simulate a mutant.
        a read of the other when it is to stand second) and that cell's
        free, and releases the bank three cycles later. The write was the
        bank's last grant, so round robin alone would grant the free first.
-       There are 16 cases.
-     - A read returns anything but the written entry, a read is served
+       There are 16 cases. In 8 more, the client queues a read on a quad
+       that the walker holds and a second read on the next, idle quad.
+     - A read returns anything but the written entry, responses come out
+       of queue order, a read is served
        while the walker holds the bank, the cell holds no free-list entry
        of its quad after the free, or the used counts differ from the
        cells that were freed

@@ -439,6 +439,55 @@ module aare_buffer_manager_tb;
     scenarios++;
   endtask
 
+  // ---- Two reads answered in order ------------------------------------------
+  // The older read waits on a quad that the walker holds, and the younger one
+  // goes to an idle quad. Neither client tags its reads, so the younger one
+  // must wait for the older.
+  int ordered = 0;
+
+  task automatic reads_in_order(int client, int quad);
+    logic [9:0]  older;
+    logic [9:0]  younger;
+    logic [31:0] older_entry;
+    logic [31:0] younger_entry;
+    int          idle_quad;
+    int          earlier;
+
+    idle_quad = (quad + 1) % NUM_QUADS;
+    scenario  = $sformatf("%s reads, quad %0d held, quad %0d idle", client == PACKER ? "packer" : "splitter",
+                          quad, idle_quad);
+    if (pool[client][quad].size() < 1 || pool[client][idle_quad].size() < 1) begin
+      fail("cell pool empty");
+      return;
+    end
+    older   = pool[client][quad].pop_front();
+    younger = pool[client][idle_quad].pop_front();
+
+    older_entry   = {2'd1, 4'(quad), 4'(client), 12'(cycle), older};
+    younger_entry = {2'd2, 4'(idle_quad), 4'(client), 12'(cycle), younger};
+    write_link(client, older, older_entry);
+    write_link(client, younger, younger_entry);
+    wait_cycles(4);
+
+    // Older read's bank held
+    walk_link_valid = 1'b1;
+    walk_link_cell  = older;
+    earlier         = responses[client];
+    push_read(client, older, older_entry);
+    push_read(client, younger, younger_entry);
+    wait_cycles(3);
+    if (responses[client] != earlier) fail("younger link read answered while the older one waits");
+
+    walk_link_valid = 1'b0;
+    wait_cycles(8);
+    if (expect_cell[client].size() != 0) fail("link reads still outstanding");
+
+    push_free(client, older);
+    push_free(client, younger);
+    wait_cycles(4);
+    ordered++;
+  endtask
+
   // ---- Run -----------------------------------------------------------------
   initial begin
     scenario = "reset";
@@ -457,16 +506,18 @@ module aare_buffer_manager_tb;
       for (int quad = 0; quad < NUM_QUADS; quad++) begin
         free_behind_read(client, quad, 1'b0);
         free_behind_read(client, quad, 1'b1);
+        reads_in_order(client, quad);
       end
     end
 
     scenario = "end";
     wait_cycles(8);
-    if (tx_used != 11'(POOL_CELLS - 16) || rx_used != 11'(POOL_CELLS - 16)) begin
-      fail($sformatf("used cells %0d and %0d after 16 frees each, expected %0d", tx_used, rx_used,
-                     POOL_CELLS - 16));
+    if (tx_used != 11'(POOL_CELLS - 24) || rx_used != 11'(POOL_CELLS - 24)) begin
+      fail($sformatf("used cells %0d and %0d after 24 frees each, expected %0d", tx_used, rx_used,
+                     POOL_CELLS - 24));
     end
-    $display("frees queued behind a link read of their own cell %0d", scenarios);
+    $display("frees queued behind a link read of their own cell %0d, read pairs answered in order across quads %0d",
+             scenarios, ordered);
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL %0d failures", errors);
     $finish;
