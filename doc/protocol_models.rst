@@ -2,14 +2,15 @@ Protocol models
 ===============
 
 The queue, free-list and station-table protocols were model-checked in
-Murphi before their RTL was written. Two models are kept in
+Murphi before their RTL was written. Three models are kept in
 ``model/murphi/`` and run by ``make model`` (rumur, verifier compiled with
-``-O2 -mcx16``, two threads, five-minute limit per model). Both run at the
+``-O2 -mcx16``, two threads, five-minute limit per model). The message and
+pipeline models run at the
 smallest size at which requests collide: two stations, three cells, one
 link bank and a packet-number range of 0 to 2, in which 2 stands for all
 ones. Every frame is a single cell, so its link entry is a SINGLE entry. The
 pipeline model's merge queue, transmit link queue and packer free queue
-hold two entries each, as in the RTL.
+hold two entries each. The RTL's transmit link queue holds three.
 
 Message model
 -------------
@@ -123,10 +124,65 @@ packer free waits while the packer's link read queue holds a read of its
 cell, and passes reads of other cells. These are compares against queued
 updates, and nothing is forwarded around the link memory.
 
+Frame model
+-----------
+
+``amsdu_frames.m`` is the pipeline model at one station, with the frame
+types, TIDs and packer reads that the transmit side uses since the walker
+and packer were changed for one-frame A-MSDUs. One station is the largest
+size that stays under the time limit, because two stations with these
+additions passed 7 million states in seven minutes on three threads
+without finishing. The
+station arbiter, firmware, merges, open slots and free order are those of
+the pipeline model.
+
+Each frame carries one of two TIDs, and is a single cell or a two-cell
+frame. A two-cell frame stands as one cell whose entry the packer reads
+twice, first as the head (FIRST entry) and then as the LAST entry, whose
+next field names the following frame. The walker takes the TID of its first
+frame, and a later frame of another TID closes the walk in the cycle of its
+entry's response, without waiting for the length code. The close then
+keeps that frame as the queue head. The open ahead may pick the station
+held open in the cycle of its close, and its open follows the close write.
+In that case the close can leave the queue empty, and the open result then
+holds no frame, so the walk closes at once with nothing taken.
+
+The walker's close passes each A-MSDU to a descriptor queue of one entry,
+and the packer reads the link entry of every frame that it sends, the head
+of a one-frame A-MSDU included. Its reads wait in a queue of two at the
+manager, as in the RTL, and the bank serves the older first. While the LAST
+read that ends an A-MSDU is the only read queued, the packer queues the
+head read of the next A-MSDU behind it, and takes that A-MSDU from the
+descriptor queue. The packer tags no read, so it takes each response for
+that of its oldest read. A cell is sent, and its free queued, in any cycle
+after its last read is queued (the LAST read of a two-cell frame, else the
+head read). A free waits while either queued read is of its cell.
+
+The following table gives the timing that the frame model adds to that of
+the pipeline model.
+
+.. list-table:: Frame model timing
+   :header-rows: 1
+
+   * - Access
+     - Edge t
+     - Edge t+1
+   * - Walk stop at another TID
+     - Entry of a later frame returns with another TID, walk closes
+     - Close granted once the PN result has returned
+   * - Pick at the close
+     - Close granted, open ahead picks the station that it closes
+     - Open requested, table written by the close
+   * - Packer head read ahead
+     - LAST read queued alone, next A-MSDU's head read queued behind it
+     - Responses in queue order, the head read's after the LAST read's
+
 Properties
 ----------
 
-Both models check the same properties, listed in the table below.
+The three models check the same properties, listed in the table below.
+The frame model also checks that the packer takes every response for the
+read that it answers.
 
 .. list-table:: Checked properties
    :header-rows: 1
@@ -152,12 +208,10 @@ Both models check the same properties, listed in the table below.
 Results
 -------
 
-The protocol as specified passes both models. The state counts below are
-exact. The run times are those of one ``make model`` run with its two
-threads on one core of the build host, on the model of the free order of
-record 27-rtl-rates, which adds the packer's link read and free queues to
-the pipeline model. Before it, on commit f859d4d, the pipeline model had
-891,935 states and took 25 s on two cores.
+The protocol as specified passes the three models. The state counts below
+are exact. The run times are those of one ``make model`` run with two
+threads on commit 07ca4c8, on a shared build host, so they vary between
+runs.
 
 .. list-table:: Model runs
    :header-rows: 1
@@ -173,7 +227,11 @@ the pipeline model. Before it, on commit f859d4d, the pipeline model had
    * - ``amsdu_pipeline``
      - 1,145,913
      - 6,589,658
-     - 108 s
+     - 84 s
+   * - ``amsdu_frames``
+     - 1,100,933
+     - 6,676,916
+     - 94 s
 
 Each rule that the protocol adds to the plan is named by a constant in the
 model. ``make model`` also runs each model with one such rule removed and
@@ -194,7 +252,9 @@ comes after it. Its counterexample needs a client that queues a free of a
 cell while its link read of that cell is still queued, which neither the
 packer nor the splitter of the RTL does, so no bench run or case covers it.
 The unit bench of the buffer manager queues such frees at the manager's
-ports (section Unit benches). The counterexamples are listed below.
+ports (section Unit benches). The frame model repeats the free order and the
+open ahead, and adds the order of the packer's two reads. The
+counterexamples are listed below.
 
 .. list-table:: Counterexamples
    :header-rows: 1
@@ -275,8 +335,23 @@ ports (section Unit benches). The counterexamples are listed below.
        queues the link read of A, sends A and queues its free. The free is
        granted while the read still waits, and writes a free-list entry
        into A. The read then reaches a freed cell.
-     - 24 to 36
+     - 24 to 38
      - Unit bench ``aare_buffer_manager_tb``
+   * - Packer reads answered in order (frame model)
+     - The walk takes a two-cell frame A and closes, then takes frame B and
+       closes. The packer reads A's head, queues A's LAST read and then B's
+       head read behind it. The bank serves B's read first, and the packer
+       takes B's entry for A's LAST entry.
+     - 21
+     - Unit bench ``aare_buffer_manager_tb``
+   * - Packer free waits for a queued read of its own cell (frame model)
+     - As in the pipeline model, at one station
+     - 16
+     - Unit bench ``aare_buffer_manager_tb``
+   * - Open ahead passes over the station held open (frame model)
+     - As in the pipeline model, at one station
+     - 15
+     - case ``tx_open_ahead``
 
 The cases ``tx_merge_race`` and ``tx_link_race`` run in the bench's
 ``cases`` run (section Generated cases), and pass with any one of the three
@@ -344,6 +419,18 @@ must keep them.
   order. Holding a free behind every queued read of its client, as the
   earlier rule did, is not needed for the order and kept the packer's free
   queue waiting behind its chase.
+* The manager answers the packer's two queued reads in order, because the
+  packer tags no read and takes each response for its oldest. The unit
+  bench of the buffer manager holds the older read's quad with a walker
+  read and queues the younger read to an idle quad, and fails on a copy of
+  the manager that lets the younger read pass.
+* A frame of another TID ends the walk through the same close as the
+  length limit, with the frame as the new queue head, and needs no length
+  code. The frame model finds no error with the stop placed at the entry's
+  response.
+* The open ahead may take the station that the walk closes in the cycle of
+  the close. The open follows the close write, and an open result with no
+  frame closes the walk at once.
 * The close waits for every merge of the open station, although only a
   merge into the walk tail, and only when the walk went through it, can
   land on a cell that the packer frees. The station compare is the simpler
@@ -353,10 +440,16 @@ must keep them.
 What the models leave out
 -------------------------
 
-Multi-cell frames, the FIRST, MID and LAST link types and the four link
-banks are not modelled, so the link write of a frame's tail cell stands for
-all of the frame's entries. The message model carries one TID, because a TID
-change stops a walk through the same close as the length limit. The pipeline
+Frames of more than two cells, the MID link type and the four link banks
+are not modelled, so the link write of a frame's tail cell stands for all
+of the frame's entries, and a two-cell frame is one cell read twice. The
+message and pipeline models carry one TID and single-cell frames, and the
+packer of the pipeline model reads only the entries whose next field it
+follows, one at a time. TIDs, two-cell frames, the packer's second queued
+read and the pick at the close are checked at one station only, in the frame
+model, so they are not checked against merges or opens of another station.
+The frame model's descriptor queue holds one A-MSDU, where the RTL's holds
+six. The pipeline
 model treats the free list as a set of cells and checks only that every free
 cell holds a free link entry, so the push and pop of a free list are checked
 at message level only. Quotas, reservation, the receive cell writer, the
@@ -364,8 +457,8 @@ descriptor FIFO, the splitter and the buffer banks are outside both models,
 and the pipeline model lets them take the link bank in any cycle. The
 splitter's link reads and frees follow the packer's rule, which the model
 checks for the packer alone. The packer's link read queue holds one read at
-most in the model, because the chase issues the next read only after the
-entry returns. The pipeline model holds the transmit station table only. The
+most in the pipeline model, because the chase issues the next read only
+after the entry returns, and two in the frame model. The pipeline model holds the transmit station table only. The
 message model keeps one open at a time, so the open ahead is checked in the
 pipeline model alone. On the transmit side of both models, firmware writes
 either a new PN of zero or one length code once a run, and writes a new PN

@@ -42,6 +42,7 @@ model:
 	mkdir -p $(BUILD)
 	$(call check,amsdu_messages,stuck)
 	$(call check,amsdu_pipeline,stuttering)
+	$(call check,amsdu_frames,stuttering)
 	$(call variant,amsdu_messages,stuck,KEEP_AFTER_TAIL,undefined value in m.head)
 	$(call variant,amsdu_pipeline,stuttering,KEEP_AFTER_TAIL,each station queue holds its own frames in order)
 	$(call variant,amsdu_pipeline,stuttering,ATOMIC_RMW,station read returned a stale entry)
@@ -53,3 +54,6 @@ model:
 	$(call variant,amsdu_pipeline,stuttering,CLOSE_WAITS_MERGE,enqueue merges into a free cell)
 	$(call variant,amsdu_pipeline,stuttering,OPEN_OTHER_STATION,walker reached a cell outside its queue)
 	$(call variant,amsdu_pipeline,stuttering,FREE_WAITS_READ,packer link read reached a freed cell)
+	$(call variant,amsdu_frames,stuttering,READS_IN_ORDER,packer took the response of its younger read as the older)
+	$(call variant,amsdu_frames,stuttering,FREE_WAITS_READ,packer link read reached a freed cell)
+	$(call variant,amsdu_frames,stuttering,OPEN_OTHER_STATION,walker reached a cell outside its queue)
