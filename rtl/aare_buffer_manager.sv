@@ -312,19 +312,13 @@ module aare_buffer_manager #(
     assign queue_head[i]  = queue_entry[i][queue_read_slot[i]];
 
     // Entries held
-    // Each slot keeps its own live flag, so that the compares against queued
-    // cells start from a register and not from the count and read slot.
     for (genvar e = 0; e < 3; e++) begin : live
       if (e < DEPTH) begin : held
-        always_ff @(posedge clk) begin
-          if (reset) begin
-            queue_live[i][e] <= 1'b0;
-          end else if (queue_push[i] & (queue_write_slot[i] == 2'(e))) begin
-            queue_live[i][e] <= 1'b1;
-          end else if (queue_pop[i] & (queue_read_slot[i] == 2'(e))) begin
-            queue_live[i][e] <= 1'b0;
-          end
-        end
+        logic [1:0] offset;
+
+        assign offset           = (2'(e) >= queue_read_slot[i]) ? 2'(e) - queue_read_slot[i]
+                                                                : 2'(e + DEPTH) - queue_read_slot[i];
+        assign queue_live[i][e] = offset < queue_count[i];
       end else begin : absent
         assign queue_live[i][e]  = 1'b0;
         assign queue_entry[i][e] = '0;
@@ -770,20 +764,16 @@ module aare_buffer_manager #(
       assign pop_hold[w]  = 1'b0;
     end
 
-    // The transmit search passes over a quad whose link bank a merge can
-    // take in this cycle, because the merge outranks the allocation there and
-    // the writer's two held cells can run out behind it on short frames. The
-    // test uses the merge stages' registers alone and leaves out the compare
-    // against the transmit link queue, which would put it on the path from
-    // that queue into the link memories.
+    // The transmit search passes over a quad whose link bank a merge takes
+    // in this cycle, because the merge outranks the allocation there and the
+    // writer's two held cells can run out behind it on short frames.
     logic [NUM_QUADS-1:0] pop_open;
 
     for (genvar q = 0; q < NUM_QUADS; q++) begin : open_quad
       if (w == 0) begin : past_merge
         assign pop_open[q] = free_available[q]
-                           & ~(merge_read_valid & ~merge_flight_valid & ~merge_write_valid
-                               & (merge_read_cell[1:0] == 2'(q)))
-                           & ~(merge_write_valid & (merge_write_cell[1:0] == 2'(q)));
+                           & ~(client_want[CLIENT_RMW_READ] & (merge_read_cell[1:0] == 2'(q)))
+                           & ~(client_want[CLIENT_RMW_WRITE] & (merge_write_cell[1:0] == 2'(q)));
       end else begin : any
         assign pop_open[q] = free_available[q];
       end
