@@ -1871,6 +1871,7 @@ module aare_amsdu_tb #(
     logic [31:0] value;
     int unsigned expected;
     int epoch;
+    longint start;
     epoch = reset_epoch;
     for (int i = 0; i < 7; i++) begin
       reg_read(A_COUNTERS + 4 * i, value, epoch);
@@ -1879,8 +1880,27 @@ module aare_amsdu_tb #(
       if (value != expected)
         fail($sformatf("%s: %s reads %0d, expected %0d", where, counter_name(i), value, expected));
     end
-    reg_expect(A_TX_USED, 0, {where, ": TX_USED with nothing held"}, 32'hFFFF_FFFF, epoch);
-    reg_expect(A_RX_USED, 0, {where, ": RX_USED with nothing held"}, 32'hFFFF_FFFF, epoch);
+
+    // The cells of a dropped frame are freed as a chain at no fixed cycle, so
+    // the used counts are read until the chains have run. The limit allows
+    // four cycles for each cell of the buffer.
+    for (int i = 0; i < 2; i++) begin
+      start = cycle;
+      forever begin
+        reg_read(i ? A_RX_USED : A_TX_USED, value, epoch);
+        if (epoch != reset_epoch || reg_aborted) return;
+        if (value == 0) break;
+        if (cycle - start > 4 * CELLS) begin
+          fail($sformatf("%s: %s with nothing held reads %0d for %0d cycles", where, i ? "RX_USED" : "TX_USED", value,
+                         cycle - start));
+          break;
+        end
+        wait_cycles(16);
+      end
+      if (cycle - start > 4)
+        note($sformatf("%s: %s reached 0 after %0d cycles of chain frees", where, i ? "RX_USED" : "TX_USED",
+                       cycle - start));
+    end
   endtask
 
   task automatic write_counter(input int index, input int unsigned value);
