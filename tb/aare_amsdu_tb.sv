@@ -670,6 +670,11 @@ module aare_amsdu_tb #(
 
   int unsigned     counter_base [7];
   int unsigned     event_count [7];
+  int unsigned     counter_slack [7];
+  int              tx_starts;
+  int              rx_starts;
+  int              rx_frame_starts;
+  longint          held_command_ack;
   int              tx_quota;
   int              rx_quota;
 
@@ -1253,6 +1258,7 @@ module aare_amsdu_tb #(
       m.counted_beats++;
     end
     stat_beat(HOST_TX, 0.0);
+    if (tx_beat == 0) tx_starts++;
     if (tx_beat == m.last_beat) begin
       m.accepted = cycle;
       if (m.good) begin
@@ -1280,6 +1286,8 @@ module aare_amsdu_tb #(
     aare_tb_rx_frame frame;
     station = m.station;
     m.accepted = cycle;
+    rx_starts++;
+    rx_frame_starts += m.sub_offset.size();
     if (m.kind == KIND_RANGE) begin
       event_count[RX_MALFORMED]++;
       return;
@@ -1611,6 +1619,8 @@ module aare_amsdu_tb #(
   // Access held through reset
   function automatic void held_access_done(aare_tb_reg_request request);
     logic [11:0] address;
+    bit after_sweep;
+    int index;
     address = {request.address[11:2], 2'b00};
     held_access_count++;
     if (request.ack_cycle - (request.start_cycle > release_cycle ? request.start_cycle : release_cycle) > 8 &&
@@ -1620,8 +1630,20 @@ module aare_amsdu_tb #(
     if (address == A_STA_COMMAND && request.write && request.ack_cycle - release_cycle < 256)
       fail($sformatf("STA_COMMAND held through reset acknowledged %0d cycles after reset, inside the sweep",
                      request.ack_cycle - release_cycle));
+    if (address == A_STA_COMMAND && request.write) held_command_ack = request.ack_cycle;
+
+    // An access queued behind a held STA_COMMAND starts after the sweep, with
+    // the streams open, so it meets the registers as traffic leaves them.
+    after_sweep = held_command_ack > release_cycle && request.start_cycle > held_command_ack;
+    if (after_sweep && request.write)
+      note($sformatf("write of %h held through reset waited for a held STA_COMMAND and started %0d cycles after reset",
+                     address, request.start_cycle - release_cycle));
+    else if (after_sweep)
+      note($sformatf("read of %h held through reset waited for a held STA_COMMAND and started %0d cycles after reset",
+                     address, request.start_cycle - release_cycle));
     if (!request.write) begin
-      if (request.result != reset_value(address))
+      if (after_sweep) check_read_after_sweep(address, request.result);
+      else if (request.result != reset_value(address))
         fail($sformatf("read of %h held through reset returns %h, expected the reset value %h", address,
                        request.result, reset_value(address)));
       return;
@@ -1629,8 +1651,42 @@ module aare_amsdu_tb #(
     if (address == A_TX_QUOTA || address == A_RX_QUOTA) begin
       model_quota_write(address == A_RX_QUOTA, request.data[10:0]);
     end else if (address >= A_COUNTERS && address < A_COUNTERS + 28) begin
-      counter_base[(address - A_COUNTERS) >> 2] = request.data;
-      event_count[(address - A_COUNTERS) >> 2]  = 0;
+      index                = (address - A_COUNTERS) >> 2;
+      counter_base[index]  = request.data;
+      event_count[index]   = 0;
+      counter_slack[index] = after_sweep ? frames_started(index) : 0;
+    end
+  endfunction
+
+  // Frames whose event the block and the bench can count on either side of a
+  // counter access, because the block counts inside and the bench at the port.
+  function automatic int frames_started(int index);
+    if (index == RX_MSDUS) return rx_frame_starts;
+    return (index < RX_MPDUS) ? tx_starts : rx_starts;
+  endfunction
+
+  // A read after the sweep sees STATUS[0] set, the used counts and counters
+  // of the traffic so far, and reset values elsewhere.
+  function automatic void check_read_after_sweep(logic [11:0] address, logic [31:0] value);
+    int unsigned expected;
+    int index;
+    if (address == A_STATUS) begin
+      if (value[0] != 1'b1 || value[31:2] != 0)
+        fail($sformatf("read of STATUS held through reset behind a STA_COMMAND returns %h, expected bit 0 set", value));
+    end else if (address == A_TX_USED || address == A_RX_USED) begin
+      if (value > (address == A_TX_USED ? tx_quota : rx_quota))
+        fail($sformatf("read of %h held through reset behind a STA_COMMAND returns %h, above the quota", address, value));
+      if (value != 0 && (address == A_TX_USED ? tx_starts : rx_starts) == 0)
+        fail($sformatf("read of %h held through reset behind a STA_COMMAND returns %h before any frame", address, value));
+    end else if (address >= A_COUNTERS && address < A_COUNTERS + 28) begin
+      index    = (address - A_COUNTERS) >> 2;
+      expected = counter_base[index] + event_count[index];
+      if (value - expected > frames_started(index) && expected - value > frames_started(index))
+        fail($sformatf("read of %s held through reset behind a STA_COMMAND returns %0d, expected %0d within %0d frames",
+                       counter_name(index), value, expected, frames_started(index)));
+    end else if (value != reset_value(address)) begin
+      fail($sformatf("read of %h held through reset returns %h, expected the reset value %h", address, value,
+                     reset_value(address)));
     end
   endfunction
 
@@ -1877,8 +1933,19 @@ module aare_amsdu_tb #(
       reg_read(A_COUNTERS + 4 * i, value, epoch);
       if (epoch != reset_epoch || reg_aborted) return;
       expected = counter_base[i] + event_count[i];
-      if (value != expected)
+      if (counter_slack[i] != 0 && value != expected) begin
+        if (value - expected > counter_slack[i] && expected - value > counter_slack[i])
+          fail($sformatf("%s: %s reads %0d, expected %0d within %0d frames in flight at its write", where,
+                         counter_name(i), value, expected, counter_slack[i]));
+        else
+          note($sformatf("%s: %s reads %0d against %0d, one of %0d frames in flight at its write counted on the other side",
+                         where, counter_name(i), value, expected, counter_slack[i]));
+        counter_base[i] = value;
+        event_count[i]  = 0;
+      end else if (value != expected) begin
         fail($sformatf("%s: %s reads %0d, expected %0d", where, counter_name(i), value, expected));
+      end
+      counter_slack[i] = 0;
     end
 
     // The cells of a dropped frame are freed as a chain at no fixed cycle, so
@@ -1905,8 +1972,9 @@ module aare_amsdu_tb #(
 
   task automatic write_counter(input int index, input int unsigned value);
     reg_write(A_COUNTERS + 4 * index, value);
-    counter_base[index] = value;
-    event_count[index]  = 0;
+    counter_base[index]  = value;
+    event_count[index]   = 0;
+    counter_slack[index] = 0;
   endtask
 
   task automatic check_flags(input string where, input bit exhausted);
@@ -2249,9 +2317,14 @@ module aare_amsdu_tb #(
     tx_queued_total = 0;
     rx_expect.delete();
     for (int i = 0; i < 7; i++) begin
-      counter_base[i] = 0;
-      event_count[i]  = 0;
+      counter_base[i]  = 0;
+      event_count[i]   = 0;
+      counter_slack[i] = 0;
     end
+    tx_starts        = 0;
+    rx_starts        = 0;
+    rx_frame_starts  = 0;
+    held_command_ack = 0;
     tx_quota       = QUOTA_RESET;
     rx_quota       = QUOTA_RESET;
     tx_quota_high  = QUOTA_RESET;
