@@ -118,6 +118,34 @@ the manager's link-bank waits of every client with those of the parent's
 manager. Not checked were the unit benches, ``make model``, gate-level
 runs, the four-state check, and any synthesis or timing at 12 banks.
 
+The transmit changes for the rates of short frames (sections Scheduler
+and walker, Packer and table budget, and Link merges and the
+pending-update compare) were reviewed on commit 07ca4c8 and added Z1 to
+Z7. The cases were worked through the RTL cycle by cycle, and the buffer
+manager, walker and packer were each mapped by Yosys and ABC to ASAP7 at
+SS and timed in OpenSTA with ideal clocks and no wires, which is an
+estimate. All twelve bench runs passed at 16 and 12 banks, with seed
+sweeps of ``random``, ``queue_race``, ``cases``, ``deep_queue``,
+``firmware``, ``stress`` and ``reset``. Not checked were gate-level runs,
+``make rtl-equiv`` and placed or routed timing.
+
+The splitter frees that each quad holds outside its free list at 12 banks
+(section Cell allocation) were reviewed on commit 33f162d and added AA1 to
+AA6. A probe bound into a 12-bank bench build (Verilator, not committed)
+kept the owner of every cell, a model of the two held cells of each quad
+and a shadow of the link memory. In each cycle it compared the held count
+and both held cells with the model and the kept rows with the shadow, and
+every 64 cycles it walked each free list and compared the free cells of
+each quad with the free count and the held count. It also flagged a cell
+given twice, a free of a cell that was not allocated and a link read of a
+cell whose entry had not been written since its allocation. Thirty runs
+at 12 banks passed with no probe fault: the bench's runs other than
+``reset`` and ``random``, ``random`` at seeds 1 to 16 and ``reset`` at
+seeds 2 to 5. The bench's own ``reset`` run passed with no probe fault as
+well and is left out of the totals. Not checked
+were ``make rtl-equiv``, the unit benches, ``make model``, gate-level
+runs, the four-state check, and any synthesis or timing at 12 banks.
+
 The findings are listed below, with the bench runs, protocol models or
 flow checks that cover them.
 
@@ -758,3 +786,196 @@ flow checks that cover them.
      - None needed while the block is built at 16 banks. A 12-bank build
        must time the link memory pins and the free count.
      - Not covered. No flow run at 12 banks.
+   * - Z1
+     - The transmit pass-over puts the merge's want, with its compare of the
+       merge head against the three entries of the transmit link queue, in
+       front of the quad search, so the search, the transmit pop's want,
+       the grant and the link write data and address now follow that
+       compare. From ``merge_read_slot`` the path runs through the merge
+       head select, the 10-bit compares, ``merge_behind_write``, the merge
+       want, ``pop_open``, the search, the pop want, the merge-then-pop
+       candidate select and the grant into ``wd_in`` of a link memory, 20
+       cells in the mapped netlist (18 on the parent, into ``addr_in``).
+       The buffer manager alone, mapped by Yosys and ABC to ASAP7 LVT at SS
+       and timed in OpenSTA with ideal clocks and no wires (estimate), has
+       4.6 ps of slack on that path, against 190.0 ps from the same
+       register on the parent, whose worst path anywhere in the manager had
+       181.0 ps. A copy of the change without the pass-over has 148.7 ps
+       there, and one whose pass-over leaves out the queue compare (merge
+       head valid, nothing in flight or in the write stage) has 88.2 ps. The transmit queue's
+       count and read slot reach the link memories with 13.1 and 13.3 ps,
+       against 238.0 and 204.0 ps. Paths through the link memories were
+       already at -4.1 to -6.6 ps at global route in runs 31 and 34.
+     - high
+     - Take the pass-over from registered terms only: the merge head's
+       quad while a merge read is queued and none is in flight or in the
+       write stage, and the write stage's quad, without
+       ``merge_behind_write``. The fix gives the rates of the change at 16
+       banks and is kept as ``runs/36-manager-review.patch``. It is not in
+       the RTL, because run 36 lays out the change without it (record
+       36-route)
+     - Run 36, whose slack decides the row
+   * - Z2
+     - The three-entry queue was written as a general ring, so every
+       request queue, the two-entry ones included, now has 2-bit slots and
+       a live flag per entry from a modulo subtract and a compare with the
+       count. The packer free's wait for a queued read of its own cell
+       (``read_ahead``) uses those flags, and its path from the free
+       queue's read slot through the grant into the link memories lost 66
+       ps: 193.3 ps of slack on the parent, 126.8 ps on a copy of the
+       change without the pass-over, 68.1 ps on the change (estimate as in
+       Z1).
+     - medium
+     - Give every queue entry a registered live flag, set by the push and
+       cleared by the pop. Kept with Z1 in ``runs/36-manager-review.patch``
+       and not in the RTL
+     - Run 36, whose slack decides the row
+   * - Z3
+     - A packer free overtaking a link read when two reads are
+       outstanding. The next A-MSDU's head read leaves only while the LAST
+       read of a two-cell frame is the one read out, with no pending read
+       and no response in that cycle, so at most two reads are out and
+       they are answered in order. The cells of both stay in ``read_cell``
+       and ``ahead_cell``, the LAST cell is freed only after its own
+       response gives its beats, and the next head is a queued cell that no
+       free names. The free queue, the operation queue (at most 4) and the
+       record queue (at most 8) keep room for both responses.
+     - held
+     - None needed
+     - Unit bench ``aare_agg_packer_tb`` (400 A-MSDUs, 6,051 link reads,
+       2,661 frees that waited for their read) and
+       ``aare_buffer_manager_tb``, both passing on the change
+   * - Z4
+     - A walk stopped at a frame of another TID while the station's queue
+       is merged or appended. The stop needs the frame before it taken in
+       that cycle or earlier, so at least one frame is closed and the PN is
+       used. ``close_head`` is the stopping frame's own cell, never the
+       walk tail, so a merge into the tail's entry does not change it, and
+       the close waits for merges of its station and takes the count of
+       enqueues made during the walk. The third frame's read waits for the
+       PN result, so no entry can replace a candidate that waits for its
+       check. A stop before the PN result keeps the close until it
+       returns, and an exhausted result still closes with nothing taken.
+     - held
+     - None needed
+     - Bench runs ``queue_race`` and ``cases`` (seeds 1 to 15 at 16 banks,
+       ``queue_race`` also at seeds 1 and 30 to 38 at 12), ``random``
+       (seeds 1 to 22 at 16 banks, 1 to 25 at 12) and ``stress``
+   * - Z5
+     - The pick of the station being closed, taken in the cycle of its
+       close. Its open comes a cycle later and hits the forward written by
+       that close. An enqueue of the station in that cycle goes first only
+       by the enqueue preference, clears the forward, and the open then
+       reads the table after the enqueue's write. A pick of another station
+       in the close cycle was allowed before, and an open ahead that is
+       pending or held blocks any pick. A stale pick of a station that the
+       close emptied or that ran out of PNs gives one empty or exhausted
+       walk, as a stale pick did a cycle later on the parent. PN order per
+       station follows the walk order.
+     - held
+     - None needed
+     - Bench runs ``deep_queue`` (seeds 1 to 15 at 16 banks, 1 and 31 to
+       38 at 12), ``alone``, ``firmware`` (seeds 1 and 31 to 38 at 12
+       banks) and ``tx_open_ahead`` of ``cases``
+   * - Z6
+     - The descriptor FIFO of six, its wrap bit and its full case, and the
+       three-entry transmit link queue. Pointers step 0 to 5 and wrap with
+       the extra bit, the emit one-hot rotates over six entries, and the
+       walker raises a close only with room, which nothing else can take.
+       The transmit queue's live flags are right for every read slot and
+       count, its ready falls at three entries and during the sweep, reset
+       clears its count and slots, and entries never written stay masked
+       (four-state run clean). At 12 banks the pass-over never sends the
+       transmit pop to a quad without free cells.
+     - held
+     - None needed
+     - Bench builds at 16 and 12 banks (all twelve runs pass at seed 1),
+       the four-state Icarus run
+   * - Z7
+     - Bench run ``reset`` failed on other seeds, on the change and on its
+       parent: a register access raised inside a reset that waits behind a
+       held ``STA_COMMAND`` was judged as if served in the reset, and the
+       used counts and counters were compared exactly while frames were
+       still in flight. Each case follows the interface (sections Reset and
+       sweep at the ports, and Counters), so the bench was at fault in all
+       seven.
+     - medium
+     - The bench judges such an access as one after the sweep and waits
+       for the used counts to drain. Seeds 1 to 30 pass at 16 and 12 banks
+     - Bench run ``reset``
+   * - AA1
+     - A cell lost or given twice at 12 banks, where a held cell and a
+       kept row are in one quad, a splitter free and an allocation of the
+       same quad meet in one cycle, a packer or chain free links a cell
+       while a held cell is allocated, or a reset comes with cells held.
+       A quad with held cells gives them first and its kept rows wait, and
+       the held count and rows follow the model in every case. The probe
+       found none in 2,834,107 cycles: 380,580 held frees, 379,473 held
+       allocations (173,226 transmit, 206,247 receive), 13,133 frees in
+       the cycle of a held allocation, 2,529,221 quad-cycles with both a
+       held cell and a kept row, and 532 quads that held cells when a
+       reset began. Each quad's free cells matched its free count plus
+       its held count at every check, and each of 126,261 list walks
+       found only free cells of its own quad. Only ``quota`` reached a
+       quad with an empty free list and a held cell (28 quad-cycles).
+     - held
+     - None needed
+     - Review probe in the thirty runs above
+   * - AA2
+     - A held cell keeps the link entry of its last frame, which a later
+       read could take as its own. No read of a stale entry was seen
+       except chain reads of the last cell of a dropped frame (7,735),
+       whose ``next`` field the chain free never uses. Merges, packer,
+       splitter and walker reads found every entry written since the
+       cell's allocation, and no link read named a free or held cell.
+     - held
+     - None needed
+     - Review probe in the thirty runs above
+   * - AA3
+     - The transmit writer wins every tie for a quad with held cells, so
+       the receive writer could wait behind it. The transmit writer moves
+       its pointer past the quad after each allocation, and the receive
+       writer asks the same quad again in the next cycle. Over 39,950 such
+       ties the longest receive refill wait was 9 cycles, and 5 for the
+       transmit writer.
+     - held
+     - None needed
+     - Review probe in the thirty runs above
+   * - AA4
+     - Section Link merges and the pending-update compare still says that a
+       free overwrites the cell's link entry with a free-list entry and
+       waits for a queued read of that cell for that reason. A held free
+       writes no entry. It must still wait, since the cell can be
+       allocated in the next cycle and its new owner's link write can land
+       ahead of a read that waits at a busy link bank.
+     - low
+     - State both reasons in that section
+     - Read only
+   * - AA5
+     - The wait of a held splitter free behind a queued read of its own
+       cell has no test at 12 banks. The manager's unit bench runs at four
+       quads only, and the bench runs at 12 banks never reach it. A copy in
+       which a held free ignores the wait (not committed) passed the
+       bench's twelve runs and ``random`` at seeds 1 and 2 at 12 banks, with
+       every probe count equal to the change's.
+     - low
+     - Run the free-order unit bench at three quads as well, with its
+       after-free check accepting the entry that a held free leaves
+     - Not covered. The review's copy without the wait
+   * - AA6
+     - New logic on the 12-bank paths (levels counted from the RTL, not
+       synthesized). The splitter free request gains an AND with its own
+       held-free take before the link bank arbiter, so the path from the
+       read-ahead compare through the grant into the link memory select,
+       write, address and write data grows by one or two levels of about
+       19. Each quad's free-available flag gains an OR with its held
+       count, one level on the longest path, from the receive writer's
+       phase register through the search, the grant and the free-head
+       select into the link memory address (X4 and Y7). The held-cell
+       allocation runs from the search through a quad compare into the
+       prefetch cell select and the held rows (about 14 levels) and does
+       not reach the link memory pins.
+     - low
+     - None needed while the block is built at 16 banks. A 12-bank build
+       must time the link memory pins.
+     - Not covered. No synthesis or flow run at 12 banks.
