@@ -1,0 +1,67 @@
+=================================================
+Run 36: Layout of the Transmit Rate Changes
+=================================================
+
+.. sectnum::
+
+Setup
+=====
+
+Run 36 lays out the RTL of commit 07ca4c8 (record 36-rtl-rates) with the
+flow folder of commit fdd3f39, from an empty build folder, with ``make
+grt`` on 8 threads and then ``make final`` with the detailed router on its
+14 threads. Other jobs shared the machine up to global route. Synthesis to
+the global-route database took 2 hours 3 minutes, of which the tree stage
+took 42 minutes and global route 40. The RTL of the commit that holds
+this record differs from commit 07ca4c8 only in logic that exists at 12
+banks, and ``make rtl-equiv EQUIV_BASE=07ca4c8`` proves it equal at 16
+banks.
+
+Placement and global route
+==========================
+
+The floorplan holds 48.27% of the core (``make check-floorplan``), against
+47.995% for the RTL of commit fdd3f39, so the floorplan check fails on
+utilization, which is listed. Every other item of the check passes. The
+placement repair met setup with ideal clocks, and the tree stage's repair
+ended at -9.3 ps on 2 endpoints in the splitter.
+
+The global route has no overflow on any layer (23.0% of the routing
+resources used, 1,226,452 um of wire). The stage's own lines::
+
+    [INFO FLW-0762] Hold chains before global routing: 3760 BUFx2
+    [INFO FLW-0770] Before setup repair on global routes: setup -59.8 ps, 734 endpoints
+    [INFO FLW-0771] After setup repair on global routes: setup -11.9 ps TNS -89.3 ps, 25 endpoints; hold -7.4 ps, 25 endpoints
+
+The table compares them with run 31, the last layout built from an empty
+folder (record 31-grt).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Run 31 (commit 10f6285)
+     - Run 36 (commit 07ca4c8)
+   * - Setup before the repair on global routes
+     - -63.3 ps, 565 endpoints
+     - -59.8 ps, 734 endpoints
+   * - Setup after it
+     - -7.9 ps, TNS -104.8 ps, 39 endpoints
+     - -11.9 ps, TNS -89.3 ps, 25 endpoints
+   * - Hold after it
+     - -6.1 ps, 28 endpoints
+     - -7.4 ps, 25 endpoints
+   * - Hold chains before global routing
+     - 2,620 BUFx2
+     - 3,760 BUFx2
+   * - Overflow
+     - 0
+     - 0
+
+The worst endpoint before the repair is the write data of bank 7 from the
+splitter's request beat, which the change does not touch. After the
+repair the worst is the address of link bank 1 (-12.3 ps by the repair's
+own estimate), on the path that review row Z1 names. The detailed route
+was started from this database, since run 31 went from -7.9 ps here to
++8.0 ps at sign-off.
