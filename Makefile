@@ -107,8 +107,8 @@ arbiter-proof:
 	mkdir -p build/formal
 	cd tests/formal && sby -f --sequential --prefix ../../build/formal/arbiter_bound arbiter_bound.sby bound cover
 
-# The buffer manager and the packer alone, each against its own wait in the
-# free order of a cell, which no top-level run reaches
+# The buffer manager (at 16 and 12 banks) and the packer alone, each against
+# its own wait in the free order of a cell, which no top-level run reaches
 units:
 	$(PYTHON) scripts/unit_benches.py
 

@@ -5,9 +5,11 @@
 
 `timescale 1ns / 1ps
 
-module aare_buffer_manager_tb;
+module aare_buffer_manager_tb #(
+  parameter int NUM_BANKS = 16
+);
 
-  localparam int NUM_QUADS   = 4;
+  localparam int NUM_QUADS   = NUM_BANKS / 4;
   localparam int POOL_CELLS  = 48;
   localparam int CYCLE_LIMIT = 20000;
 
@@ -58,6 +60,7 @@ module aare_buffer_manager_tb;
   logic         rx_alloc_valid;
   logic [9:0]   rx_alloc_cell;
   logic         rx_alloc_take;
+  logic [1:0]   rx_alloc_quad;
   logic         tx_link_valid;
   logic [9:0]   tx_link_cell;
   logic [31:0]  tx_link_data;
@@ -101,7 +104,9 @@ module aare_buffer_manager_tb;
   logic         descriptor_pop_valid;
   logic [83:0]  descriptor_pop_data;
 
-  aare_buffer_manager dut (
+  aare_buffer_manager #(
+    .NUM_BANKS (NUM_BANKS)
+  ) dut (
     .clk                   (clk),
     .reset                 (reset),
     .scan_en               (1'b0),
@@ -128,6 +133,7 @@ module aare_buffer_manager_tb;
     .rx_alloc_valid        (rx_alloc_valid),
     .rx_alloc_cell         (rx_alloc_cell),
     .rx_alloc_take         (rx_alloc_take),
+    .rx_alloc_quad         (rx_alloc_quad),
     .tx_link_valid         (tx_link_valid),
     .tx_link_cell          (tx_link_cell),
     .tx_link_data          (tx_link_data),
@@ -193,6 +199,7 @@ module aare_buffer_manager_tb;
 
   // ---- Checks --------------------------------------------------------------
   string scenario;
+  string summary;
   int    scenarios = 0;
 
   function automatic void fail(string message);
@@ -250,6 +257,7 @@ module aare_buffer_manager_tb;
     rx_reserve_count = '0;
     tx_alloc_take    = 1'b0;
     rx_alloc_take    = 1'b0;
+    rx_alloc_quad    = '0;
     tx_link_valid    = 1'b0;
     tx_link_cell     = '0;
     tx_link_data     = '0;
@@ -273,18 +281,20 @@ module aare_buffer_manager_tb;
   endtask
 
   // Cell pools, by client and quad
-  logic [9:0] pool [2][NUM_QUADS][$];
+  // Four quad slots at every size, because Verilator 5.046 mishandles
+  // pushes into a three-entry array of queues
+  logic [9:0] pool [2][4][$];
+  int         reserved [2] = '{0, 0};
+  int         freed    [2] = '{0, 0};
 
-  task automatic reserve_and_take(int client);
-    int taken;
-
+  task automatic reserve(int client, int count);
     @(negedge clk);
     if (client == PACKER) begin
       tx_reserve_valid = 1'b1;
-      tx_reserve_count = 8'(POOL_CELLS);
+      tx_reserve_count = 8'(count);
     end else begin
       rx_reserve_valid = 1'b1;
-      rx_reserve_count = 8'(POOL_CELLS);
+      rx_reserve_count = 8'(count);
     end
     #(SETTLE_NS);
     while (!(client == PACKER ? tx_reserve_ready : rx_reserve_ready)) begin
@@ -294,7 +304,15 @@ module aare_buffer_manager_tb;
     @(negedge clk);
     tx_reserve_valid = 1'b0;
     rx_reserve_valid = 1'b0;
+    reserved[client] += count;
+  endtask
 
+  // The receive writer's search starts at rx_alloc_quad at three quads,
+  // which steps here with every cell so that the pool covers each quad
+  task automatic reserve_and_take(int client);
+    int taken;
+
+    reserve(client, POOL_CELLS);
     taken = 0;
     while (taken < POOL_CELLS) begin
       if (client == PACKER && tx_alloc_valid) begin
@@ -304,10 +322,26 @@ module aare_buffer_manager_tb;
       end else if (client == SPLITTER && rx_alloc_valid) begin
         rx_alloc_take = 1'b1;
         pool[client][rx_alloc_cell[1:0]].push_back(rx_alloc_cell);
+        rx_alloc_quad = (rx_alloc_quad == 2'(NUM_QUADS - 1)) ? 2'd0 : rx_alloc_quad + 2'd1;
         taken++;
       end
       @(negedge clk);
       tx_alloc_take = 1'b0;
+      rx_alloc_take = 1'b0;
+    end
+  endtask
+
+  // One receive cell, if the writer offers one within the cycle limit
+  task automatic take_receive(int limit, output bit taken, output logic [9:0] cell_id);
+    taken = 1'b0;
+    for (int wait_cycle = 0; wait_cycle < limit && !taken; wait_cycle++) begin
+      if (rx_alloc_valid) begin
+        rx_alloc_take = 1'b1;
+        cell_id       = rx_alloc_cell;
+        taken         = 1'b1;
+        pool[SPLITTER][rx_alloc_cell[1:0]].push_back(rx_alloc_cell);
+      end
+      @(negedge clk);
       rx_alloc_take = 1'b0;
     end
   endtask
@@ -351,7 +385,18 @@ module aare_buffer_manager_tb;
     split_link_valid = 1'b0;
   endtask
 
+  // Held splitter frees
+  // At three quads a quad takes a splitter free outside its free list while
+  // it holds fewer than two, and such a free writes no link entry. Only the
+  // held-free cases allocate after the pools are taken, and each takes its
+  // own held cell back, so the count below follows the manager's.
+  int held_count [4];
+  bit free_held;
+
   task automatic push_free(int client, logic [9:0] cell_id);
+    free_held = client == SPLITTER && NUM_QUADS == 3 && held_count[cell_id[1:0]] < 2;
+    if (free_held) held_count[cell_id[1:0]]++;
+    freed[client]++;
     if (client == PACKER) begin
       pack_free_valid = 1'b1;
       pack_free_cell = cell_id;
@@ -394,6 +439,7 @@ module aare_buffer_manager_tb;
     logic [31:0] entry;
     logic [31:0] other_entry;
     logic [31:0] after_free;
+    bit          held;
     int          earlier;
 
     scenario = $sformatf("%s free, quad %0d, %s", client == PACKER ? "packer" : "splitter", quad,
@@ -419,6 +465,7 @@ module aare_buffer_manager_tb;
     if (behind_other) push_read(client, other, other_entry);
     push_read(client, cell_id, entry);
     push_free(client, cell_id);
+    held = free_held;
     wait_cycles(3);
     if (responses[client] != earlier) fail("link read served while the walker held the bank");
 
@@ -429,7 +476,10 @@ module aare_buffer_manager_tb;
 
     // The free must have landed after the read
     walk_read(cell_id, after_free);
-    if (after_free[31:10] != 22'd0 || after_free[1:0] != 2'(quad)) begin
+    if (held && after_free !== entry) begin
+      fail($sformatf("cell %0d holds %08h after a held free, not its own entry %08h", cell_id, after_free, entry));
+    end
+    if (!held && (after_free[31:10] != 22'd0 || after_free[1:0] != 2'(quad))) begin
       fail($sformatf("cell %0d holds %08h after its free, not a free-list entry of quad %0d",
                      cell_id, after_free, quad));
     end
@@ -437,6 +487,100 @@ module aare_buffer_manager_tb;
     push_free(client, other);
     wait_cycles(4);
     scenarios++;
+  endtask
+
+  // ---- Held free behind a queued read of its own cell ----------------------
+  // A held free writes no entry, but its cell can be allocated in the next
+  // cycle, and the new owner's link write could then reach the bank ahead of
+  // the read. A splitter read of another cell is made the bank's last grant,
+  // so that round robin would serve the receive link queue first once the
+  // walker lets the bank go. The receive writer searches from the quad only
+  // in the cycle after its first take, and the bank is released with the
+  // writer full, so that no refill of its own waits there.
+  int held_frees = 0;
+
+  task automatic held_free_behind_read(int quad);
+    logic [9:0]  cell_id;
+    logic [9:0]  other;
+    logic [9:0]  taken_cell;
+    logic [31:0] entry;
+    logic [31:0] other_entry;
+    logic [31:0] after_free;
+    bit          taken;
+    bit          reused;
+    int          earlier;
+
+    scenario = $sformatf("held splitter free, quad %0d", quad);
+    if (pool[SPLITTER][quad].size() < 2) begin
+      fail("cell pool empty");
+      return;
+    end
+    if (held_count[quad] != 0) begin
+      fail("quad already holds splitter frees");
+      return;
+    end
+    other   = pool[SPLITTER][quad].pop_front();
+    cell_id = pool[SPLITTER][quad].pop_front();
+
+    reserve(SPLITTER, 6);
+    rx_alloc_quad = 2'(quad);
+    entry       = {2'd1, 4'(quad), 4'(SPLITTER), 12'(cycle), cell_id};
+    other_entry = {2'd2, 4'(quad), 4'(SPLITTER), 12'(cycle), other};
+    write_link(SPLITTER, other, other_entry);
+    write_link(SPLITTER, cell_id, entry);
+    wait_cycles(4);
+
+    // Splitter read as the last grant
+    earlier = responses[SPLITTER];
+    push_read(SPLITTER, other, other_entry);
+    wait_cycles(4);
+    if (responses[SPLITTER] != earlier + 1) fail("link read of the other cell not answered");
+    pool[SPLITTER][quad].push_back(other);
+
+    // Bank held, read and free queued
+    walk_link_valid = 1'b1;
+    walk_link_cell  = cell_id;
+    earlier         = responses[SPLITTER];
+    push_read(SPLITTER, cell_id, entry);
+    push_free(SPLITTER, cell_id);
+
+    // Receive writer refills once from the quad
+    take_receive(4, taken, taken_cell);
+    reused = taken && taken_cell == cell_id;
+    wait_cycles(1);
+    rx_alloc_quad = 2'((quad + 1) % NUM_QUADS);
+    for (int attempt = 0; attempt < 2 && !reused; attempt++) begin
+      take_receive(4, taken, taken_cell);
+      reused = taken && taken_cell == cell_id;
+    end
+    if (reused) begin
+      fail($sformatf("cell %0d allocated again while its link read was queued", cell_id));
+      held_count[quad]--;
+      write_link(SPLITTER, cell_id, {2'd3, 4'(quad), 4'(SPLITTER), 12'(cycle), cell_id});
+    end
+    wait_cycles(8);
+    if (responses[SPLITTER] != earlier) fail("link read served while the walker held the bank");
+
+    // Bank released
+    walk_link_valid = 1'b0;
+    wait_cycles(8);
+    if (expect_cell[SPLITTER].size() != 0) fail("link reads still outstanding");
+
+    walk_read(cell_id, after_free);
+    if (after_free !== entry) begin
+      fail($sformatf("cell %0d holds %08h after a held free, not its own entry %08h", cell_id, after_free, entry));
+    end
+
+    // Held cell back to the receive writer
+    rx_alloc_quad = 2'(quad);
+    for (int attempt = 0; attempt < 3 && !reused; attempt++) begin
+      take_receive(4, taken, taken_cell);
+      reused = taken && taken_cell == cell_id;
+      if (reused) held_count[quad]--;
+    end
+    if (!reused) fail($sformatf("held cell %0d not allocated again", cell_id));
+    wait_cycles(8);
+    held_frees++;
   endtask
 
   // ---- Two reads answered in order ------------------------------------------
@@ -502,6 +646,12 @@ module aare_buffer_manager_tb;
     reserve_and_take(SPLITTER);
     wait_cycles(8);
 
+    if (NUM_QUADS == 3) begin
+      for (int quad = 0; quad < NUM_QUADS; quad++) begin
+        held_free_behind_read(quad);
+      end
+    end
+
     for (int client = 0; client < 2; client++) begin
       for (int quad = 0; quad < NUM_QUADS; quad++) begin
         free_behind_read(client, quad, 1'b0);
@@ -512,12 +662,14 @@ module aare_buffer_manager_tb;
 
     scenario = "end";
     wait_cycles(8);
-    if (tx_used != 11'(POOL_CELLS - 24) || rx_used != 11'(POOL_CELLS - 24)) begin
-      fail($sformatf("used cells %0d and %0d after 24 frees each, expected %0d", tx_used, rx_used,
-                     POOL_CELLS - 24));
+    if (tx_used != 11'(reserved[PACKER] - freed[PACKER])
+        || rx_used != 11'(reserved[SPLITTER] - freed[SPLITTER])) begin
+      fail($sformatf("used cells %0d and %0d, expected %0d and %0d", tx_used, rx_used,
+                     reserved[PACKER] - freed[PACKER], reserved[SPLITTER] - freed[SPLITTER]));
     end
-    $display("frees queued behind a link read of their own cell %0d, read pairs answered in order across quads %0d",
-             scenarios, ordered);
+    summary = $sformatf("quads %0d, frees queued behind a link read of their own cell %0d", NUM_QUADS, scenarios);
+    $display("%s, read pairs answered in order across quads %0d, held splitter frees behind such a read %0d",
+             summary, ordered, held_frees);
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL %0d failures", errors);
     $finish;
