@@ -949,8 +949,8 @@ flow checks that cover them.
        allocated in the next cycle and its new owner's link write can land
        ahead of a read that waits at a busy link bank.
      - low
-     - State both reasons in that section
-     - Read only
+     - That section states both reasons for the wait
+     - Read only. The wait itself is covered as in AA5
    * - AA5
      - The wait of a held splitter free behind a queued read of its own
        cell has no test at 12 banks. The manager's unit bench runs at four
@@ -959,9 +959,14 @@ flow checks that cover them.
        bench's twelve runs and ``random`` at seeds 1 and 2 at 12 banks, with
        every probe count equal to the change's.
      - low
-     - Run the free-order unit bench at three quads as well, with its
-       after-free check accepting the entry that a held free leaves
-     - Not covered. The review's copy without the wait
+     - The free-order unit bench also runs at three quads. Its after-free
+       check expects the cell's own entry after a held free, and 3 added
+       cases hold a splitter free of a cell whose read waits at a busy link
+       bank while the receive writer offers cells of that quad
+     - ``make units`` (``aare_buffer_manager_tb`` at 12 banks). A copy in
+       which a held free ignores the wait (not committed) fails all 3
+       cases, with the cell allocated again and the read returning its new
+       owner's entry
    * - AA6
      - New logic on the 12-bank paths (levels counted from the RTL, not
        synthesized). The splitter free request gains an AND with its own

@@ -581,12 +581,16 @@ queue while the open result is decided. Enqueues to the other open station
 go on meanwhile.
 
 The packer and the splitter each queue their link reads and their frees in
-two-entry queues at the manager. A free overwrites the cell's link entry
-with a free-list entry, so a free waits while the same client's read queue
-holds a read of that cell. Reads of other cells do not hold it, and the
-link banks serve the two queues in any order otherwise. A read and a free
-of one cell go to the same link bank, which serves them in grant order.
-Both clients free a cell only after its link read has returned, since the
+two-entry queues at the manager. A free waits while the same client's read
+queue holds a read of that cell, for one of two reasons. A free into the
+free list overwrites the cell's link entry with a free-list entry. A
+splitter free that a quad holds at three quads (section Cell allocation)
+writes no entry, but the cell can be allocated in the next cycle, and its
+new owner's link write can then land ahead of a read that still waits at a
+busy link bank. Reads of other cells do not hold a free, and the link banks
+serve the two queues in any order otherwise. A read and a free into the
+list of one cell go to the same link bank, which serves them in grant
+order. Both clients free a cell only after its link read has returned, since the
 packer holds such a free back and the splitter reads the last beat of a
 cell only once the next cell is known. The compare is therefore the
 order's safeguard, and held no free in the bench runs probed for it
@@ -1928,8 +1932,8 @@ the same cell. Either alone keeps the read ahead of the free, so no run at
 the block's ports can fail without one of them, and neither acts in the
 testbench's runs. Each wait therefore has a unit bench, which drives its
 unit at the unit's own ports and judges it by the unit's own rule, as listed
-below. ``make units`` builds both with Verilator and runs them, and CI runs
-it after the function groups. They are not registered with sign-off, which
+below. ``make units`` builds them with Verilator, the manager's bench at 16
+and at 12 banks, and runs them, and CI runs it after the function groups. They are not registered with sign-off, which
 inserts its mutants in a flattened copy of the top, so a bench of one unit
 would never simulate a mutant.
 
@@ -1948,13 +1952,23 @@ would never simulate a mutant.
        a read of the other when it is to stand second) and that cell's
        free, and releases the bank three cycles later. The write was the
        bank's last grant, so round robin alone would grant the free first.
-       There are 16 cases. In 8 more, the client queues a read on a quad
-       that the walker holds and a second read on the next, idle quad.
+       There are 16 cases at 16 banks and 12 at 12 banks, where the first
+       two splitter frees into each quad are held. In 8 more (6 at 12
+       banks), the client queues a read on a quad that the walker holds and
+       a second read on the next, idle quad. At 12 banks, 3 more cases (one
+       per quad) queue a splitter read and a held free of one cell behind
+       the walker, with a splitter read of another cell as the bank's last
+       grant. The receive writer then searches from that quad and its cells
+       are taken, and a taken freed cell gets a new entry through the
+       receive link queue, which round robin would grant ahead of the read.
+       The freed cell must come back to the receive writer once the read
+       has returned.
      - A read returns anything but the written entry, responses come out
-       of queue order, a read is served
-       while the walker holds the bank, the cell holds no free-list entry
-       of its quad after the free, or the used counts differ from the
-       cells that were freed
+       of queue order, a read is served while the walker holds the bank, a
+       cell is allocated while its link read is queued, the cell holds no
+       free-list entry of its quad after a free into the list or any entry
+       but its own after a held free, a held cell is not allocated again,
+       or the used counts differ from the cells reserved less those freed
    * - ``aare_agg_packer_tb``
      - 400 A-MSDUs of 1 to 4 MSDUs of 13 to 2,316 bytes, in five phases of
        80. Cells are taken in turn from a pool to which freed cells return.
