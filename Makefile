@@ -95,9 +95,9 @@ targets:
 mutant-proof:
 	$(PYTHON) tests/formal/run_mutant_proofs.py
 
-# The RTL at 16 banks against that of the commit from which run 31's layout
+# The RTL at 16 banks against that of the commit from which run 36's layout
 # was built, so that the layout stands for the RTL as long as this passes
-EQUIV_BASE ?= 10f6285
+EQUIV_BASE ?= 07ca4c8
 rtl-equiv:
 	$(PYTHON) scripts/rtl_equiv.py $(EQUIV_BASE) --banks 16
 

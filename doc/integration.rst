@@ -14,15 +14,13 @@ and the encryption engine on its east side, and firmware reaches it through
 a 32-bit register port on its north side. It holds 23 SRAM macros and
 102,342 placed cells.
 
-The block is not signed off. Its layout is run 33 (the RTL of commit
-``10f6285``, which the current RTL equals at 16 banks, laid out by the flow
-of commit ``31b0c03``), whose full sign-off run leaves only three rates open
-(section Open items). The figures of sections Scan and Bank access latency
-come from run 33, as do the views and the figures of sections Clocks, Port
-budgets and Pins. Those of sections Power on the workload, IR drop and Open
-items come from run 35, the full sign-off run on run 33's layout with the
-current RTL and bench. Figures that still come from run 20 (commit
-``a7ed6ee``) say so.
+The block is not signed off. Run 36 lays out the current RTL and had not
+finished when these notes were written (section Open items). The figures
+of these notes come from run 33, the last finished layout, of the RTL of
+commit ``10f6285`` laid out by the flow of commit ``31b0c03``, and from
+run 35, its full sign-off run. That RTL lacks the transmit changes of
+record 36-rtl-rates, which add about 220 um2 of cells and change no port.
+Figures that still come from run 20 (commit ``a7ed6ee``) say so.
 
 Hand-off views
 ==============
@@ -600,15 +598,17 @@ the other read port on the same bank in the same cycle.
 Open items
 ==========
 
-The block is not signed off. The misses below stand in the project's
-pending list, each with its figure and cause, from run 35, the full
-sign-off run on run 33's layout with the current RTL and bench (record
-35-rtl-rates). Every other
-sign-off group passes: gatesim, the final netlist against the current RTL,
-DRC on 168 of the die's 837 windows, LVS, routing, clocks, electrical,
-power and IR drop among them. Setup and hold on paths through an SRAM
-macro rest on its typical-only view and are estimates (section SRAM
-models).
+The block is not signed off. Run 36 lays out the current RTL and had not
+finished when these notes were written (record 36-route), so the layout
+figures of these notes come from run 33, whose RTL lacks the transmit
+changes of record 36-rtl-rates, and from run 35, its full sign-off run
+(record 35-rtl-rates). In run 35 every sign-off group but goals passed:
+gatesim, the final netlist against its RTL, DRC on 168 of the die's 837
+windows, LVS, routing, clocks, electrical, power and IR drop among them.
+Setup and hold on paths through an SRAM macro rest on its typical-only
+view and are estimates (section SRAM models). The misses of the current
+RTL stand in the project's pending list, each with its figure and cause,
+as below.
 
 .. list-table::
    :header-rows: 1
@@ -617,24 +617,18 @@ models).
    * - Item
      - Figure
      - Source
-   * - One-frame A-MSDUs on all four streams
-     - 71.10% against 85%, ``sec_tx`` lowest
-     - Bench run ``stress``
    * - ``sec_tx`` alone on one-frame A-MSDUs
-     - 68.12% against 100% on A-MSDUs of 4 to 6 beats; 100% from 8 beats
-     - Bench run ``alone``
+     - 99.67% against 100% (98.32% at 12 banks)
+     - Bench run ``alone``, ``make bench12``
    * - ``host_tx`` alone on 49 to 200-byte frames
-     - 99.79% against 100%
-     - Bench run ``alone``
+     - 99.99% against 100% at 16 and 12 banks
+     - Bench run ``alone``, ``make bench12``
    * - 12 banks
-     - 67.87% on one-frame A-MSDUs against 80%; alone 67.84% on one-frame
-       A-MSDUs and 99.87% for ``host_tx`` on short frames against 100%.
-       The receive side meets 80% in every step, 84.23% on 128-byte MSDUs
-       with 130-byte MPDUs of one subframe among them. The block is laid
-       out at 16 banks only, so the 12-bank paths are not timed.
+     - Every rate of all four streams meets 80%, 89.97% on one-frame
+       A-MSDUs the lowest. The block is laid out at 16 banks only, so the
+       12-bank paths are not timed.
      - ``make bench12``
    * - Utilization
-     - 48.003% of the core at the floorplan of run 33's layout against the
-       project's 46 +- 2, under the outline fixed at RTL freeze; the
-       current RTL reads 47.995% in the flow through placement
+     - 48.27% of the core at the floorplan of run 36 against the
+       project's 46 +- 2, under the outline fixed at RTL freeze
      - Floorplan check

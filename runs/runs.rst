@@ -812,6 +812,15 @@ utilization of the core. Each run has its own record, named by its number.
      - \-
      - 0 (sign-off routing and DRC)
      - 14,863 um2 of cells, 25,632 um2 of macros
+   * - 36-grt, transmit rate changes, from an empty build folder
+     - 07ca4c8
+     - grt
+     - -11.9
+     - -89.3
+     - -7.4
+     - 0
+     - \-
+     - 41,183 um2, 51% (grt); 48.27% at the floorplan
 
 Runs 07 and 08 place the RTL that followed the clock-tree and global-route
 findings of runs 05 and 06. Run 08 is the placement of the CI rehearsal of
@@ -905,7 +914,8 @@ four rates open (record 33-eco). Run 34 lays out the receive rate change
 of record 32-rtl-rates and was stopped at global route (record 34-grt).
 Run 35 is the full sign-off run on run 33's layout with the bench's share
 weight and the kept rows at 12 banks, whose RTL equals run 33's at 16 banks
-(record 35-rtl-rates). Records 31-rtl-rates and 32-rtl-rates hold the rate
+(record 35-rtl-rates). Run 36 lays out the transmit changes of record 36-rtl-rates from an
+empty build folder (record 36-route). Records 31-rtl-rates and 32-rtl-rates hold the rate
 attempts that are not in the RTL.
 
 Checks

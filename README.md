@@ -4,45 +4,47 @@ Aare-AMSDU is the A-MSDU aggregation and de-aggregation engine of a tri-band Wi-
 
 ![Routed layout of run 33 (sources of commit 10f6285, run 31's route with the ECO stage's Vt swaps), from the flow's final report (make picture)](runs/route-33.png)
 
-The design is **not signed off**. Run 33 is the layout of the block. It was built from the sources of commit `10f6285` with the `flow` folder of commit `31b0c03`, and `make rtl-equiv` proves the RTL of this commit equal to those sources at 16 banks, as sign-off's `rtl` check does for its final netlist. Its route is run 31's router's own, and the ECO stage changes only the Vt of cells, on data paths and, for the paths from the input ports, at the capture side: the register one Vt slower and its clock path one Vt faster (record 33-eco). The full `signoff run --record` on run 33, from a checkout of commit `f972e9c` (run 35), ended in SIGNOFF OPEN: 27 groups pass, among them slack (setup +6.2 ps at SS, hold +1.9 ps at FF), clocks, gatesim, rtl, drc, lvs, routing, power and ir, and goals holds the three listed rates (`runs/35-signoff.txt`).
+The design is **not signed off**. Run 36 lays out the RTL of commit `07ca4c8`, which this commit's RTL equals at 16 banks (`make rtl-equiv`), with the `flow` folder of this commit. It has no overflow at global route and -11.9 ps of setup after the repair there, and its detailed route had not finished at this commit (record 36-route). The last finished layout is run 33, built from the sources of commit `10f6285` with the `flow` folder of commit `31b0c03`. Its full `signoff run --record` from commit `f972e9c` (run 35) ended in SIGNOFF OPEN with 27 groups passing, among them slack (setup +6.2 ps at SS, hold +1.9 ps at FF), clocks, gatesim, rtl, drc, lvs, routing, power and ir (`runs/35-signoff.txt`). Run 33 does not hold the transmit changes of commit `07ca4c8`, so its layout figures below are those of the earlier RTL.
 
 ## RTL freeze
 
-The RTL is frozen at commit `3ca516d`, with the outline of the specification (section Floorplan, RTL freeze): die 306.612 x 270.000 um, core inset 2.16 um on each side, 46.5% of the core used at the floorplan, aspect ratio 1.136. Since then an RTL change needs a reason from a report, a review or a failing test, given in its commit and in `runs/`, and the specification lists each change with its reason (section RTL freeze). Nineteen changes have followed, four in run 31 and the last in run 35. The receive checker queues the station-table lookup of each MPDU at the port and serves it in order of arrival with firmware, so that a rekey is never overwritten by the update of an MPDU taken before it. The input readies, `reg_ack` and `reg_rdata` are masked by the reset synchronizer, so that no transfer is accepted at the first edge of the internal reset. A quota write takes bits [10:0] only (record 31-rtl-fixes). At 12 banks the receive writer takes each cell from the quad of its stream phase, so that the splitter no longer loses a bank to it at a cell start (record 31-rtl-rates); the logic at 16 banks is unchanged. At 12 banks each quad also keeps the rows of up to two cells after its free-list head, so that an allocation from a kept row needs no link bank read; the logic at 16 banks is unchanged (record 35-rtl-rates). The lookup queue added no review row, the phase allocation added rows X1 to X9 and the kept rows Y1 to Y7 (`doc/design_review.rst`).
+The RTL is frozen at commit `3ca516d`, with the outline of the specification (section Floorplan, RTL freeze): die 306.612 x 270.000 um, core inset 2.16 um on each side, 46.5% of the core used at the floorplan, aspect ratio 1.136. Since then an RTL change needs a reason from a report, a review or a failing test, given in its commit and in `runs/`. The latest changes are those of record 36-rtl-rates, each for a figure below its target. For `sec_tx` alone on one-frame A-MSDUs (68.12%) and all four streams on them (71.10%), the walker issues the second frame's link read with the head response, stops at a frame of another TID and takes the pick of the station that it closes, and the packer queues the next A-MSDU's head read behind the LAST read of a two-cell frame, with a descriptor FIFO of six. For `host_tx` alone on short frames (99.79%), the transmit link queue holds three entries and the transmit allocation passes over a quad whose link bank a merge takes. For all four streams on one-frame A-MSDUs at 12 banks (74.23% after those changes), each quad holds up to two cells that the splitter freed, at 12 banks only. Their review added rows Z1 to Z7 and AA1 to AA6 (`doc/design_review.rst`).
 
 ## Targets and results
 
-Each figure names the run or commit that gave it; `runs/runs.rst` lists every run with its commit. The bench and layout figures come from run 35, the full sign-off run on run 33's layout from commit `f972e9c` (record 35-rtl-rates, log excerpt `runs/35-signoff.txt`), whose bench and RTL are those of this commit, unless another run is named. Each rate is the lowest over fixed draws (specification, section Verification), and an MSDU on `host_tx` or `host_rx` counts its share of its A-MSDU's or MPDU's beats (section Throughput). The 12-bank figures come from `make bench12` on commit `f972e9c`.
+Each figure names the run or commit that gave it; `runs/runs.rst` lists every run with its commit. The layout figures come from run 33, the last finished layout, of the RTL of commit `10f6285` (record 33-eco), and from run 35, its full sign-off run (log excerpt `runs/35-signoff.txt`). The bench figures come from `make bench` on this commit at 16 banks and `make bench12` on its RTL at 12 banks (record 36-rtl-rates). Each rate is the lowest over fixed draws (specification, section Verification), and an MSDU on `host_tx` or `host_rx` counts its share of its A-MSDU's or MPDU's beats (section Throughput).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Clock | 941 ps at SS 0.63 V 100 C, 5% OCV, 30 ps setup uncertainty, 10% on the SRAM arcs and checks | +6.2 ps at SS, +0.124 ns at TT, +0.175 ns at FF in the functional mode; the shift mode 3.99 ns or more | runs/33-eco (run 33) |
 | Hold | closed at SS and FF, 8 ps uncertainty | +1.9 ps at FF, +3.3 ps at TT, +4.3 ps at SS, in both modes; -3.2 ps at FF on 5 paths from the input ports in run 31c, before the capture-side swaps | runs/33-eco (run 33), runs/31-signoff |
 | Size | about 50,000 cells (estimate), 23 SRAM macros | 102,342 cells after global route in run 31, with 11,102 tree-stage and 2,620 chained hold buffers; 23 macros | runs/31-grt |
-| Utilization | 46% at the start | 47.995% of the core at the floorplan for the RTL of this commit, within the floorplan check's 46 +- 2; 48.003% in run 31, the floorplan of run 33's layout, 0.003 points over (open, see Status) | CI rehearsal of commit 23c1e1a, runs/31-route |
+| Utilization | 46% at the start | 48.27% of the core at the floorplan of run 36 (this RTL), over the floorplan check's 46 +- 2 (listed); 48.003% in run 31, the floorplan of run 33's layout | runs/36-route, runs/31-route |
 | Outline and aspect | 1:1 to 1.25:1 | die 306.612 x 270.000 um, 1.136 | runs/20 |
 | Vt mix | SLVT at most 32% of cells | 6.3% of 102,342 cells in run 33's final layout (`make targets`) | runs/33-eco |
 | Scan | 12 balanced chains, shift at 100 MHz | 12 chains of 1,565 flops in run 33's layout (`make check-layout`), a pattern shifted through each chain on its final netlist (`make scan-shift`); `scan_en` is timed against its 2.0 ns budget in the shift mode, where setup has 3.99 ns or more at every corner | runs/33-eco |
 | Routing | M1 to M7, reserved M7 tracks free | no violation by the router's count and no marker by sign-off's routing check (which holds nets under the clock rule to the LEF's spacing); drc (168 of 837 windows), lvs, electrical and every clock item pass; reserved M7 tracks free (`make check-layout`) | runs/33-eco (run 33) |
 | IR drop | within 3% | 1.21% (VDD) and 1.31% (VSS) at TT, 1.28% and 1.39% at SS, on the specification's macro powers and the workload (`make ir` on run 33 with run 35's activity); sign-off reads 2.50% (17.5 mV) on run 33 with the Liberty's macro power added | run 35 |
 | Power | \- | 174.4 mW on the workload run at TT (sign-off, run 35; 174.3 mW in run 31c, 127.0 mW of it in the macros at their Liberty and the specification's values together); 100.8 mW with the specification's macro powers alone in run 20 | run 35, runs/31-signoff, runs/21-ir-drop |
-| Throughput, all four streams | at least 85% | 99.23% (rate_all_min_pct) | bench run workload, run 35 |
-| Throughput, each stream alone | 100% | 100.00% (rate_alone_min_pct, rate_alone_5beat_pct, rate_alone_sec_rx_5beat_pct, rate_alone_sec_rx_short_pct); sec_tx on one-frame A-MSDUs of 4 to 6 beats 68.12% (rate_alone_sec_tx_1subframe_pct); host_tx on 49 to 200-byte frames 99.79% (rate_alone_host_tx_short_pct); the last two open | bench run alone, run 35 |
-| Throughput, frames of four beats or more on all four streams | at least 85% | 89.90% on 60-byte, 86.37% on 96-byte and 96.93% on 128-byte frames, 71.10% on one-frame A-MSDUs of 49 to 110 bytes (bench run stress); 88.74% on 128-byte MSDUs with 130-byte MPDUs of one subframe (bench run workload); one-frame open | run 35 |
-| Throughput at 12 banks | at least 80% on all four streams, 100% for each stream alone | 99.04% on the workload; 89.28%, 83.13% and 91.57% in the 60, 96 and 128-byte steps and 84.23% on 128-byte MSDUs with 130-byte MPDUs of one subframe; 67.87% on one-frame A-MSDUs; alone 100.00% (sec_rx on short single-subframe MPDUs among them) except sec_tx on one-frame A-MSDUs (67.84%) and host_tx on short frames (99.87%); three figures open | `make bench12` (commit f972e9c) |
+| Throughput, all four streams | at least 85% | 99.02% (rate_all_min_pct) | bench run workload, this commit |
+| Throughput, each stream alone | 100% | 100.00% (rate_alone_min_pct, rate_alone_5beat_pct, rate_alone_sec_rx_5beat_pct, rate_alone_sec_rx_short_pct); sec_tx on one-frame A-MSDUs of 4 to 6 beats 99.67% (rate_alone_sec_tx_1subframe_pct); host_tx on 49 to 200-byte frames 99.99% (rate_alone_host_tx_short_pct); the last two open | bench run alone, this commit |
+| Throughput, frames of four beats or more on all four streams | at least 85% | 98.72% on 60-byte, 91.93% on 96-byte and 95.63% on 128-byte frames, 86.07% on one-frame A-MSDUs of 49 to 110 bytes (bench run stress); 88.96% on 128-byte MSDUs with 130-byte MPDUs of one subframe (bench run workload) | this commit |
+| Throughput at 12 banks | at least 80% on all four streams, 100% for each stream alone | 99.02% on the workload; 98.53%, 94.37% and 93.40% in the 60, 96 and 128-byte steps, 89.97% on one-frame A-MSDUs and 88.50% on 128-byte MSDUs with 130-byte MPDUs of one subframe; alone 100.00% (sec_rx on short single-subframe MPDUs among them) except sec_tx on one-frame A-MSDUs (98.32%) and host_tx on short frames (99.99%); two figures open | `make bench12`, this commit's RTL |
 | Bank access latency | at most 5 cycles, equal for all 16 banks | 5 cycles on every bank and both read ports, on run 33's handed-off netlist and the RTL | runs/bank_latency.csv (run 33) |
-| Line and branch coverage | 90% | passes (3 of 3 items) | signoff coverage (run 35, commit f972e9c) |
-| Mutants | 26 of 30, and 14 of 20 in control | passes (2 of 2 items), 29 of 30 and 20 of 20, with one survivor, the walker's `close_valid` reset value, proved equivalent (`make mutant-proof`) | signoff mutants (run 35, commit f972e9c) |
+| Line and branch coverage | 90% | 99.75% of lines and 99.53% of branches (3 of 3 items) | signoff coverage on commit 07ca4c8 |
+| Mutants | 26 of 30, and 14 of 20 in control | passes (2 of 2 items), 29 of 30 and 20 of 20, with one survivor, the walker's `close_valid` reset value, proved equivalent (`make mutant-proof`) | signoff mutants on commit 07ca4c8 |
 
 ## Status
 
-Closed: the full-size RTL of every unit with all 23 macros; the bench of twelve runs over fixed draws, which passes on the RTL and on run 31's synthesized netlist and run 33's final netlist (sign-off gatesim); the bench at 12 banks (`make bench12`) except the three figures listed; coverage and mutants, which run in CI; the Murphi protocol models (`make model`), each with must-fail variants for the rules the RTL relies on; the full pass to GDS of run 33, whose full sign-off run from this commit's sources (run 35) passes lock, design, bench, coverage, mutants, gatesim, size, structure, crossings, equiv, rtl, placement, macros, grid, parasitics, corners, slack, sdc, constrained, exceptions, clocks, electrical, lvs, drc, routing, power and ir, with goals open on three listed rates (record 35-rtl-rates); the project's layout checks `make check-layout`, `make targets`, `make scan-shift` and `make latency` on run 33, each passing but utilization (48.003%, open). The hand-off views of run 33 pass their abstract and GDS checks, and its timing models read every port edge as the block does at SS and FF to within 0.01 ps (`make budgets`, record 33-eco). The static IR drop on the specification's own assumptions is 1.21% (VDD) and 1.31% (VSS) at TT on run 33 with run 35's activity (`make ir`).
+Closed: the full-size RTL of every unit with all 23 macros; the bench of twelve runs over fixed draws, which passes on this RTL at 16 and 12 banks and passed on run 33's final netlist of the earlier RTL (sign-off gatesim, run 35); the bench at 12 banks (`make bench12`) except the two figures listed; coverage and mutants, which run in CI; the unit benches (`make units`); the Murphi protocol models (`make model`), each with must-fail variants for the rules the RTL relies on. The last full pass to GDS is run 33, of the RTL of commit `10f6285`, whose full sign-off run (run 35) passed lock, design, bench, coverage, mutants, gatesim, size, structure, crossings, equiv, rtl, placement, macros, grid, parasitics, corners, slack, sdc, constrained, exceptions, clocks, electrical, lvs, drc, routing, power and ir. Its hand-off views passed their abstract and GDS checks, and its timing models read every port edge as the block does at SS and FF to within 0.01 ps (`make budgets`, record 33-eco). The static IR drop on the specification's own assumptions is 1.21% (VDD) and 1.31% (VSS) at TT on run 33 with run 35's activity (`make ir`).
 
 Open, each with its figure and cause in `signoff/pending` and `runs/`:
 
-- Utilization of run 33's layout: 48.003% of the core at its floorplan (run 31's netlist) against the floorplan check's 46 +- 2, so `make targets` and `make check-layout` on it fail on this item alone. The RTL of this commit, proved equal to run 31's at 16 banks, synthesizes about 6 um2 smaller and reads 47.995% in the flow through placement that CI runs. The floorplan check fails on a pending row whose item passes, so the miss has no row in `signoff/pending`. The outline is fixed at RTL freeze.
-- Rates: one-frame A-MSDUs, alone on sec_tx (68.12%) and on all four streams (71.10%), bound by the walker's close and the packer's two link reads of a two-cell frame; host_tx alone on short frames (99.79%), bound by the manager's two-entry transmit link queue; and the same three figures at 12 banks. host_tx alone on short frames and sec_tx alone on one-frame A-MSDUs had three attempts each, the best at 99.99% and 99.75% (records 31- and 32-rtl-rates, `runs/32-*.patch`); they change the 16-bank logic, so none is in the RTL without a layout of its own. The one-frame figure on all four streams follows sec_tx.
-- Review row Y7 and row X4: the 12-bank paths of the kept rows and of the phase allocation into the link banks are untimed, since no 12-bank netlist is laid out.
+- Run 36, the layout of this RTL, had not finished at this commit (record 36-route), so no sign-off run, view or layout check has read this RTL's layout.
+- Utilization: 48.27% of the core at the floorplan of run 36 against the floorplan check's 46 +- 2, from about 220 um2 of cells that the transmit changes added (listed). The outline is fixed at RTL freeze.
+- Rates: sec_tx alone on one-frame A-MSDUs (99.67%, 98.32% at 12 banks) loses cycles where one station's walks follow 6 cycles apart at the end of the drain and where the packer's link read waits behind walker reads on two-cell frames. host_tx alone on short frames (99.99% at both sizes) loses 2 cycles in four draws behind a full three-entry transmit link queue. Three attempts after commit `07ca4c8` leave no lost cycle in simulation (`runs/36-alone-*.patch`, record 36-rtl-rates) but change the 16-bank logic and are not laid out. With them host_tx still reads 99.998%, because the share of an A-MSDU's count that the specification gives each MSDU credits a window cut through an A-MSDU with slightly more or less than its beats.
+- Review rows Z1 and Z2: two paths into the link memories that commit `07ca4c8` lengthened, by an estimate without placement; run 36's global route read its worst path there. The fix is kept as `runs/36-manager-review.patch` and is not in the RTL.
+- Review rows X4, Y7 and AA6: the 12-bank paths of the phase allocation, the kept rows and the held splitter frees into the link banks are untimed, since no 12-bank netlist is laid out. Sign-off's mutant and coverage checks build 16 banks only.
 - `make signoff` from a clean checkout has not been run end to end on this machine; the detailed route alone took 3 hours 11 minutes in run 31 (record 31-route). Release 1.0 is not made.
 - Review row W5: either wait of the free order keeps the order alone, so no bench run at the block's ports fails without one of them; each has a unit bench that fails without it (`make units`), which sign-off's mutant check does not count.
 - The alone run's bank-walk check rests on the start offsets at which the two writers meet on a bank; a change to the arbiter or to the cells held ahead can move them (specification, section Bank walk of the writers).
@@ -66,14 +68,14 @@ Open, each with its figure and cause in `signoff/pending` and `runs/`:
 | `make budgets` | the port budgets timed on each corner's pair of timing models against the block's own timing, on every port edge |
 | `make ir` | static IR drop under a stated corner, activity and macro power (`IR_CORNER`, `IR_ACTIVITY`, `IR_MACROS`) |
 | `make signoff` | every stage to GDS, the views, the full `signoff run` and the project's checks; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
-| `make rtl-equiv` | proves the RTL at 16 banks equal to that of commit `EQUIV_BASE` (default `10f6285`, run 31's sources) with Yosys `equiv_simple` |
-| `make units` | unit benches of the buffer manager and the packer on the free order of a cell (Verilator) |
+| `make rtl-equiv` | proves the RTL at 16 banks equal to that of commit `EQUIV_BASE` (default `07ca4c8`, run 36's sources) with Yosys `equiv_simple` |
+| `make units` | unit benches of the buffer manager at 16 and 12 banks and of the packer on the free order of a cell (Verilator) |
 | `make fourstate`, `make latency`, `make mutant-proof`, `make arbiter-proof`, `make scan-shift`, `make targets`, `make check-layout` | the project's own checks; `make latency RUN=N` names the run in the table |
 | `make maps` | congestion and cell density maps of the global-route database, with the fullest 10 um bins, under `build/maps` (the pictures in `runs/` are these, scaled with ImageMagick) |
 | `make picture` | the routed layout picture, scaled from the flow's final report to `build/route.png` |
 | `make docs` | builds the documents and fails on any warning |
 
-`build/` is not part of the repository; every result is rebuilt from the committed files. Run 33 is rebuilt from a checkout of commit `10f6285` with the `flow` folder of this commit. It was built with that of commit `31b0c03`, and this commit's, whose ECO procedures were only restructured, gave the same netlist and the same GDS but for its timestamps (record 33-eco). `make` on this commit synthesizes this commit's RTL, which gave run 32's netlist (record 32-route). The ECO stage keeps its Vt swaps and routes nothing while `AARE_ECO_ROUTE` is 0.
+`build/` is not part of the repository; every result is rebuilt from the committed files. `make` on this commit synthesizes this commit's RTL and builds every stage with the `flow` folder of this commit, as run 36 did from commit `07ca4c8`, whose RTL differs only in logic that exists at 12 banks. Run 33 is rebuilt from a checkout of commit `10f6285` with the `flow` folder of this commit, which gave the same netlist and GDS as that of commit `31b0c03` but for its timestamps (record 33-eco). The ECO stage keeps its Vt swaps and routes nothing while `AARE_ECO_ROUTE` is 0.
 
 The SDC sets no slew limit on clock paths, so the project has no clock slew script of its own. Sign-off's clocks check measures clock slew at every register clock pin against its own 60 ps limit, and failed it on 11 pins in run 20. On run 27's routed layout it passes (record 27-route), on run 28's it fails on one pin at TT (record 28-grt), and on run 29's layout after the ECO stage, which moves that pin off its trunk net, every clock item passes (record 29-clean-build).
 
