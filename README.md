@@ -77,6 +77,8 @@ Open, each with its figure and cause in `signoff/pending` and `runs/`:
 
 `build/` is not part of the repository; every result is rebuilt from the committed files. `make` on this commit synthesizes this commit's RTL and builds every stage with the `flow` folder of this commit, as run 36 did from commit `07ca4c8`, whose RTL differs only in logic that exists at 12 banks. Run 33 is rebuilt from a checkout of commit `10f6285` with the `flow` folder of this commit, which gave the same netlist and GDS as that of commit `31b0c03` but for its timestamps (record 33-eco). The ECO stage keeps its Vt swaps and routes nothing while `AARE_ECO_ROUTE` is 0.
 
+The patches under `runs/` are rate attempts and tests that are not in the RTL, kept outside the build and CI, each written by `git diff` against a commit of its own: `32-sectx-walk`, `32-sectx-pick`, `32-b12-alloc` and `32-b12-alloc-rank` against `5a7ff7e`, `32-txshort-rank` and `32-txshort-queue` against `906170a` (the RTL parts of `32-sectx-pick` and `32-txshort-queue` are now in the RTL), `31-link-rank` against `392328e`, `34-receive-fill-test` against the RTL of `32-b12-alloc-rank`, and the four `36-*` patches against `07ca4c8` (records 32-rtl-rates, 34-grt and 36-rtl-rates).
+
 The SDC sets no slew limit on clock paths, so the project has no clock slew script of its own. Sign-off's clocks check measures clock slew at every register clock pin against its own 60 ps limit, and failed it on 11 pins in run 20. On run 27's routed layout it passes (record 27-route), on run 28's it fails on one pin at TT (record 28-grt), and on run 29's layout after the ECO stage, which moves that pin off its trunk net, every clock item passes (record 29-clean-build).
 
 ## Tools
