@@ -31,8 +31,8 @@ Each figure names the run or commit that gave it; `runs/runs.rst` lists every ru
 | Throughput, frames of four beats or more on all four streams | at least 85% | 98.72% on 60-byte, 91.93% on 96-byte and 95.63% on 128-byte frames, 86.07% on one-frame A-MSDUs of 49 to 110 bytes (bench run stress); 88.96% on 128-byte MSDUs with 130-byte MPDUs of one subframe (bench run workload) | this commit |
 | Throughput at 12 banks | at least 80% on all four streams, 100% for each stream alone | 99.02% on the workload; 98.53%, 94.37% and 93.40% in the 60, 96 and 128-byte steps, 89.97% on one-frame A-MSDUs and 88.50% on 128-byte MSDUs with 130-byte MPDUs of one subframe; alone 100.00% (sec_rx on short single-subframe MPDUs among them) except sec_tx on one-frame A-MSDUs (98.32%) and host_tx on short frames (99.99%); two figures open | `make bench12`, this commit's RTL |
 | Bank access latency | at most 5 cycles, equal for all 16 banks | 5 cycles on every bank and both read ports, on run 33's handed-off netlist and the RTL | runs/bank_latency.csv (run 33) |
-| Line and branch coverage | 90% | 99.75% of lines and 99.53% of branches (3 of 3 items) | signoff coverage on commit 07ca4c8 |
-| Mutants | 26 of 30, and 14 of 20 in control | passes (2 of 2 items), 29 of 30 and 20 of 20, with one survivor, the walker's `close_valid` reset value, proved equivalent (`make mutant-proof`) | signoff mutants on commit 07ca4c8 |
+| Line and branch coverage | 90% | 99.75% of lines and 99.53% of branches (3 of 3 items) | signoff coverage on this commit's RTL and bench |
+| Mutants | 26 of 30, and 14 of 20 in control | passes (2 of 2 items), 29 of 30 and 20 of 20, with one survivor, the walker's `close_valid` reset value, proved equivalent (`make mutant-proof`) | signoff mutants on this commit's RTL and bench |
 
 ## Status
 
