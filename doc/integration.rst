@@ -14,8 +14,8 @@ and the encryption engine on its east side, and firmware reaches it through
 a 32-bit register port on its north side. It holds 23 SRAM macros and
 102,342 placed cells.
 
-The block is not signed off. Run 36 lays out the current RTL and had not
-finished when these notes were written (section Open items). The figures
+The block is not signed off. Run 36 lays out the current RTL, and its
+detailed route was stopped before it ended (section Open items). The figures
 of these notes come from run 33, the last finished layout, of the RTL of
 commit ``10f6285`` laid out by the flow of commit ``31b0c03``, and from
 run 35, its full sign-off run. That RTL lacks the transmit changes of
@@ -598,8 +598,8 @@ the other read port on the same bank in the same cycle.
 Open items
 ==========
 
-The block is not signed off. Run 36 lays out the current RTL and had not
-finished when these notes were written (record 36-route), so the layout
+The block is not signed off. Run 36 lays out the current RTL, and its
+detailed route was stopped before it ended (record 36-route), so the layout
 figures of these notes come from run 33, whose RTL lacks the transmit
 changes of record 36-rtl-rates, and from run 35, its full sign-off run
 (record 35-rtl-rates). In run 35 every sign-off group but goals passed:

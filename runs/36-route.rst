@@ -65,3 +65,32 @@ repair the worst is the address of link bank 1 (-12.3 ps by the repair's
 own estimate), on the path that review row Z1 names. The detailed route
 was started from this database, since run 31 went from -7.9 ps here to
 +8.0 ps at sign-off.
+
+Detailed route
+==============
+
+The detailed router started from this database on 14 threads and ended its
+first iteration with as many violations as run 31's (36,684 there), but
+took 2 hours 3 minutes for it against run 31's 52 minutes. Mutant and
+coverage runs shared the machine for the first hour::
+
+    [INFO DRT-0199]   Number of violations = 36503.
+    [INFO DRT-0267] cpu time = 27:20:16, elapsed time = 02:02:37, memory = 33392.84 (MB), peak = 37031.54 (MB)
+    Total wire length = 1033053 um.
+
+Run 31 took 78 minutes for iteration 1 and 3 hours 11 minutes in all, so at
+this pace the route would have ended after the session's time. It was
+stopped at the start of iteration 1 and left no routed database, and the
+ECO stage, the final stage, the views and sign-off did not run on this
+RTL. The global-route database is rebuilt by ``make grt`` from a checkout
+of commit 07ca4c8 with the flow folder of any later commit up to the one
+that holds this record, since that folder has not changed.
+
+Not run
+=======
+
+No detailed route, ECO, view, layout check or sign-off run exists for this
+RTL. Why iteration 0 took 2.4 times as long as in run 31 for the same
+violation count (27.3 CPU hours, against at most 12 for 52 minutes on 14
+threads) was not traced; the
+machine is not the one of run 31.

@@ -821,6 +821,15 @@ utilization of the core. Each run has its own record, named by its number.
      - 0
      - \-
      - 41,183 um2, 51% (grt); 48.27% at the floorplan
+   * - 36-route, detailed route of 36-grt, stopped in iteration 1
+     - 07ca4c8
+     - route
+     - \-
+     - \-
+     - \-
+     - \-
+     - 36,503 after iteration 0 (router)
+     - \-
 
 Runs 07 and 08 place the RTL that followed the clock-tree and global-route
 findings of runs 05 and 06. Run 08 is the placement of the CI rehearsal of
@@ -915,7 +924,9 @@ of record 32-rtl-rates and was stopped at global route (record 34-grt).
 Run 35 is the full sign-off run on run 33's layout with the bench's share
 weight and the kept rows at 12 banks, whose RTL equals run 33's at 16 banks
 (record 35-rtl-rates). Run 36 lays out the transmit changes of record 36-rtl-rates from an
-empty build folder (record 36-route). Records 31-rtl-rates and 32-rtl-rates hold the rate
+empty build folder to global route, and its detailed route was stopped in
+iteration 1, where it would not have ended within the session (record
+36-route). Records 31-rtl-rates and 32-rtl-rates hold the rate
 attempts that are not in the RTL.
 
 Checks
