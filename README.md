@@ -19,7 +19,7 @@ Each figure names the run or commit that gave it; `runs/runs.rst` lists every ru
 | Clock | 941 ps at SS 0.63 V 100 C, 5% OCV, 30 ps setup uncertainty, 10% on the SRAM arcs and checks | +6.2 ps at SS, +0.124 ns at TT, +0.175 ns at FF in the functional mode; the shift mode 3.99 ns or more | runs/33-eco (run 33) |
 | Hold | closed at SS and FF, 8 ps uncertainty | +1.9 ps at FF, +3.3 ps at TT, +4.3 ps at SS, in both modes; -3.2 ps at FF on 5 paths from the input ports in run 31c, before the capture-side swaps | runs/33-eco (run 33), runs/31-signoff |
 | Size | about 50,000 cells (estimate), 23 SRAM macros | 102,342 cells after global route in run 31, with 11,102 tree-stage and 2,620 chained hold buffers; 23 macros | runs/31-grt |
-| Utilization | 46% at the start | 48.27% of the core at the floorplan of run 36 (this RTL), over the floorplan check's 46 +- 2 (listed); 48.003% in run 31, the floorplan of run 33's layout | runs/36-route, runs/31-route |
+| Utilization | 46% at the start | 48.27% of the core at the floorplan of run 36 (the RTL of `07ca4c8`) and 48.21% in the CI rehearsal of this RTL, over the floorplan check's 46 +- 2 (listed); 48.003% in run 31, the floorplan of run 33's layout | runs/36-route, runs/ci-rehearsal-52a0aee.txt, runs/31-route |
 | Outline and aspect | 1:1 to 1.25:1 | die 306.612 x 270.000 um, 1.136 | runs/20 |
 | Vt mix | SLVT at most 32% of cells | 6.3% of 102,342 cells in run 33's final layout (`make targets`) | runs/33-eco |
 | Scan | 12 balanced chains, shift at 100 MHz | 12 chains of 1,565 flops in run 33's layout (`make check-layout`), a pattern shifted through each chain on its final netlist (`make scan-shift`); `scan_en` is timed against its 2.0 ns budget in the shift mode, where setup has 3.99 ns or more at every corner | runs/33-eco |
@@ -55,7 +55,7 @@ Open, each with its figure and cause in `signoff/pending` and `runs/`:
 
 ## Use
 
-`make ci` is the test command; `.ci/run` installs what it needs and calls it. It runs the bench, mutants and coverage through `signoff`, and then the unit benches, beside the flow through global placement, then `signoff run --early` on the placed database and the project's floorplan check. Its last rehearsal, in a clean clone of commit `23c1e1a` with an empty HOME, passed in 24.1 minutes with the two parts side by side, over the 20 minutes that CI aims at; its function part ended after 4 minutes, and global placement alone took 18 minutes of the flow part (`runs/ci-rehearsal-23c1e1a.txt`).
+`make ci` is the test command; `.ci/run` installs what it needs and calls it. It runs the bench, mutants and coverage through `signoff`, and then the unit benches, beside the flow through global placement, then `signoff run --early` on the placed database and the project's floorplan check. Its last rehearsal, in a clean clone of commit `52a0aee` with an empty HOME, passed in 35.7 minutes while a global route of another build shared the machine, over the 20 minutes that CI aims at; the function part and the unit benches passed, global placement took 12 minutes, `signoff run --early` passed its four groups, and the floorplan check read the listed utilization as OPEN (`runs/ci-rehearsal-52a0aee.txt`). Outside /work the lock group reads as not applicable.
 
 | Command | What it does |
 |---|---|
