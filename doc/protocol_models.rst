@@ -128,13 +128,12 @@ Frame model
 -----------
 
 ``amsdu_frames.m`` is the pipeline model at one station, with the frame
-types, TIDs and packer reads that the transmit side uses since the walker
-and packer were changed for one-frame A-MSDUs. One station is the largest
-size that stays under the time limit, because two stations with these
-additions passed 7 million states in seven minutes on three threads
-without finishing. The
-station arbiter, firmware, merges, open slots and free order are those of
-the pipeline model.
+types, TIDs and packer reads of the walker and packer for one-frame
+A-MSDUs. One station is the largest size that stays under the time limit,
+because two stations with these additions passed 7 million states in seven
+minutes on three threads without finishing. The station arbiter, firmware,
+merges, open slots and free order are those of the pipeline model, and
+their rules are repeated in the file, since Murphi has no include.
 
 Each frame carries one of two TIDs, and is a single cell or a two-cell
 frame. A two-cell frame stands as one cell whose entry the packer reads
