@@ -226,6 +226,53 @@ The figure is the lowest draw, so by the definition of the share it can
 stay below 100% with a beat in every cycle. The bench and the
 specification were not changed.
 
+Review of the attempts
+======================
+
+The three attempts were reviewed on branch commit 1273af9 from the
+requirements and the changed specification, by reading the RTL cycle by
+cycle and with bench runs at 16 banks (``random`` at seeds 1 to 150, and
+``queue_race``, ``firmware``, ``reset``, ``deep_queue``, ``quota``,
+``registers``, ``cases`` and ``stress`` with display-only probes that saw
+about 950 reopens). No fault of the RTL was found. The reopen keeps the
+count, the tail and the PN order, and one station can be reopened only
+while it is the only eligible one, so no station starves. Three faults
+stand against the patches.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 12 28
+
+   * - Failing case
+     - Severity
+     - Fix
+   * - The protocol models' timing table describes the reopen, which the
+       pipeline model does not have. The reopen changes the queue
+       protocol.
+     - medium
+     - Model the reopen and run ``make model``, or state the omission
+   * - Section Scheduler and walker still says that a walk following one
+       of the same station opens after the close, and section Queue
+       protocol names no reopen.
+     - low
+     - Describe the reopen in both sections
+   * - The reopen has no unit or formal cover. The manager's unit bench
+       ties ``close_reopen`` to 0 and the walker-close proof leaves it out,
+       and only ``random`` seed 21 enqueued the reopened station in the
+       cycle after its close.
+     - medium
+     - A unit case and the proof's outputs extended to ``close_reopen``
+
+With the packer's read ahead of its free, the packer's free queue stopped
+it in 1,587 cycles of the full ``stress`` run at 16 banks against 743
+without, and ``rate_1subframe_min_pct`` fell from 85.73% to 85.13% on
+``host_rx`` in draw 14, while the mean ``sec_tx`` rate of the step stayed at
+93.3%. The new paths counted from the RTL are about 16 to 17 levels from
+the manager's ``close_go`` through the walker's start count into its state,
+11 to 12 from ``close_reopen`` into the slot copy's clock-gate enable, and
+17 from ``merge_behind_write`` through the grant into the link memory
+select. They need a synthesized timing report before a layout.
+
 Not run
 =======
 
