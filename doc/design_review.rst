@@ -814,7 +814,8 @@ flow checks that cover them.
        banks and is kept as ``runs/36-manager-review.patch``. It is not in
        the RTL, because run 36 lays out the change without it (record
        36-route)
-     - Run 36, whose slack decides the row
+     - Runs 36 and 36b at global route (record 36-route); not decided
+       without a routed layout
    * - Z2
      - The three-entry queue was written as a general ring, so every
        request queue, the two-entry ones included, now has 2-bit slots and
@@ -829,7 +830,8 @@ flow checks that cover them.
      - Give every queue entry a registered live flag, set by the push and
        cleared by the pop. Kept with Z1 in ``runs/36-manager-review.patch``
        and not in the RTL
-     - Run 36, whose slack decides the row
+     - Runs 36 and 36b at global route (record 36-route); not decided
+       without a routed layout
    * - Z3
      - A packer free overtaking a link read when two reads are
        outstanding. The next A-MSDU's head read leaves only while the LAST

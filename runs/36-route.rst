@@ -86,6 +86,27 @@ RTL. The global-route database is rebuilt by ``make grt`` from a checkout
 of commit 07ca4c8 with the flow folder of any later commit up to the one
 that holds this record, since that folder has not changed.
 
+Review fix at global route
+==========================
+
+The RTL of commit cc9a240, run 36's RTL with the fix of review rows Z1 and
+Z2 (``runs/36-manager-review.patch``), was built beside run 36 on 8 threads
+from the same flow. Its tree stage was stopped once and started again from
+its placement, and it reached global route with no overflow while other
+jobs shared the machine::
+
+    [INFO FLW-0762] Hold chains before global routing: 1959 BUFx2
+    [INFO FLW-0770] Before setup repair on global routes: setup -61.7 ps, 684 endpoints
+    [INFO FLW-0771] After setup repair on global routes: setup -22.6 ps TNS -512.8 ps, 100 endpoints; hold -11.2 ps, 115 endpoints
+
+It reads 10.7 ps worse than run 36 after the repair. Its worst endpoint
+is the manager's reservation count ``outstanding[21]`` (-20.0 ps by the
+repair's estimate), which neither change touches, as in run 34 (record
+34-grt). The result at global route is set by paths that the fix does not
+touch, whose slack moves between builds of nearly equal RTL, so this build
+does not show what the fix gains. Its other endpoints were not listed. The
+fix is not in the RTL.
+
 Not run
 =======
 

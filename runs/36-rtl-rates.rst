@@ -46,8 +46,8 @@ The design review of both changes added rows Z1 to Z7 and AA1 to AA6. Z1
 and Z2 name two paths of commit 07ca4c8 into the link memories whose
 estimate lost up to 185 ps. Their fix (commit cc9a240, kept as
 ``runs/36-manager-review.patch``) gives the same rates at 16 banks. Its
-build was started beside run 36 and stopped in the tree stage when run
-36's detailed route began, to leave the cores to the router.
+build beside run 36 read -22.6 ps at global route, worse than run 36's
+-11.9 ps, on paths that the fix does not touch (record 36-route).
 
 Figures
 =======

@@ -830,6 +830,15 @@ utilization of the core. Each run has its own record, named by its number.
      - \-
      - 36,503 after iteration 0 (router)
      - \-
+   * - 36b-grt, run 36 with the fix of review rows Z1 and Z2, stopped
+     - cc9a240
+     - grt
+     - -22.6
+     - -512.8
+     - -11.2
+     - 0
+     - \-
+     - \-
 
 Runs 07 and 08 place the RTL that followed the clock-tree and global-route
 findings of runs 05 and 06. Run 08 is the placement of the CI rehearsal of

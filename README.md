@@ -43,7 +43,7 @@ Open, each with its figure and cause in `signoff/pending` and `runs/`:
 - Run 36, the layout of this RTL, was stopped in its detailed route (record 36-route), so no sign-off run, view or layout check has read this RTL's layout. `make final` in a checkout of commit `07ca4c8` with this commit's `flow` folder, which has not changed since that commit, builds it from an empty build folder.
 - Utilization: 48.27% of the core at the floorplan of run 36 against the floorplan check's 46 +- 2, from about 220 um2 of cells that the transmit changes added (listed). The outline is fixed at RTL freeze.
 - Rates: sec_tx alone on one-frame A-MSDUs (99.67%, 98.32% at 12 banks) loses cycles where one station's walks follow 6 cycles apart at the end of the drain and where the packer's link read waits behind walker reads on two-cell frames. host_tx alone on short frames (99.99% at both sizes) loses 2 cycles in four draws behind a full three-entry transmit link queue. Three attempts after commit `07ca4c8` leave no lost cycle in simulation (`runs/36-alone-*.patch`, record 36-rtl-rates) but change the 16-bank logic and are not laid out. With them host_tx still reads 99.998%, because the share of an A-MSDU's count that the specification gives each MSDU credits a window cut through an A-MSDU with slightly more or less than its beats.
-- Review rows Z1 and Z2: two paths into the link memories that commit `07ca4c8` lengthened, by an estimate without placement; run 36's global route read its worst path there. The fix is kept as `runs/36-manager-review.patch` and is not in the RTL.
+- Review rows Z1 and Z2: two paths into the link memories that commit `07ca4c8` lengthened, by an estimate without placement; run 36's global route read its worst path there after the repair. The fix is kept as `runs/36-manager-review.patch` and is not in the RTL; a build with it read -22.6 ps at global route, on paths that it does not touch (run 36b, record 36-route).
 - Review rows X4, Y7 and AA6: the 12-bank paths of the phase allocation, the kept rows and the held splitter frees into the link banks are untimed, since no 12-bank netlist is laid out. Sign-off's mutant and coverage checks build 16 banks only.
 - `make signoff` from a clean checkout has not been run end to end on this machine; the detailed route alone took 3 hours 11 minutes in run 31 (record 31-route). Release 1.0 is not made.
 - Review row W5: either wait of the free order keeps the order alone, so no bench run at the block's ports fails without one of them; each has a unit bench that fails without it (`make units`), which sign-off's mutant check does not count.
