@@ -12,7 +12,7 @@ The RTL is frozen at commit `3ca516d`, with the outline of the specification (se
 
 ## Targets and results
 
-Each figure names the run or commit that gave it; `runs/runs.rst` lists every run with its commit. The layout figures come from run 33, the last finished layout, of the RTL of commit `10f6285` (record 33-eco), and from run 35, its full sign-off run (log excerpt `runs/35-signoff.txt`). The bench figures come from `make bench` on this commit at 16 banks and `make bench12` on its RTL at 12 banks (record 36-rtl-rates). Each rate is the lowest over fixed draws (specification, section Verification), and an MSDU on `host_tx` or `host_rx` counts its share of its A-MSDU's or MPDU's beats (section Throughput).
+Each figure names the run or commit that gave it; `runs/runs.rst` lists every run with its commit. The layout figures come from run 33, the last finished layout, of the RTL of commit `10f6285` (record 33-eco), and from run 35, its full sign-off run (log excerpt `runs/35-signoff.txt`). The bench figures come from `make bench` at 16 banks and `make bench12` at 12 banks on commit `d067663`, and the coverage and mutant figures from sign-off's groups on commit `1e76c1e`; the RTL, bench and cases of both equal this commit's (record 36-rtl-rates). Each rate is the lowest over fixed draws (specification, section Verification), and an MSDU on `host_tx` or `host_rx` counts its share of its A-MSDU's or MPDU's beats (section Throughput).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
